@@ -1,0 +1,57 @@
+# ==============================================================================
+# Makefile : build, test and sign-off of the reorder engine
+# ==============================================================================
+
+TOP          := pdcp_rx_reorder
+BUILD        := build
+OUT          := $(BUILD)/$(TOP)
+NUM_WALKERS  ?= 8
+THREADS      ?= 8
+SIGNOFF_CFG  := signoff/$(TOP).toml
+
+export TOP BUILD OUT NUM_WALKERS THREADS
+
+.PHONY: all test ci model signoff signoff-early lock bench clean
+
+all: test
+
+# ------------------------------------------------------------------------------
+# Tool rules and stage rules
+# ------------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include tools/flow.mk
+-include tb/tb.mk
+-include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Checks that need only the sources
+# ------------------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Test: what CI runs
+# ------------------------------------------------------------------------------
+
+test:
+	bash scripts/ci_test.sh
+
+ci: test
+
+# ------------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ------------------------------------------------------------------------------
+
+signoff-early: $(OUT)/place/placed.def
+	signoff run $(SIGNOFF_CFG) --early $(OUT)/place/placed.def
+
+signoff: final
+	signoff run $(SIGNOFF_CFG)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci_test.sh : the project's test command, as CI runs it
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# Step runner
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+}
+
+# Sources: lock, design, bench, mutants
+step signoff_function signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Unit testbench and four-state reset check
+step xbar_bench make tb-xbar
+step xcheck make tb-xcheck
+
+# Synthesis and equivalence
+step synthesis make synth
+step equivalence make eqcheck-synth
+
+# Layout as far as it goes
+step layout make place THREADS="$THREADS"
+step floorplan_targets make check-floorplan
+step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
