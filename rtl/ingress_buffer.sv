@@ -1,0 +1,166 @@
+// =============================================================================
+// ingress_buffer.sv : ingress skid buffer and COUNT+1 precompute
+// =============================================================================
+
+module ingress_buffer
+  import pdcp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+
+  input  logic        in_valid,
+  input  logic [95:0] in_data,
+  output logic        in_ready,
+
+  output logic        out_valid,
+  output descriptor_t out_desc,
+  output count_t      out_count_plus1,
+  input  logic        out_take,
+
+  output logic        evt_accepted
+);
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and ready
+  // ---------------------------------------------------------------------------
+
+  logic        in_ready_q;
+  logic        input_valid;
+  descriptor_t input_desc;
+  logic        head_valid;
+  descriptor_t head_desc;
+  count_t      head_plus1;
+  logic        spare_valid;
+  descriptor_t spare_desc;
+  count_t      spare_plus1;
+
+  logic        push;
+  logic        pop;
+  logic [1:0]  held;
+  logic [1:0]  held_after_pop;
+  logic        input_move;
+  logic [2:0]  total;
+  logic [2:0]  total_next;
+  count_t      input_plus1;
+
+  assign push           = in_valid && in_ready_q;
+  assign pop            = out_take && head_valid;
+  assign held           = {1'b0, head_valid} + {1'b0, spare_valid};
+  assign held_after_pop = held - {1'b0, pop};
+  assign input_move     = input_valid && (held_after_pop != 2'd2);
+  assign total          = {1'b0, held} + {2'b0, input_valid};
+  assign total_next     = total + {2'b0, push} - {2'b0, pop};
+  assign input_plus1    = input_desc.count + 32'd1;
+
+  // The ready flop promises one slot for the next cycle, so it falls as soon
+  // as three descriptors would be held.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_ready_q <= 1'b0;
+    else
+      in_ready_q <= enable && (total_next <= 3'd2);
+  end
+
+  assign in_ready = in_ready_q;
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_desc <= descriptor_t'(in_data);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else if (push)
+      input_valid <= 1'b1;
+    else if (input_move)
+      input_valid <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Two-entry output FIFO
+  // ---------------------------------------------------------------------------
+
+  logic head_load;
+  logic head_from_spare;
+  logic spare_load;
+  logic head_valid_next;
+  logic spare_valid_next;
+  logic head_clk;
+  logic spare_clk;
+
+  assign head_from_spare  = spare_valid && (pop || !head_valid);
+  assign head_load        = head_from_spare || (input_move && (held_after_pop == 2'd0));
+  assign spare_load       = input_move && (held_after_pop == 2'd1);
+  assign head_valid_next  = (held_after_pop != 2'd0) || input_move;
+  assign spare_valid_next = (held_after_pop == 2'd2) || spare_load;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_spare) begin
+      head_desc  <= spare_desc;
+      head_plus1 <= spare_plus1;
+    end else begin
+      head_desc  <= input_desc;
+      head_plus1 <= input_plus1;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_desc  <= input_desc;
+    spare_plus1 <= input_plus1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid  <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  assign out_valid       = head_valid;
+  assign out_desc        = head_desc;
+  assign out_count_plus1 = head_plus1;
+
+  // ---------------------------------------------------------------------------
+  // Accepted count event
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      evt_accepted <= 1'b0;
+    else
+      evt_accepted <= push;
+  end
+
+endmodule
