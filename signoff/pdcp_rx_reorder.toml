@@ -48,3 +48,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Ports that the locked budgets leave out: resets, test pins, scan chains
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
