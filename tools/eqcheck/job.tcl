@@ -1,0 +1,59 @@
+# =============================================================================
+# job.tcl : writes the eqcheck job for a netlist against the RTL
+# =============================================================================
+
+# Usage: tclsh job.tcl FOLDER TOP LIBRARIES.txt THREADS
+# FOLDER holds in/reference.v, in/reference.v.boxes, in/reference.found,
+# in/synth.v and in/hints, and gets job.yaml.
+lassign $argv folder top library_list threads
+
+proc read_lines {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    return $lines
+}
+
+# Libraries, in the order synthesis read them
+set libraries [lmap path [read_lines $library_list] { format '%s' $path }]
+
+# An x, undriven net or full_case of the RTL leaves the netlist free there,
+# so the reference's x may take any value only where the findings name one.
+set golden_x free
+foreach line [read_lines $folder/in/reference.found] {
+    if {[lindex $line 0] in {x undriven full_case parallel_case}} { set golden_x dont_care }
+}
+
+# Keys that the hints ask for, from lines such as "# the job needs clock_gates: as_enables"
+set needed {}
+foreach line [read_lines $folder/in/hints/hints.lec] {
+    if {[regexp {^# the job needs (\S+): (\S+)$} $line -> key value]} { lappend needed "$key: $value" }
+}
+
+set job [open $folder/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
+puts $job "  - \['in/synth.v', 'in/reference.v.boxes'\]"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
+puts $job "liberty_files: \[[join $libraries {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: $golden_x"
+puts $job "coarse_cells: true"
+
+# Every clock input. With three clocks the control rule is off, so glitches
+# on clocks and resets and the crossings between the domains are not checked
+# here; the clock muxes and reset paths are compared as logic.
+puts $job "clock: \['clk', 'ring_clk', 'scan_clk'\]"
+puts $job "control_rule: off"
+
+# Inferred clock gates open with scan_en, which the RTL's enables don't see.
+puts $job "constants: {scan_en: 0}"
+
+foreach line $needed { puts $job $line }
+puts $job "hints: \['in/hints'\]"
+puts $job "threads: $threads"
+puts $job "budget_wall_s: 3600"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
