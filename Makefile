@@ -5,7 +5,7 @@
 TOP          := pdcp_rx_reorder
 BUILD        := build
 OUT          := $(BUILD)/$(TOP)
-NUM_WALKERS  ?= 8
+NUM_WALKERS  ?= 7
 THREADS      ?= 8
 SIGNOFF_CFG  := signoff/$(TOP).toml
 
