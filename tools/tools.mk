@@ -33,12 +33,15 @@ SYNTH_SETTINGS = top=$(TOP) num_walkers=$(NUM_WALKERS) effort=$(SYNTH_EFFORT) pl
 
 synth: $(SYNTH_DIR)/synth.v
 
-# A change of NUM_WALKERS or effort alone starts synthesis again.
-$(SYNTH_DIR)/settings.txt: FORCE
+# The stamp holds the hashes of every input and the settings, and is
+# rewritten only when one of them changes, so synthesis runs again on a change
+# of content, never on a date alone.
+$(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+	@{ sha256sum $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS); echo '$(SYNTH_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(SYNTH_DIR)/settings.txt
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_SETTINGS) \
 	    out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) sdc=$(FUNC_SDC) 'rtl=$(RTL_FILES)' \
