@@ -28,28 +28,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pdcp_tb",
-    "files": ["tb/pdcp_ref_model.sv", "tb/pdcp_tb.sv"],
+    "files": [
+      "tb/pdcp_ref_model.sv",
+      "tb/pdcp_tb_pkg.sv",
+      "tb/pdcp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=order +seed=2",
+      "+test=pipeline +seed=3",
+      "+test=expiry +seed=4",
+      "+test=discard +seed=5",
+      "+test=config +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=reset_offsets +seed=9",
+      "+test=random_start +seed=10 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pdcp_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_delivered_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_delivered_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

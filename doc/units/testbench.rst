@@ -1,0 +1,472 @@
+=========
+Testbench
+=========
+
+1 Design
+========
+
+The top-level testbench ``pdcp_tb`` holds the block once, as instance
+``dut``, and drives every port from outside. It is written from the
+Interface document and the sections Reordering rules and t-Reordering of the
+Specification. An untimed reference model of those rules serves as its
+scoreboard, and every output of the block is held to it in every run. The
+bench reaches nothing inside ``dut``, overrides no parameter, uses no DPI and
+writes no file.
+
+The bench consists of the files in the following table.
+
+======================== ==================================================================
+File                     Content
+======================== ==================================================================
+``tb/pdcp_ref_model.sv`` package ``pdcp_ref_model``: the reorder rules, bearer by bearer
+``tb/pdcp_tb_pkg.sv``    package ``pdcp_tb_pkg``: stimulus queue, traffic generator, reports
+``tb/pdcp_tb.sv``        module ``pdcp_tb``: clocks, resets, stream and ring drivers, checks
+``tb/xbar_tb.sv``        module ``xbar_tb``: unit bench of ``node_xbar`` with eight ``node_bank``
+``tb/bench.f``           file list of the top-level bench, after the design's files
+``tb/tb.mk``             make targets ``tb-verilator``, ``tb-poppy``, ``tb-xbar``, ``tb-xcheck``
+======================== ==================================================================
+
+``clk`` runs at the period given by ``+period_ns`` (0.9 ns by default) and
+``ring_clk`` at 5.0 ns, from a start phase that depends on the seed.
+``scan_clk``, ``scan_en`` and ``test_mode`` are held at 0. Stimulus changes on
+``clk`` are made with nonblocking assignments after the rising edge, and ring
+bytes change on the falling edge of ``ring_clk``. The bench draws its random
+numbers from its own generator, so both simulators apply the same stimulus
+for a seed.
+
+2 Reference model
+=================
+
+2.1 Views of a bearer
+---------------------
+
+The model keeps the state of each bearer (RX_DELIV, RX_NEXT, RX_REORD, the
+timer, the configuration and the stored PDUs) together with the outputs that
+the block still owes for it: the deliveries in order, the updates in order and
+the releases. A PDU is applied to the model in the cycle it is accepted. The
+block's outputs of one bearer are then matched against what the model owes,
+while outputs of different bearers may come in any order.
+
+An expiry is the only event whose place among a bearer's operations the bench
+cannot know, because the Interface document leaves its order free within the
+expiry window. The model therefore keeps more than one view of a bearer while
+an expiry is possible. When a PDU or a register operation arrives while the
+timer could have expired, the model adds a view in which the expiry came
+first. When an output matches no view, the model tries each view with the
+expiry applied at that point. Views that disagree with an output are
+dropped, and an output that no view explains is an error. A bearer with more
+than 32 open views stops the run, because the stimulus is then too dense to
+judge.
+
+The tick of the block is known to the bench only within a window. The window
+is set from the release of the core reset, and narrowed by reading
+``TICK``, whose value is sampled somewhere between the request and the
+response. An expiry is possible once the upper bound of the tick reaches the
+lower bound of the deadline. For watched bearers, which receive no traffic
+while their timer runs, a view is dropped once the lower bound of the tick
+has passed the upper bound of the deadline by 8,192 cycles plus 1,024 cycles
+for the run and the output queues. A watched bearer with no view left has
+missed its expiry.
+
+2.2 Rules that need a decision
+------------------------------
+
+The model follows the Interface document where the Specification alone
+allows a choice, as the following table shows.
+
+============================================= ===============================================
+Case                                          Model
+============================================= ===============================================
+Duplicate of a stored PDU at the limit        overflow, since the limit is tested first
+Pool exhaustion                               the pool is empty at 4,096 stored PDUs; tests
+                                              are built so that no node is in flight then
+Release order of one bearer                   in the order of the operations that cause
+                                              them, those of one flush in any order
+Update before the deliveries below it         allowed, since only their queueing is ordered
+Per-bearer register access                    applied when the request frame has been sent,
+                                              always on a bearer without traffic or owed
+                                              outputs
+Timer start tick                              between the tick at acceptance and the tick
+                                              1,024 cycles later
+============================================= ===============================================
+
+3 Checks in every run
+=====================
+
+The following checks are made in every cycle of every run once the reset has
+acted.
+
+================================== ==================================================================
+Check                              Rule
+================================== ==================================================================
+hold rule                          a valid output stays high with stable data until ready, in
+                                   procedural code and as three assertions
+known values                       ``in_ready`` and the three output valids are never X or Z, nor
+                                   any data while its valid is high, nor ``ring_out_valid``
+reset                              ``in_ready`` and every core output valid are low 0.1 ns after
+                                   ``rst_n`` falls and at every edge until init ends
+init                               ``in_ready`` rises within 604 cycles of ``rst_n`` rising, and no
+                                   output valid rises before it
+delivery                           each delivery is the next one the model owes its bearer, with
+                                   all 96 bits as accepted, in ascending COUNT, and at least seven
+                                   cycles after its PDU was accepted
+update                             each update is the next one owed, increasing between writes of
+                                   ``BEARER_RX_DELIV``
+release                            each handle is owed by its bearer and leaves in operation order
+handles                            every handle leaves exactly once, or is counted as dropped by a
+                                   core reset; a handle from before a core reset never leaves
+liveness                           ``in_ready`` is not low for more than 4,096 cycles while a
+                                   descriptor is offered and every ready is high
+ring frames                        ``ring_out_data`` is 0 while ``ring_out_valid`` is low, and
+                                   ``ring_out_valid`` is low from the first edge of a ring reset
+ring latency                       a global register access is answered 9 or 10 ``ring_clk`` cycles
+                                   after its last request byte
+end of run                         every owed output has left, no ring frame is left unread, and
+                                   the counters read over the ring match
+================================== ==================================================================
+
+At the end of each run the bench reads ``CNT_ACCEPTED``, ``CNT_DELIVERED``
+and ``CNT_RELEASED`` and compares them with the transfers it counted since the
+last core reset. ``CNT_DISCARDED``, ``CNT_DUPLICATES``, ``CNT_OVERFLOW`` and
+``CNT_EXPIRIES`` are compared with the model, as a range where views remain
+open. A watchdog ends each run after 400 us of simulated time.
+
+4 Runs
+======
+
+The sign-off command runs the bench once for each of the following plusargs
+entries, from the repository root, with ``+period_ns=0.9`` appended. Each run
+ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
+``$error``. The lengths are those measured on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Plusargs
+     - Cycles
+     - Drives and checks
+   * - ``+test=workload +seed=1``
+     - 26,900
+     - sustained workload over 512 bearers, figures, counters
+   * - ``+test=order +seed=2``
+     - 43,200
+     - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
+   * - ``+test=pipeline +seed=3``
+     - 30,600
+     - DR-2, DR-6 and SR-4, outputs held
+   * - ``+test=expiry +seed=4``
+     - 52,500
+     - DR-4, DR-5 and SR-1
+   * - ``+test=discard +seed=5``
+     - 46,300
+     - discards, window, limit, duplicates, pool exhausted twice
+   * - ``+test=config +seed=6``
+     - 56,500
+     - ring protocol and every register, in mid-traffic
+   * - ``+test=core_reset +seed=7``
+     - 20,300
+     - core reset alone, at minimum length, with outputs held
+   * - ``+test=ring_reset +seed=8``
+     - 14,800
+     - ring reset alone, frames after it, DR-7, SP-2 and SP-6
+   * - ``+test=reset_offsets +seed=9``
+     - 66,500
+     - both resets together, resets at each cycle of a crossing
+   * - ``+test=random_start +seed=10 +verilator+rand+reset+2``
+     - 11,200
+     - random start state, then reset and traffic
+
+4.1 Workload
+------------
+
+A descriptor is offered in every cycle. Each cycle's descriptor goes to one
+of the 512 bearers drawn at random, and each bearer follows a schedule of
+blocks. A block holds 0 to 7 PDUs in order, then an early group of 1 to 5
+PDUs sent ahead of a gap of 1 to 16 COUNTs, then the gap in order. One PDU
+in five is early (the run prints the share it drew), the early groups are
+sent in ascending COUNT as the Specification's workload assumes, so they are
+appends. A bearer is offered a PDU about every 640 cycles, so a gap fills
+within about 15,000 cycles, far inside the 258,000 cycles of the default
+duration select 7 (64 ticks of 4,096 cycles), and no timer expires.
+
+Traffic runs for 20,000 cycles. The window from cycle 2,000 to cycle 20,000 of
+the traffic gives ``accepted_per_kcycle`` and ``delivered_per_kcycle``. Every
+open block is then completed, so that every stored PDU is delivered, and the
+run drains.
+
+4.2 List order
+--------------
+
+The run ``order`` covers DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
+with directed sequences, given as COUNT offsets from RX_DELIV.
+
+* Inserts before the head: 3, 2, 1, 0 on eight bearers, and 6, 4, 2, 5, 3, 1,
+  0 on eight more.
+* Duplicates at the limit (DR-1, SP-1): 64, then 2 to 63 by inserts before the tail, a
+  duplicate of 10 at 63 stored, 65 to reach the limit, a duplicate of 20 and
+  the early PDU 1 at the limit (both overflow), then 0 and 1.
+* Last-segment changes: 2, 4, ... 18 (nine appends, a last segment of one),
+  then 17, 1, 3 and 5 as inserts, more appends and a shuffled tail, then the
+  gaps and the runs.
+* Fill to 64 by sorted inserts: 64 then 1 to 63 ascending, 64 down to 1, and
+  two shuffled orders. ``MAX_SEARCH_READS`` must then be at most 16, and at
+  least 7, the skip hops needed to reach the last segment of 63.
+* Append race (SR-3): 1 stored on 64 bearers, then 2 (an append) with 0 right behind
+  it, back to back, one apart and two apart, among the long inserts above.
+* Gap filling (SR-2): COUNTs n+16 to n+19, then n to n+15, on 256 bearers interleaved,
+  at full rate. The run must accept at least 800 descriptors in 1,000 cycles,
+  and prints ``gap_fill_accepted_per_kcycle``.
+
+4.3 State pipeline
+------------------
+
+The run ``pipeline`` places two or three operations of one bearer one, two,
+three and four cycles apart, with in-order PDUs of other bearers between
+them, for 8 pairs and 6 triples of offsets (in order, early, fill, insert
+before the head, duplicate, below RX_DELIV). A full bearer (63 appends and one
+more to the limit of 64) then gets PDUs 0 and 1 right behind the store that
+reaches the limit, with 0 to 15 cycles between, as in SR-4:
+if 1 overtook 0 it would be released as overflow. One bearer then takes every
+descriptor for 2,500 cycles, with shuffled early groups, so that it is busy
+and its PDUs park. Last, traffic over 128 bearers with 5% duplicates runs
+while each output in turn is held not ready for 2,500 cycles, then with the
+readies at random at 30%, 50% and 70%, and drains once all are high.
+
+4.4 t-Reordering
+----------------
+
+The run ``expiry`` reads ``TICK`` to set its tick window and sets
+``DURATION_7`` to 3 ticks. Even bearers take full-rate traffic with gaps of up
+to 4, which fill long before their timers run out. Every odd bearer gets one
+early PDU and nothing else, so 256 timers run out in the same tick, under
+full-rate traffic, and each expiry must arrive within its bound (DR-4).
+A second round starts the odd bearers' timers spread over 4,096 cycles. With
+``DURATION_7`` at 0, 64 watched bearers each get three gaps (offsets 2, 5 and
+8) at random cycles, so that two of their three expiries must restart the
+timer, while the even bearers carry traffic whose every gap expires at the
+next sweep (DR-5). With ``DURATION_7`` at 1 tick, every bearer then takes full-rate
+traffic with gaps of up to 16, so that expiries meet release-done
+operations on the same bearers (SR-1): a stale expiry that
+acted on a restarted timer would deliver a stored PDU that no view owes. At
+the end every bearer is watched until its last timer has run out.
+
+4.5 Discards and the pool
+-------------------------
+
+The run ``discard`` fills the pool on a fresh block to exactly 4,096 stored
+PDUs over 79 bearers, offers 16 more early PDUs (overflow) and 16 in-order
+ones (delivered), drains it and stores again. Then it checks COUNTs below
+RX_DELIV, COUNTs at and beyond RX_DELIV + 2\ :sup:`17` and far below, with
+RX_DELIV written to 0x7FFF_0000, 0x8000_0005 and 0xC000_0000, the limit
+reached by appends and by inserts, duplicates of stored PDUs, and a disabled
+bearer. The pool is exhausted once more at the end, so that a node lost on
+the way shows as an early overflow.
+
+4.6 Registers and the ring
+--------------------------
+
+The run ``config`` reads every register after reset, then sends frames with a
+bad address, an unaligned address, a write of every read-only register, a
+read of ``BEARER_FLUSH``, bad commands and every wrong length, each with its
+status. Frames with one, three and 127 hops and responses from upstream must
+be forwarded unchanged but for the hop count, two ``ring_clk`` cycles after
+they arrive. With traffic on bearers 0 to 255 it then writes and reads back
+every ``DURATION_k`` (with the unused bits), ``BEARER_SEL`` and
+``TICK_PRESCALE`` (also below 4,096), measures the tick at prescale 65,535 and
+4,096, reads counters against the transfers seen, and on quiet bearers
+disables and enables a bearer, sets a limit of 4, uses duration select 3 with
+``DURATION_3`` at one tick (watched), writes ``BEARER_RX_DELIV`` on an empty
+and on a filled list, and downwards so that the updates restart from the
+lower value (SP-5), and flushes a list with its timer running.
+
+4.7 Resets
+----------
+
+Every reset is asserted between clock edges and released between clock
+edges. The runs cover the cases in the following table.
+
+====================================================== ==================================================
+Case                                                   Run and check
+====================================================== ==================================================
+core reset alone in mid-traffic, at 24 cycles          ``core_reset``: outputs low at once, stored PDUs
+                                                       dropped, registers at reset values, counters from 0
+first ``in_*`` transfer after a core reset             ``core_reset``, ``reset_offsets``: a descriptor held
+                                                       valid through reset and init is taken in the first
+                                                       cycle ``in_ready`` is high
+ring access during a core reset and during init        ``core_reset``: status 0x02, frames still forwarded
+core reset with outputs held and PDUs stored           ``core_reset``: no old handle leaves afterwards
+ring reset alone in mid-traffic, at 4 cycles           ``ring_reset``: traffic and counters untouched,
+                                                       registers keep their values
+frame right after a ring reset                         ``ring_reset``: first byte on edge 1 or 4 after the
+                                                       rise dropped, on edge 5 answered
+ring reset while a request or a response is sent       ``ring_reset``: the cut frame has no effect
+read and write of a busy bearer (SP-6, SP-2)           ``ring_reset``: with a run of 60 held by ``dlv_ready``,
+                                                       ``BEARER_STATUS`` is answered at once with busy set
+                                                       and 60 stored, and a ``BEARER_CFG`` write is answered
+                                                       only after the run, with status 0x00
+ring reset during a held access (DR-7)                 ``ring_reset``: a ``BEARER_CFG`` write waits behind a
+                                                       run of 60 held by ``dlv_ready``; after the ring
+                                                       reset a write gets no response and no effect until
+                                                       the old access is done; then an access works
+both resets together at minimum length                 ``reset_offsets``: frames dropped until init ends
+core reset at each ``clk`` cycle of a crossing         ``reset_offsets``: from the last request byte to 4
+                                                       cycles past the response, ok or 0x02
+ring reset at each ``ring_clk`` cycle of a crossing    ``reset_offsets``: the write took effect or not,
+                                                       no response, the next access works
+random start state                                     ``random_start``
+====================================================== ==================================================
+
+For ``random_start`` Verilator fills the design's state from random values
+with ``+verilator+rand+reset+2``. The four-state simulator runs it with a
+random two-state start of ``pdcp_rx_reorder``, as ``tb-poppy`` does.
+
+5 Figures
+=========
+
+The bench prints the following figures.
+
+=================================== =========== ===================================================
+Figure                              Run         Meaning
+=================================== =========== ===================================================
+``accepted_per_kcycle``             workload    ``in_*`` transfers per 1,000 cycles of the window
+``delivered_per_kcycle``            workload    ``dlv_*`` transfers per 1,000 cycles of the window
+``cycles``                          workload    cycles from the first offer to the drained end
+``max_search_reads``                workload,   ``MAX_SEARCH_READS`` at the end, at most 16
+                                    order
+``max_remark_reads``                workload,   ``MAX_REMARK_READS`` at the end, at most 63
+                                    order
+``gap_fill_accepted_per_kcycle``    order       acceptance on SR-2, at least 800
+``bank_access_cycles_B``            xbar_tb     worst request-to-data cycles at bank B over all
+                                                masters, uncontended, at most 6
+=================================== =========== ===================================================
+
+The workload's early groups are appends, so the workload's own search and
+re-mark figures are 0; the run ``order`` gives them at 64 stored.
+
+6 Crossbar and bank testbench
+=============================
+
+``xbar_tb`` drives ``node_xbar`` with its ten masters (eight walkers, the
+allocator and the release engine) and eight ``node_bank`` instances, from the
+master and bank ports described by the node subsystem. It writes every word
+of every node, then measures, one request at a time, the cycles from the
+edge at which a master's request is first offered to the edge at which its
+response is taken, for both words at every bank from every master, and
+checks at most 6. It then checks masked writes of every mask on every bank
+with a read right behind, a stream of 600 requests from every master to
+random banks at once, and all masters on one bank. Writes go only to nodes
+owned by their master, so that every read has one right answer. Every
+response must carry the tag of the master's oldest open request, so
+responses keep the order in which requests were taken across all banks, and
+no bank request may follow a masked write within two cycles. Both
+simulators give 4 cycles at every bank.
+
+7 Four-state check
+==================
+
+``tb-xcheck`` runs ``+test=xcheck`` in the four-state simulator: reset, init,
+96 PDUs on 32 bearers and a register read, with the checks of section 3, in
+about 1,000 cycles. It then runs the same test with ``+no_reset``, in which
+neither reset is ever asserted and the checks start at cycle 30. That run
+must fail on an unknown control output, and does:
+
+.. code-block:: text
+
+   ERROR at 27000 ps, clk cycle 30, outputs: X or Z on a control output: in_ready x dlv_valid 0 upd_valid 0 rel_valid 0
+
+``tb-xcheck`` fails if the run with reset fails or if the run without reset
+passes.
+
+8 Make targets
+==============
+
+``tb/tb.mk`` is included by the top Makefile and runs from the repository
+root. It writes the file lists ``build/tb/pdcp.f`` and ``build/tb/xbar.f``,
+with ``rtl/pdcp_pkg.sv`` first, then ``rtl/*.sv``, ``macros/*.sv`` and
+``tb/cells/*.v``. The Verilator command lines are in ``tb/tb.mk``. The
+four-state simulator's command lines are the make functions ``sim_run`` and
+``sim_run_random`` in ``tools/sim.mk``, which ``tb/tb.mk`` includes unless
+they are already defined.
+
+============== ===================================================================
+Target         Runs
+============== ===================================================================
+tb-verilator   every run of section 4 in Verilator, built as the sign-off build
+tb-poppy       every run of section 4 in the four-state simulator
+tb-xbar        ``xbar_tb`` in both simulators, with its figures
+tb-xcheck      the four-state check with reset, and without reset as a failure
+============== ===================================================================
+
+Each target runs every run, prints one line for each, and fails if any failed.
+Logs are in ``build/tb``.
+
+9 Results
+=========
+
+The following table gives the outcome of every run on the design, in Verilator
+(built as the sign-off build) and in the four-state simulator, with the
+processor time of the Verilator run.
+
+================= ========= ============ ========= ===================================================
+Run               Verilator Four-state   Time (s)  Note
+================= ========= ============ ========= ===================================================
+workload          pass      pass         0.52
+order             fail      fail         1.05      SR-2 gap filling at 626 per 1,000 cycles
+pipeline          pass      pass         0.53
+expiry            pass      pass         0.96
+discard           pass      pass         0.75
+config            pass      pass         0.94
+core_reset        pass      pass         0.45
+ring_reset        pass      pass         0.28
+reset_offsets     pass      pass         1.60
+random_start      pass      pass         0.33
+xbar_tb           pass      pass         0.05
+xcheck            pass      pass
+================= ========= ============ ========= ===================================================
+
+The run ``order`` accepts the 4,096 in-order PDUs of the gap filling case at
+626 per 1,000 cycles, against the 800 it checks. The early part of the same
+case (1,024 appends) is accepted at about one a cycle. The figure is close to
+the 0.64 that SR-2 gives for a block in which every PDU of a gap starts a
+run, so the run stays in the set as an open failure until the design meets it.
+
+The figures measured on the design are given in the following table.
+
+================================ =======
+Figure                           Value
+================================ =======
+accepted_per_kcycle              916
+delivered_per_kcycle             888
+cycles                           25,393
+max_search_reads (order)         15
+max_remark_reads (order)         50
+gap_fill_accepted_per_kcycle     626
+bank_access_cycles_0 to _7       4
+================================ =======
+
+10 Known weaknesses
+===================
+
+* The reference model and the behavioural stand-in the bench was brought up
+  on were written from the same reading of the documents, so a shared
+  misreading passes both.
+* An expiry that races a release-done (SR-1) is reached by
+  chance, from the many gap fills that meet a one-tick timer. No run forces
+  the scan to read a word in the few cycles before the restart.
+* Per-bearer register accesses are made only on bearers with no traffic, so
+  the free order of such an access among a bearer's PDUs is not exercised.
+* The bench does not check that an update leaves only after the deliveries
+  below it have entered the delivery queue, since the queue is not visible.
+* The pool is exhausted only with every node at rest; the case in which nodes
+  are on their way back to the free lists, where either outcome is correct,
+  is left out.
+* The workload stores no sorted inserts, as the Specification's workload
+  assumes; the insert rate under load is covered only by the run ``order``.
+* Timer deadlines are bounded by a window of about one tick, so an expiry that
+  comes within one tick too early or too late is not seen, and a tick period
+  a few cycles off (a prescaler that counts 4,097) passes.
+* ``test_mode`` and ``scan_en`` stay 0, so the clock muxes, the reset bypass
+  and the scan paths are not simulated here.
+* COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
+  behaviour there is not specified.

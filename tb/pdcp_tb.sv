@@ -1,0 +1,2216 @@
+// =============================================================================
+// pdcp_tb.sv : self-checking top-level testbench of the reorder engine
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module pdcp_tb;
+
+  import pdcp_pkg::*;
+  import pdcp_ref_model::*;
+  import pdcp_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [15:0] REG_ID              = 16'h0000;
+  localparam logic [15:0] REG_STATUS          = 16'h0004;
+  localparam logic [15:0] REG_TICK_PRESCALE   = 16'h0008;
+  localparam logic [15:0] REG_TICK            = 16'h000C;
+  localparam logic [15:0] REG_DURATION        = 16'h0010;
+  localparam logic [15:0] REG_BEARER_SEL      = 16'h0040;
+  localparam logic [15:0] REG_BEARER_CFG      = 16'h0044;
+  localparam logic [15:0] REG_BEARER_RX_DELIV = 16'h0048;
+  localparam logic [15:0] REG_BEARER_STATUS   = 16'h004C;
+  localparam logic [15:0] REG_BEARER_FLUSH    = 16'h0050;
+  localparam logic [15:0] REG_CNT_ACCEPTED    = 16'h0080;
+  localparam logic [15:0] REG_CNT_DELIVERED   = 16'h0084;
+  localparam logic [15:0] REG_CNT_RELEASED    = 16'h0088;
+  localparam logic [15:0] REG_CNT_DISCARDED   = 16'h008C;
+  localparam logic [15:0] REG_CNT_DUPLICATES  = 16'h0090;
+  localparam logic [15:0] REG_CNT_OVERFLOW    = 16'h0094;
+  localparam logic [15:0] REG_CNT_EXPIRIES    = 16'h0098;
+  localparam logic [15:0] REG_MAX_SEARCH      = 16'h009C;
+  localparam logic [15:0] REG_MAX_REMARK      = 16'h00A0;
+
+  localparam logic [31:0] ID_VALUE            = 32'h5044_0100;
+  localparam logic [7:0]  RING_READ           = 8'h01;
+  localparam logic [7:0]  RING_WRITE          = 8'h02;
+  localparam logic [7:0]  STATUS_OK           = 8'h00;
+  localparam logic [7:0]  STATUS_BAD_ADDRESS  = 8'h01;
+  localparam logic [7:0]  STATUS_ABORTED      = 8'h02;
+  localparam logic [7:0]  STATUS_BAD_FRAME    = 8'h03;
+
+  localparam int          CORE_RESET_MIN      = 24;
+  localparam int          RING_RESET_MIN      = 4;
+  localparam int          INIT_LIMIT          = 600;
+  // Two synchronizer edges of rst_n on top of the init bound.
+  localparam int          INIT_MARGIN         = 4;
+  localparam int          RING_REPLY_LIMIT    = 400;
+  localparam real         RING_PERIOD_NS      = 5.0;
+  localparam int          MIN_LATENCY         = 7;
+  localparam int          FORWARD_DELAY       = 2;
+  localparam int          GLOBAL_ACCESS_MIN   = 9;
+  localparam int          GLOBAL_ACCESS_MAX   = 10;
+  localparam int          RING_FIRST_TAKEN    = 5;
+  // No backlog that the block may hold keeps in_ready low this long once
+  // every output is ready.
+  localparam int          STALL_LIMIT         = 4096;
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        scan_clk;
+  logic        scan_en;
+  logic        test_mode;
+  logic        in_valid;
+  logic [95:0] in_data;
+  logic        in_ready;
+  logic        upd_valid;
+  logic [40:0] upd_data;
+  logic        upd_ready;
+  logic        dlv_valid;
+  logic [95:0] dlv_data;
+  logic        dlv_ready;
+  logic        rel_valid;
+  logic [31:0] rel_data;
+  logic        rel_ready;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  pdcp_rx_reorder dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_ready       (in_ready),
+    .upd_valid      (upd_valid),
+    .upd_data       (upd_data),
+    .upd_ready      (upd_ready),
+    .dlv_valid      (dlv_valid),
+    .dlv_data       (dlv_data),
+    .dlv_ready      (dlv_ready),
+    .rel_valid      (rel_valid),
+    .rel_data       (rel_data),
+    .rel_ready      (rel_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  longint       cycle;
+  longint       ring_cycle;
+  reorder_model model;
+  bench_context bench;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at a seed-dependent phase so that runs meet the
+  // crossing at different alignments.
+  initial begin
+    int phase_seed;
+    ring_clk = 1'b0;
+    if (!$value$plusargs("seed=%d", phase_seed))
+      phase_seed = 1;
+    #(0.137 * (phase_seed % 7) + 0.05);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  function automatic int plusarg_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Failures and the end of a run
+  // ---------------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------------
+  // Ingress driver, output readies and counts
+  // ---------------------------------------------------------------------------
+
+  bit          offer_live;
+  longint      accepted_at [bit [31:0]];
+
+  longint      n_accepted;
+  longint      n_delivered;
+  longint      n_released;
+  longint      n_updates;
+  longint      last_transfer;
+  longint      window_start;
+  longint      window_end;
+  longint      window_accepted;
+  longint      window_delivered;
+  longint      ready_low_cycles;
+  longint      stall_start;
+  bit          stall_seen;
+
+  int          ready_percent [4];
+  bit          ready_hold [4];
+
+  bit [31:0]   dlv_last [NUM_BEARERS];
+  bit          dlv_any [NUM_BEARERS];
+  bit [31:0]   upd_last [NUM_BEARERS];
+  bit          upd_any [NUM_BEARERS];
+
+  // reset tracking
+  bit          core_checks;
+  bit          ring_checks;
+  bit          in_init;
+  longint      init_start;
+  longint      init_end;
+  bit          reset_between;
+  int          ring_reset_edges;
+  bit          timer_checks;
+
+  // hold rule
+  bit          dlv_held;
+  bit          upd_held;
+  bit          rel_held;
+  logic [95:0] dlv_seen;
+  logic [40:0] upd_seen;
+  logic [31:0] rel_seen;
+
+  function automatic void clear_holds();
+    dlv_held = 0;
+    upd_held = 0;
+    rel_held = 0;
+  endfunction
+
+  function automatic void forget_outputs();
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      dlv_any[b] = 0;
+      upd_any[b] = 0;
+    end
+    n_accepted  = 0;
+    n_delivered = 0;
+    n_released  = 0;
+    n_updates   = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output checks
+  // ---------------------------------------------------------------------------
+
+  function automatic void saw_delivery(descriptor_t desc);
+    int b = int'(desc.bearer);
+    if (dlv_any[b] && desc.count <= dlv_last[b])
+      bench.fail("dlv_data", $sformatf("bearer %0d COUNT %0d after COUNT %0d, not ascending",
+                                 b, desc.count, dlv_last[b]));
+    dlv_any[b]  = 1;
+    dlv_last[b] = desc.count;
+    if (accepted_at.exists(desc.handle)) begin
+      if (cycle - accepted_at[desc.handle] < MIN_LATENCY)
+        bench.fail("dlv_valid", $sformatf("handle %h delivered %0d cycles after it was accepted, %0d at the earliest",
+                                          desc.handle, cycle - accepted_at[desc.handle], MIN_LATENCY));
+      accepted_at.delete(desc.handle);
+    end
+    if (!model.delivered(desc))
+      bench.fail("dlv_data", model.why);
+    n_delivered++;
+    if (cycle >= window_start && cycle < window_end)
+      window_delivered++;
+  endfunction
+
+  function automatic void saw_update(logic [40:0] data);
+    int        b     = int'(data[8:0]);
+    bit [31:0] value = data[40:9];
+    if (upd_any[b] && value <= upd_last[b])
+      bench.fail("upd_data", $sformatf("bearer %0d RX_DELIV %0d after %0d, not increasing", b, value, upd_last[b]));
+    upd_any[b]  = 1;
+    upd_last[b] = value;
+    if (!model.updated(b, value))
+      bench.fail("upd_data", model.why);
+    n_updates++;
+  endfunction
+
+  function automatic void saw_release(logic [31:0] handle);
+    accepted_at.delete(handle);
+    if (!model.released(handle))
+      bench.fail("rel_data", model.why);
+    n_released++;
+  endfunction
+
+  function automatic void check_core_outputs();
+    if (rst_n !== 1'b1) begin
+      if (in_ready !== 1'b0 || dlv_valid !== 1'b0 || upd_valid !== 1'b0 || rel_valid !== 1'b0)
+        bench.fail("reset", $sformatf("in_ready %b dlv_valid %b upd_valid %b rel_valid %b while rst_n is low",
+                                in_ready, dlv_valid, upd_valid, rel_valid));
+      clear_holds();
+      return;
+    end
+
+    if ($isunknown({in_ready, dlv_valid, upd_valid, rel_valid}))
+      bench.fail("outputs", $sformatf("X or Z on a control output: in_ready %b dlv_valid %b upd_valid %b rel_valid %b",
+                                in_ready, dlv_valid, upd_valid, rel_valid));
+    if (dlv_valid === 1'b1 && $isunknown(dlv_data))
+      bench.fail("dlv_data", "X or Z with dlv_valid high");
+    if (upd_valid === 1'b1 && $isunknown(upd_data))
+      bench.fail("upd_data", "X or Z with upd_valid high");
+    if (rel_valid === 1'b1 && $isunknown(rel_data))
+      bench.fail("rel_data", "X or Z with rel_valid high");
+
+    if (in_init) begin
+      if (dlv_valid !== 1'b0 || upd_valid !== 1'b0 || rel_valid !== 1'b0)
+        bench.fail("init", "an output valid is high before init has ended");
+      if (in_ready === 1'b1) begin
+        in_init  = 0;
+        init_end = cycle;
+      end else if (cycle - init_start > INIT_LIMIT + INIT_MARGIN)
+        bench.fail("in_ready", $sformatf("still low %0d cycles after rst_n rose", cycle - init_start));
+    end
+
+    if (!reset_between) begin
+      if (dlv_held && !(dlv_valid === 1'b1 && dlv_data === dlv_seen))
+        bench.fail("dlv_valid", $sformatf("valid fell or data changed before ready: was %h now %b %h",
+                                    dlv_seen, dlv_valid, dlv_data));
+      if (upd_held && !(upd_valid === 1'b1 && upd_data === upd_seen))
+        bench.fail("upd_valid", $sformatf("valid fell or data changed before ready: was %h now %b %h",
+                                    upd_seen, upd_valid, upd_data));
+      if (rel_held && !(rel_valid === 1'b1 && rel_data === rel_seen))
+        bench.fail("rel_valid", $sformatf("valid fell or data changed before ready: was %h now %b %h",
+                                    rel_seen, rel_valid, rel_data));
+    end
+    reset_between = 0;
+
+    if (dlv_valid === 1'b1 && dlv_ready) begin
+      saw_delivery(descriptor_t'(dlv_data));
+      last_transfer = cycle;
+    end
+    if (upd_valid === 1'b1 && upd_ready) begin
+      saw_update(upd_data);
+      last_transfer = cycle;
+    end
+    if (rel_valid === 1'b1 && rel_ready) begin
+      saw_release(rel_data);
+      last_transfer = cycle;
+    end
+
+    dlv_held = (dlv_valid === 1'b1) && !dlv_ready;
+    upd_held = (upd_valid === 1'b1) && !upd_ready;
+    rel_held = (rel_valid === 1'b1) && !rel_ready;
+    dlv_seen = dlv_data;
+    upd_seen = upd_data;
+    rel_seen = rel_data;
+  endfunction
+
+  function automatic void drive_ingress();
+    if (offer_live && in_ready === 1'b1 && rst_n === 1'b1) begin
+      if (!model.accept(bench.offer_q[0]))
+        bench.fail("in_data", model.why);
+      accepted_at[bench.offer_q[0].handle] = cycle;
+      void'(bench.offer_q.pop_front());
+      offer_live = 0;
+      n_accepted++;
+      last_transfer = cycle;
+      if (cycle >= window_start && cycle < window_end)
+        window_accepted++;
+    end
+    if (offer_live && in_ready !== 1'b1 && rst_n === 1'b1 && !in_init)
+      ready_low_cycles++;
+    if (!(offer_live && in_ready !== 1'b1 && rst_n === 1'b1 && !in_init && dlv_ready && upd_ready && rel_ready))
+      stall_start = cycle;
+    else if (cycle - stall_start > STALL_LIMIT && !stall_seen) begin
+      stall_seen = 1;
+      bench.fail("in_ready", $sformatf("low since cycle %0d with a descriptor offered and every ready high; %s",
+                                       stall_start, model.first_waiting()));
+    end
+    if (!offer_live && bench.offer_q.size() != 0) begin
+      offer_live = 1;
+      in_valid  <= 1'b1;
+      in_data   <= bench.offer_q[0];
+    end else if (!offer_live) begin
+      in_valid  <= 1'b0;
+      in_data   <= '0;
+    end
+  endfunction
+
+  function automatic void drive_readies();
+    logic [2:0] ready;
+    for (int i = 0; i < 3; i++)
+      ready[i] = !ready_hold[i] && (ready_percent[i] >= 100 || bench.random_below(100) < ready_percent[i]);
+    dlv_ready <= ready[0];
+    upd_ready <= ready[1];
+    rel_ready <= ready[2];
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    bench.cycle = cycle;
+    model.set_time(cycle);
+    if (core_checks)
+      check_core_outputs();
+    drive_ingress();
+    drive_readies();
+    if (timer_checks && cycle % 256 == 0)
+      if (!model.check_due())
+        bench.fail("dlv_valid", model.why);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream protocol assertions
+  // ---------------------------------------------------------------------------
+
+  property held_until_ready(logic valid, logic ready, logic [95:0] data);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !core_checks)
+      (valid === 1'b1 && ready !== 1'b1) |=> (valid === 1'b1 && $stable(data));
+  endproperty
+
+  assert_dlv_hold: assert property (held_until_ready(dlv_valid, dlv_ready, dlv_data));
+  assert_upd_hold: assert property (held_until_ready(upd_valid, upd_ready, {55'b0, upd_data}));
+  assert_rel_hold: assert property (held_until_ready(rel_valid, rel_ready, {64'b0, rel_data}));
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] shadow_prescale;
+  logic [14:0] shadow_duration [8];
+  logic [8:0]  shadow_select;
+
+  function automatic void registers_at_reset();
+    int defaults [8] = '{0, 1, 2, 4, 8, 16, 32, 64};
+    shadow_prescale = 16'd4096;
+    shadow_select   = 9'd0;
+    for (int k = 0; k < 8; k++)
+      shadow_duration[k] = 15'(defaults[k]);
+  endfunction
+
+  function automatic void core_reset_taken();
+    model.core_reset(cycle);
+    accepted_at.delete();
+    registers_at_reset();
+    forget_outputs();
+    clear_holds();
+    reset_between = 1;
+    in_init       = 0;
+  endfunction
+
+  // Asserts rst_n between two clock edges, holds it for the given number of
+  // edges and releases it between edges, like a reset from another domain.
+  task automatic core_reset_begin();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_taken();
+    #0.1;
+    if (core_checks && (in_ready !== 1'b0 || dlv_valid !== 1'b0 || upd_valid !== 1'b0 || rel_valid !== 1'b0))
+      bench.fail("reset", "in_ready or an output valid still high 0.1 ns after rst_n fell");
+    core_checks = 1;
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    model.env.reset(cycle);
+    in_init    = 1;
+    init_start = cycle;
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_begin();
+    repeat (length) @(posedge clk);
+    core_reset_end();
+  endtask
+
+  task automatic wait_init();
+    while (in_init)
+      @(posedge clk);
+  endtask
+
+  task automatic ring_reset_begin();
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    ring_checks = 1;
+  endtask
+
+  task automatic ring_reset_end();
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_reset_begin();
+    repeat (length - 1) @(posedge ring_clk);
+    ring_reset_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+
+  ring_frame_t frames [$];
+  ring_frame_t building;
+  longint      ring_sent_cycle;
+  longint      ring_sent_ring;
+  longint      ring_reply_cycle;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_edges++;
+      if (ring_checks && ring_reset_edges > 1 && ring_out_valid !== 1'b0)
+        bench.fail("ring_out_valid", "not low after the first ring_clk edge of a ring reset");
+      building.length = 0;
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_checks && $isunknown(ring_out_valid))
+        bench.fail("ring_out_valid", "X or Z after ring reset");
+      if (ring_checks && ring_out_valid === 1'b0 && ring_out_data !== 8'h00)
+        bench.fail("ring_out_data", $sformatf("%h while ring_out_valid is low", ring_out_data));
+      if (ring_out_valid === 1'b1) begin
+        if ($isunknown(ring_out_data))
+          bench.fail("ring_out_data", "X or Z with ring_out_valid high");
+        if (building.length == 0) begin
+          building.first = 64'(ring_cycle);
+          building.bytes = '0;
+          ring_reply_cycle = cycle;
+        end
+        if (building.length < 16)
+          building.bytes[8 * building.length +: 8] = ring_out_data;
+        if (building.length != 8'hFF)
+          building.length = building.length + 1;
+      end else if (building.length != 0) begin
+        frames.push_back(building);
+        building.length = 0;
+      end
+    end
+  end
+
+  // One ring engine sends every frame, collects the replies and checks them,
+  // so that the many register accesses of a test stay small where they are
+  // called.
+  localparam int JOB_RAW    = 0;
+  localparam int JOB_ACCESS = 1;
+  localparam int JOB_LISTEN = 2;
+
+  int           job_kind;
+  logic [127:0] job_bytes;
+  int           job_count;
+  logic [7:0]   job_command;
+  logic [15:0]  job_address;
+  logic [31:0]  job_data;
+  int           job_limit;
+  bit           job_check;
+  string        job_what;
+  int           jobs_asked;
+  int           jobs_done;
+  bit           job_got;
+  longint       ring_last_edge;
+  logic [7:0]   job_status;
+  logic [31:0]  job_read;
+  ring_frame_t  job_frame;
+
+  task automatic ring_engine_send(logic [127:0] bytes, int count);
+    for (int i = 0; i < count; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = bytes[8 * i +: 8];
+      if (i == 0)
+        ring_sent_ring = ring_cycle + 1;
+      ring_last_edge = ring_cycle + 1;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+    if (count != 0)
+      ring_sent_cycle = cycle;
+  endtask
+
+  task automatic ring_engine_listen(int limit);
+    job_got   = 0;
+    job_frame = '0;
+    for (int i = 0; i < limit && !job_got; i++) begin
+      if (frames.size() != 0) begin
+        job_frame = frames.pop_front();
+        job_got   = 1;
+      end else
+        @(posedge ring_clk);
+    end
+  endtask
+
+  function automatic void ring_engine_decode();
+    job_status = 8'hFF;
+    job_read   = '0;
+    if (!job_got)
+      return;
+    if (job_frame.length != 6 || job_frame.bytes[7:0] != 8'h80) begin
+      bench.fail("ring_out_data", $sformatf("%s: frame of %0d bytes %h is not a response", job_what,
+                                            job_frame.length, job_frame.bytes[63:0]));
+      return;
+    end
+    job_status = job_frame.bytes[15:8];
+    job_read   = {job_frame.bytes[23:16], job_frame.bytes[31:24], job_frame.bytes[39:32], job_frame.bytes[47:40]};
+  endfunction
+
+  function automatic bit per_bearer(logic [15:0] address);
+    return address >= REG_BEARER_CFG && address <= REG_BEARER_FLUSH;
+  endfunction
+
+  function automatic void ring_engine_check();
+    longint took = longint'(job_frame.first) - ring_last_edge;
+    if (!job_got)
+      bench.fail("ring_out_valid", $sformatf("no response to %s", job_what));
+    else if (job_status != STATUS_OK)
+      bench.fail("ring_out_data", $sformatf("%s gave status %h", job_what, job_status));
+    else if (!per_bearer(job_address) && (took < GLOBAL_ACCESS_MIN || took > GLOBAL_ACCESS_MAX))
+      bench.fail("ring_out_valid", $sformatf("%s answered %0d ring_clk cycles after its last byte, %0d or %0d expected",
+                                             job_what, took, GLOBAL_ACCESS_MIN, GLOBAL_ACCESS_MAX));
+    if (job_got && job_status == STATUS_OK && job_command == RING_WRITE) begin
+      if (job_address == REG_TICK_PRESCALE)
+        shadow_prescale = (job_data[15:0] < 16'd4096) ? 16'd4096 : job_data[15:0];
+      if (job_address >= REG_DURATION && job_address < REG_DURATION + 16'd32)
+        shadow_duration[(job_address - REG_DURATION) >> 2] = job_data[14:0];
+      if (job_address == REG_BEARER_SEL)
+        shadow_select = job_data[8:0];
+    end
+  endfunction
+
+  // Bytes change on the falling edge, half a cycle away from the sampling edge.
+  initial begin : ring_engine
+    forever begin
+      @(negedge ring_clk);
+      if (jobs_asked != jobs_done) begin
+        case (job_kind)
+          JOB_RAW:
+            ring_engine_send(job_bytes, job_count);
+          JOB_ACCESS:
+            ring_engine_send(request_bytes(7'd0, job_command, job_address, job_data),
+                             (job_command == RING_WRITE) ? 8 : 4);
+          default:
+            ;
+        endcase
+        ring_engine_listen(job_limit);
+        if (job_kind != JOB_RAW)
+          ring_engine_decode();
+        if (job_check)
+          ring_engine_check();
+        jobs_done++;
+      end
+    end
+  end
+
+  task automatic ring_do(int kind, logic [7:0] command, logic [15:0] address, logic [31:0] data, int limit,
+                         bit check, string what);
+    job_kind    = kind;
+    job_command = command;
+    job_address = address;
+    job_data    = data;
+    job_limit   = limit;
+    job_check   = check;
+    job_what    = what;
+    jobs_asked++;
+    wait (jobs_done == jobs_asked);
+  endtask
+
+  task automatic ring_send(logic [127:0] bytes, int count);
+    job_bytes = bytes;
+    job_count = count;
+    ring_do(JOB_RAW, 8'h00, 16'h0, 32'h0, 0, 0, "frame");
+  endtask
+
+  task automatic ring_wait(int limit, output bit got, output ring_frame_t frame);
+    job_count = 0;
+    ring_do(JOB_RAW, 8'h00, 16'h0, 32'h0, limit, 0, "frame");
+    got   = job_got;
+    frame = job_frame;
+  endtask
+
+  task automatic ring_reply(string what, int limit, output bit got, output logic [7:0] status,
+                            output logic [31:0] data);
+    ring_do(JOB_LISTEN, 8'h00, 16'h0, 32'h0, limit, 0, what);
+    got    = job_got;
+    status = job_status;
+    data   = job_read;
+  endtask
+
+  task automatic ring_request(logic [7:0] command, logic [15:0] address, logic [31:0] data);
+    ring_do(JOB_ACCESS, command, address, data, 0, 0, "request");
+  endtask
+
+  task automatic ring_access(logic [7:0] command, logic [15:0] address, logic [31:0] data,
+                             output bit got, output logic [7:0] status, output logic [31:0] read_data,
+                             input int limit = RING_REPLY_LIMIT);
+    ring_do(JOB_ACCESS, command, address, data, limit, 0, $sformatf("access %h at %h", command, address));
+    got       = job_got;
+    status    = job_status;
+    read_data = job_read;
+  endtask
+
+  task automatic read_reg(logic [15:0] address, output logic [31:0] data, input int limit = RING_REPLY_LIMIT);
+    ring_do(JOB_ACCESS, RING_READ, address, 32'h0, limit, 1, $sformatf("read of %h", address));
+    data = job_read;
+  endtask
+
+  task automatic write_reg(logic [15:0] address, logic [31:0] data, input int limit = RING_REPLY_LIMIT);
+    ring_do(JOB_ACCESS, RING_WRITE, address, data, limit, 1, $sformatf("write of %h", address));
+  endtask
+
+  task automatic expect_reg(logic [15:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== value)
+      bench.fail("ring_out_data", $sformatf("%s at %h: expected %h, got %h", what, address, value, data));
+  endtask
+
+  task automatic write_duration(int k, logic [14:0] value);
+    model.env.duration_lo[k] = (value < shadow_duration[k]) ? int'(value) : int'(shadow_duration[k]);
+    model.env.duration_hi[k] = (value > shadow_duration[k]) ? int'(value) : int'(shadow_duration[k]);
+    write_reg(REG_DURATION + 16'(4 * k), {17'b0, value});
+    model.env.duration_lo[k] = int'(value);
+    model.env.duration_hi[k] = int'(value);
+  endtask
+
+  // The tick is seen somewhere between the request and the response.
+  task automatic calibrate_tick();
+    logic [31:0] data;
+    longint      first = cycle;
+    longint      lo = model.env.tick_lo(cycle) - 1;
+    read_reg(REG_TICK, data);
+    if (longint'(data[15:0]) < lo % 65536 || longint'(data[15:0]) > model.env.tick_hi(cycle) % 65536)
+      bench.fail("ring_out_data", $sformatf("TICK %0d outside %0d..%0d", data[15:0], lo, model.env.tick_hi(cycle)));
+    model.env.calibrate(longint'(data[15:0]), first, cycle, longint'(shadow_prescale));
+  endtask
+
+  // Retries a frame that the ring node dropped while it waited for the core.
+  task automatic read_after_wait(logic [15:0] address, output logic [31:0] data);
+    bit         got = 0;
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 8 && !got; attempt++) begin
+      ring_access(RING_READ, address, 32'h0, got, status, data, 60);
+      if (got && status != STATUS_OK)
+        bench.fail("ring_out_data", $sformatf("read of %h after reset gave status %h", address, status));
+    end
+    if (!got)
+      bench.fail("ring_out_valid", $sformatf("no response to eight reads of %h after reset", address));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Per-bearer registers
+  // ---------------------------------------------------------------------------
+
+  task automatic bearer_quiet(int bearer, int limit = 30000);
+    longint start = cycle;
+    while (!(model.bearer_idle(bearer) && cycle - model.last_op[bearer] > 300 && !bench.offered_to(bearer))) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench.fail("dlv_valid", $sformatf("bearer %0d never went quiet: %s", bearer, model.views[bearer][0].describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic select_bearer(int bearer);
+    if (shadow_select != 9'(bearer))
+      write_reg(REG_BEARER_SEL, bearer);
+  endtask
+
+  task automatic bearer_config(int bearer, bit enable, int limit, int select);
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] word = {22'b0, 3'(select), 6'(limit - 1), enable};
+    bearer_settle(bearer);
+    ring_request(RING_WRITE, REG_BEARER_CFG, word);
+    if (!model.set_config(bearer, word))
+      bench.fail("bench", model.why);
+    ring_reply("BEARER_CFG write", 4000, got, status, data);
+    if (!got || status != STATUS_OK)
+      bench.fail("ring_out_data", $sformatf("BEARER_CFG write of bearer %0d: response %0d status %h", bearer, got, status));
+  endtask
+
+  task automatic bearer_set_rx_deliv(int bearer, logic [31:0] value);
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    int          taken;
+    bearer_settle(bearer);
+    ring_request(RING_WRITE, REG_BEARER_RX_DELIV, value);
+    taken = model.set_rx_deliv(bearer, value);
+    if (taken == 1) begin
+      upd_any[bearer] = 0;
+      dlv_any[bearer] = 0;
+    end
+    ring_reply("BEARER_RX_DELIV write", 4000, got, status, data);
+    if (!got || status != ((taken == 1) ? STATUS_OK : STATUS_BAD_ADDRESS))
+      bench.fail("ring_out_data", $sformatf("BEARER_RX_DELIV write of bearer %0d (taken %0d): response %0d status %h",
+                                      bearer, taken, got, status));
+  endtask
+
+  task automatic bearer_flush(int bearer);
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    bearer_settle(bearer);
+    ring_request(RING_WRITE, REG_BEARER_FLUSH, 32'h1);
+    if (!model.flush(bearer))
+      bench.fail("bench", model.why);
+    ring_reply("BEARER_FLUSH write", 4000, got, status, data);
+    if (!got || status != STATUS_OK)
+      bench.fail("ring_out_data", $sformatf("BEARER_FLUSH of bearer %0d: response %0d status %h", bearer, got, status));
+  endtask
+
+  // A stored PDU has no output, so a bearer can look quiet to the bench while
+  // its inserts still walk or wait behind one another. Its status is polled
+  // until the block shows it idle with the stored count of the model.
+  task automatic bearer_settle(int bearer);
+    logic [31:0] data;
+    bearer_quiet(bearer);
+    select_bearer(bearer);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_reg(REG_BEARER_STATUS, data, 4000);
+      if (data[8] == 1'b0 && model.status_matches(bearer, {24'b0, data[7:0]}))
+        return;
+      clocks(200);
+    end
+  endtask
+
+  // Reads the bearer's three registers and holds them to the model.
+  task automatic bearer_check(int bearer);
+    logic [31:0] data;
+    bearer_settle(bearer);
+    read_reg(REG_BEARER_CFG, data, 4000);
+    if (!model.observe(bearer, "config", data))
+      bench.fail("ring_out_data", model.why);
+    read_reg(REG_BEARER_RX_DELIV, data, 4000);
+    if (!model.observe(bearer, "rx_deliv", data))
+      bench.fail("ring_out_data", model.why);
+    read_reg(REG_BEARER_STATUS, data, 4000);
+    if (data[31:10] != 0 || data[8] != 1'b0)
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of quiet bearer %0d is %h (busy or unused bits set)", bearer, data));
+    if (data[7] != data[9])
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of bearer %0d is %h: armed differs from timer running",
+                                            bearer, data));
+    if (!model.observe(bearer, "status", {24'b0, data[7:0]}))
+      bench.fail("ring_out_data", model.why);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_counter(logic [15:0] address, string name, longint low, longint high);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (longint'(data) < (low % 64'h1_0000_0000) || longint'(data) > (high % 64'h1_0000_0000))
+      bench.fail("ring_out_data", $sformatf("counter %s is %0d, expected %0d..%0d", name, data, low, high));
+  endtask
+
+  // The block must be quiet: every counted event is then known exactly.
+  task automatic check_counters(string when);
+    longint low;
+    longint high;
+    bench.note($sformatf("counters %s: accepted %0d delivered %0d released %0d updates %0d, dropped by resets %0d",
+                   when, n_accepted, n_delivered, n_released, n_updates, model.dropped_by_reset));
+    expect_counter(REG_CNT_ACCEPTED, "CNT_ACCEPTED", n_accepted, n_accepted);
+    expect_counter(REG_CNT_DELIVERED, "CNT_DELIVERED", n_delivered, n_delivered);
+    expect_counter(REG_CNT_RELEASED, "CNT_RELEASED", n_released, n_released);
+    model.counter_range("discarded", low, high);
+    expect_counter(REG_CNT_DISCARDED, "CNT_DISCARDED", low, high);
+    model.counter_range("duplicates", low, high);
+    expect_counter(REG_CNT_DUPLICATES, "CNT_DUPLICATES", low, high);
+    model.counter_range("overflow", low, high);
+    expect_counter(REG_CNT_OVERFLOW, "CNT_OVERFLOW", low, high);
+    model.counter_range("expiries", low, high);
+    expect_counter(REG_CNT_EXPIRIES, "CNT_EXPIRIES", low, high);
+    model.counter_range("delivered", low, high);
+    if (n_delivered < low || n_delivered > high)
+      bench.fail("dlv_valid", $sformatf("%0d deliveries, model expects %0d..%0d", n_delivered, low, high));
+  endtask
+
+  task automatic read_walk_figures(output logic [31:0] search, output logic [31:0] remark);
+    read_reg(REG_MAX_SEARCH, search);
+    read_reg(REG_MAX_REMARK, remark);
+    $display("FIGURE max_search_reads %0d", search);
+    $display("FIGURE max_remark_reads %0d", remark);
+    if (search > 16)
+      bench.fail("ring_out_data", $sformatf("MAX_SEARCH_READS %0d above 16", search));
+    if (remark > 63)
+      bench.fail("ring_out_data", $sformatf("MAX_REMARK_READS %0d above 63", remark));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic generator
+  // ---------------------------------------------------------------------------
+
+  bit gen_on;
+  int gen_rate;
+
+  always @(posedge clk)
+    if (gen_on && bench.offer_q.size() < 2 && (gen_rate >= 100 || bench.random_below(100) < gen_rate))
+      bench.gen_push();
+
+  task automatic finish_schedules();
+    while (bench.open_schedules() != 0) begin
+      while (bench.offer_q.size() >= 2)
+        @(posedge clk);
+      bench.push_open();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_offers(int limit = 200000);
+    longint start = cycle;
+    while (bench.offer_q.size() != 0 || offer_live) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench.fail("in_ready", $sformatf("%0d descriptors still not accepted after %0d cycles", bench.offer_q.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every output that the model expects has been seen.
+  task automatic settle(string what, int limit = 60000);
+    longint start = cycle;
+    wait_offers(limit);
+    while (!(model.all_idle() && cycle - last_transfer > 64)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench.fail("dlv_valid", $sformatf("%s: outputs missing after %0d cycles, %s", what, limit, model.first_waiting()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic all_ready();
+    for (int i = 0; i < 3; i++) begin
+      ready_percent[i] = 100;
+      ready_hold[i]    = 0;
+    end
+  endtask
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_clocks(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Both resets are low from time 0, so that no check of the design's own
+  // runs before the reset has acted on its state.
+  task automatic power_on();
+    logic [31:0] data;
+    bit          skip_reset = $test$plusargs("no_reset");
+    if (skip_reset) begin
+      clocks(30);
+      core_checks = 1;
+      ring_checks = 1;
+      bench.note("resets never asserted: every control output must still be known");
+    end else begin
+      // From a random start the reset synchronizer holds its own value until
+      // the first clk edge has sampled rst_n, so the outputs are judged from
+      // the second edge on.
+      core_reset_taken();
+      ring_checks = 1;
+      @(posedge clk);
+      #0.1;
+      core_checks = 1;
+      clocks(CORE_RESET_MIN + 8);
+      ring_reset_end();
+      core_reset_end();
+      wait_init();
+      bench.note($sformatf("init took %0d cycles", init_end - init_start));
+    end
+    ring_clocks(16);
+    read_after_wait(REG_STATUS, data);
+    if (data !== 32'h3)
+      bench.fail("ring_out_data", $sformatf("STATUS after init is %h, expected 3", data));
+  endtask
+
+  task automatic end_run();
+    settle("end of run");
+    if (frames.size() != 0)
+      bench.fail("ring_out_valid", $sformatf("%0d ring frames nobody asked for", frames.size()));
+    bench.note($sformatf("end: %0d accepted, %0d delivered, %0d released, %0d updates, most open views %0d",
+                   n_accepted, n_delivered, n_released, n_updates, model.most_views));
+    if (bench.errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, bench.errors);
+      $error("%s failed", test_name);
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int          traffic = plusarg_int("cycles", 20000);
+    int          warm    = plusarg_int("warm", 2000);
+    longint      start;
+    logic [31:0] search;
+    logic [31:0] remark;
+
+    power_on();
+    bench.gen_restart();
+    bench.gen_use(0, NUM_BEARERS - 1, 1);
+    bench.gen_shape(16, 5, 7, 0);
+    gen_rate = 100;
+
+    start            = cycle;
+    window_start     = start + warm;
+    window_end       = start + traffic;
+    window_accepted  = 0;
+    window_delivered = 0;
+    gen_on           = 1;
+    clocks(traffic);
+    gen_on = 0;
+    finish_schedules();
+    settle("workload");
+
+    $display("FIGURE accepted_per_kcycle %0d", window_accepted * 1000 / (window_end - window_start));
+    $display("FIGURE delivered_per_kcycle %0d", window_delivered * 1000 / (window_end - window_start));
+    $display("FIGURE cycles %0d", cycle - start);
+    bench.note($sformatf("workload: %0d of %0d PDUs early (%0d per mille), in_ready low %0d cycles",
+                   bench.gen_early, bench.gen_total, bench.gen_early * 1000 / bench.gen_total, ready_low_cycles));
+    read_walk_figures(search, remark);
+    check_counters("after the workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // List order: DR-1, DR-8, SP-1, SR-2 and SR-3
+  // ---------------------------------------------------------------------------
+
+  task automatic test_order();
+    int          fill_order [4][64];
+    longint      middle;
+    logic [31:0] search;
+    logic [31:0] remark;
+    longint      start;
+    longint      taken;
+    int          rate;
+
+    power_on();
+    for (int b = 0; b < NUM_BEARERS; b++)
+      bench.take_base(b);
+
+    bench.note("inserts before the head and in the middle");
+    for (int b = 0; b < 8; b++) begin
+      bench.push_rel(b, 3);
+      bench.push_rel(b, 2);
+      bench.push_rel(b, 1);
+      bench.push_rel(b, 0);
+    end
+    for (int b = 8; b < 16; b++) begin
+      int offsets [7] = '{6, 4, 2, 5, 3, 1, 0};
+      foreach (offsets[i])
+        bench.push_rel(b, offsets[i]);
+    end
+    settle("inserts before the head");
+
+    bench.note("duplicates below and at the limit");
+    for (int b = 16; b < 20; b++) begin
+      bench.push_rel(b, 64);
+      for (int i = 2; i < 64; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 10);
+      bench.push_rel(b, 65);
+      bench.push_rel(b, 20);
+      bench.push_rel(b, 1);
+    end
+    settle("fill to the limit");
+    for (int b = 16; b < 20; b++)
+      bearer_check(b);
+    for (int b = 16; b < 20; b++) begin
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+    end
+    settle("duplicates at the limit");
+
+    bench.note("last-segment changes");
+    for (int b = 20; b < 28; b++) begin
+      int offsets [16] = '{2, 4, 6, 8, 10, 12, 14, 16, 18, 17, 1, 3, 5, 19, 20, 21};
+      bench.take_base(b);
+      foreach (offsets[i])
+        bench.push_rel(b, offsets[i]);
+      for (int i = 22; i < 22 + 2 * (b - 19); i++)
+        bench.push_rel(b, i);
+      bench.push_permutation(b, 23 + 2 * (b - 19), 34 + 2 * (b - 19));
+    end
+    settle("last-segment inserts");
+    for (int b = 20; b < 28; b++) begin
+      bench.push_rel(b, 0);
+      for (int i = 7; i < 16; i += 2)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 22 + 2 * (b - 19));
+    end
+    settle("last-segment runs");
+
+    bench.note("fill to 64 by sorted inserts, with appends and runs on other bearers");
+    // The four fills go round robin, so that their walks overlap, and every
+    // round carries one append race (SR-3) among them.
+    for (int i = 0; i < 64; i++)
+      fill_order[0][i] = (i == 0) ? 64 : i;
+    for (int i = 0; i < 64; i++)
+      fill_order[1][i] = 64 - i;
+    bench.shuffle_offsets(fill_order[2], 1);
+    bench.shuffle_offsets(fill_order[3], 1);
+    for (int i = 0; i < 64; i++)
+      if (fill_order[3][i] == 64) begin
+        fill_order[3][i] = fill_order[3][0];
+        fill_order[3][0] = 64;
+      end
+    for (int b = 64; b < 128; b++)
+      bench.push_rel(b, 1);
+    for (int round = 0; round < 64; round++) begin
+      for (int k = 0; k < 4; k++)
+        bench.push_rel(28 + k, fill_order[k][round]);
+      if (round < 32) begin
+        bench.push_rel(64 + round, 2);
+        bench.push_rel(64 + round, 0);
+      end else if (round < 48) begin
+        int b = 96 + 2 * ((round - 32) / 2);
+        if (round % 2 == 0) begin
+          bench.push_rel(b, 2);
+          bench.push_rel(b + 1, 2);
+        end else begin
+          bench.push_rel(b, 0);
+          bench.push_rel(b + 1, 0);
+        end
+      end else if (round % 4 == 3) begin
+        int b = 112 + 4 * ((round - 48) / 4);
+        bench.push_rel(b, 2);
+        bench.push_rel(b + 1, 2);
+        bench.push_rel(b, 0);
+        bench.push_rel(b + 2, 2);
+        bench.push_rel(b + 1, 0);
+        bench.push_rel(b + 3, 2);
+        bench.push_rel(b + 2, 0);
+        bench.push_rel(b + 3, 0);
+      end
+    end
+    settle("sorted fills and the append race");
+    for (int b = 28; b < 32; b++)
+      bearer_check(b);
+    read_walk_figures(search, remark);
+    if (search < 7)
+      bench.fail("ring_out_data", $sformatf("MAX_SEARCH_READS %0d after inserts at 63 stored, at least 7 skip hops are needed",
+                                      search));
+    for (int b = 28; b < 32; b++)
+      bench.push_rel(b, 0);
+    settle("runs of 64");
+
+    bench.note("gap filling at full rate: COUNTs n+16..n+19 early, then n..n+15");
+    for (int b = 256; b < NUM_BEARERS; b++)
+      bench.take_base(b);
+    for (int round = 0; round < 20; round++)
+      for (int b = 256; b < NUM_BEARERS; b++)
+        bench.push_rel(b, (round < 4) ? 16 + round : round - 4);
+    // The rate is taken over the in-order part, where each PDU of a gap but
+    // the last would start an empty run without head_count_lo.
+    start = cycle;
+    taken = n_accepted;
+    while (n_accepted < taken + 4 * 256)
+      clocks(1);
+    middle = cycle;
+    wait_offers();
+    rate = int'(longint'(16 * 256) * 1000 / (cycle - middle));
+    bench.note($sformatf("gap filling: %0d cycles for the early part, %0d for the gaps", middle - start, cycle - middle));
+    $display("FIGURE gap_fill_accepted_per_kcycle %0d", rate);
+    if (rate < 800)
+      bench.fail("in_ready", $sformatf("gap filling accepted %0d per 1,000 cycles, below 800", rate));
+    settle("gap filling");
+
+    check_counters("after the list tests");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // State pipeline: DR-2, DR-6 and SR-4
+  // ---------------------------------------------------------------------------
+
+  task automatic test_pipeline();
+    int pairs [8][2] = '{'{0, 1}, '{1, 0}, '{0, 2}, '{2, 1}, '{0, 0}, '{1, 1}, '{1, 2}, '{2, 0}};
+    int triples [6][3] = '{'{0, 1, 2}, '{2, 1, 0}, '{1, 0, 2}, '{2, 0, 1}, '{1, 2, 0}, '{0, 2, 1}};
+    int bearer = 0;
+
+    power_on();
+    bench.gen_restart();
+    bench.filler_next = 0;
+
+    bench.note("same-bearer operations one to four cycles apart");
+    for (int apart = 1; apart <= 4; apart++) begin
+      foreach (pairs[p]) begin
+        bench.take_base(bearer);
+        bench.push_rel(bearer, pairs[p][0]);
+        for (int i = 1; i < apart; i++)
+          bench.push_filler();
+        bench.push_rel(bearer, pairs[p][1]);
+        bearer++;
+      end
+      foreach (triples[t]) begin
+        bench.take_base(bearer);
+        for (int k = 0; k < 3; k++) begin
+          bench.push_rel(bearer, triples[t][k]);
+          if (k < 2)
+            for (int i = 1; i < apart; i++)
+              bench.push_filler();
+        end
+        bearer++;
+      end
+    end
+    settle("same-bearer spacing");
+    for (int b = 0; b < bearer; b++) begin
+      bench.take_base(b);
+      if (model.stored_count(b) != 0)
+        bench.push_pdu(b, model.rx_deliv_of(b));
+    end
+    settle("same-bearer spacing cleanup");
+    for (int b = 0; b < bearer; b++)
+      if (model.stored_count(b) != 0)
+        for (int i = 0; i < 4; i++)
+          bench.push_pdu(b, model.rx_deliv_of(b) + i);
+    settle("same-bearer spacing cleanup");
+
+    bench.note("a full bearer: PDUs n and n+1 right behind the store that reaches the limit");
+    for (int s = 0; s < 16; s++) begin
+      int b = 200 + s;
+      bench.take_base(b);
+      for (int i = 2; i < 65; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 66);
+      for (int i = 0; i < s; i++)
+        bench.push_filler();
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+    end
+    settle("full bearer");
+    for (int s = 0; s < 16; s++) begin
+      bench.take_base(200 + s);
+      bench.push_rel(200 + s, 0);
+    end
+    settle("full bearer cleanup");
+
+    bench.note("one busy bearer at full rate");
+    bench.gen_restart();
+    bench.gen_use(5, 5, 1);
+    bench.gen_shape(16, 5, 2, 1);
+    gen_rate = 100;
+    gen_on   = 1;
+    clocks(plusarg_int("busy_cycles", 2500));
+    bench.gen_use(0, 127, 1);
+    clocks(500);
+    gen_on = 0;
+    finish_schedules();
+    settle("busy bearer");
+
+    bench.note("outputs held not ready for long stretches");
+    bench.gen_restart();
+    bench.gen_use(0, 127, 1);
+    bench.gen_shape(16, 5, 3, 1);
+    bench.gen_duplicate_percent = 5;
+    gen_on = 1;
+    for (int port = 0; port < 3; port++) begin
+      ready_low_cycles = 0;
+      ready_hold[port] = 1;
+      clocks(plusarg_int("hold_cycles", 2500));
+      ready_hold[port] = 0;
+      bench.note($sformatf("output %0d held: in_ready low %0d cycles", port, ready_low_cycles));
+      clocks(600);
+    end
+    for (int i = 0; i < 3; i++)
+      ready_percent[i] = 30 + 20 * i;
+    clocks(2500);
+    all_ready();
+    gen_on = 0;
+    bench.gen_duplicate_percent = 0;
+    finish_schedules();
+    settle("held outputs");
+
+    check_counters("after the pipeline tests");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // t-Reordering: DR-4, DR-5 and SR-1
+  // ---------------------------------------------------------------------------
+
+  function automatic bit watched_done(int first, int step);
+    for (int b = first; b < NUM_BEARERS; b += step)
+      if (model.running_of(b) || !model.bearer_idle(b))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_watched(int first, int step, int limit);
+    longint start = cycle;
+    while (bench.offered_in(first, step))
+      clocks(1);
+    while (!watched_done(first, step)) begin
+      clocks(64);
+      if (cycle - start > limit) begin
+        bench.fail("dlv_valid", $sformatf("watched bearers still waiting for expiry after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_expiry();
+    longint start;
+
+    power_on();
+    calibrate_tick();
+    write_duration(7, 15'd3);
+
+    bench.note("expiry of every odd bearer while even bearers run at full rate");
+    bench.gen_restart();
+    bench.gen_use(0, NUM_BEARERS - 1, 2);
+    bench.gen_shape(4, 3, 3, 1);
+    gen_rate = 100;
+    for (int b = 1; b < NUM_BEARERS; b += 2)
+      model.watched[b] = 1;
+    timer_checks = 1;
+    gen_on = 1;
+    for (int b = 1; b < NUM_BEARERS; b += 2) begin
+      bench.take_base(b);
+      bench.push_rel(b, 1 + int'(bench.random_below(3)));
+    end
+    wait_watched(1, 2, 40000);
+    bench.note("second round of odd-bearer gaps at spread start times");
+    for (int i = 0; i < 256; i++) begin
+      int b = 1 + 2 * i;
+      clocks(int'(bench.random_below(32)));
+      bench.take_base(b);
+      bench.push_rel(b, 1 + int'(bench.random_below(3)));
+    end
+    wait_watched(1, 2, 40000);
+    gen_on = 0;
+    finish_schedules();
+    settle("odd-bearer expiries");
+
+    bench.note("duration 0: every timer expires on the next visit of the scan");
+    write_duration(7, 15'd0);
+    bench.gen_restart();
+    bench.gen_use(0, NUM_BEARERS - 1, 2);
+    bench.gen_shape(8, 3, 3, 0);
+    gen_on = 1;
+    // Three gaps a bearer, so that each expiry but the last must restart
+    // the timer and the next one must still come in time.
+    for (int i = 0; i < 64; i++) begin
+      int b = 1 + 8 * i;
+      clocks(int'(bench.random_below(64)));
+      bench.take_base(b);
+      bench.push_rel(b, 2);
+      bench.push_rel(b, 5);
+      bench.push_rel(b, 8);
+    end
+    wait_watched(1, 8, 20000);
+    gen_on = 0;
+    finish_schedules();
+    settle("duration 0");
+    timer_checks = 0;
+    for (int b = 0; b < NUM_BEARERS; b++)
+      model.watched[b] = 0;
+
+    bench.note("one-tick timers on every bearer at full rate: expiries meet release-done");
+    write_duration(7, 15'd1);
+    bench.gen_restart();
+    bench.gen_use(0, NUM_BEARERS - 1, 1);
+    bench.gen_shape(16, 5, 2, 1);
+    gen_on = 1;
+    clocks(plusarg_int("race_cycles", 12000));
+    gen_on = 0;
+    finish_schedules();
+    settle("expiry races");
+
+    // With the traffic stopped no bearer is busy, so every timer left must
+    // now expire within its bound before the counters are read.
+    for (int b = 0; b < NUM_BEARERS; b++)
+      model.watched[b] = 1;
+    timer_checks = 1;
+    wait_watched(0, 1, 4 * 4096 + 4096);
+    settle("expiry races");
+    timer_checks = 0;
+    write_duration(7, 15'd64);
+    check_counters("after the expiry tests");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Discards, the limit and the node pool
+  // ---------------------------------------------------------------------------
+
+  // Fills the pool to exactly its 4,096 nodes over many bearers, offers more
+  // early PDUs, then drains it and stores again.
+  task automatic pool_exhaust(string what);
+    int need;
+    int fill [NUM_BEARERS];
+
+    bench.note(what);
+    settle("before the pool fill");
+    clocks(500);
+    need = POOL_NODES - model.pool_used;
+    for (int b = 0; b < NUM_BEARERS; b++)
+      fill[b] = 0;
+    for (int b = 128; b < 224 && need > 0; b++) begin
+      fill[b] = (need < 52) ? need : 52;
+      need -= fill[b];
+      bench.take_base(b);
+    end
+    for (int i = 0; i < 52; i++)
+      for (int b = 128; b < 224; b++)
+        if (i < fill[b])
+          bench.push_rel(b, 2 + i);
+    settle("pool fill");
+    if (model.pool_used != POOL_NODES)
+      bench.fail("bench", $sformatf("pool fill stored %0d nodes", model.pool_used));
+    for (int b = 240; b < 256; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, 3);
+      bench.push_rel(b, 0);
+    end
+    settle("pool empty");
+    for (int b = 128; b < 224; b++) begin
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+    end
+    settle("pool drain");
+    clocks(500);
+    for (int b = 240; b < 256; b++) begin
+      bench.take_base(b);
+      for (int i = 2; i < 12; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 1);
+      bench.push_rel(b, 0);
+    end
+    settle("pool reuse");
+  endtask
+
+  task automatic test_discard();
+
+    power_on();
+    pool_exhaust("node pool exhaustion on a fresh pool");
+    for (int b = 0; b < NUM_BEARERS; b++)
+      bench.take_base(b);
+
+    bench.note("below RX_DELIV");
+    for (int b = 0; b < 64; b++) begin
+      for (int i = 0; i < 10; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 3);
+      bench.push_rel(b, 9);
+      bench.push_rel(b, 0);
+    end
+    settle("below RX_DELIV");
+
+    bench.note("large RX_DELIV and the window edge");
+    bearer_set_rx_deliv(64, 32'h7FFF_0000);
+    bearer_set_rx_deliv(65, 32'h8000_0005);
+    bearer_set_rx_deliv(66, 32'hC000_0000);
+    for (int b = 64; b < 67; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, -1);
+      bench.push_rel(b, 0);
+      bench.push_rel(b, WINDOW);
+      bench.push_rel(b, WINDOW + 5);
+      bench.push_rel(b, -WINDOW);
+      bench.push_pdu(b, bench.base_of[b] ^ 32'h8000_0000);
+      bench.push_rel(b, WINDOW - 1);
+      bench.push_rel(b, 1);
+    end
+    for (int b = 0; b < 4; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, WINDOW);
+      bench.push_rel(b, WINDOW - 1);
+    end
+    settle("window");
+    for (int b = 64; b < 67; b++)
+      bearer_check(b);
+
+    bench.note("limit reached");
+    for (int b = 68; b < 72; b++) begin
+      bench.take_base(b);
+      for (int i = 1; i <= 64; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 65);
+      bench.push_rel(b, 66);
+      bench.push_rel(b, 100);
+      bench.push_rel(b, 10);
+    end
+    bench.take_base(72);
+    for (int i = 64; i > 0; i--)
+      bench.push_rel(72, i);
+    bench.push_rel(72, 65);
+    settle("limit");
+    for (int b = 68; b < 73; b++)
+      bench.push_rel(b, 0);
+    settle("limit runs");
+
+    bench.note("duplicates of stored PDUs");
+    for (int b = 224; b < 240; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, 5);
+      bench.push_rel(b, 3);
+      bench.push_rel(b, 5);
+      bench.push_rel(b, 3);
+      bench.push_rel(b, 4);
+      bench.push_rel(b, 4);
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+      bench.push_rel(b, 2);
+      bench.push_rel(b, 4);
+    end
+    settle("duplicates");
+
+    bench.note("disabled bearer");
+    bearer_config(241, 0, 64, 7);
+    bench.take_base(241);
+    bench.push_rel(241, 0);
+    bench.push_rel(241, 2);
+    settle("disabled");
+    bearer_check(241);
+    bearer_config(241, 1, 64, 7);
+    bench.push_rel(241, 0);
+    settle("enabled again");
+
+    pool_exhaust("node pool exhaustion again, so that a node lost on the way shows");
+    check_counters("after the discard tests");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers and the ring, in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_status(logic [127:0] bytes, int count, logic [7:0] status, string what);
+    bit          got;
+    logic [7:0]  seen;
+    logic [31:0] data;
+    ring_send(bytes, count);
+    ring_reply(what, RING_REPLY_LIMIT, got, seen, data);
+    if (!got || seen != status)
+      bench.fail("ring_out_data", $sformatf("%s: response %0d status %h, expected %h", what, got, seen, status));
+  endtask
+
+  task automatic expect_forward(logic [127:0] bytes, int count, logic [127:0] out, string what,
+                                inout int delay);
+    bit          got;
+    ring_frame_t frame;
+    longint      sent;
+    ring_send(bytes, count);
+    sent = ring_sent_ring;
+    ring_wait(RING_REPLY_LIMIT, got, frame);
+    if (!got) begin
+      bench.fail("ring_out_valid", {what, ": frame not forwarded"});
+      return;
+    end
+    if (frame.length != count || frame.bytes != out)
+      bench.fail("ring_out_data", $sformatf("%s: forwarded %0d bytes %h, expected %0d bytes %h", what, frame.length,
+                                      frame.bytes, count, out));
+    delay = int'(longint'(frame.first) - sent);
+    if (delay != FORWARD_DELAY)
+      bench.fail("ring_out_data", $sformatf("%s: forwarded %0d ring_clk cycles after it arrived, %0d expected", what,
+                                            delay, FORWARD_DELAY));
+    ring_wait(30, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", $sformatf("%s: a second frame %h followed the forwarded one", what, frame.bytes));
+  endtask
+
+  task automatic test_config();
+    logic [31:0]  data;
+    logic [31:0]  first;
+    logic [31:0]  second;
+    logic [127:0] bytes;
+    int           delay = -1;
+    int           defaults [8] = '{0, 1, 2, 4, 8, 16, 32, 64};
+    longint       low;
+    longint       high;
+
+    power_on();
+
+    bench.note("register values after reset");
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_TICK_PRESCALE, 32'd4096, "TICK_PRESCALE after reset");
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_DURATION + 16'(4 * k), defaults[k], $sformatf("DURATION_%0d after reset", k));
+    expect_reg(REG_BEARER_SEL, 32'd0, "BEARER_SEL after reset");
+    expect_reg(REG_CNT_ACCEPTED, 32'd0, "CNT_ACCEPTED after reset");
+    expect_reg(REG_MAX_SEARCH, 32'd0, "MAX_SEARCH_READS after reset");
+    bearer_check(0);
+    bearer_check(511);
+
+    bench.note("bad addresses, commands and lengths");
+    expect_status(request_bytes(0, RING_READ, 16'h0100, 0), 4, STATUS_BAD_ADDRESS, "read of 0x0100");
+    expect_status(request_bytes(0, RING_READ, 16'h00A4, 0), 4, STATUS_BAD_ADDRESS, "read of 0x00A4");
+    expect_status(request_bytes(0, RING_READ, 16'hFFFC, 0), 4, STATUS_BAD_ADDRESS, "read of 0xFFFC");
+    expect_status(request_bytes(0, RING_READ, 16'h0006, 0), 4, STATUS_BAD_ADDRESS, "read of 0x0006");
+    expect_status(request_bytes(0, RING_WRITE, 16'h0054, 32'h1), 8, STATUS_BAD_ADDRESS, "write of 0x0054");
+    expect_status(request_bytes(0, RING_WRITE, REG_ID, 32'h1), 8, STATUS_BAD_ADDRESS, "write of ID");
+    expect_status(request_bytes(0, RING_WRITE, REG_STATUS, 32'h0), 8, STATUS_BAD_ADDRESS, "write of STATUS");
+    expect_status(request_bytes(0, RING_WRITE, REG_TICK, 32'h5), 8, STATUS_BAD_ADDRESS, "write of TICK");
+    expect_status(request_bytes(0, RING_WRITE, REG_BEARER_STATUS, 32'h0), 8, STATUS_BAD_ADDRESS,
+                  "write of BEARER_STATUS");
+    expect_status(request_bytes(0, RING_WRITE, REG_CNT_ACCEPTED, 32'h7), 8, STATUS_BAD_ADDRESS,
+                  "write of CNT_ACCEPTED");
+    expect_status(request_bytes(0, RING_WRITE, REG_MAX_SEARCH, 32'h7), 8, STATUS_BAD_ADDRESS,
+                  "write of MAX_SEARCH_READS");
+    expect_status(request_bytes(0, RING_READ, REG_BEARER_FLUSH, 0), 4, STATUS_BAD_ADDRESS, "read of BEARER_FLUSH");
+    expect_reg(REG_CNT_ACCEPTED, 32'd0, "CNT_ACCEPTED after a refused write");
+    expect_reg(REG_MAX_SEARCH, 32'd0, "MAX_SEARCH_READS after a refused write");
+    expect_status(request_bytes(0, 8'h00, 16'h0000, 0), 4, STATUS_BAD_FRAME, "command 0x00");
+    expect_status(request_bytes(0, 8'h03, 16'h0000, 0), 4, STATUS_BAD_FRAME, "command 0x03");
+    expect_status(request_bytes(0, 8'h81, 16'h0000, 0), 4, STATUS_BAD_FRAME, "command 0x81");
+    expect_status(request_bytes(0, RING_READ, 16'h0000, 0), 3, STATUS_BAD_FRAME, "read of three bytes");
+    expect_status(request_bytes(0, RING_READ, 16'h0000, 0), 8, STATUS_BAD_FRAME, "read of eight bytes");
+    expect_status(request_bytes(0, RING_WRITE, REG_DURATION + 16'd8, 32'h55), 4, STATUS_BAD_FRAME,
+                  "write without data");
+    expect_status(request_bytes(0, RING_WRITE, REG_DURATION + 16'd8, 32'h55), 7, STATUS_BAD_FRAME,
+                  "write of seven bytes");
+    expect_status(request_bytes(0, RING_WRITE, REG_DURATION + 16'd8, 32'h55), 9, STATUS_BAD_FRAME,
+                  "write of nine bytes");
+    expect_reg(REG_DURATION + 16'd8, 32'd2, "DURATION_2 after refused writes");
+
+    bench.note("frames for other nodes");
+    expect_forward(request_bytes(1, RING_READ, REG_ID, 0), 4, request_bytes(0, RING_READ, REG_ID, 0),
+                   "read with one hop", delay);
+    bytes = request_bytes(3, RING_WRITE, REG_DURATION + 16'd8, 32'h1234);
+    expect_forward(bytes, 8, request_bytes(2, RING_WRITE, REG_DURATION + 16'd8, 32'h1234),
+                   "write with three hops", delay);
+    expect_forward(request_bytes(127, RING_READ, REG_TICK, 0), 4, request_bytes(126, RING_READ, REG_TICK, 0),
+                   "read with 127 hops", delay);
+    bytes = 128'h0000_0000_0000_0000_0000_7856_3412_0080;
+    expect_forward(bytes, 6, bytes, "response from upstream", delay);
+    bytes = 128'h0000_0000_0000_0000_0000_0000_0000_0281;
+    expect_forward(bytes, 2, bytes, "short response from upstream", delay);
+    expect_reg(REG_DURATION + 16'd8, 32'd2, "DURATION_2 after a forwarded write");
+    bench.note($sformatf("ring forwarding delay %0d ring_clk cycles", delay));
+
+    bench.note("global registers in mid-traffic");
+    bench.gen_restart();
+    bench.gen_use(0, 255, 1);
+    bench.gen_shape(16, 5, 7, 1);
+    gen_rate = 100;
+    gen_on   = 1;
+    clocks(1000);
+    for (int k = 0; k < 7; k++) begin
+      write_duration(k, 15'h7FFF);
+      expect_reg(REG_DURATION + 16'(4 * k), 32'h7FFF, $sformatf("DURATION_%0d", k));
+      write_reg(REG_DURATION + 16'(4 * k), 32'hFFFF_0000 | (32'h1111 * (k + 1)));
+      expect_reg(REG_DURATION + 16'(4 * k), (32'h1111 * (k + 1)) & 32'h7FFF, $sformatf("DURATION_%0d masked", k));
+      write_duration(k, 15'(defaults[k]));
+    end
+    write_reg(REG_BEARER_SEL, 32'hFFFF_FFFF);
+    expect_reg(REG_BEARER_SEL, 32'h1FF, "BEARER_SEL masked");
+    write_reg(REG_BEARER_SEL, 32'h0000_0123);
+    expect_reg(REG_BEARER_SEL, 32'h123, "BEARER_SEL");
+    write_reg(REG_TICK_PRESCALE, 32'd100);
+    expect_reg(REG_TICK_PRESCALE, 32'd4096, "TICK_PRESCALE below 4096");
+    write_reg(REG_TICK_PRESCALE, 32'hABCD_5000);
+    expect_reg(REG_TICK_PRESCALE, 32'h5000, "TICK_PRESCALE");
+
+    bench.note("tick rate follows TICK_PRESCALE");
+    write_reg(REG_TICK_PRESCALE, 32'd65535);
+    calibrate_tick();
+    read_reg(REG_TICK, first);
+    clocks(10000);
+    read_reg(REG_TICK, second);
+    if (16'(second - first) > 16'd1)
+      bench.fail("ring_out_data", $sformatf("TICK went from %0d to %0d in 10,000 cycles at TICK_PRESCALE 65535",
+                                      first[15:0], second[15:0]));
+    write_reg(REG_TICK_PRESCALE, 32'd4096);
+    calibrate_tick();
+    read_reg(REG_TICK, first);
+    clocks(10000);
+    read_reg(REG_TICK, second);
+    if (16'(second - first) < 16'd2 || 16'(second - first) > 16'd3)
+      bench.fail("ring_out_data", $sformatf("TICK went from %0d to %0d in 10,000 cycles at TICK_PRESCALE 4096",
+                                      first[15:0], second[15:0]));
+    calibrate_tick();
+
+    bench.note("counters in mid-traffic");
+    low = n_accepted;
+    read_reg(REG_CNT_ACCEPTED, data);
+    if (longint'(data) < low || longint'(data) > n_accepted)
+      bench.fail("ring_out_data", $sformatf("CNT_ACCEPTED %0d in mid-traffic outside %0d..%0d", data, low, n_accepted));
+    low = n_delivered;
+    read_reg(REG_CNT_DELIVERED, data);
+    if (longint'(data) < low || longint'(data) > n_delivered)
+      bench.fail("ring_out_data", $sformatf("CNT_DELIVERED %0d in mid-traffic outside %0d..%0d", data, low, n_delivered));
+
+    bench.note("bearer configuration in mid-traffic");
+    bearer_config(256, 0, 64, 7);
+    bearer_check(256);
+    bench.take_base(256);
+    bench.push_rel(256, 0);
+    bench.push_rel(256, 1);
+    bearer_config(256, 1, 64, 7);
+    bench.push_rel(256, 0);
+    bearer_check(256);
+
+    bearer_config(257, 1, 4, 7);
+    bench.take_base(257);
+    for (int i = 1; i <= 5; i++)
+      bench.push_rel(257, i);
+    bearer_check(257);
+    bench.push_rel(257, 0);
+    bench.push_rel(257, 5);
+    bearer_check(257);
+
+    write_duration(3, 15'd1);
+    bearer_config(258, 1, 64, 3);
+    calibrate_tick();
+    model.watched[258] = 1;
+    timer_checks = 1;
+    bench.take_base(258);
+    bench.push_rel(258, 1);
+    wait_watched(258, NUM_BEARERS, 20000);
+    bearer_check(258);
+
+    bearer_set_rx_deliv(263, 32'h0000_0100);
+    bearer_set_rx_deliv(263, 32'h0000_0080);
+    bench.take_base(263);
+    bench.push_rel(263, 0);
+    bench.push_rel(263, 2);
+    bench.push_rel(263, 1);
+
+    bearer_set_rx_deliv(259, 32'h4000_0000);
+    bearer_check(259);
+    bench.take_base(259);
+    bench.push_rel(259, 0);
+    bench.push_rel(259, -1);
+    bench.push_rel(259, 2);
+    bearer_check(259);
+    bearer_set_rx_deliv(259, 32'h4000_0100);
+
+    bench.take_base(260);
+    bench.push_rel(260, 2);
+    bench.push_rel(260, 3);
+    bearer_set_rx_deliv(260, 32'h0000_1000);
+    bearer_check(260);
+    bench.push_rel(260, 0);
+    bench.push_rel(260, 1);
+
+    bench.take_base(261);
+    for (int i = 2; i < 12; i++)
+      bench.push_rel(261, i);
+    bearer_check(261);
+    bearer_flush(261);
+    bearer_check(261);
+    bench.take_base(261);
+    bench.push_rel(261, 1);
+    bench.push_rel(261, 0);
+    bench.push_rel(261, 2);
+    bearer_flush(262);
+    bearer_check(262);
+
+    gen_on = 0;
+    finish_schedules();
+    settle("configuration");
+    for (int b = 256; b < 264; b++)
+      bearer_check(b);
+    timer_checks = 0;
+    check_counters("after the configuration tests");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+  // ---------------------------------------------------------------------------
+
+  task automatic restart_traffic(int first, int last);
+    if (offer_live)
+      bench.offer_q = bench.offer_q[0:0];
+    else
+      bench.offer_q.delete();
+    bench.gen_restart();
+    bench.gen_use(first, last, 1);
+    bench.gen_shape(16, 5, 7, 1);
+    gen_rate = 100;
+  endtask
+
+  task automatic test_core_reset();
+    int          delay;
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    longint      first_ready;
+
+    power_on();
+    write_reg(REG_TICK_PRESCALE, 32'd5000);
+    write_duration(2, 15'd9);
+
+    bench.note("core reset of minimum length in mid-traffic, descriptor held through it");
+    restart_traffic(0, NUM_BEARERS - 1);
+    for (int i = 0; i < 3; i++)
+      ready_percent[i] = 70;
+    gen_on = 1;
+    clocks(3000);
+    gen_on = 0;
+    core_reset_begin();
+    restart_traffic(0, NUM_BEARERS - 1);
+    if (bench.offer_q.size() == 0)
+      bench.push_pdu(3, 0);
+    repeat (CORE_RESET_MIN) @(posedge clk);
+    core_reset_end();
+    wait_init();
+    first_ready = init_end;
+    clocks(1);
+    if (n_accepted != 1)
+      bench.fail("in_ready", $sformatf("the held descriptor was not taken in the first cycle in_ready was high (%0d taken)",
+                                 n_accepted));
+    all_ready();
+    ring_clocks(16);
+    expect_reg(REG_TICK_PRESCALE, 32'd4096, "TICK_PRESCALE after core reset");
+    expect_reg(REG_DURATION + 16'd8, 32'd2, "DURATION_2 after core reset");
+    settle("after a core reset");
+    check_counters("after the first core reset");
+
+    bench.note("ring accesses during a core reset and its init");
+    gen_on = 1;
+    clocks(500);
+    select_bearer(77);
+    ring_request(RING_READ, REG_BEARER_CFG, 0);
+    clocks(int'(bench.random_below(40)));
+    gen_on = 0;
+    core_reset(CORE_RESET_MIN);
+    restart_traffic(0, NUM_BEARERS - 1);
+    ring_reply("read cut by a core reset", RING_REPLY_LIMIT, got, status, data);
+    if (!got || (status != STATUS_ABORTED && !(status == STATUS_OK && data == 32'h0000_03FF)))
+      bench.fail("ring_out_data", $sformatf("read cut by a core reset: response %0d status %h data %h", got, status, data));
+    ring_access(RING_READ, REG_ID, 0, got, status, data);
+    if (!got || status != STATUS_ABORTED)
+      bench.fail("ring_out_data", $sformatf("read during init: response %0d status %h, expected 02", got, status));
+    wait_init();
+    ring_clocks(16);
+    expect_reg(REG_ID, ID_VALUE, "ID after init");
+    core_reset_begin();
+    ring_access(RING_READ, REG_ID, 0, got, status, data);
+    if (!got || status != STATUS_ABORTED)
+      bench.fail("ring_out_data", $sformatf("read during core reset: response %0d status %h, expected 02", got, status));
+    expect_forward(request_bytes(2, RING_READ, REG_ID, 0), 4, request_bytes(1, RING_READ, REG_ID, 0),
+                   "read with two hops during a core reset", delay);
+    core_reset_end();
+    wait_init();
+    ring_clocks(16);
+    expect_reg(REG_STATUS, 32'h3, "STATUS after init");
+
+    bench.note("core reset with outputs held and PDUs stored");
+    restart_traffic(0, NUM_BEARERS - 1);
+    gen_on = 1;
+    clocks(1500);
+    ready_hold[0] = 1;
+    clocks(600);
+    core_reset(100);
+    gen_on = 0;
+    restart_traffic(0, NUM_BEARERS - 1);
+    all_ready();
+    wait_init();
+    bench.note($sformatf("%0d handles dropped by resets so far", model.dropped_by_reset));
+    gen_on = 1;
+    clocks(2000);
+    gen_on = 0;
+    finish_schedules();
+    settle("after a reset with outputs held");
+
+    bench.note("first-cycle access after a quiet minimum reset");
+    core_reset_begin();
+    bench.push_pdu(7, 0);
+    bench.push_pdu(7, 2);
+    bench.push_pdu(7, 1);
+    repeat (CORE_RESET_MIN) @(posedge clk);
+    core_reset_end();
+    wait_init();
+    ring_clocks(16);
+    settle("first-cycle access");
+    check_counters("after the core resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring reset alone, held accesses: DR-7, SP-2 and SP-6
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ring_reset();
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    ring_frame_t frame;
+    longint      accepted_before;
+    int          first_edges [3] = '{1, RING_FIRST_TAKEN - 1, RING_FIRST_TAKEN};
+
+    power_on();
+    write_reg(REG_TICK_PRESCALE, 32'd5000);
+    write_duration(4, 15'h0123);
+
+    bench.note("ring resets of minimum length in mid-traffic, frames from the first edge after each");
+    restart_traffic(0, 255);
+    gen_on = 1;
+    clocks(1000);
+    accepted_before = n_accepted;
+    foreach (first_edges[i]) begin
+      ring_reset(RING_RESET_MIN);
+      ring_clocks(first_edges[i] - 1);
+      ring_access(RING_READ, REG_TICK_PRESCALE, 0, got, status, data, 60);
+      if (first_edges[i] < RING_FIRST_TAKEN && got)
+        bench.fail("ring_out_valid", $sformatf("frame starting on edge %0d after ring_rst_n rose was answered",
+                                               first_edges[i]));
+      if (first_edges[i] >= RING_FIRST_TAKEN && (!got || status != STATUS_OK || data != 32'd5000))
+        bench.fail("ring_out_data", $sformatf("frame starting on edge %0d after ring_rst_n rose: response %0d status %h data %0d",
+                                              first_edges[i], got, status, data));
+    end
+    expect_reg(REG_TICK_PRESCALE, 32'd5000, "TICK_PRESCALE after ring resets");
+    read_reg(REG_CNT_ACCEPTED, data);
+    if (longint'(data) < accepted_before)
+      bench.fail("ring_out_data", $sformatf("CNT_ACCEPTED %0d fell below %0d across a ring reset", data, accepted_before));
+
+    bench.note("ring reset while a request is sent, and while a response is sent");
+    fork
+      ring_request(RING_WRITE, REG_DURATION + 16'd16, 32'h0777);
+      begin
+        ring_clocks(4);
+        ring_reset(RING_RESET_MIN);
+      end
+    join
+    read_after_wait(REG_DURATION + 16'd16, data);
+    if (data != 32'h0123)
+      bench.fail("ring_out_data", $sformatf("DURATION_4 is %h after a cut write frame, expected 0123", data));
+    fork
+      ring_request(RING_READ, REG_ID, 0);
+      begin
+        while (ring_out_valid !== 1'b1)
+          @(posedge ring_clk);
+        ring_clocks(2);
+        ring_reset(RING_RESET_MIN);
+      end
+    join
+    ring_clocks(4);
+    frames.delete();
+    read_after_wait(REG_ID, data);
+    if (data != ID_VALUE)
+      bench.fail("ring_out_data", $sformatf("ID %h after a ring reset during a response", data));
+
+    bench.note("a read of a busy bearer, and a write that waits for it (SP-6, SP-2)");
+    gen_on = 0;
+    wait_offers();
+    bench.take_base(301);
+    for (int i = 1; i <= 60; i++)
+      bench.push_rel(301, i);
+    settle("bearer with 60 stored");
+    bearer_check(301);
+    select_bearer(301);
+    bench.push_rel(301, 0);
+    ready_hold[0] = 1;
+    clocks(300);
+    ring_access(RING_READ, REG_BEARER_STATUS, 0, got, status, data, 200);
+    if (!got || status != STATUS_OK || data[8] !== 1'b1 || data[6:0] != 7'd60)
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of a bearer busy with a held run of 60: response %0d status %h data %h, expected busy and 60 stored",
+                                            got, status, data));
+    ring_request(RING_WRITE, REG_BEARER_CFG, 32'h0000_03FF);
+    ring_wait(80, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", "BEARER_CFG write answered while its bearer was busy behind dlv_ready");
+    ready_hold[0] = 0;
+    ring_reply("BEARER_CFG write after the run", 2000, got, status, data);
+    if (!got || status != STATUS_OK)
+      bench.fail("ring_out_data", $sformatf("BEARER_CFG write held behind a busy bearer: response %0d status %h, expected 00",
+                                            got, status));
+    settle("held write");
+
+    bench.note("ring reset during an access held by the core (DR-7)");
+    wait_offers();
+    bench.take_base(300);
+    for (int i = 1; i <= 60; i++)
+      bench.push_rel(300, i);
+    settle("bearer with 60 stored");
+    bearer_check(300);
+    select_bearer(300);
+    gen_on = 1;
+    clocks(200);
+    // The run of 60 deliveries cannot finish while dlv_ready is low, so the
+    // bearer stays busy and the write below waits inside the core.
+    bench.push_rel(300, 0);
+    ready_hold[0] = 1;
+    clocks(300);
+    ring_request(RING_WRITE, REG_BEARER_CFG, 32'h0000_03FF);
+    ring_wait(80, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", "BEARER_CFG write answered while its bearer was busy behind dlv_ready");
+    ring_reset(RING_RESET_MIN);
+    ring_clocks(8);
+    ring_request(RING_WRITE, REG_DURATION + 16'd16, 32'h0456);
+    ring_wait(100, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", $sformatf("frame %h answered while the core still held the old access", frame.bytes));
+    ready_hold[0] = 0;
+    clocks(600);
+    ring_wait(40, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", $sformatf("response %h of the access from before the ring reset came out", frame.bytes));
+    read_after_wait(REG_DURATION + 16'd16, data);
+    if (data != 32'h0123)
+      bench.fail("ring_out_data", $sformatf("DURATION_4 is %h, the frame sent during the wait took effect", data));
+    write_reg(REG_DURATION + 16'd16, 32'h0789);
+    expect_reg(REG_DURATION + 16'd16, 32'h0789, "DURATION_4 after the held access");
+    expect_reg(REG_BEARER_SEL, 32'd300, "BEARER_SEL after the held access");
+
+    gen_on = 0;
+    finish_schedules();
+    settle("ring resets");
+    check_counters("after the ring resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Both resets, and resets at each offset of a crossing
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_offsets();
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    ring_frame_t frame;
+    int          core_span;
+    int          ring_span;
+    int          step = plusarg_int("offset_step", 1);
+
+    power_on();
+
+    bench.note("both resets at minimum length together in mid-traffic");
+    restart_traffic(0, NUM_BEARERS - 1);
+    gen_on = 1;
+    clocks(1500);
+    select_bearer(5);
+    ring_request(RING_READ, REG_BEARER_CFG, 0);
+    fork
+      core_reset(CORE_RESET_MIN);
+      ring_reset(RING_RESET_MIN);
+    join
+    gen_on = 0;
+    restart_traffic(0, NUM_BEARERS - 1);
+    frames.delete();
+    clocks(100);
+    ring_request(RING_READ, REG_ID, 0);
+    ring_wait(60, got, frame);
+    if (got)
+      bench.fail("ring_out_valid", "frame answered during init after both resets");
+    wait_init();
+    ring_clocks(16);
+    expect_reg(REG_ID, ID_VALUE, "ID after both resets");
+    gen_on = 1;
+    clocks(1500);
+    gen_on = 0;
+    finish_schedules();
+    settle("after both resets");
+    check_counters("after both resets");
+
+    bench.note("span of a crossing");
+    select_bearer(9);
+    ring_access(RING_READ, REG_BEARER_CFG, 0, got, status, data);
+    core_span = int'(ring_reply_cycle - ring_sent_cycle);
+    ring_span = (core_span * 9 + 49) / 50;
+    bench.note($sformatf("BEARER_CFG read: %0d clk cycles from the last request byte to the response", core_span));
+
+    bench.note("core reset at each clk cycle of a crossing");
+    for (int offset = 0; offset <= core_span + 4; offset += step) begin
+      select_bearer(offset % NUM_BEARERS);
+      ring_request(RING_READ, (offset % 2 == 0) ? REG_BEARER_CFG : REG_DURATION + 16'd28, 0);
+      clocks(offset);
+      core_reset(CORE_RESET_MIN);
+      ring_reply($sformatf("read cut by a core reset %0d cycles in", offset), RING_REPLY_LIMIT, got, status, data);
+      if (!got || !(status == STATUS_ABORTED || (status == STATUS_OK && data == ((offset % 2 == 0) ? 32'h3FF : 32'd64))))
+        bench.fail("ring_out_data", $sformatf("read cut by a core reset %0d cycles in: response %0d status %h data %h",
+                                        offset, got, status, data));
+      wait_init();
+      ring_clocks(16);
+      expect_reg(REG_ID, ID_VALUE, $sformatf("ID after a core reset %0d cycles into a read", offset));
+    end
+
+    bench.note("ring reset at each ring_clk cycle of a crossing");
+    for (int offset = 0; offset <= ring_span + 3; offset++) begin
+      logic [31:0] value = 32'h0100 + offset;
+      logic [31:0] old;
+      read_reg(REG_DURATION + 16'd20, old);
+      ring_request(RING_WRITE, REG_DURATION + 16'd20, value);
+      ring_clocks(offset);
+      ring_reset(RING_RESET_MIN);
+      frames.delete();
+      read_after_wait(REG_DURATION + 16'd20, data);
+      if (data != old && data != value)
+        bench.fail("ring_out_data", $sformatf("DURATION_5 %h after a ring reset %0d cycles into a write of %h (was %h)",
+                                        data, offset, value, old));
+      write_reg(REG_DURATION + 16'd20, 32'h0200 + offset);
+      expect_reg(REG_DURATION + 16'd20, 32'h0200 + offset, "DURATION_5 after a ring reset");
+    end
+
+    bench.note("both resets at minimum length, access in the first cycle");
+    fork
+      core_reset(CORE_RESET_MIN);
+      ring_reset(RING_RESET_MIN);
+      begin
+        #(period_ns + 0.1);
+        bench.push_pdu(11, 0);
+      end
+    join
+    wait_init();
+    ring_clocks(16);
+    expect_reg(REG_STATUS, 32'h3, "STATUS after both resets");
+    settle("first access after both resets");
+    check_counters("after the offset loops");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random start, and the short four-state check
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random_start();
+    power_on();
+    restart_traffic(0, NUM_BEARERS - 1);
+    gen_on = 1;
+    clocks(plusarg_int("cycles", 3000));
+    gen_on = 0;
+    finish_schedules();
+    settle("random start");
+    check_counters("after a random start");
+  endtask
+
+  task automatic test_xcheck();
+    logic [31:0] data;
+    power_on();
+    for (int b = 0; b < 32; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, 1);
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 0);
+    end
+    settle("four-state check");
+    read_reg(REG_CNT_ACCEPTED, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int watchdog_us;
+    int error_limit;
+
+    rst_n         = $test$plusargs("no_reset");
+    ring_rst_n    = $test$plusargs("no_reset");
+    scan_clk      = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    in_valid      = 1'b0;
+    in_data       = '0;
+    dlv_ready     = 1'b0;
+    upd_ready     = 1'b0;
+    rel_ready     = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // one plusarg a statement: two calls in one expression share their locals
+    seed        = plusarg_int("seed", 1);
+    watchdog_us = plusarg_int("watchdog_us", 400);
+    error_limit = plusarg_int("max_errors", 5);
+    model       = new();
+    bench       = new(test_name, seed, error_limit, model);
+
+    cycle         = 0;
+    ring_cycle    = 0;
+    offer_live    = 0;
+    core_checks   = 0;
+    ring_checks   = 0;
+    in_init       = 0;
+    init_start    = 0;
+    init_end      = 0;
+    reset_between = 0;
+    ring_reset_edges = 0;
+    timer_checks  = 0;
+    last_transfer = 0;
+    window_start  = 0;
+    window_end    = 0;
+    window_accepted  = 0;
+    window_delivered = 0;
+    ready_low_cycles = 0;
+    stall_start   = 0;
+    stall_seen    = 0;
+    gen_on        = 0;
+    gen_rate      = 100;
+    building      = '0;
+    frames.delete();
+    ring_sent_cycle  = 0;
+    ring_sent_ring   = 0;
+    ring_reply_cycle = 0;
+    ring_last_edge   = 0;
+    jobs_asked       = 0;
+    jobs_done        = 0;
+    job_kind         = JOB_RAW;
+    job_count        = 0;
+    job_limit        = 0;
+    job_check        = 0;
+    job_bytes        = '0;
+    job_command      = '0;
+    job_address      = '0;
+    job_data         = '0;
+    clear_holds();
+    forget_outputs();
+    registers_at_reset();
+    all_ready();
+    bench.note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        bench.fail("watchdog", $sformatf("run still going after %0d us", watchdog_us));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":      test_workload();
+      "order":         test_order();
+      "pipeline":      test_pipeline();
+      "expiry":        test_expiry();
+      "discard":       test_discard();
+      "config":        test_config();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "reset_offsets": test_reset_offsets();
+      "random_start":  test_random_start();
+      "xcheck":        test_xcheck();
+      default:         bench.fail("bench", {"unknown test ", test_name});
+    endcase
+    end_run();
+  end
+
+endmodule
