@@ -627,7 +627,7 @@ module state_pipe
 
   always_comb begin
     for (int i = 0; i < 8; i++)
-      rf_ren[i] = s0_issue && (s0_op.bearer[8:7] == 2'(i / 2));
+      rf_ren[i] = s0_issue && !scan_en && (s0_op.bearer[8:7] == 2'(i / 2));
   end
 
   // ---------------------------------------------------------------------------
@@ -1094,7 +1094,7 @@ module state_pipe
 
   always_comb begin
     for (int i = 0; i < 8; i++)
-      rf_wen[i] = clearing || (s3_valid && s3_state_write && (s3_op.bearer[8:7] == 2'(i / 2)));
+      rf_wen[i] = !scan_en && (clearing || (s3_valid && s3_state_write && (s3_op.bearer[8:7] == 2'(i / 2))));
   end
 
   // Timer word

@@ -160,7 +160,8 @@ module timer_scan
     assign s0_here = read_valid && (read_bearer[0] == 1'(m));
     assign scan_go = !init_busy && !s0_here && !expiry_valid[m] && (scan_force[m] || (queue_count == '0));
     assign drain   = !init_busy && !s0_here && !scan_go && (queue_count != '0);
-    assign ce      = init_busy || s0_here || scan_go || drain;
+    // Shift mode holds the macro idle, so scan data never writes a word
+    assign ce      = (init_busy || s0_here || scan_go || drain) && !scan_en;
     assign we      = init_busy || drain;
     assign wdata   = init_busy ? RESET_WORD : queue_word[0];
 
