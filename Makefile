@@ -19,10 +19,10 @@ all: test
 # Tool rules and stage rules
 # ------------------------------------------------------------------------------
 
--include tools/tools.mk
--include tools/flow.mk
--include tb/tb.mk
--include model/model.mk
+include tools/tools.mk
+include tools/flow.mk
+include tb/tb.mk
+include model/model.mk
 
 # ------------------------------------------------------------------------------
 # Checks that need only the sources

@@ -66,7 +66,7 @@ $(TB_BUILD)/xbar/bench: $(TB_BUILD)/xbar.f tb/xbar_tb.sv
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: tb-verilator tb-poppy tb-xbar tb-xcheck
+.PHONY: tb-verilator tb-four-state tb-xbar tb-xcheck
 
 tb-verilator: $(TB_BUILD)/verilator/bench
 	@rm -f $(TB_BUILD)/verilator.failed
@@ -75,22 +75,22 @@ tb-verilator: $(TB_BUILD)/verilator/bench
 	  $(call tb_verdict,$(TB_BUILD)/verilator.$(run).log,$(run),$(TB_BUILD)/verilator.failed,$$rc);)
 	@test ! -s $(TB_BUILD)/verilator.failed
 
-tb-poppy: $(TB_BUILD)/pdcp.f
-	@rm -f $(TB_BUILD)/poppy.failed
+tb-four-state: $(TB_BUILD)/pdcp.f
+	@rm -f $(TB_BUILD)/four_state.failed
 	@$(foreach run,$(filter-out random_start,$(TB_RUNS)), \
-	  $(call sim_run,$(TB_BUILD)/pdcp.f,pdcp_tb,1,$(TB_ARGS_$(run)) $(TB_PERIOD)) > $(TB_BUILD)/poppy.$(run).log 2>&1; rc=$$?; \
-	  $(call tb_verdict,$(TB_BUILD)/poppy.$(run).log,$(run),$(TB_BUILD)/poppy.failed,$$rc);)
+	  $(call sim_run,$(TB_BUILD)/pdcp.f,pdcp_tb,1,$(TB_ARGS_$(run)) $(TB_PERIOD)) > $(TB_BUILD)/four_state.$(run).log 2>&1; rc=$$?; \
+	  $(call tb_verdict,$(TB_BUILD)/four_state.$(run).log,$(run),$(TB_BUILD)/four_state.failed,$$rc);)
 	@$(call sim_run_random,$(TB_BUILD)/pdcp.f,pdcp_tb,10,$(TB_ARGS_random_start) $(TB_PERIOD)) \
-	  > $(TB_BUILD)/poppy.random_start.log 2>&1; rc=$$?; \
-	  $(call tb_verdict,$(TB_BUILD)/poppy.random_start.log,random_start,$(TB_BUILD)/poppy.failed,$$rc)
-	@test ! -s $(TB_BUILD)/poppy.failed
+	  > $(TB_BUILD)/four_state.random_start.log 2>&1; rc=$$?; \
+	  $(call tb_verdict,$(TB_BUILD)/four_state.random_start.log,random_start,$(TB_BUILD)/four_state.failed,$$rc)
+	@test ! -s $(TB_BUILD)/four_state.failed
 
 tb-xbar: $(TB_BUILD)/xbar/bench
 	@rm -f $(TB_BUILD)/xbar.failed
 	@$(TB_BUILD)/xbar/bench +seed=1 > $(TB_BUILD)/xbar.verilator.log 2>&1; rc=$$?; \
 	  $(call tb_verdict,$(TB_BUILD)/xbar.verilator.log,xbar-verilator,$(TB_BUILD)/xbar.failed,$$rc)
-	@$(call sim_run,$(TB_BUILD)/xbar.f,xbar_tb,1,+seed=1) > $(TB_BUILD)/xbar.poppy.log 2>&1; rc=$$?; \
-	  $(call tb_verdict,$(TB_BUILD)/xbar.poppy.log,xbar-poppy,$(TB_BUILD)/xbar.failed,$$rc)
+	@$(call sim_run,$(TB_BUILD)/xbar.f,xbar_tb,1,+seed=1) > $(TB_BUILD)/xbar.four_state.log 2>&1; rc=$$?; \
+	  $(call tb_verdict,$(TB_BUILD)/xbar.four_state.log,xbar-four-state,$(TB_BUILD)/xbar.failed,$$rc)
 	@grep '^FIGURE' $(TB_BUILD)/xbar.verilator.log
 	@test ! -s $(TB_BUILD)/xbar.failed
 

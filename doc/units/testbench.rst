@@ -23,7 +23,7 @@ File                     Content
 ``tb/pdcp_tb.sv``        module ``pdcp_tb``: clocks, resets, stream and ring drivers, checks
 ``tb/xbar_tb.sv``        module ``xbar_tb``: unit bench of ``node_xbar`` with eight ``node_bank``
 ``tb/bench.f``           file list of the top-level bench, after the design's files
-``tb/tb.mk``             make targets ``tb-verilator``, ``tb-poppy``, ``tb-xbar``, ``tb-xcheck``
+``tb/tb.mk``             make targets ``tb-verilator``, ``tb-four-state``, ``tb-xbar``, ``tb-xcheck``
 ======================== ==================================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (0.9 ns by default) and
@@ -319,7 +319,7 @@ random start state                                     ``random_start``
 
 For ``random_start`` Verilator fills the design's state from random values
 with ``+verilator+rand+reset+2``. The four-state simulator runs it with a
-random two-state start of ``pdcp_rx_reorder``, as ``tb-poppy`` does.
+random two-state start of ``pdcp_rx_reorder``, as ``tb-four-state`` does.
 
 5 Figures
 =========
@@ -393,7 +393,7 @@ they are already defined.
 Target         Runs
 ============== ===================================================================
 tb-verilator   every run of section 4 in Verilator, built as the sign-off build
-tb-poppy       every run of section 4 in the four-state simulator
+tb-four-state       every run of section 4 in the four-state simulator
 tb-xbar        ``xbar_tb`` in both simulators, with its figures
 tb-xcheck      the four-state check with reset, and without reset as a failure
 ============== ===================================================================

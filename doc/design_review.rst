@@ -1,0 +1,244 @@
+#####################################################
+Shirebrook-PDCP receive reorder engine: design review
+#####################################################
+
+.. sectnum::
+   :depth: 1
+   :suffix: .
+
+========
+Findings
+========
+
+The plan was reviewed twice before design work, each time by working concrete
+cases through it, and the specification was checked the same way while it was
+written. Each finding below gives the case that fails, its severity, the fix
+that the specification adopts, and the testbench run or layout run that covers
+it.
+
+1. First review
+===============
+
+The following table gives the findings of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Bearer 5 holds 102 at its head. An insert of 101 links a node ahead of
+       the head, but nothing writes the new head into the bearer state, so
+       101 is never delivered and its node leaks. A duplicate found at the
+       limit also leaves ``stored`` one high for good.
+     - high
+     - Walk-done operation through S0, below release-done in priority, which
+       writes head, count and skip fields and clears busy.
+     - ``order``, pipeline model
+   * - DR-2
+     - PDU 100 of bearer 9 issues in cycle 0 and PDU 101 in cycle 3. Both read
+       the old word, so 101 is stored as early and its write puts RX_DELIV
+       back to 100.
+     - high
+     - S4 holds the written state a cycle longer. S1 takes state from S3 or
+       S4 and S2 from S3 on a bearer match.
+     - ``pipeline``, pipeline model
+   * - DR-3
+     - One release run at a time covers a node every six cycles, but the
+       workload needs about 1.1 to 1.3 runs in flight, so delivery falls to
+       about 0.77 a cycle.
+     - high
+     - Four interleaved run contexts.
+     - ``workload``
+   * - DR-4
+     - A timer start in S3 meets an S0 read of the same 1RW timer macro about
+       43% of the time, and at full rate the scan never finds a free cycle.
+     - high
+     - Buffered timer writes that reads search, scan in the cycles S0 leaves
+       free with a forced read when it has waited (extended by SR-5).
+     - ``expiry``
+   * - DR-5
+     - With duration select 0 the sweep passes the word before the timer
+       starts, and an exact-match expiry is lost. An expiry read before a
+       release-done restarts the timer acts on the new timer and releases 102
+       to 104 as below RX_DELIV.
+     - high
+     - Armed bit, expiry at or after the deadline over half the tick range,
+       and the expiry carries its deadline, which S2 checks.
+     - ``expiry``, message and pipeline models
+   * - DR-6
+     - Bearer 5 is busy and a PDU of bearer 5 arrives every cycle. With
+       ``in_ready`` dropped only when the replay queue is full, five accepted
+       PDUs have no entry, and stalling S3 would block the release-done that
+       clears busy.
+     - high
+     - S0 reserves room in every destination of S3, ``in_ready`` falls while
+       the free entries do not cover the PDUs in flight, and done messages
+       have their own entries.
+     - ``pipeline``, pipeline model
+   * - DR-7
+     - A ring reset while the core holds an access (S0 stopped by
+       ``dlv_ready`` low). The ring node's next access takes the old
+       acknowledge as its own, reports success and never runs.
+     - high
+     - Core-ready is synchronized into ``ring_clk``. After its reset the ring
+       node waits for core-ready high and acknowledge low.
+     - ``ring_reset``
+   * - DR-8
+     - Skip marks set on every eighth append drift: 56 appends and seven
+       inserts leave a 15-node segment and a 21-read search, and after a run
+       frees the head's skip node a search reads about 60 nodes.
+     - medium
+     - The head is always a skip node, and a sorted insert moves every later
+       skip mark back by one node.
+     - ``order``
+   * - DR-9
+     - The three COUNTs in full with pointers and bookkeeping need about 143
+       bits of the 128, and offsets put a 32-bit subtract in the S2 loop.
+     - medium
+     - RX_NEXT and RX_REORD as 18-bit offsets from RX_DELIV, with S1 forming
+       the differences so that S2 only selects.
+     - Placed timing of the S2 loop at SS, run record
+   * - DR-10
+     - The tree has 50 macro clock pins, not 42. The kit's fakeram models OR
+       each write into the old word, so a pointer can never be rewritten in
+       simulation.
+     - low
+     - Clock pin count corrected. The project simulates its own models of
+       all three macros.
+     - Clock tree run record, every testbench run
+
+2. Second review
+================
+
+The following table gives the findings of the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The scan raises an expiry with deadline D1. Before it reaches S2, a
+       release-done restarts the timer with deadline D2. The expiry is not
+       taken, but it clears ``armed``, so the new timer never expires and the
+       bearer keeps its stored PDUs for good.
+     - high
+     - ``armed`` is cleared only when the deadline in the word equals the
+       expiry's, otherwise the word is left as it is.
+     - ``expiry``, message model
+   * - SR-2
+     - Every in-order PDU that arrives while the list is not empty starts a
+       run. On the workload 8.5 gap PDUs of every 15 do, each run with its
+       release-done, so the state pipeline carries 1.57 operations for each
+       PDU and the accepted rate stays near 0.64.
+     - high
+     - ``head_count_lo`` in the bearer state. A run is dispatched only when it
+       equals the new RX_DELIV[7:0], and a false match costs an empty run.
+     - ``workload``, ``order``
+   * - SR-3
+     - Two appends of one bearer go to different walkers. The second
+       walker's write of the first node's next pointer reaches the bank
+       before the first walker's write of that node, which then clears the
+       pointer and loses every later node, because busy was cleared when the
+       write left the walker.
+     - high
+     - Every write is acknowledged by its bank. Busy, walk-done, release-done
+       and the reuse of a freed node wait for every acknowledge.
+     - ``order``, pipeline model
+   * - SR-4
+     - Bearer 7 holds ``limit`` PDUs and is busy, so PDU 100 (= RX_DELIV) is
+       parked. Busy clears while PDU 101 is in S2, so 101 passes first, finds
+       the limit and is released as overflow, although in arrival order both
+       would have been delivered.
+     - high
+     - S2 also parks a PDU when an older PDU of its bearer is in the replay
+       queue or in S3 on its way there, and only the oldest entry of a bearer
+       enters S0.
+     - ``pipeline``, pipeline model
+   * - SR-5
+     - S0 reserves the one-entry timer buffer of a macro for every operation
+       that may start a timer, and the buffer frees only after S3 and a free
+       macro cycle, so ingress stays near 0.5 a cycle. The single release-done
+       entry does the same for runs.
+     - high
+     - An eight-entry write queue for each timer macro, searched by reads,
+       and an eight-entry run queue ahead of the release contexts, with
+       entries reserved at S0.
+     - ``workload``, ``expiry``
+
+3. Specification
+================
+
+The following table gives the faults found while the specification was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Bearer 3 holds 64 PDUs with the limit at 64, and PDU 105, already
+       stored, arrives again. S2 sees the limit before any search and
+       releases it as overflow, while the rules asked for a duplicate. The
+       block cannot find a duplicate without allocating a node.
+     - low
+     - The limit and pool checks come first, so such a PDU counts as
+       overflow. Only the counter differs.
+     - ``order``
+   * - SP-2
+     - With core-ready low while any access is in progress, a
+       ``BEARER_CFG`` write issued while ``dlv_ready`` holds S0 lowers
+       core-ready, the ring node answers 0x02 after two ``ring_clk`` cycles,
+       and the write then takes effect anyway.
+     - high
+     - Core-ready falls only for an access whose request has already
+       fallen, which is the case a ring reset leaves behind.
+     - Not yet covered. The ``ring_reset`` run holds a long access but
+       resets the ring during it, so its response is never checked.
+   * - SP-3
+     - A timer stop that leaves ``armed`` set makes every gap end in a stale
+       expiry at its deadline, 0.053 more operations a cycle on the workload,
+       and leaves ``armed`` set in ``BEARER_STATUS`` for a stopped timer.
+     - low
+     - A stop writes the timer word with ``armed`` = 0.
+     - ``config``, whose reads of ``BEARER_STATUS`` hold ``armed`` equal to
+       the running bit
+   * - SP-4
+     - With 11,000 um² of cells the 58% outline rounds to 296.51 um of width,
+       but the U of banks needs 296.64 um, so macro placement finds no room
+       for the north row.
+     - low
+     - The core is at least as wide and high as the U needs, and the
+       utilization falls below 58% where it must.
+     - Not yet covered. The floorplan stage stops with an error below the
+       U's width rather than widening the core.
+   * - SP-5
+     - A ``BEARER_RX_DELIV`` write of a value below RX_DELIV publishes a
+       smaller RX_DELIV, so the bearer's updates cannot all leave in
+       increasing order.
+     - low
+     - Updates increase between such writes. A write publishes its value as
+       it is.
+     - Not yet covered. The ``config`` run writes ``BEARER_RX_DELIV`` only
+       upwards.
+   * - SP-6
+     - Every per-bearer access was to wait while its bearer is busy, so a read
+       of ``BEARER_STATUS`` could never show the busy bit set, and a status
+       poll of a bearer held busy by a stopped output would hang the ring.
+     - low
+     - Reads are answered at once, busy or not. Writes and flushes wait.
+     - Not yet covered. The ``config`` run accesses only quiet bearers.

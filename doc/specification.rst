@@ -1,0 +1,1093 @@
+#####################################################
+Shirebrook-PDCP receive reorder engine: specification
+#####################################################
+
+.. sectnum::
+   :depth: 1
+   :suffix: .
+
+======
+Design
+======
+
+1. Function
+===========
+
+The block ``pdcp_rx_reorder`` restores the order of the PDCP PDUs of 512 data
+radio bearers in the central-unit user plane. The packet engine ahead of it has
+already reconstructed COUNT, deciphered each PDU and checked its integrity, so a
+PDU reaches the block as a 96-bit descriptor holding the bearer, the 32-bit
+COUNT, a buffer handle, the length and seven flag bits. The SoC carries four
+instances, which together serve 2,048 bearers.
+
+A PDU whose COUNT is the next one expected for its bearer, and whose bearer has
+nothing stored, leaves at once on the delivery stream. An early PDU is linked
+into its bearer's list, sorted by COUNT, in a node pool shared by all bearers.
+When the bearer's RX_DELIV advances, or t-Reordering expires, the stored PDUs
+that have become deliverable leave from the head of the list in ascending
+COUNT. Duplicates, PDUs below RX_DELIV and PDUs that cannot be stored return
+their buffer handles to the buffer manager on the release stream. Every change
+of RX_DELIV is published on the update stream, so the packet engine's COUNT
+reconstruction follows the receive window.
+
+The block runs at 1.11 GHz (0.900 ns) in ASAP7 and is implemented flat around
+42 SRAM macros. Its registers are reached through the chip's 8-bit daisy-chained
+register ring on a clock of its own.
+
+2. Data flow
+============
+
+Descriptors enter through the ingress buffer, a skid buffer that also decodes
+the fields and forms COUNT+1. The state pipeline takes one operation a
+cycle. It reads the bearer's state words and timer word, classifies the PDU
+against RX_DELIV and RX_NEXT, writes the new state back and issues the
+outcome, which is one or two of the following:
+
+* a direct delivery into the delivery queue, with an update into the update
+  queue
+* a walk job to one of the walkers, which links a newly allocated node into the
+  bearer's list
+* a release run to the release engine, which delivers the in-order run from the
+  head of the list
+* a handle into the release queue
+* a place in the replay queue, when the bearer's list is busy with an earlier
+  operation
+
+The walkers, the node allocator and the release engine are the masters of the
+node crossbar, which reaches the eight node banks. A walker or the release
+engine ends its job with a message back to the state pipeline, which writes the
+changes to the bearer state as an operation of its own (walk-done or
+release-done) and clears the bearer's busy bit. The timer scan sweeps the timer
+words in the cycles that the state pipeline leaves free and raises expiry
+operations. Register accesses arrive from the ring node through a clock-domain
+crossing and enter the state pipeline as configuration operations wherever they
+touch one bearer.
+
+3. Units
+========
+
+The RTL holds one module a file. The following table lists the units and the
+instance names at the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Instance
+     - Function
+   * - ``ingress_buffer``
+     - ``u_ingress``
+     - Skid buffer, field decode, COUNT+1
+   * - ``state_pipe``
+     - ``u_state``
+     - Five-stage read-modify-write of bearer state, one operation a cycle
+   * - ``replay_queue``
+     - ``u_replay``
+     - 32 PDUs of bearers whose list is busy
+   * - ``timer_scan``
+     - ``u_timer``
+     - Tick prescaler, deadline sweep, expiry operations
+   * - ``walker``
+     - ``g_walker[w].u_walker``
+     - Four interleaved walk contexts, appends and sorted inserts
+   * - ``node_xbar``
+     - ``u_xbar``
+     - NUM_WALKERS+2 masters to eight banks, registered both ways
+   * - ``node_bank``
+     - ``g_bank[b].u_bank``
+     - Round-robin arbiter and four node macros
+   * - ``node_allocator``
+     - ``u_alloc``
+     - Eight free lists, pointer prefetch, pool initialization
+   * - ``release_engine``
+     - ``u_release``
+     - Eight-entry run queue, four interleaved run contexts, node frees
+   * - ``delivery_queue``, ``update_queue``, ``release_queue``
+     - ``u_dlv_q``, ``u_upd_q``, ``u_rel_q``
+     - The three outgoing streams
+   * - ``csr_block``, ``ring_node``, ``cdc_handshake``
+     - ``u_csr``, ``u_ring``, ``u_cdc``
+     - Registers, counters, ring protocol and the crossing to the core
+   * - ``sram_256x64``, ``regfile_128x64``, ``sram_256x32``
+     - ``u_macro`` inside
+     - Wrappers of the kit's macros
+   * - ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+     -
+     - Wrappers of the kit's clock gate, the clock select and the synchronizers
+
+=====
+Sizes
+=====
+
+The block is sized by one parameter, ``NUM_WALKERS``, the number of walkers.
+It is planned at 8 and may lie from 3 to 10. The first synthesis at full size
+sets it to the value whose cell count comes nearest 80,000, and it is fixed at
+RTL freeze. The insert rate scales with it (section `Budgets`_), and the walkers
+and their crossbar ports take most of the area.
+
+The following table gives the fixed sizes.
+
+=========================== ==========
+Item                        Size
+=========================== ==========
+Bearers                     512
+Node pool                   4,096 nodes in 8 banks of 512
+Stored PDUs per bearer      1 to 64 (register ``limit``)
+Receive window              2\ :sup:`17` COUNTs above RX_DELIV
+Replay queue                32 PDUs
+Walk contexts               4 x NUM_WALKERS
+Release run queue           8 runs
+Release contexts            4
+Timer write queues          8 entries for each timer macro
+SRAM macros                 42
+=========================== ==========
+
+The plan split an estimate of 80,000 cells at ``NUM_WALKERS`` = 8 as the
+following table shows. The locked limits allow up to 160,000 cells.
+
+===================================== =========
+Part                                  Cells
+===================================== =========
+Walkers (8)                           36,000
+Crossbar                              18,000
+Bank arbiters and registers           5,000
+State pipeline and queues             14,000
+Allocator, release engine, registers  7,000
+Total                                 80,000
+===================================== =========
+
+The first synthesis at full size gave 75,324 cells at six walkers, 81,723 at
+seven and 87,725 at eight, macros included (chapter Constraints and
+synthesis, section 6.2). A walker with its crossbar port costs about 6,200
+cells, more than the plan's 4,500 for the walker alone, so seven walkers come
+nearest the estimate, with 28 walk contexts.
+
+========================
+Clocks, resets and modes
+========================
+
+1. Clocks
+=========
+
+The block has three clocks, asynchronous to one another. The following table
+lists them.
+
+============ ========== ======= ==================================================
+Clock        Period     Mode    Domain
+============ ========== ======= ==================================================
+``clk``      0.900 ns   func    every unit but the ring node
+``ring_clk`` 5.000 ns   func    ring node and the ring side of the crossing
+``scan_clk`` 10.000 ns  shift   every scan flop, selected at each domain's root
+============ ========== ======= ==================================================
+
+Each domain's root is a ``clock_mux``, which selects ``scan_clk`` when
+``test_mode`` is 1. The select is static in each mode, so the mux need not
+switch without glitches, and ``test_mode`` must change only while both resets
+are asserted. Setup uncertainty is 27 ps and hold uncertainty 10 ps on every
+clock.
+
+2. Resets
+=========
+
+Each domain has its own ``reset_sync``, which asserts at once and releases two
+edges after its pin rises. Every other flop resets synchronously or not at all,
+because the kit's scan flop has no asynchronous reset. The following table
+gives what each reset does when asserted alone, and its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 24
+
+   * - Reset
+     - Effect when asserted alone
+     - Minimum low time
+     - Reason for the minimum
+   * - ``rst_n``
+     - Resets the core domain, including the core side of the crossing, the
+       registers and the counters. ``in_ready`` and every output valid of the
+       core fall at once and stay low through the reset and the init sequence.
+       Stored PDUs are dropped without releasing their handles. The ring node
+       keeps forwarding frames, and every access to this node ends with status
+       0x02 until core-ready is high again.
+     - 24 ``clk`` cycles (21.6 ns)
+     - Every core flop resets on one edge, and the synchronizer holds the
+       domain two edges beyond the release. The length is set by the
+       crossing. Core-ready falls at the first edge, and the ring node sees
+       it through its two-flop synchronizer, ends any access with status
+       0x02 and lowers its request within four ``ring_clk`` cycles (20 ns).
+       With 24 cycles this happens before the core leaves reset, and the
+       core side's wait after the release is a second guard.
+   * - ``ring_rst_n``
+     - Resets the ring node and the ring side of the crossing. The core, its
+       registers and its traffic are untouched. An access that the core has
+       already taken completes in the core and its response is discarded.
+       Frames that arrive during the reset, or while the node then waits for
+       the core, are dropped without a response.
+     - 4 ``ring_clk`` cycles (20 ns)
+     - The request falls at the first edge. Four cycles let the core see the
+       fall through its synchronizer and hold core-ready low for an access it
+       had already taken, before the ring node's synchronizers, reset to "not
+       ready", sample core-ready and acknowledge again. They also give every
+       two-flop stage of the ring side at least two edges in reset.
+
+When both resets are asserted together, each domain behaves as in the table,
+and the ring node leaves its wait only after the core's init sequence ends.
+
+After ``rst_n`` rises, the init engine links the 4,096 nodes into the eight
+free lists and clears every bearer-state word and timer word to the initial
+state of section `Reordering rules`_. It takes about 520 cycles and never more
+than 600. Only then do core-ready and ``in_ready`` rise.
+
+After ``ring_rst_n`` rises, the ring node waits until it samples core-ready
+high and acknowledge low before it forwards or takes another frame. A frame
+whose first byte arrives during the wait is dropped as a whole, including the
+bytes that arrive after the wait ends.
+
+3. Modes
+========
+
+Two modes are signed off. The following table gives the static inputs of each.
+
+========= ============= =========== =========================================================
+Mode      ``test_mode`` ``scan_en`` Notes
+========= ============= =========== =========================================================
+func      0             0           ``clk`` and ``ring_clk`` in their domains
+shift     1             1           ``scan_clk`` everywhere, reset pins drive the domains
+                                    directly, every macro's chip enable held low
+========= ============= =========== =========================================================
+
+In shift mode the reset synchronizers are bypassed, so the tester controls
+reset without the two synchronizer flops, which are the only flops left out of
+the chains.
+
+========
+Memories
+========
+
+1. Macros
+=========
+
+All 42 macros are the kit's and sit behind the project's wrappers. The
+following table gives their use and organization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Node pool, link half
+     - ``fakeram_256x64`` (1RW)
+     - 16
+     - Two in each bank, nodes 0 to 255 and 256 to 511
+   * - Node pool, descriptor half
+     - ``fakeram_256x64`` (1RW)
+     - 16
+     - Two in each bank, addressed as the link half
+   * - Bearer state
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8
+     - Pair p = bearer[8:7], row = bearer[6:0], word 0 in one macro of the pair
+       and word 1 in the other
+   * - Timer and configuration
+     - ``fakeram7_256x32`` (1RW)
+     - 2
+     - Macro bearer[0], address bearer[8:1]
+
+A node pointer is 12 bits, {bank[2:0], index[8:0]}. Index bit 8 selects the
+macro of the half and index[7:0] the word. A bank request reads or writes one
+of the two words of a node, its link word or its descriptor word.
+
+Read data appears after the edge that samples the address and holds until the
+next read. A read and a write of one word in the same cycle returns the old
+word. The kit's models of the two fakeram macros OR a write into the old word,
+and its model of the register file has the wrong ports, so the project
+simulates its own models of all three, with the kit's module and pin names.
+Only a typical Liberty view exists for the macros, so their timing carries a
+10% derate and every figure that rests on it is an estimate.
+
+2. Bearer state
+===============
+
+Each bearer has two 64-bit words. RX_NEXT and RX_REORD are held as offsets
+from RX_DELIV, because the three COUNTs in full with the list pointers would
+need about 143 bits. A PDU more than 2\ :sup:`17` above RX_DELIV is discarded
+(section `Reordering rules`_), so RX_NEXT − RX_DELIV lies from 0 to
+2\ :sup:`17` and needs 18 bits. While the timer runs, RX_REORD − RX_DELIV lies
+from 1 to 2\ :sup:`17`. When RX_DELIV advances by n, both offsets fall by n,
+and ``reord_off`` stops at 0. It has no meaning while the timer is stopped.
+
+The following table gives word 0.
+
+=================== ======== ======================================================
+Field               Bits     Meaning
+=================== ======== ======================================================
+``rx_deliv``        [31:0]   RX_DELIV
+``next_off``        [49:32]  RX_NEXT − RX_DELIV, 0 to 2\ :sup:`17`
+``stored``          [56:50]  PDUs in the list, 0 to 64, 0 means empty
+``timer_running``   [57]     t-Reordering is running
+``last_seg_len_m1`` [60:58]  length of the last segment less one
+``spare``           [63:61]  written as 0
+=================== ======== ======================================================
+
+The following table gives word 1.
+
+=================== ======== ======================================================
+Field               Bits     Meaning
+=================== ======== ======================================================
+``reord_off``       [17:0]   RX_REORD − RX_DELIV, or 0 when that is not positive
+``head``            [29:18]  first node of the list
+``tail``            [41:30]  last node of the list
+``last_skip``       [53:42]  skip node that starts the last segment
+``head_count_lo``   [61:54]  COUNT[7:0] of the head node
+``spare``           [63:62]  written as 0
+=================== ======== ======================================================
+
+The pointers and ``head_count_lo`` have no meaning while ``stored`` is 0. The
+busy bits (one a bearer) are flops in the state pipeline, not part of these
+words, because a walker or the release engine clears them directly.
+
+3. Timer and configuration word
+===============================
+
+The following table gives the 32-bit word of each bearer in the timer macros.
+
+=================== ======== ======================================================
+Field               Bits     Meaning
+=================== ======== ======================================================
+``deadline``        [15:0]   tick at which t-Reordering expires
+``armed``           [16]     the scan raises an expiry for this word
+``enable``          [17]     bearer enabled
+``limit_m1``        [23:18]  reorder limit less one (limit 1 to 64)
+``duration_sel``    [26:24]  index into the duration table
+``spare``           [31:27]  written as 0
+=================== ======== ======================================================
+
+The initial word has ``enable`` = 1, ``limit_m1`` = 63 and ``duration_sel`` = 7,
+with ``armed`` and ``deadline`` at 0.
+
+4. Node words
+=============
+
+The following table gives the link word of a node. A free node uses ``next``
+and ``next_valid`` as its free-list link, and its other fields have no meaning.
+
+=================== ======== ======================================================
+Field               Bits     Meaning
+=================== ======== ======================================================
+``count``           [31:0]   COUNT of the stored PDU
+``next``            [43:32]  next node of the list
+``next_valid``      [44]     ``next`` is valid, 0 at the tail
+``skip``            [56:45]  next skip node of the list
+``skip_valid``      [57]     ``skip`` is valid, 0 in the last segment
+``is_skip``         [58]     this node starts a segment
+``seg_len_m1``      [61:59]  on a skip node, its segment's length less one
+``spare``           [63:62]  written as 0
+=================== ======== ======================================================
+
+The following table gives the descriptor word, which holds every field of the
+descriptor but COUNT.
+
+=================== ======== ======================================================
+Field               Bits     Meaning
+=================== ======== ======================================================
+``bearer``          [8:0]    bearer
+``handle``          [40:9]   buffer handle
+``length``          [56:41]  length
+``flags``           [63:57]  flags
+=================== ======== ======================================================
+
+================
+Reordering rules
+================
+
+1. Rules
+========
+
+Each bearer has RX_DELIV, RX_NEXT and RX_REORD (32-bit COUNTs), the
+t-Reordering running flag, its list of at most ``limit`` stored PDUs and its
+configuration (``enable``, ``limit``, ``duration_sel``). Every compare is
+unsigned over 32 bits. After a core reset every bearer has RX_DELIV = RX_NEXT =
+RX_REORD = 0, an empty list, the timer stopped, ``enable`` = 1, ``limit`` = 64
+and ``duration_sel`` = 7.
+
+The operations of one bearer take effect in the order in which its PDUs were
+accepted. A PDU with COUNT c for bearer b is handled by the first of rules 1
+to 6 that applies, and rules 7 to 10 follow.
+
+1. If the bearer is disabled, the handle is released (counter ``discarded``).
+2. If c < RX_DELIV, the handle is released (``discarded``).
+3. If c − RX_DELIV ≥ 2\ :sup:`17`, the handle is released (``discarded``).
+4. If c is already stored, the handle is released (``duplicates``). Duplicates
+   are found by an insert's search, which runs only once a node is allocated,
+   so rule 6 is tested first. A duplicate that arrives at the limit or with
+   the pool empty is released as overflow.
+5. If c = RX_DELIV, the PDU is delivered. Then every stored PDU with COUNT
+   c+1, c+2 and so on without a gap is delivered in ascending order, and
+   RX_DELIV becomes the first COUNT above c that is not delivered. If
+   c ≥ RX_NEXT, RX_NEXT becomes c+1.
+6. If c > RX_DELIV and ``stored`` = ``limit``, or the node pool has no free
+   node, the handle is released (``overflow``) and no state changes.
+   Otherwise the PDU is stored, and if c ≥ RX_NEXT, RX_NEXT becomes c+1.
+7. After rule 5 or 6, and after an expiry, t-Reordering is updated. If it is
+   running and RX_DELIV ≥ RX_REORD, it stops. If it is then not running and
+   RX_DELIV < RX_NEXT, RX_REORD becomes RX_NEXT and it starts, with the
+   deadline at the current tick plus duration[``duration_sel``].
+8. When t-Reordering expires (section `t-Reordering`_), every stored PDU with
+   COUNT below RX_REORD is delivered in ascending order, then those that
+   follow without a gap from RX_REORD. RX_DELIV becomes the first COUNT at or
+   above RX_REORD that is not delivered, and rule 7 is applied.
+9. Every change of RX_DELIV is published on the update stream as {RX_DELIV,
+   b}, once for each operation that changes it, with the final value of that
+   operation. A write of ``BEARER_RX_DELIV`` publishes the value written, and
+   a flush publishes nothing. Between such writes one bearer's updates leave
+   in increasing order, each after every delivery below the new RX_DELIV has
+   entered the delivery queue.
+10. Within a bearer, deliveries leave in ascending COUNT. Across bearers the
+    order of deliveries, releases and updates is free.
+
+A stored PDU lies between RX_DELIV and RX_NEXT, so only a PDU with
+RX_DELIV < c < RX_NEXT can be a duplicate, and an append (c ≥ RX_NEXT) never
+finds one. A flush releases every stored handle of the bearer, empties its
+list, stops its timer and sets RX_NEXT = RX_DELIV.
+
+Accepted handles equal delivered plus released handles, except across a core
+reset, which drops the stored PDUs. The behaviour is not specified for a bearer
+whose COUNTs come within 2\ :sup:`17` of 2\ :sup:`32`, where the window would
+wrap. The packet engine re-establishes a bearer long before that.
+
+2. Outcome table
+================
+
+Stage S2 classifies every PDU with the differences that S1 has formed. The
+following table gives the outcome of each case, in the order in which S2 tests
+them. Here d = c − RX_DELIV, computed in S1 over 33 bits so that its borrow
+gives c < RX_DELIV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome in S3
+   * - Bearer busy, or an older PDU of the bearer in the replay queue or
+       parking in S3 or S4
+     - The PDU is written to the replay queue. Nothing else changes.
+   * - Bearer disabled, d < 0 or d ≥ 2\ :sup:`17`
+     - Handle to the release queue, ``discarded`` counted.
+   * - d = 0, list empty
+     - Delivery queue. RX_DELIV = c+1, RX_NEXT = max(RX_NEXT, c+1). Update
+       {c+1, b}. t-Reordering rules.
+   * - d = 0, list not empty, ``head_count_lo`` ≠ (c+1)[7:0]
+     - Delivery queue. RX_DELIV = c+1. Update {c+1, b}. t-Reordering rules.
+   * - d = 0, list not empty, ``head_count_lo`` = (c+1)[7:0]
+     - Delivery queue, then an in-order run with expected = c+1. RX_DELIV =
+       c+1 provisionally, busy set, no update. The release-done publishes the
+       final RX_DELIV and applies the t-Reordering rules.
+   * - d > 0, ``stored`` = ``limit`` or pool empty
+     - Handle to the release queue, ``overflow`` counted. No state changes.
+   * - d > 0, c ≥ RX_NEXT
+     - Node allocated, append job to a walker, busy set. RX_NEXT = c+1,
+       ``stored`` + 1, tail and the last-segment fields updated (for an empty
+       list also head, ``last_skip`` and ``head_count_lo``). t-Reordering
+       rules.
+   * - d > 0, c < RX_NEXT
+     - Node allocated, insert job to a walker, busy set, ``stored`` + 1.
+       t-Reordering rules.
+
+A false match of ``head_count_lo`` (the head's COUNT differs from c+1 by a
+multiple of 256) costs an empty run, which delivers nothing and publishes c+1
+at its release-done. On the workload it cannot happen, because the gaps are
+below 256.
+
+The other operations have the following outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operation
+     - Outcome in S3
+   * - Release-done
+     - Writes RX_DELIV (in-order and expiry runs), ``head``,
+       ``head_count_lo``, ``stored``, ``last_skip`` and ``last_seg_len_m1``
+       from the engine's message, publishes the final RX_DELIV, applies the
+       t-Reordering rules and clears busy. After a flush run it writes RX_NEXT
+       = RX_DELIV and ``stored`` = 0, stops the timer and publishes nothing.
+   * - Walk-done
+     - Writes ``head``, ``head_count_lo``, ``last_skip``, ``last_seg_len_m1``
+       and ``stored`` from the walker's message and clears busy. For a
+       duplicate it releases the handle (``duplicates`` counted). The walker
+       has already returned the new node.
+   * - Expiry
+     - See section `t-Reordering`_.
+   * - Configuration
+     - Reads or writes the bearer's configuration, RX_DELIV or status, or
+       starts a flush (section Registers of the Interface document). A write
+       or flush on a busy bearer is answered busy and the register block
+       offers it again.
+
+An append or insert that changes none of ``head``, ``last_skip``,
+``last_seg_len_m1`` and ``stored`` ends by clearing busy without a walk-done.
+
+3. Limit, pool, replay queue and backpressure
+=============================================
+
+The limit is checked against ``stored``, which S3 raises when it dispatches a
+walk, so a walk in flight counts. Lowering the limit below ``stored`` keeps
+the stored PDUs and overflows early PDUs until ``stored`` is below the new
+limit.
+
+The pool is empty when the allocator holds no free node, its prefetched
+pointers included. Nodes freed by a run return to the free lists after their
+last read and their write is acknowledged, so for a short time after a run
+the pool may still report empty. An early PDU that arrives while nodes are on
+their way back may be stored or overflowed, and either is correct. If the
+allocator has free nodes but no prefetched pointer ready, S0 waits.
+
+The replay queue never drops a PDU. Every new PDU reserves an entry at S0,
+so new PDUs stop at S0 when no free entry is left unreserved, the ingress
+buffer fills and ``in_ready`` falls. A replayed PDU keeps its entry until it
+leaves S3 without parking again, and only the oldest entry of a bearer may
+enter S0.
+
+S0 issues an operation only when every queue or unit that its S3 may write has
+room reserved for it: the delivery, update and release queues, the replay
+queue, the run queue, a walker context, a free node pointer and the timer
+write queue of its macro. S3 therefore never stalls. S0 grants the source of
+highest priority whose needs are met, so an operation that cannot reserve
+does not block one of another source that can. When an output stream is held
+not ready, its queue fills, the PDUs wait at S0 and ``in_ready`` falls. Walks
+and runs in flight continue until their own outputs are blocked, and their
+done operations need no room in the delivery queue, so they still pass S0. A
+release-done publishes an update, so a held update stream also holds the
+bearers of finished runs busy. Once every ready is high the block drains.
+
+============
+t-Reordering
+============
+
+1. Tick and durations
+=====================
+
+A 16-bit tick counter advances once every ``TICK_PRESCALE`` clk cycles. The
+register resets to 4,096, and a value below 4,096 reads back and acts as
+4,096. The duration table has eight 15-bit registers in ticks, which reset to
+0, 1, 2, 4, 8, 16, 32 and 64 for selects 0 to 7.
+
+2. Start, stop and expiry
+=========================
+
+S2 applies rule 7 of section `Reordering rules`_ and S3 writes the timer word
+through the write queue. A start writes ``armed`` = 1 and ``deadline`` = tick +
+duration[``duration_sel``], with the tick at the S3 of the operation. A stop
+writes ``armed`` = 0, so a stopped timer raises no expiry. A stop and a start
+in one operation make a single write. For a PDU that dispatches a run, rule 7
+is applied at its release-done, so the timer starts then.
+
+A word is expired when it is armed and (tick − ``deadline``) mod 2\ :sup:`16`
+< 2\ :sup:`15`, that is when the deadline is at or before the tick over half
+the tick range. The scan raises an expiry operation for an expired word,
+carrying the deadline it read. The expiry operation rereads the timer word in
+S0, searching the write queue, and S2 decides as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Bearer busy
+     - Not taken, word unchanged. It stays armed and the next sweep raises it
+       again.
+   * - Word armed, deadline equal to the expiry's, timer running
+     - Taken. ``armed`` is cleared, an expiry run is dispatched with threshold
+       and expected both RX_REORD, and ``expiries`` is counted.
+   * - Word armed, deadline equal to the expiry's, timer stopped
+     - Not taken, ``armed`` cleared.
+   * - Word not armed
+     - Not taken, word unchanged.
+   * - Deadline different from the expiry's
+     - Not taken, word unchanged. The timer was restarted after the scan read
+       the word.
+
+The expiry run delivers every stored PDU with COUNT < RX_REORD in ascending
+order, then those that follow without a gap from RX_REORD. RX_DELIV becomes the
+first COUNT at or above RX_REORD that is not delivered. The release-done
+publishes it once and applies rule 7, so the timer starts again if
+RX_DELIV < RX_NEXT. A running timer always has a stored PDU below RX_REORD, so
+an expiry that is taken always dispatches a run.
+
+3. Timer scan
+=============
+
+Each timer macro has its own scan pointer over its 256 words. A forced scan
+read takes the macro when the scan has had no read for 15 cycles, and S0 then
+holds any operation for that macro. Otherwise S0 reads first, a queued write
+next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
+4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
+read at least once for each tick value. An expiry is taken within 8,192 clk
+cycles after the tick reaches the deadline, unless the bearer is busy then.
+Section Timer scan of chapter State pipeline, timer scan and port queues
+gives the write queues and the expiry registers.
+
+S2 compares deadlines only for equality. That is sound because an expiry
+reaches S2 within 8,192 cycles of the scan read that raised it, far inside
+half the tick range (2\ :sup:`15` ticks of at least 4,096 cycles each), so a
+word whose deadline equals the expiry's belongs to a timer whose deadline has
+been reached.
+
+.. include:: units/state_pipe.rst
+
+==========
+Node lists
+==========
+
+1. Lists and skip pointers
+==========================
+
+Each bearer's stored PDUs form a singly linked list sorted by COUNT, from
+``head`` to ``tail``. The list is cut into segments, and the first node of each
+segment is a skip node, which points to the next skip node. The head is always
+a skip node. Every segment holds one to eight nodes, every segment but the
+first and the last holds exactly eight, and the first can be shorter after a
+run has taken nodes from the head. At 64 stored a list has at most nine
+segments, so an insert's search reads at most nine skip nodes and seven more
+nodes, 16 in all. An insert into a segment with room lengthens it. An insert
+into a full segment moves every later skip mark back by one node in the same
+job, so the full segments keep eight nodes and the last one grows. The reads of
+that re-mark are counted apart from the search.
+
+2. Walks
+========
+
+An append (c ≥ RX_NEXT) writes the new node's link and descriptor words and
+sets ``next`` of the old tail. When the last segment already holds eight
+nodes, the new node starts a segment, and the old ``last_skip`` is given a skip
+pointer to it. S3 has already written ``tail``, ``stored`` and the last-segment
+fields, so an append ends by clearing busy.
+
+An insert (RX_DELIV < c < RX_NEXT) reads from the head. It follows skip
+pointers while the next skip node's COUNT is below c, then next pointers. A
+node with COUNT c ends the search as a duplicate, and the walker returns the
+new node to the allocator. Otherwise the node is linked in, and the later skip
+marks are moved if its segment was full. An insert that lands in a segment
+with room other than the last ends by clearing busy. Every other insert
+changes ``head``, ``last_skip``, ``last_seg_len_m1`` or ``stored`` and ends
+with a walk-done.
+
+Every write is acknowledged by its bank once it is in the macro. A walker
+clears busy or sends its walk-done only after all of its writes are
+acknowledged.
+
+3. Release runs
+===============
+
+The release engine takes runs from its eight-entry queue into four
+interleaved contexts. An in-order run delivers nodes from the head while
+their COUNT equals the expected COUNT, which rises by one with each. An expiry
+run first delivers nodes while their COUNT is below the threshold, then
+continues as an in-order run from the threshold. A flush run releases every
+node's handle. Each node is freed after its last read. The first node not
+taken becomes the new head and is marked as a skip node if it is not one. The
+engine sends release-done only after its deliveries and releases have entered
+their queues and its writes are acknowledged.
+
+4. Bank access
+==============
+
+A master's request reaches data back at the master within six cycles, at
+every bank and from every master, when the bank is free. The crossbar and the
+banks are registered in both directions, and the cycles left over the
+pipeline allow a repeater stage on the longest wires. Requests of one master
+to one bank complete in issue order, and a write's acknowledge returns on the
+same path as read data. The crossbar testbench measures the access at every
+bank from every master.
+
+====================
+Ordering and hazards
+====================
+
+The following table gives the rules that keep each bearer's list and outputs
+consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Statement
+   * - One list operation
+     - A bearer has at most one append, insert or run in flight. S3 sets its
+       busy bit, and the walker, or the S3 of its walk-done or release-done,
+       clears it.
+   * - Parked PDUs
+     - A PDU of a busy bearer is parked in the replay queue. S2 also parks a
+       PDU when an older PDU of its bearer is in the replay queue or parks in
+       S3 or S4, so a new PDU never overtakes a parked one. Only the
+       oldest entry of a bearer may enter S0.
+   * - Forwarding
+     - Back-to-back operations of one bearer take forwarded state and never
+       stall. S1 takes the state of S3 before that of S4 before the macro
+       read, and S2 takes the state of S3, timer word included, whether or not
+       S3 writes, because the state behind a parked PDU or a dropped expiry is
+       the current one.
+   * - Busy in S2
+     - S2 reads the busy bit with the set or clear of the operation in S3
+       applied. A walk that ends without a walk-done clears the bit at a clock
+       edge, so a PDU that is in S2 in that cycle still parks.
+   * - Stale expiry
+     - An expiry clears ``armed`` only if the deadline in the word equals the
+       one it carries, so an expiry read before a restart leaves the restarted
+       timer armed.
+   * - Acknowledged writes
+     - Busy is cleared, and walk-done or release-done is sent, only after every
+       write of the job is acknowledged. A freed node is handed out again only
+       after its free-list write is acknowledged.
+   * - Delivery order
+     - A direct delivery enters the delivery queue in S3, before the run of
+       the same operation is dispatched. The release engine writes the queue
+       below S3 in priority, through the same FIFO, so one bearer's
+       deliveries leave in ascending COUNT.
+   * - Crossbar order
+     - Requests of one master to one bank complete in issue order.
+   * - Frees
+     - A node returns to a free list only after its last read, and the
+       allocator never hands out a node twice.
+   * - Updates
+     - One bearer's updates leave in increasing RX_DELIV between writes of
+       ``BEARER_RX_DELIV``, each after every delivery below the new RX_DELIV
+       has entered the delivery queue.
+   * - Reservation
+     - S0 issues only with room reserved in every destination of S3, so S3
+       never stalls and a done message is never blocked by a PDU.
+
+Across bearers the order of deliveries, releases and updates is free.
+
+.. include:: units/registers.rst
+
+=======
+Budgets
+=======
+
+1. Workload
+===========
+
+The budgets are computed for the sustained workload of the testbench. It
+offers a descriptor in every cycle, each for a bearer picked at random among
+512. Each bearer sends its COUNTs in blocks: 0 to 7 PDUs in order, then 1 to
+5 PDUs sent ahead of a gap of 1 to 16 COUNTs, then the gap in order, each
+figure drawn evenly. A block holds 15 PDUs on average, 3 of them early, so one
+PDU in five is early. The block must accept and deliver 0.8 descriptors a
+cycle on it (800 in 1,000 cycles). At that rate the workload has 0.16 early
+PDUs a cycle, all of them appends, and 0.053 runs a cycle, each started by
+the last PDU of a gap.
+
+2. State pipeline
+=================
+
+The state pipeline takes one operation a cycle. The following table gives its
+load on the workload.
+
+============================= ==================== ================================
+Operation                     Per cycle            Basis
+============================= ==================== ================================
+New PDUs                      0.800                accepted rate
+Release-done                  0.053                one a run
+Walk-done                     0                    appends need none
+Replays                       below 0.01           busy share of a bearer below 1%
+Expiries                      0                    every gap fills in time
+Total                         0.86                 0.14 left for bursts
+============================= ==================== ================================
+
+Without ``head_count_lo`` each of the 8.5 gap PDUs of a block would start a
+run, 1.57 operations for each PDU, which caps the accepted rate near 0.64. If
+a timer stop left the word armed, every gap would also cost a stale expiry,
+0.053 more. Replayed PDUs issue at most once every four cycles, which the
+workload's replays stay far below.
+
+3. Banks
+========
+
+Each bank takes one request a cycle, which reads or writes one word of a
+node. A write of part of a link word is merged in the bank and holds it for
+three cycles. The following table gives the bank cycles on the workload.
+
+=============================== =========== =======================================
+Access                          Per cycle   Basis
+=============================== =========== =======================================
+Allocator                       0.32        a link read to take a node and a
+                                            write to free it
+Appends                         0.86        link and descriptor writes of the new
+                                            node, merged write of the tail's next
+                                            pointer, merged skip pointer on one
+                                            append in eight
+Runs                            0.32        link and descriptor reads of each
+                                            node, no head mark because a run
+                                            mostly empties the list
+Total                           1.50        of 8, about 19% of each bank
+=============================== =========== =======================================
+
+An insert at 64 stored is the worst single job. It reads up to 16 nodes to
+search and up to 63 to re-mark, with about three writes for each of the seven
+skip marks it moves, about 100 accesses in all.
+
+4. Walk and release contexts
+============================
+
+A hop of a walk or run is six cycles, the five of the access and one to
+compute the next address. An append takes about 12 cycles (the tail read,
+then the acknowledged writes), so the workload keeps about 2 of the
+4 x ``NUM_WALKERS`` contexts busy. If every early PDU were a short insert of
+about 30 cycles, 0.16 inserts a cycle would need 4.8 contexts, within the 12
+contexts of the smallest size. At 64 stored an insert takes about 500 cycles,
+so the 28 contexts of seven walkers sustain about 0.056 such inserts a
+cycle.
+
+A run of three nodes reads three nodes, one hop each, in about 20 cycles, so
+0.053 runs a cycle keep about 1.1 of the four release contexts busy. A run
+that leaves nodes behind reads one node more and marks the new head, about 30
+cycles. The eight-entry run queue absorbs bursts of runs.
+
+5. Timer macros
+===============
+
+Each timer macro serves about 0.43 S0 reads a cycle (half of the operations),
+0.053 writes (a start and a stop for each gap, over two macros) and at least
+0.0625 scan reads (256 words in 4,096 cycles), about 0.55 of its cycles in
+all. A forced scan read, which costs S0 a cycle on that macro, needs 15 cycles
+in a row without a free one and hardly ever occurs.
+
+6. Queues
+=========
+
+The delivery queue takes 0.64 direct deliveries and 0.16 run deliveries a
+cycle through one write port, 0.80 in all. The update queue takes about 0.64
+updates a cycle. The release queue takes no handles on the workload.
+
+7. State loop
+=============
+
+The state loop runs from the S3 register through S2's logic back into S3,
+within one cycle. The following table gives its logic budget at the slow
+corner.
+
+========================================== ==========
+Item                                       ps
+========================================== ==========
+Period                                     900
+Setup uncertainty                          −27
+Derate, 5% of the period                   −45
+Flop clock-to-output and setup (scan flop) −115
+Logic and local wires                      713
+========================================== ==========
+
+The loop holds a difference select, an 18-bit compare against ``next_off`` and
+``reord_off``, the t-Reordering rules and the forwarding select, about 20
+gate levels. SLVT cells may be used on it within the SLVT limit.
+
+8. Port paths
+=============
+
+The internal budget of each port path is the period less the 27 ps setup
+uncertainty and the port delay of the locked limits, as derived in chapter
+Constraints and synthesis, section 3. The external delays count from the mean
+clock arrival at the port registers, so the insertion delay of the tree drops
+out. The port registers are kept on short branches of the tree near their
+pins, to stay within the sign-off skew bound of that mean at every corner.
+
+The release outputs have the least, 378 ps. About 100 ps of it go to the
+register's clock-to-output and the output buffer, which leaves about 280 ps
+of wire across the south strip. Minimum external delays are 0, so an input
+path needs at least the hold uncertainty plus the skew of its register against
+the mean.
+
+=========
+Floorplan
+=========
+
+1. Outline
+==========
+
+The core is sized from the synthesized netlist so that the standard cells
+and the macros fill 58% of it, at 1.4:1 with the long edge south. The
+following table gives the macro areas from the kit's abstracts.
+
+======================== ====== ================ ============ ======================
+Macro                    Count  Size (um)        Area (um²)   With 2 um halos (um²)
+======================== ====== ================ ============ ======================
+``fakeram_256x64``       32     16.72 x 42.00    22,471.7     30,499.8
+``fakeregfile_128x64``   8      8.36 x 33.60     2,247.2      3,717.9
+``fakeram7_256x32``      2      8.36 x 42.00     702.2        1,137.1
+Total                    42                      25,421.1     35,354.9
+======================== ====== ================ ============ ======================
+
+The core width is the square root of 1.4 times the core area, rounded up to
+whole sites (0.054 um), and the height is the width over 1.4, rounded up to
+whole rows (0.270 um). The die adds 2.16 um on each side for the pins.
+
+The U of banks sets a floor under the outline. The west column, the north row
+with its 12 um channel and the east column need 6 x 47.44 + 12 = 296.64 um of
+width, and the two banks of a column need 184 um of height above the south
+strip, which may narrow from 28 um to 20 um. The core is at least that wide
+and high, and the utilization falls below 58% where it must. With the plan's
+estimate of 11,000 um² of cells the 58% core would be 296.51 x 211.95 um, just
+too narrow, and it clears the U only above about 11,100 um².
+
+The synthesized netlist at ``NUM_WALKERS`` = 8 has 13,230 um² of cells, which
+gives a core of 305.48 x 218.43 um and a die of 309.80 x 222.75 um. Outside the
+halos the cells then fill about 42% of the core, because the crossbar is bound
+by its wires. The final outline is fixed at RTL freeze from the synthesized
+area and then joins the locked limits.
+
+2. Placement
+============
+
+A bank is a 2 x 2 block of its four macros. The link macros form the west
+column, mirrored (MY), and the descriptor macros the east column in R0, so
+the pin edges of both face a 10 um channel that holds the bank's arbiter and
+registers. With 2 um halos a bank is 47.44 x 92.0 um. Every macro stays
+upright, because its pins are on M4, and sits on the placement grid.
+
+The following table gives the regions of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region
+     - Place
+   * - Banks 0 and 1
+     - West column, above a 28 um strip along the south edge
+   * - Banks 2 to 5
+     - North row, split at the centre by a 12 um channel for ``clk``,
+       ``rst_n`` and the test pins
+   * - Banks 6 and 7
+     - East column, above the same strip
+   * - Bearer-state and timer macros
+     - Five facing pairs in the south-west of the centre, beside the ingress
+       pins
+   * - State pipeline and replay queue
+     - Between those macros and the walkers
+   * - Walkers, crossbar masters, allocator, release engine
+     - Centre
+   * - Output queues
+     - South centre and east, at their pins
+   * - Ring node
+     - South-west strip, at the ring pins
+
+On the layout at eight walkers no bank's channel lies more than 192 um of
+Manhattan distance from the centre of the die, which one registered crossbar
+stage covers in a cycle.
+
+The four streams sit on the south edge in the packet engine's pin order, west
+to east: ingress, update, delivery, release. The ring and ``scan_in`` enter
+on the west edge in the strip below bank 0, and the ring and ``scan_out``
+leave on the east edge below bank 6.
+
+==========
+Clock tree
+==========
+
+The core tree starts at ``clk``, passes the core ``clock_mux`` and drives the
+flops, the clock gates and 50 macro clock pins (one on each fakeram macro and
+a read and a write clock on each register file). Trunk nets use double width
+and spacing. The ring tree is small and local to the ring node. Clock gates
+are ``clock_gate`` wrappers on the kit's ICG cell, one for each group of
+registers with a common enable (queue entries, walker and release contexts),
+with ``scan_en`` as test enable. The clock slew at every register clock pin
+must stay within 60 ps at the typical corner, and the tree is built to meet it
+at the slow corner.
+
+==========
+Power grid
+==========
+
+The grid has rails on M1 and M2 and straps on M5, M6 and M7. The block's
+supply pins are VDD and VSS on M8 and M9, the layers of the chip's grid, and
+signals route on M1 to M7 only. Every macro's M4 supply stripes are crossed
+by M5 straps. Static drop must stay within 3% of the supply on each rail, with
+2.5 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeregfile_128x64`` and
+1.2 mW for each ``fakeram7_256x32``, 106.4 mW of macros in all, and the cells'
+power from the workload's activity. The drop is measured from the block's own
+M8 and M9 pins, so the chip's grid above them takes a share of its own.
+
+====
+Test
+====
+
+Scan covers every flop but the two flops of each reset synchronizer, in eight
+chains balanced within one flop. The flops are replaced by scan flops after
+the floorplan and stitched by location after the first global placement.
+The chains run from ``scan_in`` on the west edge to ``scan_out`` on the east
+edge. The kit's scan flop has only an inverted output, so a chain inverts at
+each flop, and the chain lengths and their parity are reported by the flow.
+``scan_out`` is tied to 0 in the RTL and driven by the chains only after
+stitching.
+
+Every clock gate takes ``scan_en`` as its test enable, so every gated clock
+runs during shift. Standard cells are LVT and SLVT, with SLVT at most 28% of
+the cells, and the flops and clock buffers are LVT.
+
+.. include:: units/floorplan.rst
+
+.. include:: units/constraints.rst
+
+=========================
+Sign-off and verification
+=========================
+
+1. Sign-off
+===========
+
+There is one level, ``pdcp_rx_reorder``, with the modes func and shift, each at
+the kit's SS, TT and FF corners. Setup is checked at SS (0.63 V, 100 C) and
+hold at FF, with parasitics extracted and 5% derate on cells and nets, 10% on
+the macros. The locked limits fix the following targets.
+
+============================================== ======================================
+Limit                                          Value
+============================================== ======================================
+``cells``                                      160,000 (twice the estimate)
+``limits.ir_drop_pct``                         3
+``routing.top_layer``                          M7
+``power.macro_mw.fakeram_256x64``              2.5
+``power.macro_mw.fakeregfile_128x64``          3.0
+``power.macro_mw.fakeram7_256x32``             1.2
+``timing.clock`` ``clk`` (func)                0.900 ns, uncertainty 0.010 / 0.027 ns
+``timing.clock`` ``ring_clk`` (func)           5.000 ns, uncertainty 0.010 / 0.027 ns
+``timing.clock`` ``scan_clk`` (shift)          10.000 ns, uncertainty 0.010 / 0.027 ns
+``timing.port`` ``in_*``                       0 to 0.360 ns in and out
+``timing.port`` ``upd_*``, ``dlv_*``           0 to 0.405 ns in and out
+``timing.port`` ``rel_*``                      0 to 0.495 ns in and out
+``timing.port`` ``ring_in_*``                  0 to 2.500 ns in
+``timing.port`` ``ring_out_*``                 0 to 2.500 ns out
+``goal`` ``bench_accepted_per_kcycle``         at least 800
+``goal`` ``bench_delivered_per_kcycle``        at least 800
+============================================== ======================================
+
+The project's own scripts measure what the sign-off command does not:
+utilization, the SLVT share, clock skew and insertion delay, the bank access at
+every bank, the scan shift through every chain and a four-state reset
+simulation in which no control output is unknown after reset.
+
+2. Verification
+===============
+
+The specification and an untimed reference model come before the RTL. The
+self-checking testbench is written from the specification and the Interface
+document, uses the reference model as its scoreboard, and is described in
+chapter Testbench. Its workload run measures the throughput of chapter
+`Budgets`_ and gives the activity for power. Two Murphi models check the
+message protocol and the state pipeline cycle by cycle at two bearers and a
+few nodes, as chapter Protocol and pipeline models describes with what they
+leave out. The rules those models had to decide are stated in chapters
+Reordering rules, t-Reordering, State pipeline, timer scan and port queues,
+and Ordering and hazards.
+
+.. include:: units/models.rst
+
+.. include:: units/testbench.rst

@@ -1,0 +1,339 @@
+==============================================
+Floorplan, power grid, scan and clock tree
+==============================================
+
+The reorder engine is laid out flat, with its 42 macros placed by script
+around the data flow of the node walk. The walkers and the crossbar sit in
+the centre, the 32 node macros form a U of eight banks around them, and the
+bearer state and timer macros sit in the south-west, next to the ingress pins
+that feed the state pipeline. Every stream port is on the south edge in the
+packet engine's order. The scripts are in ``flow/`` and find every macro by
+its master and the hierarchy of its instance name, so that the floorplan
+follows the netlist as the RTL changes. The figures below are those of the
+synthesized netlist with ``NUM_WALKERS`` = 8 (87,725 cells).
+
+1. Outline
+==========
+
+The core is sized from the synthesized netlist. Standard-cell area plus macro
+area is 58% of the core, and the core is 1.4 times as wide as it is high,
+with the long edge south:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.58}, \qquad
+   W = \sqrt{1.4\,A_{core}}, \qquad H = W / 1.4
+
+W is rounded up to the site width (0.054 um) and H to the row height
+(0.270 um). The die adds a margin of 2.16 um (40 sites, 8 rows) on every
+side, which holds the pins. The following table gives the sizes for this
+netlist. The floorplan stage writes them to its log and to
+``floorplan/floorplan.rpt``, and the outline is fixed at RTL freeze.
+
+===================================== ================
+Quantity                              Value
+===================================== ================
+Standard-cell area of the netlist     13,230 um2
+Macro area (42 macros)                25,421 um2
+Core                                  305.478 x 218.430 um
+Die                                   309.798 x 222.750 um
+Utilization at the floorplan          57.93 %
+===================================== ================
+
+2. Macros
+=========
+
+2.1 Orientation
+---------------
+
+Every signal pin of the three masters lies on the west edge of its LEF view,
+on M4. The script reads that edge from the view and turns a macro with MY
+where its pins must face east. The macros stay upright (R0 or MY), because
+their pins are on M4 and the rows run east to west. Each macro's x lies on the
+site grid (0.054 um) and its y on the M4 track grid (0.048 um), where every
+signal pin of the three masters meets a track, and the macro is locked. Both
+grids are on the manufacturing grid. Locations round up, so that no gap
+between macros comes out below its nominal width.
+
+2.2 Banks
+---------
+
+A bank is a block of two columns of two 256x64 macros. The link macros
+form the west column and are mirrored (MY), and the descriptor macros form
+the east column in R0, so both pin edges face a 10 um channel that holds the
+bank's arbiter and registers. Nodes 0 to 255 are in the lower macro of each
+column. With 2 um halos a bank measures 47.44 x 92.00 um (92.03 um with the
+rounding to tracks).
+
+The eight banks form a U around the centre, as the following table shows.
+Positions are the lower-left corners of the link macros, in microns from
+the die origin.
+
+======= ================================= ==================== ==================
+Bank    Region                            Lower link macro     Upper link macro
+======= ================================= ==================== ==================
+0       west column, above the strip      (4.212, 32.160)      (4.212, 78.192)
+1       west column, north corner         (4.212, 130.608)     (4.212, 176.640)
+2       north row, west                   (53.838, 130.608)    (53.838, 176.640)
+3       north row, west of the channel    (103.464, 130.608)   (103.464, 176.640)
+4       north row, east of the channel    (162.918, 130.608)   (162.918, 176.640)
+5       north row, east                   (212.598, 130.608)   (212.598, 176.640)
+6       east column, north corner         (262.224, 130.608)   (262.224, 176.640)
+7       east column, above the strip      (262.224, 32.160)    (262.224, 78.192)
+======= ================================= ==================== ==================
+
+The columns stand on a south strip of 28 um and reach the north edge of the
+core. Height beyond the two banks opens a channel between them, 6.43 um on
+this netlist. A smaller netlist lowers the core, and the strip then
+gives way down to 20 um before the floorplan stage stops with an error. In
+the north row, banks 3 and 4 flank the 12 um centre channel that brings in
+``clk``, ``rst_n`` and the test pins. Spare width (4.42 um on this netlist)
+is shared out on both sides of banks 2 and 5. The banks' channels lie at most
+192 um of Manhattan distance from the centre of the die (banks 1 and 6).
+
+2.3 Bearer state and timer
+--------------------------
+
+The eight regfiles and the two timer macros form five facing pairs, each with
+a 10 um channel between the two pin edges for its read and write registers.
+A regfile pair holds word 0 (MY, west) and word 1 (R0, east) of the bearers
+of one value of ``bearer[8:7]``. The four regfile pairs form a block of two
+by two, and the timer pair stands east of the lower row, as the following
+table shows.
+
+=================== ============ ==================== ====================
+Pair                Row          West macro (MY)      East macro (R0)
+=================== ============ ==================== ====================
+regfiles 0 and 1    lower        (59.616, 32.160)     (77.976, 32.160)
+regfiles 2 and 3    lower        (94.338, 32.160)     (112.698, 32.160)
+timers 0 and 1      lower        (129.060, 32.160)    (147.420, 32.160)
+regfiles 4 and 5    upper        (59.616, 78.192)     (77.976, 78.192)
+regfiles 6 and 7    upper        (94.338, 78.192)     (112.698, 78.192)
+=================== ============ ==================== ====================
+
+The block stands on the south strip, 8 um east of the west column, and
+above the ingress pins. Footprints of neighbouring pairs are 4 um apart,
+which leaves rows between the macros' backs. The state pipeline and the
+replay queue are placed between this block and the walkers.
+
+3. Channels and halos
+=====================
+
+Every macro has a 2 um halo. The tap step cuts the rows 2 um around each
+macro, and a hard placement blockage covers each halo, so no cell can be
+placed in one. The following table gives the channels that hold logic.
+
+========================= ========== ============ ==================================
+Channel                   Width      Rows         Logic
+========================= ========== ============ ==================================
+bank channel              10 um      6 um         bank arbiter and registers
+state pair channel        10 um      6 um         regfile and timer registers
+centre channel            12 um      12 um        clock, reset and test inputs
+state corridor            8 um       8 um         between the west column and the
+                                                  state block
+south strip               28 um      28 um        ingress, ring node, output queues
+stacked macros            4 um       none         two halos
+========================= ========== ============ ==================================
+
+4. Pins
+=======
+
+Signal pins are on M5 on the south and north edges and on M4 on the west and
+east edges. The four streams share the south edge from 10 um to 10 um short
+of the east corner, each in a span that follows its pin count (1.062 um a
+pin), and each stream's pins are in order: valid, data from bit 0 up, ready.
+The following table gives the sides and spans on this outline.
+
+============================================================= ======= ================== =====
+Ports                                                         Edge    Span (um)          Pins
+============================================================= ======= ================== =====
+``in_valid``, ``in_data``, ``in_ready``                       south   10.00 to 114.03    98
+``upd_valid``, ``upd_data``, ``upd_ready``                    south   114.03 to 159.68   43
+``dlv_valid``, ``dlv_data``, ``dlv_ready``                    south   159.68 to 263.71   98
+``rel_valid``, ``rel_data``, ``rel_ready``                    south   263.71 to 299.80   34
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_in``      west    2.00 to 26.00      19
+``ring_out_*``, ``scan_out``                                  east    2.00 to 26.00      17
+``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``  north   centre, 10 wide    5
+============================================================= ======= ================== =====
+
+Pins keep at least 90% of their span's pitch between them, so the streams'
+wires leave the edge at about the pitch of the bus. Both side spans lie in
+the south strip, where the ring node is placed.
+
+5. Power grid
+=============
+
+The grid has rails on M1 and M2 along the rows, straps on M5 to M7, and
+straps on M8 and M9 that are the block's supply pins for the chip's grid. Every
+strap layer carries VDD and VSS in turn at half its pitch. The following table
+gives the straps.
+
+======= ============ ========= ========= ========= ===================
+Layer   Direction    Width     Pitch     Offset    Tracks taken
+======= ============ ========= ========= ========= ===================
+M1, M2  horizontal   0.018     0.540     rails     rails only
+M5      vertical     0.120     4.32      0.30      11 %
+M6      horizontal   0.288     8.64      0.50      9 %
+M7      vertical     0.544     10.8      1.00      12 %
+M8      horizontal   1.600     21.6      2.00      pins
+M9      vertical     1.600     21.6      4.00      pins
+======= ============ ========= ========= ========= ===================
+
+The macros' supply stripes run east to west on M4 across each macro, every
+0.768 um. The M5 straps run over the macros, and a macro grid drops vias from
+each strap to every stripe that it crosses. At a pitch of 4.32 um with the two
+nets 2.16 um apart, any span of 8.36 um (the narrowest macro) is crossed by at
+least one VDD and one VSS strap, and a 256x64 macro by three or four of each.
+The vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
+and M9 of 0.114 um, because the default arrays break the cut spacing and the
+wire rules there. M8 and M9 get the extraction rules' resistance (8.4e-3 and
+8.9e-3 per um) for the flow's own drop analysis.
+
+At the placement stage the flow's static analysis takes the macro powers of
+the specification's drop analysis (2.5 mW for each 256x64, 3 mW for each
+regfile, 1.2 mW for each timer macro, 106 mW in all) and the estimated cell
+power, 118 mW in all. Fed along the M9 pins at 0.63 V, the worst drop is
+1.77% on VDD and 1.26% on VSS, against the limit of 3% per rail. This is an
+estimate on the typical macro view and default switching activity. The
+sign-off figure comes from the workload's activity on the final layout.
+
+6. Scan
+=======
+
+After the floorplan every functional flop is swapped for the kit's scan flop
+of the same drive (``SDFHx1`` to ``SDFHx3``, LVT), with SE on ``scan_en``.
+The two flops of each reset synchronizer keep their asynchronous cells and
+stay off the chains, because no scan flop has an asynchronous reset. The
+netlist has 20,696 scan flops and four kept flops.
+
+The chains are stitched after a first global placement. The flops are ordered
+along a serpentine of horizontal bands about six flop pitches high, and the
+sequence is cut into eight runs that differ by one flop at most, so each chain
+covers a compact strip of the die. Within a chain the core domain's flops come
+first and the ring domain's last, so that a chain steps between the two clock
+trees once at most, from the later tree to the earlier one, which holds
+without delay cells. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and
+the tie cell of each ``scan_out`` bit is removed. A chain never ends on the
+first stage of a synchronizer, which trades places with its predecessor. The
+scan flop has only an inverted output, so the chains invert. ``scan_en`` gets
+a buffer tree from the repair, with a fanout of 32 at most.
+
+Once the clock tree is built, each chain is stitched again in the same flops
+and domain order, leaf group by leaf group of the tree, the groups in the
+order of their first flop. Neighbours in a chain then share their clock path
+down to the leaf, so the derates no longer open hold misses between them.
+
+7. Placement
+============
+
+The placement stage runs a global placement for the stitch, then a
+timing-driven global placement with the functional constraints, a buffer at
+every switching port, electrical repair, setup repair on the legal placement
+with ideal clocks, and detailed placement. The following table gives the
+results at the SS corner.
+
+================================== ==================
+Figure                             Value
+================================== ==================
+Cells after repair                 98,820
+Cell area (cells and taps)         15,797 and 420 um2
+Utilization (cells, taps, macros)  62.4 %
+Setup WNS / TNS                    +35.2 ps / 0 ps
+Hold WNS, ideal clocks             -16.0 ps
+SLVT share of cells                11.7 %
+Tightest routing area              116 % of easy fill, 0 % of the die over 100 %
+Run time, floorplan to placement   50 s wall on 8 threads, 1.8 GB
+================================== ==================
+
+The worst path of each unit is in ``place/placed.units.rpt``. The worst are
+the state pipeline's deadline sum from the tick counter (+35.2 ps,
+logic-bound), the timer scan (+57.2 ps), the walkers' ``job_ready`` from the
+crossbar's return tag (+66.8 ps) and the release queue's free-space count
+(+66.9 ps). Every unit meets setup, so hold is left to the clock tree stage.
+
+8. Clock tree
+=============
+
+Each clock port gets its own tree below its clock mux: the core tree from
+``clk`` and the ring tree from ``ring_clk``. In shift mode ``scan_clk`` passes
+both muxes and uses the same trees. The trees are built of LVT buffers
+(``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
+of 30 ps and a register clock slew of 50 ps at SS. Clock wires are estimated
+on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
+of 51 ohm/um. The nets that the tree builder marks as trunks (37 on this
+netlist) get a rule of double width and double spacing on M4 to M7.
+
+The 50 macro clock pins (each regfile has a read and a write clock) stay sinks
+of the core tree. The tree builder balances them with the registers: their
+arrivals at SS lie between 358 and 376 ps, against a register mean of 362 ps,
+so none has to be taken off the tree and joined to a leaf afterwards.
+
+Once the tree is built, the chains are stitched again by leaf group (section
+6), and both modes are read afresh, so that the port budgets count from the
+registers' mean clock arrival. Shift mode gets its own scenes at SS and FF, so
+the repair sees the scan paths with the tree that ``scan_clk`` drives. Setup
+and then hold are repaired in all four scenes, with 5 ps of hold margin. The
+following table gives the results.
+
+================================== ==================
+Figure                             Value
+================================== ==================
+Core tree latency and skew         360 to 383 ps, 23 ps (SS)
+Ring tree latency and skew         190 to 194 ps, 4 ps (SS)
+Clock buffers                      2,650 core, 64 ring
+Largest register clock slew        49.8 ps (SS)
+Hold buffers                       3,975
+Setup WNS, func, SS                +21.4 ps
+Hold WNS, func and shift, FF       +5.2 ps
+Utilization                        63 %
+Run time                           75 s wall, 5.0 GB
+================================== ==================
+
+9. Routing
+==========
+
+The route stage reads both modes again, routes globally on M2 to M7 (clocks
+on M4 to M7), repairs setup on the few failing cells and then hold on the
+global routes, and legalizes. Fill and decap cells go into every gap, in the
+flavour of the row's implant, before detailed routing, so that the router's
+wires respect them. Detailed routing stays on M2 to M7, which leaves M8 and
+M9 to the supply pins. The following table gives the results, with the flow's
+own extraction. The signal wire is 1,272 mm long, 129,552 um of it on M7, and
+no signal wire lies above M7.
+
+================================== ==================
+Figure                             Value
+================================== ==================
+Router violations                  0
+Setup WNS, func, SS                +7.5 ps
+Hold WNS, func and shift, FF       +5.1 ps
+Hold buffers added                 4,446
+Utilization (fill excluded)        63.8 %
+Vias                               1,416,868
+Run time                           65 s wall, 5.5 GB
+================================== ==================
+
+The sign-off command's own extraction and timing give +18.2 ps of setup at SS
+and +2.0 ps of hold at FF on this layout, both in the functional mode, and
+pass its slack, electrical, routing, placement, macro and grid checks. The
+closest hold paths run from the banks' request registers into the macros'
+write data.
+
+The final stage writes the routed layout as ``final/final.def``,
+``final/final.odb`` and ``final/final.v``, and KLayout merges the cell GDS into
+``final/final.gds``. The macros have no GDS in the kit and stay empty cells
+there. The whole flow, from the netlist to the GDS, takes about 3.5 minutes.
+
+10. Checks
+==========
+
+``make check-floorplan`` holds the placed layout and the settings to the
+targets of this document: 58% at the floorplan, the 2 um halos with no cell
+inside, upright macros on the grid with their pin edges facing a partner across
+a channel, pin sides and the south order, no signal pin or wire above M7, and
+eight chains, each traced from port to port, balanced within one flop, with
+``scan_en`` buffered. The same script passes on the routed layout.
+``make check-floorplan-fails`` puts the faults of
+``tests/cases/floorplan_faults.tcl`` into a copy of the placed layout (a cell in
+a halo, a macro turned MX, two south pins swapped and one chain cut) and passes
+only if the check rejects it.

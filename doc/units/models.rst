@@ -1,0 +1,342 @@
+============================
+Protocol and pipeline models
+============================
+
+1. Design
+=========
+
+Two Murphi models check the reorder protocol before and beside the RTL. The
+message model (``model/pdcp_protocol.m``) takes each operation of the state
+pipeline as one step and interleaves the messages between the ingress buffer,
+the state pipeline, the walker, the release engine, the timer scan and the
+three output queues in every possible order. The pipeline model
+(``model/state_pipe.m``) runs the state pipeline cycle by cycle, from S0 to
+S4, with its forwarding paths, busy bits, replay queue, done entries,
+reservations and timer word queues. Both are sized at the smallest point at
+which two bearers contend for one node pool, one walker and the output
+queues, and two PDUs of one bearer meet in the pipeline.
+
+Each model carries a reference of the reordering rules of the
+specification. The reference is applied when an operation commits in S3 and
+marks every handle that the rules deliver or release. Each write into an
+output queue is checked against these marks when it happens, so an output
+queue holds only a count. A message that its receiver does not expect in
+its present state is an error.
+
+The models are checked with Rumur. ``make model``, from ``model/model.mk``,
+generates each verifier, compiles it with ``cc -O2
+-mcx16`` and runs it on four threads with a limit of 300 s. A run passes only
+when the verifier exits 0 within the limit and reports no error. ``make
+model-variants`` runs the broken variants of section 6.2, each of which must
+fail with its expected error. Neither target is part of CI.
+
+2. Checked properties
+=====================
+
+The following table gives each property and how the models check it.
+
+=====================  ==========================================================================
+Property               Check
+=====================  ==========================================================================
+one list operation     invariant: a bearer's busy bit is set exactly when one walk job, walk-done,
+                       run job, run or release-done of that bearer exists
+node ownership         invariant: every node is found exactly once in the free list, a walk job,
+                       the node taken by S3, or a bearer's list followed from the head that its
+                       pending operation works on
+data                   a handle leaves only if the reference delivers or releases it, and only
+                       once. A drained state has every accepted handle gone and every node free
+arrival order          assertion: a PDU commits only when no older PDU of its bearer waits
+delivery order         assertion: each delivery is the lowest COUNT pending for its bearer, and the
+                       reference delivers in ascending COUNT
+updates                assertion: increasing, never beyond the reference RX_DELIV, never while a
+                       delivery below the new value is pending
+idle bearer            invariant: a bearer with no list operation and nothing in S3 holds the
+                       reference RX_DELIV, RX_NEXT, RX_REORD, timer state and sorted list, its
+                       ``head_count_lo`` matches the head, and a running timer has its word armed
+                       with the current deadline
+reservations           assertion (pipeline model): every S3 write was reserved in S0, and no queue,
+                       context or entry is written while full
+deadlock               liveness: from every reachable state a drained state can be reached with the
+                       streams ready. The pipeline model also reports every state other than a
+                       drained one in which no rule changes the state
+=====================  ==========================================================================
+
+3. Message model
+================
+
+3.1 Units and messages
+----------------------
+
+The state pipeline takes one operation at a time and performs S0 to S3 in one
+step. The sources are taken in any order, which covers the priority of S0. An
+operation is taken only when every queue or unit that it may write has room.
+The following table gives the units and the messages between them.
+
+==================  ===========================================================================
+Unit                Model
+==================  ===========================================================================
+ingress             any bearer and COUNT for each handle, in handle order, one-entry buffer
+state pipeline      new PDU, replayed PDU, walk-done, release-done, expiry and flush
+walker              two contexts. A walk ends with a busy clear (append, plain insert) or a
+                    walk-done entry (insert before the head, duplicate)
+release engine      run queue of one and one context, one node a step, then a release-done entry
+timer               one word a bearer with armed bit and deadline, one expiry register, scan and
+                    tick
+outputs             delivery, release and update queues of one entry, transfers at any time
+==================  ===========================================================================
+
+3.2 Configurations
+------------------
+
+The message model is run in two configurations. The main one has four
+handles and no flush. The flush configuration has three handles and one flush
+of either bearer at any time, since a fourth handle takes that run past the
+limit.
+
+4. Pipeline model
+=================
+
+4.1 Stages
+----------
+
+A rule of the model is one clock cycle of the pipeline. The following table
+gives what the model does in each stage.
+
+=====  ====================================================================================
+Stage  Model
+=====  ====================================================================================
+S0     highest-priority source that is valid and has all its reservations: release-done,
+       walk-done, expiry, replayed PDU, new PDU. Node pointer reserved for a PDU while one
+       is free beyond those held by S1 and S2. Regfile read and timer word read, the
+       timer word from the newest queued write when there is one
+S1     captures the S3 state, else the S4 state, else the macro read of the bearer
+S2     takes the S3 state when the bearer matches, busy bit with the set or clear of S3,
+       parking, classification, t-Reordering rules, node taken at the edge into S3
+S3     reference commit, regfile write, timer word queued, busy set or clear, replay entry,
+       queue writes, walk job, run job
+S4     written state, kept only when the operation entering S1 has the same bearer
+=====  ====================================================================================
+
+The walker, the release engine, the stream transfers and the tick act at the
+edges between two cycles, in any order and any number of times. The timer
+macro of a bearer serves, in order, the S0 read, the oldest queued write and
+a scan read. A scan read raises an expiry when the word is armed, its deadline
+is reached and the expiry register is empty.
+
+4.2 Reservations
+----------------
+
+The following table gives the destinations that each operation reserves in
+S0 and the depth of each in the model.
+
+===================  =====  ==================================
+Destination          Depth  Reserved by
+===================  =====  ==================================
+delivery queue       2      PDU
+release queue        2      PDU, walk-done
+update queue         2      PDU, release-done
+replay queue         2      new PDU
+walker context       2      PDU
+run queue            2      PDU, expiry
+timer word queue     2      PDU, release-done, expiry
+node pointer         3      PDU, while a node is free
+===================  =====  ==================================
+
+The release engine writes a delivery only into an entry that no reservation
+holds. There are as many walk-done entries as walker contexts, and one
+release-done entry for the one release context.
+
+5. Sizes and abstractions
+=========================
+
+The following table gives the sizes of both models.
+
+=========================  ================  ==============
+Item                       Message model     Pipeline model
+=========================  ================  ==============
+bearers                    2                 2
+nodes                      3                 3
+handles                    4, 3 with flush   3
+COUNT values               0 to 3            0 to 3
+reorder limit              2                 2
+``head_count_lo`` width    1 bit             1 bit
+tick values                2                 2
+durations                  0 and 1 tick      0 and 1 tick
+walker contexts            2                 2
+run queue and contexts     1 and 1           2 and 1
+replay entries             2                 2
+output queue entries       1                 2
+timer word queue entries   none              2 a bearer
+=========================  ================  ==============
+
+``head_count_lo`` holds COUNT mod 2, so a false match and its empty run occur
+at these sizes. The tick has two values and half a range of one. Time moves
+only while an armed word waits for its deadline, and never while a reached
+deadline is still held in a word, the expiry register or an expiry operation.
+This stands for the block's bounds, a sweep within 4,096 cycles and ticks at
+least 4,096 cycles apart. With no deadline left anywhere the tick is set to 0,
+and the data of a handle that has left is dropped, so that states differing
+only in history merge.
+
+6. Results
+==========
+
+6.1 Runs
+--------
+
+The following table gives the runs of ``make model`` on this machine (15
+cores, four threads used).
+
+=====================  ==========  ===========  ===========  ======  ========
+Run                    States      Rules fired  State bits   Time    Result
+=====================  ==========  ===========  ===========  ======  ========
+pdcp_protocol          3,226,212   9,883,479    292          53 s    no error
+pdcp_protocol_flush    691,076     2,034,209    275          8 s     no error
+state_pipe             8,736,010   23,775,102   671          205 s   no error
+=====================  ==========  ===========  ===========  ======  ========
+
+Most of the pipeline model's time goes to the liveness check, which Rumur
+runs on one thread after the search. The pipeline model is therefore the run
+nearest the limit. A fourth handle was not run, since three handles already
+take two thirds of it.
+
+6.2 Broken variants
+-------------------
+
+Each model has switches that restore an earlier rule. The following table
+gives the variants of ``make model-variants``, run on one thread so that the
+first error is always the same one.
+
+========================  ==================================  =========  ===========================================
+Variant                   Change                              States     Error found
+========================  ==================================  =========  ===========================================
+state_pipe_no_s4          no S4 bypass into S1                14,192     handle delivered that the reference does
+                                                                         not deliver
+state_pipe_no_park        a new PDU parks only when busy      106,876    PDUs of one bearer committed out of
+                                                                         arrival order
+state_pipe_any_clear      every expiry clears the armed bit   1,329,170  idle bearer matches the reference
+pdcp_protocol_no_park     a new PDU parks only when busy      2,951      PDUs of one bearer committed out of
+                                                                         arrival order
+pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866  idle bearer matches the reference
+========================  ==================================  =========  ===========================================
+
+A variant of each model in which time never advances, run outside the make
+target on one thread, shows that the drain checks can fail. The pipeline
+model reports a deadlock after 144,173 states and the message model a
+liveness violation after 727,210 states, because a stored PDU then waits for
+an expiry that never comes.
+
+7. Findings
+===========
+
+Each counterexample is written up as a stimulus with its expected outcome in
+``tests/cases``.
+
+1. Replay order (``model_replay_order.txt``). In an early version of the
+   pipeline model the replay queue issued the oldest entry that was not in
+   flight, and a replayed PDU also parked behind a younger PDU that parked in
+   S3. Two copies of COUNT 0 of one bearer then left S3 in the wrong order,
+   and the second was delivered. The park rule of SR-4 alone does not prevent
+   this. Rules 6 and 7 of section 8 do.
+2. Equal deadlines (``model_expiry_equal_deadline.txt``). In an early version
+   of the message model an expiry waited while the two-value tick wrapped, so
+   a stale expiry matched the new deadline of a restarted timer before that
+   deadline was reached. In the block an equal deadline has been reached,
+   because an expiry reaches S2 long before half the tick range (rule 12).
+3. Stale expiry (``model_stale_expiry_restart.txt``). With the earlier rule
+   that every expiry clears the armed bit, an expiry raised during a run reaches
+   S2 just behind the release-done that restarts the timer, clears the new
+   word's armed bit and strands COUNT 3 (SR-1). Both models find it.
+4. S4 bypass (``model_s4_bypass.txt``). Without the S4 bypass a PDU three
+   cycles behind another of its bearer reads the old word, as in DR-2. A
+   second copy of COUNT 0 is delivered twice, and a PDU behind an append sees
+   an empty list, so the appended node leaks.
+5. Park rule (``model_park_behind_replay.txt``). Without the park rule of
+   SR-4 a second copy of COUNT 0 passes a parked first copy once the busy bit
+   clears. Both models find it.
+6. A running timer always has a list. Neither model reaches an expiry that is
+   taken with an empty list, so a taken expiry always dispatches a run and
+   never writes the update queue itself.
+
+8. Rules for the specification
+==============================
+
+The models had to decide the following points. The specification must state
+them.
+
+1. S0 issues the highest-priority valid source whose reservations are all
+   available. A source that waits for a reservation does not hold back the
+   sources below it.
+2. S0 reserves the destinations of section 4.2 for each operation. An expiry
+   reserves no update entry, since a taken expiry always dispatches a run.
+3. A reservation is counted against the occupancy at the start of the cycle.
+   The release engine writes a delivery or a release only into an entry that
+   no reservation holds.
+4. S1 takes the state of S3 before that of S4 before the macro read, and S2
+   takes the state of S3, whenever the bearer matches. The forwarded state
+   contains the timer word and is taken whether or not S3 writes, because the
+   state of a parked PDU or a dropped expiry in S3 is the current state.
+5. S2 reads the busy bit and applies the set or clear of the operation in S3
+   of the same bearer. A walk end without walk-done clears the bit at the
+   clock edge, so a PDU in S2 in that cycle still parks.
+6. A new PDU parks when its bearer is busy, when S3 parks a PDU of its bearer,
+   or when the replay queue holds an entry of its bearer other than the
+   replayed PDU in S3. A replayed PDU behind it in the pipeline is not left
+   out. A replayed PDU parks only when its bearer is busy.
+7. One replayed PDU is in flight at a time. The replay queue issues the oldest
+   entry whose bearer is not busy, and an entry that parks again keeps its
+   place, so the entries of a bearer replay in arrival order.
+8. A PDU reserves a node pointer in S0 while one is free beyond those held by
+   earlier PDUs in S1 and S2. An early PDU is released as overflow when the
+   list is at its limit or no node was reserved. A duplicate at the limit or
+   with no node is therefore counted as overflow.
+9. A PDU that dispatches an in-order run publishes no update and leaves the
+   t-Reordering rules to its release-done, which applies them with the final
+   RX_DELIV. A taken expiry stops the timer, and the release-done of its run
+   applies the start rule.
+10. A timer stop without a restart writes the word with the armed bit clear.
+    A start writes the new deadline with the armed bit set.
+11. An expiry with deadline D does nothing when its bearer is busy. Otherwise
+    it is taken when the word is armed with deadline D and the timer runs, it
+    clears the armed bit when the word is armed with deadline D and the timer
+    is stopped, and it leaves the word unchanged in every other case.
+12. An expiry must reach S2 within half the tick range (2^15 ticks) of the
+    scan read that raised it, because S2 compares deadlines only for
+    equality. While the outputs are ready the delay stays far below that. An
+    expiry can wait longer only while a held output keeps the run queue
+    full. A check in S2 that the deadline is still reached at the current
+    tick would remove the bound.
+13. A scan read of a macro is made only in a cycle that neither S0 nor a
+    queued write takes. A word read while a newer write waits can raise a
+    stale expiry, which rule 11 makes harmless.
+14. ``head_count_lo`` is written by S3 of an append to an empty list, by
+    walk-done and by release-done. A false match dispatches an empty run,
+    whose release-done publishes c+1 and applies the t-Reordering rules.
+15. The release engine raises release-done only after the last delivery of
+    its run has entered the delivery queue, so the update that it carries
+    follows those deliveries.
+16. A walker context is free once its end message is accepted, and the
+    walk-done entries are as many as the contexts.
+
+9. What the models leave out
+============================
+
+The models leave out the following.
+
+* COUNT wrap, the window rule (rule 3 of the reordering rules) and disabled
+  bearers, which release a handle exactly as a PDU below RX_DELIV does.
+* Skip pointers, segment lengths and the last skip node. The walker links a
+  node in one step and the release engine reads one node a step, so the bank
+  latency, the crossbar and the write acknowledges of SR-3 are taken as
+  given.
+* Configuration operations other than the flush of the message model,
+  BEARER_RX_DELIV writes, resets, init and counters.
+* The offsets of RX_NEXT and RX_REORD and the differences formed in S1, which
+  the models hold as small integers.
+* In the pipeline model, the forced scan cycle, the candidate register of the
+  replay queue, the two expiry registers and the skid timing of ``in_ready``.
+  The walker, the release engine, the streams and the tick act between cycles
+  at any rate.
+* Starvation. The liveness check asks only that a drained state can be
+  reached, so the rule that S0 leaves the last free queue entry to a waiting
+  release-engine write is not checked.

@@ -1,0 +1,75 @@
+# =============================================================================
+# model.mk : Murphi model checks of the reorder protocol
+# =============================================================================
+
+MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD   := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT   := 300
+
+# -----------------------------------------------------------------------------
+# Check recipes
+# -----------------------------------------------------------------------------
+
+# $(1) run name, $(2) model file, $(3) deadlock mode, $(4) sed edits of constants,
+# $(5) threads
+define model_build
+	@command -v rumur > /dev/null || { echo "MODEL FAIL $(1): rumur is not installed (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	sed -e '' $(4) $(MODEL_DIR)/$(2).m > $(MODEL_BUILD)/$(1).m
+	test "$$(diff $(MODEL_DIR)/$(2).m $(MODEL_BUILD)/$(1).m | grep -c '^>')" -eq $(words $(filter -e,$(4)))
+	rumur --threads $(5) --deadlock-detection $(3) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+endef
+
+# A run passes only when the verifier exits 0 within the limit and reports no error.
+define model_pass
+	$(call model_build,$(1),$(2),$(3),$(4),$(MODEL_THREADS))
+	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 \
+	  || { grep -v "^	 thread" $(MODEL_BUILD)/$(1).log | tail -40; echo "MODEL FAIL $(1)"; exit 1; }
+	grep -q "No error found" $(MODEL_BUILD)/$(1).log
+	@echo "MODEL PASS $(1): $$(grep -E '^	[0-9]+ states' $(MODEL_BUILD)/$(1).log)"
+endef
+
+# A broken variant passes only when the verifier reports the expected error
+# $(5). It runs on one thread, so that the first error found is always the same.
+define model_fail
+	$(call model_build,$(1),$(2),$(3),$(4),1)
+	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; test $$? -eq 1
+	grep -q "error(s) found" $(MODEL_BUILD)/$(1).log
+	grep -q "$(5)" $(MODEL_BUILD)/$(1).log
+	@echo "MODEL CAUGHT $(1): $(5)"
+endef
+
+# -----------------------------------------------------------------------------
+# Models and their broken variants
+# -----------------------------------------------------------------------------
+
+# Flush runs at three handles, since a fourth takes the run past the limit.
+MODEL_FLUSH_EDITS      := -e 's/^  NUM_HANDLES    : 4;/  NUM_HANDLES    : 3;/' \
+                          -e 's/^  NUM_FLUSHES    : 0;/  NUM_FLUSHES    : 1;/'
+MODEL_NO_S4_EDITS      := -e 's/^  FORWARD_S4         : true;/  FORWARD_S4         : false;/'
+MODEL_NO_PARK_EDITS    := -e 's/^  PARK_BEHIND_OLDER  : true;/  PARK_BEHIND_OLDER  : false;/'
+MODEL_PIPE_CLEAR_EDITS := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
+MODEL_NO_REPLAY_EDITS  := -e 's/^  PARK_BEHIND_REPLAY : true;/  PARK_BEHIND_REPLAY : false;/'
+MODEL_MSG_CLEAR_EDITS  := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
+
+.PHONY: model model-protocol model-protocol-flush model-pipe model-variants
+
+model: model-protocol model-protocol-flush model-pipe
+
+model-protocol:
+	$(call model_pass,pdcp_protocol,pdcp_protocol,off,)
+
+model-protocol-flush:
+	$(call model_pass,pdcp_protocol_flush,pdcp_protocol,off,$(MODEL_FLUSH_EDITS))
+
+model-pipe:
+	$(call model_pass,state_pipe,state_pipe,stuttering,)
+
+model-variants:
+	$(call model_fail,state_pipe_no_s4,state_pipe,stuttering,$(MODEL_NO_S4_EDITS),handle delivered that the reference does not deliver)
+	$(call model_fail,state_pipe_no_park,state_pipe,stuttering,$(MODEL_NO_PARK_EDITS),committed out of arrival order)
+	$(call model_fail,state_pipe_any_clear,state_pipe,stuttering,$(MODEL_PIPE_CLEAR_EDITS),idle bearer matches the reference)
+	$(call model_fail,pdcp_protocol_no_park,pdcp_protocol,off,$(MODEL_NO_REPLAY_EDITS),committed out of arrival order)
+	$(call model_fail,pdcp_protocol_any_clear,pdcp_protocol,off,$(MODEL_MSG_CLEAR_EDITS),idle bearer matches the reference)
