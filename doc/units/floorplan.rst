@@ -313,11 +313,22 @@ Vias                               1,416,868
 Run time                           65 s wall, 5.5 GB
 ================================== ==================
 
-The sign-off command's own extraction and timing give +18.2 ps of setup at SS
-and +2.0 ps of hold at FF on this layout, both in the functional mode, and
-pass its slack, electrical, routing, placement, macro and grid checks. The
-closest hold paths run from the banks' request registers into the macros'
-write data.
+The sign-off command's own extraction and timing pass this layout on its
+slack, electrical, clock, routing, placement, macro and grid checks, with the
+figures of the following table. The closest hold paths run from the banks'
+request registers into the macros' write data.
+
+================================== ==================
+Sign-off figure                    Value
+================================== ==================
+Setup slack, func, SS              +18.2 ps
+Hold slack, func, FF               +2.0 ps
+Clock latency, core, SS            361 ps (scan_clk in shift 399 ps)
+Clock skew                         57 ps
+Port register skew                 36 ps
+Clock pin slew, TT                 35 ps
+Router violations                  0
+================================== ==================
 
 The final stage writes the routed layout as ``final/final.def``,
 ``final/final.odb`` and ``final/final.v``, and KLayout merges the cell GDS into

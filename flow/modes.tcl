@@ -1,0 +1,47 @@
+# ==============================================================================
+# modes.tcl : both modes and their scenes against the built tree
+# ==============================================================================
+
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints read from the tree once it is built, so both modes are read
+# afresh. Shift gets scenes of its own at both corners, so that the repair sees
+# the scan paths with the tree that scan_clk drives.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+
+set_mode shift
+define_scene shift_slow -mode shift -liberty $lib_files(slow)
+define_scene shift_fast -mode shift -liberty $lib_files(fast)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+set_mode func
+
+# ------------------------------------------------------------------------------
+# Slack by scene
+# ------------------------------------------------------------------------------
+
+# Worst slack and its sum over failing endpoints, for each scene and check,
+# from a list of every endpoint in the stage's folder.
+proc report_scene_slack {folder stage} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach check {max min} {
+      set file $folder/$stage.$scene.$check.rpt
+      report_checks -path_delay $check -scenes $scene -group_path_count 100000 -format end > $file
+      set worst {}
+      set total 0.0
+      set ends [open $file]
+      while {[gets $ends line] >= 0} {
+        if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+          set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+          set total [expr {$total + min($slack, 0.0)}]
+        }
+      }
+      close $ends
+      puts [format "slack: %-10s %s worst %8.1f ps, total %10.1f ps" $scene \
+        [expr {$check eq "max" ? "setup" : "hold "}] $worst $total]
+    }
+  }
+}

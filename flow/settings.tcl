@@ -1,0 +1,120 @@
+# ==============================================================================
+# settings.tcl : layout settings of pdcp_rx_reorder by stage
+# ==============================================================================
+
+set design               pdcp_rx_reorder
+set platform_dir         /opt/orfs/flow/platforms/asap7
+set threads              8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set vt_tags              {L SL}
+set macro_masters        {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
+set site                 asap7sc7p5t
+set tap_master           TAPCELL_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization     0.58
+set core_aspect          1.4
+set core_margin          2.16
+set site_width           0.054
+set row_height           0.270
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro_halo           2.0
+set macro_y_pitch        0.048
+set bank_channel         10.0
+set centre_channel       12.0
+set south_strip          28.0
+set south_strip_least    20.0
+set state_channel        10.0
+set state_corridor       8.0
+set state_pair_gap       4.0
+
+set bank_pattern         {^g_bank\\?\[([0-9]+)\\?\][./]u_bank[./]}
+set link_pattern         {link}
+set lower_pattern        {_lo[./]}
+set state_pattern        {^u_state[./]}
+set timer_pattern        {^u_timer[./]}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_h          M4
+set pin_layer_v          M5
+set south_margin         10.0
+set side_pin_span        {2.0 26.0}
+set north_pin_span       10.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width           0.018
+set m5_strap             {0.12  4.32  0.30}
+set m6_strap             {0.288 8.64  0.50}
+set m7_strap             {0.544 10.8  1.00}
+set m8_strap             {1.6   21.6  2.00}
+set m9_strap             {1.6   21.6  4.00}
+set m6_m7_cut_pitch      0.078
+set m8_m9_cut_pitch      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+set macro_power          {fakeram_256x64 2.5e-3 fakeregfile_128x64 3.0e-3 fakeram7_256x32 1.2e-3}
+set slow_supply          0.63
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set route_adjustment     0.25
+set place_density        0.60
+set place_seed           1
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set max_fanout           32
+set place_setup_margin   0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_wire_layer     M5
+set clock_root_cell      BUFx12_ASAP7_75t_L
+set clock_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew       30
+set clock_max_slew       50
+set cts_setup_margin     0
+set cts_hold_margin      5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_bottom_layer   M2
+set route_top_layer      M7
+set route_setup_margin   0
+set route_hold_margin    0
+set fill_cells           {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains          8
+set scan_band_flops      6
+set scan_map             {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_vt              L
+set scan_excluded        {DFFASRHQN*}
+set scan_domain_order    {{^u_core_clk_mux[./]} {^u_ring_clk_mux[./]}}
+set sync_first_stage     {[./]meta(\\?\[|\$|$)}
