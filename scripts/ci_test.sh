@@ -31,7 +31,7 @@ step() {
 }
 
 # Sources: lock, design, bench, mutants
-step signoff_function signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff_function signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Unit testbench and four-state reset check
 step xbar_bench make tb-xbar
@@ -41,10 +41,15 @@ step xcheck make tb-xcheck
 step synthesis make synth
 step equivalence make eqcheck-synth
 
-# Layout as far as it goes
-step layout make place THREADS="$THREADS"
+# Layout at full size through detailed routing
+step layout make route THREADS="$THREADS"
 step floorplan_targets make check-floorplan
-step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def
+step floorplan_check_fails make check-floorplan-fails
+step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
+
+# Routed layout: legal macros, connected supplies, routed nets, router rules
+# and slack, as the sign-off command judges them, with signoff/pending applied
+step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack -D stage=route --out build/signoff/ci-layout
 
 echo
 echo "failed steps: ${failures[*]:-none}"

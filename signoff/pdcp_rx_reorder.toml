@@ -6,9 +6,13 @@ include = "signoff/pdcp_rx_reorder.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout stage read: final for sign-off, route for CI's layout checks
+[vars]
+stage = "final"
+
 [files]
 synth = "build/pdcp_rx_reorder/synth/synth.v"
-def   = "build/pdcp_rx_reorder/final/final.def"
+def   = "build/pdcp_rx_reorder/$stage/$stage.def"
 gds   = "build/pdcp_rx_reorder/final/final.gds"
 
 # ------------------------------------------------------------------------------

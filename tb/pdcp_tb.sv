@@ -173,6 +173,7 @@ module pdcp_tb;
   longint      n_released;
   longint      n_updates;
   longint      last_transfer;
+  longint      last_delivery;
   longint      window_start;
   longint      window_end;
   longint      window_accepted;
@@ -244,6 +245,7 @@ module pdcp_tb;
     if (!model.delivered(desc))
       bench.fail("dlv_data", model.why);
     n_delivered++;
+    last_delivery = cycle;
     if (cycle >= window_start && cycle < window_end)
       window_delivered++;
   endfunction
@@ -928,8 +930,7 @@ module pdcp_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // Both resets are low from time 0, so that no check of the design's own
-  // runs before the reset has acted on its state.
+  // Both resets act before any check of the design's own runs.
   task automatic power_on();
     logic [31:0] data;
     bit          skip_reset = $test$plusargs("no_reset");
@@ -939,14 +940,20 @@ module pdcp_tb;
       ring_checks = 1;
       bench.note("resets never asserted: every control output must still be known");
     end else begin
-      // From a random start the reset synchronizer holds its own value until
-      // the first clk edge has sampled rst_n, so the outputs are judged from
-      // the second edge on.
+      // Drop both resets 5 ps after time 0, before either clock's first edge.
+      // A reset that is low from time 0 gives Verilator no falling edge, and
+      // the asynchronous clears of the reset synchronizers would then keep
+      // their random start values until the first clk edge.
+      #0.005;
+      rst_n      = 1'b0;
+      ring_rst_n = 1'b0;
       core_reset_taken();
       ring_checks = 1;
-      @(posedge clk);
       #0.1;
       core_checks = 1;
+      check_core_outputs();
+      @(posedge clk);
+      #0.1;
       clocks(CORE_RESET_MIN + 8);
       ring_reset_end();
       core_reset_end();
@@ -1014,6 +1021,12 @@ module pdcp_tb;
   // List order: DR-1, DR-8, SP-1, SR-2 and SR-3
   // ---------------------------------------------------------------------------
 
+  localparam int GAP_BEARERS      = 260;
+  localparam int GAP_BLOCKS       = 3;
+  localparam int GAP_ROUNDS       = 20 * GAP_BLOCKS + 19;
+  localparam int GAP_WINDOW_FIRST = 20;
+  localparam int GAP_WINDOW_LAST  = 60;
+
   task automatic test_order();
     int          fill_order [4][64];
     longint      middle;
@@ -1021,7 +1034,15 @@ module pdcp_tb;
     logic [31:0] remark;
     longint      start;
     longint      taken;
+    longint      delivered;
+    longint      gap_delivered;
     int          rate;
+    int          delivered_rate;
+    int          busy;
+    int          pushed;
+    int          window_first;
+    int          window_last;
+    int          window_early;
 
     power_on();
     for (int b = 0; b < NUM_BEARERS; b++)
@@ -1133,26 +1154,78 @@ module pdcp_tb;
       bench.push_rel(b, 0);
     settle("runs of 64");
 
-    bench.note("gap filling at full rate: COUNTs n+16..n+19 early, then n..n+15");
+    bench.note("bunched gap filling: COUNTs n+16..n+19 early, then n..n+15");
     for (int b = 256; b < NUM_BEARERS; b++)
       bench.take_base(b);
     for (int round = 0; round < 20; round++)
       for (int b = 256; b < NUM_BEARERS; b++)
         bench.push_rel(b, (round < 4) ? 16 + round : round - 4);
-    // The rate is taken over the in-order part, where each PDU of a gap but
-    // the last would start an empty run without head_count_lo.
+    // The in-order part also carries the 1,024 stored PDUs out, 5,120
+    // deliveries for 4,096 accepted, so its figures have no threshold.
     start = cycle;
     taken = n_accepted;
     while (n_accepted < taken + 4 * 256)
       clocks(1);
-    middle = cycle;
+    middle    = cycle;
+    delivered = n_delivered;
     wait_offers();
-    rate = int'(longint'(16 * 256) * 1000 / (cycle - middle));
-    bench.note($sformatf("gap filling: %0d cycles for the early part, %0d for the gaps", middle - start, cycle - middle));
+    rate          = int'(longint'(16 * 256) * 1000 / (cycle - middle));
+    gap_delivered = n_delivered - delivered;
+    bench.note($sformatf("bunched gap filling: %0d cycles for the early part, %0d for the gaps",
+                         middle - start, cycle - middle));
+    $display("FIGURE gap_burst_accepted_per_kcycle %0d", rate);
+    $display("FIGURE gap_burst_delivered_per_kcycle %0d", int'(gap_delivered * 1000 / (cycle - middle)));
+    settle("bunched gap filling");
+    busy = int'((n_delivered - delivered) * 100 / (last_delivery - middle));
+    $display("FIGURE gap_burst_delivery_busy_percent %0d", busy);
+
+    // SR-2 on a steady pattern. Every bearer repeats blocks of 20 COUNTs,
+    // n+16..n+19 early and then n..n+15, and starts its first block as many
+    // rounds late as its number modulo 20, so that each round of the window
+    // holds 52 early PDUs in 260. Only the last filler of a block may start
+    // a run.
+    bench.note("sustained gap filling: 260 bearers, blocks of 20 staggered by one round");
+    for (int b = 0; b < GAP_BEARERS; b++)
+      bench.take_base(b);
+    pushed       = 0;
+    window_early = 0;
+    for (int round = 0; round < GAP_ROUNDS; round++) begin
+      if (round == GAP_WINDOW_FIRST)
+        window_first = pushed;
+      if (round == GAP_WINDOW_LAST)
+        window_last = pushed;
+      for (int b = 0; b < GAP_BEARERS; b++) begin
+        int step = round - b % 20;
+        int slot = step % 20;
+        if (step < 0 || step >= 20 * GAP_BLOCKS)
+          continue;
+        bench.push_rel(b, 20 * (step / 20) + ((slot < 4) ? 16 + slot : slot - 4));
+        pushed++;
+        if (slot < 4 && round >= GAP_WINDOW_FIRST && round < GAP_WINDOW_LAST)
+          window_early++;
+      end
+    end
+
+    taken = n_accepted;
+    while (n_accepted < taken + window_first)
+      clocks(1);
+    start     = cycle;
+    delivered = n_delivered;
+    while (n_accepted < taken + window_last)
+      clocks(1);
+    gap_delivered  = n_delivered - delivered;
+    rate           = int'(longint'(window_last - window_first) * 1000 / (cycle - start));
+    delivered_rate = int'(gap_delivered * 1000 / (cycle - start));
+    bench.note($sformatf("sustained gap filling: %0d PDUs in %0d cycles, %0d of them early, %0d delivered",
+                         window_last - window_first, cycle - start, window_early, gap_delivered));
     $display("FIGURE gap_fill_accepted_per_kcycle %0d", rate);
+    $display("FIGURE gap_fill_delivered_per_kcycle %0d", delivered_rate);
     if (rate < 800)
-      bench.fail("in_ready", $sformatf("gap filling accepted %0d per 1,000 cycles, below 800", rate));
-    settle("gap filling");
+      bench.fail("in_ready", $sformatf("sustained gap filling accepted %0d per 1,000 cycles, below 800", rate));
+    if (delivered_rate < 800)
+      bench.fail("dlv_valid", $sformatf("sustained gap filling delivered %0d per 1,000 cycles, below 800",
+                                        delivered_rate));
+    settle("sustained gap filling");
 
     check_counters("after the list tests");
   endtask
@@ -2120,8 +2193,8 @@ module pdcp_tb;
     int watchdog_us;
     int error_limit;
 
-    rst_n         = $test$plusargs("no_reset");
-    ring_rst_n    = $test$plusargs("no_reset");
+    rst_n         = 1'b1;
+    ring_rst_n    = 1'b1;
     scan_clk      = 1'b0;
     scan_en       = 1'b0;
     test_mode     = 1'b0;
@@ -2155,6 +2228,7 @@ module pdcp_tb;
     ring_reset_edges = 0;
     timer_checks  = 0;
     last_transfer = 0;
+    last_delivery = 0;
     window_start  = 0;
     window_end    = 0;
     window_accepted  = 0;

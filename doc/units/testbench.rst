@@ -150,7 +150,7 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 26,900
      - sustained workload over 512 bearers, figures, counters
    * - ``+test=order +seed=2``
-     - 43,200
+     - 60,600
      - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
    * - ``+test=pipeline +seed=3``
      - 30,600
@@ -214,9 +214,25 @@ with directed sequences, given as COUNT offsets from RX_DELIV.
   least 7, the skip hops needed to reach the last segment of 63.
 * Append race (SR-3): 1 stored on 64 bearers, then 2 (an append) with 0 right behind
   it, back to back, one apart and two apart, among the long inserts above.
-* Gap filling (SR-2): COUNTs n+16 to n+19, then n to n+15, on 256 bearers interleaved,
-  at full rate. The run must accept at least 800 descriptors in 1,000 cycles,
-  and prints ``gap_fill_accepted_per_kcycle``.
+* Bunched gap filling: COUNTs n+16 to n+19, then n to n+15, on bearers 256
+  to 511 interleaved, at full rate. The in-order part accepts 4,096 PDUs and
+  delivers 5,120, because the 1,024 stored PDUs leave with it, and its last
+  round starts 256 release runs in 256 cycles. Its figures are printed with
+  no threshold.
+* Sustained gap filling (SR-2): bearers 0 to 259 each repeat blocks of 20
+  COUNTs, n+16 to n+19 early and then n to n+15, the next block starting at
+  n+20. Each bearer takes one PDU a round in bearer order and starts its
+  first block as many rounds late as its number modulo 20, so every round of
+  the window holds 52 early PDUs in 260. Each bearer sends three blocks. The
+  window runs from round 20 to round 60, where every bearer is active, and
+  the run must accept and deliver at least 800 descriptors in 1,000 cycles
+  there.
+
+In the sustained case only the last filler of a block starts a run, so a
+block of 20 PDUs needs 21 operations of the state pipeline and the ceiling is
+952 per 1,000 cycles. Without ``head_count_lo`` each of the 16 fillers would
+start a run with its release-done, 36 operations for 20 PDUs, which gives
+about 556.
 
 4.3 State pipeline
 ------------------
@@ -284,7 +300,13 @@ lower value (SP-5), and flushes a list with its timer running.
 ----------
 
 Every reset is asserted between clock edges and released between clock
-edges. The runs cover the cases in the following table.
+edges. At power-on both resets are high at time 0 and fall 5 ps later,
+before the first edge of either clock, and the outputs are checked 0.1 ns
+after the fall. A reset that is low from time 0 gives Verilator no falling
+edge, so the asynchronous clears of the reset synchronizers would keep their
+random start values until the first ``clk`` edge, and an assertion of the
+design sampled at that edge could fire from random state. The runs cover the
+cases in the following table.
 
 ====================================================== ==================================================
 Case                                                   Run and check
@@ -336,7 +358,17 @@ Figure                              Run         Meaning
                                     order
 ``max_remark_reads``                workload,   ``MAX_REMARK_READS`` at the end, at most 63
                                     order
-``gap_fill_accepted_per_kcycle``    order       acceptance on SR-2, at least 800
+``gap_fill_accepted_per_kcycle``    order       ``in_*`` transfers per 1,000 cycles of the
+                                                sustained gap filling window, at least 800
+``gap_fill_delivered_per_kcycle``   order       ``dlv_*`` transfers per 1,000 cycles of the
+                                                same window, at least 800
+``gap_burst_accepted_per_kcycle``   order       in-order part of the bunched gap filling,
+                                                4,096 PDUs over its cycles
+``gap_burst_delivered_per_kcycle``  order       ``dlv_*`` transfers per 1,000 cycles of the
+                                                same part
+``gap_burst_delivery_busy_percent`` order       share of the cycles from the first in-order
+                                                PDU to the last delivery of the bunched
+                                                case that carry a delivery
 ``bank_access_cycles_B``            xbar_tb     worst request-to-data cycles at bank B over all
                                                 masters, uncontended, at most 6
 =================================== =========== ===================================================
@@ -393,7 +425,7 @@ they are already defined.
 Target         Runs
 ============== ===================================================================
 tb-verilator   every run of section 4 in Verilator, built as the sign-off build
-tb-four-state       every run of section 4 in the four-state simulator
+tb-four-state  every run of section 4 in the four-state simulator
 tb-xbar        ``xbar_tb`` in both simulators, with its figures
 tb-xcheck      the four-state check with reset, and without reset as a failure
 ============== ===================================================================
@@ -411,25 +443,54 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.52
-order             fail      fail         1.05      SR-2 gap filling at 626 per 1,000 cycles
-pipeline          pass      pass         0.53
-expiry            pass      pass         0.96
-discard           pass      pass         0.75
-config            pass      pass         0.94
-core_reset        pass      pass         0.45
-ring_reset        pass      pass         0.28
-reset_offsets     pass      pass         1.60
-random_start      pass      pass         0.33
+workload          pass      pass         0.48
+order             pass      pass         0.83      SR-2 sustained gap filling at 950 per 1,000 cycles
+pipeline          pass      pass         0.46
+expiry            pass      pass         0.85
+discard           pass      pass         0.69
+config            pass      pass         0.96
+core_reset        pass      pass         0.38
+ring_reset        pass      pass         0.23
+reset_offsets     pass      pass         0.89
+random_start      pass      pass         0.19
 xbar_tb           pass      pass         0.05
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The run ``order`` accepts the 4,096 in-order PDUs of the gap filling case at
-626 per 1,000 cycles, against the 800 it checks. The early part of the same
-case (1,024 appends) is accepted at about one a cycle. The figure is close to
-the 0.64 that SR-2 gives for a block in which every PDU of a gap starts a
-run, so the run stays in the set as an open failure until the design meets it.
+The sign-off command takes about 9 s of processor time for the ten runs, against
+its limit of 40 s.
+
+The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
+over the in-order part of the bunched gap filling, and measured 626. That part
+delivers 5,120 descriptors for the 4,096 it accepts, on a delivery stream that
+carries one a cycle, so its ceiling is 800 for any design, reached only with a
+delivery in every cycle. The check was therefore moved to the sustained
+pattern of section 4.2, where the run accepts and delivers 950 per 1,000
+cycles against the ceiling of 952. The bunched figures stay as a record. They
+show the delivery stream busy in 76% of the cycles of that case, so the
+design also stays below the ceiling of the bunched case, whose last round
+starts 256 release runs in 256 cycles against a release run queue of 8.
+
+The resets were first held low from time 0. Verilator then gave the
+asynchronous clears no falling edge, and ``random_start`` stopped at time 0 on
+an assertion of the design sampled from random state, as the following line
+of the run with ``+verilator+seed+11`` shows.
+
+.. code-block:: text
+
+   [0] %Error: node_allocator.sv:280: Assertion failed in pdcp_tb.dut.u_alloc: node_allocator: ready queue overflow
+
+The following table gives ``random_start`` before and after the resets were
+made to fall at 5 ps.
+
+===================================== ================= ===================
+Random start                          Resets low at 0   Resets fall at 5 ps
+===================================== ================= ===================
+``+verilator+seed+1`` to ``+10``      pass              pass
+``+verilator+seed+11``                fail at time 0    pass
+``+verilator+seed+12`` to ``+20``     not run           pass
+four-state, random starts 1 to 5      not run           pass
+===================================== ================= ===================
 
 The figures measured on the design are given in the following table.
 
@@ -441,7 +502,11 @@ delivered_per_kcycle             888
 cycles                           25,393
 max_search_reads (order)         15
 max_remark_reads (order)         50
-gap_fill_accepted_per_kcycle     626
+gap_fill_accepted_per_kcycle     950
+gap_fill_delivered_per_kcycle    950
+gap_burst_accepted_per_kcycle    626
+gap_burst_delivered_per_kcycle   775
+gap_burst_delivery_busy_percent  76
 bank_access_cycles_0 to _7       4
 ================================ =======
 
@@ -470,3 +535,9 @@ bank_access_cycles_0 to _7       4
   and the scan paths are not simulated here.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
+* The SR-2 check has not been seen to fail, since no design without
+  ``head_count_lo`` has been run. Its figure of about 556 for such a design
+  is derived from the operation count, not measured.
+* The sustained gap filling uses one shape only, an early group of four in
+  ascending COUNT ahead of a gap of 16, with one run a block. Other gap and
+  group sizes under SR-2 are covered only by the workload.
