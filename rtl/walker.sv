@@ -92,6 +92,24 @@ module walker
   localparam logic [3:0] MASK_MARK = 4'b1000;
   localparam logic [3:0] MASK_NONE = 4'b0000;
 
+  // Search registers of a context. Until the descriptor write of a new job
+  // has left, they hold the descriptor without its bearer instead, because
+  // the walk uses none of them before its first request.
+  typedef struct packed {
+    node_ptr_t   pred;
+    node_ptr_t   segment;
+    logic [12:0] segment_next;
+    logic [2:0]  segment_length;
+    logic [7:0]  head_low;
+    logic [6:0]  search_reads;
+  } search_t;
+
+  typedef struct packed {
+    logic [6:0]  flags;
+    logic [15:0] length;
+    logic [31:0] handle;
+  } payload_t;
+
   // ---------------------------------------------------------------------------
   // Response decode, shared by the contexts
   // ---------------------------------------------------------------------------
@@ -212,13 +230,14 @@ module walker
   logic [2:0]  context_last_length [CONTEXTS];
   logic [6:0]  context_search      [CONTEXTS];
   logic [6:0]  context_remark      [CONTEXTS];
-  node_ptr_t   request_target      [CONTEXTS];
-  logic        request_desc        [CONTEXTS];
-  logic        request_write       [CONTEXTS];
-  logic [3:0]  request_mask        [CONTEXTS];
-  logic [12:0] request_next        [CONTEXTS];
-  logic [12:0] request_skip        [CONTEXTS];
-  logic [3:0]  request_mark        [CONTEXTS];
+  payload_t    context_payload     [CONTEXTS];
+  phase_e      context_phase       [CONTEXTS];
+  node_ptr_t   context_cur         [CONTEXTS];
+  node_ptr_t   context_tail        [CONTEXTS];
+  node_ptr_t   context_pred        [CONTEXTS];
+  node_ptr_t   context_segment     [CONTEXTS];
+  logic [12:0] context_segment_next   [CONTEXTS];
+  logic [2:0]  context_segment_length [CONTEXTS];
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
 
@@ -230,6 +249,8 @@ module walker
     // walk registers, on the context clock
     logic        data_clk;
     logic        data_enable;
+    logic        job_clk;
+    logic        job_load;
     logic        insert;
     logic        duplicate;
     logic        report;
@@ -238,17 +259,12 @@ module walker
     count_t      count;
     logic [6:0]  stored;
     node_ptr_t   head;
-    logic [7:0]  head_low;
     node_ptr_t   tail;
     node_ptr_t   last_skip;
     logic [2:0]  last_length;
-    node_ptr_t   segment;
-    logic [2:0]  segment_length;
-    logic [12:0] segment_next;
-    node_ptr_t   pred;
     node_ptr_t   cur;
-    logic [6:0]  search_reads;
     logic [6:0]  remark_reads;
+    search_t     walk;
 
     logic        response;
     logic        issue;
@@ -263,100 +279,28 @@ module walker
     assign response = rsp_read & (rsp_context == 2'(k));
     assign issue    = context_issue[k];
     assign write_ack = rsp_ack & (rsp_context == 2'(k));
-    assign write_issue = (issue & request_write[k]) | (desc_issue & (desc_context == 2'(k)));
+    assign write_issue = (issue & request_write) | (desc_issue & (desc_context == 2'(k)));
 
-    // insert cases, from the segment the search ended in
-    assign last_segment    = ~segment_next[12];
+    // insert cases, from the walk.segment the search ended in
+    assign last_segment    = ~walk.segment_next[12];
     assign split_last      = last_segment & (last_length == 3'd7);
-    assign grow_segment    = ~last_segment & (segment_length != 3'd7);
-    assign pred_is_segment = pred == segment;
-    assign takeover        = segment_length != 3'd7;
+    assign grow_segment    = ~last_segment & (walk.segment_length != 3'd7);
+    assign pred_is_segment = walk.pred == walk.segment;
+    assign takeover        = walk.segment_length != 3'd7;
 
     // -------------------------------------------------------------------------
-    // Request of this context
+    // Request wanted
     // -------------------------------------------------------------------------
 
     always_comb begin
-      context_want[k]   = 1'b1;
-      request_target[k] = cur;
-      request_desc[k]   = 1'b0;
-      request_write[k]  = 1'b1;
-      request_mask[k]   = MASK_NONE;
-      request_next[k]   = {1'b1, node};
-      request_skip[k]   = 13'd0;
-      request_mark[k]   = 4'd0;
       case (phase)
-        APPEND_FIRST, APPEND_NODE: begin
-          request_target[k] = node;
-          request_mask[k]   = MASK_FULL;
-          request_next[k]   = 13'd0;
-          request_mark[k]   = {3'd0, (phase == APPEND_FIRST) | (last_length == 3'd7)};
-        end
-        APPEND_TAIL: begin
-          request_target[k] = tail;
-          request_mask[k]   = MASK_NEXT;
-        end
-        APPEND_SKIP: begin
-          request_target[k] = last_skip;
-          request_mask[k]   = MASK_SKIP | MASK_MARK;
-          request_skip[k]   = {1'b1, node};
-          request_mark[k]   = {3'd7, 1'b1};
-        end
-        HEAD_READ, SKIP_READ, NEXT_READ, REMARK_READ: begin
-          request_write[k] = 1'b0;
-        end
-        BEFORE_NODE: begin
-          request_target[k] = node;
-          request_mask[k]   = MASK_FULL;
-          request_next[k]   = {1'b1, cur};
-          request_skip[k]   = takeover ? segment_next : {1'b1, cur};
-          request_mark[k]   = takeover ? {segment_length + 3'd1, 1'b1} : {3'd0, 1'b1};
-        end
-        BEFORE_OLD, REMARK_DEMOTE: begin
-          request_mask[k] = MASK_SKIP | MASK_MARK;
-        end
-        LINK_NODE: begin
-          request_target[k] = node;
-          request_mask[k]   = MASK_FULL;
-          request_next[k]   = {1'b1, cur};
-        end
-        LINK_PRED, LINK_SEG: begin
-          request_target[k] = (phase == LINK_PRED) ? pred : segment;
-          request_mask[k]   = (phase == LINK_PRED) ? MASK_NEXT : MASK_NONE;
-          if (phase == LINK_SEG || pred_is_segment) begin
-            if (split_last)
-              request_mask[k] = request_mask[k] | MASK_SKIP | MASK_MARK;
-            if (grow_segment)
-              request_mask[k] = request_mask[k] | MASK_MARK;
-          end
-          request_skip[k] = {1'b1, tail};
-          request_mark[k] = split_last ? {3'd7, 1'b1} : {segment_length + 3'd1, 1'b1};
-        end
-        LINK_TAIL, REMARK_TAIL: begin
-          request_target[k] = tail;
-          request_mask[k]   = MASK_MARK;
-          request_mark[k]   = {3'd0, 1'b1};
-        end
-        REMARK_MARK: begin
-          request_target[k] = segment;
-          request_mask[k]   = MASK_SKIP | MASK_MARK;
-          request_skip[k]   = {1'b1, pred};
-          request_mark[k]   = {3'd7, 1'b1};
-        end
-        REMARK_LAST: begin
-          request_target[k] = segment;
-          request_mask[k]   = (last_length == 3'd7) ? (MASK_SKIP | MASK_MARK) : MASK_MARK;
-          request_skip[k]   = {1'b1, tail};
-          request_mark[k]   = (last_length == 3'd7) ? {3'd7, 1'b1} : {last_length + 3'd1, 1'b1};
-        end
-        DUP_READ: begin
-          request_target[k] = node;
-          request_desc[k]   = 1'b1;
-          request_write[k]  = 1'b0;
-        end
-        default: begin
+        APPEND_FIRST, APPEND_NODE, APPEND_TAIL, APPEND_SKIP,
+        HEAD_READ, SKIP_READ, NEXT_READ, REMARK_READ,
+        BEFORE_NODE, BEFORE_OLD, LINK_NODE, LINK_PRED, LINK_SEG, LINK_TAIL,
+        REMARK_DEMOTE, REMARK_MARK, REMARK_LAST, REMARK_TAIL, DUP_READ:
+          context_want[k] = 1'b1;
+        default:
           context_want[k] = 1'b0;
-        end
       endcase
     end
 
@@ -408,7 +352,7 @@ module walker
             else if (rsp_below)
               phase_next = rsp_word.skip_valid ? SKIP_READ : NEXT_READ;
             else
-              phase_next = (pred == cur) ? LINK_NODE : NEXT_READ;
+              phase_next = (walk.pred == cur) ? LINK_NODE : NEXT_READ;
           end
         NEXT_READ:
           if (issue)
@@ -417,7 +361,7 @@ module walker
           if (response) begin
             if (rsp_equal)
               phase_next = DUP_READ;
-            else if (rsp_below && !(segment_next[12] && rsp_word.next == segment_next[11:0]))
+            else if (rsp_below && !(walk.segment_next[12] && rsp_word.next == walk.segment_next[11:0]))
               phase_next = NEXT_READ;
             else
               phase_next = LINK_NODE;
@@ -459,7 +403,7 @@ module walker
             phase_next = REMARK_MARK;
         REMARK_MARK:
           if (issue)
-            phase_next = segment_next[12] ? REMARK_READ : REMARK_LAST;
+            phase_next = walk.segment_next[12] ? REMARK_READ : REMARK_LAST;
         REMARK_LAST:
           if (issue)
             phase_next = (last_length == 3'd7) ? REMARK_TAIL : ACK_WAIT;
@@ -506,7 +450,7 @@ module walker
     // Walk registers
     // -------------------------------------------------------------------------
 
-    assign data_enable = (job_accept && job_context == 2'(k)) | issue | response;
+    assign data_enable = job_load | (desc_issue && desc_context == 2'(k)) | issue | response;
 
     clock_gate u_data_gate (
       .clk         (clk),
@@ -515,56 +459,70 @@ module walker
       .gated_clk   (data_clk)
     );
 
+    // fields set once a job, on a clock of their own so they need no hold path
+    assign job_load = job_accept && job_context == 2'(k);
+
+    clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (job_load),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      insert <= job.kind == WALK_INSERT;
+      bearer <= job.bearer;
+      node   <= job.node;
+      stored <= job.stored;
+      tail   <= job.tail;
+    end
+
     always_ff @(posedge data_clk) begin
       if (phase == IDLE) begin
-        insert       <= job.kind == WALK_INSERT;
         duplicate    <= 1'b0;
         report       <= job.kind == WALK_INSERT;
-        bearer       <= job.bearer;
-        node         <= job.node;
         count        <= job.count;
-        stored       <= job.stored;
         head         <= job.head;
-        head_low     <= 8'd0;
-        tail         <= job.tail;
         last_skip    <= job.last_skip;
         last_length  <= job.last_seg_len_m1;
-        segment_next <= 13'd0;
         cur          <= job.head;
-        search_reads <= 7'd0;
         remark_reads <= 7'd0;
+        walk         <= search_t'(payload_t'{job.desc.flags, job.desc.length, job.desc.handle});
       end
 
+      if (desc_issue && desc_context == 2'(k))
+        walk.search_reads <= 7'd0;
+
       // reads counted at issue, held at the largest value
-      if (issue && (phase == HEAD_READ || phase == SKIP_READ || phase == NEXT_READ) && search_reads != 7'h7f)
-        search_reads <= search_reads + 7'd1;
+      if (issue && (phase == HEAD_READ || phase == SKIP_READ || phase == NEXT_READ) && walk.search_reads != 7'h7f)
+        walk.search_reads <= walk.search_reads + 7'd1;
       if (issue && phase == REMARK_READ && remark_reads != 7'h7f)
         remark_reads <= remark_reads + 7'd1;
 
       // search
       if (response && phase == HEAD_WAIT) begin
-        head_low <= rsp_word.count[7:0];
+        walk.head_low <= rsp_word.count[7:0];
         if (rsp_equal) begin
           duplicate <= 1'b1;
         end else if (!rsp_below) begin
           // new node goes before the head
-          segment_next   <= {rsp_word.skip_valid, rsp_word.skip};
-          segment_length <= rsp_word.skip_valid ? rsp_word.seg_len_m1 : last_length;
+          walk.segment_next   <= {rsp_word.skip_valid, rsp_word.skip};
+          walk.segment_length <= rsp_word.skip_valid ? rsp_word.seg_len_m1 : last_length;
           head           <= node;
-          head_low       <= count[7:0];
+          walk.head_low       <= count[7:0];
           if (!rsp_word.skip_valid && last_length != 3'd7) begin
             last_skip   <= node;
             last_length <= last_length + 3'd1;
           end
         end else begin
-          segment        <= cur;
-          segment_length <= rsp_word.seg_len_m1;
-          segment_next   <= 13'd0;
+          walk.segment        <= cur;
+          walk.segment_length <= rsp_word.seg_len_m1;
+          walk.segment_next   <= 13'd0;
           if (rsp_word.skip_valid) begin
-            pred <= rsp_word.next;
+            walk.pred <= rsp_word.next;
             cur  <= rsp_word.skip;
           end else begin
-            pred <= cur;
+            walk.pred <= cur;
             cur  <= rsp_word.next;
           end
         end
@@ -574,21 +532,21 @@ module walker
         if (rsp_equal) begin
           duplicate <= 1'b1;
         end else if (rsp_below) begin
-          segment        <= cur;
-          segment_length <= rsp_word.seg_len_m1;
+          walk.segment        <= cur;
+          walk.segment_length <= rsp_word.seg_len_m1;
           if (rsp_word.skip_valid) begin
-            pred <= rsp_word.next;
+            walk.pred <= rsp_word.next;
             cur  <= rsp_word.skip;
           end else begin
-            pred <= cur;
+            walk.pred <= cur;
             cur  <= rsp_word.next;
           end
         end else begin
-          // pred holds the segment's second node here
-          segment_next <= {1'b1, cur};
-          pred         <= segment;
-          if (pred != cur)
-            cur <= pred;
+          // walk.pred holds the walk.segment's second node here
+          walk.segment_next <= {1'b1, cur};
+          walk.pred         <= walk.segment;
+          if (walk.pred != cur)
+            cur <= walk.pred;
         end
       end
 
@@ -596,7 +554,7 @@ module walker
         if (rsp_equal) begin
           duplicate <= 1'b1;
         end else if (rsp_below) begin
-          pred <= cur;
+          walk.pred <= cur;
           cur  <= rsp_word.next;
         end
       end
@@ -606,7 +564,7 @@ module walker
         report <= ~grow_segment;
       if (issue && phase == LINK_PRED) begin
         if (!last_segment && !grow_segment)
-          pred <= node;
+          walk.pred <= node;
         if (last_segment && !split_last)
           last_length <= last_length + 3'd1;
       end
@@ -618,23 +576,23 @@ module walker
       // skip re-mark
       if (response && phase == REMARK_WAIT) begin
         if (rsp_word.is_skip) begin
-          segment_next <= {rsp_word.skip_valid, rsp_word.next};
+          walk.segment_next <= {rsp_word.skip_valid, rsp_word.next};
         end else begin
-          pred <= cur;
+          walk.pred <= cur;
           cur  <= rsp_word.next;
         end
       end
       if (issue && phase == REMARK_MARK) begin
-        segment <= pred;
-        pred    <= cur;
-        cur     <= segment_next[11:0];
+        walk.segment <= walk.pred;
+        walk.pred    <= cur;
+        cur     <= walk.segment_next[11:0];
       end
       if (issue && phase == REMARK_LAST) begin
         if (last_length == 3'd7) begin
           last_skip   <= tail;
           last_length <= 3'd0;
         end else begin
-          last_skip   <= segment;
+          last_skip   <= walk.segment;
           last_length <= last_length + 3'd1;
         end
       end
@@ -649,7 +607,9 @@ module walker
     // -------------------------------------------------------------------------
 
     assign context_idle[k]        = phase == IDLE;
-    assign context_idle_next[k]   = phase_next == IDLE;
+    // only a taken job or a taken end message changes the idle state
+    assign context_idle_next[k]   = ((phase == IDLE) & ~job_load)
+                                  | ((phase == END_SENT) & end_accept & (end_context == 2'(k)));
     assign context_end_ready[k]   = phase == END_READY;
     assign context_free_ready[k]  = (phase == DUP_FREE) & (writes_open == 4'd0);
     assign context_count[k]       = count;
@@ -660,11 +620,19 @@ module walker
     assign context_node[k]        = node;
     assign context_stored[k]      = duplicate ? stored : stored + 7'd1;
     assign context_head[k]        = head;
-    assign context_head_low[k]    = head_low;
+    assign context_head_low[k]    = walk.head_low;
     assign context_last_skip[k]   = last_skip;
     assign context_last_length[k] = last_length;
-    assign context_search[k]      = search_reads;
+    assign context_search[k]      = walk.search_reads;
     assign context_remark[k]      = remark_reads;
+    assign context_payload[k]     = payload_t'(walk);
+    assign context_phase[k]          = phase;
+    assign context_cur[k]            = cur;
+    assign context_tail[k]           = tail;
+    assign context_pred[k]           = walk.pred;
+    assign context_segment[k]        = walk.segment;
+    assign context_segment_next[k]   = walk.segment_next;
+    assign context_segment_length[k] = walk.segment_length;
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      (response && (phase == NEXT_WAIT || phase == REMARK_WAIT) && rsp_below) |->
@@ -681,6 +649,132 @@ module walker
   end
 
   // ---------------------------------------------------------------------------
+  // Request of the issuing context
+  // ---------------------------------------------------------------------------
+
+  phase_e      issue_phase;
+  node_ptr_t   issue_cur;
+  node_ptr_t   issue_node;
+  node_ptr_t   issue_tail;
+  node_ptr_t   issue_last_skip;
+  logic [2:0]  issue_last_length;
+  node_ptr_t   issue_pred;
+  node_ptr_t   issue_segment;
+  logic [12:0] issue_segment_next;
+  logic [2:0]  issue_segment_length;
+  logic        issue_takeover;
+  logic        issue_split_last;
+  logic        issue_grow_segment;
+  logic        issue_pred_is_segment;
+  node_ptr_t   request_target;
+  logic        request_desc;
+  logic        request_write;
+  logic [3:0]  request_mask;
+  logic [12:0] request_next;
+  logic [12:0] request_skip;
+  logic [3:0]  request_mark;
+
+  assign issue_phase          = context_phase[issue_context];
+  assign issue_cur            = context_cur[issue_context];
+  assign issue_node           = context_node[issue_context];
+  assign issue_tail           = context_tail[issue_context];
+  assign issue_last_skip      = context_last_skip[issue_context];
+  assign issue_last_length    = context_last_length[issue_context];
+  assign issue_pred           = context_pred[issue_context];
+  assign issue_segment        = context_segment[issue_context];
+  assign issue_segment_next   = context_segment_next[issue_context];
+  assign issue_segment_length = context_segment_length[issue_context];
+
+  // insert cases, from the segment the search ended in
+  assign issue_takeover        = issue_segment_length != 3'd7;
+  assign issue_split_last      = ~issue_segment_next[12] & (issue_last_length == 3'd7);
+  assign issue_grow_segment    = issue_segment_next[12] & (issue_segment_length != 3'd7);
+  assign issue_pred_is_segment = issue_pred == issue_segment;
+
+  always_comb begin
+    request_target = issue_cur;
+    request_desc   = 1'b0;
+    request_write  = 1'b1;
+    request_mask   = MASK_NONE;
+    request_next   = {1'b1, issue_node};
+    request_skip   = 13'd0;
+    request_mark   = 4'd0;
+    case (issue_phase)
+      APPEND_FIRST, APPEND_NODE: begin
+        request_target = issue_node;
+        request_mask   = MASK_FULL;
+        request_next   = 13'd0;
+        request_mark   = {3'd0, (issue_phase == APPEND_FIRST) | (issue_last_length == 3'd7)};
+      end
+      APPEND_TAIL: begin
+        request_target = issue_tail;
+        request_mask   = MASK_NEXT;
+      end
+      APPEND_SKIP: begin
+        request_target = issue_last_skip;
+        request_mask   = MASK_SKIP | MASK_MARK;
+        request_skip   = {1'b1, issue_node};
+        request_mark   = {3'd7, 1'b1};
+      end
+      HEAD_READ, SKIP_READ, NEXT_READ, REMARK_READ: begin
+        request_write = 1'b0;
+      end
+      BEFORE_NODE: begin
+        request_target = issue_node;
+        request_mask   = MASK_FULL;
+        request_next   = {1'b1, issue_cur};
+        request_skip   = issue_takeover ? issue_segment_next : {1'b1, issue_cur};
+        request_mark   = issue_takeover ? {issue_segment_length + 3'd1, 1'b1} : {3'd0, 1'b1};
+      end
+      BEFORE_OLD, REMARK_DEMOTE: begin
+        request_mask = MASK_SKIP | MASK_MARK;
+      end
+      LINK_NODE: begin
+        request_target = issue_node;
+        request_mask   = MASK_FULL;
+        request_next   = {1'b1, issue_cur};
+      end
+      LINK_PRED, LINK_SEG: begin
+        request_target = (issue_phase == LINK_PRED) ? issue_pred : issue_segment;
+        request_mask   = (issue_phase == LINK_PRED) ? MASK_NEXT : MASK_NONE;
+        if (issue_phase == LINK_SEG || issue_pred_is_segment) begin
+          if (issue_split_last)
+            request_mask = request_mask | MASK_SKIP | MASK_MARK;
+          if (issue_grow_segment)
+            request_mask = request_mask | MASK_MARK;
+        end
+        request_skip = {1'b1, issue_tail};
+        request_mark = issue_split_last ? {3'd7, 1'b1} : {issue_segment_length + 3'd1, 1'b1};
+      end
+      LINK_TAIL, REMARK_TAIL: begin
+        request_target = issue_tail;
+        request_mask   = MASK_MARK;
+        request_mark   = {3'd0, 1'b1};
+      end
+      REMARK_MARK: begin
+        request_target = issue_segment;
+        request_mask   = MASK_SKIP | MASK_MARK;
+        request_skip   = {1'b1, issue_pred};
+        request_mark   = {3'd7, 1'b1};
+      end
+      REMARK_LAST: begin
+        request_target = issue_segment;
+        request_mask   = (issue_last_length == 3'd7) ? (MASK_SKIP | MASK_MARK) : MASK_MARK;
+        request_skip   = {1'b1, issue_tail};
+        request_mark   = (issue_last_length == 3'd7) ? {3'd7, 1'b1} : {issue_last_length + 3'd1, 1'b1};
+      end
+      DUP_READ: begin
+        request_target = issue_node;
+        request_desc   = 1'b1;
+        request_write  = 1'b0;
+      end
+      default: begin
+        request_write = 1'b0;
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
   // Request register
   // ---------------------------------------------------------------------------
 
@@ -689,12 +783,12 @@ module walker
   always_comb begin
     issue_word            = '0;
     issue_word.count      = context_count[issue_context];
-    issue_word.next_valid = request_next[issue_context][12];
-    issue_word.next       = request_next[issue_context][11:0];
-    issue_word.skip_valid = request_skip[issue_context][12];
-    issue_word.skip       = request_skip[issue_context][11:0];
-    issue_word.seg_len_m1 = request_mark[issue_context][3:1];
-    issue_word.is_skip    = request_mark[issue_context][0];
+    issue_word.next_valid = request_next[12];
+    issue_word.next       = request_next[11:0];
+    issue_word.skip_valid = request_skip[12];
+    issue_word.skip       = request_skip[11:0];
+    issue_word.seg_len_m1 = request_mark[3:1];
+    issue_word.is_skip    = request_mark[0];
   end
 
   always_ff @(posedge clk) begin
@@ -719,10 +813,10 @@ module walker
         node_req_wdata <= desc_data;
         node_req_tag   <= {2'b00, desc_context};
       end else begin
-        node_req_node  <= request_target[issue_context];
-        node_req_desc  <= request_desc[issue_context];
-        node_req_write <= request_write[issue_context];
-        node_req_mask  <= request_mask[issue_context];
+        node_req_node  <= request_target;
+        node_req_desc  <= request_desc;
+        node_req_write <= request_write;
+        node_req_mask  <= request_mask;
         node_req_wdata <= issue_word;
         node_req_tag   <= {2'b00, issue_context};
       end
@@ -730,15 +824,13 @@ module walker
   end
 
   // ---------------------------------------------------------------------------
-  // Descriptor buffers and job ready
+  // Descriptor writes and job ready
   // ---------------------------------------------------------------------------
 
-  // Each context holds its own descriptor until the write leaves, so a job can
-  // be taken whenever a context is idle. The state pipeline counts contexts,
-  // not descriptor slots, when it reserves a walker at S0.
+  // A job can be taken whenever a context is idle, because the context keeps
+  // the descriptor until its write leaves. Those writes go before every
+  // context request.
   logic [CONTEXTS-1:0] desc_pending;
-  desc_word_t          desc_store      [CONTEXTS];
-  node_ptr_t           desc_node_store [CONTEXTS];
 
   always_comb begin
     desc_context = 2'd0;
@@ -748,40 +840,18 @@ module walker
   end
 
   assign desc_valid = desc_pending != '0;
-  assign desc_data  = desc_store[desc_context];
-  assign desc_node  = desc_node_store[desc_context];
+  assign desc_data  = {context_payload[desc_context], context_bearer[desc_context]};
+  assign desc_node  = context_node[desc_context];
 
-  for (genvar k = 0; k < CONTEXTS; k++) begin : g_desc
-    logic       desc_clk;
-    logic       desc_load;
-    desc_word_t held_desc;
-    node_ptr_t  held_node;
-
-    assign desc_load = job_accept & (job_context == 2'(k));
-
-    clock_gate u_desc_gate (
-      .clk         (clk),
-      .enable      (desc_load),
-      .test_enable (scan_en),
-      .gated_clk   (desc_clk)
-    );
-
-    always_ff @(posedge desc_clk) begin
-      held_desc <= job.desc;
-      held_node <= job.node;
-    end
-
-    assign desc_store[k]      = held_desc;
-    assign desc_node_store[k] = held_node;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        desc_pending[k] <= 1'b0;
-      else if (desc_load)
-        desc_pending[k] <= 1'b1;
-      else if (desc_issue && desc_context == 2'(k))
-        desc_pending[k] <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      desc_pending <= '0;
+    else
+      for (int k = 0; k < CONTEXTS; k++)
+        if (job_accept && job_context == 2'(k))
+          desc_pending[k] <= 1'b1;
+        else if (desc_issue && desc_context == 2'(k))
+          desc_pending[k] <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
