@@ -707,6 +707,8 @@ to one bank complete in issue order, and a write's acknowledge returns on the
 same path as read data. The crossbar testbench measures the access at every
 bank from every master.
 
+.. include:: units/node_pool.rst
+
 ====================
 Ordering and hazards
 ====================

@@ -76,9 +76,15 @@ module csr_block
   localparam int NUM_COUNTERS = 7;
 
   // Reset durations 0, 1, 2, 4, 8, 16, 32, 64 ticks
-  localparam logic [8*15-1:0] DURATION_RESET = {
-    15'd64, 15'd32, 15'd16, 15'd8, 15'd4, 15'd2, 15'd1, 15'd0
+  localparam logic [14:0] DURATION_RESET [8] = '{
+    15'd0, 15'd1, 15'd2, 15'd4, 15'd8, 15'd16, 15'd32, 15'd64
   };
+
+  logic [14:0] duration [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_duration
+    assign duration_table[15*k +: 15] = duration[k];
+  end
 
   // ---------------------------------------------------------------------------
   // Address decode
@@ -144,13 +150,13 @@ module csr_block
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_prescale  <= PRESCALE_MIN;
-      duration_table <= DURATION_RESET;
+      duration       <= DURATION_RESET;
       bearer_sel     <= 9'd0;
     end else if (global_write) begin
       if (word == REG_PRESCALE)
         tick_prescale <= (acc_wdata[15:0] < PRESCALE_MIN) ? PRESCALE_MIN : acc_wdata[15:0];
       if (is_duration)
-        duration_table[15*duration_index +: 15] <= acc_wdata[14:0];
+        duration[duration_index] <= acc_wdata[14:0];
       if (word == REG_BEARER_SEL)
         bearer_sel <= acc_wdata[8:0];
     end
@@ -322,7 +328,7 @@ module csr_block
       REG_MAX_REMARK: global_rdata = {25'd0, stat_max[1]};
       default: begin
         if (is_duration)
-          global_rdata = {17'd0, duration_table[15*duration_index +: 15]};
+          global_rdata = {17'd0, duration[duration_index]};
         for (int index = 0; index < NUM_COUNTERS; index++) begin
           if (word == REG_COUNTER_0 + 6'(index))
             global_rdata = counters[index];

@@ -276,12 +276,12 @@ module walker
     logic        pred_is_segment;
     logic        takeover;
 
-    assign response = rsp_read & (rsp_context == 2'(k));
-    assign issue    = context_issue[k];
-    assign write_ack = rsp_ack & (rsp_context == 2'(k));
+    assign response    = rsp_read & (rsp_context == 2'(k));
+    assign issue       = context_issue[k];
+    assign write_ack   = rsp_ack & (rsp_context == 2'(k));
     assign write_issue = (issue & request_write) | (desc_issue & (desc_context == 2'(k)));
 
-    // insert cases, from the walk.segment the search ended in
+    // insert cases, from the segment the search ended in
     assign last_segment    = ~walk.segment_next[12];
     assign split_last      = last_segment & (last_length == 3'd7);
     assign grow_segment    = ~last_segment & (walk.segment_length != 3'd7);

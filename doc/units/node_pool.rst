@@ -133,9 +133,10 @@ as the following table gives. Every write but the new node's own is masked.
 Case                       Writes                                                Walk-done
 =========================  ====================================================  =========
 Before the head, S\        New node takes the mark: its skip and ``seg_len_m1``  yes
-:sub:`0` not full          + 1 from the old head, ``next`` = old head. The old
-                           head loses ``is_skip`` and its skip pointer. With
-                           m = 0 the new node becomes ``last_skip``.
+:sub:`0` not full          plus 1 from the old head, ``next`` = old head.
+                           The old head loses ``is_skip`` and its skip
+                           pointer. With m = 0 the new node becomes
+                           ``last_skip``.
 Before the head, S\        New node is a segment of its own, skip pointer to     yes
 :sub:`0` full              the old head, ``seg_len_m1`` = 0. The old head keeps
                            its mark.
@@ -210,23 +211,23 @@ The following table gives the ports of ``walker #(parameter int WALKER_ID = 0)``
 ``WALKER_ID`` only names the walker in assertion messages. The node port is
 the master port of section 7.1.
 
-=====================  ===  =============  ===================================================
-Port                   Dir  Type           Meaning
-=====================  ===  =============  ===================================================
-clk, rst_n, scan_en    in   1              clock, synchronous reset, clock-gate test enable
-job_valid              in   1              job offered, taken when ``job_ready`` is high
-job                    in   walk_job_t     job, with the bearer state before the PDU
-job_ready              out  1              registered: a context is idle
-end_valid              out  1              walk ended, every write acknowledged
-end_msg                out  walk_end_t     ``walk_done`` = 0: clear busy only
-end_ready              in   1              the context is idle once the message is taken
-stat_valid             out  1              one cycle for each finished insert
-stat_search_reads      out  7              node reads of the search, held at 127
-stat_remark_reads      out  7              node reads of the re-mark, held at 127
-free_valid, free_ptr   out  1, node_ptr_t  duplicate node to the allocator
-free_ready             in   1              free taken
-node_req_*, node_rsp_* —    —              master port
-=====================  ===  =============  ===================================================
+========================  ===  =============  ===================================================
+Port                      Dir  Type           Meaning
+========================  ===  =============  ===================================================
+clk, rst_n, scan_en       in   1              clock, synchronous reset, clock-gate test enable
+job_valid                 in   1              job offered, taken when ``job_ready`` is high
+job                       in   walk_job_t     job, with the bearer state before the PDU
+job_ready                 out  1              registered: a context is idle
+end_valid                 out  1              walk ended, every write acknowledged
+end_msg                   out  walk_end_t     ``walk_done`` = 0: clear busy only
+end_ready                 in   1              the context is idle once the message is taken
+stat_valid                out  1              one cycle for each finished insert
+stat_search_reads         out  7              node reads of the search, held at 127
+stat_remark_reads         out  7              node reads of the re-mark, held at 127
+free_valid, free_ptr      out  1, node_ptr_t  duplicate node to the allocator
+free_ready                in   1              free taken
+node_req_*, node_rsp_*    —    —              master port
+========================  ===  =============  ===================================================
 
 4.2 Contexts
 ------------
@@ -269,32 +270,32 @@ follows each taken end message of an insert, duplicates included.
 
 The following table gives the ports of ``release_engine``.
 
-====================  ===  ============  =====================================================
-Port                  Dir  Type          Meaning
-====================  ===  ============  =====================================================
-clk, rst_n, scan_en   in   1             clock, synchronous reset, clock-gate test enable
-run_valid, run        in   1, run_job_t  run, offered only with a free queue entry
-run_dequeue           out  1             registered: one run left the queue
-done_valid, done      out  1, run_done_t release-done for S0
-done_ready            in   1             release-done taken
-dlv_push_valid,       out  1,            delivery into the delivery queue
+====================  ===  ==============  =====================================================
+Port                  Dir  Type            Meaning
+====================  ===  ==============  =====================================================
+clk, rst_n, scan_en   in   1               clock, synchronous reset, clock-gate test enable
+run_valid, run        in   1, run_job_t    run, offered only with a free queue entry
+run_dequeue           out  1               registered: one run left the queue
+done_valid, done      out  1, run_done_t   release-done for S0
+done_ready            in   1               release-done taken
+dlv_push_valid,       out  1,              delivery into the delivery queue
 dlv_push                   descriptor_t
-dlv_push_ready        in   1             delivery taken
-rel_push_valid,       out  1, 32         handle of a flushed node into the release queue
+dlv_push_ready        in   1               delivery taken
+rel_push_valid,       out  1, 32           handle of a flushed node into the release queue
 rel_push_handle
-rel_push_ready        in   1             release taken
-free_valid, free_ptr  out  1, node_ptr_t freed node to the allocator
-free_ready            in   1             free taken
-node_req_*,           —    —             master port
+rel_push_ready        in   1               release taken
+free_valid, free_ptr  out  1, node_ptr_t   freed node to the allocator
+free_ready            in   1               free taken
+node_req_*,           —    —               master port
 node_rsp_*
-====================  ===  ============  =====================================================
+====================  ===  ==============  =====================================================
 
 5.2 Runs
 --------
 
 Runs leave the eight-entry queue in order, one a cycle, into the lowest idle
-context. The queue keeps ``expected`` and not ``threshold``, because for an
-expiry run both are RX_REORD; an assertion checks this. A context reads a
+context. The queue keeps ``expected`` and not ``threshold``, because both are RX_REORD
+for an expiry run, which an assertion checks. A context reads a
 node's link word and decides from it. The following table gives the take rule.
 
 =========  =================================================================
@@ -527,7 +528,8 @@ append-only list of 64, 64 inserts in random order,
 duplicates, runs of each kind, 3,000 random operations on 64 bearers with 30%
 backpressure on every output, the pool filled to 4,096 and emptied twice, and
 3,000 more random operations with nodes from the free lists. Every check of
-section 9.1 held at 3, 4, 8 and 10 walkers. The largest search read 15 nodes and
-the largest re-mark 54. A separate test measured 4 cycles at every bank, macro
+section 9.1 held at 3, 4, 8 and 10 walkers, with every insert case of section
+3.3 met many times. The largest search read 16 nodes, the bound, and the largest
+re-mark 54. A separate test measured 4 cycles at every bank, macro
 and master and 6 cycles for a read behind a masked write, and the crossbar
 testbench of the repository passes on these units.
