@@ -1,0 +1,86 @@
+# =============================================================================
+# views.mk : hand-off views of the routed block, run in laypnr
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+ifndef LAYOUT_DIR
+$(error tools/views.mk takes the layout settings of tools/flow.mk, which must be included first)
+endif
+
+VIEWS_DIR     ?= $(LAYOUT_DIR)/views
+VIEWS_RUN      = $(VIEWS_DIR)/run
+VIEWS_CORNERS := SS TT FF
+VIEWS_THREADS ?= 4
+VIEWS_LAYPNR   = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
+                 $(LAYPNR) -exit -no_splash -threads $(VIEWS_THREADS)
+VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+VIEWS_IN    = flow/settings.tcl flow/parasitics.tcl flow/abstract.tcl flow/views.tcl \
+              $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+              $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.gds
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
+                $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
+              $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+
+.PHONY: views
+
+# -----------------------------------------------------------------------------
+# Content stamp
+# -----------------------------------------------------------------------------
+
+# Every view is written again when the hash of an input or the words of the
+# run change, never on a date alone.
+$(VIEWS_RUN)/inputs.sha: $(VIEWS_IN) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(VIEWS_IN); echo $(LAYPNR) $(VIEWS_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIEWS_DIR)/$(LAYOUT_TOP).v &: $(VIEWS_RUN)/inputs.sha
+	$(VIEWS_ENV) $(VIEWS_LAYPNR) -log $(VIEWS_RUN)/abstract.log flow/abstract.tcl \
+	    > $(VIEWS_RUN)/abstract.out 2>&1 || { tail -30 $(VIEWS_RUN)/abstract.out; exit 1; }
+	@grep -E '^abstract:|^time:' $(VIEWS_RUN)/abstract.out
+
+# The timing models read a copy of the functional constraints without
+# set_driving_cell. The model would otherwise count the BUFx2 of the slow
+# library into every arc from an input, at every corner.
+$(VIEWS_RUN)/model.sdc: $(VIEWS_RUN)/inputs.sha
+	sed '/^[[:space:]]*set_driving_cell/d' $(LAYOUT_SDC) > $@.tmp
+	@if grep -q '^[^#]*set_driving_cell' $@.tmp; then echo "views: set_driving_cell left in $@"; exit 1; fi
+	mv $@.tmp $@
+
+# One session for each corner, with only that corner's libraries loaded.
+$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef: $(VIEWS_RUN)/inputs.sha $(VIEWS_RUN)/model.sdc
+	$(VIEWS_ENV) CORNER=$* SDC=$(VIEWS_RUN)/model.sdc \
+	    $(VIEWS_LAYPNR) -log $(VIEWS_RUN)/$*.log flow/views.tcl \
+	    > $(VIEWS_RUN)/$*.out 2>&1 || { tail -30 $(VIEWS_RUN)/$*.out; exit 1; }
+	@grep -E '^views:|WARNING|^time:' $(VIEWS_RUN)/$*.out
+
+$(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(VIEWS_RUN)/inputs.sha
+	cp $(LAYOUT_DIR)/final/final.gds $@
+
+$(VIEWS_DIR)/func.sdc: $(VIEWS_RUN)/inputs.sha
+	cp $(LAYOUT_SDC) $@
+
+$(VIEWS_DIR)/shift.sdc: $(VIEWS_RUN)/inputs.sha
+	cp $(LAYOUT_SHIFT_SDC) $@
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+
+# The layout can be rerun while the views are written, so the inputs are
+# hashed again before the views are read back in OpenROAD.
+views: $(VIEWS_FILES)
+	@sed '$$d' $(VIEWS_RUN)/inputs.sha | sha256sum --quiet -c - \
+	    || { echo "views: inputs changed during the run, run make views again"; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_splash -exit scripts/check_views.tcl \
+	    > $(VIEWS_RUN)/check.rpt 2>&1 || { cat $(VIEWS_RUN)/check.rpt; exit 1; }
+	@grep -E '^(pass|FAIL|every)' $(VIEWS_RUN)/check.rpt | tail -3
+	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
