@@ -21,6 +21,7 @@ all: test
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/views.mk
 include tb/tb.mk
 include model/model.mk
 

@@ -11,27 +11,114 @@ Hand-off
 ========
 
 The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
-instances on the SoC. The following table gives the views handed to chip
-integration, which make builds from the repository.
+instances on the SoC. The outline is fixed at RTL freeze from the synthesized
+area (section Floorplan of the Specification). Until sign-off passes, every
+miss stands in the sign-off pending list with its figure, and the views are
+those of the best routed database.
 
-=================== ==========================================================
-View                Content
-=================== ==========================================================
-GDS                 Layout, standard cells and macros merged
-LEF                 Abstract with pins, obstructions on M1 to M7 and the
-                    M8 and M9 supply pins
-Liberty             Timing model of the ports at the SS, TT and FF corners
-Netlist             Verilog netlist after routing, with scan stitched
-SPEF                Extracted parasitics at each corner
-SDC                 Constraints of the func and shift modes
-Database            The signed-off layout database
-Limits              ``pdcp_rx_reorder.limits.toml``, the block's locked targets
-=================== ==========================================================
+1. Views
+========
 
-The outline is fixed at RTL freeze from the synthesized area (section
-Floorplan of the Specification). Until sign-off passes, every miss stands in
-the sign-off pending list with its figure, and the views are those of the
-best routed database.
+``make views`` has the layout tool write the views from the routed database,
+``build/pdcp_rx_reorder/final/final.odb``, into
+``build/pdcp_rx_reorder/views/``. The following table gives the files.
+
+=============================== ============================================= ===============================
+File                            Content                                       Made by
+=============================== ============================================= ===============================
+``pdcp_rx_reorder.gds``         Layout with the standard cells merged. The    copy of ``final/final.gds``,
+                                macros stay empty cells, as in the kit.       merged by KLayout
+``pdcp_rx_reorder.lef``         Abstract with the signal pins on M4 and M5,   ``flow/abstract.tcl``
+                                obstructions over the whole outline on M1
+                                to M7, and the VDD and VSS pins on M8 and M9
+``pdcp_rx_reorder.v``           Netlist after routing, with scan stitched     ``flow/abstract.tcl``
+                                and the tap, fill and decap cells
+``pdcp_rx_reorder_SS.lib``,     Timing model of the ports in functional       ``flow/views.tcl``, one session
+``_TT.lib``, ``_FF.lib``        mode, one corner to a file                    for each corner
+``pdcp_rx_reorder_SS.spef``,    Parasitics of every signal net, from the      ``flow/views.tcl``, in the
+``_TT.spef``, ``_FF.spef``      flow's extraction rules                       session of the same corner
+``func.sdc``, ``shift.sdc``     Constraints of the two modes, as signed off   copies of ``constraints/``
+=============================== ============================================= ===============================
+
+The signed-off database, ``final/final.odb``, and the limits file of section
+Limits are handed over with them. The M8 and M9 straps are left out of the
+abstract's obstructions, so those layers hold the supply pins alone. Every
+lower layer is blocked over the whole outline, and with the rule of section
+Power the chip's signals pass around the block.
+
+2. Timing views
+===============
+
+The Liberty files are written at the corners of the following table, each
+from the ASAP7 libraries of its corner (LVT and SLVT). The three macros have
+a typical view only, which serves every corner with the macro derates of the
+functional constraints.
+
+====== ============================ ======== ============
+Corner File                         Supply   Temperature
+====== ============================ ======== ============
+SS     ``pdcp_rx_reorder_SS.lib``   0.63 V   100 C
+TT     ``pdcp_rx_reorder_TT.lib``   0.70 V   25 C
+FF     ``pdcp_rx_reorder_FF.lib``   0.77 V   0 C
+====== ============================ ======== ============
+
+Each file is written in a session with only its own corner's libraries
+loaded, so that the fast model cannot take the slow corner's
+clock-to-output, which would hide hold misses at the chip. The session reads
+a copy of ``func.sdc`` without ``set_driving_cell``, made at run time,
+because the model would otherwise count the slow library's BUFx2 into every
+arc from an input. The 4 fF output load stays.
+
+The arcs count from the block's ``clk`` and ``ring_clk`` pins and contain the
+block's clock tree, so the chip must time them with propagated clocks. With
+an ideal clock the timer takes the tree off the arcs again, and the SS
+clock-to-output of ``dlv_valid`` on this layout then reads 286 ps instead
+of 651 ps. The
+arcs carry no derate, because the chip's own derates apply to them, while
+the setup and hold values already contain the block's derates. With the
+functional derates applied at the chip, the SS clock-to-output of
+``dlv_valid`` reads 683.5 ps from the model against 683.1 ps in the block's
+own timing.
+
+The model leaves out the path exceptions given with ``-to``, which are the
+bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
+crosses between the two clocks inside the block, such as a scan chain that
+ends among the ring flops, may therefore come out tighter than in the block.
+The Liberty files do not model shift mode, which is timed at the chip from
+the netlist, the SPEF files and ``shift.sdc``.
+
+The platform's extraction rules hold a single model, so the three SPEF files
+carry the same resistance and capacitance on every net, though their node
+numbers differ. Each is written in the session of its corner and read back
+there before the model is written.
+
+3. Checks
+=========
+
+After writing the views, ``make views`` hashes its inputs again and reads the
+LEF and the three Liberty files in a fresh OpenROAD session. It fails unless
+every check of the following table holds, and writes the figures to
+``views/run/check.rpt``.
+
+============================ ==================================================
+Check                        Rule
+============================ ==================================================
+Inputs                       The database, GDS, constraints and scripts are
+                             unchanged since the start of the run
+Supply pins                  VDD and VSS have pins on M8 and M9 and on no
+                             other layer
+Signal pins                  On M4 and M5 only, the same names in the LEF and
+                             in each Liberty file
+Obstructions                 On each of M1 to M7
+Clock-to-output              Later at SS than at FF, both max and min, for
+                             nine outputs of both clocks
+Setup and hold               More than 1 ps apart between SS and FF for seven
+                             inputs of both clocks
+============================ ==================================================
+
+The figures come from a test top that holds the block, with propagated
+clocks on its clock pins, zero port delays, 4 fF on each output and no
+derate.
 
 ====
 Pins
