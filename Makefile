@@ -24,6 +24,7 @@ include tools/flow.mk
 include tools/views.mk
 include tb/tb.mk
 include model/model.mk
+include scripts/scan_shift.mk
 
 # ------------------------------------------------------------------------------
 # Checks that need only the sources

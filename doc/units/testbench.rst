@@ -22,6 +22,7 @@ File                     Content
 ``tb/pdcp_tb_pkg.sv``    package ``pdcp_tb_pkg``: stimulus queue, traffic generator, reports
 ``tb/pdcp_tb.sv``        module ``pdcp_tb``: clocks, resets, stream and ring drivers, checks
 ``tb/xbar_tb.sv``        module ``xbar_tb``: unit bench of ``node_xbar`` with eight ``node_bank``
+``tb/scan_shift_tb.sv``  module ``scan_shift_tb``: scan shift of the routed netlist (section 8)
 ``tb/bench.f``           file list of the top-level bench, after the design's files
 ``tb/tb.mk``             make targets ``tb-verilator``, ``tb-four-state``, ``tb-xbar``, ``tb-xcheck``
 ======================== ==================================================================
@@ -410,7 +411,166 @@ must fail on an unknown control output, and does:
 ``tb-xcheck`` fails if the run with reset fails or if the run without reset
 passes.
 
-8 Make targets
+8 Scan shift simulation
+=======================
+
+``scan_shift_tb`` holds the routed netlist (``final/final.v`` of the layout)
+in shift mode and pushes a pattern through each of the eight scan chains,
+from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge. The
+bench drives and reads ports only. ``scripts/scan_shift.py`` traces the chains
+in the netlist, writes the cell models and the file list under
+``build/scan/``, runs the bench in the four-state simulator and prints one
+line for each chain.
+
+8.1 Stimulus
+------------
+
+The bench drives the ports as the following table gives. Both clock muxes
+then pass ``scan_clk``, the reset synchronizers are bypassed, and the macros'
+chip enables are held low by ``scan_en``.
+
+============================== ================================================
+Port                           Value
+============================== ================================================
+``test_mode``, ``scan_en``     1
+``scan_clk``                   10 ns period, first rising edge at 10 ns
+``clk``, ``ring_clk``          0
+``rst_n``, ``ring_rst_n``      1
+other inputs                   0
+``scan_in[7:0]``               the pattern, changed in the middle of each low
+                               phase of ``scan_clk``
+============================== ================================================
+
+Each chain gets the pattern of the following table. The run lasts as many
+cycles as the longest chain has flops, plus 256.
+
+============== =======================================================
+Cycles         Bit driven on ``scan_in[c]``
+============== =======================================================
+0 to 31        1 at cycle 4 + c only (walking one)
+32 to 63       0 at cycle 36 + c only (walking zero)
+64 to 127      parity of the cycle plus c (alternating)
+128 and later  PRBS-15 (x\ :sup:`15` + x\ :sup:`14` + 1), seed 1 + 1187 c
+============== =======================================================
+
+8.2 Trace and check
+-------------------
+
+Each chain is traced from ``scan_out[c]`` back to ``scan_in[c]`` through the
+SI pin of each scan flop and through one-input stateless cells, whose function
+(buffer or inverter) is read from the kit's model. The trace fails when it
+reaches another port, a cell of another kind, an undriven net or a loop, when
+a scan flop of the netlist is on no chain, and when the chains differ by more
+than one flop. A chain of L flops and N inverters inverts when L + N is odd,
+because the scan flop has only the output QN.
+
+The bench samples ``scan_out`` in the middle of each low phase, before it
+drives the next bit. From cycle L on, the bit sampled at cycle t must be the
+bit driven at cycle t - L, inverted where the chain inverts, and X or Z counts
+as wrong. Every chain thus has at least 256 bits checked, the walking one and
+walking zero among them, so a chain one flop longer or shorter fails. The
+check passes when no bit of any chain is wrong and the simulator exits with 0.
+A netlist that cannot be read, a cell without a model or a run without the
+bench's verdict fails the check.
+
+8.3 Models
+----------
+
+The netlist uses the kit's LVT and SLVT cells, whose models the kit gives
+under RVT names only. The script therefore writes
+``build/scan/cells/asap7_cells.v`` at each run, with every model of the kit
+once for each flavour, so that no model file of the kit is kept in the
+repository. The kit's models of ``ICGx1`` and ``AO22x2`` are used here, not
+those of ``tb/cells``, and the macros are the behavioural models of
+``macros/``. Specify blocks are left out, since the kit's paths are all of
+zero delay.
+
+Every cell therefore switches in zero time. A flop whose clock passes more
+cells than its neighbour's could then take the neighbour's new value in the
+same time step, so the scan flops' outputs are given 10 ps in the copy. Every
+capture of an edge then comes before any output changes.
+
+8.4 Broken netlists
+-------------------
+
+``make scan-shift-fails`` writes two broken copies of the netlist under
+``build/scan/broken/`` with ``tests/cases/scan_break.py`` and passes only when
+the check rejects each of them for the expected reason, as the following
+table gives.
+
+============== ================================================ ==========================================
+Copy           Fault                                            Expected rejection
+============== ================================================ ==========================================
+``swap.v``     the SI pins of two scan flops swapped            the trace, with flops on no chain
+``enable.v``   the SE pin of one scan flop tied to 0            the simulation, on the chain of that flop
+                                                                only
+============== ================================================ ==========================================
+
+Swapped scan inputs cut a loop of flops out of a chain, or join two chains,
+which the trace rejects before any simulation. A scan enable tied low leaves
+the chain whole for the trace, so only the shift can show it.
+
+8.5 Make targets
+----------------
+
+``scripts/scan_shift.mk`` holds the targets of the following table. The
+simulator's command line is ``SCAN_SHIFT_SIM`` in ``tools/scan_shift.mk``,
+which is included unless it is already defined. ``SCAN_NETLIST`` names the
+netlist (by default ``build/pdcp_rx_reorder/final/final.v``) and ``SCAN_DIR``
+the working folder (by default ``build/scan``). Neither target runs the
+layout, and both fail when the netlist is missing.
+
+==================== ==========================================================
+Target               Runs
+==================== ==========================================================
+scan-shift           the trace and the shift of every chain of the netlist
+scan-shift-fails     the check on the two broken copies of section 8.4
+==================== ==========================================================
+
+8.6 Results
+-----------
+
+The following table gives the results on the routed netlist with 19,164 scan
+flops, in 2,652 cycles. Every chain passes. The repair left buffers and an
+even number of inverters on every chain, so a chain inverts where its number
+of flops is odd.
+
+====== ====== ======== ========== ============== ======== ======
+Chain  Flops  Buffers  Inverters  Polarity       Checked  Result
+====== ====== ======== ========== ============== ======== ======
+0      2,396  222      6          non-inverting  256      pass
+1      2,396  209      30         non-inverting  256      pass
+2      2,396  216      20         non-inverting  256      pass
+3      2,396  243      40         non-inverting  256      pass
+4      2,395  290      34         inverting      257      pass
+5      2,395  363      26         inverting      257      pass
+6      2,395  317      30         inverting      257      pass
+7      2,395  251      8          inverting      257      pass
+====== ====== ======== ========== ============== ======== ======
+
+``make scan-shift`` takes about 5 s wall, of which the simulation takes 2.5 s
+on 4 threads, and ``make scan-shift-fails`` about 10 s. Icarus Verilog gives
+the same result for every chain on the same file list, with the specify
+blocks left out, in 12 minutes.
+
+On the copy with swapped scan inputs the trace stops with the following
+lines.
+
+.. code-block:: text
+
+   scan shift: 939 scan flops on no chain, \g_bank[0].u_bank.access_master[0]$_DFF_P_ among them
+   scan shift: the chains do not trace
+   SCAN SHIFT FAIL
+
+On the copy with a scan enable tied low, chain 5 holds the broken flop and
+fails, while the other seven chains pass.
+
+.. code-block:: text
+
+   5        2395      363         26  inverting           257  FAIL, 257 wrong, first at cycle 2395, expected 1, got x
+   SCAN SHIFT FAIL: 8 chains, 19,164 flops, 7 s
+
+9 Make targets
 ==============
 
 ``tb/tb.mk`` is included by the top Makefile and runs from the repository
@@ -433,8 +593,8 @@ tb-xcheck      the four-state check with reset, and without reset as a failure
 Each target runs every run, prints one line for each, and fails if any failed.
 Logs are in ``build/tb``.
 
-9 Results
-=========
+10 Results
+==========
 
 The following table gives the outcome of every run on the design, in Verilator
 (built as the sign-off build) and in the four-state simulator, with the
@@ -510,7 +670,7 @@ gap_burst_delivery_busy_percent  76
 bank_access_cycles_0 to _7       4
 ================================ =======
 
-10 Known weaknesses
+11 Known weaknesses
 ===================
 
 * The reference model and the behavioural stand-in the bench was brought up
@@ -531,8 +691,16 @@ bank_access_cycles_0 to _7       4
 * Timer deadlines are bounded by a window of about one tick, so an expiry that
   comes within one tick too early or too late is not seen, and a tick period
   a few cycles off (a prescaler that counts 4,097) passes.
-* ``test_mode`` and ``scan_en`` stay 0, so the clock muxes, the reset bypass
-  and the scan paths are not simulated here.
+* ``test_mode`` and ``scan_en`` stay 0 in ``pdcp_tb``, so the clock muxes,
+  the reset bypass and the scan paths are simulated only by the scan shift of
+  section 8, on the routed netlist.
+* The scan shift simulates shift alone. No capture cycle is run, the resets
+  stay high, and the zero-delay cells leave the shift paths' timing to the
+  static timing of shift mode.
+* The scan shift takes each chain's length and polarity from the same netlist
+  that it simulates, since the project keeps no other description of the
+  chains. A change of order within a chain passes, and so does a change of
+  polarity that leaves every chain whole.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without
