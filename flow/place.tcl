@@ -27,6 +27,12 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The scan ports' own buffers go back to their pins, where the buffers of the
+# other ports are put next.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  place_port_buffer $chain
+}
+
 # Every switching port gets a buffer of its own next to its pin. scan_en
 # reaches every flop, so a fanout limit has the repair build its tree.
 estimate_parasitics -placement

@@ -129,29 +129,72 @@ proc port_net {name} {
   return $net
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
+proc signal_pin {master direction} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+      return [$mterm getName]
+    }
   }
-  return $net
+  error "[$master getName] has no $direction pin"
 }
 
+# A port buffer sits inside the core next to its scan_out pin.
+proc place_port_buffer {chain} {
+  global scan_port_prefix
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set buffer [$block findInst "$scan_port_prefix$chain"]
+  set master [$buffer getMaster]
+  set box    [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Each flop reaches the next scan input through a scan buffer of its own,
+# which taps its QN net beside the functional loads. The buffers are marked
+# dont_touch, because the repair otherwise moves scan loads into the fanout
+# trees of QN, behind logic cells, where the restitch after the tree cannot
+# tell a scan pin from a functional one. The link nets stay unmarked, so that
+# the repair can still buffer and pad them with cells that carry only the link.
+set buffer_master [[ord::get_db] findMaster $scan_buffer_cell]
+if {$buffer_master eq "NULL"} {
+  error "no scan buffer cell $scan_buffer_cell"
+}
+set buffer_input  [signal_pin $buffer_master INPUT]
+set buffer_output [signal_pin $buffer_master OUTPUT]
+set links 0
+
 # The scan outputs come tied low from the netlist: the tie cell and its net
-# are removed once no port reads them.
+# are removed once no port reads them. Each scan_out gets a buffer of its own
+# at the pin, and the port's net is marked, so that the port keeps that
+# buffer and a net of its own name. A port on a net of another name comes out
+# of the netlist writer as an assign statement.
 set chain 0
 foreach members $chains {
   set net [port_net "scan_in\[$chain\]"]
   foreach inst $members {
     [$inst findITerm SI] connect $net
-    set net [output_net $inst]
+    set output [$inst findITerm QN]
+    set functional [$output getNet]
+    if {$functional eq "NULL"} {
+      set functional [odb::dbNet_create $block "[$inst getName]_qn"]
+      $output connect $functional
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "$scan_buffer_prefix$links"]
+    set net    [odb::dbNet_create $block "$scan_net_prefix$links"]
+    [$buffer findITerm $buffer_input] connect $functional
+    [$buffer findITerm $buffer_output] connect $net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr links
   }
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set drivers {}
     set loads 0
@@ -169,6 +212,18 @@ foreach members $chains {
       odb::dbNet_destroy $tied
     }
   }
+
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    error "a net named [$bterm getName] is left from the netlist"
+  }
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "$scan_port_prefix$chain"]
+  [$buffer findITerm $buffer_input] connect $net
+  [$buffer findITerm $buffer_output] connect $port_net
+  place_port_buffer $chain
+  $port_net setDoNotTouch 1
+
   set steps 0
   for {set index 1} {$index < [llength $members]} {incr index} {
     set before [clock_rank [[[lindex $members [expr {$index - 1}]] findITerm CLK] getNet]]
@@ -179,3 +234,4 @@ foreach members $chains {
   puts "scan: chain $chain, [llength $members] flops, $steps domain steps, ends at [[lindex $members end] getName]"
   incr chain
 }
+puts "scan: $links scan buffers, $scan_buffer_cell"

@@ -118,3 +118,7 @@ set scan_vt              L
 set scan_excluded        {DFFASRHQN*}
 set scan_domain_order    {{^u_core_clk_mux[./]} {^u_ring_clk_mux[./]}}
 set sync_first_stage     {[./]meta(\\?\[|\$|$)}
+set scan_buffer_cell     BUFx2_ASAP7_75t_L
+set scan_buffer_prefix   scan_buffer_
+set scan_net_prefix      scan_link_
+set scan_port_prefix     scan_out_buffer_

@@ -5,8 +5,9 @@ Layout runs on the trial netlists
 These runs take the RTL of the first complete top level through synthesis and
 the layout stages, with ``constraints/func.sdc`` and, from the clock tree on,
 ``constraints/shift.sdc`` as well. Runs 1 to 7 use netlists of the same RTL
-and synthesis script at medium effort in a scratch folder, and run 8 the
-project's own synthesis at high effort. Placement slacks are with ideal clocks
+and synthesis script at medium effort in a scratch folder, run 8 the
+project's own synthesis at high effort, and run 9 the project's netlist at
+seven walkers. Placement slacks are with ideal clocks
 and estimated wires at SS. Later slacks are with the built tree, and after
 routing with the flow's own extraction.
 
@@ -27,6 +28,7 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 6     8        93,802  routed     stopped  --       --       --       --          DRT-0073
 7     8        93,802  routed     +5.4     0        +8.0     17,154   --          0
 8     8        87,725  routed     +7.5     0        +5.1     16,750   116 %       0
+9     7        79,758  routed     +10.3    0        +11.3    16,774   111 %       0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
@@ -138,10 +140,97 @@ from a bank's request register into a link macro's write data. The clock
 skew is 57 ps, the port registers' skew 36 ps and the clock pin slew at TT
 35 ps.
 
-5. Not checked
+5. Scan links
+=============
+
+The first layout of the seven-walker netlist (79,758 cells, 19,164 scan
+flops) routed with no violation, +7.3 ps of setup and +5.2 ps of hold. The
+sign-off equivalence check of its final netlist against the synthesized one,
+with ``scan_en`` at 0, then failed on 14 of 19,168 registers::
+
+    differs registers g_bank[7].u_bank.access_master[0]
+    differs registers g_walker[5].u_walker.g_context[0].cur[5]
+    differs registers u_cdc.acc_wdata[31]
+    differs registers u_state.s2_queued
+    differs registers u_state.u_replay.entry_waiting[26]
+
+The stitch had put every scan input on the QN net of the flop before it.
+The placement repair rebuilt those nets' fanout trees and left 1,091 scan
+inputs and five of the eight ``scan_out`` ports behind cells that also fed
+logic. The restitch after the tree followed any cell of one input and one
+output, and moved the pin by which a chain left its last flop. In chain 0 that
+pin was the input of the inverter ``_090372_``, which reads
+``u_cdc.hold_wdata[31]`` and drives ``u_cdc.acc_wdata[31]`` and, through
+``rebuffer10390``, ``scan_out[0]``. The restitch moved it to the chain's new
+last flop, ``u_cdc.hold_wdata[23]``, so the register took the wrong data.
+The placed and clock tree layouts showed the same kind of move at the ends of
+chains 1 and 6.
+
+Every scan flop now drives its link through a scan buffer of its own, and
+every ``scan_out`` through a buffer at its pin. The scan buffers and the
+``scan_out`` nets are marked dont_touch. The restitch and the floorplan check
+trace each scan input back to its scan buffer through cells that feed
+nothing else, and the restitch moves only scan inputs and the port buffers'
+inputs (14,308 pins on this run), so no functional pin moves. It then removed
+13 repeaters of the old links that were left without loads. The repair still
+moved 794 scan buffer inputs within their flops' fanout trees on the placed
+layout, which is harmless because those cells never move in the restitch.
+
+Three trials set the details. With the link nets marked as well, the repair
+could not buffer them, and a scan input of the placed layout was left at
+325.9 ps of slew against the limit of 320 ps. With the last scan buffer
+driving ``scan_out`` directly, the port hung on a link net of another name,
+which the netlist writer wrote as an assign statement that the scan shift
+simulation refuses. With the repeaters of a link kept on the scan input that
+they fed, one scan buffer drove 53 um to such a repeater and showed 344 ps of
+slew after routing. The following table compares the first layout with this
+run on the same netlist.
+
+===================================== ================= =================
+Figure                                Before            After
+===================================== ================= =================
+Scan buffers                          none              19,164 and 8
+Scan inputs behind logic, placed      1,091             0
+Scan ports behind logic, placed       5 of 8            0
+Scan inputs behind logic, routed      201               0
+Setup WNS, placement                  +42.8 ps          +55.1 ps
+Core tree latency, SS                 363 to 391 ps     465 to 489 ps
+Clock buffers, core and ring          2,140 and 70      2,926 and 77
+Setup WNS, func, SS, routed           +7.3 ps           +10.3 ps
+Hold WNS, func and shift, FF, routed  +5.2 ps           +11.3 ps
+Hold buffers, tree and route stages   2,976 and 1,801   2,987 and 3,331
+Cell area (no taps or fill)           15,084 um2        16,774 um2
+Utilization, routed                   63.1 %            65.7 %
+Tightest routing area, placement      117 %             111 %
+Router violations                     0                 0
+Sign-off equiv and structure          14 registers      pass
+===================================== ================= =================
+
+The scan buffers take 1,397 um2. Of the 6,338 hold buffers of the routed
+layout, 1,909 sit on links into scan inputs. The core tree came out two levels
+deeper and 100 ps later on this placement, and its cause has not been traced.
+The routed layout passes ``make check-floorplan``, and the sign-off command
+passes it on equivalence and structure::
+
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  equiv        6 of 6 items passed, 66 s
+        note: compared only with scan_en = 0, test_mode = 0
+
+The equivalence check proves 19,168 of 19,168 registers' next states, 182 of
+182 outputs and 3,654 of 3,654 macro inputs. The scan shift simulation passes
+every chain of the routed netlist::
+
+    chain   flops  buffers  inverters  polarity        checked  result
+    0        2396     2491         12  non-inverting       256  pass
+    7        2395     2809        106  inverting           257  pass
+    SCAN SHIFT PASS: 8 chains, 19,164 flops, 7 s
+
+6. Not checked
 ==============
 
 The drop figures of the placement stage are estimates on the typical macro
 views with default switching activity. DRC, LVS, power and the sign-off drop
-analysis have not run on any of these layouts, nor the function, equivalence
-and crossing checks on the layout's netlist.
+analysis have not run on any of these layouts, nor the function and crossing
+checks on the layout's netlist. Only run 9 has had the equivalence and
+structure checks and the scan shift simulation. The sign-off slack, clock and
+electrical checks have not run on run 9.

@@ -376,8 +376,6 @@ verdict [expr {$high_wires == 0}] "no signal wire above $target_top_layer ($high
 # Scan
 # ------------------------------------------------------------------------------
 
-# Chains are traced from each scan_in port through SI and QN, across any
-# repeaters that the repair put on the way, to the scan_out port.
 # A repeater is any cell of one input and one output that holds no state:
 # buffers, and inverters that the repair may also take from the logic.
 proc repeater {inst} {
@@ -400,47 +398,98 @@ proc repeater {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-proc next_stops {net} {
-  set stops {}
-  set seen {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[lsearch -exact $seen $net] >= 0 || [llength $seen] > 64} {
-      continue
-    }
-    lappend seen $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend stops $inst
-      } elseif {[repeater $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend stops $bterm
-      }
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
     }
   }
-  return $stops
+  return ""
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Chains are traced back from every scan input and scan_out port. Each must
+# be fed by a scan buffer or by its scan_in port through repeaters that feed
+# nothing else, so that no scan connection shares a cell with the logic. A
+# scan buffer is fed by its own flop, directly or through the repair's
+# buffers of that flop's output. The answer is {kind object}, where kind is
+# port, buffer, open, shared (a repeater that also feeds logic) or
+# unbuffered (a flop or logic cell reached before any scan buffer).
+proc scan_source {net} {
+  global scan_buffer_prefix
+  while {$net ne "NULL"} {
+    set drive [driver $net]
+    if {$drive eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_in* [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
+      }
+      return {open ""}
+    }
+    set inst [$drive getInst]
+    if {[string match $scan_buffer_prefix* [$inst getName]]} {
+      return [list buffer $inst]
+    }
+    if {![repeater $inst]} {
+      return [list unbuffered $inst]
+    }
+    if {[load_count $net] != 1} {
+      return [list shared $inst]
+    }
+    set net [[signal_input $inst] getNet]
+  }
+  return {open ""}
+}
+
+proc buffer_flop {buffer} {
+  set net [[signal_input $buffer] getNet]
+  while {$net ne "NULL"} {
+    set drive [driver $net]
+    if {$drive eq ""} {
+      break
+    }
+    set inst [$drive getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$drive getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![repeater $inst]} {
+      break
+    }
+    set net [[signal_input $inst] getNet]
+  }
+  return ""
 }
 
 set scan_flops 0
 set plain_flops {}
+set flop_list {}
+set buffer_list {}
 foreach inst $cell_list {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
+    lappend flop_list $inst
+  } elseif {[string match $scan_buffer_prefix* [$inst getName]]} {
+    lappend buffer_list $inst
   } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     set excluded 0
     foreach pattern $scan_excluded {
@@ -454,43 +503,90 @@ foreach inst $cell_list {
 verdict [expr {[llength $plain_flops] == 0}] \
   "every flop but the reset synchronizers' is a scan flop ([llength $plain_flops]: [lrange $plain_flops 0 2])"
 
+set flop_of  [dict create]
+set link_of  [dict create]
+set unowned  {}
+set doubled  {}
+foreach buffer $buffer_list {
+  set flop [buffer_flop $buffer]
+  if {$flop eq ""} {
+    lappend unowned [$buffer getName]
+  } elseif {[dict exists $link_of $flop]} {
+    lappend doubled [$flop getName]
+  } else {
+    dict set link_of $flop $buffer
+    dict set flop_of $buffer $flop
+  }
+}
+verdict [expr {[dict size $link_of] == $scan_flops && [llength $unowned] == 0 && [llength $doubled] == 0}] \
+  "[dict size $link_of] of $scan_flops scan flops with a scan buffer of their own ([llength $unowned] fed by no flop, [llength $doubled] flops with two [lrange [concat $unowned $doubled] 0 2])"
+
+set next_of  [dict create]
+set first_of [dict create]
+set open       {}
+set shared     {}
+set unbuffered {}
+set forks      {}
+foreach inst $flop_list {
+  lassign [scan_source [[$inst findITerm SI] getNet]] kind source
+  if {$kind eq "open"} {
+    lappend open [$inst getName]
+  } elseif {$kind eq "shared"} {
+    lappend shared "[$inst getName] via [$source getName]"
+  } elseif {$kind eq "unbuffered"} {
+    lappend unbuffered "[$inst getName] from [$source getName]"
+  } elseif {$kind eq "port"} {
+    if {[dict exists $first_of $source]} {
+      lappend forks $source
+    }
+    dict set first_of $source $inst
+  } elseif {[dict exists $flop_of $source]} {
+    set before [dict get $flop_of $source]
+    if {[dict exists $next_of $before]} {
+      lappend forks [$before getName]
+    }
+    dict set next_of $before $inst
+  } else {
+    lappend open [$inst getName]
+  }
+}
+verdict [expr {[llength $shared] == 0 && [llength $unbuffered] == 0}] \
+  "scan inputs fed only through scan-only cells ([llength $shared] through logic, [llength $unbuffered] without a scan buffer [lrange [concat $shared $unbuffered] 0 1])"
+
 set lengths {}
 set chained 0
 set chain_faults {}
+if {[llength $open]} {
+  lappend chain_faults "[llength $open] scan inputs open or fed by no scan source ([lindex $open 0])"
+}
+if {[llength $forks]} {
+  lappend chain_faults "[llength $forks] forks ([lindex $forks 0])"
+}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend chain_faults "scan_in\[$chain\] open"
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [scan_source [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]] kind source
+  if {$kind ne "buffer" || ![dict exists $flop_of $source]} {
+    lappend chain_faults "scan_out\[$chain\] $kind"
     lappend lengths 0
     continue
   }
-  set net [$bterm getNet]
-  set length 0
-  set last ""
-  set ended ""
-  while {1} {
-    set stops [next_stops $net]
-    if {[llength $stops] != 1} {
-      lappend chain_faults "chain $chain forks or stops after $length flops"
-      break
-    }
-    set stop [lindex $stops 0]
-    if {[string match "*BTerm*" $stop]} {
-      set ended [$stop getName]
-      break
-    }
-    incr length
-    set last $stop
-    set net [[$stop findITerm QN] getNet]
-    if {$net eq "NULL" || $length > $scan_flops} {
+  set end_flop [dict get $flop_of $source]
+  if {![dict exists $first_of "scan_in\[$chain\]"]} {
+    lappend chain_faults "scan_in\[$chain\] feeds no flop"
+    lappend lengths 0
+    continue
+  }
+  set inst [dict get $first_of "scan_in\[$chain\]"]
+  set length 1
+  while {$inst ne $end_flop} {
+    if {![dict exists $next_of $inst] || $length > $scan_flops} {
       lappend chain_faults "chain $chain breaks after $length flops"
       break
     }
+    set inst [dict get $next_of $inst]
+    incr length
   }
-  if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
-    lappend chain_faults "chain $chain ends at $ended"
-  }
-  if {$last ne "" && [regexp $sync_first_stage [$last getName]]} {
+  if {$inst eq $end_flop && [regexp $sync_first_stage [$end_flop getName]]} {
     lappend chain_faults "chain $chain ends on a synchronizer"
   }
   lappend lengths $length

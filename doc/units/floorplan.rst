@@ -218,10 +218,42 @@ first stage of a synchronizer, which trades places with its predecessor. The
 scan flop has only an inverted output, so the chains invert. ``scan_en`` gets
 a buffer tree from the repair, with a fanout of 32 at most.
 
+Every scan flop drives the next scan input through a scan buffer of its own.
+The buffer taps the flop's QN net beside the functional loads and drives the
+link net alone. Each ``scan_out`` has a buffer of its own next to its pin,
+which the last link of the chain feeds. The following table gives the scan
+cells.
+
+=========================== ==========================================
+Item                        Value
+=========================== ==========================================
+Scan buffer                 ``BUFx2_ASAP7_75t_L``, 0.0729 um2
+Buffer and link net         ``scan_buffer_N`` drives ``scan_link_N``
+Count                       one for each scan flop, 20,696 (1,509 um2)
+Port buffer                 ``scan_out_buffer_C`` drives ``scan_out[C]``
+Marks (dont_touch)          scan buffers and the ``scan_out`` nets
+=========================== ==========================================
+
+The mark keeps the repair from removing or resizing a scan buffer, so it can
+never move a scan input into the fanout tree of a functional net. The repair
+can still move a buffer's input within its own flop's tree, and it may
+buffer and pad a link net with cells that drive nothing else. The link nets
+stay unmarked because a marked net cannot be repaired for slew or hold. The
+mark on each ``scan_out`` net keeps the port on its own buffer and on a net of
+its own name, which the netlist writer would otherwise write as an assign
+statement.
+
 Once the clock tree is built, each chain is stitched again in the same flops
 and domain order, leaf group by leaf group of the tree, the groups in the
 order of their first flop. Neighbours in a chain then share their clock path
 down to the leaf, so the derates no longer open hold misses between them.
+The restitch traces every scan input and port buffer back to its scan
+buffer, or to ``scan_in``, through cells whose output feeds nothing else, and
+fails on any other cell. It moves only the scan inputs and the port buffers'
+inputs, each straight onto the link net of its new predecessor, so no
+functional pin moves. Repeaters of the old links that are left without loads
+are removed, because a repeater kept with its scan input would leave a long
+first segment behind a scan buffer that cannot be resized.
 
 7. Placement
 ============
@@ -343,7 +375,11 @@ targets of this document: 58% at the floorplan, the 2 um halos with no cell
 inside, upright macros on the grid with their pin edges facing a partner across
 a channel, pin sides and the south order, no signal pin or wire above M7, and
 eight chains, each traced from port to port, balanced within one flop, with
-``scan_en`` buffered. The same script passes on the routed layout.
+``scan_en`` buffered. Chains are traced as the restitch traces them. Every scan
+flop must own one scan buffer, and every scan input and ``scan_out`` must be
+fed by a scan buffer or ``scan_in`` through cells that feed nothing else. The
+same script passes on the routed layout, and ``make scan-shift`` shifts a
+pattern through every chain of its netlist.
 ``make check-floorplan-fails`` puts the faults of
 ``tests/cases/floorplan_faults.tcl`` into a copy of the placed layout (a cell in
 a halo, a macro turned MX, two south pins swapped and one chain cut) and passes
