@@ -127,11 +127,12 @@ LAYOUT_LEFS      = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(LAYOUT_PLATFORM)/lef/$(macro).lef)
 LAYOUT_GDS       = $(foreach tag,L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.def
+# The DEF is written with the database, so the GDS follows the database.
+$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 	    --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LAYOUT_TOP) -rd in_def=$< \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LAYOUT_TOP) -rd in_def=$(@D)/final.def \
 	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
 	    -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; exit 1; }
