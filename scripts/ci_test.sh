@@ -41,15 +41,17 @@ step xcheck make tb-xcheck
 step synthesis make synth
 step equivalence make eqcheck-synth
 
-# Layout at full size through detailed routing
-step layout make route THREADS="$THREADS"
+# Layout at full size through detailed routing, fill and the GDS merge
+step layout make final THREADS="$THREADS"
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
+step scan_shift make scan-shift
+step scan_shift_fails make scan-shift-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
 
 # Routed layout: legal macros, connected supplies, routed nets, router rules
 # and slack, as the sign-off command judges them, with signoff/pending applied
-step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack -D stage=route --out build/signoff/ci-layout
+step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
 
 echo
 echo "failed steps: ${failures[*]:-none}"

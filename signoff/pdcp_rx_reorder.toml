@@ -63,3 +63,51 @@ input_ns  = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst_sync.stages"]
+modes  = ["func"]
+reason = "the core reset pin enters only its two-flop synchroniser, asserted asynchronously and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.stages"]
+modes  = ["func"]
+reason = "the ring reset pin enters only its two-flop synchroniser, asserted asynchronously and released on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both synchronisers, and the tester holds both resets steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.core_ready"]
+reason = "the four-phase request and acknowledge and the core-ready level each pass a two-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.hold_addr", "u_cdc.hold_write", "u_cdc.hold_wdata"]
+to     = ["u_cdc.acc_addr", "u_cdc.acc_write", "u_cdc.acc_wdata"]
+reason = "address, data and direction stay stable while the request is high, and the core loads them only once the synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.response_rdata", "u_cdc.response_status"]
+to     = ["u_cdc.ring_rdata", "u_cdc.ring_status"]
+reason = "read data and status stay stable while the acknowledge is high, and the ring side loads them only once the synchronised acknowledge has risen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cdc.*", "u_ring.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "each chain ends on ring-domain flops, and scan_out is read only in shift mode, where scan_clk clocks both domains"
