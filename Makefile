@@ -11,7 +11,7 @@ SIGNOFF_CFG  := signoff/$(TOP).toml
 
 export TOP BUILD OUT NUM_WALKERS THREADS
 
-.PHONY: all test ci model signoff signoff-early lock bench clean
+.PHONY: all test ci model signoff signoff-early own-checks lock bench clean
 
 all: test
 
@@ -53,7 +53,23 @@ signoff-early: $(OUT)/place/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(OUT)/place/placed.def
 
 signoff: final
-	signoff run $(SIGNOFF_CFG)
+	signoff run $(SIGNOFF_CFG); status=$$?; $(MAKE) own-checks && exit $$status
+
+# The project's own checks of what the sign-off command does not measure
+own-checks: check-floorplan scan-shift slvt-share tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# Own checks of the final layout
+# ------------------------------------------------------------------------------
+
+.PHONY: slvt-share slvt-share-fails
+
+slvt-share:
+	python3 scripts/slvt_share.py $(OUT)/final/final.v
+
+# The check must reject a netlist that is two thirds SLVT
+slvt-share-fails:
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v

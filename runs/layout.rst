@@ -7,9 +7,9 @@ the layout stages, with ``constraints/func.sdc`` and, from the clock tree on,
 ``constraints/shift.sdc`` as well. Runs 1 to 7 use netlists of the same RTL
 and synthesis script at medium effort in a scratch folder, run 8 the
 project's own synthesis at high effort, and run 9 the project's netlist at
-seven walkers. Placement slacks are with ideal clocks
-and estimated wires at SS. Later slacks are with the built tree, and after
-routing with the flow's own extraction.
+seven walkers. Placement slacks are with ideal clocks and estimated wires at
+SS. Later slacks are with the built tree, and after routing with the flow's
+own extraction.
 
 1. Runs
 =======
@@ -189,7 +189,7 @@ run on the same netlist.
 ===================================== ================= =================
 Figure                                Before            After
 ===================================== ================= =================
-Scan buffers                          none              19,164 and 8
+Scan buffers, flops and ports         none              19,164 and 8
 Scan inputs behind logic, placed      1,091             0
 Scan ports behind logic, placed       5 of 8            0
 Scan inputs behind logic, routed      201               0
@@ -209,8 +209,8 @@ Sign-off equiv and structure          14 registers      pass
 The scan buffers take 1,397 um2. Of the 6,338 hold buffers of the routed
 layout, 1,909 sit on links into scan inputs. The core tree came out two levels
 deeper and 100 ps later on this placement, and its cause has not been traced.
-The routed layout passes ``make check-floorplan``, and the sign-off command
-passes it on equivalence and structure::
+The placed and routed layouts pass the floorplan check, and the sign-off
+command passes the routed one on equivalence and structure::
 
     PASS  structure    6 of 6 items passed, 41 s
     PASS  equiv        6 of 6 items passed, 66 s

@@ -47,6 +47,8 @@ step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
+step slvt_share make slvt-share
+step slvt_share_fails make slvt-share-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
 
 # Routed layout: legal macros, connected supplies, routed nets, router rules
