@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=reset_offsets +seed=9",
-      "+test=random_start +seed=10 +verilator+rand+reset+2"
+      "+test=random_start +seed=10 +verilator+rand+reset+2",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,6 +49,7 @@ module pdcp_tb;
   localparam int          INIT_MARGIN         = 4;
   localparam int          RING_REPLY_LIMIT    = 400;
   localparam real         RING_PERIOD_NS      = 5.0;
+  localparam real         SCAN_PERIOD_NS      = 10.0;
   localparam int          MIN_LATENCY         = 7;
   localparam int          FORWARD_DELAY       = 2;
   localparam int          GLOBAL_ACCESS_MIN   = 9;
@@ -63,6 +64,7 @@ module pdcp_tb;
   // ---------------------------------------------------------------------------
 
   logic        clk;
+  logic        clk_pin;
   logic        rst_n;
   logic        scan_clk;
   logic        scan_en;
@@ -80,6 +82,7 @@ module pdcp_tb;
   logic [31:0] rel_data;
   logic        rel_ready;
   logic        ring_clk;
+  logic        ring_clk_pin;
   logic        ring_rst_n;
   logic        ring_in_valid;
   logic [7:0]  ring_in_data;
@@ -89,7 +92,7 @@ module pdcp_tb;
   logic [7:0]  scan_out;
 
   pdcp_rx_reorder dut (
-    .clk            (clk),
+    .clk            (clk_pin),
     .rst_n          (rst_n),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -106,7 +109,7 @@ module pdcp_tb;
     .rel_valid      (rel_valid),
     .rel_data       (rel_data),
     .rel_ready      (rel_ready),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_pin),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -132,10 +135,17 @@ module pdcp_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // In the run test_mode the bench keeps its own clk and ring_clk as the
+  // time base of its drivers, and both follow scan_clk at 10 ns. The clk and
+  // ring_clk pins are then held low, so only scan_clk can clock the block.
+  bit scan_run = $test$plusargs("test=test_mode");
+
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9;
+    if (scan_run)
+      period_ns = SCAN_PERIOD_NS;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -144,11 +154,20 @@ module pdcp_tb;
   initial begin
     int phase_seed;
     ring_clk = 1'b0;
+    if (scan_run)
+      forever begin
+        @(clk);
+        ring_clk = clk;
+      end
     if (!$value$plusargs("seed=%d", phase_seed))
       phase_seed = 1;
     #(0.137 * (phase_seed % 7) + 0.05);
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
+
+  assign clk_pin      = scan_run ? 1'b0 : clk;
+  assign ring_clk_pin = scan_run ? 1'b0 : ring_clk;
+  assign scan_clk     = scan_run ? clk : 1'b0;
 
   function automatic int plusarg_int(string name, int fallback);
     int value;
@@ -592,7 +611,7 @@ module pdcp_tb;
       bench.fail("ring_out_valid", $sformatf("no response to %s", job_what));
     else if (job_status != STATUS_OK)
       bench.fail("ring_out_data", $sformatf("%s gave status %h", job_what, job_status));
-    else if (!per_bearer(job_address) && (took < GLOBAL_ACCESS_MIN || took > GLOBAL_ACCESS_MAX))
+    else if (!per_bearer(job_address) && !scan_run && (took < GLOBAL_ACCESS_MIN || took > GLOBAL_ACCESS_MAX))
       bench.fail("ring_out_valid", $sformatf("%s answered %0d ring_clk cycles after its last byte, %0d or %0d expected",
                                              job_what, took, GLOBAL_ACCESS_MIN, GLOBAL_ACCESS_MAX));
     if (job_got && job_status == STATUS_OK && job_command == RING_WRITE) begin
@@ -1332,6 +1351,49 @@ module pdcp_tb;
     finish_schedules();
     settle("held outputs");
 
+    // Every bearer stores n+3, then takes n+1 (an insert before the head) and
+    // n one to four cycles behind it, in blocks of one to four bearers. Only
+    // the walk-done of the insert sets head_count_lo to n+1, so n must park
+    // until then or its run never starts.
+    bench.note("every bearer: a PDU one to four cycles behind its own insert");
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      bench.take_base(b);
+      bench.push_rel(b, 3);
+    end
+    settle("busy sweep fill");
+    for (int first = 0, size = 1; first < NUM_BEARERS; first += size, size = size % 4 + 1) begin
+      int last = (first + size < NUM_BEARERS) ? first + size : NUM_BEARERS;
+      for (int b = first; b < last; b++)
+        bench.push_rel(b, 1);
+      for (int b = first; b < last; b++)
+        bench.push_rel(b, 0);
+    end
+    settle("busy sweep");
+    for (int b = 0; b < NUM_BEARERS; b++)
+      bench.push_rel(b, 2);
+    settle("busy sweep runs");
+
+    // Each run delivers eight PDUs and stops at a gap. dlv_ready at 20% keeps
+    // the runs open, so that every context of the release engine ends some.
+    bench.note("runs that stop at a gap, then the gap filled");
+    for (int b = 0; b < 256; b++) begin
+      bench.take_base(b);
+      for (int i = 2; i < 10; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 11);
+    end
+    settle("partial run fill");
+    ready_percent[0] = 20;
+    for (int b = 0; b < 256; b++) begin
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+    end
+    settle("partial runs");
+    all_ready();
+    for (int b = 0; b < 256; b++)
+      bench.push_rel(b, 10);
+    settle("gaps after partial runs");
+
     check_counters("after the pipeline tests");
   endtask
 
@@ -1434,9 +1496,84 @@ module pdcp_tb;
     timer_checks = 1;
     wait_watched(0, 1, 4 * 4096 + 4096);
     settle("expiry races");
+
+    bench.note("timer starts one word address bit apart while the first write is queued");
+    timer_pairs();
     timer_checks = 0;
     write_duration(7, 15'd64);
     check_counters("after the expiry tests");
+  endtask
+
+  // Each pair starts a timer on one bearer and then reads the timer word of a
+  // bearer of the same macro whose word address differs in one bit, with
+  // in-order fillers of that macro between them. The fillers read the macro in
+  // every cycle, so the first write is still queued when the second reads.
+  // The first bearer of a pair uses duration select 6 at one tick and the
+  // second select 7 at four ticks, so a word taken from the wrong entry gives
+  // an expiry three ticks early.
+  task automatic timer_pairs();
+    bit        used [NUM_BEARERS];
+    bit [31:0] next_count [NUM_BEARERS];
+    int        pairs [$];
+    int        filler [2];
+    longint    start = cycle;
+
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      used[b]       = (b >= 448);
+      next_count[b] = model.rx_next_of(b);
+    end
+    filler = '{0, 0};
+
+    for (int m = 0; m < 2; m++)
+      for (int k = 0; k < 8; k++)
+        for (int o = 0; o < 2; o++) begin
+          int queued = -1;
+          for (int a = 0; a < 224 && queued < 0; a++)
+            if (a[k] == (o == 0) && !used[2 * a + m] && !used[2 * (a ^ (1 << k)) + m])
+              queued = a;
+          if (queued < 0) begin
+            bench.fail("bench", "no free bearer pair for the timer word test");
+            return;
+          end
+          used[2 * queued + m]              = 1;
+          used[2 * (queued ^ (1 << k)) + m] = 1;
+          pairs.push_back(2 * queued + m);
+          pairs.push_back(2 * (queued ^ (1 << k)) + m);
+        end
+
+    for (int i = 0; i < pairs.size(); i += 2)
+      bearer_config(pairs[i], 1, 64, 6);
+    write_duration(6, 15'd1);
+    write_duration(7, 15'd4);
+    calibrate_tick();
+
+    for (int i = 0; i < pairs.size(); i += 2) begin
+      int m     = pairs[i] % 2;
+      int apart = 1 + (i / 2) % 6;
+      bench.push_pdu(pairs[i], next_count[pairs[i]] + 1);
+      for (int j = 0; j < apart + 3; j++) begin
+        int f = 448 + m + 2 * (filler[m] % 32);
+        if (j == apart)
+          bench.push_pdu(pairs[i + 1], next_count[pairs[i + 1]] + 1);
+        else begin
+          bench.push_pdu(f, next_count[f]);
+          next_count[f]++;
+          filler[m]++;
+        end
+      end
+    end
+
+    wait_offers();
+    for (int i = 0; i < pairs.size(); i++)
+      while (model.running_of(pairs[i]) || !model.bearer_idle(pairs[i])) begin
+        clocks(64);
+        if (cycle - start > 60000) begin
+          bench.fail("dlv_valid", $sformatf("bearer %0d of the timer word pairs still waits for its expiry",
+                                            pairs[i]));
+          return;
+        end
+      end
+    settle("timer word pairs");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1575,6 +1712,27 @@ module pdcp_tb;
     bearer_config(241, 1, 64, 7);
     bench.push_rel(241, 0);
     settle("enabled again");
+
+    bench.note("flushes while rel_ready is mostly low and the pipeline releases discards");
+    for (int b = 300; b < 308; b++) begin
+      bench.take_base(b);
+      for (int i = 1; i < 64; i++)
+        bench.push_rel(b, i);
+    end
+    settle("flush fill");
+    bench.gen_restart();
+    bench.gen_use(0, 63, 1);
+    bench.gen_duplicate_percent = 100;
+    gen_rate         = 100;
+    ready_percent[2] = 25;
+    gen_on           = 1;
+    for (int b = 300; b < 308; b++)
+      bearer_flush(b);
+    clocks(2000);
+    gen_on = 0;
+    bench.gen_duplicate_percent = 0;
+    all_ready();
+    settle("flushes");
 
     pool_exhaust("node pool exhaustion again, so that a node lost on the way shows");
     check_counters("after the discard tests");
@@ -1923,7 +2081,61 @@ module pdcp_tb;
     wait_init();
     ring_clocks(16);
     settle("first-cycle access");
+    remark_after_reset();
     check_counters("after the core resets");
+  endtask
+
+  // One re-mark after a core reset, so that MAX_REMARK_READS gives its count
+  // alone. Bearer 40 holds S0 = 2..9, S1 = 11..18, S2 = 19..26 and S3 = 27, and
+  // the insert of 10 into the full S0 re-marks from its successor 11 up to the
+  // last skip node 27, which is also the tail. The re-mark reads the nodes
+  // 12 to 26 at least and 11 to 27 at most, so the count is 15 to 17.
+  // Fifteen inserts into the last segment, which re-mark nothing, go ahead of
+  // it in a burst. On this design the re-mark then lands in the fourth
+  // context of the third walker, which no other run reaches with a re-mark.
+  task automatic remark_after_reset();
+    logic [31:0] data;
+    int          ahead = plusarg_int("remark_ahead", 15);
+
+    bench.note("one re-mark after a core reset");
+    read_reg(REG_MAX_REMARK, data);
+    if (data !== 32'h0)
+      bench.fail("ring_out_data", $sformatf("MAX_REMARK_READS %0d with no re-mark since the core reset", data));
+    for (int b = 48; b < 48 + ahead; b++) begin
+      bench.take_base(b);
+      for (int i = 2; i < 58; i++)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 60);
+      bench.push_rel(b, 62);
+      bench.push_rel(b, 63);
+    end
+    bench.take_base(40);
+    for (int i = 2; i < 28; i++)
+      if (i != 10)
+        bench.push_rel(40, i);
+    settle("re-mark lists");
+    clocks(200);
+
+    for (int b = 48; b < 48 + ahead; b++)
+      bench.push_rel(b, 61);
+    bench.push_rel(40, 10);
+    settle("re-mark burst");
+    // The inserts owe no output, so the walks can still run after settle.
+    clocks(2000);
+    read_reg(REG_MAX_REMARK, data);
+    bench.note($sformatf("MAX_REMARK_READS %0d after one re-mark", data));
+    if (data < 15 || data > 17)
+      bench.fail("ring_out_data", $sformatf("MAX_REMARK_READS %0d after one re-mark of 15 to 17 node reads", data));
+
+    for (int b = 48; b < 48 + ahead; b++) begin
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+      bench.push_rel(b, 58);
+      bench.push_rel(b, 59);
+    end
+    bench.push_rel(40, 0);
+    bench.push_rel(40, 1);
+    settle("re-mark cleanup");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2172,6 +2384,52 @@ module pdcp_tb;
     check_counters("after a random start");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Test mode: scan_clk in both domains, reset synchronizers bypassed
+  // ---------------------------------------------------------------------------
+
+  task automatic scan_mode_traffic(string what);
+    bench.note(what);
+    for (int i = 0; i < 24; i++) begin
+      bench.take_base(21 * i);
+      bench.push_rel(21 * i, 3);
+      bench.push_rel(21 * i, 1);
+      bench.push_rel(21 * i, 2);
+    end
+    for (int i = 0; i < 24; i++)
+      bench.push_rel(21 * i, 0);
+    settle(what);
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+
+    power_on();
+    expect_reg(REG_ID, ID_VALUE, "ID in test mode");
+    write_duration(5, 15'h2A5);
+    expect_reg(REG_DURATION + 16'd20, 32'h2A5, "DURATION_5 in test mode");
+    scan_mode_traffic("descriptors and list operations in test mode");
+    bearer_check(21);
+
+    bench.note("core reset in test mode");
+    core_reset(CORE_RESET_MIN);
+    wait_init();
+    ring_clocks(16);
+    read_after_wait(REG_STATUS, data);
+    if (data !== 32'h3)
+      bench.fail("ring_out_data", $sformatf("STATUS after a core reset in test mode is %h, expected 3", data));
+    expect_reg(REG_DURATION + 16'd20, 32'h10, "DURATION_5 after a core reset in test mode");
+    scan_mode_traffic("descriptors after the core reset");
+
+    bench.note("ring reset in test mode");
+    ring_reset(RING_RESET_MIN);
+    ring_clocks(16);
+    read_after_wait(REG_ID, data);
+    if (data !== ID_VALUE)
+      bench.fail("ring_out_data", $sformatf("ID after a ring reset in test mode is %h", data));
+    check_counters("in test mode");
+  endtask
+
   task automatic test_xcheck();
     logic [31:0] data;
     power_on();
@@ -2195,9 +2453,8 @@ module pdcp_tb;
 
     rst_n         = 1'b1;
     ring_rst_n    = 1'b1;
-    scan_clk      = 1'b0;
     scan_en       = 1'b0;
-    test_mode     = 1'b0;
+    test_mode     = scan_run;
     scan_in       = '0;
     in_valid      = 1'b0;
     in_data       = '0;
@@ -2281,6 +2538,7 @@ module pdcp_tb;
       "ring_reset":    test_ring_reset();
       "reset_offsets": test_reset_offsets();
       "random_start":  test_random_start();
+      "test_mode":     test_test_mode();
       "xcheck":        test_xcheck();
       default:         bench.fail("bench", {"unknown test ", test_name});
     endcase

@@ -29,7 +29,8 @@ File                     Content
 
 ``clk`` runs at the period given by ``+period_ns`` (0.9 ns by default) and
 ``ring_clk`` at 5.0 ns, from a start phase that depends on the seed.
-``scan_clk``, ``scan_en`` and ``test_mode`` are held at 0. Stimulus changes on
+``scan_clk``, ``scan_en`` and ``test_mode`` are held at 0 in every run but
+``test_mode`` (section 4.8). Stimulus changes on
 ``clk`` are made with nonblocking assignments after the rising edge, and ring
 bytes change on the falling edge of ``ring_clk``. The bench draws its random
 numbers from its own generator, so both simulators apply the same stimulus
@@ -121,7 +122,7 @@ liveness                           ``in_ready`` is not low for more than 4,096 c
 ring frames                        ``ring_out_data`` is 0 while ``ring_out_valid`` is low, and
                                    ``ring_out_valid`` is low from the first edge of a ring reset
 ring latency                       a global register access is answered 9 or 10 ``ring_clk`` cycles
-                                   after its last request byte
+                                   after its last request byte, except in test mode
 end of run                         every owed output has left, no ring frame is left unread, and
                                    the counters read over the ring match
 ================================== ==================================================================
@@ -154,20 +155,23 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 60,600
      - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
    * - ``+test=pipeline +seed=3``
-     - 30,600
-     - DR-2, DR-6 and SR-4, outputs held
+     - 61,900
+     - DR-2, DR-6 and SR-4, outputs held, busy bit of every bearer, runs
+       that stop at a gap
    * - ``+test=expiry +seed=4``
-     - 52,500
-     - DR-4, DR-5 and SR-1
+     - 79,100
+     - DR-4, DR-5 and SR-1, timer words one address bit apart
    * - ``+test=discard +seed=5``
-     - 46,300
-     - discards, window, limit, duplicates, pool exhausted twice
+     - 56,100
+     - discards, window, limit, duplicates, flushes against a held
+       ``rel_ready``, pool exhausted twice
    * - ``+test=config +seed=6``
      - 56,500
      - ring protocol and every register, in mid-traffic
    * - ``+test=core_reset +seed=7``
-     - 20,300
-     - core reset alone, at minimum length, with outputs held
+     - 33,100
+     - core reset alone, at minimum length, with outputs held, one re-mark
+       after a reset
    * - ``+test=ring_reset +seed=8``
      - 14,800
      - ring reset alone, frames after it, DR-7, SP-2 and SP-6
@@ -177,6 +181,10 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
    * - ``+test=random_start +seed=10 +verilator+rand+reset+2``
      - 11,200
      - random start state, then reset and traffic
+   * - ``+test=test_mode +seed=11``
+     - 2,100
+     - test mode: ``scan_clk`` in both domains, resets bypassing the
+       synchronizers
 
 4.1 Workload
 ------------
@@ -250,6 +258,19 @@ and its PDUs park. Last, traffic over 128 bearers with 5% duplicates runs
 while each output in turn is held not ready for 2,500 cycles, then with the
 readies at random at 30%, 50% and 70%, and drains once all are high.
 
+Every bearer then stores n+3 and takes n+1, an insert before the head, with
+n one to four cycles behind it. The bearers go in blocks of one to four, so
+that each distance is met on every group of 32 busy bits. Only the walk-done
+of the insert sets ``head_count_lo`` to n+1, so n must park until the busy bit
+clears, or the run that delivers n+1 never starts. n+2 then delivers the
+rest.
+
+Last, bearers 0 to 255 each store n+2 to n+9 and n+11, and take n and n+1
+with ``dlv_ready`` high in 20% of the cycles. Each run delivers eight PDUs and
+stops at n+11, so that the release engine's message must give the new head's
+``head_count_lo``. The held deliveries keep every context of the engine busy,
+and n+10 must then start a run in every bearer.
+
 4.4 t-Reordering
 ----------------
 
@@ -268,6 +289,16 @@ operations on the same bearers (SR-1): a stale expiry that
 acted on a restarted timer would deliver a stored PDU that no view owes. At
 the end every bearer is watched until its last timer has run out.
 
+The run ends with 32 pairs of bearers whose timer-word addresses differ in
+one bit, two pairs for every bit of each macro, one with the bit set in the
+first bearer and one with it clear. The first bearer of a pair uses duration
+select 6 at one tick and the second select 7 at four ticks. Each bearer takes
+one early PDU, with one to six in-order PDUs of bearers 448 to 511 of the
+same macro between the two and three after them.
+These read the macro in every cycle, so the first timer write is still queued
+when the second bearer's word is read. A word forwarded from the wrong queue
+entry gives the second bearer an expiry three ticks early.
+
 4.5 Discards and the pool
 -------------------------
 
@@ -277,8 +308,12 @@ ones (delivered), drains it and stores again. Then it checks COUNTs below
 RX_DELIV, COUNTs at and beyond RX_DELIV + 2\ :sup:`17` and far below, with
 RX_DELIV written to 0x7FFF_0000, 0x8000_0005 and 0xC000_0000, the limit
 reached by appends and by inserts, duplicates of stored PDUs, and a disabled
-bearer. The pool is exhausted once more at the end, so that a node lost on
-the way shows as an early overflow.
+bearer. Bearers 300 to 307 then store 63 PDUs each and are flushed one after
+the other, while ``rel_ready`` is high in 25% of the cycles and bearers 0 to
+63 take a PDU below RX_DELIV in every cycle. The flush handles and the
+discarded handles then compete for the last slots of the release queue. The
+pool is exhausted once more at the end, so that a node lost on the way shows
+as an early overflow.
 
 4.6 Registers and the ring
 --------------------------
@@ -338,11 +373,39 @@ core reset at each ``clk`` cycle of a crossing         ``reset_offsets``: from t
 ring reset at each ``ring_clk`` cycle of a crossing    ``reset_offsets``: the write took effect or not,
                                                        no response, the next access works
 random start state                                     ``random_start``
+one re-mark after a core reset                         ``core_reset``: ``MAX_REMARK_READS`` is 0 after the
+                                                       reset and 15 to 17 after the re-mark
 ====================================================== ==================================================
 
 For ``random_start`` Verilator fills the design's state from random values
 with ``+verilator+rand+reset+2``. The four-state simulator runs it with a
 random two-state start of ``pdcp_rx_reorder``, as ``tb-four-state`` does.
+
+The re-mark of ``core_reset`` is made on bearer 40, which holds S\ :sub:`0`
+= n+2 to n+9, S\ :sub:`1` = n+11 to n+18, S\ :sub:`2` = n+19 to n+26 and
+S\ :sub:`3` = n+27, all stored as appends. The insert of n+10 goes into the
+full S\ :sub:`0` and re-marks from its successor n+11 up to the last skip node
+n+27, which is also the tail. The walker must read n+12 to n+26 to find the
+skip nodes and reads no node outside n+11 to n+27, so the count is 15 to 17.
+Fifteen inserts into the last segments of other bearers, which re-mark
+nothing, go ahead of it in a burst. On the design this places the re-mark in
+the fourth context of the third walker, which no other run reaches with a
+re-mark. ``+remark_ahead`` changes the number of inserts ahead.
+
+4.8 Test mode
+-------------
+
+The run ``test_mode`` holds ``test_mode`` at 1 and ``scan_en`` at 0 from time
+0. ``scan_clk`` runs at 10 ns and the ``clk`` and ``ring_clk`` pins are held
+at 0, so only ``scan_clk`` can clock either domain, and the resets act through
+the bypass of the synchronizers. The bench's own clocks follow ``scan_clk``,
+so its drivers and checks run unchanged, except the ring latency, which the
+Interface document gives only for the functional clocks. The run reads ``ID``,
+writes and reads back ``DURATION_5``, and stores and delivers four PDUs on
+each of 24 bearers spread over the 512, with two inserts each. It then
+applies a core reset of minimum length, checks ``STATUS`` and the reset value
+of ``DURATION_5``, repeats the traffic, applies a ring reset and reads the
+counters.
 
 5 Figures
 =========
@@ -603,22 +666,23 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.48
-order             pass      pass         0.83      SR-2 sustained gap filling at 950 per 1,000 cycles
-pipeline          pass      pass         0.46
-expiry            pass      pass         0.85
-discard           pass      pass         0.69
-config            pass      pass         0.96
-core_reset        pass      pass         0.38
-ring_reset        pass      pass         0.23
-reset_offsets     pass      pass         0.89
-random_start      pass      pass         0.19
+workload          pass      pass         0.85
+order             pass      pass         1.04      SR-2 sustained gap filling at 950 per 1,000 cycles
+pipeline          pass      pass         1.24
+expiry            pass      pass         2.16
+discard           pass      pass         1.26
+config            pass      pass         1.15
+core_reset        pass      pass         0.92      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset        pass      pass         0.24
+reset_offsets     pass      pass         1.03
+random_start      pass      pass         0.37
+test_mode         pass      pass         0.07
 xbar_tb           pass      pass         0.05
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The sign-off command takes about 9 s of processor time for the ten runs, against
-its limit of 40 s.
+The eleven runs take about 10 s of processor time together, against the
+sign-off limit of 40 s.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -670,8 +734,73 @@ gap_burst_delivery_busy_percent  76
 bank_access_cycles_0 to _7       4
 ================================ =======
 
-11 Known weaknesses
-===================
+11 Mutants
+==========
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught. The first run of the check
+caught 21 of the first draw. The runs were then extended as section 4
+describes, and the check was run again on the same draw. The following table
+gives the survivors of the first run and their outcome.
+
+====== ============================================== ================ =================================
+Mutant Change                                         Caught by        Reason
+====== ============================================== ================ =================================
+0      re-mark read count of walker 2, context 3,     ``core_reset``   one re-mark after a core reset,
+       bit 2 of the increment stuck at 0                               ``MAX_REMARK_READS`` 15 to 17
+2      timer write queue search of macro 0, bit 4 of  ``expiry``       timer word pairs one address bit
+       the queued address stuck at 0                                   apart
+6      free-list round robin of the allocator, a      survives         see below
+       constant bit inverted
+12     replay queue, the PDU in flight not left out   survives         see below
+       of the park search
+14     crossing, ``acc_wdata[8]`` inverted while no   survives         see below
+       access is loaded
+18     release queue, ``!push_valid`` inverted in     ``discard``      flushes against a held
+       ``pipe_ok``                                                     ``rel_ready``
+22     core clock mux, ``scan_clk`` input stuck at 1  ``test_mode``    test mode run
+28     busy bits of bearers 288 to 319 never set      ``discard``,     busy sweep over every bearer
+                                                      ``pipeline``
+29     release engine context 3, bit 1 of the head    ``pipeline``     runs that stop at a gap
+       COUNT inverted
+====== ============================================== ================ =================================
+
+The check names the first run that failed. Mutant 28 also fails ``pipeline``
+in its busy sweep, which was written for it, as a run of the mutant alone
+showed.
+
+The three survivors change no output that the Interface document or the
+Specification fixes.
+
+* Mutant 6 removes the round robin among the eight free lists, which is used
+  once the 4,096 never-used nodes are gone. The allocator then takes the
+  lowest free list that is not busy. Every node is still handed out and
+  returned, so only the bank of each node changes, and with it the bank
+  conflicts of later walks. No rule of the documents bounds that timing.
+* Mutant 12 parks a new PDU whose bearer has a replayed PDU in flight. The
+  PDU in flight is ahead of it, so it is replayed after it in order, and
+  only its latency grows.
+* Mutant 14 inverts bit 8 of the latched write data in every cycle in which
+  no access is loaded. The register block reads ``acc_wdata`` only in the
+  cycle after the load, while ``acc_valid`` is high, and it then still holds
+  the loaded value.
+
+The following table gives the check before and after the new tests.
+
+====================== ============= =============
+Draw                   First run     After
+====================== ============= =============
+all modules, 30        21 caught     27 caught
+control logic, 20      15 caught     15 caught
+====================== ============= =============
+
+The check took 645 s with four jobs. In the control draw, mutants 94, 101,
+102, 107 and 108 survive (the scan pointer rewind of timer macro 1, the
+last-skip update, the re-mark mark step, the bank response reset and the
+duplicate flag of walker contexts). No test was added for them.
+
+12 Known weaknesses
+====================
 
 * The reference model and the behavioural stand-in the bench was brought up
   on were written from the same reading of the documents, so a shared
@@ -691,9 +820,13 @@ bank_access_cycles_0 to _7       4
 * Timer deadlines are bounded by a window of about one tick, so an expiry that
   comes within one tick too early or too late is not seen, and a tick period
   a few cycles off (a prescaler that counts 4,097) passes.
-* ``test_mode`` and ``scan_en`` stay 0 in ``pdcp_tb``, so the clock muxes,
-  the reset bypass and the scan paths are simulated only by the scan shift of
-  section 8, on the routed netlist.
+* ``scan_en`` stays 0 in ``pdcp_tb``, and ``test_mode`` is 1 only in the run
+  ``test_mode``, which has both domains on one clock. The scan paths are
+  simulated only by the scan shift of section 8, on the routed netlist.
+* The re-mark after a core reset reaches the fourth context of the third
+  walker only at the timing of the present design. A change of walker timing
+  can move it to another context, where the check still holds but no longer
+  covers that context.
 * The scan shift simulates shift alone. No capture cycle is run, the resets
   stay high, and the zero-delay cells leave the shift paths' timing to the
   static timing of shift mode.
