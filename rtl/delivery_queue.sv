@@ -53,6 +53,18 @@ module delivery_queue
   assign move       = (count != '0) && (!out_valid || dlv_ready);
   assign push_ptr   = write_ptr + PTR_BITS'(pipe_write);
 
+  // Both counts are formed ahead of the ready port, which then only selects,
+  // because the ready input arrives late in the cycle.
+  logic [COUNT_BITS-1:0] count_stay;
+  logic [COUNT_BITS-1:0] count_pop;
+  logic [COUNT_BITS-1:0] space_stay;
+  logic [COUNT_BITS-1:0] space_pop;
+
+  assign count_stay = count + COUNT_BITS'(pipe_write) + COUNT_BITS'(push_take);
+  assign count_pop  = count_stay - COUNT_BITS'(1);
+  assign space_stay = space - COUNT_BITS'(pipe_reserve) - COUNT_BITS'(push_take) + COUNT_BITS'(pipe_return);
+  assign space_pop  = space_stay + COUNT_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -62,9 +74,8 @@ module delivery_queue
     end else begin
       write_ptr <= write_ptr + PTR_BITS'(pipe_write) + PTR_BITS'(push_take);
       read_ptr  <= read_ptr + PTR_BITS'(move);
-      count     <= count + COUNT_BITS'(pipe_write) + COUNT_BITS'(push_take) - COUNT_BITS'(move);
-      space     <= space - COUNT_BITS'(pipe_reserve) - COUNT_BITS'(push_take)
-                 + COUNT_BITS'(pipe_return) + COUNT_BITS'(move);
+      count     <= move ? count_pop : count_stay;
+      space     <= move ? space_pop : space_stay;
     end
   end
 

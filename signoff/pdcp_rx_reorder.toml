@@ -6,14 +6,15 @@ include = "signoff/pdcp_rx_reorder.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The layout stage read: final for sign-off, route for CI's layout checks
+# The build folder and the layout stage read
 [vars]
+out   = "build/pdcp_rx_reorder"
 stage = "final"
 
 [files]
-synth = "build/pdcp_rx_reorder/synth/synth.v"
-def   = "build/pdcp_rx_reorder/$stage/$stage.def"
-gds   = "build/pdcp_rx_reorder/final/final.gds"
+synth = "$out/synth/synth.v"
+def   = "$out/$stage/$stage.def"
+gds   = "$out/final/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
