@@ -29,6 +29,8 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 7     8        93,802  routed     +5.4     0        +8.0     17,154   --          0
 8     8        87,725  routed     +7.5     0        +5.1     16,750   116 %       0
 9     7        79,758  routed     +10.3    0        +11.3    16,774   111 %       0
+10    7        79,807  routed     -4.9     -7.5     +9.4     17,331   109 %       0
+11    7        80,173  routed     +1.1     0        +8.1     17,256   115 %       0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of

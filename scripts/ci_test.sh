@@ -30,8 +30,12 @@ step() {
   fi
 }
 
-# Sources: lock, design, bench, mutants
-step signoff_function signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# Sources: lock, design, bench, coverage and mutants, beside the layout
+echo "=== signoff_function (in the background)"
+function_started=$SECONDS
+signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/signoff/ci-function > "$LOGS/signoff_function.log" 2>&1 &
+function_pid=$!
 
 # Unit testbench and four-state reset check
 step xbar_bench make tb-xbar
@@ -54,6 +58,17 @@ step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_r
 # Routed layout: legal macros, connected supplies, routed nets, router rules
 # and slack, as the sign-off command judges them, with signoff/pending applied
 step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
+
+# Function checks
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "--- signoff_function passed in $((SECONDS - function_started)) s"
+else
+  failed=$((failed + 1))
+  failures+=("signoff_function")
+  echo "--- signoff_function FAILED; last lines of $LOGS/signoff_function.log:"
+  tail -n 25 "$LOGS/signoff_function.log"
+fi
 
 echo
 echo "failed steps: ${failures[*]:-none}"
