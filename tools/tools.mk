@@ -13,6 +13,9 @@ SYNTH_EFFORT    ?= high
 EQCHECK_THREADS ?= 4
 SYNTH_DIR       ?= build/$(TOP)/synth
 EQCHECK_DIR     ?= build/$(TOP)/eqcheck_synth
+FINAL_NETLIST   ?= build/$(TOP)/final/final.v
+EQCHECK_FINAL   ?= build/$(TOP)/eqcheck_final
+EQCHECK_SWAP    ?= build/$(TOP)/eqcheck_final_fails
 FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES       ?= rtl/pdcp_pkg.sv $(filter-out rtl/pdcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -21,11 +24,12 @@ FUNC_SDC        ?= constraints/func.sdc
 GATESYN         ?= gatesyn
 EQCHECK         ?= eqcheck
 TCLSH           ?= tclsh
+PYTHON_EXE      ?= python3
 
 SYNTH_SCRIPTS  = tools/tools.mk tools/synth.tcl tools/clock_mux_stand_in.sv tools/netlist_edit.tcl
 SYNTH_SETTINGS = top=$(TOP) num_walkers=$(NUM_WALKERS) effort=$(SYNTH_EFFORT) platform=$(PLATFORM_DIR)
 
-.PHONY: synth eqcheck-synth FORCE
+.PHONY: synth eqcheck-synth eqcheck-final eqcheck-final-fails FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -69,3 +73,55 @@ eqcheck-synth: $(SYNTH_DIR)/synth.v
 	$(TCLSH) tools/eqcheck/job.tcl $(EQCHECK_DIR) $(TOP) $(SYNTH_DIR)/libraries.txt $(EQCHECK_THREADS)
 	cd $$(readlink -f $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict' run.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Equivalence of the routed netlist and the RTL
+# -----------------------------------------------------------------------------
+
+# The routed netlist is the one that the layout last wrote, and the hints and
+# library list are those in the synthesis folder. No rule makes them here, so
+# a missing file stops the target and no stage runs again. test_mode is held
+# with scan_en, so the functional clocks and resets are compared and test
+# mode is left to the scan shift simulation.
+FINAL_INPUTS     = $(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(SYNTH_DIR)/hints/hints.lec
+FINAL_HELD       = scan_en test_mode
+FINAL_SCAN_PORTS = scan_out
+FINAL_EMPTY      = FILLER* DECAPx* TAPCELL*
+FINAL_SWAPPED    = dlv_data[0] rel_data[5]
+
+# The RTL ties scan_out to 0 and the chains drive it, so the port comes off
+# the reference and off the copy of the netlist in in/. laypnr's repair moves
+# flops to SLVT too (a reset synchronizer stage), so the SLVT flop library is
+# read after the LVT one.
+define eqcheck_routed
+	mkdir -p $(1)/in
+	$(GATESYN) ref --top $(TOP) -G NUM_WALKERS=$(NUM_WALKERS) --ignore-assertions \
+	    $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) $(addprefix --remove-port ,$(FINAL_SCAN_PORTS)) \
+	    -o $(1)/in/reference.v --findings $(1)/in/reference.found \
+	    $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	$(TCLSH) tools/eqcheck/remove_ports.tcl $(2) $(1)/in/final.v $(TOP) $(FINAL_SCAN_PORTS)
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	sed -e p -e 's/_SEQ_LVT_/_SEQ_SLVT_/' -e t -e d $(SYNTH_DIR)/libraries.txt > $(1)/libraries.txt
+	$(TCLSH) tools/eqcheck/job.tcl $(1) $(TOP) $(1)/libraries.txt $(EQCHECK_THREADS) final.v \
+	    '$(FINAL_HELD)' '$(FINAL_EMPTY)'
+	cd $$(readlink -f $(1)) && { /usr/bin/time -f 'time: %e s wall, %M kB peak' \
+	    $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -E 'Verdict|^time:' $(1)/run.log || tail -20 $(1)/run.log
+endef
+
+eqcheck-final: $(FINAL_INPUTS)
+	rm -rf $(EQCHECK_FINAL)
+	$(call eqcheck_routed,$(EQCHECK_FINAL),$(FINAL_NETLIST))
+	@exit $$(cat $(EQCHECK_FINAL)/status)
+
+# The inputs of the buffers on two output bits are swapped in a copy of the
+# netlist, and the check must end NOT-EQUIVALENT (exit 1). No answer (exit 2)
+# is not a rejection.
+eqcheck-final-fails: $(FINAL_INPUTS)
+	rm -rf $(EQCHECK_SWAP)
+	$(PYTHON_EXE) tests/cases/netlist_swap.py $(FINAL_NETLIST) $(EQCHECK_SWAP)/swapped.v \
+	    $(foreach bit,$(FINAL_SWAPPED),'$(bit)')
+	$(call eqcheck_routed,$(EQCHECK_SWAP),$(EQCHECK_SWAP)/swapped.v)
+	@status=$$(cat $(EQCHECK_SWAP)/status); grep -E 'Found difference' $(EQCHECK_SWAP)/run.log; \
+	    if [ "$$status" -eq 1 ]; then echo "equivalence check rejected the swapped netlist"; \
+	    else echo "equivalence check ended with exit $$status on the swapped netlist, not 1"; exit 1; fi

@@ -2,10 +2,14 @@
 # job.tcl : writes the eqcheck job for a netlist against the RTL
 # =============================================================================
 
-# Usage: tclsh job.tcl FOLDER TOP LIBRARIES.txt THREADS
+# Usage: tclsh job.tcl FOLDER TOP LIBRARIES.txt THREADS ?NETLIST? ?HELD? ?IGNORED?
 # FOLDER holds in/reference.v, in/reference.v.boxes, in/reference.found,
-# in/synth.v and in/hints, and gets job.yaml.
-lassign $argv folder top library_list threads
+# in/NETLIST (synth.v by default) and in/hints, and gets job.yaml. HELD lists
+# the inputs held at 0 (scan_en by default), IGNORED the cells without a
+# function that the job drops.
+lassign $argv folder top library_list threads netlist held ignored
+if {$netlist eq ""} { set netlist synth.v }
+if {$held eq ""} { set held scan_en }
 
 proc read_lines {path} {
     set file [open $path]
@@ -33,7 +37,7 @@ foreach line [read_lines $folder/in/hints/hints.lec] {
 set job [open $folder/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts $job "  - \['in/synth.v', 'in/reference.v.boxes'\]"
+puts $job "  - \['in/$netlist', 'in/reference.v.boxes'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join $libraries {, }]\]"
@@ -48,7 +52,11 @@ puts $job "clock: \['clk', 'ring_clk', 'scan_clk'\]"
 puts $job "control_rule: off"
 
 # Inferred clock gates open with scan_en, which the RTL's enables don't see.
-puts $job "constants: {scan_en: 0}"
+# Routed netlists also hold test_mode and drop the fill, tap and decap cells.
+puts $job "constants: {[join [lmap port $held { format {%s: 0} $port }] {, }]}"
+if {$ignored ne ""} {
+    puts $job "ignored_cells: \[[join [lmap cell $ignored { format '%s' $cell }] {, }]\]"
+}
 
 foreach line $needed { puts $job $line }
 puts $job "hints: \['in/hints'\]"
