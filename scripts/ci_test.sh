@@ -51,6 +51,7 @@ step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
+step equivalence_final make eqcheck-final
 step slvt_share make slvt-share
 step slvt_share_fails make slvt-share-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
