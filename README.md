@@ -20,13 +20,46 @@ the south-west beside the ingress pins.
 
 ## Status
 
-The design is **not signed off**. RESULTS_STATUS
+The design is **not signed off**. Sign-off run S3 (commit 5462eeb, layout run 11) passed every check it ran
+but two: the static drop on VSS, 3.05% against the specification's 3%, and a
+crossing entry that matched nothing on that layout, which commit 1af36f2
+mended and a crossings run on the same layout then passed. The open items,
+with their figures, are in signoff/pending and tb/pending; runs/signoff.rst
+records each sign-off run.
 
 The following table gives each target of the specification against the
-measured result. Figures come from commit COMMIT and the sign-off run recorded
-in runs/signoff.rst unless the row says otherwise.
+measured result. The last column says whether the target is met on that run.
 
-RESULTS_TABLE
+| target | specification | measured | where | state |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 0.900 ns, slack >= 0 | +0.0117 ns worst setup, all modes and corners | S3 slack | met |
+| hold at FF | slack >= 0 | +0.0032 ns worst hold | S3 slack | met |
+| ring clock, scan shift | 5.000 ns, 10.000 ns | timed in func and shift, no miss | S3 slack, sdc | met |
+| port budgets | in 360 ps, dlv/upd 405 ps, rel 495 ps, ring 2.5 ns | constraints as specified; every port path met | S3 sdc, slack | met |
+| cells | about 80,000 (NUM_WALKERS 3 to 10) | 80,129 synthesized at NUM_WALKERS = 7 | S3 size | met |
+| outline | near 1.4:1, long edge south | die 305.586 x 219.510 um (1.39:1) | layout run 11 | met |
+| starting utilization | 58% | 57.98% at the floorplan | layout run 11 | met |
+| macro halos | 2 um | 2 um, no cell inside | floorplan check, run 11 | met |
+| routing layers | signals M1 to M7 | no signal above M7 | S3 routing | met |
+| static IR drop | 3% per rail | VDD within 3%, VSS 3.05% | S3 ir | **open** |
+| SLVT share | at most 28% of cells | 7.5% (9,050 of 120,600 logic cells) | slvt-share, run 11 | met |
+| scan | eight chains, full scan | 8 chains of 2,395 or 2,396 flops, every chain shifts | scan-shift, run 11 | met |
+| clock gating | throughout | 212 inferred gates plus the RTL's own gates | synthesis, run 11 | met |
+| bank access | at most 6 cycles at every bank | 4 cycles at all 8 banks | tb-xbar | met |
+| throughput, workload | 800 accepted and 800 delivered per 1,000 cycles | 916 and 888 | S3 goals (workload run) | met |
+| clock skew, insertion | reported | core tree 413.9 to 439.6 ps, skew 25.7 ps (tree builder, run 11); sign-off clocks check passes | S3 clocks | met |
+| DRC, LVS | no marker beyond a stock block's | pass | S3 drc, lvs | met |
+| equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S3 equiv, rtl; eqcheck-final | met |
+| gate-level runs | every run on both netlists | 22 of 22 | S3 gatesim | met |
+| coverage | 90% lines and branches | pass | S3 coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 over all modules; the control draw passes | S3 mutants | met |
+| four-state reset run | no control output unknown | pass | tb-xcheck | met |
+
+Figures named S3 come from sign-off run S3 of commit 5462eeb on layout run 11
+(runs/signoff.rst, runs/layout.rst); the tool-reported tree figures are from
+that layout's clock tree stage. The RTL of commit 5462eeb is proposed as RTL
+freeze, with the outline of layout run 11: die 305.586 x 219.510 um, core
+301.266 x 215.190 um.
 
 ## Building
 
