@@ -24,7 +24,7 @@ The design is **not signed off**. Sign-off run S3 (commit 5462eeb, layout run 11
 but two: the static drop on VSS, 3.05% against the specification's 3%, and a
 crossing entry that matched nothing on that layout, which commit 1af36f2
 mended and a crossings run on the same layout then passed. The open items,
-with their figures, are in signoff/pending and tb/pending; runs/signoff.rst
+with their figures, are in signoff/pending; runs/signoff.rst
 records each sign-off run.
 
 The following table gives each target of the specification against the
