@@ -39,4 +39,15 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# The bearer-state regfiles draw the most current for their area: each takes
+# about 13 mA over 8 by 34 um. Their own grid sets M5 straps four times as dense
+# as the core's over them and takes each strap up to M6. It has no halo, so the
+# rails of the rows beside them keep the core's straps.
+lassign $state_m5_strap width pitch offset
+define_pdn_grid -name state_macros -macro -cells $state_macro_master -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid state_macros -layer M5 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid state_macros -layers {M4 M5}
+add_pdn_connect -grid state_macros -layers {M5 M6}
+
 pdngen

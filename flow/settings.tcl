@@ -59,10 +59,15 @@ set north_pin_span       10.0
 # Power grid
 # ------------------------------------------------------------------------------
 
+# Sign-off run S3 read 3.05% of static drop on VSS at the bearer-state
+# regfiles. M7 straps at half the first pitch and a regfile grid of dense M5
+# straps took the same layout to 1.70% in a drop analysis of the grid alone.
 set rail_width           0.018
 set m5_strap             {0.12  4.32  0.30}
 set m6_strap             {0.288 8.64  0.50}
-set m7_strap             {0.544 10.8  1.00}
+set m7_strap             {0.544 5.4   1.00}
+set state_macro_master   fakeregfile_128x64
+set state_m5_strap       {0.12  1.08  0.30}
 set m8_strap             {1.6   21.6  2.00}
 set m9_strap             {1.6   21.6  4.00}
 set m6_m7_cut_pitch      0.078
