@@ -20,12 +20,28 @@ set_max_fanout $max_fanout [current_design]
 set_mode func
 
 # ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The extraction reaches the timer only through a SPEF file, which serves both
+# corners: the rules hold one model.
+proc time_extracted {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# ------------------------------------------------------------------------------
 # Slack by scene
 # ------------------------------------------------------------------------------
 
 # Worst slack and its sum over failing endpoints, for each scene and check,
-# from a list of every endpoint in the stage's folder.
+# from a list of every endpoint in the stage's folder. Returns the worst slack
+# by scene and check, as scene,max and scene,min. A scene with no timed
+# endpoint is an error.
 proc report_scene_slack {folder stage} {
+  set result [dict create]
   foreach scene {slow fast shift_slow shift_fast} {
     foreach check {max min} {
       set file $folder/$stage.$scene.$check.rpt
@@ -40,8 +56,13 @@ proc report_scene_slack {folder stage} {
         }
       }
       close $ends
+      if {$worst eq ""} {
+        error "no timed endpoint in $file"
+      }
+      dict set result $scene,$check $worst
       puts [format "slack: %-10s %s worst %8.1f ps, total %10.1f ps" $scene \
         [expr {$check eq "max" ? "setup" : "hold "}] $worst $total]
     }
   }
+  return $result
 }

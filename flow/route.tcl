@@ -55,7 +55,7 @@ check_placement
 write_db  $out_dir/route.odb
 write_def $out_dir/route.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted $out_dir/route.spef
 report_design_area
 report_scene_slack $out_dir route
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
