@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl : routed layout as the hand-off database
+# final.tcl : routed and repaired layout as the hand-off database
 # ==============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -7,7 +7,7 @@ source $flow_dir/load.tcl
 set out_dir $::env(LAYOUT_DIR)/final
 file mkdir $out_dir
 
-read_db $::env(LAYOUT_DIR)/route/route.odb
+read_db $::env(LAYOUT_DIR)/eco/eco.odb
 global_connect
 check_placement
 

@@ -1,0 +1,141 @@
+# ==============================================================================
+# eco.tcl : last timing repair on the routed database
+# ==============================================================================
+
+# The routed layout is timed on its extracted parasitics in every scene. Where
+# setup or hold falls under the stage's margin, or a slew, capacitance or
+# fanout limit is broken, the repair runs on the routed database: fill out,
+# incremental global route, repair, legalisation of the new and resized cells
+# alone, the wires of every touched net taken up, incremental global route,
+# detailed route, fill back. A layout that needs nothing passes unchanged.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/load.tcl
+set out_dir $::env(LAYOUT_DIR)/eco
+file mkdir $out_dir
+
+read_db $::env(LAYOUT_DIR)/route/route.odb
+source $flow_dir/parasitics.tcl
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+source $flow_dir/modes.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Timing of the routed layout
+# ------------------------------------------------------------------------------
+
+time_extracted $out_dir/before.spef
+set before [report_scene_slack $out_dir before]
+# Slew and capacitance limits come from the libraries and the constraints; the
+# fanout limit is the flow's own, which the clock tree's leaves pass by one.
+report_check_types -max_slew -max_capacitance -violators > $out_dir/before.electrical.rpt
+set file [open $out_dir/before.electrical.rpt]
+set electrical [regexp {VIOLATED} [read $file]]
+close $file
+
+set setup_worst [tcl::mathfunc::min {*}[dict values [dict filter $before key *,max]]]
+set hold_worst  [tcl::mathfunc::min {*}[dict values [dict filter $before key *,min]]]
+set needed [expr {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $electrical}]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, electrical violations %s; margins %.1f and %.1f ps" \
+  $setup_worst $hold_worst [expr {$electrical ? "yes" : "no"}] $eco_setup_margin $eco_hold_margin]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+if {$needed} {
+  remove_fillers
+  set kept [cell_state $block]
+  global_route -start_incremental
+
+  if {$electrical} {
+    repair_design
+  }
+  # The resizer counts its margins in the library's unit, which is ps here.
+  if {$setup_worst < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Only new and resized cells move in legalisation: every other cell is
+  # locked around it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kept $name] && [lindex [dict get $kept $name] 0] eq [[$inst getMaster] getName] \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a new, resized or moved cell are taken up, so
+  # that the router draws them again.
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kept $name] && [dict get $kept $name] eq \
+          [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    if {[dict exists $kept $name]} { incr changed } else { incr added }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets taken up"
+  global_route -end_incremental
+
+  detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer
+  set fillers {}
+  foreach tag $vt_tags {
+    foreach cell $fill_cells {
+      lappend fillers ${cell}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+} else {
+  puts "eco: nothing to repair"
+}
+
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+if {$needed} {
+  time_extracted $out_dir/eco.spef
+}
+report_design_area
+set after [report_scene_slack $out_dir eco]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco.electrical.rpt
