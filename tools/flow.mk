@@ -32,15 +32,18 @@ CTS_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_SDC) $(L
                  flow/parasitics.tcl flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl
 ROUTE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
                  flow/parasitics.tcl flow/route.tcl flow/modes.tcl
-FINAL_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/route/route.odb flow/final.tcl
+ECO_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/route/route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+                 flow/parasitics.tcl flow/eco.tcl flow/modes.tcl
+FINAL_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/eco/eco.odb flow/final.tcl
 
-.PHONY: floorplan scan place cts route final layout-image check-floorplan check-floorplan-fails FORCE
+.PHONY: floorplan scan place cts route eco final layout-image check-floorplan check-floorplan-fails FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 scan:      $(LAYOUT_DIR)/scan/scan.odb
 place:     $(LAYOUT_DIR)/place/placed.odb
 cts:       $(LAYOUT_DIR)/cts/cts.odb
 route:     $(LAYOUT_DIR)/route/route.odb
+eco:       $(LAYOUT_DIR)/eco/eco.odb
 final:     $(LAYOUT_DIR)/final/final.gds
 
 # -----------------------------------------------------------------------------
@@ -71,6 +74,9 @@ $(LAYOUT_DIR)/cts/inputs.sha: $(CTS_IN) FORCE
 
 $(LAYOUT_DIR)/route/inputs.sha: $(ROUTE_IN) FORCE
 	$(call stamp,$(ROUTE_IN))
+
+$(LAYOUT_DIR)/eco/inputs.sha: $(ECO_IN) FORCE
+	$(call stamp,$(ECO_IN))
 
 $(LAYOUT_DIR)/final/inputs.sha: $(FINAL_IN) FORCE
 	$(call stamp,$(FINAL_IN))
@@ -110,6 +116,12 @@ $(LAYOUT_DIR)/route/route.odb: $(LAYOUT_DIR)/route/inputs.sha
 	    $(LAYPNR_RUN) -log $(@D)/route.log flow/route.tcl > $(@D)/route.out 2>&1 \
 	    || { tail -30 $(@D)/route.out; exit 1; }
 	@grep -E '^Design area|^slack:|violations|^time:' $(@D)/route.out
+
+$(LAYOUT_DIR)/eco/eco.odb: $(LAYOUT_DIR)/eco/inputs.sha
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	    $(LAYPNR_RUN) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 \
+	    || { tail -30 $(@D)/eco.out; exit 1; }
+	@grep -E '^eco:|^Design area|^slack:|violations|^time:' $(@D)/eco.out
 
 $(LAYOUT_DIR)/final/final.odb: $(LAYOUT_DIR)/final/inputs.sha
 	LAYOUT_DIR=$(LAYOUT_DIR) \
