@@ -8,6 +8,7 @@ OUT          := $(BUILD)/$(TOP)
 NUM_WALKERS  ?= 7
 THREADS      ?= 8
 SIGNOFF_CFG  := signoff/$(TOP).toml
+SIGNOFF_ARGS ?=
 
 export TOP BUILD OUT NUM_WALKERS THREADS
 
@@ -49,11 +50,14 @@ ci: test
 # Full sign-off, outside CI
 # ------------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check
+# compares each later run with.
+
 signoff-early: $(OUT)/place/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(OUT)/place/placed.def
 
 signoff: final
-	signoff run $(SIGNOFF_CFG); status=$$?; $(MAKE) own-checks && exit $$status
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
 own-checks: check-floorplan scan-shift slvt-share tb-xbar tb-xcheck

@@ -174,7 +174,7 @@ Layer   Direction    Width     Pitch     Offset    Tracks taken
 M1, M2  horizontal   0.018     0.540     rails     rails only
 M5      vertical     0.120     4.32      0.30      11 %
 M6      horizontal   0.288     8.64      0.50      9 %
-M7      vertical     0.544     10.8      1.00      12 %
+M7      vertical     0.544     5.4       1.00      20 %
 M8      horizontal   1.600     21.6      2.00      pins
 M9      vertical     1.600     21.6      4.00      pins
 ======= ============ ========= ========= ========= ===================
@@ -184,6 +184,32 @@ The macros' supply stripes run east to west on M4 across each macro, every
 each strap to every stripe that it crosses. At a pitch of 4.32 um with the two
 nets 2.16 um apart, any span of 8.36 um (the narrowest macro) is crossed by at
 least one VDD and one VSS strap, and a 256x64 macro by three or four of each.
+The bearer-state regfiles have a grid of their own, because they draw the
+most current for their area: about 13 mA each over 8.36 x 33.6 um, 73 mW for
+the eight in sign-off run S3's power analysis. Their grid sets M5 straps of
+0.12 um at a pitch of 1.08 um over each of them, with vias down to every M4
+stripe and up to every M6 strap that crosses them. It has no halo, so the
+rails of the rows beside them keep the core's M5 straps (with a halo of 2 um
+the rails at its edge lost their vias). Sign-off run S3, on the first grid
+with M7 at a pitch of 10.8 um and no regfile grid, read 3.05% of drop on VSS
+at these regfiles. A drop analysis of that layout with only the grid rebuilt
+(one variant at a time, with the instance powers and supply points of a
+later sign-off drop run of the same netlist, which read 3.01% where S3 read
+3.05%) gave the following figures. The grid takes the last.
+
+=============================================== ============
+Grid variant on the S3 layout                   VSS drop
+=============================================== ============
+first grid                                      3.01 %
+M5 at 2.16 um                                   2.47 %
+M6 at 4.32 um                                   2.19 %
+M6 straps twice as wide                         2.60 %
+M7 at 5.4 um                                    2.26 %
+regfile grid alone                              2.51 %
+regfile grid and M6 at 4.32 um                  1.92 %
+regfile grid and M7 at 5.4 um                   1.70 %
+=============================================== ============
+
 The vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
 and M9 of 0.114 um, because the default arrays break the cut spacing and the
 wire rules there. M8 and M9 get the extraction rules' resistance (8.4e-3 and
