@@ -69,6 +69,18 @@ clean:
 # Own checks of the final layout
 # ------------------------------------------------------------------------------
 
+# The read-back check of the hand-off views must reject a set whose fast view
+# is the slow one under the fast view's name.
+.PHONY: views-fails
+views-fails: views
+	rm -rf $(OUT)/views_fails && mkdir -p $(OUT)/views_fails
+	cp $(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_SS.lib $(OUT)/views/$(TOP)_TT.lib $(OUT)/views_fails/
+	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(OUT)/views/$(TOP)_SS.lib > $(OUT)/views_fails/$(TOP)_FF.lib
+	@if VIEWS_DIR=$(OUT)/views_fails openroad -no_splash -exit scripts/check_views.tcl \
+	    > $(OUT)/views_fails/check.rpt 2>&1; then \
+	    echo "views-fails: the check passed a fast view copied from the slow one"; exit 1; fi
+	@grep -c '^FAIL' $(OUT)/views_fails/check.rpt | sed 's/^/views-fails: rejected, failed checks: /'
+
 .PHONY: slvt-share slvt-share-fails
 
 slvt-share:

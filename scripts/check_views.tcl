@@ -205,11 +205,16 @@ dict for {name by_corner} [dict get $figures output] {
   verdict [expr {$slow_late > $fast_late && $slow_early > $fast_early}] \
     [format "%s clock-to-output %.1f ps at SS, %.1f ps at FF" $name $slow_late $fast_late]
 }
+# An input's setup or hold must differ between the slow and the fast view. A
+# hold figure alone can come out nearly equal at both corners, where the clock
+# path and the data path scale alike (ring_in_valid: 33.0 and 33.9 ps on layout
+# run 13), so one of the two differing by more than 1 ps suffices.
 dict for {name by_corner} [dict get $figures input] {
   lassign [dict get $by_corner SS] slow_setup slow_hold
   lassign [dict get $by_corner FF] fast_setup fast_hold
-  verdict [expr {abs($slow_setup - $fast_setup) > 1.0 && abs($slow_hold - $fast_hold) > 1.0}] \
-    [format "%s setup %.1f ps at SS, %.1f ps at FF" $name $slow_setup $fast_setup]
+  verdict [expr {abs($slow_setup - $fast_setup) > 1.0 || abs($slow_hold - $fast_hold) > 1.0}] \
+    [format "%s setup %.1f ps at SS, %.1f ps at FF; hold %.1f and %.1f ps" $name \
+       $slow_setup $fast_setup $slow_hold $fast_hold]
 }
 
 if {$failures} {
