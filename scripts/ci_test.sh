@@ -45,13 +45,16 @@ step xcheck make tb-xcheck
 step synthesis make synth
 step equivalence make eqcheck-synth
 
-# Layout at full size through detailed routing, fill and the GDS merge
+# Layout at full size through detailed routing, the ECO stage, fill and the
+# GDS merge, then the hand-off views
 step layout make final THREADS="$THREADS"
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
 step equivalence_final make eqcheck-final
+step views make views
+step views_check_fails make views-fails
 step slvt_share make slvt-share
 step slvt_share_fails make slvt-share-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
