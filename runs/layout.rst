@@ -8,8 +8,10 @@ the layout stages, with ``constraints/func.sdc`` and, from the clock tree on,
 and synthesis script at medium effort in a scratch folder, run 8 the
 project's own synthesis at high effort, and run 9 the project's netlist at
 seven walkers. Placement slacks are with ideal clocks and estimated wires at
-SS. Later slacks are with the built tree, and after routing with the flow's
-own extraction.
+SS. Later slacks are with the built tree. The routed slacks of runs 7 to 11
+were read on the global routes' estimates, not on the extraction, which never
+reached the timer in those runs (section 7); from run 12 on they are read on
+the flow's extraction, after the ECO stage.
 
 1. Runs
 =======
@@ -31,6 +33,8 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 9     7        79,758  routed     +10.3    0        +11.3    16,774   111 %       0
 10    7        79,807  routed     -4.9     -7.5     +9.4     17,331   109 %       0
 11    7        80,173  routed     +1.1     0        +8.1     17,256   115 %       0
+12    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
+13    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
@@ -236,3 +240,61 @@ analysis have not run on any of these layouts, nor the function and crossing
 checks on the layout's netlist. Only run 9 has had the equivalence and
 structure checks and the scan shift simulation. The sign-off slack, clock and
 electrical checks have not run on run 9.
+
+7. Grid, extraction and the ECO stage
+=====================================
+
+Runs 12 and 13 take the netlist of sign-off run S3 with the new power grid
+(M7 straps at 5.4 um and a grid of dense M5 straps over the bearer-state
+regfiles; the floorplan chapter gives the variants and their drop) and the
+new eco stage between route and final. Run 12 ran in a scratch build folder,
+run 13 from the committed scripts in the main one, at eight threads: every
+stage of run 13 gave run 12's figures.
+
+Reading the routed layout in a stage of its own showed that the earlier
+routed slacks were not extraction figures. The extraction reaches the timer
+only through a SPEF file, and the route stage had written none, so its
+reports kept the global routes' estimates. In the first try of the eco stage,
+which had no estimates either, the timer saw no wire at all, read hold at
+-54.9 ps, and the repair resized or moved 4,113 cells, added 251, and left
+three router violations. The stages now write and read the extraction's SPEF
+before they report or repair. The following table gives run 13 at the route
+stage, on the estimates and on the extraction, and after the eco stage.
+
+===================================== ============ ============ ============
+Figure                                Route, est.  Route, ext.  ECO
+===================================== ============ ============ ============
+Setup WNS, func, SS                   +3.2 ps      +6.9 ps      +6.9 ps
+Hold WNS, func and shift, FF          +9.7 ps      +6.7 ps      +16.3 ps
+Cells (no taps or fill)               120,904      120,904      123,349
+Cell area (no taps or fill)           16,882 um2   16,882 um2   17,076 um2
+Router violations                     0            0            0
+===================================== ============ ============ ============
+
+The eco stage found 32 endpoints under its hold margin of 10 ps and none
+under its setup margin of 5 ps. The hold repair added 2,445 buffers and
+made 562 resizes, which left 391 cells on another master; with the other cells
+locked, legalisation then moved nothing. The wires of the 5,122 nets on new or
+changed cells were taken up and routed again, with no violation left after six
+rounds, in 66 s for the whole stage. The layout is repaired in place; a layout whose figures meet both
+margins passes the stage unchanged.
+
+The sign-off command read run 12 with its own extraction (``--only
+slack,electrical,ir`` and ``--only drc,grid,macros,routing``)::
+
+    PASS  electrical   13 of 13 items passed, 429 s
+    PASS  slack        42 of 42 items passed, 430 s
+    FAIL  ir           2 of 3 items passed, 913 s
+            fail pending/drop/VSS: nothing fails under the pending row
+            pdcp_rx_reorder:ir:drop/VSS: remove the row
+    figures: period_ns=0.9 setup_slack_ns=0.00517 hold_slack_ns=0.015861
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  macros       15 of 15 items passed, 91 s
+    PASS  routing      5 of 5 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 619 s
+
+The drop was 1.72% on VSS and 1.48% on VDD, so the pending row came out. The
+sign-off setup slack (+5.2 ps) is 1.7 ps below the flow's and its hold slack
+(+15.9 ps) 0.4 ps below, so the flow's extraction now follows sign-off's
+closely; the margins of the eco stage stand on that.
+

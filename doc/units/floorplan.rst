@@ -218,10 +218,12 @@ wire rules there. M8 and M9 get the extraction rules' resistance (8.4e-3 and
 At the placement stage the flow's static analysis takes the macro powers of
 the specification's drop analysis (2.5 mW for each 256x64, 3 mW for each
 regfile, 1.2 mW for each timer macro, 106 mW in all) and the estimated cell
-power, 118 mW in all. Fed along the M9 pins at 0.63 V, the worst drop is
-1.77% on VDD and 1.26% on VSS, against the limit of 3% per rail. This is an
-estimate on the typical macro view and default switching activity. The
-sign-off figure comes from the workload's activity on the final layout.
+power, 118 mW in all. Fed along the M9 pins at 0.63 V, the worst drop on
+layout run 13 is 1.00% on VDD and 1.35% on VSS, against the limit of 3% per
+rail. This is an estimate on the typical macro view and default switching
+activity, and it missed the hot spot: the sign-off analysis, on the
+workload's activity, gives each regfile 9.1 mW rather than 3 mW. The sign-off
+figure comes from the workload's activity on the final layout.
 
 6. Scan
 =======
