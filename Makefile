@@ -66,6 +66,19 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ------------------------------------------------------------------------------
+# Congestion map of the clock tree stage's layout, outside CI (about 5 minutes)
+# ------------------------------------------------------------------------------
+
+.PHONY: congestion-map
+congestion-map: runs/congestion.png
+
+runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/congestion_map.py
+	DEF=$(OUT)/cts/cts.def HEATMAP=$(OUT)/cts/congestion.csv MACROS=$(OUT)/cts/macros.txt \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/congestion_map.tcl \
+	    > $(OUT)/cts/congestion.log 2>&1 || { tail -20 $(OUT)/cts/congestion.log; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_map.py $(OUT)/cts/congestion.csv $(OUT)/cts/macros.txt $@ 600
+
+# ------------------------------------------------------------------------------
 # Own checks of the final layout
 # ------------------------------------------------------------------------------
 
