@@ -320,13 +320,15 @@ both muxes and uses the same trees. The trees are built of LVT buffers
 (``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
 of 30 ps and a register clock slew of 50 ps at SS. Clock wires are estimated
 on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
-of 51 ohm/um. The nets that the tree builder marks as trunks (37 on this
-netlist) get a rule of double width and double spacing on M4 to M7.
+of 51 ohm/um. The nets that the tree builder marks as trunks (37 on layout run 8,
+57 on layout run 13) get a rule of double width and double
+spacing on M4 to M7.
 
 The 50 macro clock pins (each regfile has a read and a write clock) stay sinks
-of the core tree. The tree builder balances them with the registers: their
-arrivals at SS lie between 358 and 376 ps, against a register mean of 362 ps,
-so none has to be taken off the tree and joined to a leaf afterwards.
+of the core tree. The tree builder balances them with the registers: on layout
+run 8 their arrivals at SS lay between 358 and 376 ps, against a register
+mean of 362 ps, so none has to be taken off the tree and joined to a leaf
+afterwards.
 
 Once the tree is built, the chains are stitched again by leaf group (section
 6), and both modes are read afresh, so that the port budgets count from the
@@ -338,16 +340,18 @@ following table gives the results.
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Core tree latency and skew         360 to 383 ps, 23 ps (SS)
-Ring tree latency and skew         190 to 194 ps, 4 ps (SS)
-Clock buffers                      2,650 core, 64 ring
-Largest register clock slew        49.8 ps (SS)
-Hold buffers                       3,975
-Setup WNS, func, SS                +21.4 ps
-Hold WNS, func and shift, FF       +5.2 ps
-Utilization                        63 %
-Run time                           75 s wall, 5.0 GB
+Core tree latency and skew         403.0 to 430.6 ps, 27.6 ps (SS)
+Ring tree latency and skew         244.5 to 253.7 ps, 9.2 ps (SS)
+Clock buffers                      2,466
+Largest register clock slew        50.3 ps (SS)
+Hold buffers                       3,104
+Setup WNS, func, SS                +4.0 ps
+Hold WNS, func and shift, FF       +5.3 ps
+Utilization                        65 %
+Run time                           92 s wall, 5.0 GB
 ================================== ==================
+
+The figures are those of layout run 13, on the placement's estimates.
 
 9. Routing
 ==========
@@ -357,45 +361,55 @@ on M4 to M7), repairs setup on the few failing cells and then hold on the
 global routes, and legalizes. Fill and decap cells go into every gap, in the
 flavour of the row's implant, before detailed routing, so that the router's
 wires respect them. Detailed routing stays on M2 to M7, which leaves M8 and
-M9 to the supply pins. The following table gives the results, with the flow's
-own extraction. The signal wire is 1,272 mm long, 129,552 um of it on M7, and
-no signal wire lies above M7.
+M9 to the supply pins. The stage then writes the extraction as SPEF and reads
+it back, because the extraction reaches the timer only that way; before
+layout run 12 its reports kept the global routes' estimates. The following
+table gives layout run 13. Its signal wire is 1,378 mm long, 131,935 um of it
+on M7, and no signal wire lies above M7.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
 Router violations                  0
-Setup WNS, func, SS                +7.5 ps
-Hold WNS, func and shift, FF       +5.1 ps
-Hold buffers added                 4,446
-Utilization (fill excluded)        63.8 %
-Vias                               1,416,868
-Run time                           65 s wall, 5.5 GB
+Setup WNS, func, SS                +6.9 ps
+Hold WNS, func and shift, FF       +6.7 ps
+Hold buffers added                 3,621
+Vias                               1,429,922
+Run time                           68 s wall, 5.6 GB
 ================================== ==================
 
-The sign-off command's own extraction and timing pass this layout on its
-slack, electrical, clock, routing, placement, macro and grid checks, with the
-figures of the following table. The closest hold paths run from the banks'
-request registers into the macros' write data.
+10. ECO
+=======
+
+The eco stage reads the routed database and its extraction and times every
+scene. Where setup is under 5 ps, hold under 10 ps, or a slew or capacitance
+limit is broken, it repairs the routed layout in place: fill out, incremental
+global route, repair, legalisation with every unchanged cell locked, the
+wires of every net on a new, resized or moved cell taken up, detailed route,
+fill back, and the extraction timed again. Otherwise it passes the layout on
+unchanged. On layout run 13 it found 32 hold endpoints under the margin and
+none for setup; the following table gives the result.
 
 ================================== ==================
-Sign-off figure                    Value
+Figure                             Value
 ================================== ==================
-Setup slack, func, SS              +18.2 ps
-Hold slack, func, FF               +2.0 ps
-Clock latency, core, SS            361 ps (scan_clk in shift 399 ps)
-Clock skew                         57 ps
-Port register skew                 36 ps
-Clock pin slew, TT                 35 ps
-Router violations                  0
+Hold buffers added                 2,445
+Cells resized                      391
+Nets routed again                  5,122
+Router violations                  0, after six rounds
+Setup WNS, func, SS                +6.9 ps
+Hold WNS, func and shift, FF       +16.3 ps
+Cell area (no taps or fill)        17,076 um2
+Run time                           66 s wall, 5.2 GB
 ================================== ==================
 
-The final stage writes the routed layout as ``final/final.def``,
+The final stage writes the repaired layout as ``final/final.def``,
 ``final/final.odb`` and ``final/final.v``, and KLayout merges the cell GDS into
 ``final/final.gds``. The macros have no GDS in the kit and stay empty cells
-there. The whole flow, from the netlist to the GDS, takes about 3.5 minutes.
+there. The whole flow, from the netlist to the GDS, takes about 8 minutes on
+eight threads.
 
-10. Checks
+11. Checks
 ==========
 
 ``make check-floorplan`` holds the placed layout and the settings to the
