@@ -20,6 +20,7 @@ S1    dc02086   run 9 (old)  +29.3 ps   +3.6 ps    FAIL: mutants, gatesim, equiv
 S2    ac6d7f7   run 10       -9.5 ps    not read   stopped after 25 minutes; slack failed
 S3    5462eeb   run 11       +11.7 ps   +3.2 ps    FAIL: crossings (entry mended after the run),
                                                    ir (VSS 3.05%)
+S4    b8e5caf   run 13       +5.2 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -98,15 +99,51 @@ control draw. The survivors change nothing at the ports (which bank a reused
 node comes from, one extra park cycle, a held value of acc_wdata that is
 never read), as the testbench chapter explains.
 
-=========================== ================ ================
-Figure                      S1               S3
-=========================== ================ ================
-Setup slack                 +29.3 ps         +11.7 ps
-Hold slack                  +3.6 ps          +3.2 ps
-Synthesized cells           79,714           80,129
-Cell area                   15,084 um2       16,841 um2
-Checks failed               8                2
-=========================== ================ ================
-
 Not run on S3's layout: the hand-off views (built on the layout of run 9)
 and the flat timing of a hierarchy, which does not apply to one level.
+
+5. Run S4
+=========
+
+The run took the RTL of S3 (no RTL change since commit 5462eeb) on layout run
+13, with the new power grid and the eco stage, and was started by ``make
+signoff SIGNOFF_ARGS=--record`` from a clean worktree of commit b8e5caf. It
+took 37 minutes on 8 cores and ended::
+
+    PASS  power        4 of 4 items passed, 1411 s
+    PASS  ir           2 of 2 items passed, 1578 s
+            note: static, with ideal supplies: VDD over its 14 pin shapes
+            on M9; VSS over its 14 pin shapes on M9
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+The static drop is 1.72% on VSS and 1.48% on VDD, read on layout run 12 with
+the same figures (layout run record, section 7); S4's report gives each rail
+its pass only. Power on the workload is 286.37 mW. The record check had
+nothing to compare: the run wrote its 23 figures to runs/signoff.csv, which
+later runs are held to within 2%. The mutants check caught 27 of 30 over all
+modules and passed the control draw with the survivors of S3. The project's
+own checks then passed in the same call: the floorplan and scan target check
+on the placed layout (57.98% at the floorplan, 64.63% placed), the scan shift
+simulation of all eight chains of the routed netlist, the SLVT share (8.7% of
+123,349 cells), the crossbar bench (4 cycles at every bank) and the
+four-state reset run. The lines are kept in ``runs/excerpts/signoff_s4.txt``.
+
+=========================== ================ ================ ================
+Figure                      S1               S3               S4
+=========================== ================ ================ ================
+Setup slack                 +29.3 ps         +11.7 ps         +5.2 ps
+Hold slack                  +3.6 ps          +3.2 ps          +15.9 ps
+Synthesized cells           79,714           80,129           80,129
+Cell area                   15,084 um2       16,841 um2       17,076 um2
+Power                       not read         286.85 mW        286.37 mW
+Checks failed               8                2                0
+=========================== ================ ================ ================
+
+Setup slack fell by 6.5 ps from S3, on a placement that the new grid changed.
+The worst setup path is a port path, from ``rel_ready`` (495 ps input budget)
+to ``u_rel_q.read_ptr[1]`` at SS; ``dlv_ready`` to ``u_dlv_q.space[2]`` keeps
+8.2 ps. The worst hold path lies in the ring domain, from
+``u_ring.acc_addr[11]`` to ``u_cdc.hold_addr[11]`` at FF (15.9 ps). The flow's
+own extraction read +6.9 ps of setup and +16.3 ps of hold on this layout. The hand-off views were built on layout run 13
+and pass their read-back check (tools' log of the views).
