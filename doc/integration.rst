@@ -14,7 +14,8 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database.
+those of the best routed database. The views of this release are built from
+layout run 13, which sign-off run S4 passed.
 
 1. Views
 ========
@@ -112,13 +113,17 @@ Signal pins                  On M4 and M5 only, the same names in the LEF and
 Obstructions                 On each of M1 to M7
 Clock-to-output              Later at SS than at FF, both max and min, for
                              nine outputs of both clocks
-Setup and hold               More than 1 ps apart between SS and FF for seven
-                             inputs of both clocks
+Setup or hold                More than 1 ps apart between SS and FF for each
+                             of seven inputs of both clocks
 ============================ ==================================================
 
 The figures come from a test top that holds the block, with propagated
 clocks on its clock pins, zero port delays, 4 fF on each output and no
-derate.
+derate. A hold figure alone can come out nearly equal at both corners where
+the clock and data paths scale alike (``ring_in_valid``: 33.0 and 33.9 ps on
+layout run 13, with setup 56.1 and 12.5 ps), so either figure may differ.
+``make views-fails`` gives the check a fast view copied from the slow one,
+which it must reject; on run 13 it failed 16 checks.
 
 ====
 Pins
