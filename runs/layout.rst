@@ -298,3 +298,9 @@ sign-off setup slack (+5.2 ps) is 1.7 ps below the flow's and its hold slack
 (+15.9 ps) 0.4 ps below, so the flow's extraction now follows sign-off's
 closely; the margins of the eco stage stand on that.
 
+
+A CI run from a fresh clone of commit e825b85, with an empty build folder and
+an empty home, rebuilt the final DEF of run 13 byte for byte (sha256
+8391eef4ff15...) and passed all 17 of its steps in 26 minutes: synthesis in
+44 s, the layout to GDS in 218 s, the sign-off checks of the routed layout in
+703 s, and the function checks beside them in 1,349 s.
