@@ -110,10 +110,10 @@ set route_bottom_layer   M2
 set route_top_layer      M7
 set route_setup_margin   0
 set route_hold_margin    0
-# The last repair on the routed database, on the flow's extraction. On layout
-# run 12 the flow read setup 6.9 ps and hold 16.3 ps after this repair, where
-# sign-off read 5.2 ps and 15.9 ps: within 2 ps of each other.
-set eco_setup_margin     5
+# The last repair on the routed database, on the flow's extraction. Sign-off
+# read setup 3.7 ps below the flow and hold 0.4 ps below it on layout run 14,
+# where a setup margin of 12 ps took the worst port path from 5.2 to 9.7 ps.
+set eco_setup_margin     12
 set eco_hold_margin      10
 set fill_cells           {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
