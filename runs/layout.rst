@@ -35,6 +35,7 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 11    7        80,173  routed     +1.1     0        +8.1     17,256   115 %       0
 12    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
 13    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
+14    7        80,129  eco        +13.4    0        +16.3    17,079   115 %       0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
@@ -304,3 +305,19 @@ an empty home, rebuilt the final DEF of run 13 byte for byte (sha256
 8391eef4ff15...) and passed all 17 of its steps in 26 minutes: synthesis in
 44 s, the layout to GDS in 218 s, the sign-off checks of the routed layout in
 703 s, and the function checks beside them in 1,349 s.
+
+Run 14 raised the eco stage's setup margin from 5 to 12 ps, because the worst
+setup path of run 13 kept only 5.2 ps at sign-off. That path runs from the
+``rel_ready`` port (495 ps budget) into the release queue's read pointer. The
+stage repaired two endpoints under the margin with three buffers and three
+resizes, then hold as before (2,472 buffers), and routed clean. Every stage
+before eco gave run 13's results. The sign-off slack check on run 14::
+
+    PASS  electrical   13 of 13 items passed, 382 s
+    PASS  slack        42 of 42 items passed, 384 s
+    figures: period_ns=0.9 setup_slack_ns=0.009736 hold_slack_ns=0.015861
+
+Run 14 was made in a scratch folder and then again in the main build folder
+from the committed scripts, where its final DEF came out byte for byte the
+same (sha256 df611aa0572c...).
+
