@@ -382,25 +382,28 @@ Run time                           68 s wall, 5.6 GB
 =======
 
 The eco stage reads the routed database and its extraction and times every
-scene. Where setup is under 5 ps, hold under 10 ps, or a slew or capacitance
+scene. Where setup is under 12 ps, hold under 10 ps, or a slew or capacitance
 limit is broken, it repairs the routed layout in place: fill out, incremental
 global route, repair, legalisation with every unchanged cell locked, the
 wires of every net on a new, resized or moved cell taken up, detailed route,
 fill back, and the extraction timed again. Otherwise it passes the layout on
-unchanged. On layout run 13 it found 32 hold endpoints under the margin and
-none for setup; the following table gives the result.
+unchanged. The margins stand above what the flow reads, because sign-off read
+setup 3.7 ps and hold 0.4 ps lower on layout run 14. On that run the stage
+found two setup endpoints and 32 hold endpoints under the margins; the
+following table gives the result.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Hold buffers added                 2,445
-Cells resized                      391
-Nets routed again                  5,122
-Router violations                  0, after six rounds
-Setup WNS, func, SS                +6.9 ps
+Setup repair                       3 buffers, 3 resizes
+Hold buffers added                 2,472
+Cells on another master            393
+Nets routed again                  5,189
+Router violations                  0
+Setup WNS, func, SS                +13.4 ps
 Hold WNS, func and shift, FF       +16.3 ps
-Cell area (no taps or fill)        17,076 um2
-Run time                           66 s wall, 5.2 GB
+Cell area (no taps or fill)        17,079 um2
+Run time                           29 s wall, 5.4 GB
 ================================== ==================
 
 The final stage writes the repaired layout as ``final/final.def``,
