@@ -78,7 +78,8 @@
       "+test=ring_reset +seed=8",
       "+test=reset_offsets +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=contexts +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2139,6 +2139,82 @@ module pdcp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Walks in every walker context
+  // ---------------------------------------------------------------------------
+
+  localparam int CONTEXT_BEARERS = 32;
+  localparam int SEGMENT_FIRST   = 64;
+  localparam int REMARK_FIRST    = 128;
+
+  // Offers one PDU on each bearer of a group, back to back, and lets the walks
+  // end. Every PDU needs a walk that outlasts most of the burst, so the later
+  // contexts of each walker are used, and not only the first.
+  task automatic context_burst(int first, int offset, string what);
+    for (int b = first; b < first + CONTEXT_BEARERS; b++)
+      bench.push_rel(b, offset);
+    settle(what);
+    clocks(2000);
+  endtask
+
+  task automatic test_contexts();
+    logic [31:0] search;
+    logic [31:0] remark;
+
+    power_on();
+
+    // three full segments, then a new head before them
+    bench.note("insert before the head of a list with a full last segment, in every context");
+    for (int b = SEGMENT_FIRST; b < SEGMENT_FIRST + CONTEXT_BEARERS; b++)
+      bench.take_base(b);
+    for (int i = 2; i < 27; i++)
+      if (i != 25)
+        for (int b = SEGMENT_FIRST; b < SEGMENT_FIRST + CONTEXT_BEARERS; b++)
+          bench.push_rel(b, i);
+    settle("full segments");
+    clocks(500);
+    context_burst(SEGMENT_FIRST, 1, "inserts before the head");
+
+    // The append of 27 must give the old last skip node 18 its skip pointer.
+    // The search of 25 then reads 12 nodes, and at most 16 on any list.
+    context_burst(SEGMENT_FIRST, 27, "appends after the new head");
+    context_burst(SEGMENT_FIRST, 25, "inserts into the last full segment");
+    read_reg(REG_MAX_SEARCH, search);
+    bench.note($sformatf("MAX_SEARCH_READS %0d after the inserts before the head", search));
+    if (search > 16)
+      bench.fail("ring_out_data", $sformatf("MAX_SEARCH_READS %0d above 16 after inserts before the head", search));
+
+    // re-mark lists S0 = 2..9, S1 = 11..18, S2 = 19..26, S3 = 27
+    bench.note("duplicates, then one re-mark, in every context");
+    for (int b = REMARK_FIRST; b < REMARK_FIRST + CONTEXT_BEARERS; b++)
+      bench.take_base(b);
+    for (int i = 2; i < 28; i++)
+      if (i != 10)
+        for (int b = REMARK_FIRST; b < REMARK_FIRST + CONTEXT_BEARERS; b++)
+          bench.push_rel(b, i);
+    settle("re-mark lists");
+    clocks(500);
+
+    // A context that took a duplicate must report the next insert as stored.
+    context_burst(REMARK_FIRST, 26, "duplicates");
+    context_burst(REMARK_FIRST, 10, "re-marks");
+    read_reg(REG_MAX_REMARK, remark);
+    bench.note($sformatf("MAX_REMARK_READS %0d after the re-marks", remark));
+    if (remark < 15 || remark > 17)
+      bench.fail("ring_out_data", $sformatf("MAX_REMARK_READS %0d after re-marks of 15 to 17 node reads", remark));
+    read_walk_figures(search, remark);
+
+    // drain
+    for (int b = SEGMENT_FIRST; b < SEGMENT_FIRST + CONTEXT_BEARERS; b++)
+      bench.push_rel(b, 0);
+    for (int b = REMARK_FIRST; b < REMARK_FIRST + CONTEXT_BEARERS; b++) begin
+      bench.push_rel(b, 0);
+      bench.push_rel(b, 1);
+    end
+    settle("drain");
+    check_counters("after the context walks");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Ring reset alone, held accesses: DR-7, SP-2 and SP-6
   // ---------------------------------------------------------------------------
 
@@ -2539,6 +2615,7 @@ module pdcp_tb;
       "reset_offsets": test_reset_offsets();
       "random_start":  test_random_start();
       "test_mode":     test_test_mode();
+      "contexts":      test_contexts();
       "xcheck":        test_xcheck();
       default:         bench.fail("bench", {"unknown test ", test_name});
     endcase
