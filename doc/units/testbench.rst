@@ -185,6 +185,10 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 2,100
      - test mode: ``scan_clk`` in both domains, resets bypassing the
        synchronizers
+   * - ``+test=contexts +seed=12``
+     - 19,600
+     - bursts of walks over the walker contexts: inserts before the head,
+       duplicates and re-marks, with the search and re-mark figures
 
 4.1 Workload
 ------------
@@ -406,6 +410,48 @@ each of 24 bearers spread over the 512, with two inserts each. It then
 applies a core reset of minimum length, checks ``STATUS`` and the reset value
 of ``DURATION_5``, repeats the traffic, applies a ring reset and reads the
 counters.
+
+4.9 Walker contexts
+-------------------
+
+A walker takes a job into its lowest idle context, and the state pipeline
+gives a walk to the lowest walker with every context idle, or else to the
+lowest with one idle. The fifth of a burst of long walks therefore goes to
+the first context of the fifth walker, and a later context of a walker is
+used only when about 20 walks are open. Of the other runs only ``order`` and
+``discard`` use the third context of the fifth walker at all, as a display in
+a copy of the walker showed. The run ``contexts`` therefore offers bursts of
+32 PDUs back to back, one on each of 32 bearers, each needing a walk that
+outlasts most of the burst. Every burst is drained and followed by 2,000 idle
+cycles, so that the next one starts with every walker idle.
+
+Bearers 64 to 95 each store offsets 2 to 24 and 26 as appends, in three full
+segments (2 to 9, 10 to 17, 18 to 24 with 26), and then take the following
+bursts.
+
+* Offset 1, an insert before the head. The new head starts a segment of its
+  own, and ``last_skip`` must stay at the old last skip node 18.
+* Offset 27, an append to the full last segment, which starts a segment and
+  gives 18 its skip pointer.
+* Offset 25, an insert into the segment of 18. Its search reads 12 nodes, and
+  ``MAX_SEARCH_READS`` must then be at most 16. A walk that moved
+  ``last_skip`` to the new head gives the head's skip pointer to 27 instead,
+  and the search of 25 then reads 26 nodes, 2 to 24 and 26 among them.
+
+Bearers 128 to 159 each store the lists of the re-mark of section 4.7,
+S\ :sub:`0` = 2 to 9, S\ :sub:`1` = 11 to 18, S\ :sub:`2` = 19 to 26 and
+S\ :sub:`3` = 27, and then take two bursts.
+
+* Offset 26, a duplicate of a stored PDU, which the search reaches after
+  the head, three skip nodes and seven more nodes.
+* Offset 10, an insert into the full S\ :sub:`0`, which re-marks S\ :sub:`1`
+  to S\ :sub:`3`. ``MAX_REMARK_READS`` must then be 15 to 17, as in section
+  4.7. A context that took a duplicate in the burst before must now report a
+  stored PDU. A duplicate flag left set sends a release that the model does
+  not owe.
+
+Last, offset 0 on every bearer delivers each list in order, and the counters
+are read against the model.
 
 5 Figures
 =========
@@ -677,12 +723,16 @@ ring_reset        pass      pass         0.24
 reset_offsets     pass      pass         1.03
 random_start      pass      pass         0.37
 test_mode         pass      pass         0.07
+contexts          pass      pass         0.27      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
 xbar_tb           pass      pass         0.05
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
 The eleven runs take about 10 s of processor time together, against the
-sign-off limit of 40 s.
+sign-off limit of 40 s. The run ``contexts`` takes 0.27 s in Verilator and
+1.0 s of wall time in the four-state simulator, its compilation included. In
+the measurement with ``contexts`` the twelve runs took 7.7 s of processor time
+together.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -797,7 +847,69 @@ control logic, 20      15 caught     15 caught
 The check took 645 s with four jobs. In the control draw, mutants 94, 101,
 102, 107 and 108 survive (the scan pointer rewind of timer macro 1, the
 last-skip update, the re-mark mark step, the bank response reset and the
-duplicate flag of walker contexts). No test was added for them.
+duplicate flag of walker contexts). Section 11.1 gives the run that was added
+for them.
+
+11.1 Survivors of the control draw
+----------------------------------
+
+Each of the five survivors of the control draw was made by hand in a copy of
+the RTL, restricted to the named instance by its generate index, its
+``WALKER_ID`` or a parameter of the copy. The bench was built against each
+copy with the Verilator options of the sign-off build. The eleven runs of
+section 4 before ``contexts`` pass on every copy, as the check reported. The
+following table gives the outcome of ``contexts`` on each copy. The sign-off
+check itself has not been run again.
+
+====== ============================================ ============ ===============================================
+Mutant Change                                       Outcome      First failing line of ``contexts``
+====== ============================================ ============ ===============================================
+101    walker 4, context 0: ``last_skip`` set to    caught       ``MAX_SEARCH_READS 26 above 16 after inserts
+       the new head at every insert before the                   before the head``
+       head
+102    walker 4, context 0: ``cur`` kept at the     caught       ``MAX_REMARK_READS 19 after re-marks of 15 to
+       demoted skip node in the mark step of a                   17 node reads``
+       re-mark
+108    walker 4, context 2: ``duplicate`` not       caught       ``release of handle 0000000a that was never
+       cleared when a job starts                                 accepted since the last core reset``
+94     timer macro 1: the scan pointer never        survives     none
+       rewinds
+107    bank 0: ``rsp_valid`` not cleared by the     survives     none
+       core reset
+====== ============================================ ============ ===============================================
+
+The three mutants that are caught act as follows.
+
+* Mutant 101 leaves ``last_skip`` at the new head after an insert before the
+  head of a list with several segments or a full last one. The next append
+  that starts a segment then gives its skip pointer to the head instead of
+  the old last skip node, so the skip chain runs from the head straight to
+  the new tail. The list stays in order, because the search then follows next
+  pointers, and only the read count shows the fault. The search of 25 reads
+  26 nodes instead of 12.
+* Mutant 102 reads each skip node that the re-mark demotes a second time
+  before it goes on. The marks come out right, so the lists of section 4.9
+  show it only as two more reads, 19 instead of 17.
+* Mutant 108 reports every job that its context takes after a duplicate as a
+  duplicate. The insert of 10 then ends with its COUNT in place of its
+  handle, which leaves on ``rel_*`` as handle 0x0000000a.
+
+The two survivors change nothing that the documents fix at the ports.
+
+* Mutant 94 removes the rewind of timer macro 1. When the scan reads an
+  expired word while the expiry register still holds the expiry before it,
+  the word is then read again only in the next sweep, up to 4,096 cycles
+  later. The first read after the tick reaches the deadline comes within one
+  sweep, so the expiry is still taken within the 8,192 cycles that the
+  Specification allows. Only a word that met a held expiry in two sweeps
+  running would be later, and that needs the state pipeline to refuse the
+  held expiry in one given cycle of each sweep, which the ports cannot
+  arrange.
+* Mutant 107 lets ``rsp_valid`` of bank 0 follow the access stage during a
+  core reset. The access stage is cleared at the first edge of the reset, so
+  ``rsp_valid`` is low from the second edge on. Its only reader, the return
+  register of the crossbar, is held in reset at both edges, and a core reset
+  lasts at least 24 cycles, so no state that outlives the reset differs.
 
 12 Known weaknesses
 ====================
@@ -834,6 +946,16 @@ duplicate flag of walker contexts). No test was added for them.
   that it simulates, since the project keeps no other description of the
   chains. A change of order within a chain passes, and so does a change of
   polarity that leaves every chain whole.
+* The bursts of ``contexts`` reach a given walker context only at the timing
+  of the present design. A display in a copy of the walker showed that the
+  bursts of duplicates, re-marks and inserts of 25 reach all 28 contexts of
+  the seven walkers, and the burst of inserts before the head 21 of them,
+  the first context of every walker among them. A change of walker timing
+  can move the walks to other contexts.
+* The check of ``contexts`` on the search reads holds every list to the
+  bound of 16 of the Specification, not to the 12 reads that the list of
+  section 4.9 needs. A fault that adds fewer than five reads to that search
+  passes.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without
