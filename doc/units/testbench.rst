@@ -878,6 +878,10 @@ Mutant Change                                       Outcome      First failing l
        core reset
 ====== ============================================ ============ ===============================================
 
+The four-state simulator gives the same lines for 101 and 102. On the copy
+of 108 it stops earlier, on a stall of ``in_ready`` at cycle 8,066, because
+the flag that is never cleared starts unknown there.
+
 The three mutants that are caught act as follows.
 
 * Mutant 101 leaves ``last_skip`` at the new head after an insert before the
