@@ -906,9 +906,10 @@ The two survivors change nothing that the documents fix at the ports.
   later. The first read after the tick reaches the deadline comes within one
   sweep, so the expiry is still taken within the 8,192 cycles that the
   Specification allows. Only a word that met a held expiry in two sweeps
-  running would be later, and that needs the state pipeline to refuse the
-  held expiry in one given cycle of each sweep, which the ports cannot
-  arrange.
+  running would be later. The ports can make the state pipeline refuse the
+  held expiries only by holding ``dlv_ready`` until no run can be queued,
+  and the expiries of the design itself then come late as well, so no port
+  check separates the two.
 * Mutant 107 lets ``rsp_valid`` of bank 0 follow the access stage during a
   core reset. The access stage is cleared at the first edge of the reset, so
   ``rsp_valid`` is low from the second edge on. Its only reader, the return
