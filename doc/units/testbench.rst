@@ -961,6 +961,13 @@ The two survivors change nothing that the documents fix at the ports.
   bound of 16 of the Specification, not to the 12 reads that the list of
   section 4.9 needs. A fault that adds fewer than five reads to that search
   passes.
+* Mutant 108 is caught only because the burst of duplicates comes just
+  before the burst of re-marks in ``contexts``, so that the flag left set
+  meets the next job of the same context.
+* The Specification bounds an expiry at 8,192 cycles and does not exempt a
+  held delivery stream, while an expiry must wait for room for its release
+  run. No run holds ``dlv_ready`` long enough to meet that case, so the
+  bound under a held stream is neither checked nor settled in the documents.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without
