@@ -21,6 +21,7 @@ S2    ac6d7f7   run 10       -9.5 ps    not read   stopped after 25 minutes; sla
 S3    5462eeb   run 11       +11.7 ps   +3.2 ps    FAIL: crossings (entry mended after the run),
                                                    ir (VSS 3.05%)
 S4    b8e5caf   run 13       +5.2 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
+S5    e1c98da   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -147,3 +148,22 @@ to ``u_rel_q.read_ptr[1]`` at SS; ``dlv_ready`` to ``u_dlv_q.space[2]`` keeps
 ``u_ring.acc_addr[11]`` to ``u_cdc.hold_addr[11]`` at FF (15.9 ps). The flow's
 own extraction read +6.9 ps of setup and +16.3 ps of hold on this layout. The hand-off views were built on layout run 13
 and pass their read-back check (tools' log of the views).
+
+6. Run S5
+=========
+
+Layout run 14 differs from run 13 only in the eco stage's setup margin (12 ps
+in place of 5 ps), which took the worst port path from +5.2 to +9.7 ps. The
+whole run, from a clean worktree of commit e1c98da with ``--record``, took 25
+minutes and passed as S4 did::
+
+    PASS  slack        42 of 42 items passed, 463 s
+    PASS  ir           2 of 2 items passed, 1111 s
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+Its figures equal S4's but for setup slack (+9.7 ps), cell area (17,079 um2)
+and wire length (30 um more). The mutants check left the same eight
+survivors as in S4. The project's own checks after it passed again. The lines are kept in
+``runs/excerpts/signoff_s5.txt``.
+

@@ -835,14 +835,15 @@ Specification fixes.
   cycle after the load, while ``acc_valid`` is high, and it then still holds
   the loaded value.
 
-The following table gives the check before and after the new tests.
+The following table gives the check before and after the new tests, and in
+sign-off run S6, the first with ``contexts``.
 
-====================== ============= =============
-Draw                   First run     After
-====================== ============= =============
-all modules, 30        21 caught     27 caught
-control logic, 20      15 caught     15 caught
-====================== ============= =============
+====================== ============= ============= =============
+Draw                   First run     After         S6
+====================== ============= ============= =============
+all modules, 30        21 caught     27 caught     27 caught
+control logic, 20      15 caught     15 caught     17 caught
+====================== ============= ============= =============
 
 The check took 645 s with four jobs. In the control draw, mutants 94, 101,
 102, 107 and 108 survive (the scan pointer rewind of timer macro 1, the
@@ -858,31 +859,40 @@ the RTL, restricted to the named instance by its generate index, its
 ``WALKER_ID`` or a parameter of the copy. The bench was built against each
 copy with the Verilator options of the sign-off build. The eleven runs of
 section 4 before ``contexts`` pass on every copy, as the check reported. The
-following table gives the outcome of ``contexts`` on each copy. The sign-off
-check itself has not been run again.
+following table gives the outcome of ``contexts`` on each copy. The last
+column of the table gives the sign-off check of run S6, on the same draw.
 
-====== ============================================ ============ ===============================================
-Mutant Change                                       Outcome      First failing line of ``contexts``
-====== ============================================ ============ ===============================================
-101    walker 4, context 0: ``last_skip`` set to    caught       ``MAX_SEARCH_READS 26 above 16 after inserts
-       the new head at every insert before the                   before the head``
+====== ========================================== ========= ========= ============================================
+Mutant Change                                     Copy      S6        First failing line of ``contexts`` on the copy
+====== ========================================== ========= ========= ============================================
+101    walker 4, context 0: ``last_skip`` set to  caught    survives  ``MAX_SEARCH_READS 26 above 16 after
+       the new head at every insert before the                        inserts before the head``
        head
-102    walker 4, context 0: ``cur`` kept at the     caught       ``MAX_REMARK_READS 19 after re-marks of 15 to
-       demoted skip node in the mark step of a                   17 node reads``
+102    walker 4, context 0: ``cur`` kept at the   caught    caught    ``MAX_REMARK_READS 19 after re-marks of 15
+       demoted skip node in the mark step of a                        to 17 node reads``
        re-mark
-108    walker 4, context 2: ``duplicate`` not       caught       ``release of handle 0000000a that was never
-       cleared when a job starts                                 accepted since the last core reset``
-94     timer macro 1: the scan pointer never        survives     none
+108    walker 4, context 2: ``duplicate`` not     caught    caught    ``release of handle 0000000a that was never
+       cleared when a job starts                                      accepted since the last core reset``
+94     timer macro 1: the scan pointer never      survives  survives  none
        rewinds
-107    bank 0: ``rsp_valid`` not cleared by the     survives     none
+107    bank 0: ``rsp_valid`` not cleared by the   survives  survives  none
        core reset
-====== ============================================ ============ ===============================================
+====== ========================================== ========= ========= ============================================
+
+The sign-off check of S6 caught 102 and 108 with ``contexts``, on the same
+lines, but not 101. Its own mutated model of 101 gives the search of 25
+twelve reads in ``contexts``, with every reset initialisation of the
+simulator tried (0, 1 and 2), where the copy made by hand gives 26. The
+change of the copy is the one that the check describes (the condition stuck
+at 1 in the logic of ``last_skip`` alone), so the insert before the head
+appears to reach walker 4's first context in the copy and not in the model.
+The cause has not been traced, and 101 stands as a survivor.
 
 The four-state simulator gives the same lines for 101 and 102. On the copy
 of 108 it stops earlier, on a stall of ``in_ready`` at cycle 8,066, because
 the flag that is never cleared starts unknown there.
 
-The three mutants that are caught act as follows.
+The three mutants caught on the copies act as follows.
 
 * Mutant 101 leaves ``last_skip`` at the new head after an insert before the
   head of a list with several segments or a full last one. The next append
