@@ -22,6 +22,7 @@ S3    5462eeb   run 11       +11.7 ps   +3.2 ps    FAIL: crossings (entry mended
                                                    ir (VSS 3.05%)
 S4    b8e5caf   run 13       +5.2 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S5    e1c98da   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
+S6    1a48b92   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -166,4 +167,25 @@ Its figures equal S4's but for setup slack (+9.7 ps), cell area (17,079 um2)
 and wire length (30 um more). The mutants check left the same eight
 survivors as in S4. The project's own checks after it passed again. The lines are kept in
 ``runs/excerpts/signoff_s5.txt``.
+
+7. Run S6
+=========
+
+S6 adds the bench run ``contexts`` (testbench chapter, section 4.9) to the
+layout of S5, and took 29 minutes from a clean worktree of commit 1a48b92
+with ``--record``. The bench check ran 17 items and the gate-level check 24,
+the new run passing on both netlists::
+
+    PASS  bench        17 of 17 items passed, 85 s
+    PASS  gatesim      24 of 24 items passed, 877 s
+    PASS  mutants      2 of 2 items passed, 1101 s
+            note: survivor 101 (control): rtl/walker.sv:513: ...
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+The control draw now catches 17 of 20: ``contexts`` caught mutants 102 and
+108, while 94, 101 and 107 survive (testbench chapter, section 11.1). The
+layout figures equal S5's. The project's own checks after it passed again
+(SLVT 8.7% of 123,376 cells). The lines are kept in
+``runs/excerpts/signoff_s6.txt``.
 
