@@ -29,7 +29,7 @@ PYTHON_EXE      ?= python3
 SYNTH_SCRIPTS  = tools/tools.mk tools/synth.tcl tools/clock_mux_stand_in.sv tools/netlist_edit.tcl
 SYNTH_SETTINGS = top=$(TOP) num_walkers=$(NUM_WALKERS) effort=$(SYNTH_EFFORT) platform=$(PLATFORM_DIR)
 
-.PHONY: synth eqcheck-synth eqcheck-final eqcheck-final-fails FORCE
+.PHONY: synth equiv-synth equiv-final equiv-final-fails FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -61,7 +61,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the resolved folder with its inputs in in/.
-eqcheck-synth: $(SYNTH_DIR)/synth.v
+equiv-synth: $(SYNTH_DIR)/synth.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(TOP) -G NUM_WALKERS=$(NUM_WALKERS) --ignore-assertions \
@@ -109,7 +109,7 @@ define eqcheck_routed
 	@grep -E 'Verdict|^time:' $(1)/run.log || tail -20 $(1)/run.log
 endef
 
-eqcheck-final: $(FINAL_INPUTS)
+equiv-final: $(FINAL_INPUTS)
 	rm -rf $(EQCHECK_FINAL)
 	$(call eqcheck_routed,$(EQCHECK_FINAL),$(FINAL_NETLIST))
 	@exit $$(cat $(EQCHECK_FINAL)/status)
@@ -117,7 +117,7 @@ eqcheck-final: $(FINAL_INPUTS)
 # The inputs of the buffers on two output bits are swapped in a copy of the
 # netlist, and the check must end NOT-EQUIVALENT (exit 1). No answer (exit 2)
 # is not a rejection.
-eqcheck-final-fails: $(FINAL_INPUTS)
+equiv-final-fails: $(FINAL_INPUTS)
 	rm -rf $(EQCHECK_SWAP)
 	$(PYTHON_EXE) tests/cases/netlist_swap.py $(FINAL_NETLIST) $(EQCHECK_SWAP)/swapped.v \
 	    $(foreach bit,$(FINAL_SWAPPED),'$(bit)')
