@@ -43,7 +43,7 @@ step xcheck make tb-xcheck
 
 # Synthesis and equivalence
 step synthesis make synth
-step equivalence make eqcheck-synth
+step equivalence make equiv-synth
 
 # Layout at full size through detailed routing, the ECO stage, fill and the
 # GDS merge, then the hand-off views
@@ -52,7 +52,7 @@ step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
-step equivalence_final make eqcheck-final
+step equivalence_final make equiv-final
 step views make views
 step views_check_fails make views-fails
 step slvt_share make slvt-share

@@ -51,7 +51,7 @@ measured result. The last column says whether the target is met on that run.
 | throughput, workload | 800 accepted and 800 delivered per 1,000 cycles | 916 and 888 | S6 goals (workload run) | met |
 | clock skew, insertion | reported | core tree 403.0 to 430.6 ps, skew 27.6 ps at SS (tree builder, runs 13 and 14); sign-off clocks check passes | S6 clocks | met |
 | DRC, LVS | no marker beyond a stock block's | pass | S6 drc, lvs | met |
-| equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S6 equiv, rtl; eqcheck-final | met |
+| equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S6 equiv, rtl; equiv-final | met |
 | gate-level runs | every run on both netlists | 24 of 24 (12 runs) | S6 gatesim | met |
 | coverage | 90% lines and branches | pass | S6 coverage | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 over all modules, 17 of 20 in control | S6 mutants | met |
