@@ -321,3 +321,6 @@ Run 14 was made in a scratch folder and then again in the main build folder
 from the committed scripts, where its final DEF came out byte for byte the
 same (sha256 df611aa0572c...).
 
+
+A second CI run from a fresh clone, of commit 4125ef2, rebuilt the final DEF
+of run 14 byte for byte and passed all 17 steps in 21 minutes.
