@@ -96,3 +96,13 @@ min    = 800
 [[goal]]
 figure = "bench_delivered_per_kcycle"
 min    = 800
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 305.586 x 219.510 um (1.39:1, long edge south), from 58% utilization
+# of the frozen seven-walker netlist and its 42 macros
+[[goal]]
+figure = "die_area_um2"
+max    = 67080
