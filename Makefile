@@ -60,7 +60,7 @@ signoff: final
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan scan-shift slvt-share tb-xbar tb-xcheck
+own-checks: check-floorplan scan-shift slvt-share clock-gating tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -102,3 +102,33 @@ slvt-share:
 # The check must reject a netlist that is two thirds SLVT
 slvt-share-fails:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
+
+# ------------------------------------------------------------------------------
+# Clock gating of the final layout
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-gating clock-gating-fails
+
+CHECK_DIR := $(BUILD)/checks
+
+clock-gating:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_gating.py $(OUT)/final/final.v --lef $(LAYOUT_LEFS) \
+	    --report $(CHECK_DIR)/clock_gating.rpt
+
+# The check must reject a netlist whose flops are all ungated, and one that
+# it cannot parse, each for its own reason.
+clock-gating-fails:
+	@mkdir -p $(CHECK_DIR)
+	@for case in ungated unparsed; do \
+	    if python3 scripts/clock_gating.py tests/cases/clock_$$case.v --lef $(LAYOUT_LEFS) \
+	        > $(CHECK_DIR)/clock_$$case.rpt 2>&1; then \
+	        cat $(CHECK_DIR)/clock_$$case.rpt; echo "clock-gating-fails: the check passed clock_$$case.v"; exit 1; fi; \
+	    tail -n 2 $(CHECK_DIR)/clock_$$case.rpt; \
+	done
+	@grep -q '^gated share 0.0% of 4 ' $(CHECK_DIR)/clock_ungated.rpt \
+	    && grep -q "'assign' has no place" $(CHECK_DIR)/clock_unparsed.rpt \
+	    && tail -n 1 $(CHECK_DIR)/clock_ungated.rpt | grep -q '^CLOCK GATING FAIL$$' \
+	    && tail -n 1 $(CHECK_DIR)/clock_unparsed.rpt | grep -q '^CLOCK GATING FAIL$$' \
+	    || { echo "clock-gating-fails: a case failed for another reason"; exit 1; }
+	@echo "clock-gating-fails: both cases rejected"
