@@ -60,7 +60,7 @@ signoff: final
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan scan-shift slvt-share clock-gating tb-xbar tb-xcheck
+own-checks: check-floorplan scan-shift slvt-share clock-gating cell-classes tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -104,10 +104,10 @@ slvt-share-fails:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 
 # ------------------------------------------------------------------------------
-# Clock gating of the final layout
+# Clock gating and cell classes of the final layout
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-gating clock-gating-fails
+.PHONY: clock-gating clock-gating-fails cell-classes cell-classes-fails
 
 CHECK_DIR := $(BUILD)/checks
 
@@ -132,3 +132,18 @@ clock-gating-fails:
 	    && tail -n 1 $(CHECK_DIR)/clock_unparsed.rpt | grep -q '^CLOCK GATING FAIL$$' \
 	    || { echo "clock-gating-fails: a case failed for another reason"; exit 1; }
 	@echo "clock-gating-fails: both cases rejected"
+
+# The table of the floorplan chapter is written here.
+cell-classes:
+	python3 scripts/cell_classes.py $(OUT)/final/final.def --synth $(OUT)/synth/synth.v \
+	    --lef $(LAYOUT_LEFS) --rst doc/units/cell_classes.rst
+
+# The check must reject a layout that holds a buffer of no class
+cell-classes-fails:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/cell_classes.py tests/cases/cell_classes_stray.def --synth tests/cases/clock_ungated.v \
+	    --lef $(LAYOUT_LEFS) > $(CHECK_DIR)/cell_classes_stray.rpt 2>&1; then \
+	    cat $(CHECK_DIR)/cell_classes_stray.rpt; echo "cell-classes-fails: the check passed a stray buffer"; exit 1; fi
+	@cat $(CHECK_DIR)/cell_classes_stray.rpt
+	@grep -q '^  split1 (BUFx2_ASAP7_75t_L): no class$$' $(CHECK_DIR)/cell_classes_stray.rpt \
+	    || { echo "cell-classes-fails: the case failed for another reason"; exit 1; }

@@ -59,6 +59,8 @@ step slvt_share make slvt-share
 step slvt_share_fails make slvt-share-fails
 step clock_gating make clock-gating
 step clock_gating_fails make clock-gating-fails
+step cell_classes make cell-classes
+step cell_classes_fails make cell-classes-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
 
 # Routed layout: legal macros, connected supplies, routed nets, router rules
