@@ -9,8 +9,9 @@ bearer state and timer macros sit in the south-west, next to the ingress pins
 that feed the state pipeline. Every stream port is on the south edge in the
 packet engine's order. The scripts are in ``flow/`` and find every macro by
 its master and the hierarchy of its instance name, so that the floorplan
-follows the netlist as the RTL changes. The figures below are those of the
-synthesized netlist with ``NUM_WALKERS`` = 8 (87,725 cells).
+follows the netlist as the RTL changes. The figures below are those of
+layout run 14, the release layout, on the synthesis of the RTL of commit
+5462eeb with ``NUM_WALKERS`` = 7 (80,129 standard cells and 42 macros).
 
 1. Outline
 ==========
@@ -30,15 +31,15 @@ side, which holds the pins. The following table gives the sizes for this
 netlist. The floorplan stage writes them to its log and to
 ``floorplan/floorplan.rpt``, and the outline is fixed at RTL freeze.
 
-===================================== ================
+===================================== ====================
 Quantity                              Value
-===================================== ================
-Standard-cell area of the netlist     13,230 um2
+===================================== ====================
+Standard-cell area of the netlist     12,169 um2
 Macro area (42 macros)                25,421 um2
-Core                                  305.478 x 218.430 um
-Die                                   309.798 x 222.750 um
-Utilization at the floorplan          57.93 %
-===================================== ================
+Core                                  301.266 x 215.190 um
+Die                                   305.586 x 219.510 um
+Utilization at the floorplan          57.98 %
+===================================== ====================
 
 2. Macros
 =========
@@ -73,23 +74,23 @@ the die origin.
 Bank    Region                            Lower link macro     Upper link macro
 ======= ================================= ==================== ==================
 0       west column, above the strip      (4.212, 32.160)      (4.212, 78.192)
-1       west column, north corner         (4.212, 130.608)     (4.212, 176.640)
-2       north row, west                   (53.838, 130.608)    (53.838, 176.640)
-3       north row, west of the channel    (103.464, 130.608)   (103.464, 176.640)
-4       north row, east of the channel    (162.918, 130.608)   (162.918, 176.640)
-5       north row, east                   (212.598, 130.608)   (212.598, 176.640)
-6       east column, north corner         (262.224, 130.608)   (262.224, 176.640)
-7       east column, above the strip      (262.224, 32.160)    (262.224, 78.192)
+1       west column, north corner         (4.212, 127.392)     (4.212, 173.424)
+2       north row, west                   (52.758, 127.392)    (52.758, 173.424)
+3       north row, west of the channel    (101.358, 127.392)   (101.358, 173.424)
+4       north row, east of the channel    (160.812, 127.392)   (160.812, 173.424)
+5       north row, east                   (209.412, 127.392)   (209.412, 173.424)
+6       east column, north corner         (258.012, 127.392)   (258.012, 173.424)
+7       east column, above the strip      (258.012, 32.160)    (258.012, 78.192)
 ======= ================================= ==================== ==================
 
 The columns stand on a south strip of 28 um and reach the north edge of the
-core. Height beyond the two banks opens a channel between them, 6.43 um on
+core. Height beyond the two banks opens a channel between them, 3.19 um on
 this netlist. A smaller netlist lowers the core, and the strip then
 gives way down to 20 um before the floorplan stage stops with an error. In
 the north row, banks 3 and 4 flank the 12 um centre channel that brings in
-``clk``, ``rst_n`` and the test pins. Spare width (4.42 um on this netlist)
+``clk``, ``rst_n`` and the test pins. Spare width (2.31 um on this netlist)
 is shared out on both sides of banks 2 and 5. The banks' channels lie at most
-192 um of Manhattan distance from the centre of the die (banks 1 and 6).
+189 um of Manhattan distance from the centre of the die (banks 1 and 6).
 
 2.3 Bearer state and timer
 --------------------------
@@ -140,17 +141,17 @@ stacked macros            4 um       none         two halos
 
 Signal pins are on M5 on the south and north edges and on M4 on the west and
 east edges. The four streams share the south edge from 10 um to 10 um short
-of the east corner, each in a span that follows its pin count (1.062 um a
+of the east corner, each in a span that follows its pin count (1.046 um a
 pin), and each stream's pins are in order: valid, data from bit 0 up, ready.
 The following table gives the sides and spans on this outline.
 
 ============================================================= ======= ================== =====
 Ports                                                         Edge    Span (um)          Pins
 ============================================================= ======= ================== =====
-``in_valid``, ``in_data``, ``in_ready``                       south   10.00 to 114.03    98
-``upd_valid``, ``upd_data``, ``upd_ready``                    south   114.03 to 159.68   43
-``dlv_valid``, ``dlv_data``, ``dlv_ready``                    south   159.68 to 263.71   98
-``rel_valid``, ``rel_data``, ``rel_ready``                    south   263.71 to 299.80   34
+``in_valid``, ``in_data``, ``in_ready``                       south   10.00 to 112.52    98
+``upd_valid``, ``upd_data``, ``upd_ready``                    south   112.52 to 157.50   43
+``dlv_valid``, ``dlv_data``, ``dlv_ready``                    south   157.50 to 260.02   98
+``rel_valid``, ``rel_data``, ``rel_ready``                    south   260.02 to 295.59   34
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_in``      west    2.00 to 26.00      19
 ``ring_out_*``, ``scan_out``                                  east    2.00 to 26.00      17
 ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``  north   centre, 10 wide    5
@@ -232,12 +233,12 @@ After the floorplan every functional flop is swapped for the kit's scan flop
 of the same drive (``SDFHx1`` to ``SDFHx3``, LVT), with SE on ``scan_en``.
 The two flops of each reset synchronizer keep their asynchronous cells and
 stay off the chains, because no scan flop has an asynchronous reset. The
-netlist has 20,696 scan flops and four kept flops.
+netlist has 19,164 scan flops and four kept flops.
 
 The chains are stitched after a first global placement. The flops are ordered
 along a serpentine of horizontal bands about six flop pitches high, and the
-sequence is cut into eight runs that differ by one flop at most, so each chain
-covers a compact strip of the die. Within a chain the core domain's flops come
+sequence is cut into eight runs that differ by one flop at most (2,395 or
+2,396 flops), so each chain covers a compact strip of the die. Within a chain the core domain's flops come
 first and the ring domain's last, so that a chain steps between the two clock
 trees once at most, from the later tree to the earlier one, which holds
 without delay cells. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and
@@ -257,7 +258,7 @@ Item                        Value
 =========================== ==========================================
 Scan buffer                 ``BUFx2_ASAP7_75t_L``, 0.0729 um2
 Buffer and link net         ``scan_buffer_N`` drives ``scan_link_N``
-Count                       one for each scan flop, 20,696 (1,509 um2)
+Count                       one for each scan flop, 19,164 (1,397 um2)
 Port buffer                 ``scan_out_buffer_C`` drives ``scan_out[C]``
 Marks (dont_touch)          scan buffers and the ``scan_out`` nets
 =========================== ==========================================
@@ -290,26 +291,26 @@ The placement stage runs a global placement for the stitch, then a
 timing-driven global placement with the functional constraints, a buffer at
 every switching port, electrical repair, setup repair on the legal placement
 with ideal clocks, and detailed placement. The following table gives the
-results at the SS corner.
+results of layout run 14 at the SS corner.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Cells after repair                 98,820
-Cell area (cells and taps)         15,797 and 420 um2
-Utilization (cells, taps, macros)  62.4 %
-Setup WNS / TNS                    +35.2 ps / 0 ps
-Hold WNS, ideal clocks             -16.0 ps
+Cells after repair (no taps)       111,812
+Cell area (cells and taps)         16,065 and 414 um2
+Utilization (cells, taps, macros)  64.6 %
+Setup WNS / TNS                    +33.9 ps / 0 ps
+Hold WNS, ideal clocks             -5.3 ps
 SLVT share of cells                11.7 %
-Tightest routing area              116 % of easy fill, 0 % of the die over 100 %
-Run time, floorplan to placement   50 s wall on 8 threads, 1.8 GB
+Tightest routing area              115 % of easy fill, 1 % of the die over 100 %
+Run time, floorplan to placement   35 s wall on 8 threads, 1.8 GB
 ================================== ==================
 
 The worst path of each unit is in ``place/placed.units.rpt``. The worst are
-the state pipeline's deadline sum from the tick counter (+35.2 ps,
-logic-bound), the timer scan (+57.2 ps), the walkers' ``job_ready`` from the
-crossbar's return tag (+66.8 ps) and the release queue's free-space count
-(+66.9 ps). Every unit meets setup, so hold is left to the clock tree stage.
+the release queue's free-space count from ``rel_ready`` (+33.9 ps), the state
+pipeline's S3 view (+36.1 ps), the release engine's expected COUNT
+(+59.3 ps) and the walkers' node request (+61.4 ps). Every unit meets setup,
+so hold is left to the clock tree stage.
 
 8. Clock tree
 =============
@@ -320,15 +321,15 @@ both muxes and uses the same trees. The trees are built of LVT buffers
 (``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
 of 30 ps and a register clock slew of 50 ps at SS. Clock wires are estimated
 on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
-of 51 ohm/um. The nets that the tree builder marks as trunks (37 on layout run 8,
-57 on layout run 13) get a rule of double width and double
-spacing on M4 to M7.
+of 51 ohm/um. The nets that the tree builder marks as trunks (57 on layout
+run 14) get a rule of double width and double spacing on M4 to M7.
 
 The 50 macro clock pins (each regfile has a read and a write clock) stay sinks
-of the core tree. The tree builder balances them with the registers: on layout
-run 8 their arrivals at SS lay between 358 and 376 ps, against a register
-mean of 362 ps, so none has to be taken off the tree and joined to a leaf
-afterwards.
+of the core tree. The tree builder balances them with the registers, so none
+has to be taken off the tree and joined to a leaf afterwards. Their arrivals
+were last read on layout run 8, of the eight-walker netlist, at 358 to 376 ps
+at SS against a register mean of 362 ps. They have not been read on layout
+run 14, whose sign-off clocks check passes.
 
 Once the tree is built, the chains are stitched again by leaf group (section
 6), and both modes are read afresh, so that the port budgets count from the
@@ -348,13 +349,77 @@ Hold buffers                       3,104
 Setup WNS, func, SS                +4.0 ps
 Hold WNS, func and shift, FF       +5.3 ps
 Utilization                        65 %
-Run time                           92 s wall, 5.0 GB
+Run time                           56 s wall, 5.1 GB
 ================================== ==================
 
-The figures are those of layout run 13, on the placement's estimates.
+The figures are those of layout run 14, on the placement's estimates.
 
-9. Routing
-==========
+9. Clock gating
+===============
+
+Every register group with a common enable is clocked through an
+``ICGx1_ASAP7_75t_L`` gate, which hangs on a leaf of its domain's tree and
+takes ``scan_en`` as its test enable. The gates are the RTL's own
+``clock_gate`` wrappers and those that synthesis adds for groups of four bits
+or more outside them (chapter Constraints and synthesis, section 6).
+``make clock-gating`` traces the clock pin of every flop of the final netlist
+back through the tree's buffers and inverters, and through the clock mux on
+its functional input, to the first gate or clock port. The following table
+gives the result on layout run 14.
+
+=================================== ==================================
+Figure                              Value
+=================================== ==================================
+Flops                               19,168, all functional
+Clock gates                         415 (203 RTL wrappers, 212 inferred)
+Flops behind RTL wrappers           15,958
+Flops behind inferred gates         1,374
+Ungated flops                       1,836 in 145 register groups
+Gated share                         90.4 %
+Macro clock pins behind a gate      none of 50
+=================================== ==================================
+
+Every gate drives flops and sits straight on the tree of ``clk`` or
+``ring_clk``, so the tree has one gate level. No flop is clocked
+by ``scan_clk`` alone. The scan logic adds no flop of its own: its scan
+buffers and port buffers are combinational and are counted in section 12.
+
+The check passes when at least 85% of the functional flops sit behind a
+gate. Without the inferred gates the share would be 83.3%, and without the
+walker contexts' data gates 70.7%, so the loss of either fails the check.
+The ungated groups can grow by about 1,000 flops before it fails.
+
+The ungated flops are of the kinds of the following table, by the register
+form that synthesis gives each flop in its name (``$_DFF_P_``, ``$_SDFF_``,
+``$_SDFFE_``, ``$_DFFE_``). Synthesis gated no register whose always block
+resets on ``rst_n``, so a register that resets in the block of its enable
+(``if (!rst_n) ... else if (enable)``) keeps the free-running clock. A
+register that loads on every edge has no enable that a gate could take.
+
+=========================== ======= ===================================================
+Register form               Flops   Register groups (largest)
+=========================== ======= ===================================================
+enable and reset            962     event counters (224) and duration table (120) of the
+                                    register block, walker contexts' ``phase`` (140),
+                                    crossbar priority masks (72), replay entry flags
+                                    (96), pointers, counts and valid bits of the
+                                    queues and walkers, timer tick and scan pointers
+reset, no enable            525     walker contexts' ``writes_open`` (112), the
+                                    register block's statistics pipeline, valid bits
+                                    of the banks and the stages, credits, prescaler
+no enable, no reset         313     the state pipeline's ``deadline_by_select`` (128),
+                                    the banks' access and response registers (160),
+                                    the ring node's input data
+enable, under four bits     32      walkers' ``end_context`` and ``free_context``,
+                                    release engine's ``done_context``, two single bits
+reset synchronizers         4       the two stages of each ``reset_sync``
+=========================== ======= ===================================================
+
+The 50 macro clock pins are sinks of the core tree without a gate. The
+macros are idle under their own chip or read and write enables instead.
+
+10. Routing
+===========
 
 The route stage reads both modes again, routes globally on M2 to M7 (clocks
 on M4 to M7), repairs setup on the few failing cells and then hold on the
@@ -364,7 +429,7 @@ wires respect them. Detailed routing stays on M2 to M7, which leaves M8 and
 M9 to the supply pins. The stage then writes the extraction as SPEF and reads
 it back, because the extraction reaches the timer only that way; before
 layout run 12 its reports kept the global routes' estimates. The following
-table gives layout run 13. Its signal wire is 1,378 mm long, 131,935 um of it
+table gives layout run 14. Its signal wire is 1,378 mm long, 131,935 um of it
 on M7, and no signal wire lies above M7.
 
 ================================== ==================
@@ -375,10 +440,10 @@ Setup WNS, func, SS                +6.9 ps
 Hold WNS, func and shift, FF       +6.7 ps
 Hold buffers added                 3,621
 Vias                               1,429,922
-Run time                           68 s wall, 5.6 GB
+Run time                           57 s wall, 5.6 GB
 ================================== ==================
 
-10. ECO
+11. ECO
 =======
 
 The eco stage reads the routed database and its extraction and times every
@@ -412,7 +477,37 @@ The final stage writes the repaired layout as ``final/final.def``,
 there. The whole flow, from the netlist to the GDS, takes about 8 minutes on
 eight threads.
 
-11. Checks
+12. Cell composition
+====================
+
+The final layout holds the synthesized cells and macros, and the cells that
+each layout stage adds. Every component of the final DEF is put in exactly one
+class by its instance name: a synthesized cell keeps the name that synthesis
+gave it, and each stage names its own cells (``scan_buffer_N``, ``inputN``
+and ``outputN``, ``clkbuf_*``, ``holdN``, ``rebufferN``, ``fanoutN``,
+``load_slewN``, ``remapN``, ``TAP_*``, ``PHY_EDGE_*``, ``FILLER_*``). A tie
+cell that the placement splits off for each tied input is named after its
+load. Areas are those of the LEF views.
+
+The following table gives layout run 14 (final DEF sha256 df611aa0572c). It
+is generated by ``make cell-classes`` (``scripts/cell_classes.py``), which
+fails when an instance falls in no class or the classes do not add up to the
+DEF's component count.
+
+.. include:: cell_classes.rst
+
+The 123,376 standard cells without taps, fill and decap hold 17,079 um2. The
+synthesized netlist has 80,129 of them. Placement adds a scan buffer for
+every scan flop, the port buffers and the tie cells, and repairs slew,
+fanout and setup with buffers and remapped logic. The clock tree stage adds
+the 2,466 clock buffers. Hold takes 4 buffers at placement, 3,104 at the
+clock tree stage, 3,621 at routing and 2,472 in the ECO stage, 9,201 in all.
+The functional cells take 13,449 um2 where synthesis gave 12,169 um2,
+because every flop became a scan flop and the repair resized cells in
+place. Synthesized cells that the repair removed or remapped are gone from
+the layout, so 78,357 of the 80,129 remain.
+
+13. Checks
 ==========
 
 ``make check-floorplan`` holds the placed layout and the settings to the
@@ -424,8 +519,17 @@ eight chains, each traced from port to port, balanced within one flop, with
 flop must own one scan buffer, and every scan input and ``scan_out`` must be
 fed by a scan buffer or ``scan_in`` through cells that feed nothing else. The
 same script passes on the routed layout, and ``make scan-shift`` shifts a
-pattern through every chain of its netlist.
+pattern through every chain of its netlist. ``make clock-gating`` holds the
+final netlist to the gated share of section 9, and fails on a clock path
+through any cell that is no repeater, gate or clock mux, on a gate below
+another gate, and on any line of the netlist that it cannot parse.
 ``make check-floorplan-fails`` puts the faults of
 ``tests/cases/floorplan_faults.tcl`` into a copy of the placed layout (a cell in
 a halo, a macro turned MX, two south pins swapped and one chain cut) and passes
-only if the check rejects it.
+only if the check rejects it. ``make clock-gating-fails`` passes only if the
+gating check rejects ``tests/cases/clock_ungated.v``, whose four flops hang
+on the tree without a gate, for its share, and
+``tests/cases/clock_unparsed.v``, which holds an assign statement, as a line
+it cannot parse. ``make cell-classes-fails`` passes only if the class check
+rejects ``tests/cases/cell_classes_stray.def``, which holds a buffer named
+by no stage.
