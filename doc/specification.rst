@@ -161,7 +161,9 @@ The first synthesis at full size gave 75,324 cells at six walkers, 81,723 at
 seven and 87,725 at eight, macros included (chapter Constraints and
 synthesis, section 6.2). A walker with its crossbar port costs about 6,200
 cells, more than the plan's 4,500 for the walker alone, so seven walkers come
-nearest the estimate, with 28 walk contexts.
+nearest the estimate, with 28 walk contexts. ``NUM_WALKERS`` = 7 is fixed at
+RTL freeze (commit 5462eeb), whose synthesis gives 80,129 standard cells
+besides the 42 macros.
 
 ========================
 Clocks, resets and modes
@@ -939,11 +941,12 @@ and high, and the utilization falls below 58% where it must. With the plan's
 estimate of 11,000 um² of cells the 58% core would be 296.51 x 211.95 um, just
 too narrow, and it clears the U only above about 11,100 um².
 
-The synthesized netlist at ``NUM_WALKERS`` = 8 has 13,230 um² of cells, which
-gives a core of 305.48 x 218.43 um and a die of 309.80 x 222.75 um. Outside the
-halos the cells then fill about 42% of the core, because the crossbar is bound
-by its wires. The final outline is fixed at RTL freeze from the synthesized
-area and then joins the locked limits.
+The synthesis of commit 5462eeb at ``NUM_WALKERS`` = 7 has 12,169 um² of
+cells, which gives a core of 301.266 x 215.190 um and a die of 305.586 x
+219.510 um, the outline of layout run 14. Outside the halos the cells then
+fill about 41% of the core, because the crossbar is bound by its wires. The
+outline was fixed at RTL freeze from the synthesized area and joins the
+locked limits.
 
 2. Placement
 ============
@@ -981,9 +984,9 @@ The following table gives the regions of the core.
    * - Ring node
      - South-west strip, at the ring pins
 
-On the layout at eight walkers no bank's channel lies more than 192 um of
-Manhattan distance from the centre of the die, which one registered crossbar
-stage covers in a cycle.
+On layout run 14 no bank's channel lies more than 189 um of Manhattan
+distance from the centre of the die, which one registered crossbar stage
+covers in a cycle.
 
 The four streams sit on the south edge in the packet engine's pin order, west
 to east: ingress, update, delivery, release. The ring and ``scan_in`` enter
@@ -1000,7 +1003,9 @@ a read and a write clock on each register file). Trunk nets use double width
 and spacing. The ring tree is small and local to the ring node. Clock gates
 are ``clock_gate`` wrappers on the kit's ICG cell, one for each group of
 registers with a common enable (queue entries, walker and release contexts),
-with ``scan_en`` as test enable. The clock slew at every register clock pin
+with ``scan_en`` as test enable. On layout run 14, 90.4% of the flops sit
+behind one of the 415 gates (chapter Floorplan, power grid, scan and clock
+tree, section 9). The clock slew at every register clock pin
 must stay within 60 ps at the typical corner, and the tree is built to meet it
 at the slow corner.
 
@@ -1072,9 +1077,10 @@ Limit                                          Value
 ============================================== ======================================
 
 The project's own scripts measure what the sign-off command does not:
-utilization, the SLVT share, clock skew and insertion delay, the bank access at
-every bank, the scan shift through every chain and a four-state reset
-simulation in which no control output is unknown after reset.
+utilization, the SLVT share, the share of flops behind a clock gate, the cell
+composition of the final layout, clock skew and insertion delay, the bank
+access at every bank, the scan shift through every chain and a four-state
+reset simulation in which no control output is unknown after reset.
 
 2. Verification
 ===============

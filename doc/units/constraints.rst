@@ -189,8 +189,8 @@ high effort                       5 to 7% fewer cells than the default effort at
 ================================= ==========================================================
 
 The same-polarity rule costs an inverter behind most flops, because the kit's
-flops have only an inverted output. Most of the 12,900 INVx1 cells at eight
-walkers are such inverters.
+flops have only an inverted output. Most of the 13,627 INVx1 cells of the
+synthesis of commit 5462eeb (11,534 LVT and 2,093 SLVT) are such inverters.
 
 6.1 Clock muxes and added gates
 -------------------------------
@@ -229,3 +229,19 @@ NUM_WALKERS   Cells       Registers   Area (um2)     SLVT share
 Each walker costs about 6,200 cells with its crossbar port, so seven walkers
 come nearest the estimate of 80,000 cells. The macros take 24,905 um2 of the
 area in every case.
+
+The synthesis of the RTL at freeze (commit 5462eeb, seven walkers), which
+layout runs 11 to 14 take, gives the figures of the following table. The
+standard cells are counted after the edit of section 6.1, which removes the
+two stand-in buffers, and without the 42 macros, as the sign-off size check
+counts them.
+
+=================================== ==============
+Figure                              Value
+=================================== ==============
+Cells, macros included              80,173
+Standard cells after the edit       80,129
+Registers                           19,168
+Area, macros included               37,073 um2
+SLVT share of standard cells        6.9 %
+=================================== ==============
