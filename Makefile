@@ -147,3 +147,4 @@ cell-classes-fails:
 	@cat $(CHECK_DIR)/cell_classes_stray.rpt
 	@grep -q '^  split1 (BUFx2_ASAP7_75t_L): no class$$' $(CHECK_DIR)/cell_classes_stray.rpt \
 	    || { echo "cell-classes-fails: the case failed for another reason"; exit 1; }
+	@echo "cell-classes-fails: the stray buffer was rejected"
