@@ -148,3 +148,29 @@ cell-classes-fails:
 	@grep -q '^  split1 (BUFx2_ASAP7_75t_L): no class$$' $(CHECK_DIR)/cell_classes_stray.rpt \
 	    || { echo "cell-classes-fails: the case failed for another reason"; exit 1; }
 	@echo "cell-classes-fails: the stray buffer was rejected"
+
+# ------------------------------------------------------------------------------
+# DRC on further windows, outside CI
+# ------------------------------------------------------------------------------
+
+# A sign-off run reads a fifth of the die's windows. Each seed draws others,
+# and the table counts the windows read by the last whole run and the seeds.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_JOBS  ?= 6
+
+.PHONY: drc-seeds drc-windows
+drc-seeds: final
+	@rm -f $(BUILD)/signoff/drc_seeds.failed
+	@for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CFG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(BUILD)/signoff/drc_seed$$seed \
+	        > $(BUILD)/signoff/drc_seed$$seed.log 2>&1; \
+	    grep -q -E '^PASS +drc' $(BUILD)/signoff/drc_seed$$seed.log || echo $$seed >> $(BUILD)/signoff/drc_seeds.failed; \
+	    grep -E '^(PASS|FAIL) +drc' $(BUILD)/signoff/drc_seed$$seed.log | sed "s/^/seed $$seed: /" \
+	        || tail -5 $(BUILD)/signoff/drc_seed$$seed.log; \
+	done
+	$(MAKE) drc-windows
+	@test ! -s $(BUILD)/signoff/drc_seeds.failed
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(OUT)/final/final.def $(BUILD)/signoff/$(TOP) \
+	    $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
