@@ -174,11 +174,11 @@ North       ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, within
 Clocks and resets
 =================
 
+1. Clocks
+=========
+
 The chip must provide the following clocks. They are asynchronous to one
-another. The port budgets count from the mean clock arrival at the block's
-port registers, so the chip's tree must align the packet engine's port
-registers with that arrival, which the Liberty view gives as the latency of
-each port.
+another.
 
 ============ ========== ===============================================
 Clock        Period     Use
@@ -188,6 +188,29 @@ Clock        Period     Use
 ``scan_clk`` 10.000 ns  Scan shift, with ``test_mode`` = 1
 ============ ========== ===============================================
 
+The port budgets count from the mean clock arrival at the block's port
+registers, so the chip's tree must align the packet engine's port registers
+with that arrival. The following table gives the mean arrival of each clock
+at the registers on its port paths, measured from the clock pin, in each mode
+and corner of the release sign-off run (section Release of the README). The
+Liberty views carry the same latency in their arcs.
+
+============ ====== ======== ======== ========
+Clock        Mode   SS (ps)  TT (ps)  FF (ps)
+============ ====== ======== ======== ========
+``clk``      func   399.4    294.5    235.5
+``ring_clk`` func   237.4    172.4    135.6
+``scan_clk`` shift  431.9    311.2    244.3
+============ ====== ======== ======== ========
+
+In shift mode ``scan_clk`` passes the clock muxes of both domains, so it
+reaches every flop through the trees of ``clk`` and ``ring_clk``. The skew
+between the registers of one clock's port paths is at most 34.8 ps at any
+corner.
+
+2. Resets
+=========
+
 ``rst_n`` must stay low for at least 24 ``clk`` cycles and ``ring_rst_n`` for
 at least 4 ``ring_clk`` cycles, each with its clock running, because every
 flop behind the synchronizers resets on a clock edge. Either reset may be
@@ -196,8 +219,9 @@ most 600 ``clk`` cycles, with ``in_ready`` low. A core reset drops the
 stored PDUs without releasing their handles, so the buffer manager must flush
 each bearer through ``BEARER_FLUSH`` first where the handles matter.
 
-``test_mode`` and ``scan_en`` are tied to 0 in functional operation and may
-change only while both resets are asserted.
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer on their own clock. In test mode the synchronizers are
+bypassed, and the reset pins act on the flops directly.
 
 =============
 Register ring
@@ -219,12 +243,53 @@ document.
 Scan
 ====
 
+1. Modes
+========
+
+The following table gives the test pins in each mode. ``test_mode`` and
+``scan_en`` must change only while both resets are asserted.
+
+=========== ============= =========== ===================================================
+Mode        ``test_mode`` ``scan_en`` Clocks and timing
+=========== ============= =========== ===================================================
+Functional  0             0           ``clk`` and ``ring_clk``; timed (``func.sdc``)
+Shift       1             1           ``scan_clk`` at 100 MHz to both domains, reset
+                                      synchronizers bypassed, macros disabled; timed
+                                      (``shift.sdc``)
+Capture     1             0           ``scan_clk`` to both domains with the functional
+                                      logic; simulated, not timed
+=========== ============= =========== ===================================================
+
+Capture is simulated by the bench run ``test_mode`` on the RTL and on both
+netlists, with ``scan_clk`` at 10 ns. It has no constraints of its own, so
+its hold paths are covered only by the functional mode's timing of the same
+trees.
+
+2. Chains
+=========
+
 The block has eight scan chains, from ``scan_in[k]`` on the west edge to
-``scan_out[k]`` on the east edge, balanced within one flop, shifted at
-100 MHz on ``scan_clk``. The kit's scan flop has only an inverted output, so
-each chain inverts at every flop. The chain lengths and their parity come
-with the hand-off views. Only the shift mode is timed. In shift mode the
-reset synchronizers are bypassed, and the macros are held disabled.
+``scan_out[k]`` on the east edge, stitched by location after placement. The
+kit's scan flop has only an inverted output, so a chain inverts where its
+number of flops is odd. The following table gives the chains of the release
+layout, as the scan shift simulation of the final netlist traced them.
+
+====== ====== ==============
+Chain  Flops  Polarity
+====== ====== ==============
+0      2,396  non-inverting
+1      2,396  non-inverting
+2      2,396  non-inverting
+3      2,396  non-inverting
+4      2,395  inverting
+5      2,395  inverting
+6      2,395  inverting
+7      2,395  inverting
+====== ====== ==============
+
+The 19,164 scan flops are every flop of the block except the four stages of
+the two reset synchronizers. Each chain holds the core domain's flops first
+and the ring domain's last.
 
 =====
 Power
@@ -239,9 +304,10 @@ on M8 or M9 where they would cut those straps.
 The block's static drop is held within 3% of the supply on each rail,
 measured from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``,
 3.0 mW for each ``fakeregfile_128x64`` and 1.2 mW for each
-``fakeram7_256x32`` (106.4 mW of macros for each instance). The chip's grid
-above those pins adds its own drop, so the chip's budget for the rails must
-leave the block its 3%.
+``fakeram7_256x32`` (106.4 mW of macros for each instance). The release sign-off run read a
+worst drop of 1.72% (VSS), and the drop analysis of the same grid read 1.48%
+on VDD. The chip's grid above those pins adds its own drop, so the chip's
+budget for the rails must leave the block its 3%.
 
 ======
 Limits
