@@ -82,17 +82,27 @@ runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/conge
 # Own checks of the final layout
 # ------------------------------------------------------------------------------
 
-# The read-back check of the hand-off views must reject a set whose fast view
-# is the slow one under the fast view's name.
+# The read-back check of the hand-off views must reject a set with three
+# faults, each of which it must name: a fast view that is the slow one under
+# the fast view's name, an abstract with pins moved, relayered and renamed,
+# and functional constraints at SS that still source the sign-off helper.
+VIEWS_FAILS := $(OUT)/views_fails
 .PHONY: views-fails
 views-fails: views
-	rm -rf $(OUT)/views_fails && mkdir -p $(OUT)/views_fails
-	cp $(OUT)/views/$(TOP).lef $(OUT)/views/$(TOP)_SS.lib $(OUT)/views/$(TOP)_TT.lib $(OUT)/views_fails/
-	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(OUT)/views/$(TOP)_SS.lib > $(OUT)/views_fails/$(TOP)_FF.lib
-	@if VIEWS_DIR=$(OUT)/views_fails openroad -no_splash -exit scripts/check_views.tcl \
-	    > $(OUT)/views_fails/check.rpt 2>&1; then \
-	    echo "views-fails: the check passed a fast view copied from the slow one"; exit 1; fi
-	@grep -c '^FAIL' $(OUT)/views_fails/check.rpt | sed 's/^/views-fails: rejected, failed checks: /'
+	rm -rf $(VIEWS_FAILS) && mkdir -p $(VIEWS_FAILS)
+	cp $(OUT)/views/$(TOP)_SS.lib $(OUT)/views/$(TOP)_TT.lib $(OUT)/views/*_??.sdc $(VIEWS_FAILS)/
+	ln -s $(abspath $(OUT)/views/$(TOP).v) $(VIEWS_FAILS)/$(TOP).v
+	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(OUT)/views/$(TOP)_SS.lib > $(VIEWS_FAILS)/$(TOP)_FF.lib
+	python3 tests/cases/lef_faults.py $(OUT)/views/$(TOP).lef $(VIEWS_FAILS)/$(TOP).lef
+	cp constraints/func.sdc $(VIEWS_FAILS)/func_SS.sdc
+	@if VIEWS_DIR=$(VIEWS_FAILS) LAYOUT_DEF=$(OUT)/final/final.def openroad -no_splash -exit \
+	    scripts/check_views.tcl > $(VIEWS_FAILS)/check.rpt 2>&1; then \
+	    echo "views-fails: the check passed the faulty views"; exit 1; fi
+	@for fault in 'clock-to-output' 'pin names' 'pin sides' 'pin layers' 'func_SS.sdc names no helper' \
+	    'func_SS.sdc reads in a session of its own'; do \
+	    grep -q "^FAIL .*$$fault" $(VIEWS_FAILS)/check.rpt \
+	        || { echo "views-fails: no failure for $$fault"; cat $(VIEWS_FAILS)/check.rpt; exit 1; }; done
+	@grep -c '^FAIL' $(VIEWS_FAILS)/check.rpt | sed 's/^/views-fails: rejected, failed checks: /'
 
 .PHONY: slvt-share slvt-share-fails
 

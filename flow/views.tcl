@@ -16,15 +16,19 @@ file mkdir $out_dir
 # the model takes the slow corner's clock-to-output at every corner, which
 # would hide hold misses at the chip. The macros have a typical view only.
 set lib_dir $platform_dir/lib/NLDM
+set lib_files {}
 foreach tag $vt_tags {
   set vt [string map {SL SLVT L LVT} $tag]
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    lappend lib_files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+  lappend lib_files $lib_dir/$master.lib
+}
+foreach file $lib_files {
+  read_liberty $file
 }
 
 read_db $::env(LAYOUT_DIR)/final/final.odb
@@ -53,3 +57,9 @@ write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.li
 
 puts [format "views: %s worst slack, setup %.1f ps, hold %.1f ps" $corner \
   [worst_slack -max] [worst_slack -min]]
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+
+source $flow_dir/handoff_sdc.tcl
