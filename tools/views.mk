@@ -16,14 +16,18 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_THREADS ?= 4
 VIEWS_LAYPNR   = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
                  $(LAYPNR) -exit -no_splash -threads $(VIEWS_THREADS)
-VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+                 FUNC_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
 
 VIEWS_IN    = flow/settings.tcl flow/parasitics.tcl flow/abstract.tcl flow/views.tcl \
-              $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-              $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.gds
+              flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+              $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def \
+              $(LAYOUT_DIR)/final/final.gds
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
                 $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
-              $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/func_$(corner).sdc $(VIEWS_DIR)/shift_$(corner).sdc)
+VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(LAYOUT_DIR)/final/final.def \
+              $(OPENROAD) -no_splash -exit scripts/check_views.tcl
 
 .PHONY: views
 
@@ -55,21 +59,17 @@ $(VIEWS_RUN)/model.sdc: $(VIEWS_RUN)/inputs.sha
 	@if grep -q '^[^#]*set_driving_cell' $@.tmp; then echo "views: set_driving_cell left in $@"; exit 1; fi
 	mv $@.tmp $@
 
-# One session for each corner, with only that corner's libraries loaded.
-$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef: $(VIEWS_RUN)/inputs.sha $(VIEWS_RUN)/model.sdc
+# One session for each corner, with only that corner's libraries loaded. It
+# writes the timing model, the SPEF and both modes' hand-off constraints.
+$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/shift_%.sdc: \
+    $(VIEWS_RUN)/inputs.sha $(VIEWS_RUN)/model.sdc
 	$(VIEWS_ENV) CORNER=$* SDC=$(VIEWS_RUN)/model.sdc \
 	    $(VIEWS_LAYPNR) -log $(VIEWS_RUN)/$*.log flow/views.tcl \
 	    > $(VIEWS_RUN)/$*.out 2>&1 || { tail -30 $(VIEWS_RUN)/$*.out; exit 1; }
-	@grep -E '^views:|WARNING|^time:' $(VIEWS_RUN)/$*.out
+	@grep -E '^views:|^handoff_sdc:|WARNING|^time:' $(VIEWS_RUN)/$*.out
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(VIEWS_RUN)/inputs.sha
 	cp $(LAYOUT_DIR)/final/final.gds $@
-
-$(VIEWS_DIR)/func.sdc: $(VIEWS_RUN)/inputs.sha
-	cp $(LAYOUT_SDC) $@
-
-$(VIEWS_DIR)/shift.sdc: $(VIEWS_RUN)/inputs.sha
-	cp $(LAYOUT_SHIFT_SDC) $@
 
 # -----------------------------------------------------------------------------
 # Check
@@ -80,7 +80,7 @@ $(VIEWS_DIR)/shift.sdc: $(VIEWS_RUN)/inputs.sha
 views: $(VIEWS_FILES)
 	@sed '$$d' $(VIEWS_RUN)/inputs.sha | sha256sum --quiet -c - \
 	    || { echo "views: inputs changed during the run, run make views again"; exit 1; }
-	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_splash -exit scripts/check_views.tcl \
-	    > $(VIEWS_RUN)/check.rpt 2>&1 || { cat $(VIEWS_RUN)/check.rpt; exit 1; }
+	$(call VIEWS_CHECK,$(VIEWS_DIR)) > $(VIEWS_RUN)/check.rpt 2>&1 \
+	    || { cat $(VIEWS_RUN)/check.rpt; exit 1; }
 	@grep -E '^(pass|FAIL|every)' $(VIEWS_RUN)/check.rpt | tail -3
 	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
