@@ -15,39 +15,59 @@ instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
 those of the best routed database. The views of this release are built from
-layout run 13, which sign-off run S4 passed.
+layout run 14, which sign-off run S6 passed.
 
 1. Views
 ========
 
-``make views`` has the layout tool write the views from the routed database,
+``make views`` writes the views from the routed database,
 ``build/pdcp_rx_reorder/final/final.odb``, into
-``build/pdcp_rx_reorder/views/``. The following table gives the files.
+``build/pdcp_rx_reorder/views/``. The abstract and the netlist come from one
+session, and each corner's timing model, parasitics and constraints from a
+session of their own, with only that corner's libraries loaded. The following
+table gives the files.
 
-=============================== ============================================= ===============================
-File                            Content                                       Made by
-=============================== ============================================= ===============================
-``pdcp_rx_reorder.gds``         Layout with the standard cells merged. The    copy of ``final/final.gds``,
-                                macros stay empty cells, as in the kit.       merged by KLayout
-``pdcp_rx_reorder.lef``         Abstract with the signal pins on M4 and M5,   ``flow/abstract.tcl``
-                                obstructions over the whole outline on M1
-                                to M7, and the VDD and VSS pins on M8 and M9
-``pdcp_rx_reorder.v``           Netlist after routing, with scan stitched     ``flow/abstract.tcl``
-                                and the tap, fill and decap cells
-``pdcp_rx_reorder_SS.lib``,     Timing model of the ports in functional       ``flow/views.tcl``, one session
-``_TT.lib``, ``_FF.lib``        mode, one corner to a file                    for each corner
-``pdcp_rx_reorder_SS.spef``,    Parasitics of every signal net, from the      ``flow/views.tcl``, in the
-``_TT.spef``, ``_FF.spef``      flow's extraction rules                       session of the same corner
-``func.sdc``, ``shift.sdc``     Constraints of the two modes, as signed off   copies of ``constraints/``
-=============================== ============================================= ===============================
+=============================== ======== ======================================
+File                            Corner   Built by
+=============================== ======== ======================================
+``pdcp_rx_reorder.gds``         all      final stage of layout run 14, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 14
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 14
+``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
+``_SS.spef``, ``func_SS.sdc``,           layout run 14
+``shift_SS.sdc``
+``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
+``_TT.spef``, ``func_TT.sdc``,           layout run 14
+``shift_TT.sdc``
+``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
+``_FF.spef``, ``func_FF.sdc``,           layout run 14
+``shift_FF.sdc``
+=============================== ======== ======================================
 
-The signed-off database, ``final/final.odb``, and the limits file of section
-Limits are handed over with them. The M8 and M9 straps are left out of the
-abstract's obstructions, so those layers hold the supply pins alone. Every
-lower layer is blocked over the whole outline, and with the rule of section
-Power the chip's signals pass around the block.
+The GDS holds the layout with the standard cells merged by KLayout. The
+macros stay empty cells, as in the kit. The netlist is the one after routing,
+with scan stitched and the tap, fill and decap cells. The signed-off
+database, ``final/final.odb``, and the limits file of section Limits are
+handed over with them.
 
-2. Timing views
+2. Abstract
+===========
+
+The LEF holds the 314 signal pins as they are placed (M5 on the north and
+south edges, M4 on the west and east edges), the VDD and VSS pins on the M8
+and M9 straps, and obstructions on each of M1 to M7. The straps are left out
+of the obstructions, so M8 and M9 hold the supply pins alone.
+
+Each obstruction covers the whole outline except an opening around every
+signal pin on that pin's layer, one track pitch (0.048 um) wider than the
+pin on every side. Without the openings the chip's router finds no access to
+the pins, because the obstruction covers them. The openings are 0.570 um2 on
+M4 and 4.404 um2 on M5 in all. ``flow/abstract.tcl`` stops with an error
+where an opening would expose a wire, via, strap or cell of any net but the
+pin's own. With the rule of section Power the chip's signals pass around the
+block.
+
+3. Timing views
 ===============
 
 The Liberty files are written at the corners of the following table, each
@@ -66,64 +86,124 @@ FF     ``pdcp_rx_reorder_FF.lib``   0.77 V   0 C
 Each file is written in a session with only its own corner's libraries
 loaded, so that the fast model cannot take the slow corner's
 clock-to-output, which would hide hold misses at the chip. The session reads
-a copy of ``func.sdc`` without ``set_driving_cell``, made at run time,
-because the model would otherwise count the slow library's BUFx2 into every
-arc from an input. The 4 fF output load stays.
+a copy of the functional constraints without ``set_driving_cell``, made at
+run time, because the model would otherwise count the slow library's BUFx2
+into every arc from an input. The 4 fF output load stays.
 
 The arcs count from the block's ``clk`` and ``ring_clk`` pins and contain the
 block's clock tree, so the chip must time them with propagated clocks. With
 an ideal clock the timer takes the tree off the arcs again, and the SS
-clock-to-output of ``dlv_valid`` on this layout then reads 286 ps instead
-of 651 ps. The
-arcs carry no derate, because the chip's own derates apply to them, while
-the setup and hold values already contain the block's derates. With the
-functional derates applied at the chip, the SS clock-to-output of
-``dlv_valid`` reads 683.5 ps from the model against 683.1 ps in the block's
-own timing.
+clock-to-output of ``dlv_valid`` on layout run 13 then read 286 ps instead
+of 651 ps. The arcs carry no derate, because the chip's own derates apply to
+them, while the setup and hold values already contain the block's derates.
+With the functional derates applied at the chip, the SS clock-to-output of
+``dlv_valid`` read 683.5 ps from the model against 683.1 ps in the block's
+own timing on that layout.
 
 The model leaves out the path exceptions given with ``-to``, which are the
 bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
 crosses between the two clocks inside the block, such as a scan chain that
 ends among the ring flops, may therefore come out tighter than in the block.
 The Liberty files do not model shift mode, which is timed at the chip from
-the netlist, the SPEF files and ``shift.sdc``.
+the netlist, the SPEF files and the shift constraints.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance on every net, though their node
 numbers differ. Each is written in the session of its corner and read back
-there before the model is written.
+there before the model and the constraints are written.
 
-3. Checks
+4. Constraints
+==============
+
+The block's own constraints place every port budget at the clock arrival of
+a reference register, which the sign-off command's procedures pick from the
+routed tree when the file is read. The hand-off files state those delays as
+numbers, so they read in any timer without those procedures. Each is made
+from its mode's constraints by ``flow/handoff_sdc.tcl`` in the session of its
+corner, says that it is generated, and gives in a comment the register and
+the arrival that its delays count from.
+
+The arrivals differ by 164 ps between SS and FF, half the smallest port
+budget, so each corner has its own pair of files. The following table gives
+the arrivals at the reference register on layout run 14, early and late.
+
+=========== ====================== ====================== ======================
+Clock       SS                     TT                     FF
+=========== ====================== ====================== ======================
+clk         367.9 to 426.7 ps      270.9 to 314.2 ps      216.0 to 250.9 ps
+ring_clk    219.0 to 253.3 ps      158.4 to 184.8 ps      124.6 to 144.9 ps
+scan_clk    401.7 to 463.0 ps      287.6 to 333.0 ps      224.1 to 260.6 ps
+=========== ====================== ====================== ======================
+
+An input delay is its budget plus the late arrival for ``-max`` and plus the
+early arrival for ``-min``. An output delay is its budget less the early
+arrival for ``-max`` and less the late arrival for ``-min``. That is the
+timing that the reference register gave, except for the reconvergence credit
+on the common clock path, which a number cannot carry. The input paths
+therefore time exactly as signed off, and the output paths come out tighter,
+as the following table gives for the worst port path of each kind on layout
+run 14.
+
+====== ======= ============ ============ ============ ============
+Corner Mode    Input setup  Input hold   Output setup Output hold
+====== ======= ============ ============ ============ ============
+SS     func    0.0 ps       0.0 ps       -17.2 ps     -17.2 ps
+SS     shift   0.0 ps       0.0 ps       -21.2 ps     -21.3 ps
+TT     func    0.0 ps       0.0 ps       -12.6 ps     -19.0 ps
+TT     shift   0.0 ps       0.0 ps       -14.6 ps     -14.6 ps
+FF     func    0.0 ps       0.0 ps       -9.9 ps      -14.6 ps
+FF     shift   0.0 ps       0.0 ps       -10.2 ps     -10.2 ps
+====== ======= ============ ============ ============ ============
+
+The writer reads each file back in a mode of its own beside the signed-off
+one and stops with an error if any of these figures gains slack. The worst
+output hold slack with the hand-off files is 16.5 ps (shift at FF), and the
+worst output setup slack 46.7 ps (func at SS).
+
+5. Checks
 =========
 
 After writing the views, ``make views`` hashes its inputs again and reads the
-LEF and the three Liberty files in a fresh OpenROAD session. It fails unless
-every check of the following table holds, and writes the figures to
-``views/run/check.rpt``.
+views in fresh OpenROAD sessions. It fails unless every check of the
+following table holds, and writes the figures to ``views/run/check.rpt``.
 
 ============================ ==================================================
 Check                        Rule
 ============================ ==================================================
-Inputs                       The database, GDS, constraints and scripts are
-                             unchanged since the start of the run
+Inputs                       The database, DEF, GDS, constraints and scripts
+                             are unchanged since the start of the run
+Size and pins                The LEF's size, pin names, directions, layers,
+                             sides and rectangles equal those of the routed
+                             layout, read from its DEF
 Supply pins                  VDD and VSS have pins on M8 and M9 and on no
-                             other layer
+                             other layer, and no obstruction lies there
 Signal pins                  On M4 and M5 only, the same names in the LEF and
                              in each Liberty file
-Obstructions                 On each of M1 to M7
+Obstructions                 Each of M1 to M7 covered but for openings of at
+                             most one pitch around that layer's pins, and no
+                             pin covered
 Clock-to-output              Later at SS than at FF, both max and min, for
                              nine outputs of both clocks
 Setup or hold                More than 1 ps apart between SS and FF for each
                              of seven inputs of both clocks
+Constraints                  Each of the six files says it is generated,
+                             names no sign-off procedure, has all 24 port
+                             delays of its mode as numbers, and reads with no
+                             message in a timer session that refuses to
+                             source any file
 ============================ ==================================================
 
-The figures come from a test top that holds the block, with propagated
-clocks on its clock pins, zero port delays, 4 fF on each output and no
-derate. A hold figure alone can come out nearly equal at both corners where
-the clock and data paths scale alike (``ring_in_valid``: 33.0 and 33.9 ps on
-layout run 13, with setup 56.1 and 12.5 ps), so either figure may differ.
-``make views-fails`` gives the check a fast view copied from the slow one,
-which it must reject; on run 13 it failed 16 checks.
+The timing figures come from a test top that holds the block, with
+propagated clocks on its clock pins, zero port delays, 4 fF on each output
+and no derate. A hold figure alone can come out nearly equal at both corners
+where the clock and data paths scale alike (``ring_in_valid``: 33.0 and 33.9
+ps, with setup 56.1 and 12.5 ps), so either figure may differ.
+
+``make views-fails`` gives the check a set with three faults and passes only
+if the check names each of them: a fast view copied from the slow one, an
+abstract with one pin moved to another edge, one put on M6 and one renamed
+(``tests/cases/lef_faults.py``), and functional constraints at SS that still
+source the sign-off procedures. On layout run 14 it failed 30 checks.
 
 ====
 Pins
