@@ -65,6 +65,83 @@ output_ns = [0.0, 0.360]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 
+# Scan chains. In functional mode they take the catch-all 360 ps; in shift the
+# chip's scan pins and their wiring take 40% of the scan_clk period each way.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.000]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.000]
+
+# Streams and ring in shift. Their port flops shift with the chains, so the
+# shift constraints keep the functional budgets against scan_clk.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = "upd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name      = "dlv_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name      = "rel_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.495]
+output_ns = [0.0, 0.495]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 2.500]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.500]
+
+# Resets. Both assert asynchronously and carry no port delay: the constraints
+# bound each by set_max_delay of one period of its own domain in functional
+# mode (900 and 5000 ps) and of one scan_clk period in shift, with no hold check.
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Test pins. Case analysis holds them at 0 in functional mode and at 1 in
+# shift, so no path starts at them, and the tester changes them only while
+# both resets are asserted.
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+# The scan clock reaches the registers only in shift. In functional mode the
+# clock muxes deselect it and it is neither a clock nor timed.
+[[timing.port]]
+name   = "scan_clk"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------

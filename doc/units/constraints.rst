@@ -86,6 +86,40 @@ the ring keep the budgets above against that clock. The scan ports get 4000 ps
 (40% of the shift period) each way, for the chip's scan pins and their wiring,
 which leaves 10000 - 27 - 4000 = 5973 ps inside the block.
 
+3.1 Budgets in the sign-off configuration
+-----------------------------------------
+
+The locked limits give the functional budgets of the streams and the ring.
+The sign-off configuration gives the rest, so that it states the budgets of
+the constraints for every port in both modes. Its catch-all entry binds
+every port first with 360 ps each way, the BUFx2 driver and the 4 fF load.
+The entries after it can only tighten that, as the following table gives.
+
+================================= ======== ============== ========================
+Ports                             Mode     Budget         Reason
+================================= ======== ============== ========================
+every port                        both     360 ps         catch-all, driver, load
+``in_*``                          shift    360 ps         port flops shift
+``upd_*``, ``dlv_*``              shift    405 ps         port flops shift
+``rel_*``                         shift    495 ps         port flops shift
+``ring_in_*``, ``ring_out_*``     shift    2500 ps        port flops shift
+``scan_in*``, ``scan_out*``       shift    4000 ps        chip's scan pins
+``rst_n``, ``ring_rst_n``         both     no port delay  asynchronous, bounded by
+                                                          set_max_delay
+``test_mode``, ``scan_en``        both     no port delay  held by case analysis
+``scan_clk``                      func     no port delay  deselected by the muxes
+================================= ======== ============== ========================
+
+In functional mode the scan ports keep the catch-all 360 ps, which is the
+budget of the constraints. Sign-off checks of lock, design, sdc and slack
+passed with this configuration on layout run 14.
+
+The constraints place the budgets at a reference register's clock arrival
+through the sign-off command's procedures, which chip integration does not
+have. The hand-off views therefore carry a copy of each mode at each corner
+with the delays as numbers (the integration notes, section Constraints of
+chapter Hand-off).
+
 4. Derates, drive and load
 ==========================
 
@@ -105,9 +139,7 @@ fakeram7_256x32 cell delays
 Every input, clocks included, is driven by a ``BUFx2_ASAP7_75t_L`` and every
 output drives 4 fF. These stand for the port cells of the packet engine, the
 ring neighbours and the chip's scan pins, and for the short wire across the
-block edge. The sign-off configuration must give the same driver and load for
-every port, and budgets for the scan ports in both modes and for every port in
-shift mode, which the specification leaves open.
+block edge.
 
 5. Exceptions
 =============
