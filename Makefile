@@ -85,7 +85,7 @@ runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/conge
 # The read-back check of the hand-off views must reject a set with three
 # faults, each of which it must name: a fast view that is the slow one under
 # the fast view's name, an abstract with pins moved, relayered and renamed,
-# and functional constraints at SS that still source the sign-off helper.
+# and functional constraints at SS that still source the sign-off procedures.
 VIEWS_FAILS := $(OUT)/views_fails
 .PHONY: views-fails
 views-fails: views
@@ -98,7 +98,7 @@ views-fails: views
 	@if VIEWS_DIR=$(VIEWS_FAILS) LAYOUT_DEF=$(OUT)/final/final.def openroad -no_splash -exit \
 	    scripts/check_views.tcl > $(VIEWS_FAILS)/check.rpt 2>&1; then \
 	    echo "views-fails: the check passed the faulty views"; exit 1; fi
-	@for fault in 'clock-to-output' 'pin names' 'pin sides' 'pin layers' 'func_SS.sdc names no helper' \
+	@for fault in 'clock-to-output' 'pin names' 'pin sides' 'pin layers' 'func_SS.sdc names no sign-off procedure' \
 	    'func_SS.sdc reads in a session of its own'; do \
 	    grep -q "^FAIL .*$$fault" $(VIEWS_FAILS)/check.rpt \
 	        || { echo "views-fails: no failure for $$fault"; cat $(VIEWS_FAILS)/check.rpt; exit 1; }; done

@@ -19,7 +19,7 @@ proc verdict {ok text} {
   }
 }
 
-# A hand-off file must read without the sign-off helper, so this session
+# A hand-off file must read without the sign-off procedures, so this session
 # refuses to source anything once the libraries are read.
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -43,13 +43,13 @@ foreach mode {func shift} {
     continue
   }
 
-  # Text: generated, no helper, the same port delays as the constraints
+  # Text: generated, no sign-off procedure, the port delays of the constraints
   set stream [open $file]
   set text [read $stream]
   close $stream
   verdict [regexp -line {^# \S+ : .* generated$} $text] "$name says it is generated"
   set words [regexp -all -inline -line {^.*(?:^[ \t]*source\s|at_mean_arrival|mean_clock_arrival|-reference_pin|/signoff/).*$} $text]
-  verdict [expr {![llength $words]}] "$name names no helper[expr {[llength $words] ? ": [lindex $words 0]" : ""}]"
+  verdict [expr {![llength $words]}] "$name names no sign-off procedure[expr {[llength $words] ? ": [lindex $words 0]" : ""}]"
   set stream [open $root/constraints/$mode.sdc]
   set signed [regexp -all -line {^set_(?:input|output)_delay\s} [read $stream]]
   close $stream

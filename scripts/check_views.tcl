@@ -380,7 +380,7 @@ dict for {name by_corner} [dict get $figures input] {
 # ------------------------------------------------------------------------------
 
 # Each corner's files are read in a timer session of their own, which has
-# never loaded the sign-off helper.
+# never loaded the sign-off procedures.
 puts ""
 foreach corner $corners {
   set ::env(CORNER) $corner
