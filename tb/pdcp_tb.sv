@@ -2174,9 +2174,17 @@ module pdcp_tb;
     clocks(500);
     context_burst(SEGMENT_FIRST, 1, "inserts before the head");
 
-    // The append of 27 must give the old last skip node 18 its skip pointer.
-    // The search of 25 then reads 12 nodes, and at most 16 on any list.
+    // The append of 27 must give the old last skip node 18 its skip pointer,
+    // and 28 to 34 fill the new segment. The search of 25 then reads 12
+    // nodes, and at most 16 on any list. A walk that also counted the new
+    // head into the last segment lets the eighth append, not the first, hand
+    // the head its skip pointer, so the appends go on to 34.
     context_burst(SEGMENT_FIRST, 27, "appends after the new head");
+    for (int i = 28; i < 35; i++)
+      for (int b = SEGMENT_FIRST; b < SEGMENT_FIRST + CONTEXT_BEARERS; b++)
+        bench.push_rel(b, i);
+    settle("appends to the new last segment");
+    clocks(500);
     context_burst(SEGMENT_FIRST, 25, "inserts into the last full segment");
     read_reg(REG_MAX_SEARCH, search);
     bench.note($sformatf("MAX_SEARCH_READS %0d after the inserts before the head", search));
