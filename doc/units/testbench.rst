@@ -186,9 +186,17 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - test mode: ``scan_clk`` in both domains, resets bypassing the
        synchronizers
    * - ``+test=contexts +seed=12``
-     - 19,600
+     - 20,900
      - bursts of walks over the walker contexts: inserts before the head,
        duplicates and re-marks, with the search and re-mark figures
+   * - ``+test=workload_recycled +seed=15``
+     - 42,500
+     - the workload of section 4.1 once every node has been stored and
+       freed, with its figures held to 800
+   * - ``+test=held_writes +seed=16``
+     - 56,000
+     - ``BEARER_CFG`` writes held by busy bearers in mid-traffic, core
+       resets while the walkers read the banks
 
 4.1 Workload
 ------------
@@ -432,11 +440,16 @@ bursts.
 * Offset 1, an insert before the head. The new head starts a segment of its
   own, and ``last_skip`` must stay at the old last skip node 18.
 * Offset 27, an append to the full last segment, which starts a segment and
-  gives 18 its skip pointer.
+  gives 18 its skip pointer, then offsets 28 to 34, which fill that segment.
 * Offset 25, an insert into the segment of 18. Its search reads 12 nodes, and
-  ``MAX_SEARCH_READS`` must then be at most 16. A walk that moved
-  ``last_skip`` to the new head gives the head's skip pointer to 27 instead,
-  and the search of 25 then reads 26 nodes, 2 to 24 and 26 among them.
+  ``MAX_SEARCH_READS`` must then be at most 16.
+
+A walk that moves ``last_skip`` to the new head gives the head a skip
+pointer past every full segment. If it leaves ``last_seg_len_m1`` at 7, the
+append of 27 does so at once. If it also counts the head into the last
+segment, that length wraps to 0, 27 to 33 join the head's segment and the
+append of 34 gives the head its skip pointer. Either way the search of 25
+then reads 26 nodes, 2 to 24 and 26 among them.
 
 Bearers 128 to 159 each store the lists of the re-mark of section 4.7,
 S\ :sub:`0` = 2 to 9, S\ :sub:`1` = 11 to 18, S\ :sub:`2` = 19 to 26 and
@@ -453,35 +466,72 @@ S\ :sub:`3` = 27, and then take two bursts.
 Last, offset 0 on every bearer delivers each list in order, and the counters
 are read against the model.
 
+4.10 Workload on a recycled pool
+--------------------------------
+
+The allocator hands out the 4,096 nodes that were never used before any node
+of a free list, so the workload of section 4.1, which stores far fewer,
+takes every node from the never-used count. The run ``workload_recycled``
+first fills the pool to exactly 4,096 stored PDUs and drains it, as the run
+``discard`` does (section 4.5), and then runs the workload of section 4.1.
+Every node then comes from a free list or straight back from a run. The
+Interface document asks 800 accepted and 800 delivered descriptors per 1,000
+cycles on the sustained workload whatever the pool has held, so the run fails
+below 800.
+
+4.11 Held writes and resets during walks
+----------------------------------------
+
+The run ``held_writes`` stores 40 PDUs on each of bearers 320 to 327. With
+traffic on bearers 0 to 255, each of them in turn takes its PDU 0 with
+``dlv_ready`` held, so that its run of 41 deliveries keeps it busy. A
+``BEARER_CFG`` write is then sent, with duration select k on bearer 320 + k
+and limit 32 + 4k, and must stay unanswered for 80 ``ring_clk`` cycles.
+Once ``dlv_ready`` is released the write must end with status 0x00, and
+``BEARER_CFG`` must read back the value written. The write reaches the state
+pipeline several hundred cycles after the crossing took it, and the eight
+selects set bits 7 to 9 of the word both ways.
+
+The run then fills bearers 128 to 159 with COUNTs 2 to 41, offers the insert
+of 1 on each of the 32 back to back, and applies a core reset of minimum
+length 2, 9 and 30 cycles after the last of them is accepted, with a fresh
+fill each time. The inserts are then still reading the banks. After each
+reset the counters must start from 0, and inserts, runs and traffic that
+follow must pass every check.
+
 5 Figures
 =========
 
 The bench prints the following figures.
 
-=================================== =========== ===================================================
-Figure                              Run         Meaning
-=================================== =========== ===================================================
-``accepted_per_kcycle``             workload    ``in_*`` transfers per 1,000 cycles of the window
-``delivered_per_kcycle``            workload    ``dlv_*`` transfers per 1,000 cycles of the window
-``cycles``                          workload    cycles from the first offer to the drained end
-``max_search_reads``                workload,   ``MAX_SEARCH_READS`` at the end, at most 16
+=================================== ================= ===================================================
+Figure                              Run               Meaning
+=================================== ================= ===================================================
+``accepted_per_kcycle``             workload          ``in_*`` transfers per 1,000 cycles of the window
+``delivered_per_kcycle``            workload          ``dlv_*`` transfers per 1,000 cycles of the window
+``cycles``                          workload          cycles from the first offer to the drained end
+``max_search_reads``                workload,         ``MAX_SEARCH_READS`` at the end, at most 16
                                     order
-``max_remark_reads``                workload,   ``MAX_REMARK_READS`` at the end, at most 63
+``max_remark_reads``                workload,         ``MAX_REMARK_READS`` at the end, at most 63
                                     order
-``gap_fill_accepted_per_kcycle``    order       ``in_*`` transfers per 1,000 cycles of the
-                                                sustained gap filling window, at least 800
-``gap_fill_delivered_per_kcycle``   order       ``dlv_*`` transfers per 1,000 cycles of the
-                                                same window, at least 800
-``gap_burst_accepted_per_kcycle``   order       in-order part of the bunched gap filling,
-                                                4,096 PDUs over its cycles
-``gap_burst_delivered_per_kcycle``  order       ``dlv_*`` transfers per 1,000 cycles of the
-                                                same part
-``gap_burst_delivery_busy_percent`` order       share of the cycles from the first in-order
-                                                PDU to the last delivery of the bunched
-                                                case that carry a delivery
-``bank_access_cycles_B``            xbar_tb     worst request-to-data cycles at bank B over all
-                                                masters, uncontended, at most 6
-=================================== =========== ===================================================
+``gap_fill_accepted_per_kcycle``    order             ``in_*`` transfers per 1,000 cycles of the
+                                                      sustained gap filling window, at least 800
+``gap_fill_delivered_per_kcycle``   order             ``dlv_*`` transfers per 1,000 cycles of the
+                                                      same window, at least 800
+``gap_burst_accepted_per_kcycle``   order             in-order part of the bunched gap filling,
+                                                      4,096 PDUs over its cycles
+``gap_burst_delivered_per_kcycle``  order             ``dlv_*`` transfers per 1,000 cycles of the
+                                                      same part
+``gap_burst_delivery_busy_percent`` order             share of the cycles from the first in-order
+                                                      PDU to the last delivery of the bunched
+                                                      case that carry a delivery
+``recycled_accepted_per_kcycle``    workload_recycled ``in_*`` transfers per 1,000 cycles of the window
+                                                      of section 4.10, at least 800
+``recycled_delivered_per_kcycle``   workload_recycled ``dlv_*`` transfers per 1,000 cycles of the same
+                                                      window, at least 800
+``bank_access_cycles_B``            xbar_tb           worst request-to-data cycles at bank B over all
+                                                      masters, uncontended, at most 6
+=================================== ================= ===================================================
 
 The workload's early groups are appends, so the workload's own search and
 re-mark figures are 0; the run ``order`` gives them at 64 stored.
@@ -712,27 +762,28 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.85
-order             pass      pass         1.04      SR-2 sustained gap filling at 950 per 1,000 cycles
-pipeline          pass      pass         1.24
-expiry            pass      pass         2.16
-discard           pass      pass         1.26
-config            pass      pass         1.15
-core_reset        pass      pass         0.92      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset        pass      pass         0.24
-reset_offsets     pass      pass         1.03
-random_start      pass      pass         0.37
+workload          pass      pass         0.95
+order             pass      pass         0.98      SR-2 sustained gap filling at 950 per 1,000 cycles
+pipeline          pass      pass         0.93
+expiry            pass      pass         1.21
+discard           pass      pass         0.85
+config            pass      pass         0.93
+core_reset        pass      pass         0.60      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset        pass      pass         0.23
+reset_offsets     pass      pass         0.89
+random_start      pass      pass         0.22
 test_mode         pass      pass         0.07
-contexts          pass      pass         0.27      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+contexts          pass      pass         0.58      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+workload_recycled pass      pass         1.48      913 accepted, 885 delivered per 1,000 cycles
+held_writes       pass      pass         0.99
 xbar_tb           pass      pass         0.05
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The eleven runs take about 10 s of processor time together, against the
-sign-off limit of 40 s. The run ``contexts`` takes 0.27 s in Verilator and
-1.0 s of wall time in the four-state simulator, its compilation included. In
-the measurement with ``contexts`` the twelve runs took 7.7 s of processor time
-together.
+The fourteen runs took 10.9 s of processor time together in Verilator, on
+commit 230df76, and none took more than 1.5 s against the sign-off limit of
+40 s for a run. ``make tb-four-state`` ran all fourteen in the four-state
+simulator in 17 s of wall time, their compilation included.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -802,8 +853,8 @@ Mutant Change                                         Caught by        Reason
        the queued address stuck at 0                                   apart
 6      free-list round robin of the allocator, a      survives         see below
        constant bit inverted
-12     replay queue, the PDU in flight not left out   survives         see below
-       of the park search
+12     replay queue, the PDU in flight from entry 12  survives         see below
+       not left out of the park search
 14     crossing, ``acc_wdata[8]`` inverted while no   survives         see below
        access is loaded
 18     release queue, ``!push_valid`` inverted in     ``discard``      flushes against a held
@@ -819,48 +870,76 @@ The check names the first run that failed. Mutant 28 also fails ``pipeline``
 in its busy sweep, which was written for it, as a run of the mutant alone
 showed.
 
-The three survivors change no output that the Interface document or the
-Specification fixes.
+The three survivors of the first draw change nothing that the Interface
+document or the Specification fixes at the ports. Each was looked at again
+with the mutated model of the check, which the bench can be built against
+with the mutant selected by ``+signoff_mutant``, as the check's own command
+lines do.
 
-* Mutant 6 removes the round robin among the eight free lists, which is used
-  once the 4,096 never-used nodes are gone. The allocator then takes the
-  lowest free list that is not busy. Every node is still handed out and
-  returned, so only the bank of each node changes, and with it the bank
-  conflicts of later walks. No rule of the documents bounds that timing.
-* Mutant 12 parks a new PDU whose bearer has a replayed PDU in flight. The
-  PDU in flight is ahead of it, so it is replayed after it in order, and
-  only its latency grows.
+* Mutant 6 makes the allocator pop the lowest free list that is not busy,
+  in place of the round robin. The lists are used only once the 4,096
+  never-used nodes are gone. Every node is still handed out and returned, so
+  only the bank of a node changes, and with it the bank conflicts of later
+  walks. The documents fix neither the order in which the lists are popped
+  nor the bank of a node. The one rule at the ports that bank conflicts
+  could break is the rate of the sustained workload, which the run
+  ``workload_recycled`` (section 4.10) now checks on nodes from the free
+  lists. The mutated model gives 912 accepted and 883 delivered per 1,000
+  cycles there, against 913 and 885 on the design.
+* Mutant 12 acts on entry 12 of the replay queue alone, since the mutated
+  model compares the index of the PDU in flight with 12 only. While the
+  replayed PDU of that entry is in flight, a new PDU of its bearer that
+  reaches S1 parks behind it instead of passing. The PDU in flight is ahead
+  of it, and the parked PDU is replayed once the other has left S3, so the
+  bearer keeps its order and one PDU is delayed by a few cycles. The
+  Interface document gives a direct delivery a lower bound of seven cycles
+  only, and the outcome table of section Reordering rules parks a PDU while
+  an older PDU of its bearer holds an entry, as the PDU in flight does. The
+  extra entry is held for a few cycles, so ingress can stall only where the
+  queue runs short, which the Interface document allows.
 * Mutant 14 inverts bit 8 of the latched write data in every cycle in which
-  no access is loaded. The register block reads ``acc_wdata`` only in the
-  cycle after the load, while ``acc_valid`` is high, and it then still holds
-  the loaded value.
+  no access is loaded. The register block reads ``acc_wdata`` only while
+  ``acc_valid`` is high, in the cycle after the load, when it still holds
+  the loaded value. A global register is written in that cycle. A
+  per-bearer access copies the word into its configuration operation then,
+  and offers that copy again for as long as its bearer is busy. Bit 8 exists
+  in ``TICK_PRESCALE``, every ``DURATION_k``, ``BEARER_SEL``, ``BEARER_CFG``
+  (duration select bit 1), ``BEARER_RX_DELIV`` and ``BEARER_FLUSH``, whose
+  data is ignored. ``TICK_PRESCALE``, ``DURATION_k`` and
+  ``BEARER_RX_DELIV`` are written with bit 8 set and clear in ``config``,
+  and ``BEARER_SEL`` in ``config`` and ``core_reset``. The run
+  ``held_writes`` (section 4.11) writes ``BEARER_CFG`` with bit 8 set and
+  clear behind a held run, so that the state pipeline takes the write
+  several hundred cycles after the load, and it passes on the mutated model
+  of mutant 14 with every value read back as written.
 
-The following table gives the check before and after the new tests, and in
-sign-off run S6, the first with ``contexts``.
+The following table gives the check before and after the new tests, in
+sign-off run S6, the first with ``contexts``, and in the mutants check of
+commit 230df76 (``--only mutants``), the first with ``workload_recycled``
+and ``held_writes``. All four ran on the same draw.
 
-====================== ============= ============= =============
-Draw                   First run     After         S6
-====================== ============= ============= =============
-all modules, 30        21 caught     27 caught     27 caught
-control logic, 20      15 caught     15 caught     17 caught
-====================== ============= ============= =============
+====================== ============= ============= ============= =============
+Draw                   First run     After         S6            230df76
+====================== ============= ============= ============= =============
+all modules, 30        21 caught     27 caught     27 caught     27 caught
+control logic, 20      15 caught     15 caught     17 caught     18 caught
+====================== ============= ============= ============= =============
 
-The check took 645 s with four jobs. In the control draw, mutants 94, 101,
-102, 107 and 108 survive (the scan pointer rewind of timer macro 1, the
-last-skip update, the re-mark mark step, the bank response reset and the
-duplicate flag of walker contexts). Section 11.1 gives the run that was added
-for them.
+The check of commit 230df76 took 497 s with four jobs and caught mutant 101
+with ``contexts``. Mutants 6, 12 and 14 of the first draw and 94 and 107 of
+the control draw survive, for the reasons given above and in section 11.1.
 
 11.1 Survivors of the control draw
 ----------------------------------
 
-Each of the five survivors of the control draw was made by hand in a copy of
-the RTL, restricted to the named instance by its generate index, its
-``WALKER_ID`` or a parameter of the copy. The bench was built against each
-copy with the Verilator options of the sign-off build. The eleven runs of
-section 4 before ``contexts`` pass on every copy, as the check reported. The
-following table gives the outcome of ``contexts`` on each copy. The last
-column of the table gives the sign-off check of run S6, on the same draw.
+Each of the five survivors of the control draw before ``contexts`` was made
+by hand in a copy of the RTL, restricted to the named instance by its
+generate index, its ``WALKER_ID`` or a parameter of the copy. The bench was
+built against each copy with the Verilator options of the sign-off build.
+The eleven runs of section 4 before ``contexts`` pass on every copy, as the
+check reported. The following table gives the outcome of ``contexts`` as it
+was first written on each copy, and the sign-off check of run S6 on the same
+draw.
 
 ====== ========================================== ========= ========= ============================================
 Mutant Change                                     Copy      S6        First failing line of ``contexts`` on the copy
@@ -879,28 +958,40 @@ Mutant Change                                     Copy      S6        First fail
        core reset
 ====== ========================================== ========= ========= ============================================
 
-The sign-off check of S6 caught 102 and 108 with ``contexts``, on the same
-lines, but not 101. Its own mutated model of 101 gives the search of 25
-twelve reads in ``contexts``, with every reset initialisation of the
-simulator tried (0, 1 and 2), where the copy made by hand gives 26. The
-change of the copy is the one that the check describes (the condition stuck
-at 1 in the logic of ``last_skip`` alone), so the insert before the head
-appears to reach walker 4's first context in the copy and not in the model.
-The cause has not been traced, and 101 stands as a survivor.
-
 The four-state simulator gives the same lines for 101 and 102. On the copy
 of 108 it stops earlier, on a stall of ``in_ready`` at cycle 8,066, because
 the flag that is never cleared starts unknown there.
 
-The three mutants caught on the copies act as follows.
+Mutant 101 survived S6 because the check mutates a net, not a statement. In
+the netlist that it reads from the RTL, the condition ``!rsp_word.skip_valid
+&& last_length != 3'd7`` is one net that selects both ``last_skip <= node``
+and ``last_length <= last_length + 3'd1``, and stuck at 1 it moves both. The
+copy had changed the assignment of ``last_skip`` alone. After the insert
+before the head of a list whose last segment is full, the mutated model
+therefore leaves ``last_skip`` at the new head and ``last_seg_len_m1`` at 7 +
+1, which wraps to 0. The append of 27 then joins the head's segment instead
+of starting one, no skip pointer moves, and the search of 25 passes 18 and
+reads 12 nodes, as on the design. On the copy ``last_seg_len_m1`` stayed at
+7, so 27 started a segment and gave the head its skip pointer. The bench
+built against the mutated model of S6, run with ``+signoff_mutant=101`` and
+``+verilator+rand+reset+1`` as the check runs it, showed the 12 reads.
+
+``contexts`` now appends 28 to 34 before the insert of 25 (section 4.9). On
+the mutated model the append of 34 starts a segment and gives the head its
+skip pointer past the full segments, and ``contexts`` fails with
+``MAX_SEARCH_READS 26 above 16 after inserts before the head``, as on the
+copy, while the design still reads 12, with each reset initialisation of
+the simulator (0, 1 and 2). The longer run still fails on the mutated models
+of 102, 103 and 108.
+
+The mutants caught by ``contexts`` act as follows.
 
 * Mutant 101 leaves ``last_skip`` at the new head after an insert before the
-  head of a list with several segments or a full last one. The next append
-  that starts a segment then gives its skip pointer to the head instead of
+  head of a list with several segments or a full last one. The append that
+  next starts a segment then gives its skip pointer to the head instead of
   the old last skip node, so the skip chain runs from the head straight to
-  the new tail. The list stays in order, because the search then follows next
-  pointers, and only the read count shows the fault. The search of 25 reads
-  26 nodes instead of 12.
+  the new segment. The list stays in order, because the search then follows
+  next pointers, and only the read count shows the fault.
 * Mutant 102 reads each skip node that the re-mark demotes a second time
   before it goes on. The marks come out right, so the lists of section 4.9
   show it only as two more reads, 19 instead of 17.
@@ -915,16 +1006,23 @@ The two survivors change nothing that the documents fix at the ports.
   the word is then read again only in the next sweep, up to 4,096 cycles
   later. The first read after the tick reaches the deadline comes within one
   sweep, so the expiry is still taken within the 8,192 cycles that the
-  Specification allows. Only a word that met a held expiry in two sweeps
+  Specification allows. Only a word that meets a held expiry in two sweeps
   running would be later. The ports can make the state pipeline refuse the
   held expiries only by holding ``dlv_ready`` until no run can be queued,
   and the expiries of the design itself then come late as well, so no port
-  check separates the two.
+  check of the present documents separates the two. The run
+  ``expiry_held``, added for the expiry bound under a held delivery stream
+  (section 12), is meant to reach this case.
 * Mutant 107 lets ``rsp_valid`` of bank 0 follow the access stage during a
   core reset. The access stage is cleared at the first edge of the reset, so
   ``rsp_valid`` is low from the second edge on. Its only reader, the return
   register of the crossbar, is held in reset at both edges, and a core reset
-  lasts at least 24 cycles, so no state that outlives the reset differs.
+  lasts at least 24 cycles, so no state that outlives the reset differs but
+  the data of that register, which is read only with its valid. The run
+  ``held_writes`` applies core resets while 32 inserts read the banks. A
+  display added to a copy of the bench showed the reset 9 cycles into the
+  walks meeting bank 0 with its access stage loaded, and ``rsp_valid`` then
+  high at the second edge on the mutated model of 107, which still passes.
 
 12 Known weaknesses
 ====================
@@ -935,8 +1033,10 @@ The two survivors change nothing that the documents fix at the ports.
 * An expiry that races a release-done (SR-1) is reached by
   chance, from the many gap fills that meet a one-tick timer. No run forces
   the scan to read a word in the few cycles before the restart.
-* Per-bearer register accesses are made only on bearers with no traffic, so
-  the free order of such an access among a bearer's PDUs is not exercised.
+* Per-bearer register accesses are made on bearers with no traffic of their
+  own, or behind a held run of the bearer (``ring_reset``, ``held_writes``),
+  so the free order of such an access among a bearer's PDUs is not
+  exercised.
 * The bench does not check that an update leaves only after the deliveries
   below it have entered the delivery queue, since the queue is not visible.
 * The pool is exhausted only with every node at rest; the case in which nodes
@@ -978,6 +1078,17 @@ The two survivors change nothing that the documents fix at the ports.
   held delivery stream, while an expiry must wait for room for its release
   run. No run holds ``dlv_ready`` long enough to meet that case, so the
   bound under a held stream is neither checked nor settled in the documents.
+* The workload on free-list nodes runs once, after a single fill and drain
+  of the pool, which leaves the eight lists about evenly filled. A pool
+  whose lists are uneven, where the order of the pops would matter most, is
+  not run (mutant 6 of section 11).
+* The bench cannot see which PDUs park. No run places a new PDU right behind
+  a replayed PDU of its own bearer on purpose, and a change that parks more
+  PDUs than the rules ask shows only where it breaks an order or a rate
+  (mutant 12 of section 11).
+* Core resets during walks are applied at three offsets of one burst of
+  inserts, so whether a given bank has a response in flight at the reset
+  depends on the timing of the present design.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without

@@ -69,10 +69,10 @@ runs 13 and 14 share. The RTL of commit 5462eeb is proposed as RTL freeze and
 is unchanged since, with the outline of layout run 11, which runs 13 and 14
 keep: die 305.586 x 219.510 um, core 301.266 x 215.190 um.
 
-Known weaknesses: three mutants survive over all modules and three in the
-control draw (94, 101, 107), none with a port-visible effect that has been
-found, and 101 is caught on a copy made by hand but not in the sign-off
-check (testbench chapter); the scan_clk and test_mode runs are RTL only; the
+Known weaknesses: in the mutants check of commit 230df76, three mutants
+survive over all modules (6, 12, 14) and two in the control draw (94, 107),
+none with an effect at the ports that the documents bound (testbench
+chapter); the scan_clk and test_mode runs are RTL only; the
 expiry bound under a held delivery stream is unchecked; the sign-off DRC
 deck ran on 137 of the die's 682 windows, as its note says; the macros have
 typical timing views only.
