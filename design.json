@@ -79,9 +79,7 @@
       "+test=reset_offsets +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
       "+test=test_mode +seed=11",
-      "+test=contexts +seed=12",
-      "+test=workload_recycled +seed=15",
-      "+test=held_writes +seed=16"
+      "+test=contexts +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1047,26 +1047,6 @@ module pdcp_tb;
     check_counters("after the workload");
   endtask
 
-  // The same workload once every node has been stored and freed, so that
-  // each node comes from a free list and not from the never-used count.
-  task automatic test_workload_recycled();
-    int          accepted;
-    int          delivered;
-    longint      cycles;
-
-    power_on();
-    pool_exhaust("every node stored and freed before the workload");
-    sustained_workload(accepted, delivered, cycles);
-    $display("FIGURE recycled_accepted_per_kcycle %0d", accepted);
-    $display("FIGURE recycled_delivered_per_kcycle %0d", delivered);
-    if (accepted < 800)
-      bench.fail("in_ready", $sformatf("workload on a recycled pool accepted %0d per 1,000 cycles, below 800", accepted));
-    if (delivered < 800)
-      bench.fail("dlv_valid", $sformatf("workload on a recycled pool delivered %0d per 1,000 cycles, below 800",
-                                        delivered));
-    check_counters("after the workload on a recycled pool");
-  endtask
-
   // ---------------------------------------------------------------------------
   // List order: DR-1, DR-8, SP-1, SR-2 and SR-3
   // ---------------------------------------------------------------------------
@@ -1658,6 +1638,9 @@ module pdcp_tb;
   endtask
 
   task automatic test_discard();
+    int     accepted;
+    int     delivered;
+    longint cycles;
 
     power_on();
     pool_exhaust("node pool exhaustion on a fresh pool");
@@ -1766,6 +1749,18 @@ module pdcp_tb;
     settle("flushes");
 
     pool_exhaust("node pool exhaustion again, so that a node lost on the way shows");
+
+    // Every node has now been stored and freed, so the workload takes each
+    // one from a free list and not from the never-used count.
+    bench.note("sustained workload on the recycled pool");
+    sustained_workload(accepted, delivered, cycles);
+    $display("FIGURE recycled_accepted_per_kcycle %0d", accepted);
+    $display("FIGURE recycled_delivered_per_kcycle %0d", delivered);
+    if (accepted < 800)
+      bench.fail("in_ready", $sformatf("workload on a recycled pool accepted %0d per 1,000 cycles, below 800", accepted));
+    if (delivered < 800)
+      bench.fail("dlv_valid", $sformatf("workload on a recycled pool delivered %0d per 1,000 cycles, below 800",
+                                        delivered));
     check_counters("after the discard tests");
   endtask
 
@@ -2004,6 +1999,84 @@ module pdcp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Per-bearer writes held by a busy bearer, core resets during walks
+  // ---------------------------------------------------------------------------
+
+  localparam int HELD_FIRST   = 320;
+  localparam int WALK_FIRST   = 128;
+  localparam int WALK_BEARERS = 32;
+
+  // The write reaches the state pipeline only after the run, hundreds of
+  // cycles after the crossing loaded it, so its data must be the data that
+  // was sent. The eight duration selects give bits 7 to 9 both ways.
+  task automatic held_config_write(int bearer, int select);
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] data;
+    ring_frame_t frame;
+    logic [31:0] word = {22'b0, 3'(select), 6'(32 + 4 * select - 1), 1'b1};
+
+    // The pipeline is drained first, so that the PDU starts its run before
+    // the held stream fills the delivery queue and stops it at S0.
+    select_bearer(bearer);
+    gen_on = 0;
+    settle("before the held run");
+    bench.push_rel(bearer, 0);
+    ready_hold[0] = 1;
+    wait_offers();
+    clocks(20);
+    gen_on = 1;
+    clocks(300);
+    ring_request(RING_WRITE, REG_BEARER_CFG, word);
+    if (!model.set_config(bearer, word))
+      bench.fail("bench", model.why);
+    ring_wait(80, got, frame);
+    if (got) begin
+      ring_access(RING_READ, REG_BEARER_STATUS, 0, got, status, data, 200);
+      bench.fail("ring_out_valid", $sformatf("BEARER_CFG write of bearer %0d answered with %h behind a held run, BEARER_STATUS %h",
+                                             bearer, frame.bytes[47:0], data));
+    end
+    ready_hold[0] = 0;
+    ring_reply("BEARER_CFG write after the run", 2000, got, status, data);
+    if (!got || status != STATUS_OK)
+      bench.fail("ring_out_data", $sformatf("held BEARER_CFG write of bearer %0d: response %0d status %h, expected 00",
+                                            bearer, got, status));
+    bearer_check(bearer);
+  endtask
+
+  // A core reset in a burst of inserts, while every walker reads the banks.
+  task automatic reset_during_walks(int delay);
+    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
+      bench.take_base(b);
+    for (int i = 2; i < 42; i++)
+      for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
+        bench.push_rel(b, i);
+    settle("lists for the walks");
+    clocks(200);
+    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
+      bench.push_rel(b, 1);
+    wait_offers();
+    clocks(delay);
+    core_reset(CORE_RESET_MIN);
+    restart_traffic(0, NUM_BEARERS - 1);
+    wait_init();
+    ring_clocks(16);
+    check_counters($sformatf("after a core reset %0d cycles into the walks", delay));
+
+    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++) begin
+      bench.take_base(b);
+      for (int i = 3; i > 0; i--)
+        bench.push_rel(b, i);
+      bench.push_rel(b, 0);
+    end
+    gen_on = 1;
+    clocks(1000);
+    gen_on = 0;
+    finish_schedules();
+    settle("walks after the reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Core reset alone
   // ---------------------------------------------------------------------------
 
@@ -2114,6 +2187,12 @@ module pdcp_tb;
     settle("first-cycle access");
     remark_after_reset();
     check_counters("after the core resets");
+
+    bench.note("core resets while the walkers read the banks");
+    reset_during_walks(2);
+    reset_during_walks(9);
+    reset_during_walks(30);
+    check_counters("after the resets during walks");
   endtask
 
   // One re-mark after a core reset, so that MAX_REMARK_READS gives its count
@@ -2380,89 +2459,10 @@ module pdcp_tb;
     expect_reg(REG_DURATION + 16'd16, 32'h0789, "DURATION_4 after the held access");
     expect_reg(REG_BEARER_SEL, 32'd300, "BEARER_SEL after the held access");
 
+    bench.note("BEARER_CFG writes held by a busy bearer, every duration select");
     gen_on = 0;
     finish_schedules();
-    settle("ring resets");
-    check_counters("after the ring resets");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Per-bearer writes held by a busy bearer, core resets during walks
-  // ---------------------------------------------------------------------------
-
-  localparam int HELD_FIRST   = 320;
-  localparam int WALK_FIRST   = 128;
-  localparam int WALK_BEARERS = 32;
-
-  // The write reaches the state pipeline only after the run, hundreds of
-  // cycles after the crossing loaded it, so its data must be the data that
-  // was sent. The eight duration selects give bits 7 to 9 both ways.
-  task automatic held_config_write(int bearer, int select);
-    bit          got;
-    logic [7:0]  status;
-    logic [31:0] data;
-    ring_frame_t frame;
-    logic [31:0] word = {22'b0, 3'(select), 6'(32 + 4 * select - 1), 1'b1};
-
-    select_bearer(bearer);
-    gen_on = 0;
-    wait_offers();
-    bench.push_rel(bearer, 0);
-    ready_hold[0] = 1;
-    wait_offers();
-    gen_on = 1;
-    clocks(300);
-    ring_request(RING_WRITE, REG_BEARER_CFG, word);
-    if (!model.set_config(bearer, word))
-      bench.fail("bench", model.why);
-    ring_wait(80, got, frame);
-    if (got)
-      bench.fail("ring_out_valid", $sformatf("BEARER_CFG write of bearer %0d answered while a held run kept it busy",
-                                             bearer));
-    ready_hold[0] = 0;
-    ring_reply("BEARER_CFG write after the run", 2000, got, status, data);
-    if (!got || status != STATUS_OK)
-      bench.fail("ring_out_data", $sformatf("held BEARER_CFG write of bearer %0d: response %0d status %h, expected 00",
-                                            bearer, got, status));
-    bearer_check(bearer);
-  endtask
-
-  // A core reset in a burst of inserts, while every walker reads the banks.
-  task automatic reset_during_walks(int delay);
-    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
-      bench.take_base(b);
-    for (int i = 2; i < 42; i++)
-      for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
-        bench.push_rel(b, i);
-    settle("lists for the walks");
-    clocks(200);
-    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++)
-      bench.push_rel(b, 1);
-    wait_offers();
-    clocks(delay);
-    core_reset(CORE_RESET_MIN);
-    restart_traffic(0, NUM_BEARERS - 1);
-    wait_init();
-    ring_clocks(16);
-    check_counters($sformatf("after a core reset %0d cycles into the walks", delay));
-
-    for (int b = WALK_FIRST; b < WALK_FIRST + WALK_BEARERS; b++) begin
-      bench.take_base(b);
-      for (int i = 3; i > 0; i--)
-        bench.push_rel(b, i);
-      bench.push_rel(b, 0);
-    end
-    gen_on = 1;
-    clocks(1000);
-    gen_on = 0;
-    finish_schedules();
-    settle("walks after the reset");
-  endtask
-
-  task automatic test_held_writes();
-    power_on();
-
-    bench.note("BEARER_CFG writes held by a busy bearer, every duration select, traffic on other bearers");
+    settle("before the held writes");
     for (int b = HELD_FIRST; b < HELD_FIRST + 8; b++) begin
       bench.take_base(b);
       for (int i = 1; i <= 40; i++)
@@ -2471,20 +2471,15 @@ module pdcp_tb;
     settle("bearers with 40 stored");
     for (int b = HELD_FIRST; b < HELD_FIRST + 8; b++)
       bearer_check(b);
-    restart_traffic(0, 255);
     gen_on = 1;
     clocks(500);
     for (int select = 0; select < 8; select++)
       held_config_write(HELD_FIRST + select, select);
+
     gen_on = 0;
     finish_schedules();
-    settle("held writes");
-
-    bench.note("core resets while the walkers read the banks");
-    reset_during_walks(2);
-    reset_during_walks(9);
-    reset_during_walks(30);
-    check_counters("after the held writes and resets");
+    settle("ring resets");
+    check_counters("after the ring resets");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2745,8 +2740,6 @@ module pdcp_tb;
 
     case (test_name)
       "workload":      test_workload();
-      "workload_recycled": test_workload_recycled();
-      "held_writes":   test_held_writes();
       "order":         test_order();
       "pipeline":      test_pipeline();
       "expiry":        test_expiry();

@@ -13,8 +13,7 @@ TB_PERIOD := +period_ns=0.9
 # Runs
 # ---------------------------------------------------------------------------
 
-TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts \
-           workload_recycled held_writes
+TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts
 
 TB_ARGS_workload      := +test=workload +seed=1
 TB_ARGS_order         := +test=order +seed=2
@@ -28,8 +27,6 @@ TB_ARGS_reset_offsets := +test=reset_offsets +seed=9
 TB_ARGS_random_start  := +test=random_start +seed=10 +verilator+rand+reset+2
 TB_ARGS_test_mode     := +test=test_mode +seed=11
 TB_ARGS_contexts      := +test=contexts +seed=12
-TB_ARGS_workload_recycled := +test=workload_recycled +seed=15
-TB_ARGS_held_writes   := +test=held_writes +seed=16
 
 # ---------------------------------------------------------------------------
 # Files
