@@ -162,19 +162,21 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 79,100
      - DR-4, DR-5 and SR-1, timer words one address bit apart
    * - ``+test=discard +seed=5``
-     - 56,100
+     - 81,600
      - discards, window, limit, duplicates, flushes against a held
-       ``rel_ready``, pool exhausted twice
+       ``rel_ready``, pool exhausted twice, then the workload on the
+       recycled pool
    * - ``+test=config +seed=6``
      - 56,500
      - ring protocol and every register, in mid-traffic
    * - ``+test=core_reset +seed=7``
-     - 33,100
+     - 63,400
      - core reset alone, at minimum length, with outputs held, one re-mark
-       after a reset
+       after a reset, resets while the walkers read the banks
    * - ``+test=ring_reset +seed=8``
-     - 14,800
-     - ring reset alone, frames after it, DR-7, SP-2 and SP-6
+     - 40,700
+     - ring reset alone, frames after it, DR-7, SP-2 and SP-6, a
+       ``BEARER_CFG`` write of every duration select behind a held run
    * - ``+test=reset_offsets +seed=9``
      - 66,500
      - both resets together, resets at each cycle of a crossing
@@ -189,14 +191,6 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 20,900
      - bursts of walks over the walker contexts: inserts before the head,
        duplicates and re-marks, with the search and re-mark figures
-   * - ``+test=workload_recycled +seed=15``
-     - 42,500
-     - the workload of section 4.1 once every node has been stored and
-       freed, with its figures held to 800
-   * - ``+test=held_writes +seed=16``
-     - 56,000
-     - ``BEARER_CFG`` writes held by busy bearers in mid-traffic, core
-       resets while the walkers read the banks
 
 4.1 Workload
 ------------
@@ -471,20 +465,20 @@ are read against the model.
 
 The allocator hands out the 4,096 nodes that were never used before any node
 of a free list, so the workload of section 4.1, which stores far fewer,
-takes every node from the never-used count. The run ``workload_recycled``
-first fills the pool to exactly 4,096 stored PDUs and drains it, as the run
-``discard`` does (section 4.5), and then runs the workload of section 4.1.
-Every node then comes from a free list or straight back from a run. The
-Interface document asks 800 accepted and 800 delivered descriptors per 1,000
-cycles on the sustained workload whatever the pool has held, so the run fails
-below 800.
+takes every node from the never-used count. The run ``discard`` therefore
+ends with the workload of section 4.1, after its second fill and drain of
+the pool (section 4.5), when every node comes from a free list or straight
+back from a run. The Interface document asks 800 accepted and 800 delivered
+descriptors per 1,000 cycles on the sustained workload whatever the pool has
+held, so the run fails below 800 in its window.
 
 4.11 Held writes and resets during walks
 ----------------------------------------
 
-The run ``held_writes`` stores 40 PDUs on each of bearers 320 to 327. With
-traffic on bearers 0 to 255, each of them in turn takes its PDU 0 with
-``dlv_ready`` held, so that its run of 41 deliveries keeps it busy. A
+The run ``ring_reset`` ends by storing 40 PDUs on each of bearers 320 to
+327. Each of them in turn takes its PDU 0 on a drained pipeline with
+``dlv_ready`` held, so that its run of 41 deliveries keeps it busy, and
+traffic on bearers 0 to 255 then queues behind the held stream. A
 ``BEARER_CFG`` write is then sent, with duration select k on bearer 320 + k
 and limit 32 + 4k, and must stay unanswered for 80 ``ring_clk`` cycles.
 Once ``dlv_ready`` is released the write must end with status 0x00, and
@@ -492,12 +486,20 @@ Once ``dlv_ready`` is released the write must end with status 0x00, and
 pipeline several hundred cycles after the crossing took it, and the eight
 selects set bits 7 to 9 of the word both ways.
 
-The run then fills bearers 128 to 159 with COUNTs 2 to 41, offers the insert
-of 1 on each of the 32 back to back, and applies a core reset of minimum
-length 2, 9 and 30 cycles after the last of them is accepted, with a fresh
-fill each time. The inserts are then still reading the banks. After each
-reset the counters must start from 0, and inserts, runs and traffic that
-follow must pass every check.
+The first form of the held write offered PDU 0 while the pipeline still
+carried the earlier traffic. The held stream then filled the delivery queue
+before PDU 0 reached S0, the write found the bearer idle and was answered at
+once, which the Interface document allows, since the order of a register
+access among the PDUs of its bearer is free. The pipeline is therefore
+drained before PDU 0 is offered.
+
+The run ``core_reset`` ends, after the re-mark of section 4.7, by filling
+bearers 128 to 159 with COUNTs 2 to 41, offering the insert of 1 on each of
+the 32 back to back, and applying a core reset of minimum length 2, 9 and 30
+cycles after the last of them is accepted, with a fresh fill each time. The
+inserts are then still reading the banks. After each reset the counters must
+start from 0, and the inserts, runs and traffic that follow must pass every
+check.
 
 5 Figures
 =========
@@ -525,9 +527,9 @@ Figure                              Run               Meaning
 ``gap_burst_delivery_busy_percent`` order             share of the cycles from the first in-order
                                                       PDU to the last delivery of the bunched
                                                       case that carry a delivery
-``recycled_accepted_per_kcycle``    workload_recycled ``in_*`` transfers per 1,000 cycles of the window
+``recycled_accepted_per_kcycle``    discard           ``in_*`` transfers per 1,000 cycles of the window
                                                       of section 4.10, at least 800
-``recycled_delivered_per_kcycle``   workload_recycled ``dlv_*`` transfers per 1,000 cycles of the same
+``recycled_delivered_per_kcycle``   discard           ``dlv_*`` transfers per 1,000 cycles of the same
                                                       window, at least 800
 ``bank_access_cycles_B``            xbar_tb           worst request-to-data cycles at bank B over all
                                                       masters, uncontended, at most 6
@@ -762,28 +764,26 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.95
-order             pass      pass         0.98      SR-2 sustained gap filling at 950 per 1,000 cycles
-pipeline          pass      pass         0.93
-expiry            pass      pass         1.21
-discard           pass      pass         0.85
-config            pass      pass         0.93
-core_reset        pass      pass         0.60      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset        pass      pass         0.23
-reset_offsets     pass      pass         0.89
-random_start      pass      pass         0.22
+workload          pass      pass         0.52
+order             pass      pass         0.92      SR-2 sustained gap filling at 950 per 1,000 cycles
+pipeline          pass      pass         0.96
+expiry            pass      pass         1.41
+discard           pass      pass         1.89      recycled pool at 917 accepted, 880 delivered per 1,000
+config            pass      pass         1.10
+core_reset        pass      pass         1.11      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset        pass      pass         0.69
+reset_offsets     pass      pass         1.13
+random_start      pass      pass         0.31
 test_mode         pass      pass         0.07
-contexts          pass      pass         0.58      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
-workload_recycled pass      pass         1.48      913 accepted, 885 delivered per 1,000 cycles
-held_writes       pass      pass         0.99
+contexts          pass      pass         0.33      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
 xbar_tb           pass      pass         0.05
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The fourteen runs took 10.9 s of processor time together in Verilator, on
-commit 230df76, and none took more than 1.5 s against the sign-off limit of
-40 s for a run. ``make tb-four-state`` ran all fourteen in the four-state
-simulator in 17 s of wall time, their compilation included.
+The twelve runs took 10.4 s of processor time together in Verilator on
+commit 0f38c72, against the sign-off limit of 40 s for all of them, and
+none took more than 1.9 s. ``make tb-four-state`` ran all twelve in the
+four-state simulator in 15 s of wall time, their compilation included.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -883,9 +883,9 @@ lines do.
   walks. The documents fix neither the order in which the lists are popped
   nor the bank of a node. The one rule at the ports that bank conflicts
   could break is the rate of the sustained workload, which the run
-  ``workload_recycled`` (section 4.10) now checks on nodes from the free
-  lists. The mutated model gives 912 accepted and 883 delivered per 1,000
-  cycles there, against 913 and 885 on the design.
+  ``discard`` now checks on nodes from the free lists (section 4.10). The
+  mutated model gives 917 accepted and 878 delivered there, against 917 accepted and 880 delivered per
+  1,000 cycles on the design.
 * Mutant 12 acts on entry 12 of the replay queue alone, since the mutated
   model compares the index of the PDU in flight with 12 only. While the
   replayed PDU of that entry is in flight, a new PDU of its bearer that
@@ -908,24 +908,24 @@ lines do.
   data is ignored. ``TICK_PRESCALE``, ``DURATION_k`` and
   ``BEARER_RX_DELIV`` are written with bit 8 set and clear in ``config``,
   and ``BEARER_SEL`` in ``config`` and ``core_reset``. The run
-  ``held_writes`` (section 4.11) writes ``BEARER_CFG`` with bit 8 set and
+  ``ring_reset`` (section 4.11) writes ``BEARER_CFG`` with bit 8 set and
   clear behind a held run, so that the state pipeline takes the write
   several hundred cycles after the load, and it passes on the mutated model
   of mutant 14 with every value read back as written.
 
 The following table gives the check before and after the new tests, in
 sign-off run S6, the first with ``contexts``, and in the mutants check of
-commit 230df76 (``--only mutants``), the first with ``workload_recycled``
-and ``held_writes``. All four ran on the same draw.
+commit 0f38c72 (``--only design,mutants``), the first with the runs of
+sections 4.9 to 4.11 as they stand. All four ran on the same draw.
 
 ====================== ============= ============= ============= =============
-Draw                   First run     After         S6            230df76
+Draw                   First run     After         S6            0f38c72
 ====================== ============= ============= ============= =============
 all modules, 30        21 caught     27 caught     27 caught     27 caught
 control logic, 20      15 caught     15 caught     17 caught     18 caught
 ====================== ============= ============= ============= =============
 
-The check of commit 230df76 took 497 s with four jobs and caught mutant 101
+The check of commit 0f38c72 took 488 s with four jobs and caught mutant 101
 with ``contexts``. Mutants 6, 12 and 14 of the first draw and 94 and 107 of
 the control draw survive, for the reasons given above and in section 11.1.
 
@@ -1019,10 +1019,13 @@ The two survivors change nothing that the documents fix at the ports.
   register of the crossbar, is held in reset at both edges, and a core reset
   lasts at least 24 cycles, so no state that outlives the reset differs but
   the data of that register, which is read only with its valid. The run
-  ``held_writes`` applies core resets while 32 inserts read the banks. A
-  display added to a copy of the bench showed the reset 9 cycles into the
-  walks meeting bank 0 with its access stage loaded, and ``rsp_valid`` then
-  high at the second edge on the mutated model of 107, which still passes.
+  ``core_reset`` applies core resets while 32 inserts read the banks
+  (section 4.11). A display added to a copy of the bench shows that at the
+  present timing none of these resets meets bank 0 with its access stage
+  loaded. The same resets made as a run of their own, on the lists of
+  another history, met it 9 cycles into the walks, and the mutated model of
+  107 then held ``rsp_valid`` high at the second edge and passed every
+  check.
 
 12 Known weaknesses
 ====================
@@ -1034,9 +1037,8 @@ The two survivors change nothing that the documents fix at the ports.
   chance, from the many gap fills that meet a one-tick timer. No run forces
   the scan to read a word in the few cycles before the restart.
 * Per-bearer register accesses are made on bearers with no traffic of their
-  own, or behind a held run of the bearer (``ring_reset``, ``held_writes``),
-  so the free order of such an access among a bearer's PDUs is not
-  exercised.
+  own, or behind a held run of the bearer (``ring_reset``), so the free
+  order of such an access among a bearer's PDUs is not exercised.
 * The bench does not check that an update leaves only after the deliveries
   below it have entered the delivery queue, since the queue is not visible.
 * The pool is exhausted only with every node at rest; the case in which nodes
@@ -1088,7 +1090,8 @@ The two survivors change nothing that the documents fix at the ports.
   (mutant 12 of section 11).
 * Core resets during walks are applied at three offsets of one burst of
   inserts, so whether a given bank has a response in flight at the reset
-  depends on the timing of the present design.
+  depends on the timing of the present design. At present no reset of
+  ``core_reset`` meets bank 0 with a response in flight.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without

@@ -69,7 +69,7 @@ runs 13 and 14 share. The RTL of commit 5462eeb is proposed as RTL freeze and
 is unchanged since, with the outline of layout run 11, which runs 13 and 14
 keep: die 305.586 x 219.510 um, core 301.266 x 215.190 um.
 
-Known weaknesses: in the mutants check of commit 230df76, three mutants
+Known weaknesses: in the mutants check of commit 0f38c72, three mutants
 survive over all modules (6, 12, 14) and two in the control draw (94, 107),
 none with an effect at the ports that the documents bound (testbench
 chapter); the scan_clk and test_mode runs are RTL only; the
