@@ -788,6 +788,13 @@ cycle on it (800 in 1,000 cycles). At that rate the workload has 0.16 early
 PDUs a cycle, all of them appends, and 0.053 runs a cycle, each started by
 the last PDU of a gap.
 
+The testbench also offers this workload with each early group in random
+order, as the last part of its run ``order`` (chapter Testbench, section
+4.10). 8.3% of its PDUs are then inserts, into lists of at most five PDUs.
+The run measured 851 accepted and 815 delivered per 1,000 cycles, with
+``MAX_SEARCH_READS`` 4 and ``MAX_REMARK_READS`` 0, against 916 and 888 on
+the workload. Section 2 gives the cause of the difference.
+
 2. State pipeline
 =================
 
@@ -810,6 +817,25 @@ run, 1.57 operations for each PDU, which caps the accepted rate near 0.64. If
 a timer stop left the word armed, every gap would also cost a stale expiry,
 0.053 more. Replayed PDUs issue at most once every four cycles, which the
 workload's replays stay far below.
+
+The measured rates are set by the state pipeline, not by the walkers or the
+banks. The following table gives the operations that S0 issued in the
+18,000 cycles of each measurement window, per 1,000 cycles, as counted in a
+copy of the testbench that reads the grants of S0.
+
+============================= ============== =====================
+Operation                     ``workload``   ``order``, shuffled
+============================= ============== =====================
+New PDUs                      917            851
+Walk-done                     0              79
+Release-done                  56             52
+Replays                       7              10
+Cycles with an operation      98.0%          99.2%
+============================= ============== =====================
+
+On both workloads S0 issues in nearly every cycle. With the early groups
+shuffled, every insert lengthens the last segment of its list and ends with a
+walk-done, and the walk-done operations take the place of new PDUs.
 
 3. Banks
 ========

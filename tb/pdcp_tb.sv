@@ -876,11 +876,11 @@ module pdcp_tb;
       bench.fail("dlv_valid", $sformatf("%0d deliveries, model expects %0d..%0d", n_delivered, low, high));
   endtask
 
-  task automatic read_walk_figures(output logic [31:0] search, output logic [31:0] remark);
+  task automatic read_walk_figures(output logic [31:0] search, output logic [31:0] remark, input string prefix = "");
     read_reg(REG_MAX_SEARCH, search);
     read_reg(REG_MAX_REMARK, remark);
-    $display("FIGURE max_search_reads %0d", search);
-    $display("FIGURE max_remark_reads %0d", remark);
+    $display("FIGURE %smax_search_reads %0d", prefix, search);
+    $display("FIGURE %smax_remark_reads %0d", prefix, remark);
     if (search > 16)
       bench.fail("ring_out_data", $sformatf("MAX_SEARCH_READS %0d above 16", search));
     if (remark > 63)
@@ -1003,18 +1003,18 @@ module pdcp_tb;
   // Workload
   // ---------------------------------------------------------------------------
 
-  task automatic test_workload();
-    int          traffic = plusarg_int("cycles", 20000);
-    int          warm    = plusarg_int("warm", 2000);
-    longint      start;
-    logic [31:0] search;
-    logic [31:0] remark;
-
-    power_on();
+  // Offers the workload for the given number of cycles and drains it. The
+  // window figures count from warm to the end of the traffic.
+  task automatic workload_traffic(bit shuffle, int traffic, int warm, output int accepted_rate,
+                                  output int delivered_rate, output longint start);
     bench.gen_restart();
     bench.gen_use(0, NUM_BEARERS - 1, 1);
-    bench.gen_shape(16, 5, 7, 0);
-    gen_rate = 100;
+    bench.gen_shape(16, 5, 7, shuffle);
+    bench.gen_early   = 0;
+    bench.gen_inserts = 0;
+    bench.gen_total   = 0;
+    gen_rate          = 100;
+    ready_low_cycles  = 0;
 
     start            = cycle;
     window_start     = start + warm;
@@ -1027,13 +1027,51 @@ module pdcp_tb;
     finish_schedules();
     settle("workload");
 
-    $display("FIGURE accepted_per_kcycle %0d", window_accepted * 1000 / (window_end - window_start));
-    $display("FIGURE delivered_per_kcycle %0d", window_delivered * 1000 / (window_end - window_start));
+    accepted_rate  = int'(window_accepted * 1000 / (window_end - window_start));
+    delivered_rate = int'(window_delivered * 1000 / (window_end - window_start));
+    bench.note($sformatf("workload: %0d of %0d PDUs early (%0d per mille), %0d inserts, in_ready low %0d cycles",
+                   bench.gen_early, bench.gen_total, bench.gen_early * 1000 / bench.gen_total, bench.gen_inserts,
+                   ready_low_cycles));
+  endtask
+
+  task automatic test_workload();
+    int          accepted_rate;
+    int          delivered_rate;
+    longint      start;
+    logic [31:0] search;
+    logic [31:0] remark;
+
+    power_on();
+    workload_traffic(0, plusarg_int("cycles", 20000), plusarg_int("warm", 2000), accepted_rate, delivered_rate, start);
+    $display("FIGURE accepted_per_kcycle %0d", accepted_rate);
+    $display("FIGURE delivered_per_kcycle %0d", delivered_rate);
     $display("FIGURE cycles %0d", cycle - start);
-    bench.note($sformatf("workload: %0d of %0d PDUs early (%0d per mille), in_ready low %0d cycles",
-                   bench.gen_early, bench.gen_total, bench.gen_early * 1000 / bench.gen_total, ready_low_cycles));
     read_walk_figures(search, remark);
     check_counters("after the workload");
+  endtask
+
+  // The workload with each early group sent in random order, so that most
+  // groups of two or more store sorted inserts.
+  task automatic workload_shuffled();
+    int          accepted_rate;
+    int          delivered_rate;
+    longint      start;
+    logic [31:0] search;
+    logic [31:0] remark;
+
+    power_on();
+    workload_traffic(1, plusarg_int("cycles", 20000), plusarg_int("warm", 2000), accepted_rate, delivered_rate, start);
+    $display("FIGURE shuffled_accepted_per_kcycle %0d", accepted_rate);
+    $display("FIGURE shuffled_delivered_per_kcycle %0d", delivered_rate);
+    bench.note($sformatf("shuffled workload: %0d cycles from the first offer to the drained end", cycle - start));
+    read_walk_figures(search, remark, "shuffled_");
+    if (search == 0)
+      bench.fail("ring_out_data", "MAX_SEARCH_READS 0 after the shuffled workload, no insert searched");
+    if (accepted_rate < 800)
+      bench.fail("in_ready", $sformatf("shuffled workload accepted %0d per 1,000 cycles, below 800", accepted_rate));
+    if (delivered_rate < 800)
+      bench.fail("dlv_valid", $sformatf("shuffled workload delivered %0d per 1,000 cycles, below 800", delivered_rate));
+    check_counters("after the shuffled workload");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1247,6 +1285,8 @@ module pdcp_tb;
     settle("sustained gap filling");
 
     check_counters("after the list tests");
+    bench.note("the workload with shuffled early groups, after a core reset");
+    workload_shuffled();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2604,20 +2644,21 @@ module pdcp_tb;
     join_none
 
     case (test_name)
-      "workload":      test_workload();
-      "order":         test_order();
-      "pipeline":      test_pipeline();
-      "expiry":        test_expiry();
-      "discard":       test_discard();
-      "config":        test_config();
-      "core_reset":    test_core_reset();
-      "ring_reset":    test_ring_reset();
-      "reset_offsets": test_reset_offsets();
-      "random_start":  test_random_start();
-      "test_mode":     test_test_mode();
-      "contexts":      test_contexts();
-      "xcheck":        test_xcheck();
-      default:         bench.fail("bench", {"unknown test ", test_name});
+      "workload":          test_workload();
+      "order":             test_order();
+      "pipeline":          test_pipeline();
+      "expiry":            test_expiry();
+      "discard":           test_discard();
+      "config":            test_config();
+      "core_reset":        test_core_reset();
+      "ring_reset":        test_ring_reset();
+      "reset_offsets":     test_reset_offsets();
+      "random_start":      test_random_start();
+      "test_mode":         test_test_mode();
+      "contexts":          test_contexts();
+      "workload_shuffled": workload_shuffled();
+      "xcheck":            test_xcheck();
+      default:             bench.fail("bench", {"unknown test ", test_name});
     endcase
     end_run();
   end

@@ -58,6 +58,7 @@ package pdcp_tb_pkg;
     bit [31:0]    gen_base [NUM_BEARERS];
     bit [31:0]    schedule [NUM_BEARERS][$];
     longint       gen_early;
+    longint       gen_inserts;
     longint       gen_total;
     int           filler_next;
 
@@ -74,6 +75,7 @@ package pdcp_tb_pkg;
       gen_bearers.delete();
       gen_duplicate_percent = 0;
       gen_early   = 0;
+      gen_inserts = 0;
       gen_total   = 0;
       filler_next = 0;
       gen_shape(16, 5, 7, 0);
@@ -228,8 +230,15 @@ package pdcp_tb_pkg;
           group[i] = group[j];
           group[j] = value;
         end
-      foreach (group[i])
+      // an early PDU below one sent before it in its group is an insert
+      foreach (group[i]) begin
         schedule[bearer].push_back(group[i]);
+        for (int j = 0; j < i; j++)
+          if (group[j] > group[i]) begin
+            gen_inserts++;
+            break;
+          end
+      end
       for (int i = 0; i < gap; i++)
         schedule[bearer].push_back(first + i);
 

@@ -139,7 +139,10 @@ open. A watchdog ends each run after 400 us of simulated time.
 The sign-off command runs the bench once for each of the following plusargs
 entries, from the repository root, with ``+period_ns=0.9`` appended. Each run
 ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
-``$error``. The lengths are those measured on the design.
+``$error``. The lengths are those measured on the design. The sign-off
+command takes twelve runs at most, so a later test is added at the end of
+the run of its subject, after a core reset, and can also be run alone with
+the plusargs that its section gives.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +155,9 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 26,900
      - sustained workload over 512 bearers, figures, counters
    * - ``+test=order +seed=2``
-     - 60,600
-     - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
+     - 87,600
+     - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review, then the
+       workload with shuffled early groups (section 4.10)
    * - ``+test=pipeline +seed=3``
      - 61,900
      - DR-2, DR-6 and SR-4, outputs held, busy bit of every bearer, runs
@@ -453,6 +457,41 @@ S\ :sub:`3` = 27, and then take two bursts.
 Last, offset 0 on every bearer delivers each list in order, and the counters
 are read against the model.
 
+4.10 Shuffled workload
+----------------------
+
+The run ``order`` ends with a core reset and the workload of section 4.1 with
+one change: each early group is sent in random order. The bearers, the share
+of early PDUs, the gaps and the window are those of the workload, and an
+early PDU below one sent before it in its group is a sorted insert, into a
+list of at most five PDUs. The run prints its own figures (section 5), checks
+the order and completeness of every output as in every run and reads the
+counters after the drain. It fails if either figure is below 800 per 1,000
+cycles or if ``MAX_SEARCH_READS`` is still 0. ``+test=workload_shuffled``
+runs this part alone.
+
+The run measured the following figures.
+
+=================================== =====================
+Figure                              ``order``, shuffled
+=================================== =====================
+PDUs offered                        21,055
+Early PDUs                          4,191 (199 per mille)
+Inserts                             1,751
+``shuffled_accepted_per_kcycle``    851
+``shuffled_delivered_per_kcycle``   815
+``shuffled_max_search_reads``       4
+``shuffled_max_remark_reads``       0
+``in_ready`` low with an offer      4,269 cycles
+=================================== =====================
+
+The workload itself gives 916 and 888 with ``in_ready`` low for 2,713 cycles.
+In a copy of the bench that counts the grants of S0, the state pipeline
+issued an operation in 99.2% of the window's cycles, against 98.0% on the
+workload, and the 79 walk-done operations per 1,000 cycles of the inserts took
+the place of new PDUs (chapter Budgets, section 2). The walkers, the crossbar
+and the banks do not limit either rate.
+
 5 Figures
 =========
 
@@ -479,12 +518,25 @@ Figure                              Run         Meaning
 ``gap_burst_delivery_busy_percent`` order       share of the cycles from the first in-order
                                                 PDU to the last delivery of the bunched
                                                 case that carry a delivery
+``shuffled_accepted_per_kcycle``    order       ``in_*`` transfers per 1,000 cycles of the
+                                                shuffled workload's window, at least 800
+``shuffled_delivered_per_kcycle``   order       ``dlv_*`` transfers per 1,000 cycles of the
+                                                same window, at least 800
+``shuffled_max_search_reads``       order       ``MAX_SEARCH_READS`` after the shuffled
+                                                workload, 1 to 16
+``shuffled_max_remark_reads``       order       ``MAX_REMARK_READS`` after the shuffled
+                                                workload, at most 63
 ``bank_access_cycles_B``            xbar_tb     worst request-to-data cycles at bank B over all
                                                 masters, uncontended, at most 6
 =================================== =========== ===================================================
 
-The workload's early groups are appends, so the workload's own search and
-re-mark figures are 0; the run ``order`` gives them at 64 stored.
+The workload's early groups are appends, so its own search and re-mark
+figures are 0. The run ``order`` gives them at 64 stored, and for the
+shuffled workload on lists of at most five PDUs. The sign-off command turns
+each figure into ``bench_`` and its name, taken from the workload run or else
+from the first run that prints it, so the shuffled figures have names of
+their own and the goals on ``bench_accepted_per_kcycle`` and
+``bench_delivered_per_kcycle`` stay on the workload run.
 
 6 Crossbar and bank testbench
 =============================
@@ -943,7 +995,9 @@ The two survivors change nothing that the documents fix at the ports.
   are on their way back to the free lists, where either outcome is correct,
   is left out.
 * The workload stores no sorted inserts, as the Specification's workload
-  assumes; the insert rate under load is covered only by the run ``order``.
+  assumes. Inserts under load are covered by the shuffled workload of
+  section 4.10, into lists of at most five PDUs only, and long inserts by the
+  directed fills of the run ``order``.
 * Timer deadlines are bounded by a window of about one tick, so an expiry that
   comes within one tick too early or too late is not seen, and a tick period
   a few cycles off (a prescaler that counts 4,097) passes.
