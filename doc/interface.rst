@@ -243,7 +243,18 @@ t-Reordering. The following observable facts complete those rules.
   the acceptance of the PDU that caused it, including the run that the PDU
   may start. The expiry is taken no earlier than the tick at which
   the deadline is reached and within 8,192 ``clk`` cycles after it, unless the
-  bearer is busy then, in which case it is taken on a later sweep.
+  bearer is busy then, in which case it is taken on a later sweep, or unless
+  the delivery stream is held, as the next item gives.
+* While ``dlv_ready`` is low, expiries are taken until 12 runs wait in the
+  block for the stream, and later ones wait. With every ready high from the
+  rise of ``dlv_ready`` on, an expiry whose deadline passed while it was low
+  is taken within 4,096 + 3P ``clk`` cycles after the rise, where P is the
+  number of PDUs that wait for delivery when it rises, so within 16,384
+  cycles at most. The waiting expiries of the even bearers, and those of the
+  odd bearers, are each taken in ascending bearer order from the bearer at
+  which the timer scan stopped, wrapping once. New PDUs wait behind them, so
+  ``in_ready`` can stay low for thousands of cycles after the rise. Section
+  t-Reordering of the Specification derives the bound.
 * A bearer's ``armed`` bit is set when its timer starts and cleared when it
   stops, when its expiry is taken, and by a ``BEARER_RX_DELIV`` write or a
   flush. ``BEARER_STATUS`` therefore shows ``armed`` equal to the running
@@ -581,6 +592,10 @@ bearer, address or resource, or states that their order is free.
        later sweep if the timer is still running with the same deadline, and
        has no effect if the run's release-done stopped or restarted the
        timer.
+   * - An expiry and a held delivery stream
+     - The expiry is taken while the block can still queue its run, and
+       otherwise after ``dlv_ready`` rises, within the bound of section
+       `Behaviour`_.
    * - An expiry and PDUs of its bearer arriving near the deadline
      - Order free within the expiry window of section `Behaviour`_. Either
        order gives an outcome of the rules.

@@ -630,15 +630,88 @@ holds any operation for that macro. Otherwise S0 reads first, a queued write
 next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
 read at least once for each tick value. An expiry is taken within 8,192 clk
-cycles after the tick reaches the deadline, unless the bearer is busy then.
-Section Timer scan of chapter State pipeline, timer scan and port queues
-gives the write queues and the expiry registers.
+cycles after the tick reaches the deadline, unless the bearer is busy then or
+the release engine has no room for its run (section 4). Section Timer scan of
+chapter State pipeline, timer scan and port queues gives the write queues and
+the expiry registers.
 
 S2 compares deadlines only for equality. That is sound because an expiry
 reaches S2 within 8,192 cycles of the scan read that raised it, far inside
 half the tick range (2\ :sup:`15` ticks of at least 4,096 cycles each), so a
 word whose deadline equals the expiry's belongs to a timer whose deadline has
-been reached.
+been reached. Behind a held delivery stream an expiry can wait in its expiry
+register for the whole hold (section 4). Its timer cannot be restarted
+meanwhile, because a restart needs a PDU or a run of the bearer, and both
+need room that the full delivery queue and run queue do not give, so the
+compare stays sound.
+
+4. Expiry behind a held delivery stream
+=======================================
+
+While ``dlv_ready`` is low, the deliveries of runs collect in the delivery
+queue (eight entries and its output register) and in the four output slots of
+the release engine, 13 descriptors in all. A run with more to deliver then
+stops in its context. An expiry still passes S0 as long as it can reserve an
+entry of the run queue, so expiries are taken as usual until the four
+contexts and the eight entries of the run queue hold 12 runs that wait. A
+hold therefore lets at least 12 expiries through, and more where short runs
+end within the 13 descriptors. The next expired word that the scan of a macro reads then stays
+in that macro's expiry register, and its scan stops. If the scan has read the
+following word in the same cycle and finds it expired too, its pointer is
+moved back to that word, so the scan passes no expired word.
+
+When ``dlv_ready`` rises, each run that leaves the run queue for a context
+frees its entry, which an expiry in an expiry register takes before any new
+PDU can. The scan of each macro then goes on from the word at which it
+stopped. With every ready high from the rise on, an expiry whose deadline passed while
+the stream was held is taken within N cycles after ``dlv_ready`` rises, with
+
+    N = 4,096 + 3 P
+
+where P is the number of PDUs that wait in the block for delivery when
+``dlv_ready`` rises. The first term is one sweep of the scan, within which it
+reaches a word that it had read before the deadline or that expired while it
+stood still. The second term is the release engine's time for the runs ahead
+of the expiry. Each PDU of a run takes two node requests, a link read and a
+descriptor read, and the engine issues one request a cycle for its four
+contexts, so it delivers at most one PDU every two cycles. Bank and crossbar
+contention bring that to about one in 2.5 cycles, and 3 cycles are allowed
+for each PDU. The pool holds at most 4,096 PDUs, so N is at most 16,384
+cycles. A PDU stored after the rise adds 3 cycles if a run delivers it before
+the expiry is taken. A bearer that is busy when the scan reads its word is
+taken on a later sweep, as in section 3.
+
+The expiries that wait are taken in the order in which the scan meets their
+words. Within each timer macro, that is among the even bearers and among the
+odd bearers, they follow ascending bearer order from the word at which the
+scan stopped, wrapping once from the top of the macro. Every new PDU reserves
+an entry of the run queue in S0 as well, so new PDUs wait behind the expiries
+and ``in_ready`` stays low while the engine works through them. A held update
+stream has the same effect on the runs, because every release-done needs room
+in the update queue.
+
+The following table gives the run ``expiry`` of the testbench (chapter
+Testbench, section 4.11), which holds ``dlv_ready`` through the deadlines of
+48 bearers, and the same case with the whole pool stored
+(``+test=expiry_held +held_fillers=64 +held_fill=63``).
+
+============================================== ============= =============
+Figure                                         ``expiry``    Whole pool
+============================================== ============= =============
+Expiries due while the stream is held          48            80
+Expiries taken during the hold                 12            12
+PDUs waiting when ``dlv_ready`` rises (P)      1,072         4,080
+Bound N                                        7,312         16,336
+Last expiry taken, cycles after the rise       2,111         8,667
+Last held PDU delivered, cycles after the rise 2,697         10,540
+``in_ready`` low after the rise, cycles        2,467         8,661
+============================================== ============= =============
+
+The last expiry is timed by the first read of ``CNT_EXPIRIES`` that counts
+every one, so it is late by up to one ring access, about 100 cycles. The
+whole-pool case keeps ``in_ready`` low for more than 4,096 cycles in a row,
+which the testbench's own liveness check does not allow, so it is not one of
+the testbench's runs.
 
 .. include:: units/state_pipe.rst
 

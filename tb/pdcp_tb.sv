@@ -205,6 +205,8 @@ module pdcp_tb;
   bit          ready_hold [4];
 
   bit [31:0]   dlv_last [NUM_BEARERS];
+  longint      first_delivery_of [NUM_BEARERS];
+  longint      last_delivery_of [NUM_BEARERS];
   bit          dlv_any [NUM_BEARERS];
   bit [31:0]   upd_last [NUM_BEARERS];
   bit          upd_any [NUM_BEARERS];
@@ -265,6 +267,9 @@ module pdcp_tb;
       bench.fail("dlv_data", model.why);
     n_delivered++;
     last_delivery = cycle;
+    if (first_delivery_of[b] == 0)
+      first_delivery_of[b] = cycle;
+    last_delivery_of[b] = cycle;
     if (cycle >= window_start && cycle < window_end)
       window_delivered++;
   endfunction
@@ -1542,6 +1547,8 @@ module pdcp_tb;
     timer_checks = 0;
     write_duration(7, 15'd64);
     check_counters("after the expiry tests");
+    bench.note("expiries behind a held delivery stream, after a core reset");
+    expiry_held();
   endtask
 
   // Each pair starts a timer on one bearer and then reads the timer word of a
@@ -1614,6 +1621,157 @@ module pdcp_tb;
         end
       end
     settle("timer word pairs");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expiries behind a held delivery stream
+  // ---------------------------------------------------------------------------
+
+  localparam int HELD_FILLERS  = 32;
+  localparam int HELD_FILL     = 32;
+  localparam int HELD_FIRST    = 201;
+  localparam int HELD_WATCHED  = 16;
+  localparam int HELD_RUNS     = 12;
+  localparam int HELD_PER_PDU  = 3;
+  localparam int HELD_CONTEXTS = 4;
+
+  // The cycles, in bearer order, must rise in some rotation of that order,
+  // where each may come after up to three of the bearers that follow it.
+  function automatic bit rotation_ascending(longint at [$]);
+    int n = at.size();
+    for (int r = 0; r < n; r++) begin
+      bit ok = 1;
+      for (int i = 0; i < n; i++)
+        for (int j = i + HELD_CONTEXTS; j < n; j++)
+          if (at[(r + i) % n] > at[(r + j) % n])
+            ok = 0;
+      if (ok)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Fillers on even bearers (timer macro 0) and watched bearers on odd ones
+  // (macro 1, consecutive words) start their timers together. The delivery
+  // stream is held through the deadline, so the fillers' runs fill the
+  // release engine and the rest of the expiries wait in the scan.
+  task automatic expiry_held();
+    int          fillers = plusarg_int("held_fillers", HELD_FILLERS);
+    int          fill    = plusarg_int("held_fill", HELD_FILL);
+    int          traffic = plusarg_int("held_traffic", 6000);
+    int          held [$];
+    int          taken_in_hold;
+    int          stored;
+    longint      bound;
+    longint      hold_until;
+    longint      release_at;
+    longint      asked;
+    longint      all_taken;
+    longint      drained;
+    longint      ready_low_before;
+    longint      first_at [$];
+    string       order;
+    logic [31:0] data;
+    logic [31:0] expiries_before;
+    bit [31:0]   next_count [NUM_BEARERS];
+    int          traffic_bearer;
+    bit          polling;
+
+    power_on();
+    calibrate_tick();
+    write_duration(7, 15'd2);
+    read_reg(REG_CNT_EXPIRIES, expiries_before);
+
+    for (int i = 0; i < fillers; i++)
+      held.push_back(2 * i);
+    for (int i = 0; i < HELD_WATCHED; i++)
+      held.push_back(HELD_FIRST + 2 * i);
+    foreach (held[i])
+      bench.take_base(held[i]);
+    bench.note($sformatf("%0d fillers of %0d PDUs and %0d watched bearers of 3, timers of two ticks",
+                         fillers, fill, HELD_WATCHED));
+    for (int k = 1; k <= fill || k <= 3; k++)
+      foreach (held[i])
+        if (k <= ((held[i] % 2 == 0) ? fill : 3))
+          bench.push_rel(held[i], k);
+    wait_offers();
+    clocks(64);
+
+    hold_until = 0;
+    foreach (held[i])
+      if (model.env.reached_by(model.views[held[i]][0].deadline_hi) > hold_until)
+        hold_until = model.env.reached_by(model.views[held[i]][0].deadline_hi);
+    hold_until += 1024;
+    bench.note($sformatf("dlv_ready held until cycle %0d, past every deadline", hold_until));
+    ready_hold[0] = 1;
+    while (cycle < hold_until)
+      clocks(16);
+    read_reg(REG_CNT_EXPIRIES, data);
+    taken_in_hold = int'(data - expiries_before);
+    bench.note($sformatf("%0d of %0d expiries taken while the stream was held", taken_in_hold, held.size()));
+    if (taken_in_hold < HELD_RUNS || taken_in_hold >= held.size())
+      bench.fail("ring_out_data", $sformatf("%0d of %0d expiries taken while dlv_ready was held, %0d to %0d expected",
+                                            taken_in_hold, held.size(), HELD_RUNS, held.size() - 1));
+
+    // Every waiting expiry must be taken within one sweep of the scan and
+    // the release engine's time for the PDUs stored ahead of it.
+    stored = model.pool_used;
+    bound  = SWEEP_CYCLES + HELD_PER_PDU * stored;
+    for (int b = 0; b < NUM_BEARERS; b++)
+      next_count[b] = model.rx_next_of(b);
+    foreach (held[i])
+      first_delivery_of[held[i]] = 0;
+    traffic_bearer   = 301;
+    ready_low_before = ready_low_cycles;
+    release_at       = cycle;
+    ready_hold[0]    = 0;
+    all_taken        = 0;
+    polling          = 1;
+    fork
+      while (polling || cycle - release_at < traffic) begin
+        if (bench.offer_q.size() < 2) begin
+          bench.push_pdu(traffic_bearer, next_count[traffic_bearer]);
+          next_count[traffic_bearer]++;
+          traffic_bearer = (traffic_bearer >= 509) ? 301 : traffic_bearer + 2;
+        end
+        clocks(1);
+      end
+      while (polling) begin
+        asked = cycle;
+        read_reg(REG_CNT_EXPIRIES, data);
+        if (data - expiries_before == held.size()) begin
+          all_taken = cycle - release_at;
+          polling   = 0;
+        end else if (asked - release_at >= bound) begin
+          bench.fail("ring_out_data", $sformatf("%0d of %0d expiries taken %0d cycles after dlv_ready rose with %0d PDUs stored, %0d allowed",
+                                                data - expiries_before, held.size(), asked - release_at, stored, bound));
+          polling = 0;
+        end
+      end
+    join
+    bench.note($sformatf("every expiry taken by %0d cycles after dlv_ready rose, %0d PDUs stored then, bound %0d",
+                         all_taken, stored, bound));
+    bench.note($sformatf("in_ready low %0d cycles with a descriptor offered after the rise",
+                         ready_low_cycles - ready_low_before));
+    settle("held expiries");
+    drained = 0;
+    foreach (held[i])
+      if (last_delivery_of[held[i]] - release_at > drained)
+        drained = last_delivery_of[held[i]] - release_at;
+    bench.note($sformatf("the held bearers' PDUs delivered by %0d cycles after the rise", drained));
+
+    // The scan passes no expired word, so the watched words, which sit one
+    // after another in macro 1, leave in the order of the scan.
+    order = "";
+    for (int i = 0; i < HELD_WATCHED; i++) begin
+      first_at.push_back(first_delivery_of[HELD_FIRST + 2 * i] - release_at);
+      order = {order, $sformatf(" %0d", first_at[i])};
+    end
+    bench.note({"first deliveries of the watched bearers, cycles after the rise:", order});
+    if (!rotation_ascending(first_at))
+      bench.fail("dlv_data", $sformatf("watched bearers %0d to %0d left out of the scan's order, first deliveries at%s",
+                                       HELD_FIRST, HELD_FIRST + 2 * HELD_WATCHED - 2, order));
+    check_counters("after the held expiries");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2657,6 +2815,7 @@ module pdcp_tb;
       "test_mode":         test_test_mode();
       "contexts":          test_contexts();
       "workload_shuffled": workload_shuffled();
+      "expiry_held":       expiry_held();
       "xcheck":            test_xcheck();
       default:             bench.fail("bench", {"unknown test ", test_name});
     endcase

@@ -436,7 +436,8 @@ replay rate                                     one replayed PDU every 4 cycles 
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
 expiry                                          taken within 8,192 cycles of its tick unless
-                                                the bearer is busy
+                                                the bearer is busy or the release engine is
+                                                full (chapter t-Reordering, section 4)
 update order                                    increasing within a bearer, one for each
                                                 operation that changes RX_DELIV
 delivery before update                          a direct delivery and its update enter

@@ -163,8 +163,9 @@ the plusargs that its section gives.
      - DR-2, DR-6 and SR-4, outputs held, busy bit of every bearer, runs
        that stop at a gap
    * - ``+test=expiry +seed=4``
-     - 79,100
-     - DR-4, DR-5 and SR-1, timer words one address bit apart
+     - 100,000
+     - DR-4, DR-5 and SR-1, timer words one address bit apart, then
+       expiries behind a held delivery stream (section 4.11)
    * - ``+test=discard +seed=5``
      - 56,100
      - discards, window, limit, duplicates, flushes against a held
@@ -492,6 +493,59 @@ workload, and the 79 walk-done operations per 1,000 cycles of the inserts took
 the place of new PDUs (chapter Budgets, section 2). The walkers, the crossbar
 and the banks do not limit either rate.
 
+4.11 Expiries behind a held delivery stream
+-------------------------------------------
+
+The run ``expiry`` ends with a core reset and the case of chapter
+t-Reordering, section 4. ``DURATION_7`` is set to 2 ticks. Bearers 0 to 62
+(even, timer macro 0) each store offsets 1 to 32, and the watched bearers
+201 to 231 (odd, macro 1, consecutive words) each store offsets 1 to 3. The
+first PDUs of all 48 bearers are sent first, so that their timers start
+within about 50 cycles of one another. ``dlv_ready`` is then held low until
+1,024 cycles after the last deadline can have been reached, and
+``CNT_EXPIRIES`` is read. At least 12 expiries must have been taken, the
+runs that the release engine holds, and some must still wait.
+
+``dlv_ready`` then rises, and in-order PDUs on the odd bearers 301 to 509
+are offered at full rate for 6,000 cycles, so that S0 reads macro 1 in most
+cycles once the release engine has room. The bench reads ``CNT_EXPIRIES`` over the ring until it counts every
+expiry. A read sent N = 4,096 + 3P cycles or more after the rise that still
+counts fewer fails the run, with P the PDUs stored when ``dlv_ready`` rose
+(1,072). Every delivery is held to the model, and the counters are read
+after the drain. The first delivery of each watched bearer must follow the
+order of their words in some rotation, and may come after at most three of
+the bearers behind it, one for each other context of the release engine. A
+scan that passed an expired word would deliver that bearer a sweep late,
+behind the others. ``+test=expiry_held`` runs this part alone, and
+``+held_fillers`` and ``+held_fill`` change the number of even bearers and
+the PDUs each stores.
+
+The run gave the following results.
+
+=================================================== =============
+Figure                                              ``expiry``
+=================================================== =============
+Expiries taken during the hold                      12 of 48
+Last expiry taken, cycles after the rise            2,111
+Bound N                                             7,312
+Last held PDU delivered, cycles after the rise      2,697
+``in_ready`` low with an offer after the rise       2,467 cycles
+=================================================== =============
+
+The watched bearers 201 to 231 had their first deliveries 923, 930, 959, 993,
+1,254, 1,293, 1,331, 1,368, 1,572, 1,608, 1,677, 1,726, 1,916, 1,952, 2,009
+and 2,060 cycles after the rise, in the order of their words.
+
+With ``+held_fillers=64 +held_fill=63`` the pool is full, 4,080 PDUs wait when
+``dlv_ready`` rises, and the last expiry is taken 8,667 cycles after the
+rise, against a bound of 16,336. That run fails the liveness check of
+section 3, because new PDUs wait behind the expiries and ``in_ready`` stays
+low from cycle 17,881 on, more than 4,096 cycles in a row:
+
+.. code-block:: text
+
+   ERROR at 19780000 ps, clk cycle 21978, in_ready: low since cycle 17881 with a descriptor offered and every ready high; bearer 96 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 19 handle 0f0004e0 next update 64 path E
+
 5 Figures
 =========
 
@@ -764,27 +818,29 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.85
-order             pass      pass         1.04      SR-2 sustained gap filling at 950 per 1,000 cycles
-pipeline          pass      pass         1.24
-expiry            pass      pass         2.16
-discard           pass      pass         1.26
-config            pass      pass         1.15
-core_reset        pass      pass         0.92      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset        pass      pass         0.24
-reset_offsets     pass      pass         1.03
-random_start      pass      pass         0.37
-test_mode         pass      pass         0.07
-contexts          pass      pass         0.27      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
-xbar_tb           pass      pass         0.05
+workload          pass      pass         0.46
+order             pass      pass         1.28      SR-2 sustained gap filling at 950 per 1,000 cycles,
+                                                   shuffled workload at 851 and 815
+pipeline          pass      pass         0.85
+expiry            pass      pass         1.43      held expiries all taken 2,111 cycles after the rise
+discard           pass      pass         0.81
+config            pass      pass         0.85
+core_reset        pass      pass         0.49      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset        pass      pass         0.22
+reset_offsets     pass      pass         0.86
+random_start      pass      pass         0.19
+test_mode         pass      pass         0.04
+contexts          pass      pass         0.26      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+xbar_tb           pass      pass         0.06
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The eleven runs take about 10 s of processor time together, against the
-sign-off limit of 40 s. The run ``contexts`` takes 0.27 s in Verilator and
-1.0 s of wall time in the four-state simulator, its compilation included. In
-the measurement with ``contexts`` the twelve runs took 7.7 s of processor time
-together.
+The times are those of one measurement after the shuffled workload and the
+held expiries were added, 7.7 s of processor time for the twelve runs
+together, against the sign-off limit of 40 s. The four-state simulator took
+13 s of wall time for all twelve, and 1.1 s for ``order`` and 0.9 s for
+``expiry``, their compilation included. The sign-off gate-level runs have not
+been made since ``order`` and ``expiry`` grew by 27,000 and 21,000 cycles.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -887,21 +943,23 @@ Specification fixes.
   cycle after the load, while ``acc_valid`` is high, and it then still holds
   the loaded value.
 
-The following table gives the check before and after the new tests, and in
-sign-off run S6, the first with ``contexts``.
+The following table gives the check before and after the new tests, in
+sign-off run S6, the first with ``contexts``, and in the check run alone
+(``--only mutants``) on the bench with the held expiries of section 4.11.
 
-====================== ============= ============= =============
-Draw                   First run     After         S6
-====================== ============= ============= =============
-all modules, 30        21 caught     27 caught     27 caught
-control logic, 20      15 caught     15 caught     17 caught
-====================== ============= ============= =============
+====================== ============= ============= ============= =============
+Draw                   First run     After         S6            Held expiries
+====================== ============= ============= ============= =============
+all modules, 30        21 caught     27 caught     27 caught     27 caught
+control logic, 20      15 caught     15 caught     17 caught     18 caught
+====================== ============= ============= ============= =============
 
 The check took 645 s with four jobs. In the control draw, mutants 94, 101,
 102, 107 and 108 survive (the scan pointer rewind of timer macro 1, the
 last-skip update, the re-mark mark step, the bank response reset and the
 duplicate flag of walker contexts). Section 11.1 gives the run that was added
-for them.
+for them. With the held expiries the check took 491 s with four jobs and
+caught 94 in ``expiry``, on the same draw.
 
 11.1 Survivors of the control draw
 ----------------------------------
@@ -960,23 +1018,63 @@ The three mutants caught on the copies act as follows.
   duplicate. The insert of 10 then ends with its COUNT in place of its
   handle, which leaves on ``rel_*`` as handle 0x0000000a.
 
-The two survivors change nothing that the documents fix at the ports.
+The two survivors of ``contexts`` act as follows.
 
 * Mutant 94 removes the rewind of timer macro 1. When the scan reads an
   expired word while the expiry register still holds the expiry before it,
   the word is then read again only in the next sweep, up to 4,096 cycles
   later. The first read after the tick reaches the deadline comes within one
   sweep, so the expiry is still taken within the 8,192 cycles that the
-  Specification allows. Only a word that met a held expiry in two sweeps
-  running would be later. The ports can make the state pipeline refuse the
-  held expiries only by holding ``dlv_ready`` until no run can be queued,
-  and the expiries of the design itself then come late as well, so no port
-  check separates the two.
+  Specification allows, and section 11.2 gives the run that catches it.
 * Mutant 107 lets ``rsp_valid`` of bank 0 follow the access stage during a
   core reset. The access stage is cleared at the first edge of the reset, so
   ``rsp_valid`` is low from the second edge on. Its only reader, the return
   register of the crossbar, is held in reset at both edges, and a core reset
   lasts at least 24 cycles, so no state that outlives the reset differs.
+  It changes nothing that the documents fix at the ports.
+
+11.2 Mutant 94 and the held expiries
+------------------------------------
+
+The expiries of mutant 94 differ from the design's only where the scan meets
+a full expiry register, which the ports bring about by holding
+``dlv_ready`` until the release engine is full. Two copies of the RTL were
+made by hand outside the repository, one with the rewind of macro 1 stuck at
+0 and one with the rewind of both macros stuck at 0. The bench was built
+against each with the Verilator options of the sign-off build, and every run
+of section 4 was made on each. Only ``expiry`` fails, on both copies, in the
+part of section 4.11, with the following line for macro 1 alone.
+
+.. code-block:: text
+
+   ERROR at 92889000 ps, clk cycle 103210, dlv_data: watched bearers 201 to 231 left out of the scan's order, first deliveries at 923 1577 930 1619 959 1683 996 1720 1253 1904 1289 1949 1323 2014 1358 2060
+
+The following table gives the part of section 4.11 on the design and on the
+two copies.
+
+=================================== ============ ============ ============
+Figure                              Design       Macro 1      Both macros
+=================================== ============ ============ ============
+Expiries taken during the hold      12           12           12
+Last expiry taken after the rise    2,111        2,111        2,000
+Bound N                             7,312        7,312        7,312
+Watched bearers out of scan order   none         8 of 16      8 of 16
+Run ``expiry``                      pass         fail         fail
+=================================== ============ ============ ============
+
+The bound alone does not separate the copies from the design. While the
+release engine frees the entries of its run queue one by one, the scan reads
+one word after another in the cycles that S0 leaves free. Each word that it reads while the
+register is full is lost for that sweep on the copies, so every second
+watched word waits for the next sweep, about 650 cycles later, behind the
+words after it. That sweep ends within the time that the release engine
+needs for the PDUs ahead, so the last expiry comes no later, but bearers
+203, 207, 211 and so on are delivered after the bearers that follow them.
+A word that the design's scan had read before its deadline is met as late
+in the next sweep, so the bound of the Specification has to allow a sweep
+for any word, and only the order of the scan tells the copies apart. The
+sign-off mutants check, run alone on the same draw, caught its own model of
+94 in ``expiry`` as well (section 11).
 
 12 Known weaknesses
 ====================
@@ -1028,10 +1126,22 @@ The two survivors change nothing that the documents fix at the ports.
 * Mutant 108 is caught only because the burst of duplicates comes just
   before the burst of re-marks in ``contexts``, so that the flag left set
   meets the next job of the same context.
-* The Specification bounds an expiry at 8,192 cycles and does not exempt a
-  held delivery stream, while an expiry must wait for room for its release
-  run. No run holds ``dlv_ready`` long enough to meet that case, so the
-  bound under a held stream is neither checked nor settled in the documents.
+* The bound on expiries behind a held stream is run with the delivery stream
+  held only. A held update stream stops the runs in the same way, at their
+  release-done, and is not run, nor is a held release stream with flush runs
+  in the release engine.
+* The term of 3 cycles for each waiting PDU in that bound rests on the
+  release engine's measured rate of about one PDU in 2.5 cycles, not on a
+  proof, and the run of the list meets it with 1,072 PDUs only. The full pool
+  is met only by the run of section 4.11 with ``+held_fillers=64
+  +held_fill=63``, which fails the liveness check.
+* The liveness limit of section 3 is the bench's own, and the documents give
+  no bound on how long ``in_ready`` may stay low. Behind the expiries of a
+  full pool it stays low for 8,661 cycles after ``dlv_ready`` rises, since
+  every new PDU reserves an entry of the run queue.
+* The scan order of the waiting expiries is checked on the 16 consecutive
+  words of macro 1 only, and the check lets a bearer come after three that
+  follow it. The expiries of macro 0 are held to the bound alone.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without

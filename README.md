@@ -69,13 +69,15 @@ runs 13 and 14 share. The RTL of commit 5462eeb is proposed as RTL freeze and
 is unchanged since, with the outline of layout run 11, which runs 13 and 14
 keep: die 305.586 x 219.510 um, core 301.266 x 215.190 um.
 
-Known weaknesses: three mutants survive over all modules and three in the
-control draw (94, 101, 107), none with a port-visible effect that has been
-found, and 101 is caught on a copy made by hand but not in the sign-off
-check (testbench chapter); the scan_clk and test_mode runs are RTL only; the
-expiry bound under a held delivery stream is unchecked; the sign-off DRC
-deck ran on 137 of the die's 682 windows, as its note says; the macros have
-typical timing views only.
+Known weaknesses: in S6 three mutants survive over all modules and three in
+the control draw (94, 101, 107). The held expiries added to the run expiry
+have since caught 94 in the mutants check run alone (18 of 20 in the control
+draw), and 101 is caught on a copy made by hand but not in the sign-off check
+(testbench chapter). The scan_clk and test_mode runs are RTL only. The bound
+on expiries behind a held stream is run with the delivery stream held only,
+and behind the expiries of a full pool in_ready stays low for more than 8,000
+cycles. The sign-off DRC deck ran on 137 of the die's 682 windows, as its
+note says, and the macros have typical timing views only.
 
 ## Building
 
