@@ -139,7 +139,10 @@ open. A watchdog ends each run after 400 us of simulated time.
 The sign-off command runs the bench once for each of the following plusargs
 entries, from the repository root, with ``+period_ns=0.9`` appended. Each run
 ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
-``$error``. The lengths are those measured on the design.
+``$error``. The lengths are those measured on the design. The sign-off
+command takes twelve runs at most, so a later test is added at the end of
+the run of its subject, after a core reset, and can also be run alone with
+the plusargs that its section gives.
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +155,17 @@ ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
      - 26,900
      - sustained workload over 512 bearers, figures, counters
    * - ``+test=order +seed=2``
-     - 60,600
-     - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review
+     - 87,600
+     - DR-1, DR-8, SP-1, SR-2 and SR-3 of the Design review, then the
+       workload with shuffled early groups (section 4.12)
    * - ``+test=pipeline +seed=3``
      - 61,900
      - DR-2, DR-6 and SR-4, outputs held, busy bit of every bearer, runs
        that stop at a gap
    * - ``+test=expiry +seed=4``
-     - 79,100
-     - DR-4, DR-5 and SR-1, timer words one address bit apart
+     - 100,000
+     - DR-4, DR-5 and SR-1, timer words one address bit apart, then
+       expiries behind a held delivery stream (section 4.13)
    * - ``+test=discard +seed=5``
      - 81,600
      - discards, window, limit, duplicates, flushes against a held
@@ -501,6 +506,94 @@ inserts are then still reading the banks. After each reset the counters must
 start from 0, and the inserts, runs and traffic that follow must pass every
 check.
 
+4.12 Shuffled workload
+----------------------
+
+The run ``order`` ends with a core reset and the workload of section 4.1 with
+one change: each early group is sent in random order. The bearers, the share
+of early PDUs, the gaps and the window are those of the workload, and an
+early PDU below one sent before it in its group is a sorted insert, into a
+list of at most five PDUs. The run prints its own figures (section 5), checks
+the order and completeness of every output as in every run and reads the
+counters after the drain. It fails if either figure is below 800 per 1,000
+cycles or if ``MAX_SEARCH_READS`` is still 0. ``+test=workload_shuffled``
+runs this part alone.
+
+The run measured the following figures.
+
+=================================== =====================
+Figure                              ``order``, shuffled
+=================================== =====================
+PDUs offered                        21,055
+Early PDUs                          4,191 (199 per mille)
+Inserts                             1,751
+``shuffled_accepted_per_kcycle``    851
+``shuffled_delivered_per_kcycle``   815
+``shuffled_max_search_reads``       4
+``shuffled_max_remark_reads``       0
+``in_ready`` low with an offer      4,269 cycles
+=================================== =====================
+
+The workload itself gives 916 and 888 with ``in_ready`` low for 2,713 cycles.
+In a copy of the bench that counts the grants of S0, the state pipeline
+issued an operation in 99.2% of the window's cycles, against 98.0% on the
+workload, and the 79 walk-done operations per 1,000 cycles of the inserts took
+the place of new PDUs (chapter Budgets, section 2). The walkers, the crossbar
+and the banks do not limit either rate.
+
+4.13 Expiries behind a held delivery stream
+-------------------------------------------
+
+The run ``expiry`` ends with a core reset and the case of chapter
+t-Reordering, section 4. ``DURATION_7`` is set to 2 ticks. Bearers 0 to 62
+(even, timer macro 0) each store offsets 1 to 32, and the watched bearers
+201 to 231 (odd, macro 1, consecutive words) each store offsets 1 to 3. The
+first PDUs of all 48 bearers are sent first, so that their timers start
+within about 50 cycles of one another. ``dlv_ready`` is then held low until
+1,024 cycles after the last deadline can have been reached, and
+``CNT_EXPIRIES`` is read. At least 12 expiries must have been taken, the
+runs that the release engine holds, and some must still wait.
+
+``dlv_ready`` then rises, and in-order PDUs on the odd bearers 301 to 509
+are offered at full rate for 6,000 cycles, so that S0 reads macro 1 in most
+cycles once the release engine has room. The bench reads ``CNT_EXPIRIES`` over the ring until it counts every
+expiry. A read sent N = 4,096 + 3P cycles or more after the rise that still
+counts fewer fails the run, with P the PDUs stored when ``dlv_ready`` rose
+(1,072). Every delivery is held to the model, and the counters are read
+after the drain. The first delivery of each watched bearer must follow the
+order of their words in some rotation, and may come after at most three of
+the bearers behind it, one for each other context of the release engine. A
+scan that passed an expired word would deliver that bearer a sweep late,
+behind the others. ``+test=expiry_held`` runs this part alone, and
+``+held_fillers`` and ``+held_fill`` change the number of even bearers and
+the PDUs each stores.
+
+The run gave the following results.
+
+=================================================== =============
+Figure                                              ``expiry``
+=================================================== =============
+Expiries taken during the hold                      12 of 48
+Last expiry taken, cycles after the rise            2,111
+Bound N                                             7,312
+Last held PDU delivered, cycles after the rise      2,697
+``in_ready`` low with an offer after the rise       2,467 cycles
+=================================================== =============
+
+The watched bearers 201 to 231 had their first deliveries 923, 930, 959, 993,
+1,254, 1,293, 1,331, 1,368, 1,572, 1,608, 1,677, 1,726, 1,916, 1,952, 2,009
+and 2,060 cycles after the rise, in the order of their words.
+
+With ``+held_fillers=64 +held_fill=63`` the pool is full, 4,080 PDUs wait when
+``dlv_ready`` rises, and the last expiry is taken 8,667 cycles after the
+rise, against a bound of 16,336. That run fails the liveness check of
+section 3, because new PDUs wait behind the expiries and ``in_ready`` stays
+low from cycle 17,881 on, more than 4,096 cycles in a row:
+
+.. code-block:: text
+
+   ERROR at 19780000 ps, clk cycle 21978, in_ready: low since cycle 17881 with a descriptor offered and every ready high; bearer 96 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 19 handle 0f0004e0 next update 64 path E
+
 5 Figures
 =========
 
@@ -531,12 +624,25 @@ Figure                              Run               Meaning
                                                       of section 4.10, at least 800
 ``recycled_delivered_per_kcycle``   discard           ``dlv_*`` transfers per 1,000 cycles of the same
                                                       window, at least 800
+``shuffled_accepted_per_kcycle``    order             ``in_*`` transfers per 1,000 cycles of the
+                                                      shuffled workload's window, at least 800
+``shuffled_delivered_per_kcycle``   order             ``dlv_*`` transfers per 1,000 cycles of the
+                                                      same window, at least 800
+``shuffled_max_search_reads``       order             ``MAX_SEARCH_READS`` after the shuffled
+                                                      workload, 1 to 16
+``shuffled_max_remark_reads``       order             ``MAX_REMARK_READS`` after the shuffled
+                                                      workload, at most 63
 ``bank_access_cycles_B``            xbar_tb           worst request-to-data cycles at bank B over all
                                                       masters, uncontended, at most 6
 =================================== ================= ===================================================
 
-The workload's early groups are appends, so the workload's own search and
-re-mark figures are 0; the run ``order`` gives them at 64 stored.
+The workload's early groups are appends, so its own search and re-mark
+figures are 0. The run ``order`` gives them at 64 stored, and for the
+shuffled workload on lists of at most five PDUs. The sign-off command turns
+each figure into ``bench_`` and its name, taken from the workload run or else
+from the first run that prints it, so the shuffled figures have names of
+their own and the goals on ``bench_accepted_per_kcycle`` and
+``bench_delivered_per_kcycle`` stay on the workload run.
 
 6 Crossbar and bank testbench
 =============================
@@ -764,26 +870,27 @@ processor time of the Verilator run.
 ================= ========= ============ ========= ===================================================
 Run               Verilator Four-state   Time (s)  Note
 ================= ========= ============ ========= ===================================================
-workload          pass      pass         0.52
-order             pass      pass         0.92      SR-2 sustained gap filling at 950 per 1,000 cycles
-pipeline          pass      pass         0.96
-expiry            pass      pass         1.41
-discard           pass      pass         1.89      recycled pool at 917 accepted, 880 delivered per 1,000
-config            pass      pass         1.10
-core_reset        pass      pass         1.11      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset        pass      pass         0.69
-reset_offsets     pass      pass         1.13
-random_start      pass      pass         0.31
-test_mode         pass      pass         0.07
-contexts          pass      pass         0.33      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
-xbar_tb           pass      pass         0.05
+workload          pass      pass         0.45
+order             pass      pass         1.51      SR-2 sustained gap filling at 950 per 1,000 cycles,
+                                                   shuffled workload at 851 and 815
+pipeline          pass      pass         0.88
+expiry            pass      pass         1.53      held expiries all taken 2,111 cycles after the rise
+discard           pass      pass         1.28      recycled pool at 917 accepted, 880 delivered
+config            pass      pass         0.86
+core_reset        pass      pass         1.00      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset        pass      pass         0.62
+reset_offsets     pass      pass         0.90
+random_start      pass      pass         0.19
+test_mode         pass      pass         0.04
+contexts          pass      pass         0.28      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+xbar_tb           pass      pass         0.06
 xcheck            pass      pass
 ================= ========= ============ ========= ===================================================
 
-The twelve runs took 10.4 s of processor time together in Verilator on
-commit 0f38c72, against the sign-off limit of 40 s for all of them, and
-none took more than 1.9 s. ``make tb-four-state`` ran all twelve in the
-four-state simulator in 15 s of wall time, their compilation included.
+The times are those of one measurement with every test of section 4 in
+place, 9.5 s of processor time for the twelve runs together, against the
+sign-off limit of 40 s. ``make tb-four-state`` ran all twelve in the
+four-state simulator in 10 s of wall time, their compilation included.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -914,20 +1021,24 @@ lines do.
   of mutant 14 with every value read back as written.
 
 The following table gives the check before and after the new tests, in
-sign-off run S6, the first with ``contexts``, and in the mutants check of
-commit 0f38c72 (``--only design,mutants``), the first with the runs of
-sections 4.9 to 4.11 as they stand. All four ran on the same draw.
+sign-off run S6, the first with ``contexts``, and in the check run alone on
+two later states of the bench, each on the same draw: commit 0f38c72
+(``--only design,mutants``), with the runs of sections 4.9 to 4.11, and
+commit eb7eed6 (``--only mutants``), with the held expiries of section 4.13
+but not the tests of sections 4.10 and 4.11. Sign-off run S7 ran the check
+on the bench with both.
 
-====================== ============= ============= ============= =============
-Draw                   First run     After         S6            0f38c72
-====================== ============= ============= ============= =============
-all modules, 30        21 caught     27 caught     27 caught     27 caught
-control logic, 20      15 caught     15 caught     17 caught     18 caught
-====================== ============= ============= ============= =============
+====================== ============= ============= ============= ============= =============
+Draw                   First run     After         S6            0f38c72       eb7eed6
+====================== ============= ============= ============= ============= =============
+all modules, 30        21 caught     27 caught     27 caught     27 caught     27 caught
+control logic, 20      15 caught     15 caught     17 caught     18 caught     18 caught
+====================== ============= ============= ============= ============= =============
 
 The check of commit 0f38c72 took 488 s with four jobs and caught mutant 101
-with ``contexts``. Mutants 6, 12 and 14 of the first draw and 94 and 107 of
-the control draw survive, for the reasons given above and in section 11.1.
+with ``contexts``. The check of commit eb7eed6 took 491 s and caught 94 in
+``expiry``. Mutants 6, 12 and 14 of the first draw and 107 of the control
+draw survive both, for the reasons given above and in section 11.1.
 
 11.1 Survivors of the control draw
 ----------------------------------
@@ -999,20 +1110,14 @@ The mutants caught by ``contexts`` act as follows.
   duplicate. The insert of 10 then ends with its COUNT in place of its
   handle, which leaves on ``rel_*`` as handle 0x0000000a.
 
-The two survivors change nothing that the documents fix at the ports.
+The two survivors of ``contexts`` act as follows.
 
 * Mutant 94 removes the rewind of timer macro 1. When the scan reads an
   expired word while the expiry register still holds the expiry before it,
   the word is then read again only in the next sweep, up to 4,096 cycles
   later. The first read after the tick reaches the deadline comes within one
   sweep, so the expiry is still taken within the 8,192 cycles that the
-  Specification allows. Only a word that meets a held expiry in two sweeps
-  running would be later. The ports can make the state pipeline refuse the
-  held expiries only by holding ``dlv_ready`` until no run can be queued,
-  and the expiries of the design itself then come late as well, so no port
-  check of the present documents separates the two. The run
-  ``expiry_held``, added for the expiry bound under a held delivery stream
-  (section 12), is meant to reach this case.
+  Specification allows, and section 11.2 gives the run that catches it.
 * Mutant 107 lets ``rsp_valid`` of bank 0 follow the access stage during a
   core reset. The access stage is cleared at the first edge of the reset, so
   ``rsp_valid`` is low from the second edge on. Its only reader, the return
@@ -1026,6 +1131,49 @@ The two survivors change nothing that the documents fix at the ports.
   another history, met it 9 cycles into the walks, and the mutated model of
   107 then held ``rsp_valid`` high at the second edge and passed every
   check.
+
+11.2 Mutant 94 and the held expiries
+------------------------------------
+
+The expiries of mutant 94 differ from the design's only where the scan meets
+a full expiry register, which the ports bring about by holding
+``dlv_ready`` until the release engine is full. Two copies of the RTL were
+made by hand outside the repository, one with the rewind of macro 1 stuck at
+0 and one with the rewind of both macros stuck at 0. The bench was built
+against each with the Verilator options of the sign-off build, and every run
+of section 4 was made on each. Only ``expiry`` fails, on both copies, in the
+part of section 4.13, with the following line for macro 1 alone.
+
+.. code-block:: text
+
+   ERROR at 92889000 ps, clk cycle 103210, dlv_data: watched bearers 201 to 231 left out of the scan's order, first deliveries at 923 1577 930 1619 959 1683 996 1720 1253 1904 1289 1949 1323 2014 1358 2060
+
+The following table gives the part of section 4.13 on the design and on the
+two copies.
+
+=================================== ============ ============ ============
+Figure                              Design       Macro 1      Both macros
+=================================== ============ ============ ============
+Expiries taken during the hold      12           12           12
+Last expiry taken after the rise    2,111        2,111        2,000
+Bound N                             7,312        7,312        7,312
+Watched bearers out of scan order   none         8 of 16      8 of 16
+Run ``expiry``                      pass         fail         fail
+=================================== ============ ============ ============
+
+The bound alone does not separate the copies from the design. While the
+release engine frees the entries of its run queue one by one, the scan reads
+one word after another in the cycles that S0 leaves free. Each word that it reads while the
+register is full is lost for that sweep on the copies, so every second
+watched word waits for the next sweep, about 650 cycles later, behind the
+words after it. That sweep ends within the time that the release engine
+needs for the PDUs ahead, so the last expiry comes no later, but bearers
+203, 207, 211 and so on are delivered after the bearers that follow them.
+A word that the design's scan had read before its deadline is met as late
+in the next sweep, so the bound of the Specification has to allow a sweep
+for any word, and only the order of the scan tells the copies apart. The
+sign-off mutants check, run alone on the same draw, caught its own model of
+94 in ``expiry`` as well (section 11).
 
 12 Known weaknesses
 ====================
@@ -1045,7 +1193,9 @@ The two survivors change nothing that the documents fix at the ports.
   are on their way back to the free lists, where either outcome is correct,
   is left out.
 * The workload stores no sorted inserts, as the Specification's workload
-  assumes; the insert rate under load is covered only by the run ``order``.
+  assumes. Inserts under load are covered by the shuffled workload of
+  section 4.12, into lists of at most five PDUs only, and long inserts by the
+  directed fills of the run ``order``.
 * Timer deadlines are bounded by a window of about one tick, so an expiry that
   comes within one tick too early or too late is not seen, and a tick period
   a few cycles off (a prescaler that counts 4,097) passes.
@@ -1076,10 +1226,6 @@ The two survivors change nothing that the documents fix at the ports.
 * Mutant 108 is caught only because the burst of duplicates comes just
   before the burst of re-marks in ``contexts``, so that the flag left set
   meets the next job of the same context.
-* The Specification bounds an expiry at 8,192 cycles and does not exempt a
-  held delivery stream, while an expiry must wait for room for its release
-  run. No run holds ``dlv_ready`` long enough to meet that case, so the
-  bound under a held stream is neither checked nor settled in the documents.
 * The workload on free-list nodes runs once, after a single fill and drain
   of the pool, which leaves the eight lists about evenly filled. A pool
   whose lists are uneven, where the order of the pops would matter most, is
@@ -1092,6 +1238,22 @@ The two survivors change nothing that the documents fix at the ports.
   inserts, so whether a given bank has a response in flight at the reset
   depends on the timing of the present design. At present no reset of
   ``core_reset`` meets bank 0 with a response in flight.
+* The bound on expiries behind a held stream is run with the delivery stream
+  held only. A held update stream stops the runs in the same way, at their
+  release-done, and is not run, nor is a held release stream with flush runs
+  in the release engine.
+* The term of 3 cycles for each waiting PDU in that bound rests on the
+  release engine's measured rate of about one PDU in 2.5 cycles, not on a
+  proof, and the run of the list meets it with 1,072 PDUs only. The full pool
+  is met only by the run of section 4.13 with ``+held_fillers=64
+  +held_fill=63``, which fails the liveness check.
+* The liveness limit of section 3 is the bench's own, and the documents give
+  no bound on how long ``in_ready`` may stay low. Behind the expiries of a
+  full pool it stays low for 8,661 cycles after ``dlv_ready`` rises, since
+  every new PDU reserves an entry of the run queue.
+* The scan order of the waiting expiries is checked on the 16 consecutive
+  words of macro 1 only, and the check lets a bearer come after three that
+  follow it. The expiries of macro 0 are held to the bound alone.
 * COUNTs within 2\ :sup:`17` of 2\ :sup:`32` are not used, since the
   behaviour there is not specified.
 * The SR-2 check has not been seen to fail, since no design without
