@@ -9,6 +9,12 @@ pdcp_rx_reorder,bench_gap_fill_accepted_per_kcycle,950
 pdcp_rx_reorder,bench_gap_fill_delivered_per_kcycle,950
 pdcp_rx_reorder,bench_max_remark_reads,0
 pdcp_rx_reorder,bench_max_search_reads,0
+pdcp_rx_reorder,bench_recycled_accepted_per_kcycle,917
+pdcp_rx_reorder,bench_recycled_delivered_per_kcycle,880
+pdcp_rx_reorder,bench_shuffled_accepted_per_kcycle,851
+pdcp_rx_reorder,bench_shuffled_delivered_per_kcycle,815
+pdcp_rx_reorder,bench_shuffled_max_remark_reads,0
+pdcp_rx_reorder,bench_shuffled_max_search_reads,4
 pdcp_rx_reorder,cell_area_um2,17078.5
 pdcp_rx_reorder,core_area_um2,64829.4
 pdcp_rx_reorder,die_area_um2,67079.2

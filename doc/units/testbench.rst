@@ -418,6 +418,14 @@ applies a core reset of minimum length, checks ``STATUS`` and the reset value
 of ``DURATION_5``, repeats the traffic, applies a ring reset and reads the
 counters.
 
+The sign-off gatesim check makes every run of this section on the
+synthesized and on the final netlist as well, ``test_mode`` among them. In
+sign-off runs S6 and S7 the run passed on both netlists from every initial
+state the check applies, with 2,099 rising edges of ``scan_clk`` and none of
+``clk`` or ``ring_clk``, as the check's clock lines report. The synthesized
+netlist has no scan chains, so the scan shift of section 8 runs on the final
+netlist alone.
+
 4.9 Walker contexts
 -------------------
 
@@ -797,22 +805,24 @@ scan-shift-fails     the check on the two broken copies of section 8.4
 8.6 Results
 -----------
 
-The following table gives the results on the routed netlist with 19,164 scan
-flops, in 2,652 cycles. Every chain passes. The repair left buffers and an
-even number of inverters on every chain, so a chain inverts where its number
-of flops is odd.
+The following table gives the results on the routed netlist of layout run
+14, from the scan shift that ``make signoff`` ran after sign-off run S7, with
+19,164 scan flops, in 2,652 cycles. Every chain passes. The buffers include
+the scan buffer of every flop and the hold buffers of the ECO stage. The
+repair left an even number of inverters on every chain, so a chain inverts
+where its number of flops is odd.
 
 ====== ====== ======== ========== ============== ======== ======
 Chain  Flops  Buffers  Inverters  Polarity       Checked  Result
 ====== ====== ======== ========== ============== ======== ======
-0      2,396  222      6          non-inverting  256      pass
-1      2,396  209      30         non-inverting  256      pass
-2      2,396  216      20         non-inverting  256      pass
-3      2,396  243      40         non-inverting  256      pass
-4      2,395  290      34         inverting      257      pass
-5      2,395  363      26         inverting      257      pass
-6      2,395  317      30         inverting      257      pass
-7      2,395  251      8          inverting      257      pass
+0      2,396  2,812    156        non-inverting  256      pass
+1      2,396  2,968    108        non-inverting  256      pass
+2      2,396  2,886    42         non-inverting  256      pass
+3      2,396  2,933    100        non-inverting  256      pass
+4      2,395  2,838    62         inverting      257      pass
+5      2,395  2,720    130        inverting      257      pass
+6      2,395  2,712    126        inverting      257      pass
+7      2,395  2,711    172        inverting      257      pass
 ====== ====== ======== ========== ============== ======== ======
 
 ``make scan-shift`` takes about 5 s wall, of which the simulation takes 2.5 s
@@ -820,12 +830,13 @@ on 4 threads, and ``make scan-shift-fails`` about 10 s. Icarus Verilog gives
 the same result for every chain on the same file list, with the specify
 blocks left out, in 12 minutes.
 
-On the copy with swapped scan inputs the trace stops with the following
-lines.
+On layout run 14 the copy with swapped scan inputs stops the trace with the
+following lines.
 
 .. code-block:: text
 
-   scan shift: 939 scan flops on no chain, \g_bank[0].u_bank.access_master[0]$_DFF_P_ among them
+   scan shift: chain 3 reaches scan_in[4]
+   scan shift: chain 4 reaches scan_in[3]
    scan shift: the chains do not trace
    SCAN SHIFT FAIL
 
@@ -834,8 +845,8 @@ fails, while the other seven chains pass.
 
 .. code-block:: text
 
-   5        2395      363         26  inverting           257  FAIL, 257 wrong, first at cycle 2395, expected 1, got x
-   SCAN SHIFT FAIL: 8 chains, 19,164 flops, 7 s
+   5        2395     2720        130  inverting           257  FAIL, 257 wrong, first at cycle 2395, expected 1, got x
+   SCAN SHIFT FAIL: 8 chains, 19,164 flops, 5 s
 
 9 Make targets
 ==============
@@ -1026,19 +1037,21 @@ two later states of the bench, each on the same draw: commit 0f38c72
 (``--only design,mutants``), with the runs of sections 4.9 to 4.11, and
 commit eb7eed6 (``--only mutants``), with the held expiries of section 4.13
 but not the tests of sections 4.10 and 4.11. Sign-off run S7 ran the check
-on the bench with both.
+on the bench with both, on the same draw.
 
 ====================== ============= ============= ============= ============= =============
-Draw                   First run     After         S6            0f38c72       eb7eed6
-====================== ============= ============= ============= ============= =============
-all modules, 30        21 caught     27 caught     27 caught     27 caught     27 caught
-control logic, 20      15 caught     15 caught     17 caught     18 caught     18 caught
-====================== ============= ============= ============= ============= =============
+Draw                   First run     After         S6            0f38c72       eb7eed6       S7
+====================== ============= ============= ============= ============= ============= =============
+all modules, 30        21 caught     27 caught     27 caught     27 caught     27 caught     27 caught
+control logic, 20      15 caught     15 caught     17 caught     18 caught     18 caught     19 caught
+====================== ============= ============= ============= ============= ============= =============
 
 The check of commit 0f38c72 took 488 s with four jobs and caught mutant 101
 with ``contexts``. The check of commit eb7eed6 took 491 s and caught 94 in
 ``expiry``. Mutants 6, 12 and 14 of the first draw and 107 of the control
 draw survive both, for the reasons given above and in section 11.1.
+Sign-off run S7 (commit d8c408c), the first with every test of section 4,
+caught both 94 and 101, and 6, 12, 14 and 107 survive.
 
 11.1 Survivors of the control draw
 ----------------------------------
