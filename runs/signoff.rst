@@ -23,6 +23,7 @@ S3    5462eeb   run 11       +11.7 ps   +3.2 ps    FAIL: crossings (entry mended
 S4    b8e5caf   run 13       +5.2 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S5    e1c98da   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S6    1a48b92   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
+S7    d8c408c   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -189,3 +190,48 @@ layout figures equal S5's. The project's own checks after it passed again
 (SLVT 8.7% of 123,376 cells). The lines are kept in
 ``runs/excerpts/signoff_s6.txt``.
 
+
+8. Run S7
+=========
+
+S7 is the run of the frozen design with every test of the testbench chapter
+in place: the shuffled workload and the held expiries, the recycled-pool
+workload, the held writes and the resets during walks, each added to an
+existing run, since the bench takes twelve runs at most. The sign-off
+configuration gives the scan ports, resets and test pins their own port
+entries, and the limits carry the outline goal. The whole run took 31
+minutes from a clean worktree of commit d8c408c with ``--record``::
+
+    PASS  bench        17 of 17 items passed, 90 s
+    PASS  gatesim      24 of 24 items passed, 1099 s
+    PASS  mutants      2 of 2 items passed, 1285 s
+            note: survivor 107 (control): rtl/node_bank.sv:131: ...
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+The following table gives what changed against S6. The layout figures
+(slack, power, drop, area) equal S6's, because the layout is that of run 14.
+
+=========================== ================ ================
+Figure                      S6               S7
+=========================== ================ ================
+Goals                       2 of 2           3 of 3 (die area 67,079 um2,
+                                             at most 67,080)
+Mutants, all modules        27 of 30         27 of 30
+Mutants, control            17 of 20         19 of 20
+Survivors                   6, 12, 14, 94,   6, 12, 14, 107
+                            101, 107
+Shuffled workload           not run          851 accepted, 815 delivered
+Recycled-pool workload      not run          917 accepted, 880 delivered
+RTL simulation              9.6 s            10.8 s
+=========================== ================ ================
+
+The held expiries of ``expiry`` caught mutant 94 and the longer last segment
+of ``contexts`` caught 101. The four survivors have the arguments of the
+testbench chapter, section 11. The gate-level check ran the ``test_mode`` run
+on both netlists with only ``scan_clk`` running (2,099 edges). ``--record``
+wrote 29 figures to ``runs/signoff.csv``. The project's own checks after it
+passed, the clock gating share (90.4% of 19,168 flops behind 415 gates) and
+the cell classes among them. The lines are kept in
+``runs/excerpts/signoff_s7.txt``.

@@ -14,7 +14,7 @@ macros and about 80,000 cells.
 
 ![Routed layout, registers coloured by unit](runs/final.png)
 
-The picture is the routed layout of layout run 14, which sign-off run S6
+The picture is the routed layout of layout run 14, which sign-off run S7
 passed: the banks form a U around the walkers, with the bearer-state and
 timer macros in the south-west beside the ingress pins. The global routing
 congestion of its clock tree stage is in runs/congestion.png
@@ -22,58 +22,59 @@ congestion of its clock tree stage is in runs/congestion.png
 
 ## Status
 
-Sign-off run S6 (commit 1a48b92, layout run 14) ended **SIGNOFF PASS**: 28
+Sign-off run S7 (commit d8c408c, layout run 14) ended **SIGNOFF PASS**: 28
 checks passed and six had nothing to judge (frozen, antenna, rebuilt, levels,
 faults, record), each with its reason in the report. The pending list
-(signoff/pending) is empty. The sign-off runs are recorded in runs/signoff.rst
-and the layout runs in runs/layout.rst, with excerpts of the reports in
-runs/excerpts/.
+(signoff/pending) is empty. The RTL is frozen at commit 5462eeb
+(`NUM_WALKERS` = 7, 80,129 synthesized cells) and is unchanged since, with
+the outline of layout run 11, which layout run 14 keeps: die 305.586 x
+219.510 um, core 301.266 x 215.190 um. The sign-off runs are recorded in
+runs/signoff.rst and the layout runs in runs/layout.rst, with excerpts of
+the reports in runs/excerpts/.
 
 The following table gives each target of the specification against the
 measured result. The last column says whether the target is met on that run.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.900 ns, slack >= 0 | +0.0097 ns worst setup, all modes and corners | S6 slack | met |
-| hold at FF | slack >= 0 | +0.0159 ns worst hold | S6 slack | met |
-| ring clock, scan shift | 5.000 ns, 10.000 ns | timed in func and shift, no miss | S6 slack, sdc | met |
-| port budgets | in 360 ps, dlv/upd 405 ps, rel 495 ps, ring 2.5 ns | constraints as specified; every port path met | S6 sdc, slack | met |
-| cells | about 80,000 (NUM_WALKERS 3 to 10) | 80,129 synthesized at NUM_WALKERS = 7 | S6 size | met |
-| outline | near 1.4:1, long edge south | die 305.586 x 219.510 um (1.39:1) | layout run 14 | met |
-| starting utilization | 58% | 57.98% at the floorplan; 64.63% placed | check-floorplan, run 14 | met |
-| macro halos | 2 um | 2 um, no cell inside | check-floorplan, run 14 | met |
-| routing layers | signals M1 to M7 | no signal above M7 | S6 routing | met |
-| static IR drop | 3% per rail | VSS 1.72%, VDD 1.48% | ir on run 12; S4, S5 and S6 ir pass | met |
-| SLVT share | at most 28% of cells | 8.7% (10,781 of 123,376 cells) | slvt-share, run 14 | met |
-| scan | eight chains, full scan | 8 chains of 2,395 or 2,396 flops, every chain shifts | scan-shift, run 14 | met |
-| clock gating | throughout | 90.4% of 19,168 flops behind 415 gates | clock-gating, run 14 | met |
-| bank access | at most 6 cycles at every bank | 4 cycles at all 8 banks | tb-xbar, S6 call | met |
-| throughput, workload | 800 accepted and 800 delivered per 1,000 cycles | 916 and 888 | S6 goals (workload run) | met |
-| clock skew, insertion | reported | core tree 403.0 to 430.6 ps, skew 27.6 ps at SS (tree builder, runs 13 and 14); sign-off clocks check passes | S6 clocks | met |
-| DRC, LVS | no marker beyond a stock block's | pass | S6 drc, lvs | met |
-| equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S6 equiv, rtl; equiv-final | met |
-| gate-level runs | every run on both netlists | 24 of 24 (12 runs) | S6 gatesim | met |
-| coverage | 90% lines and branches | pass | S6 coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 over all modules, 17 of 20 in control | S6 mutants | met |
-| four-state reset run | no control output unknown | pass | tb-xcheck, S6 call | met |
-| hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC | built from the routed layout, one session a corner; read back and timed | make views, run 14 | met |
+| core clock, setup at SS with 5% OCV | 0.900 ns, slack >= 0 | +0.0097 ns worst setup, all modes and corners | S7 slack | met |
+| hold at FF | slack >= 0 | +0.0159 ns worst hold | S7 slack | met |
+| ring clock, scan shift | 5.000 ns, 10.000 ns | timed in func and shift, no miss | S7 slack, sdc | met |
+| port budgets | in 360 ps, dlv/upd 405 ps, rel 495 ps, ring 2.5 ns, scan 4 ns in shift | constraints and sign-off configuration state the same budgets; every port path met | S7 sdc, slack | met |
+| cells | about 80,000 (NUM_WALKERS 3 to 10) | 80,129 synthesized at NUM_WALKERS = 7 | S7 size | met |
+| outline | near 1.4:1, long edge south; die area at most 67,080 um2 | die 305.586 x 219.510 um (1.39:1), 67,079 um2 | S7 goals, layout run 14 | met |
+| starting utilization | 58% | 57.98% at the floorplan; 64.63% placed | check-floorplan, S7 call | met |
+| macro halos | 2 um | 2 um, no cell inside | check-floorplan, S7 call | met |
+| routing layers | signals M1 to M7 | no signal above M7 | S7 routing | met |
+| static IR drop | 3% per rail | 1.72% worst rail (VSS); VDD 1.48% in the drop analysis of layout run 12, same grid | S7 ir; run 12 | met |
+| SLVT share | at most 28% of cells | 8.7% (10,781 of 123,376 cells) | slvt-share, S7 call | met |
+| scan | eight chains, full scan | 8 chains of 2,395 or 2,396 flops, every chain shifts | scan-shift, S7 call | met |
+| clock gating | throughout | 90.4% of 19,168 flops behind 415 gates (check bar 85%) | clock-gating, S7 call | met |
+| bank access | at most 6 cycles at every bank | 4 cycles at all 8 banks | tb-xbar, S7 call | met |
+| throughput, workload | 800 accepted and 800 delivered per 1,000 cycles | 916 and 888 | S7 goals (workload run) | met |
+| throughput, shuffled workload | 800 and 800 (same workload, early groups in random order) | 851 and 815, MAX_SEARCH_READS 4 | S7 bench (order run) | met |
+| throughput, recycled pool | 800 and 800 on free-list nodes | 917 and 880 | S7 bench (discard run) | met |
+| expiry behind a held delivery stream | within 4,096 + 3P cycles of dlv_ready rising | last expiry 2,111 cycles after the rise, bound 7,312 | S7 bench (expiry run) | met |
+| clock skew, insertion | reported | skew 68.1 ps, mean arrival at port registers 399.4 ps (clk, SS); integration notes, section Clocks | S7 clocks | met |
+| DRC, LVS | no marker beyond a stock block's | pass; 137 of 682 windows a run, 452 of 682 (66.3%) read by the whole run and 14 further seeds | S7 drc, lvs; drc-seeds | met on the windows read |
+| equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S7 equiv, rtl; equiv-final | met |
+| gate-level runs | every run on both netlists | 24 of 24 (12 runs, test_mode among them) | S7 gatesim | met |
+| coverage | 90% lines and branches | 99.8% lines, 99.1% branches | S7 coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 over all modules, 19 of 20 in control | S7 mutants | met |
+| four-state reset run | no control output unknown | pass | tb-xcheck, S7 call | met |
+| hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC | built from layout run 14, one session a corner; SDC with numeric port delays for each corner; read back on their own | make views, run 14 | met |
 
-Figures named S6 come from sign-off run S6 of commit 1a48b92 on layout run 14
-(runs/signoff.rst); "S6 call" marks the project's own checks that `make
-signoff` ran after it. S4 (commit b8e5caf, layout run 13) and S5 (commit
-e1c98da, layout run 14) passed as well. The drop figures come from the
-sign-off ir check on layout run 12, whose grid and power are those of runs 13
-and 14 (runs/layout.rst, section 7); the whole runs give the rails their pass
-only. The tool-reported tree figures are from the clock tree stage, which
-runs 13 and 14 share. The RTL of commit 5462eeb is proposed as RTL freeze and
-is unchanged since, with the outline of layout run 11, which runs 13 and 14
-keep: die 305.586 x 219.510 um, core 301.266 x 215.190 um.
+Figures named S7 come from sign-off run S7 of commit d8c408c on layout run 14
+(runs/signoff.rst); "S7 call" marks the project's own checks that `make
+signoff` ran after it. The drop figure of VDD comes from the sign-off ir
+check on layout run 12, whose grid and power are those of run 14
+(runs/layout.rst, section 7); a whole run gives the worst rail only.
 
 The final layout of layout run 14 holds 123,376 standard cells without taps,
 fill and decap (17,079 um2) where synthesis gave 80,129. The following table
 gives where they come from. The whole table by class, with taps, fill and
-macros, is in the Specification, chapter Floorplan, power grid, scan and
-clock tree, section 12, generated by `make cell-classes`.
+macros, is in the floorplan chapter (doc/units/floorplan.rst, section 12),
+generated by `make cell-classes`.
 
 | class | cells | made by |
 |---|---|---|
@@ -84,13 +85,38 @@ clock tree, section 12, generated by `make cell-classes`.
 | clock tree buffers and clock select buffers | 2,469 | clock tree |
 | tie cells and port buffers | 959 | placement |
 
-Known weaknesses: in the mutants check of commit 0f38c72, three mutants
-survive over all modules (6, 12, 14) and two in the control draw (94, 107),
-none with an effect at the ports that the documents bound (testbench
-chapter); the scan_clk and test_mode runs are RTL only; the
-expiry bound under a held delivery stream is unchecked; the sign-off DRC
-deck ran on 137 of the die's 682 windows, as its note says; the macros have
-typical timing views only.
+### Known weaknesses
+
+The following are open, each with its figure. None is a sign-off miss.
+
+- Mutants 6, 12 and 14 (all modules) and 107 (control) survive S7. None has
+  an effect at the ports that the documents bound; the arguments are in the
+  testbench chapter, section 11. No reset of `core_reset` meets bank 0 with a
+  response in flight at the present timing, which 107 would need.
+- The sign-off DRC deck reads 137 of the die's 682 windows a run, as its
+  note says. The whole run and 14 further seeds, each of them passing, read
+  452 of the 682 windows (66.3%), and each further seed now adds fewer than
+  ten (runs/signoff.rst, section 9). Most windows left unread lie over the
+  macros.
+- The macros have typical timing views only, which serve every corner with a
+  10% derate.
+- Capture mode (test_mode = 1, scan_en = 0) is simulated by the test_mode run
+  on the RTL and both netlists, but is not timed.
+- The expiry bound behind a held stream is run with the delivery stream held
+  only. Behind the expiries of a full pool in_ready stays low for 8,661
+  cycles after dlv_ready rises, which no document bounds; that case fails the
+  testbench's own liveness check and is not in the run list. The 3 cycles a
+  PDU of the bound rest on a measured rate, not a proof.
+- Synthesis gates no register whose always block resets on rst_n, so 962
+  flops with an enable and a reset stay on the free-running clock
+  (floorplan chapter, section 9).
+- The hand-off SDC give the output paths 9.9 to 21.3 ps less slack than the
+  block's own constraints, because a number cannot carry the timer's
+  reconvergence credit, and its read-back check parses the files without
+  timing them (integration notes, section Views).
+- The macro clock arrivals of the floorplan chapter were measured on an
+  earlier layout only.
+- The testbench's further weaknesses are listed in its chapter, section 12.
 
 ## Building
 
