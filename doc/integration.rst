@@ -14,8 +14,8 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database. The views of this release are built from
-layout run 14, which sign-off run S6 passed.
+those of the best routed database. The views of release 1.0 are built from
+layout run 14, which sign-off run S7 passed.
 
 1. Views
 ========
@@ -396,5 +396,35 @@ Limits
 The block's targets stand in ``pdcp_rx_reorder.limits.toml``, which is handed
 over with the views. It holds the clock periods and uncertainties, the port
 budgets, the drop limit, the top routing layer, the macro power figures, the
-planned cell count and the throughput goals, by the names given in section
+planned cell count, the throughput goals and the outline fixed at RTL
+freeze (die area at most 67,080 um2), by the names given in section
 Sign-off and verification of the Specification.
+
+=================
+Known weaknesses
+=================
+
+The following points are open at this release. None is a sign-off miss, and
+each is given with its figure in the README and in the chapter named.
+
+* The macros have typical timing views only. The block's constraints give
+  them a derate of 10% early and late in place of 5%, and the Liberty views
+  of the block carry that margin in their setup, hold and clock-to-output
+  figures at every corner. The figures at SS and FF are therefore only as
+  good as that derate.
+* Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is simulated on the RTL
+  and both netlists but not timed. Only shift mode is timed in test.
+* The hand-off constraints give the output paths 9.9 to 21.3 ps less slack
+  than the block's own constraints (section Views), which is on the safe
+  side at the chip.
+* The sign-off DRC deck reads a sample of the die's 10 um windows in each
+  run. The whole run and further seeds have read 452 of the 682 windows,
+  and every run passed (sign-off run record, section 9).
+* Synthesis gates no register whose always block resets on ``rst_n``, so
+  962 flops with an enable stay on the free-running clock (floorplan
+  chapter, section 9). This costs clock power only.
+* After the delivery stream has been held, ``in_ready`` stays low while the
+  waiting expiries are taken. With the whole pool stored, the testbench
+  measured 8,661 cycles after ``dlv_ready`` rose (testbench chapter, section
+  4.13), and no document bounds that stall.
+
