@@ -34,7 +34,7 @@ TB_ARGS_contexts      := +test=contexts +seed=12
 
 TB_DESIGN_FILES = rtl/pdcp_pkg.sv $(filter-out rtl/pdcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                   $(sort $(wildcard macros/*.sv)) $(sort $(wildcard tb/cells/*.v))
-TB_BENCH_FILES  = $(shell cat tb/bench.f)
+TB_BENCH_FILES  = $(shell grep -v '^//' tb/bench.f)
 
 TB_VERILATOR = verilator --binary --timing --x-initial unique --x-assign unique \
                -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -j 4 \

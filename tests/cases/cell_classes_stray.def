@@ -1,5 +1,5 @@
 # ==============================================================================
-# cell_classes_stray.def : layout with a buffer of no class, for the class check
+# cell_classes_stray.def : class check layout with a buffer of no class
 # ==============================================================================
 
 VERSION 5.8 ;

@@ -1,5 +1,5 @@
 // =============================================================================
-// clock_ungated.v : netlist whose flops are all ungated, for the gating check
+// clock_ungated.v : netlist with every flop ungated, for the gating check
 // =============================================================================
 
 module clock_ungated (clk, scan_clk, test_mode, scan_en, d, q);

@@ -1,5 +1,5 @@
 // =============================================================================
-// slvt_heavy.v : netlist with too many SLVT cells, for the share check
+// slvt_heavy.v : netlist over the SLVT limit, for the share check
 // =============================================================================
 
 module slvt_heavy (input a, output y);
