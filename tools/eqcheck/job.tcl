@@ -1,5 +1,5 @@
 # =============================================================================
-# job.tcl : writes the eqcheck job for a netlist against the RTL
+# job.tcl : eqcheck job for a netlist against the RTL
 # =============================================================================
 
 # Usage: tclsh job.tcl FOLDER TOP LIBRARIES.txt THREADS ?NETLIST? ?HELD? ?IGNORED?
