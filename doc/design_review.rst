@@ -12,9 +12,8 @@ Findings
 
 The plan was reviewed twice before design work, each time by working concrete
 cases through it, and the specification was checked the same way while it was
-written. Each finding below gives the case that fails, its severity, the fix
-that the specification adopts, and the testbench run or layout run that covers
-it.
+written. A finding is a case that fails, and its fix is the one that the
+specification adopts.
 
 1. First review
 ===============

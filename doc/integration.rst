@@ -70,10 +70,10 @@ block.
 3. Timing views
 ===============
 
-The Liberty files are written at the corners of the following table, each
-from the ASAP7 libraries of its corner (LVT and SLVT). The three macros have
-a typical view only, which serves every corner with the macro derates of the
-functional constraints.
+The three macros have a typical view only, which serves every corner with
+the macro derates of the functional constraints. The Liberty files are written
+at the corners of the following table, each from the ASAP7 libraries of its
+corner (LVT and SLVT).
 
 ====== ============================ ======== ============
 Corner File                         Supply   Temperature
@@ -164,8 +164,9 @@ worst output setup slack 46.7 ps (func at SS).
 =========
 
 After writing the views, ``make views`` hashes its inputs again and reads the
-views in fresh OpenROAD sessions. It fails unless every check of the
-following table holds, and writes the figures to ``views/run/check.rpt``.
+views in fresh OpenROAD sessions. It writes the figures to
+``views/run/check.rpt`` and fails unless every check of the following table
+holds.
 
 ============================ ==================================================
 Check                        Rule
@@ -237,8 +238,8 @@ of these wires.
 2. Other edges
 ==============
 
-The following table gives the other pins. West and east pins are on M4,
-between 2 and 26 um above the die's south edge, below the bank columns.
+West and east pins are on M4, between 2 and 26 um above the die's south edge,
+below the bank columns. The following table gives the pins of the other edges.
 
 =========== ==================================================================
 Edge        Pins
@@ -257,7 +258,7 @@ Clocks and resets
 1. Clocks
 =========
 
-The chip must provide the following clocks. They are asynchronous to one
+The chip must provide the following clocks, which are asynchronous to one
 another.
 
 ============ ========== ===============================================
@@ -270,10 +271,10 @@ Clock        Period     Use
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so the chip's tree must align the packet engine's port registers
-with that arrival. The following table gives the mean arrival of each clock
-at the registers on its port paths, measured from the clock pin, in each mode
-and corner of the release sign-off run (section Release of the README). The
-Liberty views carry the same latency in their arcs.
+with that arrival, and the Liberty views carry the same latency in their
+arcs. The following table gives the mean arrival of each clock at the
+registers on its port paths, measured from the clock pin, in each mode and
+corner of the release sign-off run (section Status of the README).
 
 ============ ====== ======== ======== ========
 Clock        Mode   SS (ps)  TT (ps)  FF (ps)
@@ -326,18 +327,18 @@ Scan
 1. Modes
 ========
 
-The following table gives the test pins in each mode. ``test_mode`` and
-``scan_en`` must change only while both resets are asserted.
+``test_mode`` and ``scan_en`` must change only while both resets are
+asserted. The following table gives the test pins in each mode.
 
 =========== ============= =========== ===================================================
 Mode        ``test_mode`` ``scan_en`` Clocks and timing
 =========== ============= =========== ===================================================
-Functional  0             0           ``clk`` and ``ring_clk``; timed (``func.sdc``)
+Functional  0             0           ``clk`` and ``ring_clk``, timed with ``func.sdc``
 Shift       1             1           ``scan_clk`` at 100 MHz to both domains, reset
-                                      synchronizers bypassed, macros disabled; timed
-                                      (``shift.sdc``)
+                                      synchronizers bypassed, macros disabled, timed
+                                      with ``shift.sdc``
 Capture     1             0           ``scan_clk`` to both domains with the functional
-                                      logic; simulated, not timed
+                                      logic, simulated but not timed
 =========== ============= =========== ===================================================
 
 Capture is simulated by the bench run ``test_mode`` on the RTL and on both
@@ -381,13 +382,13 @@ The chip's grid must land on them across the whole outline. Signals of the
 block use M1 to M7 only, and the chip must not route signals over the block
 on M8 or M9 where they would cut those straps.
 
-The block's static drop is held within 3% of the supply on each rail,
-measured from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``,
-3.0 mW for each ``fakeregfile_128x64`` and 1.2 mW for each
-``fakeram7_256x32`` (106.4 mW of macros for each instance). The release sign-off run read a
-worst drop of 1.72% (VSS), and the drop analysis of the same grid read 1.48%
-on VDD. The chip's grid above those pins adds its own drop, so the chip's
-budget for the rails must leave the block its 3%.
+The block's static drop is held within 3% of the supply on each rail, measured
+from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``, 3.0 mW
+for each ``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_256x32`` (106.4
+mW of macros for each instance). The release sign-off run read a worst drop of
+1.72% (VSS), and the drop analysis of the same grid read 1.48% on VDD. The
+chip's grid above those pins adds its own drop, so the chip's budget for the
+rails must leave the block its 3%.
 
 ======
 Limits
@@ -415,7 +416,7 @@ each is given with its figure in the README and in the chapter named.
 * Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is simulated on the RTL
   and both netlists but not timed. Only shift mode is timed in test.
 * The hand-off constraints give the output paths 9.9 to 21.3 ps less slack
-  than the block's own constraints (section Views), which is on the safe
+  than the block's own constraints (section Constraints), which is on the safe
   side at the chip.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. The whole run and further seeds have read 452 of the 682 windows,

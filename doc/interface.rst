@@ -12,9 +12,9 @@ Ports
 
 The block ``pdcp_rx_reorder`` has four descriptor streams on ``clk``, the
 register ring on ``ring_clk`` and the test ports. Every port is a scalar or a
-packed vector. The following table lists them. A reset value applies from the
-assertion of the port's reset until the end of the reset, and for the core
-outputs until the end of the init sequence.
+packed vector. A reset value applies from the assertion of the port's reset
+until the end of the reset, and for the core outputs until the end of the init
+sequence. The following table lists the ports.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,8 @@ t-Reordering. The following observable facts complete those rules.
 * The timer of a bearer starts at the tick when the operation that starts it
   passes the pipeline. With every ready high that is within 1,024 cycles of
   the acceptance of the PDU that caused it, including the run that the PDU
-  may start. The expiry is taken no earlier than the tick at which
-  the deadline is reached and within 8,192 ``clk`` cycles after it, unless the
+  may start. The expiry is taken no earlier than the tick at which the
+  deadline is reached and within 8,192 ``clk`` cycles after it, unless the
   bearer is busy then, in which case it is taken on a later sweep, or unless
   the delivery stream is held, as the next item gives.
 * While ``dlv_ready`` is low, expiries are taken until 12 runs wait in the
@@ -285,8 +285,8 @@ run in flight, and RX_DELIV does not yet include the run's deliveries.
 2. Register map
 ===============
 
-The following table gives the registers. Counters count from 0 after a core
-reset and wrap at 2\ :sup:`32`. Every register resets with ``rst_n`` only.
+Counters count from 0 after a core reset and wrap at 2\ :sup:`32`. Every
+register resets with ``rst_n`` only. The following table gives the registers.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +448,8 @@ run of consecutive valid bytes, and frames are separated by at least one idle
 cycle. Only one frame is on the ring at a time, because the controller sends
 the next request only after the response to the previous one has come back.
 
-The following table gives a request frame. A read has bytes 0 to 3 and a write
-bytes 0 to 7.
+A read request has bytes 0 to 3 and a write bytes 0 to 7. The following table
+gives a request frame.
 
 ======= ===================================================================
 Byte    Content
@@ -497,18 +497,18 @@ and no acknowledge pending. With the core ready and idle, the first frame
 taken is one whose first byte is sampled on the fifth rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises, or later. A frame whose first byte
 arrives before then is dropped as a whole, even where its later bytes arrive
-after, and it gets no response. A
-frame cut short by a reset is never taken for a new one.
+after, and it gets no response. A frame cut short by a reset is never taken
+for a new one.
 
 ===================
 Timing at the ports
 ===================
 
-The following table gives the external delays of the port budgets and the
-time left to the block at the slow corner after the 27 ps setup uncertainty.
-The delays count from the mean clock arrival at the block's port registers,
-which the Liberty view gives as the clock latency of each port. Minimum delays are 0 on every
-port, with a hold uncertainty of 10 ps.
+The external delays count from the mean clock arrival at the block's port
+registers, which the Liberty view gives as the clock latency of each port.
+Minimum delays are 0 on every port, with a hold uncertainty of 10 ps. The
+following table gives the external delays of the port budgets and the time
+left to the block at the slow corner after the 27 ps setup uncertainty.
 
 =========================== ============ ============= =====================
 Ports                       Clock        Maximum delay Time inside the block
@@ -535,8 +535,9 @@ block each way. ``scan_en`` and ``test_mode`` are static in each mode.
 Resets
 ======
 
-The following table gives each reset's effect at the ports and its minimum
-length. The reasons are given in section Resets of the Specification.
+The reasons for the minimum lengths are given in section Resets of the
+Specification. The following table gives each reset's effect at the ports and
+its minimum length.
 
 .. list-table::
    :header-rows: 1

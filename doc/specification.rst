@@ -143,8 +143,8 @@ Timer write queues          8 entries for each timer macro
 SRAM macros                 42
 =========================== ==========
 
-The plan split an estimate of 80,000 cells at ``NUM_WALKERS`` = 8 as the
-following table shows. The locked limits allow up to 160,000 cells.
+The locked limits allow up to 160,000 cells. The first estimate of 80,000
+cells at ``NUM_WALKERS`` = 8 was split as the following table shows.
 
 ===================================== =========
 Part                                  Cells
@@ -158,12 +158,12 @@ Total                                 80,000
 ===================================== =========
 
 The first synthesis at full size gave 75,324 cells at six walkers, 81,723 at
-seven and 87,725 at eight, macros included (chapter Constraints and
-synthesis, section 6.2). A walker with its crossbar port costs about 6,200
-cells, more than the plan's 4,500 for the walker alone, so seven walkers come
-nearest the estimate, with 28 walk contexts. ``NUM_WALKERS`` = 7 is fixed at
-RTL freeze (commit 5462eeb), whose synthesis gives 80,129 standard cells
-besides the 42 macros.
+seven and 87,725 at eight, macros included (chapter Constraints and synthesis,
+section 6.2). A walker with its crossbar port costs about 6,200 cells, more
+than the estimate's 4,500 for the walker alone, so seven walkers come nearest
+the estimate, with 28 walk contexts. ``NUM_WALKERS`` = 7 is fixed at RTL freeze
+(commit 5462eeb), whose synthesis gives 80,129 standard cells besides the 42
+macros.
 
 ========================
 Clocks, resets and modes
@@ -374,8 +374,9 @@ with ``armed`` and ``deadline`` at 0.
 4. Node words
 =============
 
-The following table gives the link word of a node. A free node uses ``next``
-and ``next_valid`` as its free-list link, and its other fields have no meaning.
+A free node uses ``next`` and ``next_valid`` as its free-list link, and its
+other fields have no meaning. The following table gives the link word of a
+node.
 
 =================== ======== ======================================================
 Field               Bits     Meaning
@@ -464,10 +465,10 @@ wrap. The packet engine re-establishes a bearer long before that.
 2. Outcome table
 ================
 
-Stage S2 classifies every PDU with the differences that S1 has formed. The
-following table gives the outcome of each case, in the order in which S2 tests
-them. Here d = c − RX_DELIV, computed in S1 over 33 bits so that its borrow
-gives c < RX_DELIV.
+Stage S2 classifies every PDU with the differences that S1 has formed, with
+d = c − RX_DELIV computed in S1 over 33 bits so that its borrow gives
+c < RX_DELIV. The following table gives the outcome of each case, in the order
+in which S2 tests them.
 
 .. list-table::
    :header-rows: 1
@@ -654,19 +655,20 @@ While ``dlv_ready`` is low, the deliveries of runs collect in the delivery
 queue (eight entries and its output register) and in the four output slots of
 the release engine, 13 descriptors in all. A run with more to deliver then
 stops in its context. An expiry still passes S0 as long as it can reserve an
-entry of the run queue, so expiries are taken as usual until the four
-contexts and the eight entries of the run queue hold 12 runs that wait. A
-hold therefore lets at least 12 expiries through, and more where short runs
-end within the 13 descriptors. The next expired word that the scan of a macro reads then stays
-in that macro's expiry register, and its scan stops. If the scan has read the
-following word in the same cycle and finds it expired too, its pointer is
-moved back to that word, so the scan passes no expired word.
+entry of the run queue, so expiries are taken as usual until the four contexts
+and the eight entries of the run queue hold 12 runs that wait. A hold therefore
+lets at least 12 expiries through, and more where short runs end within the 13
+descriptors. The next expired word that the scan of a macro reads then stays in
+that macro's expiry register, and its scan stops. If the scan has read the
+following word in the same cycle and finds it expired too, its pointer is moved
+back to that word, so the scan passes no expired word.
 
 When ``dlv_ready`` rises, each run that leaves the run queue for a context
 frees its entry, which an expiry in an expiry register takes before any new
 PDU can. The scan of each macro then goes on from the word at which it
-stopped. With every ready high from the rise on, an expiry whose deadline passed while
-the stream was held is taken within N cycles after ``dlv_ready`` rises, with
+stopped. With every ready high from the rise on, an expiry whose deadline
+passed while the stream was held is taken within N cycles after ``dlv_ready``
+rises, with
 
     N = 4,096 + 3 P
 
@@ -1036,7 +1038,7 @@ The U of banks sets a floor under the outline. The west column, the north row
 with its 12 um channel and the east column need 6 x 47.44 + 12 = 296.64 um of
 width, and the two banks of a column need 184 um of height above the south
 strip, which may narrow from 28 um to 20 um. The core is at least that wide
-and high, and the utilization falls below 58% where it must. With the plan's
+and high, and the utilization falls below 58% where it must. With the first
 estimate of 11,000 um² of cells the 58% core would be 296.51 x 211.95 um, just
 too narrow, and it clears the U only above about 11,100 um².
 
@@ -1104,9 +1106,9 @@ are ``clock_gate`` wrappers on the kit's ICG cell, one for each group of
 registers with a common enable (queue entries, walker and release contexts),
 with ``scan_en`` as test enable. On layout run 14, 90.4% of the flops sit
 behind one of the 415 gates (chapter Floorplan, power grid, scan and clock
-tree, section 9). The clock slew at every register clock pin
-must stay within 60 ps at the typical corner, and the tree is built to meet it
-at the slow corner.
+tree, section 9). The clock slew at every register clock pin must stay within
+60 ps at the typical corner, and the tree is built to meet it at the slow
+corner.
 
 ==========
 Power grid
