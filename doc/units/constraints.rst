@@ -34,9 +34,9 @@ clock of its source.
 2. Modes
 ========
 
+The reset inputs are never held by case analysis, so every mode times them.
 Each mode is set by case analysis on the two test inputs, as the following
-table shows. The reset inputs are never held by case analysis, so every mode
-times them.
+table shows.
 
 =========== ========== ========= =================================================
 Mode        test_mode  scan_en   Effect
@@ -123,9 +123,9 @@ chapter Hand-off).
 4. Derates, drive and load
 ==========================
 
-The derates of the following table apply in both modes. The three macros have
-only a typical Liberty view, which also serves the SS and FF corners, so they
-carry twice the derate of the standard cells.
+The three macros have only a typical Liberty view, which also serves the SS
+and FF corners, so they carry twice the derate of the standard cells. The
+derates of the following table apply in both modes.
 
 ====================================== =========== ===========
 Objects                                Early       Late
@@ -144,9 +144,9 @@ block edge.
 5. Exceptions
 =============
 
-Every exception of the two files is listed in the following table with its
-reason. No clock groups and no false path of a whole path are used, so every
-crossing and every asynchronous input keeps a bound.
+No clock groups and no false path of a whole path are used, so every crossing
+and every asynchronous input keeps a bound. Every exception of the two files
+is listed in the following table with its reason.
 
 ======================================== ======= ==========================================
 Exception                                Mode    Reason
@@ -187,8 +187,9 @@ Synthesis reads the RTL with ``NUM_WALKERS`` as a parameter of the top, the
 functional constraints and the SS Liberty views, and writes a flat netlist.
 ``make synth NUM_WALKERS=N`` runs it, and the equivalence check then proves
 that netlist equal to the RTL, with the macros compared at their pins.
-``tools/README.rst`` gives the make targets and the files that they write. The
-following table gives the settings of synthesis and their reasons.
+Sections 3 and 5 of the Tools document give the make targets and the files
+that they write. The following table gives the settings of synthesis and their
+reasons.
 
 ================================= ==========================================================
 Setting                           Reason
@@ -244,11 +245,10 @@ and the scan shift simulation covers ``scan_en`` high.
 6.2 Results
 -----------
 
-The first full synthesis gave the figures of the following table, with the
-clock met by the layout estimate of synthesis in every case. Cells include the
-42 macros. The SLVT share counts ``_SL`` cells against all standard cells.
-Timing through the macros rests on their typical-only view and is an
-estimate.
+Cells include the 42 macros, and the SLVT share counts ``_SL`` cells against
+all standard cells. Timing through the macros rests on their typical-only view
+and is an estimate. The first full synthesis gave the figures of the following
+table, with the clock met by the layout estimate of synthesis in every case.
 
 ============= =========== =========== ============== ===========
 NUM_WALKERS   Cells       Registers   Area (um2)     SLVT share
@@ -262,11 +262,11 @@ Each walker costs about 6,200 cells with its crossbar port, so seven walkers
 come nearest the estimate of 80,000 cells. The macros take 24,905 um2 of the
 area in every case.
 
-The synthesis of the RTL at freeze (commit 5462eeb, seven walkers), which
-layout runs 11 to 14 take, gives the figures of the following table. The
-standard cells are counted after the edit of section 6.1, which removes the
-two stand-in buffers, and without the 42 macros, as the sign-off size check
-counts them.
+Layout runs 11 to 14 take the synthesis of the RTL at freeze (commit 5462eeb,
+seven walkers). Its standard cells are counted after the edit of section 6.1,
+which removes the two stand-in buffers, and without the 42 macros, as the
+sign-off size check counts them. The following table gives the figures of
+that synthesis.
 
 =================================== ==============
 Figure                              Value

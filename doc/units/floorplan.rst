@@ -27,9 +27,9 @@ with the long edge south:
 
 W is rounded up to the site width (0.054 um) and H to the row height
 (0.270 um). The die adds a margin of 2.16 um (40 sites, 8 rows) on every
-side, which holds the pins. The following table gives the sizes for this
-netlist. The floorplan stage writes them to its log and to
-``floorplan/floorplan.rpt``, and the outline is fixed at RTL freeze.
+side, which holds the pins. The floorplan stage writes the sizes to its log
+and to ``floorplan/floorplan.rpt``, and the outline is fixed at RTL freeze.
+The following table gives the sizes for this netlist.
 
 ===================================== ====================
 Quantity                              Value
@@ -66,9 +66,9 @@ bank's arbiter and registers. Nodes 0 to 255 are in the lower macro of each
 column. With 2 um halos a bank measures 47.44 x 92.00 um (92.03 um with the
 rounding to tracks).
 
-The eight banks form a U around the centre, as the following table shows.
-Positions are the lower-left corners of the link macros, in microns from
-the die origin.
+Positions are the lower-left corners of the link macros, in microns from the
+die origin. The eight banks form a U around the centre, as the following table
+shows.
 
 ======= ================================= ==================== ==================
 Bank    Region                            Lower link macro     Upper link macro
@@ -185,18 +185,19 @@ The macros' supply stripes run east to west on M4 across each macro, every
 each strap to every stripe that it crosses. At a pitch of 4.32 um with the two
 nets 2.16 um apart, any span of 8.36 um (the narrowest macro) is crossed by at
 least one VDD and one VSS strap, and a 256x64 macro by three or four of each.
-The bearer-state regfiles have a grid of their own, because they draw the
-most current for their area: about 13 mA each over 8.36 x 33.6 um, 73 mW for
-the eight in sign-off run S3's power analysis. Their grid sets M5 straps of
-0.12 um at a pitch of 1.08 um over each of them, with vias down to every M4
-stripe and up to every M6 strap that crosses them. It has no halo, so the
-rails of the rows beside them keep the core's M5 straps (with a halo of 2 um
-the rails at its edge lost their vias). Sign-off run S3, on the first grid
-with M7 at a pitch of 10.8 um and no regfile grid, read 3.05% of drop on VSS
-at these regfiles. A drop analysis of that layout with only the grid rebuilt
-(one variant at a time, with the instance powers and supply points of a
+The bearer-state regfiles have a grid of their own, because they draw the most
+current for their area, about 13 mA each over 8.36 x 33.6 um. The eight took 73
+mW in the power analysis of sign-off run S3. Their grid sets M5 straps of 0.12
+um at a pitch of 1.08 um over each of them, with vias down to every M4 stripe
+and up to every M6 strap that crosses them. It has no halo, so the rails of the
+rows beside them keep the core's M5 straps (with a halo of 2 um the rails at
+its edge lost their vias). Sign-off run S3, on the first grid with M7 at a
+pitch of 10.8 um and no regfile grid, read 3.05% of drop on VSS at these
+regfiles. A drop analysis of that layout was then run with only the grid
+rebuilt, one variant at a time, with the instance powers and supply points of a
 later sign-off drop run of the same netlist, which read 3.01% where S3 read
-3.05%) gave the following figures. The grid takes the last.
+3.05%. The grid takes the last variant. The analysis gave the figures of the
+following table.
 
 =============================================== ============
 Grid variant on the S3 layout                   VSS drop
@@ -222,7 +223,7 @@ regfile, 1.2 mW for each timer macro, 106 mW in all) and the estimated cell
 power, 118 mW in all. Fed along the M9 pins at 0.63 V, the worst drop on
 layout run 13 is 1.00% on VDD and 1.35% on VSS, against the limit of 3% per
 rail. This is an estimate on the typical macro view and default switching
-activity, and it missed the hot spot: the sign-off analysis, on the
+activity, and it missed the hot spot. The sign-off analysis, on the
 workload's activity, gives each regfile 9.1 mW rather than 3 mW. The sign-off
 figure comes from the workload's activity on the final layout.
 
@@ -237,15 +238,16 @@ netlist has 19,164 scan flops and four kept flops.
 
 The chains are stitched after a first global placement. The flops are ordered
 along a serpentine of horizontal bands about six flop pitches high, and the
-sequence is cut into eight runs that differ by one flop at most (2,395 or
-2,396 flops), so each chain covers a compact strip of the die. Within a chain the core domain's flops come
-first and the ring domain's last, so that a chain steps between the two clock
-trees once at most, from the later tree to the earlier one, which holds
-without delay cells. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and
-the tie cell of each ``scan_out`` bit is removed. A chain never ends on the
-first stage of a synchronizer, which trades places with its predecessor. The
-scan flop has only an inverted output, so the chains invert. ``scan_en`` gets
-a buffer tree from the repair, with a fanout of 32 at most.
+sequence is cut into eight runs that differ by one flop at most (2,395 or 2,396
+flops), so each chain covers a compact strip of the die. Within a chain the
+core domain's flops come first and the ring domain's last, so that a chain
+steps between the two clock trees once at most, from the later tree to the
+earlier one, which holds without delay cells. Chain c runs from ``scan_in[c]``
+to ``scan_out[c]``, and the tie cell of each ``scan_out`` bit is removed. A
+chain never ends on the first stage of a synchronizer, which trades places with
+its predecessor. The scan flop has only an inverted output, so the chains
+invert. ``scan_en`` gets a buffer tree from the repair, with a fanout of 32 at
+most.
 
 Every scan flop drives the next scan input through a scan buffer of its own.
 The buffer taps the flop's QN net beside the functional loads and drives the
@@ -380,21 +382,21 @@ Macro clock pins behind a gate      none of 50
 =================================== ==================================
 
 Every gate drives flops and sits straight on the tree of ``clk`` or
-``ring_clk``, so the tree has one gate level. No flop is clocked
-by ``scan_clk`` alone. The scan logic adds no flop of its own: its scan
-buffers and port buffers are combinational and are counted in section 12.
+``ring_clk``, so the tree has one gate level. No flop is clocked by
+``scan_clk`` alone. The scan logic adds no flop of its own, because its scan
+buffers and port buffers are combinational. They are counted in section 12.
 
 The check passes when at least 85% of the functional flops sit behind a
 gate. Without the inferred gates the share would be 83.3%, and without the
 walker contexts' data gates 70.7%, so the loss of either fails the check.
 The ungated groups can grow by about 1,000 flops before it fails.
 
-The ungated flops are of the kinds of the following table, by the register
-form that synthesis gives each flop in its name (``$_DFF_P_``, ``$_SDFF_``,
-``$_SDFFE_``, ``$_DFFE_``). Synthesis gated no register whose always block
-resets on ``rst_n``, so a register that resets in the block of its enable
-(``if (!rst_n) ... else if (enable)``) keeps the free-running clock. A
-register that loads on every edge has no enable that a gate could take.
+Synthesis gated no register whose always block resets on ``rst_n``, so a
+register that resets in the block of its enable (``if (!rst_n) ... else if
+(enable)``) keeps the free-running clock. A register that loads on every edge
+has no enable that a gate could take. The ungated flops are of the kinds of
+the following table, by the register form that synthesis gives each flop in
+its name (``$_DFF_P_``, ``$_SDFF_``, ``$_SDFFE_``, ``$_DFFE_``).
 
 =========================== ======= ===================================================
 Register form               Flops   Register groups (largest)
@@ -427,10 +429,10 @@ global routes, and legalizes. Fill and decap cells go into every gap, in the
 flavour of the row's implant, before detailed routing, so that the router's
 wires respect them. Detailed routing stays on M2 to M7, which leaves M8 and
 M9 to the supply pins. The stage then writes the extraction as SPEF and reads
-it back, because the extraction reaches the timer only that way; before
-layout run 12 its reports kept the global routes' estimates. The following
-table gives layout run 14. Its signal wire is 1,378 mm long, 131,935 um of it
-on M7, and no signal wire lies above M7.
+it back, because the extraction reaches the timer only that way. Before
+layout run 12 its reports kept the global routes' estimates. On layout run 14
+the signal wire is 1,378 mm long, 131,935 um of it on M7, and no signal wire
+lies above M7. The following table gives the other figures of that run.
 
 ================================== ==================
 Figure                             Value
@@ -454,7 +456,7 @@ wires of every net on a new, resized or moved cell taken up, detailed route,
 fill back, and the extraction timed again. Otherwise it passes the layout on
 unchanged. The margins stand above what the flow reads, because sign-off read
 setup 3.7 ps and hold 0.4 ps lower on layout run 14. On that run the stage
-found two setup endpoints and 32 hold endpoints under the margins; the
+found two setup endpoints and 32 hold endpoints under the margins. The
 following table gives the result.
 
 ================================== ==================
@@ -482,17 +484,17 @@ eight threads.
 
 The final layout holds the synthesized cells and macros, and the cells that
 each layout stage adds. Every component of the final DEF is put in exactly one
-class by its instance name: a synthesized cell keeps the name that synthesis
+class by its instance name. A synthesized cell keeps the name that synthesis
 gave it, and each stage names its own cells (``scan_buffer_N``, ``inputN``
 and ``outputN``, ``clkbuf_*``, ``holdN``, ``rebufferN``, ``fanoutN``,
 ``load_slewN``, ``remapN``, ``TAP_*``, ``PHY_EDGE_*``, ``FILLER_*``). A tie
 cell that the placement splits off for each tied input is named after its
 load. Areas are those of the LEF views.
 
-The following table gives layout run 14 (final DEF sha256 df611aa0572c). It
-is generated by ``make cell-classes`` (``scripts/cell_classes.py``), which
-fails when an instance falls in no class or the classes do not add up to the
-DEF's component count.
+The table is generated by ``make cell-classes`` (``scripts/cell_classes.py``),
+which fails when an instance falls in no class or the classes do not add up to
+the DEF's component count. The following table gives the cells of layout run
+14 by class (final DEF sha256 df611aa0572c).
 
 .. include:: cell_classes.rst
 

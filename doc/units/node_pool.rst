@@ -125,9 +125,10 @@ An insert (RX_DELIV < c < RX_NEXT) first searches. It reads the head, then
 probes skip nodes while the probed COUNT is below c, then follows ``next``
 inside the segment S\ :sub:`j` whose skip node is the last one below c, until
 the first node above c (the successor). A node known from its probe is not read
-again. A node with COUNT c makes the walk a duplicate. The new node is then
-linked between its predecessor and successor, and the segment rules are kept
-as the following table gives. Every write but the new node's own is masked.
+again. A node with COUNT c makes the walk a duplicate. Otherwise the new
+node is linked between its predecessor and successor, and every write but the
+new node's own is masked. The segment rules are kept as the following table
+gives.
 
 =========================  ====================================================  =========
 Case                       Writes                                                Walk-done
@@ -162,16 +163,16 @@ handle, which the walker reads back from the node's descriptor word.
 An insert into a full segment S\ :sub:`j` that is not the last makes it nine
 nodes long. The re-mark moves the mark of every later segment one node towards
 the head, so S\ :sub:`j` to S\ :sub:`m-1` keep eight nodes and S\ :sub:`m`
-gains one. The walker follows ``next`` from the successor and keeps the
-pending mark P (first the skip node of S\ :sub:`j`) and the node before the
-one just read. At each skip node X it clears X's mark (mask ``1100``), writes
-the skip pointer of P to the node before X with ``seg_len_m1`` = 7, and makes
-that node the pending mark. At the last skip node the pending mark becomes
-``last_skip`` with ``last_seg_len_m1`` + 1. When the last segment was full it
-is split as in the table of section 3.3: the pending mark points to the tail,
-which becomes the last skip node. The re-mark reads at most every node from the
-successor to the last skip node, 62 at 63 stored, and the walker counts them
-apart from the search.
+gains one. The walker follows ``next`` from the successor and keeps the pending
+mark P (first the skip node of S\ :sub:`j`) and the node before the one just
+read. At each skip node X it clears X's mark (mask ``1100``), writes the skip
+pointer of P to the node before X with ``seg_len_m1`` = 7, and makes that node
+the pending mark. At the last skip node the pending mark becomes ``last_skip``
+with ``last_seg_len_m1`` + 1. When the last segment was full it is split as in
+the table of section 3.3, so the pending mark points to the tail, which becomes
+the last skip node. The re-mark reads at most every node from the successor to
+the last skip node, 62 at 63 stored, and the walker counts them apart from the
+search.
 
 3.5 Release
 -----------
@@ -207,9 +208,9 @@ duplicate or an insert before the head stops earlier.
 4.1 Ports
 ---------
 
-The following table gives the ports of ``walker #(parameter int WALKER_ID = 0)``.
-``WALKER_ID`` only names the walker in assertion messages. The node port is
-the master port of section 7.1.
+``WALKER_ID`` only names the walker in assertion messages, and the node port
+is the master port of section 7.1. The following table gives the ports of
+``walker #(parameter int WALKER_ID = 0)``.
 
 ========================  ===  =============  ===================================================
 Port                      Dir  Type           Meaning
@@ -294,9 +295,9 @@ node_rsp_*
 --------
 
 Runs leave the eight-entry queue in order, one a cycle, into the lowest idle
-context. The queue keeps ``expected`` and not ``threshold``, because both are RX_REORD
-for an expiry run, which an assertion checks. A context reads a
-node's link word and decides from it. The following table gives the take rule.
+context. The queue keeps ``expected`` and not ``threshold``, because both are
+RX_REORD for an expiry run, which an assertion checks. A context reads a node's
+link word and decides from it. The following table gives the take rule.
 
 =========  =================================================================
 Kind       Node taken when
@@ -358,7 +359,7 @@ node_rsp_*
 Nodes that were never handed out since reset are counted by one 13-bit
 counter. Node n of that count is ``{n[2:0], n[11:3]}``, so consecutive nodes
 fall in different banks. Freed nodes that do not fit in the ready queue are
-pushed onto the free list of their own bank: the allocator writes the node's
+pushed onto the free list of their own bank. The allocator writes the node's
 link word with ``next`` = the list head, and the node becomes the head. A pop
 reads the head's link word, and the node joins the ready queue when the read
 returns. A bank's list takes no push while its pop is in flight. The lists are
@@ -494,8 +495,8 @@ Frees                         A node is offered for freeing only after its last 
 No node twice                 The allocator hands out a node once until it is freed. A listed
                               node is popped by a read that follows its push write in issue
                               order, and joins the ready queue only when that read returns.
-One list operation            The node pool relies on the state pipeline's busy bit: two jobs
-                              or runs of one bearer are never in flight together.
+One list operation            The node pool relies on the state pipeline's busy bit, so two
+                              jobs or runs of one bearer are never in flight together.
 ============================  ==================================================================
 
 9. Verification
@@ -524,12 +525,12 @@ A verifier of the node pool needs the following checks and figures.
 
 The node pool was also simulated on its own, in a unit test that is not part of
 the repository's testbench, in Verilator and in four-state simulation: an
-append-only list of 64, 64 inserts in random order,
-duplicates, runs of each kind, 3,000 random operations on 64 bearers with 30%
-backpressure on every output, the pool filled to 4,096 and emptied twice, and
-3,000 more random operations with nodes from the free lists. Every check of
-section 9.1 held at 3, 4, 8 and 10 walkers, with every insert case of section
-3.3 met many times. The largest search read 16 nodes, the bound, and the largest
-re-mark 54. A separate test measured 4 cycles at every bank, macro
-and master and 6 cycles for a read behind a masked write, and the crossbar
-testbench of the repository passes on these units.
+append-only list of 64, 64 inserts in random order, duplicates, runs of each
+kind, 3,000 random operations on 64 bearers with 30% backpressure on every
+output, the pool filled to 4,096 and emptied twice, and 3,000 more random
+operations with nodes from the free lists. Every check of section 9.1 held at
+3, 4, 8 and 10 walkers, with every insert case of section 3.3 met many times.
+The largest search read 16 nodes, the bound, and the largest re-mark 54. A
+separate test measured 4 cycles at every bank, macro and master and 6 cycles
+for a read behind a masked write, and the crossbar testbench of the repository
+passes on these units.

@@ -73,9 +73,9 @@ Byte   Content
 2.2 Status codes
 ----------------
 
-Each response carries one of the following status codes. The node checks the
-frame first, the crossing then checks core-ready, and the register block
-checks the address last, so a frame has exactly one status.
+The node checks the frame first, the crossing then checks core-ready, and the
+register block checks the address last, so a frame has exactly one status.
+Each response carries one of the following status codes.
 
 ====== ============================ ==========================================================
 Code   Meaning                      Raised by
@@ -239,8 +239,8 @@ core reset or from init.
 4.2 Transfer
 ------------
 
-A transfer runs in the steps of the following table. Each ``sync_2ff`` adds two
-edges of its destination clock.
+Each ``sync_2ff`` adds two edges of its destination clock. A transfer runs in
+the steps of the following table.
 
 ==== ======= ====================================================================================
 Step Domain  Event
@@ -290,9 +290,9 @@ acknowledge is never taken for a later request.
 4.5 Reset cases
 ---------------
 
-The following table gives the outcome of a reset in each phase of a transfer.
 In every case an access runs in the core at most once, and a response is never
-given for another access than its own.
+given for another access than its own. The following table gives the outcome
+of a reset in each phase of a transfer.
 
 ========================================== ============================================================================
 Reset and phase                            Outcome
@@ -410,7 +410,8 @@ Model                      Behaviour
 -----------------
 
 The node runs on ``ring_clk``, which the top connects to ``clk``, and is
-reset by the ring domain's synchronized reset.
+reset by the ring domain's synchronized reset. The following table gives its
+ports.
 
 ==================== ==== ===== ===========================================================
 Port                 Dir  Width Description
@@ -436,6 +437,7 @@ Port                 Dir  Width Description
 ---------------------
 
 The ring-side ports run on ``ring_clk`` and the core-side ports on ``clk``.
+The following table gives the ports.
 
 ==================== ==== ===== ===========================================================
 Port                 Dir  Width Description
@@ -466,7 +468,8 @@ Port                 Dir  Width Description
 7.3 ``csr_block``
 -----------------
 
-The register block has the parameter ``NUM_WALKERS`` and runs on ``clk``.
+The register block has the parameter ``NUM_WALKERS`` and runs on ``clk``. The
+following table gives its ports.
 
 ======================== ==== ================= ==============================================
 Port                     Dir  Width             Description
@@ -487,7 +490,7 @@ Port                     Dir  Width             Description
 ``tick_prescale``        out  16                tick prescaler, at least 4096
 ``duration_table``       out  120               duration k at [15k+14:15k]
 ``tick``                 in   16                current tick
-``evt_*`` (seven)         in   1 each            one-cycle event pulses, in the counter order
+``evt_*`` (seven)        in   1 each            one-cycle event pulses, in the counter order
 ``stat_valid``           in   ``NUM_WALKERS``   one finished insert a walker
 ``stat_search_reads``    in   7 a walker        search reads, walker w at [7w+6:7w]
 ``stat_remark_reads``    in   7 a walker        re-mark reads, same layout

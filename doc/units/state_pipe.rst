@@ -40,8 +40,8 @@ so a source that waits for a slot does not hold back the sources below it.
 2.1 Stages
 ----------
 
-The following table gives the work of each stage. Stage n of an operation
-issued in cycle t is cycle t+n.
+Stage n of an operation issued in cycle t is cycle t+n. The following table
+gives the work of each stage.
 
 =====  ====================================================================
 Stage  Work
@@ -217,9 +217,8 @@ and every other S0 grant stay low until then.
 4.1 PDU outcomes
 ----------------
 
-S2 classifies a PDU with COUNT c in the order of the following table, with
-d = c less RX_DELIV as a 33-bit difference. The first row that applies
-decides.
+The first row that applies decides. S2 classifies a PDU with COUNT c in the
+order of the following table, with d = c less RX_DELIV as a 33-bit difference.
 
 ===================================  ==============================================================
 Case                                 Outcome in S3
@@ -355,11 +354,11 @@ word. The two expiry registers are offered to S0 in turn.
 
 Every port output (``in_ready``, ``dlv_*``, ``upd_*``, ``rel_*``) comes from a
 flop. A ready input drives only the output register enable, the read pointer
-and the free-space count of its queue. When an output is held, its queue
-fills and S0 stops issuing the operations that reserve it. Operations whose
-destinations still have space, such as configuration reads, go on. Once every ready
-is high the queues drain and S0 resumes. Release-done needs an update slot, so
-a held ``upd_*`` also holds runs from completing.
+and the free-space count of its queue. When an output is held, its queue fills
+and S0 stops issuing the operations that reserve it. Operations whose
+destinations still have space, such as configuration reads, go on. Once every
+ready is high the queues drain and S0 resumes. Release-done needs an update
+slot, so a held ``upd_*`` also holds runs from completing.
 
 8. Internal interfaces
 ======================
@@ -369,7 +368,8 @@ a held ``upd_*`` also holds runs from completing.
 
 The ingress buffer holds an input register and a two-entry FIFO whose head
 is the S0 source. ``in_ready`` is asserted while fewer than three
-descriptors would be held in the next cycle.
+descriptors would be held in the next cycle. The following table gives its
+internal ports.
 
 ======================  ===  =====================================================
 Port                    Dir  Function
@@ -408,9 +408,9 @@ Port                      Dir  Function
 8.3 Port queues
 ---------------
 
-The three port queues share the following pipeline interface. The delivery
-and release queues also have ``push_valid``, ``push_data`` (``push_handle``)
-and ``push_ready`` for the release engine.
+The delivery and release queues have ``push_valid``, ``push_data``
+(``push_handle``) and ``push_ready`` for the release engine. The three port
+queues share the following pipeline interface.
 
 ==================  ===  ==========================================================
 Port                Dir  Function

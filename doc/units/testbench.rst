@@ -30,11 +30,10 @@ File                     Content
 ``clk`` runs at the period given by ``+period_ns`` (0.9 ns by default) and
 ``ring_clk`` at 5.0 ns, from a start phase that depends on the seed.
 ``scan_clk``, ``scan_en`` and ``test_mode`` are held at 0 in every run but
-``test_mode`` (section 4.8). Stimulus changes on
-``clk`` are made with nonblocking assignments after the rising edge, and ring
-bytes change on the falling edge of ``ring_clk``. The bench draws its random
-numbers from its own generator, so both simulators apply the same stimulus
-for a seed.
+``test_mode`` (section 4.8). Stimulus changes on ``clk`` are made with
+nonblocking assignments after the rising edge, and ring bytes change on the
+falling edge of ``ring_clk``. The bench draws its random numbers from its own
+generator, so both simulators apply the same stimulus for a seed.
 
 2 Reference model
 =================
@@ -80,8 +79,9 @@ allows a choice, as the following table shows.
 Case                                          Model
 ============================================= ===============================================
 Duplicate of a stored PDU at the limit        overflow, since the limit is tested first
-Pool exhaustion                               the pool is empty at 4,096 stored PDUs; tests
-                                              are built so that no node is in flight then
+Pool exhaustion                               the pool is empty at 4,096 stored PDUs, and
+                                              tests are built so that no node is in flight
+                                              then
 Release order of one bearer                   in the order of the operations that cause
                                               them, those of one flush in any order
 Update before the deliveries below it         allowed, since only their queueing is ordered
@@ -116,7 +116,7 @@ update                             each update is the next one owed, increasing 
                                    ``BEARER_RX_DELIV``
 release                            each handle is owed by its bearer and leaves in operation order
 handles                            every handle leaves exactly once, or is counted as dropped by a
-                                   core reset; a handle from before a core reset never leaves
+                                   core reset, and a handle from before a core reset never leaves
 liveness                           ``in_ready`` is not low for more than 4,096 cycles while a
                                    descriptor is offered and every ready is high
 ring frames                        ``ring_out_data`` is 0 while ``ring_out_valid`` is low, and
@@ -136,13 +136,13 @@ open. A watchdog ends each run after 400 us of simulated time.
 4 Runs
 ======
 
-The sign-off command runs the bench once for each of the following plusargs
-entries, from the repository root, with ``+period_ns=0.9`` appended. Each run
-ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and calls
-``$error``. The lengths are those measured on the design. The sign-off
-command takes twelve runs at most, so a later test is added at the end of
-the run of its subject, after a core reset, and can also be run alone with
-the plusargs that its section gives.
+Each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``
+and calls ``$error``. The sign-off command takes twelve runs at most, so a
+later test is added at the end of the run of its subject, after a core reset,
+and can also be run alone with the plusargs that its section gives. The
+sign-off command runs the bench once for each plusargs entry of the following
+table, from the repository root, with ``+period_ns=0.9`` appended, and the
+lengths are those measured on the design.
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +223,18 @@ with directed sequences, given as COUNT offsets from RX_DELIV.
 
 * Inserts before the head: 3, 2, 1, 0 on eight bearers, and 6, 4, 2, 5, 3, 1,
   0 on eight more.
-* Duplicates at the limit (DR-1, SP-1): 64, then 2 to 63 by inserts before the tail, a
-  duplicate of 10 at 63 stored, 65 to reach the limit, a duplicate of 20 and
-  the early PDU 1 at the limit (both overflow), then 0 and 1.
+* Duplicates at the limit (DR-1, SP-1): 64, then 2 to 63 by inserts before the
+  tail, a duplicate of 10 at 63 stored, 65 to reach the limit, a duplicate of
+  20 and the early PDU 1 at the limit (both overflow), then 0 and 1.
 * Last-segment changes: 2, 4, ... 18 (nine appends, a last segment of one),
   then 17, 1, 3 and 5 as inserts, more appends and a shuffled tail, then the
   gaps and the runs.
 * Fill to 64 by sorted inserts: 64 then 1 to 63 ascending, 64 down to 1, and
   two shuffled orders. ``MAX_SEARCH_READS`` must then be at most 16, and at
   least 7, the skip hops needed to reach the last segment of 63.
-* Append race (SR-3): 1 stored on 64 bearers, then 2 (an append) with 0 right behind
-  it, back to back, one apart and two apart, among the long inserts above.
+* Append race (SR-3): 1 stored on 64 bearers, then 2 (an append) with 0 right
+  behind it, back to back, one apart and two apart, among the long inserts
+  above.
 * Bunched gap filling: COUNTs n+16 to n+19, then n to n+15, on bearers 256
   to 511 interleaved, at full rate. The in-order part accepts 4,096 PDUs and
   delivers 5,120, because the 1,024 stored PDUs leave with it, and its last
@@ -258,16 +259,16 @@ about 556.
 ------------------
 
 The run ``pipeline`` places two or three operations of one bearer one, two,
-three and four cycles apart, with in-order PDUs of other bearers between
-them, for 8 pairs and 6 triples of offsets (in order, early, fill, insert
-before the head, duplicate, below RX_DELIV). A full bearer (63 appends and one
-more to the limit of 64) then gets PDUs 0 and 1 right behind the store that
-reaches the limit, with 0 to 15 cycles between, as in SR-4:
-if 1 overtook 0 it would be released as overflow. One bearer then takes every
-descriptor for 2,500 cycles, with shuffled early groups, so that it is busy
-and its PDUs park. Last, traffic over 128 bearers with 5% duplicates runs
-while each output in turn is held not ready for 2,500 cycles, then with the
-readies at random at 30%, 50% and 70%, and drains once all are high.
+three and four cycles apart, with in-order PDUs of other bearers between them,
+for 8 pairs and 6 triples of offsets (in order, early, fill, insert before the
+head, duplicate, below RX_DELIV). A full bearer (63 appends and one more to the
+limit of 64) then gets PDUs 0 and 1 right behind the store that reaches the
+limit, with 0 to 15 cycles between, as in SR-4. If 1 overtook 0, it would be
+released as overflow. One bearer then takes every descriptor for 2,500 cycles,
+with shuffled early groups, so that it is busy and its PDUs park. Last, traffic
+over 128 bearers with 5% duplicates runs while each output in turn is held not
+ready for 2,500 cycles, then with the readies at random at 30%, 50% and 70%,
+and drains once all are high.
 
 Every bearer then stores n+3 and takes n+1, an insert before the head, with
 n one to four cycles behind it. The bearers go in blocks of one to four, so
@@ -289,26 +290,26 @@ The run ``expiry`` reads ``TICK`` to set its tick window and sets
 ``DURATION_7`` to 3 ticks. Even bearers take full-rate traffic with gaps of up
 to 4, which fill long before their timers run out. Every odd bearer gets one
 early PDU and nothing else, so 256 timers run out in the same tick, under
-full-rate traffic, and each expiry must arrive within its bound (DR-4).
-A second round starts the odd bearers' timers spread over 4,096 cycles. With
+full-rate traffic, and each expiry must arrive within its bound (DR-4). A
+second round starts the odd bearers' timers spread over 4,096 cycles. With
 ``DURATION_7`` at 0, 64 watched bearers each get three gaps (offsets 2, 5 and
 8) at random cycles, so that two of their three expiries must restart the
-timer, while the even bearers carry traffic whose every gap expires at the
-next sweep (DR-5). With ``DURATION_7`` at 1 tick, every bearer then takes full-rate
-traffic with gaps of up to 16, so that expiries meet release-done
-operations on the same bearers (SR-1): a stale expiry that
-acted on a restarted timer would deliver a stored PDU that no view owes. At
-the end every bearer is watched until its last timer has run out.
+timer, while the even bearers carry traffic whose every gap expires at the next
+sweep (DR-5). With ``DURATION_7`` at 1 tick, every bearer then takes full-rate
+traffic with gaps of up to 16, so that expiries meet release-done operations on
+the same bearers (SR-1). A stale expiry that acted on a restarted timer would
+deliver a stored PDU that no view owes. At the end every bearer is watched
+until its last timer has run out.
 
-The run ends with 32 pairs of bearers whose timer-word addresses differ in
-one bit, two pairs for every bit of each macro, one with the bit set in the
-first bearer and one with it clear. The first bearer of a pair uses duration
-select 6 at one tick and the second select 7 at four ticks. Each bearer takes
-one early PDU, with one to six in-order PDUs of bearers 448 to 511 of the
-same macro between the two and three after them.
-These read the macro in every cycle, so the first timer write is still queued
-when the second bearer's word is read. A word forwarded from the wrong queue
-entry gives the second bearer an expiry three ticks early.
+The run ends with 32 pairs of bearers whose timer-word addresses differ in one
+bit, two pairs for every bit of each macro, one with the bit set in the first
+bearer and one with it clear. The first bearer of a pair uses duration select 6
+at one tick and the second select 7 at four ticks. Each bearer takes one early
+PDU, with one to six in-order PDUs of bearers 448 to 511 of the same macro
+between the two and three after them. These read the macro in every cycle, so
+the first timer write is still queued when the second bearer's word is read. A
+word forwarded from the wrong queue entry gives the second bearer an expiry
+three ticks early.
 
 4.5 Discards and the pool
 -------------------------
@@ -418,7 +419,7 @@ applies a core reset of minimum length, checks ``STATUS`` and the reset value
 of ``DURATION_5``, repeats the traffic, applies a ring reset and reads the
 counters.
 
-The sign-off gatesim check makes every run of this section on the
+The sign-off gatesim check makes every run of section 4 on the
 synthesized and on the final netlist as well, ``test_mode`` among them. In
 sign-off runs S6 and S7 the run passed on both netlists from every initial
 state the check applies, with 2,099 rising edges of ``scan_clk`` and none of
@@ -499,12 +500,12 @@ Once ``dlv_ready`` is released the write must end with status 0x00, and
 pipeline several hundred cycles after the crossing took it, and the eight
 selects set bits 7 to 9 of the word both ways.
 
-The first form of the held write offered PDU 0 while the pipeline still
-carried the earlier traffic. The held stream then filled the delivery queue
-before PDU 0 reached S0, the write found the bearer idle and was answered at
-once, which the Interface document allows, since the order of a register
-access among the PDUs of its bearer is free. The pipeline is therefore
-drained before PDU 0 is offered.
+If PDU 0 were offered while the pipeline still carried the earlier traffic,
+the held stream would fill the delivery queue before PDU 0 reached S0. The
+write would then find the bearer idle and be answered at once, which the
+Interface document allows, since the order of a register access among the
+PDUs of its bearer is free. The pipeline is therefore drained before PDU 0 is
+offered.
 
 The run ``core_reset`` ends, after the re-mark of section 4.7, by filling
 bearers 128 to 159 with COUNTs 2 to 41, offering the insert of 1 on each of
@@ -517,15 +518,15 @@ check.
 4.12 Shuffled workload
 ----------------------
 
-The run ``order`` ends with a core reset and the workload of section 4.1 with
-one change: each early group is sent in random order. The bearers, the share
-of early PDUs, the gaps and the window are those of the workload, and an
-early PDU below one sent before it in its group is a sorted insert, into a
-list of at most five PDUs. The run prints its own figures (section 5), checks
-the order and completeness of every output as in every run and reads the
-counters after the drain. It fails if either figure is below 800 per 1,000
-cycles or if ``MAX_SEARCH_READS`` is still 0. ``+test=workload_shuffled``
-runs this part alone.
+The run ``order`` ends with a core reset and the workload of section 4.1, with
+each early group sent in random order. The bearers, the share of early PDUs,
+the gaps and the window are those of the workload, and an early PDU below one
+sent before it in its group is a sorted insert, into a list of at most five
+PDUs. The run prints its own figures (section 5), checks the order and
+completeness of every output as in every run and reads the counters after the
+drain. It fails if either figure is below 800 per 1,000 cycles or if
+``MAX_SEARCH_READS`` is still 0. ``+test=workload_shuffled`` runs this part
+alone.
 
 The run measured the following figures.
 
@@ -562,19 +563,19 @@ within about 50 cycles of one another. ``dlv_ready`` is then held low until
 ``CNT_EXPIRIES`` is read. At least 12 expiries must have been taken, the
 runs that the release engine holds, and some must still wait.
 
-``dlv_ready`` then rises, and in-order PDUs on the odd bearers 301 to 509
-are offered at full rate for 6,000 cycles, so that S0 reads macro 1 in most
-cycles once the release engine has room. The bench reads ``CNT_EXPIRIES`` over the ring until it counts every
-expiry. A read sent N = 4,096 + 3P cycles or more after the rise that still
-counts fewer fails the run, with P the PDUs stored when ``dlv_ready`` rose
-(1,072). Every delivery is held to the model, and the counters are read
-after the drain. The first delivery of each watched bearer must follow the
-order of their words in some rotation, and may come after at most three of
-the bearers behind it, one for each other context of the release engine. A
-scan that passed an expired word would deliver that bearer a sweep late,
-behind the others. ``+test=expiry_held`` runs this part alone, and
-``+held_fillers`` and ``+held_fill`` change the number of even bearers and
-the PDUs each stores.
+``dlv_ready`` then rises, and in-order PDUs on the odd bearers 301 to 509 are
+offered at full rate for 6,000 cycles, so that S0 reads macro 1 in most cycles
+once the release engine has room. The bench reads ``CNT_EXPIRIES`` over the
+ring until it counts every expiry. A read sent N = 4,096 + 3P cycles or more
+after the rise that still counts fewer fails the run, with P the PDUs stored
+when ``dlv_ready`` rose (1,072). Every delivery is held to the model, and the
+counters are read after the drain. The first delivery of each watched bearer
+must follow the order of their words in some rotation, and may come after at
+most three of the bearers behind it, one for each other context of the release
+engine. A scan that passed an expired word would deliver that bearer a sweep
+late, behind the others. ``+test=expiry_held`` runs this part alone, and
+``+held_fillers`` and ``+held_fill`` change the number of even bearers and the
+PDUs each stores.
 
 The run gave the following results.
 
@@ -700,9 +701,9 @@ line for each chain.
 8.1 Stimulus
 ------------
 
-The bench drives the ports as the following table gives. Both clock muxes
-then pass ``scan_clk``, the reset synchronizers are bypassed, and the macros'
-chip enables are held low by ``scan_en``.
+With these values both clock muxes pass ``scan_clk``, the reset synchronizers
+are bypassed, and the macros' chip enables are held low by ``scan_en``. The
+bench drives the ports as the following table gives.
 
 ============================== ================================================
 Port                           Value
@@ -716,8 +717,8 @@ other inputs                   0
                                phase of ``scan_clk``
 ============================== ================================================
 
-Each chain gets the pattern of the following table. The run lasts as many
-cycles as the longest chain has flops, plus 256.
+The run lasts as many cycles as the longest chain has flops, plus 256. Each
+chain gets the pattern of the following table.
 
 ============== =======================================================
 Cycles         Bit driven on ``scan_in[c]``
@@ -788,12 +789,13 @@ the chain whole for the trace, so only the shift can show it.
 8.5 Make targets
 ----------------
 
-``scripts/scan_shift.mk`` holds the targets of the following table. The
-simulator's command line is ``SCAN_SHIFT_SIM`` in ``tools/scan_shift.mk``,
-which is included unless it is already defined. ``SCAN_NETLIST`` names the
-netlist (by default ``build/pdcp_rx_reorder/final/final.v``) and ``SCAN_DIR``
-the working folder (by default ``build/scan``). Neither target runs the
-layout, and both fail when the netlist is missing.
+The simulator's command line is ``SCAN_SHIFT_SIM`` in
+``tools/scan_shift.mk``, which is included unless it is already defined.
+``SCAN_NETLIST`` names the netlist (by default
+``build/pdcp_rx_reorder/final/final.v``) and ``SCAN_DIR`` the working folder
+(by default ``build/scan``). Neither target runs the layout, and both fail
+when the netlist is missing. ``scripts/scan_shift.mk`` holds the targets of
+the following table.
 
 ==================== ==========================================================
 Target               Runs
@@ -805,12 +807,12 @@ scan-shift-fails     the check on the two broken copies of section 8.4
 8.6 Results
 -----------
 
-The following table gives the results on the routed netlist of layout run
-14, from the scan shift that ``make signoff`` ran after sign-off run S7, with
-19,164 scan flops, in 2,652 cycles. Every chain passes. The buffers include
-the scan buffer of every flop and the hold buffers of the ECO stage. The
-repair left an even number of inverters on every chain, so a chain inverts
-where its number of flops is odd.
+The buffers include the scan buffer of every flop and the hold buffers of the
+ECO stage. The repair left an even number of inverters on every chain, so a
+chain inverts where its number of flops is odd, and every chain passes. The
+following table gives the results on the routed netlist of layout run 14,
+from the scan shift that ``make signoff`` ran after sign-off run S7, with
+19,164 scan flops, in 2,652 cycles.
 
 ====== ====== ======== ========== ============== ======== ======
 Chain  Flops  Buffers  Inverters  Polarity       Checked  Result
@@ -857,7 +859,7 @@ with ``rtl/pdcp_pkg.sv`` first, then ``rtl/*.sv``, ``macros/*.sv`` and
 ``tb/cells/*.v``. The Verilator command lines are in ``tb/tb.mk``. The
 four-state simulator's command lines are the make functions ``sim_run`` and
 ``sim_run_random`` in ``tools/sim.mk``, which ``tb/tb.mk`` includes unless
-they are already defined.
+they are already defined. The following table gives the targets.
 
 ============== ===================================================================
 Target         Runs
@@ -1002,8 +1004,8 @@ lines do.
   nor the bank of a node. The one rule at the ports that bank conflicts
   could break is the rate of the sustained workload, which the run
   ``discard`` now checks on nodes from the free lists (section 4.10). The
-  mutated model gives 917 accepted and 878 delivered there, against 917 accepted and 880 delivered per
-  1,000 cycles on the design.
+  mutated model gives 917 accepted and 878 delivered there, against 917
+  accepted and 880 delivered per 1,000 cycles on the design.
 * Mutant 12 acts on entry 12 of the replay queue alone, since the mutated
   model compares the index of the PDU in flight with 12 only. While the
   replayed PDU of that entry is in flight, a new PDU of its bearer that
@@ -1031,15 +1033,15 @@ lines do.
   several hundred cycles after the load, and it passes on the mutated model
   of mutant 14 with every value read back as written.
 
-The following table gives the check before and after the new tests, in
-sign-off run S6, the first with ``contexts``, and in the check run alone on
-two later states of the bench, each on the same draw: commit 0f38c72
+Sign-off run S6 was the first with ``contexts``. The check was then run alone
+on two later states of the bench, each on the same draw: commit 0f38c72
 (``--only design,mutants``), with the runs of sections 4.9 to 4.11, and
 commit eb7eed6 (``--only mutants``), with the held expiries of section 4.13
 but not the tests of sections 4.10 and 4.11. Sign-off run S7 ran the check
-on the bench with both, on the same draw.
+on the bench with both, on the same draw. The following table gives the
+check before and after the new tests, in S6, in the two runs alone and in S7.
 
-====================== ============= ============= ============= ============= =============
+====================== ============= ============= ============= ============= ============= =============
 Draw                   First run     After         S6            0f38c72       eb7eed6       S7
 ====================== ============= ============= ============= ============= ============= =============
 all modules, 30        21 caught     27 caught     27 caught     27 caught     27 caught     27 caught
@@ -1056,8 +1058,8 @@ caught both 94 and 101, and 6, 12, 14 and 107 survive.
 11.1 Survivors of the control draw
 ----------------------------------
 
-Each of the five survivors of the control draw before ``contexts`` was made
-by hand in a copy of the RTL, restricted to the named instance by its
+Each of the five survivors of the control draw before ``contexts`` was
+reproduced in a copy of the RTL, restricted to the named instance by its
 generate index, its ``WALKER_ID`` or a parameter of the copy. The bench was
 built against each copy with the Verilator options of the sign-off build.
 The eleven runs of section 4 before ``contexts`` pass on every copy, as the
@@ -1148,14 +1150,14 @@ The two survivors of ``contexts`` act as follows.
 11.2 Mutant 94 and the held expiries
 ------------------------------------
 
-The expiries of mutant 94 differ from the design's only where the scan meets
-a full expiry register, which the ports bring about by holding
-``dlv_ready`` until the release engine is full. Two copies of the RTL were
-made by hand outside the repository, one with the rewind of macro 1 stuck at
-0 and one with the rewind of both macros stuck at 0. The bench was built
-against each with the Verilator options of the sign-off build, and every run
-of section 4 was made on each. Only ``expiry`` fails, on both copies, in the
-part of section 4.13, with the following line for macro 1 alone.
+The expiries of mutant 94 differ from the design's only where the scan meets a
+full expiry register, which the ports bring about by holding ``dlv_ready``
+until the release engine is full. Two copies of the RTL, outside the
+repository, reproduce the mutant, one with the rewind of macro 1 stuck at 0 and
+one with the rewind of both macros stuck at 0. The bench was built against each
+with the Verilator options of the sign-off build, and every run of section 4
+was made on each. Only ``expiry`` fails, on both copies, in the part of section
+4.13, with the following line for macro 1 alone.
 
 .. code-block:: text
 
@@ -1174,19 +1176,19 @@ Watched bearers out of scan order   none         8 of 16      8 of 16
 Run ``expiry``                      pass         fail         fail
 =================================== ============ ============ ============
 
-The bound alone does not separate the copies from the design. While the
-release engine frees the entries of its run queue one by one, the scan reads
-one word after another in the cycles that S0 leaves free. Each word that it reads while the
-register is full is lost for that sweep on the copies, so every second
-watched word waits for the next sweep, about 650 cycles later, behind the
-words after it. That sweep ends within the time that the release engine
-needs for the PDUs ahead, so the last expiry comes no later, but bearers
-203, 207, 211 and so on are delivered after the bearers that follow them.
-A word that the design's scan had read before its deadline is met as late
-in the next sweep, so the bound of the Specification has to allow a sweep
-for any word, and only the order of the scan tells the copies apart. The
-sign-off mutants check, run alone on the same draw, caught its own model of
-94 in ``expiry`` as well (section 11).
+The bound alone does not separate the copies from the design. While the release
+engine frees the entries of its run queue one by one, the scan reads one word
+after another in the cycles that S0 leaves free. Each word that it reads while
+the register is full is lost for that sweep on the copies, so every second
+watched word waits for the next sweep, about 650 cycles later, behind the words
+after it. That sweep ends within the time that the release engine needs for the
+PDUs ahead, so the last expiry comes no later, but bearers 203, 207, 211 and so
+on are delivered after the bearers that follow them. A word that the design's
+scan had read before its deadline is met as late in the next sweep, so the
+bound of the Specification has to allow a sweep for any word, and only the
+order of the scan tells the copies apart. The sign-off mutants check, run alone
+on the same draw, caught its own model of 94 in ``expiry`` as well (section
+11).
 
 12 Known weaknesses
 ====================
@@ -1194,15 +1196,15 @@ sign-off mutants check, run alone on the same draw, caught its own model of
 * The reference model and the behavioural stand-in the bench was brought up
   on were written from the same reading of the documents, so a shared
   misreading passes both.
-* An expiry that races a release-done (SR-1) is reached by
-  chance, from the many gap fills that meet a one-tick timer. No run forces
-  the scan to read a word in the few cycles before the restart.
+* An expiry that races a release-done (SR-1) is reached by chance, from the
+  many gap fills that meet a one-tick timer. No run forces the scan to read a
+  word in the few cycles before the restart.
 * Per-bearer register accesses are made on bearers with no traffic of their
   own, or behind a held run of the bearer (``ring_reset``), so the free
   order of such an access among a bearer's PDUs is not exercised.
 * The bench does not check that an update leaves only after the deliveries
   below it have entered the delivery queue, since the queue is not visible.
-* The pool is exhausted only with every node at rest; the case in which nodes
+* The pool is exhausted only with every node at rest. The case in which nodes
   are on their way back to the free lists, where either outcome is correct,
   is left out.
 * The workload stores no sorted inserts, as the Specification's workload
