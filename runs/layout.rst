@@ -10,14 +10,14 @@ project's own synthesis at high effort, and run 9 the project's netlist at
 seven walkers. Placement slacks are with ideal clocks and estimated wires at
 SS. Later slacks are with the built tree. The routed slacks of runs 7 to 11
 were read on the global routes' estimates, not on the extraction, which never
-reached the timer in those runs (section 7); from run 12 on they are read on
+reached the timer in those runs (section 7). From run 12 on they are read on
 the flow's extraction, after the ECO stage.
 
 1. Runs
 =======
 
-The following table gives the runs in order. WNS is setup at SS and hold the
-worst of FF in both modes; area is the cell area without taps and fill.
+WNS is setup at SS, and hold is the worst of FF in both modes. Area is the
+cell area without taps and fill. The following table gives the runs in order.
 
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing     DRC
@@ -58,8 +58,8 @@ crossbar sits under banks 3 and 4, the walkers fill the centre, and the
 delivery and release queues lie at their pins. The update queue sits about
 60 um west of its pins, under bank 0. It meets timing there, and every port
 path keeps at least 87 ps. Two groups of state registers spread far from the
-state block: 539 replay queue entries filled the channel of bank 2, and the
-512 busy bits the strip under bank 7. Both are storage read through a wide
+state block. The 539 replay queue entries filled the channel of bank 2, and
+the 512 busy bits the strip under bank 7. Both are storage read through a wide
 multiplexer, and the worst paths from them keep 116 ps (busy bits) and 293 ps
 (replay entries), so nothing was changed for them.
 
@@ -68,11 +68,11 @@ electrical check wants a buffer at every switching port, so run 2 added
 ``buffer_ports`` before the electrical repair (112 inputs, 190 outputs). Setup
 kept 49.0 ps, and the SLVT share fell from 12.4% to 9.0% of cells.
 
-Run 3 took six walkers (79,479 cells). The core shrank to 299.808 x
-214.380 um, with 2.38 um left between the bank columns and 1.58 um of spare
-width in the north row, and setup kept 41.7 ps. The floorplan check then lost
-two chains (677 and 1,423 flops traced of 2,336): the setup repair had moved
-the scan inputs of two flops behind inverters of the logic, among them a
+Run 3 took six walkers (79,479 cells). The core shrank to 299.808 x 214.380 um,
+with 2.38 um left between the bank columns and 1.58 um of spare width in the
+north row, and setup kept 41.7 ps. The floorplan check then lost two chains
+(677 and 1,423 flops traced of 2,336), because the setup repair had moved the
+scan inputs of two flops behind inverters of the logic, among them a
 ``CKINVDCx16`` that the trace did not take for a repeater. The chains were
 whole. The check now follows any stateless cell of one input and one output.
 
@@ -91,10 +91,10 @@ Neighbours in a chain had been ordered by location, so most of them hung on
 different leaves of the tree and shared little of their clock path, and the
 5% derates on the rest made the misses (median -3.6 ps, worst -21.8 ps). The
 shift mode also showed a miss of 72 ps where a chain stepped from the ring
-tree, about 180 ps earlier, to the core tree. Three changes followed: a hold margin
-of 5 ps, the ring domain's flops at the end of each chain, and a second stitch
-after the tree, leaf group by leaf group. The following table gives the
-effect. The first row is run 4's placement and the other two run 5's.
+tree, about 180 ps earlier, to the core tree. Three changes followed: a hold
+margin of 5 ps, the ring domain's flops at the end of each chain, and a second
+stitch after the tree, leaf group by leaf group. The following table gives the
+effect, with run 4's placement in the first row and run 5's in the other two.
 
 =============================== ============= ============ ===========
 Tree run                        Hold ends     Hold buffers Utilization
@@ -110,8 +110,8 @@ the registers' mean, so they were not taken off and joined to leaves.
 4. Routing
 ==========
 
-Run 6 stopped at detailed routing with DRT-0073: 3,054 macro pins had no
-access point, because they lay on no M4 track. The macros had been placed on
+Run 6 stopped at detailed routing with DRT-0073, because 3,054 macro pins lay
+on no M4 track and had no access point. The macros had been placed on
 the row grid (0.270 um), and the pins repeat at the M4 pitch of 0.048 um. The
 macros' y now lies on the M4 track grid, and run 7 routed with no violation
 left, with +5.4 ps of setup and +8.0 ps of hold on the flow's extraction.
@@ -247,10 +247,10 @@ electrical checks have not run on run 9.
 
 Runs 12 and 13 take the netlist of sign-off run S3 with the new power grid
 (M7 straps at 5.4 um and a grid of dense M5 straps over the bearer-state
-regfiles; the floorplan chapter gives the variants and their drop) and the
-new eco stage between route and final. Run 12 ran in a scratch build folder,
-run 13 from the committed scripts in the main one, at eight threads: every
-stage of run 13 gave run 12's figures.
+regfiles) and the new eco stage between route and final. The floorplan
+chapter, section 5, gives the grid variants and their drop. Run 12 ran in a
+scratch build folder and run 13 from the committed scripts in the main one,
+at eight threads. Every stage of run 13 gave run 12's figures.
 
 Reading the routed layout in a stage of its own showed that the earlier
 routed slacks were not extraction figures. The extraction reaches the timer
@@ -274,11 +274,12 @@ Router violations                     0            0            0
 
 The eco stage found 32 endpoints under its hold margin of 10 ps and none
 under its setup margin of 5 ps. The hold repair added 2,445 buffers and
-made 562 resizes, which left 391 cells on another master; with the other cells
-locked, legalisation then moved nothing. The wires of the 5,122 nets on new or
-changed cells were taken up and routed again, with no violation left after six
-rounds, in 66 s for the whole stage. The layout is repaired in place; a layout whose figures meet both
-margins passes the stage unchanged.
+made 562 resizes, which left 391 cells on another master. With the other
+cells locked, legalisation then moved nothing. The wires of the 5,122 nets on
+new or changed cells were taken up and routed again, with no violation left
+after six rounds, in 66 s for the whole stage. The layout is repaired in
+place, and a layout whose figures meet both margins passes the stage
+unchanged.
 
 The sign-off command read run 12 with its own extraction (``--only
 slack,electrical,ir`` and ``--only drc,grid,macros,routing``)::
@@ -297,8 +298,7 @@ slack,electrical,ir`` and ``--only drc,grid,macros,routing``)::
 The drop was 1.72% on VSS and 1.48% on VDD, so the pending row came out. The
 sign-off setup slack (+5.2 ps) is 1.7 ps below the flow's and its hold slack
 (+15.9 ps) 0.4 ps below, so the flow's extraction now follows sign-off's
-closely; the margins of the eco stage stand on that.
-
+closely. The margins of the eco stage stand on that.
 
 A CI run from a fresh clone of commit e825b85, with an empty build folder and
 an empty home, rebuilt the final DEF of run 13 byte for byte (sha256
@@ -320,7 +320,6 @@ before eco gave run 13's results. The sign-off slack check on run 14::
 Run 14 was made in a scratch folder and then again in the main build folder
 from the committed scripts, where its final DEF came out byte for byte the
 same (sha256 df611aa0572c...).
-
 
 A second CI run from a fresh clone, of commit 4125ef2, rebuilt the final DEF
 of run 14 byte for byte and passed all 17 steps in 21 minutes.
