@@ -184,3 +184,17 @@ drc-seeds: final
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(OUT)/final/final.def $(BUILD)/signoff/$(TOP) \
 	    $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
+
+# ------------------------------------------------------------------------------
+# Clock arrivals at the macros, outside CI (about a minute a corner)
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-arrivals
+clock-arrivals: views
+	@mkdir -p $(BUILD)/checks
+	@for corner in SS TT FF; do \
+	    CORNER=$$corner VIEWS_DIR=$(OUT)/views DEF=$(OUT)/final/final.def \
+	        openroad -no_splash -exit scripts/clock_arrivals.tcl > $(BUILD)/checks/clock_arrivals_$$corner.log 2>&1 \
+	        || { tail -5 $(BUILD)/checks/clock_arrivals_$$corner.log; exit 1; }; \
+	    grep -A2 '^clock arrivals' $(BUILD)/checks/clock_arrivals_$$corner.log; \
+	done

@@ -328,10 +328,23 @@ run 14) get a rule of double width and double spacing on M4 to M7.
 
 The 50 macro clock pins (each regfile has a read and a write clock) stay sinks
 of the core tree. The tree builder balances them with the registers, so none
-has to be taken off the tree and joined to a leaf afterwards. Their arrivals
-were last read on layout run 8, of the eight-walker netlist, at 358 to 376 ps
-at SS against a register mean of 362 ps. They have not been read on layout
-run 14, whose sign-off clocks check passes.
+has to be taken off the tree and joined to a leaf afterwards. ``make
+clock-arrivals`` reads the latest rising arrival of ``clk`` at every macro
+clock pin and every register of ``clk`` on layout run 14, one corner a
+session, with the hand-off SPEF and constraints of that corner. The
+following table gives the result.
+
+====== ======================== ======================== ==============
+Corner Registers (18,978)       Macro clock pins (50)    Mean offset
+====== ======================== ======================== ==============
+SS     406.2 to 458.5 ps        419.7 to 447.6 ps        +5.9 ps
+TT     297.2 to 339.0 ps        307.5 to 329.0 ps        +4.8 ps
+FF     233.1 to 271.8 ps        243.5 to 262.3 ps        +3.1 ps
+====== ======================== ======================== ==============
+
+The mean offset is the macros' mean arrival less the registers' (434.3
+against 428.4 ps at SS), so the macros sit inside the registers' spread at
+every corner.
 
 Once the tree is built, the chains are stitched again by leaf group (section
 6), and both modes are read afresh, so that the port budgets count from the

@@ -113,9 +113,7 @@ The following are open, each with its figure. None is a sign-off miss.
 - The hand-off SDC give the output paths 9.9 to 21.3 ps less slack than the
   block's own constraints, because a number cannot carry the timer's
   reconvergence credit, and its read-back check parses the files without
-  timing them (integration notes, section Views).
-- The macro clock arrivals of the floorplan chapter were measured on an
-  earlier layout only.
+  timing them (integration notes, section Constraints).
 - The testbench's further weaknesses are listed in its chapter, section 12.
 
 ## Building
