@@ -206,8 +206,9 @@ written.
      - high
      - Core-ready falls only for an access whose request has already
        fallen, which is the case a ring reset leaves behind.
-     - Not yet covered. The ``ring_reset`` run holds a long access but
-       resets the ring during it, so its response is never checked.
+     - ``ring_reset``, whose ``BEARER_CFG`` writes behind a bearer held busy
+       by ``dlv_ready`` must stay unanswered and then end with status 0x00
+       (testbench chapter, section 4.7)
    * - SP-3
      - A timer stop that leaves ``armed`` set makes every gap end in a stale
        expiry at its deadline, 0.053 more operations a cycle on the workload,
@@ -223,8 +224,9 @@ written.
      - low
      - The core is at least as wide and high as the U needs, and the
        utilization falls below 58% where it must.
-     - Not yet covered. The floorplan stage stops with an error below the
-       U's width rather than widening the core.
+     - Not covered. The floorplan stage stops with an error below the U's
+       width rather than widening the core. The frozen outline (core
+       301.266 um wide) clears the U by 4.6 um.
    * - SP-5
      - A ``BEARER_RX_DELIV`` write of a value below RX_DELIV publishes a
        smaller RX_DELIV, so the bearer's updates cannot all leave in
@@ -240,4 +242,6 @@ written.
        poll of a bearer held busy by a stopped output would hang the ring.
      - low
      - Reads are answered at once, busy or not. Writes and flushes wait.
-     - Not yet covered. The ``config`` run accesses only quiet bearers.
+     - ``ring_reset``, whose read of ``BEARER_STATUS`` on a bearer busy
+       with a held run of 60 must be answered at once with busy set
+       (testbench chapter, section 4.7)

@@ -1037,8 +1037,10 @@ whole rows (0.270 um). The die adds 2.16 um on each side for the pins.
 The U of banks sets a floor under the outline. The west column, the north row
 with its 12 um channel and the east column need 6 x 47.44 + 12 = 296.64 um of
 width, and the two banks of a column need 184 um of height above the south
-strip, which may narrow from 28 um to 20 um. The core is at least that wide
-and high, and the utilization falls below 58% where it must. With the first
+strip, which may narrow from 28 um to 20 um. The core must be at least that
+wide and high. The floorplan stage does not widen it, and macro placement
+stops with an error where the U does not fit, so a smaller netlist needs a
+utilization below 58%. With the first
 estimate of 11,000 um² of cells the 58% core would be 296.51 x 211.95 um, just
 too narrow, and it clears the U only above about 11,100 um².
 
