@@ -165,7 +165,7 @@ cell-classes-fails:
 
 # A sign-off run reads a fifth of the die's windows. Each seed draws others,
 # and the table counts the windows read by the last whole run and the seeds.
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 51 52 53 54 55 56
 DRC_JOBS  ?= 6
 
 .PHONY: drc-seeds drc-windows

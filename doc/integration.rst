@@ -419,8 +419,9 @@ each is given with its figure in the README and in the chapter named.
   than the block's own constraints (section Constraints), which is on the safe
   side at the chip.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
-  run. The whole run and further seeds have read 452 of the 682 windows,
-  and every run passed (sign-off run record, section 9).
+  run. Sign-off run S7 and 17 further seeds read 468 of the 682 windows,
+  389 of the 432 that hold standard cells, and every run passed (sign-off
+  run record, section 9).
 * Synthesis gates no register whose always block resets on ``rst_n``, so
   962 flops with an enable stay on the free-running clock (floorplan
   chapter, section 9). This costs clock power only.

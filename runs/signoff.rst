@@ -235,3 +235,32 @@ wrote 29 figures to ``runs/signoff.csv``. The project's own checks after it
 passed, the clock gating share (90.4% of 19,168 flops behind 415 gates) and
 the cell classes among them. The lines are kept in
 ``runs/excerpts/signoff_s7.txt``.
+
+9. DRC beyond the sampled windows
+=================================
+
+The drc check reads a sample of the die's 682 windows of about 10 um (a grid
+of 31 x 22) in each run, 137 of them, and ``--seed`` draws another sample.
+On the layout of run 14 the check was run alone with 17 further seeds (1 to
+11 and 51 to 56), each in a folder of its own, by ``make drc-seeds``, and
+``make drc-windows`` placed every window that a run had clipped on the grid.
+Every seed passed with no marker outside the rules that stock blocks break.
+The following table gives the windows that each run added.
+
+=========================== ========== ======== ==========
+Run                         Windows    New      Read
+=========================== ========== ======== ==========
+S7, default draw            137        137      137
+Seeds 1 to 5                137 each   235      372
+Seeds 6 to 11               137 each   55       427
+Seeds 51 to 56              137 each   41       468
+=========================== ========== ======== ==========
+
+Together the runs read 468 of the 682 windows (68.6%). The draws overlap
+far more than uniform draws would, and the last seeds added 2 to 12 windows
+each, so further seeds were stopped. Of the 432 windows that hold standard
+cells other than taps, fill and decap, 389 were read (90%). Of the 214
+windows left unread, 171 hold no such cell, only macros and the wires above
+them, and 43 do. Each seed took
+12 to 19 minutes with four or six jobs. The lines are kept in
+``runs/excerpts/drc_seeds.txt``.

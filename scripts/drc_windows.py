@@ -74,6 +74,20 @@ for folder in sys.argv[2:]:
 
 total = columns * rows
 print("windows read: %d of %d (%.1f%%), grid %d x %d" % (len(read), total, 100.0 * len(read) / total, columns, rows))
+# Windows that hold standard cells other than taps, fill and decap
+components = open(sys.argv[1]).read()
+components = components[components.index("\nCOMPONENTS"):components.index("\nEND COMPONENTS")]
+with_cells = set()
+for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", components):
+    master, x, y = match.group(1), int(match.group(2)) / dbu, int(match.group(3)) / dbu
+    if master.startswith(("fake", "FILLER", "DECAP", "TAPCELL")):
+        continue
+    with_cells.add(min(rows - 1, int(y / pitch_y)) * columns + min(columns - 1, int(x / pitch_x)))
+if not with_cells:
+    sys.exit("drc_windows: no standard cell in " + sys.argv[1])
+print("windows with standard cells: %d, read %d; unread windows with none: %d"
+      % (len(with_cells), len(with_cells & read), total - len(read) - len(with_cells - read)))
+
 unread = sorted(set(range(total)) - read)
 if unread:
     print("unread: " + " ".join(str(window) for window in unread))
