@@ -135,7 +135,7 @@ Stages rerun only when the content of their inputs changes, so `build/` may
 be a link to a cache kept between checkouts.
 
 The project needs the sign-off command `signoff` (its checks are the
-project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, KLayout,
+project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, OpenSTA, KLayout,
 Verilator, Yosys, rumur for the models, and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and commands are listed in
 [tools/README.rst](tools/README.rst). The ASAP7 platform is read from
