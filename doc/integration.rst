@@ -15,7 +15,8 @@ instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
 those of the best routed database. The views of release 1.0 are built from
-layout run 14, which sign-off run S7 passed.
+layout run 14, which the release run S8 of commit 92d8b9d passed with the
+release bars, nothing open.
 
 1. Views
 ========
@@ -419,7 +420,7 @@ each is given with its figure in the README and in the chapter named.
   than the block's own constraints (section Constraints), which is on the safe
   side at the chip.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
-  run. Sign-off run S7 and 17 further seeds read 468 of the 682 windows,
+  run. The release run's draw and 17 further seeds read 468 of the 682 windows,
   389 of the 432 that hold standard cells, and every run passed (sign-off
   run record, section 9).
 * Synthesis gates no register whose always block resets on ``rst_n``, so

@@ -24,6 +24,8 @@ S4    b8e5caf   run 13       +5.2 ps    +15.9 ps   PASS: 28 passed, 6 not applic
 S5    e1c98da   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S6    1a48b92   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S7    d8c408c   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
+S8    92d8b9d   run 14       +9.7 ps    +15.9 ps   PASS with the release bars: 29 passed,
+                                                   5 not applicable (release 1.0)
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -256,7 +258,8 @@ Seeds 6 to 11               137 each   55       427
 Seeds 51 to 56              137 each   41       468
 =========================== ========== ======== ==========
 
-Together the runs read 468 of the 682 windows (68.6%). The draws overlap
+Together the runs read 468 of the 682 windows (68.6%). The release run S8
+read the same 137 windows as S7, so the count stands with it. The draws overlap
 far more than uniform draws would, and the last seeds added 2 to 12 windows
 each, so further seeds were stopped. Of the 432 windows that hold standard
 cells other than taps, fill and decap, 389 were read (90%). Of the 214
@@ -264,3 +267,33 @@ windows left unread, 171 hold no such cell, only macros and the wires above
 them, and 43 do. Each seed took
 12 to 19 minutes with four or six jobs. The lines are kept in
 ``runs/excerpts/drc_seeds.txt``.
+
+10. Run S8, the release run
+===========================
+
+S8 is the release run of release 1.0, from a clean worktree of commit
+92d8b9d, with the release bars (``make signoff SIGNOFF_ARGS=--release``), so
+that no item may be open. Asked for ``--release`` and ``--record`` together,
+the command refused before it ran any check::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record had been written by S7, so S8 ran with ``--release`` alone and
+compared its figures with S7's. It took 28 minutes and passed::
+
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  mutants      2 of 2 items passed, 1197 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 29 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults
+
+Every figure equals S7's, the record check among the passed checks, and the
+pending list is empty. The five checks not applicable have their reasons in
+the excerpt (no frozen layers, no antenna rules in the kit, no rebuilt view,
+no hardened macro, no listed fault). The mutants check left the same four
+survivors as S7 (6, 12 and 14 over all modules, 107 in control). The
+project's own checks after it passed: floorplan and scan targets, the scan
+shift of all eight chains, SLVT 8.7%, clock gating 90.4%, the cell classes,
+the crossbar bench at 4 cycles a bank and the four-state reset run. The lines
+are kept in ``runs/excerpts/signoff_s8.txt``.
