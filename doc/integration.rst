@@ -216,21 +216,22 @@ Pins
 
 The four streams sit on the south edge in the packet engine's order, west to
 east. Within each stream the pins run valid, data from bit 0 upwards, then
-ready, each stream in a span of the edge in proportion to its pin count, 10 um
-in from each corner. The following table gives the order.
+ready, each stream in a span of the edge in proportion to its pin count. The
+following table gives the order and the span of each stream's pin centres
+from the die's west edge in the final DEF of layout run 14, at 0.96 um a pin.
 
-===== ================= ===== ===================================================
-Order Stream            Pins  Sequence, west to east
-===== ================= ===== ===================================================
-1     Ingress           98    ``in_valid``, ``in_data[0]`` to ``in_data[95]``,
-                              ``in_ready``
-2     RX_DELIV update   43    ``upd_valid``, ``upd_data[0]`` to ``upd_data[40]``,
-                              ``upd_ready``
-3     Delivery          98    ``dlv_valid``, ``dlv_data[0]`` to ``dlv_data[95]``,
-                              ``dlv_ready``
-4     Release           34    ``rel_valid``, ``rel_data[0]`` to ``rel_data[31]``,
-                              ``rel_ready``
-===== ================= ===== ===================================================
+===== ================= ===== ===================== ====================================
+Order Stream            Pins  Span (um)             Sequence, west to east
+===== ================= ===== ===================== ====================================
+1     Ingress           98    18.972 to 112.092     ``in_valid``, ``in_data[0]`` to
+                                                    ``in_data[95]``, ``in_ready``
+2     RX_DELIV update   43    113.052 to 153.372    ``upd_valid``, ``upd_data[0]`` to
+                                                    ``upd_data[40]``, ``upd_ready``
+3     Delivery          98    158.172 to 251.292    ``dlv_valid``, ``dlv_data[0]`` to
+                                                    ``dlv_data[95]``, ``dlv_ready``
+4     Release           34    260.892 to 292.572    ``rel_valid``, ``rel_data[0]`` to
+                                                    ``rel_data[31]``, ``rel_ready``
+===== ================= ===== ===================== ====================================
 
 South pins are on M5. The port budgets of section Timing at the ports of the
 Interface document assume the packet engine's own registers at the other end
