@@ -297,3 +297,10 @@ project's own checks after it passed: floorplan and scan targets, the scan
 shift of all eight chains, SLVT 8.7%, clock gating 90.4%, the cell classes,
 the crossbar bench at 4 cycles a bank and the four-state reset run. The lines
 are kept in ``runs/excerpts/signoff_s8.txt``.
+
+A CI run (``.ci/run``) from a fresh clone of the release commit 92d8b9d, with
+an empty build folder and an empty home, passed all 21 of its steps in 1,418 s
+(24 minutes): synthesis in 41 s, the layout to GDS in 207 s, the hand-off
+views in 116 s and their failing cases in 47 s, the layout sign-off checks in
+679 s, and the function checks beside them in 1,418 s. Its final DEF equals
+that of layout run 14 byte for byte (sha256 df611aa0572c...).
