@@ -97,8 +97,9 @@ The following are open, each with its figure. None is a sign-off miss.
 
 - Mutants 6, 12 and 14 (all modules) and 107 (control) survive S7 and S8.
   None has an effect at the ports that the documents bound, and the
-  arguments are in the testbench chapter, section 11. No reset of `core_reset` meets bank 0 with a
-  response in flight at the present timing, which 107 would need.
+  arguments are in the testbench chapter, section 11. No reset of
+  `core_reset` meets bank 0 with a response in flight at the present
+  timing, which 107 would need.
 - The sign-off DRC deck reads 137 of the die's 682 windows a run, as its
   note says. The default draw of S7 and S8 and 17 further seeds, each of
   them passing, read 468 of the 682 windows (68.6%) and 389 of the 432
@@ -133,6 +134,8 @@ Every result is rebuilt from committed files:
 | `make route`, `make eco`, `make final` | layout stages, each from the last stage's saved database, to GDS; eco is the last timing repair on the routed database |
 | `make clock-gating` | share of the final netlist's flops behind a clock gate |
 | `make cell-classes` | cells and area of the final layout by class, written to doc/units/cell_classes.rst |
+| `make clock-arrivals` | clock arrivals at the macros and registers at each corner (outside CI) |
+| `make drc-seeds`, `make drc-windows` | the sign-off DRC check alone with the seeds of DRC_SEEDS, and the count of windows read (outside CI, about 15 minutes a seed) |
 | `make congestion-map` | the global routing congestion picture of the clock tree stage (outside CI) |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make model` | the two protocol models (outside CI) |
