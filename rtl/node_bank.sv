@@ -181,39 +181,43 @@ module node_bank (
   // ---------------------------------------------------------------------------
 
   sram_256x64 u_link_lo (
-    .clk   (clk),
-    .ce    (macro_enable[0]),
-    .we    (macro_write),
-    .addr  (request_index[7:0]),
-    .wdata (write_word),
-    .rdata (link_lo_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[0]),
+    .we      (macro_write),
+    .addr    (request_index[7:0]),
+    .wdata   (write_word),
+    .rdata   (link_lo_rdata)
   );
 
   sram_256x64 u_link_hi (
-    .clk   (clk),
-    .ce    (macro_enable[1]),
-    .we    (macro_write),
-    .addr  (request_index[7:0]),
-    .wdata (write_word),
-    .rdata (link_hi_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[1]),
+    .we      (macro_write),
+    .addr    (request_index[7:0]),
+    .wdata   (write_word),
+    .rdata   (link_hi_rdata)
   );
 
   sram_256x64 u_desc_lo (
-    .clk   (clk),
-    .ce    (macro_enable[2]),
-    .we    (macro_write),
-    .addr  (request_index[7:0]),
-    .wdata (write_word),
-    .rdata (desc_lo_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[2]),
+    .we      (macro_write),
+    .addr    (request_index[7:0]),
+    .wdata   (write_word),
+    .rdata   (desc_lo_rdata)
   );
 
   sram_256x64 u_desc_hi (
-    .clk   (clk),
-    .ce    (macro_enable[3]),
-    .we    (macro_write),
-    .addr  (request_index[7:0]),
-    .wdata (write_word),
-    .rdata (desc_hi_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[3]),
+    .we      (macro_write),
+    .addr    (request_index[7:0]),
+    .wdata   (write_word),
+    .rdata   (desc_hi_rdata)
   );
 
   // ---------------------------------------------------------------------------

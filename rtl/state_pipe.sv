@@ -278,14 +278,15 @@ module state_pipe
 
   for (genvar i = 0; i < 8; i++) begin : g_regfile
     regfile_128x64 u_regfile (
-      .clk   (clk),
-      .ren   (rf_ren[i]),
-      .raddr (rf_raddr),
-      .rdata (rf_rdata[i]),
-      .wen   (rf_wen[i]),
-      .waddr (rf_waddr),
-      .wdata ((i % 2 == 0) ? rf_wdata_word0 : rf_wdata_word1),
-      .wmask ({64{1'b1}})
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ren     (rf_ren[i]),
+      .raddr   (rf_raddr),
+      .rdata   (rf_rdata[i]),
+      .wen     (rf_wen[i]),
+      .waddr   (rf_waddr),
+      .wdata   ((i % 2 == 0) ? rf_wdata_word0 : rf_wdata_word1),
+      .wmask   ({64{1'b1}})
     );
   end
 
