@@ -19,6 +19,7 @@ module cdc_handshake (
   // core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init_done,
   output logic        acc_valid,
   output logic [15:0] acc_addr,
@@ -136,10 +137,19 @@ module cdc_handshake (
   // left its reset value.
   assign settled = settle_count[5];
 
-  always_ff @(posedge clk) begin
+  logic settle_clk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (!settled || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk) begin
     if (!rst_n)
       settle_count <= 6'd0;
-    else if (!settled)
+    else
       settle_count <= settle_count + 6'd1;
   end
 

@@ -9,6 +9,7 @@ module csr_block
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // access from the crossing, one at a time
   input  logic                     acc_valid,
@@ -146,13 +147,24 @@ module csr_block
   assign global_access = acc_valid && !(is_bearer_op && (acc_write ? write_ok : read_ok));
   assign global_write  = acc_valid && acc_write && write_ok && !is_bearer_op;
 
+  // Every gate of this block also opens in reset, for the synchronous reset
+  // of the registers behind it.
+  logic global_clk;
+
+  clock_gate u_global_gate (
+    .clk         (clk),
+    .enable      (global_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (global_clk)
+  );
+
   // Values below the sweep time act and read back as the sweep time
-  always_ff @(posedge clk) begin
+  always_ff @(posedge global_clk) begin
     if (!rst_n) begin
       tick_prescale  <= PRESCALE_MIN;
       duration       <= DURATION_RESET;
       bearer_sel     <= 9'd0;
-    end else if (global_write) begin
+    end else begin
       if (word == REG_PRESCALE)
         tick_prescale <= (acc_wdata[15:0] < PRESCALE_MIN) ? PRESCALE_MIN : acc_wdata[15:0];
       if (is_duration)
@@ -177,13 +189,25 @@ module csr_block
                  evt_released, evt_delivered, evt_accepted};
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < NUM_COUNTERS; index++) begin
+  for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (events[index] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n)
-        counters[index] <= 32'd0;
-      else if (events[index])
-        counters[index] <= counters[index] + 32'd1;
+        count <= 32'd0;
+      else
+        count <= count + 32'd1;
     end
+
+    assign counters[index] = count;
   end
 
   // ---------------------------------------------------------------------------
@@ -248,14 +272,29 @@ module csr_block
 
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 2; kind++) begin
-      if (!rst_n) begin
+      if (!rst_n)
         batch_max[kind] <= 7'd0;
-        stat_max[kind]  <= 7'd0;
-      end else begin
+      else
         batch_max[kind] <= larger(larger(group_pad[kind][0], group_pad[kind][1]),
                                   larger(group_pad[kind][2], group_pad[kind][3]));
-        stat_max[kind]  <= larger(stat_max[kind], batch_max[kind]);
-      end
+    end
+  end
+
+  logic stat_clk;
+
+  clock_gate u_stat_gate (
+    .clk         (clk),
+    .enable      (batch_max[0] > stat_max[0] || batch_max[1] > stat_max[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk) begin
+    for (int kind = 0; kind < 2; kind++) begin
+      if (!rst_n)
+        stat_max[kind] <= 7'd0;
+      else
+        stat_max[kind] <= larger(stat_max[kind], batch_max[kind]);
     end
   end
 

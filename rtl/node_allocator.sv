@@ -151,41 +151,86 @@ module node_allocator
   // Registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Each gate also opens in reset, for the synchronous reset of the
+  // registers behind it.
+  logic fresh_clk;
+  logic write_clk;
+  logic read_clk;
+  logic priority_clk;
+  logic pop_clk;
+
+  clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (fresh_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    if (!rst_n)
+      fresh_next <= '0;
+    else
+      fresh_next <= fresh_next + 13'd1;
+  end
+
+  // Queue pointers
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (queue_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n)
+      write_pointer <= '0;
+    else
+      write_pointer <= write_pointer + 4'd1;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (alloc_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n)
+      read_pointer <= '0;
+    else
+      read_pointer <= read_pointer + 4'd1;
+  end
+
+  // Free source priority
+  clock_gate u_priority_gate (
+    .clk         (clk),
+    .enable      (free_ready != '0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (priority_clk)
+  );
+
+  always_ff @(posedge priority_clk) begin
+    if (!rst_n)
+      free_priority <= '0;
+    else
+      free_priority <= ~(free_grant | (free_grant - 1'b1));
+  end
+
+  // Bank flags and pop pointer
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop_issue || pop_return || hold_to_list || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
     if (!rst_n) begin
-      fresh_next     <= '0;
-      list_valid     <= '0;
-      pop_busy       <= '0;
-      pop_pointer    <= '0;
-      level          <= '0;
-      in_flight      <= '0;
-      read_pointer   <= '0;
-      write_pointer  <= '0;
-      hold_valid     <= 1'b0;
-      free_priority  <= '0;
-      alloc_valid    <= 1'b0;
-      pool_empty     <= 1'b0;
-      init_done      <= 1'b0;
-      node_req_valid <= 1'b0;
+      list_valid  <= '0;
+      pop_busy    <= '0;
+      pop_pointer <= '0;
     end else begin
-      if (fresh_push)
-        fresh_next <= fresh_next + 13'd1;
-
-      if (queue_write)
-        write_pointer <= write_pointer + 4'd1;
-      if (alloc_take)
-        read_pointer <= read_pointer + 4'd1;
-      level       <= level + 5'(queue_write) - 5'(alloc_take);
-      alloc_valid <= (level + 5'(queue_write) - 5'(alloc_take)) != 5'd0;
-      in_flight   <= in_flight + 4'(pop_issue) - 4'(pop_return);
-
-      if (hold_accept)
-        hold_valid <= free_valid != '0;
-      else if (hold_to_list)
-        hold_valid <= 1'b0;
-      if (free_ready != '0)
-        free_priority <= ~(free_grant | (free_grant - 1'b1));
-
       if (pop_issue) begin
         pop_busy[pop_bank] <= 1'b1;
         pop_pointer        <= pop_bank + 3'd1;
@@ -196,6 +241,27 @@ module node_allocator
       end
       if (hold_to_list)
         list_valid[hold_bank] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level          <= '0;
+      in_flight      <= '0;
+      hold_valid     <= 1'b0;
+      alloc_valid    <= 1'b0;
+      pool_empty     <= 1'b0;
+      init_done      <= 1'b0;
+      node_req_valid <= 1'b0;
+    end else begin
+      level       <= level + 5'(queue_write) - 5'(alloc_take);
+      alloc_valid <= (level + 5'(queue_write) - 5'(alloc_take)) != 5'd0;
+      in_flight   <= in_flight + 4'(pop_issue) - 4'(pop_return);
+
+      if (hold_accept)
+        hold_valid <= free_valid != '0;
+      else if (hold_to_list)
+        hold_valid <= 1'b0;
 
       if (request_free)
         node_req_valid <= pop_issue | hold_to_list;

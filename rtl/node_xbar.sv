@@ -85,18 +85,30 @@ module node_xbar #(
 
     assign granted_masked = (grant[b] & master_masked) != '0;
 
+    // The mask gate also opens in reset, for the mask's synchronous reset
+    logic mask_clk;
+
+    clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (grant[b] != '0 || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (!rst_n)
+        priority_mask <= '0;
+      else
+        priority_mask <= ~(grant[b] | (grant[b] - 1'b1));
+    end
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        priority_mask  <= '0;
+      if (!rst_n)
         blocked_cycles <= 2'd0;
-      end else begin
-        if (grant[b] != '0)
-          priority_mask <= ~(grant[b] | (grant[b] - 1'b1));
-        if (granted_masked)
-          blocked_cycles <= 2'd2;
-        else if (blocked_cycles != 2'd0)
-          blocked_cycles <= blocked_cycles - 2'd1;
-      end
+      else if (granted_masked)
+        blocked_cycles <= 2'd2;
+      else if (blocked_cycles != 2'd0)
+        blocked_cycles <= blocked_cycles - 2'd1;
     end
   end
 

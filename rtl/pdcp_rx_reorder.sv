@@ -579,6 +579,7 @@ module pdcp_rx_reorder
   ) u_csr (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .acc_valid         (acc_valid),
     .acc_addr          (acc_addr),
     .acc_write         (acc_write),
@@ -621,6 +622,7 @@ module pdcp_rx_reorder
     .ring_status     (ring_status),
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .acc_valid       (acc_valid),
     .acc_addr        (acc_addr),

@@ -245,28 +245,53 @@ module release_engine
     always_ff @(posedge fill_clk)
       desc <= desc_word_t'(node_rsp_rdata);
 
-    always_ff @(posedge clk) begin
+    // The flag gate also opens in reset, for the flags' synchronous reset
+    logic push_here;
+    logic free_here;
+    logic flag_clk;
+
+    assign push_here = push_done && slot_out == 2'(i);
+    assign free_here = free_done && slot_free == 2'(i);
+
+    clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (alloc_here || slot_release[i] || fill_here || push_here || free_here || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    logic used;
+    logic filled;
+    logic pushed;
+    logic freed;
+
+    always_ff @(posedge flag_clk) begin
       if (!rst_n) begin
-        slot_used[i]   <= 1'b0;
-        slot_filled[i] <= 1'b0;
-        slot_pushed[i] <= 1'b0;
-        slot_freed[i]  <= 1'b0;
+        used   <= 1'b0;
+        filled <= 1'b0;
+        pushed <= 1'b0;
+        freed  <= 1'b0;
       end else if (alloc_here) begin
-        slot_used[i]   <= 1'b1;
-        slot_filled[i] <= 1'b0;
-        slot_pushed[i] <= 1'b0;
-        slot_freed[i]  <= 1'b0;
+        used   <= 1'b1;
+        filled <= 1'b0;
+        pushed <= 1'b0;
+        freed  <= 1'b0;
       end else begin
         if (slot_release[i])
-          slot_used[i] <= 1'b0;
+          used <= 1'b0;
         if (fill_here)
-          slot_filled[i] <= 1'b1;
-        if (push_done && slot_out == 2'(i))
-          slot_pushed[i] <= 1'b1;
-        if (free_done && slot_free == 2'(i))
-          slot_freed[i] <= 1'b1;
+          filled <= 1'b1;
+        if (push_here)
+          pushed <= 1'b1;
+        if (free_here)
+          freed <= 1'b1;
       end
     end
+
+    assign slot_used[i]   = used;
+    assign slot_filled[i] = filled;
+    assign slot_pushed[i] = pushed;
+    assign slot_freed[i]  = freed;
 
     assign slot_context[i] = owner;
     assign slot_count[i]   = count;

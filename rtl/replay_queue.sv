@@ -177,6 +177,21 @@ module replay_queue
   // Entries
   // ---------------------------------------------------------------------------
 
+  // The entry flags change only on these events, so one gate serves all
+  // of them. It opens in reset too, for the flags' synchronous reset.
+  logic flag_event;
+  logic flag_clk;
+
+  assign flag_event = push || resolve || set_valid || clear_valid || end_clear_valid
+                   || cand_load || cand_drop;
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_event || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        push_here;
     logic        resolve_here;
@@ -204,7 +219,7 @@ module replay_queue
 
     assign entry_desc[i] = stored;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge flag_clk) begin
       if (!rst_n) begin
         entry_valid[i]   <= 1'b0;
         entry_waiting[i] <= 1'b0;

@@ -250,10 +250,19 @@ module state_pipe
 
   assign clearing = !init_row[7];
 
-  always_ff @(posedge clk) begin
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (clearing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n)
       init_row <= '0;
-    else if (clearing)
+    else
       init_row <= init_row + 8'd1;
   end
 

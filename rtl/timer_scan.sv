@@ -74,15 +74,28 @@ module timer_scan
   assign tick_next = tick + 16'(tick_step);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || tick_step)
       prescale_count <= '0;
-      tick           <= '0;
-    end else if (tick_step) begin
-      prescale_count <= '0;
-      tick           <= tick_next;
-    end else begin
+    else
       prescale_count <= prescale_count + 16'd1;
-    end
+  end
+
+  // The gates of the tick, the init count and the scan pointers also open in
+  // reset, for the synchronous reset of their registers.
+  logic tick_clk;
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    if (!rst_n)
+      tick <= '0;
+    else
+      tick <= tick_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -95,10 +108,19 @@ module timer_scan
   assign init_busy = !init_count[8];
   assign init_done = init_count[8];
 
-  always_ff @(posedge clk) begin
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n)
       init_count <= '0;
-    else if (init_busy)
+    else
       init_count <= init_count + 9'd1;
   end
 
@@ -280,20 +302,32 @@ module timer_scan
     assign expiry_load   = expire && (!expiry_valid[m] || expiry_taken[m]);
     assign rewind        = expire && !expiry_load;
 
+    logic scan_clk;
+
+    clock_gate u_scan_gate (
+      .clk         (clk),
+      .enable      (rewind || scan_go || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk) begin
+      if (!rst_n)
+        scan_ptr <= '0;
+      else if (rewind)
+        scan_ptr <= read_addr;
+      else
+        scan_ptr <= scan_ptr + 8'd1;
+    end
+
+    // Counts on nearly every cycle, so it keeps the free-running clock
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        scan_ptr   <= '0;
+      if (!rst_n)
         since_scan <= '0;
-      end else begin
-        if (rewind)
-          scan_ptr <= read_addr;
-        else if (scan_go)
-          scan_ptr <= scan_ptr + 8'd1;
-        if (scan_go)
-          since_scan <= '0;
-        else if ((since_scan != FORCE_AFTER) && !init_busy)
-          since_scan <= since_scan + 4'd1;
-      end
+      else if (scan_go)
+        since_scan <= '0;
+      else if ((since_scan != FORCE_AFTER) && !init_busy)
+        since_scan <= since_scan + 4'd1;
     end
 
     // Expiry register

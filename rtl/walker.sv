@@ -241,7 +241,7 @@ module walker
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
 
-    // control, on the free-running clock
+    // control
     phase_e      phase;
     phase_e      phase_next;
     logic [3:0]  writes_open;
@@ -436,14 +436,28 @@ module walker
       endcase
     end
 
+    // The phase gate also opens in reset, for the phase's synchronous reset
+    logic phase_clk;
+
+    clock_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (phase_next != phase || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      if (!rst_n)
+        phase <= IDLE;
+      else
+        phase <= phase_next;
+    end
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        phase       <= IDLE;
+      if (!rst_n)
         writes_open <= 4'd0;
-      end else begin
-        phase       <= phase_next;
+      else
         writes_open <= writes_open + 4'(write_issue) - 4'(write_ack);
-      end
     end
 
     // -------------------------------------------------------------------------
@@ -843,7 +857,16 @@ module walker
   assign desc_data  = {context_payload[desc_context], context_bearer[desc_context]};
   assign desc_node  = context_node[desc_context];
 
-  always_ff @(posedge clk) begin
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (job_accept || desc_issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (!rst_n)
       desc_pending <= '0;
     else
