@@ -424,9 +424,11 @@ each is given with its figure in the README and in the chapter named.
   run. The release run's draw and 17 further seeds read 468 of the 682 windows,
   389 of the 432 that hold standard cells, and every run passed (sign-off
   run record, section 9).
-* Synthesis gates no register whose always block resets on ``rst_n``, so
-  962 flops with an enable stay on the free-running clock (floorplan
-  chapter, section 9). This costs clock power only.
+* Synthesis infers no clock gate for a register whose always block resets on
+  ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
+  with an enable and a reset stay on the free-running clock, in groups under
+  four bits or with an enable on nearly every cycle (floorplan chapter,
+  section 9). This costs clock power only.
 * After the delivery stream has been held, ``in_ready`` stays low while the
   waiting expiries are taken. With the whole pool stored, the testbench
   measured 8,661 cycles after ``dlv_ready`` rose (testbench chapter, section

@@ -404,21 +404,54 @@ gate. Without the inferred gates the share would be 83.3%, and without the
 walker contexts' data gates 70.7%, so the loss of either fails the check.
 The ungated groups can grow by about 1,000 flops before it fails.
 
-Synthesis gated no register whose always block resets on ``rst_n``, so a
-register that resets in the block of its enable (``if (!rst_n) ... else if
-(enable)``) keeps the free-running clock. A register that loads on every edge
-has no enable that a gate could take. The ungated flops are of the kinds of
-the following table, by the register form that synthesis gives each flop in
-its name (``$_DFF_P_``, ``$_SDFF_``, ``$_SDFFE_``, ``$_DFFE_``).
+Synthesis infers no gate for a register whose always block resets on
+``rst_n`` (``if (!rst_n) ... else if (enable)``). It takes the reset for a
+synchronous reset and the enable behind it for a multiplexer, and it does the
+same when the reset is gated into the data. Every such group of four bits or
+more is therefore clocked through an RTL ``clock_gate`` whose enable is the
+group's own enable or the reset (``enable || !rst_n``), so the gate is open
+for the synchronous reset. The registers behind it keep their reset, and
+their function is unchanged cycle for cycle. The following table gives the
+groups that were moved behind such gates, 838 flops under 68 gates.
+
+==================================== ======= ======= ========================================
+Register group                       Flops   Gates   Gate enable
+==================================== ======= ======= ========================================
+register block, event counters       224     7       counter's event
+register block, global registers     145     1       register write
+register block, statistics maximum   14      1       either maximum grows
+walker contexts' ``phase``           140     28      next phase differs
+walkers' ``desc_pending``            28      7       job taken or descriptor issued
+crossbar priority masks              72      8       grant at the bank
+replay entry flags                   96      1       push, resolve, set, clear, pick or drop
+allocator ``fresh_next``             13      1       fresh node pushed
+allocator queue pointers             8       2       queue write, allocation
+allocator ``free_priority``          8       1       free source ready
+allocator bank flags, pop pointer    19      1       pop issued or returned, hold to list
+release slot flags                   16      4       slot event
+timer tick                           16      1       tick step
+timer scan pointers                  16      2       scan read or rewind
+timer init count                     9       1       init busy
+state pipeline ``init_row``          8       1       clearing
+crossing ``settle_count``            6       1       not settled
+==================================== ======= ======= ========================================
+
+The ungated flops are of the kinds of the following table, by the register
+form that synthesis gives each flop in its name (``$_DFF_P_``, ``$_SDFF_``,
+``$_SDFFE_``, ``$_DFFE_``). The figures are measured on the synthesized
+netlist of the gated RTL. The first table of this section still gives layout
+run 14, and its figures will be measured again on the next layout run.
 
 =========================== ======= ===================================================
 Register form               Flops   Register groups (largest)
 =========================== ======= ===================================================
-enable and reset            962     event counters (224) and duration table (120) of the
-                                    register block, walker contexts' ``phase`` (140),
-                                    crossbar priority masks (72), replay entry flags
-                                    (96), pointers, counts and valid bits of the
-                                    queues and walkers, timer tick and scan pointers
+enable and reset            124     under four bits a group: walker ``issue_pointer``,
+                                    ``node_req_tag`` (two constant bits),
+                                    ``node_req_valid``, ``end_valid``,
+                                    ``free_valid``, crossbar ``blocked_cycles``,
+                                    release contexts' ``phase`` (3 bits), queue and
+                                    slot pointers, valid bits; on nearly every cycle:
+                                    timer ``since_scan`` (8)
 reset, no enable            525     walker contexts' ``writes_open`` (112), the
                                     register block's statistics pipeline, valid bits
                                     of the banks and the stages, credits, prescaler
@@ -429,6 +462,23 @@ enable, under four bits     32      walkers' ``end_context`` and ``free_context`
                                     release engine's ``done_context``, two single bits
 reset synchronizers         4       the two stages of each ``reset_sync``
 =========================== ======= ===================================================
+
+The following table compares the share on the synthesized netlists of
+release 1.0 and of the gated RTL, measured by ``scripts/clock_gating.py``
+on a copy of each netlist without its first comment line, which the check
+does not parse.
+
+=================================== =============== ===============
+Figure                              Release 1.0     Gated RTL
+=================================== =============== ===============
+Flops                               19,168          19,168
+Clock gates (RTL, inferred)         415 (203, 212)  483 (271, 212)
+Flops behind RTL wrappers           15,958          16,796
+Flops behind inferred gates         1,374           1,374
+Ungated flops                       1,836           998
+Ungated register groups             145             118
+Gated share                         90.4 %          94.8 %
+=================================== =============== ===============
 
 The 50 macro clock pins are sinks of the core tree without a gate. The
 macros are idle under their own chip or read and write enables instead.

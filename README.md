@@ -114,8 +114,11 @@ The following are open, each with its figure. None is a sign-off miss.
   cycles after dlv_ready rises, which no document bounds; that case fails the
   testbench's own liveness check and is not in the run list. The 3 cycles a
   PDU of the bound rest on a measured rate, not a proof.
-- Synthesis gates no register whose always block resets on rst_n, so 962
-  flops with an enable and a reset stay on the free-running clock
+- The registers with an enable and a reset now sit behind RTL clock gates,
+  because synthesis infers none for them. On the synthesized netlist 94.8% of
+  the flops are gated and 124 flops with an enable and a reset remain, each
+  in a group under four bits or counting on nearly every cycle. The layout
+  figures of the clock gating row are still those of layout run 14
   (floorplan chapter, section 9).
 - The hand-off SDC give the output paths 9.9 to 21.3 ps less slack than the
   block's own constraints, because a number cannot carry the timer's
