@@ -22,6 +22,15 @@ LAYOUT_THREADS := $(shell sed -n 's/^set threads *//p' flow/settings.tcl)
 LAYPNR_RUN = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
              $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# laypnr's hold repair pads by default every end that meets its margin only
+# narrowly, which took 3,006 buffers for 3 failing ends in the route stage of
+# layout run 14. -hold_missed_only pads the ends under the margin alone.
+LAYOUT_HOLD_OPTIONS ?= -hold_missed_only
+
+# laypnr's tree builder may copy the clock muxes; the ring tree's delay and
+# the scan restitch start at the one mux of each domain.
+LAYOUT_CTS_OPTIONS ?= -no_gate_clones
+
 FLOW_COMMON    = flow/settings.tcl flow/load.tcl
 FLOORPLAN_IN   = $(FLOW_COMMON) $(LAYOUT_NETLIST) flow/parasitics.tcl flow/floorplan.tcl \
                  flow/macros.tcl flow/pdn.tcl flow/pins.tcl
@@ -56,7 +65,7 @@ final:     $(LAYOUT_DIR)/final/final.gds
 # of the last.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo $(LAYPNR) $(LAYOUT_THREADS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC); } > $@.new
+	@{ sha256sum $(1); echo $(LAYPNR) $(LAYOUT_THREADS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_CTS_OPTIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -106,19 +115,19 @@ $(LAYOUT_DIR)/place/placed.odb: $(LAYOUT_DIR)/place/inputs.sha
 $(LAYOUT_DIR)/place/placed.def: $(LAYOUT_DIR)/place/placed.odb
 
 $(LAYOUT_DIR)/cts/cts.odb: $(LAYOUT_DIR)/cts/inputs.sha
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-	    $(LAYPNR_RUN) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 \
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) HOLD_OPTIONS='$(LAYOUT_HOLD_OPTIONS)' \
+	    CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(LAYPNR_RUN) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 \
 	    || { tail -30 $(@D)/cts.out; exit 1; }
 	@grep -E '^scan: chain|^cts:|^Design area|^slack:|^time:' $(@D)/cts.out
 
 $(LAYOUT_DIR)/route/route.odb: $(LAYOUT_DIR)/route/inputs.sha
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) HOLD_OPTIONS='$(LAYOUT_HOLD_OPTIONS)' \
 	    $(LAYPNR_RUN) -log $(@D)/route.log flow/route.tcl > $(@D)/route.out 2>&1 \
 	    || { tail -30 $(@D)/route.out; exit 1; }
 	@grep -E '^Design area|^slack:|violations|^time:' $(@D)/route.out
 
 $(LAYOUT_DIR)/eco/eco.odb: $(LAYOUT_DIR)/eco/inputs.sha
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) HOLD_OPTIONS='$(LAYOUT_HOLD_OPTIONS)' \
 	    $(LAYPNR_RUN) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 \
 	    || { tail -30 $(@D)/eco.out; exit 1; }
 	@grep -E '^eco:|^Design area|^slack:|violations|^time:' $(@D)/eco.out
@@ -174,4 +183,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/place/placed.odb
 	@if DEF=$(LAYOUT_DIR)/place/faulty.def FLOORPLAN=$(LAYOUT_DIR)/floorplan/floorplan.rpt \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/place/faulty.rpt 2>&1; then \
 	    cat $(LAYOUT_DIR)/place/faulty.rpt; echo "check passed a faulty layout"; exit 1; \
-	else grep -E '^(FAIL|fail)' $(LAYOUT_DIR)/place/faulty.rpt; echo "check rejected the faulty layout"; fi
+	else grep -E '^(FAIL|fail)' $(LAYOUT_DIR)/place/faulty.rpt; fi
+	@grep -q '^FAIL  scan inputs fed from a flop .* 1 inverted' $(LAYOUT_DIR)/place/faulty.rpt \
+	    || { echo "check missed the inverted scan link"; exit 1; }
+	@echo "check rejected the faulty layout"
