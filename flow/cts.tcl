@@ -18,8 +18,65 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ------------------------------------------------------------------------------
 
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -no_inverters \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Scan clock balanced between the domains
+# ------------------------------------------------------------------------------
+
+# In shift and capture scan_clk clocks both domains through their muxes, and
+# the ring registers came out far from the core registers in time, so every
+# path across needed hold cells. Buffers in front of the scan clock input of
+# the earlier domain's mux bring the two means together in shift at the slow
+# corner. They sit where only scan_clk passes, so functional timing keeps its
+# tree as built.
+source $flow_dir/modes.tcl
+estimate_parasitics -placement
+
+proc mean_scan_arrival {clock step} {
+  set arrivals {}
+  set index 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {$index % $step == 0} {
+      with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+      if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no scan_clk arrival at [get_full_name $pin]"
+      }
+      lappend arrivals $late
+    }
+    incr index
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc mux_cell {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "cts: no clock mux for $pattern"
+}
+
+set core_mux [mux_cell $core_mux_pattern]
+set ring_mux [mux_cell $ring_mux_pattern]
+set scan_delays [dict create core 0 ring 0]
+for {set round 0} {$round <= $scan_delays_most} {incr round} {
+  set core_mean [mean_scan_arrival clk $core_sample_step]
+  set ring_mean [mean_scan_arrival ring_clk 1]
+  if {abs($ring_mean - $core_mean) <= $scan_delay_tolerance || $round == $scan_delays_most} {
+    break
+  }
+  set side [expr {$ring_mean > $core_mean ? "core" : "ring"}]
+  set mux  [expr {$side eq "core" ? $core_mux : $ring_mux}]
+  insert_buffer -load_pins [get_pins "$mux/$scan_clock_pin"] -buffer_cell $scan_delay_cell \
+    -buffer_name scan_delay -net_name scan_delay
+  dict incr scan_delays $side
+  estimate_parasitics -placement
+}
+puts [format "cts: scan_clk delayed by %d buffers to the core mux and %d to the ring mux; mean arrival in shift %.1f ps at the core, %.1f ps at the ring" \
+  [dict get $scan_delays core] [dict get $scan_delays ring] $core_mean $ring_mean]
 
 # The tree marks its trunk nets with a rule of double spacing. Those nets
 # take double width as well, for less resistance on the long runs.
@@ -36,19 +93,13 @@ puts "cts: $trunks trunk nets at double width and spacing"
 source $flow_dir/scan_reorder.tcl
 
 # ------------------------------------------------------------------------------
-# Modes against the built tree
-# ------------------------------------------------------------------------------
-
-source $flow_dir/modes.tcl
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_options
 detailed_placement
 check_placement
 

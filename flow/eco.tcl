@@ -65,7 +65,7 @@ if {$needed} {
   if {$setup_worst < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
   # Only new and resized cells move in legalisation: every other cell is
   # locked around it.

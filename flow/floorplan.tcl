@@ -28,9 +28,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+# The outline was sized at RTL freeze and stays as it is: the later netlist
+# fills the same core a little more.
+lassign $core_size core_width core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -41,8 +41,9 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 source $flow_dir/parasitics.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ------------------------------------------------------------------------------
 # Macros, taps, grid and pins

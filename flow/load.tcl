@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
+# Hold repair and the tree builder take options of the router's own from the
+# make include of the tools, and none under another router.
+set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : {}}]
+set cts_options  [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+
 # ------------------------------------------------------------------------------
 # Physical views
 # ------------------------------------------------------------------------------

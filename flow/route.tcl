@@ -25,7 +25,7 @@ source $flow_dir/modes.tcl
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -few_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

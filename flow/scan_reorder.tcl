@@ -7,16 +7,17 @@ set block [ord::get_db_block]
 # Flops next to each other in a chain but under different leaves of the tree
 # share little of their clock path, and the derates on the rest made most of
 # the chains' hold misses. Each chain keeps its flops, its length and its
-# domain order, and is stitched again leaf group by leaf group, the groups in
-# the order of their first flop.
+# domain order, and is stitched again leaf group by leaf group. The groups
+# follow the tree depth first, so that neighbouring groups hang under the
+# same branch as far down as the tree allows.
 
 # ------------------------------------------------------------------------------
-# Trace the chains
+# Cell helpers
 # ------------------------------------------------------------------------------
 
 proc repeater {inst} {
   set master [$inst getMaster]
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]] || [$master isBlock]} {
     return 0
   }
   set inputs 0
@@ -41,10 +42,6 @@ proc signal_input {inst} {
     }
   }
   return ""
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc output_net {inst} {
@@ -75,101 +72,95 @@ proc load_count {net} {
   return $loads
 }
 
-# The source of a scan input, as {source cells}: a scan buffer or the scan_in
-# port, and the repeaters passed on the way back. These must feed nothing
-# else, so that every one of them carries the scan link alone.
-proc scan_source {load} {
-  global scan_buffer_prefix
-  set cells {}
-  set net [$load getNet]
-  while {$net ne "NULL"} {
-    set drive [driver $net]
-    if {$drive eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_in* [$bterm getName]]} {
-          return [list $bterm $cells]
+# ------------------------------------------------------------------------------
+# Chains as stitched
+# ------------------------------------------------------------------------------
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set chain [odb::dbIntProperty_find $inst scan_chain]
+  set index [odb::dbIntProperty_find $inst scan_index]
+  if {$chain eq "NULL" || $index eq "NULL"} {
+    error "scan flop [$inst getName] has no chain record"
+  }
+  dict lappend members [$chain getValue] [list [$index getValue] $inst]
+}
+if {[dict size $members] != $scan_chains} {
+  error "[dict size $members] chains recorded, $scan_chains expected"
+}
+
+# ------------------------------------------------------------------------------
+# Leaves of the tree, depth first
+# ------------------------------------------------------------------------------
+
+# The walk starts at each clock mux in domain order and passes buffers and
+# clock gates through their clock input. Loads are taken in name order so
+# that runs repeat.
+set leaf_rank [dict create]
+set visited   [dict create]
+proc walk_tree {net} {
+  global leaf_rank visited
+  if {[dict exists $visited [$net getName]]} {
+    return
+  }
+  dict set visited [$net getName] 1
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [[$iterm getInst] getName] $iterm]
+    }
+  }
+  foreach item [lsort -index 0 $loads] {
+    set iterm [lindex $item 1]
+    set inst  [$iterm getInst]
+    set pin   [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && $pin eq "CLK"} {
+      if {![dict exists $leaf_rank [$net getName]]} {
+        dict set leaf_rank [$net getName] [dict size $leaf_rank]
+      }
+    } elseif {([string match ICG* $master] && $pin eq "CLK") || [repeater $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        walk_tree $next
+      }
+    }
+  }
+}
+
+foreach pattern $scan_domain_order {
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[regexp $pattern [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          walk_tree [$iterm getNet]
         }
       }
-      break
     }
-    set inst [$drive getInst]
-    if {[string match $scan_buffer_prefix* [$inst getName]]} {
-      return [list $inst $cells]
-    }
-    if {![repeater $inst] || [load_count $net] != 1} {
-      error "scan path into [pin_name $load] passes [$inst getName], which is not a scan-only cell"
-    }
-    lappend cells $inst
-    set net [[signal_input $inst] getNet]
   }
-  error "scan path into [pin_name $load] has no scan source"
-}
-
-# A scan buffer's flop, back from its input through the repair's buffers of
-# the flop's output. Those are functional and stay where they are.
-proc buffer_flop {buffer} {
-  set net [[signal_input $buffer] getNet]
-  while {$net ne "NULL"} {
-    set drive [driver $net]
-    if {$drive eq ""} {
-      break
-    }
-    set inst [$drive getInst]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    if {![repeater $inst]} {
-      break
-    }
-    set net [[signal_input $inst] getNet]
-  }
-  error "scan buffer [$buffer getName] is fed by no flop"
-}
-
-set link_of [dict create]
-set flop_of [dict create]
-foreach inst [$block getInsts] {
-  if {[string match $scan_buffer_prefix* [$inst getName]]} {
-    set flop [buffer_flop $inst]
-    if {[dict exists $link_of $flop]} {
-      error "[$flop getName] has two scan buffers"
-    }
-    dict set link_of $flop $inst
-    dict set flop_of $inst $flop
-  }
-}
-
-set next_of  [dict create]
-set first_of [dict create]
-set stale    {}
-foreach inst [dict keys $link_of] {
-  lassign [scan_source [$inst findITerm SI]] source cells
-  if {[string match *BTerm* $source]} {
-    dict set first_of [$source getName] $inst
-  } else {
-    dict set next_of [dict get $flop_of $source] $inst
-    lappend stale {*}$cells
-  }
-}
-
-# Each scan_out has a buffer of its own at the pin, whose input is the load
-# that the restitch moves.
-set end_of [dict create]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_buffer [[driver [$port getNet]] getInst]
-  if {![string match $scan_port_prefix* [$port_buffer getName]]} {
-    error "scan_out\[$chain\] is driven by [$port_buffer getName], not by its port buffer"
-  }
-  set load [signal_input $port_buffer]
-  lassign [scan_source $load] source cells
-  dict set end_of $chain [list [dict get $flop_of $source] $load]
-  lappend stale {*}$cells
 }
 
 # ------------------------------------------------------------------------------
 # Order and stitch
 # ------------------------------------------------------------------------------
+
+# The repeaters between a scan input and its old source are noted, so that
+# those left without loads can go.
+proc old_path {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set drive [driver $net]
+    if {$drive eq "" || ![repeater [$drive getInst]]} {
+      break
+    }
+    lappend cells [$drive getInst]
+    set net [[signal_input [$drive getInst]] getNet]
+  }
+  return $cells
+}
 
 proc move_load {load net} {
   if {[$load getNet] eq $net} {
@@ -182,24 +173,29 @@ proc move_load {load net} {
 
 set moved   0
 set chained 0
+set stale   {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lassign [dict get $end_of $chain] end_flop end_load
-  set inst    [dict get $first_of "scan_in\[$chain\]"]
-  set in_net  [[$inst findITerm SI] getNet]
-  set members [list $inst]
-  while {$inst ne $end_flop} {
-    if {![dict exists $next_of $inst] || [llength $members] > [dict size $link_of]} {
-      error "chain $chain breaks after [$inst getName]"
-    }
-    set inst [dict get $next_of $inst]
-    lappend members $inst
-  }
+  set listed [lsort -integer -index 0 [dict get $members $chain]]
+  set first  [lindex $listed 0 1]
+  set in_net [[$first findITerm SI] getNet]
 
   set groups [dict create]
-  foreach inst $members {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  foreach item $listed {
+    set inst [lindex $item 1]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_rank $leaf]} {
+      error "[$inst getName] is clocked by $leaf, which no clock mux reaches"
+    }
+    dict lappend groups $leaf $inst
   }
-  set ordered [concat {*}[dict values $groups]]
+  set keyed {}
+  dict for {leaf insts} $groups {
+    lappend keyed [list [dict get $leaf_rank $leaf] $insts]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[lindex $item 1]
+  }
   set last [expr {[llength $ordered] - 1}]
   while {$last > 0 && [regexp $sync_first_stage [[lindex $ordered $last] getName]]} {
     set previous [lindex $ordered [expr {$last - 1}]]
@@ -208,48 +204,67 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr last -1
   }
 
-  # Only scan inputs and the port buffers' inputs move, each straight onto
-  # the link of its new predecessor. The cells behind scan_in stay with the
-  # port.
+  # Scan inputs move straight onto the QN net of their new predecessor. The
+  # cells behind scan_in stay with the port.
   set net $in_net
+  set index 0
   foreach inst $ordered {
-    incr moved [move_load [$inst findITerm SI] $net]
-    set net [output_net [dict get $link_of $inst]]
+    set load [$inst findITerm SI]
+    if {$index > 0} {
+      lappend stale {*}[old_path [$load getNet]]
+    }
+    incr moved [move_load $load $net]
+    [odb::dbIntProperty_find $inst scan_index] setValue $index
+    set net [[$inst findITerm QN] getNet]
+    incr index
   }
+  set port_buffer [[driver [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
+  if {![string match $scan_port_prefix* [$port_buffer getName]]} {
+    error "scan_out\[$chain\] is driven by [$port_buffer getName], not by its port buffer"
+  }
+  set end_load [signal_input $port_buffer]
+  lappend stale {*}[old_path [$end_load getNet]]
   incr moved [move_load $end_load $net]
   incr chained [llength $ordered]
   puts "scan: chain $chain reordered, [llength $ordered] flops in [dict size $groups] leaf groups"
 }
-if {$chained != [dict size $link_of]} {
-  error "$chained of [dict size $link_of] scan flops on the chains"
-}
-puts "scan: $moved scan inputs and port buffer inputs moved"
+puts "scan: $moved scan inputs and port buffer inputs moved, [dict size $leaf_rank] leaves in the tree"
 
 # ------------------------------------------------------------------------------
-# Scan-only cells left without loads
+# Repeaters left without loads
 # ------------------------------------------------------------------------------
 
-# Repeaters that the repair put on the old links now drive nothing. They
-# carried only scan links, so they and their nets go.
+# Repeaters that the repair put on the old links may now drive nothing. They
+# and their nets go, and so do those that only fed them.
 set removed 0
-set left $stale
-while {[llength $left]} {
-  set kept {}
-  foreach inst $left {
+set left [dict create]
+foreach inst $stale {
+  dict set left [$inst getName] 1
+}
+while {[dict size $left]} {
+  set next [dict create]
+  foreach name [lsort [dict keys $left]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set net [output_net $inst]
-    if {$net eq "NULL" || [load_count $net] == 0} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
+    if {$net ne "NULL" && [load_count $net] > 0} {
+      continue
+    }
+    set input [[signal_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    if {$input ne "NULL"} {
+      set drive [driver $input]
+      if {$drive ne "" && [repeater [$drive getInst]]} {
+        dict set next [[$drive getInst] getName] 1
       }
-      incr removed
-    } else {
-      lappend kept $inst
     }
   }
-  if {[llength $kept] == [llength $left]} {
-    break
-  }
-  set left $kept
+  set left $next
 }
-puts "scan: $removed scan-only repeaters without loads removed"
+puts "scan: $removed repeaters without loads removed"

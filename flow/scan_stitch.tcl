@@ -152,18 +152,17 @@ proc place_port_buffer {chain} {
   $buffer setPlacementStatus PLACED
 }
 
-# Each flop reaches the next scan input through a scan buffer of its own,
-# which taps its QN net beside the functional loads. The buffers are marked
-# dont_touch, because the repair otherwise moves scan loads into the fanout
-# trees of QN, behind logic cells, where the restitch after the tree cannot
-# tell a scan pin from a functional one. The link nets stay unmarked, so that
-# the repair can still buffer and pad them with cells that carry only the link.
-set buffer_master [[ord::get_db] findMaster $scan_buffer_cell]
-if {$buffer_master eq "NULL"} {
-  error "no scan buffer cell $scan_buffer_cell"
+# Each scan input hangs straight on the functional QN net of the flop before
+# it. The repair buffers a link only where its length, slew or hold asks for
+# it. Every flop records its chain and place in the chain, because the repair
+# may move scan loads into the buffer trees of QN, and the restitch after the
+# clock tree reads the chains from these records rather than from the wires.
+set port_master [[ord::get_db] findMaster $scan_port_cell]
+if {$port_master eq "NULL"} {
+  error "no scan port cell $scan_port_cell"
 }
-set buffer_input  [signal_pin $buffer_master INPUT]
-set buffer_output [signal_pin $buffer_master OUTPUT]
+set port_input  [signal_pin $port_master INPUT]
+set port_output [signal_pin $port_master OUTPUT]
 set links 0
 
 # The scan outputs come tied low from the netlist: the tie cell and its net
@@ -174,22 +173,18 @@ set links 0
 set chain 0
 foreach members $chains {
   set net [port_net "scan_in\[$chain\]"]
+  set index 0
   foreach inst $members {
     [$inst findITerm SI] connect $net
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_index $index
     set output [$inst findITerm QN]
-    set functional [$output getNet]
-    if {$functional eq "NULL"} {
-      set functional [odb::dbNet_create $block "[$inst getName]_qn"]
-      $output connect $functional
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_qn"]
+      $output connect $net
     }
-    set buffer [odb::dbInst_create $block $buffer_master "$scan_buffer_prefix$links"]
-    set net    [odb::dbNet_create $block "$scan_net_prefix$links"]
-    [$buffer findITerm $buffer_input] connect $functional
-    [$buffer findITerm $buffer_output] connect $net
-    set box [$inst getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    incr index
     incr links
   }
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -218,9 +213,9 @@ foreach members $chains {
     error "a net named [$bterm getName] is left from the netlist"
   }
   $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "$scan_port_prefix$chain"]
-  [$buffer findITerm $buffer_input] connect $net
-  [$buffer findITerm $buffer_output] connect $port_net
+  set buffer [odb::dbInst_create $block $port_master "$scan_port_prefix$chain"]
+  [$buffer findITerm $port_input] connect $net
+  [$buffer findITerm $port_output] connect $port_net
   place_port_buffer $chain
   $port_net setDoNotTouch 1
 
@@ -234,4 +229,4 @@ foreach members $chains {
   puts "scan: chain $chain, [llength $members] flops, $steps domain steps, ends at [[lindex $members end] getName]"
   incr chain
 }
-puts "scan: $links scan buffers, $scan_buffer_cell"
+puts "scan: $links scan inputs on the flops' QN nets, no link buffer"

@@ -19,8 +19,11 @@ set tap_master           TAPCELL_ASAP7_75t_L
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The core is 58% full with the seven-walker netlist of the RTL freeze at an
+# aspect of 1.4, rounded up to whole sites and rows.
 set core_utilization     0.58
 set core_aspect          1.4
+set core_size            {301.266 215.190}
 set core_margin          2.16
 set site_width           0.054
 set row_height           0.270
@@ -101,6 +104,13 @@ set clock_max_skew       30
 set clock_max_slew       50
 set cts_setup_margin     0
 set cts_hold_margin      5
+set core_mux_pattern     {^u_core_clk_mux[./]u_cell$}
+set ring_mux_pattern     {^u_ring_clk_mux[./]u_cell$}
+set scan_clock_pin       B1
+set scan_delay_cell      BUFx4_ASAP7_75t_L
+set scan_delay_tolerance 15
+set scan_delays_most     16
+set core_sample_step     16
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -128,7 +138,5 @@ set scan_vt              L
 set scan_excluded        {DFFASRHQN*}
 set scan_domain_order    {{^u_core_clk_mux[./]} {^u_ring_clk_mux[./]}}
 set sync_first_stage     {[./]meta(\\?\[|\$|$)}
-set scan_buffer_cell     BUFx2_ASAP7_75t_L
-set scan_buffer_prefix   scan_buffer_
-set scan_net_prefix      scan_link_
+set scan_port_cell       BUFx2_ASAP7_75t_L
 set scan_port_prefix     scan_out_buffer_

@@ -407,6 +407,15 @@ proc signal_input {inst} {
   return ""
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -426,70 +435,49 @@ proc load_count {net} {
   return $loads
 }
 
-# Chains are traced back from every scan input and scan_out port. Each must
-# be fed by a scan buffer or by its scan_in port through repeaters that feed
-# nothing else, so that no scan connection shares a cell with the logic. A
-# scan buffer is fed by its own flop, directly or through the repair's
-# buffers of that flop's output. The answer is {kind object}, where kind is
-# port, buffer, open, shared (a repeater that also feeds logic) or
-# unbuffered (a flop or logic cell reached before any scan buffer).
+# Chains are traced back from every scan input and from each scan_out port's
+# buffer. A scan input must be reached from the QN pin of a scan flop, or from
+# its scan_in port, through repeaters alone and an even number of inverters,
+# so that no scan connection passes logic and every chain keeps its polarity.
+# The repeaters may serve the flop's functional loads too. The answer is
+# {kind object cells inverters}, where kind is port, flop, open or logic.
 proc scan_source {net} {
-  global scan_buffer_prefix
+  set cells {}
+  set inverters 0
   while {$net ne "NULL"} {
     set drive [driver $net]
     if {$drive eq ""} {
       foreach bterm [$net getBTerms] {
         if {[string match scan_in* [$bterm getName]]} {
-          return [list port [$bterm getName]]
+          return [list port [$bterm getName] $cells $inverters]
         }
       }
-      return {open ""}
-    }
-    set inst [$drive getInst]
-    if {[string match $scan_buffer_prefix* [$inst getName]]} {
-      return [list buffer $inst]
-    }
-    if {![repeater $inst]} {
-      return [list unbuffered $inst]
-    }
-    if {[load_count $net] != 1} {
-      return [list shared $inst]
-    }
-    set net [[signal_input $inst] getNet]
-  }
-  return {open ""}
-}
-
-proc buffer_flop {buffer} {
-  set net [[signal_input $buffer] getNet]
-  while {$net ne "NULL"} {
-    set drive [driver $net]
-    if {$drive eq ""} {
-      break
+      return [list open "" $cells $inverters]
     }
     set inst [$drive getInst]
     if {[string match SDF* [[$inst getMaster] getName]] && [[$drive getMTerm] getName] eq "QN"} {
-      return $inst
+      return [list flop $inst $cells $inverters]
     }
     if {![repeater $inst]} {
-      break
+      return [list logic $inst $cells $inverters]
     }
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+      incr inverters
+    }
+    lappend cells $inst
     set net [[signal_input $inst] getNet]
   }
-  return ""
+  return [list open "" $cells $inverters]
 }
 
 set scan_flops 0
 set plain_flops {}
 set flop_list {}
-set buffer_list {}
 foreach inst $cell_list {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
     lappend flop_list $inst
-  } elseif {[string match $scan_buffer_prefix* [$inst getName]]} {
-    lappend buffer_list $inst
   } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     set excluded 0
     foreach pattern $scan_excluded {
@@ -503,55 +491,48 @@ foreach inst $cell_list {
 verdict [expr {[llength $plain_flops] == 0}] \
   "every flop but the reset synchronizers' is a scan flop ([llength $plain_flops]: [lrange $plain_flops 0 2])"
 
-set flop_of  [dict create]
-set link_of  [dict create]
-set unowned  {}
-set doubled  {}
-foreach buffer $buffer_list {
-  set flop [buffer_flop $buffer]
-  if {$flop eq ""} {
-    lappend unowned [$buffer getName]
-  } elseif {[dict exists $link_of $flop]} {
-    lappend doubled [$flop getName]
-  } else {
-    dict set link_of $flop $buffer
-    dict set flop_of $buffer $flop
-  }
-}
-verdict [expr {[dict size $link_of] == $scan_flops && [llength $unowned] == 0 && [llength $doubled] == 0}] \
-  "[dict size $link_of] of $scan_flops scan flops with a scan buffer of their own ([llength $unowned] fed by no flop, [llength $doubled] flops with two [lrange [concat $unowned $doubled] 0 2])"
-
-set next_of  [dict create]
-set first_of [dict create]
+# Link cells are the repeaters that carry a scan link alone; the others on
+# a link also drive functional loads of the flop before it.
+set next_of    [dict create]
+set first_of   [dict create]
 set open       {}
-set shared     {}
-set unbuffered {}
+set through    {}
+set inverted   {}
 set forks      {}
+set link_cells [dict create]
+set shared     [dict create]
 foreach inst $flop_list {
-  lassign [scan_source [[$inst findITerm SI] getNet]] kind source
+  lassign [scan_source [[$inst findITerm SI] getNet]] kind source cells inverters
+  foreach cell $cells {
+    if {[load_count [output_net $cell]] == 1} {
+      dict set link_cells [$cell getName] 1
+    } else {
+      dict set shared [$cell getName] 1
+    }
+  }
+  if {$inverters % 2} {
+    lappend inverted [$inst getName]
+  }
   if {$kind eq "open"} {
     lappend open [$inst getName]
-  } elseif {$kind eq "shared"} {
-    lappend shared "[$inst getName] via [$source getName]"
-  } elseif {$kind eq "unbuffered"} {
-    lappend unbuffered "[$inst getName] from [$source getName]"
+  } elseif {$kind eq "logic"} {
+    lappend through "[$inst getName] from [$source getName]"
   } elseif {$kind eq "port"} {
     if {[dict exists $first_of $source]} {
       lappend forks $source
     }
     dict set first_of $source $inst
-  } elseif {[dict exists $flop_of $source]} {
-    set before [dict get $flop_of $source]
-    if {[dict exists $next_of $before]} {
-      lappend forks [$before getName]
-    }
-    dict set next_of $before $inst
   } else {
-    lappend open [$inst getName]
+    if {[dict exists $next_of $source]} {
+      lappend forks [$source getName]
+    }
+    dict set next_of $source $inst
   }
 }
-verdict [expr {[llength $shared] == 0 && [llength $unbuffered] == 0}] \
-  "scan inputs fed only through scan-only cells ([llength $shared] through logic, [llength $unbuffered] without a scan buffer [lrange [concat $shared $unbuffered] 0 1])"
+verdict [expr {[llength $through] == 0 && [llength $inverted] == 0}] \
+  "scan inputs fed from a flop or scan_in through repeaters only, polarity kept ([llength $through] through logic, [llength $inverted] inverted [lrange [concat $through $inverted] 0 1])"
+puts [format "info  %d link cells carry a scan link alone, %d repeaters on links also drive logic" \
+  [dict size $link_cells] [dict size $shared]]
 
 set lengths {}
 set chained 0
@@ -564,13 +545,22 @@ if {[llength $forks]} {
 }
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  lassign [scan_source [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]] kind source
-  if {$kind ne "buffer" || ![dict exists $flop_of $source]} {
-    lappend chain_faults "scan_out\[$chain\] $kind"
+  set port_buffer ""
+  if {$port ne "NULL" && [$port getNet] ne "NULL" && [driver [$port getNet]] ne ""} {
+    set port_buffer [[driver [$port getNet]] getInst]
+  }
+  if {$port_buffer eq "" || ![string match $scan_port_prefix* [$port_buffer getName]]} {
+    lappend chain_faults "scan_out\[$chain\] has no port buffer"
     lappend lengths 0
     continue
   }
-  set end_flop [dict get $flop_of $source]
+  lassign [scan_source [[signal_input $port_buffer] getNet]] kind source cells inverters
+  if {$kind ne "flop" || $inverters % 2} {
+    lappend chain_faults "scan_out\[$chain\] fed by $kind, $inverters inverters"
+    lappend lengths 0
+    continue
+  }
+  set end_flop $source
   if {![dict exists $first_of "scan_in\[$chain\]"]} {
     lappend chain_faults "scan_in\[$chain\] feeds no flop"
     lappend lengths 0

@@ -63,4 +63,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One scan link through an inverter, which turns the rest of its chain over
+set master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set link [[$inst findITerm SI] getNet]
+  if {$link eq "NULL"} {
+    continue
+  }
+  set source ""
+  foreach iterm [$link getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  set inverter [odb::dbInst_create $block $master scan_fault_inverter]
+  set turned   [odb::dbNet_create $block scan_fault_net]
+  [$inverter findITerm A] connect $link
+  [$inverter findITerm Y] connect $turned
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $turned
+  set box [$inst getBBox]
+  $inverter setLocation [$box xMin] [$box yMin]
+  $inverter setPlacementStatus PLACED
+  puts "fault: scan link from [$source getName] to [$inst getName] through an inverter"
+  break
+}
+
 write_def $::env(OUT)
