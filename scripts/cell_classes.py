@@ -88,89 +88,92 @@ def components(path):
 # Classify
 # ------------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser(description="Cells and area of a layout by class.")
-parser.add_argument("def_file", metavar="def")
-parser.add_argument("--synth", required=True, help="synthesized netlist")
-parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--rst", help="file for the generated table")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Cells and area of a layout by class.")
+    parser.add_argument("def_file", metavar="def")
+    parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--rst", help="file for the generated table")
+    args = parser.parse_args()
 
-try:
-    masters = read_masters(args.lef)
-    synthesized = synthesized_names(args.synth)
-    declared, instances = components(args.def_file)
-except (OSError, ValueError) as error:
-    fail(str(error))
+    try:
+        masters = read_masters(args.lef)
+        synthesized = synthesized_names(args.synth)
+        declared, instances = components(args.def_file)
+    except (OSError, ValueError) as error:
+        fail(str(error))
 
-rules = [(name, stage, names, re.compile(master + "$")) for name, stage, names, master in CLASSES]
-count = {name: 0 for name, *_ in CLASSES}
-area = {name: 0.0 for name, *_ in CLASSES}
-unknown = []
-for instance, master_name in instances:
-    master = masters.get(master_name)
-    if master is None:
-        fail(f"no LEF view of {master_name} ({instance})")
-    known = instance in synthesized
-    matches = []
-    for name, _, names, master_rule in rules:
-        if names == "synthesized":
-            named = known
-        elif names == "new":
-            named = not known
-        else:
-            named = not known and re.fullmatch(names, instance) is not None
-        if named and master_rule.match(master_name):
-            matches.append(name)
-    if len(matches) != 1:
-        unknown.append((instance, master_name, matches))
-        continue
-    count[matches[0]] += 1
-    area[matches[0]] += master.area
+    rules = [(name, stage, names, re.compile(master + "$")) for name, stage, names, master in CLASSES]
+    count = {name: 0 for name, *_ in CLASSES}
+    area = {name: 0.0 for name, *_ in CLASSES}
+    unknown = []
+    for instance, master_name in instances:
+        master = masters.get(master_name)
+        if master is None:
+            fail(f"no LEF view of {master_name} ({instance})")
+        known = instance in synthesized
+        matches = []
+        for name, _, names, master_rule in rules:
+            if names == "synthesized":
+                named = known
+            elif names == "new":
+                named = not known
+            else:
+                named = not known and re.fullmatch(names, instance) is not None
+            if named and master_rule.match(master_name):
+                matches.append(name)
+        if len(matches) != 1:
+            unknown.append((instance, master_name, matches))
+            continue
+        count[matches[0]] += 1
+        area[matches[0]] += master.area
 
-if unknown:
-    for instance, master_name, matches in unknown[:10]:
-        where = " and ".join(matches) if matches else "no class"
-        print(f"  {instance} ({master_name}): {where}")
-    fail(f"{len(unknown)} of {len(instances)} instances fall in no class or in two")
+    if unknown:
+        for instance, master_name, matches in unknown[:10]:
+            where = " and ".join(matches) if matches else "no class"
+            print(f"  {instance} ({master_name}): {where}")
+        fail(f"{len(unknown)} of {len(instances)} instances fall in no class or in two")
 
-total = sum(count.values())
-if total != declared or total != len(instances):
-    fail(f"the classes hold {total} cells, the DEF declares {declared} and lists {len(instances)}")
+    total = sum(count.values())
+    if total != declared or total != len(instances):
+        fail(f"the classes hold {total} cells, the DEF declares {declared} and lists {len(instances)}")
 
-# ------------------------------------------------------------------------------
-# Table
-# ------------------------------------------------------------------------------
+    # Table
 
-standard = {name for name, *_ in CLASSES if name not in UNPLACED and name != "macros"}
-standard_count = sum(count[name] for name in standard)
-standard_area = sum(area[name] for name in standard)
+    standard = {name for name, *_ in CLASSES if name not in UNPLACED and name != "macros"}
+    standard_count = sum(count[name] for name in standard)
+    standard_area = sum(area[name] for name in standard)
 
-rows = [(name, stage, f"{count[name]:,}", f"{area[name]:,.1f}") for name, stage, *_ in CLASSES]
-rows.append(("total", "", f"{total:,}", f"{sum(area.values()):,.1f}"))
-widths = [max(len(row[column]) for row in rows + [("Class", "Made by", "Cells", "Area (um2)")])
-          for column in range(4)]
+    rows = [(name, stage, f"{count[name]:,}", f"{area[name]:,.1f}") for name, stage, *_ in CLASSES]
+    rows.append(("total", "", f"{total:,}", f"{sum(area.values()):,.1f}"))
+    widths = [max(len(row[column]) for row in rows + [("Class", "Made by", "Cells", "Area (um2)")])
+              for column in range(4)]
 
-for name, stage, cells, cell_area in rows:
-    print(f"{name:<{widths[0]}}  {stage:<{widths[1]}}  {cells:>{widths[2]}}  {cell_area:>{widths[3]}}")
-print(f"standard cells without taps, fill and decap {standard_count:,}, {standard_area:,.1f} um2")
+    for name, stage, cells, cell_area in rows:
+        print(f"{name:<{widths[0]}}  {stage:<{widths[1]}}  {cells:>{widths[2]}}  {cell_area:>{widths[3]}}")
+    print(f"standard cells without taps, fill and decap {standard_count:,}, {standard_area:,.1f} um2")
 
-if args.rst:
-    rule = " ".join("=" * width for width in widths)
-    heading = ("Class", "Made by", "Cells", "Area (um2)")
-    with open(args.rst, "w") as table:
-        digest = hashlib.sha256()
-        with open(args.def_file, "rb") as layout:
-            for block in iter(lambda: layout.read(1 << 20), b""):
-                digest.update(block)
-        table.write(f".. Generated by make cell-classes (scripts/cell_classes.py) from the final DEF,\n"
-                    f"   sha256 {digest.hexdigest()[:12]}. Do not edit.\n\n")
-        table.write(rule + "\n")
-        table.write(" ".join(f"{text:<{width}}" for text, width in zip(heading, widths)).rstrip() + "\n")
-        table.write(rule + "\n")
-        for name, stage, cells, cell_area in rows:
-            table.write(f"{name:<{widths[0]}} {stage:<{widths[1]}} {cells:>{widths[2]}} "
-                        f"{cell_area:>{widths[3]}}".rstrip() + "\n")
-        table.write(rule + "\n")
+    if args.rst:
+        rule = " ".join("=" * width for width in widths)
+        heading = ("Class", "Made by", "Cells", "Area (um2)")
+        with open(args.rst, "w") as table:
+            digest = hashlib.sha256()
+            with open(args.def_file, "rb") as layout:
+                for block in iter(lambda: layout.read(1 << 20), b""):
+                    digest.update(block)
+            table.write(f".. Generated by make cell-classes (scripts/cell_classes.py) from the final DEF,\n"
+                        f"   sha256 {digest.hexdigest()[:12]}. Do not edit.\n\n")
+            table.write(rule + "\n")
+            table.write(" ".join(f"{text:<{width}}" for text, width in zip(heading, widths)).rstrip() + "\n")
+            table.write(rule + "\n")
+            for name, stage, cells, cell_area in rows:
+                table.write(f"{name:<{widths[0]}} {stage:<{widths[1]}} {cells:>{widths[2]}} "
+                            f"{cell_area:>{widths[3]}}".rstrip() + "\n")
+            table.write(rule + "\n")
 
-print(f"{total:,} cells in {len(CLASSES)} classes, as many as the DEF declares")
-print("CELL CLASSES PASS")
+    print(f"{total:,} cells in {len(CLASSES)} classes, as many as the DEF declares")
+    print("CELL CLASSES PASS")
+
+
+if __name__ == "__main__":
+    main()
