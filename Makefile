@@ -198,3 +198,39 @@ clock-arrivals: views
 	        || { tail -5 $(BUILD)/checks/clock_arrivals_$$corner.log; exit 1; }; \
 	    grep -A2 '^clock arrivals' $(BUILD)/checks/clock_arrivals_$$corner.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Power by group of a sign-off run
+# ------------------------------------------------------------------------------
+
+# The table of the floorplan chapter is written from the release run with
+# POWER_INSTANCES and POWER_REPORT set to its copies.
+POWER_RUN       ?= $(BUILD)/signoff/$(TOP)
+POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
+POWER_REPORT    ?= $(POWER_RUN)/report.json
+POWER_LIMITS    := signoff/$(TOP).limits.toml
+
+.PHONY: power-table power-table-fails
+
+power-table:
+	$(PYTHON_EXE) scripts/power_table.py $(POWER_INSTANCES) --limits $(POWER_LIMITS) --report $(POWER_REPORT) \
+	    --rst doc/units/power_table.rst
+
+# The script must reject an instance of no group, a row it cannot parse, a
+# total 1 mW off the run's and a missing file, each for its own reason.
+power-table-fails:
+	@mkdir -p $(CHECK_DIR)
+	@for case in stray unparsed small missing; do \
+	    if $(PYTHON_EXE) scripts/power_table.py tests/cases/power_$$case.tsv --limits $(POWER_LIMITS) \
+	        --report tests/cases/power_report.json > $(CHECK_DIR)/power_$$case.rpt 2>&1; then \
+	        cat $(CHECK_DIR)/power_$$case.rpt; echo "power-table-fails: the script passed power_$$case.tsv"; exit 1; fi; \
+	    tail -n 2 $(CHECK_DIR)/power_$$case.rpt; \
+	    tail -n 1 $(CHECK_DIR)/power_$$case.rpt | grep -q '^POWER TABLE FAIL$$' \
+	        || { echo "power-table-fails: power_$$case.tsv ended otherwise"; exit 1; }; \
+	done
+	@grep -q '^  hold20488 (INVx1_ASAP7_75t_L): no group$$' $(CHECK_DIR)/power_stray.rpt \
+	    && grep -q 'power_unparsed.tsv:6: a power that is no number' $(CHECK_DIR)/power_unparsed.rpt \
+	    && grep -q 'add up to 14.734 mW and the run reports 15.734 mW' $(CHECK_DIR)/power_small.rpt \
+	    && grep -q 'No such file' $(CHECK_DIR)/power_missing.rpt \
+	    || { echo "power-table-fails: a case failed for another reason"; exit 1; }
+	@echo "power-table-fails: all four cases rejected"
