@@ -200,6 +200,33 @@ clock-arrivals: views
 	done
 
 # ------------------------------------------------------------------------------
+# Macro access rates of the workload run, outside CI
+# ------------------------------------------------------------------------------
+
+# The bench of tb/tb.mk with the access monitor bound into the macro wrappers.
+# The enables are compared with the activity of the release run's own
+# simulation of the final netlist, kept with its report outside the project.
+ACCESS_BUILD    := $(TB_BUILD)/access
+ACCESS_SIGNOFF  ?= /var/cache/shirebrook/r10
+ACCESS_MACROS   := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+
+.PHONY: access-rates
+
+$(ACCESS_BUILD)/bench: $(TB_BUILD)/pdcp.f $(TB_BENCH_FILES) tb/access_monitor.sv
+	$(TB_VERILATOR) --top-module pdcp_tb -Mdir $(ACCESS_BUILD) -o bench -f $(TB_BUILD)/pdcp.f tb/access_monitor.sv \
+	  > $(TB_BUILD)/access.build.log 2>&1 || { tail -n 20 $(TB_BUILD)/access.build.log; exit 1; }
+
+access-rates: $(ACCESS_BUILD)/bench scripts/access_rates.py
+	@$(ACCESS_BUILD)/bench $(TB_ARGS_workload) $(TB_PERIOD) > $(TB_BUILD)/access.workload.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] || ! grep -q '^BENCH PASS$$' $(TB_BUILD)/access.workload.log \
+	      || grep -q 'BENCH FAIL\|%Error\|%Fatal' $(TB_BUILD)/access.workload.log; then \
+	    tail -n 20 $(TB_BUILD)/access.workload.log; echo "access-rates: the workload run failed, exit $$rc"; exit 1; fi
+	$(PYTHON_EXE) scripts/access_rates.py $(TB_BUILD)/access.workload.log \
+	    --activity $(ACCESS_SIGNOFF)/power/activity.tcl --report $(ACCESS_SIGNOFF)/s8_report.json \
+	    --liberty $(foreach macro,$(ACCESS_MACROS),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib) \
+	    --period-ns $(patsubst +period_ns=%,%,$(TB_PERIOD)) --rst doc/units/access_rates.rst
+
+# ------------------------------------------------------------------------------
 # Power by group of a sign-off run
 # ------------------------------------------------------------------------------
 
