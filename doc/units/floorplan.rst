@@ -548,3 +548,111 @@ on the tree without a gate, for its share, and
 it cannot parse. ``make cell-classes-fails`` passes only if the class check
 rejects ``tests/cases/cell_classes_stray.def``, which holds a buffer named
 by no stage.
+
+14. Power
+=========
+
+The power of release 1.0 is that of sign-off run S8 on layout run 14. The
+sign-off command simulates the workload run (``+test=workload +seed=1``) on
+the final netlist at 0.9 ns, annotates every pin with its activity, and times
+power at TT with the extraction. It adds the figure of the limits file to
+each macro (2.5 mW a node macro, 3.0 mW a regfile and 1.2 mW a timer macro),
+because the macros' Liberty views hold little more than a clock pin. The run
+reports 286.37 mW.
+
+14.1 Power by group
+-------------------
+
+``make power-table`` (``scripts/power_table.py``) groups the run's instances
+by the cell classes of section 12, splits the functional cells by master into
+scan flops, clock gates and logic, and adds the macro figures. It fails on a
+missing file, a row that it cannot parse, an instance of no group and a total
+more than 0.05 mW from the run's ``power_mw``. Logic holds the tie cells, the
+remapped logic, the four reset synchronizer flops, the scan port buffers and
+the clock select buffers. A clock gate in front of a macro is a clock gate.
+The following table gives the power of S8 by group.
+
+.. include:: power_table.rst
+
+The macros draw 261.47 mW, 91% of the total, and 149.44 mW of it is the
+internal power of their 50 clock pins. Each clock pin of the three views
+takes 1.345 pJ on a rising and 1.345 pJ on a falling edge, whatever the slew,
+so a free-running pin draws 2.69 pJ / 0.9 ns = 2.99 mW whether or not the
+macro is accessed. ``make power-table-fails`` passes only if the script
+rejects the four cases of ``tests/cases/power_*.tsv``: a hold buffer on an
+inverter master, a leakage that is no number, a total 1 mW off the report
+and a missing file.
+
+14.2 Macro access rates
+-----------------------
+
+``make access-rates`` builds the testbench in Verilator with the options of
+the bench runs and ``tb/access_monitor.sv``, which is bound into the three
+macro wrappers. The monitor counts the enables on the wrapper's ``clk``,
+which stays the core clock when a gate is placed in front of the macro. A
+node or timer macro reads when ``ce`` is high and ``we`` low and writes when
+both are high. A regfile's read port and write port are counted apart on
+``ren`` and ``wen``. The window starts at the first edge of ``clk`` after
+``rst_n`` rises (35.55 ns) and ends at the last edge of the run (24,202.35
+ns), 26,853 cycles. The following table gives the mean rate of each macro
+kind, per 1,000 cycles of ``clk``, with the range over its macros.
+
+=================== ====== ======================= ======================= ===================
+Macro               Count  Reads per 1,000         Writes per 1,000        Enabled per 1,000
+=================== ====== ======================= ======================= ===================
+link, low           8      19.3 (18.7 to 20.3)     28.8 (28.2 to 29.8)     48.2 (46.9 to 50.1)
+link, high          8      14.9 (14.6 to 15.3)     22.9 (22.6 to 23.4)     37.9 (37.2 to 38.7)
+descriptor, low     8      11.6 (11.3 to 12.0)     11.6 (11.3 to 12.0)     23.2 (22.6 to 24.0)
+descriptor, high    8      9.0 (8.8 to 9.3)        9.0 (8.8 to 9.3)        18.0 (17.6 to 18.6)
+regfile read port   8      224.7 (219.8 to 231.3)  none                    224.7
+regfile write port  8      none                    228.1 (223.3 to 234.2)  228.1
+timer               2      934.9 (933.5 to 936.2)  65.2 (63.8 to 66.5)     1,000.0
+=================== ====== ======================= ======================= ===================
+
+The timer macros are enabled on every cycle of the window, because the
+scan reads a deadline whenever the timer has no other access.
+
+The script compares each count with the activity of the enable pin in the
+sign-off run's own simulation. That file gives the probability of ``ce_in``,
+``ren_in`` and ``wen_in`` being high over the whole simulation, 24,202.687 ns
+or 26,891.9 cycles, of which ``rst_n`` is low for 38.9. The probability times
+that length is the sign-off count of enabled cycles. It equals the measured
+count for every node macro and every regfile read port. It exceeds the
+measured count by 38 or 39 cycles for every regfile write port and timer
+macro, because their enables are high while ``rst_n`` is low (the state
+pipeline's row clear and the timer's initialization start in reset) and the
+monitor counts from reset release. The following table gives every macro
+port.
+
+.. include:: access_rates.rst
+
+14.3 Gated macro clocks
+-----------------------
+
+When each macro clock is placed behind a clock gate enabled by its own
+access, a clock pin sees one rising and one falling edge only in an enabled
+cycle. A node macro's gate takes ``ce``, and the read and write clocks of a
+regfile take ``ren`` and ``wen`` through gates of their own. The timer macros
+stay on the free-running clock, because their ``ce`` is high on every cycle.
+The gated power of a clock pin is its 2.99 mW times the enabled share of
+cycles. The following table gives the expected clock-pin power of the
+measured rates.
+
+=================== ====== ============== ============== ==============
+Clock pins          Count  Now (mW)       Gated (mW)     Saving (mW)
+=================== ====== ============== ============== ==============
+node macros         32     95.64          3.04           92.60
+regfile read        8      23.91          5.37           18.54
+regfile write       8      23.91          5.45           18.46
+timer macros        2      5.98           5.98           0.00
+total               50     149.44         19.84          129.60
+=================== ====== ============== ============== ==============
+
+The node macros would fall from 99.85 to 7.25 mW and the regfiles from 48.98
+to 11.98 mW, and the run's ``power_mw`` from 286.37 to about 156.8 mW. The 48
+added gates draw about 0.05 mW at the 1.0 uW that each of the present 415
+gates draws. The macro figures of the limits file (106.40 mW) are constants
+and do not change, so the expected power holds only as far as those figures
+are independent of the access rate. The estimate rests on the Liberty views,
+which give the clock pin the same energy in a read, a write and an idle
+cycle. It has not been confirmed by a sign-off run.

@@ -134,6 +134,8 @@ Every result is rebuilt from committed files:
 | `make route`, `make eco`, `make final` | layout stages, each from the last stage's saved database, to GDS; eco is the last timing repair on the routed database |
 | `make clock-gating` | share of the final netlist's flops behind a clock gate |
 | `make cell-classes` | cells and area of the final layout by class, written to doc/units/cell_classes.rst |
+| `make power-table` | power of a sign-off run by group, checked against its power_mw, written to doc/units/power_table.rst (`POWER_INSTANCES`, `POWER_REPORT` name another run's files) |
+| `make access-rates` | reads and writes of every macro port on the workload run, written to doc/units/access_rates.rst (outside CI) |
 | `make clock-arrivals` | clock arrivals at the macros and registers at each corner (outside CI) |
 | `make drc-seeds`, `make drc-windows` | the sign-off DRC check alone with the seeds of DRC_SEEDS, and the count of windows read (outside CI, about 15 minutes a seed) |
 | `make congestion-map` | the global routing congestion picture of the clock tree stage (outside CI) |
