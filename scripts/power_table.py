@@ -219,8 +219,6 @@ if args.rst:
         output.write(" ".join(f"{text:<{width}}" for text, width in zip(heading, widths)).rstrip() + "\n")
         output.write(rule + "\n")
         for group, instances, mw in table:
-            if group == "total":
-                output.write(rule + "\n")
             output.write(f"{group:<{widths[0]}} {instances:>{widths[1]}} {mw:>{widths[2]}}\n")
         output.write(rule + "\n")
 
