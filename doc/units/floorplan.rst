@@ -609,8 +609,10 @@ regfile write port  8      none                    228.1 (223.3 to 234.2)  228.1
 timer               2      934.9 (933.5 to 936.2)  65.2 (63.8 to 66.5)     1,000.0
 =================== ====== ======================= ======================= ===================
 
-The timer macros are enabled on every cycle of the window, because the
-scan reads a deadline whenever the timer has no other access.
+The timer macros are enabled on every cycle of the window. Their ``ce`` is
+also the scan's read of the next deadline, which falls only while an expiry
+waits or the expiry queue holds entries, and neither kept it low on any
+cycle of this run.
 
 The script compares each count with the activity of the enable pin in the
 sign-off run's own simulation. That file gives the probability of ``ce_in``,
