@@ -198,3 +198,66 @@ clock-arrivals: views
 	        || { tail -5 $(BUILD)/checks/clock_arrivals_$$corner.log; exit 1; }; \
 	    grep -A2 '^clock arrivals' $(BUILD)/checks/clock_arrivals_$$corner.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Macro access rates of the workload run, outside CI
+# ------------------------------------------------------------------------------
+
+# The bench of tb/tb.mk with the access monitor bound into the macro wrappers.
+# The enables are compared with the activity of the release run's own
+# simulation of the final netlist, kept with its report outside the project.
+ACCESS_BUILD    := $(TB_BUILD)/access
+ACCESS_SIGNOFF  ?= /var/cache/shirebrook/r10
+ACCESS_MACROS   := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+
+.PHONY: access-rates
+
+$(ACCESS_BUILD)/bench: $(TB_BUILD)/pdcp.f $(TB_BENCH_FILES) tb/access_monitor.sv
+	$(TB_VERILATOR) --top-module pdcp_tb -Mdir $(ACCESS_BUILD) -o bench -f $(TB_BUILD)/pdcp.f tb/access_monitor.sv \
+	  > $(TB_BUILD)/access.build.log 2>&1 || { tail -n 20 $(TB_BUILD)/access.build.log; exit 1; }
+
+access-rates: $(ACCESS_BUILD)/bench scripts/access_rates.py
+	@$(ACCESS_BUILD)/bench $(TB_ARGS_workload) $(TB_PERIOD) > $(TB_BUILD)/access.workload.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] || ! grep -q '^BENCH PASS$$' $(TB_BUILD)/access.workload.log \
+	      || grep -q 'BENCH FAIL\|%Error\|%Fatal' $(TB_BUILD)/access.workload.log; then \
+	    tail -n 20 $(TB_BUILD)/access.workload.log; echo "access-rates: the workload run failed, exit $$rc"; exit 1; fi
+	$(PYTHON_EXE) scripts/access_rates.py $(TB_BUILD)/access.workload.log \
+	    --activity $(ACCESS_SIGNOFF)/power/activity.tcl --report $(ACCESS_SIGNOFF)/s8_report.json \
+	    --liberty $(foreach macro,$(ACCESS_MACROS),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib) \
+	    --period-ns $(patsubst +period_ns=%,%,$(TB_PERIOD)) --rst doc/units/access_rates.rst
+
+# ------------------------------------------------------------------------------
+# Power by group of a sign-off run
+# ------------------------------------------------------------------------------
+
+# The table of the floorplan chapter is written from the release run with
+# POWER_INSTANCES and POWER_REPORT set to its copies.
+POWER_RUN       ?= $(BUILD)/signoff/$(TOP)
+POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
+POWER_REPORT    ?= $(POWER_RUN)/report.json
+POWER_LIMITS    := signoff/$(TOP).limits.toml
+
+.PHONY: power-table power-table-fails
+
+power-table:
+	$(PYTHON_EXE) scripts/power_table.py $(POWER_INSTANCES) --limits $(POWER_LIMITS) --report $(POWER_REPORT) \
+	    --rst doc/units/power_table.rst
+
+# The script must reject an instance of no group, a row it cannot parse, a
+# total 1 mW off the run's and a missing file, each for its own reason.
+power-table-fails:
+	@mkdir -p $(CHECK_DIR)
+	@for case in stray unparsed small missing; do \
+	    if $(PYTHON_EXE) scripts/power_table.py tests/cases/power_$$case.tsv --limits $(POWER_LIMITS) \
+	        --report tests/cases/power_report.json > $(CHECK_DIR)/power_$$case.rpt 2>&1; then \
+	        cat $(CHECK_DIR)/power_$$case.rpt; echo "power-table-fails: the script passed power_$$case.tsv"; exit 1; fi; \
+	    tail -n 2 $(CHECK_DIR)/power_$$case.rpt; \
+	    tail -n 1 $(CHECK_DIR)/power_$$case.rpt | grep -q '^POWER TABLE FAIL$$' \
+	        || { echo "power-table-fails: power_$$case.tsv ended otherwise"; exit 1; }; \
+	done
+	@grep -q '^  hold20488 (INVx1_ASAP7_75t_L): no group$$' $(CHECK_DIR)/power_stray.rpt \
+	    && grep -q 'power_unparsed.tsv:6: a power that is no number' $(CHECK_DIR)/power_unparsed.rpt \
+	    && grep -q 'add up to 14.734 mW and the run reports 15.734 mW' $(CHECK_DIR)/power_small.rpt \
+	    && grep -q 'No such file' $(CHECK_DIR)/power_missing.rpt \
+	    || { echo "power-table-fails: a case failed for another reason"; exit 1; }
+	@echo "power-table-fails: all four cases rejected"
