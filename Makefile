@@ -204,10 +204,10 @@ clock-arrivals: views
 # ------------------------------------------------------------------------------
 
 # The bench of tb/tb.mk with the access monitor bound into the macro wrappers.
-# The enables are compared with the activity of the release run's own
-# simulation of the final netlist, kept with its report outside the project.
+# The enables are compared with the activity of the last sign-off run's own
+# simulation of the final netlist.
 ACCESS_BUILD    := $(TB_BUILD)/access
-ACCESS_SIGNOFF  ?= /var/cache/shirebrook/r10
+ACCESS_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
 ACCESS_MACROS   := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 
 .PHONY: access-rates
@@ -222,7 +222,7 @@ access-rates: $(ACCESS_BUILD)/bench scripts/access_rates.py
 	      || grep -q 'BENCH FAIL\|%Error\|%Fatal' $(TB_BUILD)/access.workload.log; then \
 	    tail -n 20 $(TB_BUILD)/access.workload.log; echo "access-rates: the workload run failed, exit $$rc"; exit 1; fi
 	$(PYTHON_EXE) scripts/access_rates.py $(TB_BUILD)/access.workload.log \
-	    --activity $(ACCESS_SIGNOFF)/power/activity.tcl --report $(ACCESS_SIGNOFF)/s8_report.json \
+	    --activity $(ACCESS_SIGNOFF)/power/activity.tcl --report $(ACCESS_SIGNOFF)/report.json \
 	    --liberty $(foreach macro,$(ACCESS_MACROS),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib) \
 	    --period-ns $(patsubst +period_ns=%,%,$(TB_PERIOD)) --rst doc/units/access_rates.rst
 
