@@ -60,7 +60,7 @@ signoff: final
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan scan-shift slvt-share clock-gating cell-classes tb-xbar tb-xcheck
+own-checks: check-floorplan scan-shift slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -158,6 +158,33 @@ cell-classes-fails:
 	@grep -q '^  split1 (BUFx2_ASAP7_75t_L): no class$$' $(CHECK_DIR)/cell_classes_stray.rpt \
 	    || { echo "cell-classes-fails: the case failed for another reason"; exit 1; }
 	@echo "cell-classes-fails: the stray buffer was rejected"
+
+# ------------------------------------------------------------------------------
+# Hold buffers of the final layout by stage and mode
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-buffers hold-buffers-fails
+
+hold-buffers:
+	python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(OUT) --rst doc/units/hold_buffers.rst
+
+# The count must fail where a stage log is missing and where the logs and
+# the layout disagree.
+hold-buffers-fails:
+	@rm -rf $(CHECK_DIR)/hold_stages && mkdir -p $(CHECK_DIR)/hold_stages/place
+	@for stage in cts route eco; do ln -s $(abspath $(OUT))/$$stage $(CHECK_DIR)/hold_stages/$$stage; done
+	@if python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(CHECK_DIR)/hold_stages \
+	    > $(CHECK_DIR)/hold_missing.rpt 2>&1; then \
+	    echo "hold-buffers-fails: the count passed without the placement log"; exit 1; fi
+	@grep -v 'Inserted [0-9]* hold buffers' $(OUT)/place/place.out > $(CHECK_DIR)/hold_stages/place/place.out
+	@echo "[INFO RSZ-0032] Inserted 1 hold buffers." >> $(CHECK_DIR)/hold_stages/place/place.out
+	@if python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(CHECK_DIR)/hold_stages \
+	    > $(CHECK_DIR)/hold_differs.rpt 2>&1; then \
+	    echo "hold-buffers-fails: the count passed a log that disagrees with the layout"; exit 1; fi
+	@grep -q 'cannot read .*place.out' $(CHECK_DIR)/hold_missing.rpt \
+	    && grep -q 'the stage logs insert .* and the layout holds' $(CHECK_DIR)/hold_differs.rpt \
+	    || { echo "hold-buffers-fails: a case failed for another reason"; exit 1; }
+	@echo "hold-buffers-fails: both cases rejected"
 
 # ------------------------------------------------------------------------------
 # DRC on further windows, outside CI
