@@ -60,7 +60,7 @@ signoff: final
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan scan-shift slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
+own-checks: check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -185,6 +185,25 @@ hold-buffers-fails:
 	    && grep -q 'the stage logs insert .* and the layout holds' $(CHECK_DIR)/hold_differs.rpt \
 	    || { echo "hold-buffers-fails: a case failed for another reason"; exit 1; }
 	@echo "hold-buffers-fails: both cases rejected"
+
+# ------------------------------------------------------------------------------
+# Cells on the scan links of the final layout
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-links scan-links-fails
+
+scan-links:
+	python3 scripts/scan_links.py $(OUT)/final/final.def --rst doc/units/scan_links.rst
+
+# The count must fail on the placed layout with the faults of
+# tests/cases/floorplan_faults.tcl: a cut chain and an inverted link.
+scan-links-fails: check-floorplan-fails
+	@if python3 scripts/scan_links.py $(OUT)/place/faulty.def > $(CHECK_DIR)/scan_links_faulty.rpt 2>&1; then \
+	    cat $(CHECK_DIR)/scan_links_faulty.rpt; echo "scan-links-fails: the count passed the faulty layout"; exit 1; fi
+	@grep -q 'open scan input' $(CHECK_DIR)/scan_links_faulty.rpt \
+	    && grep -q 'fed through 1 inverters' $(CHECK_DIR)/scan_links_faulty.rpt \
+	    || { cat $(CHECK_DIR)/scan_links_faulty.rpt; echo "scan-links-fails: a fault was not named"; exit 1; }
+	@echo "scan-links-fails: the cut chain and the inverted link were rejected"
 
 # ------------------------------------------------------------------------------
 # DRC on further windows, outside CI

@@ -61,6 +61,10 @@ step clock_gating make clock-gating
 step clock_gating_fails make clock-gating-fails
 step cell_classes make cell-classes
 step cell_classes_fails make cell-classes-fails
+step hold_buffers make hold-buffers
+step hold_buffers_fails make hold-buffers-fails
+step scan_links make scan-links
+step scan_links_fails make scan-links-fails
 step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
 
 # Routed layout: legal macros, connected supplies, routed nets, router rules
