@@ -63,8 +63,8 @@ report_clock_skew -scenes fast
 report_scene_slack $out_dir cts
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   > $out_dir/cts.setup.rpt
-report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 5 -format full_clock_expanded \
-  > $out_dir/cts.hold.rpt
+report_checks -path_delay min -scenes {fast shift_fast capture_fast} -group_path_count 5 \
+  -format full_clock_expanded > $out_dir/cts.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts.electrical.rpt
 
 write_db  $out_dir/cts.odb
