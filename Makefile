@@ -82,10 +82,11 @@ runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/conge
 # Own checks of the final layout
 # ------------------------------------------------------------------------------
 
-# The read-back check of the hand-off views must reject a set with three
+# The read-back check of the hand-off views must reject a set with four
 # faults, each of which it must name: a fast view that is the slow one under
 # the fast view's name, an abstract with pins moved, relayered and renamed,
-# and functional constraints at SS that still source the sign-off procedures.
+# functional constraints at SS that still source the sign-off procedures, and
+# no capture constraints at TT.
 VIEWS_FAILS := $(OUT)/views_fails
 .PHONY: views-fails
 views-fails: views
@@ -95,11 +96,12 @@ views-fails: views
 	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(OUT)/views/$(TOP)_SS.lib > $(VIEWS_FAILS)/$(TOP)_FF.lib
 	python3 tests/cases/lef_faults.py $(OUT)/views/$(TOP).lef $(VIEWS_FAILS)/$(TOP).lef
 	cp constraints/func.sdc $(VIEWS_FAILS)/func_SS.sdc
+	rm $(VIEWS_FAILS)/capture_TT.sdc
 	@if VIEWS_DIR=$(VIEWS_FAILS) LAYOUT_DEF=$(OUT)/final/final.def openroad -no_splash -exit \
 	    scripts/check_views.tcl > $(VIEWS_FAILS)/check.rpt 2>&1; then \
 	    echo "views-fails: the check passed the faulty views"; exit 1; fi
 	@for fault in 'clock-to-output' 'pin names' 'pin sides' 'pin layers' 'func_SS.sdc names no sign-off procedure' \
-	    'func_SS.sdc reads in a session of its own'; do \
+	    'func_SS.sdc reads in a session of its own' 'capture_TT.sdc is missing'; do \
 	    grep -q "^FAIL .*$$fault" $(VIEWS_FAILS)/check.rpt \
 	        || { echo "views-fails: no failure for $$fault"; cat $(VIEWS_FAILS)/check.rpt; exit 1; }; done
 	@grep -c '^FAIL' $(VIEWS_FAILS)/check.rpt | sed 's/^/views-fails: rejected, failed checks: /'

@@ -10,7 +10,8 @@
 # A scene sees parasitics only by the name that define_scene gives it.
 read_spef -name extracted $spef
 set ::clock_tree_built 1
-set handoff_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+set handoff_modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC) \
+  capture $::env(CAPTURE_SDC)]
 
 # ------------------------------------------------------------------------------
 # Modes as signed off

@@ -35,7 +35,7 @@ proc source {args} {
   error "the constraints source [join $args]"
 }
 
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   set file $views_dir/${mode}_$corner.sdc
   set name [file tail $file]
   if {![file exists $file]} {

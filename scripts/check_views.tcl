@@ -380,7 +380,9 @@ dict for {name by_corner} [dict get $figures input] {
 # ------------------------------------------------------------------------------
 
 # Each corner's files are read in a timer session of their own, which has
-# never loaded the sign-off procedures.
+# never loaded the sign-off procedures. That session must have judged the
+# file of every mode, so that a mode left out of it fails here.
+set handoff_modes {func shift capture}
 puts ""
 foreach corner $corners {
   set ::env(CORNER) $corner
@@ -394,6 +396,10 @@ foreach corner $corners {
   }
   if {$crashed && ![llength [lsearch -all $verdicts FAIL*]]} {
     verdict 0 "$corner constraints check ended without a verdict: [lindex [split [string trim $output] "\n"] end]"
+  }
+  foreach mode $handoff_modes {
+    set name ${mode}_$corner.sdc
+    verdict [expr {[llength [lsearch -all -glob $verdicts "* $name *"]] > 0}] "$name judged in the $corner session"
   }
 }
 puts ""
