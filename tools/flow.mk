@@ -6,12 +6,13 @@
 # Settings
 # -----------------------------------------------------------------------------
 
-LAYOUT_TOP       ?= $(or $(TOP),pdcp_rx_reorder)
-LAYOUT_DIR       ?= build/$(LAYOUT_TOP)
-LAYOUT_NETLIST   ?= $(or $(SYNTH_DIR),$(LAYOUT_DIR)/synth)/synth.v
-LAYOUT_SDC       ?= constraints/func.sdc
-LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
-LAYOUT_IMAGE     ?= runs/placed.png
+LAYOUT_TOP         ?= $(or $(TOP),pdcp_rx_reorder)
+LAYOUT_DIR         ?= build/$(LAYOUT_TOP)
+LAYOUT_NETLIST     ?= $(or $(SYNTH_DIR),$(LAYOUT_DIR)/synth)/synth.v
+LAYOUT_SDC         ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC   ?= constraints/shift.sdc
+LAYOUT_CAPTURE_SDC ?= constraints/capture.sdc
+LAYOUT_IMAGE       ?= runs/placed.png
 
 # The thread count lives in flow/settings.tcl and is the same on every run,
 # so that runs repeat; laypnr's -threads gives the same number.
@@ -29,11 +30,12 @@ SCAN_IN        = $(FLOW_COMMON) $(LAYOUT_DIR)/floorplan/floorplan.odb flow/scan_
 PLACE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/scan/scan.odb $(LAYOUT_SDC) flow/parasitics.tcl \
                  flow/place.tcl flow/scan_stitch.tcl tools/place_reports.tcl
 CTS_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 flow/parasitics.tcl flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/cts.tcl flow/scan_reorder.tcl \
+                 flow/modes.tcl
 ROUTE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 flow/parasitics.tcl flow/route.tcl flow/modes.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/route.tcl flow/modes.tcl
 ECO_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/route/route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 flow/parasitics.tcl flow/eco.tcl flow/modes.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/eco.tcl flow/modes.tcl
 FINAL_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/eco/eco.odb flow/final.tcl
 
 .PHONY: floorplan scan place cts route eco final layout-image check-floorplan check-floorplan-fails FORCE
@@ -56,7 +58,8 @@ final:     $(LAYOUT_DIR)/final/final.gds
 # of the last.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo $(LAYPNR) $(LAYOUT_THREADS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC); } > $@.new
+	@{ sha256sum $(1); echo $(LAYPNR) $(LAYOUT_THREADS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+	    $(LAYOUT_CAPTURE_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -107,18 +110,21 @@ $(LAYOUT_DIR)/place/placed.def: $(LAYOUT_DIR)/place/placed.odb
 
 $(LAYOUT_DIR)/cts/cts.odb: $(LAYOUT_DIR)/cts/inputs.sha
 	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	    CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) \
 	    $(LAYPNR_RUN) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 \
 	    || { tail -30 $(@D)/cts.out; exit 1; }
 	@grep -E '^scan: chain|^cts:|^Design area|^slack:|^time:' $(@D)/cts.out
 
 $(LAYOUT_DIR)/route/route.odb: $(LAYOUT_DIR)/route/inputs.sha
 	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	    CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) \
 	    $(LAYPNR_RUN) -log $(@D)/route.log flow/route.tcl > $(@D)/route.out 2>&1 \
 	    || { tail -30 $(@D)/route.out; exit 1; }
 	@grep -E '^Design area|^slack:|violations|^time:' $(@D)/route.out
 
 $(LAYOUT_DIR)/eco/eco.odb: $(LAYOUT_DIR)/eco/inputs.sha
 	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	    CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) \
 	    $(LAYPNR_RUN) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 \
 	    || { tail -30 $(@D)/eco.out; exit 1; }
 	@grep -E '^eco:|^Design area|^slack:|violations|^time:' $(@D)/eco.out

@@ -13,19 +13,21 @@ endif
 VIEWS_DIR     ?= $(LAYOUT_DIR)/views
 VIEWS_RUN      = $(VIEWS_DIR)/run
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift capture
 VIEWS_THREADS ?= 4
 VIEWS_LAYPNR   = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
                  $(LAYPNR) -exit -no_splash -threads $(VIEWS_THREADS)
 VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-                 FUNC_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
+                 FUNC_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+                 CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC)
 
 VIEWS_IN    = flow/settings.tcl flow/parasitics.tcl flow/abstract.tcl flow/views.tcl \
-              flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+              flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_CAPTURE_SDC) \
               $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def \
               $(LAYOUT_DIR)/final/final.gds
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
                 $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
-              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/func_$(corner).sdc $(VIEWS_DIR)/shift_$(corner).sdc)
+              $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(LAYOUT_DIR)/final/final.def \
               $(OPENROAD) -no_splash -exit scripts/check_views.tcl
 
@@ -39,7 +41,8 @@ VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(LAYOUT_DIR)/final/final.def \
 # run change, never on a date alone.
 $(VIEWS_RUN)/inputs.sha: $(VIEWS_IN) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(VIEWS_IN); echo $(LAYPNR) $(VIEWS_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC); } > $@.new
+	@{ sha256sum $(VIEWS_IN); echo $(LAYPNR) $(VIEWS_THREADS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+	    $(LAYOUT_CAPTURE_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # -----------------------------------------------------------------------------
@@ -60,8 +63,9 @@ $(VIEWS_RUN)/model.sdc: $(VIEWS_RUN)/inputs.sha
 	mv $@.tmp $@
 
 # One session for each corner, with only that corner's libraries loaded. It
-# writes the timing model, the SPEF and both modes' hand-off constraints.
-$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/shift_%.sdc: \
+# writes the timing model, the SPEF and every mode's hand-off constraints.
+$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/shift_%.sdc \
+    $(VIEWS_DIR)/capture_%.sdc: \
     $(VIEWS_RUN)/inputs.sha $(VIEWS_RUN)/model.sdc
 	$(VIEWS_ENV) CORNER=$* SDC=$(VIEWS_RUN)/model.sdc \
 	    $(VIEWS_LAYPNR) -log $(VIEWS_RUN)/$*.log flow/views.tcl \
