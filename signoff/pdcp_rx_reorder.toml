@@ -28,6 +28,18 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# The locked limits bind scan_clk in shift only. Capture runs it at the same
+# period and uncertainty.
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["capture"]
+period_ns      = 10.000
+uncertainty_ns = [0.010, 0.027]
+
 # ------------------------------------------------------------------------------
 # Macros, with the project's behavioural models
 # ------------------------------------------------------------------------------
@@ -113,9 +125,59 @@ name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 2.500]
 
+# Scan chains in capture. They carry no data with scan_en low, and keep the
+# shift budget of 40% of the scan_clk period each way.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["capture"]
+input_ns = [0.0, 4.000]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture"]
+output_ns = [0.0, 4.000]
+
+# Streams and ring in capture. The tester forces and strobes them around the
+# capture pulse, and the capture constraints keep the functional budgets
+# against scan_clk.
+[[timing.port]]
+name      = "in_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = "upd_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name      = "dlv_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name      = "rel_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.495]
+output_ns = [0.0, 0.495]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["capture"]
+input_ns = [0.0, 2.500]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["capture"]
+output_ns = [0.0, 2.500]
+
 # Resets. Both assert asynchronously and carry no port delay: the constraints
 # bound each by set_max_delay of one period of its own domain in functional
-# mode (900 and 5000 ps) and of one scan_clk period in shift, with no hold check.
+# mode (900 and 5000 ps) and of one scan_clk period in shift and capture, with
+# no hold check.
 [[timing.port]]
 name   = "rst_n"
 driver = "BUFx2_ASAP7_75t_L"
@@ -124,9 +186,8 @@ driver = "BUFx2_ASAP7_75t_L"
 name   = "ring_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
-# Test pins. Case analysis holds them at 0 in functional mode and at 1 in
-# shift, so no path starts at them, and the tester changes them only while
-# both resets are asserted.
+# Test pins. Case analysis holds them in every mode (0 and 0 in functional
+# mode, 1 and 1 in shift, 1 and 0 in capture), so no path starts at them.
 [[timing.port]]
 name   = "test_mode"
 driver = "BUFx2_ASAP7_75t_L"
@@ -135,8 +196,8 @@ driver = "BUFx2_ASAP7_75t_L"
 name   = "scan_en"
 driver = "BUFx2_ASAP7_75t_L"
 
-# The scan clock reaches the registers only in shift. In functional mode the
-# clock muxes deselect it and it is neither a clock nor timed.
+# The scan clock reaches the registers only in shift and capture. In functional
+# mode the clock muxes deselect it and it is neither a clock nor timed.
 [[timing.port]]
 name   = "scan_clk"
 modes  = ["func"]
@@ -163,8 +224,8 @@ reason = "the ring reset pin enters only its two-flop synchroniser, asserted asy
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both synchronisers, and the tester holds both resets steady while it shifts"
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses both synchronisers, and the tester holds both resets high while it shifts and through the capture pulse"
 
 [[crossing]]
 scheme = "synchroniser"
