@@ -36,14 +36,21 @@ File                            Corner   Built by
 ``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 14
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
 ``_SS.spef``, ``func_SS.sdc``,           layout run 14
-``shift_SS.sdc``
+``shift_SS.sdc``,
+``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
 ``_TT.spef``, ``func_TT.sdc``,           layout run 14
-``shift_TT.sdc``
+``shift_TT.sdc``,
+``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
 ``_FF.spef``, ``func_FF.sdc``,           layout run 14
-``shift_FF.sdc``
+``shift_FF.sdc``,
+``capture_FF.sdc``
 =============================== ======== ======================================
+
+The capture files were added after release 1.0 and were written from the
+same routed database. The views handed over with release 1.0 hold the
+functional and shift files only.
 
 The GDS holds the layout with the standard cells merged by KLayout. The
 macros stay empty cells, as in the kit. The netlist is the one after routing,
@@ -105,8 +112,8 @@ The model leaves out the path exceptions given with ``-to``, which are the
 bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
 crosses between the two clocks inside the block, such as a scan chain that
 ends among the ring flops, may therefore come out tighter than in the block.
-The Liberty files do not model shift mode, which is timed at the chip from
-the netlist, the SPEF files and the shift constraints.
+The Liberty files do not model shift or capture mode, which are timed at the
+chip from the netlist, the SPEF files and the shift and capture constraints.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance on every net, though their node
@@ -150,16 +157,21 @@ Corner Mode    Input setup  Input hold   Output setup Output hold
 ====== ======= ============ ============ ============ ============
 SS     func    0.0 ps       0.0 ps       -17.2 ps     -17.2 ps
 SS     shift   0.0 ps       0.0 ps       -21.2 ps     -21.3 ps
+SS     capture 0.0 ps       0.0 ps       -21.2 ps     -21.3 ps
 TT     func    0.0 ps       0.0 ps       -12.6 ps     -19.0 ps
 TT     shift   0.0 ps       0.0 ps       -14.6 ps     -14.6 ps
+TT     capture 0.0 ps       0.0 ps       -14.6 ps     -14.6 ps
 FF     func    0.0 ps       0.0 ps       -9.9 ps      -14.6 ps
 FF     shift   0.0 ps       0.0 ps       -10.2 ps     -10.2 ps
+FF     capture 0.0 ps       0.0 ps       -10.2 ps     -10.2 ps
 ====== ======= ============ ============ ============ ============
 
-The writer reads each file back in a mode of its own beside the signed-off
-one and stops with an error if any of these figures gains slack. The worst
-output hold slack with the hand-off files is 16.5 ps (shift at FF), and the
-worst output setup slack 46.7 ps (func at SS).
+Capture has the port budgets and the clock of shift, so its files differ from
+the shift files only in the case analysis on ``scan_en`` and give the same
+port figures. The writer reads each file back in a mode of its own beside the
+signed-off one and stops with an error if any of these figures gains slack.
+The worst output hold slack with the hand-off files is 16.5 ps (shift and
+capture at FF), and the worst output setup slack 46.7 ps (func at SS).
 
 5. Checks
 =========
@@ -188,11 +200,12 @@ Clock-to-output              Later at SS than at FF, both max and min, for
                              nine outputs of both clocks
 Setup or hold                More than 1 ps apart between SS and FF for each
                              of seven inputs of both clocks
-Constraints                  Each of the six files says it is generated,
+Constraints                  Each of the nine files says it is generated,
                              names no sign-off procedure, has all 24 port
                              delays of its mode as numbers, and reads with no
                              message in a timer session that refuses to
-                             source any file
+                             source any file. Each corner's session judges the
+                             files of all three modes
 ============================ ==================================================
 
 The timing figures come from a test top that holds the block, with
@@ -201,11 +214,14 @@ and no derate. A hold figure alone can come out nearly equal at both corners
 where the clock and data paths scale alike (``ring_in_valid``: 33.0 and 33.9
 ps, with setup 56.1 and 12.5 ps), so either figure may differ.
 
-``make views-fails`` gives the check a set with three faults and passes only
+``make views-fails`` gives the check a set with four faults and passes only
 if the check names each of them: a fast view copied from the slow one, an
 abstract with one pin moved to another edge, one put on M6 and one renamed
-(``tests/cases/lef_faults.py``), and functional constraints at SS that still
-source the sign-off procedures. On layout run 14 it failed 30 checks.
+(``tests/cases/lef_faults.py``), functional constraints at SS that still
+source the sign-off procedures, and no capture constraints at TT. On layout
+run 14 it failed 31 checks. Run with a copy of the constraints check that
+reads no capture file, the check failed three items, one for each corner's
+capture file.
 
 ====
 Pins
@@ -268,7 +284,7 @@ Clock        Period     Use
 ============ ========== ===============================================
 ``clk``      0.900 ns   Core, the same clock as the packet engine's ports
 ``ring_clk`` 5.000 ns   Register ring
-``scan_clk`` 10.000 ns  Scan shift, with ``test_mode`` = 1
+``scan_clk`` 10.000 ns  Scan shift and capture, with ``test_mode`` = 1
 ============ ========== ===============================================
 
 The port budgets count from the mean clock arrival at the block's port
@@ -278,16 +294,20 @@ arcs. The following table gives the mean arrival of each clock at the
 registers on its port paths, measured from the clock pin, in each mode and
 corner of the release sign-off run (section Status of the README).
 
-============ ====== ======== ======== ========
-Clock        Mode   SS (ps)  TT (ps)  FF (ps)
-============ ====== ======== ======== ========
-``clk``      func   399.4    294.5    235.5
-``ring_clk`` func   237.4    172.4    135.6
-``scan_clk`` shift  431.9    311.2    244.3
-============ ====== ======== ======== ========
+============ ======== ======== ======== ========
+Clock        Mode     SS (ps)  TT (ps)  FF (ps)
+============ ======== ======== ======== ========
+``clk``      func     399.4    294.5    235.5
+``ring_clk`` func     237.4    172.4    135.6
+``scan_clk`` shift    431.9    311.2    244.3
+``scan_clk`` capture  431.9    311.2    244.3
+============ ======== ======== ======== ========
 
-In shift mode ``scan_clk`` passes the clock muxes of both domains, so it
-reaches every flop through the trees of ``clk`` and ``ring_clk``. The skew
+The capture row comes from the sign-off timing of the capture constraints on
+the same layout, after the release.
+
+In shift and capture ``scan_clk`` passes the clock muxes of both domains, so
+it reaches every flop through the trees of ``clk`` and ``ring_clk``. The skew
 between the registers of one clock's port paths is at most 34.8 ps at any
 corner.
 
@@ -329,8 +349,9 @@ Scan
 1. Modes
 ========
 
-``test_mode`` and ``scan_en`` must change only while both resets are
-asserted. The following table gives the test pins in each mode.
+``test_mode`` must change only while both resets are asserted, and
+``scan_en`` only while ``scan_clk`` is stopped low (section Capture below). The
+following table gives the test pins in each mode.
 
 =========== ============= =========== ===================================================
 Mode        ``test_mode`` ``scan_en`` Clocks and timing
@@ -339,14 +360,13 @@ Functional  0             0           ``clk`` and ``ring_clk``, timed with ``fun
 Shift       1             1           ``scan_clk`` at 100 MHz to both domains, reset
                                       synchronizers bypassed, macros disabled, timed
                                       with ``shift.sdc``
-Capture     1             0           ``scan_clk`` to both domains with the functional
-                                      logic, simulated but not timed
+Capture     1             0           ``scan_clk`` at 100 MHz to both domains with the
+                                      functional logic, reset synchronizers bypassed,
+                                      macros enabled, timed with ``capture.sdc``
 =========== ============= =========== ===================================================
 
-Capture is simulated by the bench run ``test_mode`` on the RTL and on both
-netlists, with ``scan_clk`` at 10 ns. It has no constraints of its own, so
-its hold paths are covered only by the functional mode's timing of the same
-trees.
+Capture is also simulated by the bench run ``test_mode`` on the RTL and on
+both netlists, with ``scan_clk`` at 10 ns.
 
 2. Chains
 =========
@@ -373,6 +393,34 @@ Chain  Flops  Polarity
 The 19,164 scan flops are every flop of the block except the four stages of
 the two reset synchronizers. Each chain holds the core domain's flops first
 and the ring domain's last.
+
+3. Capture
+==========
+
+The capture constraints assume the following sequence on the tester. The
+functional clocks may run or stop, because the clock muxes deselect them
+while ``test_mode`` is 1.
+
+1. With both resets asserted and ``scan_clk`` stopped, ``test_mode`` is set
+   to 1. Both resets are then released and stay high for the whole test.
+2. With ``scan_en`` at 1 the chains are loaded at up to 100 MHz.
+3. ``scan_clk`` is stopped low and ``scan_en`` falls. At least one
+   ``scan_clk`` period (10 ns) passes before the next edge, because
+   ``scan_en`` is held by case analysis in both modes and has no timed path.
+4. The stream and ring inputs are forced and a single ``scan_clk`` pulse
+   captures the functional logic of both domains. Inputs change no sooner
+   than a ``scan_clk`` edge and no later than their port budget after it, and
+   outputs are strobed within their budget before the capture edge.
+5. ``scan_clk`` is stopped low, ``scan_en`` rises with the same 10 ns
+   before the next edge, and the chains are unloaded while the next pattern
+   is loaded.
+
+The single pulse clocks both sides of the register access handshake
+(``u_cdc``) on one edge, through the core tree and the ring tree. The capture
+constraints therefore time these crossings as ordinary paths, and the pattern
+generator may observe every flop, the handshake and synchronizer flops
+included. A procedure that pulses the two domains apart, or that asserts a
+reset during capture, is not covered by the constraints.
 
 =====
 Power
@@ -415,8 +463,10 @@ each is given with its figure in the README and in the chapter named.
   of the block carry that margin in their setup, hold and clock-to-output
   figures at every corner. The figures at SS and FF are therefore only as
   good as that derate.
-* Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is simulated on the RTL
-  and both netlists but not timed. Only shift mode is timed in test.
+* Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed after release
+  1.0, on the layout of release 1.0, whose repairs did not see it. It met
+  setup and hold there (worst hold 15.9 ps at FF), but the views handed over
+  with release 1.0 hold no capture constraints.
 * The hand-off constraints give the output paths 9.9 to 21.3 ps less slack
   than the block's own constraints (section Constraints), which is on the safe
   side at the chip.

@@ -249,7 +249,7 @@ bytes that arrive after the wait ends.
 3. Modes
 ========
 
-Two modes are signed off. The following table gives the static inputs of each.
+Three modes are signed off. The following table gives the static inputs of each.
 
 ========= ============= =========== =========================================================
 Mode      ``test_mode`` ``scan_en`` Notes
@@ -257,6 +257,8 @@ Mode      ``test_mode`` ``scan_en`` Notes
 func      0             0           ``clk`` and ``ring_clk`` in their domains
 shift     1             1           ``scan_clk`` everywhere, reset pins drive the domains
                                     directly, every macro's chip enable held low
+capture   1             0           ``scan_clk`` everywhere, reset pins drive the domains
+                                    directly, functional logic and macros in use
 ========= ============= =========== =========================================================
 
 In shift mode the reset synchronizers are bypassed, so the tester controls
@@ -1153,10 +1155,10 @@ Sign-off and verification
 1. Sign-off
 ===========
 
-There is one level, ``pdcp_rx_reorder``, with the modes func and shift, each at
-the kit's SS, TT and FF corners. Setup is checked at SS (0.63 V, 100 C) and
-hold at FF, with parasitics extracted and 5% derate on cells and nets, 10% on
-the macros. The locked limits fix the following targets.
+There is one level, ``pdcp_rx_reorder``, with the modes func, shift and
+capture, each at the kit's SS, TT and FF corners. Setup is checked at SS
+(0.63 V, 100 C) and hold at FF, with parasitics extracted and 5% derate on
+cells and nets, 10% on the macros. The locked limits fix the following targets.
 
 ============================================== ======================================
 Limit                                          Value

@@ -2,9 +2,10 @@
 Constraints and synthesis
 ===========================
 
-The reorder engine is timed in two modes, functional (``func``) and scan
-shift (``shift``), at the SS corner for setup and at the FF corner for hold.
-The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+The reorder engine is timed in three modes, functional (``func``), scan shift
+(``shift``) and scan capture (``capture``), at the SS corner for setup and at
+the FF corner for hold. The constraints are in ``constraints/func.sdc``,
+``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 They are written in ps and fF, and each file sets these command units itself,
 because the macros' Liberty is in ns and pF and the first library read would
 otherwise set the units. The constraints name only ports and library cells, so
@@ -23,8 +24,8 @@ Clock       Mode     Period     Setup unc.  Hold unc.  Registers reached
 clk         func     900 ps     27 ps       10 ps      every core register and macro
 ring_clk    func     5000 ps    27 ps       10 ps      the ring node and its side of the
                                                        crossing
-scan_clk    shift    10000 ps   27 ps       10 ps      every register, through both
-                                                       clock muxes
+scan_clk    shift,   10000 ps   27 ps       10 ps      every register, through both
+            capture                                    clock muxes
 =========== ======== ========== =========== ========== ==================================
 
 Latency is left to the clock tree. No generated clock is defined, because a
@@ -45,6 +46,8 @@ func        0          0         functional clocks, reset synchronizers in use,
                                  scan flops load their functional data
 shift       1          1         scan_clk in both domains, reset synchronizers
                                  bypassed, scan flops load from their scan input
+capture     1          0         scan_clk in both domains, reset synchronizers
+                                 bypassed, scan flops load their functional data
 =========== ========== ========= =================================================
 
 3. Port budgets
@@ -91,28 +94,35 @@ which leaves 10000 - 27 - 4000 = 5973 ps inside the block.
 
 The locked limits give the functional budgets of the streams and the ring.
 The sign-off configuration gives the rest, so that it states the budgets of
-the constraints for every port in both modes. Its catch-all entry binds
+the constraints for every port in every mode. Its catch-all entry binds
 every port first with 360 ps each way, the BUFx2 driver and the 4 fF load.
 The entries after it can only tighten that, as the following table gives.
 
 ================================= ======== ============== ========================
 Ports                             Mode     Budget         Reason
 ================================= ======== ============== ========================
-every port                        both     360 ps         catch-all, driver, load
+every port                        all      360 ps         catch-all, driver, load
 ``in_*``                          shift    360 ps         port flops shift
 ``upd_*``, ``dlv_*``              shift    405 ps         port flops shift
 ``rel_*``                         shift    495 ps         port flops shift
 ``ring_in_*``, ``ring_out_*``     shift    2500 ps        port flops shift
 ``scan_in*``, ``scan_out*``       shift    4000 ps        chip's scan pins
-``rst_n``, ``ring_rst_n``         both     no port delay  asynchronous, bounded by
+``in_*``                          capture  360 ps         forced and strobed
+``upd_*``, ``dlv_*``              capture  405 ps         forced and strobed
+``rel_*``                         capture  495 ps         forced and strobed
+``ring_in_*``, ``ring_out_*``     capture  2500 ps        forced and strobed
+``scan_in*``, ``scan_out*``       capture  4000 ps        shift budget kept
+``rst_n``, ``ring_rst_n``         all      no port delay  asynchronous, bounded by
                                                           set_max_delay
-``test_mode``, ``scan_en``        both     no port delay  held by case analysis
+``test_mode``, ``scan_en``        all      no port delay  held by case analysis
 ``scan_clk``                      func     no port delay  deselected by the muxes
 ================================= ======== ============== ========================
 
 In functional mode the scan ports keep the catch-all 360 ps, which is the
 budget of the constraints. Sign-off checks of lock, design, sdc and slack
-passed with this configuration on layout run 14.
+passed with this configuration on layout run 14, before the capture entries
+were added. With them, the slack and crossings checks passed on the same
+layout (section 7.2).
 
 The constraints place the budgets at a reference register's clock arrival
 through the sign-off command's procedures, which chip integration does not
@@ -125,7 +135,7 @@ chapter Hand-off).
 
 The three macros have only a typical Liberty view, which also serves the SS
 and FF corners, so they carry twice the derate of the standard cells. The
-derates of the following table apply in both modes.
+derates of the following table apply in every mode.
 
 ====================================== =========== ===========
 Objects                                Early       Late
@@ -145,13 +155,13 @@ block edge.
 =============
 
 No clock groups and no false path of a whole path are used, so every crossing
-and every asynchronous input keeps a bound. Every exception of the two files
-is listed in the following table with its reason.
+and every asynchronous input keeps a bound. Every exception of the three
+files is listed in the following table with its reason.
 
 ======================================== ======= ==========================================
 Exception                                Mode    Reason
 ======================================== ======= ==========================================
-case analysis on test_mode and scan_en   both    selects the mode (section 2)
+case analysis on test_mode and scan_en   all     selects the mode (section 2)
 set_max_delay 900 from rst_n and 5000    func    the resets assert asynchronously and are
 from ring_rst_n, -ignore_clock_latency           released through two-flop synchronizers,
                                                  so a bound of one period of their own
@@ -161,6 +171,11 @@ ring_rst_n
 set_max_delay 10000 from rst_n and       shift   the synchronizers are bypassed and both
 ring_rst_n, -ignore_clock_latency                resets stay high while the chains shift
 set_false_path -hold from rst_n and      shift   as above
+ring_rst_n
+set_max_delay 10000 from rst_n and       capture the synchronizers are bypassed and the
+ring_rst_n, -ignore_clock_latency                tester holds both resets high from the
+                                                 last shift through the capture pulse
+set_false_path -hold from rst_n and      capture as above
 ring_rst_n
 set_max_delay 900 between clk and        func    the domains meet only in the register
 ring_clk, both ways,                             access handshake, whose synchronized
@@ -173,7 +188,8 @@ ring_clk, both ways
 
 The crossing bound also covers scan chains that pass from one domain to the
 other, since their scan data pins are timed in functional mode too. In shift
-mode both domains are on ``scan_clk`` and such paths are timed in full.
+and capture both domains are on ``scan_clk`` and such paths are timed in
+full. Capture has no exception on the crossings (section 7).
 
 The reset bound covers the path from ``rst_n`` through the clear of the
 reset synchronizer to the output valids and ``in_ready``, which are gated by
@@ -277,3 +293,78 @@ Registers                           19,168
 Area, macros included               37,073 um2
 SLVT share of standard cells        6.9 %
 =================================== ==============
+
+7. Capture mode
+===============
+
+In capture mode ``test_mode`` is 1 and ``scan_en`` is 0. Both clock muxes
+pass ``scan_clk``, so one clock of 10000 ps reaches every register and macro
+through the core tree and the ring tree, and the scan flops load their
+functional data. The reset synchronizers are bypassed as in shift. The
+constraints are in ``constraints/capture.sdc``, with the derates, driver and
+load of the other modes.
+
+The port budgets are those of shift against ``scan_clk`` (section 3.1). The
+scan ports carry no data with ``scan_en`` low but keep 4000 ps each way,
+which leaves 5973 ps inside the block. The streams and the ring keep their
+functional budgets, so the tightest port, the release stream, has
+10000 - 27 - 495 = 9478 ps inside the block. The resets keep the bound of one
+``scan_clk`` period and no hold check, because the tester holds them high
+from the last shift through the capture pulse.
+
+7.1 Core and ring crossings
+---------------------------
+
+In functional mode the paths between ``clk`` and ``ring_clk`` carry only the
+900 ps bound of section 5. In capture both ends of these paths are clocked by
+the same ``scan_clk`` edge, through trees that were balanced for two
+unrelated clocks. The capture constraints therefore time them as ordinary
+paths, setup at SS and hold at FF, with no exception. The paths are given in
+the following table.
+
+=================================== =================================== ============
+From                                To                                  Direction
+=================================== =================================== ============
+``hold_addr``, ``hold_write``,      ``acc_addr``, ``acc_write``,        ring to core
+``hold_wdata``                      ``acc_wdata``
+``response_rdata``,                 ``ring_rdata``, ``ring_status``     core to ring
+``response_status``
+``request``                         request synchronizer                ring to core
+``acknowledge``, ``core_ready``     acknowledge and core-ready          core to ring
+                                    synchronizers
+=================================== =================================== ============
+
+An exception on these paths would need a capture procedure that keeps their
+captured values out of the test, for example one that pulses the two domains
+apart or has the pattern generator mask the handshake and synchronizer flops.
+The assumed procedure (the integration notes, section Capture of chapter
+Scan) applies a single pulse to both domains and observes every flop, so a
+hold race on these paths would corrupt a value that the tester compares. The
+sign-off crossings check finds no crossing between the domains in capture,
+since one clock drives both, and needs an entry for the bypassed resets only.
+
+7.2 Results on release 1.0
+--------------------------
+
+The layout of release 1.0 (layout run 14) was repaired without the capture
+scenes. The sign-off timing of the capture constraints on that layout, with
+the crossings entry of section 7.1, gave the figures of the following table.
+
+=============================================== =========== ===========
+Paths                                           SS          FF
+=============================================== =========== ===========
+capture, worst setup                            5604.9 ps   5755.1 ps
+capture, worst hold                             40.8 ps     15.9 ps
+``hold_*`` to ``acc_*``, hold                   106.5 ps    39.7 ps
+``response_*`` to ``ring_rdata``, hold          121.6 ps    62.6 ps
+``request`` to its synchronizer, hold           138.5 ps    58.0 ps
+``acknowledge``, ``core_ready`` to their        127.2 ps    63.1 ps
+synchronizer, hold
+=============================================== =========== ===========
+
+The worst hold path of capture lies inside the ring domain
+(``u_ring.acc_addr[11]`` to ``u_cdc.hold_addr[11]``) and is the worst hold
+path of shift and func as well. Every crossing holds by at least 39.7 ps at
+FF, and the closest is the held write data into ``acc_wdata``, which runs from
+the ring domain into the core domain. Setup of the crossings has more than
+9.6 ns of slack at SS.

@@ -107,8 +107,11 @@ The following are open, each with its figure. None is a sign-off miss.
   windows at the end (the sign-off run record, section 9).
 - The macros have typical timing views only, which serve every corner with a
   10% derate.
-- Capture mode (test_mode = 1, scan_en = 0) is simulated by the test_mode run
-  on the RTL and both netlists, but is not timed.
+- Capture mode (test_mode = 1, scan_en = 0) got its own constraints after
+  release 1.0. It meets setup and hold on layout run 14 (worst hold 15.9 ps
+  at FF), but that layout was repaired without the capture scenes, and the
+  views of release 1.0 carry no capture constraints (constraints chapter,
+  section 7).
 - The expiry bound behind a held stream is run with the delivery stream held
   only. Behind the expiries of a full pool in_ready stays low for 8,661
   cycles after dlv_ready rises, which no document bounds; that case fails the
