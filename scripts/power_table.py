@@ -32,6 +32,7 @@ STAGE_GROUPS = {
     "port buffers": "repair and port buffers",
     "clock tree": "clock tree buffers",
     "clock select buffers": "logic",
+    "scan clock delay buffers": "clock tree buffers",
     "hold buffers": "hold buffers",
     "repair buffers": "repair and port buffers",
     "remapped logic": "logic",
