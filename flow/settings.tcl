@@ -121,11 +121,12 @@ set route_top_layer      M7
 set route_setup_margin   0
 set route_hold_margin    0
 # The last repair on the routed database, on the flow's extraction. Sign-off
-# read setup 3.7 ps below the flow and hold 0.4 ps below it on layout run 14,
-# where a setup margin of 12 ps took the worst port path from 5.2 to 9.7 ps.
-# A hold margin of 4 ps keeps ten times the hold gap.
+# read setup 3.7 ps below the flow on layout run 14, where a setup margin of
+# 12 ps took the worst port path from 5.2 to 9.7 ps. It read hold 0.4 ps below
+# the flow there but 4.4 ps below on layout runs B and D, at a macro input and
+# a scan input, so the hold margin of 8 ps keeps about twice the larger gap.
 set eco_setup_margin     12
-set eco_hold_margin      4
+set eco_hold_margin      8
 set fill_cells           {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ------------------------------------------------------------------------------
