@@ -87,7 +87,7 @@ proc write_handoff {mode source scene target} {
       }
       lassign [dict get $clocks $name] clock early late
       set number [delay_number $command $side $budget $early $late]
-      lappend body [format "%-16s -clock %s -%s %8.1f %s" $command $clock $side $number $rest]
+      lappend body [format "%-16s -clock %s -%s %9.3f %s" $command $clock $side $number $rest]
       continue
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|sdc\.tcl|\{\*\}} $line]} {
