@@ -246,6 +246,7 @@ clock-arrivals: views
 	        || { tail -5 $(BUILD)/checks/clock_arrivals_$$corner.log; exit 1; }; \
 	    grep -A2 '^clock arrivals' $(BUILD)/checks/clock_arrivals_$$corner.log; \
 	done
+	python3 scripts/clock_arrivals_table.py $(BUILD)/checks doc/units/clock_arrivals.rst
 
 # ------------------------------------------------------------------------------
 # Macro access rates of the workload run, outside CI
