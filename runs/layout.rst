@@ -36,11 +36,19 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 12    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
 13    7        80,129  eco        +6.9     0        +16.3    17,076   115 %       0
 14    7        80,129  eco        +13.4    0        +16.3    17,079   115 %       0
+15    7        gated   eco        +12.9    0        +10.1    --       --          0
+16    7        81,366  eco        +30.1    0        +10.2    15,203   --          0
+17    7        81,366  eco        +8.7     0        +10.0    15,457   --          0
+18    7        81,366  eco        +8.9     0        +4.2     15,426   --          0
+19    7        81,366  eco        +8.9     0        +8.1     15,443   --          0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
 the placement stage's trial global route, in percent of what detailed routing
-fills with ease. In every run at most 1% of the die was above 100%.
+fills with ease. In every run at most 1% of the die was above 100%. Runs 15
+to 19 are those of release 1.1 (section 8). Run 15 took the RTL with gated
+macro clocks alone, whose synthesized cell count was not kept, and its cell
+area was not measured.
 
 2. Placement
 ============
@@ -323,3 +331,100 @@ same (sha256 df611aa0572c...).
 
 A second CI run from a fresh clone, of commit 4125ef2, rebuilt the final DEF
 of run 14 byte for byte and passed all 17 steps in 21 minutes.
+
+8. Release 1.1: gated macro clocks, scan links and hold buffers
+===============================================================
+
+Release 1.1 gates every node macro clock by its chip enable and each
+regfile port clock by its own enable, puts 838 flops with an enable and a
+reset behind RTL clock gates, drops the scan buffer of every flop, and times
+capture mode. Runs 15 to 19 took the layout there from layout run 14 (9,201
+hold buffers, 19,164 scan buffers, 17,079 um2), each judged at the clock
+tree stage first. Every run went to GDS with no router violation, in about
+12 minutes on eight threads. The following table gives the hold buffers by
+stage.
+
+======= ========= =========== ======= ======= ======= ==========================
+Run     Placement Clock tree  Route   ECO     Total   Change
+======= ========= =========== ======= ======= ======= ==========================
+14      4         3,104       3,621   2,472   9,201   release 1.0
+15      --        1,908       1,219   313     3,440   missed ends only, ring delayed
+16      7         1,188       540     332     2,067   scan_clk balanced in shift
+17      7         2,410       702     461     3,580   outline of release 1.0
+18      7         2,410       702     64      3,183   capture scenes, ECO margin 4 ps
+19      7         2,410       702     286     3,405   ECO margin 8 ps
+======= ========= =========== ======= ======= ======= ==========================
+
+Run 15 stitched every scan input straight onto the QN net of the flop before
+it and padded only the ends that miss the hold margin. Layout run 14's route
+stage had found 3 failing ends and added 3,006 buffers, because the hold
+repair also pads ends that meet the margin narrowly. The restitch after the
+tree orders each chain's leaf groups depth first along the clock tree, so
+neighbouring groups hang under one branch as far down as the tree allows.
+At the end of run 19, 156 hold buffers bind at scan inputs, against 2,813
+in run 14.
+
+Run 15 also delayed the whole ring tree by seven buffers at the ring clock
+mux, to the core tree's mean arrival of the functional clocks. That made the
+ring late in shift, where ``scan_clk`` reaches the ring mux through three
+repair cells over the die (173 ps at FF), and 485 hold buffers went onto the
+core-to-ring data paths of the crossing (``u_cdc.ring_rdata``). Run 16
+measures the means in shift at SS and puts the buffers in front of the scan
+clock input of the earlier domain's mux instead, where functional timing
+cannot see them. Two went to the ring mux, and the means came within 8 ps::
+
+    cts: scan_clk delayed by 0 buffers to the core mux and 2 to the ring mux;
+         mean arrival in shift 496.3 ps at the core, 503.6 ps at the ring
+
+The floorplan of run 16 sized the core from the gated netlist (12,346 um2 of
+cells), which grew the die to 306.288 x 220.050 um, 67,399 um2 against the
+goal of 67,080. Run 17 keeps release 1.0's core (301.266 x 215.190 um), at
+58.26% utilization. The tree of run 17 came out deeper than run 16's, from
+the same scripts on the slightly smaller core: 2,963 clock buffers against
+2,150, a path depth of 12 to 17, and 2,410 hold buffers at the tree stage
+against 1,188. Most of the buffers hang below the clock gates. The 32 gates
+of the replay entries (96 flops each, spread over the state pipeline) have
+subtrees five or six buffers deep, and the tree builder reports that ``clk``
+reaches a gate 225.5 ps before its last register. The cause of the
+difference between runs 16 and 17 has not been traced further. The tree
+builder's option to copy clock gates has no effect while its copies of the
+clock muxes are barred, which the scan clock balance needs, so it was not
+tried.
+
+Run 18 added the capture scenes to the repairs and took the ECO stage's hold
+margin from 10 to 4 ps, after sign-off had read hold only 0.4 ps below the
+flow on run 14. The capture scenes changed nothing: their worst hold equals
+shift's, because the same tree and the same paths are timed. Sign-off's
+slack check of run 18 then read hold +0.4 ps at a scan input where the flow
+read +4.4 ps, and run 16 had shown a gap of 4.4 ps at a timer macro input::
+
+    hold/func/FF  0.000393 ns, u_state.u_replay.g_entry[8].stored[43]$_DFF_P_/QN
+                  to u_state.u_replay.g_entry[24].stored[22]$_DFF_P_/SI
+    figures: period_ns=0.9 setup_slack_ns=0.020557 hold_slack_ns=0.000393
+
+Run 19 sets the margin at 8 ps, about twice that gap. The following table
+compares release 1.0's layout with run 19.
+
+===================================== ================= =================
+Figure                                Run 14            Run 19
+===================================== ================= =================
+Synthesized cells                     80,129            81,366
+Clock gates                           415               531
+Scan buffers                          19,164            none
+Scan inputs straight on a QN net      none              18,209
+Cells on scan links alone             22,238            677
+Hold buffers                          9,201             3,405
+Clock tree buffers                    2,466             2,963
+Repair buffers                        11,567            11,601
+Cell area (no taps or fill)           17,079 um2        15,443 um2
+Setup WNS, func, SS, flow             +13.4 ps          +8.9 ps
+Hold WNS, all modes, FF, flow         +16.3 ps          +8.1 ps
+Router violations                     0                 0
+===================================== ================= =================
+
+The cells on scan links alone are those that carry a link and nothing else
+(``make scan-links``): in run 14 the scan buffers and 2,826 hold buffers
+behind them, in run 19 hold and repair buffers. The repair buffered 499 links
+for length and slew after the restitch, where a chain steps between leaf
+groups across its strip, and padded 161 for hold. The hold buffers of run 19
+by mode and endpoint are in the floorplan chapter, section 11.

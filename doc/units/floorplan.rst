@@ -10,15 +10,16 @@ that feed the state pipeline. Every stream port is on the south edge in the
 packet engine's order. The scripts are in ``flow/`` and find every macro by
 its master and the hierarchy of its instance name, so that the floorplan
 follows the netlist as the RTL changes. The figures below are those of
-layout run 14, the release layout, on the synthesis of the RTL of commit
-5462eeb with ``NUM_WALKERS`` = 7 (80,129 standard cells and 42 macros).
+layout run 19, the layout of release 1.1, on the synthesis of the gated RTL
+with ``NUM_WALKERS`` = 7 (81,366 cells with the 42 macros). Release 1.0's
+figures (layout run 14) are in the layout run record.
 
 1. Outline
 ==========
 
-The core is sized from the synthesized netlist. Standard-cell area plus macro
-area is 58% of the core, and the core is 1.4 times as wide as it is high,
-with the long edge south:
+The core was sized from the synthesized netlist of the RTL freeze. Standard-cell
+area plus macro area was 58% of the core, and the core is 1.4 times as wide as
+it is high, with the long edge south:
 
 .. math::
 
@@ -27,18 +28,21 @@ with the long edge south:
 
 W is rounded up to the site width (0.054 um) and H to the row height
 (0.270 um). The die adds a margin of 2.16 um (40 sites, 8 rows) on every
-side, which holds the pins. The floorplan stage writes the sizes to its log
-and to ``floorplan/floorplan.rpt``, and the outline is fixed at RTL freeze.
-The following table gives the sizes for this netlist.
+side, which holds the pins. The outline is fixed at RTL freeze, and the
+settings give the core as numbers (``core_size``). The gated netlist of
+release 1.1 holds 177 um2 more cells, so it fills the same core to 58.26%. A
+core sized from it would have grown the die to 67,399 um2, over the goal of
+67,080 um2. The floorplan stage writes the sizes to its log and to
+``floorplan/floorplan.rpt``. The following table gives the sizes.
 
 ===================================== ====================
 Quantity                              Value
 ===================================== ====================
-Standard-cell area of the netlist     12,169 um2
+Standard-cell area of the netlist     12,346 um2 (12,169 um2 at RTL freeze)
 Macro area (42 macros)                25,421 um2
 Core                                  301.266 x 215.190 um
-Die                                   305.586 x 219.510 um
-Utilization at the floorplan          57.98 %
+Die                                   305.586 x 219.510 um, 67,079 um2
+Utilization at the floorplan          58.26 % (57.98 % at RTL freeze)
 ===================================== ====================
 
 2. Macros
@@ -241,50 +245,45 @@ along a serpentine of horizontal bands about six flop pitches high, and the
 sequence is cut into eight runs that differ by one flop at most (2,395 or 2,396
 flops), so each chain covers a compact strip of the die. Within a chain the
 core domain's flops come first and the ring domain's last, so that a chain
-steps between the two clock trees once at most, from the later tree to the
-earlier one, which holds without delay cells. Chain c runs from ``scan_in[c]``
+steps between the two clock trees once at most. Chain c runs from ``scan_in[c]``
 to ``scan_out[c]``, and the tie cell of each ``scan_out`` bit is removed. A
 chain never ends on the first stage of a synchronizer, which trades places with
 its predecessor. The scan flop has only an inverted output, so the chains
 invert. ``scan_en`` gets a buffer tree from the repair, with a fanout of 32 at
 most.
 
-Every scan flop drives the next scan input through a scan buffer of its own.
-The buffer taps the flop's QN net beside the functional loads and drives the
-link net alone. Each ``scan_out`` has a buffer of its own next to its pin,
-which the last link of the chain feeds. The following table gives the scan
-cells.
-
-=========================== ==========================================
-Item                        Value
-=========================== ==========================================
-Scan buffer                 ``BUFx2_ASAP7_75t_L``, 0.0729 um2
-Buffer and link net         ``scan_buffer_N`` drives ``scan_link_N``
-Count                       one for each scan flop, 19,164 (1,397 um2)
-Port buffer                 ``scan_out_buffer_C`` drives ``scan_out[C]``
-Marks (dont_touch)          scan buffers and the ``scan_out`` nets
-=========================== ==========================================
-
-The mark keeps the repair from removing or resizing a scan buffer, so it can
-never move a scan input into the fanout tree of a functional net. The repair
-can still move a buffer's input within its own flop's tree, and it may
-buffer and pad a link net with cells that drive nothing else. The link nets
-stay unmarked because a marked net cannot be repaired for slew or hold. The
-mark on each ``scan_out`` net keeps the port on its own buffer and on a net of
-its own name, which the netlist writer would otherwise write as an assign
-statement.
+Every scan input hangs straight on the QN net of the flop before it, beside
+the functional loads, and no scan buffer is added. Each ``scan_out`` has a
+buffer of its own next to its pin (``scan_out_buffer_C``, ``BUFx2``), which
+the chain's last flop feeds, and the ``scan_out`` nets are marked dont_touch,
+so that each port keeps its buffer and a net of its own name. The netlist
+writer would otherwise write the port as an assign statement. The repair
+buffers a link only where its length, slew or hold asks for it, and may move
+a scan input into the buffer tree of its flop's QN net. Every flop records
+its chain and its place in the chain as properties of its instance
+(``scan_chain``, ``scan_index``), because the wires then no longer tell
+which flop comes before which.
 
 Once the clock tree is built, each chain is stitched again in the same flops
-and domain order, leaf group by leaf group of the tree, the groups in the
-order of their first flop. Neighbours in a chain then share their clock path
-down to the leaf, so the derates no longer open hold misses between them.
-The restitch traces every scan input and port buffer back to its scan
-buffer, or to ``scan_in``, through cells whose output feeds nothing else, and
-fails on any other cell. It moves only the scan inputs and the port buffers'
-inputs, each straight onto the link net of its new predecessor, so no
-functional pin moves. Repeaters of the old links that are left without loads
-are removed, because a repeater kept with its scan input would leave a long
-first segment behind a scan buffer that cannot be resized.
+and domain order, leaf group by leaf group of the tree. The groups follow the
+tree depth first from the clock mux, so that neighbouring groups hang under
+one branch as far down as the tree allows and share most of their clock
+path. The restitch reads the chains from the records, and moves only the
+scan inputs and the port buffers' inputs, each straight onto the QN net of
+its new predecessor, so no functional pin moves. Repeaters of the old links
+that are left without loads are removed, and so are those that fed only
+them. The following table gives the scan cells of layout run 19, counted by
+``make scan-links`` on the final layout.
+
+.. include:: scan_links.rst
+
+18,209 of the 19,164 scan inputs hang straight on a QN net. The repair
+buffered 499 links for length and slew, where a chain steps between leaf
+groups across its strip, and 161 hold buffers sit on links alone. The cells
+that a link shares with logic are the QN nets' own fanout buffers and
+inverter pairs, which the scan input joined in the repair. Release 1.0 put a
+``BUFx2`` scan buffer on every flop (19,164 cells, 1,397 um2), and 2,826 hold
+buffers behind them.
 
 7. Placement
 ============
@@ -293,26 +292,26 @@ The placement stage runs a global placement for the stitch, then a
 timing-driven global placement with the functional constraints, a buffer at
 every switching port, electrical repair, setup repair on the legal placement
 with ideal clocks, and detailed placement. The following table gives the
-results of layout run 14 at the SS corner.
+results of layout run 19 at the SS corner.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Cells after repair (no taps)       111,812
-Cell area (cells and taps)         16,065 and 414 um2
-Utilization (cells, taps, macros)  64.6 %
-Setup WNS / TNS                    +33.9 ps / 0 ps
-Hold WNS, ideal clocks             -5.3 ps
-SLVT share of cells                11.7 %
-Tightest routing area              115 % of easy fill, 1 % of the die over 100 %
-Run time, floorplan to placement   35 s wall on 8 threads, 1.8 GB
+Cells after repair (no taps)       93,196
+Cell area (cells and taps)         14,763 and 414 um2
+Utilization (cells, taps, macros)  62.6 %
+Setup WNS / TNS                    +39.3 ps / 0 ps
+Hold WNS, ideal clocks             -8.0 ps
+SLVT share of cells                12.4 %
+Tightest routing area              122 % of easy fill, 1 % of the die over 100 %
+Run time, floorplan to placement   33 s wall on 8 threads, 1.7 GB
 ================================== ==================
 
 The worst path of each unit is in ``place/placed.units.rpt``. The worst are
-the release queue's free-space count from ``rel_ready`` (+33.9 ps), the state
-pipeline's S3 view (+36.1 ps), the release engine's expected COUNT
-(+59.3 ps) and the walkers' node request (+61.4 ps). Every unit meets setup,
-so hold is left to the clock tree stage.
+the state pipeline's S3 view (+39.3 ps), the walkers' node request
+(+59.9 ps), the release queue's free-space count from ``rel_ready``
+(+64.9 ps) and the register block's event counters (+65.0 ps). Every unit
+meets setup, so hold is left to the clock tree stage.
 
 8. Clock tree
 =============
@@ -326,83 +325,93 @@ on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
 of 51 ohm/um. The nets that the tree builder marks as trunks (57 on layout
 run 14) get a rule of double width and double spacing on M4 to M7.
 
-The 50 macro clock pins (each regfile has a read and a write clock) stay sinks
-of the core tree. The tree builder balances them with the registers, so none
-has to be taken off the tree and joined to a leaf afterwards. ``make
-clock-arrivals`` reads the latest rising arrival of ``clk`` at every macro
-clock pin and every register of ``clk`` on layout run 14, one corner a
-session, with the hand-off SPEF and constraints of that corner. The
-following table gives the result.
+The 48 node and regfile macro clock pins hang behind clock gates of their
+own (section 9), whose outputs are trees of one sink. The two timer macro
+clock pins stay sinks of the core tree. ``make clock-arrivals`` reads the
+latest rising arrival of ``clk`` at every macro clock pin and every register
+of ``clk``, one corner a session, with the hand-off SPEF and constraints of
+that corner. The following table gives the result on layout run 19.
 
-====== ======================== ======================== ==============
-Corner Registers (18,978)       Macro clock pins (50)    Mean offset
-====== ======================== ======================== ==============
-SS     406.2 to 458.5 ps        419.7 to 447.6 ps        +5.9 ps
-TT     297.2 to 339.0 ps        307.5 to 329.0 ps        +4.8 ps
-FF     233.1 to 271.8 ps        243.5 to 262.3 ps        +3.1 ps
-====== ======================== ======================== ==============
+.. include:: clock_arrivals.rst
 
-The mean offset is the macros' mean arrival less the registers' (434.3
-against 428.4 ps at SS), so the macros sit inside the registers' spread at
-every corner.
+In shift and capture ``scan_clk`` passes both muxes, and the two domains are
+one clock. The ring tree holds a hundredth of the core's sinks, and
+``scan_clk`` reaches the two muxes over different wires, so the ring
+registers arrived far from the core registers, and every path across the
+domains needed hold cells. Once the tree is built, the stage times shift at
+SS and puts buffers (``scan_delayN``, ``BUFx4``) in front of the scan clock
+input of the earlier domain's mux until the two means lie within 15 ps.
+They sit where only ``scan_clk`` passes, so functional timing keeps its tree
+as built. Layout run 19 took one buffer at each mux, and its means in shift
+are 596.0 ps at the core and 609.6 ps at the ring (SS).
 
 Once the tree is built, the chains are stitched again by leaf group (section
 6), and both modes are read afresh, so that the port budgets count from the
 registers' mean clock arrival. Shift mode gets its own scenes at SS and FF, so
 the repair sees the scan paths with the tree that ``scan_clk`` drives. Setup
-and then hold are repaired in all four scenes, with 5 ps of hold margin. The
-following table gives the results.
+and then hold are repaired in all six scenes (capture has its own at SS and
+FF), with 5 ps of hold margin. Hold repair pads only the ends under the
+margin. The following table gives the results.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Core tree latency and skew         403.0 to 430.6 ps, 27.6 ps (SS)
-Ring tree latency and skew         244.5 to 253.7 ps, 9.2 ps (SS)
-Clock buffers                      2,466
-Largest register clock slew        50.3 ps (SS)
-Hold buffers                       3,104
-Setup WNS, func, SS                +4.0 ps
-Hold WNS, func and shift, FF       +5.3 ps
-Utilization                        65 %
-Run time                           56 s wall, 5.1 GB
+Core tree latency and skew         454.1 to 475.7 ps, 21.6 ps
+Ring tree latency and skew         335.7 to 347.4 ps, 11.8 ps
+Clock buffers                      2,963
+Largest register clock slew        49.7 ps
+Hold buffers                       2,410
+Setup WNS, func, SS                +2.1 ps
+Hold WNS, all modes, FF            +5.0 ps
+Utilization                        64 %
+Run time                           149 s wall, 8.4 GB
 ================================== ==================
 
-The figures are those of layout run 14, on the placement's estimates.
+The figures are those of layout run 19, on the placement's estimates, with
+the tree latencies at the tree builder's own corner. Most clock buffers hang
+below the clock gates: the 103 gates of more than 64 flops carry 1,487 of
+them, and the 32 replay entry gates (96 flops each, spread over the state
+pipeline) subtrees five or six buffers deep. The tree builder reports that
+``clk`` reaches a gate 225.5 ps before its last register. Layout run 16 built
+a tree of 2,150 buffers from the same scripts on a core 0.7 um wider, and the
+cause of that difference has not been traced.
 
 9. Clock gating
 ===============
 
-Every register group with a common enable is clocked through an
-``ICGx1_ASAP7_75t_L`` gate, which hangs on a leaf of its domain's tree and
-takes ``scan_en`` as its test enable. The gates are the RTL's own
+Every register group with a common enable, and every node and regfile macro
+clock, is clocked through an ``ICGx1_ASAP7_75t_L`` gate, which hangs on a
+leaf of its domain's tree and takes ``scan_en`` as its test enable. The gates are the RTL's own
 ``clock_gate`` wrappers and those that synthesis adds for groups of four bits
 or more outside them (chapter Constraints and synthesis, section 6).
 ``make clock-gating`` traces the clock pin of every flop of the final netlist
 back through the tree's buffers and inverters, and through the clock mux on
 its functional input, to the first gate or clock port. The following table
-gives the result on layout run 14.
+gives the result on layout run 19, with release 1.0's layout run 14 beside
+it.
 
-=================================== ==================================
-Figure                              Value
-=================================== ==================================
-Flops                               19,168, all functional
-Clock gates                         415 (203 RTL wrappers, 212 inferred)
-Flops behind RTL wrappers           15,958
-Flops behind inferred gates         1,374
-Ungated flops                       1,836 in 145 register groups
-Gated share                         90.4 %
-Macro clock pins behind a gate      none of 50
-=================================== ==================================
+=================================== =============== ===============
+Figure                              Run 14          Run 19
+=================================== =============== ===============
+Flops                               19,168          19,168, all functional
+Clock gates (RTL, inferred)         415 (203, 212)  531 (319, 212)
+Gates in front of macros            none            48
+Flops behind RTL wrappers           15,958          16,796
+Flops behind inferred gates         1,374           1,374
+Ungated flops                       1,836           998
+Ungated register groups             145             118
+Gated share                         90.4 %          94.8 %
+Macro clock pins behind a gate      none of 50      48 of 50
+=================================== =============== ===============
 
-Every gate drives flops and sits straight on the tree of ``clk`` or
-``ring_clk``, so the tree has one gate level. No flop is clocked by
+Every gate drives flops or one macro clock pin and sits straight on the
+tree of ``clk`` or ``ring_clk``, so the tree has one gate level. No flop is clocked by
 ``scan_clk`` alone. The scan logic adds no flop of its own, because its scan
-buffers and port buffers are combinational. They are counted in section 12.
+port buffers are combinational. They are counted in section 12.
 
 The check passes when at least 85% of the functional flops sit behind a
-gate. Without the inferred gates the share would be 83.3%, and without the
-walker contexts' data gates 70.7%, so the loss of either fails the check.
-The ungated groups can grow by about 1,000 flops before it fails.
+gate. On release 1.0's netlist the inferred gates and the walker contexts'
+data gates each carried the share over that bar.
 
 Synthesis infers no gate for a register whose always block resets on
 ``rst_n`` (``if (!rst_n) ... else if (enable)``). It takes the reset for a
@@ -436,11 +445,9 @@ state pipeline ``init_row``          8       1       clearing
 crossing ``settle_count``            6       1       not settled
 ==================================== ======= ======= ========================================
 
-The ungated flops are of the kinds of the following table, by the register
-form that synthesis gives each flop in its name (``$_DFF_P_``, ``$_SDFF_``,
-``$_SDFFE_``, ``$_DFFE_``). The figures are measured on the synthesized
-netlist of the gated RTL. The first table of this section still gives layout
-run 14, and its figures will be measured again on the next layout run.
+The ungated flops of layout run 19 are of the kinds of the following table,
+by the register form that synthesis gives each flop in its name
+(``$_DFF_P_``, ``$_SDFF_``, ``$_SDFFE_``, ``$_DFFE_``).
 
 =========================== ======= ===================================================
 Register form               Flops   Register groups (largest)
@@ -463,25 +470,15 @@ enable, under four bits     32      walkers' ``end_context`` and ``free_context`
 reset synchronizers         4       the two stages of each ``reset_sync``
 =========================== ======= ===================================================
 
-The following table compares the share on the synthesized netlists of
-release 1.0 and of the gated RTL, measured by ``scripts/clock_gating.py``
-on a copy of each netlist without its first comment line, which the check
-does not parse.
-
-=================================== =============== ===============
-Figure                              Release 1.0     Gated RTL
-=================================== =============== ===============
-Flops                               19,168          19,168
-Clock gates (RTL, inferred)         415 (203, 212)  483 (271, 212)
-Flops behind RTL wrappers           15,958          16,796
-Flops behind inferred gates         1,374           1,374
-Ungated flops                       1,836           998
-Ungated register groups             145             118
-Gated share                         90.4 %          94.8 %
-=================================== =============== ===============
-
-The 50 macro clock pins are sinks of the core tree without a gate. The
-macros are idle under their own chip or read and write enables instead.
+Each node macro's clock is gated by its chip enable, which already carries
+the access (``ce`` is low under ``scan_en``), and each regfile's read and
+write clocks by ``ren`` and ``wen``, through gates of their own in the
+macro wrappers. The enables come from registers of the same clock and are
+timed at SS against the gate's own clock arrival. Because the fake macros
+load their outputs only on an enabled edge, no cycle changes, and the bench
+figures and bank access times equal release 1.0's. The two timer macros stay
+on the free clock, because their ``ce`` is also the scan's read of the next
+deadline and was high on every cycle of the workload run (section 14.2).
 
 10. Routing
 ===========
@@ -493,53 +490,75 @@ flavour of the row's implant, before detailed routing, so that the router's
 wires respect them. Detailed routing stays on M2 to M7, which leaves M8 and
 M9 to the supply pins. The stage then writes the extraction as SPEF and reads
 it back, because the extraction reaches the timer only that way. Before
-layout run 12 its reports kept the global routes' estimates. On layout run 14
-the signal wire is 1,378 mm long, 131,935 um of it on M7, and no signal wire
-lies above M7. The following table gives the other figures of that run.
+layout run 12 its reports kept the global routes' estimates. On layout run 19
+the wire is 1,340 mm long, 124,086 um of it on M7, and no signal wire lies
+above M7. The following table gives the other figures of that run.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
 Router violations                  0
-Setup WNS, func, SS                +6.9 ps
-Hold WNS, func and shift, FF       +6.7 ps
-Hold buffers added                 3,621
-Vias                               1,429,922
-Run time                           57 s wall, 5.6 GB
+Setup WNS, func, SS                +0.5 ps
+Hold WNS, all modes, FF            -5.8 ps
+Hold buffers added                 702
+Vias                               1,420,294
+Run time                           101 s wall, 7.7 GB
 ================================== ==================
 
 11. ECO
 =======
 
 The eco stage reads the routed database and its extraction and times every
-scene. Where setup is under 12 ps, hold under 10 ps, or a slew or capacitance
+scene. Where setup is under 12 ps, hold under 8 ps, or a slew or capacitance
 limit is broken, it repairs the routed layout in place: fill out, incremental
 global route, repair, legalisation with every unchanged cell locked, the
 wires of every net on a new, resized or moved cell taken up, detailed route,
 fill back, and the extraction timed again. Otherwise it passes the layout on
 unchanged. The margins stand above what the flow reads, because sign-off read
-setup 3.7 ps and hold 0.4 ps lower on layout run 14. On that run the stage
-found two setup endpoints and 32 hold endpoints under the margins. The
-following table gives the result.
+setup 3.7 ps lower on layout run 14, and hold 4.4 ps lower on layout runs 16
+and 18, at a timer macro input and at a scan input. On layout run 19 the
+stage found 20 setup endpoints under the margin and repaired hold at the ends
+under 8 ps. The following table gives the result.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Setup repair                       3 buffers, 3 resizes
-Hold buffers added                 2,472
-Cells on another master            393
-Nets routed again                  5,189
+Setup repair                       78 resizes
+Hold buffers added                 286
+Nets routed again                  835
 Router violations                  0
-Setup WNS, func, SS                +13.4 ps
-Hold WNS, func and shift, FF       +16.3 ps
-Cell area (no taps or fill)        17,079 um2
-Run time                           29 s wall, 5.4 GB
+Setup WNS, func, SS                +8.9 ps
+Hold WNS, all modes, FF            +8.1 ps
+Cell area (no taps or fill)        15,443 um2
+Run time                           50 s wall, 8.8 GB
 ================================== ==================
+
+The setup repair left the worst endpoint at +8.9 ps, under its margin
+(``RSZ-0062``), which sign-off judges against zero. ``make hold-buffers``
+(``scripts/hold_buffers.py``) counts the hold buffers of the final layout by
+the stage that inserted them, from the stage logs, and by the mode, corner
+and kind of endpoint where each chain of them binds, from the ECO stage's
+endpoint slacks. It fails on a missing log and on logs that disagree with
+the layout. The following tables give layout run 19.
+
+.. include:: hold_buffers.rst
+
+Every chain binds at FF. A data input binds in shift rather than in func
+where the shift tree reaches the two registers a little differently, and the
+two modes share the paths. The largest groups are the state pipeline's
+stage registers behind their clock gates, the ingress registers of
+``in_data``, whose clock arrives about 40 ps after the mean arrival that the
+port budgets count from, and the paths across the domains in shift and
+capture.
+The node macros' inputs need 50 ps of hold, which the write data and address
+registers reach only through buffers. Release 1.0 had 9,201 hold buffers,
+6,338 of them added by the route and ECO stages, where the hold repair also
+padded ends that met the margin narrowly.
 
 The final stage writes the repaired layout as ``final/final.def``,
 ``final/final.odb`` and ``final/final.v``, and KLayout merges the cell GDS into
 ``final/final.gds``. The macros have no GDS in the kit and stay empty cells
-there. The whole flow, from the netlist to the GDS, takes about 8 minutes on
+there. The whole flow, from the netlist to the GDS, takes about 12 minutes on
 eight threads.
 
 12. Cell composition
@@ -548,56 +567,62 @@ eight threads.
 The final layout holds the synthesized cells and macros, and the cells that
 each layout stage adds. Every component of the final DEF is put in exactly one
 class by its instance name. A synthesized cell keeps the name that synthesis
-gave it, and each stage names its own cells (``scan_buffer_N``, ``inputN``
-and ``outputN``, ``clkbuf_*``, ``holdN``, ``rebufferN``, ``fanoutN``,
-``load_slewN``, ``remapN``, ``TAP_*``, ``PHY_EDGE_*``, ``FILLER_*``). A tie
+gave it, and each stage names its own cells (``scan_out_buffer_C``,
+``inputN`` and ``outputN``, ``clkbuf_*``, ``scan_delayN``, ``holdN``,
+``rebufferN``, ``fanoutN``, ``load_slewN``, ``wireN``, ``remapN``, ``TAP_*``,
+``PHY_EDGE_*``, ``FILLER_*``). The class of scan buffers stays in the table,
+empty, for comparison with release 1.0. A tie
 cell that the placement splits off for each tied input is named after its
 load. Areas are those of the LEF views.
 
 The table is generated by ``make cell-classes`` (``scripts/cell_classes.py``),
 which fails when an instance falls in no class or the classes do not add up to
 the DEF's component count. The following table gives the cells of layout run
-14 by class (final DEF sha256 df611aa0572c).
+19 by class (final DEF sha256 366150e0bb52).
 
 .. include:: cell_classes.rst
 
-The 123,376 standard cells without taps, fill and decap hold 17,079 um2. The
-synthesized netlist has 80,129 of them. Placement adds a scan buffer for
-every scan flop, the port buffers and the tie cells, and repairs slew,
-fanout and setup with buffers and remapped logic. The clock tree stage adds
-the 2,466 clock buffers. Hold takes 4 buffers at placement, 3,104 at the
-clock tree stage, 3,621 at routing and 2,472 in the ECO stage, 9,201 in all.
-The functional cells take 13,449 um2 where synthesis gave 12,169 um2,
-because every flop became a scan flop and the repair resized cells in
-place. Synthesized cells that the repair removed or remapped are gone from
-the layout, so 78,357 of the 80,129 remain.
+The 100,089 standard cells without taps, fill and decap hold 15,443 um2,
+where release 1.0's 123,376 held 17,079 um2. Placement adds the port buffers
+and the tie cells, and repairs slew, fanout and setup with buffers and
+remapped logic, but no scan buffer. The clock tree stage adds 2,963 clock
+buffers and two scan clock delay buffers. Hold takes 3,405 buffers (section
+11). The functional cells take 13,622 um2 where synthesis gave 12,346 um2,
+because every flop became a scan flop and the repair resized cells in place.
 
 13. Checks
 ==========
 
 ``make check-floorplan`` holds the placed layout and the settings to the
-targets of this document: 58% at the floorplan, the 2 um halos with no cell
-inside, upright macros on the grid with their pin edges facing a partner across
-a channel, pin sides and the south order, no signal pin or wire above M7, and
-eight chains, each traced from port to port, balanced within one flop, with
-``scan_en`` buffered. Chains are traced as the restitch traces them. Every scan
-flop must own one scan buffer, and every scan input and ``scan_out`` must be
-fed by a scan buffer or ``scan_in`` through cells that feed nothing else. The
-same script passes on the routed layout, and ``make scan-shift`` shifts a
-pattern through every chain of its netlist. ``make clock-gating`` holds the
+targets of this document: 58% in the settings and 58% within half a point at
+the floorplan, the 2 um halos with no cell inside, upright macros on the grid
+with their pin edges facing a partner across a channel, pin sides and the
+south order, no signal pin or wire above M7, and eight chains, each traced
+from port to port, balanced within one flop, with ``scan_en`` buffered. Every
+scan input and every ``scan_out`` port buffer must be reached from the QN of
+a scan flop, or from ``scan_in``, through repeaters alone and an even number
+of inverters, so that no link passes logic and no chain changes its
+polarity. ``make scan-links`` holds the final layout to the same rule and
+counts the cells on the links, and ``make scan-shift`` shifts a pattern
+through every chain of the final netlist. ``make clock-gating`` holds the
 final netlist to the gated share of section 9, and fails on a clock path
 through any cell that is no repeater, gate or clock mux, on a gate below
 another gate, and on any line of the netlist that it cannot parse.
+
 ``make check-floorplan-fails`` puts the faults of
-``tests/cases/floorplan_faults.tcl`` into a copy of the placed layout (a cell in
-a halo, a macro turned MX, two south pins swapped and one chain cut) and passes
-only if the check rejects it. ``make clock-gating-fails`` passes only if the
-gating check rejects ``tests/cases/clock_ungated.v``, whose four flops hang
-on the tree without a gate, for its share, and
-``tests/cases/clock_unparsed.v``, which holds an assign statement, as a line
-it cannot parse. ``make cell-classes-fails`` passes only if the class check
-rejects ``tests/cases/cell_classes_stray.def``, which holds a buffer named
-by no stage.
+``tests/cases/floorplan_faults.tcl`` into a copy of the placed layout (a cell
+in a halo, a macro turned MX, two south pins swapped, one chain cut and one
+link through an inverter) and passes only if the check rejects it, with the
+inverted link named. ``make scan-links-fails`` passes only if the link count
+rejects the same copy for the cut chain and the inverted link. ``make
+clock-gating-fails`` passes only if the gating check rejects
+``tests/cases/clock_ungated.v``, whose four flops hang on the tree without a
+gate, for its share, and ``tests/cases/clock_unparsed.v``, which holds an
+assign statement, as a line it cannot parse. ``make cell-classes-fails``
+passes only if the class check rejects ``tests/cases/cell_classes_stray.def``,
+which holds a buffer named by no stage. ``make hold-buffers-fails`` passes
+only if the hold count fails without the placement stage's log and with a
+log that disagrees with the layout.
 
 14. Power
 =========
