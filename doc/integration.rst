@@ -14,9 +14,10 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database. The views of release 1.0 are built from
-layout run 14, which the release run S8 of commit 92d8b9d passed with the
-release bars, nothing open.
+those of the best routed database. The views of release 1.1 are built from
+layout run 19, on which the release run of release 1.1 was made (README,
+section Status). Release 1.0's views came from layout run 14, which the
+release run S8 of commit 92d8b9d passed.
 
 1. Views
 ========
@@ -31,26 +32,25 @@ table gives the files.
 =============================== ======== ======================================
 File                            Corner   Built by
 =============================== ======== ======================================
-``pdcp_rx_reorder.gds``         all      final stage of layout run 14, copied
-``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 14
-``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 14
+``pdcp_rx_reorder.gds``         all      final stage of layout run 19, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 19
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 19
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
-``_SS.spef``, ``func_SS.sdc``,           layout run 14
+``_SS.spef``, ``func_SS.sdc``,           layout run 19
 ``shift_SS.sdc``,
 ``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
-``_TT.spef``, ``func_TT.sdc``,           layout run 14
+``_TT.spef``, ``func_TT.sdc``,           layout run 19
 ``shift_TT.sdc``,
 ``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
-``_FF.spef``, ``func_FF.sdc``,           layout run 14
+``_FF.spef``, ``func_FF.sdc``,           layout run 19
 ``shift_FF.sdc``,
 ``capture_FF.sdc``
 =============================== ======== ======================================
 
-The capture files were added after release 1.0 and were written from the
-same routed database. The views handed over with release 1.0 hold the
-functional and shift files only.
+The capture files are new in release 1.1. The views handed over with release
+1.0 hold the functional and shift files only.
 
 The GDS holds the layout with the standard cells merged by KLayout. The
 macros stay empty cells, as in the kit. The netlist is the one after routing,
@@ -133,14 +133,14 @@ the arrival that its delays count from.
 
 The arrivals differ by 164 ps between SS and FF, half the smallest port
 budget, so each corner has its own pair of files. The following table gives
-the arrivals at the reference register on layout run 14, early and late.
+the arrivals at the reference register on layout run 19, early and late.
 
 =========== ====================== ====================== ======================
 Clock       SS                     TT                     FF
 =========== ====================== ====================== ======================
-clk         367.9 to 426.7 ps      270.9 to 314.2 ps      216.0 to 250.9 ps
-ring_clk    219.0 to 253.3 ps      158.4 to 184.8 ps      124.6 to 144.9 ps
-scan_clk    401.7 to 463.0 ps      287.6 to 333.0 ps      224.1 to 260.6 ps
+clk         423.9 to 486.3 ps      314.5 to 361.5 ps      252.8 to 290.6 ps
+ring_clk    304.7 to 352.7 ps      224.1 to 258.9 ps      178.0 to 205.1 ps
+scan_clk    492.2 to 561.8 ps      360.0 to 409.6 ps      283.8 to 324.3 ps
 =========== ====================== ====================== ======================
 
 An input delay is its budget plus the late arrival for ``-max`` and plus the
@@ -150,28 +150,28 @@ timing that the reference register gave, except for the reconvergence credit
 on the common clock path, which a number cannot carry. The input paths
 therefore time exactly as signed off, and the output paths come out tighter,
 as the following table gives for the worst port path of each kind on layout
-run 14.
+run 19.
 
 ====== ======= ============ ============ ============ ============
 Corner Mode    Input setup  Input hold   Output setup Output hold
 ====== ======= ============ ============ ============ ============
-SS     func    0.0 ps       0.0 ps       -17.2 ps     -17.2 ps
-SS     shift   0.0 ps       0.0 ps       -21.2 ps     -21.3 ps
-SS     capture 0.0 ps       0.0 ps       -21.2 ps     -21.3 ps
-TT     func    0.0 ps       0.0 ps       -12.6 ps     -19.0 ps
-TT     shift   0.0 ps       0.0 ps       -14.6 ps     -14.6 ps
-TT     capture 0.0 ps       0.0 ps       -14.6 ps     -14.6 ps
-FF     func    0.0 ps       0.0 ps       -9.9 ps      -14.6 ps
-FF     shift   0.0 ps       0.0 ps       -10.2 ps     -10.2 ps
-FF     capture 0.0 ps       0.0 ps       -10.2 ps     -10.2 ps
+SS     func    0.0 ps       0.0 ps       -13.4 ps     -13.4 ps
+SS     shift   0.0 ps       0.0 ps       -26.8 ps     -20.2 ps
+SS     capture 0.0 ps       0.0 ps       -26.8 ps     -20.2 ps
+TT     func    0.0 ps       0.0 ps       -15.1 ps     -15.1 ps
+TT     shift   0.0 ps       0.0 ps       -13.9 ps     -19.4 ps
+TT     capture 0.0 ps       0.0 ps       -13.9 ps     -19.4 ps
+FF     func    0.0 ps       0.0 ps       -20.3 ps     -10.6 ps
+FF     shift   0.0 ps       0.0 ps       -10.4 ps     -13.3 ps
+FF     capture 0.0 ps       0.0 ps       -10.4 ps     -13.3 ps
 ====== ======= ============ ============ ============ ============
 
 Capture has the port budgets and the clock of shift, so its files differ from
 the shift files only in the case analysis on ``scan_en`` and give the same
 port figures. The writer reads each file back in a mode of its own beside the
 signed-off one and stops with an error if any of these figures gains slack.
-The worst output hold slack with the hand-off files is 16.5 ps (shift and
-capture at FF), and the worst output setup slack 46.7 ps (func at SS).
+The worst output hold slack with the hand-off files is 0.5 ps (shift and
+capture at FF), and the worst output setup slack 43.4 ps (func at SS).
 
 5. Checks
 =========
