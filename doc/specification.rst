@@ -163,7 +163,8 @@ section 6.2). A walker with its crossbar port costs about 6,200 cells, more
 than the estimate's 4,500 for the walker alone, so seven walkers come nearest
 the estimate, with 28 walk contexts. ``NUM_WALKERS`` = 7 is fixed at RTL freeze
 (commit 5462eeb), whose synthesis gives 80,129 standard cells besides the 42
-macros.
+macros. Release 1.1 adds the clock gates of the macros and of the registers
+with an enable and a reset, and synthesis gives 81,324 standard cells.
 
 ========================
 Clocks, resets and modes
@@ -1051,7 +1052,8 @@ cells, which gives a core of 301.266 x 215.190 um and a die of 305.586 x
 219.510 um, the outline of layout run 14. Outside the halos the cells then
 fill about 41% of the core, because the crossbar is bound by its wires. The
 outline was fixed at RTL freeze from the synthesized area and joins the
-locked limits.
+locked limits. The gated netlist of release 1.1 (12,346 um² of cells) keeps
+it, at 58.26% utilization.
 
 2. Placement
 ============
@@ -1103,14 +1105,17 @@ Clock tree
 ==========
 
 The core tree starts at ``clk``, passes the core ``clock_mux`` and drives the
-flops, the clock gates and 50 macro clock pins (one on each fakeram macro and
-a read and a write clock on each register file). Trunk nets use double width
+flops, the clock gates and the macro clock pins. Each node macro's clock
+passes a clock gate enabled by its chip enable, and each register file's read
+and write clocks a gate enabled by ``ren`` and ``wen``, because a macro draws
+its clock power on every edge. The two timer macros are read by the scan on
+every cycle and stay on the free clock. Trunk nets use double width
 and spacing. The ring tree is small and local to the ring node. Clock gates
 are ``clock_gate`` wrappers on the kit's ICG cell, one for each group of
 registers with a common enable (queue entries, walker and release contexts),
-with ``scan_en`` as test enable. On layout run 14, 90.4% of the flops sit
-behind one of the 415 gates (chapter Floorplan, power grid, scan and clock
-tree, section 9). The clock slew at every register clock pin must stay within
+with ``scan_en`` as test enable. On layout run 19, 94.8% of the flops sit
+behind one of the 531 gates, 48 of which gate macro clocks (chapter
+Floorplan, power grid, scan and clock tree, section 9). The clock slew at every register clock pin must stay within
 60 ps at the typical corner, and the tree is built to meet it at the slow
 corner.
 

@@ -807,25 +807,26 @@ scan-shift-fails     the check on the two broken copies of section 8.4
 8.6 Results
 -----------
 
-The buffers include the scan buffer of every flop and the hold buffers of the
-ECO stage. The repair left an even number of inverters on every chain, so a
-chain inverts where its number of flops is odd, and every chain passes. The
-following table gives the results on the routed netlist of layout run 14,
-from the scan shift that ``make signoff`` ran after sign-off run S7, with
-19,164 scan flops, in 2,652 cycles.
+The buffers are those of the repair on the links, and on release 1.0 the
+scan buffer of every flop as well. The repair left an even number of
+inverters on every chain, so a chain inverts where its number of flops is
+odd, and every chain passes. The following table gives the results on the
+routed netlist of layout run 19 (release 1.1), with 19,164 scan flops, in
+2,652 cycles, and the buffers of layout run 14 (release 1.0, after sign-off
+run S7) beside them.
 
-====== ====== ======== ========== ============== ======== ======
-Chain  Flops  Buffers  Inverters  Polarity       Checked  Result
-====== ====== ======== ========== ============== ======== ======
-0      2,396  2,812    156        non-inverting  256      pass
-1      2,396  2,968    108        non-inverting  256      pass
-2      2,396  2,886    42         non-inverting  256      pass
-3      2,396  2,933    100        non-inverting  256      pass
-4      2,395  2,838    62         inverting      257      pass
-5      2,395  2,720    130        inverting      257      pass
-6      2,395  2,712    126        inverting      257      pass
-7      2,395  2,711    172        inverting      257      pass
-====== ====== ======== ========== ============== ======== ======
+====== ====== ======== ========== ========== ============== ======== ======
+Chain  Flops  Buffers  Run 14     Inverters  Polarity       Checked  Result
+====== ====== ======== ========== ========== ============== ======== ======
+0      2,396  164      2,812      96         non-inverting  256      pass
+1      2,396  116      2,968      54         non-inverting  256      pass
+2      2,396  167      2,886      36         non-inverting  256      pass
+3      2,396  73       2,933      46         non-inverting  256      pass
+4      2,395  88       2,838      52         inverting      257      pass
+5      2,395  76       2,720      62         inverting      257      pass
+6      2,395  83       2,712      48         inverting      257      pass
+7      2,395  177      2,711      78         inverting      257      pass
+====== ====== ======== ========== ========== ============== ======== ======
 
 ``make scan-shift`` takes about 5 s wall, of which the simulation takes 2.5 s
 on 4 threads, and ``make scan-shift-fails`` about 10 s. Icarus Verilog gives
@@ -833,7 +834,7 @@ the same result for every chain on the same file list, with the specify
 blocks left out, in 12 minutes.
 
 On layout run 14 the copy with swapped scan inputs stops the trace with the
-following lines.
+following lines. Run 19's copy stops alike, at chains 5 and 6.
 
 .. code-block:: text
 
