@@ -297,19 +297,18 @@ corner of the release sign-off run (section Status of the README).
 ============ ======== ======== ======== ========
 Clock        Mode     SS (ps)  TT (ps)  FF (ps)
 ============ ======== ======== ======== ========
-``clk``      func     399.4    294.5    235.5
-``ring_clk`` func     237.4    172.4    135.6
-``scan_clk`` shift    431.9    311.2    244.3
-``scan_clk`` capture  431.9    311.2    244.3
+``clk``      func     455.4    339.3    273.6
+``ring_clk`` func     328.2    241.3    191.7
+``scan_clk`` shift    527.4    386.1    306.0
+``scan_clk`` capture  527.4    386.1    306.0
 ============ ======== ======== ======== ========
 
-The capture row comes from the sign-off timing of the capture constraints on
-the same layout, after the release.
-
 In shift and capture ``scan_clk`` passes the clock muxes of both domains, so
-it reaches every flop through the trees of ``clk`` and ``ring_clk``. The skew
-between the registers of one clock's port paths is at most 34.8 ps at any
-corner.
+it reaches every flop through the trees of ``clk`` and ``ring_clk``. A buffer
+in front of each mux's scan clock input brings the two domains' mean arrivals
+together in those modes. The skew between the registers of one clock's port
+paths is at most 12.4 ps for ``clk``, 9.8 ps for ``ring_clk`` and 42.9 ps for
+``scan_clk`` at any corner.
 
 2. Resets
 =========
@@ -350,7 +349,8 @@ Scan
 ========
 
 ``test_mode`` must change only while both resets are asserted, and
-``scan_en`` only while ``scan_clk`` is stopped low (section Capture below). The
+``scan_en`` only while ``scan_clk`` is stopped low (section Capture below).
+``scan_clk`` must stay low while ``test_mode`` is 0. The
 following table gives the test pins in each mode.
 
 =========== ============= =========== ===================================================
@@ -435,8 +435,8 @@ on M8 or M9 where they would cut those straps.
 The block's static drop is held within 3% of the supply on each rail, measured
 from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``, 3.0 mW
 for each ``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_256x32`` (106.4
-mW of macros for each instance). The release sign-off run read a worst drop of
-1.72% (VSS), and the drop analysis of the same grid read 1.48% on VDD. The
+mW of macros for each instance). The record run of release 1.1 read a drop
+of 1.05% on VDD and 0.97% on VSS, and release 1.0 read 1.72% on VSS. The
 chip's grid above those pins adds its own drop, so the chip's budget for the
 rails must leave the block its 3%.
 
@@ -463,13 +463,13 @@ each is given with its figure in the README and in the chapter named.
   of the block carry that margin in their setup, hold and clock-to-output
   figures at every corner. The figures at SS and FF are therefore only as
   good as that derate.
-* Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed after release
-  1.0, on the layout of release 1.0, whose repairs did not see it. It met
-  setup and hold there (worst hold 15.9 ps at FF), but the views handed over
-  with release 1.0 hold no capture constraints.
-* The hand-off constraints give the output paths 9.9 to 21.3 ps less slack
+* The views handed over with release 1.0 hold no capture constraints.
+  Release 1.1 times capture in the layout's repairs and at sign-off, and its
+  views carry ``capture_SS.sdc``, ``capture_TT.sdc`` and ``capture_FF.sdc``.
+* The hand-off constraints give the output paths 10.4 to 26.8 ps less slack
   than the block's own constraints (section Constraints), which is on the safe
-  side at the chip.
+  side at the chip. At FF in shift and capture that leaves 0.5 ps of output
+  hold.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. The release run's draw and 17 further seeds read 468 of the 682 windows,
   389 of the 432 that hold standard cells, and every run passed (sign-off

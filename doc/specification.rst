@@ -164,7 +164,7 @@ than the estimate's 4,500 for the walker alone, so seven walkers come nearest
 the estimate, with 28 walk contexts. ``NUM_WALKERS`` = 7 is fixed at RTL freeze
 (commit 5462eeb), whose synthesis gives 80,129 standard cells besides the 42
 macros. Release 1.1 adds the clock gates of the macros and of the registers
-with an enable and a reset, and synthesis gives 81,324 standard cells.
+with an enable and a reset, and synthesis gives 81,322 standard cells.
 
 ========================
 Clocks, resets and modes

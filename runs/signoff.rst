@@ -26,6 +26,8 @@ S6    1a48b92   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applic
 S7    d8c408c   run 14       +9.7 ps    +15.9 ps   PASS: 28 passed, 6 not applicable
 S8    92d8b9d   run 14       +9.7 ps    +15.9 ps   PASS with the release bars: 29 passed,
                                                    5 not applicable (release 1.0)
+S9    3d6e8ad   run 19       +19.1 ps   +5.6 ps    PASS: 28 passed, 6 not applicable
+                                                   (record written)
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -304,3 +306,55 @@ an empty build folder and an empty home, passed all 21 of its steps in 1,418 s
 views in 116 s and their failing cases in 47 s, the layout sign-off checks in
 679 s, and the function checks beside them in 1,418 s. Its final DEF equals
 that of layout run 14 byte for byte (sha256 df611aa0572c...).
+
+11. Run S9, the record of release 1.1
+=====================================
+
+S9 is the first whole run on the layout of release 1.1, layout run 19, from a
+clean worktree of commit 3d6e8ad, with ``make signoff
+SIGNOFF_ARGS=--record``. The RTL has the clock gates of the macros and of the
+registers with an enable and a reset, and the constraints and the
+configuration time capture mode, so every mode has three scenes. It took 49
+minutes, of which the sdc, constrained, exceptions and clocks checks took 48
+beside the rest, and passed::
+
+    PASS  slack        63 of 63 items passed, 1099 s
+    PASS  power        4 of 4 items passed, 1109 s
+    PASS  ir           2 of 2 items passed, 1413 s
+    PASS  gatesim      24 of 24 items passed, 1485 s
+    PASS  mutants      2 of 2 items passed, 1708 s
+    PASS  sdc          31 of 31 items passed, 2909 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       29 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+The record check writes the figures with ``--record`` and compares none, so
+it stands among the six checks not applicable. The following table compares
+S9's figures with those of release 1.0's release run S8.
+
+=========================== ================ ================
+Figure                      S8 (release 1.0) S9 (release 1.1)
+=========================== ================ ================
+Setup slack, all modes      +9.7 ps          +19.1 ps
+Hold slack, all modes       +15.9 ps         +5.6 ps
+Power                       286.37 mW        154.95 mW
+Static drop, worst rail     1.72 % (VSS)     1.05 % (VDD)
+Cell area (no taps or fill) 17,079 um2       15,443 um2
+Synthesized cells           80,129           81,322
+Timed endpoints             83,724           122,943
+Exceptions                  14               18
+Mutants, all and control    27 of 30, 19/20  27 of 30, 19/20
+Lines and branches          99.8 %, 99.1 %   99.8 %, 99.1 %
+Bench figures               916/888          916/888, every one equal
+=========================== ================ ================
+
+The worst hold of S9 (+5.6 ps at FF, ``u_state.end_reg[63]`` to
+``u_state.s1_op[86]``) is the same in func, shift and capture, 2.5 ps below
+the flow's +8.1 ps. The mutants check drew anew on the gated RTL, and its
+survivors are 7, 13 and 16 of all modules and 106 of the control draw
+(testbench chapter, section 11). The project's own checks after it passed:
+floorplan and scan targets, the scan shift of all eight chains, the scan
+links, SLVT 9.6%, clock gating 94.8%, the cell classes, the hold buffers, the
+crossbar bench at 4 cycles a bank and the four-state reset run. The lines are
+kept in ``runs/excerpts/signoff_s9.txt``.

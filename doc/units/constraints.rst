@@ -119,10 +119,8 @@ every port                        all      360 ps         catch-all, driver, loa
 ================================= ======== ============== ========================
 
 In functional mode the scan ports keep the catch-all 360 ps, which is the
-budget of the constraints. Sign-off checks of lock, design, sdc and slack
-passed with this configuration on layout run 14, before the capture entries
-were added. With them, the slack and crossings checks passed on the same
-layout (section 7.2).
+budget of the constraints. Sign-off run S9 passed every check with this
+configuration on layout run 19, capture included (section 7.3).
 
 The constraints place the budgets at a reference register's clock arrival
 through the sign-off command's procedures, which chip integration does not
@@ -368,3 +366,13 @@ path of shift and func as well. Every crossing holds by at least 39.7 ps at
 FF, and the closest is the held write data into ``acc_wdata``, which runs from
 the ring domain into the core domain. Setup of the crossings has more than
 9.6 ns of slack at SS.
+
+7.3 Results on release 1.1
+--------------------------
+
+The layout of release 1.1 (layout run 19) was repaired in the capture scenes
+with the other modes. Sign-off run S9 timed capture on it at 5,580.8 ps of
+setup slack at SS and 5.6 ps of hold slack at FF, the worst hold of every
+mode (``u_state.end_reg[63]`` to ``u_state.s1_op[86]``, a path of the state
+pipeline that func and shift share). The worst output hold of capture is
+41.2 ps at FF, at ``scan_out[1]``, and every crossing of the domains holds.

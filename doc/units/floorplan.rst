@@ -627,13 +627,14 @@ log that disagrees with the layout.
 14. Power
 =========
 
-The power of release 1.0 is that of sign-off run S8 on layout run 14. The
-sign-off command simulates the workload run (``+test=workload +seed=1``) on
-the final netlist at 0.9 ns, annotates every pin with its activity, and times
-power at TT with the extraction. It adds the figure of the limits file to
-each macro (2.5 mW a node macro, 3.0 mW a regfile and 1.2 mW a timer macro),
-because the macros' Liberty views hold little more than a clock pin. The run
-reports 286.37 mW.
+The power of release 1.1 is that of sign-off run S9 on layout run 19, and
+release 1.0's that of sign-off run S8 on layout run 14. The sign-off command
+simulates the workload run (``+test=workload +seed=1``) on the final netlist
+at 0.9 ns, annotates every pin with its activity, and times power at TT with
+the extraction. It adds the figure of the limits file to each macro (2.5 mW a
+node macro, 3.0 mW a regfile and 1.2 mW a timer macro), because the macros'
+Liberty views hold little more than a clock pin. S9 reports 154.95 mW, and S8
+reported 286.37 mW.
 
 14.1 Power by group
 -------------------
@@ -644,19 +645,37 @@ scan flops, clock gates and logic, and adds the macro figures. It fails on a
 missing file, a row that it cannot parse, an instance of no group and a total
 more than 0.05 mW from the run's ``power_mw``. Logic holds the tie cells, the
 remapped logic, the four reset synchronizer flops, the scan port buffers and
-the clock select buffers. A clock gate in front of a macro is a clock gate.
-The following table gives the power of S8 by group.
+the clock select buffers. A clock gate in front of a macro is a clock gate,
+and the scan clock delay buffers count with the clock tree. The following
+table gives the power of S9 by group.
 
 .. include:: power_table.rst
 
-The macros draw 261.47 mW, 91% of the total, and 149.44 mW of it is the
-internal power of their 50 clock pins. Each clock pin of the three views
-takes 1.345 pJ on a rising and 1.345 pJ on a falling edge, whatever the slew,
-so a free-running pin draws 2.69 pJ / 0.9 ns = 2.99 mW whether or not the
-macro is accessed. ``make power-table-fails`` passes only if the script
-rejects the four cases of ``tests/cases/power_*.tsv``: a hold buffer on an
-inverter master, a leakage that is no number, a total 1 mW off the report
-and a missing file.
+The following table compares the groups of the two releases.
+
+========================================= ============ ============ ============
+Group                                     S8 (mW)      S9 (mW)      Change (mW)
+========================================= ============ ============ ============
+fakeram_256x64 (node banks)               99.85        7.24         -92.61
+fakeregfile_128x64 (bearer state)         48.98        11.99        -36.99
+fakeram7_256x32 (timers, configuration)   6.24         6.24         0.00
+scan flops                                8.44         7.59         -0.85
+clock tree buffers                        7.53         7.60         +0.07
+logic                                     4.11         4.02         -0.09
+repair and port buffers                   3.19         3.15         -0.04
+hold buffers                              0.71         0.25         -0.46
+scan buffers                              0.49         0.00         -0.49
+clock gates                               0.41         0.47         +0.06
+macro figures                             106.40       106.40       0.00
+total                                     286.37       154.95       -131.42
+========================================= ============ ============ ============
+
+The gated macro clocks take 129.6 mW off the macros, as section 14.3
+expected, and the scan flops lose 0.85 mW with the gates of the registers that
+have an enable and a reset. ``make power-table-fails`` passes only if the
+script rejects the four cases of ``tests/cases/power_*.tsv``: a hold buffer
+on an inverter master, a leakage that is no number, a total 1 mW off the
+report and a missing file.
 
 14.2 Macro access rates
 -----------------------
@@ -727,9 +746,7 @@ total               50     149.44         19.84          129.60
 
 The node macros would fall from 99.85 to 7.25 mW and the regfiles from 48.98
 to 11.98 mW, and the run's ``power_mw`` from 286.37 to about 156.8 mW. The 48
-added gates draw about 0.05 mW at the 1.0 uW that each of the present 415
-gates draws. The macro figures of the limits file (106.40 mW) are constants
-and do not change, so the expected power holds only as far as those figures
-are independent of the access rate. The estimate rests on the Liberty views,
-which give the clock pin the same energy in a read, a write and an idle
-cycle. It has not been confirmed by a sign-off run.
+added gates draw about 0.05 mW at the 1.0 uW that each of release 1.0's 415
+gates drew. The macro figures of the limits file (106.40 mW) are constants and
+do not change. Sign-off run S9 measured the node macros at 7.24 mW, the
+regfiles at 11.99 mW and the whole block at 154.95 mW.

@@ -1056,6 +1056,34 @@ draw survive both, for the reasons given above and in section 11.1.
 Sign-off run S7 (commit d8c408c), the first with every test of section 4,
 caught both 94 and 101, and 6, 12, 14 and 107 survive.
 
+Release 1.1 changed the RTL (clock gates in front of the macros and of the
+registers with an enable and a reset), so the check drew its mutants anew,
+with the testbench of release 1.0 unchanged. Sign-off run S9 caught 27 of 30
+over all modules and 19 of 20 in the control draw, with the following
+survivors.
+
+====== ======= ========================================================== ===============
+Mutant Draw    Change                                                     Release 1.0
+====== ======= ========================================================== ===============
+7      all     bit 0 of the constant in ``8'd1 << pop_pointer`` inverted,   mutant 6
+               in ``u_alloc.pop_priority``
+13     all     the core reset stuck at 1 as the condition of               new
+               ``settle_count <= 6'd0`` in ``u_cdc``
+16     all     the core clock mux's ``select`` stuck at 1 at pin B2 of      new
+               its AO22
+106    control bank 0: ``rsp_valid`` not cleared by the core reset          mutant 107
+====== ======= ========================================================== ===============
+
+Mutants 7 and 106 are release 1.0's 6 and 107 under new numbers, with the
+reasons given above and in section 11.1. Release 1.0's 12 and 14 are not
+among the survivors. Mutant 16 ORs ``scan_clk`` into the core clock in
+functional mode. Every functional run holds ``scan_clk`` low, so the fault
+can show only where ``scan_clk`` toggles while ``test_mode`` is 0, which no run
+does and the integration notes do not allow. Mutant 13 leaves the crossing's
+settle count uncleared by a core reset, so that it resumes from where the
+reset found it. It was not analysed further. The testbench is locked for
+release 1.1, so both are listed as weaknesses rather than met by new tests.
+
 11.1 Survivors of the control draw
 ----------------------------------
 
