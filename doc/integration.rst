@@ -219,7 +219,7 @@ if the check names each of them: a fast view copied from the slow one, an
 abstract with one pin moved to another edge, one put on M6 and one renamed
 (``tests/cases/lef_faults.py``), functional constraints at SS that still
 source the sign-off procedures, and no capture constraints at TT. On layout
-run 14 it failed 31 checks. Run with a copy of the constraints check that
+run 19 it failed 31 checks. Run with a copy of the constraints check that
 reads no capture file, the check failed three items, one for each corner's
 capture file.
 
@@ -234,7 +234,7 @@ The four streams sit on the south edge in the packet engine's order, west to
 east. Within each stream the pins run valid, data from bit 0 upwards, then
 ready, each stream in a span of the edge in proportion to its pin count. The
 following table gives the order and the span of each stream's pin centres
-from the die's west edge in the final DEF of layout run 14, at 0.96 um a pin.
+from the die's west edge in the final DEF of layout run 19, at 0.96 um a pin.
 
 ===== ================= ===== ===================== ====================================
 Order Stream            Pins  Span (um)             Sequence, west to east
@@ -243,13 +243,16 @@ Order Stream            Pins  Span (um)             Sequence, west to east
                                                     ``in_data[95]``, ``in_ready``
 2     RX_DELIV update   43    113.052 to 153.372    ``upd_valid``, ``upd_data[0]`` to
                                                     ``upd_data[40]``, ``upd_ready``
-3     Delivery          98    158.172 to 251.292    ``dlv_valid``, ``dlv_data[0]`` to
+3     Delivery          98    166.812 to 259.932    ``dlv_valid``, ``dlv_data[0]`` to
                                                     ``dlv_data[95]``, ``dlv_ready``
 4     Release           34    260.892 to 292.572    ``rel_valid``, ``rel_data[0]`` to
                                                     ``rel_data[31]``, ``rel_ready``
 ===== ================= ===== ===================== ====================================
 
-South pins are on M5. The port budgets of section Timing at the ports of the
+South pins are on M5. The pin placer put the delivery stream 8.64 um further
+east than on release 1.0's layout, within the same span of the edge, and
+moved seven ring pins and four ``scan_out`` pins along their edges, so the
+chip must take the pins from release 1.1's LEF. The port budgets of section Timing at the ports of the
 Interface document assume the packet engine's own registers at the other end
 of these wires.
 
