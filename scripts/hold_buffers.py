@@ -109,6 +109,13 @@ def read_slacks(folder, stage):
     return slacks
 
 
+def group_of(inst):
+    """Register group of an endpoint instance: indices as [*], the register
+    form that synthesis appends dropped."""
+    name = re.sub(r"\$.*$", "", inst)
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
 def kind_of(master, pin):
     if master.startswith("fake"):
         return master + " " + re.sub(r"\[.*", "", pin)
@@ -170,6 +177,7 @@ def main():
 
     heads = [name for name in holds if not HOLD.match(drivers.get(pins[name].get("A"), ""))]
     by_mode = Counter()
+    by_group = Counter()
     unplaced = []
     for head in heads:
         worst = None
@@ -177,12 +185,13 @@ def main():
             key = f"{inst}/{pin}"
             for scene, table in slacks.items():
                 if key in table and (worst is None or table[key] < worst[0]):
-                    worst = (table[key], scene, kind_of(masters[inst], pin))
+                    worst = (table[key], scene, kind_of(masters[inst], pin), inst)
         if worst is None:
             unplaced.append(head)
             continue
         mode, corner = (worst[1].rsplit("_", 1) if "_" in worst[1] else ("func", worst[1]))
         by_mode[(mode, "SS" if corner == "slow" else "FF", worst[2])] += chain(head)
+        by_group[group_of(worst[3])] += chain(head)
     if unplaced:
         by_mode[("none", "-", "no timed endpoint")] += sum(chain(head) for head in unplaced)
 
@@ -191,6 +200,8 @@ def main():
         print(f"stage {stage:6s} {by_stage[stage]:7d}")
     for (mode, corner, kind), count in sorted(by_mode.items(), key=lambda item: -item[1]):
         print(f"mode {mode:8s} {corner:3s} {kind:34s} {count:7d}")
+    for group, count in by_group.most_common(12):
+        print(f"group {group:56s} {count:7d}")
 
     if args.rst:
         lines = [
@@ -211,6 +222,12 @@ def main():
         for (mode, corner, kind), count in sorted(by_mode.items(), key=lambda item: -item[1]):
             lines.append(f"{mode:9s} {corner:6s} {kind:34s} {count:7,d}")
         lines.append("========= ====== ================================== =======")
+        lines += ["", "========================================================== =======",
+                  "Endpoint group (the twelve largest)                        Buffers",
+                  "========================================================== ======="]
+        for group, count in by_group.most_common(12):
+            lines.append(f"{'``' + group + '``':58s} {count:7,d}")
+        lines.append("========================================================== =======")
         Path(args.rst).write_text("\n".join(lines) + "\n")
     print("HOLD BUFFERS PASS")
 

@@ -539,7 +539,8 @@ The setup repair left the worst endpoint at +8.9 ps, under its margin
 the stage that inserted them, from the stage logs, and by the mode, corner
 and kind of endpoint where each chain of them binds, from the ECO stage's
 endpoint slacks. It fails on a missing log and on logs that disagree with
-the layout. The following tables give layout run 19.
+the layout. The following tables give layout run 19, by stage, by mode and
+endpoint kind, and for the twelve endpoint register groups that take most.
 
 .. include:: hold_buffers.rst
 
