@@ -28,6 +28,8 @@ S8    92d8b9d   run 14       +9.7 ps    +15.9 ps   PASS with the release bars: 2
                                                    5 not applicable (release 1.0)
 S9    3d6e8ad   run 19       +19.1 ps   +5.6 ps    PASS: 28 passed, 6 not applicable
                                                    (record written)
+S10   15aad82   run 19       +19.1 ps   +5.6 ps    PASS with the release bars: 29 passed,
+                                                   5 not applicable (release 1.1)
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -358,3 +360,24 @@ floorplan and scan targets, the scan shift of all eight chains, the scan
 links, SLVT 9.6%, clock gating 94.8%, the cell classes, the hold buffers, the
 crossbar bench at 4 cycles a bank and the four-state reset run. The lines are
 kept in ``runs/excerpts/signoff_s9.txt``.
+
+12. Run S10, the release run of release 1.1
+===========================================
+
+S10 is the release run of release 1.1, from a clean worktree of commit
+15aad82, with the release bars (``make signoff SIGNOFF_ARGS=--release``), so
+that no item may be open. It compared its figures with the record that S9
+wrote, took 53 minutes and passed::
+
+    PASS  mutants      2 of 2 items passed, 1912 s
+    PASS  sdc          31 of 31 items passed, 3193 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 29 passed; not applicable: frozen,
+            antenna, rebuilt, levels, faults
+
+Every figure equals S9's, and the pending list is empty. The mutants check
+left S9's four survivors (7, 13 and 16 over all modules, 106 in control). The
+project's own checks after it passed, as after S9, and left the generated
+tables of the worktree unchanged. The lines are kept in
+``runs/excerpts/signoff_s10.txt``.

@@ -22,17 +22,18 @@ of their capacity, none over 100%).
 
 ## Status
 
-Release 1.1 gates the clock of every node macro and
+Release 1.1 is commit 15aad82. It gates the clock of every node macro and
 every regfile port by its own access, puts the registers with an enable and a
 reset behind clock gates, stitches the scan chains from the flops' outputs
 without a scan buffer on every flop, pads only the hold ends that miss, and
 times capture mode. The function is release 1.0's cycle for cycle: every
-bench figure and the bank access time come out equal. Sign-off run S9
-(commit 3d6e8ad, `--record`) on layout run 19 ended **SIGNOFF PASS** and
-wrote the record that the release run compares its figures with. The
-release run, with the release bars, and the CI run of release 1.1 are
-recorded in the sign-off run record after them. The pending list
-(signoff/pending) is empty.
+bench figure and the bank access time come out equal. Its release run,
+sign-off run S10 on layout run 19 with the release bars, ended **SIGNOFF
+PASS**: 29 checks passed and five had nothing to judge (frozen, antenna,
+rebuilt, levels, faults), each with its reason in the report, and nothing is
+open. Sign-off run S9 (commit 3d6e8ad, `--record`) passed on the same layout
+before it and wrote the record that S10 compared its figures with, all 31
+equal. The pending list (signoff/pending) is empty.
 
 Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
 SIGNOFF PASS with the release bars, and it stays buildable from its commit.
@@ -41,7 +42,7 @@ The following table gives release 1.1's own targets against both releases.
 Each figure names its run, and the last column says whether release 1.1 meets
 the target.
 
-| figure | release 1.0 (S8, layout run 14) | release 1.1 target | release 1.1 (S9, layout run 19) | state |
+| figure | release 1.0 (S8, layout run 14) | release 1.1 target | release 1.1 (S9 and S10, layout run 19) | state |
 |---|---|---|---|---|
 | power on the workload run | 286.37 mW | at most 200 mW | 154.95 mW | met |
 | cell area without taps, fill and decap | 17,079 um2 | at most 15,500 um2 | 15,443 um2 | met |
@@ -83,8 +84,9 @@ Every target of release 1.0 still holds, as the following table gives.
 | hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC | built from layout run 19, one session a corner; SDC with numeric port delays for func, shift and capture at each corner; read back on their own | make views, run 19 | met |
 
 Figures named S9 come from sign-off run S9 of commit 3d6e8ad on layout run 19
-(the sign-off run record, section 11); "S9 call" marks the project's own
-checks that `make signoff` ran after it. The layout runs of release 1.1 are
+(the sign-off run record, section 11), and the release run S10 gave the same
+figures (section 12); "S9 call" marks the project's own checks that `make
+signoff` ran after it, which passed after S10 as well. The layout runs of release 1.1 are
 in the layout run record, section 8.
 
 The final layout of layout run 19 holds 100,089 standard cells without taps,
