@@ -317,13 +317,15 @@ meets setup, so hold is left to the clock tree stage.
 =============
 
 Each clock port gets its own tree below its clock mux: the core tree from
-``clk`` and the ring tree from ``ring_clk``. In shift mode ``scan_clk`` passes
-both muxes and uses the same trees. The trees are built of LVT buffers
+``clk`` and the ring tree from ``ring_clk``. In shift and capture ``scan_clk``
+passes both muxes and uses the same trees. The trees are built of LVT buffers
 (``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
 of 30 ps and a register clock slew of 50 ps at SS. Clock wires are estimated
 on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
-of 51 ohm/um. The nets that the tree builder marks as trunks (57 on layout
-run 14) get a rule of double width and double spacing on M4 to M7.
+of 51 ohm/um. The nets that the tree builder marks as trunks (63 on layout
+run 19) get a rule of double width and double spacing on M4 to M7. The tree
+builder may not copy the clock muxes, so that each domain keeps the one mux
+where the scan clock balance and the scan restitch start.
 
 The 48 node and regfile macro clock pins hang behind clock gates of their
 own (section 9), whose outputs are trees of one sink. The two timer macro
