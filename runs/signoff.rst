@@ -381,3 +381,11 @@ left S9's four survivors (7, 13 and 16 over all modules, 106 in control). The
 project's own checks after it passed, as after S9, and left the generated
 tables of the worktree unchanged. The lines are kept in
 ``runs/excerpts/signoff_s10.txt``.
+
+A CI run (``.ci/run``) from a fresh clone of the release commit 15aad82, with
+an empty build folder and an empty home, passed all 25 of its steps in 1,993 s
+(33 minutes): synthesis in 54 s, the layout to GDS in 504 s, the hand-off
+views in 201 s and their failing cases in 45 s, the early and layout sign-off
+checks in 232 and 794 s, and the function checks beside them in 1,993 s, with
+two DRC seed runs on the same machine. Its final DEF equals that of layout run
+19 byte for byte (sha256 366150e0bb52...).

@@ -33,7 +33,10 @@ PASS**: 29 checks passed and five had nothing to judge (frozen, antenna,
 rebuilt, levels, faults), each with its reason in the report, and nothing is
 open. Sign-off run S9 (commit 3d6e8ad, `--record`) passed on the same layout
 before it and wrote the record that S10 compared its figures with, all 31
-equal. The pending list (signoff/pending) is empty.
+equal. The pending list (signoff/pending) is empty. A CI run (`.ci/run`) from a
+fresh clone of commit 15aad82, with an empty build folder and home, passed all
+25 of its steps in 33 minutes (1,993 s) and rebuilt the final DEF of layout
+run 19 byte for byte.
 
 Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
 SIGNOFF PASS with the release bars, and it stays buildable from its commit.
