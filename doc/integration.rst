@@ -474,9 +474,9 @@ each is given with its figure in the README and in the chapter named.
   side at the chip. At FF in shift and capture that leaves 0.5 ps of output
   hold.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
-  run. The release run's draw and 17 further seeds read 468 of the 682 windows,
-  389 of the 432 that hold standard cells, and every run passed (sign-off
-  run record, section 9).
+  run. On release 1.1's layout the release run's draw and 17 further seeds
+  read 467 of the 682 windows, 371 of the 409 that hold standard cells, and
+  every run passed (sign-off run record, section 9).
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

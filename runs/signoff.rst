@@ -272,6 +272,27 @@ them, and 43 do. Each seed took
 12 to 19 minutes with four or six jobs. The lines are kept in
 ``runs/excerpts/drc_seeds.txt``.
 
+The same 17 seeds ran again on layout run 19, the layout of release 1.1,
+beside the default draw of the release run S10, and every seed passed. The
+following table gives the windows that each group of runs added.
+
+=========================== ========== ======== ==========
+Run                         Windows    New      Read
+=========================== ========== ======== ==========
+S10, default draw           137        137      137
+Seeds 1 to 5                137 each   228      365
+Seeds 6 to 11               137 each   58       423
+Seeds 51 to 56              137 each   44       467
+=========================== ========== ======== ==========
+
+Together the runs read 467 of the 682 windows (68.5%). Of the 409 windows
+that hold standard cells other than taps, fill and decap, 371 were read
+(91%). Of the 215 windows left unread, 177 hold no such cell and 38 do. The
+seeds ran two at a time with four jobs each, beside S10 and the CI run, and
+took 14 to 29 minutes each. A third stream's run of seed 9 was cut short by
+a second run into the same folder, so seed 9 ran again alone with six jobs.
+The lines are kept in ``runs/excerpts/drc_seeds_run19.txt``.
+
 10. Run S8, the release run
 ===========================
 

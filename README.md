@@ -78,7 +78,7 @@ Every target of release 1.0 still holds, as the following table gives.
 | throughput, recycled pool | 800 and 800 on free-list nodes | 917 and 880 | S9 bench (discard run) | met |
 | expiry behind a held delivery stream | within 4,096 + 3P cycles of dlv_ready rising | last expiry 2,111 cycles after the rise, bound 7,312 | S9 bench (expiry run) | met |
 | clock skew, insertion | reported | port register skew 12.4 ps (clk), 9.8 ps (ring_clk), 42.9 ps (scan_clk); mean arrival at port registers 455.4 ps (clk, SS); integration notes, section Clocks | S9 clocks | met |
-| DRC, LVS | no marker beyond a stock block's | pass; 137 of 682 windows a run; release 1.0's 17 further seeds run again on layout run 19 (sign-off run record, section 9) | S9 drc, lvs; drc-seeds | met on the windows read |
+| DRC, LVS | no marker beyond a stock block's | pass; 137 of 682 windows a run, 467 of 682 (68.5%) read by the default draw of S10 and 17 further seeds, each passing | S10 drc, lvs; drc-seeds | met on the windows read |
 | equivalence | routed netlist equal to the RTL | proved, scan_en = 0 | S9 equiv, rtl; equiv-final | met |
 | gate-level runs | every run on both netlists | 24 of 24 (12 runs, test_mode among them) | S9 gatesim | met |
 | coverage | 90% lines and branches | 99.8% lines, 99.1% branches | S9 coverage | met |
@@ -120,9 +120,10 @@ The following are open, each with its figure. None is a sign-off miss.
   testbench is locked for this release, so no test was added (testbench
   chapter, section 11).
 - The sign-off DRC deck reads 137 of the die's 682 windows a run, as its
-  note says. On release 1.0's layout the default draw and 17 further seeds
-  read 468 of the 682 windows (68.6%). The same seeds on layout run 19 are
-  counted in the sign-off run record, section 9.
+  note says. On layout run 19 the default draw of S10 and the 17 further
+  seeds of release 1.0, each of them passing, read 467 of the 682 windows
+  (68.5%) and 371 of the 409 windows that hold standard cells (the sign-off
+  run record, section 9).
 - The macros have typical timing views only, which serve every corner with a
   10% derate.
 - The clock tree of layout run 19 holds 2,963 buffers and is 12 to 17 levels
