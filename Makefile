@@ -26,6 +26,7 @@ include tools/views.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/scan_shift.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Checks that need only the sources

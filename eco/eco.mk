@@ -1,0 +1,31 @@
+# ==============================================================================
+# eco.mk : patched copy of the frozen sources for the ECO
+# ==============================================================================
+
+ECO_OUT     := $(BUILD)/$(TOP)_eco
+ECO_COPY    := $(ECO_OUT)/copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/cells/*.v))
+ECO_RTL     := $(ECO_COPY)/rtl/pdcp_pkg.sv $(filter-out $(ECO_COPY)/rtl/pdcp_pkg.sv,$(patsubst %,$(ECO_COPY)/%,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: eco-copy
+
+eco-copy: $(ECO_COPY)/copy.sha
+
+# ------------------------------------------------------------------------------
+# Copy and patch
+# ------------------------------------------------------------------------------
+
+# The stamp holds the hashes of the frozen sources and the patches, and is
+# rewritten only when one of them changes, so a fresh checkout with a kept
+# build folder does not copy again.
+$(ECO_COPY)/inputs.sha: FORCE
+	@mkdir -p $(ECO_COPY)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_COPY)/copy.sha: $(ECO_COPY)/inputs.sha
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	cp -r rtl tb $(ECO_COPY)/
+	for patch_file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch_file || exit 1; done
+	cp $< $@
