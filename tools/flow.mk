@@ -155,14 +155,49 @@ LAYOUT_LEFS      = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_GDS       = $(foreach tag,L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # The DEF is written with the database, so the GDS follows the database.
-$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.odb
+# $(call gds_merge,FOLDER) streams FOLDER/final.def into FOLDER/final.gds.
+define gds_merge
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
-	    --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LAYOUT_TOP) -rd in_def=$(@D)/final.def \
-	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
-	    -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
-	    || { tail -20 $(@D)/gds.log; exit 1; }
+	    --template $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LAYOUT_TOP) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(1)/final.gds \
+	    -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+	    || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.odb
+	$(call gds_merge,$(@D))
+
+# -----------------------------------------------------------------------------
+# ECO of release 1.2 on release 1.1's hand-off database
+# -----------------------------------------------------------------------------
+
+# The ECO stage reads the final database of the stages above, which stays as
+# release 1.1 built it, and writes its own final database, netlist, SPEF and
+# GDS into a folder of its own.
+ECO_LAYOUT_DIR ?= build/$(LAYOUT_TOP)_eco/final
+ECO_LAYOUT_IN   = $(FLOW_COMMON) $(LAYOUT_DIR)/final/final.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/modes.tcl flow/eco_expiry_floor.tcl
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_DIR)/final.gds
+
+$(ECO_LAYOUT_DIR)/inputs.sha: $(ECO_LAYOUT_IN) FORCE
+	$(call stamp,$(ECO_LAYOUT_IN))
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs.sha
+	START_DB=$(LAYOUT_DIR)/final/final.odb ECO_LAYOUT_DIR=$(@D) \
+	    SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) \
+	    HOLD_OPTIONS='$(LAYOUT_HOLD_OPTIONS)' \
+	    $(LAYPNR_RUN) -log $(@D)/eco.log flow/eco_expiry_floor.tcl > $(@D)/eco.out 2>&1 \
+	    || { tail -30 $(@D)/eco.out; exit 1; }
+	@grep -E '^eco:|^Design area|violations|^time:' $(@D)/eco.out
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef: $(ECO_LAYOUT_DIR)/final.odb
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb
+	$(call gds_merge,$(@D))
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan targets

@@ -11,24 +11,24 @@ $(error tools/views.mk takes the layout settings of tools/flow.mk, which must be
 endif
 
 VIEWS_DIR     ?= $(LAYOUT_DIR)/views
+VIEWS_FINAL   ?= $(LAYOUT_DIR)/final
 VIEWS_RUN      = $(VIEWS_DIR)/run
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift capture
 VIEWS_THREADS ?= 4
 VIEWS_LAYPNR   = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
                  $(LAYPNR) -exit -no_splash -threads $(VIEWS_THREADS)
-VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) FINAL_DB=$(VIEWS_FINAL)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
                  FUNC_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
                  CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC)
 
 VIEWS_IN    = flow/settings.tcl flow/parasitics.tcl flow/abstract.tcl flow/views.tcl \
               flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_CAPTURE_SDC) \
-              $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def \
-              $(LAYOUT_DIR)/final/final.gds
+              $(VIEWS_FINAL)/final.odb $(VIEWS_FINAL)/final.def $(VIEWS_FINAL)/final.gds
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
                 $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
               $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
-VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(LAYOUT_DIR)/final/final.def \
+VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(VIEWS_FINAL)/final.def \
               $(OPENROAD) -no_splash -exit scripts/check_views.tcl
 
 .PHONY: views
@@ -73,7 +73,7 @@ $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef $(VIEWS_DIR)/
 	@grep -E '^views:|^handoff_sdc:|WARNING|^time:' $(VIEWS_RUN)/$*.out
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(VIEWS_RUN)/inputs.sha
-	cp $(LAYOUT_DIR)/final/final.gds $@
+	cp $(VIEWS_FINAL)/final.gds $@
 
 # -----------------------------------------------------------------------------
 # Check
