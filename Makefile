@@ -7,8 +7,16 @@ BUILD        := build
 OUT          := $(BUILD)/$(TOP)
 NUM_WALKERS  ?= 7
 THREADS      ?= 8
-SIGNOFF_CFG  := signoff/$(TOP).toml
 SIGNOFF_ARGS ?=
+
+# Release 1.2 hands off the database of its ECO, which starts from release
+# 1.1's final database; the stages of release 1.1 still build that one.
+RELEASE      := $(TOP)_eco
+HANDOFF      := $(BUILD)/$(RELEASE)/final
+SIGNOFF_CFG  := signoff/$(RELEASE).toml
+VIEWS_FINAL  := $(HANDOFF)
+VIEWS_DIR    := $(BUILD)/$(RELEASE)/views
+SCAN_NETLIST := $(HANDOFF)/final.v
 
 export TOP BUILD OUT NUM_WALKERS THREADS
 
@@ -35,7 +43,7 @@ include eco/eco.mk
 lock:
 	signoff lock
 
-bench:
+bench: eco-copy
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # ------------------------------------------------------------------------------
@@ -57,7 +65,7 @@ ci: test
 signoff-early: $(OUT)/place/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(OUT)/place/placed.def
 
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
@@ -88,17 +96,17 @@ runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/conge
 # the fast view's name, an abstract with pins moved, relayered and renamed,
 # functional constraints at SS that still source the sign-off procedures, and
 # no capture constraints at TT.
-VIEWS_FAILS := $(OUT)/views_fails
+VIEWS_FAILS := $(BUILD)/$(RELEASE)/views_fails
 .PHONY: views-fails
 views-fails: views
 	rm -rf $(VIEWS_FAILS) && mkdir -p $(VIEWS_FAILS)
-	cp $(OUT)/views/$(TOP)_SS.lib $(OUT)/views/$(TOP)_TT.lib $(OUT)/views/*_??.sdc $(VIEWS_FAILS)/
-	ln -s $(abspath $(OUT)/views/$(TOP).v) $(VIEWS_FAILS)/$(TOP).v
-	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(OUT)/views/$(TOP)_SS.lib > $(VIEWS_FAILS)/$(TOP)_FF.lib
-	python3 tests/cases/lef_faults.py $(OUT)/views/$(TOP).lef $(VIEWS_FAILS)/$(TOP).lef
+	cp $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/*_??.sdc $(VIEWS_FAILS)/
+	ln -s $(abspath $(VIEWS_DIR)/$(TOP).v) $(VIEWS_FAILS)/$(TOP).v
+	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_FAILS)/$(TOP)_FF.lib
+	python3 tests/cases/lef_faults.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_FAILS)/$(TOP).lef
 	cp constraints/func.sdc $(VIEWS_FAILS)/func_SS.sdc
 	rm $(VIEWS_FAILS)/capture_TT.sdc
-	@if VIEWS_DIR=$(VIEWS_FAILS) LAYOUT_DEF=$(OUT)/final/final.def openroad -no_splash -exit \
+	@if VIEWS_DIR=$(VIEWS_FAILS) LAYOUT_DEF=$(HANDOFF)/final.def openroad -no_splash -exit \
 	    scripts/check_views.tcl > $(VIEWS_FAILS)/check.rpt 2>&1; then \
 	    echo "views-fails: the check passed the faulty views"; exit 1; fi
 	@for fault in 'clock-to-output' 'pin names' 'pin sides' 'pin layers' 'func_SS.sdc names no sign-off procedure' \
@@ -110,7 +118,7 @@ views-fails: views
 .PHONY: slvt-share slvt-share-fails
 
 slvt-share:
-	python3 scripts/slvt_share.py $(OUT)/final/final.v
+	python3 scripts/slvt_share.py $(HANDOFF)/final.v
 
 # The check must reject a netlist that is two thirds SLVT
 slvt-share-fails:
@@ -126,7 +134,7 @@ CHECK_DIR := $(BUILD)/checks
 
 clock-gating:
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/clock_gating.py $(OUT)/final/final.v --lef $(LAYOUT_LEFS) \
+	python3 scripts/clock_gating.py $(HANDOFF)/final.v --lef $(LAYOUT_LEFS) \
 	    --report $(CHECK_DIR)/clock_gating.rpt
 
 # The check must reject a netlist whose flops are all ungated, and one that
@@ -148,7 +156,7 @@ clock-gating-fails:
 
 # The table of the floorplan chapter is written here.
 cell-classes:
-	python3 scripts/cell_classes.py $(OUT)/final/final.def --synth $(OUT)/synth/synth.v \
+	python3 scripts/cell_classes.py $(HANDOFF)/final.def --synth $(OUT)/synth/synth.v \
 	    --lef $(LAYOUT_LEFS) --rst doc/units/cell_classes.rst
 
 # The check must reject a layout that holds a buffer of no class
@@ -169,19 +177,19 @@ cell-classes-fails:
 .PHONY: hold-buffers hold-buffers-fails
 
 hold-buffers:
-	python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(OUT) --rst doc/units/hold_buffers.rst
+	python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(OUT) --rst doc/units/hold_buffers.rst
 
 # The count must fail where a stage log is missing and where the logs and
 # the layout disagree.
 hold-buffers-fails:
 	@rm -rf $(CHECK_DIR)/hold_stages && mkdir -p $(CHECK_DIR)/hold_stages/place
 	@for stage in cts route eco; do ln -s $(abspath $(OUT))/$$stage $(CHECK_DIR)/hold_stages/$$stage; done
-	@if python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(CHECK_DIR)/hold_stages \
+	@if python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(CHECK_DIR)/hold_stages \
 	    > $(CHECK_DIR)/hold_missing.rpt 2>&1; then \
 	    echo "hold-buffers-fails: the count passed without the placement log"; exit 1; fi
 	@grep -v 'Inserted [0-9]* hold buffers' $(OUT)/place/place.out > $(CHECK_DIR)/hold_stages/place/place.out
 	@echo "[INFO RSZ-0032] Inserted 1 hold buffers." >> $(CHECK_DIR)/hold_stages/place/place.out
-	@if python3 scripts/hold_buffers.py $(OUT)/final/final.def --stages $(CHECK_DIR)/hold_stages \
+	@if python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(CHECK_DIR)/hold_stages \
 	    > $(CHECK_DIR)/hold_differs.rpt 2>&1; then \
 	    echo "hold-buffers-fails: the count passed a log that disagrees with the layout"; exit 1; fi
 	@grep -q 'cannot read .*place.out' $(CHECK_DIR)/hold_missing.rpt \
@@ -196,7 +204,7 @@ hold-buffers-fails:
 .PHONY: scan-links scan-links-fails
 
 scan-links:
-	python3 scripts/scan_links.py $(OUT)/final/final.def --rst doc/units/scan_links.rst
+	python3 scripts/scan_links.py $(HANDOFF)/final.def --rst doc/units/scan_links.rst
 
 # The count must fail on the placed layout with the faults of
 # tests/cases/floorplan_faults.tcl: a cut chain and an inverted link.
@@ -231,7 +239,7 @@ drc-seeds: final
 	@test ! -s $(BUILD)/signoff/drc_seeds.failed
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(OUT)/final/final.def $(BUILD)/signoff/$(TOP) \
+	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(BUILD)/signoff/$(RELEASE) \
 	    $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
 
 # ------------------------------------------------------------------------------
@@ -242,7 +250,7 @@ drc-windows:
 clock-arrivals: views
 	@mkdir -p $(BUILD)/checks
 	@for corner in SS TT FF; do \
-	    CORNER=$$corner VIEWS_DIR=$(OUT)/views DEF=$(OUT)/final/final.def \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) DEF=$(HANDOFF)/final.def \
 	        openroad -no_splash -exit scripts/clock_arrivals.tcl > $(BUILD)/checks/clock_arrivals_$$corner.log 2>&1 \
 	        || { tail -5 $(BUILD)/checks/clock_arrivals_$$corner.log; exit 1; }; \
 	    grep -A2 '^clock arrivals' $(BUILD)/checks/clock_arrivals_$$corner.log; \
@@ -257,7 +265,7 @@ clock-arrivals: views
 # The enables are compared with the activity of the last sign-off run's own
 # simulation of the final netlist.
 ACCESS_BUILD    := $(TB_BUILD)/access
-ACCESS_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
+ACCESS_SIGNOFF  ?= $(BUILD)/signoff/$(RELEASE)
 ACCESS_MACROS   := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 
 .PHONY: access-rates
@@ -282,10 +290,10 @@ access-rates: $(ACCESS_BUILD)/bench scripts/access_rates.py
 
 # The table of the floorplan chapter is written from the release run with
 # POWER_INSTANCES and POWER_REPORT set to its copies.
-POWER_RUN       ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN       ?= $(BUILD)/signoff/$(RELEASE)
 POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
 POWER_REPORT    ?= $(POWER_RUN)/report.json
-POWER_LIMITS    := signoff/$(TOP).limits.toml
+POWER_LIMITS    := signoff/$(RELEASE).limits.toml
 
 .PHONY: power-table power-table-fails
 

@@ -29,3 +29,25 @@ $(ECO_COPY)/copy.sha: $(ECO_COPY)/inputs.sha
 	cp -r rtl tb $(ECO_COPY)/
 	for patch_file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch_file || exit 1; done
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Reference netlist and equivalence of the ECO
+# ------------------------------------------------------------------------------
+
+# The patched copy goes through the unchanged synthesis script, and its
+# netlist is the reference of the ECO: sign-off compares the ECO's layout with
+# it, and the equivalence checker takes its hints. The ECO's routed netlist is
+# then proved equal to the patched RTL.
+ECO_SYNTH_DIR  := $(ECO_OUT)/synth
+ECO_EQUIV_DIR  := $(ECO_OUT)/eqcheck_final
+
+.PHONY: eco eco-synth eco-equiv
+
+eco: eco-copy eco-synth eco-layout
+
+eco-synth: eco-copy
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+
+eco-equiv: eco-synth eco-layout
+	$(MAKE) equiv-final FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQCHECK_FINAL=$(ECO_EQUIV_DIR) \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"

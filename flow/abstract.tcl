@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set out_dir $::env(VIEWS_DIR)
 file mkdir $out_dir
 
-read_db $::env(LAYOUT_DIR)/final/final.odb
+read_db $::env(FINAL_DB)
 
 write_verilog $out_dir/$design.v
 

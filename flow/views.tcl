@@ -31,7 +31,7 @@ foreach file $lib_files {
   read_liberty $file
 }
 
-read_db $::env(LAYOUT_DIR)/final/final.odb
+read_db $::env(FINAL_DB)
 source $flow_dir/parasitics.tcl
 
 # ------------------------------------------------------------------------------

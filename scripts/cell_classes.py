@@ -31,8 +31,9 @@ CLASSES = [
     ("hold buffers", "placement to ECO", r"hold\d+", BUFFER),
     ("repair buffers", "placement to ECO", r"(rebuffer|fanout|load_slew|wire)\d+", REPEATER),
     ("remapped logic", "placement, clock tree", r"(remap\d+|clone_\d+_\w+)", r"\w+_ASAP7_75t_\w+"),
+    ("ECO logic", "functional ECO", r"eco_\w+", r"\w+_ASAP7_75t_\w+"),
     ("taps", "floorplan", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+", r"TAPCELL\w*"),
-    ("fill and decap", "route", r"FILLER_\w+", r"(FILLER|DECAP)\w*"),
+    ("fill and decap", "route, functional ECO", r"(ECO_)?FILLER_\w+", r"(FILLER|DECAP)\w*"),
 ]
 UNPLACED = ("taps", "fill and decap")
 

@@ -17,6 +17,37 @@ def   = "$out/$stage/$stage.def"
 gds   = "$out/final/final.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen start: release 1.1's routed database (layout run 19)
+# ------------------------------------------------------------------------------
+
+# The ECO adds one gate on the site of one fill cell, and routes again the
+# three credit nets that gain a pin, the credit-zero net that loses one and the
+# gate's output. Fill cells are not compared.
+[frozen]
+start = "build/pdcp_rx_reorder/final/final.def"
+keep  = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[goal]]
+figure = "cells_added"
+max    = 1
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
