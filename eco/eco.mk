@@ -45,9 +45,12 @@ ECO_EQUIV_DIR  := $(ECO_OUT)/eqcheck_final
 
 eco: eco-copy eco-synth eco-layout
 
+# The layout stages name their netlist in their stamps, so the calls below
+# pass release 1.1's netlist on: with the synthesis folder alone moved to the
+# copy's, the stages of release 1.1 would run again from the patched netlist.
 eco-synth: eco-copy
-	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
 
 eco-equiv: eco-synth eco-layout
 	$(MAKE) equiv-final FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQCHECK_FINAL=$(ECO_EQUIV_DIR) \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
