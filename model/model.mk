@@ -53,10 +53,13 @@ MODEL_NO_PARK_EDITS    := -e 's/^  PARK_BEHIND_OLDER  : true;/  PARK_BEHIND_OLDE
 MODEL_PIPE_CLEAR_EDITS := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
 MODEL_NO_REPLAY_EDITS  := -e 's/^  PARK_BEHIND_REPLAY : true;/  PARK_BEHIND_REPLAY : false;/'
 MODEL_MSG_CLEAR_EDITS  := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
+MODEL_ANY_ENTRY_EDITS  := -e 's/^  EXPIRY_RUN_FLOOR   : true;/  EXPIRY_RUN_FLOOR   : false;/'
+MODEL_LOSS_EDITS       := -e 's/^  NUM_HANDLES    : 3;/  NUM_HANDLES    : 4;/' \
+                          -e 's/^  EXPIRY_LOSS_CHECK  : false;/  EXPIRY_LOSS_CHECK  : true;/'
 
-.PHONY: model model-protocol model-protocol-flush model-pipe model-variants
+.PHONY: model model-protocol model-protocol-flush model-pipe model-pipe-expiry-loss model-variants
 
-model: model-protocol model-protocol-flush model-pipe
+model: model-protocol model-protocol-flush model-pipe model-pipe-expiry-loss
 
 model-protocol:
 	$(call model_pass,pdcp_protocol,pdcp_protocol,off,)
@@ -67,9 +70,15 @@ model-protocol-flush:
 model-pipe:
 	$(call model_pass,state_pipe,state_pipe,stuttering,)
 
+# A known counterexample, which must fail. It runs at four handles, because it
+# needs a stored PDU for the expiry and two gap-filling PDUs.
+model-pipe-expiry-loss:
+	$(call model_fail,state_pipe_expiry_loss,state_pipe,stuttering,$(MODEL_LOSS_EDITS),due expiry passed by at most one PDU that dispatches a run)
+
 model-variants:
 	$(call model_fail,state_pipe_no_s4,state_pipe,stuttering,$(MODEL_NO_S4_EDITS),handle delivered that the reference does not deliver)
 	$(call model_fail,state_pipe_no_park,state_pipe,stuttering,$(MODEL_NO_PARK_EDITS),committed out of arrival order)
 	$(call model_fail,state_pipe_any_clear,state_pipe,stuttering,$(MODEL_PIPE_CLEAR_EDITS),idle bearer matches the reference)
+	$(call model_fail,state_pipe_any_entry,state_pipe,stuttering,$(MODEL_ANY_ENTRY_EDITS),expiry took the last run entry from a ready PDU)
 	$(call model_fail,pdcp_protocol_no_park,pdcp_protocol,off,$(MODEL_NO_REPLAY_EDITS),committed out of arrival order)
 	$(call model_fail,pdcp_protocol_any_clear,pdcp_protocol,off,$(MODEL_MSG_CLEAR_EDITS),idle bearer matches the reference)

@@ -29,6 +29,12 @@ const
   -- false restores the earlier rule that every expiry clears the armed bit
   EXPIRY_MATCH_CLEAR : true;
 
+  -- false restores the earlier rule that an expiry takes any free run entry
+  EXPIRY_RUN_FLOOR   : true;
+
+  -- true counts the runs of PDUs that took a run entry ahead of a due expiry
+  EXPIRY_LOSS_CHECK  : false;
+
 -- -----------------------------------------------------------------------------
 -- Types
 -- -----------------------------------------------------------------------------
@@ -133,6 +139,7 @@ type
     has_node : boolean;
     deadline : Tick;
     done     : Done;
+    passed   : boolean;
   end;
 
   Busy    : enum { BUSY_KEEP, BUSY_SET, BUSY_CLEAR };
@@ -233,6 +240,10 @@ var
   last_upd     : array [Bearer] of Count;
 
   ghost        : array [Bearer] of GhostState;
+
+  -- waits at S0
+  runs_waited  : 0..2;
+  expiry_lost  : 0..2;
 
 -- -----------------------------------------------------------------------------
 -- Helpers
@@ -553,17 +564,41 @@ begin
   return total;
 end;
 
--- S0 may issue an operation of this kind and bearer
-function room(k : OpKind; b : Bearer) : boolean;
+-- free run queue entries as S0 sees them
+function run_credit() : 0..RUN_DEPTH;
+begin
+  return RUN_DEPTH - run_level - held_run();
+end;
+
+-- S0 reservations other than the run queue
+function room_besides_run(k : OpKind; b : Bearer) : boolean;
 begin
   if may_deliver(k) & dlv_level + held_dlv() >= QUEUE_DEPTH then return false; end;
   if may_release(k) & rel_level + held_rel() >= QUEUE_DEPTH then return false; end;
   if may_update(k) & upd_level + held_upd() >= QUEUE_DEPTH then return false; end;
   if may_walk(k) & walk_used() + held_walk() >= WALK_CONTEXTS then return false; end;
-  if may_run(k) & run_level + held_run() >= RUN_DEPTH then return false; end;
   if may_time(k) & timer_level[b] + held_timer(b) >= TIMER_DEPTH then return false; end;
   if k = OP_NEW & replay_level + held_replay() >= REPLAY_DEPTH then return false; end;
   return true;
+end;
+
+-- An expiry leaves the last free run entry to the PDUs, so that a new PDU
+-- never waits behind every due expiry.
+function run_room(k : OpKind) : boolean;
+begin
+  if !may_run(k) then
+    return true;
+  end;
+  if k = OP_EXPIRY & EXPIRY_RUN_FLOOR then
+    return run_credit() > 1;
+  end;
+  return run_credit() > 0;
+end;
+
+-- S0 may issue an operation of this kind and bearer
+function room(k : OpKind; b : Bearer) : boolean;
+begin
+  return room_besides_run(k, b) & run_room(k);
 end;
 
 -- -----------------------------------------------------------------------------
@@ -859,6 +894,9 @@ begin
       if !placed then error "walk job offered with no free context"; end;
     end;
 
+    if out.run & x.op.passed then
+      expiry_lost := expiry_lost + 1;
+    end;
     if out.run then
       if run_level = RUN_DEPTH then error "run queue written while full"; end;
       alias r : run_queue[run_level] do
@@ -1212,6 +1250,16 @@ begin
   tick := 0;
 end;
 
+-- A granted expiry is no longer waiting, so the PDUs that passed it are
+-- not counted against the next one.
+procedure forget_passes();
+begin
+  expiry_lost := 0;
+  if s1.valid then s1.op.passed := false; end;
+  if s2.valid then s2.op.passed := false; end;
+  if s3.valid then s3.op.passed := false; end;
+end;
+
 procedure capture(var x : Stage; b : Bearer; var d : Bundle);
 begin
   if x.valid & x.op.bearer = b then
@@ -1231,6 +1279,9 @@ var next1 : Stage;
     busy_now : boolean;
     pick : 0..REPLAY_DEPTH;
     raise : boolean;
+    credit : 0..RUN_DEPTH;
+    contest : boolean;
+    expiry_floored : boolean;
 begin
   undefine next1;
   undefine next2;
@@ -1240,6 +1291,11 @@ begin
   next2.valid := false;
   next3.valid := false;
   next4.valid := false;
+
+  -- contest for the last run entry
+  credit := run_credit();
+  contest := expiry.valid & credit = 1 & ingress_full & room(OP_NEW, pdu_bearer[ingress]);
+  expiry_floored := expiry.valid & credit = 1 & room_besides_run(OP_EXPIRY, expiry.bearer);
 
   -- S0 arbitration
   issued := false;
@@ -1305,6 +1361,22 @@ begin
       ingress_full := false;
     end;
   end;
+
+  -- last run entry and S0 waits
+  if contest then
+    assert next1.op.kind != OP_EXPIRY "expiry took the last run entry from a ready PDU";
+  end;
+  if issued then
+    next1.op.passed := EXPIRY_LOSS_CHECK & expiry_floored
+                       & (next1.op.kind = OP_NEW | next1.op.kind = OP_REPLAY);
+  end;
+  if issued & next1.op.kind = OP_EXPIRY then
+    forget_passes();
+  end;
+  if issued & next1.op.kind = OP_NEW then
+    runs_waited := 0;
+  end;
+
   for b : Bearer do
     addressed[b] := issued & next1.op.bearer = b;
   end;
@@ -1466,6 +1538,8 @@ begin
   dlv_level := 0;
   rel_level := 0;
   upd_level := 0;
+  runs_waited := 0;
+  expiry_lost := 0;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1509,10 +1583,16 @@ ruleset w : WalkSlot do
   end;
 end;
 
+-- A run that leaves while a due expiry and a new PDU short only of a run
+-- entry both wait is one that the PDU waited for.
 rule "run starts"
   !run.valid & run_level > 0
 ==>
 begin
+  if expiry.valid & ingress_full & run_credit() = 0
+     & room_besides_run(OP_NEW, pdu_bearer[ingress]) then
+    runs_waited := runs_waited + 1;
+  end;
   run_load();
 end;
 
@@ -1566,6 +1646,12 @@ invariant "one list operation per bearer"
 
 invariant "idle bearer matches the reference"
   forall b : Bearer do bearer_ok(b) end;
+
+invariant "new PDU waits for at most one run while an expiry is due"
+  runs_waited <= 1;
+
+invariant "due expiry passed by at most one PDU that dispatches a run"
+  expiry_lost <= 1;
 
 liveness "everything drains"
   drained();
