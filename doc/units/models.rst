@@ -28,7 +28,10 @@ generates each verifier, compiles it with ``cc -O2
 -mcx16`` and runs it on four threads with a limit of 300 s. A run passes only
 when the verifier exits 0 within the limit and reports no error. ``make
 model-variants`` runs the broken variants of section 6.2, each of which must
-fail with its expected error. Neither target is part of CI.
+fail with its expected error. ``make model`` also runs the known
+counterexample of finding 9 in section 7, on one thread, and passes only when
+that run fails with its expected error, so the counterexample stays in view.
+Neither target is part of CI.
 
 2. Checked properties
 =====================
@@ -55,7 +58,14 @@ idle bearer            invariant: a bearer with no list operation and nothing in
                        ``head_count_lo`` matches the head, and a running timer has its word armed
                        with the current deadline
 reservations           assertion (pipeline model): every S3 write was reserved in S0, and no queue,
-                       context or entry is written while full
+                       context or entry is written while full, the run queue included
+last run entry         assertion (pipeline model): when a due expiry and a new PDU with all its
+                       reservations wait at S0 and one run queue entry is free, S0 does not issue
+                       the expiry
+PDU wait               invariant (pipeline model): a new PDU that lacks only a run queue entry waits
+                       for at most one run to leave the run queue while an expiry is due
+expiry wait            invariant (pipeline model, known to fail): a due expiry is passed by at most
+                       one PDU that takes a run queue entry and dispatches a run
 deadlock               liveness: from every reachable state a drained state can be reached with the
                        streams ready. The pipeline model also reports every state other than a
                        drained one in which no rule changes the state
@@ -106,9 +116,10 @@ gives what the model does in each stage.
 Stage  Model
 =====  ====================================================================================
 S0     highest-priority source that is valid and has all its reservations: release-done,
-       walk-done, expiry, replayed PDU, new PDU. Node pointer reserved for a PDU while one
-       is free beyond those held by S1 and S2. Regfile read and timer word read, the
-       timer word from the newest queued write when there is one
+       walk-done, expiry, replayed PDU, new PDU. An expiry needs two free run queue
+       entries. Node pointer reserved for a PDU while one is free beyond those held by S1
+       and S2. Regfile read and timer word read, the timer word from the newest queued
+       write when there is one
 S1     captures the S3 state, else the S4 state, else the macro read of the bearer
 S2     takes the S3 state when the bearer matches, busy bit with the set or clear of S3,
        parking, classification, t-Reordering rules, node taken at the edge into S3
@@ -137,7 +148,7 @@ release queue        2      PDU, walk-done
 update queue         2      PDU, release-done
 replay queue         2      new PDU
 walker context       2      PDU
-run queue            2      PDU, expiry
+run queue            2      PDU, expiry (two free)
 timer word queue     2      PDU, release-done, expiry
 node pointer         3      PDU, while a node is free
 ===================  =====  ==================================
@@ -145,6 +156,26 @@ node pointer         3      PDU, while a node is free
 The release engine writes a delivery only into an entry that no reservation
 holds. There are as many walk-done entries as walker contexts, and one
 release-done entry for the one release context.
+
+The free run queue entries are counted as the block's ``run_credit`` is. The
+depth is reduced by the runs in the queue and by every PDU and expiry in S1 to
+S3, and an entry comes back when the release engine takes a run or when S3
+dispatches none. A PDU is issued while one entry is free. An expiry is issued
+only while two are free, so the last free entry is left to new and replayed
+PDUs. The block also leaves it to a configuration flush, which the pipeline
+model does not have.
+
+4.3 Waits at S0
+---------------
+
+Two counters bound the waits at S0. The PDU wait counter counts the runs that
+the release engine takes from the run queue while an expiry is due and a new
+PDU waits that has every reservation but a run queue entry, with none free.
+It is cleared when S0 issues the new PDU. The expiry wait counter marks each
+PDU that S0 issues while a due expiry has every reservation but the second
+free run queue entry, and counts the marked PDUs that dispatch a run in S3. It
+is cleared, with the marks, when S0 issues the expiry. The expiry wait counter
+counts only in the configuration of section 6.1 that is known to fail.
 
 5. Sizes and abstractions
 =========================
@@ -178,6 +209,13 @@ least 4,096 cycles apart. With no deadline left anywhere the tick is set to 0,
 and the data of a handle that has left is dropped, so that states differing
 only in history merge.
 
+At a run queue of two entries, an expiry is issued only when the run queue is
+empty and no PDU or expiry is in S1 to S3. In the block, with eight entries,
+an expiry is kept out only while the queued runs and the operations in S1 to
+S3 hold seven entries. The expiry wait configuration of section 6.1 has four
+handles, because its counterexample needs a stored PDU for the expiry and two
+PDUs that fill gaps.
+
 6. Results
 ==========
 
@@ -187,18 +225,31 @@ only in history merge.
 The following table gives the runs of ``make model`` on this machine (15
 cores, four threads used).
 
-=====================  ==========  ===========  ===========  ======  ========
-Run                    States      Rules fired  State bits   Time    Result
-=====================  ==========  ===========  ===========  ======  ========
-pdcp_protocol          3,226,212   9,883,479    292          53 s    no error
-pdcp_protocol_flush    691,076     2,034,209    275          8 s     no error
-state_pipe             8,736,010   23,775,102   671          205 s   no error
-=====================  ==========  ===========  ===========  ======  ========
+======================  ==========  ===========  ==========  ======  ===================
+Run                     States      Rules fired  State bits  Time    Result
+======================  ==========  ===========  ==========  ======  ===================
+pdcp_protocol           3,226,212   9,883,479    292         52 s    no error
+pdcp_protocol_flush     691,076     2,034,209    275         9 s     no error
+state_pipe              6,476,278   17,160,350   683         158 s   no error
+state_pipe_expiry_loss  1,635,058   3,482,918    714         40 s    expected error found
+======================  ==========  ===========  ==========  ======  ===================
 
 Most of the pipeline model's time goes to the liveness check, which Rumur
 runs on one thread after the search. The pipeline model is therefore the run
-nearest the limit. A fourth handle was not run, since three handles already
-take two thirds of it.
+nearest the limit. A fourth handle was not run in it, since three handles
+already take more than half of the limit. The expiry wait run has four
+handles and one thread, and stops at its first error (finding 9).
+
+The following table compares the pipeline model's run before and after the
+run queue floor of the expiry. The floor removes the grants in which an
+expiry takes the last free entry, so fewer states are reached.
+
+=====================  ==========  ===========  ==========  ======
+Pipeline model         States      Rules fired  State bits  Time
+=====================  ==========  ===========  ==========  ======
+any free entry         8,736,010   23,775,102   671         205 s
+two free entries       6,476,278   17,160,350   683         158 s
+=====================  ==========  ===========  ==========  ======
 
 6.2 Broken variants
 -------------------
@@ -212,9 +263,11 @@ Variant                   Change                              States     Error f
 ========================  ==================================  =========  ===========================================
 state_pipe_no_s4          no S4 bypass into S1                14,192     handle delivered that the reference does
                                                                          not deliver
-state_pipe_no_park        a new PDU parks only when busy      106,876    PDUs of one bearer committed out of
+state_pipe_no_park        a new PDU parks only when busy      99,905     PDUs of one bearer committed out of
                                                                          arrival order
-state_pipe_any_clear      every expiry clears the armed bit   1,329,170  idle bearer matches the reference
+state_pipe_any_clear      every expiry clears the armed bit   1,290,419  idle bearer matches the reference
+state_pipe_any_entry      an expiry takes any free run entry  46,214     expiry took the last run entry from a
+                                                                         ready PDU
 pdcp_protocol_no_park     a new PDU parks only when busy      2,951      PDUs of one bearer committed out of
                                                                          arrival order
 pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866  idle bearer matches the reference
@@ -222,15 +275,25 @@ pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866  idle be
 
 A variant of each model in which time never advances, run outside the make
 target on one thread, shows that the drain checks can fail. The pipeline
-model reports a deadlock after 144,173 states and the message model a
-liveness violation after 727,210 states, because a stored PDU then waits for
-an expiry that never comes.
+model reports a deadlock after 136,410 states (144,173 before the run queue
+floor) and the message model a liveness violation after 727,210 states,
+because a stored PDU then waits for an expiry that never comes.
+
+The PDU wait invariant was also seen to fail once. The variant
+``state_pipe_any_entry`` with its last run entry assertion removed, run
+outside the make target on one thread, breaks the invariant after 1,123,109
+states (finding 8).
 
 7. Findings
 ===========
 
-Each counterexample is written up as a stimulus with its expected outcome in
-``tests/cases``.
+Findings 1 to 5 are written up as stimuli with their expected outcomes in
+``tests/cases``. Findings 7 to 9 are given here in enough detail for a
+testbench case. In the block they need six more run queue entries held first,
+for example by in-order runs of other bearers queued behind a held delivery
+stream, because the model's run queue has two entries and the block's eight.
+In each of them bearer 0 has a duration of zero ticks, so its deadline is
+reached as soon as the timer starts, and the outputs are ready throughout.
 
 1. Replay order (``model_replay_order.txt``). In an early version of the
    pipeline model the replay queue issued the oldest entry that was not in
@@ -257,6 +320,31 @@ Each counterexample is written up as a stimulus with its expected outcome in
 6. A running timer always has a list. Neither model reaches an expiry that is
    taken with an empty list, so a taken expiry always dispatches a run and
    never writes the update queue itself.
+7. Last run entry (``state_pipe_any_entry``). With the earlier rule, COUNT 1
+   of bearer 0 is stored and its timer expires while the append walk still
+   holds the busy bit. The scan raises the same deadline again while the first
+   expiry is in S1 to S3, because the word stays armed. COUNT 0 of bearer 0
+   then waits at S0 with every reservation available and one run queue entry
+   free, and S0 gives that entry to the second expiry. With the floor the PDU
+   is issued in that cycle and the expiry waits.
+8. PDU wait (the variant of section 6.2). With the earlier rule, COUNT 3 and
+   then COUNT 0 of bearer 0 arrive. COUNT 0 is delivered, a false match of
+   ``head_count_lo`` dispatches an empty in-order run, and the timer expires.
+   A second copy of COUNT 0 then waits at S0 while the empty run and then an
+   expiry run leave the run queue, because the scan raises the same deadline
+   again after each expiry and S0 gives each freed entry to the expiry first.
+   With the floor the copy is issued after the first run leaves and is
+   released as a duplicate.
+9. Expiry wait (``state_pipe_expiry_loss``, known to fail). COUNT 1 of bearer 0
+   and COUNT 1 of bearer 1 are stored, and the timer of bearer 0 expires.
+   COUNT 0 of bearer 0 and COUNT 0 of bearer 1 then arrive back to back. Each
+   is issued while exactly one run queue entry is free, so the expiry waits,
+   and each fills the gap of its bearer and dispatches an in-order run, which
+   together fill the run queue. PDUs that fill gaps at this rate take every
+   entry that the release engine frees, so the wait of an expiry is now
+   bounded only by the PDU traffic. A testbench case should fill the gaps of
+   bearers other than that of the expiry, so that the expiry stays live, and
+   check that it is taken once the traffic stops.
 
 8. Rules for the specification
 ==============================
@@ -266,7 +354,9 @@ them.
 
 1. S0 issues the highest-priority valid source whose reservations are all
    available. A source that waits for a reservation does not hold back the
-   sources below it.
+   sources below it. An expiry is issued only while at least two run queue
+   entries are free, so the last free entry is left to new and replayed PDUs
+   and to configuration flushes.
 2. S0 reserves the destinations of section 4.2 for each operation. An expiry
    reserves no update entry, since a taken expiry always dispatches a run.
 3. A reservation is counted against the occupancy at the start of the cycle.
@@ -303,9 +393,10 @@ them.
 12. An expiry must reach S2 within half the tick range (2^15 ticks) of the
     scan read that raised it, because S2 compares deadlines only for
     equality. While the outputs are ready the delay stays far below that. An
-    expiry can wait longer only while a held output keeps the run queue
-    full. A check in S2 that the deadline is still reached at the current
-    tick would remove the bound.
+    expiry can wait longer while a held output keeps the run queue full, or
+    while PDUs that dispatch runs take every freed entry but the one that the
+    expiry needs (finding 9). A check in S2 that the deadline is still
+    reached at the current tick would remove the bound.
 13. A scan read of a macro is made only in a cycle that neither S0 nor a
     queued write takes. A word read while a newer write waits can raise a
     stale expiry, which rule 11 makes harmless.
@@ -338,5 +429,16 @@ The models leave out the following.
   The walker, the release engine, the streams and the tick act between cycles
   at any rate.
 * Starvation. The liveness check asks only that a drained state can be
-  reached, so the rule that S0 leaves the last free queue entry to a waiting
-  release-engine write is not checked.
+  reached, and the handle count bounds every stream of PDUs, so an unbounded
+  wait cannot be shown. Waits at S0 are bounded by the counters of section
+  4.3 instead, and the unbounded wait of an expiry shows only as the bound of
+  finding 9 that fails. The rule that S0 leaves the last free queue entry to a
+  waiting release-engine write is not checked.
+* In the pipeline model, the configuration source, so the share of a
+  configuration flush in the last free run queue entry is not checked. Time
+  does not move while a reached deadline waits in the expiry register, so an
+  expiry that waits past half the tick range is not reached either.
+* The run queue floor in the message model. Its run queue has one entry, at
+  which the floor would never let an expiry through, and its sources are
+  taken in any order, which already contains every order that the floor
+  allows.
