@@ -41,12 +41,14 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 17    7        81,366  eco        +8.7     0        +10.0    15,457   --          0
 18    7        81,366  eco        +8.9     0        +4.2     15,426   --          0
 19    7        81,366  eco        +8.9     0        +8.1     15,443   --          0
+20    7        81,366  ECO 1.2    +8.9     0        +8.1     15,443   --          0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
 the placement stage's trial global route, in percent of what detailed routing
 fills with ease. In every run at most 1% of the die was above 100%. Runs 15
-to 19 are those of release 1.1 (section 8). Run 15 took the RTL with gated
+to 19 are those of release 1.1 (section 8), and run 20 is release 1.2's ECO
+on run 19's database (section 9). Run 15 took the RTL with gated
 macro clocks alone, whose synthesized cell count was not kept, and its cell
 area was not measured.
 
@@ -428,3 +430,68 @@ behind them, in run 19 hold and repair buffers. The repair buffered 499 links
 for length and slew after the restitch, where a chain steps between leaf
 groups across its strip, and padded 161 for hold. The hold buffers of run 19
 by mode and endpoint are in the floorplan chapter, section 11.
+
+9. Release 1.2: the run-queue floor for expiries as an ECO
+==========================================================
+
+Release 1.2 changes one rule of S0: an expiry needs two free entries of the
+run queue, so that new PDUs no longer wait behind every due expiry
+(specification, chapter State pipeline). The frozen RTL and scripts still
+build run 19, and ``make eco-layout`` applies the change to run 19's final
+database as layout run 20 (``flow/eco_expiry_floor.tcl``).
+
+Synthesis of the patched copy gave 82,706 cells against 81,322, so the
+netlist change was made by hand on the routed netlist. The run-queue credit
+reaches the rest of the design only through the four-input AND of its
+inverted bits (``_091372_``, the credit-zero net ``_029614_``), whose three
+loads are the expiry, the configuration flush and the PDU sources. The
+expiry's load is one AO221 (``_103029_``), which ORs credit zero with "no
+expiry held" and "not initialised". The stage finds both gates by their
+connections to the credit flops and the held-expiry flops, adds
+``eco_expiry_floor`` (AND3x1, "fewer than two credits" from bits 1 to 3) and
+moves the AO221's C pin onto it. The equivalence checker proved the routed
+netlist equal to the patched RTL (``make eco-equiv``, 36 s). The gate took
+the site of the nearest fill cell wide enough for it (a DECAPx4, 0.35 um from
+the middle of the gate's four neighbours), and a DECAPx1 closed the rest of
+the gap. The stage took up the wires of the five nets whose pins changed,
+and one detailed routing iteration drew them with no violation::
+
+    eco: credit-zero net _029614_, expiry gate _103029_ (AO221x1_ASAP7_75t_L) pin C
+    eco: FILLER_54_1584 (DECAPx4_ASAP7_75t_L) removed at 87696 16740, 0.345 um from the target
+    eco: 1 cell added, 1 fill cell removed, 5 nets taken up: _016308_, _016309_, _016310_, _029614_, eco_expiry_credit_low
+    eco: nothing to repair
+    time: 47.30 s wall, 6515572 kB peak
+
+The worst slack of every scene is that of run 19. The paths through the new
+gate have 80.5 ps of setup at SS (run-queue credit to a timer macro's
+address) and 93.7 ps of hold at FF. Sign-off's frozen check against run 19's
+final DEF counts 1 cell added, none removed, resized or moved, and 5 nets
+routed again; pins, pin order, outline, clock tree and placement are
+unchanged. The following table compares the two runs.
+
+===================================== ================= =================
+Figure                                Run 19            Run 20
+===================================== ================= =================
+Standard cells without taps and fill  100,089           100,090
+Cell area (no taps or fill)           15,443.4 um2      15,443.4 um2
+Setup WNS, func, SS, flow             +8.9 ps           +8.9 ps
+Hold WNS, all modes, FF, flow         +8.1 ps           +8.1 ps
+Router violations                     0                 0
+Stage time, eight threads             --                47 s
+===================================== ================= =================
+
+The stage times the start and the result in the same six scenes and with
+the same margins as release 1.1's repair stage, and repairs where a scene
+ends below both the margin and its start. Nothing needed it, so that path of
+the script did not run. Read with ``read_spef -corner`` for the slow and fast
+corners alone, the extraction left the shift and capture scenes without
+parasitics (hold -54.5 ps there) while the functional scenes gave the same
+slacks, so the stage reads the file once for every scene. The first try of
+the stage named the new cell and its output net alike, which sign-off's
+netlist reader refused. A first call of the equivalence target passed the
+patched synthesis folder down to the layout stamps, which then named the
+patched netlist and began to rebuild run 19's floorplan and placement; the
+call was stopped, the stages were rebuilt from release 1.1's netlist (final
+DEF sha256 366150e0bb52 unchanged), and the calls now pass release 1.1's
+netlist on.
+
