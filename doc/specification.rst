@@ -565,12 +565,21 @@ room reserved for it: the delivery, update and release queues, the replay
 queue, the run queue, a walker context, a free node pointer and the timer
 write queue of its macro. S3 therefore never stalls. S0 grants the source of
 highest priority whose needs are met, so an operation that cannot reserve
-does not block one of another source that can. When an output stream is held
-not ready, its queue fills, the PDUs wait at S0 and ``in_ready`` falls. Walks
-and runs in flight continue until their own outputs are blocked, and their
-done operations need no room in the delivery queue, so they still pass S0. A
-release-done publishes an update, so a held update stream also holds the
-bearers of finished runs busy. Once every ready is high the block drains.
+does not block one of another source that can.
+
+Every PDU, new or replayed, reserves an entry of the run queue and a walker
+context, whether or not it will start a run or a walk, and S3 returns what it
+does not use. An expiry may reserve an entry of the run queue only while at
+least two are free. The last free entry is therefore left to the PDUs and to
+flushes, so new PDUs keep passing S0 while expiries wait, and ``in_ready``
+stays low for a bounded time (chapter `t-Reordering`_, section 5).
+
+When an output stream is held not ready, its queue fills, the PDUs wait at S0
+and ``in_ready`` falls. Walks and runs in flight continue until their own
+outputs are blocked, and their done operations need no room in the delivery
+queue, so they still pass S0. A release-done publishes an update, so a held
+update stream also holds the bearers of finished runs busy. Once every ready
+is high the block drains.
 
 ============
 t-Reordering
@@ -637,19 +646,24 @@ next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
 read at least once for each tick value. An expiry is taken within 8,192 clk
 cycles after the tick reaches the deadline, unless the bearer is busy then or
-the release engine has no room for its run (section 4). Section Timer scan of
-chapter State pipeline, timer scan and port queues gives the write queues and
-the expiry registers.
+fewer than two entries of the run queue are free (section 4). Section Timer
+scan of chapter State pipeline, timer scan and port queues gives the write
+queues and the expiry registers.
 
-S2 compares deadlines only for equality. That is sound because an expiry
-reaches S2 within 8,192 cycles of the scan read that raised it, far inside
-half the tick range (2\ :sup:`15` ticks of at least 4,096 cycles each), so a
-word whose deadline equals the expiry's belongs to a timer whose deadline has
-been reached. Behind a held delivery stream an expiry can wait in its expiry
-register for the whole hold (section 4). Its timer cannot be restarted
-meanwhile, because a restart needs a PDU or a run of the bearer, and both
-need room that the full delivery queue and run queue do not give, so the
-compare stays sound.
+S2 compares deadlines only for equality. That is sound while an expiry
+reaches S2 less than half the tick range after its deadline (2\ :sup:`15`
+ticks of at least 4,096 cycles each, at least 120 ms). A timer restarted after
+the scan read its word then has a later deadline, which the compare tells
+apart, and a word whose deadline equals the expiry's belongs to a timer whose
+deadline has been reached. Without a held stream an expiry reaches S2 within
+8,192 cycles of the scan read that raised it. Behind a held delivery stream an
+expiry can wait in its expiry register for the whole hold (section 4), but its
+timer cannot be restarted meanwhile, because a restart needs a PDU or a run
+of the bearer, and both wait for the full delivery queue. After the rise,
+runs that PDUs start can keep an expiry waiting for longer than any fixed
+time (section 4), and a PDU of its bearer may then restart its timer. The
+compare handles that restart as long as the wait stays below half the tick
+range.
 
 4. Expiry behind a held delivery stream
 =======================================
@@ -657,68 +671,208 @@ compare stays sound.
 While ``dlv_ready`` is low, the deliveries of runs collect in the delivery
 queue (eight entries and its output register) and in the four output slots of
 the release engine, 13 descriptors in all. A run with more to deliver then
-stops in its context. An expiry still passes S0 as long as it can reserve an
-entry of the run queue, so expiries are taken as usual until the four contexts
-and the eight entries of the run queue hold 12 runs that wait. A hold therefore
-lets at least 12 expiries through, and more where short runs end within the 13
-descriptors. The next expired word that the scan of a macro reads then stays in
-that macro's expiry register, and its scan stops. If the scan has read the
-following word in the same cycle and finds it expired too, its pointer is moved
-back to that word, so the scan passes no expired word.
+stops in its context. An expiry still passes S0 while at least two entries of
+the run queue are free, so expiries are taken as usual until the four contexts
+and seven entries of the run queue hold 11 runs that wait. The eighth entry is
+left to flushes and to the PDUs, which wait at S0 for the full delivery queue.
+A hold therefore lets at least 11 expiries through, and more where short runs
+end within the 13 descriptors. The next expired word that the scan of a macro
+reads then stays in that macro's expiry register, and its scan stops. If the
+scan has read the following word in the same cycle and finds it expired too,
+its pointer is moved back to that word, so the scan passes no expired word.
 
-When ``dlv_ready`` rises, each run that leaves the run queue for a context
-frees its entry, which an expiry in an expiry register takes before any new
-PDU can. The scan of each macro then goes on from the word at which it
-stopped. With every ready high from the rise on, an expiry whose deadline
-passed while the stream was held is taken within N cycles after ``dlv_ready``
-rises, with
+When ``dlv_ready`` rises, the contexts deliver again, and each run that leaves
+the run queue for a context frees its entry. A new or replayed PDU or a flush
+takes the last free entry, and the waiting expiries take every entry that
+comes free while another stays free. The scan of each macro goes on from the
+word at which it stopped. With every ready high from the rise on, an expiry
+whose deadline passed while the stream was held is taken within N cycles
+after ``dlv_ready`` rises, with
 
-    N = 4,096 + 3 P
+    N = 4,096 + 3 (P + Q)
 
 where P is the number of PDUs that wait in the block for delivery when
-``dlv_ready`` rises. The first term is one sweep of the scan, within which it
-reaches a word that it had read before the deadline or that expired while it
-stood still. The second term is the release engine's time for the runs ahead
-of the expiry. Each PDU of a run takes two node requests, a link read and a
-descriptor read, and the engine issues one request a cycle for its four
-contexts, so it delivers at most one PDU every two cycles. Bank and crossbar
-contention bring that to about one in 2.5 cycles, and 3 cycles are allowed
-for each PDU. The pool holds at most 4,096 PDUs, so N is at most 16,384
-cycles. A PDU stored after the rise adds 3 cycles if a run delivers it before
-the expiry is taken. A bearer that is busy when the scan reads its word is
-taken on a later sweep, as in section 3.
+``dlv_ready`` rises, and Q is the number of PDUs accepted after the rise that
+runs deliver before the expiry is taken. The first term is one sweep of the
+scan, within which it reaches a word that it had read before the deadline or
+that expired while it stood still. The second term is the release engine's
+time for the runs ahead of the expiry. Each PDU of a run takes two node
+requests, a link read and a descriptor read, and the engine issues one request
+a cycle for its four contexts, so it delivers at most one PDU every two
+cycles. Bank and crossbar contention bring that to about one in 2.5 cycles,
+and 3 cycles are allowed for each PDU. While an expiry waits, fewer than two
+entries are free and at most three operations in S1 to S3 hold one each, so
+the run queue holds at least four runs and the engine does not idle. The
+allowance holds for runs of several PDUs. A run of one PDU keeps its context
+for about 25 cycles (a link read, a descriptor read, the link read of the
+node at which it stops and the mark of the new head), about 6 cycles a run
+over four contexts, so a backlog of such runs takes about twice the second
+term.
+The pool holds at most 4,096 PDUs, so N is at most 16,384 cycles where Q is 0.
+A bearer that is busy when the scan reads its word is taken on a later sweep,
+as in section 3.
+
+A PDU that takes the last free entry and starts a run, because it fills the
+gap at the head of its bearer's list, places that run ahead of the waiting
+expiries. The run delivers PDUs that P counts if they were stored before the
+rise and that Q counts if they were stored later. A PDU that starts no run
+holds the entry from S0 to S3 and then returns it.
+
+The rule gives Q no bound. Where every PDU that takes the last entry starts a
+run, the run queue stays within one entry of full, and a waiting expiry is
+taken only in a cycle in which two entries are free together. That happens
+only when the PDU due to take a freed entry is held back for a cycle, by an
+operation of higher rank or a slot it lacks, while a second run ends, and
+nothing in the block makes it happen within a fixed time. Gap fillers sent in
+turn to 63 bearers that each hold the odd offsets 1 to 127 above RX_DELIV are
+an example. Each filler delivers one stored PDU in a run of its own, the
+release engine ends such a run about every 6 cycles and the fillers arrive
+faster, so every waiting expiry depends on such cycles until the 4,032
+fillers have passed, about 24,000 cycles, and again whenever the packet
+engine stores and fills in this way. N is therefore a bound only where the
+PDUs accepted after the rise start runs of Q PDUs in all before the expiry,
+for instance where no PDU fills the gap at the head of a list while expiries
+wait.
 
 The expiries that wait are taken in the order in which the scan meets their
 words. Within each timer macro, that is among the even bearers and among the
 odd bearers, they follow ascending bearer order from the word at which the
-scan stopped, wrapping once from the top of the macro. Every new PDU reserves
-an entry of the run queue in S0 as well, so new PDUs wait behind the expiries
-and ``in_ready`` stays low while the engine works through them. A held update
-stream has the same effect on the runs, because every release-done needs room
-in the update queue.
+scan stopped, wrapping once from the top of the macro. New PDUs keep the last
+free entry, so the time for which ``in_ready`` stays low in a row is bounded
+(section 5). While a single entry is left to them, new PDUs pass S0 at least
+once every four cycles, because each holds the entry from S0 until S3 returns
+it, as long as they start no runs and no replayed PDU takes the entry first. A
+held update stream has the same effect on the runs as a held delivery stream,
+because every release-done needs room in the update queue.
 
-The following table gives the run ``expiry`` of the testbench (chapter
-Testbench, section 4.13), which holds ``dlv_ready`` through the deadlines of
-48 bearers, and the same case with the whole pool stored
-(``+test=expiry_held +held_fillers=64 +held_fill=63``).
+The following table gives the figures that release 1.1 measured on the run
+``expiry`` of the testbench (chapter Testbench, section 4.13), which holds
+``dlv_ready`` through the deadlines of 48 bearers, and on the same case with
+the whole pool stored (``+test=expiry_held +held_fillers=64 +held_fill=63``).
+Release 1.1 let an expiry take the last free entry of the run queue, so its
+expiries taken during the hold and its ``in_ready`` figures do not apply to
+the present rule.
 
 ============================================== ============= =============
-Figure                                         ``expiry``    Whole pool
+Figure, release 1.1                            ``expiry``    Whole pool
 ============================================== ============= =============
 Expiries due while the stream is held          48            80
 Expiries taken during the hold                 12            12
 PDUs waiting when ``dlv_ready`` rises (P)      1,072         4,080
-Bound N                                        7,312         16,336
+Bound N (Q = 0)                                7,312         16,336
 Last expiry taken, cycles after the rise       2,111         8,667
 Last held PDU delivered, cycles after the rise 2,697         10,540
 ``in_ready`` low after the rise, cycles        2,467         8,661
 ============================================== ============= =============
 
 The last expiry is timed by the first read of ``CNT_EXPIRIES`` that counts
-every one, so it is late by up to one ring access, about 100 cycles. The
-whole-pool case keeps ``in_ready`` low for more than 4,096 cycles in a row,
-which the testbench's own liveness check does not allow, so it is not one of
-the testbench's runs.
+every one, so it is late by up to one ring access, about 100 cycles. On
+release 1.1 the whole-pool case kept ``in_ready`` low for more than 4,096
+cycles in a row, which the testbench's own liveness check does not allow, so
+it is not one of the testbench's runs.
+
+5. Ingress stall
+================
+
+The bound L is the longest time for which ``in_ready`` stays low in a row
+while ``in_valid`` is high and ``dlv_ready``, ``upd_ready``, ``rel_ready`` and
+the register ring are ready. ``in_ready`` rises in the cycle after S0 takes
+the descriptor at the head of the ingress buffer, so L is one cycle more than
+the longest wait of that PDU at S0. The target for L is 1,024 cycles. With
+every output ready the output queues drain, and the PDU can wait more than a
+few cycles only for an entry of the run queue, a walker context, a node
+pointer or an entry of the replay queue. The last free entry of the run queue
+is taken only by a PDU or a flush, since an expiry needs two, and a free
+walker context only by a PDU. These waits therefore overlap and do not add up.
+
+The wait for the run queue does not grow with the number of expiries or PDUs
+that wait, because expiries hold at most seven entries, the depth of eight
+less one. With no entry free, the first comes back when a run ends and its
+context takes the next run from the queue. Each of the four contexts holds a
+run of at most 64 PDUs, the most that a bearer stores, and the release engine
+delivers one PDU in 3 cycles over its contexts (section 4). The first run
+therefore ends within 4 x 64 x 3 = 768 cycles. Its end takes up to 32 cycles
+more, for the link read and mark of the new head, the last push and free, the
+release-done through S0, the dequeue and the count of free entries.
+
+The new PDU needs a walker context even where it will not walk, and when all
+28 contexts are busy it waits for the first walk to end. The longest walk is
+an insert at 63 stored, which reads at most 16 nodes to search and 62 to
+re-mark, one read at a time. That is about 500 cycles at six cycles a read,
+and 750 with the same allowance for contention that turns the release engine's
+2 cycles a PDU into 3, within the 800 cycles of the run queue. With the pool
+full, ``pool_empty`` is high, so the PDU reserves no node pointer and does not
+wait for one, and an early PDU is released as overflow. A node that a run
+frees enters the allocator's ready queue at the edge at which ``pool_empty``
+falls, so the end of a full pool holds no PDU at S0 either. Where the ready
+queue runs empty while nodes lie on the free lists, a pop refills it within a
+few cycles.
+
+Replayed PDUs rank above new PDUs at S0 and also reserve an entry of the run
+queue. Only one replayed PDU is in flight at a time, so replays issue at most
+once every four cycles, and that is the time for which a PDU holds the entry,
+from S0 until S3 returns it. A train of replayed PDUs of different bearers
+can therefore keep the last entry from new PDUs for four cycles each, 128
+cycles for the 32 entries of the replay queue. A replayed PDU that starts a run keeps the entry until the next
+run ends, up to 192 cycles (64 PDUs at 3 cycles), and a flush that starts a
+run does the same.
+
+The following table gives L where no replayed PDU and no flush starts a run
+during the stall, and the replay queue has an entry free for the new PDU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - Cycles
+   * - First run to end, 4 contexts x 64 PDUs x 3 cycles
+     - 768
+   * - End of that run, to the free entry seen at S0
+     - 32
+   * - Replayed PDUs of other bearers, 32 x 4 cycles
+     - 128
+   * - Operations of higher rank that need no entry, one cycle each (4
+       release-done, 28 walk-done, 4 expiries that take a second free entry,
+       8 register accesses)
+     - 44
+   * - Forced scan read of the PDU's timer macro
+     - 1
+   * - ``in_ready`` register after the take
+     - 1
+   * - L
+     - 974
+
+L is 974 cycles, 877 ns at 0.9 ns, within the target of 1,024 cycles. Outside
+those conditions the bound is larger, and the following table gives the
+cases. None of them grows with the number of waiting expiries or PDUs, and
+none depends on the expiry rule, since replayed PDUs and flushes rank above
+new PDUs for every entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Case
+     - Term that drives the bound
+     - Cycles
+   * - A replayed PDU or a flush starts a run
+     - One more run to end, 64 x 3 cycles
+     - 192 more for each
+   * - Replay queue full
+     - Its oldest PDU waits for its bearer's run, which can be the 12th to
+       end (4 contexts and 8 entries), 15 x 64 x 3 + 32 cycles, and then
+       for up to 32 replays
+     - 3,086
+   * - Every replay queue entry a gap filler of a list of 64
+     - The entries of the first 32 runs to end go to the replayed PDUs, and
+       the new PDU takes that of the 33rd, 36 x 64 x 3 + 32 cycles
+     - 6,990
+
+Where no flush starts a run during the stall, the worst case is 6,990 cycles
+(6.3 us), above the target. It is set by the replay queue's 32 entries, each
+of which can hold a gap filler whose run of 64 PDUs takes the last entry of
+the run queue before the new PDU.
 
 .. include:: units/state_pipe.rst
 

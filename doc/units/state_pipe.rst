@@ -33,6 +33,9 @@ release engine, walk-done from a walker, expiry from the timer scan,
 configuration from the register block, a replayed PDU and a new PDU. The
 highest-priority source that is valid and has all its reservations is issued,
 so a source that waits for a slot does not hold back the sources below it.
+An expiry is issued only while at least two entries of the run queue are
+free, so the last free entry is left to the PDUs and the flushes, which rank
+below it.
 
 2. Pipeline
 ===========
@@ -138,6 +141,13 @@ At most three operations hold reservations (S1 to S3), so the reservations
 bind only when an output is held or a unit is saturated. A walker context
 comes back when its end message is accepted, and a run queue slot when
 ``run_dequeue`` is asserted. An idle walker is chosen before a busy one.
+
+A PDU, new or replayed, and a flush need one free run queue slot, and an
+expiry needs two, that is ``run_credit`` above 1 (section 1). Every PDU
+reserves a slot, and one that starts no run holds it from S0 until S3 returns
+it, so a single free slot passes one PDU every four cycles. The expiries thus hold at
+most seven of the eight slots, and the wait of a new PDU is bounded (chapter
+t-Reordering, section 5).
 
 The delivery and release queues each have a second write port for the release
 engine. A push is accepted while one slot is free that no reservation holds.
@@ -436,8 +446,13 @@ replay rate                                     one replayed PDU every 4 cycles 
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
 expiry                                          taken within 8,192 cycles of its tick unless
-                                                the bearer is busy or the release engine is
-                                                full (chapter t-Reordering, section 4)
+                                                the bearer is busy or fewer than two run queue
+                                                slots are free (chapter t-Reordering,
+                                                section 4)
+expiry at S0                                    issued only with ``run_credit`` above 1
+ingress stall, every ready high                 ``in_ready`` low with ``in_valid`` high for at
+                                                most L cycles in a row (chapter t-Reordering,
+                                                section 5)
 update order                                    increasing within a bearer, one for each
                                                 operation that changes RX_DELIV
 delivery before update                          a direct delivery and its update enter
