@@ -344,6 +344,63 @@ Frames lost this way get no response, and the controller must time out and
 send them again. The frame format and the registers are given in the Interface
 document.
 
+==============
+Ingress stalls
+==============
+
+S0 takes an expiry only while at least two entries of the release engine's
+run queue are free, and leaves the last entry to new and replayed PDUs and to
+flushes (section t-Reordering of the Specification). A backlog of expiries,
+such as the one that a held delivery or update stream leaves, therefore does
+not hold new PDUs back. With ``in_valid`` and every ready high, ``in_ready``
+is low for at most L = 974 cycles in a row, provided that no replayed PDU and
+no flush starts a run during the stall and the replay queue has room. The
+packet engine must hold the descriptors that it produces during a stall. The
+following table gives the stalls at 0.9 ns and the buffering ahead of
+``in_valid`` that each needs, at one descriptor a cycle and at the 0.8 a cycle
+of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 21 21
+
+   * - Case
+     - Cycles
+     - Time
+     - Descriptors at 1.0 a cycle
+     - Descriptors at 0.8 a cycle
+   * - Bound L
+     - 974
+     - 877 ns
+     - 974
+     - 780
+   * - Replay queue full
+     - 3,086
+     - 2.78 us
+     - 3,086
+     - 2,469
+   * - Gap fillers in all 32 entries of the replay queue
+     - 6,990
+     - 6.29 us
+     - 6,990
+     - 5,592
+
+A descriptor is 96 bits, so 974 of them take 11,688 bytes. Each flush of a
+bearer with stored PDUs that starts a run during a stall adds up to 192
+cycles (173 ns), so the register software should not flush such bearers
+while a backlog of expiries drains.
+
+Between stalls, while expiries wait, the block takes at least one descriptor
+every four cycles as long as the PDUs that it takes start no runs, and at
+least one every L cycles otherwise. A packet engine that offers more keeps
+filling its buffer for as long as expiries wait, which the Specification
+bounds by 4,096 + 3(P + Q) cycles after the streams are ready again, with no
+fixed bound where gap-filling PDUs keep the run queue full. Sized for the
+floor of one descriptor in four cycles, a packet engine that offers 0.8 a
+cycle through the longest such backlog without later runs (16,384 cycles)
+needs room for about 9,000 descriptors. The rate rises above the floor as
+further entries come back to the PDUs, but the block guarantees no more.
+
 ====
 Scan
 ====
@@ -482,8 +539,12 @@ each is given with its figure in the README and in the chapter named.
   with an enable and a reset stay on the free-running clock, in groups under
   four bits or with an enable on nearly every cycle (floorplan chapter,
   section 9). This costs clock power only.
-* After the delivery stream has been held, ``in_ready`` stays low while the
-  waiting expiries are taken. With the whole pool stored, the testbench
-  measured 8,661 cycles after ``dlv_ready`` rose (testbench chapter, section
-  4.13), and no document bounds that stall.
+* The bound L = 974 cycles on an ingress stall holds only where no replayed
+  PDU or flush starts a run during the stall and the replay queue has room.
+  Replayed gap fillers raise it to 6,990 cycles, above the target of 1,024
+  cycles (section Ingress stalls).
+* An expiry waiting behind runs has no fixed bound where the traffic starts
+  runs as fast as the release engine ends them (section t-Reordering of the
+  Specification). Its deadline compare stays sound only while it waits less
+  than 2\ :sup:`15` ticks, at least 120 ms.
 
