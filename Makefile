@@ -224,23 +224,24 @@ scan-links-fails: check-floorplan-fails
 # and the table counts the windows read by the last whole run and the seeds.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 51 52 53 54 55 56
 DRC_JOBS  ?= 6
+DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 
 .PHONY: drc-seeds drc-windows
-drc-seeds: final
-	@rm -f $(BUILD)/signoff/drc_seeds.failed
+drc-seeds: eco
+	@rm -f $(DRC_RUN)s.failed
 	@for seed in $(DRC_SEEDS); do \
-	    signoff run $(SIGNOFF_CFG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(BUILD)/signoff/drc_seed$$seed \
-	        > $(BUILD)/signoff/drc_seed$$seed.log 2>&1; \
-	    grep -q -E '^PASS +drc' $(BUILD)/signoff/drc_seed$$seed.log || echo $$seed >> $(BUILD)/signoff/drc_seeds.failed; \
-	    grep -E '^(PASS|FAIL) +drc' $(BUILD)/signoff/drc_seed$$seed.log | sed "s/^/seed $$seed: /" \
-	        || tail -5 $(BUILD)/signoff/drc_seed$$seed.log; \
+	    signoff run $(SIGNOFF_CFG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(DRC_RUN)$$seed \
+	        > $(DRC_RUN)$$seed.log 2>&1; \
+	    grep -q -E '^PASS +drc' $(DRC_RUN)$$seed.log || echo $$seed >> $(DRC_RUN)s.failed; \
+	    grep -E '^(PASS|FAIL) +drc' $(DRC_RUN)$$seed.log | sed "s/^/seed $$seed: /" \
+	        || tail -5 $(DRC_RUN)$$seed.log; \
 	done
 	$(MAKE) drc-windows
-	@test ! -s $(BUILD)/signoff/drc_seeds.failed
+	@test ! -s $(DRC_RUN)s.failed
 
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(BUILD)/signoff/$(RELEASE) \
-	    $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
+	    $(addprefix $(DRC_RUN),$(DRC_SEEDS))
 
 # ------------------------------------------------------------------------------
 # Clock arrivals at the macros, outside CI (about a minute a corner)

@@ -410,3 +410,31 @@ views in 201 s and their failing cases in 45 s, the early and layout sign-off
 checks in 232 and 794 s, and the function checks beside them in 1,993 s, with
 two DRC seed runs on the same machine. Its final DEF equals that of layout run
 19 byte for byte (sha256 366150e0bb52...).
+
+13. Partial run on release 1.2's ECO
+====================================
+
+Before the testbench patch, the logic, timing and layout groups of the ECO's
+configuration ran on layout run 20 (``--only logic,timing,layout``, commit
+8e9dea8's scripts), with the frozen table against run 19's final DEF. All 20
+checks passed, antenna had nothing to judge, and the function and deck groups
+were not run::
+
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  frozen       5 of 5 items passed, 346 s
+    PASS  rtl          6 of 6 items passed, 369 s
+    PASS  slack        63 of 63 items passed, 849 s
+    PASS  routing      5 of 5 items passed, 882 s
+    PASS  power        4 of 4 items passed, 889 s
+    PASS  ir           2 of 2 items passed, 1037 s
+    PASS  sdc          31 of 31 items passed, 2640 s
+    SIGNOFF PARTIAL pdcp_rx_reorder_eco (not signed off): 20 passed; not
+            applicable: antenna; not run: lock, design, bench, coverage,
+            mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+The frozen check counts 1 cell added, none removed, resized or moved, and 5
+nets routed again. Setup (+19.1 ps at SS), hold (+5.6 ps at FF), power
+(154.95 mW), the drop (1.05% on VDD) and the cell area (15,443 um2) equal
+S9's. The flow read hold +8.1 ps on run 20, so the gap of 2.5 ps between the
+flow and sign-off that release 1.1 showed is still there: the ECO stage's
+reading of the extraction for every scene changed no slack of its own.
