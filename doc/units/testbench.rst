@@ -1306,3 +1306,264 @@ on the same draw, caught its own model of 94 in ``expiry`` as well (section
 * The sustained gap filling uses one shape only, an early group of four in
   ascending COUNT ahead of a gap of 16, with one run a block. Other gap and
   group sizes under SR-2 are covered only by the workload.
+
+13 ECO testbench
+================
+
+The ECO of the state pipeline changes one rule of S0: an expiry is granted
+only while at least two entries of the run queue are free, so the last free
+entry is left to new and replayed PDUs and to configuration flushes. Its
+testbench change is kept as ``eco/tb.patch``, which the ECO copy applies after
+the RTL patch, and ``tb/`` stays as release 1.1 froze it. The patch changes
+``tb/pdcp_tb.sv`` only. It keeps every check of sections 3 and 4, adds phases
+to the runs ``expiry``, ``pipeline`` and ``core_reset``, and brings one
+figure of section 4.13 to the new rule (section 13.2). The twelve plusargs
+entries of section 4 are unchanged.
+
+13.1 Ingress stall behind held streams
+--------------------------------------
+
+Each phase of this section is the case of section 4.13 with one output stream
+held through the deadlines. Once the stream rises, in-order PDUs on the odd
+bearers 301 to 509 are offered at full rate until every expiry is counted,
+and for at least 6,000 cycles. From the rise to the drained end of the phase
+the bench measures the longest stretch of cycles with ``in_valid`` high,
+``in_ready`` low and every output ready high. A stretch longer than
+``INGRESS_STALL_BOUND`` ends the run with ``BENCH FAIL``. The constant is
+1,024 cycles and stands for the bound L of the Specification until that
+value is derived. The checks of section 4.13 apply unchanged in every phase:
+the expiries taken in the hold, the bound N = 4,096 + 3P, the scan order of
+the watched bearers and the counters after the drain.
+
+The following table gives the phases. Every phase starts with both resets,
+as section 4.13 does, and the watched bearers 201 to 231 store three PDUs
+each in all of them.
+
+=========== =================== ============= ================ ==============================
+Run         Phase               Held stream   Fillers stored   Figure printed
+=========== =================== ============= ================ ==============================
+expiry      section 4.13        ``dlv_ready`` 32 x 32          none, a note only
+expiry      whole pool          ``dlv_ready`` 64 x 63          ``ingress_stall_max_cycles``
+pipeline    whole pool          ``upd_ready`` 64 x 63          ``ingress_stall_max_cycles``
+=========== =================== ============= ================ ==============================
+
+The whole-pool phases store 4,080 PDUs. The phase behind the held update
+stream ends the run ``pipeline``, whose subject is held outputs, because the
+sign-off command keeps the last value of a figure that one run prints twice.
+Each of the two runs therefore gives its own ``ingress_stall_max_cycles``,
+and ``bench_max_ingress_stall_max_cycles`` is the larger. The plusargs
+``+test=expiry_held +held_fillers=64 +held_fill=63`` run the first whole-pool
+phase alone, and ``+held_upd`` added to them holds the update stream instead.
+
+Behind a held update stream every run delivers its PDUs and then waits at its
+release-done, which needs room in the update queue. Fewer PDUs wait at the
+rise (P = 3,321), and the watched bearers whose runs were taken in the hold
+have delivered before it. Those bearers are left out of the scan order
+check, which holds the others as in section 4.13.
+
+13.2 Expiries taken in the hold
+-------------------------------
+
+Section 4.13 asks at least 12 expiries in the hold, the four contexts of the
+release engine and the eight entries of its run queue. An expiry no longer
+takes the last free entry, so a hold keeps at most 11 runs that wait, and
+the patched bench asks at least 11 (``HELD_RUNS`` = 4 + 8 - 1). The patched
+RTL takes exactly 11 in both phases behind a held delivery stream. The release
+1.1 bench therefore fails ``expiry`` on the patched RTL, and
+``+test=expiry_held +held_fillers=64 +held_fill=63`` alike, with the following
+line.
+
+.. code-block:: text
+
+   ERROR at 83863000 ps, clk cycle 93181, ring_out_data: 11 of 48 expiries taken while dlv_ready was held, 12 to 47 expected
+
+The upper limit stays one below the expiries due. Behind a held update stream
+20 expiries are taken on the patched RTL and 21 on release 1.1, because the
+runs whose release-done entered the update queue before it filled have left
+their contexts.
+
+13.3 Core resets during init and in traffic
+--------------------------------------------
+
+The run ``core_reset`` ends with two phases of core resets at minimum length,
+each asserted alone with the ring out of reset.
+
+* Resets during init. After 1,500 cycles of traffic over the 512 bearers, a
+  core reset is followed by eleven more, each asserted 2, 6, ... 42 cycles
+  after ``rst_n`` of the one before rose. The crossing is then still counting
+  out its wait after the release before, or has just ended it. At 2 cycles
+  the synchronizer has not yet released the domain, and the two resets act as
+  one. A descriptor is offered from the first reset on and must be taken in
+  the first cycle with ``in_ready`` high after the last. A read of ``ID`` sent
+  in the first ``ring_clk`` cycle after that must end with status 0x02 or
+  with the value, and a read 16 ``ring_clk`` cycles later must return it.
+* Resets in traffic. Eight times, full-rate traffic over the 512 bearers with
+  every ready high runs for 400 to 599 cycles, and a core reset is applied
+  with a descriptor held through it, which must be taken in the first cycle
+  with ``in_ready`` high. The traffic keeps the walkers and the release
+  engine on the banks, so a reset can meet a response on its way back to a
+  master. A read of ``STATUS`` follows in the first ``ring_clk`` cycle after
+  the last init, then 1,000 cycles of traffic, the drain and the counters.
+
+13.4 Mutants 13 and 106
+-----------------------
+
+Both phases of section 13.3 were written for the two survivors of release 1.1
+that act in a core reset (section 11). Each was reproduced in a copy of the
+patched RTL outside the repository, mutant 13 with the clear of
+``settle_count`` in ``u_cdc`` under a condition that is always false, and
+mutant 106 with ``rsp_valid`` of bank 0 alone loaded from ``access_valid``
+in reset, selected by a parameter of the copy. Each copy also carries a
+display that reports when the fault acts. The bench was built against each
+copy and against an unmutated copy with the same displays, with the Verilator
+options of ``tb/tb.mk``, in a version that also folds every output port
+into a checksum at each ``clk`` edge. The checksum of each run on a mutated
+copy is compared with that of the same run on the unmutated copy. The
+following table gives the outcome of the twelve runs.
+
+====== ================================================= ============== ======================
+Mutant Fault acting                                      Runs failed    Port checksum
+====== ================================================= ============== ======================
+13     every release resumes the count, 104 in all       none of 12     equal in every run
+106    bank 0 loaded at a reset edge, 3 times            none of 12     equal in every run
+====== ================================================= ============== ======================
+
+On mutant 13 the count starts from 16 to 59 at the releases of section 13.3,
+where the design starts from 0 at every release, and the resets during init
+find the design's count at 4 to 28. Mutant 106 acted at two of the eight
+resets in traffic and at the joint resets of ``reset_offsets``. Neither fault
+reaches a port at a reset of minimum length or longer, for the following
+reasons, so no run of the bench can catch them.
+
+* Mutant 13. The settle count gates only the crossing's exit from its wait
+  after a reset, together with ``init_done``. ``init_done`` needs the init
+  clearing of the bearer state, which takes 128 cycles from the release, and
+  the timer init, which takes 256. The count runs in every cycle in which it
+  has not settled, so from any value it settles within 32 cycles of the
+  release. ``init_done`` therefore never rises before the count has settled,
+  on the design or on the mutant, and the wait ends in the same cycle. The
+  display of the copies for the wait seeing ``init_done`` with the count not
+  settled never fired.
+* Mutant 106. The access stage of bank 0 is cleared at the first edge of a
+  core reset, so ``rsp_valid`` is low from the second edge on, as on the
+  design. The synchronizer holds the domain at least two edges after any
+  pulse of ``rst_n``. The only state that differs after the reset is the data
+  of the crossbar's return register of the master that bank 0 was answering,
+  which loads at the second edge while its valid is held in reset. The next
+  response to that master loads it again before its valid rises, and every
+  master reads the register only with its valid.
+
+The guard of the crossing therefore adds nothing at the ports while init lasts
+longer than 32 cycles, and the reset of bank 0's ``rsp_valid`` nothing while a
+core reset lasts two edges.
+
+13.5 Results
+------------
+
+The following table gives the twelve runs of the patched bench, in the
+sign-off command (``--only lock,design,bench``) on the patched copy and in
+Verilator, with the options of ``tb/tb.mk``, on the frozen ``rtl/`` of release
+1.1, with the processor times and lengths of the sign-off runs.
+
+================= ========= =========== ========= ======== ==========================================
+Run               Patched   Release 1.1 Time (s)  Cycles   Note
+================= ========= =========== ========= ======== ==========================================
+workload          pass      pass        0.73      26,900
+order             pass      pass        2.03      87,600
+pipeline          pass      fail        2.10      85,500   held update stream, section 13.1
+expiry            pass      fail        3.03      124,100  held delivery stream, section 13.1
+discard           pass      pass        2.04      81,600
+config            pass      pass        1.43      56,500
+core_reset        pass      pass        2.11      82,000   resets of section 13.3
+ring_reset        pass      pass        1.22      40,700
+reset_offsets     pass      pass        1.49      66,500
+random_start      pass      pass        0.41      11,200
+test_mode         pass      pass        0.08      2,100
+contexts          pass      pass        0.43      20,900
+================= ========= =========== ========= ======== ==========================================
+
+The twelve runs take 17.1 s of processor time together, against the limit of
+40 s, and the sign-off bench check took 49 s with its build. On release 1.1
+the new checks fail as the ECO expects, with the following lines.
+
+.. code-block:: text
+
+   ERROR at 89329000 ps, clk cycle 99254, in_ready: low 1935 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 1072 PDUs stored, 1024 allowed
+   ERROR at 109806000 ps, clk cycle 122007, in_ready: low since cycle 117910 with a descriptor offered and every ready high; bearer 96 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 19 handle 05008af7 next update 64 path E
+   ERROR at 112219000 ps, clk cycle 124687, in_ready: low 5235 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 4080 PDUs stored, 1024 allowed
+   BENCH FAIL expiry: 3 errors
+   ERROR at 73907000 ps, clk cycle 82119, in_ready: low since cycle 78022 with a descriptor offered and every ready high; bearer 94 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 63 handle 04003d13 next update 64 path E
+   ERROR at 76352000 ps, clk cycle 84835, in_ready: low 5280 cycles in a row with a descriptor offered and every ready high after upd_ready rose with 3321 PDUs stored, 1024 allowed
+   BENCH FAIL pipeline: 2 errors
+
+The second and fourth lines are the liveness check of section 3, which fails
+as well. Every other check of the phases passes on release 1.1, including the
+12 expiries that it takes in each hold behind the delivery stream, which the
+patched bench also accepts. The following table gives the phases of section
+13.1 on both.
+
+============================================== =========== =========== =========== =========== =========== ===========
+Figure                                         4.13, ECO   4.13, 1.1   Pool, ECO   Pool, 1.1   Update, ECO Update, 1.1
+============================================== =========== =========== =========== =========== =========== ===========
+Expiries due                                   48          48          80          80          80          80
+Expiries taken during the hold                 11          12          11          12          20          21
+PDUs waiting at the rise (P)                   1,072       1,072       4,080       4,080       3,321       3,321
+Bound N                                        7,312       7,312       16,336      16,336      14,059      14,059
+Last expiry taken, cycles after the rise       2,222       2,111       8,222       8,666       7,556       7,000
+Last held PDU delivered, cycles after the rise 2,757       2,697       9,213       10,540      8,765       8,850
+``in_ready`` low with an offer, cycles in all  1,766       2,467       4,405       8,660       3,851       6,994
+Longest stretch of ``in_ready`` low, cycles    6           1,935       7           5,235       8           5,280
+============================================== =========== =========== =========== =========== =========== ===========
+
+The last expiry is timed by the first read of ``CNT_EXPIRIES`` that counts
+every one, as in section 4.13. The sign-off command gives
+``bench_ingress_stall_max_cycles`` = 8 (from ``pipeline``, the first run that
+prints it) and 7 to 8 over the runs. On the patched RTL a new PDU waits at most
+8 cycles in a row behind any backlog of these phases, against the 1,024 of the
+bench, while the expiries behind the whole pool are still taken at about half
+of N. Sharing the free entries with the PDUs moves the last expiry by 111 to
+556 cycles against release 1.1, earlier behind the held delivery stream with
+the whole pool and later in the two other phases.
+
+13.6 Mutant check
+-----------------
+
+The sign-off mutants check (``--only mutants``, four jobs) was run once on
+the patched copy with the patched bench, and took 533 s. It passed with the
+following result, and its survivors carry the numbers and changes of the
+survivors of sign-off run S9.
+
+====================== ================= ==================== ===================
+Draw                   Caught            Needed               Survivors
+====================== ================= ==================== ===================
+all modules, 30        27, one by a hang 26                   7, 13, 16
+control logic, 20      19                14                   106
+====================== ================= ==================== ===================
+
+Mutant 14 of the first draw was proved equivalent and replaced. Mutant 26
+hung ``random_start``, which counts as caught. Mutants 13 and 106 survive for
+the reasons of section 13.4, and 7 and 16 for those of section 11.
+
+13.7 Coverage and limits
+------------------------
+
+Of the weaknesses of section 12, the patched bench answers three. The bound
+on held expiries is now run behind a held update stream as well, the whole
+pool is met by runs of the bench, and the stall of ``in_ready`` behind the
+expiries has a bound of its own. The following remain or are new.
+
+* ``INGRESS_STALL_BOUND`` is the bench's provisional 1,024 cycles, not the
+  Specification's L, and has to follow it once L is derived. The patched RTL
+  stays below 9 cycles, so a bound far tighter than 1,024 would still pass on
+  these phases.
+* The stall bound is held only after a held stream rises, in the three phases
+  of section 13.1. Elsewhere the liveness check of section 3 still allows
+  4,096 cycles.
+* A held release stream, with flush runs in the release engine, is still not
+  run.
+* No reset test can show mutants 13 and 106, as section 13.4 explains. The
+  argument for each was checked by simulation of the copies, not by a proof.
+* The four-state simulator, the gate-level simulation and the coverage check
+  of the sign-off command were not run on the patched bench. Only the sign-off
+  checks ``lock``, ``design``, ``bench`` and ``mutants`` were run, on the
+  patched copy, and the Verilator runs of section 13.5 on release 1.1.
