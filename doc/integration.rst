@@ -348,15 +348,20 @@ document.
 Ingress stalls
 ==============
 
-S0 takes an expiry only while at least two entries of the release engine's
-run queue are free, and leaves the last entry to new and replayed PDUs and to
-flushes (section t-Reordering of the Specification). A backlog of expiries,
-such as the one that a held delivery or update stream leaves, therefore does
-not hold new PDUs back. With ``in_valid`` and every ready high, ``in_ready``
-is low for at most L = 974 cycles in a row, provided that no replayed PDU and
-no flush starts a run during the stall and the replay queue has room. The
-packet engine must hold the descriptors that it produces during a stall. The
-following table gives the stalls at 0.9 ns and the buffering ahead of
+An expiry takes an entry of the release engine's run queue while two are
+free, and the last free entry only where the run that entered the queue last
+was not an expiry's (section t-Reordering of the Specification). After each
+run that a new or replayed PDU or a flush starts, one expiry may take the last
+entry, and the next goes to the PDUs and flushes. A backlog of expiries, such
+as the one that a held delivery or update stream leaves, therefore slows new
+PDUs down but does not stop them. With ``in_valid`` and every ready high,
+``in_ready`` is low for at most L = 1,233 cycles in a row, provided that no
+replayed PDU starts a run or a walk, no flush starts a run during the stall
+and the replay queue has room. L exceeds the target of 1,024 cycles because
+the release engine may have to end two runs of 64 PDUs before the PDU gets an
+entry, and it meets the target where every bearer's ``limit`` is 50 or less.
+The packet engine must hold the descriptors that it produces during a stall.
+The following table gives the stalls at 0.9 ns and the buffering ahead of
 ``in_valid`` that each needs, at one descriptor a cycle and at the 0.8 a cycle
 of the sustained workload.
 
@@ -370,36 +375,42 @@ of the sustained workload.
      - Descriptors at 1.0 a cycle
      - Descriptors at 0.8 a cycle
    * - Bound L
-     - 974
-     - 877 ns
-     - 974
-     - 780
+     - 1,233
+     - 1.11 us
+     - 1,233
+     - 986
    * - Replay queue full
-     - 3,086
-     - 2.78 us
-     - 3,086
-     - 2,469
-   * - Gap fillers in all 32 entries of the replay queue
-     - 6,990
-     - 6.29 us
-     - 6,990
-     - 5,592
+     - 4,369
+     - 3.93 us
+     - 4,369
+     - 3,495
+   * - Gap fillers in all 32 entries of the replay queue, while expiries wait
+     - 15,345
+     - 13.8 us
+     - 15,345
+     - 12,276
 
-A descriptor is 96 bits, so 974 of them take 11,688 bytes. Each flush of a
-bearer with stored PDUs that starts a run during a stall adds up to 192
-cycles (173 ns), so the register software should not flush such bearers
-while a backlog of expiries drains.
+A descriptor is 96 bits, so 1,233 of them take 14,796 bytes. Each flush of a
+bearer with stored PDUs that starts a run during a stall adds up to 448 cycles
+(403 ns), and flushes can follow each other at the rate of the ring, so the
+register software must not flush such bearers while a backlog of expiries
+drains.
 
-Between stalls, while expiries wait, the block takes at least one descriptor
-every four cycles as long as the PDUs that it takes start no runs, and at
-least one every L cycles otherwise. A packet engine that offers more keeps
-filling its buffer for as long as expiries wait, which the Specification
-bounds by 4,096 + 3(P + Q) cycles after the streams are ready again, with no
-fixed bound where gap-filling PDUs keep the run queue full. Sized for the
-floor of one descriptor in four cycles, a packet engine that offers 0.8 a
-cycle through the longest such backlog without later runs (16,384 cycles)
-needs room for about 9,000 descriptors. The rate rises above the floor as
-further entries come back to the PDUs, but the block guarantees no more.
+Stalls of up to L cycles can follow each other with a single descriptor
+between them, so the buffer for a backlog is set by the rate at which the
+block takes descriptors while expiries wait, not by L. That rate is at least
+one descriptor every four cycles where the PDUs start no runs and do not
+park, one every eight where each PDU parks once and returns as a replayed PDU,
+and one in L cycles where the PDUs start runs. A backlog lasts for the hold
+and then until the last waiting expiry is taken. Where no PDU accepted after
+the rise starts a run, the Specification estimates the second part at
+4,096 + 3P cycles, at most 16,384 with the pool full. Sized for the rate of
+one descriptor in eight cycles, a packet engine that offers 0.8 a cycle needs
+room for 0.8 descriptors for each cycle of the hold and (0.8 − 0.125) x
+16,384 = 11,059 more, or 9,011 more where no PDU parks. Where the PDUs start
+runs, the backlog can last up to the bound N = 234,711 cycles, which at 0.8 a
+cycle and one descriptor in L cycles is about 188,000 descriptors. No
+buffer is sized for that, and ``in_ready`` then holds the packet engine back.
 
 ====
 Scan
@@ -539,12 +550,18 @@ each is given with its figure in the README and in the chapter named.
   with an enable and a reset stay on the free-running clock, in groups under
   four bits or with an enable on nearly every cycle (floorplan chapter,
   section 9). This costs clock power only.
-* The bound L = 974 cycles on an ingress stall holds only where no replayed
-  PDU or flush starts a run during the stall and the replay queue has room.
-  Replayed gap fillers raise it to 6,990 cycles, above the target of 1,024
-  cycles (section Ingress stalls).
-* An expiry waiting behind runs has no fixed bound where the traffic starts
-  runs as fast as the release engine ends them (section t-Reordering of the
-  Specification). Its deadline compare stays sound only while it waits less
-  than 2\ :sup:`15` ticks, at least 120 ms.
+* The bound L = 1,233 cycles on an ingress stall exceeds the target of
+  1,024 cycles, and holds only where no replayed PDU starts a run or a walk,
+  no flush starts a run during the stall and the replay queue has room.
+  Replayed gap fillers raise it to 15,345 cycles (section Ingress stalls).
+* An expiry waiting behind runs is taken within N = 234,711 cycles of the
+  later of its deadline and the rise of a held stream, where its bearer is
+  not busy then (section t-Reordering of the Specification). Its deadline
+  compare stays sound only while the hold plus N stays below 2\ :sup:`15`
+  ticks, 120.8 ms at the least, so a stream must not be held for 120.5 ms or
+  more at ``TICK_PRESCALE`` = 4,096.
+* L, N and the expiry figures rest on an allowance of 3 cycles a PDU for the
+  release engine, not on a guaranteed share of the banks, and the rule that
+  shares the last run queue entry in turn has not yet been measured by the
+  testbench.
 

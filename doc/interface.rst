@@ -244,30 +244,39 @@ t-Reordering. The following observable facts complete those rules.
   may start. The expiry is taken no earlier than the tick at which the
   deadline is reached and within 8,192 ``clk`` cycles after it, unless the
   bearer is busy then, in which case it is taken on a later sweep, or unless
-  the release engine's run queue has fewer than two of its eight entries
-  free, as the next items give.
+  it waits for an entry of the release engine's run queue, as the next items
+  give.
+* An expiry takes an entry of the run queue while two of its eight entries
+  are free. It takes the last free entry only where the run that entered the
+  queue last was not an expiry's, so after each run that a PDU or a flush
+  starts, one expiry may take the last entry, and the next goes to the PDUs
+  again.
 * While ``dlv_ready`` is low, expiries are taken until 11 runs wait in the
-  block for the stream, and later ones wait. With every ready high from the
-  rise of ``dlv_ready`` on, an expiry whose deadline passed while it was low
-  is taken within 4,096 + 3(P + Q) ``clk`` cycles after the rise, where P is
-  the number of PDUs that wait for delivery when it rises and Q the number of
-  PDUs accepted after the rise that runs deliver before the expiry, so within
-  16,384 cycles where Q is 0. The waiting expiries of the even bearers, and
-  those of the odd bearers, are each taken in ascending bearer order from the
-  bearer at which the timer scan stopped, wrapping once. Section t-Reordering
-  of the Specification derives the bound.
-* A PDU that fills the gap at the head of its bearer's list starts a run,
-  which goes ahead of the waiting expiries. Traffic that starts such runs as
-  fast as the block ends them can keep an expiry waiting for longer than any
-  fixed time, so Q has no bound of its own.
-* New PDUs keep the last free entry of the run queue while expiries wait. With
-  ``in_valid`` and every ready high, ``in_ready`` is therefore low for at most
-  974 cycles in a row, where no replayed PDU and no flush starts a run
-  meanwhile and the block's replay queue has room. Replayed PDUs that start
-  runs raise the bound to 6,990 cycles, and each flush that starts a run
-  meanwhile adds up to 192 cycles. While expiries wait, the block takes at
-  least one descriptor every four cycles between such stalls, as long as the
-  PDUs it takes start no runs.
+  block for the stream, or 12 where the last entry goes to an expiry, and
+  later ones wait. With every ready high, an expiry is taken within
+  N = 234,711 ``clk`` cycles of the later of its deadline and the rise of
+  ``dlv_ready``, provided that its bearer is not busy when it is taken and
+  that the hold plus N stays below 2\ :sup:`15` ticks. A PDU that fills the
+  gap at the head of its bearer's list starts a run, which may go ahead of a
+  waiting expiry, and N allows for such runs. Section t-Reordering of the
+  Specification derives N and gives the estimate for runs of several PDUs,
+  at most 16,384 cycles where no PDU accepted after the rise starts a run.
+* The waiting expiries of the even bearers, and those of the odd bearers, are
+  each taken in ascending bearer order from the bearer at which the timer
+  scan stopped, wrapping once. An expiry whose bearer is busy when it is
+  taken is raised again on the next sweep, after the bearers that follow it.
+* With ``in_valid`` and every ready high, ``in_ready`` is low for at most
+  L = 1,233 cycles in a row, where no replayed PDU starts a run or a walk and
+  no flush starts a run meanwhile and the block's replay queue has room. L
+  exceeds the target of 1,024 cycles where runs deliver more than 50 PDUs.
+  Replayed PDUs that start runs raise the bound to 15,345 cycles, and each
+  flush that starts a run meanwhile adds up to 448 cycles, so flushes of
+  bearers with stored PDUs sent back to back keep ``in_ready`` low for as long
+  as they go on.
+* While expiries wait, the block takes at least one descriptor every four
+  cycles between such stalls where the PDUs it takes start no runs and do not
+  park, one every eight where each parks once, and one in L cycles where they
+  start runs.
 * A bearer's ``armed`` bit is set when its timer starts and cleared when it
   stops, when its expiry is taken, and by a ``BEARER_RX_DELIV`` write or a
   flush. ``BEARER_STATUS`` therefore shows ``armed`` equal to the running
@@ -607,15 +616,18 @@ bearer, address or resource, or states that their order is free.
        has no effect if the run's release-done stopped or restarted the
        timer.
    * - An expiry and a held delivery stream
-     - The expiry is taken while two entries of the run queue are free, and
+     - The expiry is taken while two entries of the run queue are free, or
+       the last one where the run that entered last was not an expiry's, and
        otherwise after ``dlv_ready`` rises, within the bound of section
        `Behaviour`_.
    * - An expiry and a new PDU, both waiting for an entry of the run queue
-     - With no entry free, neither is taken. With one free, the new PDU takes
-       it and the expiry waits. With two or more free, the expiry goes first
-       and the new PDU follows on an entry left free, in the next cycle at the
-       earliest. A replayed PDU or a flush takes the last entry before a new
-       PDU.
+     - With no entry free, neither is taken. With one free, the expiry takes
+       it where the run that entered the queue last was a PDU's or a flush's
+       and no other expiry is on its way to the queue, and otherwise the new
+       PDU takes it. With two or more free, the expiry goes first and the new
+       PDU follows on an entry left free, in the next cycle at the earliest. A
+       replayed PDU or a flush takes an entry that the expiry leaves before a
+       new PDU does.
    * - An expiry and PDUs of its bearer arriving near the deadline
      - Order free within the expiry window of section `Behaviour`_. Either
        order gives an outcome of the rules.

@@ -569,10 +569,15 @@ does not block one of another source that can.
 
 Every PDU, new or replayed, reserves an entry of the run queue and a walker
 context, whether or not it will start a run or a walk, and S3 returns what it
-does not use. An expiry may reserve an entry of the run queue only while at
-least two are free. The last free entry is therefore left to the PDUs and to
-flushes, so new PDUs keep passing S0 while expiries wait, and ``in_ready``
-stays low for a bounded time (chapter `t-Reordering`_, section 5).
+does not use. An expiry reserves an entry of the run queue while at least two
+are free. It may take the last free entry only when the run that entered the
+run queue last is not an expiry's and no expiry is in S1 or S2 or entering
+the run queue from S3. The PDUs and flushes on one side and the expiries on
+the other therefore share the last entry in turn. After each run of a new or
+replayed PDU or of a flush enters the queue, one expiry may take the last
+entry, and the entry after that goes to the PDUs and flushes again. A new PDU
+waits for a bounded time (chapter `t-Reordering`_, section 5), and so does a
+due expiry (section 4 of that chapter).
 
 When an output stream is held not ready, its queue fills, the PDUs wait at S0
 and ``in_ready`` falls. Walks and runs in flight continue until their own
@@ -644,26 +649,29 @@ read takes the macro when the scan has had no read for 15 cycles, and S0 then
 holds any operation for that macro. Otherwise S0 reads first, a queued write
 next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
-read at least once for each tick value. An expiry is taken within 8,192 clk
-cycles after the tick reaches the deadline, unless the bearer is busy then or
-fewer than two entries of the run queue are free (section 4). Section Timer
-scan of chapter State pipeline, timer scan and port queues gives the write
-queues and the expiry registers.
+read at least once for each tick value. An expiry that finds a run queue
+entry when it reaches S0 is taken within 8,192 clk cycles after the tick
+reaches the deadline, unless the bearer is busy then, in which case the next
+sweep raises it again. An expiry that waits for an entry is taken within the
+bound N of section 4. Section Timer scan of chapter State pipeline, timer
+scan and port queues gives the write queues and the expiry registers.
 
 S2 compares deadlines only for equality. That is sound while an expiry
-reaches S2 less than half the tick range after its deadline (2\ :sup:`15`
-ticks of at least 4,096 cycles each, at least 120 ms). A timer restarted after
-the scan read its word then has a later deadline, which the compare tells
-apart, and a word whose deadline equals the expiry's belongs to a timer whose
-deadline has been reached. Without a held stream an expiry reaches S2 within
-8,192 cycles of the scan read that raised it. Behind a held delivery stream an
-expiry can wait in its expiry register for the whole hold (section 4), but its
-timer cannot be restarted meanwhile, because a restart needs a PDU or a run
-of the bearer, and both wait for the full delivery queue. After the rise,
-runs that PDUs start can keep an expiry waiting for longer than any fixed
-time (section 4), and a PDU of its bearer may then restart its timer. The
-compare handles that restart as long as the wait stays below half the tick
-range.
+reaches S2 less than half the tick range after its deadline, 2\ :sup:`15`
+ticks of at least 4,096 cycles each (120.8 ms at the least). A timer
+restarted after the scan read its word then has a later deadline, which the
+compare tells apart, and a word whose deadline equals the expiry's belongs to
+a timer whose deadline has been reached. With every ready high, an expiry
+reaches S2 within N cycles of the later of its deadline and the rise of a
+held stream (section 4). Its timer can be restarted meanwhile. During a hold
+a run of its bearer that fits in the held queues can end and its release-done
+can start the timer again, and after the rise a PDU of the bearer can do the
+same. Either restart gives a deadline that differs from the expiry's or one
+that has been reached as well, so the compare is sound where the hold plus N
+stays below 2\ :sup:`15` ticks. A longer hold also lets an overdue word leave
+the expiry window while its scan stands still, because (tick − ``deadline``)
+mod 2\ :sup:`16` then passes 2\ :sup:`15`. The word then reads as not expired,
+and its expiry comes about 2\ :sup:`15` ticks late.
 
 4. Expiry behind a held delivery stream
 =======================================
@@ -671,87 +679,127 @@ range.
 While ``dlv_ready`` is low, the deliveries of runs collect in the delivery
 queue (eight entries and its output register) and in the four output slots of
 the release engine, 13 descriptors in all. A run with more to deliver then
-stops in its context. An expiry still passes S0 while at least two entries of
-the run queue are free, so expiries are taken as usual until the four contexts
-and seven entries of the run queue hold 11 runs that wait. The eighth entry is
-left to flushes and to the PDUs, which wait at S0 for the full delivery queue.
-A hold therefore lets at least 11 expiries through, and more where short runs
-end within the 13 descriptors. The next expired word that the scan of a macro
-reads then stays in that macro's expiry register, and its scan stops. If the
-scan has read the following word in the same cycle and finds it expired too,
-its pointer is moved back to that word, so the scan passes no expired word.
+stops in its context. The PDUs wait at S0 for the full delivery queue, so the
+runs that enter the run queue are the expiries'. An expiry still passes S0
+while at least two entries of the run queue are free, and takes the last one
+only where the run that entered last is not an expiry's. Expiries are
+therefore taken until the four contexts and the run queue hold 11 runs that
+wait, or 12 where the last entry goes to an expiry. Fewer are taken where
+gap-filler runs already hold contexts or entries when ``dlv_ready`` falls,
+and more where short runs end within the 13 descriptors. The next expired
+word that the scan of a macro reads then stays in that macro's expiry
+register, and its scan stops. If the scan has read the following word in the
+same cycle and finds it expired too, its pointer is moved back to that word,
+so the scan passes no expired word.
 
 When ``dlv_ready`` rises, the contexts deliver again, and each run that leaves
-the run queue for a context frees its entry. A new or replayed PDU or a flush
-takes the last free entry, and the waiting expiries take every entry that
-comes free while another stays free. The scan of each macro goes on from the
-word at which it stopped. With every ready high from the rise on, an expiry
-whose deadline passed while the stream was held is taken within N cycles
-after ``dlv_ready`` rises, with
+the run queue for a context frees its entry. A context is freed when S0
+accepts its release-done. It loads the next run from the queue in the
+following cycle, and S0 sees the free entry two cycles after that load. The
+waiting expiries take every entry that comes free while another stays free,
+and the last free entry in turn with the PDUs and the flushes. The scan of
+each macro goes on from the word at which it stopped.
 
-    N = 4,096 + 3 (P + Q)
-
-where P is the number of PDUs that wait in the block for delivery when
-``dlv_ready`` rises, and Q is the number of PDUs accepted after the rise that
-runs deliver before the expiry is taken. The first term is one sweep of the
-scan, within which it reaches a word that it had read before the deadline or
-that expired while it stood still. The second term is the release engine's
-time for the runs ahead of the expiry. Each PDU of a run takes two node
-requests, a link read and a descriptor read, and the engine issues one request
-a cycle for its four contexts, so it delivers at most one PDU every two
-cycles. Bank and crossbar contention bring that to about one in 2.5 cycles,
-and 3 cycles are allowed for each PDU. While an expiry waits, fewer than two
+The bound is counted in run ends. While an expiry waits at S0, fewer than two
 entries are free and at most three operations in S1 to S3 hold one each, so
-the run queue holds at least four runs and the engine does not idle. The
-allowance holds for runs of several PDUs. A run of one PDU keeps its context
-for about 25 cycles (a link read, a descriptor read, the link read of the
-node at which it stops and the mark of the new head), about 6 cycles a run
-over four contexts, so a backlog of such runs takes about twice the second
-term.
-The pool holds at most 4,096 PDUs, so N is at most 16,384 cycles where Q is 0.
-A bearer that is busy when the scan reads its word is taken on a later sweep,
-as in section 3.
+the run queue holds at least four runs and every context is busy. A run
+delivers at most 64 PDUs. Each PDU takes two node requests, a link read and a
+descriptor read, and the engine issues one request a cycle for its four
+contexts, so it delivers at most one PDU every two cycles. Bank and crossbar
+contention bring that to about one in 2.5 cycles, and 3 cycles are allowed
+for each PDU. The end of a run, from its last delivery to the free entry seen
+at S0, holds the link read of the node at which it stops, the mark of the new
+head, the release-done through S0, the load of the next run and the count of
+free entries. That takes about 18 cycles with the banks free, and 32 are
+allowed. A run of one PDU therefore holds its context for about 25 cycles,
+and the four contexts end about 0.16 such runs a cycle. From any cycle on,
+the R-th run end comes within
 
-A PDU that takes the last free entry and starts a run, because it fills the
-gap at the head of its bearer's list, places that run ahead of the waiting
-expiries. The run delivers PDUs that P counts if they were stored before the
-rise and that Q counts if they were stored later. A PDU that starts no run
-holds the entry from S0 to S3 and then returns it.
+    T(R) = 3 (64 R + 3 x 63) + 32 R = 224 R + 567 cycles
 
-The rule gives Q no bound. Where every PDU that takes the last entry starts a
-run, the run queue stays within one entry of full, and a waiting expiry is
-taken only in a cycle in which two entries are free together. That happens
-only when the PDU due to take a freed entry is held back for a cycle, by an
-operation of higher rank or a slot it lacks, while a second run ends, and
-nothing in the block makes it happen within a fixed time. Gap fillers sent in
-turn to 63 bearers that each hold the odd offsets 1 to 127 above RX_DELIV are
-an example. Each filler delivers one stored PDU in a run of its own, the
-release engine ends such a run about every 6 cycles and the fillers arrive
-faster, so every waiting expiry depends on such cycles until the 4,032
-fillers have passed, about 24,000 cycles, and again whenever the packet
-engine stores and fills in this way. N is therefore a bound only where the
-PDUs accepted after the rise start runs of Q PDUs in all before the expiry,
-for instance where no PDU fills the gap at the head of a list while expiries
-wait.
+T(R) allows for the work of R runs of 64 PDUs, for the other three contexts
+at most 63 PDUs along theirs and for the end of each of the R runs. T(2) is
+1,015 cycles.
+
+An expiry that waits at S0 is taken by the fourth run end after it enters its
+expiry register. The expiry registers of the two macros are offered to S0
+in turn, so at most one expiry of the other macro goes first. Each of the two
+can be preceded by one run of a PDU or a flush, which takes the last entry
+after an expiry's run, and the turn then gives the next free entry to an
+expiry. An expiry that starts no run, because its bearer is busy or its timer
+has stopped, returns its entry from S3 and leaves the turn open, so the next
+expiry takes that entry without a further run end. PDUs that start no runs
+take a single free entry one after another and hold at most three entries in
+S1 to S3, so they take at most three run ends before a run end leaves two
+entries free.
+
+With every ready high from the rise on, an expiry whose deadline passed while
+the stream was held is taken within N cycles after ``dlv_ready`` rises. The
+scan of its macro reaches its word within 256 reads, at least one in every 16
+cycles while the expiry register is empty, 4,096 cycles in all. At most 255
+expiries of the same macro are ahead of it, so it waits at S0 for at most
+4 x 256 + 3 = 1,027 run ends, and
+
+    N = 4,096 + T(1,027) = 234,711 cycles (211 us at 0.9 ns)
+
+N holds under the following conditions:
+
+* The expiry's bearer is not busy when the expiry reaches S2. A bearer that
+  is busy then is raised on the next sweep, and N applies again from the end
+  of its list operation.
+* The expiry that S0 is offered has a slot in its timer write queue when an
+  entry comes free. A missing slot costs one run end each time. It lasts only
+  a few cycles, because the scan of a macro stops while its expiry register is
+  full and its write queue drains in every cycle in which S0 reads the other
+  macro.
+* The hold plus N stays below 2\ :sup:`15` ticks (section 3). At
+  ``TICK_PRESCALE`` = 4,096, N is 58 ticks, so the hold must stay below
+  32,710 ticks, 120.5 ms.
+
+N assumes 64 PDUs in every run. The work of the runs gives the estimate
+4,096 + 3 (P + Q), where P is the number of PDUs that wait in the block for
+delivery when ``dlv_ready`` rises and Q the number of PDUs accepted after the
+rise that runs deliver before the expiry is taken. P is at most 4,096, the
+size of the pool. Q is 0 where no PDU accepted after the rise fills the gap
+at the head of a list before the expiry is taken, and otherwise at most 64
+for each run of a PDU or a flush that enters the run queue ahead of it. The
+estimate holds for runs of several PDUs. Where every run delivers one PDU,
+the end of each run sets the rate, about 6.25 cycles a run over the four
+contexts, and an expiry waits about 25 cycles for each expiry of its macro
+ahead of it. Gap fillers sent in turn to 63 bearers that each hold the odd
+offsets 1 to 127 above RX_DELIV are an example. Each filler delivers in a run
+of its own one PDU stored before the rise, which P counts, so Q is 0 and the
+estimate is 4,096 + 3 x 4,032 = 16,192 cycles. With the turn, the fillers'
+runs take at most every other entry while an expiry waits, and the last of
+256 waiting expiries of a macro is taken after about 4,096 + 256 x 25 =
+10,500 cycles.
 
 The expiries that wait are taken in the order in which the scan meets their
 words. Within each timer macro, that is among the even bearers and among the
 odd bearers, they follow ascending bearer order from the word at which the
-scan stopped, wrapping once from the top of the macro. New PDUs keep the last
-free entry, so the time for which ``in_ready`` stays low in a row is bounded
-(section 5). While a single entry is left to them, new PDUs pass S0 at least
-once every four cycles, because each holds the entry from S0 until S3 returns
-it, as long as they start no runs and no replayed PDU takes the entry first. A
-held update stream has the same effect on the runs as a held delivery stream,
-because every release-done needs room in the update queue.
+scan stopped, wrapping once from the top of the macro. An expiry that meets
+its bearer busy is raised again on the next sweep, after the bearers that
+follow it. A held update stream has the same effect on the runs as a held
+delivery stream, because every release-done needs room in the update queue.
+
+While expiries wait, new PDUs that start no runs and do not park pass S0 at
+least once every four cycles. Each holds the last entry from S0 until S3
+returns it, and once an expiry has taken its turn, no expiry takes the last
+entry again until a run of a PDU or a flush enters. Where every new PDU parks
+once and returns as a replayed PDU, it holds the entry twice, and the rate
+falls to one in eight cycles. Where the PDUs start runs, one PDU that starts a
+run passes for every two run ends, and ``in_ready`` stays low for at most L
+cycles in a row (section 5). On the sustained workload, 0.8 descriptors
+offered a cycle, the accepted rate therefore falls to 0.25 or 0.125 a cycle,
+or to one descriptor in L cycles, while a backlog of expiries drains.
 
 The following table gives the figures that release 1.1 measured on the run
 ``expiry`` of the testbench (chapter Testbench, section 4.13), which holds
 ``dlv_ready`` through the deadlines of 48 bearers, and on the same case with
 the whole pool stored (``+test=expiry_held +held_fillers=64 +held_fill=63``).
-Release 1.1 let an expiry take the last free entry of the run queue, so its
-expiries taken during the hold and its ``in_ready`` figures do not apply to
-the present rule.
+Release 1.1 let an expiry take the last free entry of the run queue at any
+time, so its expiries taken during the hold and its ``in_ready`` figures do
+not apply to the present rule. Its bound is the estimate 4,096 + 3P.
 
 ============================================== ============= =============
 Figure, release 1.1                            ``expiry``    Whole pool
@@ -759,7 +807,7 @@ Figure, release 1.1                            ``expiry``    Whole pool
 Expiries due while the stream is held          48            80
 Expiries taken during the hold                 12            12
 PDUs waiting when ``dlv_ready`` rises (P)      1,072         4,080
-Bound N (Q = 0)                                7,312         16,336
+Estimate 4,096 + 3P                            7,312         16,336
 Last expiry taken, cycles after the rise       2,111         8,667
 Last held PDU delivered, cycles after the rise 2,697         10,540
 ``in_ready`` low after the rise, cycles        2,467         8,661
@@ -771,6 +819,21 @@ release 1.1 the whole-pool case kept ``in_ready`` low for more than 4,096
 cycles in a row, which the testbench's own liveness check does not allow, so
 it is not one of the testbench's runs.
 
+The next table gives the figures that the testbench measured on release 1.2
+with the earlier form of the rule, under which an expiry never took the last
+free entry (chapter Testbench, section 13.1). They do not apply to the turn,
+which has not been measured yet.
+
+============================================== ========== =========== ===========
+Figure, release 1.2 without the turn           ``expiry`` Whole pool, Whole pool,
+                                                          delivery    update
+                                                          held        held
+============================================== ========== =========== ===========
+Estimate 4,096 + 3P                            7,312      16,336      14,059
+Last expiry taken, cycles after the rise       2,222      8,222       7,556
+Longest ``in_ready`` low after rise, cycles    6          7           8
+============================================== ========== =========== ===========
+
 5. Ingress stall
 ================
 
@@ -781,44 +844,69 @@ the descriptor at the head of the ingress buffer, so L is one cycle more than
 the longest wait of that PDU at S0. The target for L is 1,024 cycles. With
 every output ready the output queues drain, and the PDU can wait more than a
 few cycles only for an entry of the run queue, a walker context, a node
-pointer or an entry of the replay queue. The last free entry of the run queue
-is taken only by a PDU or a flush, since an expiry needs two, and a free
-walker context only by a PDU. These waits therefore overlap and do not add up.
+pointer or an entry of the replay queue. An expiry takes the last free entry
+of the run queue at most once after each run of a PDU or a flush, and a free
+walker context is taken only by a PDU, so these waits overlap and do not add
+up.
 
-The wait for the run queue does not grow with the number of expiries or PDUs
-that wait, because expiries hold at most seven entries, the depth of eight
-less one. With no entry free, the first comes back when a run ends and its
-context takes the next run from the queue. Each of the four contexts holds a
-run of at most 64 PDUs, the most that a bearer stores, and the release engine
-delivers one PDU in 3 cycles over its contexts (section 4). The first run
-therefore ends within 4 x 64 x 3 = 768 cycles. Its end takes up to 32 cycles
-more, for the link read and mark of the new head, the last push and free, the
-release-done through S0, the dequeue and the count of free entries.
+With no entry free, the worst case is the one in which a run of a PDU has
+just taken the last entry while an expiry waits. The first entry that comes
+free then goes to the expiry, and the second to the new PDU, because the run
+that entered last is then an expiry's. The PDU therefore waits for at most two
+run ends, T(2) = 3 (64 + 64 + 3 x 63) + 2 x 32 = 1,015 cycles (section 4).
+In that time the release engine finishes the two runs that end, of at most 64
+PDUs each, and moves the other three contexts by at most 63 PDUs each, at 3
+cycles a PDU, and each of the two ends takes up to 32 cycles. The wait does
+not grow with the number of expiries or PDUs that wait. An expiry that starts
+no run, because its bearer is busy, returns its entry from S3 and leaves the
+turn open, so a series of such expiries can hold the last entry four cycles
+at a time. The series ends at the second run end, because a second free entry
+goes to the new PDU in the cycle after an expiry takes one, while that expiry
+is in S1.
 
 The new PDU needs a walker context even where it will not walk, and when all
-28 contexts are busy it waits for the first walk to end. The longest walk is
-an insert at 63 stored, which reads at most 16 nodes to search and 62 to
-re-mark, one read at a time. That is about 500 cycles at six cycles a read,
-and 750 with the same allowance for contention that turns the release engine's
-2 cycles a PDU into 3, within the 800 cycles of the run queue. With the pool
-full, ``pool_empty`` is high, so the PDU reserves no node pointer and does not
-wait for one, and an early PDU is released as overflow. A node that a run
-frees enters the allocator's ready queue at the edge at which ``pool_empty``
-falls, so the end of a full pool holds no PDU at S0 either. Where the ready
-queue runs empty while nodes lie on the free lists, a pop refills it within a
-few cycles.
+4 x ``NUM_WALKERS`` contexts are busy it waits for the first walk to end. The
+longest walk is an insert at 63 stored, which reads at most 16 nodes to
+search and 62 to re-mark, one read at a time. That is about 500 cycles at six
+cycles a read, and 750 with the allowance for contention that turns the
+release engine's 2 cycles a PDU into 3, within T(2). A walk's context comes
+back when its end message is accepted, before the busy bit of its bearer
+clears, and a parked PDU is offered to S0 only once that bit is clear. The
+new PDU therefore takes the first context that comes back, unless a replayed
+PDU that is already offered waits for one as well. With the pool full,
+``pool_empty`` is high, so the PDU reserves no node pointer and does not wait
+for one, and an early PDU is released as overflow. A node that a run frees
+enters the allocator's ready queue at the edge at which ``pool_empty`` falls,
+so the end of a full pool holds no PDU at S0 either. Where the ready queue
+runs empty while nodes lie on the free lists, a pop refills it within a few
+cycles.
 
 Replayed PDUs rank above new PDUs at S0 and also reserve an entry of the run
-queue. Only one replayed PDU is in flight at a time, so replays issue at most
-once every four cycles, and that is the time for which a PDU holds the entry,
-from S0 until S3 returns it. A train of replayed PDUs of different bearers
-can therefore keep the last entry from new PDUs for four cycles each, 128
-cycles for the 32 entries of the replay queue. A replayed PDU that starts a run keeps the entry until the next
-run ends, up to 192 cycles (64 PDUs at 3 cycles), and a flush that starts a
-run does the same.
+queue. An entry of the replay queue is offered to S0 again only when its
+bearer's busy bit is clear, that is after the S3 of the bearer's walk-done or
+release-done, or after a walk that needs no walk-done has ended. Only one
+replayed PDU is in flight at a time, so replays issue at most once every four
+cycles, and that is the time for which a PDU holds the entry, from S0 until
+S3 returns it. A train of replayed PDUs can therefore keep the last entry from
+new PDUs for four cycles each, 128 cycles for the 32 entries of the replay
+queue. A replayed PDU parks again only where an expiry or a flush has made its
+bearer busy in the meantime, and it is then offered only after that list
+operation ends. A replayed PDU or a flush that starts a run takes a last
+entry and passes the turn to an expiry, so it costs two more run ends, and a
+replayed PDU that starts a walk can take the walker context that the new PDU
+waits for.
 
-The following table gives L where no replayed PDU and no flush starts a run
-during the stall, and the replay queue has an entry free for the new PDU.
+A register access reaches S0 at most once per ring access, about 100 cycles,
+so at most 13 fall within L. Each takes one S0 cycle, and a flush that starts
+no run holds the last entry from S0 until S3 returns it, four cycles. A write
+or flush that meets a busy bearer is offered again in the cycle after its
+answer until the bearer's list operation ends. Such a flush keeps one run
+queue entry to itself meanwhile, but it delays the entry of the new PDU by
+one cycle at most.
+
+The following table gives L where no replayed PDU starts a run or a walk and
+no flush starts a run during the stall, and the replay queue has an entry
+free for the new PDU.
 
 .. list-table::
    :header-rows: 1
@@ -826,28 +914,33 @@ during the stall, and the replay queue has an entry free for the new PDU.
 
    * - Term
      - Cycles
-   * - First run to end, 4 contexts x 64 PDUs x 3 cycles
-     - 768
-   * - End of that run, to the free entry seen at S0
-     - 32
+   * - Second run end, T(2)
+     - 1,015
    * - Replayed PDUs of other bearers, 32 x 4 cycles
      - 128
-   * - Operations of higher rank that need no entry, one cycle each (4
-       release-done, 28 walk-done, 4 expiries that take a second free entry,
-       8 register accesses)
-     - 44
+   * - Operations of higher rank that need no entry (4 release-done,
+       4 x ``NUM_WALKERS`` = 28 walk-done, 4 expiries that take a second free
+       entry, 13 register accesses at up to 4 cycles each)
+     - 88
    * - Forced scan read of the PDU's timer macro
      - 1
    * - ``in_ready`` register after the take
      - 1
    * - L
-     - 974
+     - 1,233
 
-L is 974 cycles, 877 ns at 0.9 ns, within the target of 1,024 cycles. Outside
-those conditions the bound is larger, and the following table gives the
-cases. None of them grows with the number of waiting expiries or PDUs, and
-none depends on the expiry rule, since replayed PDUs and flushes rank above
-new PDUs for every entry.
+L is 1,233 cycles, 1.11 us at 0.9 ns, and exceeds the target of 1,024 cycles.
+The wait for the second run end drives it. With every context on a run of 64
+PDUs, 1,015 cycles pass before the new PDU can have an entry, which leaves 9
+cycles of the target for every other term. For ``NUM_WALKERS`` from 3 to 10,
+L is 1,205 + 4 ``NUM_WALKERS``, 1,217 to 1,245 cycles. Where no run delivers
+more than m PDUs, T(2) is 15 m + 55 and L is 15 m + 273, so the target is met
+where every bearer's ``limit`` is 50 or less.
+
+Outside those conditions the bound is larger, and the following table gives
+the cases. None of them grows with the number of waiting expiries or PDUs. A
+stall longer than L also admits more register accesses, up to 4 cycles in
+every 100, which the figures leave out.
 
 .. list-table::
    :header-rows: 1
@@ -857,22 +950,30 @@ new PDUs for every entry.
      - Term that drives the bound
      - Cycles
    * - A replayed PDU or a flush starts a run
-     - One more run to end, 64 x 3 cycles
-     - 192 more for each
+     - Two more run ends, 2 x 224 cycles
+     - 448 more for each
    * - Replay queue full
      - Its oldest PDU waits for its bearer's run, which can be the 12th to
-       end (4 contexts and 8 entries), 15 x 64 x 3 + 32 cycles, and then
-       for up to 32 replays
-     - 3,086
-   * - Every replay queue entry a gap filler of a list of 64
-     - The entries of the first 32 runs to end go to the replayed PDUs, and
-       the new PDU takes that of the 33rd, 36 x 64 x 3 + 32 cycles
-     - 6,990
+       end (4 contexts and 8 entries). It replays on one of the next two free
+       entries and the new PDU takes one of the two after, 16 run ends,
+       T(16) + 218
+     - 4,369
+   * - Every replay queue entry a gap filler of a list of 64, while expiries
+       wait
+     - Each of the 32 replayed runs takes a last entry and passes the next to
+       an expiry, and the new PDU takes the entry of the 65th run end,
+       T(65) + 218
+     - 15,345
 
-Where no flush starts a run during the stall, the worst case is 6,990 cycles
-(6.3 us), above the target. It is set by the replay queue's 32 entries, each
-of which can hold a gap filler whose run of 64 PDUs takes the last entry of
-the run queue before the new PDU.
+Where no flush starts a run during the stall, the worst case is 15,345 cycles
+(13.8 us). It is set by the replay queue's 32 entries, each of which can hold
+a gap filler whose run of 64 PDUs takes a last entry of the run queue before
+the new PDU, and by the turn, which gives the entry after each such run to an
+expiry. Flushes have no bound of their own. Each flush that starts a run
+costs 448 cycles and a flush can reach S0 once every ring access, so a
+sequence of flushes of bearers with stored PDUs holds ``in_ready`` low for as
+long as it lasts. The register software must not flush such bearers while
+the run queue is full.
 
 .. include:: units/state_pipe.rst
 

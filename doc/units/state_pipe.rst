@@ -33,9 +33,13 @@ release engine, walk-done from a walker, expiry from the timer scan,
 configuration from the register block, a replayed PDU and a new PDU. The
 highest-priority source that is valid and has all its reservations is issued,
 so a source that waits for a slot does not hold back the sources below it.
-An expiry is issued only while at least two entries of the run queue are
-free, so the last free entry is left to the PDUs and the flushes, which rank
-below it.
+An expiry is issued while at least two entries of the run queue are free. It
+may take the last free entry only when the run that entered the run queue
+last is not an expiry's and no expiry is in S1 or S2 or entering the run
+queue from S3. The release engine gives S0 the kind of the run in the queue
+entry just before its write pointer (``last_run_expiry``), so the rule needs
+no register of its own. The PDUs and flushes, which rank below the expiries,
+and the expiries then take the last entry in turn.
 
 2. Pipeline
 ===========
@@ -142,12 +146,16 @@ bind only when an output is held or a unit is saturated. A walker context
 comes back when its end message is accepted, and a run queue slot when
 ``run_dequeue`` is asserted. An idle walker is chosen before a busy one.
 
-A PDU, new or replayed, and a flush need one free run queue slot, and an
-expiry needs two, that is ``run_credit`` above 1 (section 1). Every PDU
-reserves a slot, and one that starts no run holds it from S0 until S3 returns
-it, so a single free slot passes one PDU every four cycles. The expiries thus hold at
-most seven of the eight slots, and the wait of a new PDU is bounded (chapter
-t-Reordering, section 5).
+A PDU, new or replayed, and a flush need one free run queue slot. An expiry
+needs two, that is ``run_credit`` above 1, or one where ``last_run_expiry``
+is low and no expiry is in S1, in S2 or in S3 with a run (section 1). After
+each run of a PDU or a flush, one expiry can therefore take the last slot,
+and the slot after that goes to a PDU or a flush. An expiry that starts no
+run returns its slot from S3 and leaves the turn to the next expiry. Every
+PDU reserves a slot, and one that starts no run holds it from S0 until S3
+returns it, so a single free slot passes one PDU every four cycles. The wait
+of a new PDU is bounded (chapter t-Reordering, section 5), and so is the wait
+of a due expiry (section 4 of that chapter).
 
 The delivery and release queues each have a second write port for the release
 engine. A push is accepted while one slot is free that no reservation holds.
@@ -357,7 +365,8 @@ macro stops, and forces no cycle, while its expiry register is full.
 A word read by the scan raises an expiry {bearer, ``deadline``} when it is
 armed and (tick less ``deadline``) mod 2^16 < 2^15. If the expiry register is
 still full when the result is known, the scan pointer is moved back to that
-word. The two expiry registers are offered to S0 in turn.
+word. The two expiry registers are offered to S0 in turn. The one offered
+stays offered until S0 takes it, and the other is offered next if it is full.
 
 7. Backpressure
 ===============
@@ -446,13 +455,15 @@ replay rate                                     one replayed PDU every 4 cycles 
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
 expiry                                          taken within 8,192 cycles of its tick unless
-                                                the bearer is busy or fewer than two run queue
-                                                slots are free (chapter t-Reordering,
-                                                section 4)
-expiry at S0                                    issued only with ``run_credit`` above 1
+                                                the bearer is busy or the expiry waits for a
+                                                run queue slot, and then within N cycles
+                                                (chapter t-Reordering, section 4)
+expiry at S0                                    issued with ``run_credit`` above 1, or at 1
+                                                with ``last_run_expiry`` low and no expiry
+                                                in S1, in S2 or in S3 with a run
 ingress stall, every ready high                 ``in_ready`` low with ``in_valid`` high for at
-                                                most L cycles in a row (chapter t-Reordering,
-                                                section 5)
+                                                most L cycles in a row under the conditions
+                                                of chapter t-Reordering, section 5
 update order                                    increasing within a bearer, one for each
                                                 operation that changes RX_DELIV
 delivery before update                          a direct delivery and its update enter
