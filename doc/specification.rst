@@ -844,8 +844,9 @@ the descriptor at the head of the ingress buffer, so L is one cycle more than
 the longest wait of that PDU at S0. The target for L is 1,024 cycles. With
 every output ready the output queues drain, and the PDU can wait more than a
 few cycles only for an entry of the run queue, a walker context, a node
-pointer or an entry of the replay queue. An expiry takes the last free entry
-of the run queue at most once after each run of a PDU or a flush, and a free
+pointer or an entry of the replay queue. An expiry's run enters on the last
+free entry of the run queue at most once after each run of a PDU or a flush,
+and a free
 walker context is taken only by a PDU, so these waits overlap and do not add
 up.
 
