@@ -846,9 +846,8 @@ every output ready the output queues drain, and the PDU can wait more than a
 few cycles only for an entry of the run queue, a walker context, a node
 pointer or an entry of the replay queue. An expiry's run enters on the last
 free entry of the run queue at most once after each run of a PDU or a flush,
-and a free
-walker context is taken only by a PDU, so these waits overlap and do not add
-up.
+and a free walker context is taken only by a PDU, so these waits overlap and
+do not add up.
 
 With no entry free, the worst case is the one in which a run of a PDU has
 just taken the last entry while an expiry waits. The first entry that comes
