@@ -349,17 +349,19 @@ Ingress stalls
 ==============
 
 An expiry takes an entry of the release engine's run queue while two are
-free, and the last free entry only where the run that entered the queue last
-was not an expiry's (section t-Reordering of the Specification). After each
-run that a new or replayed PDU or a flush starts, one expiry may take the last
-entry, and the next goes to the PDUs and flushes. A backlog of expiries, such
+free, and the last free entry only while a turn flag is set, from the entry
+of a run that a new or replayed PDU or a flush starts until an expiry reaches
+S1 (section t-Reordering of the Specification). After each such run, one or
+two expiries may take the last entry, and the next goes to the PDUs and
+flushes. A backlog of expiries, such
 as the one that a held delivery or update stream leaves, therefore slows new
 PDUs down but does not stop them. With ``in_valid`` and every ready high,
-``in_ready`` is low for at most L = 1,233 cycles in a row, provided that no
+``in_ready`` is low for at most L = 1,457 cycles in a row, provided that no
 replayed PDU starts a run or a walk, no flush starts a run during the stall
 and the replay queue has room. L exceeds the target of 1,024 cycles because
-the release engine may have to end two runs of 64 PDUs before the PDU gets an
-entry, and it meets the target where every bearer's ``limit`` is 50 or less.
+the release engine may have to end three runs of 64 PDUs before the PDU gets
+an entry, and it meets the target where every bearer's ``limit`` is 39 or
+less.
 The packet engine must hold the descriptors that it produces during a stall.
 The following table gives the stalls at 0.9 ns and the buffering ahead of
 ``in_valid`` that each needs, at one descriptor a cycle and at the 0.8 a cycle
@@ -375,24 +377,24 @@ of the sustained workload.
      - Descriptors at 1.0 a cycle
      - Descriptors at 0.8 a cycle
    * - Bound L
-     - 1,233
-     - 1.11 us
-     - 1,233
-     - 986
+     - 1,457
+     - 1.31 us
+     - 1,457
+     - 1,166
    * - Replay queue full
-     - 4,369
-     - 3.93 us
-     - 4,369
-     - 3,495
+     - 4,817
+     - 4.34 us
+     - 4,817
+     - 3,854
    * - Gap fillers in all 32 entries of the replay queue, while expiries wait
-     - 15,345
-     - 13.8 us
-     - 15,345
-     - 12,276
+     - 22,513
+     - 20.3 us
+     - 22,513
+     - 18,010
 
-A descriptor is 96 bits, so 1,233 of them take 14,796 bytes. Each flush of a
-bearer with stored PDUs that starts a run during a stall adds up to 448 cycles
-(403 ns), and flushes can follow each other at the rate of the ring, so the
+A descriptor is 96 bits, so 1,457 of them take 17,484 bytes. Each flush of a
+bearer with stored PDUs that starts a run during a stall adds up to 672 cycles
+(605 ns), and flushes can follow each other at the rate of the ring, so the
 register software must not flush such bearers while a backlog of expiries
 drains.
 
@@ -550,10 +552,10 @@ each is given with its figure in the README and in the chapter named.
   with an enable and a reset stay on the free-running clock, in groups under
   four bits or with an enable on nearly every cycle (floorplan chapter,
   section 9). This costs clock power only.
-* The bound L = 1,233 cycles on an ingress stall exceeds the target of
+* The bound L = 1,457 cycles on an ingress stall exceeds the target of
   1,024 cycles, and holds only where no replayed PDU starts a run or a walk,
   no flush starts a run during the stall and the replay queue has room.
-  Replayed gap fillers raise it to 15,345 cycles (section Ingress stalls).
+  Replayed gap fillers raise it to 22,513 cycles (section Ingress stalls).
 * An expiry waiting behind runs is taken within N = 234,711 cycles of the
   later of its deadline and the rise of a held stream, where its bearer is
   not busy then (section t-Reordering of the Specification). Its deadline
@@ -561,7 +563,7 @@ each is given with its figure in the README and in the chapter named.
   ticks, 120.8 ms at the least, so a stream must not be held for 120.5 ms or
   more at ``TICK_PRESCALE`` = 4,096.
 * L, N and the expiry figures rest on an allowance of 3 cycles a PDU for the
-  release engine, not on a guaranteed share of the banks, and the rule that
-  shares the last run queue entry in turn has not yet been measured by the
-  testbench.
+  release engine, not on a guaranteed share of the banks. The testbench
+  measures the stall and the expiries in the whole-pool cases (testbench
+  chapter, section 13), not the worst case that sets L.
 

@@ -266,11 +266,11 @@ t-Reordering. The following observable facts complete those rules.
   scan stopped, wrapping once. An expiry whose bearer is busy when it is
   taken is raised again on the next sweep, after the bearers that follow it.
 * With ``in_valid`` and every ready high, ``in_ready`` is low for at most
-  L = 1,233 cycles in a row, where no replayed PDU starts a run or a walk and
+  L = 1,457 cycles in a row, where no replayed PDU starts a run or a walk and
   no flush starts a run meanwhile and the block's replay queue has room. L
-  exceeds the target of 1,024 cycles where runs deliver more than 50 PDUs.
-  Replayed PDUs that start runs raise the bound to 15,345 cycles, and each
-  flush that starts a run meanwhile adds up to 448 cycles, so flushes of
+  exceeds the target of 1,024 cycles where runs deliver more than 39 PDUs.
+  Replayed PDUs that start runs raise the bound to 22,513 cycles, and each
+  flush that starts a run meanwhile adds up to 672 cycles, so flushes of
   bearers with stored PDUs sent back to back keep ``in_ready`` low for as long
   as they go on.
 * While expiries wait, the block takes at least one descriptor every four
@@ -617,14 +617,14 @@ bearer, address or resource, or states that their order is free.
        timer.
    * - An expiry and a held delivery stream
      - The expiry is taken while two entries of the run queue are free, or
-       the last one where the run that entered last was not an expiry's, and
+       the last one while the turn flag ``expiry_owed`` is set, and
        otherwise after ``dlv_ready`` rises, within the bound of section
        `Behaviour`_.
    * - An expiry and a new PDU, both waiting for an entry of the run queue
      - With no entry free, neither is taken. With one free, the expiry takes
-       it where the run that entered the queue last was a PDU's or a flush's
-       and no other expiry is on its way to the queue, and otherwise the new
-       PDU takes it. With two or more free, the expiry goes first and the new
+       it while ``expiry_owed`` is set, that is after a run of a PDU or a
+       flush has entered the queue and before an expiry has reached S1, and
+       otherwise the new PDU takes it. With two or more free, the expiry goes first and the new
        PDU follows on an entry left free, in the next cycle at the earliest. A
        replayed PDU or a flush takes an entry that the expiry leaves before a
        new PDU does.

@@ -570,12 +570,13 @@ does not block one of another source that can.
 Every PDU, new or replayed, reserves an entry of the run queue and a walker
 context, whether or not it will start a run or a walk, and S3 returns what it
 does not use. An expiry reserves an entry of the run queue while at least two
-are free. It may take the last free entry only when the run that entered the
-run queue last is not an expiry's and no expiry is in S1 or S2 or entering
-the run queue from S3. The PDUs and flushes on one side and the expiries on
-the other therefore share the last entry in turn. After each run of a new or
-replayed PDU or of a flush enters the queue, one expiry may take the last
-entry, and the entry after that goes to the PDUs and flushes again. A new PDU
+are free, or the last free entry while the turn flag ``expiry_owed`` is set.
+The flag is set when a run of a new or replayed PDU or of a flush enters the
+run queue, and cleared when an expiry reaches S1. The PDUs and flushes on one
+side and the expiries on the other therefore share the last entry in turn.
+After each run of a PDU or a flush, one expiry may take the last entry, or two
+where the second is issued in the cycle before the first clears the flag, and
+the entry after that goes to the PDUs and flushes again. A new PDU
 waits for a bounded time (chapter `t-Reordering`_, section 5), and so does a
 due expiry (section 4 of that chapter).
 
@@ -682,7 +683,7 @@ the release engine, 13 descriptors in all. A run with more to deliver then
 stops in its context. The PDUs wait at S0 for the full delivery queue, so the
 runs that enter the run queue are the expiries'. An expiry still passes S0
 while at least two entries of the run queue are free, and takes the last one
-only where the run that entered last is not an expiry's. Expiries are
+only while ``expiry_owed`` is set. Expiries are
 therefore taken until the four contexts and the run queue hold 11 runs that
 wait, or 12 where the last entry goes to an expiry. Fewer are taken where
 gap-filler runs already hold contexts or entries when ``dlv_ready`` falls,
@@ -718,8 +719,8 @@ the R-th run end comes within
     T(R) = 3 (64 R + 3 x 63) + 32 R = 224 R + 567 cycles
 
 T(R) allows for the work of R runs of 64 PDUs, for the other three contexts
-at most 63 PDUs along theirs and for the end of each of the R runs. T(2) is
-1,015 cycles.
+at most 63 PDUs along theirs and for the end of each of the R runs. T(3) is
+1,239 cycles.
 
 An expiry that waits at S0 is taken by the fourth run end after it enters its
 expiry register. The expiry registers of the two macros are offered to S0
@@ -727,8 +728,8 @@ in turn, so at most one expiry of the other macro goes first. Each of the two
 can be preceded by one run of a PDU or a flush, which takes the last entry
 after an expiry's run, and the turn then gives the next free entry to an
 expiry. An expiry that starts no run, because its bearer is busy or its timer
-has stopped, returns its entry from S3 and leaves the turn open, so the next
-expiry takes that entry without a further run end. PDUs that start no runs
+has stopped, clears the turn at S1 like any other and returns its entry from
+S3, so the turn opens again with the next run of a PDU or a flush. PDUs that start no runs
 take a single free entry one after another and hold at most three entries in
 S1 to S3, so they take at most three run ends before a run end leaves two
 entries free.
@@ -788,7 +789,7 @@ returns it, and once an expiry has taken its turn, no expiry takes the last
 entry again until a run of a PDU or a flush enters. Where every new PDU parks
 once and returns as a replayed PDU, it holds the entry twice, and the rate
 falls to one in eight cycles. Where the PDUs start runs, one PDU that starts a
-run passes for every two run ends, and ``in_ready`` stays low for at most L
+run passes for every three run ends at most, and ``in_ready`` stays low for at most L
 cycles in a row (section 5). On the sustained workload, 0.8 descriptors
 offered a cycle, the accepted rate therefore falls to 0.25 or 0.125 a cycle,
 or to one descriptor in L cycles, while a backlog of expiries drains.
@@ -850,26 +851,25 @@ and a free walker context is taken only by a PDU, so these waits overlap and
 do not add up.
 
 With no entry free, the worst case is the one in which a run of a PDU has
-just taken the last entry while an expiry waits. The first entry that comes
-free then goes to the expiry, and the second to the new PDU, because the run
-that entered last is then an expiry's. The PDU therefore waits for at most two
-run ends, T(2) = 3 (64 + 64 + 3 x 63) + 2 x 32 = 1,015 cycles (section 4).
-In that time the release engine finishes the two runs that end, of at most 64
-PDUs each, and moves the other three contexts by at most 63 PDUs each, at 3
-cycles a PDU, and each of the two ends takes up to 32 cycles. The wait does
-not grow with the number of expiries or PDUs that wait. An expiry that starts
-no run, because its bearer is busy, returns its entry from S3 and leaves the
-turn open, so a series of such expiries can hold the last entry four cycles
-at a time. The series ends at the second run end, because a second free entry
-goes to the new PDU in the cycle after an expiry takes one, while that expiry
-is in S1.
+just taken the last entry while expiries wait, so that ``expiry_owed`` is
+set. The first entry that comes free then goes to an expiry, and where a
+second comes free in the next cycle, before that expiry in S1 has cleared the
+flag, it goes to a second expiry. The PDU therefore waits for at most three
+run ends, T(3) = 3 (3 x 64 + 3 x 63) + 3 x 32 = 1,239 cycles (section 4).
+In that time the release engine finishes the three runs that end, of at most
+64 PDUs each, and moves the other three contexts by at most 63 PDUs each, at
+3 cycles a PDU, and each of the three ends takes up to 32 cycles. The wait
+does not grow with the number of expiries or PDUs that wait. An expiry that
+starts no run, because its bearer is busy, clears the flag at S1 like any
+other and returns its entry from S3, so it holds the last entry for four
+cycles and does not lengthen the wait.
 
 The new PDU needs a walker context even where it will not walk, and when all
 4 x ``NUM_WALKERS`` contexts are busy it waits for the first walk to end. The
 longest walk is an insert at 63 stored, which reads at most 16 nodes to
 search and 62 to re-mark, one read at a time. That is about 500 cycles at six
 cycles a read, and 750 with the allowance for contention that turns the
-release engine's 2 cycles a PDU into 3, within T(2). A walk's context comes
+release engine's 2 cycles a PDU into 3, within T(3). A walk's context comes
 back when its end message is accepted, before the busy bit of its bearer
 clears, and a parked PDU is offered to S0 only once that bit is clear. The
 new PDU therefore takes the first context that comes back, unless a replayed
@@ -892,7 +892,8 @@ new PDUs for four cycles each, 128 cycles for the 32 entries of the replay
 queue. A replayed PDU parks again only where an expiry or a flush has made its
 bearer busy in the meantime, and it is then offered only after that list
 operation ends. A replayed PDU or a flush that starts a run takes a last
-entry and passes the turn to an expiry, so it costs two more run ends, and a
+entry and passes the turn to the expiries, so it costs up to three more run
+ends, and a
 replayed PDU that starts a walk can take the walker context that the new PDU
 waits for.
 
@@ -914,8 +915,8 @@ free for the new PDU.
 
    * - Term
      - Cycles
-   * - Second run end, T(2)
-     - 1,015
+   * - Third run end, T(3)
+     - 1,239
    * - Replayed PDUs of other bearers, 32 x 4 cycles
      - 128
    * - Operations of higher rank that need no entry (4 release-done,
@@ -927,15 +928,15 @@ free for the new PDU.
    * - ``in_ready`` register after the take
      - 1
    * - L
-     - 1,233
+     - 1,457
 
-L is 1,233 cycles, 1.11 us at 0.9 ns, and exceeds the target of 1,024 cycles.
-The wait for the second run end drives it. With every context on a run of 64
-PDUs, 1,015 cycles pass before the new PDU can have an entry, which leaves 9
-cycles of the target for every other term. For ``NUM_WALKERS`` from 3 to 10,
-L is 1,205 + 4 ``NUM_WALKERS``, 1,217 to 1,245 cycles. Where no run delivers
-more than m PDUs, T(2) is 15 m + 55 and L is 15 m + 273, so the target is met
-where every bearer's ``limit`` is 50 or less.
+L is 1,457 cycles, 1.31 us at 0.9 ns, and exceeds the target of 1,024 cycles.
+The wait for the third run end drives it. With every context on a run of 64
+PDUs, 1,239 cycles pass before the new PDU can have an entry, more than the
+target alone. For ``NUM_WALKERS`` from 3 to 10, L is 1,429 + 4
+``NUM_WALKERS``, 1,441 to 1,469 cycles. Where no run delivers more than m
+PDUs, T(3) is 18 m + 87 and L is 18 m + 305, so the target is met where every
+bearer's ``limit`` is 39 or less.
 
 Outside those conditions the bound is larger, and the following table gives
 the cases. None of them grows with the number of waiting expiries or PDUs. A
@@ -950,27 +951,27 @@ every 100, which the figures leave out.
      - Term that drives the bound
      - Cycles
    * - A replayed PDU or a flush starts a run
-     - Two more run ends, 2 x 224 cycles
-     - 448 more for each
+     - Up to three more run ends, 3 x 224 cycles
+     - 672 more for each
    * - Replay queue full
      - Its oldest PDU waits for its bearer's run, which can be the 12th to
-       end (4 contexts and 8 entries). It replays on one of the next two free
-       entries and the new PDU takes one of the two after, 16 run ends,
-       T(16) + 218
-     - 4,369
+       end (4 contexts and 8 entries). It replays on one of the next three
+       free entries and the new PDU takes one of the three after, 18 run
+       ends, T(18) + 218
+     - 4,817
    * - Every replay queue entry a gap filler of a list of 64, while expiries
        wait
-     - Each of the 32 replayed runs takes a last entry and passes the next to
-       an expiry, and the new PDU takes the entry of the 65th run end,
-       T(65) + 218
-     - 15,345
+     - Each of the 32 replayed runs takes a last entry and passes up to the
+       next two to expiries, and the new PDU takes the entry of the 97th run
+       end, T(97) + 218
+     - 22,513
 
-Where no flush starts a run during the stall, the worst case is 15,345 cycles
-(13.8 us). It is set by the replay queue's 32 entries, each of which can hold
+Where no flush starts a run during the stall, the worst case is 22,513 cycles
+(20.3 us). It is set by the replay queue's 32 entries, each of which can hold
 a gap filler whose run of 64 PDUs takes a last entry of the run queue before
-the new PDU, and by the turn, which gives the entry after each such run to an
-expiry. Flushes have no bound of their own. Each flush that starts a run
-costs 448 cycles and a flush can reach S0 once every ring access, so a
+the new PDU, and by the turn, which gives up to two entries after each such
+run to expiries. Flushes have no bound of their own. Each flush that starts a run
+costs 672 cycles and a flush can reach S0 once every ring access, so a
 sequence of flushes of bearers with stored PDUs holds ``in_ready`` low for as
 long as it lasts. The register software must not flush such bearers while
 the run queue is full.

@@ -34,12 +34,13 @@ configuration from the register block, a replayed PDU and a new PDU. The
 highest-priority source that is valid and has all its reservations is issued,
 so a source that waits for a slot does not hold back the sources below it.
 An expiry is issued while at least two entries of the run queue are free. It
-may take the last free entry only when the run that entered the run queue
-last is not an expiry's and no expiry is in S1 or S2 or entering the run
-queue from S3. The release engine gives S0 the kind of the run in the queue
-entry just before its write pointer (``last_run_expiry``), so the rule needs
-no register of its own. The PDUs and flushes, which rank below the expiries,
-and the expiries then take the last entry in turn.
+may also take the last free entry while the turn flag ``expiry_owed`` is set.
+The flag is set when a run of a PDU or a flush enters the run queue from S3,
+and cleared when an expiry reaches S1, whether or not that expiry is then
+taken. An expiry issued in the cycle before the flag clears can take a second
+last entry, so at most two expiries follow each run of a PDU or a flush. The
+PDUs and flushes, which rank below the expiries, and the expiries then take
+the last entry in turn.
 
 2. Pipeline
 ===========
@@ -147,11 +148,11 @@ comes back when its end message is accepted, and a run queue slot when
 ``run_dequeue`` is asserted. An idle walker is chosen before a busy one.
 
 A PDU, new or replayed, and a flush need one free run queue slot. An expiry
-needs two, that is ``run_credit`` above 1, or one where ``last_run_expiry``
-is low and no expiry is in S1, in S2 or in S3 with a run (section 1). After
-each run of a PDU or a flush, one expiry can therefore take the last slot,
-and the slot after that goes to a PDU or a flush. An expiry that starts no
-run returns its slot from S3 and leaves the turn to the next expiry. Every
+needs two, that is ``run_credit`` above 1, or one while ``expiry_owed`` is
+set (section 1). After each run of a PDU or a flush, one or two expiries can
+therefore take the last slot before it goes to a PDU or a flush again. An
+expiry that reaches S1 clears the turn even where it starts no run, and then
+returns its slot from S3. Every
 PDU reserves a slot, and one that starts no run holds it from S0 until S3
 returns it, so a single free slot passes one PDU every four cycles. The wait
 of a new PDU is bounded (chapter t-Reordering, section 5), and so is the wait
@@ -459,8 +460,8 @@ expiry                                          taken within 8,192 cycles of its
                                                 run queue slot, and then within N cycles
                                                 (chapter t-Reordering, section 4)
 expiry at S0                                    issued with ``run_credit`` above 1, or at 1
-                                                with ``last_run_expiry`` low and no expiry
-                                                in S1, in S2 or in S3 with a run
+                                                while ``expiry_owed`` is set; at most two
+                                                after each run of a PDU or a flush
 ingress stall, every ready high                 ``in_ready`` low with ``in_valid`` high for at
                                                 most L cycles in a row under the conditions
                                                 of chapter t-Reordering, section 5
