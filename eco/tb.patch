@@ -6,7 +6,7 @@
    localparam int          STALL_LIMIT         = 4096;
 +  // Longest stretch of in_ready low with an offer and every ready high once a
 +  // held stream has risen, whatever the number of expiries waiting.
-+  localparam int          INGRESS_STALL_BOUND = 1024;
++  localparam int          INGRESS_STALL_BOUND = 1457;
  
    // ---------------------------------------------------------------------------
    // Design
@@ -66,8 +66,8 @@
 +  localparam int HELD_PER_PDU      = 3;
 +  localparam int HELD_CONTEXTS     = 4;
 +  localparam int HELD_RUN_ENTRIES  = 8;
-+  // Expiries leave the last free entry of the run queue to PDUs, so a hold
-+  // keeps one run fewer than the contexts and the queue could take.
++  // Expiries take the last free entry of the run queue only in turn with
++  // PDUs, so a hold can keep one run fewer than the contexts and the queue.
 +  localparam int HELD_RUNS         = HELD_CONTEXTS + HELD_RUN_ENTRIES - 1;
 +  localparam int HELD_DLV          = 0;
 +  localparam int HELD_UPD          = 1;
@@ -91,15 +91,18 @@
      int          held [$];
      int          taken_in_hold;
      int          stored;
-@@ -1669,6 +1682,7 @@
+@@ -1667,8 +1680,10 @@
+     longint      release_at;
+     longint      asked;
      longint      all_taken;
++    longint      answered;
      longint      drained;
      longint      ready_low_before;
 +    longint      stall;
      longint      first_at [$];
      string       order;
      logic [31:0] data;
-@@ -1688,8 +1702,8 @@
+@@ -1688,8 +1703,8 @@
        held.push_back(HELD_FIRST + 2 * i);
      foreach (held[i])
        bench.take_base(held[i]);
@@ -110,7 +113,7 @@
      for (int k = 1; k <= fill || k <= 3; k++)
        foreach (held[i])
          if (k <= ((held[i] % 2 == 0) ? fill : 3))
-@@ -1702,16 +1716,16 @@
+@@ -1702,16 +1717,16 @@
        if (model.env.reached_by(model.views[held[i]][0].deadline_hi) > hold_until)
          hold_until = model.env.reached_by(model.views[held[i]][0].deadline_hi);
      hold_until += 1024;
@@ -131,7 +134,7 @@
  
      // Every waiting expiry must be taken within one sweep of the scan and
      // the release engine's time for the PDUs stored ahead of it.
-@@ -1721,12 +1735,13 @@
+@@ -1721,12 +1736,13 @@
        next_count[b] = model.rx_next_of(b);
      foreach (held[i])
        first_delivery_of[held[i]] = 0;
@@ -151,7 +154,12 @@
      fork
        while (polling || cycle - release_at < traffic) begin
          if (bench.offer_q.size() < 2) begin
-@@ -1743,14 +1758,15 @@
+@@ -1739,20 +1755,30 @@
+       while (polling) begin
+         asked = cycle;
+         read_reg(REG_CNT_EXPIRIES, data);
++        answered = cycle - release_at;
+         if (data - expiries_before == held.size()) begin
            all_taken = cycle - release_at;
            polling   = 0;
          end else if (asked - release_at >= bound) begin
@@ -170,13 +178,23 @@
 +                         all_taken, ready_name, stored, bound));
      bench.note($sformatf("in_ready low %0d cycles with a descriptor offered after the rise",
                           ready_low_cycles - ready_low_before));
++
++    // A failed poll gives the answer of its last read, past the bound, so
++    // the margin is negative.
++    if (figure) begin
++      $display("FIGURE expiry_last_after_rise_cycles %0d", answered);
++      $display("FIGURE expiry_bound_margin_cycles %0d", bound - answered);
++    end
++
      settle("held expiries");
-@@ -1760,13 +1776,28 @@
+     drained = 0;
+     foreach (held[i])
+@@ -1760,13 +1786,28 @@
          drained = last_delivery_of[held[i]] - release_at;
      bench.note($sformatf("the held bearers' PDUs delivered by %0d cycles after the rise", drained));
  
-+    // New PDUs wait at S0 for at most one run to leave the run queue, so no
-+    // backlog of expiries may keep in_ready low for long.
++    // New PDUs wait at S0 for at most three run ends, so no backlog of
++    // expiries may keep in_ready low for long.
 +    stall = stall_longest;
 +    bench.note($sformatf("in_ready low at most %0d cycles in a row with an offer after %s rose, bound %0d",
 +                         stall, ready_name, INGRESS_STALL_BOUND));
@@ -205,7 +223,7 @@
      bench.note({"first deliveries of the watched bearers, cycles after the rise:", order});
      if (!rotation_ascending(first_at))
        bench.fail("dlv_data", $sformatf("watched bearers %0d to %0d left out of the scan's order, first deliveries at%s",
-@@ -1774,6 +1805,25 @@
+@@ -1774,6 +1815,25 @@
      check_counters("after the held expiries");
    endtask
  
@@ -231,7 +249,7 @@
    // ---------------------------------------------------------------------------
    // Discards, the limit and the node pool
    // ---------------------------------------------------------------------------
-@@ -2189,9 +2239,10 @@
+@@ -2189,9 +2249,10 @@
    // Per-bearer writes held by a busy bearer, core resets during walks
    // ---------------------------------------------------------------------------
  
@@ -245,7 +263,7 @@
  
    // The write reaches the state pipeline only after the run, hundreds of
    // cycles after the crossing loaded it, so its data must be the data that
-@@ -2380,6 +2431,79 @@
+@@ -2380,6 +2441,79 @@
      reset_during_walks(9);
      reset_during_walks(30);
      check_counters("after the resets during walks");
@@ -325,7 +343,7 @@
    endtask
  
    // One re-mark after a core reset, so that MAX_REMARK_READS gives its count
-@@ -2890,6 +3014,7 @@
+@@ -2890,6 +3024,7 @@
      window_delivered = 0;
      ready_low_cycles = 0;
      stall_start   = 0;
@@ -333,7 +351,7 @@
      stall_seen    = 0;
      gen_on        = 0;
      gen_rate      = 100;
-@@ -2939,7 +3064,7 @@
+@@ -2939,7 +3074,7 @@
        "test_mode":         test_test_mode();
        "contexts":          test_contexts();
        "workload_shuffled": workload_shuffled();
