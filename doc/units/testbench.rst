@@ -1310,9 +1310,12 @@ on the same draw, caught its own model of 94 in ``expiry`` as well (section
 13 ECO testbench
 ================
 
-The ECO of the state pipeline changes one rule of S0: an expiry is granted
-only while at least two entries of the run queue are free, so the last free
-entry is left to new and replayed PDUs and to configuration flushes. Its
+The ECO of the state pipeline changes one rule of S0. An expiry is granted an
+entry of the run queue while at least two are free, and the last free entry
+only while the turn flag ``expiry_owed`` is set. A run of a new or replayed PDU
+or of a flush sets the flag as it enters the run queue, and an expiry clears it
+when it reaches S1, so the PDUs and flushes share the last entry with the
+expiries in turn (Specification, chapter t-Reordering, sections 4 and 5). Its
 testbench change is kept as ``eco/tb.patch``, which the ECO copy applies after
 the RTL patch, and ``tb/`` stays as release 1.1 froze it. The patch changes
 ``tb/pdcp_tb.sv`` only. It keeps every check of sections 3 and 4, adds phases
@@ -1329,31 +1332,54 @@ bearers 301 to 509 are offered at full rate until every expiry is counted,
 and for at least 6,000 cycles. From the rise to the drained end of the phase
 the bench measures the longest stretch of cycles with ``in_valid`` high,
 ``in_ready`` low and every output ready high. A stretch longer than
-``INGRESS_STALL_BOUND`` ends the run with ``BENCH FAIL``. The constant is
-1,024 cycles and stands for the bound L of the Specification until that
-value is derived. The checks of section 4.13 apply unchanged in every phase:
-the expiries taken in the hold, the bound N = 4,096 + 3P, the scan order of
-the watched bearers and the counters after the drain.
+``INGRESS_STALL_BOUND`` ends the run with ``BENCH FAIL``. The constant is the
+bound L = 1,457 cycles of the Specification (chapter t-Reordering, section 5),
+which applies while no replayed PDU starts a run or a walk and no flush starts
+a run. The checks of section 4.13 apply unchanged in every phase: the expiries
+taken in the hold, the bound 4,096 + 3P, the scan order of the watched bearers
+and the counters after the drain. The bound is the Specification's estimate
+4,096 + 3 (P + Q) with Q = 0, because the PDUs offered after the rise are
+in-order PDUs of empty bearers, which start no runs.
+
+Each whole-pool phase prints three figures, and the phase of section 4.13
+prints none.
+
+================================== ================================================
+Figure                             Meaning
+================================== ================================================
+``ingress_stall_max_cycles``       longest stretch of ``in_ready`` low with an
+                                   offer and every ready high after the rise
+``expiry_last_after_rise_cycles``  cycles from the rise to the answer of the read
+                                   of ``CNT_EXPIRIES`` that counts every expiry
+``expiry_bound_margin_cycles``     the bound 4,096 + 3P less the last expiry,
+                                   at least 0
+================================== ================================================
+
+A poll that reaches the bound fails the run and prints the answer of its last
+read as the last expiry, so the margin is then negative.
 
 The following table gives the phases. Every phase starts with both resets,
 as section 4.13 does, and the watched bearers 201 to 231 store three PDUs
 each in all of them.
 
-=========== =================== ============= ================ ==============================
-Run         Phase               Held stream   Fillers stored   Figure printed
-=========== =================== ============= ================ ==============================
-expiry      section 4.13        ``dlv_ready`` 32 x 32          none, a note only
-expiry      whole pool          ``dlv_ready`` 64 x 63          ``ingress_stall_max_cycles``
-pipeline    whole pool          ``upd_ready`` 64 x 63          ``ingress_stall_max_cycles``
-=========== =================== ============= ================ ==============================
+=========== =================== ============= ================ ================
+Run         Phase               Held stream   Fillers stored   Figures printed
+=========== =================== ============= ================ ================
+expiry      section 4.13        ``dlv_ready`` 32 x 32          none, notes only
+expiry      whole pool          ``dlv_ready`` 64 x 63          all three
+pipeline    whole pool          ``upd_ready`` 64 x 63          all three
+=========== =================== ============= ================ ================
 
 The whole-pool phases store 4,080 PDUs. The phase behind the held update
 stream ends the run ``pipeline``, whose subject is held outputs, because the
 sign-off command keeps the last value of a figure that one run prints twice.
-Each of the two runs therefore gives its own ``ingress_stall_max_cycles``,
-and ``bench_max_ingress_stall_max_cycles`` is the larger. The plusargs
-``+test=expiry_held +held_fillers=64 +held_fill=63`` run the first whole-pool
-phase alone, and ``+held_upd`` added to them holds the update stream instead.
+Each of the two runs therefore gives its own value of each figure. The
+sign-off command takes ``bench_`` and the figure's name from ``pipeline``, the
+first run that prints it, and ``bench_min_`` and ``bench_max_`` over both
+runs, so ``bench_min_expiry_bound_margin_cycles`` must be at least 0. The
+plusargs ``+test=expiry_held +held_fillers=64 +held_fill=63`` run the first
+whole-pool phase alone, and ``+held_upd`` added to them holds the update
+stream instead.
 
 Behind a held update stream every run delivers its PDUs and then waits at its
 release-done, which needs room in the update queue. Fewer PDUs wait at the
@@ -1365,13 +1391,15 @@ check, which holds the others as in section 4.13.
 -------------------------------
 
 Section 4.13 asks at least 12 expiries in the hold, the four contexts of the
-release engine and the eight entries of its run queue. An expiry no longer
-takes the last free entry, so a hold keeps at most 11 runs that wait, and
-the patched bench asks at least 11 (``HELD_RUNS`` = 4 + 8 - 1). The patched
-RTL takes exactly 11 in both phases behind a held delivery stream. The release
-1.1 bench therefore fails ``expiry`` on the patched RTL, and
-``+test=expiry_held +held_fillers=64 +held_fill=63`` alike, with the following
-line.
+release engine and the eight entries of its run queue. An expiry takes the
+last free entry only in turn with a run of a PDU or a flush, and during the
+hold the PDUs wait for the full delivery queue. A hold therefore keeps 11
+runs that wait, or 12 where the last entry goes to an expiry, and the patched
+bench asks at least 11 (``HELD_RUNS`` = 4 + 8 - 1). The patched RTL takes
+exactly 11 in both phases behind a held delivery stream. The release 1.1
+bench therefore failed ``expiry`` on the patched RTL of the earlier form of the
+rule, and ``+test=expiry_held +held_fillers=64 +held_fill=63`` alike, with the
+following line. It has not been run on the present rule.
 
 .. code-block:: text
 
@@ -1410,7 +1438,8 @@ each asserted alone with the ring out of reset.
 
 Both phases of section 13.3 were written for the two survivors of release 1.1
 that act in a core reset (section 11). Each was reproduced in a copy of the
-patched RTL outside the repository, mutant 13 with the clear of
+patched RTL of the earlier form of the rule, under which an expiry never took
+the last free entry, outside the repository, mutant 13 with the clear of
 ``settle_count`` in ``u_cdc`` under a condition that is always false, and
 mutant 106 with ``rsp_valid`` of bank 0 alone loaded from ``access_valid``
 in reset, selected by a parameter of the copy. Each copy also carries a
@@ -1468,39 +1497,45 @@ Verilator, with the options of ``tb/tb.mk``, on the frozen ``rtl/`` of release
 ================= ========= =========== ========= ======== ==========================================
 Run               Patched   Release 1.1 Time (s)  Cycles   Note
 ================= ========= =========== ========= ======== ==========================================
-workload          pass      pass        0.73      26,900
-order             pass      pass        2.03      87,600
-pipeline          pass      fail        2.10      85,500   held update stream, section 13.1
-expiry            pass      fail        3.03      124,100  held delivery stream, section 13.1
-discard           pass      pass        2.04      81,600
-config            pass      pass        1.43      56,500
-core_reset        pass      pass        2.11      82,000   resets of section 13.3
-ring_reset        pass      pass        1.22      40,700
+workload          pass      pass        0.69      26,900
+order             pass      pass        2.12      87,600
+pipeline          pass      fail        3.04      85,500   held update stream, section 13.1
+expiry            pass      fail        3.85      128,200  held delivery stream, section 13.1
+discard           pass      pass        3.10      81,600
+config            pass      pass        1.45      56,500
+core_reset        pass      pass        2.25      82,000   resets of section 13.3
+ring_reset        pass      pass        1.24      40,700
 reset_offsets     pass      pass        1.49      66,500
-random_start      pass      pass        0.41      11,200
-test_mode         pass      pass        0.08      2,100
-contexts          pass      pass        0.43      20,900
+random_start      pass      pass        0.38      11,200
+test_mode         pass      pass        0.09      2,100
+contexts          pass      pass        0.61      20,900
 ================= ========= =========== ========= ======== ==========================================
 
-The twelve runs take 17.1 s of processor time together, against the limit of
-40 s, and the sign-off bench check took 49 s with its build. On release 1.1
-the new checks fail as the ECO expects, with the following lines.
+The twelve runs take 20.3 s of processor time together, against the limit of
+40 s, and the sign-off bench check took 52 s with its build. The run
+``expiry`` reaches its first held phase at cycle 83,181, against 79,148 on
+release 1.1, and is 4,100 cycles longer than under the earlier form of the
+rule. The difference arises in its phases of section 4.4, before the held
+streams. On release 1.1 the new checks fail as the ECO expects, with the
+following lines.
 
 .. code-block:: text
 
-   ERROR at 89329000 ps, clk cycle 99254, in_ready: low 1935 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 1072 PDUs stored, 1024 allowed
+   ERROR at 89329000 ps, clk cycle 99254, in_ready: low 1935 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 1072 PDUs stored, 1457 allowed
    ERROR at 109806000 ps, clk cycle 122007, in_ready: low since cycle 117910 with a descriptor offered and every ready high; bearer 96 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 19 handle 05008af7 next update 64 path E
-   ERROR at 112219000 ps, clk cycle 124687, in_ready: low 5235 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 4080 PDUs stored, 1024 allowed
+   ERROR at 112219000 ps, clk cycle 124687, in_ready: low 5235 cycles in a row with a descriptor offered and every ready high after dlv_ready rose with 4080 PDUs stored, 1457 allowed
    BENCH FAIL expiry: 3 errors
    ERROR at 73907000 ps, clk cycle 82119, in_ready: low since cycle 78022 with a descriptor offered and every ready high; bearer 94 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 63 handle 04003d13 next update 64 path E
-   ERROR at 76352000 ps, clk cycle 84835, in_ready: low 5280 cycles in a row with a descriptor offered and every ready high after upd_ready rose with 3321 PDUs stored, 1024 allowed
+   ERROR at 76352000 ps, clk cycle 84835, in_ready: low 5280 cycles in a row with a descriptor offered and every ready high after upd_ready rose with 3321 PDUs stored, 1457 allowed
    BENCH FAIL pipeline: 2 errors
 
 The second and fourth lines are the liveness check of section 3, which fails
-as well. Every other check of the phases passes on release 1.1, including the
-12 expiries that it takes in each hold behind the delivery stream, which the
-patched bench also accepts. The following table gives the phases of section
-13.1 on both.
+as well. The stall of 1,935 cycles in the phase of section 4.13 exceeds L as
+well as the earlier 1,024. Every other check of the phases passes on release
+1.1, including the 12 expiries that it takes in each hold behind the delivery
+stream, which the patched bench also accepts. The following table gives the
+phases of section 13.1 on both. The margins of the phase of section 4.13 are
+taken from its notes, since it prints no figures.
 
 ============================================== =========== =========== =========== =========== =========== ===========
 Figure                                         4.13, ECO   4.13, 1.1   Pool, ECO   Pool, 1.1   Update, ECO Update, 1.1
@@ -1508,28 +1543,46 @@ Figure                                         4.13, ECO   4.13, 1.1   Pool, ECO
 Expiries due                                   48          48          80          80          80          80
 Expiries taken during the hold                 11          12          11          12          20          21
 PDUs waiting at the rise (P)                   1,072       1,072       4,080       4,080       3,321       3,321
-Bound N                                        7,312       7,312       16,336      16,336      14,059      14,059
+Bound 4,096 + 3P                               7,312       7,312       16,336      16,336      14,059      14,059
 Last expiry taken, cycles after the rise       2,222       2,111       8,222       8,666       7,556       7,000
+Bound margin, cycles                           5,090       5,201       8,114       7,670       6,503       7,059
 Last held PDU delivered, cycles after the rise 2,757       2,697       9,213       10,540      8,765       8,850
 ``in_ready`` low with an offer, cycles in all  1,766       2,467       4,405       8,660       3,851       6,994
 Longest stretch of ``in_ready`` low, cycles    6           1,935       7           5,235       8           5,280
 ============================================== =========== =========== =========== =========== =========== ===========
 
 The last expiry is timed by the first read of ``CNT_EXPIRIES`` that counts
-every one, as in section 4.13. The sign-off command gives
-``bench_ingress_stall_max_cycles`` = 8 (from ``pipeline``, the first run that
-prints it) and 7 to 8 over the runs. On the patched RTL a new PDU waits at most
-8 cycles in a row behind any backlog of these phases, against the 1,024 of the
-bench, while the expiries behind the whole pool are still taken at about half
-of N. Sharing the free entries with the PDUs moves the last expiry by 111 to
-556 cycles against release 1.1, earlier behind the held delivery stream with
-the whole pool and later in the two other phases.
+every one, as in section 4.13. The sign-off command gives the following
+figures of the whole-pool phases on the patched copy.
+
+===================================== ========== ========== ==========
+Figure                                ``bench_`` ``min``    ``max``
+===================================== ========== ========== ==========
+``ingress_stall_max_cycles``          8          7          8
+``expiry_last_after_rise_cycles``     7,556      7,556      8,222
+``expiry_bound_margin_cycles``        6,503      6,503      8,114
+===================================== ========== ========== ==========
+
+Every ECO figure of the table equals, to the cycle, the figure that the
+earlier form of the rule gave, under which an expiry never took the last free
+entry. The PDUs offered after the rise start no runs and no flush is sent, so
+no run of a PDU or a flush enters the run queue while expiries wait,
+``expiry_owed`` is not set then and the turn does not act.
+The 11 expiries of each hold behind the delivery stream show that it was not
+set when the hold began either. On the patched RTL a new PDU waits at most 8
+cycles in a row behind any backlog of these phases, against the L of 1,457
+cycles, while the expiries behind the whole pool are still taken at about half
+of the bound. Sharing the free entries with the PDUs moves the last expiry by
+111 to 556 cycles against release 1.1, earlier behind the held delivery
+stream with the whole pool and later in the two other phases.
 
 13.6 Mutant check
 -----------------
 
 The sign-off mutants check (``--only mutants``, four jobs) was run once on
-the patched copy with the patched bench, and took 533 s. It passed with the
+the patched copy of the earlier form of the rule, under which an expiry never
+took the last free entry, with the patched bench of that time, and took
+533 s. It has not been run on the present rule. It passed with the
 following result, and its survivors carry the numbers and changes of the
 survivors of sign-off run S9.
 
@@ -1552,10 +1605,16 @@ on held expiries is now run behind a held update stream as well, the whole
 pool is met by runs of the bench, and the stall of ``in_ready`` behind the
 expiries has a bound of its own. The following remain or are new.
 
-* ``INGRESS_STALL_BOUND`` is the bench's provisional 1,024 cycles, not the
-  Specification's L, and has to follow it once L is derived. The patched RTL
-  stays below 9 cycles, so a bound far tighter than 1,024 would still pass on
-  these phases.
+* ``INGRESS_STALL_BOUND`` is the Specification's L of 1,457 cycles. The
+  patched RTL stays below 9 cycles, so a bound far tighter than L would still
+  pass on these phases.
+* No phase sets ``expiry_owed`` while expiries wait, so the turn is not
+  exercised by the held-stream phases, and neither is the worst case of L,
+  a PDU behind three run ends of 64 PDUs. A phase in which gap fillers of
+  stored lists of 64 start runs after the rise would reach both.
+* The expiry check holds the estimate 4,096 + 3P, not N = 234,711 cycles.
+  It stays valid only while no PDU offered after the rise starts a run, so
+  that Q is 0.
 * The stall bound is held only after a held stream rises, in the three phases
   of section 13.1. Elsewhere the liveness check of section 3 still allows
   4,096 cycles.
@@ -1564,6 +1623,7 @@ expiries has a bound of its own. The following remain or are new.
 * No reset test can show mutants 13 and 106, as section 13.4 explains. The
   argument for each was checked by simulation of the copies, not by a proof.
 * The four-state simulator, the gate-level simulation and the coverage check
-  of the sign-off command were not run on the patched bench. Only the sign-off
-  checks ``lock``, ``design``, ``bench`` and ``mutants`` were run, on the
-  patched copy, and the Verilator runs of section 13.5 on release 1.1.
+  of the sign-off command were not run on the patched bench. On the present
+  rule only the sign-off checks ``lock``, ``design`` and ``bench`` were run,
+  on the patched copy, and the Verilator runs of section 13.5 on release 1.1.
+  The mutant check of section 13.6 belongs to the earlier form of the rule.
