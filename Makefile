@@ -69,7 +69,7 @@ signoff: eco
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
+own-checks: check-floorplan eco-check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*

@@ -245,3 +245,117 @@ written.
      - ``ring_reset``, whose read of ``BEARER_STATUS`` on a bearer busy
        with a held run of 60 must be answered at once with busy set
        (testbench chapter, section 4.7)
+
+4. Review of the ECO of release 1.2
+===================================
+
+Release 1.2 changes the arbitration of S0 for the run queue (specification,
+chapter t-Reordering, sections 4 and 5). The change was reviewed on the
+requirements and the changed sections alone, first with the floor alone (an
+expiry needs two free entries), which the review broke with finding ECO-1,
+and the turn flag was added for it. The protocol model of the state pipeline
+was run on both forms (models chapter). The following table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - With the floor alone, the sustained workload (0.8 descriptors a
+       cycle, one in five early, each early PDU delivered by a run of its
+       own, 0.16 runs a cycle) keeps the run queue within one entry of full,
+       so a due expiry waits for as long as the traffic lasts, with no held
+       stream. The model found the same case at its size.
+     - high
+     - The turn flag ``expiry_owed``: after each run of a PDU or a flush an
+       expiry may take the last entry, until an expiry reaches S1.
+     - Pipeline model (expiry wait); the testbench's turn phase
+       (testbench chapter, section 13)
+   * - ECO-2
+     - A one-PDU run was given 25 cycles in one place and 25 plus 32 in
+       another, with no statement of when a context is freed.
+     - medium
+     - A context is freed when S0 accepts its release-done, and the end of
+       a run is allowed 32 cycles throughout.
+     - Specification text; not measured
+   * - ECO-3
+     - Q had two definitions, and "N is at most 16,384 where Q is 0" failed
+       for 63 bearers of gap fillers, whose runs deliver only PDUs that P
+       counts. The 8,192-cycle sentence of the timer scan no longer held.
+     - medium
+     - Q is defined once. N is a fixed bound counted in run ends, and
+       4,096 + 3(P + Q) is kept as an estimate for runs of several PDUs.
+     - The expiry phases check the estimate (testbench chapter,
+       section 13); N itself is not reached by a run
+   * - ECO-4
+     - A hold of 2\ :sup:`15` + 100 ticks lets a word due during the hold
+       read as not expired at the rise, so the scan passes it.
+     - high
+     - None in the design. The bound N is stated for a hold plus N below
+       2\ :sup:`15` ticks (120.5 ms at ``TICK_PRESCALE`` = 4,096), and the
+       integration notes forbid longer holds.
+     - Not covered; no run holds a stream that long
+   * - ECO-5
+     - The replay rule was not stated, and a replayed PDU re-offered while
+       its bearer is busy could take the last entry every four cycles.
+     - medium
+     - A parked PDU is offered only once its bearer's busy bit is clear, as
+       the RTL does; replays that start runs or walks are outside L's
+       conditions, with their own bounds.
+     - Specification text; the pipeline run parks and replays PDUs
+   * - ECO-6
+     - The floor rate of one descriptor in four cycles ignored PDUs that park
+       and replay (one in eight), the hold itself and repeated stalls.
+     - medium
+     - The rates and the buffering of the integration notes give each case.
+     - Integration notes, section Ingress stalls
+   * - ECO-7
+     - L and N rest on 3 cycles a PDU, an average. With free nodes in one
+       bank, nine masters share it, and a run of 64 PDUs can take 9 cycles a
+       PDU.
+     - medium
+     - None. L and N are stated on the allowance and marked as estimates.
+     - The held-stream phases measure the stall (8 cycles at most)
+   * - ECO-8
+     - "A hold lets at least 11 expiries through" fails where gap-filler
+       runs fill contexts and entries when the stream falls.
+     - low
+     - "Until 11 runs wait, or 12 where the last entry goes to an expiry."
+     - Specification text
+   * - ECO-9
+     - The expiry order claim failed for an expiry that meets its bearer
+       busy.
+     - low
+     - Such an expiry is taken on a later sweep, after the bearers that
+       follow it.
+     - Specification text
+   * - ECO-10
+     - "Its timer cannot be restarted meanwhile" fails for a one-PDU run
+       that ends within the 13 descriptors of a hold.
+     - low
+     - The argument rests on the compare: a restarted timer has another
+       deadline.
+     - Specification text
+   * - ECO-11
+     - L's terms fixed the walker count at 7, left the register accesses
+       unexplained, and gave flushes no bound.
+     - low
+     - L is given for 3 to 10 walkers, the accesses are counted per ring
+       access, and the register software must not flush bearers with stored
+       PDUs while the run queue is full.
+     - Specification text; not covered by a run
+   * - ECO-12
+     - With the turn, up to two expiries follow each run of a PDU, so a new
+       PDU can wait for three run ends of 64 PDUs: L is 1,457 cycles, above
+       the target of 1,024.
+     - medium
+     - None in this release. The target holds where every bearer's
+       ``limit`` is 39 or less, and the integration notes give the
+       buffering for L.
+     - The held-stream phases measure 8 cycles; the worst case is not run

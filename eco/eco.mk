@@ -54,3 +54,14 @@ eco-synth: eco-copy
 eco-equiv: eco-synth eco-layout
 	$(MAKE) equiv-final FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQCHECK_FINAL=$(ECO_EQUIV_DIR) \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets of the ECO's layout
+# ------------------------------------------------------------------------------
+
+# The turn flop joins a scan chain, the clock tree and the scan enable tree,
+# so the targets are checked again on the ECO's final layout.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_LAYOUT_DIR)/final.odb
+	DEF=$(ECO_LAYOUT_DIR)/final.def FLOORPLAN=$(LAYOUT_DIR)/floorplan/floorplan.rpt \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -132,11 +132,9 @@ foreach bit {0 1} {
   lappend s3_kind_n [qn_net $block [string map [list @ $bit] {u_state.s3_run_kind\\\[@\\\]*}]]
 }
 
-# Scan enable and reset of the turn flop come from the credit flops: their
-# scan enable net, and the net of the buffered core reset that the next state
-# of credit bit 0 reads.
+# The reset of the turn flop is the net of the buffered core reset that the
+# next state of credit bit 0 reads.
 set anchor     [lindex $credit_flops 0]
-set enable_net [[$anchor findITerm SE] getNet]
 set bypass     [find_one $block {u_core_rst_sync.u_bypass}]
 set reset_tree [list [[$bypass findITerm Y] getNet]]
 for {set i 0} {$i < [llength $reset_tree]} {incr i} {
@@ -157,7 +155,7 @@ foreach iterm [$next_gate getITerms] {
 if {$reset_net eq ""} {
   error "eco: the next state of [$anchor getName] reads no net of the core reset tree"
 }
-puts "eco: turn flop scan enable [$enable_net getName], reset [$reset_net getName]"
+puts "eco: turn flop reset [$reset_net getName]"
 
 # ------------------------------------------------------------------------------
 # Scan link and clock of the turn flop
@@ -207,8 +205,30 @@ set clock_net  [[$link findITerm CLK] getNet]
 set link_chain [int_property $link scan_chain]
 set link_index [int_property $link scan_index]
 set link_net   [[$link findITerm SI] getNet]
+
+# The scan enable net of the nearest flop whose net has room under the flow's
+# fanout limit, which the floorplan and scan target check holds the scan
+# enable tree to.
+set link_box [$link getBBox]
+set enable_net {}
+set enable_distance {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - [$link_box xMin]) + abs([$box yMin] - [$link_box yMin])}]
+  if {$enable_net ne "" && $distance >= $enable_distance} { continue }
+  set loads 0
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads < $max_fanout} {
+    set enable_net [$pin getNet]
+    set enable_distance $distance
+  }
+}
 puts "eco: turn flop goes into chain $link_chain ($shortest flops) at index $link_index,\
-  before [$link getName], on clock [$clock_net getName]"
+  before [$link getName], on clock [$clock_net getName], scan enable [$enable_net getName]"
 
 # ------------------------------------------------------------------------------
 # Netlist change
@@ -229,6 +249,10 @@ proc add_cell {block name master_name output pins} {
   }
   if {$output eq ""} {
     return $inst
+  }
+  # A net may not share its name with a cell, which netlist readers refuse
+  if {$output eq $name} {
+    append output _y
   }
   set net [odb::dbNet_create $block $output]
   foreach iterm [$inst getITerms] {
@@ -287,7 +311,7 @@ set owed_kept [gate eco_expiry_owed_or_set OR2x2_ASAP7_75t_L eco_expiry_owed_or_
   [list A $owed B $owed_set]]
 set owed_next [gate eco_expiry_owed_next AND3x1_ASAP7_75t_L eco_expiry_owed_next \
   [list A $reset_net B $s1_expiry_n C $owed_kept]]
-set turn [gate {u_state.expiry_owed$_SDFF_PP0_} SDFHx1_ASAP7_75t_L "" \
+set turn [gate {u_state.expiry_owed$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_L "" \
   [list CLK $clock_net D $owed_next SE $enable_net SI $link_net] $link]
 [$turn findITerm QN] connect $owed_n
 [$link findITerm SI] disconnect

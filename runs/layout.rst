@@ -42,13 +42,14 @@ Run   Walkers  Cells   Stage      WNS      TNS      Hold     Area     Routing   
 18    7        81,366  eco        +8.9     0        +4.2     15,426   --          0
 19    7        81,366  eco        +8.9     0        +8.1     15,443   --          0
 20    7        81,366  ECO 1.2    +8.9     0        +8.1     15,443   --          0
+21    7        81,366  ECO 1.2    +8.9     0        +8.1     15,447   --          0
 ===== ======== ======= ========== ======== ======== ======== ======== =========== =======
 
 Slacks are in ps and areas in um2. The routing figure is the fullest gcell of
 the placement stage's trial global route, in percent of what detailed routing
 fills with ease. In every run at most 1% of the die was above 100%. Runs 15
-to 19 are those of release 1.1 (section 8), and run 20 is release 1.2's ECO
-on run 19's database (section 9). Run 15 took the RTL with gated
+to 19 are those of release 1.1 (section 8), and runs 20 and 21 are release
+1.2's ECO on run 19's database (section 9). Run 15 took the RTL with gated
 macro clocks alone, whose synthesized cell count was not kept, and its cell
 area was not measured.
 
@@ -494,4 +495,43 @@ patched netlist and began to rebuild run 19's floorplan and placement; the
 call was stopped, the stages were rebuilt from release 1.1's netlist (final
 DEF sha256 366150e0bb52 unchanged), and the calls now pass release 1.1's
 netlist on.
+
+Run 21 adds the turn of the specification (chapter t-Reordering, section 4):
+the register ``expiry_owed``, set when a run of a PDU or a flush enters the
+run queue and cleared when an expiry reaches S1, lets an expiry take the last
+free entry. The design review of the floor alone had shown that PDUs that
+start runs, at the sustained workload's rate, can keep a due expiry out of
+the run queue for as long as they come. The stage now adds 19 cells: the
+AND3 of run 20, the turn flop, nine gates of its next state and of the new
+credit input of the expiry gate, and eight buffers. The first try read the
+turn through the kind of the run in the queue entry before the release
+engine's write pointer, which needs no register but puts a mux of eight
+entries on S0's longest paths, so it was not built. The second try loaded
+the QN nets of ``s3_valid`` and the S1 kind bits with the new gates directly,
+and the worst setup at SS fell to -52.6 ps::
+
+    u_state.s3_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)  fanout 3, 19.94 fF, 166.28 ps
+    u_state.s2_dist_old[36]$_DFF_P_/D  required 1306.57  arrival 1359.92  -53.35 (VIOLATED)
+
+The stage's repair then ran, took up 3,964 nets and left +8.7 ps, with
+every fill cell placed again. Run 21 reads those nets through a BUFx2 beside
+each flop, so the QN nets gain one short pin, and the turn flop goes between
+two flops of a shortest chain on one ungated leaf of the core clock, on a
+scan enable net with room under the flow's fanout limit of 32. Every scene's
+worst slack equals run 19's, and no repair ran::
+
+    eco: turn flop goes into chain 4 (2395 flops) at index 1547, before u_release.queue_read\[0\]$_SDFFE_PP0P_,
+         on clock clknet_leaf_222__021794_, scan enable net350
+    eco: 19 cells added on the sites of 22 fill cells, the farthest 1.863 um from the cell it goes beside
+    eco: nothing to repair
+
+The paths through the new credit input have 18.1 ps of setup at SS and
+97.1 ps of hold at FF; the turn flop's next state has 334.8 and 70.3 ps, and
+its scan links 44.1 and 38.5 ps of hold in shift at FF. The equivalence
+checker proved the routed netlist equal to the patched RTL in 30 s once the
+flop carried the name that synthesis gives the register
+(``u_state.expiry_owed$_SDFFE_PP0P_``); under another name it had no answer
+after 180 s and was stopped. Chain 4 now holds 2,396 flops, the scan shift
+simulation passes on all eight chains (19,165 flops), and the floorplan and
+scan target check passes on run 21's final layout (``make eco-check-floorplan``).
 

@@ -56,6 +56,7 @@ step eco_layout make eco
 step equivalence_eco make eco-equiv
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
+step floorplan_targets_eco make eco-check-floorplan
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
 step equivalence_final make equiv-final

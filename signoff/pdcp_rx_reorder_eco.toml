@@ -20,16 +20,17 @@ gds   = "$out/final/final.gds"
 # Frozen start: release 1.1's routed database (layout run 19)
 # ------------------------------------------------------------------------------
 
-# The ECO adds one gate on the site of one fill cell, and routes again the
-# three credit nets that gain a pin, the credit-zero net that loses one and the
-# gate's output. Fill cells are not compared.
+# The ECO adds the turn flop and 18 gates on fill sites, and routes again the
+# nets whose pins changed. The clock tree gains the turn flop as a sink on an
+# existing leaf, so it is not kept. Fill cells are not compared.
 [frozen]
-start = "build/pdcp_rx_reorder/final/final.def"
-keep  = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+start  = "build/pdcp_rx_reorder/final/final.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "the turn flop expiry_owed is a new sink of an existing leaf of the core clock tree, so clock_tree is left out; every start cell keeps its place"
 
 [[goal]]
 figure = "cells_added"
-max    = 1
+max    = 19
 
 [[goal]]
 figure = "cells_removed"
@@ -45,7 +46,12 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5
+max    = 35
+
+# The ingress stall behind a held stream, against the specification's bound L
+[[goal]]
+figure = "bench_max_ingress_stall_max_cycles"
+max    = 1457
 
 # ------------------------------------------------------------------------------
 # Modes
