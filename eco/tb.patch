@@ -36,17 +36,19 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1547,8 +1555,7 @@
+@@ -1547,8 +1555,9 @@
      timer_checks = 0;
      write_duration(7, 15'd64);
      check_counters("after the expiry tests");
 -    bench.note("expiries behind a held delivery stream, after a core reset");
 -    expiry_held();
 +    held_expiries();
++    bench.note("expiries against gap fillers that start runs, after a core reset");
++    expiry_turn();
    endtask
  
    // Each pair starts a timer on one bearer and then reads the timer word of a
-@@ -1627,13 +1634,20 @@
+@@ -1627,13 +1636,20 @@
    // Expiries behind a held delivery stream
    // ---------------------------------------------------------------------------
  
@@ -74,7 +76,7 @@
  
    // The cycles, in bearer order, must rise in some rotation of that order,
    // where each may come after up to three of the bearers that follow it.
-@@ -1653,12 +1667,11 @@
+@@ -1653,12 +1669,11 @@
  
    // Fillers on even bearers (timer macro 0) and watched bearers on odd ones
    // (macro 1, consecutive words) start their timers together. The delivery
@@ -91,7 +93,7 @@
      int          held [$];
      int          taken_in_hold;
      int          stored;
-@@ -1667,8 +1680,10 @@
+@@ -1667,8 +1682,10 @@
      longint      release_at;
      longint      asked;
      longint      all_taken;
@@ -102,7 +104,7 @@
      longint      first_at [$];
      string       order;
      logic [31:0] data;
-@@ -1688,8 +1703,8 @@
+@@ -1688,8 +1705,8 @@
        held.push_back(HELD_FIRST + 2 * i);
      foreach (held[i])
        bench.take_base(held[i]);
@@ -113,7 +115,7 @@
      for (int k = 1; k <= fill || k <= 3; k++)
        foreach (held[i])
          if (k <= ((held[i] % 2 == 0) ? fill : 3))
-@@ -1702,16 +1717,16 @@
+@@ -1702,16 +1719,16 @@
        if (model.env.reached_by(model.views[held[i]][0].deadline_hi) > hold_until)
          hold_until = model.env.reached_by(model.views[held[i]][0].deadline_hi);
      hold_until += 1024;
@@ -134,7 +136,7 @@
  
      // Every waiting expiry must be taken within one sweep of the scan and
      // the release engine's time for the PDUs stored ahead of it.
-@@ -1721,12 +1736,13 @@
+@@ -1721,12 +1738,13 @@
        next_count[b] = model.rx_next_of(b);
      foreach (held[i])
        first_delivery_of[held[i]] = 0;
@@ -154,7 +156,7 @@
      fork
        while (polling || cycle - release_at < traffic) begin
          if (bench.offer_q.size() < 2) begin
-@@ -1739,20 +1755,30 @@
+@@ -1739,20 +1757,30 @@
        while (polling) begin
          asked = cycle;
          read_reg(REG_CNT_EXPIRIES, data);
@@ -189,7 +191,7 @@
      settle("held expiries");
      drained = 0;
      foreach (held[i])
-@@ -1760,13 +1786,28 @@
+@@ -1760,13 +1788,28 @@
          drained = last_delivery_of[held[i]] - release_at;
      bench.note($sformatf("the held bearers' PDUs delivered by %0d cycles after the rise", drained));
  
@@ -223,7 +225,7 @@
      bench.note({"first deliveries of the watched bearers, cycles after the rise:", order});
      if (!rotation_ascending(first_at))
        bench.fail("dlv_data", $sformatf("watched bearers %0d to %0d left out of the scan's order, first deliveries at%s",
-@@ -1774,6 +1815,25 @@
+@@ -1774,6 +1817,169 @@
      check_counters("after the held expiries");
    endtask
  
@@ -246,10 +248,154 @@
 +    expiry_held(fillers, fill, stream, 1);
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Expiries against gap fillers that start runs
++  // ---------------------------------------------------------------------------
++
++  localparam int TURN_FILLERS       = 60;
++  localparam int TURN_FILL          = 64;
++  localparam int TURN_EXPIRY_FIRST  = 384;
++  localparam int TURN_EXPIRIES      = 64;
++  localparam int TURN_PER_MACRO     = TURN_EXPIRIES / 2;
++  localparam int TURN_RUN_PDUS      = 1;
++  localparam int TURN_RUN_END       = 32;
++  // Polling goes on past a failed bound, so the figure gives the real last
++  // expiry of a rule that lets fillers keep expiries out.
++  localparam int TURN_POLL_LIMIT    = 60000;
++
++  // Run ends within which R run ends come where no run delivers more than
++  // m PDUs, 3 (m R + 3 (m - 1)) + 32 R.
++  function automatic longint run_ends_cycles(int runs, int pdus);
++    return HELD_PER_PDU * (longint'(pdus) * runs + (HELD_CONTEXTS - 1) * (pdus - 1)) + TURN_RUN_END * runs;
++  endfunction
++
++  // Filler bearers hold the odd offsets above RX_DELIV under long timers, and
++  // expiry bearers on both macros hold offset 1 under two-tick timers. The
++  // delivery stream is held through the deadlines. From the rise on, the
++  // even offsets arrive back to back in turn over the filler bearers, so each
++  // one is delivered at once and starts a run of one stored PDU while the
++  // rest of the expiries wait for entries of the run queue.
++  task automatic expiry_turn();
++    int          fillers  = plusarg_int("turn_fillers", TURN_FILLERS);
++    int          fill     = plusarg_int("turn_fill", TURN_FILL);
++    int          expiring [$];
++    int          taken_in_hold;
++    int          stored;
++    int          sent;
++    longint      bound;
++    longint      hold_until;
++    longint      release_at;
++    longint      asked;
++    longint      answered;
++    longint      all_taken;
++    longint      fillers_done;
++    longint      stall;
++    logic [31:0] data;
++    logic [31:0] expiries_before;
++    bit          polling;
++    bit          late;
++
++    power_on();
++    calibrate_tick();
++    read_reg(REG_CNT_EXPIRIES, expiries_before);
++
++    // Stored PDUs and timers
++    for (int b = 0; b < fillers; b++) begin
++      bench.take_base(b);
++      for (int k = 0; k < fill; k++)
++        bench.push_rel(b, 2 * k + 1);
++    end
++    wait_offers();
++    ready_hold[HELD_DLV] = 1;
++    write_duration(7, 15'd2);
++    for (int i = 0; i < TURN_EXPIRIES; i++) begin
++      expiring.push_back(TURN_EXPIRY_FIRST + i);
++      bench.take_base(TURN_EXPIRY_FIRST + i);
++      bench.push_rel(TURN_EXPIRY_FIRST + i, 1);
++    end
++    wait_offers();
++
++    // The filler bearers restart their timers at their first run, so the
++    // long duration must be back before the rise.
++    write_duration(7, 15'd64);
++    bench.note($sformatf("%0d filler bearers of %0d PDUs and %0d expiry bearers of one, dlv_ready held",
++                         fillers, fill, TURN_EXPIRIES));
++
++    // Hold through the deadlines
++    hold_until = 0;
++    foreach (expiring[i])
++      if (model.env.reached_by(model.views[expiring[i]][0].deadline_hi) > hold_until)
++        hold_until = model.env.reached_by(model.views[expiring[i]][0].deadline_hi);
++    hold_until += 1024;
++    while (cycle < hold_until)
++      clocks(16);
++    read_reg(REG_CNT_EXPIRIES, data);
++    taken_in_hold = int'(data - expiries_before);
++    bench.note($sformatf("%0d of %0d expiries taken while dlv_ready was held", taken_in_hold, TURN_EXPIRIES));
++    if (taken_in_hold >= TURN_EXPIRIES)
++      bench.fail("ring_out_data", $sformatf("every one of %0d expiries taken while dlv_ready was held, none left to wait",
++                                            TURN_EXPIRIES));
++
++    // Every run delivers one PDU, so the last expiry of a macro is taken by
++    // four run ends for each expiry of the macro and three more, after one
++    // sweep of the scan.
++    stored = model.pool_used;
++    bound  = SWEEP_CYCLES + run_ends_cycles(4 * TURN_PER_MACRO + 3, TURN_RUN_PDUS);
++    release_at           = cycle;
++    stall_longest        = 0;
++    ready_hold[HELD_DLV] = 0;
++    all_taken            = 0;
++    fillers_done         = 0;
++    sent                 = 0;
++    polling              = 1;
++    late                 = 0;
++    fork
++      begin
++        for (int k = 0; k < fill; k++)
++          for (int b = 0; b < fillers; b++) begin
++            while (bench.offer_q.size() >= 2)
++              clocks(1);
++            bench.push_rel(b, 2 * k);
++            sent++;
++          end
++        wait_offers();
++        fillers_done = cycle - release_at;
++      end
++      while (polling) begin
++        asked = cycle;
++        read_reg(REG_CNT_EXPIRIES, data);
++        answered = cycle - release_at;
++        if (data - expiries_before == TURN_EXPIRIES) begin
++          all_taken = answered;
++          polling   = 0;
++        end else if (asked - release_at >= bound && !late) begin
++          bench.fail("ring_out_data", $sformatf("%0d of %0d expiries taken %0d cycles after dlv_ready rose with gap fillers starting runs, %0d allowed",
++                                                data - expiries_before, TURN_EXPIRIES, asked - release_at, bound));
++          late = 1;
++        end else if (asked - release_at >= TURN_POLL_LIMIT)
++          polling = 0;
++      end
++    join
++    stall = stall_longest;
++    bench.note($sformatf("every expiry taken by %0d cycles after dlv_ready rose, %0d PDUs stored then, bound %0d",
++                         all_taken, stored, bound));
++    bench.note($sformatf("%0d gap fillers accepted by %0d cycles after the rise", sent, fillers_done));
++    bench.note($sformatf("in_ready low at most %0d cycles in a row with an offer after the rise, bound %0d",
++                         stall, INGRESS_STALL_BOUND));
++    $display("FIGURE turn_expiry_last_cycles %0d", answered);
++    $display("FIGURE turn_ingress_stall_max_cycles %0d", stall);
++    if (stall > INGRESS_STALL_BOUND)
++      bench.fail("in_ready", $sformatf("low %0d cycles in a row with a gap filler offered and every ready high, %0d allowed",
++                                       stall, INGRESS_STALL_BOUND));
++
++    settle("expiries against gap fillers");
++    check_counters("after the expiries against gap fillers");
++  endtask
++
    // ---------------------------------------------------------------------------
    // Discards, the limit and the node pool
    // ---------------------------------------------------------------------------
-@@ -2189,9 +2249,10 @@
+@@ -2189,9 +2395,10 @@
    // Per-bearer writes held by a busy bearer, core resets during walks
    // ---------------------------------------------------------------------------
  
@@ -263,7 +409,7 @@
  
    // The write reaches the state pipeline only after the run, hundreds of
    // cycles after the crossing loaded it, so its data must be the data that
-@@ -2380,6 +2441,79 @@
+@@ -2380,6 +2587,79 @@
      reset_during_walks(9);
      reset_during_walks(30);
      check_counters("after the resets during walks");
@@ -343,7 +489,7 @@
    endtask
  
    // One re-mark after a core reset, so that MAX_REMARK_READS gives its count
-@@ -2890,6 +3024,7 @@
+@@ -2890,6 +3170,7 @@
      window_delivered = 0;
      ready_low_cycles = 0;
      stall_start   = 0;
@@ -351,12 +497,13 @@
      stall_seen    = 0;
      gen_on        = 0;
      gen_rate      = 100;
-@@ -2939,7 +3074,7 @@
+@@ -2939,7 +3220,8 @@
        "test_mode":         test_test_mode();
        "contexts":          test_contexts();
        "workload_shuffled": workload_shuffled();
 -      "expiry_held":       expiry_held();
 +      "expiry_held":       test_expiry_held();
++      "expiry_turn":       expiry_turn();
        "xcheck":            test_xcheck();
        default:             bench.fail("bench", {"unknown test ", test_name});
      endcase
