@@ -1497,27 +1497,29 @@ Verilator, with the options of ``tb/tb.mk``, on the frozen ``rtl/`` of release
 ================= ========= =========== ========= ======== ==========================================
 Run               Patched   Release 1.1 Time (s)  Cycles   Note
 ================= ========= =========== ========= ======== ==========================================
-workload          pass      pass        0.69      26,900
-order             pass      pass        2.12      87,600
-pipeline          pass      fail        3.04      85,500   held update stream, section 13.1
-expiry            pass      fail        3.85      128,200  held delivery stream, section 13.1
-discard           pass      pass        3.10      81,600
-config            pass      pass        1.45      56,500
-core_reset        pass      pass        2.25      82,000   resets of section 13.3
-ring_reset        pass      pass        1.24      40,700
-reset_offsets     pass      pass        1.49      66,500
-random_start      pass      pass        0.38      11,200
-test_mode         pass      pass        0.09      2,100
-contexts          pass      pass        0.61      20,900
+workload          pass      pass        1.24      26,900
+order             pass      pass        3.19      87,600
+pipeline          pass      fail        2.24      85,500   held update stream, section 13.1
+expiry            pass      fail        5.21      198,400  held delivery stream, sections 13.1 and 13.8
+discard           pass      pass        2.32      81,600
+config            pass      pass        1.50      56,500
+core_reset        pass      pass        2.67      82,000   resets of section 13.3
+ring_reset        pass      pass        1.00      40,700
+reset_offsets     pass      pass        1.80      66,500
+random_start      pass      pass        0.32      11,200
+test_mode         pass      pass        0.06      2,100
+contexts          pass      pass        0.49      20,900
 ================= ========= =========== ========= ======== ==========================================
 
-The twelve runs take 20.3 s of processor time together, against the limit of
-40 s, and the sign-off bench check took 52 s with its build. The run
-``expiry`` reaches its first held phase at cycle 83,181, against 79,148 on
-release 1.1, and is 4,100 cycles longer than under the earlier form of the
-rule. The difference arises in its phases of section 4.4, before the held
-streams. On release 1.1 the new checks fail as the ECO expects, with the
-following lines.
+The twelve runs take 22.0 s of processor time together, against the limit of
+40 s, and the sign-off bench check took 58 s with its build. The phase of
+section 13.8 adds 70,200 cycles and about 1.4 s to the run ``expiry``. The
+run reaches its first held phase at cycle 83,181, against 79,148 on release
+1.1, and the phases before the one of section 13.8 are 4,100 cycles longer
+than under the earlier form of the rule. The difference arises in its phases
+of section 4.4, before the held streams. The release 1.1 lines below were
+taken before the phase of section 13.8 was added. On release 1.1 the new
+checks fail as the ECO expects, with the following lines.
 
 .. code-block:: text
 
@@ -1608,10 +1610,10 @@ expiries has a bound of its own. The following remain or are new.
 * ``INGRESS_STALL_BOUND`` is the Specification's L of 1,457 cycles. The
   patched RTL stays below 9 cycles, so a bound far tighter than L would still
   pass on these phases.
-* No phase sets ``expiry_owed`` while expiries wait, so the turn is not
-  exercised by the held-stream phases, and neither is the worst case of L,
-  a PDU behind three run ends of 64 PDUs. A phase in which gap fillers of
-  stored lists of 64 start runs after the rise would reach both.
+* The phase of section 13.8 sets ``expiry_owed`` while expiries wait, but
+  with runs of one PDU. The worst case of L, a PDU behind three run ends of
+  64 PDUs, is still not reached. Gap fillers of stored lists of 64 that
+  start runs after the rise would reach it.
 * The expiry check holds the estimate 4,096 + 3P, not N = 234,711 cycles.
   It stays valid only while no PDU offered after the rise starts a run, so
   that Q is 0.
@@ -1627,3 +1629,81 @@ expiries has a bound of its own. The following remain or are new.
   rule only the sign-off checks ``lock``, ``design`` and ``bench`` were run,
   on the patched copy, and the Verilator runs of section 13.5 on release 1.1.
   The mutant check of section 13.6 belongs to the earlier form of the rule.
+
+13.8 Expiries against gap fillers
+---------------------------------
+
+The run ``expiry`` ends with a phase in which every new PDU starts a run
+while expiries wait, so ``expiry_owed`` is set again after each expiry that
+clears it. It starts with both resets. Filler bearers 0 to 59 store the odd
+offsets 1 to 127 above RX_DELIV, 64 PDUs each, under the reset duration of
+64 ticks. The delivery stream is then held, and expiry bearers 384 to 447, 32
+on each timer macro, store offset 1 under a duration of 2 ticks. Select 7
+goes back to 64 ticks before the rise, because each filler bearer restarts
+its timer at its first run. The hold lasts until 1,024 cycles after the last
+deadline is surely reached. From the rise on, with every ready high, the even
+offsets 0 to 126 are offered back to back, one to each filler bearer in turn.
+Each filler is delivered at once and starts a run that delivers one stored
+PDU, 3,840 runs in all. The plusargs ``+test=expiry_turn`` run the phase alone.
+
+The phase asserts the following, each with ``BENCH FAIL``:
+
+* At least one of the 64 expiries still waits when the hold ends.
+* Every expiry is counted in ``CNT_EXPIRIES`` within the bound N\ :sub:`1`
+  after the rise, polled one ring access at a time.
+* ``in_ready`` is never low for more than ``INGRESS_STALL_BOUND`` cycles in a
+  row with ``in_valid`` high and every ready high after the rise.
+* The counters after the drain match the model.
+
+Every run of the phase delivers one PDU, so the bound uses the run-end time
+that the Specification gives for runs of at most m PDUs (chapter
+t-Reordering, sections 4 and 5), T\ :sub:`m`\ (R) = 3 (m R + 3 (m − 1)) + 32 R,
+with m = 1. The last expiry of a macro with 32 expiries waits for at most
+4 x 32 + 3 = 131 run ends after one sweep of the scan, so N\ :sub:`1` =
+4,096 + 35 x 131 = 8,681 cycles. The estimate 4,096 + 3 (P + Q) is not used,
+because the Specification states it for runs of several PDUs. Polling goes on
+past a failed bound until every expiry is counted, for up to 60,000 cycles,
+so the figure gives the last expiry on a rule that fails as well. The phase
+prints the following figures.
+
+================================== ================================================
+Figure                             Meaning
+================================== ================================================
+``turn_expiry_last_cycles``        cycles from the rise to the answer of the read
+                                   of ``CNT_EXPIRIES`` that counts every expiry
+``turn_ingress_stall_max_cycles``  longest stretch of ``in_ready`` low with an
+                                   offer and every ready high after the rise
+================================== ================================================
+
+The bench was also built with the options of ``tb/tb.mk`` against a copy of
+``rtl/`` patched with the earlier form of the rule, under which an expiry
+never takes the last free entry, and run with ``+test=expiry_turn
++seed=4``. The following table gives the figures on both copies.
+
+=============================================== =========== ===========
+Figure                                          Turn        Floor only
+=============================================== =========== ===========
+Expiries due                                    64          64
+Expiries taken during the hold                  20          20
+PDUs stored at the rise                         3,895       3,895
+Bound N\ :sub:`1`                               8,681       8,681
+Last expiry taken, cycles after the rise        556         17,444
+Expiries taken at the bound                     64          23
+Gap fillers accepted, cycles after the rise     22,462      22,918
+Longest stretch of ``in_ready`` low, cycles     20          22
+Result                                          pass        fail
+=============================================== =========== ===========
+
+On the earlier rule the fillers take nearly every entry that comes free while
+expiries wait. Only 3 of the 44 waiting expiries are taken by the bound, and
+the last one 17,444 cycles after the rise, while fillers are still offered.
+The phase alone fails with the following line. The whole run ``expiry`` on
+that copy fails with the same check and no other, 8,778 cycles after its rise.
+
+.. code-block:: text
+
+   ERROR at 50133000 ps, clk cycle 55703, ring_out_data: 23 of 64 expiries taken 8777 cycles after dlv_ready rose with gap fillers starting runs, 8681 allowed
+
+With the turn every other free entry goes to an expiry, and the last one is
+taken 556 cycles after the rise, well inside N\ :sub:`1`. The phase does not
+reach the worst case of L, since its runs end in about 25 cycles each.
