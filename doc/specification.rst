@@ -820,20 +820,23 @@ release 1.1 the whole-pool case kept ``in_ready`` low for more than 4,096
 cycles in a row, which the testbench's own liveness check does not allow, so
 it is not one of the testbench's runs.
 
-The next table gives the figures that the testbench measured on release 1.2
-with the earlier form of the rule, under which an expiry never took the last
-free entry (chapter Testbench, section 13.1). They do not apply to the turn,
-which has not been measured yet.
+The next table gives the figures that the testbench measures on release 1.2
+with the turn (chapter Testbench, section 13). In the three held-stream
+cases no run of a PDU enters while expiries wait, so the turn is not used and
+the figures equal those of the floor alone. The gap-filler case sends 3,840
+gap fillers after the rise, each starting a run of one PDU, while 44
+expiries wait, and bounds the last one by N for runs of one PDU, 8,681
+cycles. With the floor alone it took 17,444 cycles and failed.
 
-============================================== ========== =========== ===========
-Figure, release 1.2 without the turn           ``expiry`` Whole pool, Whole pool,
-                                                          delivery    update
+============================================== ========== =========== =========== ===========
+Figure, release 1.2                            ``expiry`` Whole pool, Whole pool, Gap
+                                                          delivery    update      fillers
                                                           held        held
-============================================== ========== =========== ===========
-Estimate 4,096 + 3P                            7,312      16,336      14,059
-Last expiry taken, cycles after the rise       2,222      8,222       7,556
-Longest ``in_ready`` low after rise, cycles    6          7           8
-============================================== ========== =========== ===========
+============================================== ========== =========== =========== ===========
+Bound checked                                  7,312      16,336      14,059      8,681
+Last expiry taken, cycles after the rise       2,222      8,222       7,556       556
+Longest ``in_ready`` low after rise, cycles    6          7           8           20
+============================================== ========== =========== =========== ===========
 
 5. Ingress stall
 ================

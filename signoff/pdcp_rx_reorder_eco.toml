@@ -44,14 +44,28 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# 35 nets gain or lose a pin; the router moved 9 neighbours of them as well
 [[goal]]
 figure = "nets_rerouted"
-max    = 35
+max    = 44
 
-# The ingress stall behind a held stream, against the specification's bound L
+# The ingress stall behind a held stream and beside gap fillers, against the
+# specification's bound L, and the expiries' margin under their bounds
 [[goal]]
 figure = "bench_max_ingress_stall_max_cycles"
 max    = 1457
+
+[[goal]]
+figure = "bench_turn_ingress_stall_max_cycles"
+max    = 1457
+
+[[goal]]
+figure = "bench_min_expiry_bound_margin_cycles"
+min    = 0
+
+[[goal]]
+figure = "bench_turn_expiry_last_cycles"
+max    = 8681
 
 # ------------------------------------------------------------------------------
 # Modes
