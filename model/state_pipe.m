@@ -32,8 +32,15 @@ const
   -- false restores the earlier rule that an expiry takes any free run entry
   EXPIRY_RUN_FLOOR   : true;
 
+  -- false keeps the last free run entry from every expiry (floor alone)
+  EXPIRY_RUN_TURN    : true;
+
   -- true counts the runs of PDUs that took a run entry ahead of a due expiry
   EXPIRY_LOSS_CHECK  : false;
+
+  -- bounds of the waits at S0
+  PDU_WAIT_BOUND     : 2;
+  EXPIRY_WAIT_BOUND  : 1;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -230,6 +237,9 @@ var
   run_level    : 0..RUN_DEPTH;
   run          : RunJob;
 
+  -- kind held in the run queue entry before the write pointer
+  last_run     : RunKind;
+
   tick         : Tick;
   resting      : boolean;
 
@@ -242,8 +252,8 @@ var
   ghost        : array [Bearer] of GhostState;
 
   -- waits at S0
-  runs_waited  : 0..2;
-  expiry_lost  : 0..2;
+  runs_waited  : 0..3;
+  expiry_lost  : 0..3;
 
 -- -----------------------------------------------------------------------------
 -- Helpers
@@ -582,15 +592,28 @@ begin
   return true;
 end;
 
--- An expiry leaves the last free run entry to the PDUs, so that a new PDU
--- never waits behind every due expiry.
+-- expiry in S1, in S2, or entering the run queue from S3
+function expiry_in_flight() : boolean;
+begin
+  return (s1.valid & s1.op.kind = OP_EXPIRY)
+       | (s2.valid & s2.op.kind = OP_EXPIRY)
+       | (s3.valid & s3.out.run & s3.out.run_kind = EXPIRY);
+end;
+
+function expiry_turn() : boolean;
+begin
+  return last_run != EXPIRY & !expiry_in_flight();
+end;
+
+-- An expiry takes the last free run entry only in its turn, after a run of a
+-- PDU has entered the run queue, so that PDUs and expiries share that entry.
 function run_room(k : OpKind) : boolean;
 begin
   if !may_run(k) then
     return true;
   end;
   if k = OP_EXPIRY & EXPIRY_RUN_FLOOR then
-    return run_credit() > 1;
+    return run_credit() > 1 | (EXPIRY_RUN_TURN & run_credit() = 1 & expiry_turn());
   end;
   return run_credit() > 0;
 end;
@@ -909,6 +932,7 @@ begin
         r.threshold := r.expected;
       end;
       run_level := run_level + 1;
+      last_run := out.run_kind;
     end;
   end;
 end;
@@ -1281,6 +1305,8 @@ var next1 : Stage;
     raise : boolean;
     credit : 0..RUN_DEPTH;
     contest : boolean;
+    turn : boolean;
+    done_ready : boolean;
     expiry_floored : boolean;
 begin
   undefine next1;
@@ -1294,8 +1320,13 @@ begin
 
   -- contest for the last run entry
   credit := run_credit();
-  contest := expiry.valid & credit = 1 & ingress_full & room(OP_NEW, pdu_bearer[ingress]);
+  done_ready := (run_done.valid & room(OP_RUN_DONE, run_done.bearer))
+              | exists e : WalkSlot do
+                  walk_done[e].valid & room(OP_WALK_DONE, walk_done[e].bearer)
+                end;
   expiry_floored := expiry.valid & credit = 1 & room_besides_run(OP_EXPIRY, expiry.bearer);
+  contest := expiry_floored & ingress_full & room(OP_NEW, pdu_bearer[ingress]);
+  turn := expiry_turn();
 
   -- S0 arbitration
   issued := false;
@@ -1363,8 +1394,11 @@ begin
   end;
 
   -- last run entry and S0 waits
-  if contest then
+  if contest & !turn then
     assert next1.op.kind != OP_EXPIRY "expiry took the last run entry from a ready PDU";
+  end;
+  if contest & turn & !done_ready & EXPIRY_RUN_TURN then
+    assert next1.op.kind = OP_EXPIRY "ready PDU took the last run entry in the expiry's turn";
   end;
   if issued then
     next1.op.passed := EXPIRY_LOSS_CHECK & expiry_floored
@@ -1480,6 +1514,9 @@ end;
 -- Start state
 -- -----------------------------------------------------------------------------
 
+-- The queue entries have no reset, so the entry before the write pointer may
+-- hold either kind until the first run enters.
+ruleset k : RunKind do
 startstate "reset"
 begin
   next_handle := 0;
@@ -1540,6 +1577,8 @@ begin
   upd_level := 0;
   runs_waited := 0;
   expiry_lost := 0;
+  last_run := k;
+end;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1647,11 +1686,11 @@ invariant "one list operation per bearer"
 invariant "idle bearer matches the reference"
   forall b : Bearer do bearer_ok(b) end;
 
-invariant "new PDU waits for at most one run while an expiry is due"
-  runs_waited <= 1;
+invariant "new PDU wait within its bound"
+  runs_waited <= PDU_WAIT_BOUND;
 
-invariant "due expiry passed by at most one PDU that dispatches a run"
-  expiry_lost <= 1;
+invariant "due expiry wait within its bound"
+  expiry_lost <= EXPIRY_WAIT_BOUND;
 
 liveness "everything drains"
   drained();

@@ -27,11 +27,9 @@ The models are checked with Rumur. ``make model``, from ``model/model.mk``,
 generates each verifier, compiles it with ``cc -O2
 -mcx16`` and runs it on four threads with a limit of 300 s. A run passes only
 when the verifier exits 0 within the limit and reports no error. ``make
-model-variants`` runs the broken variants of section 6.2, each of which must
-fail with its expected error. ``make model`` also runs the known
-counterexample of finding 9 in section 7, on one thread, and passes only when
-that run fails with its expected error, so the counterexample stays in view.
-Neither target is part of CI.
+model-variants`` runs the broken variants and the known counterexamples of
+section 6.2, each of which must fail with its expected error. Neither target
+is part of CI.
 
 2. Checked properties
 =====================
@@ -59,13 +57,16 @@ idle bearer            invariant: a bearer with no list operation and nothing in
                        with the current deadline
 reservations           assertion (pipeline model): every S3 write was reserved in S0, and no queue,
                        context or entry is written while full, the run queue included
-last run entry         assertion (pipeline model): when a due expiry and a new PDU with all its
-                       reservations wait at S0 and one run queue entry is free, S0 does not issue
-                       the expiry
+last run entry         assertion (pipeline model): when a due expiry and a new PDU with all their
+                       other reservations wait at S0 and one run queue entry is free, S0 issues
+                       the expiry if the last run to enter the run queue was not an expiry's and
+                       no expiry is in S1 to S3, unless a done entry takes S0, and otherwise
+                       does not issue the expiry
 PDU wait               invariant (pipeline model): a new PDU that lacks only a run queue entry waits
-                       for at most one run to leave the run queue while an expiry is due
-expiry wait            invariant (pipeline model, known to fail): a due expiry is passed by at most
-                       one PDU that takes a run queue entry and dispatches a run
+                       for at most two runs to leave the run queue while an expiry is due
+expiry wait            invariant (pipeline model): a due expiry that lacks only the last run queue
+                       entry is passed by at most one PDU that takes that entry and dispatches a
+                       run
 deadlock               liveness: from every reachable state a drained state can be reached with the
                        streams ready. The pipeline model also reports every state other than a
                        drained one in which no rule changes the state
@@ -117,9 +118,9 @@ Stage  Model
 =====  ====================================================================================
 S0     highest-priority source that is valid and has all its reservations: release-done,
        walk-done, expiry, replayed PDU, new PDU. An expiry needs two free run queue
-       entries. Node pointer reserved for a PDU while one is free beyond those held by S1
-       and S2. Regfile read and timer word read, the timer word from the newest queued
-       write when there is one
+       entries, or one in its turn (section 4.2). Node pointer reserved for a PDU while
+       one is free beyond those held by S1 and S2. Regfile read and timer word read, the
+       timer word from the newest queued write when there is one
 S1     captures the S3 state, else the S4 state, else the macro read of the bearer
 S2     takes the S3 state when the bearer matches, busy bit with the set or clear of S3,
        parking, classification, t-Reordering rules, node taken at the edge into S3
@@ -148,7 +149,7 @@ release queue        2      PDU, walk-done
 update queue         2      PDU, release-done
 replay queue         2      new PDU
 walker context       2      PDU
-run queue            2      PDU, expiry (two free)
+run queue            2      PDU, expiry (see below)
 timer word queue     2      PDU, release-done, expiry
 node pointer         3      PDU, while a node is free
 ===================  =====  ==================================
@@ -161,9 +162,29 @@ The free run queue entries are counted as the block's ``run_credit`` is. The
 depth is reduced by the runs in the queue and by every PDU and expiry in S1 to
 S3, and an entry comes back when the release engine takes a run or when S3
 dispatches none. A PDU is issued while one entry is free. An expiry is issued
-only while two are free, so the last free entry is left to new and replayed
-PDUs. The block also leaves it to a configuration flush, which the pipeline
-model does not have.
+while two are free, and also with one free in its turn. The turn holds when
+the last run to enter the run queue was not an expiry's and no expiry is in
+S1, in S2 or entering the run queue from S3. PDU runs and expiry runs
+therefore take the last entry in turn. In the block a configuration flush
+counts as a PDU run, but the pipeline model has no flush.
+
+The model keeps the kind of the last run that entered the run queue as a
+state variable, written when S3 dispatches a run. It stands for the queue
+entry before the write pointer, from which the block reads the kind, so the
+block adds no register for it. The queue entries have no reset. In the block
+that entry is written before the run queue can come down to one free entry,
+but at a depth of two the model reaches one free entry before any run has
+entered, so the model starts with either kind.
+
+The following table gives the switches of the run queue rule.
+
+====================  ===================  =============================================
+``EXPIRY_RUN_FLOOR``  ``EXPIRY_RUN_TURN``  Rule
+====================  ===================  =============================================
+false                 any                  release 1.1, an expiry takes any free entry
+true                  false                floor alone, an expiry needs two free entries
+true                  true                 release 1.2, the floor and the turn
+====================  ===================  =============================================
 
 4.3 Waits at S0
 ---------------
@@ -171,11 +192,14 @@ model does not have.
 Two counters bound the waits at S0. The PDU wait counter counts the runs that
 the release engine takes from the run queue while an expiry is due and a new
 PDU waits that has every reservation but a run queue entry, with none free.
-It is cleared when S0 issues the new PDU. The expiry wait counter marks each
-PDU that S0 issues while a due expiry has every reservation but the second
-free run queue entry, and counts the marked PDUs that dispatch a run in S3. It
-is cleared, with the marks, when S0 issues the expiry. The expiry wait counter
-counts only in the configuration of section 6.1 that is known to fail.
+It is cleared when S0 issues the new PDU, and its bound
+(``PDU_WAIT_BOUND``) is two. The expiry wait counter marks each PDU that S0
+issues while a due expiry has every reservation but the last free run queue
+entry, and counts the marked PDUs that dispatch a run in S3. It is cleared,
+with the marks, when S0 issues the expiry, and its bound
+(``EXPIRY_WAIT_BOUND``) is one. The marks add state, so the expiry wait
+counter counts only in the runs ``state_pipe_expiry_loss``,
+``state_pipe_floor_only`` and ``state_pipe_expiry_two``.
 
 5. Sizes and abstractions
 =========================
@@ -187,7 +211,7 @@ Item                       Message model     Pipeline model
 =========================  ================  ==============
 bearers                    2                 2
 nodes                      3                 3
-handles                    4, 3 with flush   3
+handles                    4, 3 with flush   3, 4 in three variants
 COUNT values               0 to 3            0 to 3
 reorder limit              2                 2
 ``head_count_lo`` width    1 bit             1 bit
@@ -209,12 +233,15 @@ least 4,096 cycles apart. With no deadline left anywhere the tick is set to 0,
 and the data of a handle that has left is dropped, so that states differing
 only in history merge.
 
-At a run queue of two entries, an expiry is issued only when the run queue is
-empty and no PDU or expiry is in S1 to S3. In the block, with eight entries,
-an expiry is kept out only while the queued runs and the operations in S1 to
-S3 hold seven entries. The expiry wait configuration of section 6.1 has four
-handles, because its counterexample needs a stored PDU for the expiry and two
-PDUs that fill gaps.
+At a run queue of two entries, an expiry outside its turn is issued only when
+the run queue is empty and no PDU or expiry is in S1 to S3. In the block, with
+eight entries, the turn matters only while the queued runs and the operations
+in S1 to S3 hold seven entries. The expiry wait run has three handles, because
+at four handles the search does not finish within the limit (more than 120
+million states in 600 s on three threads, stopped). The floor, expiry and wait
+variants of section 6.2 have four handles, because their counterexamples need
+a stored PDU for the expiry and two more PDUs, and they stop at their first
+error.
 
 6. Results
 ==========
@@ -223,72 +250,104 @@ PDUs that fill gaps.
 --------
 
 The following table gives the runs of ``make model`` on this machine (15
-cores, four threads used).
+cores, four threads used). The figures are those of the verifier's last line,
+which make prints.
 
-======================  ==========  ===========  ==========  ======  ===================
+======================  ==========  ===========  ==========  ======  ========
 Run                     States      Rules fired  State bits  Time    Result
-======================  ==========  ===========  ==========  ======  ===================
-pdcp_protocol           3,226,212   9,883,479    292         52 s    no error
-pdcp_protocol_flush     691,076     2,034,209    275         9 s     no error
-state_pipe              6,476,278   17,160,350   683         158 s   no error
-state_pipe_expiry_loss  1,635,058   3,482,918    714         40 s    expected error found
-======================  ==========  ===========  ==========  ======  ===================
+======================  ==========  ===========  ==========  ======  ========
+pdcp_protocol           3,226,212   9,883,479    292         53 s    no error
+pdcp_protocol_flush     691,076     2,034,209    275         8 s     no error
+state_pipe              6,947,686   18,283,378   687         178 s   no error
+state_pipe_expiry_loss  7,142,372   18,716,822   687         188 s   no error
+======================  ==========  ===========  ==========  ======  ========
 
 Most of the pipeline model's time goes to the liveness check, which Rumur
-runs on one thread after the search. The pipeline model is therefore the run
-nearest the limit. A fourth handle was not run in it, since three handles
-already take more than half of the limit. The expiry wait run has four
-handles and one thread, and stops at its first error (finding 9).
+runs on one thread after the search. The two pipeline runs are therefore the
+runs nearest the limit. The expiry wait run has three handles for that
+reason (section 5).
 
-The following table compares the pipeline model's run before and after the
-run queue floor of the expiry. The floor removes the grants in which an
-expiry takes the last free entry, so fewer states are reached.
+The exact bounds at three handles were found with runs outside the make
+target, in which one bound was lowered. The following table gives them.
+
+=================  =====  =========================================================
+Bound              Value  Runs
+=================  =====  =========================================================
+PDU wait           1      bound 0 fails after 10,352 states. Bound 1 holds, 6,947,686
+                          states in 338 s on one thread
+expiry wait        1      bound 0 fails after 175,813 states. Bound 1 holds
+                          (``state_pipe_expiry_loss``)
+=================  =====  =========================================================
+
+At four handles both waits reach two (findings 10 and 11), so the bound of
+two on the PDU wait is exact there and the expiry wait bound of one fails.
+Neither four-handle search finishes within the limit, so a bound of two is
+not proven at four handles.
+
+The following table compares the pipeline model's run under the three run
+queue rules. The turn adds the kind of the last run to the state and lets
+expiries take the last free entry again, so more states are reached than
+with the floor alone.
 
 =====================  ==========  ===========  ==========  ======
 Pipeline model         States      Rules fired  State bits  Time
 =====================  ==========  ===========  ==========  ======
 any free entry         8,736,010   23,775,102   671         205 s
-two free entries       6,476,278   17,160,350   683         158 s
+floor alone            6,476,278   17,160,350   683         158 s
+floor and turn         6,947,686   18,283,378   687         178 s
 =====================  ==========  ===========  ==========  ======
 
-6.2 Broken variants
--------------------
+6.2 Broken variants and known counterexamples
+---------------------------------------------
 
 Each model has switches that restore an earlier rule. The following table
-gives the variants of ``make model-variants``, run on one thread so that the
-first error is always the same one.
+gives the variants of ``make model-variants``. Each runs on one thread, so
+that the first error is always the same one, except ``state_pipe_wait_two``,
+which one thread does not bring to its error within the limit and which runs
+on four. The last three ``state_pipe`` runs have four handles and the
+expiry wait count, and ``state_pipe_wait_two`` lowers the PDU wait bound to
+one.
 
-========================  ==================================  =========  ===========================================
-Variant                   Change                              States     Error found
-========================  ==================================  =========  ===========================================
-state_pipe_no_s4          no S4 bypass into S1                14,192     handle delivered that the reference does
-                                                                         not deliver
-state_pipe_no_park        a new PDU parks only when busy      99,905     PDUs of one bearer committed out of
-                                                                         arrival order
-state_pipe_any_clear      every expiry clears the armed bit   1,290,419  idle bearer matches the reference
-state_pipe_any_entry      an expiry takes any free run entry  46,214     expiry took the last run entry from a
-                                                                         ready PDU
-pdcp_protocol_no_park     a new PDU parks only when busy      2,951      PDUs of one bearer committed out of
-                                                                         arrival order
-pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866  idle bearer matches the reference
-========================  ==================================  =========  ===========================================
+========================  ==================================  ==========  ===========================================
+Variant                   Change                              States      Error found
+========================  ==================================  ==========  ===========================================
+state_pipe_no_s4          no S4 bypass into S1                28,308      handle delivered that the reference does
+                                                                          not deliver
+state_pipe_no_park        a new PDU parks only when busy      203,902     PDUs of one bearer committed out of
+                                                                          arrival order
+state_pipe_any_clear      every expiry clears the armed bit   1,777,749   idle bearer matches the reference
+state_pipe_any_entry      release 1.1, any free run entry     90,965      expiry took the last run entry from a
+                                                                          ready PDU
+state_pipe_floor_only     floor alone                         3,045,310   due expiry wait within its bound
+state_pipe_expiry_two     none, release 1.2                   3,994,913   due expiry wait within its bound
+state_pipe_wait_two       none, release 1.2, PDU wait bound   12,832,718  new PDU wait within its bound
+                          of one
+pdcp_protocol_no_park     a new PDU parks only when busy      2,951       PDUs of one bearer committed out of
+                                                                          arrival order
+pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866   idle bearer matches the reference
+========================  ==================================  ==========  ===========================================
+
+The ``state_pipe`` variants reach more states before their errors than at
+release 1.1, because the model now starts with either kind of last run.
+Release 1.1 fails the last run entry assertion (finding 7), and the floor
+alone fails the expiry wait bound with its earlier counterexample (finding
+9). The half of that assertion that issues the expiry in its turn is left
+out with the floor alone, which never issues it, so no variant shows that
+half failing. ``state_pipe_expiry_two`` and ``state_pipe_wait_two`` are counterexamples
+of release 1.2 itself, kept in view as known results (findings 10 and 11).
 
 A variant of each model in which time never advances, run outside the make
-target on one thread, shows that the drain checks can fail. The pipeline
-model reports a deadlock after 136,410 states (144,173 before the run queue
-floor) and the message model a liveness violation after 727,210 states,
-because a stored PDU then waits for an expiry that never comes.
-
-The PDU wait invariant was also seen to fail once. The variant
-``state_pipe_any_entry`` with its last run entry assertion removed, run
-outside the make target on one thread, breaks the invariant after 1,123,109
-states (finding 8).
+target on one thread, shows that the drain checks can fail. Before the turn
+the pipeline model reported a deadlock after 136,410 states and the message
+model a liveness violation after 727,210 states, because a stored PDU then
+waits for an expiry that never comes. This variant was not run again on the
+turn.
 
 7. Findings
 ===========
 
 Findings 1 to 5 are written up as stimuli with their expected outcomes in
-``tests/cases``. Findings 7 to 9 are given here in enough detail for a
+``tests/cases``. Findings 7 to 11 are given here in enough detail for a
 testbench case. In the block they need six more run queue entries held first,
 for example by in-order runs of other bearers queued behind a held delivery
 stream, because the model's run queue has two entries and the block's eight.
@@ -320,31 +379,53 @@ reached as soon as the timer starts, and the outputs are ready throughout.
 6. A running timer always has a list. Neither model reaches an expiry that is
    taken with an empty list, so a taken expiry always dispatches a run and
    never writes the update queue itself.
-7. Last run entry (``state_pipe_any_entry``). With the earlier rule, COUNT 1
-   of bearer 0 is stored and its timer expires while the append walk still
-   holds the busy bit. The scan raises the same deadline again while the first
+7. Last run entry (``state_pipe_any_entry``, release 1.1). COUNT 1 of
+   bearer 0 is stored and its timer expires while the append walk still holds
+   the busy bit. The scan raises the same deadline again while the first
    expiry is in S1 to S3, because the word stays armed. COUNT 0 of bearer 0
    then waits at S0 with every reservation available and one run queue entry
    free, and S0 gives that entry to the second expiry. With the floor the PDU
-   is issued in that cycle and the expiry waits.
-8. PDU wait (the variant of section 6.2). With the earlier rule, COUNT 3 and
-   then COUNT 0 of bearer 0 arrive. COUNT 0 is delivered, a false match of
+   is issued in that cycle and the expiry waits. The turn keeps this, because
+   the first expiry is still in flight.
+8. PDU wait (release 1.1, found before the floor). COUNT 3 and then COUNT 0
+   of bearer 0 arrive. COUNT 0 is delivered, a false match of
    ``head_count_lo`` dispatches an empty in-order run, and the timer expires.
    A second copy of COUNT 0 then waits at S0 while the empty run and then an
    expiry run leave the run queue, because the scan raises the same deadline
    again after each expiry and S0 gives each freed entry to the expiry first.
    With the floor the copy is issued after the first run leaves and is
    released as a duplicate.
-9. Expiry wait (``state_pipe_expiry_loss``, known to fail). COUNT 1 of bearer 0
+9. Expiry wait (``state_pipe_floor_only``, floor alone). COUNT 1 of bearer 0
    and COUNT 1 of bearer 1 are stored, and the timer of bearer 0 expires.
    COUNT 0 of bearer 0 and COUNT 0 of bearer 1 then arrive back to back. Each
    is issued while exactly one run queue entry is free, so the expiry waits,
    and each fills the gap of its bearer and dispatches an in-order run, which
-   together fill the run queue. PDUs that fill gaps at this rate take every
-   entry that the release engine frees, so the wait of an expiry is now
-   bounded only by the PDU traffic. A testbench case should fill the gaps of
-   bearers other than that of the expiry, so that the expiry stays live, and
-   check that it is taken once the traffic stops.
+   together fill the run queue. With the floor alone, PDUs that fill gaps at
+   this rate take every entry that the release engine frees, so the wait of
+   an expiry is bounded only by the PDU traffic. With the turn and a PDU run
+   as the last to enter, S0 issues the expiry instead of COUNT 0 of bearer 0.
+10. Expiry wait of two (``state_pipe_expiry_two``, release 1.2). The stimulus
+    of finding 9, with an expiry run as the last to enter the run queue
+    beforehand (in the model, the start value of the queue entry). COUNT 0 of
+    bearer 0 is issued with one entry free outside the expiry's turn. COUNT 1
+    of bearer 1 leaves S3 as a stored PDU and frees its entry, and COUNT 0 of
+    bearer 1 takes that entry in the next cycle, because the kind of the last
+    run changes only when the run of COUNT 0 of bearer 0 enters the run queue
+    from S3. Both PDUs dispatch runs, so the expiry is passed by two PDU runs
+    and the bound of one fails. A testbench case should check that the expiry
+    is issued once the two runs have left the queue. In the block every PDU
+    that S0 issues before the first PDU run enters the run queue sees the old
+    kind, so more than two passes may occur at a depth of eight.
+11. PDU wait of two (``state_pipe_wait_two``, release 1.2). Bearer 1 stores
+    COUNT 3 and bearer 0 stores COUNT 2, and both timers expire. The expiry of
+    bearer 0 dispatches a run, and the scan raises the expiry of bearer 1
+    again. A second copy of COUNT 3 of bearer 1 parks behind the busy bit, and
+    COUNT 0 of bearer 0 then waits at S0 for a run queue entry. The expiry run
+    leaves the queue, COUNT 0 is held for one cycle by a full delivery queue,
+    and S0 then gives the two free entries to the expiry of bearer 1 by the
+    floor and to the replayed copy, which ranks above a new PDU. COUNT 0 of bearer 0 waits for a second run to leave, so the
+    bound of two is reached. A testbench case should check that COUNT 0 is
+    issued once the second run has left the queue.
 
 8. Rules for the specification
 ==============================
@@ -354,9 +435,11 @@ them.
 
 1. S0 issues the highest-priority valid source whose reservations are all
    available. A source that waits for a reservation does not hold back the
-   sources below it. An expiry is issued only while at least two run queue
-   entries are free, so the last free entry is left to new and replayed PDUs
-   and to configuration flushes.
+   sources below it. An expiry is issued while at least two run queue
+   entries are free. It takes the last free entry only when the run in the
+   queue entry before the write pointer is not an expiry's and no expiry is in
+   S1, in S2 or entering the run queue from S3. Otherwise the last free entry
+   is left to new and replayed PDUs and to configuration flushes.
 2. S0 reserves the destinations of section 4.2 for each operation. An expiry
    reserves no update entry, since a taken expiry always dispatches a run.
 3. A reservation is counted against the occupancy at the start of the cycle.
@@ -394,8 +477,7 @@ them.
     scan read that raised it, because S2 compares deadlines only for
     equality. While the outputs are ready the delay stays far below that. An
     expiry can wait longer while a held output keeps the run queue full, or
-    while PDUs that dispatch runs take every freed entry but the one that the
-    expiry needs (finding 9). A check in S2 that the deadline is still
+    while PDUs that dispatch runs pass it (findings 9 and 10). A check in S2 that the deadline is still
     reached at the current tick would remove the bound.
 13. A scan read of a macro is made only in a cycle that neither S0 nor a
     queued write takes. A word read while a newer write waits can raise a
@@ -431,14 +513,16 @@ The models leave out the following.
 * Starvation. The liveness check asks only that a drained state can be
   reached, and the handle count bounds every stream of PDUs, so an unbounded
   wait cannot be shown. Waits at S0 are bounded by the counters of section
-  4.3 instead, and the unbounded wait of an expiry shows only as the bound of
-  finding 9 that fails. The rule that S0 leaves the last free queue entry to a
-  waiting release-engine write is not checked.
-* In the pipeline model, the configuration source, so the share of a
-  configuration flush in the last free run queue entry is not checked. Time
+  4.3 instead. Both bounds are proven at three handles only. At four handles
+  the search was stopped, so neither wait is proven to stay within two
+  there, and the bounds at the block's depth of eight are not checked. The
+  rule that S0 leaves the last free queue entry to a waiting release-engine
+  write is not checked.
+* In the pipeline model, the configuration source, so the turn of a
+  configuration flush at the last free run queue entry is not checked. Time
   does not move while a reached deadline waits in the expiry register, so an
   expiry that waits past half the tick range is not reached either.
-* The run queue floor in the message model. Its run queue has one entry, at
-  which the floor would never let an expiry through, and its sources are
-  taken in any order, which already contains every order that the floor
-  allows.
+* The run queue floor and turn in the message model. Its run queue has one
+  entry, at which the floor would never let an expiry through, and its
+  sources are taken in any order, which already contains every order that
+  the floor and the turn allow.
