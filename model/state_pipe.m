@@ -237,8 +237,9 @@ var
   run_level    : 0..RUN_DEPTH;
   run          : RunJob;
 
-  -- kind held in the run queue entry before the write pointer
-  last_run     : RunKind;
+  -- turn flag, and its set from S3 in the cycle under way
+  expiry_owed  : boolean;
+  owed_set     : boolean;
 
   tick         : Tick;
   resting      : boolean;
@@ -592,17 +593,11 @@ begin
   return true;
 end;
 
--- expiry in S1, in S2, or entering the run queue from S3
-function expiry_in_flight() : boolean;
-begin
-  return (s1.valid & s1.op.kind = OP_EXPIRY)
-       | (s2.valid & s2.op.kind = OP_EXPIRY)
-       | (s3.valid & s3.out.run & s3.out.run_kind = EXPIRY);
-end;
-
+-- turn of the expiries: set by a run of a PDU entering the run queue,
+-- cleared when an expiry reaches S1
 function expiry_turn() : boolean;
 begin
-  return last_run != EXPIRY & !expiry_in_flight();
+  return expiry_owed;
 end;
 
 -- An expiry takes the last free run entry only in its turn, after a run of a
@@ -932,7 +927,7 @@ begin
         r.threshold := r.expected;
       end;
       run_level := run_level + 1;
-      last_run := out.run_kind;
+      owed_set := owed_set | out.run_kind != EXPIRY;
     end;
   end;
 end;
@@ -1503,6 +1498,13 @@ begin
     end;
   end;
 
+  if s1.valid & s1.op.kind = OP_EXPIRY then
+    expiry_owed := false;
+  elsif owed_set then
+    expiry_owed := true;
+  end;
+  owed_set := false;
+
   s1 := next1;
   s2 := next2;
   s3 := next3;
@@ -1514,9 +1516,6 @@ end;
 -- Start state
 -- -----------------------------------------------------------------------------
 
--- The queue entries have no reset, so the entry before the write pointer may
--- hold either kind until the first run enters.
-ruleset k : RunKind do
 startstate "reset"
 begin
   next_handle := 0;
@@ -1577,8 +1576,8 @@ begin
   upd_level := 0;
   runs_waited := 0;
   expiry_lost := 0;
-  last_run := k;
-end;
+  expiry_owed := false;
+  owed_set := false;
 end;
 
 -- -----------------------------------------------------------------------------

@@ -59,9 +59,8 @@ reservations           assertion (pipeline model): every S3 write was reserved i
                        context or entry is written while full, the run queue included
 last run entry         assertion (pipeline model): when a due expiry and a new PDU with all their
                        other reservations wait at S0 and one run queue entry is free, S0 issues
-                       the expiry if the last run to enter the run queue was not an expiry's and
-                       no expiry is in S1 to S3, unless a done entry takes S0, and otherwise
-                       does not issue the expiry
+                       the expiry while the turn flag is set, unless a done entry takes S0, and
+                       otherwise does not issue the expiry
 PDU wait               invariant (pipeline model): a new PDU that lacks only a run queue entry waits
                        for at most two runs to leave the run queue while an expiry is due
 expiry wait            invariant (pipeline model): a due expiry that lacks only the last run queue
@@ -162,19 +161,14 @@ The free run queue entries are counted as the block's ``run_credit`` is. The
 depth is reduced by the runs in the queue and by every PDU and expiry in S1 to
 S3, and an entry comes back when the release engine takes a run or when S3
 dispatches none. A PDU is issued while one entry is free. An expiry is issued
-while two are free, and also with one free in its turn. The turn holds when
-the last run to enter the run queue was not an expiry's and no expiry is in
-S1, in S2 or entering the run queue from S3. PDU runs and expiry runs
+while two are free, and also with one free in its turn. The turn is the
+block's register ``expiry_owed``: it is set at the end of a cycle in which S3
+dispatches a run of a PDU into the run queue and cleared at the end of a
+cycle in which an expiry is in S1, the clear winning. An expiry issued in the
+cycle before the clear can take a second last entry. PDU runs and expiries
 therefore take the last entry in turn. In the block a configuration flush
-counts as a PDU run, but the pipeline model has no flush.
-
-The model keeps the kind of the last run that entered the run queue as a
-state variable, written when S3 dispatches a run. It stands for the queue
-entry before the write pointer, from which the block reads the kind, so the
-block adds no register for it. The queue entries have no reset. In the block
-that entry is written before the run queue can come down to one free entry,
-but at a depth of two the model reaches one free entry before any run has
-entered, so the model starts with either kind.
+counts as a PDU run, but the pipeline model has no flush. The flag starts
+clear, as the block's reset leaves it.
 
 The following table gives the switches of the run queue rule.
 
@@ -258,8 +252,8 @@ Run                     States      Rules fired  State bits  Time    Result
 ======================  ==========  ===========  ==========  ======  ========
 pdcp_protocol           3,226,212   9,883,479    292         53 s    no error
 pdcp_protocol_flush     691,076     2,034,209    275         8 s     no error
-state_pipe              6,947,686   18,283,378   687         178 s   no error
-state_pipe_expiry_loss  7,142,372   18,716,822   687         188 s   no error
+state_pipe              6,579,634   17,430,246   689         199 s   no error
+state_pipe_expiry_loss  6,766,554   17,847,528   689         168 s   no error
 ======================  ==========  ===========  ==========  ======  ========
 
 Most of the pipeline model's time goes to the liveness check, which Rumur
@@ -268,7 +262,10 @@ runs nearest the limit. The expiry wait run has three handles for that
 reason (section 5).
 
 The exact bounds at three handles were found with runs outside the make
-target, in which one bound was lowered. The following table gives them.
+target, in which one bound was lowered, on an earlier form of the turn that
+read the kind of the last queued run. They were not run again on the
+register, on which the make runs hold the bounds of two and one. The
+following table gives them.
 
 =================  =====  =========================================================
 Bound              Value  Runs
@@ -285,7 +282,7 @@ Neither four-handle search finishes within the limit, so a bound of two is
 not proven at four handles.
 
 The following table compares the pipeline model's run under the three run
-queue rules. The turn adds the kind of the last run to the state and lets
+queue rules. The turn adds the flag to the state and lets
 expiries take the last free entry again, so more states are reached than
 with the floor alone.
 
@@ -294,7 +291,7 @@ Pipeline model         States      Rules fired  State bits  Time
 =====================  ==========  ===========  ==========  ======
 any free entry         8,736,010   23,775,102   671         205 s
 floor alone            6,476,278   17,160,350   683         158 s
-floor and turn         6,947,686   18,283,378   687         178 s
+floor and turn         6,579,634   17,430,246   689         199 s
 =====================  ==========  ===========  ==========  ======
 
 6.2 Broken variants and known counterexamples
@@ -311,24 +308,22 @@ one.
 ========================  ==================================  ==========  ===========================================
 Variant                   Change                              States      Error found
 ========================  ==================================  ==========  ===========================================
-state_pipe_no_s4          no S4 bypass into S1                28,308      handle delivered that the reference does
+state_pipe_no_s4          no S4 bypass into S1                14,192      handle delivered that the reference does
                                                                           not deliver
-state_pipe_no_park        a new PDU parks only when busy      203,902     PDUs of one bearer committed out of
+state_pipe_no_park        a new PDU parks only when busy      100,001     PDUs of one bearer committed out of
                                                                           arrival order
-state_pipe_any_clear      every expiry clears the armed bit   1,777,749   idle bearer matches the reference
-state_pipe_any_entry      release 1.1, any free run entry     90,965      expiry took the last run entry from a
+state_pipe_any_clear      every expiry clears the armed bit   1,318,858   idle bearer matches the reference
+state_pipe_any_entry      release 1.1, any free run entry     46,214      expiry took the last run entry from a
                                                                           ready PDU
-state_pipe_floor_only     floor alone                         3,045,310   due expiry wait within its bound
-state_pipe_expiry_two     none, release 1.2                   3,994,913   due expiry wait within its bound
-state_pipe_wait_two       none, release 1.2, PDU wait bound   12,832,718  new PDU wait within its bound
+state_pipe_floor_only     floor alone                         1,635,830   due expiry wait within its bound
+state_pipe_expiry_two     none, release 1.2                   1,647,940   due expiry wait within its bound
+state_pipe_wait_two       none, release 1.2, PDU wait bound   3,665,630   new PDU wait within its bound
                           of one
 pdcp_protocol_no_park     a new PDU parks only when busy      2,951       PDUs of one bearer committed out of
                                                                           arrival order
 pdcp_protocol_any_clear   every expiry clears the armed bit   1,370,866   idle bearer matches the reference
 ========================  ==================================  ==========  ===========================================
 
-The ``state_pipe`` variants reach more states before their errors than at
-release 1.1, because the model now starts with either kind of last run.
 Release 1.1 fails the last run entry assertion (finding 7), and the floor
 alone fails the expiry wait bound with its earlier counterexample (finding
 9). The half of that assertion that issues the expiry in its turn is left
@@ -405,17 +400,18 @@ reached as soon as the timer starts, and the outputs are ready throughout.
    an expiry is bounded only by the PDU traffic. With the turn and a PDU run
    as the last to enter, S0 issues the expiry instead of COUNT 0 of bearer 0.
 10. Expiry wait of two (``state_pipe_expiry_two``, release 1.2). The stimulus
-    of finding 9, with an expiry run as the last to enter the run queue
-    beforehand (in the model, the start value of the queue entry). COUNT 0 of
-    bearer 0 is issued with one entry free outside the expiry's turn. COUNT 1
-    of bearer 1 leaves S3 as a stored PDU and frees its entry, and COUNT 0 of
-    bearer 1 takes that entry in the next cycle, because the kind of the last
-    run changes only when the run of COUNT 0 of bearer 0 enters the run queue
-    from S3. Both PDUs dispatch runs, so the expiry is passed by two PDU runs
-    and the bound of one fails. A testbench case should check that the expiry
-    is issued once the two runs have left the queue. In the block every PDU
-    that S0 issues before the first PDU run enters the run queue sees the old
-    kind, so more than two passes may occur at a depth of eight.
+    of finding 9 with the turn flag clear. COUNT 0 of bearer 0 is issued with
+    one entry free outside the expiry's turn. COUNT 1 of bearer 1 leaves S3 as
+    a stored PDU and frees its entry, and COUNT 0 of bearer 1 takes that
+    entry in the next cycle, because the flag is set only when the run of
+    COUNT 0 of bearer 0 enters the run queue from S3. Both PDUs dispatch runs,
+    so the expiry is passed by two PDU runs and the bound of one fails. This
+    finding was first seen on a form of the turn that read the kind of the
+    last queued run, and the register has the same cause. A testbench case
+    should check that the expiry is issued once the two runs have left the
+    queue. In the block every PDU that S0 issues before the first PDU run
+    enters the run queue finds the flag clear, so more than two passes may
+    occur at a depth of eight.
 11. PDU wait of two (``state_pipe_wait_two``, release 1.2). Bearer 1 stores
     COUNT 3 and bearer 0 stores COUNT 2, and both timers expire. The expiry of
     bearer 0 dispatches a run, and the scan raises the expiry of bearer 1
@@ -436,10 +432,10 @@ them.
 1. S0 issues the highest-priority valid source whose reservations are all
    available. A source that waits for a reservation does not hold back the
    sources below it. An expiry is issued while at least two run queue
-   entries are free. It takes the last free entry only when the run in the
-   queue entry before the write pointer is not an expiry's and no expiry is in
-   S1, in S2 or entering the run queue from S3. Otherwise the last free entry
-   is left to new and replayed PDUs and to configuration flushes.
+   entries are free. It takes the last free entry only while the turn flag
+   ``expiry_owed`` is set, from the entry of a run of a PDU or a flush into
+   the run queue until an expiry reaches S1. Otherwise the last free entry is
+   left to new and replayed PDUs and to configuration flushes.
 2. S0 reserves the destinations of section 4.2 for each operation. An expiry
    reserves no update entry, since a taken expiry always dispatches a run.
 3. A reservation is counted against the occupancy at the start of the cycle.
