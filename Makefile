@@ -69,7 +69,7 @@ signoff: eco
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan eco-check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
+own-checks: check-floorplan eco-check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers eco-tb-xbar eco-tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -157,6 +157,7 @@ clock-gating-fails:
 # The table of the floorplan chapter is written here.
 cell-classes:
 	python3 scripts/cell_classes.py $(HANDOFF)/final.def --synth $(OUT)/synth/synth.v \
+	    --eco-synth $(ECO_SYNTH_DIR)/synth.v \
 	    --lef $(LAYOUT_LEFS) --rst doc/units/cell_classes.rst
 
 # The check must reject a layout that holds a buffer of no class

@@ -65,3 +65,18 @@ eco-equiv: eco-synth eco-layout
 eco-check-floorplan: $(ECO_LAYOUT_DIR)/final.odb
 	DEF=$(ECO_LAYOUT_DIR)/final.def FLOORPLAN=$(LAYOUT_DIR)/floorplan/floorplan.rpt \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Crossbar bench and four-state reset run on the patched copy
+# ------------------------------------------------------------------------------
+
+ECO_TB_FILES = TB_BUILD=$(ECO_OUT)/tb \
+               TB_DESIGN_FILES="$(ECO_RTL) $(sort $(wildcard macros/*.sv)) $(sort $(wildcard tb/cells/*.v))" \
+               TB_BENCH_FILES="$(addprefix $(ECO_COPY)/,$(shell grep -v '^//' tb/bench.f))"
+
+.PHONY: eco-tb-xbar eco-tb-xcheck
+eco-tb-xbar: eco-copy
+	$(MAKE) tb-xbar $(ECO_TB_FILES)
+
+eco-tb-xcheck: eco-copy
+	$(MAKE) tb-xcheck $(ECO_TB_FILES)

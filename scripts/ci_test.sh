@@ -40,8 +40,8 @@ signoff run signoff/pdcp_rx_reorder_eco.toml --only lock,design,bench,coverage,m
 function_pid=$!
 
 # Unit testbench and four-state reset check
-step xbar_bench make tb-xbar
-step xcheck make tb-xcheck
+step xbar_bench make eco-tb-xbar
+step xcheck make eco-tb-xcheck
 
 # Synthesis and equivalence
 step synthesis make synth
