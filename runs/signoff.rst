@@ -438,3 +438,66 @@ nets routed again. Setup (+19.1 ps at SS), hold (+5.6 ps at FF), power
 S9's. The flow read hold +8.1 ps on run 20, so the gap of 2.5 ps between the
 flow and sign-off that release 1.1 showed is still there: the ECO stage's
 reading of the extraction for every scene changed no slack of its own.
+
+14. Run S11, the record of release 1.2
+======================================
+
+S11 is the first whole run on release 1.2's layout, layout run 21, from a
+clean worktree of commit 0ca2759, with ``make signoff SIGNOFF_ARGS=--record``
+and the ECO's configuration ``signoff/pdcp_rx_reorder_eco.toml``. The design
+and the bench are the patched copy, ``files.synth`` is the patched copy's
+synthesis and the frozen table compares the layout with run 19's final DEF.
+It took 52 minutes and passed::
+
+    PASS  bench        17 of 17 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 388 s
+    PASS  frozen       4 of 4 items passed, 494 s
+    PASS  slack        63 of 63 items passed, 1108 s
+    PASS  rtl          6 of 6 items passed, 1393 s
+    PASS  drc          3 of 3 items passed, 1844 s
+    PASS  mutants      2 of 2 items passed, 1921 s
+    PASS  sdc          31 of 31 items passed, 2851 s
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   record       34 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pdcp_rx_reorder_eco: 29 passed; not applicable: antenna,
+            rebuilt, levels, faults, record
+
+The frozen check counts 19 cells added, none removed, resized or moved, and
+44 nets routed again, and keeps pins, pin order, outline and placement; the
+clock tree is left out of it for the turn flop. The goals hold the stall
+(8 cycles at most behind a held stream, 20 beside gap fillers) under L, the
+expiries' margin under their bounds (6,503 cycles at least), the last of the
+gap fillers' expiries under 8,681 cycles (556), and the frozen counts. The
+following table compares S11 with release 1.1's record run S9.
+
+=========================== ================ ================
+Figure                      S9 (release 1.1) S11 (release 1.2)
+=========================== ================ ================
+Setup slack, all modes      +19.1 ps         +18.7 ps
+Hold slack, all modes       +5.6 ps          +5.6 ps
+Power                       154.95 mW        154.95 mW
+Static drop, worst rail     1.05 % (VDD)     1.05 % (VDD)
+Cell area (no taps or fill) 15,443 um2       15,445 um2
+Placed standard cells       100,089          100,108
+Timed endpoints             122,943          122,949
+Mutants, all and control    27 of 30, 19/20  27 of 30, 19/20
+Lines and branches          99.8 %, 99.1 %   99.8 %, 99.1 %
+Bench figures               916/888          916/888, every one equal
+=========================== ================ ================
+
+The mutant check drew anew on the patched RTL and left the same survivors, 7,
+13 and 16 over all modules and 106 in control; the resets in traffic and
+during init that were added for 13 and 106 do not catch them (testbench
+chapter, section 13). The project's own checks after it passed up to the cell
+class check, which failed on the turn flop::
+
+    u_state.expiry_owed$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L): no class
+    cell classes: 1 of 244005 instances fall in no class or in two
+    CELL CLASSES FAIL
+
+The flop is named as the ECO's synthesis names the register, and the check
+knew only release 1.1's netlist and the ECO's ``eco_*`` cells. Commit c9d2598
+classes the cells that the ECO's synthesis names, and the remaining own
+checks (hold buffers, and the crossbar bench and four-state reset run, now
+on the patched copy) passed after it on the same layout. The lines are kept
+in ``runs/excerpts/signoff_s11.txt``.
