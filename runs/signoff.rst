@@ -501,3 +501,59 @@ classes the cells that the ECO's synthesis names, and the remaining own
 checks (hold buffers, and the crossbar bench and four-state reset run, now
 on the patched copy) passed after it on the same layout. The lines are kept
 in ``runs/excerpts/signoff_s11.txt``.
+
+15. Run S12, the release run of release 1.2
+===========================================
+
+S12 is the release run of release 1.2, from a clean worktree of commit
+fa20a5a, with the release bars (``make signoff SIGNOFF_ARGS=--release``), so
+that no item may be open. It compared its figures with the record that S11
+wrote, took 50 minutes beside the DRC seed runs of section 16 and passed::
+
+    PASS  frozen       4 of 4 items passed, 501 s
+    PASS  mutants      2 of 2 items passed, 1043 s
+    PASS  slack        63 of 63 items passed, 1088 s
+    PASS  drc          3 of 3 items passed, 1821 s
+    PASS  sdc          31 of 31 items passed, 2728 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder_eco: 30 passed; not applicable: antenna,
+            rebuilt, levels, faults
+
+Every figure equals S11's, and the pending list is empty. The mutants check
+left S11's four survivors (7, 13 and 16 over all modules, 106 in control).
+All of the project's own checks after it passed: the floorplan and scan
+targets on release 1.1's placement and on release 1.2's final layout, the
+scan shift of all eight chains (19,165 flops), the scan links, SLVT 9.6%,
+clock gating 94.8%, the cell classes, the hold buffers, the crossbar bench
+at 4 cycles a bank and the four-state reset run on the patched copy. They
+left the generated tables of the worktree unchanged. The lines are kept in
+``runs/excerpts/signoff_s12.txt``.
+
+16. DRC seeds on release 1.2's layout
+=====================================
+
+The ECO changed 35 of the die's 682 windows, those that its 19 cells and the
+wires of its 44 rerouted nets touch (a comparison of the final DEFs of runs
+19 and 21). The default draw of the sign-off run reads 10 of them. Of the 17
+seeds run on layout run 19, the six that read the other 25 between them were
+run again on layout run 21 (``--only drc --seed N``, four or five jobs each).
+The following table gives them.
+
+======  ==================  =========================
+Seed    Result              Changed windows it reads
+======  ==================  =========================
+1       PASS, 1,054 s       8 more
+5       PASS, 1,008 s       6 more
+56      PASS, 1,452 s       5 more
+2       PASS, 1,201 s       3 more
+11      PASS, 1,623 s       1 more
+55      PASS, 1,169 s       1 more
+======  ==================  =========================
+
+With S12's default draw, the six seeds read 383 of the 682 windows (56.2%),
+339 of the 409 that hold standard cells, and 34 of the 35 changed windows
+(``make drc-windows``). The changed window at row 4, column 10, which seed 9
+reads, was not read on layout run 21. The other 11 seeds were not run again,
+so the windows that only they read are judged on layout run 19, where they
+passed, and on the comparison of the DEFs, which shows them unchanged.
