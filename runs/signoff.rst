@@ -557,3 +557,24 @@ With S12's default draw, the six seeds read 383 of the 682 windows (56.2%),
 reads, was not read on layout run 21. The other 11 seeds were not run again,
 so the windows that only they read are judged on layout run 19, where they
 passed, and on the comparison of the DEFs, which shows them unchanged.
+
+17. CI run of release 1.2
+=========================
+
+A CI run (``.ci/run``) from a fresh clone of the release commit fa20a5a,
+with an empty build folder and an empty home, passed all 29 of its steps in
+2,154 s (36 minutes), 6 minutes over the aim of 30. The function checks of
+the patched copy in the background set that length (2,153 s), because the
+bench grew with the gap-filler phase of the expiry run (its runs take 22 s
+of simulation against 20 s) and the mutant and coverage checks repeat the
+runs; beside them, synthesis took 57 s, the layout to GDS 406 s, the ECO
+with the copy's synthesis 115 s and its proof 29 s, the hand-off views 224 s,
+and the early and layout sign-off checks 264 and 806 s. Release 1.1's CI run
+took 1,993 s. Both final DEFs came out byte for byte equal to the main
+build's: release 1.1's (layout run 19, sha256 366150e0bb52...) and release
+1.2's (layout run 21, sha256 a9bf749a372e...).
+
+The first try, from the same commit, stopped in its layout step with ``No
+space left on device`` while writing the SPEF of the repair stage, because
+the machine's disk had filled with earlier runs' folders; they were removed
+and the run was started again from a fresh clone.

@@ -14,13 +14,86 @@ macros and about 80,000 cells.
 
 ![Routed layout, registers coloured by unit](runs/final.png)
 
-The picture is the routed layout of layout run 19, the layout of release 1.1:
+The picture is the routed layout of layout run 19, the layout of release 1.1,
+on which release 1.2's ECO (layout run 21) puts 19 cells on fill sites, too
+few to show at this scale:
 the banks form a U around the walkers, with the bearer-state and timer macros
 in the south-west beside the ingress pins. The global routing congestion of
 its clock tree stage is in runs/congestion.png (18.2% of the gcells over 90%
 of their capacity, none over 100%).
 
 ## Status
+
+Release 1.2 is commit fa20a5a. It changes one rule of the state
+pipeline as an ECO on release 1.1's routed database (layout run 19), so that
+new PDUs no longer wait behind every due expiry after a held output stream
+rises: an expiry takes an entry of the run queue while two are free, or the
+last one while the turn flag `expiry_owed` is set, which each run of a PDU or
+a flush sets and an expiry reaching S1 clears (specification, chapter
+t-Reordering, sections 4 and 5). The frozen RTL, testbench and scripts still
+build layout run 19 byte for byte; the RTL and testbench changes are patches
+in eco/ that make applies to a copy under build/, and `make eco-layout`
+makes the change on the routed database with 19 cells on fill sites and 35
+nets taken up (44 routed again with the neighbours that the router moved),
+keeping the placement, clock tree and chains of run 19 but for the one new
+flop (layout run record, section 9). The ECO's sign-off
+configuration `signoff/pdcp_rx_reorder_eco.toml` takes the locked limits of
+`signoff/pdcp_rx_reorder_eco.limits.toml`, a frozen table against run 19 and
+the ECO's own goals. Its record run S11 (commit 0ca2759, `--record`) ended
+**SIGNOFF PASS** with 29 checks passed and five with nothing to judge
+(antenna, rebuilt, levels, faults, record); its own checks failed once on the
+cell class of the turn flop, which commit c9d2598 mended (sign-off run
+record, section 14). The release run S12, from a clean worktree of commit
+fa20a5a with the release bars, ended **SIGNOFF PASS**: 30 checks passed,
+four had nothing to judge (antenna, rebuilt, levels, faults), the record
+check found all 36 figures equal to S11's, nothing is open, and every own
+check passed after it (section 15). The pending list (signoff/pending) is
+empty. A CI run (`.ci/run`) from a fresh clone of commit fa20a5a, with an
+empty build folder and home, passed all 29 of its steps in 36 minutes
+(2,154 s), 6 over the aim of 30 because the function checks of the grown
+bench run that long beside the layout, and rebuilt the final DEFs of layout
+runs 19 and 21 byte for byte (section 17).
+
+The following table gives release 1.2's own targets. The stall bound L
+misses its target of 1,024 cycles, as the specification derives and says.
+
+| figure | release 1.1 (S9, S10) | release 1.2 target | release 1.2 (S11, layout run 21) | state |
+|---|---|---|---|---|
+| in_ready low after the held delivery stream rises, whole pool | 8,661 cycles, not run | at most L, L at most 1,024 cycles; a run | 7 cycles in a row (expiry run); L = 1,457 cycles derived | run met; L missed |
+| the same after a held update stream rises | not run | at most L; a run | 8 cycles (pipeline run) | met |
+| gap fillers starting runs while expiries wait | not run | (review finding ECO-1) | last of 64 expiries 556 cycles after the rise, bound 8,681; stall 20 cycles | met |
+| expiry bound behind a held stream | last expiry 2,111 after the rise, bound 7,312 | re-derived bound met, whole pool included | N = 234,711 cycles derived; measured 2,222 / 8,222 / 7,556 against the estimates 7,312 / 16,336 / 14,059 | met |
+| bench figures, bank access | 916/888, shuffled 851/815, recycled 917/880; 4 cycles | not lower; 4 cycles at all 8 banks | 916/888, 851/815, 917/880; 4 cycles | met |
+| mutants 13 and 106 | survive | killed, or argued after a test was tried | both survive S11; resets during init and in full traffic were tried, and the testbench chapter (section 13) argues why no port shows either | argued |
+| frozen | none | pins, pin_order, outline, placement; clock_tree unless a register is added | pins, pin order, outline, placement unchanged; clock tree left out for the turn flop; 19 cells added, 44 nets routed again | met |
+| equivalence | routed netlist equal to the RTL | ECO netlist equal to the patched RTL | proved (make eco-equiv, 30 s; S11 equiv, rtl) | met |
+| release 1.1 build | layout run 19 | make final rebuilds it byte for byte | final DEF sha256 366150e0bb52 from a fresh clone in CI, beside release 1.2's a9bf749a372e | met |
+
+Every target of releases 1.0 and 1.1 still holds on the ECO's layout with
+the locked limits (S11 and S12): setup +18.7 ps and hold +5.6 ps at SS and FF
+with 5% OCV in func, shift and capture, the port budgets, a drop of 1.05% on
+VDD, SLVT 9.6%, eight chains of 2,395 or 2,396 flops, signals on M2 to M7,
+154.95 mW, 15,445 um2 of cells and 3,405 hold buffers. The gated share is
+94.8% (18,170 of 19,169 flops), one ungated flop more than release 1.1's
+18,170 of 19,168, because the turn flop is on the free-running clock.
+
+The following table gives the main figures of the three releases, each from
+its release run's record (S8, S9 and S11).
+
+| figure | release 1.0 (S8, run 14) | release 1.1 (S9, run 19) | release 1.2 (S11, run 21) |
+|---|---|---|---|
+| setup slack, all modes, SS | +9.7 ps | +19.1 ps | +18.7 ps |
+| hold slack, all modes, FF | +15.9 ps | +5.6 ps | +5.6 ps |
+| power, workload run | 286.37 mW | 154.95 mW | 154.95 mW |
+| static drop, worst rail | 1.72 % | 1.05 % | 1.05 % |
+| cell area without taps and fill | 17,079 um2 | 15,443 um2 | 15,445 um2 |
+| synthesized cells (sign-off's count of the reference netlist) | 80,129 | 81,322 | 80,767 (the patched copy; the layout keeps release 1.1's netlist and adds 19 cells) |
+| hold buffers | 9,201 | 3,405 | 3,405 |
+| gated share of functional flops | 90.4 % | 94.8 % | 94.8 % |
+| mutants, all and control | 27/30, 19/20 | 27/30, 19/20 | 27/30, 19/20 |
+| lines and branches | 99.8 %, 99.1 % | 99.8 %, 99.1 % | 99.8 %, 99.1 % |
+| workload accepted and delivered per 1,000 cycles | 916/888 | 916/888 | 916/888 |
+| in_ready low behind a held stream, whole pool | not run (8,661) | not run (8,661) | 7 and 8 cycles; L = 1,457 |
 
 Release 1.1 is commit 15aad82. It gates the clock of every node macro and
 every regfile port by its own access, puts the registers with an enable and a
@@ -112,18 +185,33 @@ cell-classes`.
 
 The following are open, each with its figure. None is a sign-off miss.
 
-- Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9. 7 and 106
-  are release 1.0's 6 and 107 under new numbers. 16 ORs scan_clk into the
-  core clock, which shows only if scan_clk toggles in functional mode, which
-  no run does and the integration notes forbid. 13 leaves the crossing's
-  settle count uncleared by a core reset and was not analysed further. The
-  testbench is locked for this release, so no test was added (testbench
-  chapter, section 11).
+- Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9 and
+  again S11. 16 ORs scan_clk into the core clock, which shows only if
+  scan_clk toggles in functional mode, which no run does and the integration
+  notes forbid. For 13 and 106 the patched testbench resets the core during
+  init and in full traffic; 13 acts at every reset but init always outlasts
+  the settle count it leaves, and 106 leaves stale data only in a crossbar
+  register read with its valid, so neither shows at a port (testbench
+  chapter, section 13). That argument rests on simulation, not on a proof.
+- The protocol model of the state pipeline holds the turn's waits at its
+  size (three handles: an expiry passed by at most one PDU run, a new PDU
+  behind at most two runs), but at four handles an expiry can be passed by
+  two PDU runs, and neither bound is proven there or at the block's run
+  queue of eight (models chapter, section 6). Those two findings are written
+  up as test cases in the models chapter, section 7, but are not testbench
+  runs; the gap-filler phase of the expiry run covers the expiry's wait at
+  the block's size, and no run covers the new PDU's wait behind two runs.
 - The sign-off DRC deck reads 137 of the die's 682 windows a run, as its
   note says. On layout run 19 the default draw of S10 and the 17 further
   seeds of release 1.0, each of them passing, read 467 of the 682 windows
   (68.5%) and 371 of the 409 windows that hold standard cells (the sign-off
-  run record, section 9).
+  run record, section 9). On release 1.2's layout only the seeds that cover
+  the 35 windows which the ECO changed were run again: seeds 1, 5, 56, 2, 11
+  and 55 all passed, and with S12's default draw they read 383 of 682
+  windows (56.2%) and 34 of the 35 changed ones; the one that seed 9 reads
+  was not read again (sign-off run record, section 16). The other windows
+  hold the same cells and wires as run 19, by a comparison of the two DEFs,
+  and were judged there.
 - The macros have typical timing views only, which serve every corner with a
   10% derate.
 - The clock tree of layout run 19 holds 2,963 buffers and is 12 to 17 levels
@@ -131,13 +219,28 @@ The following are open, each with its figure. None is a sign-off miss.
   wider. Most hang below the clock gates, and the cause of the difference has
   not been traced (layout run record, section 8).
 - Sign-off read hold 2.5 to 4.4 ps below the flow on layout runs 16 to 19,
-  where it read 0.4 ps below on layout run 14. The ECO stage keeps a hold
-  margin of 8 ps for it, and S9 read +5.6 ps.
-- The expiry bound behind a held stream is run with the delivery stream held
-  only. Behind the expiries of a full pool in_ready stays low for 8,661
-  cycles after dlv_ready rises, which no document bounds; that case fails the
-  testbench's own liveness check and is not in the run list. The 3 cycles a
-  PDU of the bound rest on a measured rate, not a proof.
+  where it read 0.4 ps below on layout run 14. The repair stage keeps a hold
+  margin of 8 ps for it, and S9 read +5.6 ps. Release 1.2's ECO stage reads
+  the extraction for every scene and its slacks equal the repair stage's, so
+  the gap stays (+8.1 ps in the flow, +5.6 ps in S11).
+- The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
+  1,024, because up to two expiries may take the last run queue entry after
+  each run of a PDU, so a new PDU can wait for three run ends of 64 PDUs; it
+  meets the target where every bearer's limit is 39 or less. It holds only
+  where no replayed PDU starts a run or a walk and no flush starts a run
+  during the stall; replayed gap fillers raise it to 22,513 cycles, and back
+  to back flushes of bearers with stored PDUs keep in_ready low for as long
+  as they go on (specification, chapter t-Reordering, section 5; integration
+  notes, section Ingress stalls). The testbench measures stalls of 8 and 20
+  cycles and does not reach the worst case.
+- The expiry bound N = 234,711 cycles is loose, and like L it rests on an
+  allowance of 3 cycles a PDU for the release engine rather than a
+  guaranteed share of the banks (design review, ECO-7). It holds only while a
+  held stream plus N stays below 2^15 ticks, 120.5 ms at the smallest
+  prescale (ECO-4).
+- While expiries wait, new PDUs pass S0 at one in four cycles at least, one
+  in eight where they park and replay, and one in L where they start runs,
+  so the packet engine needs the buffering that the integration notes give.
 - 124 flops with an enable and a reset stay on the free-running clock, each
   in a group under four bits or counting on nearly every cycle (floorplan
   chapter, section 9).
@@ -157,8 +260,12 @@ Every result is rebuilt from committed files:
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the function checks, the crossbar bench, synthesis and its equivalence proof, the layout through detailed routing and the ECO stage, the floorplan and scan target check, the hand-off views and their read-back check, the SLVT share, clock gating, cell class, hold buffer and scan link counts, the early and layout sign-off checks |
+| `make test` | what CI runs: the function checks and the crossbar bench on the patched copy, synthesis and its equivalence proof, the layout through detailed routing and the repair stage, release 1.2's ECO and its proof, the floorplan and scan target check, the hand-off views and their read-back check, the SLVT share, clock gating, cell class, hold buffer and scan link counts, the early and layout sign-off checks |
 | `make synth` | synthesis to `build/pdcp_rx_reorder/synth/synth.v` |
+| `make eco-copy`, `make eco-synth` | the frozen rtl/ and tb/ copied under `build/pdcp_rx_reorder_eco/copy/` with the patches of eco/ applied, and that copy's synthesis, the ECO's reference netlist |
+| `make eco-layout`, `make eco` | release 1.2's ECO on release 1.1's final database (`flow/eco_expiry_floor.tcl`), to `build/pdcp_rx_reorder_eco/final/` with its GDS |
+| `make eco-equiv` | proof that the ECO's routed netlist equals the patched RTL |
+| `make eco-check-floorplan`, `make eco-tb-xbar`, `make eco-tb-xcheck` | the floorplan and scan target check on the ECO's layout, and the crossbar bench and the four-state reset run on the patched copy |
 | `make route`, `make eco`, `make final` | layout stages, each from the last stage's saved database, to GDS; eco is the last timing repair on the routed database |
 | `make clock-gating` | share of the final netlist's flops behind a clock gate |
 | `make cell-classes` | cells and area of the final layout by class, written to doc/units/cell_classes.rst |
@@ -171,7 +278,7 @@ Every result is rebuilt from committed files:
 | `make congestion-map` | the global routing congestion picture of the clock tree stage (outside CI) |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks (outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole sign-off run of release 1.2 (`signoff/pdcp_rx_reorder_eco.toml`) on the ECO's layout, then the project's own checks (outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv; release 1.1's configuration `signoff/pdcp_rx_reorder.toml` is kept as it was |
 
 Stages rerun only when the content of their inputs changes, so `build/` may
 be a link to a cache kept between checkouts.
@@ -193,5 +300,6 @@ simulation and equivalence tools, whose versions and commands are listed in
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/units/](doc/units/) | unit chapters: state pipeline, node pool, registers, constraints and synthesis, floorplan, models, testbench |
 | [runs/signoff.rst](runs/signoff.rst), [runs/layout.rst](runs/layout.rst) | the sign-off run record and the layout run record |
+| [eco/](eco/) | release 1.2's patches of the frozen RTL and testbench, the patched copy's design description and make rules |
 
 There is one level, so flat timing across a hierarchy does not apply.
