@@ -31,29 +31,23 @@ $(ECO_COPY)/copy.sha: $(ECO_COPY)/inputs.sha
 	cp $< $@
 
 # ------------------------------------------------------------------------------
-# Reference netlist and equivalence of the ECO
+# Reference netlist of the ECO
 # ------------------------------------------------------------------------------
 
 # The patched copy goes through the unchanged synthesis script, and its
 # netlist is the reference of the ECO: sign-off compares the ECO's layout with
-# it, and the equivalence checker takes its hints. The ECO's routed netlist is
-# then proved equal to the patched RTL.
-ECO_SYNTH_DIR  := $(ECO_OUT)/synth
-ECO_EQUIV_DIR  := $(ECO_OUT)/eqcheck_final
+# it, and the equivalence proof of the tools' make include takes its hints.
+# The layout stages name their netlist in their stamps, so the call passes
+# release 1.1's netlist on: with the synthesis folder alone moved to the
+# copy's, the stages of release 1.1 would run again from the patched netlist.
+ECO_SYNTH_DIR := $(ECO_OUT)/synth
 
-.PHONY: eco eco-synth eco-equiv
+.PHONY: eco eco-synth
 
 eco: eco-copy eco-synth eco-layout
 
-# The layout stages name their netlist in their stamps, so the calls below
-# pass release 1.1's netlist on: with the synthesis folder alone moved to the
-# copy's, the stages of release 1.1 would run again from the patched netlist.
 eco-synth: eco-copy
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
-
-eco-equiv: eco-synth eco-layout
-	$(MAKE) equiv-final FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQCHECK_FINAL=$(ECO_EQUIV_DIR) \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the ECO's layout
