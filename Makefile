@@ -9,13 +9,12 @@ NUM_WALKERS  ?= 7
 THREADS      ?= 8
 SIGNOFF_ARGS ?=
 
-# Release 1.2 hands off the database of its ECO, which starts from release
-# 1.1's final database; the stages of release 1.1 still build that one.
-RELEASE      := $(TOP)_eco
-HANDOFF      := $(BUILD)/$(RELEASE)/final
+# The hand-off database is the final stage of the layout
+RELEASE      := $(TOP)
+HANDOFF      := $(OUT)/final
 SIGNOFF_CFG  := signoff/$(RELEASE).toml
 VIEWS_FINAL  := $(HANDOFF)
-VIEWS_DIR    := $(BUILD)/$(RELEASE)/views
+VIEWS_DIR    := $(OUT)/views
 SCAN_NETLIST := $(HANDOFF)/final.v
 
 export TOP BUILD OUT NUM_WALKERS THREADS
@@ -34,7 +33,6 @@ include tools/views.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/scan_shift.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Checks that need only the sources
@@ -43,7 +41,7 @@ include eco/eco.mk
 lock:
 	signoff lock
 
-bench: eco-copy
+bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # ------------------------------------------------------------------------------
@@ -65,11 +63,11 @@ ci: test
 signoff-early: $(OUT)/place/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(OUT)/place/placed.def
 
-signoff: eco
+signoff: final
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: check-floorplan eco-check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers eco-tb-xbar eco-tb-xcheck
+own-checks: check-floorplan scan-shift scan-links slvt-share clock-gating cell-classes hold-buffers tb-xbar tb-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
@@ -157,7 +155,6 @@ clock-gating-fails:
 # The table of the floorplan chapter is written here.
 cell-classes:
 	python3 scripts/cell_classes.py $(HANDOFF)/final.def --synth $(OUT)/synth/synth.v \
-	    --eco-synth $(ECO_SYNTH_DIR)/synth.v \
 	    --lef $(LAYOUT_LEFS) --rst doc/units/cell_classes.rst
 
 # The check must reject a layout that holds a buffer of no class
@@ -228,7 +225,7 @@ DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 
 .PHONY: drc-seeds drc-windows
-drc-seeds: eco
+drc-seeds: final
 	@rm -f $(DRC_RUN)s.failed
 	@for seed in $(DRC_SEEDS); do \
 	    signoff run $(SIGNOFF_CFG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(DRC_RUN)$$seed \

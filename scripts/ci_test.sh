@@ -30,33 +30,26 @@ step() {
   fi
 }
 
-# Sources of release 1.2, the patched copy of the frozen RTL and testbench:
-# lock, design, bench, coverage and mutants, beside the layout
-step eco_copy make eco-copy
+# Sources: lock, design, bench, coverage and mutants, beside the layout
 echo "=== signoff_function (in the background)"
 function_started=$SECONDS
-signoff run signoff/pdcp_rx_reorder_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
+signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci-function > "$LOGS/signoff_function.log" 2>&1 &
 function_pid=$!
 
 # Unit testbench and four-state reset check
-step xbar_bench make eco-tb-xbar
-step xcheck make eco-tb-xcheck
+step xbar_bench make tb-xbar
+step xcheck make tb-xcheck
 
 # Synthesis and equivalence
 step synthesis make synth
 step equivalence make equiv-synth
 
-# Layout of release 1.1 at full size through detailed routing, its repair
-# stage, fill and the GDS merge; then release 1.2's ECO on that database, with
-# the patched copy's synthesis as reference, and its proof against the patched
-# RTL. The own checks and the hand-off views read the ECO's database.
+# Layout at full size through detailed routing, the ECO stage, fill and the
+# GDS merge, then the hand-off views
 step layout make final THREADS="$THREADS"
-step eco_layout make eco
-step equivalence_eco make eco-equiv
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
-step floorplan_targets_eco make eco-check-floorplan
 step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
 step equivalence_final make equiv-final
@@ -76,7 +69,7 @@ step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_r
 
 # Routed layout: legal macros, connected supplies, routed nets, router rules
 # and slack, as the sign-off command judges them, with signoff/pending applied
-step signoff_layout signoff run signoff/pdcp_rx_reorder_eco.toml --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
+step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
 
 # Function checks
 if wait "$function_pid"; then

@@ -250,3 +250,27 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "each chain ends on ring-domain flops, which flops the layout picks, and scan_out is read only in shift mode, where scan_clk clocks both domains"
+
+# ------------------------------------------------------------------------------
+# Bench goals
+# ------------------------------------------------------------------------------
+
+# The ingress stall behind a held stream and beside gap fillers, against the
+# specification's target of 1,024 cycles; its derived bound L of 1,457 cycles
+# is the testbench's own assertion. The expiries keep a margin under their
+# bounds, and the last expiry of the gap-filler phase under its bound.
+[[goal]]
+figure = "bench_max_ingress_stall_max_cycles"
+max    = 1024
+
+[[goal]]
+figure = "bench_turn_ingress_stall_max_cycles"
+max    = 1024
+
+[[goal]]
+figure = "bench_min_expiry_bound_margin_cycles"
+min    = 0
+
+[[goal]]
+figure = "bench_turn_expiry_last_cycles"
+max    = 8681
