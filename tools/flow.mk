@@ -170,36 +170,6 @@ $(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.odb
 	$(call gds_merge,$(@D))
 
 # -----------------------------------------------------------------------------
-# ECO of release 1.2 on release 1.1's hand-off database
-# -----------------------------------------------------------------------------
-
-# The ECO stage reads the final database of the stages above, which stays as
-# release 1.1 built it, and writes its own final database, netlist, SPEF and
-# GDS into a folder of its own.
-ECO_LAYOUT_DIR ?= build/$(LAYOUT_TOP)_eco/final
-ECO_LAYOUT_IN   = $(FLOW_COMMON) $(LAYOUT_DIR)/final/final.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/modes.tcl flow/eco_expiry_floor.tcl
-
-.PHONY: eco-layout
-eco-layout: $(ECO_LAYOUT_DIR)/final.gds
-
-$(ECO_LAYOUT_DIR)/inputs.sha: $(ECO_LAYOUT_IN) FORCE
-	$(call stamp,$(ECO_LAYOUT_IN))
-
-$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs.sha
-	START_DB=$(LAYOUT_DIR)/final/final.odb ECO_LAYOUT_DIR=$(@D) \
-	    SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) \
-	    HOLD_OPTIONS='$(LAYOUT_HOLD_OPTIONS)' \
-	    $(LAYPNR_RUN) -log $(@D)/eco.log flow/eco_expiry_floor.tcl > $(@D)/eco.out 2>&1 \
-	    || { tail -30 $(@D)/eco.out; exit 1; }
-	@grep -E '^eco:|^Design area|violations|^time:' $(@D)/eco.out
-
-$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef: $(ECO_LAYOUT_DIR)/final.odb
-
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb
-	$(call gds_merge,$(@D))
-
-# -----------------------------------------------------------------------------
 # Picture and floorplan targets
 # -----------------------------------------------------------------------------
 

@@ -125,16 +125,3 @@ equiv-final-fails: $(FINAL_INPUTS)
 	@status=$$(cat $(EQCHECK_SWAP)/status); grep -E 'Found difference' $(EQCHECK_SWAP)/run.log; \
 	    if [ "$$status" -eq 1 ]; then echo "equivalence check rejected the swapped netlist"; \
 	    else echo "equivalence check ended with exit $$status on the swapped netlist, not 1"; exit 1; fi
-
-# -----------------------------------------------------------------------------
-# Equivalence of release 1.2's ECO
-# -----------------------------------------------------------------------------
-
-# The ECO's routed netlist against the patched RTL, with the hints and the
-# libraries of the patched copy's synthesis (eco/eco.mk). The layout stamps
-# keep release 1.1's netlist, so that no stage of it runs again.
-.PHONY: eco-equiv
-eco-equiv: eco-synth eco-layout
-	$(MAKE) equiv-final FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQCHECK_FINAL=$(ECO_OUT)/eqcheck_final \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" LAYOUT_NETLIST=$(LAYOUT_NETLIST)
-
