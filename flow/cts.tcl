@@ -14,10 +14,35 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------------------------
+# Core clock plan
+# ------------------------------------------------------------------------------
+
+proc mux_cell {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "cts: no clock mux for $pattern"
+}
+
+source $flow_dir/clock_plan.tcl
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -no_inverters \
+# The core tree stands as planned, and the tree builder builds the ring
+# tree from its mux, with a tree on each of its clock gates.
+set ring_root [[plan_output [$block findInst [mux_cell $ring_mux_pattern]]] getNet]
+set ring_nets [list [$ring_root getName]]
+foreach iterm [plan_loads $ring_root] {
+  if {[plan_gate [$iterm getInst]]} {
+    lappend ring_nets [[[plan_output [$iterm getInst]] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $ring_nets -root_buf $clock_root_cell -buf_list $clock_cells -no_inverters \
   -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$cts_options
 set_propagated_clock [all_clocks]
 
@@ -50,15 +75,6 @@ proc mean_scan_arrival {clock step} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc mux_cell {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      return [$inst getName]
-    }
-  }
-  error "cts: no clock mux for $pattern"
-}
-
 set core_mux [mux_cell $core_mux_pattern]
 set ring_mux [mux_cell $ring_mux_pattern]
 set scan_delays [dict create core 0 ring 0]
@@ -84,7 +100,7 @@ set trunk_layers [string map {- :} $clock_layers]
 create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getName] in $clock_trunk_nets} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }
