@@ -39,7 +39,7 @@ SCAN_IN        = $(FLOW_COMMON) $(LAYOUT_DIR)/floorplan/floorplan.odb flow/scan_
 PLACE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/scan/scan.odb $(LAYOUT_SDC) flow/parasitics.tcl \
                  flow/place.tcl flow/scan_stitch.tcl tools/place_reports.tcl
 CTS_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/cts.tcl flow/scan_reorder.tcl \
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/cts.tcl flow/clock_plan.tcl flow/scan_reorder.tcl \
                  flow/modes.tcl
 ROUTE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/route.tcl flow/modes.tcl
