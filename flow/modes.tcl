@@ -31,12 +31,30 @@ set_mode func
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# The extraction reaches the timer only through a SPEF file, which serves both
-# corners: the rules hold one model.
+# The router's own extraction reads about 9% more capacitance than sign-off
+# on signal nets, which put hold 2.5 to 4.4 ps above sign-off, so the layout is
+# extracted in openroad as sign-off extracts it. The one SPEF serves every
+# scene, since the rules hold one model.
 proc time_extracted {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  global flow_dir threads
+  set def [file rootname $spef].def
+  write_def $def
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(EXTRACT_DEF)     $def
+  set ::env(EXTRACT_SPEF)    $spef
+  set ::env(EXTRACT_CUTS)    $cuts
+  set ::env(EXTRACT_THREADS) $threads
+  file delete $spef
+  exec openroad -no_splash -no_init -exit $flow_dir/extract.tcl > [file rootname $spef].extract.log 2>@1
+  file delete $def
+  if {![file exists $spef]} {
+    error "no SPEF from the extraction, see [file rootname $spef].extract.log"
+  }
   read_spef $spef
 }
 
