@@ -535,3 +535,87 @@ after 180 s and was stopped. Chain 4 now holds 2,396 flops, the scan shift
 simulation passes on all eight chains (19,165 flops), and the floorplan and
 scan target check passes on run 21's final layout (``make eco-check-floorplan``).
 
+
+11. Hold correlation between the flow and sign-off
+==================================================
+
+Sign-off's slack check read hold 2.5 to 4.4 ps below the flow on layout
+runs 16 to 19, and on run 21 it reads +5.6 ps at FF where the flow's last
+stage reads +8.1 ps. Both sides read the same constraints (release 1.2's
+files equal the present ones), the same derates, the same cut resistances
+(those of the platform's setRC.tcl) and one SPEF for every corner, because
+sign-off's SS, TT and FF files are identical. The timers agree as well: the
+router, timing run 21 with the flow's own scenes on sign-off's FF SPEF,
+reads +5.5 ps at FF and +21.5 ps at SS, against sign-off's +5.6 and
++21.5 ps. The whole gap is therefore in the parasitics.
+
+The router's own extraction, with the same rules file, reads 8.9% more
+capacitance than sign-off's on signal nets and 6.5% more on clock nets. Nets
+under 0.5 fF, which make up half of the design, read 20% more. The router
+keeps less of it as coupling and more as ground, and its wire resistance is
+1.7% lower. The short data paths that set the worst hold at FF are therefore
+slow in the flow's view, while the capture clock, which runs on long trunk
+wires, comes early. None of the extraction settings that the flow could
+change moved the figure, nor did the router's own options and older
+extraction engines, which gave 7.2 to 8.1 ps.
+
+The fix extracts the routed layout in openroad with the platform's rules and
+the cut resistances of the router's session (flow/extract.tcl, called by
+time_extracted in flow/modes.tcl), and the router reads the SPEF back for
+every scene. On run 21 the SPEF is identical to sign-off's FF file. An
+extraction takes about 80 s more than the router's own.
+
+The following lines come from the worst sign-off path at FF, timed by the
+flow before and after the fix::
+
+    before  u_state.end_reg[63]$_DFF_P_/QN  5.1954 fF  42.5583 ps
+    after   u_state.end_reg[63]$_DFF_P_/QN  4.6134 fF  40.9248 ps
+    before  slack: fast       hold  worst      8.1 ps, total        0.0 ps
+    after   slack: fast       hold  worst      5.5 ps, total        0.0 ps
+
+The next table decomposes that path (u_state.end_reg[63] to
+u_state.s1_op[86]\ /D, func mode, FF). Times are in ps.
+
+================================ =========== =========== ===========
+Quantity                         Flow before Flow after  Sign-off
+================================ =========== =========== ===========
+Launch clock at the flop's CLK   249.8       250.6       250.5
+Data, CLK to D                   62.0        59.9        60.0
+Capture clock at the flop's CLK  294.6       296.9       297.2
+Clock reconvergence pessimism    7.6         7.7         8.1
+Library hold time                6.1         5.9         5.9
+Slack                            +8.8        +5.5        +5.6
+================================ =========== =========== ===========
+
+The worst hold endpoints at FF compare as follows, with the flow before and
+after the fix. All figures are slack in ps.
+
+============================================== ====== ======== ====== =====
+Endpoint                                       Mode   Sign-off Before After
+============================================== ====== ======== ====== =====
+u_state.s1_op[86]$_SDFF_PP0_/D                 all    +5.56    +8.80  +5.49
+g_bank[4].u_bank.u_link_hi.u_macro/wd_in[51]   func   +5.76    +8.74  +5.74
+g_bank[2].u_bank.u_link_lo.u_macro/wd_in[6]    func   +5.86    +10.75 +5.90
+g_bank[4].u_bank.u_desc_lo.u_macro/addr_in[4]  func   +6.17    +9.98  +6.19
+u_rel_q.count[1]$_SDFF_PP0_/D (from rel_ready) shift  +6.09    +9.61  +7.33
+u_rel_q.g_entry[2].stored[6]$_DFF_P_/SI        func   +7.44    +8.09  +7.46
+Worst, all modes, FF                           all    +5.56    +8.09  +5.49
+Worst, all modes, SS                           all    +21.48   +25.4  +21.5
+============================================== ====== ======== ====== =====
+
+Over the endpoints with less than 30 ps of hold at sign-off, the flow now
+reads at most 0.93 ps above sign-off on paths between registers and 1.30 ps
+on paths from ports in shift and capture mode, where it read up to 8.93 and
+6.16 ps above before. The port budgets count from the registers' mean clock
+arrival, which the flow reads before the extraction and sign-off after it.
+The ECO hold margin is therefore lowered from 8 to 3 ps, about twice the
+larger remaining gap.
+
+The following was not checked. The ECO stage was not run again with the new
+extraction and margin, so the number of hold buffers it saves is not known,
+and the route stage, which also calls time_extracted, was not run.
+flow/eco_expiry_floor.tcl and flow/views.tcl still extract in the router.
+Runs 16 to 19 were not timed again. Setup at SS moves in the flow from +8.9
+to +13.9 ps against sign-off's +18.7 ps, and that gap was not traced. The
+port budgets and the 0.4 ps difference in reconvergence pessimism were left
+as they are, and TT was not timed by the flow.
