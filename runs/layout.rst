@@ -574,7 +574,7 @@ flow before and after the fix::
     after   slack: fast       hold  worst      5.5 ps, total        0.0 ps
 
 The next table decomposes that path (u_state.end_reg[63] to
-u_state.s1_op[86]\ /D, func mode, FF). Times are in ps.
+u_state.s1_op[86], func mode, FF). Times are in ps.
 
 ================================ =========== =========== ===========
 Quantity                         Flow before Flow after  Sign-off
