@@ -42,9 +42,11 @@ CTS_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_SDC) $(L
                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/cts.tcl flow/scan_reorder.tcl \
                  flow/modes.tcl
 ROUTE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/route.tcl flow/modes.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/route.tcl flow/modes.tcl \
+                 flow/extract.tcl
 ECO_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/route/route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/eco.tcl flow/modes.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/eco.tcl flow/modes.tcl \
+                 flow/extract.tcl
 FINAL_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/eco/eco.odb flow/final.tcl
 
 .PHONY: floorplan scan place cts route eco final layout-image check-floorplan check-floorplan-fails FORCE
