@@ -259,6 +259,27 @@ clock-arrivals: views
 	done
 	python3 scripts/clock_arrivals_table.py $(BUILD)/checks doc/units/clock_arrivals.rst
 
+# The trace of the core tree on the same views. Every figure must be there,
+# the SS arrivals of each sink class included.
+CLOCK_TREE_LOG := $(BUILD)/checks/clock_tree_SS.log
+
+.PHONY: clock-tree-report
+clock-tree-report: views
+	@mkdir -p $(BUILD)/checks
+	@CORNER=SS DEF=$(HANDOFF)/final.def SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef SDC=$(VIEWS_DIR)/func_SS.sdc \
+	    openroad -no_splash -exit scripts/clock_tree_report.tcl > $(CLOCK_TREE_LOG) 2>&1 \
+	    || { tail -5 $(CLOCK_TREE_LOG); echo "clock-tree-report: openroad failed"; exit 1; }
+	@! grep -q '^FAIL' $(CLOCK_TREE_LOG) || { grep '^FAIL' $(CLOCK_TREE_LOG); exit 1; }
+	@for figure in 'class registers behind gates .* arrival' 'class ungated registers .* arrival' \
+	    'class macro clock pins behind gates .* arrival' "class clock gates' own clock pins .* arrival" \
+	    'buffers [0-9]*, above the gates' 'leaf buffers above' 'level  *[0-9]* buffers' 'fanout bound' \
+	    'gate .* pins [0-9]* buffers' 'largest subtrees' 'gated pins in 20 um bins' 'branch 10 .* arrival' \
+	    'report complete'; do \
+	    grep -q "^clock: $$figure" $(CLOCK_TREE_LOG) \
+	        || { echo "clock-tree-report: no figure for $$figure"; exit 1; }; \
+	done
+	@grep -E '^clock: (class|buffers|fanout)' $(CLOCK_TREE_LOG)
+
 # ------------------------------------------------------------------------------
 # Macro access rates of the workload run, outside CI
 # ------------------------------------------------------------------------------
