@@ -535,3 +535,97 @@ after 180 s and was stopped. Chain 4 now holds 2,396 flops, the scan shift
 simulation passes on all eight chains (19,165 flops), and the floorplan and
 scan target check passes on run 21's final layout (``make eco-check-floorplan``).
 
+
+10. Trace of release 1.1's core clock tree
+==========================================
+
+The core tree of layout run 19 starts at the ``clk`` port on the north edge
+(148.6, 219.5 um), passes one root buffer and the core clock mux at
+(147.2, 158.4 um), and reaches 18,986 registers and macro clock pins, 17,973
+of the registers and 48 of the macro pins behind 499 clock gates. The other
+32 of the design's 531 gates are not on this tree. The tree holds 2,869
+buffers. The figure of 2,963 in section 8 counts the ring tree's 94 as well,
+as the tree builder's log shows::
+
+    [INFO CTS-0010]  Clock net "clk" has 18986 sinks.
+    [INFO CTS-0018]     Created 2869 clock buffers.
+    [INFO CTS-0010]  Clock net "ring_clk" has 232 sinks.
+    [INFO CTS-0018]     Created 94 clock buffers.
+
+The trace reads the layout with the ODB netlist (``make clock-tree-report``,
+``scripts/clock_tree_report.tcl``). It counts the cells from the port, the
+mux, every buffer and every gate on the way included. The tree stage's DEF
+and the final DEF give the same tree. The following table gives the sink
+classes, with the latest arrival on the SS extraction of the final layout.
+
+=============================== ======= =============== ================
+Sink class                      Pins    Cells from clk  Arrival at SS
+=============================== ======= =============== ================
+Registers behind gates          17,973  12 to 17        471.1 to 515.0
+Ungated registers               963     12 to 15        470.9 to 501.0
+Macro clock pins behind gates   48      13 to 15        473.6 to 509.2
+Ungated macro clock pins        2       12              499.9 to 500.3
+Clock pins of the gates         499     8 to 14         261.8 to 471.2
+=============================== ======= =============== ================
+
+Arrivals are in ps. The builder treats every gate as a sink of the upper
+tree and builds a subtree of its own below it. The upper tree splits in
+twos from the mux (1, 2, 4, 7, 12, 21 and 32 buffers on levels 3 to 9) and
+reaches the gates' clock pins at 8 to 14 cells, 261.8 to 471.2 ps. Below a
+gate sit up to 6 more buffers. The registers behind the deep subtrees set
+the latency, and every other sink was padded to meet them: the ungated
+registers through 11 to 14 buffers, 209 gates each on a buffer of its own,
+and each of the 48 gated macro pins behind one buffer that drives that pin
+alone.
+
+The deep subtrees are those whose registers lie far apart. The 32 gates of
+the replay entries clock 96 flops each, over a box of 244 x 151 um on
+average on a die of 305.6 x 219.5 um. Each gate sits 71 um from the centroid
+of its flops on average and has 3 to 6 buffers below it, 679 in all. The
+gates of the state pipeline's stages are of the same kind (``u_s2_gate``,
+448 flops over 234 x 113 um, 40 buffers). The following table gives the
+gates by the width and height of their pins' box.
+
+=================== ======= ======== ==========
+Width plus height   Gates   Pins     Buffers
+=================== ======= ======== ==========
+under 25 um         274     1,787    217
+25 to 100 um        96      3,934    409
+100 to 300 um       92      7,993    822
+300 um and more     37      4,307    814
+=================== ======= ======== ==========
+
+Of the 2,869 buffers, 607 lie above the gates and 2,262 below them. By
+fanout alone, at the 64 pins a leaf of the builder's log, 280 buffers would
+serve (23 above the gates and 257 below). The tree has 2,163 leaf buffers
+with 9.0 pins each, because the pins of one gate are spread over the die
+and every patch of them takes a leaf of its own. In 20 um squares the gated
+pins form 2,509 groups of one gate, and 117 of the 131 squares hold pins of
+more than one gate. A further 428 buffers drive one pin each, 209 of them a
+gate, 143 another buffer and 48 a gated macro pin. These are delay padding
+or repeaters on long runs, and the trace does not tell the two apart::
+
+    clock: buffers 2869, above the gates 607, below them 2262, leaf buffers 2163, driving one pin 428 (332 above the gates)
+    clock: buffers driving one pin, by that pin gate:209 buffer:143 mux:1 macro_ungated:2 macro_gated:48 gated:25
+    clock: fanout bound at 64 pins a net 280 buffers (23 above the gates, 257 below), built 2869, beyond the bound 2589
+
+The latest branches run from the mux down to the south edge, where the
+replay gates sit, and back up through the gate's subtree. The latest of
+all (515.0 ps) takes 504 um of wire to a flop 142 um from the port. Five of
+the ten latest branches end at replay entries, three at bank macros behind
+their gates and two at the allocator and a walker::
+
+    clock: branch 1 u_state.u_replay.g_entry\[4\].stored\[58\]$_DFF_P_/CLK (gated) cells 15 wire 504 um, direct 142 um, box 70 10 149 219, arrival 515.0 ps
+    clock: branch 1 step  4 buffer BUFx6f_ASAP7_75t_L    128.0   19.6 clkbuf_2_1_0__021794_
+    clock: branch 1 step 11 gate   ICGx1_ASAP7_75t_L     135.2   10.7 u_state.u_replay.g_entry\[4\].u_gate.u_cell
+    clock: branch 1 step 15 buffer BUFx4_ASAP7_75t_L      73.5  140.0 clkbuf_leaf_7__021859_
+
+Run 16 is recorded only by its count of 2,150 clock buffers and 1,188 hold
+buffers at the tree stage (section 8). Neither its split between the core
+and ring trees nor its database was kept, so the two trees were not
+compared gate by gate, and the cause of the difference stays untraced. The
+ring tree, the arrivals at TT and FF, and the split of the 428 one-pin
+buffers between delay and wire were not traced either. The trace's own
+estimate on the tree stage's DEF gives 277.0 to 363.5 ps at the gated
+registers, below the builder's 454.1 to 475.7 ps, so only the arrivals on
+the extraction are quoted here.
