@@ -162,10 +162,12 @@ set root_loads [plan_loads $root_net]
 # the group's load, because the kit's clock gates drive a few fF at most
 # within the slew limit. The gate of a group sits beside its leaf buffer.
 set leaves 0
+set clock_leaves {}
 proc plan_leaf {group} {
   global leaves clock_leaf_sizes
   lassign [plan_mean $group] x y
   set leaf [plan_cell "clock_leaf_$leaves" [plan_size $clock_leaf_sizes [plan_load $group]] $x $y]
+  lappend ::clock_leaves $leaf
   set leaf_net [plan_net "clock_leaf_net_$leaves"]
   [plan_output $leaf] connect $leaf_net
   plan_move [lmap point $group {lindex $point 0}] $leaf_net
@@ -315,6 +317,8 @@ foreach inst $group_driver {
 
 set clusters 0
 set tap_count 0
+set clock_clusters {}
+set clock_taps {}
 set saved [list $clock_group_sinks $clock_group_span $clock_group_load]
 dict for {key points} $tap_points {
   lassign [dict get $taps $key] tap_x tap_y branch_net
@@ -328,6 +332,7 @@ dict for {key points} $tap_points {
     [plan_output $cluster] connect $cluster_net
     plan_move [lmap point $group {lindex $point 0}] $cluster_net
     lappend cluster_points [plan_point [plan_input $cluster]]
+    lappend clock_clusters $cluster
     incr clusters
   }
 
@@ -344,9 +349,61 @@ dict for {key points} $tap_points {
     [plan_input $tap] connect $branch_net
     [plan_output $tap] connect $tap_net
     lappend clock_trunk_nets [$tap_net getName]
+    lappend clock_taps $tap
     incr part
     incr tap_count
   }
 }
 lassign $saved clock_group_sinks clock_group_span clock_group_load
 puts "clock plan: [llength $group_driver] group drivers under $clusters cluster buffers on $tap_count taps"
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Taps and clusters with light loads come out early. Each is made smaller, a
+# size at a time down its table, while the latest register below it stays
+# within clock_balance_margin of the latest of the core.
+proc plan_registers {net} {
+  set pins {}
+  foreach iterm [plan_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![plan_gate $inst])} {
+      lappend pins [get_pins "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"]
+    } else {
+      lappend pins {*}[plan_registers [[plan_output $inst] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc plan_latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc plan_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+
+proc plan_balance {insts table} {
+  global clock_balance_margin clock_balance_slew plan_core_latest
+  set resized 0
+  foreach inst $insts {
+    set pins [plan_registers [[plan_output $inst] getNet]]
+    set cells [lmap {most cell} $table {set cell}]
+    set index [lsearch $cells [[$inst getMaster] getName]]
+    while {$index > 0} {
+      set before [[$inst getMaster] getName]
+      replace_cell [$inst getName] [lindex $cells [expr {$index - 1}]]
+      if {[plan_latest $pins] > $plan_core_latest - $clock_balance_margin
+          || [plan_slew $pins] > $clock_balance_slew} {
+        replace_cell [$inst getName] $before
+        break
+      }
+      incr resized
+      incr index -1
+    }
+  }
+  return $resized
+}

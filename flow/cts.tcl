@@ -29,6 +29,15 @@ proc mux_cell {pattern} {
 source $flow_dir/clock_plan.tcl
 detailed_placement
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set plan_core_latest [plan_latest [plan_registers $root_out]]
+set resized_taps     [plan_balance $clock_taps $clock_tap_sizes]
+set resized_clusters [plan_balance $clock_clusters $clock_cluster_sizes]
+set resized_leaves   [plan_balance $clock_leaves $clock_leaf_sizes]
+puts [format "clock plan: latest register %.1f ps; %d tap, %d cluster and %d leaf steps down to balance" \
+  $plan_core_latest $resized_taps $resized_clusters $resized_leaves]
+
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------

@@ -120,9 +120,9 @@ set clock_group_sinks    32
 set clock_group_span     50.0
 set clock_group_load     30.0
 set clock_wire_cap       0.20
-set clock_gate_sizes     {1.5 ICGx1_ASAP7_75t_L 1e9 ICGx2_ASAP7_75t_L}
+set clock_gate_sizes     {1e9 ICGx2_ASAP7_75t_L}
 set clock_free_cell      BUFx2_ASAP7_75t_L
-set clock_leaf_sizes     {9 BUFx4_ASAP7_75t_L 17 BUFx6f_ASAP7_75t_L 21 BUFx8_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 34 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
+set clock_leaf_sizes     {1 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 set clock_trunk_cells    {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_offset    3.0
 set clock_cluster_sinks  12
@@ -130,8 +130,10 @@ set clock_cluster_span   30.0
 set clock_cluster_load   30.0
 set clock_tap_sinks      12
 set clock_tap_load       45.0
-set clock_cluster_sizes  {9 BUFx4_ASAP7_75t_L 17 BUFx6f_ASAP7_75t_L 21 BUFx8_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 1e9 BUFx16f_ASAP7_75t_L}
-set clock_tap_sizes      {30 BUFx12f_ASAP7_75t_L 40 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
+set clock_balance_margin 10.0
+set clock_balance_slew   45.0
+set clock_cluster_sizes  {1 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
+set clock_tap_sizes      {4 BUFx4_ASAP7_75t_L 8 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 40 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Routing
