@@ -1363,20 +1363,106 @@ leave on the east edge below bank 6.
 Clock tree
 ==========
 
-The core tree starts at ``clk``, passes the core ``clock_mux`` and drives the
-flops, the clock gates and the macro clock pins. Each node macro's clock
-passes a clock gate enabled by its chip enable, and each register file's read
-and write clocks a gate enabled by ``ren`` and ``wen``, because a macro draws
-its clock power on every edge. The two timer macros are read by the scan on
-every cycle and stay on the free clock. Trunk nets use double width
-and spacing. The ring tree is small and local to the ring node. Clock gates
-are ``clock_gate`` wrappers on the kit's ICG cell, one for each group of
-registers with a common enable (queue entries, walker and release contexts),
-with ``scan_en`` as test enable. On layout run 19, 94.8% of the flops sit
-behind one of the 531 gates, 48 of which gate macro clocks (chapter
-Floorplan, power grid, scan and clock tree, section 9). The clock slew at every register clock pin must stay within
-60 ps at the typical corner, and the tree is built to meet it at the slow
-corner.
+1. Structure
+============
+
+The core tree is planned from the floorplan and built cell by cell. Every
+core register and macro clock pin lies eight cells from ``clk``: the core
+clock mux, a root buffer, the trunk's centre and branch buffers, a tap, a
+cluster buffer, the clock gate of its register group (or a stand-in buffer
+for the free-running registers) and the group's leaf buffer. The following
+table gives the levels.
+
+===== ================== =============================================== ================
+Level Cell               Place                                           Drives
+===== ================== =============================================== ================
+1     core clock mux     beside the ``clk`` pin, north centre            the root
+2     root               3 um south of the mux                           the centre, 104 um
+3     trunk centre       centre of the core                              4 branches, 129 um each
+4     branch             centre of each quadrant                         the taps of its 4 grid cells, 64.5 um each
+5     tap                centre of each cell of a 4 x 4 grid             up to 12 clusters or 45 fF
+6     cluster buffer     mean of its group drivers                       up to 12 drivers, 30 um, 30 fF
+7     clock gate or      beside its leaf buffer                          one leaf buffer
+      stand-in buffer
+8     leaf buffer        mean of its register group                      up to 32 registers, 50 um, 30 fF
+===== ================== =============================================== ================
+
+``clk`` enters at the north centre, and the 12 um channel between banks 3 and
+4 carries the root's wire south to the centre of the core. From there the
+trunk is an H-tree of fanout four, so each branch and each grid cell is
+reached over equal wire, whatever the loads below. Trunk nets (root, centre,
+branches, taps) take a rule of double width and spacing on M4 to M7.
+
+Registers are grouped by location, not by module. A register group is
+formed by halving a set of registers along the longer side of its box until
+it holds at most 32 registers within 50 um on each side and at most 30 fF of
+pins and wire. The registers behind one clock gate are grouped, and a gate
+whose registers fall into several groups is copied, one copy a group, with
+the enable and test enable of the original. The free-running registers and
+the two timer macros are grouped in the same way. Clusters are formed from
+the group drivers of one grid cell by the same halving, at 12 drivers, 30 um
+and 30 fF. A grid cell whose clusters exceed 12 or 45 fF gets further taps at
+the same point.
+
+2. Cell sizes
+=============
+
+The kit's clock gate drives little. At SS, with the placement's wire
+estimates, output slew rises by about 12.9 ps per fF on ``ICGx1`` and 6.4 ps
+per fF on ``ICGx2``, so ``ICGx2`` reaches the 50 ps limit at 7 fF, about ten
+registers with no wire. Each gate therefore drives only its leaf buffer, and
+the leaf buffer drives the registers. The buffers give 4.2 (``BUFx4``), 2.3
+(``BUFx6f``), 1.9 (``BUFx8``), 1.3 (``BUFx12f``), 1.2 (``BUFx16f``) and 0.8
+(``BUFx24``) ps per fF. Leaf and cluster buffers are sized for about 30 ps of
+slew at their load, which is the sum of the pin capacitances from the slow
+library and 0.2 fF per um of the group's half perimeter. A macro clock pin
+loads 25 fF, so each macro has a group of its own. The trunk uses ``BUFx16f``
+for the root and the branches and ``BUFx24`` for the centre, and taps are
+sized by load from ``BUFx4`` to ``BUFx24``.
+
+Taps, clusters and leaves with light loads come out early. Once the cells are
+legalized, each steps down its size table one size at a time, as long as the
+latest register below it stays within 10 ps of the latest of the core and its
+registers' slew within 45 ps.
+
+3. Insertion delay
+==================
+
+The following table gives the expected arrival of ``clk`` at SS by level,
+from the placement's estimates on the gated netlist (layout run 22). The
+trunk's wires set most of it: 104 + 129 + 64.5 um from the root to a tap.
+
+===================================== ==================
+Point                                 Arrival at SS (ps)
+===================================== ==================
+Core clock mux output                 37
+Root output                           64
+Trunk centre output                   119
+Branch outputs                        196 to 200
+Tap outputs                           242 to 257
+Cluster outputs                       269 to 317
+Gate and stand-in outputs             293 to 350
+Registers and macro clock pins        327 to 390
+===================================== ==================
+
+The ring tree is small and local to the ring node, and the tree builder
+builds it from the ring clock mux, with a tree on each of its clock gates.
+
+4. Gating and slew
+==================
+
+Each node macro's clock passes a clock gate enabled by its chip enable, and
+each register file's read and write clocks a gate enabled by ``ren`` and
+``wen``, because a macro draws its clock power on every edge. The two timer
+macros are read by the scan on every cycle and stay on the free clock.
+Clock gates are ``clock_gate`` wrappers on the kit's ICG cell, one for each
+group of registers with a common enable (queue entries, walker and release
+contexts), with ``scan_en`` as test enable, and the layout copies them by
+location as section 1 gives. On layout run 19, 94.8% of the flops sit behind
+one of the 531 gates, 48 of which gate macro clocks (chapter Floorplan, power
+grid, scan and clock tree, section 9). The clock slew at every register clock
+pin must stay within 60 ps at the typical corner, and the tree is built to
+meet 50 ps at the slow corner.
 
 ==========
 Power grid
