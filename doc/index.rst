@@ -12,3 +12,4 @@ radio bearers for the central-unit user plane, in ASAP7 at 1.11 GHz.
    interface
    integration
    design_review
+   releases

@@ -1,0 +1,668 @@
+####################################
+Release history and known weaknesses
+####################################
+
+The block ``pdcp_rx_reorder`` reorders the PDCP PDUs of 512 data radio
+bearers and is implemented flat in ASAP7 at 1.11 GHz. A release is a commit
+whose layout passed the sign-off command with the release bars, and only
+SIGNOFF PASS signs a release off. Every release stays buildable from its
+commit.
+
+1. Releases
+===========
+
+The following table lists the releases. A record run (``--record``) writes
+the figures that the release run compares its own with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 26 8 48
+
+   * - Release
+     - Commit
+     - Sign-off runs
+     - Layout run
+     - Content
+   * - 1.0
+     - 92d8b9d
+     - S8 (release)
+     - 14
+     - The first release of the function, flat in ASAP7 at 1.11 GHz.
+   * - 1.1
+     - 15aad82
+     - S9 (record, commit 3d6e8ad), S10 (release)
+     - 19
+     - Clock gates on the macros and enabled registers, scan chains without
+       scan buffers, hold padding of the missing ends only, and capture mode
+       timed. The function is that of release 1.0.
+   * - 1.2
+     - fa20a5a
+     - S11 (record, commit 0ca2759), S12 (release)
+     - 21
+     - The turn flag ``expiry_owed`` in the state pipeline, as an ECO on the
+       routed database of release 1.1.
+   * - 1.3
+     - TBD
+     - TBD
+     - TBD
+     - A designed core clock structure on a new layout, with the function of
+       release 1.2 in the RTL and testbench and the ECO machinery retired.
+
+Release 1.3 is in preparation. Its targets and the release 1.2 figures that
+they are set against are given in the README, section Status.
+
+2. Release 1.2
+==============
+
+2.1 Function
+------------
+
+Release 1.2 changes one rule of the state pipeline, so that new PDUs no longer
+wait behind every due expiry after a held output stream rises. An expiry takes
+an entry of the run queue while two are free, or the last one while the turn
+flag ``expiry_owed`` is set. Each run of a PDU or a flush sets the flag, and
+an expiry reaching S1 clears it (specification, chapter t-Reordering,
+sections 4 and 5).
+
+2.2 ECO
+-------
+
+The change was made as an ECO on the routed database of release 1.1 (layout
+run 19). The frozen RTL, testbench and scripts still build layout run 19 byte
+for byte. The changes to the RTL and testbench were patches in ``eco/``, which
+make applied to a copy under ``build/``, and ``eco/`` also held the patched
+copy's design description and make rules. ``make eco-layout`` made the change
+on the routed database with 19 cells on fill sites and 35 nets taken up (44
+routed again with the neighbours that the router moved). The placement, clock
+tree and chains of run 19 were kept, except for the one new flop, which was
+left out of the clock tree (layout run record, section 9). The result is
+layout run 21.
+
+The ECO machinery has been retired from main, so its make targets exist only
+at commit fa20a5a. The following table gives them as they stood there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Function at commit fa20a5a
+   * - ``make eco-copy``, ``make eco-synth``
+     - The frozen ``rtl/`` and ``tb/`` copied under
+       ``build/pdcp_rx_reorder_eco/copy/`` with the patches of ``eco/``
+       applied, and that copy's synthesis, the ECO's reference netlist
+   * - ``make eco-layout``, ``make eco``
+     - The ECO on release 1.1's final database (``flow/eco_expiry_floor.tcl``),
+       to ``build/pdcp_rx_reorder_eco/final/`` with its GDS
+   * - ``make eco-equiv``
+     - Proof that the ECO's routed netlist equals the patched RTL
+   * - ``make eco-check-floorplan``, ``make eco-tb-xbar``,
+       ``make eco-tb-xcheck``
+     - The floorplan and scan target check on the ECO's layout, and the
+       crossbar bench and the four-state reset run on the patched copy
+   * - ``make test``
+     - As on main, with the function checks and the crossbar bench run on the
+       patched copy, and release 1.2's ECO and its proof added
+   * - ``make signoff``
+     - The whole sign-off run of release 1.2
+       (``signoff/pdcp_rx_reorder_eco.toml``) on the ECO's layout, then the
+       project's own checks. Release 1.1's configuration
+       ``signoff/pdcp_rx_reorder.toml`` was kept as it was
+
+2.3 Sign-off
+------------
+
+The sign-off configuration of the ECO, ``signoff/pdcp_rx_reorder_eco.toml``,
+took the locked limits of ``signoff/pdcp_rx_reorder_eco.limits.toml``, which
+hold a frozen table against run 19 and the goals of the ECO. The following
+table gives the two sign-off runs of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Run
+     - Source
+     - Result
+   * - S11, record run
+     - commit 0ca2759, ``--record``
+     - SIGNOFF PASS, 29 checks passed and five with nothing to judge (antenna,
+       rebuilt, levels, faults, record). Its own checks failed once on the cell
+       class of the turn flop, which commit c9d2598 mended (sign-off run
+       record, section 14).
+   * - S12, release run
+     - clean worktree of commit fa20a5a, release bars
+     - SIGNOFF PASS, 30 checks passed and four with nothing to judge (antenna,
+       rebuilt, levels, faults). The record check found all 36 figures equal to
+       S11's, nothing is open, and every own check passed after it (sign-off
+       run record, section 15).
+
+The pending list (``signoff/pending``) was empty at the release. A CI run
+(``.ci/run``) from a fresh clone of commit fa20a5a, with an empty build folder
+and home, passed all 29 of its steps in 36 minutes (2,154 s). That is 6
+minutes over the aim of 30, because the function checks of the grown bench
+run that long beside the layout. The run rebuilt the final DEFs of layout runs
+19 and 21 byte for byte (sign-off run record, section 17).
+
+2.4 Targets
+-----------
+
+The following table gives the targets of release 1.2 against release 1.1. The
+stall bound L misses its target of 1,024 cycles, as the specification derives
+and states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 32 10
+
+   * - Figure
+     - Release 1.1 (S9, S10)
+     - Release 1.2 target
+     - Release 1.2 (S11, layout run 21)
+     - State
+   * - in_ready low after the held delivery stream rises, whole pool
+     - 8,661 cycles, not run
+     - at most L, with L at most 1,024 cycles, and a run
+     - 7 cycles in a row (expiry run), L = 1,457 cycles derived
+     - run met, L missed
+   * - the same after a held update stream rises
+     - not run
+     - at most L, and a run
+     - 8 cycles (pipeline run)
+     - met
+   * - gap fillers starting runs while expiries wait
+     - not run
+     - (review finding ECO-1)
+     - last of 64 expiries 556 cycles after the rise, bound 8,681, stall 20
+       cycles
+     - met
+   * - expiry bound behind a held stream
+     - last expiry 2,111 cycles after the rise, bound 7,312
+     - re-derived bound met, whole pool included
+     - N = 234,711 cycles derived, measured 2,222, 8,222 and 7,556 against the
+       estimates 7,312, 16,336 and 14,059
+     - met
+   * - bench figures, bank access
+     - 916/888, shuffled 851/815, recycled 917/880, 4 cycles
+     - not lower, 4 cycles at all 8 banks
+     - 916/888, 851/815, 917/880, 4 cycles
+     - met
+   * - mutants 13 and 106
+     - survive
+     - killed, or argued after a test was tried
+     - both survive S11. Resets during init and in full traffic were tried, and
+       the testbench chapter (section 13) argues why no port shows either
+     - argued
+   * - frozen
+     - none
+     - pins, pin order, outline, placement, and the clock tree unless a
+       register is added
+     - pins, pin order, outline and placement unchanged, clock tree left out
+       for the turn flop, 19 cells added, 44 nets routed again
+     - met
+   * - equivalence
+     - routed netlist equal to the RTL
+     - ECO netlist equal to the patched RTL
+     - proved (``make eco-equiv``, 30 s, and the equiv and rtl checks of S11)
+     - met
+   * - release 1.1 build
+     - layout run 19
+     - ``make final`` rebuilds it byte for byte
+     - final DEF sha256 366150e0bb52 from a fresh clone in CI, beside release
+       1.2's a9bf749a372e
+     - met
+
+Every target of releases 1.0 and 1.1 still holds on the layout of the ECO
+with the locked limits (S11 and S12). Setup slack is +18.7 ps and hold slack
++5.6 ps at SS and FF with 5% OCV in func, shift and capture, and the port
+budgets are met. The drop on VDD is 1.05%, the SLVT share 9.6%, and the eight
+chains hold 2,395 or 2,396 flops each. Signals run on M2 to M7. The power is
+154.95 mW, the cells take 15,445 um2, and the layout holds 3,405 hold buffers.
+The gated share is 94.8% (18,170 of 19,169 flops), one ungated flop more than
+the 18,170 of 19,168 of release 1.1, because the turn flop is on the
+free-running clock.
+
+3. Release 1.1
+==============
+
+3.1 Function and sign-off
+-------------------------
+
+Release 1.1 is commit 15aad82. It gates the clock of every node macro and
+every regfile port by its own access, and puts the registers with an enable
+and a reset behind clock gates. The scan chains are stitched from the flops'
+outputs without a scan buffer on every flop, only the hold ends that miss are
+padded, and capture mode is timed. The function is that of release 1.0 cycle
+for cycle, and every bench figure and the bank access time come out equal.
+
+The release run, sign-off run S10 on layout run 19 with the release bars,
+ended SIGNOFF PASS. 29 checks passed and five had nothing to judge (frozen,
+antenna, rebuilt, levels, faults), each with its reason in the report, and
+nothing is open. Sign-off run S9 (commit 3d6e8ad, ``--record``) passed on the
+same layout before it and wrote the record that S10 compared its figures
+with, all 31 equal. The pending list (``signoff/pending``) was empty. A CI run
+(``.ci/run``) from a fresh clone of commit 15aad82, with an empty build folder
+and home, passed all 25 of its steps in 33 minutes (1,993 s) and rebuilt the
+final DEF of layout run 19 byte for byte.
+
+Figures named S9 come from sign-off run S9 of commit 3d6e8ad on layout run 19
+(sign-off run record, section 11), and the release run S10 gave the same
+figures (section 12). "S9 call" marks the project's own checks that ``make
+signoff`` ran after it, which passed after S10 as well. The layout runs of
+release 1.1 are given in the layout run record, section 8. The global routing
+congestion of the clock tree stage of layout run 19 is drawn in
+``runs/congestion.png``. 18.2% of the gcells are over 90% of their capacity,
+and none is over 100%.
+
+3.2 Targets
+-----------
+
+The following table gives the targets of release 1.1 against release 1.0.
+Each figure names its run, and the last column states whether release 1.1
+meets the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 30 10
+
+   * - Figure
+     - Release 1.0 (S8, layout run 14)
+     - Release 1.1 target
+     - Release 1.1 (S9 and S10, layout run 19)
+     - State
+   * - power on the workload run
+     - 286.37 mW
+     - at most 200 mW
+     - 154.95 mW
+     - met
+   * - cell area without taps, fill and decap
+     - 17,079 um2
+     - at most 15,500 um2
+     - 15,443 um2
+     - met
+   * - hold buffers
+     - 9,201
+     - at most 4,600
+     - 3,405 (hold-buffers, run 19)
+     - met
+   * - scan link buffers
+     - 19,164 scan buffers
+     - only where a link needs one, each counted
+     - no scan buffer, 677 cells carry a link alone (161 hold, 499 repair, 17
+       other)
+     - met
+   * - gated share of functional flops
+     - 90.4%, no macro gated
+     - not lower, macros gated
+     - 94.8%, 48 of 50 macro clock pins gated (the two timer macros are read
+       every cycle)
+     - met
+   * - capture mode
+     - not timed
+     - timed at SS and FF, setup and hold met
+     - timed in the repairs and at sign-off, setup +5,580.8 ps (SS), hold +5.6
+       ps (FF)
+     - met
+   * - bench figures, bank access
+     - 916/888, shuffled 851/815, recycled 917/880, 4 cycles
+     - equal
+     - every bench figure equal, 4 cycles at all 8 banks
+     - met
+
+3.3 Cells of the layout
+-----------------------
+
+The final layout of layout run 19 holds 100,089 standard cells without taps,
+fill and decap (15,443 um2), where synthesis gave 81,322. The following table
+gives where they come from. The whole table by class, with taps, fill and
+macros, is in the floorplan chapter, section 12, generated by ``make
+cell-classes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Class
+     - Cells
+     - Made by
+   * - synthesized cells left in the layout
+     - 79,491
+     - synthesis
+   * - scan buffers
+     - none (19,164 in release 1.0)
+     - none
+   * - scan port buffers
+     - 8
+     - scan stitch at placement
+   * - timing and electrical repair: buffers and remapped logic
+     - 13,254
+     - placement to ECO
+   * - hold buffers
+     - 3,405
+     - placement (7), clock tree (2,410), route (702), ECO (286)
+   * - clock tree buffers and scan clock delay buffers
+     - 2,965
+     - clock tree
+   * - tie cells and port buffers
+     - 966
+     - placement
+
+4. Release 1.0
+==============
+
+4.1 Function and sign-off
+-------------------------
+
+Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
+SIGNOFF PASS with the release bars, and it stays buildable from its commit.
+
+4.2 Targets
+-----------
+
+Every target of release 1.0 still holds on release 1.1, as the following
+table gives. The figures are those of release 1.1 (S9 on layout run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 18 10
+
+   * - Target
+     - Specification
+     - Measured, release 1.1
+     - Where
+     - State
+   * - core clock, setup at SS with 5% OCV
+     - 0.900 ns, slack >= 0
+     - +0.0191 ns worst setup, all modes and corners
+     - S9 slack
+     - met
+   * - hold at FF
+     - slack >= 0
+     - +0.0056 ns worst hold, all modes
+     - S9 slack
+     - met
+   * - ring clock, scan shift and capture
+     - 5.000 ns, 10.000 ns
+     - timed in func, shift and capture, no miss
+     - S9 slack, sdc
+     - met
+   * - port budgets
+     - in 360 ps, dlv/upd 405 ps, rel 495 ps, ring 2.5 ns, scan 4 ns in shift
+       and capture
+     - constraints and sign-off configuration state the same budgets, every
+       port path met
+     - S9 sdc, slack
+     - met
+   * - cells
+     - about 80,000 (NUM_WALKERS 3 to 10)
+     - 81,322 synthesized at NUM_WALKERS = 7
+     - S9 size
+     - met
+   * - outline
+     - near 1.4:1, long edge south, die area at most 67,080 um2
+     - die 305.586 x 219.510 um (1.39:1), 67,079 um2, release 1.0's outline
+     - S9 goals, layout run 19
+     - met
+   * - starting utilization
+     - 58%
+     - 58.26% at the floorplan (57.98% at RTL freeze), 62.62% placed
+     - check-floorplan, S9 call
+     - met
+   * - macro halos
+     - 2 um
+     - 2 um, no cell inside
+     - check-floorplan, S9 call
+     - met
+   * - routing layers
+     - signals M1 to M7
+     - no signal above M7
+     - S9 routing
+     - met
+   * - static IR drop
+     - 3% per rail
+     - 1.05% VDD, 0.97% VSS
+     - S9 ir
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 9.6% (9,583 of 100,089 cells)
+     - slvt-share, S9 call
+     - met
+   * - scan
+     - eight chains, full scan
+     - 8 chains of 2,395 or 2,396 flops, every chain shifts
+     - scan-shift, S9 call
+     - met
+   * - clock gating
+     - throughout
+     - 94.8% of 19,168 flops behind 531 gates (check bar 85%)
+     - clock-gating, S9 call
+     - met
+   * - bank access
+     - at most 6 cycles at every bank
+     - 4 cycles at all 8 banks
+     - tb-xbar, S9 call
+     - met
+   * - throughput, workload
+     - 800 accepted and 800 delivered per 1,000 cycles
+     - 916 and 888
+     - S9 goals (workload run)
+     - met
+   * - throughput, shuffled workload
+     - 800 and 800
+     - 851 and 815, MAX_SEARCH_READS 4
+     - S9 bench (order run)
+     - met
+   * - throughput, recycled pool
+     - 800 and 800 on free-list nodes
+     - 917 and 880
+     - S9 bench (discard run)
+     - met
+   * - expiry behind a held delivery stream
+     - within 4,096 + 3P cycles of dlv_ready rising
+     - last expiry 2,111 cycles after the rise, bound 7,312
+     - S9 bench (expiry run)
+     - met
+   * - clock skew, insertion
+     - reported
+     - port register skew 12.4 ps (clk), 9.8 ps (ring_clk), 42.9 ps (scan_clk),
+       mean arrival at port registers 455.4 ps (clk, SS), integration notes,
+       section Clocks
+     - S9 clocks
+     - met
+   * - DRC, LVS
+     - no marker beyond a stock block's
+     - pass, 137 of 682 windows a run, 467 of 682 (68.5%) read by the default
+       draw of S10 and 17 further seeds, each passing
+     - S10 drc, lvs, drc-seeds
+     - met on the windows read
+   * - equivalence
+     - routed netlist equal to the RTL
+     - proved, scan_en = 0
+     - S9 equiv, rtl, equiv-final
+     - met
+   * - gate-level runs
+     - every run on both netlists
+     - 24 of 24 (12 runs, test_mode among them)
+     - S9 gatesim
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 99.8% lines, 99.1% branches
+     - S9 coverage
+     - met
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30 over all modules, 19 of 20 in control
+     - S9 mutants
+     - met
+   * - four-state reset run
+     - no control output unknown
+     - pass
+     - tb-xcheck, S9 call
+     - met
+   * - hand-off views
+     - GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC
+     - built from layout run 19, one session a corner, SDC with numeric port
+       delays for func, shift and capture at each corner, read back on their
+       own
+     - make views, run 19
+     - met
+
+4.3 Figures of the three releases
+---------------------------------
+
+The following table gives the main figures of the three releases, each from
+the record of its release (S8, S9 and S11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0 (S8, run 14)
+     - Release 1.1 (S9, run 19)
+     - Release 1.2 (S11, run 21)
+   * - setup slack, all modes, SS
+     - +9.7 ps
+     - +19.1 ps
+     - +18.7 ps
+   * - hold slack, all modes, FF
+     - +15.9 ps
+     - +5.6 ps
+     - +5.6 ps
+   * - power, workload run
+     - 286.37 mW
+     - 154.95 mW
+     - 154.95 mW
+   * - static drop, worst rail
+     - 1.72%
+     - 1.05%
+     - 1.05%
+   * - cell area without taps and fill
+     - 17,079 um2
+     - 15,443 um2
+     - 15,445 um2
+   * - synthesized cells (sign-off's count of the reference netlist)
+     - 80,129
+     - 81,322
+     - 80,767 (the patched copy, while the layout keeps release 1.1's netlist
+       and adds 19 cells)
+   * - hold buffers
+     - 9,201
+     - 3,405
+     - 3,405
+   * - gated share of functional flops
+     - 90.4%
+     - 94.8%
+     - 94.8%
+   * - mutants, all and control
+     - 27/30, 19/20
+     - 27/30, 19/20
+     - 27/30, 19/20
+   * - lines and branches
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+   * - workload accepted and delivered per 1,000 cycles
+     - 916/888
+     - 916/888
+     - 916/888
+   * - in_ready low behind a held stream, whole pool
+     - not run (8,661)
+     - not run (8,661)
+     - 7 and 8 cycles, L = 1,457
+
+5. Known weaknesses
+===================
+
+The following weaknesses are open at release 1.2, each with its figure. None
+is a sign-off miss.
+
+1. Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9 and again
+   S11. Mutant 16 ORs ``scan_clk`` into the core clock, which shows only if
+   ``scan_clk`` toggles in functional mode. No run does so, and the
+   integration notes forbid it. For 13 and 106, the patched testbench of
+   release 1.2's ECO resets the core during init and in full traffic. Mutant
+   13 acts at every reset, but init always outlasts the settle count that it
+   leaves. Mutant 106 leaves stale data only in a crossbar register that is
+   read with its valid. Neither shows at a port (testbench chapter, section
+   13), and the argument rests on simulation, not on a proof.
+
+2. The protocol model of the state pipeline holds the waits of the turn at its
+   size of three handles: an expiry is passed by at most one PDU run, and a
+   new PDU waits behind at most two runs. At four handles an expiry can be
+   passed by two PDU runs, and neither bound is proven there or at the
+   block's run queue of eight (models chapter, section 6). The two findings
+   are written up as test cases in the models chapter, section 7, but are not
+   testbench runs. The gap-filler phase of the expiry run covers the expiry's
+   wait at the block's size, and no run covers the new PDU's wait behind two
+   runs.
+
+3. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
+   states. On layout run 19, the default draw of S10 and the 17 further seeds
+   of release 1.0, each of them passing, read 467 of the 682 windows (68.5%)
+   and 371 of the 409 windows that hold standard cells (sign-off run record,
+   section 9). On the layout of release 1.2's ECO, only the seeds that cover
+   the 35 windows which the ECO changed were run again. Seeds 1, 5, 56, 2, 11
+   and 55 all passed, and with the default draw of S12 they read 383 of 682
+   windows (56.2%) and 34 of the 35 changed ones. The one that seed 9 reads
+   was not read again (sign-off run record, section 16). By a comparison of
+   the two DEFs, the other windows hold the same cells and wires as run 19,
+   and they were judged there.
+
+4. The macros have typical timing views only, which serve every corner with
+   a 10% derate.
+
+5. The clock tree of layout run 19 holds 2,963 buffers and is 12 to 17 levels
+   deep, where layout run 16 built 2,150 from the same scripts on a core
+   0.7 um wider. Most hang below the clock gates, and the cause of the
+   difference had not been traced at release 1.2 (layout run record,
+   section 8).
+
+6. Sign-off read hold 2.5 to 4.4 ps below the flow on layout runs 16 to 19,
+   where it read 0.4 ps below on layout run 14. The repair stage keeps a hold
+   margin of 8 ps for it, and S9 read +5.6 ps. The ECO stage of release 1.2
+   reads the extraction for every scene, and its slacks equal those of the
+   repair stage, so the gap stays in release 1.2's ECO (+8.1 ps in the flow,
+   +5.6 ps in S11).
+
+7. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
+   1,024. Up to two expiries may take the last run queue entry after each run
+   of a PDU, so a new PDU can wait for three run ends of 64 PDUs. The bound
+   meets the target where the limit of every bearer is 39 or less. It holds
+   only where no replayed PDU starts a run or a walk and no flush starts a run
+   during the stall. Replayed gap fillers raise it to 22,513 cycles, and back
+   to back flushes of bearers with stored PDUs keep ``in_ready`` low for as
+   long as they go on (specification, chapter t-Reordering, section 5, and
+   integration notes, section Ingress stalls). The testbench measures stalls
+   of 8 and 20 cycles and does not reach the worst case.
+
+8. The expiry bound N = 234,711 cycles is loose. Like L, it rests on an
+   allowance of 3 cycles a PDU for the release engine rather than on a
+   guaranteed share of the banks (design review, ECO-7). It holds only while
+   a held stream plus N stays below 2^15 ticks, which is 120.5 ms at the
+   smallest prescale (ECO-4).
+
+9. While expiries wait, new PDUs pass S0 at one in four cycles at least, one
+   in eight where they park and replay, and one in L where they start runs.
+   The packet engine therefore needs the buffering that the integration
+   notes give.
+
+10. 124 flops with an enable and a reset stay on the free-running clock, each
+    in a group under four bits or counting on nearly every cycle (floorplan
+    chapter, section 9).
+
+11. The hand-off SDC give the output paths 10.4 to 26.8 ps less slack than
+    the block's own constraints, because a number cannot carry the timer's
+    reconvergence credit. This leaves 0.5 ps of output hold at FF in shift
+    and capture. The read-back check of the views parses the files without
+    timing them (integration notes, section Constraints).
+
+12. The capture constraints assume a procedure that no pattern generator or
+    tester has run: one ``scan_clk`` pulse to both domains, resets high, and
+    ``scan_en`` changed with ``scan_clk`` stopped (integration notes, section
+    Capture).
+
+13. The further weaknesses of the testbench are listed in its chapter,
+    section 12.
