@@ -359,3 +359,151 @@ findings.
        ``limit`` is 39 or less, and the integration notes give the
        buffering for L.
      - The held-stream phases measure 8 cycles; the worst case is not run
+
+5. Review of the core clock plan of release 1.3
+===============================================
+
+Release 1.3 plans the core clock tree cell by cell (specification, chapter
+Clock tree, sections 1 to 4). The plan was reviewed on the requirements and
+that chapter alone, with the chapters Floorplan, Clocks, resets and modes and
+Budgets on which it rests, and its figures were worked again from its own
+numbers. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CLK-1
+     - The plan's own arrivals at SS (Clock tree, section 3) put registers
+       and macro clock pins at 327 to 390 ps, 40 ps over the 350 ps limit,
+       with a spread of 63 ps against the 44 ps limit. The trunk reaches the
+       tap outputs at 242 to 257 ps, so cluster, gate and leaf would have to
+       fit in 93 ps, while their stages take up to 60, 33 and 40 ps. The
+       balance step only slows cells, so the latest 390 ps stays. Read as
+       written, a subtree at 330 ps is not within 10 ps of the latest and
+       never steps, and a group already on ``BUFx4`` cannot step at all.
+     - high
+     - Budget the tree by level to a target arrival near 340 ps. For
+       example, more taps at each grid point can drive the gates directly,
+       which removes the cluster stage of 27 to 60 ps. The balance step then
+       moves every subtree toward that target, sizing late cells up as well
+       as early cells down.
+     - The final layout's clock arrival report at SS, latest and spread over
+       core registers and macro clock pins
+   * - CLK-2
+     - A register clock pin loads about 0.7 fF, since ten registers make
+       the 7 fF of ``ICGx2``. A group of 32 registers over 50 um then loads
+       22.4 + 0.2 x 100 = 42.4 fF, above its own 30 fF, so a full group must
+       fit within 38 um of half perimeter. At 30 fF only ``BUFx24`` gives
+       about 30 ps, and the balance step may leave ``BUFx12f`` at 39 ps,
+       inside its 45 ps. A net of 32 pins routes to about twice its half
+       perimeter, so the load grows to about 37.6 fF and ``BUFx12f`` gives
+       49 ps from the load alone, at the 50 ps limit before its own part.
+     - medium
+     - Estimate leaf wire from the routed length, about twice the half
+       perimeter for groups above ten registers, and let the step stop at
+       40 ps. The step also checks the slew at the gates' clock pins, which
+       a cluster stepped down to ``BUFx8`` at 25 fF would take to 47.5 ps.
+     - The slew measurement at every clock tree pin of the final layout at
+       SS and TT
+   * - CLK-3
+     - A gate is clocked from its cluster output at 269 to 317 ps, and its
+       registers about 58 to 73 ps later, after the gate (24 to 33 ps) and
+       the leaf (34 to 40 ps). An enable formed late in the cycle, such as
+       that of a walker context loaded from a bank's read data, therefore has
+       up to 73 ps less than a path into the registers themselves, and the
+       gate's setup on top. The copies also carry each enable to every group,
+       three sites for a 96-bit queue entry.
+     - medium
+     - Budget every enable at the period less the gate's clock lead of up to
+       73 ps and the gate's setup. An enable formed by the walk's return path
+       or by the state loop is taken from a register of the cycle before, so
+       the gating share stays at 94.8%.
+     - Sign-off's setup check at SS in func, with the clock gating checks on
+       the gates' enable pins of the final layout
+   * - CLK-4
+     - The quadrant boundaries of the H-tree (x = 150.6 um and y = 107.6 um
+       of the core) run through the centre, where the walkers and the
+       crossbar sit. Two registers a few um apart can then share only the
+       trunk centre at 119 ps, with up to 271 ps of tree below it on each
+       side. A hold check at 5% OCV charges 0.05 x (271 + 271) = 27 ps for
+       this, beyond the 10 ps uncertainty and the skew between the two, up
+       to 63 ps before balancing. Two registers under one leaf pay none of
+       it, a scan link in shift has no logic to cover it, and the plan sets
+       no bound on the skew between neighbouring groups.
+     - medium
+     - Bound the skew between groups within 20 um of each other at 10 ps at
+       SS and check it after the balance step. Scan chains are ordered to
+       cross each quadrant boundary once, and the hold buffers across the
+       boundaries are counted against the 3,405.
+     - Sign-off's hold check at SS and FF in func, shift and capture, and the
+       hold buffer count of the final layout
+   * - CLK-5
+     - In shift and capture ``scan_clk`` drives both the core tree and the
+       ring tree. The ring tree is small and local to the ring node, while
+       the core's registers are reached at 327 to 390 ps, 242 ps of it in
+       the trunk before the taps. The ring node's flops are in the chains,
+       so unless a chain holds ring flops alone, some link runs from a ring
+       flop to a core flop whose clock arrives about 200 ps later at SS. In
+       capture every path of the crossing from the ring side into the core
+       side has the same skew.
+     - medium
+     - A lock-up latch on each chain link from the ring tree into the core
+       tree. In capture either the ring tree is built to the core's
+       insertion delay or the crossing paths get an exception with its
+       written reason.
+     - Sign-off's hold check at SS and FF in shift and capture, and the scan
+       shift simulation through every chain
+   * - CLK-6
+     - A 96-bit delivery queue entry behind one gate forms at least three
+       groups of 32, so the final netlist holds three gates, each with a
+       latch of its own, where the RTL and the synthesized netlist hold one.
+       The plan does not say how the equivalence checker matches the copies,
+       and a checker that pairs state points by name finds two latches with
+       no partner.
+     - medium
+     - Each copy is named after its original with a numbered suffix. The
+       equivalence checker treats the ICG cell as a clock gate and is given
+       the copies as equal to their original, and a check holds every
+       copy's enable and test enable on the original's nets.
+     - The equivalence check of the final netlist against the RTL
+   * - CLK-7
+     - With grid cells of 75.3 x 53.8 um, 10 of the 16 tap points lie inside
+       bank outlines (three in each column and four in the north row), and
+       the two north branch points lie inside banks 2 and 5. A point inside
+       a bank can move only to the bank's 6 um free channel or out of the
+       bank, up to 10.4 um away, so such a tap gets up to about 21 um more
+       than the 64.5 um of the others, and the H-tree's equal wire does not
+       hold.
+     - low
+     - The plan gives each tap's site, in a bank channel or below the north
+       row, and either matches the other taps' wire to the longest or
+       carries the difference in the arrival budget.
+     - The final layout's clock arrival report at SS, by tap
+   * - CLK-8
+     - The timer macros stay on the free clock because the scan reads them on
+       every cycle, but Budgets, section 5, puts each macro's use at about
+       0.55 of its cycles, with at least 0.0625 scan reads. Gated by its chip
+       enable, each would skip about 45% of its clock edges into 25 fF, and
+       50 of the 50 macro clock pins would be gated.
+     - low
+     - Gate the two timer macros by their chip enable, or give the scan's
+       real rate and the reason the clock must run.
+     - The power report of the workload run
+   * - CLK-9
+     - The case holds. Every core sink lies eight cells from ``clk``, within
+       the 10, and the extra taps sit beside the first, not below it. The
+       gated macro clock pins are 32 of the node macros and 16 of the
+       register files, 48 of the 50. A copy gates the same flops as its
+       original, so the 94.8% share of layout run 19 is kept, though at the
+       target with no margin. A macro leaf at 25 fF cannot step below
+       ``BUFx12f`` (34 ps, against 49 ps on ``BUFx8``).
+     - none
+     - None needed.
+     - The final layout's clock tree trace at SS and the gating count of the
+       final netlist
