@@ -58,6 +58,12 @@ if {$ignored ne ""} {
     puts $job "ignored_cells: \[[join [lmap cell $ignored { format '%s' $cell }] {, }]\]"
 }
 
+# The layout copies clock gates by location, one copy a register group, so
+# the registers of a routed netlist take copies of their gates.
+if {$netlist ne "synth.v"} {
+    puts $job "cloned_gates: allow"
+}
+
 foreach line $needed { puts $job $line }
 puts $job "hints: \['in/hints'\]"
 puts $job "threads: $threads"
