@@ -1445,6 +1445,14 @@ Gate and stand-in outputs             293 to 350
 Registers and macro clock pins        327 to 390
 ===================================== ==================
 
+The plan misses two targets of the release. The latest arrival of 390 ps is
+above the target of 350 ps, because the trunk alone reaches the taps at 242
+to 257 ps over its 298 um of wire, and four more levels follow it. The
+spread of 63 ps is above the target of 44 ps, because the balance step can
+only slow early branches down a size at a time, and light branches under the
+stand-in buffers and small clusters stay earlier. Both stand in the pending
+list with the measured figures of the final layout.
+
 The ring tree is small and local to the ring node, and the tree builder
 builds it from the ring clock mux, with a tree on each of its clock gates.
 

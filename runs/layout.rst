@@ -714,3 +714,44 @@ the extraction are quoted here.
 
 11. Hold correlation between the flow and sign-off
 ===========================================
+12. Release 1.3: the planned core clock tree
+============================================
+
+Release 1.3 builds the core tree to the plan of the specification (chapter
+Clock tree) on the RTL with release 1.2's turn register, from synthesis on.
+The plan is ``flow/clock_plan.tcl``, which the tree stage sources after the
+placement, and the tree builder now builds the ring tree alone. Each try was
+judged at the tree stage on run 22's placement, with the placement's
+estimates at SS, before the run went on to routing. The following table gives
+the tries in order.
+
+===== ============================================== ======== ====== ============ ==========
+Try   Form                                           Buffers  Levels Arrival (ps) Reg. slew
+===== ============================================== ======== ====== ============ ==========
+A     gates copied, the tree builder under 16 taps   713      7-13   395 to 520   316 ps
+B     own clusters, gates drive the registers        261      7      305 to 442   184 ps
+C     a leaf buffer a register group                 1,989    8      330 to 452   148 ps
+D     groups and taps bounded by load                2,014    8      330 to 410   78 ps
+E     cells sized for 30 ps                          2,013    8      323 to 395   75 ps
+F     balance step (run 22)                          2,013    8      327 to 390   75 ps
+===== ============================================== ======== ====== ============ ==========
+
+Levels count the cells from ``clk`` to a register, the mux included, and the
+slew is the largest at any register or macro clock pin. In try A the tree
+builder, given the 16 tap nets, built three to seven levels under each tap
+and balanced them against the gates' own delays::
+
+    [INFO CTS-0102]  Path depth 3 - 7
+    [INFO CTS-0901]  Latency 230.1 - 262.1 ps, skew 32.0 ps, largest slew at a register 421.4 ps, wire 5676 um
+    [WARNING CTS-0927] clock_tap_00_net reaches a clock gate or divider 193.5 ps before its last register.
+
+The largest slews of tries A and B were at clock gates that drove their
+registers directly. At SS the kit's gates give 12.9 ps per fF (``ICGx1``)
+and 6.4 ps per fF (``ICGx2``), and a node macro's clock pin alone loads 25 fF,
+so from try C on every gate drives a leaf buffer of its own group. Try C put
+the two timer macros into one group with 13 registers behind one
+``BUFx16f``, whose slew at the macro pins was 148 ps. From try D on a group
+holds at most 30 fF, so each macro has a group of its own, and a grid cell
+with more than 12 clusters or 45 fF gets further taps. The balance step of
+try F narrowed the arrivals by 5 ps at the latest and 4 ps at the earliest.
+It steps light cells down but cannot speed up the latest branch.

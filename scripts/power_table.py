@@ -31,6 +31,8 @@ STAGE_GROUPS = {
     "scan port buffers": "logic",
     "port buffers": "repair and port buffers",
     "clock tree": "clock tree buffers",
+    "planned clock tree": "clock tree buffers",
+    "clock gate copies": "clock gates",
     "clock select buffers": "logic",
     "scan clock delay buffers": "clock tree buffers",
     "hold buffers": "hold buffers",
