@@ -29,9 +29,14 @@ proc plan_input {inst} {
   return [$inst findITerm $pin]
 }
 
+# A macro's clock pin lies on its edge, far from its middle, so pins are
+# taken where their shapes are, and cells where they stand.
 proc plan_centre {iterm} {
   global dbu
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  if {[$box dx] == 0 && [$box dy] == 0} {
+    set box [[$iterm getInst] getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -88,6 +93,52 @@ proc plan_groups {points} {
                  [plan_groups [lrange $sorted $half end]]]
 }
 
+proc plan_fits {points} {
+  global clock_group_sinks clock_group_span clock_group_load
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {[llength $points] <= $clock_group_sinks
+                && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $clock_group_span
+                && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $clock_group_span
+                && [plan_load $points] <= $clock_group_load}]
+}
+
+# Halving leaves small groups at the edges of a spread set. The smallest
+# group joins the group whose joint box is smallest, while the joint group
+# keeps the limits, so that fewer gates and buffers serve the same pins.
+proc plan_merge {groups} {
+  set done {}
+  while {[llength $groups] > 1} {
+    set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set small [lindex $groups 0]
+    set rest [lrange $groups 1 end]
+    set best -1
+    set best_size 1e9
+    set index 0
+    foreach other $rest {
+      set joint [concat $small $other]
+      if {[plan_fits $joint]} {
+        set xs [lmap point $joint {lindex $point 1}]
+        set ys [lmap point $joint {lindex $point 2}]
+        set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$size < $best_size} {
+          set best $index
+          set best_size $size
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend done $small
+      set groups $rest
+    } else {
+      set groups [lreplace $rest $best $best [concat $small [lindex $rest $best]]]
+    }
+  }
+  return [concat $done $groups]
+}
+
 proc plan_mean {points} {
   set x 0.0
   set y 0.0
@@ -99,13 +150,16 @@ proc plan_mean {points} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Load of a group in fF: its pins and a wire of its box's half perimeter
+# Load of a group in fF: its pins and its wire. A tree over n pins in a box
+# runs to about sqrt(n) / 2 times the box's half perimeter, and never less
+# than the half perimeter.
 proc plan_load {points} {
   global clock_wire_cap
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+                 * max(1.0, sqrt([llength $points]) / 2.0)}]
   return [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 3}]] + $wire * $clock_wire_cap}]
 }
 
@@ -191,7 +245,7 @@ foreach iterm $root_loads {
   if {[llength $points] == 0} {
     continue
   }
-  set groups [plan_groups $points]
+  set groups [plan_merge [plan_groups $points]]
   set index 0
   foreach group $groups {
     set leaf [plan_leaf $group]
@@ -235,7 +289,7 @@ foreach iterm $root_loads {
   }
 }
 set free 0
-foreach group [plan_groups $points] {
+foreach group [plan_merge [plan_groups $points]] {
   set leaf [plan_leaf $group]
   lassign [plan_mean $group] x y
   set stand_in [plan_cell "clock_free_$free" $clock_free_cell $x $y]
@@ -325,7 +379,7 @@ dict for {key points} $tap_points {
   lassign [list $clock_cluster_sinks $clock_cluster_span $clock_cluster_load] \
     clock_group_sinks clock_group_span clock_group_load
   set cluster_points {}
-  foreach group [plan_groups $points] {
+  foreach group [plan_merge [plan_groups $points]] {
     lassign [plan_mean $group] x y
     set cluster [plan_cell "clock_cluster_$clusters" [plan_size $clock_cluster_sizes [plan_load $group]] $x $y]
     set cluster_net [plan_net "clock_cluster_net_$clusters"]
@@ -386,6 +440,34 @@ proc plan_slew {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
 }
 
+# The latest branches step up a size at a time while it makes them earlier.
+proc plan_speed_up {insts table} {
+  global clock_balance_margin plan_core_latest
+  set resized 0
+  foreach inst $insts {
+    set pins [plan_registers [[plan_output $inst] getNet]]
+    set latest [plan_latest $pins]
+    if {$latest < $plan_core_latest - $clock_balance_margin} {
+      continue
+    }
+    set cells [lmap {most cell} $table {set cell}]
+    set index [lsearch $cells [[$inst getMaster] getName]]
+    while {$index >= 0 && $index < [llength $cells] - 1} {
+      set before [[$inst getMaster] getName]
+      replace_cell [$inst getName] [lindex $cells [expr {$index + 1}]]
+      set faster [plan_latest $pins]
+      if {$faster > $latest - 1.0} {
+        replace_cell [$inst getName] $before
+        break
+      }
+      set latest $faster
+      incr resized
+      incr index
+    }
+  }
+  return $resized
+}
+
 proc plan_balance {insts table} {
   global clock_balance_margin clock_balance_slew plan_core_latest
   set resized 0
@@ -407,3 +489,36 @@ proc plan_balance {insts table} {
   }
   return $resized
 }
+
+# A cluster still early after the sizes have stepped down gets a buffer in
+# front of it, one cell more on its way from clk.
+proc plan_delay {insts cell} {
+  global clock_delay_margin plan_core_latest
+  set delayed 0
+  foreach inst $insts {
+    set pins [plan_registers [[plan_output $inst] getNet]]
+    if {[plan_latest $pins] >= $plan_core_latest - $clock_delay_margin} {
+      continue
+    }
+    set input [plan_input $inst]
+    set net [$input getNet]
+    lassign [plan_centre $input] x y
+    set delay [plan_cell "clock_delay_$delayed" $cell $x $y]
+    set delay_net [plan_net "clock_delay_net_$delayed"]
+    $input disconnect
+    $input connect $delay_net
+    [plan_output $delay] connect $delay_net
+    [plan_input $delay] connect $net
+    if {[plan_latest $pins] > $plan_core_latest} {
+      $input disconnect
+      [plan_input $delay] disconnect
+      $input connect $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      continue
+    }
+    incr delayed
+  }
+  return $delayed
+}
+

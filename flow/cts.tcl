@@ -32,11 +32,18 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set plan_core_latest [plan_latest [plan_registers $root_out]]
+set faster_leaves    [plan_speed_up $clock_leaves $clock_leaf_sizes]
+set faster_clusters  [plan_speed_up $clock_clusters $clock_cluster_sizes]
+set faster_taps      [plan_speed_up $clock_taps $clock_tap_sizes]
+set plan_core_latest [plan_latest [plan_registers $root_out]]
+puts [format "clock plan: latest register %.1f ps after %d leaf, %d cluster and %d tap steps up" \
+  $plan_core_latest $faster_leaves $faster_clusters $faster_taps]
 set resized_taps     [plan_balance $clock_taps $clock_tap_sizes]
 set resized_clusters [plan_balance $clock_clusters $clock_cluster_sizes]
 set resized_leaves   [plan_balance $clock_leaves $clock_leaf_sizes]
-puts [format "clock plan: latest register %.1f ps; %d tap, %d cluster and %d leaf steps down to balance" \
-  $plan_core_latest $resized_taps $resized_clusters $resized_leaves]
+set delayed_clusters [plan_delay $clock_clusters $clock_delay_cell]
+puts [format "clock plan: %d tap, %d cluster and %d leaf steps down to balance, %d clusters delayed" \
+  $resized_taps $resized_clusters $resized_leaves $delayed_clusters]
 
 # ------------------------------------------------------------------------------
 # Trees

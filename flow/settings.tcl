@@ -84,8 +84,10 @@ set slow_supply          0.63
 # Placement
 # ------------------------------------------------------------------------------
 
+# The clock range holds the trunk nets, which reach no register or macro
+# clock pin. M6 and M7 have 0.6 times the resistance of M5.
 set signal_layers        M2-M7
-set clock_layers         M4-M7
+set clock_layers         M6-M7
 set route_adjustment     0.25
 set place_density        0.60
 set place_seed           1
@@ -112,28 +114,37 @@ set scan_delay_tolerance 15
 set scan_delays_most     16
 set core_sample_step     16
 
-# Core clock plan: groups of registers behind one cell, sized by the
-# group's load in fF, and the trunk cells from the root to the taps
+# Core clock plan (specification, chapter Clock tree). Groups of registers,
+# clusters of group drivers and taps are bounded by count, span in um and
+# load in fF, and cells are sized by load from the tables {most load, cell}.
 set clock_gate_pattern   ICG*
 set clock_gate_clock_pin CLK
-set clock_group_sinks    32
-set clock_group_span     50.0
-set clock_group_load     30.0
 set clock_wire_cap       0.20
-set clock_gate_sizes     {1e9 ICGx2_ASAP7_75t_L}
-set clock_free_cell      BUFx2_ASAP7_75t_L
-set clock_leaf_sizes     {1 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 set clock_trunk_cells    {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_offset    3.0
+set clock_group_sinks    48
+set clock_group_span     50.0
+set clock_group_load     33.0
 set clock_cluster_sinks  12
 set clock_cluster_span   30.0
 set clock_cluster_load   30.0
 set clock_tap_sinks      12
 set clock_tap_load       45.0
-set clock_balance_margin 10.0
-set clock_balance_slew   45.0
+
+# Copies of one gate share a cell, which the equivalence proof needs.
+set clock_gate_sizes     {1e9 ICGx2_ASAP7_75t_L}
+set clock_free_cell      BUFx2_ASAP7_75t_L
+set clock_leaf_sizes     {0.8 HB1xp67_ASAP7_75t_L 1.2 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 set clock_cluster_sizes  {1 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 set clock_tap_sizes      {4 BUFx4_ASAP7_75t_L 8 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 40 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
+
+# Balance: early cells step down while within the margin of the latest
+# register and the slew bound, and clusters still earlier than the delay
+# margin get a delay cell
+set clock_balance_margin 10.0
+set clock_balance_slew   40.0
+set clock_delay_margin   25.0
+set clock_delay_cell     BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing
