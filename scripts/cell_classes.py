@@ -17,8 +17,7 @@ REPEATER = r"(BUF|HB|INV|CKINV)\w*"
 
 # Class, the stage that makes it, instance name and master. A synthesized
 # instance is one whose name the synthesized netlist holds, and a new one is
-# not. The ECO's cells are named eco_*, or, for its register, as the ECO's
-# own synthesis names it.
+# not.
 CLASSES = [
     ("functional", "synthesis", "synthesized", r"(?!TAPCELL|FILLER|DECAP).*_ASAP7_75t_\w+"),
     ("macros", "synthesis", "synthesized", r"fake\w+"),
@@ -34,9 +33,8 @@ CLASSES = [
     ("hold buffers", "placement to ECO", r"hold\d+", BUFFER),
     ("repair buffers", "placement to ECO", r"(rebuffer|fanout|load_slew|wire)\d+", REPEATER),
     ("remapped logic", "placement, clock tree", r"(remap\d+|clone_\d+_\w+)", r"\w+_ASAP7_75t_\w+"),
-    ("ECO logic", "functional ECO", "eco", r"\w+_ASAP7_75t_\w+"),
     ("taps", "floorplan", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+", r"TAPCELL\w*"),
-    ("fill and decap", "route, functional ECO", r"(ECO_)?FILLER_\w+", r"(FILLER|DECAP)\w*"),
+    ("fill and decap", "route, ECO", r"(ECO_)?FILLER_\w+", r"(FILLER|DECAP)\w*"),
 ]
 UNPLACED = ("taps", "fill and decap")
 
@@ -97,7 +95,6 @@ def main():
     parser = argparse.ArgumentParser(description="Cells and area of a layout by class.")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
-    parser.add_argument("--eco-synth", help="synthesized netlist of the ECO's patched RTL")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rst", help="file for the generated table")
     args = parser.parse_args()
@@ -105,7 +102,6 @@ def main():
     try:
         masters = read_masters(args.lef)
         synthesized = synthesized_names(args.synth)
-        eco_names = synthesized_names(args.eco_synth) - synthesized if args.eco_synth else set()
         declared, instances = components(args.def_file)
     except (OSError, ValueError) as error:
         fail(str(error))
@@ -125,8 +121,6 @@ def main():
                 named = known
             elif names == "new":
                 named = not known
-            elif names == "eco":
-                named = not known and (instance.startswith("eco_") or instance in eco_names)
             else:
                 named = not known and re.fullmatch(names, instance) is not None
             if named and master_rule.match(master_name):
