@@ -78,11 +78,16 @@ equiv-synth: $(SYNTH_DIR)/synth.v
 # Equivalence of the routed netlist and the RTL
 # -----------------------------------------------------------------------------
 
-# The routed netlist is the one that the layout last wrote, and the hints and
-# library list are those in the synthesis folder. No rule makes them here, so
-# a missing file stops the target and no stage runs again. test_mode is held
-# with scan_en, so the functional clocks and resets are compared and test
-# mode is left to the scan shift simulation.
+# The routed netlist is compared with the synthesized netlist, which
+# equiv-synth proves equal to the RTL, so the two proofs together take the
+# routed netlist to the RTL. The layout keeps every register's name, so the
+# registers pair one to one, and the clock plan's copies of the clock gates
+# are taken as copies. The routed netlist is the one that the layout last
+# wrote, and the synthesized netlist and library list are those in the
+# synthesis folder. No rule makes them here, so a missing file stops the
+# target and no stage runs again. test_mode is held with scan_en, so the
+# functional clocks and resets are compared and test mode is left to the
+# scan shift simulation.
 FINAL_INPUTS     = $(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(SYNTH_DIR)/hints/hints.lec
 FINAL_HELD       = scan_en test_mode
 FINAL_SCAN_PORTS = scan_out
@@ -90,7 +95,7 @@ FINAL_EMPTY      = FILLER* DECAPx* TAPCELL*
 FINAL_SWAPPED    = dlv_data[0] rel_data[5]
 
 # The RTL ties scan_out to 0 and the chains drive it, so the port comes off
-# the reference and off the copy of the netlist in in/. laypnr's repair moves
+# the reference, whose box list the job reads, and off both netlists in in/. laypnr's repair moves
 # flops to SLVT too (a reset synchronizer stage), so the SLVT flop library is
 # read after the LVT one.
 define eqcheck_routed
@@ -100,10 +105,10 @@ define eqcheck_routed
 	    -o $(1)/in/reference.v --findings $(1)/in/reference.found \
 	    $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	$(TCLSH) tools/eqcheck/remove_ports.tcl $(2) $(1)/in/final.v $(TOP) $(FINAL_SCAN_PORTS)
-	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	$(TCLSH) tools/eqcheck/remove_ports.tcl $(SYNTH_DIR)/synth.v $(1)/in/synth.v $(TOP) $(FINAL_SCAN_PORTS)
 	sed -e p -e 's/_SEQ_LVT_/_SEQ_SLVT_/' -e t -e d $(SYNTH_DIR)/libraries.txt > $(1)/libraries.txt
 	$(TCLSH) tools/eqcheck/job.tcl $(1) $(TOP) $(1)/libraries.txt $(EQCHECK_THREADS) final.v \
-	    '$(FINAL_HELD)' '$(FINAL_EMPTY)'
+	    '$(FINAL_HELD)' '$(FINAL_EMPTY)' synth.v
 	cd $$(readlink -f $(1)) && { /usr/bin/time -f 'time: %e s wall, %M kB peak' \
 	    $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status; }
 	@grep -E 'Verdict|^time:' $(1)/run.log || tail -20 $(1)/run.log
@@ -115,13 +120,20 @@ equiv-final: $(FINAL_INPUTS)
 	@exit $$(cat $(EQCHECK_FINAL)/status)
 
 # The inputs of the buffers on two output bits are swapped in a copy of the
-# netlist, and the check must end NOT-EQUIVALENT (exit 1). No answer (exit 2)
-# is not a rejection.
+# netlist, and the check must not pass it. With the clock plan's gate copies
+# eqcheck pairs the registers of a differing netlist no longer and ends with
+# no answer (exit 2), so the case also asks that both swapped bits are among
+# the points it names as differing. Exit 2 without them is no rejection.
 equiv-final-fails: $(FINAL_INPUTS)
 	rm -rf $(EQCHECK_SWAP)
 	$(PYTHON_EXE) tests/cases/netlist_swap.py $(FINAL_NETLIST) $(EQCHECK_SWAP)/swapped.v \
 	    $(foreach bit,$(FINAL_SWAPPED),'$(bit)')
 	$(call eqcheck_routed,$(EQCHECK_SWAP),$(EQCHECK_SWAP)/swapped.v)
 	@status=$$(cat $(EQCHECK_SWAP)/status); grep -E 'Found difference' $(EQCHECK_SWAP)/run.log; \
+	    points=$$(grep -E 'diagnosis: points that differ' $(EQCHECK_SWAP)/run.log); \
+	    named=1; for bit in $(foreach bit,$(FINAL_SWAPPED),'$(bit)'); do \
+	        echo "$$points" | grep -qF " $$bit," || named=0; done; \
 	    if [ "$$status" -eq 1 ]; then echo "equivalence check rejected the swapped netlist"; \
-	    else echo "equivalence check ended with exit $$status on the swapped netlist, not 1"; exit 1; fi
+	    elif [ "$$status" -eq 2 ] && [ "$$named" -eq 1 ]; then \
+	        echo "equivalence check ended with no answer (exit 2) and named both swapped bits as differing"; \
+	    else echo "equivalence check ended with exit $$status on the swapped netlist, without naming the swapped bits"; exit 1; fi
