@@ -229,9 +229,10 @@ proc plan_leaf {group} {
   return $leaf
 }
 
-# A gate whose registers spread beyond one group is copied, one copy a group,
-# each with the enable and test enable of the original. Copies are named
-# after the original.
+# A gate whose registers spread beyond one group is copied, each with the
+# enable and test enable of the original and named after it. One gate drives
+# up to clock_gate_leaves leaf buffers of its own registers that lie near
+# each other, so that fewer gate clock pins load the tree.
 set gates_split  0
 set gate_copies  0
 set group_driver {}
@@ -245,17 +246,24 @@ foreach iterm $root_loads {
   if {[llength $points] == 0} {
     continue
   }
-  set groups [plan_merge [plan_groups $points]]
+  set leaf_points {}
+  foreach group [plan_merge [plan_groups $points]] {
+    lappend leaf_points [plan_point [plan_input [plan_leaf $group]]]
+  }
+  set saved [list $clock_group_sinks $clock_group_span $clock_group_load]
+  lassign [list $clock_gate_leaves $clock_gate_span $clock_gate_load] \
+    clock_group_sinks clock_group_span clock_group_load
+  set gate_groups [plan_merge [plan_groups $leaf_points]]
+  lassign $saved clock_group_sinks clock_group_span clock_group_load
+  set master [[ord::get_db] findMaster $clock_gate_cell]
   set index 0
-  foreach group $groups {
-    set leaf [plan_leaf $group]
-    set leaf_input [plan_input $leaf]
-    set master [[ord::get_db] findMaster [plan_size $clock_gate_sizes [plan_cap $leaf_input]]]
+  foreach group $gate_groups {
     lassign [plan_mean $group] x y
+    set inputs [lmap point $group {lindex $point 0}]
     if {$index == 0} {
       $inst swapMaster $master
       plan_place $inst $x $y
-      $leaf_input connect $gate_net
+      plan_move $inputs $gate_net
       lappend group_driver $inst
     } else {
       set copy [plan_cell "[$inst getName]_split$index" [$master getName] $x $y]
@@ -267,13 +275,13 @@ foreach iterm $root_loads {
       }
       set copy_net [plan_net "[$inst getName]_split${index}_gclk"]
       [plan_output $copy] connect $copy_net
-      $leaf_input connect $copy_net
+      plan_move $inputs $copy_net
       lappend group_driver $copy
       incr gate_copies
     }
     incr index
   }
-  if {[llength $groups] > 1} {
+  if {[llength $gate_groups] > 1} {
     incr gates_split
   }
 }

@@ -131,8 +131,12 @@ set clock_cluster_load   30.0
 set clock_tap_sinks      12
 set clock_tap_load       45.0
 
-# Copies of one gate share a cell, which the equivalence proof needs.
-set clock_gate_sizes     {1e9 ICGx2_ASAP7_75t_L}
+# A gate drives up to three leaf buffers. Copies of one gate share a cell,
+# which the equivalence proof needs.
+set clock_gate_cell      ICGx4_ASAP7_75t_L
+set clock_gate_leaves    3
+set clock_gate_span      30.0
+set clock_gate_load      10.0
 set clock_free_cell      BUFx2_ASAP7_75t_L
 set clock_leaf_sizes     {0.8 HB1xp67_ASAP7_75t_L 1.2 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
 set clock_cluster_sizes  {1 BUFx2_ASAP7_75t_L 3 BUFx3_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 23 BUFx12f_ASAP7_75t_L 27 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
