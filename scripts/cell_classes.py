@@ -26,7 +26,7 @@ CLASSES = [
     ("port buffers", "placement", r"(input|output)\d+", BUFFER),
     ("tie cells", "placement", "new", r"TIE(HI|LO)\w*"),
     ("clock tree", "clock tree", r"clkbuf_\w+", BUFFER),
-    ("planned clock tree", "clock tree (plan)", r"clock_(root|trunk_\w+|tap_\w+|cluster_\d+|free_\d+|leaf_\d+)", BUFFER),
+    ("planned clock tree", "clock tree (plan)", r"clock_(root|trunk_\w+|tap_\w+|cluster_\d+|free_\d+|leaf_\d+|delay_\d+)", BUFFER),
     ("clock gate copies", "clock tree (plan)", r".+_split\d+", r"ICG\w+"),
     ("clock select buffers", "clock tree", r"clkgate_enable\d+", BUFFER),
     ("scan clock delay buffers", "clock tree", r"scan_delay\d+", BUFFER),
