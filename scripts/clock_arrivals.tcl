@@ -63,6 +63,19 @@ proc summary {label pins} {
     [lindex $arrivals 0] [lindex $arrivals end] $mean]
 }
 
+proc largest_slew {label pins} {
+  set slews {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew]} {
+      puts "FAIL  no slew at [get_full_name $pin]"
+      exit 1
+    }
+    lappend slews $slew
+  }
+  puts [format "%-28s %6d pins  largest slew %7.1f ps" $label [llength $slews] [tcl::mathfunc::max {*}$slews]]
+}
+
 set macro_clock_pins {}
 foreach cell [get_cells -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $cell] {
@@ -75,3 +88,7 @@ foreach cell [get_cells -filter "ref_name =~ fake*"] {
 puts "clock arrivals at $corner, latest rising edge, from the clk pin"
 summary "registers of clk" [all_registers -clock clk -edge_triggered -clock_pins]
 summary "macro clock pins" $macro_clock_pins
+
+puts "clock slews at $corner, rising edge"
+largest_slew "registers of clk" [all_registers -clock clk -edge_triggered -clock_pins]
+largest_slew "macro clock pins" $macro_clock_pins
