@@ -388,11 +388,12 @@ numbers. The following table gives the findings.
        written, a subtree at 330 ps is not within 10 ps of the latest and
        never steps, and a group already on ``BUFx4`` cannot step at all.
      - high
-     - Budget the tree by level to a target arrival near 340 ps. For
-       example, more taps at each grid point can drive the gates directly,
-       which removes the cluster stage of 27 to 60 ps. The balance step then
-       moves every subtree toward that target, sizing late cells up as well
-       as early cells down.
+     - The balance step now sizes the latest branches up before it steps
+       early ones down, and delays early clusters by a cell, and the trunk
+       runs on M6 and M7. Taps cannot drive the gates directly, because a
+       branch would then drive about 35 taps over its quadrant. The latest
+       arrival and the spread still miss their targets, and both stand in
+       the pending list with the final layout's figures.
      - The final layout's clock arrival report at SS, latest and spread over
        core registers and macro clock pins
    * - CLK-2
@@ -405,10 +406,9 @@ numbers. The following table gives the findings.
        perimeter, so the load grows to about 37.6 fF and ``BUFx12f`` gives
        49 ps from the load alone, at the 50 ps limit before its own part.
      - medium
-     - Estimate leaf wire from the routed length, about twice the half
-       perimeter for groups above ten registers, and let the step stop at
-       40 ps. The step also checks the slew at the gates' clock pins, which
-       a cluster stepped down to ``BUFx8`` at 25 fF would take to 47.5 ps.
+     - Adopted. A group's wire is taken as sqrt(n) / 2 times its half
+       perimeter, and the balance step stops at 40 ps. The gates' own clock
+       pins are not held to a bound by the step.
      - The slew measurement at every clock tree pin of the final layout at
        SS and TT
    * - CLK-3
@@ -420,10 +420,10 @@ numbers. The following table gives the findings.
        gate's setup on top. The copies also carry each enable to every group,
        three sites for a 96-bit queue entry.
      - medium
-     - Budget every enable at the period less the gate's clock lead of up to
-       73 ps and the gate's setup. An enable formed by the walk's return path
-       or by the state loop is taken from a register of the cycle before, so
-       the gating share stays at 94.8%.
+     - No change to the RTL, whose function and figures stay release 1.2's.
+       The gates' enables are timed by sign-off's clock gating checks, and
+       the lead is the gate and leaf delay of about 50 ps, against 225 ps on
+       layout run 19.
      - Sign-off's setup check at SS in func, with the clock gating checks on
        the gates' enable pins of the final layout
    * - CLK-4
@@ -437,10 +437,9 @@ numbers. The following table gives the findings.
        it, a scan link in shift has no logic to cover it, and the plan sets
        no bound on the skew between neighbouring groups.
      - medium
-     - Bound the skew between groups within 20 um of each other at 10 ps at
-       SS and check it after the balance step. Scan chains are ordered to
-       cross each quadrant boundary once, and the hold buffers across the
-       boundaries are counted against the 3,405.
+     - No bound was added. The chains are stitched again by leaf group
+       after the tree, and the hold repair pads what misses, so the hold
+       buffers are counted against the 3,405.
      - Sign-off's hold check at SS and FF in func, shift and capture, and the
        hold buffer count of the final layout
    * - CLK-5
@@ -453,10 +452,10 @@ numbers. The following table gives the findings.
        capture every path of the crossing from the ring side into the core
        side has the same skew.
      - medium
-     - A lock-up latch on each chain link from the ring tree into the core
-       tree. In capture either the ring tree is built to the core's
-       insertion delay or the crossing paths get an exception with its
-       written reason.
+     - The flow's scan clock balance puts buffers in front of the scan
+       clock input of the earlier domain's mux until the two means in shift
+       lie within 15 ps (floorplan chapter, section 8), so no lock-up latch
+       is needed, and capture is timed with the same trees.
      - Sign-off's hold check at SS and FF in shift and capture, and the scan
        shift simulation through every chain
    * - CLK-6
@@ -467,10 +466,12 @@ numbers. The following table gives the findings.
        and a checker that pairs state points by name finds two latches with
        no partner.
      - medium
-     - Each copy is named after its original with a numbered suffix. The
-       equivalence checker treats the ICG cell as a clock gate and is given
-       the copies as equal to their original, and a check holds every
-       copy's enable and test enable on the original's nets.
+     - Copies are named after their original with a numbered suffix and
+       share its cell. The routed netlist is proved against the synthesized
+       one with registers paired by name and gate copies allowed, and the
+       synthesized netlist against the RTL, so the two proofs take the
+       routed netlist to the RTL. Against the RTL directly the proof ended
+       without an answer.
      - The equivalence check of the final netlist against the RTL
    * - CLK-7
      - With grid cells of 75.3 x 53.8 um, 10 of the 16 tap points lie inside
@@ -481,9 +482,8 @@ numbers. The following table gives the findings.
        than the 64.5 um of the others, and the H-tree's equal wire does not
        hold.
      - low
-     - The plan gives each tap's site, in a bank channel or below the north
-       row, and either matches the other taps' wire to the longest or
-       carries the difference in the arrival budget.
+     - No change. The legalizer places each tap at the nearest free site,
+       and the balance step carries the difference.
      - The final layout's clock arrival report at SS, by tap
    * - CLK-8
      - The timer macros stay on the free clock because the scan reads them on
@@ -492,8 +492,8 @@ numbers. The following table gives the findings.
        enable, each would skip about 45% of its clock edges into 25 fF, and
        50 of the 50 macro clock pins would be gated.
      - low
-     - Gate the two timer macros by their chip enable, or give the scan's
-       real rate and the reason the clock must run.
+     - No change, because release 1.3 keeps release 1.2's RTL. The timer
+       macros' clock power stays in the clock tree's figure.
      - The power report of the workload run
    * - CLK-9
      - The case holds. Every core sink lies eight cells from ``clk``, within

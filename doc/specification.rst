@@ -1366,92 +1366,109 @@ Clock tree
 1. Structure
 ============
 
-The core tree is planned from the floorplan and built cell by cell. Every
-core register and macro clock pin lies eight cells from ``clk``: the core
-clock mux, a root buffer, the trunk's centre and branch buffers, a tap, a
-cluster buffer, the clock gate of its register group (or a stand-in buffer
-for the free-running registers) and the group's leaf buffer. The following
-table gives the levels.
+The core tree is planned from the floorplan and built cell by cell. A core
+register or macro clock pin lies eight cells from ``clk``: the core clock mux,
+a root buffer, the trunk's centre and branch buffers, a tap, a cluster buffer,
+the clock gate of its register group (or a stand-in buffer for the
+free-running registers) and the group's leaf buffer. A cluster that the
+balance step of section 3 delays adds a ninth. The following table gives the
+levels.
 
-===== ================== =============================================== ================
-Level Cell               Place                                           Drives
-===== ================== =============================================== ================
-1     core clock mux     beside the ``clk`` pin, north centre            the root
-2     root               3 um south of the mux                           the centre, 104 um
-3     trunk centre       centre of the core                              4 branches, 129 um each
-4     branch             centre of each quadrant                         the taps of its 4 grid cells, 64.5 um each
-5     tap                centre of each cell of a 4 x 4 grid             up to 12 clusters or 45 fF
-6     cluster buffer     mean of its group drivers                       up to 12 drivers, 30 um, 30 fF
-7     clock gate or      beside its leaf buffer                          one leaf buffer
-      stand-in buffer
-8     leaf buffer        mean of its register group                      up to 32 registers, 50 um, 30 fF
-===== ================== =============================================== ================
+===== ================== ============================================ =============================
+Level Cell               Place                                        Drives
+===== ================== ============================================ =============================
+1     core clock mux     beside the ``clk`` pin, north centre         the root
+2     root               3 um south of the mux                        the centre, 104 um away
+3     trunk centre       centre of the core                           4 branches, 129 um away each
+4     branch             centre of each quadrant                      the taps of its 4 grid cells,
+                                                                      64.5 um away each
+5     tap                centre of each cell of a 4 x 4 grid          up to 12 clusters or 45 fF
+6     cluster buffer     mean of its group drivers                    up to 12 drivers, 30 um, 30 fF
+7     clock gate or      mean of its leaf buffers                     up to 3 leaf buffers, 30 um,
+      stand-in buffer                                                 10 fF
+8     leaf buffer        mean of its register group                   up to 48 registers, 50 um,
+                                                                      33 fF
+===== ================== ============================================ =============================
 
 ``clk`` enters at the north centre, and the 12 um channel between banks 3 and
 4 carries the root's wire south to the centre of the core. From there the
 trunk is an H-tree of fanout four, so each branch and each grid cell is
-reached over equal wire, whatever the loads below. Trunk nets (root, centre,
-branches, taps) take a rule of double width and spacing on M4 to M7.
+reached over equal wire, whatever the loads below. The trunk nets (root,
+centre, branches, taps) are routed on M6 and M7, whose resistance is 0.6
+times that of M5, with a rule of double width and spacing.
 
-Registers are grouped by location, not by module. A register group is
-formed by halving a set of registers along the longer side of its box until
-it holds at most 32 registers within 50 um on each side and at most 30 fF of
-pins and wire. The registers behind one clock gate are grouped, and a gate
-whose registers fall into several groups is copied, one copy a group, with
-the enable and test enable of the original. The free-running registers and
-the two timer macros are grouped in the same way. Clusters are formed from
-the group drivers of one grid cell by the same halving, at 12 drivers, 30 um
-and 30 fF. A grid cell whose clusters exceed 12 or 45 fF gets further taps at
-the same point.
+Registers are grouped by location, not by module. A set of registers is
+halved along the longer side of its box until each group keeps the limits of
+its level, and then the smallest group joins the neighbour with which it
+forms the smallest box, as long as the joint group keeps them. A group's
+load is the sum of its pin capacitances from the slow library and 0.2 fF per
+um of wire, where the wire of n pins is taken as sqrt(n) / 2 times the box's
+half perimeter and never less than it. The registers behind one clock gate
+are grouped, a gate whose groups' leaf buffers do not fit one gate's limits
+is copied, one copy for each set of leaf buffers, and each copy takes the
+enable and test enable of the original. The free-running registers and the
+two timer macros are grouped the same way. Clusters are formed from the
+group drivers of one grid cell, and a grid cell whose clusters exceed one
+tap's limits gets further taps at the same point.
 
 2. Cell sizes
 =============
 
-The kit's clock gate drives little. At SS, with the placement's wire
-estimates, output slew rises by about 12.9 ps per fF on ``ICGx1`` and 6.4 ps
-per fF on ``ICGx2``, so ``ICGx2`` reaches the 50 ps limit at 7 fF, about ten
-registers with no wire. Each gate therefore drives only its leaf buffer, and
-the leaf buffer drives the registers. The buffers give 4.2 (``BUFx4``), 2.3
-(``BUFx6f``), 1.9 (``BUFx8``), 1.3 (``BUFx12f``), 1.2 (``BUFx16f``) and 0.8
-(``BUFx24``) ps per fF. Leaf and cluster buffers are sized for about 30 ps of
-slew at their load, which is the sum of the pin capacitances from the slow
-library and 0.2 fF per um of the group's half perimeter. A macro clock pin
-loads 25 fF, so each macro has a group of its own. The trunk uses ``BUFx16f``
-for the root and the branches and ``BUFx24`` for the centre, and taps are
-sized by load from ``BUFx4`` to ``BUFx24``.
+The kit's clock gates drive little. At SS with the placement's estimates the
+output slew rises by 12.9 ps per fF on ``ICGx1`` and 6.4 ps per fF on
+``ICGx2``, so ``ICGx2`` reaches the 50 ps limit at 7 fF, about ten registers
+with no wire. Each gate therefore drives leaf buffers alone, and the leaf
+buffers drive the registers. Every gate is an ``ICGx4``, whose clock pin
+loads 2.06 fF as that of ``ICGx1`` does, and copies share their original's
+cell. The buffers give 4.2 (``BUFx4``), 2.3 (``BUFx6f``), 1.9 (``BUFx8``),
+1.3 (``BUFx12f``), 1.2 (``BUFx16f``) and 0.8 (``BUFx24``) ps per fF. Leaf,
+cluster and tap buffers are sized for about 30 ps of slew at their load, from
+``HB1xp67`` for a single register up to ``BUFx24``. A macro clock pin loads
+25 fF, so each macro has a group of its own. The trunk uses ``BUFx16f`` for
+the root and the branches and ``BUFx24`` for the centre.
 
-Taps, clusters and leaves with light loads come out early. Once the cells are
-legalized, each steps down its size table one size at a time, as long as the
-latest register below it stays within 10 ps of the latest of the core and its
-registers' slew within 45 ps.
+A gate clock pin loads the tree on every edge, whether or not its registers
+are enabled. On the workload run of layout run 26, 895 gate copies and 1,394
+gates in all put 2.9 pF on the cluster buffers, which then took 3.1 of the
+8.3 mW of the clock tree, so a gate drives up to three leaf buffers near each
+other.
 
-3. Insertion delay
-==================
+3. Balance and insertion delay
+==============================
+
+Taps, clusters and leaves with light loads come out early. Once the cells
+are legalized, the latest branches step up a size while it makes them
+earlier, and then every tap, cluster and leaf steps down its size table one
+size at a time, as long as the latest register below it stays within 10 ps
+of the latest of the core and its registers' slew within 40 ps. A cluster
+whose registers all stay more than 25 ps ahead of the latest gets a
+``BUFx2`` in front of it.
 
 The following table gives the expected arrival of ``clk`` at SS by level,
-from the placement's estimates on the gated netlist (layout run 22). The
-trunk's wires set most of it: 104 + 129 + 64.5 um from the root to a tap.
+from the placement's estimates of layout run 22. The trunk's wires set most
+of it, 104 + 129 + 64.5 um from the root to a tap.
 
 ===================================== ==================
 Point                                 Arrival at SS (ps)
 ===================================== ==================
 Core clock mux output                 37
 Root output                           64
-Trunk centre output                   119
-Branch outputs                        196 to 200
-Tap outputs                           242 to 257
+Trunk centre output                   117
+Branch outputs                        189 to 195
+Tap outputs                           234 to 252
 Cluster outputs                       269 to 317
 Gate and stand-in outputs             293 to 350
 Registers and macro clock pins        327 to 390
 ===================================== ==================
 
-The plan misses two targets of the release. The latest arrival of 390 ps is
-above the target of 350 ps, because the trunk alone reaches the taps at 242
-to 257 ps over its 298 um of wire, and four more levels follow it. The
-spread of 63 ps is above the target of 44 ps, because the balance step can
-only slow early branches down a size at a time, and light branches under the
-stand-in buffers and small clusters stay earlier. Both stand in the pending
-list with the measured figures of the final layout.
+The plan misses two targets of the release. The latest arrival is above the
+target of 350 ps, because the trunk alone reaches the taps at about 240 ps
+over its 298 um of wire, which is the Manhattan distance from the ``clk`` pin
+to the farthest tap, and four more levels follow it. The spread is above the
+target of 44 ps, because the balance step can slow a light branch only down
+to the smallest cell that keeps the slew bound, and registers under light
+and heavy branches of one cluster share that cluster. Both stand in the
+pending list with the measured figures of the final layout.
 
 The ring tree is small and local to the ring node, and the tree builder
 builds it from the ring clock mux, with a tree on each of its clock gates.
@@ -1466,8 +1483,9 @@ macros are read by the scan on every cycle and stay on the free clock.
 Clock gates are ``clock_gate`` wrappers on the kit's ICG cell, one for each
 group of registers with a common enable (queue entries, walker and release
 contexts), with ``scan_en`` as test enable, and the layout copies them by
-location as section 1 gives. On layout run 19, 94.8% of the flops sit behind
-one of the 531 gates, 48 of which gate macro clocks (chapter Floorplan, power
+location as section 1 gives. A copy gates exactly the registers that its
+original gated, so the gated share is that of the netlist, 94.8% of the
+flops, and 48 of the 50 macro clock pins are gated (chapter Floorplan, power
 grid, scan and clock tree, section 9). The clock slew at every register clock
 pin must stay within 60 ps at the typical corner, and the tree is built to
 meet 50 ps at the slow corner.

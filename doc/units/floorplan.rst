@@ -292,47 +292,56 @@ The placement stage runs a global placement for the stitch, then a
 timing-driven global placement with the functional constraints, a buffer at
 every switching port, electrical repair, setup repair on the legal placement
 with ideal clocks, and detailed placement. The following table gives the
-results of layout run 19 at the SS corner.
+results of layout run 27 at the SS corner.
 
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Cells after repair (no taps)       93,196
-Cell area (cells and taps)         14,763 and 414 um2
-Utilization (cells, taps, macros)  62.6 %
-Setup WNS / TNS                    +39.3 ps / 0 ps
-Hold WNS, ideal clocks             -8.0 ps
-SLVT share of cells                12.4 %
-Tightest routing area              122 % of easy fill, 1 % of the die over 100 %
-Run time, floorplan to placement   33 s wall on 8 threads, 1.7 GB
+Cells after repair (no taps)       91,415
+Cell area (cells and taps)         14,673 and 414 um2
+Utilization (cells, taps, macros)  62 %
+Setup WNS / TNS                    +52.4 ps / 0 ps
+Hold WNS, ideal clocks             -7.3 ps
+SLVT share of cells                11.7 %
+Tightest routing area              114 % of easy fill, none of the die over 100 %
+Run time, floorplan to placement   36 s wall on 8 threads, 1.7 GB
 ================================== ==================
 
 The worst path of each unit is in ``place/placed.units.rpt``. The worst are
-the state pipeline's S3 view (+39.3 ps), the walkers' node request
-(+59.9 ps), the release queue's free-space count from ``rel_ready``
-(+64.9 ps) and the register block's event counters (+65.0 ps). Every unit
-meets setup, so hold is left to the clock tree stage.
+the walkers' node request mask (+52.4 ps), the delivery queue's free-space
+count (+72.0 ps), the release queue's (+80.8 ps) and the register block's
+event counters (+87.0 ps). Every unit meets setup, so hold is left to the
+clock tree stage.
 
 8. Clock tree
 =============
 
 Each clock port gets its own tree below its clock mux: the core tree from
 ``clk`` and the ring tree from ``ring_clk``. In shift and capture ``scan_clk``
-passes both muxes and uses the same trees. The trees are built of LVT buffers
+passes both muxes and uses the same trees. The core tree is built to the plan
+of the specification (chapter Clock tree) by ``flow/clock_plan.tcl``, which
+finds the mux, the gates and their registers by query. Every register group
+gets a leaf buffer, each gate or stand-in buffer drives up to three leaf
+buffers, a cluster buffer drives the group drivers of its part of a grid
+cell, and a placed root, centre and four branch buffers feed the taps. On
+layout run 27, 158 of the 499 core gates were copied into 591 copies (1,090
+core gates), and the core tree holds 1,795 buffers: 1,458 leaves, 64
+stand-ins, 172 clusters, 71 delay cells, 24 taps, the root, the centre and
+four branches. The tree builder builds only the ring tree, from LVT buffers
 (``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
-of 30 ps and a register clock slew of 50 ps at SS. Clock wires are estimated
-on M5 (19 ohm/um), where the trunks run, rather than at the platform's average
-of 51 ohm/um. The nets that the tree builder marks as trunks (63 on layout
-run 19) get a rule of double width and double spacing on M4 to M7. The tree
-builder may not copy the clock muxes, so that each domain keeps the one mux
-where the scan clock balance and the scan restitch start.
+of 30 ps and a register clock slew of 50 ps at SS. Clock wires of the
+registers are estimated on M5 (19 ohm/um). The trunk nets (69 on layout run
+27) are routed on M6 and M7 with a rule of double width and double spacing.
+The tree builder may not copy the clock muxes, so that each domain keeps the
+one mux where the scan clock balance and the scan restitch start.
 
 The 48 node and regfile macro clock pins hang behind clock gates of their
-own (section 9), whose outputs are trees of one sink. The two timer macro
-clock pins stay sinks of the core tree. ``make clock-arrivals`` reads the
-latest rising arrival of ``clk`` at every macro clock pin and every register
-of ``clk``, one corner a session, with the hand-off SPEF and constraints of
-that corner. The following table gives the result on layout run 19.
+own (section 9), each with a leaf buffer of its own, and the two timer macro
+clock pins behind stand-in and leaf buffers. ``make clock-arrivals`` reads
+the latest rising arrival of ``clk`` at every macro clock pin and every
+register of ``clk``, one corner a session, with the hand-off SPEF and
+constraints of that corner. The following table gives the result on layout
+run 27.
 
 .. include:: clock_arrivals.rst
 
@@ -344,8 +353,8 @@ domains needed hold cells. Once the tree is built, the stage times shift at
 SS and puts buffers (``scan_delayN``, ``BUFx4``) in front of the scan clock
 input of the earlier domain's mux until the two means lie within 15 ps.
 They sit where only ``scan_clk`` passes, so functional timing keeps its tree
-as built. Layout run 19 took one buffer at each mux, and its means in shift
-are 596.0 ps at the core and 609.6 ps at the ring (SS).
+as built. Layout run 27 took two buffers at the core mux, and its means in
+shift are 439.0 ps at the core and 436.8 ps at the ring (SS).
 
 Once the tree is built, the chains are stitched again by leaf group (section
 6), and both modes are read afresh, so that the port budgets count from the
@@ -358,25 +367,22 @@ margin. The following table gives the results.
 ================================== ==================
 Figure                             Value
 ================================== ==================
-Core tree latency and skew         454.1 to 475.7 ps, 21.6 ps
-Ring tree latency and skew         335.7 to 347.4 ps, 11.8 ps
-Clock buffers                      2,963
-Largest register clock slew        49.7 ps
-Hold buffers                       2,410
-Setup WNS, func, SS                +2.1 ps
+Core tree latest register, SS      388.2 ps
+Ring tree latency and skew         165.0 to 168.5 ps, 3.5 ps
+Core clock tree buffers            1,795
+Core clock gates                   1,090
+Hold buffers                       1,068
+Setup WNS, func, SS                +27.5 ps
 Hold WNS, all modes, FF            +5.0 ps
-Utilization                        64 %
-Run time                           149 s wall, 8.4 GB
+Utilization                        63 %
+Run time                           105 s wall, 8.1 GB
 ================================== ==================
 
-The figures are those of layout run 19, on the placement's estimates, with
-the tree latencies at the tree builder's own corner. Most clock buffers hang
-below the clock gates: the 103 gates of more than 64 flops carry 1,487 of
-them, and the 32 replay entry gates (96 flops each, spread over the state
-pipeline) subtrees five or six buffers deep. The tree builder reports that
-``clk`` reaches a gate 225.5 ps before its last register. Layout run 16 built
-a tree of 2,150 buffers from the same scripts on a core 0.7 um wider, and the
-cause of that difference has not been traced.
+The figures are those of layout run 27, on the placement's estimates, with
+the core's latest register read by the flow's timer at SS and the ring tree's
+latencies at the tree builder's own corner. Layout run 19 built 2,869 core
+tree buffers, 12 to 17 cells deep, behind which the replay entries' gates
+carried subtrees of five or six levels (layout run record, section 10).
 
 9. Clock gating
 ===============
