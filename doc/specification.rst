@@ -1453,13 +1453,17 @@ Point                                 Arrival at SS (ps)
 ===================================== ==================
 Core clock mux output                 37
 Root output                           64
-Trunk centre output                   117
-Branch outputs                        189 to 195
-Tap outputs                           234 to 252
+Trunk centre output                   119
+Branch outputs                        196 to 200
+Tap outputs                           242 to 257
 Cluster outputs                       269 to 317
 Gate and stand-in outputs             293 to 350
 Registers and macro clock pins        327 to 390
 ===================================== ==================
+
+On the extracted final layout of release 1.3 (layout run 27) the registers
+arrive at 345.4 to 405.2 ps at SS and the macro clock pins at 367.7 to
+396.4 ps (chapter Floorplan, power grid, scan and clock tree, section 8).
 
 The plan misses two targets of the release. The latest arrival is above the
 target of 350 ps, because the trunk alone reaches the taps at about 240 ps
