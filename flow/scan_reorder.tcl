@@ -196,12 +196,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach item [lsort -integer -index 0 $keyed] {
     lappend ordered {*}[lindex $item 1]
   }
+  # A chain must not end on a synchronizer's first stage. The last flop that
+  # is none moves to the end, because two first stages can lie there.
   set last [expr {[llength $ordered] - 1}]
-  while {$last > 0 && [regexp $sync_first_stage [[lindex $ordered $last] getName]]} {
-    set previous [lindex $ordered [expr {$last - 1}]]
-    lset ordered [expr {$last - 1}] [lindex $ordered $last]
-    lset ordered $last $previous
+  while {$last >= 0 && [regexp $sync_first_stage [[lindex $ordered $last] getName]]} {
     incr last -1
+  }
+  if {$last >= 0} {
+    set final_flop [lindex $ordered $last]
+    set ordered [concat [lreplace $ordered $last $last] [list $final_flop]]
+  }
+  if {[regexp $sync_first_stage [[lindex $ordered end] getName]]} {
+    error "chain $chain ends on a synchronizer"
   }
 
   # Scan inputs move straight onto the QN net of their new predecessor. The
