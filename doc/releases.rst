@@ -42,19 +42,57 @@ the figures that the release run compares its own with.
      - The turn flag ``expiry_owed`` in the state pipeline, as an ECO on the
        routed database of release 1.1.
    * - 1.3
-     - TBD
-     - TBD
-     - TBD
+     - @RELEASE_COMMIT@
+     - S14 (record, commit 6536195), @RELEASE_RUN@ (release)
+     - 27
      - A designed core clock structure on a new layout, with the function of
        release 1.2 in the RTL and testbench and the ECO machinery retired.
 
-Release 1.3 is in preparation. Its targets and the release 1.2 figures that
-they are set against are given in the README, section Status.
+The targets of release 1.3 against its figures are given in the README,
+section Status.
 
-2. Release 1.2
+2. Release 1.3
 ==============
 
-2.1 Function
+Release 1.3 builds the core clock tree to the plan of the specification
+(chapter Clock tree) on a new layout from synthesis on, layout run 27. The
+RTL and testbench carry release 1.2's turn register, which release 1.2 added
+as a patch of its ECO, and every bench figure is release 1.2's. The ECO's
+patches, stage script, sign-off configuration, make rules and CI steps were
+retired. The sign-off configuration takes release 1.2's bench goals, with the
+ingress stall goal at its target of 1,024 cycles.
+
+The record run S14 (commit 6536195) and the release run @RELEASE_RUN@ from a
+clean checkout both ended SIGNOFF PASS (sign-off run record, sections 19 and
+20). The pending list holds two of the project's own rows, the latest clock
+arrival (405.2 ps at SS against 350 ps) and the spread (59.8 ps against
+44 ps). Every other target of the release and every target of releases 1.0
+to 1.2 is met. The following table gives the clock figures of release 1.2's
+layout run 19 and release 1.3's layout run 27.
+
+======================================== =============== ===============
+Figure                                   Run 19          Run 27
+======================================== =============== ===============
+Latest core arrival, SS                  515.0 ps        405.2 ps
+Arrival spread, SS                       44.1 ps         59.8 ps
+Cells from ``clk`` to a core sink        12 to 17        8 to 9
+Core clock tree buffers                  2,869           1,795
+Core clock gates                         499             1,090
+Clock buffer and gate power, workload    8.07 mW         @CLOCK_POWER_TABLE@
+Largest register clock slew, SS          49.7 ps         48.4 ps
+Hold buffers                             3,405           1,358
+Power, workload                          154.95 mW       @POWER_TABLE@
+======================================== =============== ===============
+
+The flow now times the routed layout on the open extractor's parasitics,
+as sign-off does, and keeps a hold margin of 3 ps in its repair stage
+(layout run record, section 11).
+
+
+3. Release 1.2
+==============
+
+3.1 Function
 ------------
 
 Release 1.2 changes one rule of the state pipeline, so that new PDUs no longer
@@ -64,7 +102,7 @@ flag ``expiry_owed`` is set. Each run of a PDU or a flush sets the flag, and
 an expiry reaching S1 clears it (specification, chapter t-Reordering,
 sections 4 and 5).
 
-2.2 ECO
+3.2 ECO
 -------
 
 The change was made as an ECO on the routed database of release 1.1 (layout
@@ -109,7 +147,7 @@ at commit fa20a5a. The following table gives them as they stood there.
        project's own checks. Release 1.1's configuration
        ``signoff/pdcp_rx_reorder.toml`` was kept as it was
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The sign-off configuration of the ECO, ``signoff/pdcp_rx_reorder_eco.toml``,
@@ -144,7 +182,7 @@ minutes over the aim of 30, because the function checks of the grown bench
 run that long beside the layout. The run rebuilt the final DEFs of layout runs
 19 and 21 byte for byte (sign-off run record, section 17).
 
-2.4 Targets
+3.4 Targets
 -----------
 
 The following table gives the targets of release 1.2 against release 1.1. The
@@ -222,10 +260,10 @@ The gated share is 94.8% (18,170 of 19,169 flops), one ungated flop more than
 the 18,170 of 19,168 of release 1.1, because the turn flop is on the
 free-running clock.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Function and sign-off
+4.1 Function and sign-off
 -------------------------
 
 Release 1.1 is commit 15aad82. It gates the clock of every node macro and
@@ -254,7 +292,7 @@ congestion of the clock tree stage of layout run 19 is drawn in
 ``runs/congestion.png``. 18.2% of the gcells are over 90% of their capacity,
 and none is over 100%.
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The following table gives the targets of release 1.1 against release 1.0.
@@ -309,7 +347,7 @@ meets the target.
      - every bench figure equal, 4 cycles at all 8 banks
      - met
 
-3.3 Cells of the layout
+4.3 Cells of the layout
 -----------------------
 
 The final layout of layout run 19 holds 100,089 standard cells without taps,
@@ -347,16 +385,16 @@ cell-classes``.
      - 966
      - placement
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Function and sign-off
+5.1 Function and sign-off
 -------------------------
 
 Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
 SIGNOFF PASS with the release bars, and it stays buildable from its commit.
 
-4.2 Targets
+5.2 Targets
 -----------
 
 Every target of release 1.0 still holds on release 1.1, as the following
@@ -509,7 +547,7 @@ table gives. The figures are those of release 1.1 (S9 on layout run 19).
      - make views, run 19
      - met
 
-4.3 Figures of the three releases
+5.3 Figures of the three releases
 ---------------------------------
 
 The following table gives the main figures of the three releases, each from
@@ -573,14 +611,27 @@ the record of its release (S8, S9 and S11).
      - not run (8,661)
      - 7 and 8 cycles, L = 1,457
 
-5. Known weaknesses
+6. Known weaknesses
 ===================
 
-The following weaknesses are open at release 1.2, each with its figure. None
-is a sign-off miss.
+The following weaknesses are open at release 1.3, each with its figure. None
+is a sign-off miss. The first two are misses of release 1.3's own targets and
+stand in the pending list.
 
-1. Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9 and again
-   S11. Mutant 16 ORs ``scan_clk`` into the core clock, which shows only if
+1. The latest arrival of ``clk`` at a core register or macro clock pin is
+   @LATEST@ ps at SS on layout run 28, against the target of 350 ps. The
+   planned trunk reaches the taps at about 240 ps over 298 um of wire, the
+   Manhattan distance from the ``clk`` pin to the farthest tap, and four
+   levels follow it. Layout run 26 reached 384.7 ps, but its 1,394 gates put
+   the block 0.14 mW over its power limit (layout run record, section 12).
+
+2. The arrival spread over those sinks is @SPREAD@ ps at SS, against the
+   target of 44 ps. The balance step slows a light branch only down to the
+   smallest cell within the slew bound, and light and heavy branches share
+   clusters. Layout run 26 reached 54.2 ps.
+
+3. Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9, S11 and
+   S14. Mutant 16 ORs ``scan_clk`` into the core clock, which shows only if
    ``scan_clk`` toggles in functional mode. No run does so, and the
    integration notes forbid it. For 13 and 106, the patched testbench of
    release 1.2's ECO resets the core during init and in full traffic. Mutant
@@ -589,7 +640,7 @@ is a sign-off miss.
    read with its valid. Neither shows at a port (testbench chapter, section
    13), and the argument rests on simulation, not on a proof.
 
-2. The protocol model of the state pipeline holds the waits of the turn at its
+4. The protocol model of the state pipeline holds the waits of the turn at its
    size of three handles: an expiry is passed by at most one PDU run, and a
    new PDU waits behind at most two runs. At four handles an expiry can be
    passed by two PDU runs, and neither bound is proven there or at the
@@ -599,35 +650,35 @@ is a sign-off miss.
    wait at the block's size, and no run covers the new PDU's wait behind two
    runs.
 
-3. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 19, the default draw of S10 and the 17 further seeds
-   of release 1.0, each of them passing, read 467 of the 682 windows (68.5%)
-   and 371 of the 409 windows that hold standard cells (sign-off run record,
-   section 9). On the layout of release 1.2's ECO, only the seeds that cover
-   the 35 windows which the ECO changed were run again. Seeds 1, 5, 56, 2, 11
-   and 55 all passed, and with the default draw of S12 they read 383 of 682
-   windows (56.2%) and 34 of the 35 changed ones. The one that seed 9 reads
-   was not read again (sign-off run record, section 16). By a comparison of
-   the two DEFs, the other windows hold the same cells and wires as run 19,
-   and they were judged there.
+5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
+   states. On layout run 28 only the default draw of the release run was
+   read, @DRC_WINDOWS@. Further seeds were started on layout run 27, whose
+   cells and wires are the same but for the restitch of its chains, and were
+   stopped unfinished when the chain fix made run 28 (sign-off run record,
+   section 22). Release 1.1's layout reached 371 of its 409 windows with
+   standard cells by 17 seeds.
 
-4. The macros have typical timing views only, which serve every corner with
+6. The macros have typical timing views only, which serve every corner with
    a 10% derate.
 
-5. The clock tree of layout run 19 holds 2,963 buffers and is 12 to 17 levels
-   deep, where layout run 16 built 2,150 from the same scripts on a core
-   0.7 um wider. Most hang below the clock gates, and the cause of the
-   difference had not been traced at release 1.2 (layout run record,
-   section 8).
+7. The routed netlist is proved equal to the synthesized one, with
+   registers paired by name and the gate copies allowed, and the synthesized
+   netlist to the RTL, by two proofs. Against the RTL directly the proof ends
+   without an answer, because the gate copies have no partner there. On the
+   negative case, a netlist with two output bits swapped, the routed proof
+   also ends without an answer (exit 2), though it names both swapped bits
+   among the differing points, so a difference is found but not certified
+   (tools/README.rst, section 5).
 
-6. Sign-off read hold 2.5 to 4.4 ps below the flow on layout runs 16 to 19,
-   where it read 0.4 ps below on layout run 14. The repair stage keeps a hold
-   margin of 8 ps for it, and S9 read +5.6 ps. The ECO stage of release 1.2
-   reads the extraction for every scene, and its slacks equal those of the
-   repair stage, so the gap stays in release 1.2's ECO (+8.1 ps in the flow,
-   +5.6 ps in S11).
+8. The flow now extracts the routed layout as sign-off does, and read hold
+   within 0.1 ps of sign-off on layout run 22 (+3.1 against +3.13 ps at FF).
+   On layout run 27 sign-off read +0.7 ps at ``in_data[63]`` in shift and
+   capture at FF, 2.5 ps under the flow's worst, because the port budgets
+   count from a reference arrival that each side reads on its own. The ECO
+   stage's hold margin of 3 ps kept hold met, with 0.7 ps to spare (layout run
+   record, section 11).
 
-7. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
+9. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
    1,024. Up to two expiries may take the last run queue entry after each run
    of a PDU, so a new PDU can wait for three run ends of 64 PDUs. The bound
    meets the target where the limit of every bearer is 39 or less. It holds
@@ -638,31 +689,43 @@ is a sign-off miss.
    integration notes, section Ingress stalls). The testbench measures stalls
    of 8 and 20 cycles and does not reach the worst case.
 
-8. The expiry bound N = 234,711 cycles is loose. Like L, it rests on an
+10. The expiry bound N = 234,711 cycles is loose. Like L, it rests on an
    allowance of 3 cycles a PDU for the release engine rather than on a
    guaranteed share of the banks (design review, ECO-7). It holds only while
    a held stream plus N stays below 2^15 ticks, which is 120.5 ms at the
    smallest prescale (ECO-4).
 
-9. While expiries wait, new PDUs pass S0 at one in four cycles at least, one
+11. While expiries wait, new PDUs pass S0 at one in four cycles at least, one
    in eight where they park and replay, and one in L where they start runs.
    The packet engine therefore needs the buffering that the integration
    notes give.
 
-10. 124 flops with an enable and a reset stay on the free-running clock, each
+12. 124 flops with an enable and a reset stay on the free-running clock, each
     in a group under four bits or counting on nearly every cycle (floorplan
     chapter, section 9).
 
-11. The hand-off SDC give the output paths 10.4 to 26.8 ps less slack than
+13. The hand-off SDC give the output paths 10.3 to 35.8 ps less slack than
     the block's own constraints, because a number cannot carry the timer's
-    reconvergence credit. This leaves 0.5 ps of output hold at FF in shift
-    and capture. The read-back check of the views parses the files without
+    reconvergence credit. This leaves 0.1 ps of output hold at FF in shift
+    and capture on layout run 27. The read-back check of the views parses the files without
     timing them (integration notes, section Constraints).
 
-12. The capture constraints assume a procedure that no pattern generator or
+14. The capture constraints assume a procedure that no pattern generator or
     tester has run: one ``scan_clk`` pulse to both domains, resets high, and
     ``scan_en`` changed with ``scan_clk`` stopped (integration notes, section
     Capture).
 
-13. The further weaknesses of the testbench are listed in its chapter,
+15. The hand-off views' SPEF comes from the router's own extraction, while
+    the flow's repair and sign-off read the open extractor's, which reads
+    about 9% less capacitance. ``make clock-arrivals`` reads the views, so its
+    arrivals lie a few ps from those of sign-off's extraction (layout run
+    record, section 12).
+
+16. Findings CLK-3, CLK-4, CLK-7 and CLK-8 of the clock plan's review were
+    left without a change: gate enables lead their registers by the gate and
+    leaf delay, no skew bound holds neighbouring groups under different taps,
+    taps over macros move to the nearest free site, and the two timer macros
+    stay on the free clock (design review, section 5).
+
+17. The further weaknesses of the testbench are listed in its chapter,
     section 12.

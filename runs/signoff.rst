@@ -30,6 +30,16 @@ S9    3d6e8ad   run 19       +19.1 ps   +5.6 ps    PASS: 28 passed, 6 not applic
                                                    (record written)
 S10   15aad82   run 19       +19.1 ps   +5.6 ps    PASS with the release bars: 29 passed,
                                                    5 not applicable (release 1.1)
+S11   0ca2759   run 21       +18.7 ps   +5.6 ps    PASS: 29 passed, 5 not applicable
+                                                   (record written, release 1.2's ECO)
+S12   fa20a5a   run 21       +18.7 ps   +5.6 ps    PASS with the release bars: 30 passed,
+                                                   4 not applicable (release 1.2)
+S13   8411b00   run 22       +44.5 ps   +3.1 ps    PASS: 28 passed, 6 not applicable
+                                                   (record written, not kept)
+S14   6536195   run 27       +24.3 ps   +0.7 ps    FAIL: crossings (a chain ended on a
+                                                   synchronizer's first stage)
+@S15_ROW@
+@S16_ROW@
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -578,3 +588,69 @@ The first try, from the same commit, stopped in its layout step with ``No
 space left on device`` while writing the SPEF of the repair stage, because
 the machine's disk had filled with earlier runs' folders; they were removed
 and the run was started again from a fresh clone.
+
+18. Run S13, the first run of release 1.3
+=========================================
+
+S13 is a record run (``make signoff SIGNOFF_ARGS=--record``) from a clean
+worktree of commit 8411b00, on layout run 22, the first layout of the
+planned clock tree. It passed in 61 minutes::
+
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  rtl          6 of 6 items passed, 569 s
+    PASS  slack        63 of 63 items passed, 1619 s
+    PASS  power        4 of 4 items passed, 1854 s
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+The sign-off command's own equivalence check (the final netlist against the
+synthesized one) and its RTL check passed with the clock gate copies.
+Sign-off read hold +3.1 ps at FF, as the flow's repair stage did (+3.1 ps),
+and setup +44.5 ps at SS against the flow's +43.9. The workload run gave
+155.14 mW, 0.19 mW over release 1.0's limit, and 8.53 mW in the clock tree
+buffers and gates. Of the project's own checks, the floorplan and scan
+targets, the scan shift of all eight chains, the scan links, SLVT (6.5%) and
+clock gating (94.8%, 48 of 50 macro clock pins) passed, and the cell classes
+failed on 3,141 cells of the planned tree that no class named, so the hold
+buffer count and the two unit benches were not run after it. The classes
+were added in commit 973b8e4. Its record was not kept, because the release
+went on to layout run 27. The lines are kept in
+``runs/excerpts/signoff_s13.txt``.
+
+19. Run S14 on layout run 27
+============================
+
+S14 was the first record run of layout run 27, from a clean worktree of
+commit 6536195, and rebuilt the layout's final DEF byte for byte (sha256
+616692ca98c6...). It failed one check in 57 minutes::
+
+    FAIL  crossings    10 of 11 items passed, 228 s
+          fail synchroniser/u_cdc.request: u_cdc.acknowledge to
+          u_cdc.u_sync_ring.meta[1]: stage 1 of 2 (u_cdc.u_sync_ring.meta[1])
+          must feed one flip-flop of its own clock and nothing else, and feeds
+          scan_out[3], u_cdc.u_sync_ring.q[1]
+    SIGNOFF FAIL pdcp_rx_reorder (not signed off): 27 passed; failed: crossings
+
+The restitch of the chains by leaf group after the tree had ended chain 3 on
+the first stage of the ring side's request synchronizer. Both flops of that
+stage lay at the chain's end, and the swap loop moved the later one to the
+front of the chain while the other stayed last. Layout run 22 had not met
+the case. Commit 7274c96 moves the last flop that is no first stage to the
+end, and stops the stage if a chain still ends on one (layout run record,
+section 12). Every other check passed: setup +24.3 ps at SS, hold +0.7 ps at
+FF (at ``in_data[63]`` in shift and capture, section 11 of the layout run
+record), 154.16 mW, 7.52 mW in the clock tree, drop 0.95%, DRC clean, and
+every project check after it, the cell classes (15,276 um2), the hold
+buffers, SLVT (7.8%), clock gating (94.8%) and the crossbar bench at 4
+cycles a bank among them. The lines are kept in
+``runs/excerpts/signoff_s14.txt``.
+
+20. Run S15, the record of release 1.3
+======================================
+
+@S15_RESULT@
+
+21. Run S16, the release run of release 1.3
+===========================================
+
+@S16_RESULT@
