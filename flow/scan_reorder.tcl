@@ -196,19 +196,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach item [lsort -integer -index 0 $keyed] {
     lappend ordered {*}[lindex $item 1]
   }
-  # A chain must not end on a synchronizer's first stage. The last flop that
-  # is none moves to the end, because two first stages can lie there.
+  # A chain's output port must be driven by no synchronizer's first stage and
+  # by no flop of the crossing logic, whose outputs may reach only their
+  # synchronizers. The last flop that is neither moves to the end, so the
+  # chain still closes in its last domain.
   set last [expr {[llength $ordered] - 1}]
-  while {$last >= 0 && [regexp $sync_first_stage [[lindex $ordered $last] getName]]} {
+  while {$last >= 0 && ([regexp $sync_first_stage [[lindex $ordered $last] getName]]
+                        || [regexp $scan_end_excluded [[lindex $ordered $last] getName]])} {
     incr last -1
   }
-  if {$last >= 0} {
-    set final_flop [lindex $ordered $last]
-    set ordered [concat [lreplace $ordered $last $last] [list $final_flop]]
+  if {$last < 0} {
+    error "chain $chain has no flop to end on"
   }
-  if {[regexp $sync_first_stage [[lindex $ordered end] getName]]} {
-    error "chain $chain ends on a synchronizer"
-  }
+  set final_flop [lindex $ordered $last]
+  set ordered [concat [lreplace $ordered $last $last] [list $final_flop]]
 
   # Scan inputs move straight onto the QN net of their new predecessor. The
   # cells behind scan_in stay with the port.

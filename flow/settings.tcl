@@ -180,5 +180,6 @@ set scan_vt              L
 set scan_excluded        {DFFASRHQN*}
 set scan_domain_order    {{^u_core_clk_mux[./]} {^u_ring_clk_mux[./]}}
 set sync_first_stage     {[./]meta(\\?\[|\$|$)}
+set scan_end_excluded    {^u_cdc[./]}
 set scan_port_cell       BUFx2_ASAP7_75t_L
 set scan_port_prefix     scan_out_buffer_
