@@ -38,8 +38,10 @@ S13   8411b00   run 22       +44.5 ps   +3.1 ps    PASS: 28 passed, 6 not applic
                                                    (record written, not kept)
 S14   6536195   run 27       +24.3 ps   +0.7 ps    FAIL: crossings (a chain ended on a
                                                    synchronizer's first stage)
-@S15_ROW@
+S15   7274c96   run 28       --         --         FAIL: crossings (a chain ended on a
+                                                   crossing's source), stopped
 @S16_ROW@
+@S17_ROW@
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -645,12 +647,30 @@ buffers, SLVT (7.8%), clock gating (94.8%) and the crossbar bench at 4
 cycles a bank among them. The lines are kept in
 ``runs/excerpts/signoff_s14.txt``.
 
-20. Run S15, the record of release 1.3
+20. Run S15 on layout run 28
+============================
+
+S15 was a record run from a clean worktree of commit 7274c96, on layout run
+28, whose chains ended off the synchronizers' first stages. It failed the
+crossing check again and was stopped after 25 minutes, once slack, routing
+and the function checks had passed::
+
+    FAIL  crossings    10 of 11 items passed, 169 s
+          fail synchroniser/u_cdc.request: u_cdc.request reaches scan_out[3],
+          which is no flip-flop
+
+The mend had moved the last flop that is no first stage to the end of chain
+3, which was ``u_cdc.request``, the source of that crossing. Commit 26c7167
+ends every chain on the last flop that is neither a first stage nor under
+``u_cdc``, the crossing logic. The lines are kept in
+``runs/excerpts/signoff_s15.txt``.
+
+21. Run S16, the record of release 1.3
 ======================================
 
-@S15_RESULT@
+@S16_RESULT@
 
-21. Run S16, the release run of release 1.3
+22. Run S17, the release run of release 1.3
 ===========================================
 
-@S16_RESULT@
+@S17_RESULT@

@@ -292,7 +292,7 @@ The placement stage runs a global placement for the stitch, then a
 timing-driven global placement with the functional constraints, a buffer at
 every switching port, electrical repair, setup repair on the legal placement
 with ideal clocks, and detailed placement. The following table gives the
-results of layout run 28 at the SS corner.
+results of layout run 29 at the SS corner.
 
 ================================== ==================
 Figure                             Value
@@ -324,14 +324,14 @@ finds the mux, the gates and their registers by query. Every register group
 gets a leaf buffer, each gate or stand-in buffer drives up to three leaf
 buffers, a cluster buffer drives the group drivers of its part of a grid
 cell, and a placed root, centre and four branch buffers feed the taps. On
-layout run 28, 158 of the 499 core gates were copied into 591 copies (1,090
+layout run 29, 158 of the 499 core gates were copied into 591 copies (1,090
 core gates), and the core tree holds 1,795 buffers: 1,458 leaves, 64
 stand-ins, 172 clusters, 71 delay cells, 24 taps, the root, the centre and
 four branches. The tree builder builds only the ring tree, from LVT buffers
 (``BUFx4`` to ``BUFx12``, with a ``BUFx12`` root) and no inverters, for a skew
 of 30 ps and a register clock slew of 50 ps at SS. Clock wires of the
 registers are estimated on M5 (19 ohm/um). The trunk nets (69 on layout run
-28) are routed on M6 and M7 with a rule of double width and double spacing.
+29) are routed on M6 and M7 with a rule of double width and double spacing.
 The tree builder may not copy the clock muxes, so that each domain keeps the
 one mux where the scan clock balance and the scan restitch start.
 
@@ -341,7 +341,7 @@ clock pins behind stand-in and leaf buffers. ``make clock-arrivals`` reads
 the latest rising arrival of ``clk`` at every macro clock pin and every
 register of ``clk``, one corner a session, with the hand-off SPEF and
 constraints of that corner. The following table gives the result on layout
-run 28.
+run 29.
 
 .. include:: clock_arrivals.rst
 
@@ -353,7 +353,7 @@ domains needed hold cells. Once the tree is built, the stage times shift at
 SS and puts buffers (``scan_delayN``, ``BUFx4``) in front of the scan clock
 input of the earlier domain's mux until the two means lie within 15 ps.
 They sit where only ``scan_clk`` passes, so functional timing keeps its tree
-as built. Layout run 28 took two buffers at the core mux, and its means in
+as built. Layout run 29 took two buffers at the core mux, and its means in
 shift are 439.0 ps at the core and 436.8 ps at the ring (SS).
 
 Once the tree is built, the chains are stitched again by leaf group (section
@@ -372,13 +372,13 @@ Ring tree latency and skew         165.0 to 168.5 ps, 3.5 ps
 Core clock tree buffers            1,795
 Core clock gates                   1,090
 Hold buffers                       1,064
-Setup WNS, func, SS                +24.6 ps
-Hold WNS, all modes, FF            +5.0 ps
+Setup WNS, func, SS                +26.7 ps
+Hold WNS, all modes, FF            +5.1 ps
 Utilization                        63 %
-Run time                           135 s wall, 8.2 GB
+Run time                           111 s wall, 8.2 GB
 ================================== ==================
 
-The figures are those of layout run 28, on the placement's estimates, with
+The figures are those of layout run 29, on the placement's estimates, with
 the core's latest register read by the flow's timer at SS and the ring tree's
 latencies at the tree builder's own corner. Layout run 19 built 2,869 core
 tree buffers, 12 to 17 cells deep, behind which the replay entries' gates
