@@ -15,7 +15,7 @@ instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
 those of the best routed database. The views of release 1.3 are built from
-layout run 28, on which the release run of release 1.3 was made (release
+layout run 29, on which the release run of release 1.3 was made (release
 history, section Releases). Release 1.1 and 1.2's views came from layout runs
 19 and 21, and release 1.0's from layout run 14.
 
@@ -32,19 +32,19 @@ table gives the files.
 =============================== ======== ======================================
 File                            Corner   Built by
 =============================== ======== ======================================
-``pdcp_rx_reorder.gds``         all      final stage of layout run 28, copied
-``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 28
-``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 28
+``pdcp_rx_reorder.gds``         all      final stage of layout run 29, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 29
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 29
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
-``_SS.spef``, ``func_SS.sdc``,           layout run 28
+``_SS.spef``, ``func_SS.sdc``,           layout run 29
 ``shift_SS.sdc``,
 ``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
-``_TT.spef``, ``func_TT.sdc``,           layout run 28
+``_TT.spef``, ``func_TT.sdc``,           layout run 29
 ``shift_TT.sdc``,
 ``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
-``_FF.spef``, ``func_FF.sdc``,           layout run 28
+``_FF.spef``, ``func_FF.sdc``,           layout run 29
 ``shift_FF.sdc``,
 ``capture_FF.sdc``
 =============================== ======== ======================================
@@ -133,14 +133,14 @@ the arrival that its delays count from.
 
 The arrivals differ by 164 ps between SS and FF, half the smallest port
 budget, so each corner has its own pair of files. The following table gives
-the arrivals at the reference register on layout run 28, early and late.
+the arrivals at the reference register on layout run 29, early and late.
 
 =========== ====================== ====================== ======================
 Clock       SS                     TT                     FF
 =========== ====================== ====================== ======================
-clk         317.1 to 369.0 ps      241.7 to 285.2 ps      202.1 to 234.0 ps
-ring_clk    310.5 to 356.7 ps      221.8 to 254.4 ps      172.9 to 197.8 ps
-scan_clk    379.6 to 443.6 ps      288.6 to 337.7 ps      237.8 to 274.5 ps
+clk         311.0 to 367.1 ps      239.6 to 280.6 ps      198.2 to 232.0 ps
+ring_clk    313.7 to 360.4 ps      225.0 to 257.7 ps      176.0 to 201.3 ps
+scan_clk    376.3 to 439.2 ps      286.9 to 333.2 ps      234.4 to 272.4 ps
 =========== ====================== ====================== ======================
 
 An input delay is its budget plus the late arrival for ``-max`` and plus the
@@ -150,28 +150,31 @@ timing that the reference register gave, except for the reconvergence credit
 on the common clock path, which a number cannot carry. The input paths
 therefore time exactly as signed off, and the output paths come out tighter,
 as the following table gives for the worst port path of each kind on layout
-run 28.
+run 29.
 
 ====== ======= ============ ============ ============ ============
 Corner Mode    Input setup  Input hold   Output setup Output hold
 ====== ======= ============ ============ ============ ============
-SS     func    0.0 ps       0.0 ps       -16.2 ps     -16.2 ps
-SS     shift   0.0 ps       0.0 ps       -25.6 ps     -35.3 ps
-SS     capture 0.0 ps       0.0 ps       -25.6 ps     -35.3 ps
-TT     func    0.0 ps       0.0 ps       -20.2 ps     -24.5 ps
-TT     shift   0.0 ps       0.0 ps       -18.8 ps     -18.8 ps
-TT     capture 0.0 ps       0.0 ps       -18.8 ps     -18.8 ps
-FF     func    0.0 ps       0.0 ps       -9.8 ps      -9.8 ps
-FF     shift   0.0 ps       0.0 ps       -14.0 ps     -14.0 ps
-FF     capture 0.0 ps       0.0 ps       -14.0 ps     -14.0 ps
+SS     func    0.0 ps       0.0 ps       -16.0 ps     -16.0 ps
+SS     shift   0.0 ps       0.0 ps       -3.7 ps      -25.4 ps
+SS     capture 0.0 ps       0.0 ps       -3.7 ps      -25.4 ps
+TT     func    0.0 ps       0.0 ps       -12.1 ps     -12.1 ps
+TT     shift   0.0 ps       0.0 ps       -12.2 ps     -26.3 ps
+TT     capture 0.0 ps       0.0 ps       -12.2 ps     -26.3 ps
+FF     func    0.0 ps       0.0 ps       -22.4 ps     -16.5 ps
+FF     shift   0.0 ps       0.0 ps       -13.9 ps     -13.9 ps
+FF     capture 0.0 ps       0.0 ps       -13.9 ps     -13.9 ps
 ====== ======= ============ ============ ============ ============
 
 Capture has the port budgets and the clock of shift, so its files differ from
 the shift files only in the case analysis on ``scan_en`` and give the same
 port figures. The writer reads each file back in a mode of its own beside the
 signed-off one and stops with an error if any of these figures gains slack.
-The worst output hold slack with the hand-off files is 0.0 ps (shift and
-capture at FF), and the worst output setup slack 52.0 ps (func at SS).
+The worst output hold slack with the hand-off files is -0.6 ps (shift and
+capture at FF, 13.3 ps with the block's own constraints), and the worst
+output setup slack 45.0 ps (func at SS). The chip must therefore time those
+outputs with the block's own constraints or its views' arcs, not with the
+hand-off numbers alone.
 
 5. Checks
 =========
@@ -539,10 +542,10 @@ each is given with its figure in the README and in the chapter named.
 * The views handed over with release 1.0 hold no capture constraints.
   Release 1.1 times capture in the layout's repairs and at sign-off, and its
   views carry ``capture_SS.sdc``, ``capture_TT.sdc`` and ``capture_FF.sdc``.
-* The hand-off constraints give the output paths 9.8 to 35.3 ps less slack
+* The hand-off constraints give the output paths 3.7 to 26.3 ps less slack
   than the block's own constraints (section Constraints), which is on the safe
-  side at the chip. At FF in shift and capture that leaves 0.0 ps of output
-  hold.
+  side at the chip. At FF in shift and capture that leaves -0.6 ps of output
+  hold, where the block's own constraints give 13.3 ps.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. On release 1.1's layout the release run's draw and 17 further seeds
   read 467 of the 682 windows, 371 of the 409 that hold standard cells, and

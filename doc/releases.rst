@@ -55,7 +55,7 @@ section Status.
 ==============
 
 Release 1.3 builds the core clock tree to the plan of the specification
-(chapter Clock tree) on a new layout from synthesis on, layout run 28. The
+(chapter Clock tree) on a new layout from synthesis on, layout run 29. The
 RTL and testbench carry release 1.2's turn register, which release 1.2 added
 as a patch of its ECO, and every bench figure is release 1.2's. The ECO's
 patches, stage script, sign-off configuration, make rules and CI steps were
@@ -65,22 +65,22 @@ ingress stall goal at its target of 1,024 cycles.
 The record run S14 (commit 6536195) and the release run @RELEASE_RUN@ from a
 clean checkout both ended SIGNOFF PASS (sign-off run record, sections 19 and
 20). The pending list holds two of the project's own rows, the latest clock
-arrival (396.1 ps at SS against 350 ps) and the spread (58.0 ps against
+arrival (393.3 ps at SS against 350 ps) and the spread (57.9 ps against
 44 ps). Every other target of the release and every target of releases 1.0
 to 1.2 is met. The following table gives the clock figures of release 1.2's
-layout run 19 and release 1.3's layout run 28.
+layout run 19 and release 1.3's layout run 29.
 
 ======================================== =============== ===============
-Figure                                   Run 19          Run 28
+Figure                                   Run 19          Run 29
 ======================================== =============== ===============
-Latest core arrival, SS                  515.0 ps        396.1 ps
-Arrival spread, SS                       44.1 ps         58.0 ps
+Latest core arrival, SS                  515.0 ps        393.3 ps
+Arrival spread, SS                       44.1 ps         57.9 ps
 Cells from ``clk`` to a core sink        12 to 17        8 to 9
 Core clock tree buffers                  2,869           1,795
 Core clock gates                         499             1,090
 Clock buffer and gate power, workload    8.07 mW         @CLOCK_POWER_TABLE@
-Largest register clock slew, SS          49.7 ps         46.6 ps
-Hold buffers                             3,405           1,340
+Largest register clock slew, SS          49.7 ps         47.2 ps
+Hold buffers                             3,405           1,295
 Power, workload                          154.95 mW       @POWER_TABLE@
 ======================================== =============== ===============
 
@@ -619,13 +619,13 @@ is a sign-off miss. The first two are misses of release 1.3's own targets and
 stand in the pending list.
 
 1. The latest arrival of ``clk`` at a core register or macro clock pin is
-   396.1 ps at SS on layout run 28, against the target of 350 ps. The
+   393.3 ps at SS on layout run 29, against the target of 350 ps. The
    planned trunk reaches the taps at about 240 ps over 298 um of wire, the
    Manhattan distance from the ``clk`` pin to the farthest tap, and four
    levels follow it. Layout run 26 reached 384.7 ps, but its 1,394 gates put
    the block 0.14 mW over its power limit (layout run record, section 12).
 
-2. The arrival spread over those sinks is 58.0 ps at SS, against the
+2. The arrival spread over those sinks is 57.9 ps at SS, against the
    target of 44 ps. The balance step slows a light branch only down to the
    smallest cell within the slew bound, and light and heavy branches share
    clusters. Layout run 26 reached 54.2 ps.
@@ -651,12 +651,12 @@ stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 28 only the default draw of the release run was
-   read, @DRC_WINDOWS@. Further seeds were started on layout run 27, whose
-   cells and wires are the same but for the restitch of its chains, and were
-   stopped unfinished when the chain fix made run 28 (sign-off run record,
-   section 22). Release 1.1's layout reached 371 of its 409 windows with
-   standard cells by 17 seeds.
+   states. On layout run 29 only the default draw of the record and release
+   runs was read, @DRC_WINDOWS@ (``make drc-windows``). Further seeds, which
+   take about 45 minutes each beside other runs, were started on layout runs
+   27 and 28 and stopped unfinished when the chain fixes made new layouts, so
+   no seed was read on run 29. Release 1.1's layout reached 371 of its 409
+   windows with standard cells by 17 seeds.
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.
@@ -704,10 +704,12 @@ stand in the pending list.
     in a group under four bits or counting on nearly every cycle (floorplan
     chapter, section 9).
 
-13. The hand-off SDC give the output paths 9.8 to 35.3 ps less slack than
+13. The hand-off SDC give the output paths 3.7 to 26.3 ps less slack than
     the block's own constraints, because a number cannot carry the timer's
-    reconvergence credit. This leaves 0.0 ps of output hold at FF in shift
-    and capture on layout run 28, against 14.0 ps with the block's own. The read-back check of the views parses the files without
+    reconvergence credit. This leaves -0.6 ps of output hold at FF in shift
+    and capture on layout run 29, against 13.3 ps with the block's own, so
+    those outputs fail hold at the chip if it times them with the hand-off
+    numbers alone. The read-back check of the views parses the files without
     timing them (integration notes, section Constraints).
 
 14. The capture constraints assume a procedure that no pattern generator or

@@ -1461,9 +1461,9 @@ Gate and stand-in outputs             293 to 350
 Registers and macro clock pins        327 to 390
 ===================================== ==================
 
-On the extracted final layout of release 1.3 (layout run 28) the registers
-arrive at 338.1 to 396.1 ps at SS and the macro clock pins at 360.7 to
-390.6 ps (chapter Floorplan, power grid, scan and clock tree, section 8).
+On the extracted final layout of release 1.3 (layout run 29) the registers
+arrive at 335.4 to 393.3 ps at SS and the macro clock pins at 357.7 to
+386.4 ps (chapter Floorplan, power grid, scan and clock tree, section 8).
 
 The plan misses two targets of the release. The latest arrival is above the
 target of 350 ps, because the trunk alone reaches the taps at about 240 ps
