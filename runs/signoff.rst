@@ -40,7 +40,8 @@ S14   6536195   run 27       +24.3 ps   +0.7 ps    FAIL: crossings (a chain ende
                                                    synchronizer's first stage)
 S15   7274c96   run 28       --         --         FAIL: crossings (a chain ended on a
                                                    crossing's source), stopped
-@S16_ROW@
+S16   26c7167   run 29       --         --         killed by the machine's memory limit
+                                                   before its verdict (CI beside it)
 @S17_ROW@
 ===== ========= ============ ========== ========== ============================================
 
@@ -665,12 +666,41 @@ ends every chain on the last flop that is neither a first stage nor under
 ``u_cdc``, the crossing logic. The lines are kept in
 ``runs/excerpts/signoff_s15.txt``.
 
-21. Run S16, the record of release 1.3
+21. Run S16 on layout run 29
+============================
+
+S16 was a record run from a clean worktree of commit 26c7167 on layout run
+29, and passed every check that it reached, the crossings among them::
+
+    PASS  crossings    11 of 11 items passed, 184 s
+    PASS  slack        63 of 63 items passed, 1416 s
+    PASS  mutants      2 of 2 items passed, 1869 s
+    make: *** [Makefile:67: signoff] Error 137
+
+The CI run of section 23 ran beside it, and the machine ran out of memory
+50 minutes in. The kernel killed the sign-off command's own process during
+the last timing checks (exceptions, constrained, clocks, sdc), so S16 wrote
+no verdict, no report and no record, and it counts as no sign-off. The
+project's own checks after it passed: scan shift of all eight chains, scan
+links, SLVT 4.9%, clock gating 94.8% with 48 of 50 macro clock pins, the
+cell classes (15,257 um2), the hold buffers (1,295) and the crossbar bench at
+4 cycles a bank. The lines are kept in ``runs/excerpts/signoff_s16.txt``.
+
+22. Run S17, the record of release 1.3
 ======================================
 
-@S16_RESULT@
-
-22. Run S17, the release run of release 1.3
-===========================================
-
 @S17_RESULT@
+
+23. CI run of release 1.3
+=========================
+
+A CI run (``.ci/run``) from a fresh clone of commit 26c7167, with an empty
+build folder and an empty home, passed all 25 of its steps in 2,541 s (42
+minutes), 12 minutes over the aim of 30. It ran beside sign-off run S16,
+which shared the machine's cores and memory with it. Synthesis took 103 s,
+the layout to GDS 917 s, the hand-off views 303 s, and the early and layout
+sign-off checks 228 and 758 s, while the function checks in the background
+took 2,541 s. The routed proof against the synthesized netlist passed. Its
+final DEF came out byte for byte equal to that of S16's worktree (layout run
+29, sha256 fbe93f2fe74d...). The CI time alone on the machine was not
+measured.

@@ -416,8 +416,9 @@ On layout run 29 the check reads the same share, 94.8% (18,170 of 19,169
 flops), and 48 of 50 macro clock pins gated, behind 1,122 gates. 591 of them
 are copies that the clock plan made by location, which carry no wrapper's
 name, so the check counts them with the inferred gates (803 inferred, 319
-RTL). Every gate drives flops or one macro clock pin and sits straight on the
-tree of ``clk`` or ``ring_clk``, so the tree has one gate level. No flop is clocked by
+RTL). Every core gate drives the leaf buffers of its flops or of one macro
+clock pin, every ring gate its flops, and each sits straight on the tree of
+``clk`` or ``ring_clk``, so the tree has one gate level. No flop is clocked by
 ``scan_clk`` alone. The scan logic adds no flop of its own, because its scan
 port buffers are combinational. They are counted in section 12.
 
