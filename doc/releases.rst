@@ -42,9 +42,9 @@ the figures that the release run compares its own with.
      - The turn flag ``expiry_owed`` in the state pipeline, as an ECO on the
        routed database of release 1.1.
    * - 1.3
-     - @RELEASE_COMMIT@
-     - S14 (record, commit 6536195), @RELEASE_RUN@ (release)
-     - 27
+     - in preparation
+     - S17 (record, commit 26c7167), release run not yet made
+     - 29
      - A designed core clock structure on a new layout, with the function of
        release 1.2 in the RTL and testbench and the ECO machinery retired.
 
@@ -62,12 +62,14 @@ patches, stage script, sign-off configuration, make rules and CI steps were
 retired. The sign-off configuration takes release 1.2's bench goals, with the
 ingress stall goal at its target of 1,024 cycles.
 
-The record run S14 (commit 6536195) and the release run @RELEASE_RUN@ from a
-clean checkout both ended SIGNOFF PASS (sign-off run record, sections 19 and
-20). The pending list holds two of the project's own rows, the latest clock
-arrival (393.3 ps at SS against 350 ps) and the spread (57.9 ps against
-44 ps). Every other target of the release and every target of releases 1.0
-to 1.2 is met. The following table gives the clock figures of release 1.2's
+The record run S17 (commit 26c7167) on layout run 29 ended SIGNOFF PASS, 28 checks passed and six with nothing to judge, and every own check passed after it (sign-off
+run record, section 22). The release run with the release bars from a clean
+checkout has not been made yet, so release 1.3 is not signed off, and
+release 1.2 (commit fa20a5a) stays the signed-off release. The pending list
+holds two of the project's own rows, the latest clock arrival (393.3 ps at
+SS against 350 ps) and the spread (57.9 ps against 44 ps). Every other
+target of the release and every target of releases 1.0 to 1.2 is met on
+layout run 29. The following table gives the clock figures of release 1.2's
 layout run 19 and release 1.3's layout run 29.
 
 ======================================== =============== ===============
@@ -78,10 +80,10 @@ Arrival spread, SS                       44.1 ps         57.9 ps
 Cells from ``clk`` to a core sink        12 to 17        8 to 9
 Core clock tree buffers                  2,869           1,795
 Core clock gates                         499             1,090
-Clock buffer and gate power, workload    8.07 mW         @CLOCK_POWER_TABLE@
+Clock buffer and gate power, workload    8.07 mW         7.46 mW
 Largest register clock slew, SS          49.7 ps         47.2 ps
 Hold buffers                             3,405           1,295
-Power, workload                          154.95 mW       @POWER_TABLE@
+Power, workload                          154.95 mW       153.99 mW
 ======================================== =============== ===============
 
 The flow now times the routed layout on the open extractor's parasitics,
@@ -652,7 +654,7 @@ stand in the pending list.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
    states. On layout run 29 only the default draw of the record and release
-   runs was read, @DRC_WINDOWS@ (``make drc-windows``). Further seeds, which
+   runs was read, 137 of the die's 682 windows (20.1%) and 130 of the 414 that hold standard cells (``make drc-windows``). Further seeds, which
    take about 45 minutes each beside other runs, were started on layout runs
    27 and 28 and stopped unfinished when the chain fixes made new layouts, so
    no seed was read on run 29. Release 1.1's layout reached 371 of its 409
@@ -675,8 +677,8 @@ stand in the pending list.
    On layout run 27 sign-off read +0.7 ps at ``in_data[63]`` in shift and
    capture at FF, 2.5 ps under the flow's worst, because the port budgets
    count from a reference arrival that each side reads on its own. The ECO
-   stage's hold margin of 3 ps kept hold met, with 0.7 ps to spare (layout run
-   record, section 11).
+   stage's hold margin of 3 ps kept hold met, with 0.7 ps to spare there and
+   0.4 ps in S17 on layout run 29 (layout run record, section 11).
 
 9. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
    1,024. Up to two expiries may take the last run queue entry after each run

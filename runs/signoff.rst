@@ -42,7 +42,8 @@ S15   7274c96   run 28       --         --         FAIL: crossings (a chain ende
                                                    crossing's source), stopped
 S16   26c7167   run 29       --         --         killed by the machine's memory limit
                                                    before its verdict (CI beside it)
-@S17_ROW@
+S17   26c7167   run 29       +30.2 ps   +0.4 ps    PASS: 28 passed, 6 not applicable
+                                                   (record written, release 1.3)
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -689,7 +690,29 @@ cell classes (15,257 um2), the hold buffers (1,295) and the crossbar bench at
 22. Run S17, the record of release 1.3
 ======================================
 
-@S17_RESULT@
+S17 is the record run of release 1.3 (``make signoff SIGNOFF_ARGS=--record``)
+in the worktree of S16, whose layout stages were up to date, so the layout
+was not built again. It ran alone on the machine and passed in 36 minutes::
+
+    PASS  crossings    11 of 11 items passed, 156 s
+    PASS  slack        63 of 63 items passed, 734 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    PASS  power        4 of 4 items passed, 1446 s
+    PASS  sdc          31 of 31 items passed, 2104 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+It read setup +30.2 ps at SS and hold +0.4 ps at FF, 153.99 mW on the
+workload run with 7.46 mW in the clock tree buffers and gates, drop 0.94%,
+cell area 15,257 um2 and die area 67,079 um2, and wrote runs/signoff.csv. The
+mutants check left the four survivors of S14. Every own check after it
+passed: the floorplan and scan targets, the scan shift of all eight chains
+(19,165 flops), the scan links, SLVT 4.9%, clock gating 94.8%, the cell
+classes, the hold buffers, the crossbar bench at 4 cycles a bank and the
+four-state reset run. The release run with the release bars from a clean
+checkout was not made in this session. The lines are kept in
+``runs/excerpts/signoff_s17.txt``.
 
 23. CI run of release 1.3
 =========================
