@@ -42,8 +42,8 @@ the figures that the release run compares its own with.
      - The turn flag ``expiry_owed`` in the state pipeline, as an ECO on the
        routed database of release 1.1.
    * - 1.3
-     - in preparation
-     - S17 (record, commit 26c7167), release run not yet made
+     - e127da3
+     - S17 (record, commit 26c7167), S18 (release)
      - 29
      - A designed core clock structure on a new layout, with the function of
        release 1.2 in the RTL and testbench and the ECO machinery retired.
@@ -62,10 +62,14 @@ patches, stage script, sign-off configuration, make rules and CI steps were
 retired. The sign-off configuration takes release 1.2's bench goals, with the
 ingress stall goal at its target of 1,024 cycles.
 
-The record run S17 (commit 26c7167) on layout run 29 ended SIGNOFF PASS, 28 checks passed and six with nothing to judge, and every own check passed after it (sign-off
-run record, section 22). The release run with the release bars from a clean
-checkout has not been made yet, so release 1.3 is not signed off, and
-release 1.2 (commit fa20a5a) stays the signed-off release. The pending list
+The record run S17 (commit 26c7167) on layout run 29 ended SIGNOFF PASS,
+with 28 checks passed and six with nothing to judge (sign-off run record,
+section 22). The release run S18, from a clean worktree of commit e127da3
+with an empty build folder and the release bars, built layout run 29 again
+byte for byte and ended SIGNOFF PASS, with 29 checks passed and five with
+nothing to judge, its figures equal to S17's (section 24). Every own check
+passed after both runs. Release 1.3 is commit e127da3. Release 1.2 (commit
+fa20a5a) stays buildable from its commit. The pending list
 holds two of the project's own rows, the latest clock arrival (393.3 ps at
 SS against 350 ps) and the spread (57.9 ps against 44 ps). Every other
 target of the release and every target of releases 1.0 to 1.2 is met on

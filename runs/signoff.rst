@@ -44,6 +44,8 @@ S16   26c7167   run 29       --         --         killed by the machine's memor
                                                    before its verdict (CI beside it)
 S17   26c7167   run 29       +30.2 ps   +0.4 ps    PASS: 28 passed, 6 not applicable
                                                    (record written, release 1.3)
+S18   e127da3   run 29       +30.2 ps   +0.4 ps    PASS with the release bars: 29 passed,
+                                                   5 not applicable (release 1.3)
 ===== ========= ============ ========== ========== ============================================
 
 The layout runs are those of the layout run record.
@@ -727,3 +729,49 @@ took 2,541 s. The routed proof against the synthesized netlist passed. Its
 final DEF came out byte for byte equal to that of S16's worktree (layout run
 29, sha256 fbe93f2fe74d...). The CI time alone on the machine was not
 measured.
+
+24. Run S18, the release run of release 1.3
+===========================================
+
+S18 is the release run of release 1.3 (``make signoff SIGNOFF_ARGS=--release``)
+from a clean worktree of commit e127da3 with an empty build folder, so the
+layout was built again from synthesis. It ran alone on the machine: synthesis
+and the layout stages to GDS took 9 minutes, the sign-off command 40 and the
+own checks after it 20. Its final DEF came out byte for byte equal
+to layout run 29's (sha256 fbe93f2fe74d...)::
+
+    PASS  slack        63 of 63 items passed, 874 s
+    PASS  drc          3 of 3 items passed, 1322 s
+    PASS  mutants      2 of 2 items passed, 1443 s
+    PASS  clocks       18 of 18 items passed, 2371 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults
+
+The record check compared its figures with S17's in runs/signoff.csv, and
+every figure was S17's: setup +30.2 ps at SS, hold +0.4 ps at FF in shift
+mode, 153.99 mW on the workload run with 7.47 mW in the clock tree buffers
+and gates, drop 0.94%, cell area 15,257 um2, die area 67,079 um2. The two rows
+of signoff/pending are the project's own (the clock targets of release 1.3),
+which the command does not judge, so nothing was open. Every own check after
+it passed: the floorplan and scan targets, the scan shift of all eight
+chains (19,165 flops), the scan links, SLVT 4.9%, clock gating 94.8% with 48
+of 50 macro clock pins, the cell classes, the hold buffers, the crossbar
+bench at 4 cycles a bank and the four-state reset run. The documents that
+the own checks write came out equal to the committed ones. The lines are
+kept in ``runs/excerpts/signoff_s18.txt``.
+
+25. CI run of release 1.3, alone
+================================
+
+A CI run (``.ci/run``) from a fresh clone of the release commit e127da3, with
+an empty build folder and an empty home, ran alone on the machine after S18
+and passed all 25 of its steps in 1,928 s (32 minutes), 2 minutes over the
+aim of 30. The steps ran one after another: synthesis 45 s and its proof
+46 s, the layout to GDS 514 s, the hand-off views 207 s and their read-back
+check 46 s, the early sign-off checks 233 s and the layout sign-off checks
+749 s, of which 633 s were the routing check. The function checks in the
+background (lock, design, bench, coverage and mutants, six jobs) passed in
+482 s of their own, so the machine's cores stood mostly idle for the last
+23 minutes while one step ran at a time.

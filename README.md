@@ -21,15 +21,15 @@ stage is in [runs/congestion.png](runs/congestion.png).
 
 ## Status
 
-Release 1.3 is in preparation. It builds the core clock tree to a plan,
-eight cells deep from `clk`, on a new layout (layout run 29) of the RTL that
-carries release 1.2's turn register, and retires release 1.2's ECO machinery.
-Its record run S17 (commit 26c7167) ended SIGNOFF PASS, 28 checks passed and six with nothing to judge, and every own check passed after it. The release run with the
-release bars from a clean checkout has not been made yet, so release 1.3 is
-not signed off. Release 1.2, commit fa20a5a (S11 and S12, **SIGNOFF PASS**),
-stays the signed-off release and buildable from its commit. A CI run from a
-fresh clone of commit 26c7167 passed all 25 steps in 42 minutes beside a
-sign-off run. The pending list, [signoff/pending](signoff/pending), holds two
+Release 1.3 is commit e127da3, signed off by the release run S18 (**SIGNOFF
+PASS** with the release bars, 29 checks passed and five with nothing to
+judge) from a clean checkout with an empty build folder, after its record
+run S17. It builds the core clock tree to a plan, eight cells deep from
+`clk`, on a new layout (layout run 29) of the RTL that carries release 1.2's
+turn register, and retires release 1.2's ECO machinery. Every own check
+passed after both runs. Release 1.2, commit fa20a5a (S11 and S12), stays
+buildable from its commit. A CI run from a fresh clone of commit e127da3 passed all 25 steps
+in 1,928 s (32 minutes) alone on the machine. The pending list, [signoff/pending](signoff/pending), holds two
 of the project's own rows: the latest clock arrival and the arrival spread
 at SS miss their targets (layout run record, section 12).
 
@@ -44,19 +44,19 @@ run that measured each figure of release 1.3.
 | core clock tree buffers | 2,869 | at most 2,150 | 1,795 | run 29, `make clock-tree-report` | met |
 | clock tree buffer and clock gate power, workload | 8.07 mW (7.60 + 0.47) | lower | 7.46 mW (6.32 + 1.14) | S17, `make power-table` | met |
 | largest register clock slew | 49.7 ps (SS) | 50 ps at SS, 60 ps at TT | 47.2 ps SS, 31.4 ps TT | run 29, `make clock-arrivals` | met |
-| setup and hold, SS and FF, 5% OCV, func, shift, capture | +18.7, +5.6 ps | slack >= 0 | +30.2, +0.4 ps | S17 | met |
-| die area | 67,079 um2 | at most 67,080 um2 | 67,079 um2 | S17 | met |
+| setup and hold, SS and FF, 5% OCV, func, shift, capture | +18.7, +5.6 ps | slack >= 0 | +30.2, +0.4 ps | S17, S18 | met |
+| die area | 67,079 um2 | at most 67,080 um2 | 67,079 um2 | S17, S18 | met |
 | utilization at the floorplan | 58.26% | 58% | 58.20% | run 29, floorplan check | met |
-| static IR drop, worst rail | 1.05% | at most 3% | 0.94% | S17 | met |
-| SLVT share of cells | 9.6% | at most 28% | 4.9% | S17 own checks | met |
-| scan chains | 8 | 8 | 8 of 2,395 or 2,396 flops | S17 own checks | met |
-| clock gating | 94.8%, 48 of 50 macro clock pins | not below | 94.8%, 48 of 50 | S17 own checks | met |
-| power, workload | 154.95 mW | at most 154.95 mW | 153.99 mW | S17 | met |
-| cell area without taps and fill | 15,445 um2 | at most 15,500 um2 | 15,257 um2 | S17 own checks | met |
-| hold buffers | 3,405 | at most 3,405 | 1,295 | S17 own checks | met |
-| accepted/delivered per 1,000 cycles: workload, shuffled, recycled | 916/888, 851/815, 917/880 | equal | 916/888, 851/815, 917/880 | S17 | met |
-| `in_ready` low behind a held stream and beside gap fillers | 7, 8 and 20 cycles | equal, and at most 1,024 | 7, 8 and 20 cycles | S17 | met |
-| bank access | 4 cycles at all 8 banks | equal | 4 cycles at all 8 banks | S17 own checks | met |
+| static IR drop, worst rail | 1.05% | at most 3% | 0.94% | S17, S18 | met |
+| SLVT share of cells | 9.6% | at most 28% | 4.9% | S17, S18 own checks | met |
+| scan chains | 8 | 8 | 8 of 2,395 or 2,396 flops | S17, S18 own checks | met |
+| clock gating | 94.8%, 48 of 50 macro clock pins | not below | 94.8%, 48 of 50 | S17, S18 own checks | met |
+| power, workload | 154.95 mW | at most 154.95 mW | 153.99 mW | S17, S18 | met |
+| cell area without taps and fill | 15,445 um2 | at most 15,500 um2 | 15,257 um2 | S17, S18 own checks | met |
+| hold buffers | 3,405 | at most 3,405 | 1,295 | S17, S18 own checks | met |
+| accepted/delivered per 1,000 cycles: workload, shuffled, recycled | 916/888, 851/815, 917/880 | equal | 916/888, 851/815, 917/880 | S17, S18 | met |
+| `in_ready` low behind a held stream and beside gap fillers | 7, 8 and 20 cycles | equal, and at most 1,024 | 7, 8 and 20 cycles | S17, S18 | met |
+| bank access | 4 cycles at all 8 banks | equal | 4 cycles at all 8 banks | S17, S18 own checks | met |
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
