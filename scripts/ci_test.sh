@@ -30,12 +30,42 @@ step() {
   fi
 }
 
+# Background step runner. The step's own time is measured in its subshell, and
+# its exit status is read by bg_wait; a step that was never waited for counts
+# as failed.
+declare -A bg_pids
+bg_step() {
+  local name=$1
+  shift
+  echo "=== $name (in the background)"
+  (
+    started=$SECONDS
+    "$@" >"$LOGS/$name.log" 2>&1
+    status=$?
+    echo "$((SECONDS - started))" >"$LOGS/$name.seconds"
+    exit $status
+  ) &
+  bg_pids[$name]=$!
+}
+bg_wait() {
+  local name
+  for name in "$@"; do
+    if wait "${bg_pids[$name]}"; then
+      passed=$((passed + 1))
+      echo "--- $name passed in $(cat "$LOGS/$name.seconds") s (in the background)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name FAILED (in the background); last lines of $LOGS/$name.log:"
+      tail -n 25 "$LOGS/$name.log"
+    fi
+    unset "bg_pids[$name]"
+  done
+}
+
 # Sources: lock, design, bench, coverage and mutants, beside the layout
-echo "=== signoff_function (in the background)"
-function_started=$SECONDS
-signoff run signoff/pdcp_rx_reorder.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci-function > "$LOGS/signoff_function.log" 2>&1 &
-function_pid=$!
+bg_step signoff_function signoff run signoff/pdcp_rx_reorder.toml \
+  --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 # Unit testbench and four-state reset check
 step xbar_bench make tb-xbar
@@ -45,9 +75,21 @@ step xcheck make tb-xcheck
 step synthesis make synth
 step equivalence make equiv-synth
 
-# Layout at full size through detailed routing, the ECO stage, fill and the
-# GDS merge, then the hand-off views
+# Layout at full size through detailed routing, the repair stage, fill and the
+# GDS merge
 step layout make final THREADS="$THREADS"
+
+# The sign-off checks of the layout read only the synthesized netlist, the
+# final DEF and GDS, so they run beside the views and counts: the early
+# checks of constraints and taps on the placed database, and the routed
+# layout's legal macros, connected supplies, routed nets, router rules and
+# slack, with signoff/pending applied
+bg_step signoff_early signoff run signoff/pdcp_rx_reorder.toml \
+  --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
+bg_step signoff_layout signoff run signoff/pdcp_rx_reorder.toml \
+  --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
+
+# Targets, proofs, hand-off views and counts on the final layout
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 step scan_shift make scan-shift
@@ -65,21 +107,13 @@ step hold_buffers make hold-buffers
 step hold_buffers_fails make hold-buffers-fails
 step scan_links make scan-links
 step scan_links_fails make scan-links-fails
-step signoff_early signoff run signoff/pdcp_rx_reorder.toml --early build/pdcp_rx_reorder/place/placed.def --out build/signoff/ci-early
 
-# Routed layout: legal macros, connected supplies, routed nets, router rules
-# and slack, as the sign-off command judges them, with signoff/pending applied
-step signoff_layout signoff run signoff/pdcp_rx_reorder.toml --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
-
-# Function checks
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "--- signoff_function passed in $((SECONDS - function_started)) s"
-else
-  failed=$((failed + 1))
-  failures+=("signoff_function")
-  echo "--- signoff_function FAILED; last lines of $LOGS/signoff_function.log:"
-  tail -n 25 "$LOGS/signoff_function.log"
+# The background steps
+bg_wait signoff_function signoff_early signoff_layout
+if [ "${#bg_pids[@]}" -ne 0 ]; then
+  failed=$((failed + ${#bg_pids[@]}))
+  failures+=("${!bg_pids[@]}")
+  echo "--- background steps not waited for: ${!bg_pids[*]}"
 fi
 
 echo
