@@ -86,6 +86,18 @@ runs/congestion.png: $(OUT)/cts/cts.odb scripts/congestion_map.tcl scripts/conge
 	$(PYTHON_EXE) scripts/congestion_map.py $(OUT)/cts/congestion.csv $(OUT)/cts/macros.txt $@ 600
 
 # ------------------------------------------------------------------------------
+# Picture of the routed layout, registers coloured by unit, outside CI
+# ------------------------------------------------------------------------------
+
+.PHONY: final-image
+final-image: runs/final.png
+
+runs/final.png: $(HANDOFF)/final.odb scripts/layout_image.tcl scripts/layout_image.py
+	DEF=$(HANDOFF)/final.def BOXES=$(HANDOFF)/boxes.txt openroad -no_splash -exit \
+	    scripts/layout_image.tcl > $(HANDOFF)/image.log 2>&1 || { tail -20 $(HANDOFF)/image.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_image.py $(HANDOFF)/boxes.txt $@ 900
+
+# ------------------------------------------------------------------------------
 # Own checks of the final layout
 # ------------------------------------------------------------------------------
 

@@ -546,6 +546,14 @@ each is given with its figure in the README and in the chapter named.
   than the block's own constraints (section Constraints), which is on the safe
   side at the chip. At FF in shift and capture that leaves -0.6 ps of output
   hold, where the block's own constraints give 13.3 ps.
+* Hold inside the block has 0.4 ps of slack at FF in shift and capture on
+  release 1.3's layout (sign-off run S18), where release 1.2's had 5.6 ps.
+  The repair stage keeps a hold margin of 3 ps, set from the gap between the
+  flow's and sign-off's timing of the block alone, and none for a chip that
+  times the block flat with its own clock tree, slews and parasitics. No such
+  run was made, and a flat chip run may read internal hold a few ps worse.
+  The chip should time the block through its views, as section Views
+  intends; a flat chip timing needs the block's hold margin raised first.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. On release 1.1's layout the release run's draw and 17 further seeds
   read 467 of the 682 windows, 371 of the 409 that hold standard cells, and

@@ -90,6 +90,11 @@ Hold buffers                             3,405           1,295
 Power, workload                          154.95 mW       153.99 mW
 ======================================== =============== ===============
 
+The layout picture (``runs/final.png``) and the congestion map
+(``runs/congestion.png``) are drawn from layout run 29 as S18 rebuilt it. At
+its clock tree stage, global routing puts 15.55% of the gcells over 90% of
+their capacity, and none over 100%.
+
 The flow now times the routed layout on the open extractor's parasitics,
 as sign-off does, and keeps a hold margin of 3 ps in its repair stage
 (layout run record, section 11).
@@ -293,10 +298,9 @@ Figures named S9 come from sign-off run S9 of commit 3d6e8ad on layout run 19
 (sign-off run record, section 11), and the release run S10 gave the same
 figures (section 12). "S9 call" marks the project's own checks that ``make
 signoff`` ran after it, which passed after S10 as well. The layout runs of
-release 1.1 are given in the layout run record, section 8. The global routing
-congestion of the clock tree stage of layout run 19 is drawn in
-``runs/congestion.png``. 18.2% of the gcells are over 90% of their capacity,
-and none is over 100%.
+release 1.1 are given in the layout run record, section 8. At the clock tree
+stage of layout run 19, global routing put 18.2% of the gcells over 90% of
+their capacity, and none over 100%.
 
 4.2 Targets
 -----------
@@ -682,7 +686,9 @@ stand in the pending list.
    capture at FF, 2.5 ps under the flow's worst, because the port budgets
    count from a reference arrival that each side reads on its own. The ECO
    stage's hold margin of 3 ps kept hold met, with 0.7 ps to spare there and
-   0.4 ps in S17 on layout run 29 (layout run record, section 11).
+   0.4 ps in S17 and S18 on layout run 29 (layout run record, section 11).
+   That leaves no margin for a chip that times the block flat rather than
+   through its views (integration notes, section Known weaknesses).
 
 9. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
    1,024. Up to two expiries may take the last run queue entry after each run

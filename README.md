@@ -77,7 +77,7 @@ between checkouts.
 | `make clock-arrivals`, `make clock-tree-report` | clock arrivals and slews at each corner, and the trace of the core clock tree at SS, on the hand-off layout (outside CI) |
 | `make access-rates` | macro port accesses on the workload run (outside CI) |
 | `make drc-seeds`, `make drc-windows` | sign-off DRC alone with the seeds of `DRC_SEEDS`, and the windows read (outside CI) |
-| `make congestion-map` | global routing congestion of the clock tree stage (outside CI) |
+| `make final-image`, `make congestion-map` | the routed layout's picture, and the global routing congestion of the clock tree stage (outside CI) |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | the whole sign-off run (`signoff/pdcp_rx_reorder.toml`), then the project's own checks (outside CI). `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
