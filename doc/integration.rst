@@ -555,9 +555,10 @@ each is given with its figure in the README and in the chapter named.
   The chip should time the block through its views, as section Views
   intends; a flat chip timing needs the block's hold margin raised first.
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
-  run. On release 1.1's layout the release run's draw and 17 further seeds
-  read 467 of the 682 windows, 371 of the 409 that hold standard cells, and
-  every run passed (sign-off run record, section 9).
+  run. On release 1.3's layout the release run's draw and 21 further seeds
+  read 475 of the 682 windows, 394 of the 414 that hold standard cells, and
+  every run passed (sign-off run record, section 26). The other 20 windows
+  with standard cells, holding 1 to 42 cells each, were not read.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

@@ -70,8 +70,10 @@ byte for byte and ended SIGNOFF PASS, with 29 checks passed and five with
 nothing to judge, its figures equal to S17's (section 24). Every own check
 passed after both runs. Release 1.3 is commit e127da3. Release 1.2 (commit
 fa20a5a) stays buildable from its commit. The pending list
-holds two of the project's own rows, the latest clock arrival (393.3 ps at
-SS against 350 ps) and the spread (57.9 ps against 44 ps). Every other
+holds three of the project's own rows, the latest clock arrival (393.3 ps at
+SS against 350 ps), the spread (57.9 ps against 44 ps) and the DRC windows
+with standard cells read by a passing draw (394 of 414 against all, a row
+added after S18). Every other
 target of the release and every target of releases 1.0 to 1.2 is met on
 layout run 29. The following table gives the clock figures of release 1.2's
 layout run 19 and release 1.3's layout run 29.
@@ -625,8 +627,8 @@ the record of its release (S8, S9 and S11).
 ===================
 
 The following weaknesses are open at release 1.3, each with its figure. None
-is a sign-off miss. The first two are misses of release 1.3's own targets and
-stand in the pending list.
+is a sign-off miss. The first two and the fifth are misses of release 1.3's
+own targets and stand in the pending list.
 
 1. The latest arrival of ``clk`` at a core register or macro clock pin is
    393.3 ps at SS on layout run 29, against the target of 350 ps. The
@@ -661,12 +663,11 @@ stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 29 only the default draw of the record and release
-   runs was read, 137 of the die's 682 windows (20.1%) and 130 of the 414 that hold standard cells (``make drc-windows``). Further seeds, which
-   take about 45 minutes each beside other runs, were started on layout runs
-   27 and 28 and stopped unfinished when the chain fixes made new layouts, so
-   no seed was read on run 29. Release 1.1's layout reached 371 of its 409
-   windows with standard cells by 17 seeds.
+   states. On layout run 29 the default draw of the release run S18 and 21
+   further seeds read 475 of the 682 windows and 394 of the 414 that hold
+   standard cells, and every run passed (sign-off run record, section 26).
+   The target of every such window is missed by 20 windows, which hold 1 to
+   42 cells each; 11 of them lie in the draw of none of the first 66 seeds.
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.

@@ -775,3 +775,39 @@ check 46 s, the early sign-off checks 233 s and the layout sign-off checks
 background (lock, design, bench, coverage and mutants, six jobs) passed in
 482 s of their own, so the machine's cores stood mostly idle for the last
 23 minutes while one step ran at a time.
+
+26. DRC seeds on release 1.3's layout
+=====================================
+
+The drc check was run alone on the layout of the release run S18 (layout
+run 29) with 21 further seeds, three at a time with four jobs each
+(``signoff run ... --only drc --seed N -j 4``), each in a folder of its own.
+Every seed passed, each in 1,171 to 1,409 s. The draw of a seed depends on the
+seed and the layout only: a seed's clipped windows came out the same in a
+start that was stopped after the clipping and in its whole run. Seeds 1 to 9
+ran first. Each further seed was then the one whose draw held the most
+windows with standard cells not yet read, chosen among seeds 1 to 66, whose
+draws were listed by starting each seed and stopping it once the check had
+clipped its windows; a stopped start counts as no run. The seeds now stand
+as ``DRC_SEEDS`` in the Makefile, so ``make drc-seeds`` runs them again. The
+following table gives the windows that each group of runs added
+(``make drc-windows``).
+
+=============================== ========== ======== ==========
+Run                             Windows    New      Read
+=============================== ========== ======== ==========
+S18, default draw               137        137      137
+Seeds 1 to 9                    137 each   252      389
+Seeds 30, 56, 33, 15, 25, 41    137 each   55       444
+Seeds 54, 52, 29, 24, 20, 32    137 each   31       475
+=============================== ========== ======== ==========
+
+Together the runs read 475 of the 682 windows (69.6%), and 394 of the 414
+windows that hold standard cells other than taps, fill and decap (95.2%,
+against 371 of 409 on release 1.1's layout). The target of every such window
+is not met: 20 stay unread, and 11 of them lie in the draw of none of the 66
+seeds listed. They hold few cells: 1 to 16 in 19 of them (a single cell in
+10) and 42 in the 20th, at row 18, column 7 of the grid, so
+the draw appears to favour windows with more cells. The 187 other unread
+windows hold no such cell, only macros and the wires above them. The lines
+are kept in ``runs/excerpts/drc_seeds_run29.txt``.

@@ -22,16 +22,17 @@ stage is in [runs/congestion.png](runs/congestion.png).
 ## Status
 
 Release 1.3 is commit e127da3, signed off by the release run S18 (**SIGNOFF
-PASS** with the release bars, 29 checks passed and five with nothing to
-judge) from a clean checkout with an empty build folder, after its record
-run S17. It builds the core clock tree to a plan, eight cells deep from
-`clk`, on a new layout (layout run 29) of the RTL that carries release 1.2's
-turn register, and retires release 1.2's ECO machinery. Every own check
-passed after both runs. Release 1.2, commit fa20a5a (S11 and S12), stays
-buildable from its commit. A CI run from a fresh clone of commit e127da3 passed all 25 steps
-in 1,928 s (32 minutes) alone on the machine. The pending list, [signoff/pending](signoff/pending), holds two
-of the project's own rows: the latest clock arrival and the arrival spread
-at SS miss their targets (layout run record, section 12).
+PASS** with the release bars, 29 checks passed, five with nothing to judge)
+from a clean checkout with an empty build folder, after its record run S17.
+It builds the core clock tree to a plan, eight cells deep from `clk`, on a
+new layout (layout run 29) of the RTL that carries release 1.2's turn
+register, and retires release 1.2's ECO machinery. Every own check passed
+after both runs. Release 1.2, commit fa20a5a (S11, S12), stays buildable
+from its commit. CI_SENTENCE The pending list,
+[signoff/pending](signoff/pending), holds three of the project's own rows:
+the latest clock arrival and the arrival spread at SS miss their targets
+(layout run record, section 12), and DRC has read 394 of 414 windows with
+cells.
 
 The following table gives release 1.3's targets against release 1.2 and the
 run that measured each figure of release 1.3.
@@ -57,6 +58,7 @@ run that measured each figure of release 1.3.
 | accepted/delivered per 1,000 cycles: workload, shuffled, recycled | 916/888, 851/815, 917/880 | equal | 916/888, 851/815, 917/880 | S17, S18 | met |
 | `in_ready` low behind a held stream and beside gap fillers | 7, 8 and 20 cycles | equal, and at most 1,024 | 7, 8 and 20 cycles | S17, S18 | met |
 | bank access | 4 cycles at all 8 banks | equal | 4 cycles at all 8 banks | S17, S18 own checks | met |
+| DRC: windows with standard cells read by a passing draw | 371 of 409 | all | 394 of 414 | S18 and 21 seeds, `make drc-windows` | missed, listed |
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
