@@ -811,3 +811,18 @@ seeds listed. They hold few cells: 1 to 16 in 19 of them (a single cell in
 the draw appears to favour windows with more cells. The 187 other unread
 windows hold no such cell, only macros and the wires above them. The lines
 are kept in ``runs/excerpts/drc_seeds_run29.txt``.
+
+27. CI run with the layout's sign-off checks in the background
+==============================================================
+
+The layout's sign-off checks read only the synthesized netlist, the final
+DEF and GDS, so CI now starts the early and the layout sign-off checks in the
+background as soon as the layout is built, beside the views and the counts.
+A CI run from a fresh clone of commit ab2102e, with an empty build folder
+and an empty home, ran alone on the machine and passed all 25 of its steps
+in 1,448 s (24 minutes), within the aim of 30, against 1,928 s for the same
+steps one after another (section 25). The layout to GDS took 512 s, the
+hand-off views 241 s, and in the background the function checks 503 s, the
+early checks 267 s and the layout checks 810 s, which now set the end of the
+run. Its final DEF came out byte for byte equal to layout run 29's (sha256
+fbe93f2fe74d...).

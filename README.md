@@ -28,7 +28,8 @@ It builds the core clock tree to a plan, eight cells deep from `clk`, on a
 new layout (layout run 29) of the RTL that carries release 1.2's turn
 register, and retires release 1.2's ECO machinery. Every own check passed
 after both runs. Release 1.2, commit fa20a5a (S11, S12), stays buildable
-from its commit. CI_SENTENCE The pending list,
+from its commit. A CI run from a fresh clone of commit ab2102e passed all 25 steps in
+24 minutes alone. The pending list,
 [signoff/pending](signoff/pending), holds three of the project's own rows:
 the latest clock arrival and the arrival spread at SS miss their targets
 (layout run record, section 12), and DRC has read 394 of 414 windows with
