@@ -18,16 +18,66 @@ read_db $::env(LAYOUT_DIR)/route/route.odb
 source $flow_dir/parasitics.tcl
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
-source $flow_dir/modes.tcl
+source $flow_dir/routed_timing.tcl
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Modes at each corner
+# ------------------------------------------------------------------------------
+
+# The stage times the constraints that the chip receives, in which every port
+# delay is a number from one corner's reference register and carries no
+# reconvergence credit, so it is never looser than sign-off. Each mode and
+# corner gets a mode and scene of its own, because the numbers differ by
+# corner. The scenes of the session's corners keep a mode without
+# constraints.
+set_mode unconstrained
+set scenes {}
+foreach mode {func shift capture} {
+  foreach corner {slow fast} {
+    set_mode ${mode}_$corner
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $lib_files($corner)
+    lappend scenes ${mode}_$corner
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Timing of the routed layout
 # ------------------------------------------------------------------------------
 
 time_extracted $out_dir/before.spef
-set before [report_scene_slack $out_dir before]
+
+# The reference registers are picked as sign-off picks them, from one corner
+# at a time on the extracted layout, so each corner is written in a session of
+# its own.
+set handoff_dir $out_dir/handoff
+set ::env(HANDOFF_DB)   $::env(LAYOUT_DIR)/route/route.odb
+set ::env(HANDOFF_SPEF) $out_dir/before.spef
+set ::env(HANDOFF_DIR)  $handoff_dir
+set ::env(FUNC_SDC)     $::env(SDC)
+set sessions {}
+foreach {corner code} {slow SS fast FF} {
+  set ::env(CORNER) $code
+  set command [list [info nameofexecutable] -exit -no_splash -threads [expr {$threads / 2}] \
+    $flow_dir/handoff_corner.tcl]
+  dict set sessions $code [open "|$command >& $handoff_dir.$code.log" w]
+}
+dict for {code session} $sessions {
+  if {[catch {close $session} message]} {
+    error "eco: hand-off constraints at $code failed, see $handoff_dir.$code.log: $message"
+  }
+}
+
+foreach mode {func shift capture} {
+  foreach {corner code} {slow SS fast FF} {
+    set_mode ${mode}_$corner
+    read_sdc -mode ${mode}_$corner $handoff_dir/${mode}_$code.sdc
+    set_propagated_clock [all_clocks]
+    set_max_fanout $max_fanout [current_design]
+  }
+}
+set before [report_scene_slack $out_dir before $scenes]
 # Slew and capacitance limits come from the libraries and the constraints; the
 # fanout limit is the flow's own, which the clock tree's leaves pass by one.
 report_check_types -max_slew -max_capacitance -violators > $out_dir/before.electrical.rpt
@@ -133,9 +183,11 @@ write_def $out_dir/eco.def
 # Reports
 # ------------------------------------------------------------------------------
 
+# The hand-off numbers of the routed layout still hold, because the repair
+# leaves the clock tree alone.
 if {$needed} {
   time_extracted $out_dir/eco.spef
 }
 report_design_area
-set after [report_scene_slack $out_dir eco]
+set after [report_scene_slack $out_dir eco $scenes]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco.electrical.rpt

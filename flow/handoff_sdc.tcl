@@ -119,6 +119,9 @@ proc write_handoff {mode source scene target} {
   foreach line [lrange $body 3 end] {
     puts $out $line
   }
+  puts $out ""
+  puts $out "# The delays count from the routed tree, so its clocks are propagated."
+  puts $out "set_propagated_clock \[all_clocks\]"
   close $out
 }
 

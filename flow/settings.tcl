@@ -158,15 +158,13 @@ set route_bottom_layer   M2
 set route_top_layer      M7
 set route_setup_margin   0
 set route_hold_margin    0
-# The last repair on the routed database, on the flow's extraction. Sign-off
-# read setup 3.7 ps below the flow on layout run 14, where a setup margin of
-# 12 ps took the worst port path from 5.2 to 9.7 ps. With the layout extracted
-# as sign-off extracts it, hold on run 21 reads 0.07 ps below sign-off at the
-# worst endpoint and at most 1.3 ps above it at the scan-mode port inputs,
-# whose budgets are read before the extraction, so the hold margin of 3 ps
-# keeps about twice that gap.
+# The last repair on the routed database times the hand-off constraints on
+# sign-off's extraction. Sign-off read setup 3.7 ps below the flow on layout
+# run 14, where a setup margin of 12 ps took the worst port path from 5.2 to
+# 9.7 ps. Hold keeps 5 ps for a chip that times the block flat, and 1 ps for
+# the gap between the flow's reference registers and sign-off's.
 set eco_setup_margin     12
-set eco_hold_margin      3
+set eco_hold_margin      6
 set fill_cells           {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ------------------------------------------------------------------------------

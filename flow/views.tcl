@@ -8,40 +8,21 @@ set corner  $::env(CORNER)
 set out_dir $::env(VIEWS_DIR)
 file mkdir $out_dir
 
-# ------------------------------------------------------------------------------
-# Libraries
-# ------------------------------------------------------------------------------
-
-# Only this corner's libraries are read. With several corners in one session
-# the model takes the slow corner's clock-to-output at every corner, which
-# would hide hold misses at the chip. The macros have a typical view only.
-set lib_dir $platform_dir/lib/NLDM
-set lib_files {}
-foreach tag $vt_tags {
-  set vt [string map {SL SLVT L LVT} $tag]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend lib_files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  lappend lib_files $lib_dir/$master.lib
-}
-foreach file $lib_files {
-  read_liberty $file
-}
-
+source $flow_dir/corner_libs.tcl
 read_db $::env(FINAL_DB)
 source $flow_dir/parasitics.tcl
+source $flow_dir/routed_timing.tcl
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# The SPEF is the extraction that the repair stage and sign-off read, with
+# the platform's rules and the cut resistances of setRC.tcl.
+file mkdir $out_dir/run
+time_extracted $out_dir/run/$corner.spef
 set spef $out_dir/${design}_$corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef  $spef
+file rename -force $out_dir/run/$corner.spef $spef
 
 # ------------------------------------------------------------------------------
 # Timing model
