@@ -40,13 +40,13 @@ PLACE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/scan/scan.odb $(LAYOUT_SDC) flow/p
                  flow/place.tcl flow/scan_stitch.tcl tools/place_reports.tcl
 CTS_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/cts.tcl flow/clock_plan.tcl flow/scan_reorder.tcl \
-                 flow/modes.tcl
+                 flow/modes.tcl flow/routed_timing.tcl
 ROUTE_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
                  $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/route.tcl flow/modes.tcl \
-                 flow/extract.tcl
+                 flow/routed_timing.tcl flow/extract.tcl
 ECO_IN         = $(FLOW_COMMON) $(LAYOUT_DIR)/route/route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/eco.tcl flow/modes.tcl \
-                 flow/extract.tcl
+                 $(LAYOUT_CAPTURE_SDC) flow/parasitics.tcl flow/eco.tcl flow/routed_timing.tcl \
+                 flow/extract.tcl flow/handoff_corner.tcl flow/corner_libs.tcl flow/handoff_sdc.tcl
 FINAL_IN       = $(FLOW_COMMON) $(LAYOUT_DIR)/eco/eco.odb flow/final.tcl
 
 .PHONY: floorplan scan place cts route eco final layout-image check-floorplan check-floorplan-fails FORCE

@@ -23,7 +23,7 @@ VIEWS_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) FINAL_DB=$(VIEWS_FINAL)/final.odb VIEW
                  CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC)
 
 VIEWS_IN    = flow/settings.tcl flow/parasitics.tcl flow/abstract.tcl flow/views.tcl \
-              flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_CAPTURE_SDC) \
+              flow/corner_libs.tcl flow/routed_timing.tcl flow/extract.tcl flow/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_CAPTURE_SDC) \
               $(VIEWS_FINAL)/final.odb $(VIEWS_FINAL)/final.def $(VIEWS_FINAL)/final.gds
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
                 $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
