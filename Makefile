@@ -105,10 +105,12 @@ runs/final.png: $(HANDOFF)/final.odb scripts/layout_image.tcl scripts/layout_ima
 # faults, each of which it must name: a fast view that is the slow one under
 # the fast view's name, an abstract with pins moved, relayered and renamed,
 # functional constraints at SS that still source the sign-off procedures, and
-# no capture constraints at TT.
+# no capture constraints at TT. The arc comparison must reject the slow model
+# under the fast one's name, and the hand-off timing a functional file at SS
+# with the rel_valid output budget raised by 50 ps.
 VIEWS_FAILS := $(BUILD)/$(RELEASE)/views_fails
 .PHONY: views-fails
-views-fails: views
+views-fails: $(VIEWS_FILES)
 	rm -rf $(VIEWS_FAILS) && mkdir -p $(VIEWS_FAILS)
 	cp $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/*_??.sdc $(VIEWS_FAILS)/
 	ln -s $(abspath $(VIEWS_DIR)/$(TOP).v) $(VIEWS_FAILS)/$(TOP).v
@@ -124,6 +126,20 @@ views-fails: views
 	    grep -q "^FAIL .*$$fault" $(VIEWS_FAILS)/check.rpt \
 	        || { echo "views-fails: no failure for $$fault"; cat $(VIEWS_FAILS)/check.rpt; exit 1; }; done
 	@grep -c '^FAIL' $(VIEWS_FAILS)/check.rpt | sed 's/^/views-fails: rejected, failed checks: /'
+	mkdir -p $(VIEWS_FAILS)/arcs/run
+	for file in $(TOP).v $(TOP).lef $(TOP)_FF.spef; do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_FAILS)/arcs/; done
+	sed 's/$(TOP)_SS/$(TOP)_FF/g' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_FAILS)/arcs/$(TOP)_FF.lib
+	@if $(call VIEWS_ARCS,$(VIEWS_FAILS)/arcs,FF) > $(VIEWS_FAILS)/arcs.out 2>&1; then \
+	    echo "views-fails: the arc comparison passed a slow model at FF"; exit 1; fi
+	@grep -q '^FAIL .* arcs within the limit or listed' $(VIEWS_FAILS)/arcs.out \
+	    || { echo "views-fails: no arc failure for the slow model at FF"; tail -20 $(VIEWS_FAILS)/arcs.out; exit 1; }
+	@grep -m1 '^FAIL .* arcs within' $(VIEWS_FAILS)/arcs.out | sed 's/^/views-fails: rejected, /'
+	python3 tests/cases/handoff_budget_raised.py $(VIEWS_DIR) $(VIEWS_FAILS)/budget
+	@if $(call VIEWS_HANDOFF,$(VIEWS_FAILS)/budget,SS) > $(VIEWS_FAILS)/budget.out 2>&1; then \
+	    echo "views-fails: the hand-off timing passed a raised output budget"; exit 1; fi
+	@grep -q '^FAIL  SS func port setup .* at rel_valid' $(VIEWS_FAILS)/budget.out \
+	    || { echo "views-fails: no setup failure at rel_valid"; tail -20 $(VIEWS_FAILS)/budget.out; exit 1; }
+	@grep -m1 '^FAIL  SS func port setup' $(VIEWS_FAILS)/budget.out | sed 's/^/views-fails: rejected, /'
 
 .PHONY: slvt-share slvt-share-fails
 
