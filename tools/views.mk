@@ -31,6 +31,15 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(LAYOUT_TOP),.lef .v .gds \
 VIEWS_CHECK = VIEWS_DIR=$(1) LAYOUT_DEF=$(VIEWS_FINAL)/final.def \
               $(OPENROAD) -no_splash -exit scripts/check_views.tcl
 
+# The model of corner $(2) against the netlist on that corner's SPEF, arc by
+# arc, and the hand-off constraints of corners $(2) timed alone beside the
+# block's own. laypnr times the flat netlist in seconds where sta takes
+# minutes.
+VIEWS_ARCS    = CORNER=$(2) VIEWS_DIR=$(1) ARCS_REPORT=$(1)/run/model_arcs_$(2).rpt \
+                $(VIEWS_LAYPNR) scripts/check_model_arcs.tcl
+VIEWS_HANDOFF = CORNER='$(2)' VIEWS_DIR=$(1) HANDOFF_REPORT=$(1)/run/handoff_timing.rpt \
+                $(VIEWS_LAYPNR) scripts/check_handoff_timing.tcl
+
 .PHONY: views
 
 # -----------------------------------------------------------------------------
@@ -87,4 +96,12 @@ views: $(VIEWS_FILES)
 	$(call VIEWS_CHECK,$(VIEWS_DIR)) > $(VIEWS_RUN)/check.rpt 2>&1 \
 	    || { cat $(VIEWS_RUN)/check.rpt; exit 1; }
 	@grep -E '^(pass|FAIL|every)' $(VIEWS_RUN)/check.rpt | tail -3
+	@for corner in $(VIEWS_CORNERS); do \
+	    $(call VIEWS_ARCS,$(VIEWS_DIR),$$corner) > $(VIEWS_RUN)/model_arcs_$$corner.out 2>&1 \
+	        || { grep -E '^FAIL|largest' $(VIEWS_RUN)/model_arcs_$$corner.out; tail -5 $(VIEWS_RUN)/model_arcs_$$corner.out; exit 1; }; \
+	    grep -E '^ +largest' $(VIEWS_RUN)/model_arcs_$$corner.out | sed "s/^ */views: $$corner model arcs, /"; \
+	done
+	@$(call VIEWS_HANDOFF,$(VIEWS_DIR),$(VIEWS_CORNERS)) > $(VIEWS_RUN)/handoff_timing.out 2>&1 \
+	    || { grep -E '^FAIL' $(VIEWS_RUN)/handoff_timing.out; tail -5 $(VIEWS_RUN)/handoff_timing.out; exit 1; }
+	@cat $(VIEWS_RUN)/handoff_timing.rpt
 	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
