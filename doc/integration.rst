@@ -14,10 +14,11 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database. The views of release 1.3 are built from
-layout run 29, on which the release run of release 1.3 was made (release
-history, section Releases). Release 1.1 and 1.2's views came from layout runs
-19 and 21, and release 1.0's from layout run 14.
+those of the best routed database. The views of release 1.4 are built from
+layout run 30, on which the release run of release 1.4 was made (release
+history, section Releases). Release 1.3's views came from layout run 29,
+release 1.1 and 1.2's from layout runs 19 and 21, and release 1.0's from
+layout run 14.
 
 1. Views
 ========
@@ -32,19 +33,19 @@ table gives the files.
 =============================== ======== ======================================
 File                            Corner   Built by
 =============================== ======== ======================================
-``pdcp_rx_reorder.gds``         all      final stage of layout run 29, copied
-``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 29
-``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 29
+``pdcp_rx_reorder.gds``         all      final stage of layout run 30, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 30
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 30
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
-``_SS.spef``, ``func_SS.sdc``,           layout run 29
+``_SS.spef``, ``func_SS.sdc``,           layout run 30
 ``shift_SS.sdc``,
 ``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
-``_TT.spef``, ``func_TT.sdc``,           layout run 29
+``_TT.spef``, ``func_TT.sdc``,           layout run 30
 ``shift_TT.sdc``,
 ``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
-``_FF.spef``, ``func_FF.sdc``,           layout run 29
+``_FF.spef``, ``func_FF.sdc``,           layout run 30
 ``shift_FF.sdc``,
 ``capture_FF.sdc``
 =============================== ======== ======================================
@@ -104,9 +105,42 @@ an ideal clock the timer takes the tree off the arcs again, and the SS
 clock-to-output of ``dlv_valid`` on layout run 13 then read 286 ps instead
 of 651 ps. The arcs carry no derate, because the chip's own derates apply to
 them, while the setup and hold values already contain the block's derates.
-With the functional derates applied at the chip, the SS clock-to-output of
-``dlv_valid`` read 683.5 ps from the model against 683.1 ps in the block's
-own timing on that layout.
+
+``make views`` compares every arc of each corner's model with the same path
+timed on the netlist with that corner's SPEF (``scripts/check_model_arcs.tcl``).
+The netlist is timed with the test top's clocks, zero port delays, ideal
+input slew and 4 fF on each output, the functional case analysis, and the
+reset hold exceptions. Setup and hold are compared with the functional
+derates and clock-to-output without them, as the model carries them, and
+neither with clock uncertainty. An arc fails the views where its two figures
+differ by more than 2 ps or 1% of the model's figure, whichever is larger,
+unless ``scripts/model_arcs.listed`` names it with its cause. The following
+table gives the 1,230 port arcs of each model on layout run 30.
+
+====== ================ ======================================== ========================
+Corner Largest, listed  Three worst arcs (model, netlist)        Largest, not listed
+====== ================ ======================================== ========================
+SS     12.50 ps         ``upd_ready`` setup rise (35.89, 48.39), 0.60 ps, ``scan_out[7]``
+                        ``dlv_ready`` setup fall (45.22, 55.23), late fall
+                        ``in_valid`` setup fall (-39.54, -33.84)
+TT     8.44 ps          ``upd_ready`` setup rise (6.85, 15.29),  0.69 ps, ``upd_data[29]``
+                        ``dlv_ready`` setup fall (11.31, 17.93), late fall
+                        ``in_valid`` setup fall (-48.14, -44.45)
+FF     6.48 ps          ``upd_ready`` setup rise (-7.28, -0.80), 0.62 ps, ``scan_out[7]``
+                        ``dlv_ready`` setup fall (-3.69, 1.57),  late fall
+                        ``rel_ready`` setup fall (-58.30, -53.58)
+====== ================ ======================================== ========================
+
+Figures are in ps. The four listed arcs are the setup of ``upd_ready`` rising
+and of ``dlv_ready``, ``in_valid`` and ``rel_ready`` falling. Their latest path
+passes the arc of a full adder (FAx1) from its CON output to SN, which the
+router's timer keeps and the model leaves out, as OpenSTA does on reading the
+library. With that arc cut, the netlist gives the model's figure to 0.01 ps.
+A chip timed in OpenSTA or from the models therefore sees up to 12.5 ps less
+setup at those inputs than the router's timing of the netlist. The clock
+pins' own arcs (pulse width, least period and clock tree path) are listed as
+not compared. The reset recovery bounds of 900 and 5,000 ps are not in the
+model, and the chip must apply them itself.
 
 The model leaves out the path exceptions given with ``-to``, which are the
 bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
@@ -115,9 +149,12 @@ ends among the ring flops, may therefore come out tighter than in the block.
 The Liberty files do not model shift or capture mode, which are timed at the
 chip from the netlist, the SPEF files and the shift and capture constraints.
 
-The platform's extraction rules hold a single model, so the three SPEF files
-carry the same resistance and capacitance on every net, though their node
-numbers differ. Each is written in the session of its corner and read back
+Each SPEF file is the extraction that the repair stage and sign-off read:
+the open extractor, run in OpenROAD with the platform's rules and the cut
+resistances of the platform's setRC.tcl, on the routed database. Release 1.3's
+views took the router's own extraction instead, which reads about 9% more
+capacitance on signal nets. The rules hold a single model, so the three files
+are identical. Each is written in the session of its corner and read back
 there before the model and the constraints are written.
 
 4. Constraints
@@ -131,16 +168,21 @@ from its mode's constraints by ``flow/handoff_sdc.tcl`` in the session of its
 corner, says that it is generated, and gives in a comment the register and
 the arrival that its delays count from.
 
-The arrivals differ by 164 ps between SS and FF, half the smallest port
-budget, so each corner has its own pair of files. The following table gives
-the arrivals at the reference register on layout run 29, early and late.
+The arrivals differ by about 165 ps between SS and FF, half the smallest
+port budget, so each corner has its own pair of files. The following table
+gives the arrivals at the reference register on layout run 30, early and
+late, and those of release 1.3's views of layout run 29, which came from the
+router's own extraction.
 
 =========== ====================== ====================== ======================
 Clock       SS                     TT                     FF
 =========== ====================== ====================== ======================
-clk         311.0 to 367.1 ps      239.6 to 280.6 ps      198.2 to 232.0 ps
-ring_clk    313.7 to 360.4 ps      225.0 to 257.7 ps      176.0 to 201.3 ps
-scan_clk    376.3 to 439.2 ps      286.9 to 333.2 ps      234.4 to 272.4 ps
+clk         317.6 to 373.4 ps      246.4 to 286.5 ps      204.5 to 238.2 ps
+ring_clk    310.4 to 356.7 ps      223.5 to 256.4 ps      175.4 to 200.7 ps
+scan_clk    382.4 to 446.0 ps      291.3 to 341.3 ps      240.6 to 278.5 ps
+clk, 1.3    311.0 to 367.1 ps      239.6 to 280.6 ps      198.2 to 232.0 ps
+ring, 1.3   313.7 to 360.4 ps      225.0 to 257.7 ps      176.0 to 201.3 ps
+scan, 1.3   376.3 to 439.2 ps      286.9 to 333.2 ps      234.4 to 272.4 ps
 =========== ====================== ====================== ======================
 
 An input delay is its budget plus the late arrival for ``-max`` and plus the
@@ -148,33 +190,46 @@ early arrival for ``-min``. An output delay is its budget less the early
 arrival for ``-max`` and less the late arrival for ``-min``. That is the
 timing that the reference register gave, except for the reconvergence credit
 on the common clock path, which a number cannot carry. The input paths
-therefore time exactly as signed off, and the output paths come out tighter,
-as the following table gives for the worst port path of each kind on layout
-run 29.
+therefore time as signed off, and the output paths come out 3.7 to 35.5 ps
+tighter. Each file ends with ``set_propagated_clock [all_clocks]``, because
+its numbers count from the routed tree. Capture has the port budgets and the
+clock of shift, so its files differ from the shift files only in the case
+analysis on ``scan_en``. The writer reads each file back in a mode of its own
+beside the signed-off one and stops with an error if a port figure gains
+slack.
 
-====== ======= ============ ============ ============ ============
-Corner Mode    Input setup  Input hold   Output setup Output hold
-====== ======= ============ ============ ============ ============
-SS     func    0.0 ps       0.0 ps       -16.0 ps     -16.0 ps
-SS     shift   0.0 ps       0.0 ps       -3.7 ps      -25.4 ps
-SS     capture 0.0 ps       0.0 ps       -3.7 ps      -25.4 ps
-TT     func    0.0 ps       0.0 ps       -12.1 ps     -12.1 ps
-TT     shift   0.0 ps       0.0 ps       -12.2 ps     -26.3 ps
-TT     capture 0.0 ps       0.0 ps       -12.2 ps     -26.3 ps
-FF     func    0.0 ps       0.0 ps       -22.4 ps     -16.5 ps
-FF     shift   0.0 ps       0.0 ps       -13.9 ps     -13.9 ps
-FF     capture 0.0 ps       0.0 ps       -13.9 ps     -13.9 ps
-====== ======= ============ ============ ============ ============
+The repair stage of the layout times these same files, written in a session
+of each corner from the routed database, at SS and FF with a hold margin of
+6 ps (layout run record, section 13). The hand-off files alone therefore
+meet setup and hold at every corner and mode. ``make views`` times the
+routed netlist with each corner's SPEF and hand-off file alone, in a session
+that sources nothing, beside the block's own constraints
+(``scripts/check_handoff_timing.tcl``), and fails on a negative slack, a
+missing corner or mode, or a report line that it cannot read. The following
+table gives the worst slack of layout run 30, with the hand-off file and with
+the block's own constraints. Register paths run from a register or macro
+clock pin to anything but an output, and read the same with both files.
 
-Capture has the port budgets and the clock of shift, so its files differ from
-the shift files only in the case analysis on ``scan_en`` and give the same
-port figures. The writer reads each file back in a mode of its own beside the
-signed-off one and stops with an error if any of these figures gains slack.
-The worst output hold slack with the hand-off files is -0.6 ps (shift and
-capture at FF, 13.3 ps with the block's own constraints), and the worst
-output setup slack 45.0 ps (func at SS). The chip must therefore time those
-outputs with the block's own constraints or its views' arcs, not with the
-hand-off numbers alone.
+====== ======= ================= ================= ========= =========
+Corner Mode    Port setup        Port hold         Register  Register
+               hand-off / own    hand-off / own    setup     hold
+====== ======= ================= ================= ========= =========
+SS     func    33.3 / 33.3       32.1 / 33.5       29.6      19.8
+SS     shift   5,564.2 / 5,567.9 24.0 / 24.4       9,129.6   19.8
+SS     capture 5,564.2 / 5,567.9 24.0 / 24.4       9,129.6   19.8
+TT     func    132.0 / 142.7     19.9 / 21.0       212.9     12.3
+TT     shift   5,684.4 / 5,700.1 12.2 / 12.2       9,312.9   12.3
+TT     capture 5,684.4 / 5,700.1 12.2 / 12.2       9,312.9   12.3
+FF     func    180.7 / 189.2     10.3 / 11.0       292.1     6.1
+FF     shift   5,754.2 / 5,768.4 6.2 / 6.2         9,392.1   6.1
+FF     capture 5,754.2 / 5,768.4 6.2 / 6.2         9,392.1   6.1
+====== ======= ================= ================= ========= =========
+
+Slacks are in ps, timed by the router's timer. The own column is the worst
+port path of the block's own constraints, which need not be the same path.
+On release 1.3's layout the hand-off files left -0.6 ps of output hold at FF
+in shift and capture. The sign-off command reads the block's own
+constraints in OpenSTA and its worst hold at FF is given in the README.
 
 5. Checks
 =========
@@ -209,6 +264,13 @@ Constraints                  Each of the nine files says it is generated,
                              message in a timer session that refuses to
                              source any file. Each corner's session judges the
                              files of all three modes
+Model arcs                   Every port arc of each corner's model within 2 ps
+                             or 1% of the netlist's figure, or listed with its
+                             cause, and no netlist path without a model arc
+Hand-off timing              Setup and hold met at every port and register
+                             path with each hand-off file alone, at every
+                             corner and mode, and no port path looser than
+                             with the block's own constraints
 ============================ ==================================================
 
 The timing figures come from a test top that holds the block, with
@@ -222,7 +284,11 @@ if the check names each of them: a fast view copied from the slow one, an
 abstract with one pin moved to another edge, one put on M6 and one renamed
 (``tests/cases/lef_faults.py``), functional constraints at SS that still
 source the sign-off procedures, and no capture constraints at TT. On layout
-run 19 it failed 31 checks. Run with a copy of the constraints check that
+run 19 it failed 31 checks, and 31 on layout run 30. It then passes only if
+the arc comparison rejects the SS model under the FF model's name (6 of 1,230
+arcs within the limit on layout run 30) and the hand-off timing rejects a
+functional file at SS with the ``rel_valid`` output budget raised by 50 ps
+(setup -5.06 ps at ``rel_valid``). Run with a copy of the constraints check that
 reads no capture file, the check failed three items, one for each corner's
 capture file.
 
@@ -542,23 +608,27 @@ each is given with its figure in the README and in the chapter named.
 * The views handed over with release 1.0 hold no capture constraints.
   Release 1.1 times capture in the layout's repairs and at sign-off, and its
   views carry ``capture_SS.sdc``, ``capture_TT.sdc`` and ``capture_FF.sdc``.
-* The hand-off constraints give the output paths 3.7 to 26.3 ps less slack
-  than the block's own constraints (section Constraints), which is on the safe
-  side at the chip. At FF in shift and capture that leaves -0.6 ps of output
-  hold, where the block's own constraints give 13.3 ps.
-* Hold inside the block has 0.4 ps of slack at FF in shift and capture on
-  release 1.3's layout (sign-off run S18), where release 1.2's had 5.6 ps.
-  The repair stage keeps a hold margin of 3 ps, set from the gap between the
-  flow's and sign-off's timing of the block alone, and none for a chip that
+* The hand-off constraints give the output paths 3.7 to 35.5 ps less slack
+  than the block's own constraints (section Constraints), which is on the
+  safe side at the chip. The repair stage times these files, so they meet
+  hold with 6.2 ps at FF, but a chip that adds its own margin to the outputs
+  finds less room there than the block's own constraints give.
+* Hold inside the block has 5.3 ps of slack at FF on layout run 30 (sign-off
+  runs S19 and S20), kept by the repair stage's margin of 6 ps for a chip that
   times the block flat with its own clock tree, slews and parasitics. No such
-  run was made, and a flat chip run may read internal hold a few ps worse.
-  The chip should time the block through its views, as section Views
-  intends; a flat chip timing needs the block's hold margin raised first.
+  flat chip run was made. The margin rests on the note that flat timing read
+  hold inside a block 4 to 6 ps worse than the block alone, so a flat chip
+  timing may still find misses of up to 1 ps.
+* At ``upd_ready``, ``dlv_ready``, ``in_valid`` and ``rel_ready`` the setup
+  of the Liberty models is up to 12.5 ps (SS) below the router's timing of the
+  netlist, because the model and OpenSTA leave out a full adder's arc from
+  one output to the other (section Timing views).
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. On release 1.3's layout the release run's draw and 21 further seeds
   read 475 of the 682 windows, 394 of the 414 that hold standard cells, and
-  every run passed (sign-off run record, section 26). The other 20 windows
-  with standard cells, holding 1 to 42 cells each, were not read.
+  every run passed. Release 1.4's layout differs from it only by the repair
+  stage's cells and wires, and its DRC windows are given in the sign-off run
+  record, section 28.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

@@ -826,3 +826,28 @@ hand-off views 241 s, and in the background the function checks 503 s, the
 early checks 267 s and the layout checks 810 s, which now set the end of the
 run. Its final DEF came out byte for byte equal to layout run 29's (sha256
 fbe93f2fe74d...).
+
+28. Run S19, the record of release 1.4
+======================================
+
+S19 is the record run of release 1.4 (``make signoff SIGNOFF_ARGS=--record``)
+on commit 1238e5e, layout run 30 (final DEF sha256 e3a68c22063c...). It ran
+with the views checks and the clock arrivals of the same layout beside it,
+and took 62 minutes for the sign-off command and 7 for the own checks::
+
+    PASS  slack        63 of 63 items passed, 1903 s
+    PASS  drc          3 of 3 items passed, 2104 s
+    PASS  clocks       18 of 18 items passed, 3738 s
+    N/A   record       34 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pdcp_rx_reorder: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+Hold at FF is +6.06 ps in func and +5.34 ps in shift and capture, at the
+port input ``in_data[46]``, against +0.4 ps on layout run 29. Setup at SS is
++30.2 ps, as on run 29. The workload run gives 154.00 mW, 7.47 mW of it in
+the clock tree buffers and gates, against the limit of 154.95 mW. The drop
+is 0.94% and the cell area 15,269 um2. Every own check passed: the floorplan
+and scan targets, the scan shift of all eight chains (19,165 flops), the scan
+links, SLVT 4.8%, clock gating 94.8% with 48 of 50 macro clock pins, the cell
+classes, 1,442 hold buffers, the crossbar bench at 4 cycles a bank and the
+four-state reset run. The lines are kept in ``runs/excerpts/signoff_s19.txt``.
