@@ -628,7 +628,7 @@ each is given with its figure in the README and in the chapter named.
   read 475 of the 682 windows, 394 of the 414 that hold standard cells, and
   every run passed. Release 1.4's layout differs from it only by the repair
   stage's cells and wires, and its DRC windows are given in the sign-off run
-  record, section 28.
+  record, section 30.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

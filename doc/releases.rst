@@ -47,11 +47,86 @@ the figures that the release run compares its own with.
      - 29
      - A designed core clock structure on a new layout, with the function of
        release 1.2 in the RTL and testbench and the ECO machinery retired.
+   * - 1.4
+     - 90e0031
+     - S19 (record, commit 1238e5e), S20 (release)
+     - 30
+     - Hold repaired against the hand-off constraints with a margin for flat
+       chip timing, views on the signed-off extraction, checked arc by arc
+       and timed alone. RTL and testbench of release 1.3.
 
-The targets of release 1.3 against its figures are given in the README,
+The targets of release 1.4 against its figures are given in the README,
 section Status.
 
-2. Release 1.3
+2. Release 1.4
+==============
+
+Release 1.4 changes what chip integration receives and the hold margin that
+it is given, on layout run 30 of release 1.3's RTL and testbench. Run 30
+keeps layout run 29's placement, pins, outline, clock tree and routes byte
+for byte, and changes from the repair stage on, where 223 hold buffers and 5
+resized cells went in (layout run record, section 13). The following table
+gives the findings on release 1.3 with the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Fault on release 1.3
+     - Fix
+     - Before and after
+   * - H1
+     - Hold at FF was +0.4 ps at sign-off (S17, S18). The repair stage's
+       3 ps margin was spent on the gap at the ports, where the flow and
+       sign-off picked their reference registers each on its own.
+     - The repair stage times the hand-off constraints, with reference
+       registers picked one corner at a time on the extracted layout, and
+       keeps a hold margin of 6 ps, 5 ps for flat chip timing and 1 ps for
+       the gap of 0.88 ps measured on the new layout.
+     - Sign-off hold at FF +0.4 ps, now +5.34 ps (S19, S20). Hold buffers
+       1,295, now 1,442. Power 153.99 mW, now 154.00 mW.
+   * - H2
+     - Timed with the hand-off files alone, output hold was -0.6 ps at FF in
+       shift and capture.
+     - The repair stage repairs against those files, and ``make views``
+       times each corner and mode with them alone and fails on a negative
+       slack.
+     - Worst hand-off hold -0.6 ps, now +6.2 ps (FF, shift). Every corner
+       and mode meets setup and hold (integration notes, section
+       Constraints).
+   * - H3
+     - The views' SPEF came from the router's own extraction, about 9% more
+       capacitance than the one signed off.
+     - The views session extracts with the open extractor and the cut
+       resistances, as the repair stage and sign-off do.
+     - Latest core arrival at SS 393.3 ps, spread 57.9 ps, register slew
+       47.2 ps, now 399.8, 56.8 and 44.3 ps on the same tree. The
+       reference arrival of ``clk`` at SS 311.0 to 367.1 ps, now 317.6 to
+       373.4 ps.
+   * - H4
+     - The models were compared with the block's timing on one arc.
+     - Every port arc of each corner's model is compared with the netlist,
+       within 2 ps or 1% unless listed with its cause.
+     - One arc, now 1,230 a corner. Four setup arcs are listed, up to
+       12.5 ps at SS, and the largest other difference is 0.69 ps.
+   * - H5
+     - The README's ``in_ready`` row read as a met bound.
+     - The row gives the measured stalls and the derived bound.
+     - The measured 7, 8 and 20 cycles, and L = 1,457 cycles against 1,024,
+       missed.
+
+The record run S19 (commit 1238e5e) on layout run 30 ended SIGNOFF PASS,
+with 28 checks passed and six with nothing to judge (sign-off run record,
+section 28). The release run S20, from a clean checkout of commit 90e0031
+with an empty build folder and the release bars, is recorded in section 29.
+Every own check passed after S19. Setup is +30.2 ps at SS, the drop 0.94%,
+the cell area 15,269 um2, SLVT 4.8%, clock gating 94.8% with 48 of 50 macro
+clock pins, eight chains, and every bench figure is release 1.3's. The
+pending list keeps its three own rows, with the clock figures now read on
+the signed-off extraction.
+
+3. Release 1.3
 ==============
 
 Release 1.3 builds the core clock tree to the plan of the specification
@@ -102,10 +177,10 @@ as sign-off does, and keeps a hold margin of 3 ps in its repair stage
 (layout run record, section 11).
 
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Function
+4.1 Function
 ------------
 
 Release 1.2 changes one rule of the state pipeline, so that new PDUs no longer
@@ -115,7 +190,7 @@ flag ``expiry_owed`` is set. Each run of a PDU or a flush sets the flag, and
 an expiry reaching S1 clears it (specification, chapter t-Reordering,
 sections 4 and 5).
 
-3.2 ECO
+4.2 ECO
 -------
 
 The change was made as an ECO on the routed database of release 1.1 (layout
@@ -160,7 +235,7 @@ at commit fa20a5a. The following table gives them as they stood there.
        project's own checks. Release 1.1's configuration
        ``signoff/pdcp_rx_reorder.toml`` was kept as it was
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The sign-off configuration of the ECO, ``signoff/pdcp_rx_reorder_eco.toml``,
@@ -195,7 +270,7 @@ minutes over the aim of 30, because the function checks of the grown bench
 run that long beside the layout. The run rebuilt the final DEFs of layout runs
 19 and 21 byte for byte (sign-off run record, section 17).
 
-3.4 Targets
+4.4 Targets
 -----------
 
 The following table gives the targets of release 1.2 against release 1.1. The
@@ -273,10 +348,10 @@ The gated share is 94.8% (18,170 of 19,169 flops), one ungated flop more than
 the 18,170 of 19,168 of release 1.1, because the turn flop is on the
 free-running clock.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Function and sign-off
+5.1 Function and sign-off
 -------------------------
 
 Release 1.1 is commit 15aad82. It gates the clock of every node macro and
@@ -304,7 +379,7 @@ release 1.1 are given in the layout run record, section 8. At the clock tree
 stage of layout run 19, global routing put 18.2% of the gcells over 90% of
 their capacity, and none over 100%.
 
-4.2 Targets
+5.2 Targets
 -----------
 
 The following table gives the targets of release 1.1 against release 1.0.
@@ -359,7 +434,7 @@ meets the target.
      - every bench figure equal, 4 cycles at all 8 banks
      - met
 
-4.3 Cells of the layout
+5.3 Cells of the layout
 -----------------------
 
 The final layout of layout run 19 holds 100,089 standard cells without taps,
@@ -397,16 +472,16 @@ cell-classes``.
      - 966
      - placement
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Function and sign-off
+6.1 Function and sign-off
 -------------------------
 
 Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
 SIGNOFF PASS with the release bars, and it stays buildable from its commit.
 
-5.2 Targets
+6.2 Targets
 -----------
 
 Every target of release 1.0 still holds on release 1.1, as the following
@@ -559,7 +634,7 @@ table gives. The figures are those of release 1.1 (S9 on layout run 19).
      - make views, run 19
      - met
 
-5.3 Figures of the three releases
+6.3 Figures of the three releases
 ---------------------------------
 
 The following table gives the main figures of the three releases, each from
@@ -623,22 +698,24 @@ the record of its release (S8, S9 and S11).
      - not run (8,661)
      - 7 and 8 cycles, L = 1,457
 
-6. Known weaknesses
+7. Known weaknesses
 ===================
 
-The following weaknesses are open at release 1.3, each with its figure. None
+The following weaknesses are open at release 1.4, each with its figure. None
 is a sign-off miss. The first two and the fifth are misses of release 1.3's
 own targets and stand in the pending list.
 
 1. The latest arrival of ``clk`` at a core register or macro clock pin is
-   393.3 ps at SS on layout run 29, against the target of 350 ps. The
+   399.8 ps at SS on layout run 30, read on the extraction that sign-off
+   reads, against the target of 350 ps. Layout run 29's tree, which run 30
+   keeps, read 393.3 ps on the router's own extraction. The
    planned trunk reaches the taps at about 240 ps over 298 um of wire, the
    Manhattan distance from the ``clk`` pin to the farthest tap, and four
    levels follow it. Layout run 26 reached 384.7 ps, but its 1,394 gates put
    the block 0.14 mW over its power limit (layout run record, section 12).
 
-2. The arrival spread over those sinks is 57.9 ps at SS, against the
-   target of 44 ps. The balance step slows a light branch only down to the
+2. The arrival spread over those sinks is 56.8 ps at SS on layout run 30
+   (57.9 ps on the router's extraction), against the target of 44 ps. The balance step slows a light branch only down to the
    smallest cell within the slew bound, and light and heavy branches share
    clusters. Layout run 26 reached 54.2 ps.
 
@@ -681,15 +758,13 @@ own targets and stand in the pending list.
    among the differing points, so a difference is found but not certified
    (tools/README.rst, section 5).
 
-8. The flow now extracts the routed layout as sign-off does, and read hold
-   within 0.1 ps of sign-off on layout run 22 (+3.1 against +3.13 ps at FF).
-   On layout run 27 sign-off read +0.7 ps at ``in_data[63]`` in shift and
-   capture at FF, 2.5 ps under the flow's worst, because the port budgets
-   count from a reference arrival that each side reads on its own. The ECO
-   stage's hold margin of 3 ps kept hold met, with 0.7 ps to spare there and
-   0.4 ps in S17 and S18 on layout run 29 (layout run record, section 11).
-   That leaves no margin for a chip that times the block flat rather than
-   through its views (integration notes, section Known weaknesses).
+8. Hold at FF is +5.34 ps at sign-off on layout run 30 (S19), where the
+   repair stage reads +6.1 ps on the hand-off constraints. Of the 0.88 ps
+   between them, 0.55 ps comes from the reference register, which the
+   router's copy of the sign-off procedures ranks by its own timer, and the
+   rest was not traced. The margin for a chip that times the block flat
+   rests on the closing notes' 4 to 6 ps and was not measured by a flat
+   chip run (integration notes, section Known weaknesses).
 
 9. The ingress stall bound L is 1,457 cycles (1.31 us), above its target of
    1,024. Up to two expiries may take the last run queue entry after each run
@@ -717,24 +792,25 @@ own targets and stand in the pending list.
     in a group under four bits or counting on nearly every cycle (floorplan
     chapter, section 9).
 
-13. The hand-off SDC give the output paths 3.7 to 26.3 ps less slack than
+13. The hand-off SDC give the output paths 3.7 to 35.5 ps less slack than
     the block's own constraints, because a number cannot carry the timer's
-    reconvergence credit. This leaves -0.6 ps of output hold at FF in shift
-    and capture on layout run 29, against 13.3 ps with the block's own, so
-    those outputs fail hold at the chip if it times them with the hand-off
-    numbers alone. The read-back check of the views parses the files without
-    timing them (integration notes, section Constraints).
+    reconvergence credit. The repair stage times these files, so they meet
+    hold at every corner and mode (+6.2 ps at FF), but a chip that adds
+    margin of its own at the outputs has that much less room than with the
+    block's own constraints (integration notes, section Constraints).
 
 14. The capture constraints assume a procedure that no pattern generator or
     tester has run: one ``scan_clk`` pulse to both domains, resets high, and
     ``scan_en`` changed with ``scan_clk`` stopped (integration notes, section
     Capture).
 
-15. The hand-off views' SPEF comes from the router's own extraction, while
-    the flow's repair and sign-off read the open extractor's, which reads
-    about 9% less capacitance. ``make clock-arrivals`` reads the views, so its
-    arrivals lie a few ps from those of sign-off's extraction (layout run
-    record, section 12).
+15. The Liberty models leave out a full adder's arc from its CON output
+    to SN, as OpenSTA does, while the router's timer keeps it. The setup of
+    ``upd_ready``, ``dlv_ready``, ``in_valid`` and ``rel_ready`` therefore
+    reads up to 12.5 ps (SS) below the router's timing of the netlist, and
+    these four arcs stand listed with their cause in the arc comparison
+    (integration notes, section Timing views). The models carry no reset
+    recovery bound.
 
 16. Findings CLK-3, CLK-4, CLK-7 and CLK-8 of the clock plan's review were
     left without a change: gate enables lead their registers by the gate and
