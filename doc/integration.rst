@@ -108,9 +108,11 @@ them, while the setup and hold values already contain the block's derates.
 
 ``make views`` compares every arc of each corner's model with the same path
 timed on the netlist with that corner's SPEF (``scripts/check_model_arcs.tcl``).
-The netlist is timed with the test top's clocks, zero port delays, ideal
-input slew and 4 fF on each output, the functional case analysis, and the
-reset hold exceptions. Setup and hold are compared with the functional
+The model is timed in the test top of section Checks. The netlist is timed
+as its own top with the test top's clocks, zero port delays, ideal input
+slew and 4 fF on each output, the functional case analysis and the reset
+hold exceptions, because its SPEF read into the test top left the block's
+port nets partly annotated. Setup and hold are compared with the functional
 derates and clock-to-output without them, as the model carries them, and
 neither with clock uncertainty. An arc fails the views where its two figures
 differ by more than 2 ps or 1% of the model's figure, whichever is larger,

@@ -11,7 +11,7 @@ from pathlib import Path
 
 HOLD = re.compile(r"hold\d+$")
 STAGES = ("place", "cts", "route", "eco")
-SCENES = ("fast", "shift_fast", "capture_fast", "slow", "shift_slow", "capture_slow")
+SCENES = ("func_fast", "shift_fast", "capture_fast", "func_slow", "shift_slow", "capture_slow")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 MACRO_OUTPUTS = re.compile(r"(rd_out|rdata_out)")
 ENDPOINT = re.compile(r"^(fake|SDF|DFF|DHL|DLL|ICG)")
@@ -103,7 +103,7 @@ def read_slacks(folder, stage):
         if not table:
             fail(f"no endpoint in {path}")
         slacks[scene] = table
-    for scene in ("fast", "shift_fast"):
+    for scene in SCENES:
         if scene not in slacks:
             fail(f"no {stage}.{scene}.min.rpt in {folder}")
     return slacks
@@ -189,7 +189,7 @@ def main():
         if worst is None:
             unplaced.append(head)
             continue
-        mode, corner = (worst[1].rsplit("_", 1) if "_" in worst[1] else ("func", worst[1]))
+        mode, corner = worst[1].rsplit("_", 1)
         by_mode[(mode, "SS" if corner == "slow" else "FF", worst[2])] += chain(head)
         by_group[group_of(worst[3])] += chain(head)
     if unplaced:
