@@ -616,7 +616,7 @@ each is given with its figure in the README and in the chapter named.
   hold with 6.2 ps at FF, but a chip that adds its own margin to the outputs
   finds less room there than the block's own constraints give.
 * Hold inside the block has 5.3 ps of slack at FF on layout run 30 (sign-off
-  runs S19 and S20), kept by the repair stage's margin of 6 ps for a chip that
+  runs S19 and S21), kept by the repair stage's margin of 6 ps for a chip that
   times the block flat with its own clock tree, slews and parasitics. No such
   flat chip run was made. The margin rests on the note that flat timing read
   hold inside a block 4 to 6 ps worse than the block alone, so a flat chip
@@ -630,7 +630,7 @@ each is given with its figure in the README and in the chapter named.
   read 475 of the 682 windows, 394 of the 414 that hold standard cells, and
   every run passed. Release 1.4's layout differs from it only by the repair
   stage's cells and wires, and its DRC windows are given in the sign-off run
-  record, section 30.
+  record, section 31.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

@@ -48,8 +48,8 @@ the figures that the release run compares its own with.
      - A designed core clock structure on a new layout, with the function of
        release 1.2 in the RTL and testbench and the ECO machinery retired.
    * - 1.4
-     - 90e0031
-     - S19 (record, commit 1238e5e), S20 (release)
+     - b7b339e
+     - S19 (record, commit 1238e5e), S21 (release)
      - 30
      - Hold repaired against the hand-off constraints with a margin for flat
        chip timing, views on the signed-off extraction, checked arc by arc
@@ -84,7 +84,7 @@ gives the findings on release 1.3 with the figures before and after.
        registers picked one corner at a time on the extracted layout, and
        keeps a hold margin of 6 ps, 5 ps for flat chip timing and 1 ps for
        the gap of 0.88 ps measured on the new layout.
-     - Sign-off hold at FF +0.4 ps, now +5.34 ps (S19, S20). Hold buffers
+     - Sign-off hold at FF +0.4 ps, now +5.34 ps (S19, S21). Hold buffers
        1,295, now 1,442. Power 153.99 mW, now 154.00 mW.
    * - H2
      - Timed with the hand-off files alone, output hold was -0.6 ps at FF in
@@ -118,9 +118,12 @@ gives the findings on release 1.3 with the figures before and after.
 
 The record run S19 (commit 1238e5e) on layout run 30 ended SIGNOFF PASS,
 with 28 checks passed and six with nothing to judge (sign-off run record,
-section 28). The release run S20, from a clean checkout of commit 90e0031
-with an empty build folder and the release bars, is recorded in section 29.
-Every own check passed after S19. Setup is +30.2 ps at SS, the drop 0.94%,
+section 28). A first release run, S20 on commit 90e0031, ended SIGNOFF PASS
+but failed the own hold buffer count, which still read the repair stage's
+old scene names (section 29). The release run S21, from a clean checkout of
+commit b7b339e with an empty build folder and the release bars, is recorded
+in section 30.
+Every own check passed after S19 and S21. Setup is +30.2 ps at SS, the drop 0.94%,
 the cell area 15,269 um2, SLVT 4.8%, clock gating 94.8% with 48 of 50 macro
 clock pins, eight chains, and every bench figure is release 1.3's. The
 pending list keeps its three own rows, with the clock figures now read on
@@ -740,11 +743,11 @@ own targets and stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 29 the default draw of the release run S18 and 21
-   further seeds read 475 of the 682 windows and 394 of the 414 that hold
-   standard cells, and every run passed (sign-off run record, section 26).
-   The target of every such window is missed by 20 windows, which hold 1 to
-   42 cells each; 11 of them lie in the draw of none of the first 66 seeds.
+   states. On layout run 30 the record run's draw and 11 seeds read 409 of
+   the 682 windows and 354 of the 414 that hold standard cells, and every
+   run passed. The other ten seeds of ``DRC_SEEDS`` were not run on it for
+   lack of time. On layout run 29, 21 seeds read 394 of the 414 (sign-off
+   run record, sections 26 and 31).
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.

@@ -851,3 +851,82 @@ and scan targets, the scan shift of all eight chains (19,165 flops), the scan
 links, SLVT 4.8%, clock gating 94.8% with 48 of 50 macro clock pins, the cell
 classes, 1,442 hold buffers, the crossbar bench at 4 cycles a bank and the
 four-state reset run. The lines are kept in ``runs/excerpts/signoff_s19.txt``.
+
+29. Run S20, a release run of commit 90e0031
+============================================
+
+S20 ran ``make signoff SIGNOFF_ARGS=--release`` from a clean worktree of
+commit 90e0031 with an empty build folder. Synthesis and the layout stages
+built layout run 30 again byte for byte (final DEF sha256 e3a68c22063c...),
+and the sign-off command ended SIGNOFF PASS with the release bars, its
+figures equal to S19's::
+
+    PASS  slack        63 of 63 items passed, 1618 s
+    PASS  drc          3 of 3 items passed, 2336 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults
+
+The own checks after it failed at the hold buffer count::
+
+    hold buffers: no eco.fast.min.rpt in build/pdcp_rx_reorder/eco
+
+The repair stage now names its scenes by mode and corner (``func_fast`` and
+the rest), and ``scripts/hold_buffers.py`` still read the old names. S19 had
+passed it only because its build folder kept run 29's reports under the old
+names, so the table by mode of S19's count mixed run 29's functional slacks
+with run 30's. Commit b7b339e reads the new names, needs all six scenes, and
+writes the table again from run 30's reports alone (1,442 hold buffers, as
+before). Because the own checks stopped there, the crossbar bench and the
+four-state reset run did not run after S20. S20 therefore signs off no
+release, and the release run was made again on commit b7b339e (section 30).
+The sign-off command was run with DRC seeds 1 to 4 and 32 beside it, which
+slowed it to 63 minutes.
+
+30. Run S21, the release run of release 1.4
+===========================================
+
+S21 is the release run of release 1.4 (``make signoff SIGNOFF_ARGS=--release``)
+from a clean worktree of commit b7b339e with an empty build folder. Synthesis
+and the layout stages built layout run 30 again byte for byte (final DEF
+sha256 e3a68c22063c...). The sign-off command took 63 minutes, with DRC seeds
+5 to 9 and 30 beside it::
+
+    PASS  slack        63 of 63 items passed, 1504 s
+    PASS  drc          3 of 3 items passed, 2452 s
+    PASS  clocks       18 of 18 items passed, 3760 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS pdcp_rx_reorder: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults
+
+The record check compared its figures with S19's in runs/signoff.csv, and
+every figure was S19's: hold +5.34 ps at FF in shift and capture and
++6.06 ps in func, setup +30.2 ps at SS, 154.00 mW with 7.47 mW in the clock
+tree buffers and gates, drop 0.94%, cell area 15,269 um2. The three rows of
+signoff/pending are the project's own, which the command does not judge, so
+nothing was open. Every own check after it passed: the floorplan and scan
+targets, the scan shift of all eight chains (19,165 flops), the scan links,
+SLVT 4.8%, clock gating 94.8% with 48 of 50 macro clock pins, the cell
+classes, 1,442 hold buffers, the crossbar bench at 4 cycles a bank and the
+four-state reset run. The documents that the own checks write came out equal
+to the committed ones. The lines are kept in ``runs/excerpts/signoff_s21.txt``.
+
+31. DRC seeds on release 1.4's layout
+=====================================
+
+Layout run 30 differs from run 29 by the repair stage's 223 cells and 436
+nets, spread over the die, so every seed's windows may have changed, and
+the seeds were run again on it. Seeds 1 to 9, 30 and 32 ran with the command
+of ``make drc-seeds`` (``--only drc --seed N -j 3``), two or three at a time
+beside the sign-off runs S20 and S21, in 25 to 42 minutes each, and every one
+passed. The other ten seeds of ``DRC_SEEDS`` (56, 33, 15, 25, 41, 54, 52, 29,
+24 and 20) were not run on layout run 30, for lack of time before the
+release had to land. With S19's draw, which S21's equals, ``make
+drc-windows`` reads::
+
+    windows read: 409 of 682 (60.0%), grid 31 x 22
+    windows with standard cells: 414, read 354; unread windows with none: 213
+
+Release 1.3's layout had 394 of its 414 such windows read with 21 seeds. The
+target of every window is missed, and the row stays in the pending list. The
+lines are kept in ``runs/excerpts/drc_seeds_run30.txt``.
