@@ -121,11 +121,15 @@ with 28 checks passed and six with nothing to judge (sign-off run record,
 section 28). A first release run, S20 on commit 90e0031, ended SIGNOFF PASS
 but failed the own hold buffer count, which still read the repair stage's
 old scene names (section 29). The release run S21, from a clean checkout of
-commit b7b339e with an empty build folder and the release bars, is recorded
-in section 30.
-Every own check passed after S19 and S21. Setup is +30.2 ps at SS, the drop 0.94%,
-the cell area 15,269 um2, SLVT 4.8%, clock gating 94.8% with 48 of 50 macro
-clock pins, eight chains, and every bench figure is release 1.3's. The
+commit b7b339e with an empty build folder and the release bars, built layout
+run 30 again byte for byte and ended SIGNOFF PASS, with 29 checks passed,
+five with nothing to judge and every figure equal to S19's (section 30).
+Release 1.4 is commit b7b339e. Every own check passed after S19 and S21.
+Setup is +30.2 ps at SS, the drop 0.94%, the cell area 15,269 um2, SLVT
+4.8%, clock gating 94.8% with 48 of 50 macro clock pins, eight chains, and
+every bench figure is release 1.3's. DRC on layout run 30 read 354 of the
+414 windows with standard cells (section 31). CI from a fresh clone of
+b7b339e passed all 25 steps in 27 minutes (section 32). The
 pending list keeps its three own rows, with the clock figures now read on
 the signed-off extraction.
 

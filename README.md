@@ -14,52 +14,49 @@ block is implemented flat in ASAP7 at 1.11 GHz with 42 SRAM macros and about
 
 ![Routed layout, registers coloured by unit](runs/final.png)
 
-The picture is layout run 29, the layout of release 1.3. The banks form a U
-around the walkers, with the bearer-state and timer macros in the south-west
-beside the ingress pins. The global routing congestion of its clock tree
+The picture is layout run 29, which release 1.4's run 30 keeps but for 223
+hold buffers and their wires. The banks form a U around the walkers, with
+the bearer-state and timer macros in the south-west beside the ingress pins. The global routing congestion of its clock tree
 stage is in [runs/congestion.png](runs/congestion.png).
 
 ## Status
 
-Release 1.3 is commit e127da3, signed off by the release run S18 (**SIGNOFF
-PASS** with the release bars, 29 checks passed, five with nothing to judge)
-from a clean checkout with an empty build folder, after its record run S17.
-It builds the core clock tree to a plan, eight cells deep from `clk`, on a
-new layout (layout run 29) of the RTL that carries release 1.2's turn
-register, and retires release 1.2's ECO machinery. Every own check passed
-after both runs. Release 1.2, commit fa20a5a (S11, S12), stays buildable
-from its commit. A CI run from a fresh clone of commit ab2102e passed all 25 steps in
-24 minutes alone. The pending list,
-[signoff/pending](signoff/pending), holds three of the project's own rows:
-the latest clock arrival and the arrival spread at SS miss their targets
-(layout run record, section 12), and DRC has read 394 of 414 windows with
-cells.
+Release 1.4 is commit b7b339e, signed off by the release run S21 (**SIGNOFF
+PASS** with the release bars) from a clean checkout with an empty build
+folder, after its record run S19. Its layout run 30 keeps run 29's placement,
+clock tree and routes and repairs hold against the hand-off constraints.
+The views take the signed-off extraction and are checked arc by arc and
+timed alone. RTL and testbench are release 1.3's. Every own check passed
+after both runs. Release 1.3 (e127da3) stays buildable. CI from a fresh
+clone of it passed all 25 steps in 27 minutes. The pending list, [signoff/pending](signoff/pending),
+holds three own rows: the latest clock arrival and spread at SS, and the
+DRC windows with cells.
 
-The following table gives release 1.3's targets against release 1.2 and the
-run that measured each figure of release 1.3.
+The following table gives release 1.4's targets against release 1.3 and
+the run that measured each figure.
 
-| figure | release 1.2 | release 1.3 target | release 1.3 | from | state |
+| figure | release 1.3 | target | release 1.4 | from | state |
 |---|---|---|---|---|---|
-| latest `clk` arrival at a core register or macro clock pin, SS | 515.0 ps | at most 350 ps | 393.3 ps | run 29, `make clock-arrivals` | missed, pending |
-| arrival spread over those sinks, SS | 44.1 ps | at most 44 ps | 57.9 ps | run 29, `make clock-arrivals` | missed, pending |
-| cells from the `clk` port to a core sink | 12 to 17 | at most 10 | 8 to 9 | run 29, `make clock-tree-report` | met |
-| core clock tree buffers | 2,869 | at most 2,150 | 1,795 | run 29, `make clock-tree-report` | met |
-| clock tree buffer and clock gate power, workload | 8.07 mW (7.60 + 0.47) | lower | 7.46 mW (6.32 + 1.14) | S17, `make power-table` | met |
-| largest register clock slew | 49.7 ps (SS) | 50 ps at SS, 60 ps at TT | 47.2 ps SS, 31.4 ps TT | run 29, `make clock-arrivals` | met |
-| setup and hold, SS and FF, 5% OCV, func, shift, capture | +18.7, +5.6 ps | slack >= 0 | +30.2, +0.4 ps | S17, S18 | met |
-| die area | 67,079 um2 | at most 67,080 um2 | 67,079 um2 | S17, S18 | met |
-| utilization at the floorplan | 58.26% | 58% | 58.20% | run 29, floorplan check | met |
-| static IR drop, worst rail | 1.05% | at most 3% | 0.94% | S17, S18 | met |
-| SLVT share of cells | 9.6% | at most 28% | 4.9% | S17, S18 own checks | met |
-| scan chains | 8 | 8 | 8 of 2,395 or 2,396 flops | S17, S18 own checks | met |
-| clock gating | 94.8%, 48 of 50 macro clock pins | not below | 94.8%, 48 of 50 | S17, S18 own checks | met |
-| power, workload | 154.95 mW | at most 154.95 mW | 153.99 mW | S17, S18 | met |
-| cell area without taps and fill | 15,445 um2 | at most 15,500 um2 | 15,257 um2 | S17, S18 own checks | met |
-| hold buffers | 3,405 | at most 3,405 | 1,295 | S17, S18 own checks | met |
-| accepted/delivered per 1,000 cycles: workload, shuffled, recycled | 916/888, 851/815, 917/880 | equal | 916/888, 851/815, 917/880 | S17, S18 | met |
-| `in_ready` low behind a held stream and beside gap fillers | 7, 8 and 20 cycles | equal, and at most 1,024 | 7, 8 and 20 cycles | S17, S18 | met |
-| bank access | 4 cycles at all 8 banks | equal | 4 cycles at all 8 banks | S17, S18 own checks | met |
-| DRC: windows with standard cells read by a passing draw | 371 of 409 | all | 394 of 414 | S18 and 21 seeds, `make drc-windows` | missed, listed |
+| hold at FF, func, shift, capture (sign-off) | +0.4 ps | at least +5.0 ps | +5.34 ps | S19, S21 | met |
+| setup at SS, all modes (sign-off) | +30.2 ps | at least 0 | +30.2 ps | S19, S21 | met |
+| hand-off SDC alone, worst hold, 3 corners, 3 modes | -0.6 ps | at least 0 | +6.2 ps | run 30, `make views` | met |
+| views' SPEF | router's extraction | sign-off's | open extractor | run 30, `make views` | met |
+| model arcs over 2 ps or 1%, per corner | 1 arc compared | none unlisted | 0 of 1,230, 4 listed | run 30, `make views` | met |
+| hold buffers | 1,295 | at most 3,405 | 1,442 | S19, S21 own checks | met |
+| power, workload | 153.99 mW | at most 154.95 mW | 154.00 mW | S19, S21 | met |
+| latest `clk` arrival, SS, signed-off extraction | 399.8 ps | at most 350 ps | 399.8 ps | run 30, `make clock-arrivals` | missed, pending |
+| arrival spread, SS | 56.8 ps | at most 44 ps | 56.8 ps | run 30, `make clock-arrivals` | missed, pending |
+| cells from `clk` to a core sink, core clock buffers | 8 to 9, 1,795 | at most 10, 2,150 | 8 to 9, 1,795 | run 30, tree kept | met |
+| largest register clock slew, SS, TT | 44.3, 31.1 ps | 50, 60 ps | 44.3, 31.1 ps | run 30, `make clock-arrivals` | met |
+| cell area without taps and fill | 15,257 um2 | at most 15,500 um2 | 15,269 um2 | S19, S21 | met |
+| die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.9%, 8, 94.8% | as release 1.3 | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | S19, S21 | met |
+| bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | equal | equal | S19, S21 | met |
+| `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S19, S21 | met; derived bound L = 1,457 cycles misses 1,024 |
+| DRC: windows with cells read by a passing draw | 394 of 414 | all | 354 of 414 (11 of 21 seeds run) | S19 and seeds, `make drc-windows` | missed, pending |
+
+Release 1.3's clock figures read 393.3 ps, 57.9 ps and 47.2 ps on the
+router's own extraction, and the same tree reads those above on the
+signed-off one (layout run record, section 13).
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
@@ -98,7 +95,7 @@ platform is read from `/opt/orfs/flow/platforms/asap7`.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the datasheet: data flow, rules, memories, pipeline, budgets, floorplan, clock tree, test |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, stream and ring protocols, outcomes where requests meet |
-| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 1.3 with their figures, and the known weaknesses |
+| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 1.4 with their figures, and the known weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering runs |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/units/](doc/units/) | unit chapters: state pipeline, node pool, registers, constraints and synthesis, floorplan, models, testbench |
