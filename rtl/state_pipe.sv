@@ -164,12 +164,14 @@ module state_pipe
     timer_word_t  tw;
   } view_t;
 
-  // COUNT less a candidate RX_DELIV, formed in S1
+  // COUNT less a candidate RX_DELIV, formed in S1. low keeps 18 bits, because
+  // the advance of RX_DELIV that a release-done reads from it reaches 2^17
+  // where an expiry run delivers up to RX_REORD = RX_DELIV + 2^17.
   typedef struct packed {
     logic        borrow;
     logic        outside;
     logic        zero;
-    logic [16:0] low;
+    logic [17:0] low;
     logic [17:0] low_plus1;
   } distance_t;
 
@@ -180,7 +182,7 @@ module state_pipe
     result.borrow    = diff[32];
     result.outside   = !diff[32] && (diff[31:17] != '0);
     result.zero      = (diff == '0);
-    result.low       = diff[16:0];
+    result.low       = diff[17:0];
     result.low_plus1 = {1'b0, diff[16:0]} + 18'd1;
     return result;
   endfunction
@@ -888,7 +890,7 @@ module state_pipe
           state_write     = 1'b1;
           reorder_rules   = 1'b1;
           nx.w0.stored    = cur.w0.stored + 7'd1;
-          if ({1'b0, gap.low} >= cur.w0.next_off) begin
+          if (gap.low >= cur.w0.next_off) begin
             walk_kind  = WALK_APPEND;
             next_new   = gap.low_plus1;
             next_ahead = 1'b1;
@@ -918,9 +920,9 @@ module state_pipe
         busy_clear_new        = 1'b1;
         update                = (run_kind_e'(s2_op.sub) != RUN_FLUSH);
         nx.w0.rx_deliv        = s2_op.count;
-        step                  = {1'b0, gap.low};
-        next_new              = cur.w0.next_off - {1'b0, gap.low};
-        next_ahead            = (cur.w0.next_off != {1'b0, gap.low});
+        step                  = gap.low;
+        next_new              = cur.w0.next_off - gap.low;
+        next_ahead            = (cur.w0.next_off != gap.low);
         nx.w1.head            = s2_op.head;
         nx.w1.head_count_lo   = s2_op.head_count_lo;
         nx.w1.last_skip       = s2_op.last_skip;

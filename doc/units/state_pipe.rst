@@ -110,7 +110,9 @@ out of the loop. S1 forms COUNT less the RX_DELIV it captured
 (``s2_dist_old``) and COUNT less the RX_DELIV that the operation ahead writes
 if it advances RX_DELIV (``s2_dist_adv``). S2 only selects one of the two,
 with ``s3_advanced`` of the operation ahead, before an 18-bit compare against
-RX_NEXT. Placed timing of this loop is read on the paths that end at
+RX_NEXT. The low part of each difference keeps 18 bits, because a
+release-done takes the advance of RX_DELIV from it, and an expiry run that
+delivers up to RX_REORD = RX_DELIV + 2^17 advances it by 2^17. Placed timing of this loop is read on the paths that end at
 ``u_state/s3_view_raw*`` and start at ``u_state/s3_*``.
 
 The value that an operation writes when it advances RX_DELIV is carried in
@@ -302,7 +304,7 @@ those PDUs take effect after it.
 
 The rules are applied in S2 after a delivery without a run, a store and a
 release-done, with RX_DELIV moved by a step s (1, 0 or the advance of the
-run). The timer stops if it runs and ``reord_off`` <= s. It then starts if it
+run, up to 2^17). The timer stops if it runs and ``reord_off`` <= s. It then starts if it
 is stopped and the new ``next_off`` is not zero, with ``reord_off`` =
 ``next_off``, ``deadline`` = tick + duration[``duration_sel``] and the armed
 bit set. A stop without a start clears the armed bit. Either change pushes
