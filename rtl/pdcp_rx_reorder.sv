@@ -633,14 +633,14 @@ module pdcp_rx_reorder
     .acc_status      (acc_status)
   );
 
-  logic ring_node_valid;
-
+  // ring_out_valid and ring_out_data come straight from the node's flops, which
+  // a ring reset clears together at the first ring_clk edge.
   ring_node u_ring (
     .clk            (ring_clk_root),
     .rst_n          (ring_domain_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_node_valid),
+    .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .acc_start      (ring_start),
     .acc_addr       (ring_addr),
@@ -652,9 +652,5 @@ module pdcp_rx_reorder
     .acc_rdata      (ring_rdata),
     .acc_status     (ring_status)
   );
-
-  // Gated like the core outputs, so the ring falls silent on the first edge of
-  // a ring reset even before the node's own registers have cleared.
-  assign ring_out_valid = ring_node_valid & ring_domain_rst_n;
 
 endmodule
