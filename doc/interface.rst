@@ -243,9 +243,11 @@ t-Reordering. The following observable facts complete those rules.
   the acceptance of the PDU that caused it, including the run that the PDU
   may start. The expiry is taken no earlier than the tick at which the
   deadline is reached and within 8,192 ``clk`` cycles after it, unless the
-  bearer is busy then, in which case it is taken on a later sweep, or unless
+  bearer is busy then or a PDU of the bearer accepted before the expiry still
+  waits in the block, in which case it is taken on a later sweep, or unless
   it waits for an entry of the release engine's run queue, as the next items
-  give.
+  give. Every PDU of the bearer accepted before the tick at which the
+  deadline is reached takes effect before the expiry.
 * An expiry takes an entry of the run queue while two of its eight entries
   are free. It takes the last free entry only where the run that entered the
   queue last was not an expiry's, so after each run that a PDU or a flush
@@ -255,8 +257,9 @@ t-Reordering. The following observable facts complete those rules.
   block for the stream, or 12 where the last entry goes to an expiry, and
   later ones wait. With every ready high, an expiry is taken within
   N = 234,711 ``clk`` cycles of the later of its deadline and the rise of
-  ``dlv_ready``, provided that its bearer is not busy when it is taken and
-  that the hold plus N stays below 2\ :sup:`15` ticks. A PDU that fills the
+  ``dlv_ready``, provided that its bearer is neither busy nor has a PDU
+  waiting in the block when it is taken and that the hold plus N stays below
+  2\ :sup:`15` ticks. A PDU that fills the
   gap at the head of its bearer's list starts a run, which may go ahead of a
   waiting expiry, and N allows for such runs. Section t-Reordering of the
   Specification derives N and gives the estimate for runs of several PDUs,
@@ -619,7 +622,8 @@ bearer, address or resource, or states that their order is free.
      - The expiry is taken while two entries of the run queue are free, or
        the last one while the turn flag ``expiry_owed`` is set, and
        otherwise after ``dlv_ready`` rises, within the bound of section
-       `Behaviour`_.
+       `Behaviour`_. It waits as well for every PDU of its bearer that was
+       accepted before it and still waits in the block.
    * - An expiry and a new PDU, both waiting for an entry of the run queue
      - With no entry free, neither is taken. With one free, the expiry takes
        it while ``expiry_owed`` is set, that is after a run of a PDU or a
@@ -628,9 +632,14 @@ bearer, address or resource, or states that their order is free.
        PDU follows on an entry left free, in the next cycle at the earliest. A
        replayed PDU or a flush takes an entry that the expiry leaves before a
        new PDU does.
+   * - An expiry and a PDU of its bearer accepted before the deadline's tick
+     - The PDU takes effect first, even where it waits in the block behind a
+       held stream or a list operation past the deadline's tick. The expiry
+       is not taken while the PDU waits, and is taken on a later sweep.
    * - An expiry and PDUs of its bearer arriving near the deadline
-     - Order free within the expiry window of section `Behaviour`_. Either
-       order gives an outcome of the rules.
+     - Order free within the expiry window of section `Behaviour`_, which
+       opens at the tick at which the deadline is reached. Either order gives
+       an outcome of the rules.
    * - A per-bearer register access and PDUs of that bearer
      - Order free, because the two clocks are asynchronous. The access takes
        effect between two of the bearer's operations, never inside a list

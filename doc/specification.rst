@@ -421,8 +421,11 @@ RX_REORD = 0, an empty list, the timer stopped, ``enable`` = 1, ``limit`` = 64
 and ``duration_sel`` = 7.
 
 The operations of one bearer take effect in the order in which its PDUs were
-accepted. A PDU with COUNT c for bearer b is handled by the first of rules 1
-to 6 that applies, and rules 7 to 10 follow.
+accepted. An expiry (rule 8) takes effect after every PDU of its bearer that
+was accepted before the tick at which the deadline is reached, and in either
+order with a PDU accepted from that tick until the expiry is taken. A PDU
+with COUNT c for bearer b is handled by the first of rules 1 to 6 that
+applies, and rules 7 to 10 follow.
 
 1. If the bearer is disabled, the handle is released (counter ``discarded``).
 2. If c < RX_DELIV, the handle is released (``discarded``).
@@ -624,6 +627,10 @@ S0, searching the write queue, and S2 decides as follows.
    * - Bearer busy
      - Not taken, word unchanged. It stays armed and the next sweep raises it
        again.
+   * - A PDU of the bearer in the replay queue or parking ahead, or in the
+       ingress buffer while the expiry is in S1
+     - Not taken, word unchanged, as for a busy bearer. The PDU takes effect
+       first.
    * - Word armed, deadline equal to the expiry's, timer running
      - Taken. ``armed`` is cleared, an expiry run is dispatched with threshold
        and expected both RX_REORD, and ``expiries`` is counted.
@@ -652,7 +659,8 @@ next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
 read at least once for each tick value. An expiry that finds a run queue
 entry when it reaches S0 is taken within 8,192 clk cycles after the tick
-reaches the deadline, unless the bearer is busy then, in which case the next
+reaches the deadline, unless the bearer is busy then or a PDU of the bearer
+still waits in the ingress buffer or the replay queue, in which case the next
 sweep raises it again. An expiry that waits for an entry is taken within the
 bound N of section 4. Section Timer scan of chapter State pipeline, timer
 scan and port queues gives the write queues and the expiry registers.
@@ -727,8 +735,8 @@ expiry register. The expiry registers of the two macros are offered to S0
 in turn, so at most one expiry of the other macro goes first. Each of the two
 can be preceded by one run of a PDU or a flush, which takes the last entry
 after an expiry's run, and the turn then gives the next free entry to an
-expiry. An expiry that starts no run, because its bearer is busy or its timer
-has stopped, clears the turn at S1 like any other and returns its entry from
+expiry. An expiry that starts no run, because its bearer is busy or has a PDU
+waiting or because its timer has stopped, clears the turn at S1 like any other and returns its entry from
 S3, so the turn opens again with the next run of a PDU or a flush. PDUs that start no runs
 take a single free entry one after another and hold at most three entries in
 S1 to S3, so they take at most three run ends before a run end leaves two
@@ -748,6 +756,12 @@ N holds under the following conditions:
 * The expiry's bearer is not busy when the expiry reaches S2. A bearer that
   is busy then is raised on the next sweep, and N applies again from the end
   of its list operation.
+* No PDU of the expiry's bearer waits in the replay queue or parks ahead of
+  the expiry when it reaches S2, and none waits in the ingress buffer when it
+  reaches S1. Such an expiry is raised on the next sweep, and N applies again
+  from the S0 of the last of those PDUs. PDUs of the bearer sent so that one
+  always waits in the ingress buffer when the scan raises the expiry keep it
+  out for as long as they go on.
 * The expiry that S0 is offered has a slot in its timer write queue when an
   entry comes free. A missing slot costs one run end each time. It lasts only
   a few cycles, because the scan of a macro stops while its expiry register is
@@ -863,8 +877,8 @@ In that time the release engine finishes the three runs that end, of at most
 64 PDUs each, and moves the other three contexts by at most 63 PDUs each, at
 3 cycles a PDU, and each of the three ends takes up to 32 cycles. The wait
 does not grow with the number of expiries or PDUs that wait. An expiry that
-starts no run, because its bearer is busy, clears the flag at S1 like any
-other and returns its entry from S3, so it holds the last entry for four
+starts no run, because its bearer is busy or has a PDU waiting, clears the
+flag at S1 like any other and returns its entry from S3, so it holds the last entry for four
 cycles and does not lengthen the wait.
 
 The new PDU needs a walker context even where it will not walk, and when all
@@ -1070,6 +1084,13 @@ consistent.
        PDU when an older PDU of its bearer is in the replay queue or parks in
        S3 or S4, so a new PDU never overtakes a parked one. Only the
        oldest entry of a bearer may enter S0.
+   * - Expiry and waiting PDUs
+     - S2 leaves an expiry untaken, with the timer word unchanged, while a PDU
+       of its bearer is in the replay queue or parks ahead of it, or while
+       the ingress buffer held one when the expiry was in S1. The ingress
+       buffer holds every accepted PDU that S0 has not taken, so an expiry
+       never overtakes a PDU accepted before it passed S0. The next sweep
+       raises it again.
    * - Forwarding
      - Back-to-back operations of one bearer take forwarded state and never
        stall. S1 takes the state of S3 before that of S4 before the macro

@@ -19,6 +19,10 @@ module ingress_buffer
   output count_t      out_count_plus1,
   input  logic        out_take,
 
+  // search by S1 of the state pipeline for a waiting PDU of a bearer
+  input  bearer_t     search_bearer,
+  output logic        search_hit,
+
   output logic        evt_accepted
 );
 
@@ -151,6 +155,17 @@ module ingress_buffer
   assign out_valid       = head_valid;
   assign out_desc        = head_desc;
   assign out_count_plus1 = head_plus1;
+
+  // ---------------------------------------------------------------------------
+  // Search
+  // ---------------------------------------------------------------------------
+
+  // Every accepted descriptor that S0 has not taken is in one of the three
+  // registers, so an expiry in S1 finds here each PDU of its bearer that was
+  // accepted before the expiry passed S0.
+  assign search_hit = (input_valid && (input_desc.bearer == search_bearer))
+                   || (head_valid  && (head_desc.bearer  == search_bearer))
+                   || (spare_valid && (spare_desc.bearer == search_bearer));
 
   // ---------------------------------------------------------------------------
   // Accepted count event

@@ -93,6 +93,8 @@ module pdcp_rx_reorder
   descriptor_t ingress_desc;
   count_t      ingress_count_plus1;
   logic        ingress_take;
+  bearer_t     ingress_search_bearer;
+  logic        ingress_search_hit;
   logic        evt_accepted;
   logic        init_done;
 
@@ -108,6 +110,8 @@ module pdcp_rx_reorder
     .out_desc        (ingress_desc),
     .out_count_plus1 (ingress_count_plus1),
     .out_take        (ingress_take),
+    .search_bearer   (ingress_search_bearer),
+    .search_hit      (ingress_search_hit),
     .evt_accepted    (evt_accepted)
   );
 
@@ -204,6 +208,8 @@ module pdcp_rx_reorder
     .in_desc                  (ingress_desc),
     .in_count_plus1           (ingress_count_plus1),
     .in_take                  (ingress_take),
+    .in_search_bearer         (ingress_search_bearer),
+    .in_search_hit            (ingress_search_hit),
     .timer_read_valid         (timer_read_valid),
     .timer_read_bearer        (timer_read_bearer),
     .timer_read_word          (timer_read_word),

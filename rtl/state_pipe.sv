@@ -21,6 +21,8 @@ module state_pipe
   input  descriptor_t                       in_desc,
   input  count_t                            in_count_plus1,
   output logic                              in_take,
+  output bearer_t                           in_search_bearer,
+  input  logic                              in_search_hit,
 
   // timer scan
   output logic                              timer_read_valid,
@@ -203,6 +205,7 @@ module state_pipe
   distance_t   s2_dist_adv;
   logic        s2_forward;
   logic        s2_queued;
+  logic        s2_ingress_held;
   count_t      s2_rx_reord;
 
   logic        s3_valid;
@@ -703,6 +706,9 @@ module state_pipe
   assign s1_read.w1   = state_word1_t'(rf_rdata[2*s1_pair+1]);
   assign s1_read.tw   = timer_read_word;
 
+  // The ingress buffer is searched for the bearer of an expiry in S1
+  assign in_search_bearer = s1_op.bearer;
+
   assign s1_match2 = s2_valid && (s2_op.bearer == s1_op.bearer);
   assign s1_match3 = s3_valid && (s3_match_bearer == s1_op.bearer);
   assign s1_match4 = s4_valid && (s4_bearer == s1_op.bearer);
@@ -745,6 +751,7 @@ module state_pipe
     s2_forward  <= s1_match2;
     s2_rx_reord <= s1_capture.w0.rx_deliv + {14'b0, s1_capture.w1.reord_off};
     s2_queued   <= !s1_op.replay && (replay_search_hit || (s1_match3 && s3_park));
+    s2_ingress_held <= in_search_hit;
   end
 
   // ---------------------------------------------------------------------------
@@ -944,8 +951,13 @@ module state_pipe
 
       OP_EXPIRY: begin
         // A stale expiry clears the armed bit only if its deadline still
-        // matches, and an expiry that meets a busy bearer leaves the word.
-        if (!busy && cur.tw.armed && (cur.tw.deadline == s2_op.count[15:0])) begin
+        // matches. An expiry leaves the word to a later sweep where its
+        // bearer is busy, or where a PDU of its bearer accepted before it has
+        // not taken effect ahead of it: one in the replay queue or parking
+        // ahead (queued), or one that the ingress buffer held while the
+        // expiry was in S1, so that the expiry never overtakes such a PDU.
+        if (!busy && !queued && !s2_ingress_held && cur.tw.armed
+            && (cur.tw.deadline == s2_op.count[15:0])) begin
           timer_write    = 1'b1;
           nx.tw.armed    = 1'b0;
           if (cur.w0.timer_running) begin

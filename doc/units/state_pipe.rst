@@ -59,9 +59,10 @@ S0     Priority select of the six sources, reservation of every destination,
        ``bearer[6:0]``) and of its timer macro (``bearer[0]``, address
        ``bearer[8:1]``).
 S1     Capture of the read words, replaced by the state held in S3 or S4 when
-       the bearer matches. Search of the replay queue for the bearer. COUNT
-       less the captured RX_DELIV and COUNT less the RX_DELIV that the
-       operation in S2 may write, both as 33-bit differences.
+       the bearer matches. Search of the replay queue and the ingress buffer
+       for the bearer. COUNT less the captured RX_DELIV and COUNT less the
+       RX_DELIV that the operation in S2 may write, both as 33-bit
+       differences.
 S2     Busy bit, parking, classification, offsets, t-Reordering rules and
        the new state words and timer word. The state in S3 replaces the
        captured state when the bearer matches.
@@ -282,9 +283,11 @@ release-done     RX_DELIV = ``done.rx_deliv``, head, ``head_count_lo``, stored a
                  bearer} unless the run was a flush
 walk-done        head, ``head_count_lo``, last skip node, segment length and stored from the end
                  message, busy clear, handle released and ``evt_duplicate`` for a duplicate
-expiry D         bearer busy: nothing. Armed and ``deadline`` = D: armed cleared, and if the
-                 timer runs, ``evt_expiry``, timer stopped and, with a list, run EXPIRY with
-                 threshold = expected = RX_REORD. Otherwise nothing.
+expiry D         bearer busy, a PDU of the bearer in the replay queue or parking ahead, or one in
+                 the ingress buffer while the expiry was in S1: nothing. Armed and ``deadline``
+                 = D: armed cleared, and if the timer runs, ``evt_expiry``, timer stopped and,
+                 with a list, run EXPIRY with threshold = expected = RX_REORD. Otherwise
+                 nothing.
 CFG_READ         response with the configuration word, RX_DELIV and BEARER_STATUS, busy or not
 CFG_WRITE        busy: CFG_BUSY. Otherwise enable, limit and duration select written.
 CFG_INIT         busy: CFG_BUSY. List not empty: CFG_ERROR. Otherwise RX_DELIV = RX_NEXT =
@@ -319,6 +322,14 @@ A PDU parks when its bearer is busy, and a new PDU parks also when an older
 PDU of its bearer is in the replay queue or parks in S3 or S4. The replay
 queue is searched in S1 with the replayed PDU in flight left out, and the
 park decisions in S3 and S4 cover the PDUs that are not yet in the queue.
+
+An expiry waits for the PDUs of its bearer in the same way. It is not taken,
+and leaves the timer word for the next sweep, while a PDU of its bearer is in
+the replay queue or parks ahead of it, or while the ingress buffer held one
+when the expiry was in S1. The ingress buffer holds every accepted PDU that
+S0 has not taken, and a PDU that S0 takes in the cycle after the expiry is
+still there during the expiry's S1, so no PDU accepted before the expiry
+passed S0 takes effect after it.
 
 The queue has 32 entries in arrival order. Each entry carries a waiting bit
 that follows the busy bit of its bearer. It is set when S3 sets the busy bit,
@@ -401,6 +412,8 @@ Port                    Dir  Function
 ``out_desc``            out  descriptor as it arrived
 ``out_count_plus1``     out  COUNT+1
 ``out_take``            in   S0 took the head
+``search_bearer``       in   bearer of the operation in S1
+``search_hit``          out  a held descriptor (input register, head or spare) is of that bearer
 ``evt_accepted``        out  one cycle after each ``in_*`` transfer
 ======================  ===  =====================================================
 
@@ -458,7 +471,8 @@ replay rate                                     one replayed PDU every 4 cycles 
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
 expiry                                          taken within 8,192 cycles of its tick unless
-                                                the bearer is busy or the expiry waits for a
+                                                the bearer is busy, a PDU of its bearer waits
+                                                in the block, or the expiry waits for a
                                                 run queue slot, and then within N cycles
                                                 (chapter t-Reordering, section 4)
 expiry at S0                                    issued with ``run_credit`` above 1, or at 1
