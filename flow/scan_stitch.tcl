@@ -79,11 +79,12 @@ proc clock_rank {net} {
 # ------------------------------------------------------------------------------
 
 # Within a chain the core domain's flops come first and the ring domain's
-# last, each in location order. The ring tree is the shorter one, so the one
-# step between domains launches late and captures early, which holds without
-# delay cells. A chain must not end on a synchronizer's first stage, whose
-# value the crossing checks take as unsafe at a scan output, so such a flop
-# trades places with its predecessor.
+# last, each in location order. The one step between domains is timed in
+# shift on scan_clk, whose mean arrivals at the two domains the clock tree
+# stage brings together with buffers in front of the earlier domain's mux.
+# A chain must not end on a synchronizer's first stage, whose value the
+# crossing checks take as unsafe at a scan output, so such a flop trades
+# places with its predecessor.
 set chains {}
 set start  0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -249,7 +249,7 @@ scheme = "other"
 from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "each chain ends on ring-domain flops, which flops the layout picks, and scan_out is read only in shift mode, where scan_clk clocks both domains"
+reason = "each chain ends on its last flop that is neither crossing logic nor a synchroniser's first stage, which can be a core flop and which the layout picks, and scan_out is read only in shift mode, where scan_clk clocks both domains"
 
 # ------------------------------------------------------------------------------
 # Bench goals
