@@ -28,6 +28,12 @@ LAYPNR_RUN = /usr/bin/time -f 'time: %e s wall, %M kB peak' \
 # layout run 14. -hold_missed_only pads the ends under the margin alone.
 LAYOUT_HOLD_OPTIONS ?= -hold_missed_only
 
+# laypnr's log lines that end a repair call and that take a whole call back
+# with its hold buffers, for the hold buffer count
+LAYOUT_REPAIR_END   := repair_timing: wall
+LAYOUT_REPAIR_UNDO  := RSZ-9930
+LAYOUT_HOLD_LOG      = --call-end '$(LAYOUT_REPAIR_END)' --taken-back '$(LAYOUT_REPAIR_UNDO)'
+
 # laypnr's tree builder may copy the clock muxes; the ring tree's delay and
 # the scan restitch start at the one mux of each domain.
 LAYOUT_CTS_OPTIONS ?= -no_gate_clones
