@@ -107,7 +107,8 @@ runs/final.png: $(HANDOFF)/final.odb scripts/layout_image.tcl scripts/layout_ima
 # functional constraints at SS that still source the sign-off procedures, and
 # no capture constraints at TT. The arc comparison must reject the slow model
 # under the fast one's name, and the hand-off timing a functional file at SS
-# with the rel_valid output budget raised by 50 ps.
+# with the rel_valid output budget raised by 100 ps, more than the port's
+# slack of 60 ps at SS on layout run 31.
 VIEWS_FAILS := $(BUILD)/$(RELEASE)/views_fails
 .PHONY: views-fails
 views-fails: $(VIEWS_FILES)
@@ -134,7 +135,7 @@ views-fails: $(VIEWS_FILES)
 	@grep -q '^FAIL .* arcs within the limit or listed' $(VIEWS_FAILS)/arcs.out \
 	    || { echo "views-fails: no arc failure for the slow model at FF"; tail -20 $(VIEWS_FAILS)/arcs.out; exit 1; }
 	@grep -m1 '^FAIL .* arcs within' $(VIEWS_FAILS)/arcs.out | sed 's/^/views-fails: rejected, /'
-	python3 tests/cases/handoff_budget_raised.py $(VIEWS_DIR) $(VIEWS_FAILS)/budget
+	python3 tests/cases/handoff_budget_raised.py --by 100 $(VIEWS_DIR) $(VIEWS_FAILS)/budget
 	@if $(call VIEWS_HANDOFF,$(VIEWS_FAILS)/budget,SS) > $(VIEWS_FAILS)/budget.out 2>&1; then \
 	    echo "views-fails: the hand-off timing passed a raised output budget"; exit 1; fi
 	@grep -q '^FAIL  SS func port setup .* at rel_valid' $(VIEWS_FAILS)/budget.out \
@@ -202,26 +203,42 @@ cell-classes-fails:
 
 .PHONY: hold-buffers hold-buffers-fails
 
-hold-buffers:
-	python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(OUT) --rst doc/units/hold_buffers.rst
+HOLD_COUNT = python3 scripts/hold_buffers.py $(HANDOFF)/final.def $(LAYOUT_HOLD_LOG) --stages
 
-# The count must fail where a stage log is missing and where the logs and
-# the layout disagree.
+hold-buffers:
+	$(HOLD_COUNT) $(OUT) --rst doc/units/hold_buffers.rst
+
+# The count must fail where a stage log is missing, where the logs and the
+# layout disagree, and where a repair call that was taken back is counted.
+# The last case appends such a call to a copy of the ECO log, once with the
+# line that takes it back, which must count as before, and once without.
 hold-buffers-fails:
 	@rm -rf $(CHECK_DIR)/hold_stages && mkdir -p $(CHECK_DIR)/hold_stages/place
 	@for stage in cts route eco; do ln -s $(abspath $(OUT))/$$stage $(CHECK_DIR)/hold_stages/$$stage; done
-	@if python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(CHECK_DIR)/hold_stages \
-	    > $(CHECK_DIR)/hold_missing.rpt 2>&1; then \
+	@if $(HOLD_COUNT) $(CHECK_DIR)/hold_stages > $(CHECK_DIR)/hold_missing.rpt 2>&1; then \
 	    echo "hold-buffers-fails: the count passed without the placement log"; exit 1; fi
+	@ln -s $(abspath $(OUT))/place/placed.def $(CHECK_DIR)/hold_stages/place/placed.def
 	@grep -v 'Inserted [0-9]* hold buffers' $(OUT)/place/place.out > $(CHECK_DIR)/hold_stages/place/place.out
 	@echo "[INFO RSZ-0032] Inserted 1 hold buffers." >> $(CHECK_DIR)/hold_stages/place/place.out
-	@if python3 scripts/hold_buffers.py $(HANDOFF)/final.def --stages $(CHECK_DIR)/hold_stages \
-	    > $(CHECK_DIR)/hold_differs.rpt 2>&1; then \
+	@if $(HOLD_COUNT) $(CHECK_DIR)/hold_stages > $(CHECK_DIR)/hold_differs.rpt 2>&1; then \
 	    echo "hold-buffers-fails: the count passed a log that disagrees with the layout"; exit 1; fi
+	@rm -rf $(CHECK_DIR)/hold_undone && mkdir -p $(CHECK_DIR)/hold_undone/eco
+	@for stage in place cts route; do ln -s $(abspath $(OUT))/$$stage $(CHECK_DIR)/hold_undone/$$stage; done
+	@for scene in func_fast shift_fast capture_fast func_slow shift_slow capture_slow; do \
+	    ln -s $(abspath $(OUT))/eco/eco.$$scene.min.rpt $(CHECK_DIR)/hold_undone/eco/; done
+	@{ cat $(OUT)/eco/eco.out; echo "[INFO RSZ-0032] Inserted 5 hold buffers."; \
+	    echo "$(LAYOUT_REPAIR_UNDO)"; echo "$(LAYOUT_REPAIR_END)"; } > $(CHECK_DIR)/hold_undone/eco/eco.out
+	@$(HOLD_COUNT) $(CHECK_DIR)/hold_undone > $(CHECK_DIR)/hold_undone.rpt 2>&1 \
+	    || { echo "hold-buffers-fails: the count failed on a repair call taken back"; exit 1; }
+	@grep -v '$(LAYOUT_REPAIR_UNDO)' $(CHECK_DIR)/hold_undone/eco/eco.out > $(CHECK_DIR)/hold_undone/eco/kept.out
+	@mv $(CHECK_DIR)/hold_undone/eco/kept.out $(CHECK_DIR)/hold_undone/eco/eco.out
+	@if $(HOLD_COUNT) $(CHECK_DIR)/hold_undone > $(CHECK_DIR)/hold_kept.rpt 2>&1; then \
+	    echo "hold-buffers-fails: the count passed a repair call that was not taken back"; exit 1; fi
 	@grep -q 'cannot read .*place.out' $(CHECK_DIR)/hold_missing.rpt \
-	    && grep -q 'the stage logs insert .* and the layout holds' $(CHECK_DIR)/hold_differs.rpt \
+	    && grep -q 'the stage logs keep .* and the layout holds' $(CHECK_DIR)/hold_differs.rpt \
+	    && grep -q 'the stage logs keep .* and the layout holds' $(CHECK_DIR)/hold_kept.rpt \
 	    || { echo "hold-buffers-fails: a case failed for another reason"; exit 1; }
-	@echo "hold-buffers-fails: both cases rejected"
+	@echo "hold-buffers-fails: the three cases rejected, and the call taken back counted as before"
 
 # ------------------------------------------------------------------------------
 # Cells on the scan links of the final layout
