@@ -55,6 +55,7 @@ MODEL_PIPE_CLEAR_EDITS := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLE
 MODEL_NO_REPLAY_EDITS  := -e 's/^  PARK_BEHIND_REPLAY : true;/  PARK_BEHIND_REPLAY : false;/'
 MODEL_MSG_CLEAR_EDITS  := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
 MODEL_ANY_ENTRY_EDITS  := -e 's/^  EXPIRY_RUN_FLOOR   : true;/  EXPIRY_RUN_FLOOR   : false;/'
+MODEL_PASSES_EDITS     := -e 's/^  EXPIRY_WAITS_FOR_PDUS : true;/  EXPIRY_WAITS_FOR_PDUS : false;/'
 MODEL_LOSS_EDITS       := -e 's/^  EXPIRY_LOSS_CHECK  : false;/  EXPIRY_LOSS_CHECK  : true;/'
 MODEL_FOUR_EDITS       := -e 's/^  NUM_HANDLES    : 3;/  NUM_HANDLES    : 4;/'
 MODEL_FLOOR_EDITS      := $(MODEL_FOUR_EDITS) $(MODEL_LOSS_EDITS) \
@@ -88,6 +89,7 @@ model-variants:
 	$(call model_fail,state_pipe_no_park,state_pipe,stuttering,$(MODEL_NO_PARK_EDITS),committed out of arrival order)
 	$(call model_fail,state_pipe_any_clear,state_pipe,stuttering,$(MODEL_PIPE_CLEAR_EDITS),idle bearer matches the reference)
 	$(call model_fail,state_pipe_any_entry,state_pipe,stuttering,$(MODEL_ANY_ENTRY_EDITS),expiry took the last run entry from a ready PDU)
+	$(call model_fail,state_pipe_expiry_passes,state_pipe,stuttering,$(MODEL_PASSES_EDITS),expiry passed a PDU of its bearer accepted before its deadline)
 	$(call model_fail,state_pipe_floor_only,state_pipe,stuttering,$(MODEL_FLOOR_EDITS),due expiry wait within its bound)
 	$(call model_fail,state_pipe_expiry_two,state_pipe,stuttering,$(MODEL_LOSS_FOUR_EDITS),due expiry wait within its bound)
 	$(call model_fail,state_pipe_wait_two,state_pipe,stuttering,$(MODEL_WAIT_ONE_EDITS),new PDU wait within its bound,$(MODEL_THREADS))

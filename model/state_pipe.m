@@ -38,6 +38,9 @@ const
   -- true counts the runs of PDUs that took a run entry ahead of a due expiry
   EXPIRY_LOSS_CHECK  : false;
 
+  -- false restores the release 1.4 rule that an expiry passes waiting PDUs of its bearer
+  EXPIRY_WAITS_FOR_PDUS : true;
+
   -- bounds of the waits at S0
   PDU_WAIT_BOUND     : 2;
   EXPIRY_WAIT_BOUND  : 1;
@@ -140,13 +143,14 @@ type
   OpKind : enum { OP_NEW, OP_REPLAY, OP_WALK_DONE, OP_RUN_DONE, OP_EXPIRY };
 
   Op : record
-    kind     : OpKind;
-    bearer   : Bearer;
-    handle   : Handle;
-    has_node : boolean;
-    deadline : Tick;
-    done     : Done;
-    passed   : boolean;
+    kind         : OpKind;
+    bearer       : Bearer;
+    handle       : Handle;
+    has_node     : boolean;
+    deadline     : Tick;
+    done         : Done;
+    passed       : boolean;
+    ingress_held : boolean;
   end;
 
   Busy    : enum { BUSY_KEEP, BUSY_SET, BUSY_CLEAR };
@@ -192,6 +196,7 @@ type
     rx_reord : Count;
     running  : boolean;
     deadline : Tick;
+    opened   : boolean;
   end;
 
 -- -----------------------------------------------------------------------------
@@ -204,6 +209,8 @@ var
   pdu_bearer   : array [Handle] of Bearer;
   pdu_count    : array [Handle] of PduCount;
   fate         : array [Handle] of Fate;
+  aged         : array [Handle] of boolean;
+  early        : array [Handle] of boolean;
   ingress      : Handle;
   ingress_full : boolean;
 
@@ -323,10 +330,28 @@ begin
     if g.running & g.rx_deliv >= g.rx_reord then
       g.running := false;
       undefine g.deadline;
+      g.opened := false;
     end;
     if !g.running & g.rx_deliv < g.rx_next then
       g.rx_reord := g.rx_next;
       g.running := true;
+    end;
+  end;
+end;
+
+-- A waiting PDU is early when it was accepted before the tick that reaches
+-- the deadline of its bearer. Each new deadline marks the waiting PDUs afresh.
+-- A start that reaches its deadline at once marks only PDUs from an earlier
+-- tick, so at a duration of zero a PDU accepted in the start tick is not early.
+procedure start_deadline(b : Bearer; deadline : Tick);
+begin
+  alias g : ghost[b] do
+    g.deadline := deadline;
+    g.opened := reached(deadline);
+    for h : Handle do
+      if fate[h] = ACCEPTED & pdu_bearer[h] = b then
+        early[h] := aged[h] | !g.opened;
+      end;
     end;
   end;
 end;
@@ -343,6 +368,8 @@ begin
         assert pdu_bearer[older] != b "PDUs of one bearer committed out of arrival order";
       end;
     end;
+    undefine aged[h];
+    undefine early[h];
 
     if c < g.rx_deliv | ghost_holds(b, c) then
       fate[h] := TO_RELEASE;
@@ -374,6 +401,11 @@ begin
   alias g : ghost[b] do
     assert g.running "expiry taken while t-Reordering is stopped";
     assert reached(g.deadline) "expiry taken before its deadline";
+    for h : Handle do
+      if fate[h] = ACCEPTED & pdu_bearer[h] = b then
+        assert !early[h] "expiry passed a PDU of its bearer accepted before its deadline";
+      end;
+    end;
     for c : PduCount do
       if c < g.rx_reord then
         ghost_deliver(b, c);
@@ -386,6 +418,7 @@ begin
     end;
     g.running := false;
     undefine g.deadline;
+    g.opened := false;
     ghost_timer(b);
   end;
 end;
@@ -668,16 +701,12 @@ begin
   error "no free node";
 end;
 
--- A new PDU parks behind every parked PDU of its bearer, including one that
--- parks in S3 now. The replayed PDU in S3 is left out of the search, since it
--- is ahead and its own park decision is seen. A replayed PDU behind the new
--- one is not left out. A replayed PDU is the oldest of its bearer, because
--- the replay queue has one PDU in flight and issues the oldest first.
-function older_parked(b : Bearer; replayed : boolean) : boolean;
+-- A PDU of the bearer parks in S3 now or waits in the replay queue. The
+-- replayed PDU in S3 is left out of the search, since it is ahead and its own
+-- park decision is seen. A replayed PDU behind the operation in S2 is not
+-- left out.
+function queued(b : Bearer) : boolean;
 begin
-  if replayed | !PARK_BEHIND_OLDER then
-    return false;
-  end;
   if s3.valid & s3.op.bearer = b & s3.out.park then
     return true;
   end;
@@ -685,6 +714,14 @@ begin
     i < replay_level & pdu_bearer[replay[i].handle] = b
     & !(s3.valid & s3.op.kind = OP_REPLAY & s3.op.handle = replay[i].handle)
   end;
+end;
+
+-- A new PDU parks behind every parked PDU of its bearer. A replayed PDU is the
+-- oldest of its bearer, because the replay queue has one PDU in flight and
+-- issues the oldest first.
+function older_parked(b : Bearer; replayed : boolean) : boolean;
+begin
+  return !replayed & PARK_BEHIND_OLDER & queued(b);
 end;
 
 procedure stage2_pdu(var x : Stage; busy_now : boolean);
@@ -749,11 +786,16 @@ begin
   end;
 end;
 
+-- An expiry is left for a later sweep while a PDU of its bearer waits in the
+-- replay queue, parks in S3, or was held by the ingress buffer while the
+-- expiry was in S1. The word stays armed, so the scan raises it again.
 procedure stage2_expiry(var x : Stage; busy_now : boolean);
+var waits : boolean;
 begin
   alias d : x.data; out : x.out; b : x.op.bearer do
-    if busy_now | !d.tw.armed then
-      -- a busy bearer keeps the word armed for the next sweep
+    waits := EXPIRY_WAITS_FOR_PDUS & (queued(b) | x.op.ingress_held);
+    if busy_now | waits | !d.tw.armed then
+      -- left for the next sweep
     elsif d.st.running & d.tw.deadline = x.op.deadline then
       out.commit := COMMIT_EXPIRY;
       out.write := true;
@@ -868,7 +910,7 @@ begin
       timer_q[b][timer_level[b]] := d.tw;
       timer_level[b] := timer_level[b] + 1;
       if d.tw.armed then
-        ghost[b].deadline := d.tw.deadline;
+        start_deadline(b, d.tw.deadline);
       end;
     end;
 
@@ -1303,6 +1345,7 @@ var next1 : Stage;
     turn : boolean;
     done_ready : boolean;
     expiry_floored : boolean;
+    ingress_held : boolean;
 begin
   undefine next1;
   undefine next2;
@@ -1312,6 +1355,9 @@ begin
   next2.valid := false;
   next3.valid := false;
   next4.valid := false;
+
+  -- ingress search for the expiry in S1, before S0 takes the PDU
+  ingress_held := expiry_op(s1) & ingress_full & pdu_bearer[ingress] = s1.op.bearer;
 
   -- contest for the last run entry
   credit := run_credit();
@@ -1426,6 +1472,9 @@ begin
     next2.valid := true;
     next2.op := s1.op;
     next2.data := s1.data;
+    if s1.op.kind = OP_EXPIRY then
+      next2.op.ingress_held := ingress_held;
+    end;
     if FORWARD_S4 then
       capture(s4, s1.op.bearer, next2.data);
     end;
@@ -1522,6 +1571,8 @@ begin
   undefine pdu_bearer;
   undefine pdu_count;
   for h : Handle do fate[h] := UNSENT; end;
+  undefine aged;
+  undefine early;
   undefine ingress;
   ingress_full := false;
   undefine s1;
@@ -1550,6 +1601,7 @@ begin
     ghost[b].rx_next := 0;
     ghost[b].rx_reord := 0;
     ghost[b].running := false;
+    ghost[b].opened := false;
   end;
   undefine replay;
   replay_level := 0;
@@ -1602,6 +1654,8 @@ ruleset b : Bearer; c : PduCount do
     pdu_bearer[next_handle] := b;
     pdu_count[next_handle] := c;
     fate[next_handle] := ACCEPTED;
+    aged[next_handle] := false;
+    early[next_handle] := !ghost[b].opened;
     ingress := next_handle;
     ingress_full := true;
     next_handle := next_handle + 1;
@@ -1654,6 +1708,16 @@ rule "tick"
 ==>
 begin
   tick := (tick + 1) % NUM_TICKS;
+  for h : Handle do
+    if fate[h] = ACCEPTED then
+      aged[h] := true;
+    end;
+  end;
+  for b : Bearer do
+    if !isundefined(ghost[b].deadline) & reached(ghost[b].deadline) then
+      ghost[b].opened := true;
+    end;
+  end;
 end;
 
 -- A drained block idles here. Any other state in which every rule leaves the

@@ -47,6 +47,9 @@ node ownership         invariant: every node is found exactly once in the free l
 data                   a handle leaves only if the reference delivers or releases it, and only
                        once. A drained state has every accepted handle gone and every node free
 arrival order          assertion: a PDU commits only when no older PDU of its bearer waits
+expiry order           assertion (pipeline model): an expiry is taken only when no waiting PDU of
+                       its bearer was accepted before the tick that reached the deadline
+                       (section 4.4)
 delivery order         assertion: each delivery is the lowest COUNT pending for its bearer, and the
                        reference delivers in ascending COUNT
 updates                assertion: increasing, never beyond the reference RX_DELIV, never while a
@@ -122,7 +125,10 @@ S0     highest-priority source that is valid and has all its reservations: relea
        timer word from the newest queued write when there is one
 S1     captures the S3 state, else the S4 state, else the macro read of the bearer
 S2     takes the S3 state when the bearer matches, busy bit with the set or clear of S3,
-       parking, classification, t-Reordering rules, node taken at the edge into S3
+       parking, classification, t-Reordering rules, node taken at the edge into S3. An
+       expiry is left for a later sweep while its bearer is busy, while S3 parks a PDU of
+       its bearer or the replay queue holds one other than the replayed PDU in S3, or when
+       the ingress buffer held one while the expiry was in S1
 S3     reference commit, regfile write, timer word queued, busy set or clear, replay entry,
        queue writes, walk job, run job
 S4     written state, kept only when the operation entering S1 has the same bearer
@@ -195,6 +201,29 @@ with the marks, when S0 issues the expiry, and its bound
 counter counts only in the runs ``state_pipe_expiry_loss``,
 ``state_pipe_floor_only`` and ``state_pipe_expiry_two``.
 
+4.4 Expiry order
+----------------
+
+The operations of one bearer take effect in the order in which its PDUs
+were accepted. An expiry is in free order only with the PDUs of its bearer
+accepted from the tick at which its deadline is reached. The model checks
+this with two flags on each waiting PDU and one on each bearer.
+
+The bearer flag ``opened`` is set when a tick reaches the reference
+deadline, or when S3 writes a deadline that is already reached. It is
+cleared when the reference drops the deadline. A PDU's flag ``aged`` is set
+by the first tick after its acceptance. Its flag ``early`` is set on
+acceptance while ``opened`` is clear. Each armed write of the timer word in
+S3 marks every waiting PDU of the bearer again, as early unless the new
+deadline is already reached and the PDU has not aged. An expiry that
+commits while a waiting PDU of its bearer is early is an error. The flags of
+a PDU are dropped when it commits, so that states merge once it has left.
+
+An expiry in S1 samples the ingress buffer before S0 arbitration, so a PDU
+that S0 takes in that cycle still counts, as in the block's search. The
+switch ``EXPIRY_WAITS_FOR_PDUS`` set false restores the release 1.4 rule, in
+which an expiry passes the waiting PDUs of its bearer.
+
 5. Sizes and abstractions
 =========================
 
@@ -245,21 +274,26 @@ error.
 
 The following table gives the runs of ``make model`` on this machine (15
 cores, four threads used). The figures are those of the verifier's last line,
-which make prints.
+which make prints. They were taken while other jobs kept a load average of
+three to six on the machine.
 
 ======================  ==========  ===========  ==========  ======  ========
 Run                     States      Rules fired  State bits  Time    Result
 ======================  ==========  ===========  ==========  ======  ========
-pdcp_protocol           3,226,212   9,883,479    292         53 s    no error
-pdcp_protocol_flush     691,076     2,034,209    275         8 s     no error
-state_pipe              6,579,634   17,430,246   689         199 s   no error
-state_pipe_expiry_loss  6,766,554   17,847,528   689         168 s   no error
+pdcp_protocol           3,226,212   9,883,479    292         59 s    no error
+pdcp_protocol_flush     691,076     2,034,209    275         12 s    no error
+state_pipe              8,802,280   22,576,064   713         282 s   no error
+state_pipe_expiry_loss  9,033,398   23,090,290   713         287 s   no error
 ======================  ==========  ===========  ==========  ======  ========
 
 Most of the pipeline model's time goes to the liveness check, which Rumur
 runs on one thread after the search. The two pipeline runs are therefore the
 runs nearest the limit. The expiry wait run has three handles for that
-reason (section 5).
+reason (section 5). The expiry order flags of section 4.4 add about a third
+to the pipeline model's states. With the wait of rule 11 and without the
+flags, a run outside the make target reaches 6,449,860 states. Both pipeline
+runs now take more than nine tenths of the limit, so any further state in
+the pipeline model needs a reduction elsewhere.
 
 The exact bounds at three handles were found with runs outside the make
 target, in which one bound was lowered, on an earlier form of the turn that
@@ -282,9 +316,11 @@ Neither four-handle search finishes within the limit, so a bound of two is
 not proven at four handles.
 
 The following table compares the pipeline model's run under the three run
-queue rules. The turn adds the flag to the state and lets
+queue rules. It was measured before the expiry order check of section 4.4
+was added. The turn adds the flag to the state and lets
 expiries take the last free entry again, so more states are reached than
-with the floor alone.
+with the floor alone. With the check, the floor alone reaches 8,725,046
+states.
 
 =====================  ==========  ===========  ==========  ======
 Pipeline model         States      Rules fired  State bits  Time
@@ -301,23 +337,25 @@ Each model has switches that restore an earlier rule. The following table
 gives the variants of ``make model-variants``. Each runs on one thread, so
 that the first error is always the same one, except ``state_pipe_wait_two``,
 which one thread does not bring to its error within the limit and which runs
-on four. The last three ``state_pipe`` runs have four handles and the
-expiry wait count, and ``state_pipe_wait_two`` lowers the PDU wait bound to
-one.
+on four. Its state count therefore differs from run to run. The last three
+``state_pipe`` runs have four handles and the expiry wait count, and
+``state_pipe_wait_two`` lowers the PDU wait bound to one.
 
 ========================  ==================================  ==========  ===========================================
 Variant                   Change                              States      Error found
 ========================  ==================================  ==========  ===========================================
-state_pipe_no_s4          no S4 bypass into S1                14,192      handle delivered that the reference does
+state_pipe_no_s4          no S4 bypass into S1                14,888      handle delivered that the reference does
                                                                           not deliver
-state_pipe_no_park        a new PDU parks only when busy      100,001     PDUs of one bearer committed out of
+state_pipe_no_park        a new PDU parks only when busy      126,003     PDUs of one bearer committed out of
                                                                           arrival order
-state_pipe_any_clear      every expiry clears the armed bit   1,318,858   idle bearer matches the reference
-state_pipe_any_entry      release 1.1, any free run entry     46,214      expiry took the last run entry from a
+state_pipe_any_clear      every expiry clears the armed bit   1,518,620   idle bearer matches the reference
+state_pipe_any_entry      release 1.1, any free run entry     54,510      expiry took the last run entry from a
                                                                           ready PDU
-state_pipe_floor_only     floor alone                         1,635,830   due expiry wait within its bound
-state_pipe_expiry_two     none, release 1.2                   1,647,940   due expiry wait within its bound
-state_pipe_wait_two       none, release 1.2, PDU wait bound   3,665,630   new PDU wait within its bound
+state_pipe_expiry_passes  release 1.4, an expiry passes the   182,363     expiry passed a PDU of its bearer
+                          waiting PDUs of its bearer                      accepted before its deadline
+state_pipe_floor_only     floor alone                         2,233,792   due expiry wait within its bound
+state_pipe_expiry_two     none, release 1.2                   2,253,025   due expiry wait within its bound
+state_pipe_wait_two       none, release 1.2, PDU wait bound   21,538,722  new PDU wait within its bound
                           of one
 pdcp_protocol_no_park     a new PDU parks only when busy      2,951       PDUs of one bearer committed out of
                                                                           arrival order
@@ -330,6 +368,14 @@ alone fails the expiry wait bound with its earlier counterexample (finding
 out with the floor alone, which never issues it, so no variant shows that
 half failing. ``state_pipe_expiry_two`` and ``state_pipe_wait_two`` are counterexamples
 of release 1.2 itself, kept in view as known results (findings 10 and 11).
+Release 1.4 fails the expiry order assertion (finding 12).
+
+Runs outside the make target, each leaving out terms of rule 11, show which
+terms the model needs. Without the ingress term the assertion fails after
+233,348 states, and without the replay queue and S3 terms after 181,691
+states, both on one thread. Without the S3 term alone the search on four
+threads reaches the same 8,802,280 states as ``state_pipe`` and finds no
+error, so the model does not show that term to be needed.
 
 A variant of each model in which time never advances, run outside the make
 target on one thread, shows that the drain checks can fail. Before the turn
@@ -342,12 +388,13 @@ turn.
 ===========
 
 Findings 1 to 5 are written up as stimuli with their expected outcomes in
-``tests/cases``. Findings 7 to 11 are given here in enough detail for a
-testbench case. In the block they need six more run queue entries held first,
-for example by in-order runs of other bearers queued behind a held delivery
-stream, because the model's run queue has two entries and the block's eight.
-In each of them bearer 0 has a duration of zero ticks, so its deadline is
-reached as soon as the timer starts, and the outputs are ready throughout.
+``tests/cases``. Findings 7 to 12 are given here in enough detail for a
+testbench case. In the block findings 7 to 11 need six more run queue entries
+held first, for example by in-order runs of other bearers queued behind a
+held delivery stream, because the model's run queue has two entries and the
+block's eight. In findings 7 to 12 bearer 0 has a duration of zero ticks, so
+its deadline is reached as soon as the timer starts, and bearer 1 has a
+duration of one tick. The outputs are ready throughout.
 
 1. Replay order (``model_replay_order.txt``). In an early version of the
    pipeline model the replay queue issued the oldest entry that was not in
@@ -422,6 +469,16 @@ reached as soon as the timer starts, and the outputs are ready throughout.
     floor and to the replayed copy, which ranks above a new PDU. COUNT 0 of bearer 0 waits for a second run to leave, so the
     bound of two is reached. A testbench case should check that COUNT 0 is
     issued once the second run has left the queue.
+12. Expiry order (``state_pipe_expiry_passes``, release 1.4). Bearer 1
+    stores COUNT 1, and COUNT 0 of bearer 1 parks behind the busy bit of the
+    append walk. The walk ends and a tick reaches the deadline. In the cycle
+    in which S3 writes COUNT 0 into the replay queue, the scan raises the
+    expiry. S0 issues the expiry ahead of the replayed PDU, which ranks below
+    it, and S2 takes it, so its run delivers COUNT 1 and COUNT 0 is later
+    released as lying below RX_DELIV. With rule 11 the expiry finds COUNT 0 in
+    the replay queue and leaves the word armed. COUNT 0 is then delivered and
+    its in-order run delivers COUNT 1. A testbench case should check that
+    COUNT 0 is delivered before COUNT 1.
 
 8. Rules for the specification
 ==============================
@@ -465,10 +522,16 @@ them.
    applies the start rule.
 10. A timer stop without a restart writes the word with the armed bit clear.
     A start writes the new deadline with the armed bit set.
-11. An expiry with deadline D does nothing when its bearer is busy. Otherwise
-    it is taken when the word is armed with deadline D and the timer runs, it
-    clears the armed bit when the word is armed with deadline D and the timer
-    is stopped, and it leaves the word unchanged in every other case.
+11. An expiry with deadline D does nothing, and leaves the word armed for a
+    later sweep, when its bearer is busy, when S3 parks a PDU of its bearer,
+    when the replay queue holds an entry of its bearer other than the replayed
+    PDU in flight, or when the ingress buffer held a PDU of its bearer while
+    the expiry was in S1. It therefore never takes effect ahead of a PDU of its
+    bearer accepted before it reached S1, which covers every PDU accepted
+    before the deadline was reached. Otherwise it is taken when the word is
+    armed with deadline D and the timer runs, it clears the armed bit when the
+    word is armed with deadline D and the timer is stopped, and it leaves the
+    word unchanged in every other case.
 12. An expiry must reach S2 within half the tick range (2^15 ticks) of the
     scan read that raised it, because S2 compares deadlines only for
     equality. While the outputs are ready the delay stays far below that. An
@@ -501,11 +564,22 @@ The models leave out the following.
 * Configuration operations other than the flush of the message model,
   BEARER_RX_DELIV writes, resets, init and counters.
 * The offsets of RX_NEXT and RX_REORD and the differences formed in S1, which
-  the models hold as small integers.
+  the models hold as small integers, so their widths are not checked.
 * In the pipeline model, the forced scan cycle, the candidate register of the
   replay queue, the two expiry registers and the skid timing of ``in_ready``.
   The walker, the release engine, the streams and the tick act between cycles
   at any rate.
+* In the pipeline model, an ingress buffer of more than one PDU. The block's
+  buffer holds up to three, in its input register, head and spare, and the
+  search by an expiry in S1 covers all three. The model's buffer holds one.
+* The expiry order in the message model. It still takes an expiry in any
+  order with the waiting PDUs of its bearer and has no expiry order check,
+  so the wait of rule 11 is checked only in the pipeline model.
+* Expiry order within the start tick at a duration of zero. Such a start
+  reaches its deadline at once, so a PDU of bearer 0 accepted in the same
+  tick, even before the start, counts as accepted at the deadline and may be
+  passed. The check covers a PDU of bearer 0 only once a tick has passed
+  since its acceptance.
 * Starvation. The liveness check asks only that a drained state can be
   reached, and the handle count bounds every stream of PDUs, so an unbounded
   wait cannot be shown. Waits at S0 are bounded by the counters of section
@@ -513,11 +587,15 @@ The models leave out the following.
   the search was stopped, so neither wait is proven to stay within two
   there, and the bounds at the block's depth of eight are not checked. The
   rule that S0 leaves the last free queue entry to a waiting release-engine
-  write is not checked.
+  write is not checked. An expiry that S2 leaves for a later sweep under rule
+  11 has already cleared the expiry wait counter at S0, so its wait behind
+  the PDUs of its bearer is not bounded by either counter.
 * In the pipeline model, the configuration source, so the turn of a
   configuration flush at the last free run queue entry is not checked. Time
-  does not move while a reached deadline waits in the expiry register, so an
-  expiry that waits past half the tick range is not reached either.
+  does not move while a reached deadline waits in the expiry register or in
+  an armed word, so an expiry that waits past half the tick range is not
+  reached either, nor a word that expiries leave armed that long while PDUs
+  of its bearer wait.
 * The run queue floor and turn in the message model. Its run queue has one
   entry, at which the floor would never let an expiry through, and its
   sources are taken in any order, which already contains every order that
