@@ -90,6 +90,13 @@ package pdcp_ref_model;
         return seen_last;
       return seen_last + (tick - tick_at) * prescale;
     endfunction
+
+    // first cycle at which the tick may be at or past the given value
+    function longint possible_from(longint tick);
+      if (tick <= tick_at + 1)
+        return seen_first;
+      return seen_first + (tick - tick_at - 1) * prescale;
+    endfunction
   endclass
 
   // ---------------------------------------------------------------------------

@@ -233,6 +233,13 @@ module pdcp_tb;
   logic [40:0] upd_seen;
   logic [31:0] rel_seen;
 
+  // outputs that a directed test names for one bearer
+  bit          trail_on [NUM_BEARERS];
+  string       trail_rule [NUM_BEARERS];
+  bit [31:0]   trail_dlv [NUM_BEARERS][$];
+  bit [31:0]   trail_upd [NUM_BEARERS][$];
+  bit [31:0]   trail_count [bit [31:0]];
+
   function automatic void clear_holds();
     dlv_held = 0;
     upd_held = 0;
@@ -243,11 +250,76 @@ module pdcp_tb;
     for (int b = 0; b < NUM_BEARERS; b++) begin
       dlv_any[b] = 0;
       upd_any[b] = 0;
+      trail_on[b] = 0;
+      trail_dlv[b].delete();
+      trail_upd[b].delete();
     end
+    trail_count.delete();
     n_accepted  = 0;
     n_delivered = 0;
     n_released  = 0;
     n_updates   = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output trails
+  // ---------------------------------------------------------------------------
+
+  // A directed test lists the first deliveries and updates that one bearer
+  // must give, and no release is allowed while the trail is open. The first
+  // output off the trail is reported with the rule of the test, ahead of the
+  // scoreboard's own line, and closes the trail.
+  function automatic void trail_start(int bearer, string rule);
+    trail_on[bearer]   = 1;
+    trail_rule[bearer] = rule;
+    trail_dlv[bearer].delete();
+    trail_upd[bearer].delete();
+  endfunction
+
+  function automatic string trail_left(int bearer);
+    string text = "";
+    for (int i = 0; i < trail_dlv[bearer].size(); i++)
+      text = {text, (text == "") ? "" : ", ", $sformatf("delivery of COUNT %0d", trail_dlv[bearer][i])};
+    for (int i = 0; i < trail_upd[bearer].size(); i++)
+      text = {text, (text == "") ? "" : ", ", $sformatf("update to RX_DELIV %0d", trail_upd[bearer][i])};
+    return text;
+  endfunction
+
+  function automatic bit trail_open(int bearer);
+    return trail_on[bearer] && (trail_dlv[bearer].size() != 0 || trail_upd[bearer].size() != 0);
+  endfunction
+
+  function automatic void trail_off(string port, int bearer, string text);
+    bench.fail(port, $sformatf("bearer %0d %s; %s", bearer, text, trail_rule[bearer]));
+    trail_on[bearer] = 0;
+  endfunction
+
+  function automatic void trail_delivery(int bearer, bit [31:0] count);
+    if (!trail_on[bearer] || trail_dlv[bearer].size() == 0)
+      return;
+    if (count != trail_dlv[bearer][0])
+      trail_off("dlv_data", bearer, $sformatf("delivered COUNT %0d where COUNT %0d was due", count, trail_dlv[bearer][0]));
+    else
+      void'(trail_dlv[bearer].pop_front());
+  endfunction
+
+  function automatic void trail_update(int bearer, bit [31:0] value);
+    if (!trail_on[bearer] || trail_upd[bearer].size() == 0)
+      return;
+    if (value != trail_upd[bearer][0])
+      trail_off("upd_data", bearer, $sformatf("published RX_DELIV %0d where %0d was due", value, trail_upd[bearer][0]));
+    else
+      void'(trail_upd[bearer].pop_front());
+  endfunction
+
+  function automatic void trail_release(bit [31:0] handle);
+    int bearer;
+    if (!model.owner.exists(handle))
+      return;
+    bearer = model.owner[handle];
+    if (trail_on[bearer])
+      trail_off("rel_data", bearer, $sformatf("released handle %h of COUNT %0d", handle,
+                                               trail_count.exists(handle) ? trail_count[handle] : 0));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -261,6 +333,7 @@ module pdcp_tb;
                                  b, desc.count, dlv_last[b]));
     dlv_any[b]  = 1;
     dlv_last[b] = desc.count;
+    trail_delivery(b, desc.count);
     if (accepted_at.exists(desc.handle)) begin
       if (cycle - accepted_at[desc.handle] < MIN_LATENCY)
         bench.fail("dlv_valid", $sformatf("handle %h delivered %0d cycles after it was accepted, %0d at the earliest",
@@ -285,6 +358,7 @@ module pdcp_tb;
       bench.fail("upd_data", $sformatf("bearer %0d RX_DELIV %0d after %0d, not increasing", b, value, upd_last[b]));
     upd_any[b]  = 1;
     upd_last[b] = value;
+    trail_update(b, value);
     if (!model.updated(b, value))
       bench.fail("upd_data", model.why);
     n_updates++;
@@ -292,6 +366,7 @@ module pdcp_tb;
 
   function automatic void saw_release(logic [31:0] handle);
     accepted_at.delete(handle);
+    trail_release(handle);
     if (!model.released(handle))
       bench.fail("rel_data", model.why);
     n_released++;
@@ -365,6 +440,8 @@ module pdcp_tb;
       if (!model.accept(bench.offer_q[0]))
         bench.fail("in_data", model.why);
       accepted_at[bench.offer_q[0].handle] = cycle;
+      if (trail_on[int'(bench.offer_q[0].bearer)])
+        trail_count[bench.offer_q[0].handle] = bench.offer_q[0].count;
       void'(bench.offer_q.pop_front());
       offer_live = 0;
       n_accepted++;
@@ -1558,6 +1635,9 @@ module pdcp_tb;
     held_expiries();
     bench.note("expiries against gap fillers that start runs, after a core reset");
     expiry_turn();
+    expiry_order_ingress();
+    expiry_order_replay();
+    window_edge_expiry();
   endtask
 
   // Each pair starts a timer on one bearer and then reads the timer word of a
@@ -1978,6 +2058,276 @@ module pdcp_tb;
 
     settle("expiries against gap fillers");
     check_counters("after the expiries against gap fillers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expiry order behind a held delivery stream
+  // ---------------------------------------------------------------------------
+
+  localparam int     ORDER_DURATION       = 4;
+  localparam longint ORDER_HOLD_PAST      = 11000;
+  // After the rise the PDU ahead of the expiry takes effect first. The scan
+  // then raises the expiry within two sweeps, and its run follows.
+  localparam longint ORDER_SETTLE         = 2 * SWEEP_CYCLES + EXPIRY_SLACK + 2048;
+  localparam int     INGRESS_BEARER       = 30;
+  localparam int     INGRESS_DIRECT_FIRST = 40;
+  localparam int     INGRESS_DIRECTS      = 10;
+  localparam longint INGRESS_LEAD         = 11100;
+  localparam int     REPLAY_BEARER        = 10;
+  localparam int     REPLAY_DIRECT_FIRST  = 100;
+  localparam int     REPLAY_DIRECTS       = 24;
+  localparam longint REPLAY_LEAD          = 6900;
+
+  // first cycle at which the tick may reach the bearer's deadline
+  function automatic longint window_opens(int bearer);
+    longint earliest = model.views[bearer][0].deadline_lo;
+    for (int i = 1; i < model.views[bearer].size(); i++)
+      if (model.views[bearer][i].deadline_lo < earliest)
+        earliest = model.views[bearer][i].deadline_lo;
+    return model.env.possible_from(earliest);
+  endfunction
+
+  // first cycle at which the tick has surely reached the bearer's deadline
+  function automatic longint deadline_passed(int bearer);
+    longint latest = 0;
+    for (int i = 0; i < model.views[bearer].size(); i++)
+      if (model.env.reached_by(model.views[bearer][i].deadline_hi) > latest)
+        latest = model.env.reached_by(model.views[bearer][i].deadline_hi);
+    return latest;
+  endfunction
+
+  task automatic wait_accepted(bit [31:0] handle, int limit, output longint at);
+    longint start = cycle;
+    while (!accepted_at.exists(handle) && cycle - start < limit)
+      clocks(1);
+    at = accepted_at.exists(handle) ? accepted_at[handle] : -1;
+  endtask
+
+  task automatic wait_trail(int bearer, longint from, longint limit, string after);
+    while (trail_open(bearer) && cycle - from < limit)
+      clocks(16);
+    if (trail_open(bearer))
+      trail_off("dlv_valid", bearer, $sformatf("still owes %s %0d cycles after %s", trail_left(bearer), limit, after));
+    trail_on[bearer] = 0;
+  endtask
+
+  task automatic expect_expiries(logic [31:0] want, string rule);
+    logic [31:0] data;
+    read_reg(REG_CNT_EXPIRIES, data);
+    if (data != want)
+      bench.fail("ring_out_data", $sformatf("CNT_EXPIRIES is %0d, exactly %0d expected; %s", data, want, rule));
+  endtask
+
+  // Bearer 30 stores COUNT 2 under a timer of four ticks. With dlv_ready
+  // held, ten in-order PDUs of other bearers fill the delivery queue, and
+  // COUNT 1 of bearer 30 is accepted behind them long before the deadline.
+  // It waits at ingress while the deadline passes, and must still be stored
+  // before the expiry delivers 1 and 2.
+  task automatic expiry_order_ingress();
+    bit [31:0] handle;
+    longint    opens;
+    longint    accepted;
+    longint    hold_until;
+    longint    rise;
+
+    power_on();
+    calibrate_tick();
+    write_duration(7, 15'(ORDER_DURATION));
+    bench.note("expiry with a PDU of its bearer accepted long before the deadline and waiting at ingress");
+
+    trail_start(INGRESS_BEARER, "Reordering rules: the PDUs of a bearer take effect in the order of acceptance");
+    trail_dlv[INGRESS_BEARER] = '{1, 2};
+    trail_upd[INGRESS_BEARER] = '{3};
+    bench.push_pdu(INGRESS_BEARER, 2);
+    wait_offers();
+    opens = window_opens(INGRESS_BEARER);
+
+    // Held stream
+    while (cycle < opens - INGRESS_LEAD - INGRESS_DIRECTS - 4)
+      clocks(1);
+    ready_hold[HELD_DLV] = 1;
+    clocks(2);
+    for (int i = 0; i < INGRESS_DIRECTS; i++)
+      bench.push_pdu(INGRESS_DIRECT_FIRST + i, 0);
+    bench.push_pdu(INGRESS_BEARER, 1);
+    handle = bench.offer_q[$].handle;
+    wait_accepted(handle, 200, accepted);
+    if (accepted < 0 || opens - accepted < INGRESS_LEAD - 200) begin
+      bench.fail("in_ready", $sformatf("COUNT 1 of bearer %0d not accepted by cycle %0d, the case needs it %0d cycles before cycle %0d",
+                                       INGRESS_BEARER, cycle, INGRESS_LEAD, opens));
+      ready_hold[HELD_DLV] = 0;
+      return;
+    end
+    trail_rule[INGRESS_BEARER] = $sformatf("COUNT 1 was accepted %0d cycles before the tick could reach the deadline, so it takes effect before the expiry (Reordering rules, order of acceptance)",
+                                           opens - accepted);
+    bench.note($sformatf("COUNT 1 accepted at cycle %0d, %0d cycles before the tick may reach the deadline",
+                         accepted, opens - accepted));
+
+    // Hold through the deadline
+    hold_until = deadline_passed(INGRESS_BEARER) + ORDER_HOLD_PAST;
+    while (cycle < hold_until)
+      clocks(16);
+    ready_hold[HELD_DLV] = 0;
+    rise = cycle;
+    bench.note($sformatf("dlv_ready rose at cycle %0d", rise));
+
+    wait_trail(INGRESS_BEARER, rise, ORDER_SETTLE, "dlv_ready rose");
+    settle("expiry behind a PDU at ingress");
+    bearer_check(INGRESS_BEARER);
+    expect_expiries(1, "only bearer 30 had a timer, and its expiry is taken once (t-Reordering, section 2)");
+    check_counters("after the expiry behind a PDU at ingress");
+  endtask
+
+  // Bearer 10 stores 2, 3 and 10 to 70 under a timer of four ticks. With
+  // dlv_ready held, COUNT 5 is inserted into the full first segment and
+  // COUNT 0 follows in the next cycle, so that it waits behind the long walk
+  // and then behind the full delivery queue while the deadline passes. It
+  // must be delivered before the expiry delivers 2 and 3.
+  task automatic expiry_order_replay();
+    bit [31:0] handle;
+    longint    opens;
+    longint    accepted;
+    longint    hold_until;
+    longint    rise;
+
+    power_on();
+    calibrate_tick();
+    write_duration(7, 15'(ORDER_DURATION));
+    bench.note("expiry with a PDU of its bearer accepted long before the deadline and waiting behind a walk");
+
+    trail_start(REPLAY_BEARER, "Reordering rules: the PDUs of a bearer take effect in the order of acceptance");
+    trail_dlv[REPLAY_BEARER] = '{0, 2, 3};
+    trail_upd[REPLAY_BEARER] = '{1, 4};
+    bench.push_pdu(REPLAY_BEARER, 2);
+    bench.push_pdu(REPLAY_BEARER, 3);
+    for (int count = 10; count <= 70; count++)
+      bench.push_pdu(REPLAY_BEARER, count);
+    wait_offers();
+    bearer_settle(REPLAY_BEARER);
+    opens = window_opens(REPLAY_BEARER);
+
+    // Held stream
+    while (cycle < opens - REPLAY_LEAD - 4)
+      clocks(1);
+    ready_hold[HELD_DLV] = 1;
+    clocks(2);
+    bench.push_pdu(REPLAY_BEARER, 5);
+    bench.push_pdu(REPLAY_BEARER, 0);
+    handle = bench.offer_q[$].handle;
+    for (int i = 0; i < REPLAY_DIRECTS; i++)
+      bench.push_pdu(REPLAY_DIRECT_FIRST + i, 0);
+    wait_accepted(handle, 200, accepted);
+    if (accepted < 0 || opens - accepted < REPLAY_LEAD - 200) begin
+      bench.fail("in_ready", $sformatf("COUNT 0 of bearer %0d not accepted by cycle %0d, the case needs it %0d cycles before cycle %0d",
+                                       REPLAY_BEARER, cycle, REPLAY_LEAD, opens));
+      ready_hold[HELD_DLV] = 0;
+      return;
+    end
+    trail_rule[REPLAY_BEARER] = $sformatf("COUNT 0 was accepted %0d cycles before the tick could reach the deadline, so it takes effect before the expiry (Reordering rules, order of acceptance)",
+                                          opens - accepted);
+    bench.note($sformatf("COUNT 0 accepted at cycle %0d, %0d cycles before the tick may reach the deadline",
+                         accepted, opens - accepted));
+
+    // Hold through the deadline
+    hold_until = deadline_passed(REPLAY_BEARER) + ORDER_HOLD_PAST;
+    while (cycle < hold_until)
+      clocks(16);
+    ready_hold[HELD_DLV] = 0;
+    rise = cycle;
+    bench.note($sformatf("dlv_ready rose at cycle %0d", rise));
+
+    wait_trail(REPLAY_BEARER, rise, ORDER_SETTLE, "dlv_ready rose");
+    wait_offers();
+    expect_expiries(1, "only bearer 10 had a timer, and its expiry is taken once before the restarted timer can run out (t-Reordering, section 2)");
+
+    // The restarted timer runs to RX_REORD 71, so the gap is filled here.
+    bench.push_pdu(REPLAY_BEARER, 4);
+    for (int count = 6; count <= 9; count++)
+      bench.push_pdu(REPLAY_BEARER, count);
+    settle("expiry behind a PDU that waits behind a walk");
+    bearer_check(REPLAY_BEARER);
+    check_counters("after the expiry behind a PDU that waits behind a walk");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expiry that moves RX_DELIV by exactly the window
+  // ---------------------------------------------------------------------------
+
+  localparam int        EDGE_BEARER         = 70;
+  localparam int        EDGE_CONTROL        = 72;
+  localparam int        EDGE_STATUS_READS   = 12;
+  localparam bit [31:0] EDGE_STORED_RUNNING = 32'h0000_0281;
+
+  // Bearer 70 stores COUNT 2^17 - 1, the top of its window, so that
+  // RX_NEXT = RX_REORD = 2^17. Its expiry must leave RX_DELIV = RX_REORD =
+  // RX_NEXT with the timer stopped. Bearer 72 stores 2^17 - 2 as a control.
+  task automatic window_edge_expiry();
+    logic [31:0] data;
+    longint      start;
+    longint      due;
+    bit          wrong;
+
+    power_on();
+    calibrate_tick();
+    write_duration(7, 15'd1);
+    bench.note("expiry of the top COUNT of the window, RX_DELIV moves by 2^17");
+
+    trail_start(EDGE_BEARER, "rule 8: the expiry delivers every stored PDU below RX_REORD = 131072");
+    trail_dlv[EDGE_BEARER] = '{WINDOW - 1};
+    trail_upd[EDGE_BEARER] = '{WINDOW};
+    trail_start(EDGE_CONTROL, "rule 8: the expiry delivers every stored PDU below RX_REORD = 131071");
+    trail_dlv[EDGE_CONTROL] = '{WINDOW - 2};
+    trail_upd[EDGE_CONTROL] = '{WINDOW - 1};
+    for (int b = 0; b < NUM_BEARERS; b++)
+      model.watched[b] = (b == EDGE_BEARER || b == EDGE_CONTROL);
+    timer_checks = 1;
+    bench.push_pdu(EDGE_BEARER, WINDOW - 1);
+    bench.push_pdu(EDGE_CONTROL, WINDOW - 2);
+    wait_offers();
+    start = cycle;
+    due   = model.views[EDGE_BEARER][0].expiry_due(cycle) - cycle;
+    wait_trail(EDGE_BEARER, start, due, "the store");
+    wait_trail(EDGE_CONTROL, start, due, "the store");
+
+    // Stopped timer
+    select_bearer(EDGE_BEARER);
+    wrong = 0;
+    for (int i = 0; i < EDGE_STATUS_READS; i++) begin
+      read_reg(REG_BEARER_STATUS, data, 4000);
+      if (data != 0 && !wrong) begin
+        bench.fail("ring_out_data", $sformatf("BEARER_STATUS of bearer %0d is %h, 0 expected: its expiry set RX_DELIV = RX_REORD = RX_NEXT = 131072, so rule 7 stops the timer and does not start it again",
+                                              EDGE_BEARER, data));
+        wrong = 1;
+      end
+      clocks(1000);
+    end
+    select_bearer(EDGE_CONTROL);
+    read_reg(REG_BEARER_STATUS, data, 4000);
+    if (data != 0)
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of bearer %0d is %h, 0 expected: its expiry set RX_DELIV = RX_REORD = RX_NEXT = 131071, so rule 7 stops the timer",
+                                            EDGE_CONTROL, data));
+    expect_expiries(2, "one expiry each for bearers 70 and 72, since a stopped timer raises none (t-Reordering, section 2)");
+
+    // A store above the new RX_DELIV
+    write_duration(7, 15'(ORDER_DURATION));
+    bench.push_pdu(EDGE_BEARER, WINDOW + 3);
+    bench.push_pdu(EDGE_CONTROL, WINDOW + 3);
+    wait_offers();
+    bearer_settle(EDGE_BEARER);
+    read_reg(REG_BEARER_STATUS, data, 4000);
+    if (data != EDGE_STORED_RUNNING)
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of bearer %0d is %h after COUNT 131075, %h expected: it lies above RX_DELIV = RX_NEXT = 131072 and is stored as an append that starts the timer (rules 6 and 7)",
+                                            EDGE_BEARER, data, EDGE_STORED_RUNNING));
+
+    wait_watched(EDGE_BEARER, NUM_BEARERS, 4 * SWEEP_CYCLES * (ORDER_DURATION + 2));
+    wait_watched(EDGE_CONTROL, NUM_BEARERS, 4 * SWEEP_CYCLES * (ORDER_DURATION + 2));
+    settle("expiries at the top of the window");
+    timer_checks = 0;
+    model.watched[EDGE_BEARER]  = 0;
+    model.watched[EDGE_CONTROL] = 0;
+    bearer_check(EDGE_BEARER);
+    bearer_check(EDGE_CONTROL);
+    check_counters("after the expiries at the top of the window");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2947,6 +3297,65 @@ module pdcp_tb;
     finish_schedules();
     settle("ring resets");
     check_counters("after the ring resets");
+    ring_reset_edge();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring reset between edges while a response is sent
+  // ---------------------------------------------------------------------------
+
+  // ring_rst_n falls half a ring_clk cycle before an edge, while byte 0 of a
+  // response is on ring_out. Every output is driven by a flop and only the
+  // core valids pass the core reset's AND, so ring_out_valid and
+  // ring_out_data hold until the edge and fall together there.
+  task automatic ring_reset_edge();
+    logic [31:0] data;
+    string       rule = "every output is driven by a flop and ring_out_valid falls at the first ring_clk edge of a ring reset (Interface, sections Ports and Resets)";
+
+    bench.note("ring reset half a ring_clk cycle before an edge, with byte 0 of a response on ring_out");
+    ring_checks = 1;
+    fork
+      ring_request(RING_READ, REG_ID, 0);
+      begin
+        int waited = 0;
+        do begin
+          @(posedge ring_clk);
+          #0.1;
+          waited++;
+        end while (!(ring_out_valid === 1'b1 && ring_out_data === 8'h80) && waited < RING_REPLY_LIMIT);
+        if (waited >= RING_REPLY_LIMIT)
+          bench.fail("ring_out_valid", "no response to the read of ID that the ring reset was to cut");
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+
+        #0.1;
+        if (ring_out_valid !== 1'b1 || ring_out_data !== 8'h80)
+          bench.fail("ring_out_valid", $sformatf("%b with ring_out_data %h 0.1 ns after ring_rst_n fell between edges, 1 and 80 expected until the edge: %s",
+                                                 ring_out_valid, ring_out_data, rule));
+        #(RING_PERIOD_NS / 2.0 - 0.2);
+        if (ring_out_valid !== 1'b1 || ring_out_data !== 8'h80)
+          bench.fail("ring_out_valid", $sformatf("%b with ring_out_data %h 0.1 ns before the first ring_clk edge of the reset, 1 and 80 expected: %s",
+                                                 ring_out_valid, ring_out_data, rule));
+        @(posedge ring_clk);
+        #0.1;
+        if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+          bench.fail("ring_out_valid", $sformatf("%b with ring_out_data %h 0.1 ns after the first ring_clk edge of the reset, 0 and 00 expected: %s",
+                                                 ring_out_valid, ring_out_data, rule));
+
+        ring_clocks(RING_RESET_MIN - 1);
+        ring_reset_end();
+      end
+    join
+    ring_clocks(4);
+    frames.delete();
+    read_after_wait(REG_ID, data);
+    if (data != ID_VALUE)
+      bench.fail("ring_out_data", $sformatf("ID %h after a ring reset between edges", data));
+  endtask
+
+  task automatic test_ring_reset_edge();
+    power_on();
+    ring_reset_edge();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3207,23 +3616,27 @@ module pdcp_tb;
     join_none
 
     case (test_name)
-      "workload":          test_workload();
-      "order":             test_order();
-      "pipeline":          test_pipeline();
-      "expiry":            test_expiry();
-      "discard":           test_discard();
-      "config":            test_config();
-      "core_reset":        test_core_reset();
-      "ring_reset":        test_ring_reset();
-      "reset_offsets":     test_reset_offsets();
-      "random_start":      test_random_start();
-      "test_mode":         test_test_mode();
-      "contexts":          test_contexts();
-      "workload_shuffled": workload_shuffled();
-      "expiry_held":       test_expiry_held();
-      "expiry_turn":       expiry_turn();
-      "xcheck":            test_xcheck();
-      default:             bench.fail("bench", {"unknown test ", test_name});
+      "workload":             test_workload();
+      "order":                test_order();
+      "pipeline":             test_pipeline();
+      "expiry":               test_expiry();
+      "discard":              test_discard();
+      "config":               test_config();
+      "core_reset":           test_core_reset();
+      "ring_reset":           test_ring_reset();
+      "reset_offsets":        test_reset_offsets();
+      "random_start":         test_random_start();
+      "test_mode":            test_test_mode();
+      "contexts":             test_contexts();
+      "workload_shuffled":    workload_shuffled();
+      "expiry_held":          test_expiry_held();
+      "expiry_turn":          expiry_turn();
+      "expiry_order_ingress": expiry_order_ingress();
+      "expiry_order_replay":  expiry_order_replay();
+      "window_edge_expiry":   window_edge_expiry();
+      "ring_reset_edge":      test_ring_reset_edge();
+      "xcheck":               test_xcheck();
+      default:                bench.fail("bench", {"unknown test ", test_name});
     endcase
     end_run();
   end

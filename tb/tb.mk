@@ -13,20 +13,27 @@ TB_PERIOD := +period_ns=0.9
 # Runs
 # ---------------------------------------------------------------------------
 
-TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts
+# The sign-off command takes the twelve runs of design.json. The last four
+# runs here are phases of expiry and ring_reset, run alone.
+TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts \
+           expiry_order_ingress expiry_order_replay window_edge_expiry ring_reset_edge
 
-TB_ARGS_workload      := +test=workload +seed=1
-TB_ARGS_order         := +test=order +seed=2
-TB_ARGS_pipeline      := +test=pipeline +seed=3
-TB_ARGS_expiry        := +test=expiry +seed=4
-TB_ARGS_discard       := +test=discard +seed=5
-TB_ARGS_config        := +test=config +seed=6
-TB_ARGS_core_reset    := +test=core_reset +seed=7
-TB_ARGS_ring_reset    := +test=ring_reset +seed=8
-TB_ARGS_reset_offsets := +test=reset_offsets +seed=9
-TB_ARGS_random_start  := +test=random_start +seed=10 +verilator+rand+reset+2
-TB_ARGS_test_mode     := +test=test_mode +seed=11
-TB_ARGS_contexts      := +test=contexts +seed=12
+TB_ARGS_workload             := +test=workload +seed=1
+TB_ARGS_order                := +test=order +seed=2
+TB_ARGS_pipeline             := +test=pipeline +seed=3
+TB_ARGS_expiry               := +test=expiry +seed=4
+TB_ARGS_discard              := +test=discard +seed=5
+TB_ARGS_config               := +test=config +seed=6
+TB_ARGS_core_reset           := +test=core_reset +seed=7
+TB_ARGS_ring_reset           := +test=ring_reset +seed=8
+TB_ARGS_reset_offsets        := +test=reset_offsets +seed=9
+TB_ARGS_random_start         := +test=random_start +seed=10 +verilator+rand+reset+2
+TB_ARGS_test_mode            := +test=test_mode +seed=11
+TB_ARGS_contexts             := +test=contexts +seed=12
+TB_ARGS_expiry_order_ingress := +test=expiry_order_ingress +seed=13
+TB_ARGS_expiry_order_replay  := +test=expiry_order_replay +seed=14
+TB_ARGS_window_edge_expiry   := +test=window_edge_expiry +seed=15
+TB_ARGS_ring_reset_edge      := +test=ring_reset_edge +seed=16
 
 # ---------------------------------------------------------------------------
 # Files

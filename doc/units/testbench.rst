@@ -139,10 +139,13 @@ open. A watchdog ends each run after 400 us of simulated time.
 Each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``
 and calls ``$error``. The sign-off command takes twelve runs at most, so a
 later test is added at the end of the run of its subject, after a core reset,
-and can also be run alone with the plusargs that its section gives. The
-sign-off command runs the bench once for each plusargs entry of the following
-table, from the repository root, with ``+period_ns=0.9`` appended, and the
-lengths are those measured on the design.
+and can also be run alone with the plusargs that its section gives. The make
+targets of section 9 also run the phases of sections 4.14 to 4.17 alone, with
+seeds 13 to 16, and each check of those phases names its rule in its
+``ERROR`` line. The sign-off command runs the bench once for each plusargs
+entry of the following table, from the repository root, with
+``+period_ns=0.9`` appended, and the lengths are those measured on the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +166,10 @@ lengths are those measured on the design.
      - DR-2, DR-6 and SR-4, outputs held, busy bit of every bearer, runs
        that stop at a gap
    * - ``+test=expiry +seed=4``
-     - 100,000
-     - DR-4, DR-5 and SR-1, timer words one address bit apart, then
-       expiries behind a held delivery stream (section 4.13)
+     - 297,000
+     - DR-4, DR-5 and SR-1, timer words one address bit apart,
+       expiries behind a held delivery stream (section 4.13), then expiry
+       order and the top of the window (sections 4.14 to 4.16)
    * - ``+test=discard +seed=5``
      - 81,600
      - discards, window, limit, duplicates, flushes against a held
@@ -179,9 +183,10 @@ lengths are those measured on the design.
      - core reset alone, at minimum length, with outputs held, one re-mark
        after a reset, resets while the walkers read the banks
    * - ``+test=ring_reset +seed=8``
-     - 40,700
+     - 41,000
      - ring reset alone, frames after it, DR-7, SP-2 and SP-6, a
-       ``BEARER_CFG`` write of every duration select behind a held run
+       ``BEARER_CFG`` write of every duration select behind a held run, a
+       ring reset between edges (section 4.17)
    * - ``+test=reset_offsets +seed=9``
      - 66,500
      - both resets together, resets at each cycle of a crossing
@@ -602,6 +607,128 @@ low from cycle 17,881 on, more than 4,096 cycles in a row:
 .. code-block:: text
 
    ERROR at 19780000 ps, clk cycle 21978, in_ready: low since cycle 17881 with a descriptor offered and every ready high; bearer 96 still owes outputs, model RX_DELIV 64 RX_NEXT 64 RX_REORD 2 timer 0 deadline 2..3 stored 0 next delivery COUNT 19 handle 0f0004e0 next update 64 path E
+
+4.14 Expiry behind a PDU at ingress
+-----------------------------------
+
+The run ``expiry`` continues after a core reset with an expiry whose bearer
+has a PDU waiting in the block. ``DURATION_7`` is set to 4 ticks and bearer
+30 stores COUNT 2, which starts its timer with RX_REORD 3. ``dlv_ready`` is
+then held low, and COUNT 0 of bearers 40 to 49 is offered back to back,
+followed by COUNT 1 of bearer 30. The ten direct deliveries fill the
+delivery queue, so COUNT 1 is accepted and waits in the block. It must be
+accepted at least 10,900 cycles before the first cycle at which the tick can
+reach the deadline, or the run fails, because the case needs the PDU well
+ahead of the expiry window. ``dlv_ready`` rises 11,000 cycles after the tick
+has surely reached the deadline.
+
+COUNT 1 was accepted before the expiry window opened, so by the order of
+acceptance of chapter Reordering rules it is stored before the expiry is
+taken. The phase names the first outputs that the bearer must give. The
+bench holds each output of the bearer to that list as it leaves, ahead of
+the reference model, and reports the first one that departs from it with
+the rule. The following table gives the checks.
+
+============================== ================================================
+Check                          Rule
+============================== ================================================
+outputs of bearer 30           deliveries of COUNT 1 and 2 in that order, one
+                               update to RX_DELIV 3 and no release, all within
+                               11,264 cycles of the rise
+``BEARER_STATUS``              0 after the drain, with ``BEARER_RX_DELIV`` 3
+``CNT_EXPIRIES``               exactly 1
+============================== ================================================
+
+The bound of 11,264 cycles allows two sweeps of the scan, 1,024 cycles for the
+run and 2,048 for COUNT 1 to take effect first. The counters are then held to
+the model. ``+test=expiry_order_ingress`` runs the phase alone.
+
+4.15 Expiry behind a PDU that waits for a walk
+----------------------------------------------
+
+After another core reset, with ``DURATION_7`` at 4 ticks, bearer 10 stores
+COUNTs 2, 3 and 10 to 70, 63 PDUs in eight segments, so its timer runs with
+RX_REORD 3. ``dlv_ready`` is held low and COUNT 5 of bearer 10 is sent, an
+insert into the full first segment whose re-mark reads every later segment.
+COUNT 0 of bearer 10 follows in the next cycle and then COUNT 0 of bearers
+100 to 123. COUNT 0 of bearer 10 waits for the walk, and then for room in
+the delivery queue, which the other bearers' PDUs have filled. It must be
+accepted at least 6,700 cycles before the first cycle at which the tick can
+reach the deadline. The hold ends 11,000 cycles after the tick has surely
+reached the deadline.
+
+COUNT 0 takes effect before the expiry, as a direct delivery that sets
+RX_DELIV to 1, and the expiry then delivers 2 and 3. The following table
+gives the checks.
+
+============================== ================================================
+Check                          Rule
+============================== ================================================
+outputs of bearer 10           delivery of COUNT 0 and update to RX_DELIV 1,
+                               then deliveries of 2 and 3 and update to
+                               RX_DELIV 4, no release, all within 11,264
+                               cycles of the rise
+``CNT_EXPIRIES``               exactly 1, read before the restarted timer can
+                               run out
+============================== ================================================
+
+COUNTs 4 and 6 to 9 then fill the gaps, the rest of the list is delivered,
+and the bearer's registers and the counters are held to the model.
+``+test=expiry_order_replay`` runs the phase alone.
+
+4.16 Expiry at the top of the window
+------------------------------------
+
+After another core reset, with ``DURATION_7`` at 1 tick, bearer 70 receives
+COUNT 131,071, the highest COUNT inside its window (rule 3), so that RX_NEXT
+and RX_REORD are 2\ :sup:`17` when its timer starts. Bearer 72 receives
+131,070 as a control case. Both bearers are watched as in section 2.1. The
+expiry of bearer 70 sets RX_DELIV = RX_REORD = RX_NEXT = 131,072, and rule 7
+then leaves its timer stopped. Next, ``DURATION_7`` is set to 4 ticks and
+COUNT 131,075 is sent to both bearers, an append above the new RX_DELIV that
+starts the timer again. The following table gives the checks.
+
+============================== ================================================
+Check                          Rule
+============================== ================================================
+first outputs                  bearer 70 delivers 131,071 and publishes
+                               131,072, bearer 72 delivers 131,070 and
+                               publishes 131,071, within the bound for watched
+                               bearers
+``BEARER_STATUS`` of bearer 70 0 at each of 12 reads over about three ticks
+                               after the expiry
+``BEARER_STATUS`` of bearer 72 0 after those reads
+``CNT_EXPIRIES``               exactly 2 after those reads
+``BEARER_STATUS`` of bearer 70 0x281 once COUNT 131,075 has been stored (one
+                               PDU, timer running and armed)
+============================== ================================================
+
+The restarted timers then run out and deliver 131,075, and both bearers'
+registers and the counters are held to the model.
+``+test=window_edge_expiry`` runs the phase alone.
+
+4.17 Ring reset between edges
+-----------------------------
+
+The run ``ring_reset`` ends with a read of ``ID``. While byte 0 of its
+response (0x80) is on ``ring_out_*``, ``ring_rst_n`` is asserted at the
+falling edge of ``ring_clk``, half a cycle before the next rising edge. Every
+output is driven by a flop (Interface document, section Ports), and
+``ring_out_valid`` falls at the first ``ring_clk`` edge of a ring reset
+(section Resets), so both outputs hold until that edge and fall together at
+it. The following table gives the values checked.
+
+=================================== ==================== ===================
+Instant                             ``ring_out_valid``   ``ring_out_data``
+=================================== ==================== ===================
+0.1 ns after ``ring_rst_n`` falls   1                    0x80
+0.1 ns before the next rising edge  1                    0x80
+0.1 ns after that edge              0                    0x00
+=================================== ==================== ===================
+
+The reset is released 1.3 ns after the fifth rising edge, 23.8 ns after it
+was asserted, and a read of ``ID`` must then be answered with 0x5044_0100.
+``+test=ring_reset_edge`` runs the phase alone after the power-on resets.
 
 5 Figures
 =========
