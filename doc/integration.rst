@@ -14,10 +14,11 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database. The views of release 1.4 are built from
-layout run 30, on which the release run of release 1.4 was made (release
-history, section Releases). Release 1.3's views came from layout run 29,
-release 1.1 and 1.2's from layout runs 19 and 21, and release 1.0's from
+those of the best routed database. The views of release 1.5 are built from
+layout run 31, which the release run of release 1.5 rebuilds byte for byte,
+because the flow is deterministic (release history, section Releases).
+Release 1.4's views came from layout run 30, release 1.3's from layout run
+29, release 1.1 and 1.2's from layout runs 19 and 21, and release 1.0's from
 layout run 14.
 
 1. Views
@@ -33,19 +34,19 @@ table gives the files.
 =============================== ======== ======================================
 File                            Corner   Built by
 =============================== ======== ======================================
-``pdcp_rx_reorder.gds``         all      final stage of layout run 30, copied
-``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 30
-``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 30
+``pdcp_rx_reorder.gds``         all      final stage of layout run 31, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 31
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 31
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
-``_SS.spef``, ``func_SS.sdc``,           layout run 30
+``_SS.spef``, ``func_SS.sdc``,           layout run 31
 ``shift_SS.sdc``,
 ``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
-``_TT.spef``, ``func_TT.sdc``,           layout run 30
+``_TT.spef``, ``func_TT.sdc``,           layout run 31
 ``shift_TT.sdc``,
 ``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
-``_FF.spef``, ``func_FF.sdc``,           layout run 30
+``_FF.spef``, ``func_FF.sdc``,           layout run 31
 ``shift_FF.sdc``,
 ``capture_FF.sdc``
 =============================== ======== ======================================
@@ -117,32 +118,35 @@ derates and clock-to-output without them, as the model carries them, and
 neither with clock uncertainty. An arc fails the views where its two figures
 differ by more than 2 ps or 1% of the model's figure, whichever is larger,
 unless ``scripts/model_arcs.listed`` names it with its cause. The following
-table gives the 1,230 port arcs of each model on layout run 30.
+table gives the 1,230 port arcs of each model on layout run 31.
 
-====== ================ ======================================== ========================
-Corner Largest, listed  Three worst arcs (model, netlist)        Largest, not listed
-====== ================ ======================================== ========================
-SS     12.50 ps         ``upd_ready`` setup rise (35.89, 48.39), 0.60 ps, ``scan_out[7]``
-                        ``dlv_ready`` setup fall (45.22, 55.23), late fall
-                        ``in_valid`` setup fall (-39.54, -33.84)
-TT     8.44 ps          ``upd_ready`` setup rise (6.85, 15.29),  0.69 ps, ``upd_data[29]``
-                        ``dlv_ready`` setup fall (11.31, 17.93), late fall
-                        ``in_valid`` setup fall (-48.14, -44.45)
-FF     6.48 ps          ``upd_ready`` setup rise (-7.28, -0.80), 0.62 ps, ``scan_out[7]``
-                        ``dlv_ready`` setup fall (-3.69, 1.57),  late fall
-                        ``rel_ready`` setup fall (-58.30, -53.58)
-====== ================ ======================================== ========================
+====== ================ ========================================= ========================
+Corner Largest, listed  Three worst arcs (model, netlist)         Largest, not listed
+====== ================ ========================================= ========================
+SS     4.99 ps          ``dlv_ready`` setup rise (58.04, 63.03),  1.87 ps, ``upd_ready``
+                        ``dlv_ready`` setup fall (36.85, 41.84),  setup fall
+                        ``upd_ready`` setup rise (-0.05, 4.72)
+TT     3.53 ps          ``dlv_ready`` setup rise (16.73, 20.26),  0.69 ps, ``upd_data[40]``
+                        ``dlv_ready`` setup fall (4.66, 8.19),    late fall
+                        ``upd_ready`` setup rise (-23.15, -21.32)
+FF     3.02 ps          ``dlv_ready`` setup rise (-2.17, 0.85),   0.51 ps, ``dlv_valid``
+                        ``dlv_ready`` setup fall (-10.04, -7.02), late fall
+                        ``rel_ready`` setup rise (-55.32, -53.27)
+====== ================ ========================================= ========================
 
-Figures are in ps. The four listed arcs are the setup of ``upd_ready`` rising
-and of ``dlv_ready``, ``in_valid`` and ``rel_ready`` falling. Their latest path
-passes the arc of a full adder (FAx1) from its CON output to SN, which the
-router's timer keeps and the model leaves out, as OpenSTA does on reading the
-library. With that arc cut, the netlist gives the model's figure to 0.01 ps.
-A chip timed in OpenSTA or from the models therefore sees up to 12.5 ps less
-setup at those inputs than the router's timing of the netlist. The clock
-pins' own arcs (pulse width, least period and clock tree path) are listed as
-not compared. The reset recovery bounds of 900 and 5,000 ps are not in the
-model, and the chip must apply them itself.
+Figures are in ps. The four listed arcs are the setup of ``upd_ready``,
+``dlv_ready`` and ``rel_ready`` rising and of ``dlv_ready`` falling. Where
+they differ, their latest path passes the arc of a full adder (FAx1) from its
+CON output to SN, which the router's timer keeps and the model leaves out, as
+OpenSTA does on reading the library. With that arc cut, the netlist gives the
+model's figure to 0.01 ps. Both ``dlv_ready`` arcs exceed the limit at every corner, the
+``upd_ready`` arc at SS only and the ``rel_ready`` arc at FF only, and those
+two are within the limit at the other corners. A chip timed in OpenSTA or
+from the models therefore sees up to 5.0 ps less setup at those inputs than
+the router's timing of the netlist. The clock pins' own arcs (pulse width,
+least period and clock tree path) are listed as not compared. The reset
+recovery bounds of 900 and 5,000 ps are not in the model, and the chip must
+apply them itself.
 
 The model leaves out the path exceptions given with ``-to``, which are the
 bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
@@ -170,18 +174,18 @@ from its mode's constraints by ``flow/handoff_sdc.tcl`` in the session of its
 corner, says that it is generated, and gives in a comment the register and
 the arrival that its delays count from.
 
-The arrivals differ by about 165 ps between SS and FF, half the smallest
-port budget, so each corner has its own pair of files. The following table
-gives the arrivals at the reference register on layout run 30, early and
-late, and those of release 1.3's views of layout run 29, which came from the
-router's own extraction.
+The arrivals differ by up to 175 ps between SS and FF, about half the
+smallest port budget, so each corner has its own pair of files. The following
+table gives the arrivals at the reference register on layout run 31, early
+and late, and those of release 1.3's views of layout run 29, which came from
+the router's own extraction.
 
 =========== ====================== ====================== ======================
 Clock       SS                     TT                     FF
 =========== ====================== ====================== ======================
-clk         317.6 to 373.4 ps      246.4 to 286.5 ps      204.5 to 238.2 ps
-ring_clk    310.4 to 356.7 ps      223.5 to 256.4 ps      175.4 to 200.7 ps
-scan_clk    382.4 to 446.0 ps      291.3 to 341.3 ps      240.6 to 278.5 ps
+clk         313.0 to 366.6 ps      243.6 to 284.1 ps      204.0 to 237.2 ps
+ring_clk    304.3 to 350.2 ps      219.5 to 251.9 ps      172.8 to 197.9 ps
+scan_clk    401.4 to 469.0 ps      307.9 to 358.4 ps      254.3 to 293.8 ps
 clk, 1.3    311.0 to 367.1 ps      239.6 to 280.6 ps      198.2 to 232.0 ps
 ring, 1.3   313.7 to 360.4 ps      225.0 to 257.7 ps      176.0 to 201.3 ps
 scan, 1.3   376.3 to 439.2 ps      286.9 to 333.2 ps      234.4 to 272.4 ps
@@ -192,7 +196,7 @@ early arrival for ``-min``. An output delay is its budget less the early
 arrival for ``-max`` and less the late arrival for ``-min``. That is the
 timing that the reference register gave, except for the reconvergence credit
 on the common clock path, which a number cannot carry. The input paths
-therefore time as signed off, and the output paths come out 3.7 to 35.5 ps
+therefore time as signed off, and the output paths come out 9.8 to 29.5 ps
 tighter. Each file ends with ``set_propagated_clock [all_clocks]``, because
 its numbers count from the routed tree. Capture has the port budgets and the
 clock of shift, so its files differ from the shift files only in the case
@@ -208,7 +212,7 @@ routed netlist with each corner's SPEF and hand-off file alone, in a session
 that sources nothing, beside the block's own constraints
 (``scripts/check_handoff_timing.tcl``), and fails on a negative slack, a
 missing corner or mode, or a report line that it cannot read. The following
-table gives the worst slack of layout run 30, with the hand-off file and with
+table gives the worst slack of layout run 31, with the hand-off file and with
 the block's own constraints. Register paths run from a register or macro
 clock pin to anything but an output, and read the same with both files.
 
@@ -216,15 +220,15 @@ clock pin to anything but an output, and read the same with both files.
 Corner Mode    Port setup        Port hold         Register  Register
                hand-off / own    hand-off / own    setup     hold
 ====== ======= ================= ================= ========= =========
-SS     func    33.3 / 33.3       32.1 / 33.5       29.6      19.8
-SS     shift   5,564.2 / 5,567.9 24.0 / 24.4       9,129.6   19.8
-SS     capture 5,564.2 / 5,567.9 24.0 / 24.4       9,129.6   19.8
-TT     func    132.0 / 142.7     19.9 / 21.0       212.9     12.3
-TT     shift   5,684.4 / 5,700.1 12.2 / 12.2       9,312.9   12.3
-TT     capture 5,684.4 / 5,700.1 12.2 / 12.2       9,312.9   12.3
-FF     func    180.7 / 189.2     10.3 / 11.0       292.1     6.1
-FF     shift   5,754.2 / 5,768.4 6.2 / 6.2         9,392.1   6.1
-FF     capture 5,754.2 / 5,768.4 6.2 / 6.2         9,392.1   6.1
+SS     func    37.8 / 37.8       32.1 / 32.1       33.9      19.4
+SS     shift   5,574.6 / 5,603.6 18.3 / 18.3       9,133.9   19.4
+SS     capture 5,574.6 / 5,603.6 18.3 / 18.3       9,133.9   19.4
+TT     func    144.5 / 144.5     19.6 / 19.6       210.5     11.4
+TT     shift   5,683.4 / 5,704.8 9.6 / 9.6         9,310.5   11.4
+TT     capture 5,683.4 / 5,704.8 9.6 / 9.6         9,310.5   11.4
+FF     func    190.8 / 190.8     11.5 / 12.7       286.6     6.1
+FF     shift   5,745.1 / 5,761.1 6.0 / 6.0         9,386.6   6.1
+FF     capture 5,745.1 / 5,761.1 6.0 / 6.0         9,386.6   6.1
 ====== ======= ================= ================= ========= =========
 
 Slacks are in ps, timed by the router's timer. The own column is the worst
@@ -279,20 +283,21 @@ The timing figures come from a test top that holds the block, with
 propagated clocks on its clock pins, zero port delays, 4 fF on each output
 and no derate. A hold figure alone can come out nearly equal at both corners
 where the clock and data paths scale alike (``ring_in_valid``: 33.0 and 33.9
-ps, with setup 56.1 and 12.5 ps), so either figure may differ.
+ps on layout run 13, with setup 56.1 and 12.5 ps), so either figure may
+differ.
 
 ``make views-fails`` gives the check a set with four faults and passes only
 if the check names each of them: a fast view copied from the slow one, an
 abstract with one pin moved to another edge, one put on M6 and one renamed
 (``tests/cases/lef_faults.py``), functional constraints at SS that still
 source the sign-off procedures, and no capture constraints at TT. On layout
-run 19 it failed 31 checks, and 31 on layout run 30. It then passes only if
-the arc comparison rejects the SS model under the FF model's name (6 of 1,230
-arcs within the limit on layout run 30) and the hand-off timing rejects a
-functional file at SS with the ``rel_valid`` output budget raised by 50 ps
-(setup -5.06 ps at ``rel_valid``). Run with a copy of the constraints check that
-reads no capture file, the check failed three items, one for each corner's
-capture file.
+run 19 it failed 31 checks, and 31 on layout run 31. It then passes only if
+the arc comparison rejects the SS model under the FF model's name (5 of 1,230
+arcs within the limit or listed on layout run 31) and the hand-off timing
+rejects a functional file at SS with the ``rel_valid`` output budget raised
+by 100 ps (setup -40.11 ps at ``rel_valid``). Run with a copy of the
+constraints check that reads no capture file, the check failed three items,
+one for each corner's capture file.
 
 ====
 Pins
@@ -305,7 +310,7 @@ The four streams sit on the south edge in the packet engine's order, west to
 east. Within each stream the pins run valid, data from bit 0 upwards, then
 ready, each stream in a span of the edge in proportion to its pin count. The
 following table gives the order and the span of each stream's pin centres
-from the die's west edge in the final DEF of layout run 19, at 0.96 um a pin.
+from the die's west edge in the final DEF of layout run 31, at 0.96 um a pin.
 
 ===== ================= ===== ===================== ====================================
 Order Stream            Pins  Span (um)             Sequence, west to east
@@ -314,7 +319,7 @@ Order Stream            Pins  Span (um)             Sequence, west to east
                                                     ``in_data[95]``, ``in_ready``
 2     RX_DELIV update   43    113.052 to 153.372    ``upd_valid``, ``upd_data[0]`` to
                                                     ``upd_data[40]``, ``upd_ready``
-3     Delivery          98    166.812 to 259.932    ``dlv_valid``, ``dlv_data[0]`` to
+3     Delivery          98    158.172 to 251.292    ``dlv_valid``, ``dlv_data[0]`` to
                                                     ``dlv_data[95]``, ``dlv_ready``
 4     Release           34    260.892 to 292.572    ``rel_valid``, ``rel_data[0]`` to
                                                     ``rel_data[31]``, ``rel_ready``
@@ -323,9 +328,11 @@ Order Stream            Pins  Span (um)             Sequence, west to east
 South pins are on M5. The pin placer put the delivery stream 8.64 um further
 east than on release 1.0's layout, within the same span of the edge, and
 moved seven ring pins and four ``scan_out`` pins along their edges, so the
-chip must take the pins from release 1.1's LEF. The port budgets of section Timing at the ports of the
-Interface document assume the packet engine's own registers at the other end
-of these wires.
+chip must take the pins from release 1.1's LEF. On layout run 31 it put the
+delivery stream 8.64 um further west than on layout run 19, so the chip must
+take the pins from release 1.5's LEF. The port budgets of section Timing at
+the ports of the Interface document assume the packet engine's own registers
+at the other end of these wires.
 
 2. Other edges
 ==============
@@ -366,23 +373,24 @@ registers, so the chip's tree must align the packet engine's port registers
 with that arrival, and the Liberty views carry the same latency in their
 arcs. The following table gives the mean arrival of each clock at the
 registers on its port paths, measured from the clock pin, in each mode and
-corner of the release sign-off run (section Status of the README).
+corner of layout run 31, as the record run S22 measured it.
 
-============ ======== ======== ======== ========
-Clock        Mode     SS (ps)  TT (ps)  FF (ps)
-============ ======== ======== ======== ========
-``clk``      func     455.4    339.3    273.6
-``ring_clk`` func     328.2    241.3    191.7
-``scan_clk`` shift    527.4    386.1    306.0
-``scan_clk`` capture  527.4    386.1    306.0
-============ ======== ======== ======== ========
+============ ======== =========== =========== ===========
+Clock        Mode     SS (ps)     TT (ps)     FF (ps)
+============ ======== =========== =========== ===========
+``clk``      func     340.1       263.9       220.7
+``ring_clk`` func     326.5       235.5       185.1
+``scan_clk`` shift    435.6       333.3       274.2
+``scan_clk`` capture  435.6       333.3       274.2
+============ ======== =========== =========== ===========
 
 In shift and capture ``scan_clk`` passes the clock muxes of both domains, so
 it reaches every flop through the trees of ``clk`` and ``ring_clk``. A buffer
 in front of each mux's scan clock input brings the two domains' mean arrivals
 together in those modes. The skew between the registers of one clock's port
-paths is at most 12.4 ps for ``clk``, 9.8 ps for ``ring_clk`` and 42.9 ps for
-``scan_clk`` at any corner.
+paths is at most 18.7 ps for ``clk``, 49.4 ps for ``ring_clk`` and 101.3 ps
+for ``scan_clk`` at any corner, against the sign-off bounds of 45, 250 and
+500 ps, all at SS.
 
 2. Resets
 =========
@@ -518,8 +526,8 @@ both netlists, with ``scan_clk`` at 10 ns.
 The block has eight scan chains, from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge, stitched by location after placement. The
 kit's scan flop has only an inverted output, so a chain inverts where its
-number of flops is odd. The following table gives the chains of the release
-layout, as the scan shift simulation of the final netlist traced them.
+number of flops is odd. The following table gives the chains of layout run
+31, as the scan stitch and the restitch after the clock tree reported them.
 
 ====== ====== ==============
 Chain  Flops  Polarity
@@ -528,13 +536,13 @@ Chain  Flops  Polarity
 1      2,396  non-inverting
 2      2,396  non-inverting
 3      2,396  non-inverting
-4      2,395  inverting
-5      2,395  inverting
-6      2,395  inverting
-7      2,395  inverting
+4      2,396  non-inverting
+5      2,396  non-inverting
+6      2,396  non-inverting
+7      2,396  non-inverting
 ====== ====== ==============
 
-The 19,164 scan flops are every flop of the block except the four stages of
+The 19,168 scan flops are every flop of the block except the four stages of
 the two reset synchronizers. Each chain holds the core domain's flops first
 and the ring domain's last.
 
@@ -610,21 +618,21 @@ each is given with its figure in the README and in the chapter named.
 * The views handed over with release 1.0 hold no capture constraints.
   Release 1.1 times capture in the layout's repairs and at sign-off, and its
   views carry ``capture_SS.sdc``, ``capture_TT.sdc`` and ``capture_FF.sdc``.
-* The hand-off constraints give the output paths 3.7 to 35.5 ps less slack
+* The hand-off constraints give the output paths 9.8 to 29.5 ps less slack
   than the block's own constraints (section Constraints), which is on the
   safe side at the chip. The repair stage times these files, so they meet
-  hold with 6.2 ps at FF, but a chip that adds its own margin to the outputs
+  hold with 6.0 ps at FF, but a chip that adds its own margin to the outputs
   finds less room there than the block's own constraints give.
-* Hold inside the block has 5.3 ps of slack at FF on layout run 30 (sign-off
-  runs S19 and S21), kept by the repair stage's margin of 6 ps for a chip that
-  times the block flat with its own clock tree, slews and parasitics. No such
-  flat chip run was made. The margin rests on the note that flat timing read
-  hold inside a block 4 to 6 ps worse than the block alone, so a flat chip
-  timing may still find misses of up to 1 ps.
-* At ``upd_ready``, ``dlv_ready``, ``in_valid`` and ``rel_ready`` the setup
-  of the Liberty models is up to 12.5 ps (SS) below the router's timing of the
-  netlist, because the model and OpenSTA leave out a full adder's arc from
-  one output to the other (section Timing views).
+* Hold inside the block has 5.70 ps of slack at FF on layout run 31
+  (sign-off runs S22 and S23), kept by the repair stage's margin of 6 ps for
+  a chip that times the block flat with its own clock tree, slews and
+  parasitics. No such flat chip run was made. The margin rests on the note
+  that flat timing read hold inside a block 4 to 6 ps worse than the block
+  alone, so a flat chip timing may still find misses of up to 1 ps.
+* At ``dlv_ready``, ``upd_ready`` and ``rel_ready`` the setup of the Liberty
+  models is up to 5.0 ps (SS) below the router's timing of the netlist,
+  because the model and OpenSTA leave out a full adder's arc from one output
+  to the other (section Timing views).
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. On release 1.3's layout the release run's draw and 21 further seeds
   read 475 of the 682 windows, 394 of the 414 that hold standard cells, and

@@ -54,11 +54,95 @@ the figures that the release run compares its own with.
      - Hold repaired against the hand-off constraints with a margin for flat
        chip timing, views on the signed-off extraction, checked arc by arc
        and timed alone. RTL and testbench of release 1.3.
+   * - 1.5
+     - section 2
+     - S22 (record, commit 9f44490), release run to follow
+     - 31
+     - Three faults of the RTL mended (expiry order, window-edge expiry,
+       ``ring_out_valid`` at a ring reset), tests for each, and a new layout
+       from synthesis on.
 
-The targets of release 1.4 against its figures are given in the README,
+The targets of release 1.5 against its figures are given in the README,
 section Status.
 
-2. Release 1.4
+2. Release 1.5
+==============
+
+Release 1.5 mends three function faults of release 1.4's RTL that show at
+the ports, each at its cause, in one change of the RTL that was laid out once
+as layout run 31 from synthesis on (layout run record, section 14). It adds
+no feature. The following table gives the faults, their fixes and the tests
+that fail on release 1.4's RTL and pass on release 1.5's (testbench chapter,
+sections 4.14 to 4.17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Fault
+     - Fault on release 1.4
+     - Fix
+     - Test
+   * - F1
+     - Behind a held output stream an expiry overtook an earlier PDU of its
+       bearer. An expiry reserves only a run queue entry and a timer slot
+       at S0, so it passed while a PDU accepted thousands of cycles before
+       the deadline waited in the ingress buffer or the replay queue, and
+       its run moved RX_DELIV past that PDU, which then left as a discard.
+       The same happens without a held stream where the expiry wins S0
+       over the replay of a PDU parked behind a walk.
+     - S2 leaves an expiry untaken, with its timer word unchanged for the
+       next sweep, while a PDU of its bearer is in the replay queue or parks
+       ahead of it, or while the ingress buffer held one when the expiry was
+       in S1. The run queue floor, the turn and the alternation of the two
+       expiry registers are unchanged.
+     - ``expiry_order_ingress`` and ``expiry_order_replay``, and the
+       pipeline model's expiry order assertion with its variant of the
+       release 1.4 rule (models chapter, section 4.4)
+   * - F2
+     - An expiry that moved RX_DELIV by exactly 2\ :sup:`17` left RX_NEXT
+       2\ :sup:`17` ahead, because the release-done took the advance from a
+       17-bit difference. The timer restarted with nothing stored, a second
+       expiry was counted, and the next append was handled as an insert
+       into an empty list.
+     - The difference keeps 18 bits. No other use of it reaches
+       2\ :sup:`17`.
+     - ``window_edge_expiry``
+   * - F3
+     - ``ring_out_valid`` passed an AND with the synchronized ring reset and
+       fell between clock edges while ``ring_out_data`` held its byte.
+     - ``ring_out_valid`` comes straight from the ring node's flop, which
+       the ring reset clears with the data at the first ``ring_clk`` edge.
+     - ``ring_reset_edge``
+   * - F4
+     - The reason of the ``scan_out`` crossing and the comment on the domain
+       step of the scan stitch described the chains and the scan clock as
+       they were before the restitch and the scan clock balance.
+     - Both state what the layout does now.
+     - none (comments)
+
+Fault F1 changes what an expiry waits for. The expiry bound N keeps its
+value, with one more condition: no PDU of the expiry's bearer may wait in the
+block when the expiry is raised, or the next sweep raises it again
+(specification, chapter t-Reordering, section 4). PDUs of one bearer sent so
+that one always waits in the ingress buffer when the scan raises its expiry
+keep the expiry out for as long as they go on. The ingress stall bound L is
+unchanged, because an expiry that is not taken clears the turn and returns
+its entry like any other.
+
+The record run S22 (commit 9f44490) on layout run 31 ended SIGNOFF PASS,
+with 28 checks passed and six with nothing to judge (sign-off run record,
+section 33). Hold at FF is +5.70 ps in shift and capture and +6.09 ps in
+func, setup +34.5 ps at SS, the workload power 154.49 mW with 7.72 mW in
+the clock tree, the cell area 15,437 um2, the drop 1.06%, SLVT 11.2% and
+clock gating 94.8% with 48 of 50 macro clock pins. Every bench figure is
+release 1.4's but for the gap-filler expiry, taken 555 cycles after the
+rise against 556. Every own check passed. The release run from a clean
+checkout follows. The pending list keeps its three own rows, the clock
+arrival and spread with layout run 31's figures (399.9 and 64.9 ps at SS).
+
+
+3. Release 1.4
 ==============
 
 Release 1.4 changes what chip integration receives and the hold margin that
@@ -133,7 +217,7 @@ b7b339e passed all 25 steps in 27 minutes (section 32). The
 pending list keeps its three own rows, with the clock figures now read on
 the signed-off extraction.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 builds the core clock tree to the plan of the specification
@@ -184,7 +268,7 @@ as sign-off does, and keeps a hold margin of 3 ps in its repair stage
 (layout run record, section 11).
 
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 4.1 Function
@@ -355,7 +439,7 @@ The gated share is 94.8% (18,170 of 19,169 flops), one ungated flop more than
 the 18,170 of 19,168 of release 1.1, because the turn flop is on the
 free-running clock.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 5.1 Function and sign-off
@@ -479,7 +563,7 @@ cell-classes``.
      - 966
      - placement
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 6.1 Function and sign-off
@@ -705,26 +789,27 @@ the record of its release (S8, S9 and S11).
      - not run (8,661)
      - 7 and 8 cycles, L = 1,457
 
-7. Known weaknesses
+8. Known weaknesses
 ===================
 
-The following weaknesses are open at release 1.4, each with its figure. None
+The following weaknesses are open at release 1.5, each with its figure. None
 is a sign-off miss. The first two and the fifth are misses of release 1.3's
 own targets and stand in the pending list.
 
 1. The latest arrival of ``clk`` at a core register or macro clock pin is
-   399.8 ps at SS on layout run 30, read on the extraction that sign-off
-   reads, against the target of 350 ps. Layout run 29's tree, which run 30
-   keeps, read 393.3 ps on the router's own extraction. The
+   399.9 ps at SS on layout run 31, read on the extraction that sign-off
+   reads, against the target of 350 ps (399.8 ps on layout run 30). The
    planned trunk reaches the taps at about 240 ps over 298 um of wire, the
    Manhattan distance from the ``clk`` pin to the farthest tap, and four
    levels follow it. Layout run 26 reached 384.7 ps, but its 1,394 gates put
    the block 0.14 mW over its power limit (layout run record, section 12).
 
-2. The arrival spread over those sinks is 56.8 ps at SS on layout run 30
-   (57.9 ps on the router's extraction), against the target of 44 ps. The balance step slows a light branch only down to the
-   smallest cell within the slew bound, and light and heavy branches share
-   clusters. Layout run 26 reached 54.2 ps.
+2. The arrival spread over those sinks is 64.9 ps at SS on layout run 31,
+   against the target of 44 ps and 56.8 ps on layout run 30. The balance
+   step slows a light branch only down to the smallest cell within the slew
+   bound, and light and heavy branches share clusters. On run 31 the
+   earliest sinks are four registers behind one walker gate at 335.0 ps.
+   Layout run 26 reached 54.2 ps.
 
 3. Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9, S11 and
    S14. Mutant 16 ORs ``scan_clk`` into the core clock, which shows only if
@@ -785,24 +870,24 @@ own targets and stand in the pending list.
    of 8 and 20 cycles and does not reach the worst case.
 
 10. The expiry bound N = 234,711 cycles is loose. Like L, it rests on an
-   allowance of 3 cycles a PDU for the release engine rather than on a
-   guaranteed share of the banks (design review, ECO-7). It holds only while
-   a held stream plus N stays below 2^15 ticks, which is 120.5 ms at the
-   smallest prescale (ECO-4).
+    allowance of 3 cycles a PDU for the release engine rather than on a
+    guaranteed share of the banks (design review, ECO-7). It holds only while
+    a held stream plus N stays below 2^15 ticks, which is 120.5 ms at the
+    smallest prescale (ECO-4).
 
 11. While expiries wait, new PDUs pass S0 at one in four cycles at least, one
-   in eight where they park and replay, and one in L where they start runs.
-   The packet engine therefore needs the buffering that the integration
-   notes give.
+    in eight where they park and replay, and one in L where they start runs.
+    The packet engine therefore needs the buffering that the integration
+    notes give.
 
 12. 124 flops with an enable and a reset stay on the free-running clock, each
     in a group under four bits or counting on nearly every cycle (floorplan
     chapter, section 9).
 
-13. The hand-off SDC give the output paths 3.7 to 35.5 ps less slack than
-    the block's own constraints, because a number cannot carry the timer's
-    reconvergence credit. The repair stage times these files, so they meet
-    hold at every corner and mode (+6.2 ps at FF), but a chip that adds
+13. The hand-off SDC give the output paths 9.8 to 29.5 ps less slack than
+    the block's own constraints on layout run 31, because a number cannot
+    carry the timer's reconvergence credit. The repair stage times these
+    files, so they meet hold at every corner and mode (+6.0 ps at FF), but a chip that adds
     margin of its own at the outputs has that much less room than with the
     block's own constraints (integration notes, section Constraints).
 
@@ -812,11 +897,12 @@ own targets and stand in the pending list.
     Capture).
 
 15. The Liberty models leave out a full adder's arc from its CON output
-    to SN, as OpenSTA does, while the router's timer keeps it. The setup of
-    ``upd_ready``, ``dlv_ready``, ``in_valid`` and ``rel_ready`` therefore
-    reads up to 12.5 ps (SS) below the router's timing of the netlist, and
-    these four arcs stand listed with their cause in the arc comparison
-    (integration notes, section Timing views). The models carry no reset
+    to SN, as OpenSTA does, while the router's timer keeps it. On layout run
+    31 the setup of ``dlv_ready`` and of ``upd_ready`` and ``rel_ready``
+    rising therefore reads up to 5.0 ps (SS) below the router's timing of the
+    netlist, and these four arcs stand listed with their cause in the arc
+    comparison (integration notes, section Timing views). Which arcs pass
+    such an adder changes with each synthesis, so the list is kept by hand. The models carry no reset
     recovery bound.
 
 16. Findings CLK-3, CLK-4, CLK-7 and CLK-8 of the clock plan's review were
@@ -826,4 +912,26 @@ own targets and stand in the pending list.
     stay on the free clock (design review, section 5).
 
 17. The further weaknesses of the testbench are listed in its chapter,
-    section 12.
+    section 12. Among them, the scoreboard still takes either order of an
+    expiry and a PDU accepted up to about one tick plus 1,024 cycles before
+    the deadline, so only the directed runs of sections 4.14 and 4.15 hold
+    the order of acceptance.
+
+18. An expiry is not taken while a PDU of its bearer waits in the ingress
+    buffer or the replay queue. PDUs of one bearer sent so that one always
+    waits in the ingress buffer when the scan raises the expiry keep the
+    expiry out for as long as they go on, and the bound N then applies only
+    from the last of them (specification, chapter t-Reordering, section 4).
+
+19. The pipeline model's pass runs take 282 s and 287 s of their 300 s
+    limit with the expiry order check, so a slower machine or any new state
+    can end them undecided. The model never needs the S3 part of the
+    ``queued`` term, which it therefore does not check, and the message
+    model still takes an expiry in any order with the waiting PDUs of its
+    bearer (models chapter, section 9).
+
+20. The route stage of layout run 31 left 27 router violations at the pins
+    of two bearer-state register files, which the repair stage's detailed
+    route cleared. A layout whose repair stage touches no net there would
+    keep them, and the flow does not stop on them before that stage
+    (layout run record, section 14).

@@ -1008,30 +1008,38 @@ The following table gives the outcome of every run on the design, in Verilator
 (built as the sign-off build) and in the four-state simulator, with the
 processor time of the Verilator run.
 
-================= ========= ============ ========= ===================================================
-Run               Verilator Four-state   Time (s)  Note
-================= ========= ============ ========= ===================================================
-workload          pass      pass         0.45
-order             pass      pass         1.51      SR-2 sustained gap filling at 950 per 1,000 cycles,
-                                                   shuffled workload at 851 and 815
-pipeline          pass      pass         0.88
-expiry            pass      pass         1.53      held expiries all taken 2,111 cycles after the rise
-discard           pass      pass         1.28      recycled pool at 917 accepted, 880 delivered
-config            pass      pass         0.86
-core_reset        pass      pass         1.00      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset        pass      pass         0.62
-reset_offsets     pass      pass         0.90
-random_start      pass      pass         0.19
-test_mode         pass      pass         0.04
-contexts          pass      pass         0.28      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
-xbar_tb           pass      pass         0.06
-xcheck            pass      pass
-================= ========= ============ ========= ===================================================
+==================== ========= ============ ========= ===================================================
+Run                  Verilator Four-state   Time (s)  Note
+==================== ========= ============ ========= ===================================================
+workload             pass      pass         0.77
+order                pass      pass         2.47      SR-2 sustained gap filling at 950 per 1,000 cycles,
+                                                      shuffled workload at 851 and 815
+pipeline             pass      pass         2.40
+expiry               pass      pass         8.02      held expiries all taken 2,111 cycles after the rise,
+                                                      sections 4.14 to 4.16 at its end
+discard              pass      pass         2.19      recycled pool at 917 accepted, 880 delivered
+config               pass      pass         1.52
+core_reset           pass      pass         2.50      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset           pass      pass         0.99      section 4.17 at its end
+reset_offsets        pass      pass         1.53
+random_start         pass      pass         0.32
+test_mode            pass      pass         0.06
+contexts             pass      pass         0.48      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+expiry_order_ingress pass      pass         0.69      section 4.14 alone
+expiry_order_replay  pass      pass         0.78      section 4.15 alone
+window_edge_expiry   pass      pass         0.73      section 4.16 alone
+ring_reset_edge      pass      pass         0.02      section 4.17 alone
+xbar_tb              pass      pass         0.06
+xcheck               pass      pass
+==================== ========= ============ ========= ===================================================
 
-The times are those of one measurement with every test of section 4 in
-place, 9.5 s of processor time for the twelve runs together, against the
-sign-off limit of 40 s. ``make tb-four-state`` ran all twelve in the
-four-state simulator in 10 s of wall time, their compilation included.
+The times are those of one measurement of the design of release 1.5, 23.2 s
+of processor time for the twelve runs of the sign-off command together,
+against its limit of 40 s. ``make tb-four-state`` ran all sixteen runs in
+the four-state simulator in 33 s of wall time, their compilation included.
+On the RTL of release 1.4 the four runs of sections 4.14 to 4.17 fail, and
+so do ``expiry`` and ``ring_reset`` with the same first lines. The other ten
+runs pass there.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -1430,6 +1438,19 @@ on the same draw, caught its own model of 94 in ``expiry`` as well (section
 * The SR-2 check has not been seen to fail, since no design without
   ``head_count_lo`` has been run. Its figure of about 556 for such a design
   is derived from the operation count, not measured.
+* The scoreboard knows the tick only within about one tick, so it still
+  takes either order of an expiry and a PDU accepted up to about one tick
+  plus 1,024 cycles before the deadline. Only the directed checks of
+  sections 4.14 and 4.15 hold the order of acceptance, with at least 6,700
+  cycles of margin, and their holds run up to about 19,000 cycles past the
+  earliest possible deadline rather than exactly 11,000.
+* No run holds a stream while PDUs that fill a bearer's list still wait, so
+  the partial expiry runs of that case are not checked on their own. Section
+  4.15 holds ``dlv_ready`` only, not ``upd_ready``, and section 4.17 asserts
+  the ring reset only while ``ring_out_valid`` is high.
+* The bench stops after five errors, so on a design that fails an early
+  phase of ``expiry`` the later phases do not run. Each phase of sections
+  4.14 to 4.17 also runs alone for that reason.
 * The sustained gap filling uses one shape only, an early group of four in
   ascending COUNT ahead of a gap of 16, with one run a block. Other gap and
   group sizes under SR-2 are covered only by the workload.

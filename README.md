@@ -14,49 +14,51 @@ block is implemented flat in ASAP7 at 1.11 GHz with 42 SRAM macros and about
 
 ![Routed layout, registers coloured by unit](runs/final.png)
 
-The picture is layout run 29, which release 1.4's run 30 keeps but for 223
-hold buffers and their wires. The banks form a U around the walkers, with
-the bearer-state and timer macros in the south-west beside the ingress pins. The global routing congestion of its clock tree
-stage is in [runs/congestion.png](runs/congestion.png).
+The picture is layout run 31, the layout of release 1.5. The banks form a U
+around the walkers, with the bearer-state and timer macros in the
+south-west beside the ingress pins. The global routing congestion of its
+clock tree stage is in [runs/congestion.png](runs/congestion.png).
 
 ## Status
 
-Release 1.4 is commit b7b339e, signed off by the release run S21 (**SIGNOFF
-PASS** with the release bars) from a clean checkout with an empty build
-folder, after its record run S19. Its layout run 30 keeps run 29's placement,
-clock tree and routes and repairs hold against the hand-off constraints.
-The views take the signed-off extraction and are checked arc by arc and
-timed alone. RTL and testbench are release 1.3's. Every own check passed
-after both runs. Release 1.3 (e127da3) stays buildable. CI from a fresh
-clone of it passed all 25 steps in 27 minutes. The pending list, [signoff/pending](signoff/pending),
-holds three own rows: the latest clock arrival and spread at SS, and the
-DRC windows with cells.
+Release 1.5 mends three function faults of release 1.4's RTL: an expiry no
+longer overtakes an earlier PDU of its bearer, an expiry that moves RX_DELIV
+by exactly 2^17 leaves the timer stopped, and `ring_out_valid` comes from
+the ring node's flop. Each has a testbench run that fails on release 1.4's
+RTL and passes now. The RTL was laid out once, as layout run 31 from
+synthesis on, and proved equal to the final netlist. Its record run S22 on
+commit 9f44490 gave **SIGNOFF PASS**, and every own check passed. The
+release run from a clean checkout follows. No ECO script or patch is left
+over: release 1.2's ECO patches were retired with release 1.3 and run at
+commit fa20a5a. Release 1.4 (b7b339e) stays buildable. The pending list,
+[signoff/pending](signoff/pending), holds three own rows: the latest clock
+arrival and spread at SS, and the DRC windows with cells.
 
-The following table gives release 1.4's targets against release 1.3 and
-the run that measured each figure.
+The following table gives the targets of releases 1.0 to 1.5 against
+release 1.4 and the run that measured each figure.
 
-| figure | release 1.3 | target | release 1.4 | from | state |
+| figure | release 1.4 | target | release 1.5 | from | state |
 |---|---|---|---|---|---|
-| hold at FF, func, shift, capture (sign-off) | +0.4 ps | at least +5.0 ps | +5.34 ps | S19, S21 | met |
-| setup at SS, all modes (sign-off) | +30.2 ps | at least 0 | +30.2 ps | S19, S21 | met |
-| hand-off SDC alone, worst hold, 3 corners, 3 modes | -0.6 ps | at least 0 | +6.2 ps | run 30, `make views` | met |
-| views' SPEF | router's extraction | sign-off's | open extractor | run 30, `make views` | met |
-| model arcs over 2 ps or 1%, per corner | 1 arc compared | none unlisted | 0 of 1,230, 4 listed | run 30, `make views` | met |
-| hold buffers | 1,295 | at most 3,405 | 1,442 | S19, S21 own checks | met |
-| power, workload | 153.99 mW | at most 154.95 mW | 154.00 mW | S19, S21 | met |
-| latest `clk` arrival, SS, signed-off extraction | 399.8 ps | at most 350 ps | 399.8 ps | run 30, `make clock-arrivals` | missed, pending |
-| arrival spread, SS | 56.8 ps | at most 44 ps | 56.8 ps | run 30, `make clock-arrivals` | missed, pending |
-| cells from `clk` to a core sink, core clock buffers | 8 to 9, 1,795 | at most 10, 2,150 | 8 to 9, 1,795 | run 30, tree kept | met |
-| largest register clock slew, SS, TT | 44.3, 31.1 ps | 50, 60 ps | 44.3, 31.1 ps | run 30, `make clock-arrivals` | met |
-| cell area without taps and fill | 15,257 um2 | at most 15,500 um2 | 15,269 um2 | S19, S21 | met |
-| die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.9%, 8, 94.8% | as release 1.3 | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | S19, S21 | met |
-| bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | equal | equal | S19, S21 | met |
-| `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S19, S21 | met; derived bound L = 1,457 cycles misses 1,024 |
-| DRC: windows with cells read by a passing draw | 394 of 414 | all | 354 of 414 (11 of 21 seeds run) | S19 and seeds, `make drc-windows` | missed, pending |
+| function faults of release 1.4 at the ports | 3 | none | 0; 4 new runs fail on 1.4, pass | testbench, S22 | met |
+| final netlist against the RTL | proved | proved | proved | `make equiv-synth`, `make equiv-final` | met |
+| hold at FF, func, shift, capture (sign-off) | +5.34 ps | at least +5.0 ps | +5.70 ps | S22 | met |
+| setup at SS, all modes (sign-off) | +30.2 ps | at least 0 | +34.5 ps | S22 | met |
+| hand-off SDC alone, worst hold, 3 corners, 3 modes | +6.2 ps | at least 0 | +6.0 ps | run 31, `make views` | met |
+| model arcs over 2 ps or 1%, per corner | 0 of 1,230, 4 listed | none unlisted | 0 of 1,230, 4 listed | run 31, `make views` | met |
+| hold buffers | 1,442 | at most 3,405 | 1,677 | S22 own checks | met |
+| power, workload | 154.00 mW | at most 154.95 mW | 154.49 mW | S22 | met |
+| latest `clk` arrival, SS, signed-off extraction | 399.8 ps | at most 350 ps | 399.9 ps | run 31, `make clock-arrivals` | missed, pending |
+| arrival spread, SS | 56.8 ps | at most 44 ps | 64.9 ps | run 31, `make clock-arrivals` | missed, pending |
+| cells from `clk` to a core sink, core clock buffers | 8 to 9, 1,795 | at most 10, 2,150 | 8 to 9, 1,722 | run 31, `make clock-tree-report` | met |
+| largest register clock slew, SS, TT | 44.3, 31.1 ps | 50, 60 ps | 45.2, 31.5 ps | run 31, `make clock-arrivals` | met |
+| cell area without taps and fill | 15,269 um2 | at most 15,500 um2 | 15,437 um2 | S22 | met |
+| die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | die fixed, drop at most 3%, SLVT at most 28%, 8 chains | 67,079 um2, 58.41%, 1.06%, 11.2%, 8, 94.8% | S22 | met |
+| bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S22 | met |
+| `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S22 | met; derived bound L = 1,457 cycles misses 1,024 |
+| DRC: windows with cells read by a passing draw | 354 of 414 | all | 285 of 414 (3 of 21 seeds run) | S22 and seeds, `make drc-windows` | missed, pending |
 
-Release 1.3's clock figures read 393.3 ps, 57.9 ps and 47.2 ps on the
-router's own extraction, and the same tree reads those above on the
-signed-off one (layout run record, section 13).
+Synthesis of the mended RTL gives 83,025 cells against 80,811, and a small
+early gate group widened the spread (layout run record, section 14).
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
@@ -95,7 +97,7 @@ platform is read from `/opt/orfs/flow/platforms/asap7`.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the datasheet: data flow, rules, memories, pipeline, budgets, floorplan, clock tree, test |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, stream and ring protocols, outcomes where requests meet |
-| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 1.4 with their figures, and the known weaknesses |
+| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 1.5 with their figures, and the known weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering runs |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/units/](doc/units/) | unit chapters: state pipeline, node pool, registers, constraints and synthesis, floorplan, models, testbench |
