@@ -15,8 +15,8 @@ instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
 those of the best routed database. The views of release 1.5 are built from
-layout run 31, which the release run of release 1.5 rebuilds byte for byte,
-because the flow is deterministic (release history, section Releases).
+layout run 31, on which its release run S23 was made and which S23 rebuilt
+byte for byte (release history, section Releases).
 Release 1.4's views came from layout run 30, release 1.3's from layout run
 29, release 1.1 and 1.2's from layout runs 19 and 21, and release 1.0's from
 layout run 14.
@@ -634,11 +634,10 @@ each is given with its figure in the README and in the chapter named.
   because the model and OpenSTA leave out a full adder's arc from one output
   to the other (section Timing views).
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
-  run. On release 1.3's layout the release run's draw and 21 further seeds
-  read 475 of the 682 windows, 394 of the 414 that hold standard cells, and
-  every run passed. Release 1.4's layout differs from it only by the repair
-  stage's cells and wires, and its DRC windows are given in the sign-off run
-  record, section 31.
+  run. On release 1.5's layout the record run's draw and seven further seeds
+  read 379 of the 682 windows, 339 of the 414 that hold standard cells, and
+  every run passed (sign-off run record, section 34). On release 1.3's
+  layout 21 seeds read 394 of the 414.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

@@ -55,8 +55,8 @@ the figures that the release run compares its own with.
        chip timing, views on the signed-off extraction, checked arc by arc
        and timed alone. RTL and testbench of release 1.3.
    * - 1.5
-     - section 2
-     - S22 (record, commit 9f44490), release run to follow
+     - c60561b
+     - S22 (record, commit 9f44490), S23 (release)
      - 31
      - Three faults of the RTL mended (expiry order, window-edge expiry,
        ``ring_out_valid`` at a ring reset), tests for each, and a new layout
@@ -137,9 +137,15 @@ func, setup +34.5 ps at SS, the workload power 154.49 mW with 7.72 mW in
 the clock tree, the cell area 15,437 um2, the drop 1.06%, SLVT 11.2% and
 clock gating 94.8% with 48 of 50 macro clock pins. Every bench figure is
 release 1.4's but for the gap-filler expiry, taken 555 cycles after the
-rise against 556. Every own check passed. The release run from a clean
-checkout follows. The pending list keeps its three own rows, the clock
-arrival and spread with layout run 31's figures (399.9 and 64.9 ps at SS).
+rise against 556. Every own check passed. The release run S23, from a
+clean checkout of commit c60561b with an empty build folder and the release
+bars, built layout run 31 again byte for byte and ended SIGNOFF PASS, with
+29 checks passed, five with nothing to judge and every figure equal to
+S22's (section 35). Every own check passed after it. Release 1.5 is commit
+c60561b. The pending list keeps its three own rows, the clock arrival and
+spread with layout run 31's figures (399.9 and 64.9 ps at SS), and the DRC
+windows with cells, of which seven seeds read 339 of 414 on layout run 31
+(section 34).
 
 
 3. Release 1.4
@@ -832,11 +838,12 @@ own targets and stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 30 the record run's draw and 11 seeds read 409 of
-   the 682 windows and 354 of the 414 that hold standard cells, and every
-   run passed. The other ten seeds of ``DRC_SEEDS`` were not run on it for
-   lack of time. On layout run 29, 21 seeds read 394 of the 414 (sign-off
-   run record, sections 26 and 31).
+   states. On layout run 31 the record run's draw and seeds 1 to 7 read 379
+   of the 682 windows and 339 of the 414 that hold standard cells, and every
+   run passed. The other 14 seeds of ``DRC_SEEDS`` were not run to their end
+   on it for lack of time. On layout run 30, 11 seeds read 354 of the 414,
+   and on layout run 29, 21 seeds read 394 (sign-off run record, sections
+   26, 31 and 34).
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.

@@ -21,16 +21,17 @@ clock tree stage is in [runs/congestion.png](runs/congestion.png).
 
 ## Status
 
-Release 1.5 mends three function faults of release 1.4's RTL: an expiry no
-longer overtakes an earlier PDU of its bearer, an expiry that moves RX_DELIV
-by exactly 2^17 leaves the timer stopped, and `ring_out_valid` comes from
-the ring node's flop. Each has a testbench run that fails on release 1.4's
-RTL and passes now. The RTL was laid out once, as layout run 31 from
-synthesis on, and proved equal to the final netlist. Its record run S22 on
-commit 9f44490 gave **SIGNOFF PASS**, and every own check passed. The
-release run from a clean checkout follows. No ECO script or patch is left
-over: release 1.2's ECO patches were retired with release 1.3 and run at
-commit fa20a5a. Release 1.4 (b7b339e) stays buildable. The pending list,
+Release 1.5 is commit c60561b, signed off by the release run S23 (**SIGNOFF
+PASS** with the release bars) from a clean checkout with an empty build
+folder, after its record run S22. It mends three function faults of release
+1.4's RTL: an expiry no longer overtakes an earlier PDU of its bearer, an
+expiry that moves RX_DELIV by exactly 2^17 leaves the timer stopped, and
+`ring_out_valid` comes from the ring node's flop. Each has a testbench run
+that fails on release 1.4's RTL and passes now. The RTL was laid out once,
+as layout run 31, and proved equal to the final netlist. Every own check
+passed after both runs. No ECO script or patch is left over: release 1.2's
+ECO patches were retired with release 1.3 and run at commit fa20a5a.
+Release 1.4 (b7b339e) stays buildable. The pending list,
 [signoff/pending](signoff/pending), holds three own rows: the latest clock
 arrival and spread at SS, and the DRC windows with cells.
 
@@ -39,26 +40,26 @@ release 1.4 and the run that measured each figure.
 
 | figure | release 1.4 | target | release 1.5 | from | state |
 |---|---|---|---|---|---|
-| function faults of release 1.4 at the ports | 3 | none | 0; 4 new runs fail on 1.4, pass | testbench, S22 | met |
+| function faults of release 1.4 at the ports | 3 | none | 0; 4 new runs fail on 1.4, pass | testbench, S22, S23 | met |
 | final netlist against the RTL | proved | proved | proved | `make equiv-synth`, `make equiv-final` | met |
-| hold at FF, func, shift, capture (sign-off) | +5.34 ps | at least +5.0 ps | +5.70 ps | S22 | met |
-| setup at SS, all modes (sign-off) | +30.2 ps | at least 0 | +34.5 ps | S22 | met |
+| hold at FF, func, shift, capture (sign-off) | +5.34 ps | at least +5.0 ps | +5.70 ps | S22, S23 | met |
+| setup at SS, all modes (sign-off) | +30.2 ps | at least 0 | +34.5 ps | S22, S23 | met |
 | hand-off SDC alone, worst hold, 3 corners, 3 modes | +6.2 ps | at least 0 | +6.0 ps | run 31, `make views` | met |
 | model arcs over 2 ps or 1%, per corner | 0 of 1,230, 4 listed | none unlisted | 0 of 1,230, 4 listed | run 31, `make views` | met |
-| hold buffers | 1,442 | at most 3,405 | 1,677 | S22 own checks | met |
-| power, workload | 154.00 mW | at most 154.95 mW | 154.49 mW | S22 | met |
+| hold buffers | 1,442 | at most 3,405 | 1,677 | S22, S23 own checks | met |
+| power, workload | 154.00 mW | at most 154.95 mW | 154.49 mW | S22, S23 | met |
 | latest `clk` arrival, SS, signed-off extraction | 399.8 ps | at most 350 ps | 399.9 ps | run 31, `make clock-arrivals` | missed, pending |
 | arrival spread, SS | 56.8 ps | at most 44 ps | 64.9 ps | run 31, `make clock-arrivals` | missed, pending |
 | cells from `clk` to a core sink, core clock buffers | 8 to 9, 1,795 | at most 10, 2,150 | 8 to 9, 1,722 | run 31, `make clock-tree-report` | met |
 | largest register clock slew, SS, TT | 44.3, 31.1 ps | 50, 60 ps | 45.2, 31.5 ps | run 31, `make clock-arrivals` | met |
-| cell area without taps and fill | 15,269 um2 | at most 15,500 um2 | 15,437 um2 | S22 | met |
-| die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | die fixed, drop at most 3%, SLVT at most 28%, 8 chains | 67,079 um2, 58.41%, 1.06%, 11.2%, 8, 94.8% | S22 | met |
-| bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S22 | met |
-| `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S22 | met; derived bound L = 1,457 cycles misses 1,024 |
-| DRC: windows with cells read by a passing draw | 354 of 414 | all | 285 of 414 (3 of 21 seeds run) | S22 and seeds, `make drc-windows` | missed, pending |
+| cell area without taps and fill | 15,269 um2 | at most 15,500 um2 | 15,437 um2 | S22, S23 | met |
+| die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | die fixed, drop at most 3%, SLVT at most 28%, 8 chains | 67,079 um2, 58.41%, 1.06%, 11.2%, 8, 94.8% | S22, S23 | met |
+| bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S22, S23 | met |
+| `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S22, S23 | met; derived bound L = 1,457 cycles misses 1,024 |
+| DRC: windows with cells read by a passing draw | 354 of 414 | all | 339 of 414 (7 of 21 seeds run) | S22 and seeds, `make drc-windows` | missed, pending |
 
-Synthesis of the mended RTL gives 83,025 cells against 80,811, and a small
-early gate group widened the spread (layout run record, section 14).
+A small early gate group widened the spread (layout run record, section
+14).
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
