@@ -145,7 +145,8 @@ S22's (section 35). Every own check passed after it. Release 1.5 is commit
 c60561b. The pending list keeps its three own rows, the clock arrival and
 spread with layout run 31's figures (399.9 and 64.9 ps at SS), and the DRC
 windows with cells, of which seven seeds read 339 of 414 on layout run 31
-(section 34).
+(section 34). CI from a fresh clone of c60561b passed all 25 steps in 46
+minutes, beside a DRC seed (section 36).
 
 
 3. Release 1.4
