@@ -262,8 +262,9 @@ t-Reordering. The following observable facts complete those rules.
   2\ :sup:`15` ticks. A PDU that fills the
   gap at the head of its bearer's list starts a run, which may go ahead of a
   waiting expiry, and N allows for such runs. Section t-Reordering of the
-  Specification derives N and gives the estimate for runs of several PDUs,
-  at most 16,384 cycles where no PDU accepted after the rise starts a run.
+  Specification derives N and gives an estimate, not a bound, for runs of
+  several PDUs, 16,384 cycles at most where no PDU accepted after the rise
+  starts a run.
 * The waiting expiries of the even bearers, and those of the odd bearers, are
   each taken in ascending bearer order from the bearer at which the timer
   scan stopped, wrapping once. An expiry whose bearer is busy when it is
@@ -286,7 +287,8 @@ t-Reordering. The following observable facts complete those rules.
   bit.
 
 On the sustained workload of section Budgets of the Specification the block
-accepts and delivers at least 800 descriptors in every 1,000 cycles.
+accepts and delivers at least 800 descriptors per 1,000 cycles, on average
+over the measurement window, on the workload and on its shuffled form.
 
 =========
 Registers
@@ -343,7 +345,8 @@ register resets with ``rst_n`` only. The following table gives the registers.
      - ``TICK``
      - RO
      - 0x0000_0000
-     - [15:0] current tick
+     - [15:0] current tick, counting from 0 at the end of the core reset,
+       two cycles after ``rst_n`` rises, once every ``TICK_PRESCALE`` cycles
    * - 0x0010 + 4k, k = 0 to 7
      - ``DURATION_k``
      - RW
@@ -505,8 +508,9 @@ one. A request with hop count 0 is taken, and the node sends its response in
 its place once the access is done. A frame whose byte 0 has bit 7 set is the
 response of a node upstream and leaves unchanged. Every forwarded byte leaves
 two ``ring_clk`` cycles after it arrives, so a forwarded frame keeps its
-length and spacing. A global register access takes 9 or 10 ``ring_clk``
-cycles from the edge that samples the last byte of the request to the edge at
+length and spacing. An access that does not pass the state pipeline, to a
+global register or to an unmapped or unaligned address, takes 9 or 10
+``ring_clk`` cycles at the rated clocks from the edge that samples the last byte of the request to the edge at
 which the next node samples the first byte of the response. A per-bearer
 access takes longer by its passage through the state pipeline and any wait
 for its bearer.
@@ -515,7 +519,8 @@ for its bearer.
 =====================
 
 During a core reset and the init sequence the ring node still forwards frames,
-and an access to this node ends at once with status 0x02. During a ring
+unless ``ring_rst_n`` was asserted with it, and an access to this node ends at
+once with status 0x02. During a ring
 reset, ``ring_out_valid`` is low and every frame that arrives is lost. After
 ``ring_rst_n`` rises, the node takes no frame until it samples core-ready high
 and no acknowledge pending. With the core ready and idle, the first frame
@@ -587,8 +592,10 @@ its minimum length.
        completes, and a write in it takes effect, but its response is not
        sent.
 
-With both resets asserted, each acts as in the table, and the ring node
-begins to take frames once init has ended. A reset shorter than its minimum
+With both resets asserted, each acts as in the table, except that the ring
+node forwards and takes no frame until init has ended. The first frame taken
+is one whose first byte is sampled on the fifth rising edge of ``ring_clk``
+after ``in_ready`` rises, or later. A reset shorter than its minimum
 is not supported.
 
 ==================
@@ -643,13 +650,17 @@ bearer, address or resource, or states that their order is free.
    * - A per-bearer register access and PDUs of that bearer
      - Order free, because the two clocks are asynchronous. The access takes
        effect between two of the bearer's operations, never inside a list
-       operation.
+       operation. It takes effect after every PDU of the bearer that has left
+       the ingress buffer and the replay queue, and may take effect before one
+       that still waits in either.
    * - A per-bearer register access and a busy bearer
      - A write or flush waits and completes after the list operation. A read
        is answered at once, with busy set.
    * - A global register write and traffic
-     - Takes effect at once. A new ``TICK_PRESCALE`` or duration applies from
-       the next tick or the next timer start.
+     - Takes effect at once. A new ``TICK_PRESCALE`` acts one cycle after the
+       write, and the tick in progress ends once it has counted the new value,
+       at once if it has counted more. A new duration applies from the next
+       timer start.
    * - A ring access and a core reset
      - An access that the core completed before the reset ends with its own
        status, and any other with 0x02. The reset clears whatever it wrote.

@@ -99,7 +99,7 @@ instance names at the top level.
      - Round-robin arbiter and four node macros
    * - ``node_allocator``
      - ``u_alloc``
-     - Eight free lists, pointer prefetch, pool initialization
+     - Fresh-node counter, eight free lists, ready queue of 16 pointers
    * - ``release_engine``
      - ``u_release``
      - Eight-entry run queue, four interleaved run contexts, node frees
@@ -237,10 +237,9 @@ gives what each reset does when asserted alone, and its minimum length.
 When both resets are asserted together, each domain behaves as in the table,
 and the ring node leaves its wait only after the core's init sequence ends.
 
-After ``rst_n`` rises, the init engine links the 4,096 nodes into the eight
-free lists and clears every bearer-state word and timer word to the initial
-state of section `Reordering rules`_. It takes about 520 cycles and never more
-than 600. Only then do core-ready and ``in_ready`` rise.
+After ``rst_n`` rises, the init engine clears every bearer-state word and
+timer word to the initial state of section `Reordering rules`_ and fills the
+allocator's ready queue. It takes about 260 cycles and never more than 600. Only then do core-ready and ``in_ready`` rise.
 
 After ``ring_rst_n`` rises, the ring node waits until it samples core-ready
 high and acknowledge low before it forwards or takes another frame. A frame
@@ -778,7 +777,7 @@ rise that runs deliver before the expiry is taken. P is at most 4,096, the
 size of the pool. Q is 0 where no PDU accepted after the rise fills the gap
 at the head of a list before the expiry is taken, and otherwise at most 64
 for each run of a PDU or a flush that enters the run queue ahead of it. The
-estimate holds for runs of several PDUs. Where every run delivers one PDU,
+estimate applies to runs of several PDUs and is not a bound. Where every run delivers one PDU,
 the end of each run sets the rate, about 6.25 cycles a run over the four
 contexts, and an expiry waits about 25 cycles for each expiry of its macro
 ahead of it. Gap fillers sent in turn to 63 bearers that each hold the odd
