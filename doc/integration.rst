@@ -310,7 +310,8 @@ The four streams sit on the south edge in the packet engine's order, west to
 east. Within each stream the pins run valid, data from bit 0 upwards, then
 ready, each stream in a span of the edge in proportion to its pin count. The
 following table gives the order and the span of each stream's pin centres
-from the die's west edge in the final DEF of layout run 31, at 0.96 um a pin.
+from the die's west edge in release 1.5's layout, layout run 31, at 0.96 um a
+pin.
 
 ===== ================= ===== ===================== ====================================
 Order Stream            Pins  Span (um)             Sequence, west to east
@@ -325,12 +326,9 @@ Order Stream            Pins  Span (um)             Sequence, west to east
                                                     ``rel_data[31]``, ``rel_ready``
 ===== ================= ===== ===================== ====================================
 
-South pins are on M5. The pin placer put the delivery stream 8.64 um further
-east than on release 1.0's layout, within the same span of the edge, and
-moved seven ring pins and four ``scan_out`` pins along their edges, so the
-chip must take the pins from release 1.1's LEF. On layout run 31 it put the
-delivery stream 8.64 um further west than on layout run 19, so the chip must
-take the pins from release 1.5's LEF. The port budgets of section Timing at
+South pins are on M5. The chip must take every pin from the LEF of release
+1.5, ``pdcp_rx_reorder.lef`` of section Views, which holds these spans. The
+port budgets of section Timing at
 the ports of the Interface document assume the packet engine's own registers
 at the other end of these wires.
 
@@ -373,7 +371,8 @@ registers, so the chip's tree must align the packet engine's port registers
 with that arrival, and the Liberty views carry the same latency in their
 arcs. The following table gives the mean arrival of each clock at the
 registers on its port paths, measured from the clock pin, in each mode and
-corner of layout run 31, as the record run S22 measured it.
+corner of release 1.5's layout, layout run 31, as its release run S23
+measured it.
 
 ============ ======== =========== =========== ===========
 Clock        Mode     SS (ps)     TT (ps)     FF (ps)
@@ -526,8 +525,9 @@ both netlists, with ``scan_clk`` at 10 ns.
 The block has eight scan chains, from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge, stitched by location after placement. The
 kit's scan flop has only an inverted output, so a chain inverts where its
-number of flops is odd. The following table gives the chains of layout run
-31, as the scan stitch and the restitch after the clock tree reported them.
+number of flops is odd. The following table gives the chains of release
+1.5's layout, layout run 31, as the scan shift of its release run S23 read
+them: chain c holds count / 8 flops, plus one where c < count mod 8.
 
 ====== ====== ==============
 Chain  Flops  Polarity
@@ -587,9 +587,8 @@ on M8 or M9 where they would cut those straps.
 The block's static drop is held within 3% of the supply on each rail, measured
 from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``, 3.0 mW
 for each ``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_256x32`` (106.4
-mW of macros for each instance). The record run of release 1.1 read a drop
-of 1.05% on VDD and 0.97% on VSS, and release 1.0 read 1.72% on VSS. The
-chip's grid above those pins adds its own drop, so the chip's budget for the
+mW of macros for each instance). Release 1.5's release run S23 read a drop
+of 0.93% on VDD and 1.06% on VSS. The chip's grid above those pins adds its own drop, so the chip's budget for the
 rails must leave the block its 3%.
 
 ======
