@@ -109,8 +109,9 @@ up to 15 bytes and holds that count for longer frames, so no long frame can
 pass for a short one.
 
 From the edge that samples the last byte of a request to the edge at which the
-next node samples the first byte of the response, a global register access
-takes 9 or 10 ``ring_clk`` cycles with the core clock at 0.900 ns. A
+next node samples the first byte of the response, an access that does not
+pass the state pipeline, to a global register or to an unmapped or unaligned
+address, takes 9 or 10 ``ring_clk`` cycles at the rated clocks. A
 per-bearer access adds the latency of the state pipeline and any retries.
 
 The node drops a frame, without forwarding or answering it, in the following
