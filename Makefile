@@ -265,10 +265,11 @@ scan-links-fails: check-floorplan-fails
 
 # A sign-off run reads a fifth of the die's windows. Each seed draws others,
 # and the table counts the windows read by the last whole run and the seeds.
-# These are the seeds run on release 1.3's layout: 1 to 9, then each seed
-# whose draw read the most windows with standard cells not yet read, among
-# seeds 1 to 66 (sign-off run record, section 26).
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 30 56 33 15 25 41 54 52 29 24 20 32
+# These are the seeds run on release 1.5's layout, layout run 31: 1 to 9, 30
+# and 56, then seeds whose draws were listed on that layout, each, once a run
+# ended, one whose draw held the most windows with standard cells not yet read
+# (sign-off run record, section 34).
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 30 56 10 13 12 11 14 17 19 22 26 27 42 45 60 59 50 57
 DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 

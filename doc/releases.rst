@@ -144,7 +144,7 @@ bars, built layout run 31 again byte for byte and ended SIGNOFF PASS, with
 S22's (section 35). Every own check passed after it. Release 1.5 is commit
 c60561b. The pending list keeps its three own rows, the clock arrival and
 spread with layout run 31's figures (399.9 and 64.9 ps at SS), and the DRC
-windows with cells, of which seven seeds read 339 of 414 on layout run 31
+windows with cells, of which 27 seeds read 395 of 414 on layout run 31
 (section 34). CI from a fresh clone of c60561b passed all 25 steps in 46
 minutes, beside a DRC seed (section 36).
 
@@ -839,12 +839,11 @@ own targets and stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 31 the record run's draw and seeds 1 to 7 read 379
-   of the 682 windows and 339 of the 414 that hold standard cells, and every
-   run passed. The other 14 seeds of ``DRC_SEEDS`` were not run to their end
-   on it for lack of time. On layout run 30, 11 seeds read 354 of the 414,
-   and on layout run 29, 21 seeds read 394 (sign-off run record, sections
-   26, 31 and 34).
+   states. On layout run 31 the record run's draw and the 27 seeds of
+   ``DRC_SEEDS`` read 497 of the 682 windows and 395 of the 414 that hold
+   standard cells, and every run passed. The 19 left hold 1 to 44 cells
+   each, and 7 of them lie in no draw of seeds 1 to 66, since the draw
+   favours windows with more cells (sign-off run record, section 34).
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.

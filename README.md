@@ -56,7 +56,7 @@ release 1.4 and the run that measured each figure.
 | die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.20%, 0.94%, 4.8%, 8, 94.8% | die fixed, drop at most 3%, SLVT at most 28%, 8 chains | 67,079 um2, 58.41%, 1.06%, 11.2%, 8, 94.8% | S22, S23 | met |
 | bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S22, S23 | met |
 | `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S22, S23 | met; derived bound L = 1,457 cycles misses 1,024 |
-| DRC: windows with cells read by a passing draw | 354 of 414 | all | 339 of 414 (7 of 21 seeds run) | S22 and seeds, `make drc-windows` | missed, pending |
+| DRC: windows with cells read by a passing draw | 354 of 414 | all | 395 of 414 (27 seeds, all passed) | S22 and seeds, `make drc-windows` | missed, pending |
 
 A small early gate group widened the spread (layout run record, section
 14).
