@@ -593,10 +593,10 @@ its minimum length.
        sent.
 
 With both resets asserted, each acts as in the table, except that the ring
-node forwards and takes no frame until init has ended. The first frame taken
-is one whose first byte is sampled on the fifth rising edge of ``ring_clk``
-after ``in_ready`` rises, or later. A reset shorter than its minimum
-is not supported.
+node forwards and takes no frame until init has ended. A frame whose first
+byte is sampled on the fifth rising edge of ``ring_clk`` after ``in_ready``
+rises, or later, is taken, and an earlier one may be dropped without a
+response. A reset shorter than its minimum is not supported.
 
 ==================
 Requests that meet
