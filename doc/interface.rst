@@ -242,12 +242,16 @@ t-Reordering. The following observable facts complete those rules.
   passes the pipeline. With every ready high that is within 1,024 cycles of
   the acceptance of the PDU that caused it, including the run that the PDU
   may start. The expiry is taken no earlier than the tick at which the
-  deadline is reached and within 8,192 ``clk`` cycles after it, unless the
-  bearer is busy then or a PDU of the bearer accepted before the expiry still
-  waits in the block, in which case it is taken on a later sweep, or unless
-  it waits for an entry of the release engine's run queue, as the next items
-  give. Every PDU of the bearer accepted before the tick at which the
-  deadline is reached takes effect before the expiry.
+  deadline is reached. Every PDU of the bearer accepted before that tick
+  takes effect before the expiry, and the expiry is taken within 8,192
+  ``clk`` cycles after the later of that tick and the S0 of the last such
+  PDU, unless the bearer is busy then, in which case it is taken on a later
+  sweep, or unless it waits for an entry of the release engine's run queue,
+  as the next items give. PDUs of the bearer accepted from that tick on
+  neither stop nor delay the expiry, however many arrive. One exception
+  holds for an expiry taken three ticks or more after its deadline's tick: a
+  PDU of its bearer that has then waited in the block for three ticks or
+  more goes first, whenever it was accepted.
 * An expiry takes an entry of the run queue while two of its eight entries
   are free. It takes the last free entry only where the run that entered the
   queue last was not an expiry's, so after each run that a PDU or a flush
@@ -257,9 +261,9 @@ t-Reordering. The following observable facts complete those rules.
   block for the stream, or 12 where the last entry goes to an expiry, and
   later ones wait. With every ready high, an expiry is taken within
   N = 234,711 ``clk`` cycles of the later of its deadline and the rise of
-  ``dlv_ready``, provided that its bearer is neither busy nor has a PDU
-  waiting in the block when it is taken and that the hold plus N stays below
-  2\ :sup:`15` ticks. A PDU that fills the
+  ``dlv_ready``, provided that its bearer is not busy when it is taken, that
+  no PDU that goes first by the item above waits in the block then, and that
+  the hold plus N stays below 2\ :sup:`15` ticks. A PDU that fills the
   gap at the head of its bearer's list starts a run, which may go ahead of a
   waiting expiry, and N allows for such runs. Section t-Reordering of the
   Specification derives N and gives an estimate, not a bound, for runs of
@@ -630,7 +634,8 @@ bearer, address or resource, or states that their order is free.
        the last one while the turn flag ``expiry_owed`` is set, and
        otherwise after ``dlv_ready`` rises, within the bound of section
        `Behaviour`_. It waits as well for every PDU of its bearer that was
-       accepted before it and still waits in the block.
+       accepted before the tick at which its deadline is reached and still
+       waits in the block.
    * - An expiry and a new PDU, both waiting for an entry of the run queue
      - With no entry free, neither is taken. With one free, the expiry takes
        it while ``expiry_owed`` is set, that is after a run of a PDU or a
@@ -647,6 +652,12 @@ bearer, address or resource, or states that their order is free.
      - Order free within the expiry window of section `Behaviour`_, which
        opens at the tick at which the deadline is reached. Either order gives
        an outcome of the rules.
+   * - An expiry and a stream of PDUs of its bearer accepted from the
+       deadline's tick on
+     - Order free. The PDUs neither stop nor delay the expiry, which is taken
+       within the bound of section `Behaviour`_ while they go on. Each PDU
+       that takes effect before the expiry is handled on the state before it,
+       and each one after on the state that the expiry leaves.
    * - A per-bearer register access and PDUs of that bearer
      - Order free, because the two clocks are asynchronous. The access takes
        effect between two of the bearer's operations, never inside a list

@@ -924,11 +924,14 @@ own targets and stand in the pending list.
     the deadline, so only the directed runs of sections 4.14 and 4.15 hold
     the order of acceptance.
 
-18. An expiry is not taken while a PDU of its bearer waits in the ingress
-    buffer or the replay queue. PDUs of one bearer sent so that one always
-    waits in the ingress buffer when the scan raises the expiry keep the
-    expiry out for as long as they go on, and the bound N then applies only
-    from the last of them (specification, chapter t-Reordering, section 4).
+18. A waiting PDU counts the ticks since its acceptance only up to 3, and an
+    expiry its ticks overdue only up to 2. An expiry that reaches S1 three
+    ticks or more after its deadline's tick therefore also waits for a PDU
+    of its bearer that has waited in the block for three ticks or more,
+    whenever that PDU was accepted. Such a PDU has waited at least 12,288
+    cycles, behind a long hold or a busy bearer, and the order rule allows
+    either order, but the expiry is then later than the rule requires
+    (specification, chapter t-Reordering, section 2).
 
 19. The pipeline model's pass runs take 282 s and 287 s of their 300 s
     limit with the expiry order check, so a slower machine or any new state

@@ -626,8 +626,9 @@ S0, searching the write queue, and S2 decides as follows.
    * - Bearer busy
      - Not taken, word unchanged. It stays armed and the next sweep raises it
        again.
-   * - A PDU of the bearer in the replay queue or parking ahead, or in the
-       ingress buffer while the expiry is in S1
+   * - A PDU of the bearer accepted before the tick at which the deadline is
+       reached, in the replay queue or parking ahead, or in the ingress
+       buffer while the expiry is in S1
      - Not taken, word unchanged, as for a busy bearer. The PDU takes effect
        first.
    * - Word armed, deadline equal to the expiry's, timer running
@@ -640,6 +641,19 @@ S0, searching the write queue, and S2 decides as follows.
    * - Deadline different from the expiry's
      - Not taken, word unchanged. The timer was restarted after the scan read
        the word.
+
+Every PDU that waits in the block counts the ticks since its acceptance, up
+to 3: in the ingress buffer, in S1 to S3, in the replay queue and in its
+candidate register. S0 gives the expiry the ticks since its deadline, tick
+minus ``deadline`` for the tick of its S1, up to 2. A PDU holds the expiry
+only where its count is the larger, which is exactly where it was accepted
+before the tick at which the deadline is reached, as long as the expiry
+reaches S1 within two ticks of that tick. Later PDUs of the bearer are
+passed, so a bearer that keeps sending cannot keep its expiry out. An
+expiry that reaches S1 three ticks or more after the deadline's tick also
+waits for a PDU that has waited three ticks or more, whenever it was
+accepted. Such a PDU has waited at least 12,288 cycles, so this happens only
+behind a long hold or a long list operation, and the order rule allows it.
 
 The expiry run delivers every stored PDU with COUNT < RX_REORD in ascending
 order, then those that follow without a gap from RX_REORD. RX_DELIV becomes the
@@ -657,10 +671,12 @@ holds any operation for that macro. Otherwise S0 reads first, a queued write
 next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 4,096 cycles, so the tick prescaler may not go below 4,096, and every word is
 read at least once for each tick value. An expiry that finds a run queue
-entry when it reaches S0 is taken within 8,192 clk cycles after the tick
-reaches the deadline, unless the bearer is busy then or a PDU of the bearer
-still waits in the ingress buffer or the replay queue, in which case the next
-sweep raises it again. An expiry that waits for an entry is taken within the
+entry when it reaches S0 is taken within 8,192 clk cycles after the later
+of the tick at which the deadline is reached and the S0 of the last PDU of
+its bearer accepted before that tick, unless the bearer is busy then, in
+which case the next sweep raises it again. Within those 8,192 cycles the
+expiry reaches S1 at most two ticks after its deadline's tick, so no later
+PDU holds it. An expiry that waits for an entry is taken within the
 bound N of section 4. Section Timer scan of chapter State pipeline, timer
 scan and port queues gives the write queues and the expiry registers.
 
@@ -734,8 +750,8 @@ expiry register. The expiry registers of the two macros are offered to S0
 in turn, so at most one expiry of the other macro goes first. Each of the two
 can be preceded by one run of a PDU or a flush, which takes the last entry
 after an expiry's run, and the turn then gives the next free entry to an
-expiry. An expiry that starts no run, because its bearer is busy or has a PDU
-waiting or because its timer has stopped, clears the turn at S1 like any other and returns its entry from
+expiry. An expiry that starts no run, because its bearer is busy or has an earlier
+PDU waiting or because its timer has stopped, clears the turn at S1 like any other and returns its entry from
 S3, so the turn opens again with the next run of a PDU or a flush. PDUs that start no runs
 take a single free entry one after another and hold at most three entries in
 S1 to S3, so they take at most three run ends before a run end leaves two
@@ -755,12 +771,13 @@ N holds under the following conditions:
 * The expiry's bearer is not busy when the expiry reaches S2. A bearer that
   is busy then is raised on the next sweep, and N applies again from the end
   of its list operation.
-* No PDU of the expiry's bearer waits in the replay queue or parks ahead of
-  the expiry when it reaches S2, and none waits in the ingress buffer when it
-  reaches S1. Such an expiry is raised on the next sweep, and N applies again
-  from the S0 of the last of those PDUs. PDUs of the bearer sent so that one
-  always waits in the ingress buffer when the scan raises the expiry keep it
-  out for as long as they go on.
+* No PDU of the expiry's bearer that holds it (section 2) waits in the
+  replay queue or parks ahead of the expiry when it reaches S2, and none
+  waits in the ingress buffer when it reaches S1. Such an expiry is raised on
+  the next sweep, and N applies again from the S0 of the last of those PDUs.
+  PDUs accepted from the deadline's tick on hold it only where they have
+  waited three ticks or more and the expiry reaches S1 three ticks or more
+  after that tick.
 * The expiry that S0 is offered has a slot in its timer write queue when an
   entry comes free. A missing slot costs one run end each time. It lasts only
   a few cycles, because the scan of a macro stops while its expiry register is

@@ -9,6 +9,7 @@ module ingress_buffer
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
+  input  logic        tick_step,
 
   input  logic        in_valid,
   input  logic [95:0] in_data,
@@ -17,10 +18,12 @@ module ingress_buffer
   output logic        out_valid,
   output descriptor_t out_desc,
   output count_t      out_count_plus1,
+  output age_t        out_age,
   input  logic        out_take,
 
-  // search by S1 of the state pipeline for a waiting PDU of a bearer
+  // search by S1 of the state pipeline for an earlier PDU of an expiry
   input  bearer_t     search_bearer,
+  input  age_t        search_overdue,
   output logic        search_hit,
 
   output logic        evt_accepted
@@ -157,15 +160,55 @@ module ingress_buffer
   assign out_count_plus1 = head_plus1;
 
   // ---------------------------------------------------------------------------
+  // Ticks since acceptance
+  // ---------------------------------------------------------------------------
+
+  age_t input_age;
+  age_t head_age;
+  age_t spare_age;
+  logic age_clk;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (push || head_load || spare_load || tick_step),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (push)
+      input_age <= age_after('0, tick_step);
+    else
+      input_age <= age_after(input_age, tick_step);
+
+    if (head_from_spare)
+      head_age <= age_after(spare_age, tick_step);
+    else if (head_load)
+      head_age <= age_after(input_age, tick_step);
+    else
+      head_age <= age_after(head_age, tick_step);
+
+    if (spare_load)
+      spare_age <= age_after(input_age, tick_step);
+    else
+      spare_age <= age_after(spare_age, tick_step);
+  end
+
+  assign out_age = head_age;
+
+  // ---------------------------------------------------------------------------
   // Search
   // ---------------------------------------------------------------------------
 
   // Every accepted descriptor that S0 has not taken is in one of the three
   // registers, so an expiry in S1 finds here each PDU of its bearer that was
-  // accepted before the expiry passed S0.
-  assign search_hit = (input_valid && (input_desc.bearer == search_bearer))
-                   || (head_valid  && (head_desc.bearer  == search_bearer))
-                   || (spare_valid && (spare_desc.bearer == search_bearer));
+  // accepted before the tick at which its deadline is reached.
+  assign search_hit = (input_valid && (input_desc.bearer == search_bearer)
+                       && accepted_before(input_age, search_overdue))
+                   || (head_valid  && (head_desc.bearer  == search_bearer)
+                       && accepted_before(head_age, search_overdue))
+                   || (spare_valid && (spare_desc.bearer == search_bearer)
+                       && accepted_before(spare_age, search_overdue));
 
   // ---------------------------------------------------------------------------
   // Accepted count event

@@ -24,6 +24,29 @@ package pdcp_pkg;
   typedef logic [TICK_BITS-1:0]   tick_t;
 
   // ---------------------------------------------------------------------------
+  // Waiting PDUs: ticks since acceptance, saturating at 3
+  // ---------------------------------------------------------------------------
+
+  // An expiry waits only for PDUs of its bearer accepted before the tick at
+  // which its deadline is reached. A waiting PDU counts the ticks since its
+  // acceptance, and an expiry carries how many ticks it is overdue, capped at
+  // 2. The PDU is earlier exactly when its count is larger. A PDU that has
+  // waited three ticks or more counts as earlier than every expiry.
+  typedef logic [1:0] age_t;
+
+  function automatic age_t age_after(age_t age, logic tick_step);
+    return tick_step ? {age[1] | age[0], age[1] | !age[0]} : age;
+  endfunction
+
+  function automatic age_t overdue_cap(tick_t overdue);
+    return (overdue[TICK_BITS-1:1] != '0) ? 2'd2 : {1'b0, overdue[0]};
+  endfunction
+
+  function automatic logic accepted_before(age_t age, age_t overdue);
+    return age > overdue;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Descriptor on in_data and dlv_data
   // ---------------------------------------------------------------------------
 

@@ -92,9 +92,12 @@ module pdcp_rx_reorder
   logic        ingress_valid;
   descriptor_t ingress_desc;
   count_t      ingress_count_plus1;
+  age_t        ingress_age;
   logic        ingress_take;
   bearer_t     ingress_search_bearer;
+  age_t        ingress_search_overdue;
   logic        ingress_search_hit;
+  logic        tick_step;
   logic        evt_accepted;
   logic        init_done;
 
@@ -103,14 +106,17 @@ module pdcp_rx_reorder
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .enable          (init_done),
+    .tick_step       (tick_step),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_ready        (ingress_ready),
     .out_valid       (ingress_valid),
     .out_desc        (ingress_desc),
     .out_count_plus1 (ingress_count_plus1),
+    .out_age         (ingress_age),
     .out_take        (ingress_take),
     .search_bearer   (ingress_search_bearer),
+    .search_overdue  (ingress_search_overdue),
     .search_hit      (ingress_search_hit),
     .evt_accepted    (evt_accepted)
   );
@@ -207,8 +213,10 @@ module pdcp_rx_reorder
     .in_valid                 (ingress_valid),
     .in_desc                  (ingress_desc),
     .in_count_plus1           (ingress_count_plus1),
+    .in_age                   (ingress_age),
     .in_take                  (ingress_take),
     .in_search_bearer         (ingress_search_bearer),
+    .in_search_overdue        (ingress_search_overdue),
     .in_search_hit            (ingress_search_hit),
     .timer_read_valid         (timer_read_valid),
     .timer_read_bearer        (timer_read_bearer),
@@ -227,6 +235,7 @@ module pdcp_rx_reorder
     .exp_deadline             (exp_deadline),
     .exp_ready                (exp_ready),
     .tick_next                (tick_next),
+    .tick_step                (tick_step),
     .duration_table           (duration_table),
     .dlv_ok                   (dlv_ok),
     .dlv_reserve              (dlv_reserve),
@@ -278,6 +287,7 @@ module pdcp_rx_reorder
     .tick_prescale      (tick_prescale),
     .tick               (tick),
     .tick_next          (tick_next),
+    .tick_step          (tick_step),
     .init_done          (timer_init_done),
     .read_valid         (timer_read_valid),
     .read_bearer        (timer_read_bearer),

@@ -8,6 +8,7 @@ module replay_queue
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        tick_step,
 
   // slot for every new PDU between S0 and S3
   output logic        slot_ok,
@@ -19,6 +20,7 @@ module replay_queue
   input  logic        s3_park,
   input  logic        s3_waiting,
   input  descriptor_t s3_desc,
+  input  age_t        s3_age,
 
   // busy bit changes
   input  logic        set_valid,
@@ -28,14 +30,18 @@ module replay_queue
   input  logic        end_clear_valid,
   input  bearer_t     end_clear_bearer,
 
-  // search by S1 for an older parked PDU of the same bearer
+  // search by S1 for an older parked PDU of the same bearer, or for an
+  // earlier one of an expiry
   input  bearer_t     search_bearer,
+  input  logic        search_expiry,
+  input  age_t        search_overdue,
   output logic        search_hit,
 
   // oldest PDU whose bearer is free, for S0
   output logic        cand_valid,
   output descriptor_t cand_desc,
   output count_t      cand_count_plus1,
+  output age_t        cand_age,
   input  logic        cand_take
 );
 
@@ -56,6 +62,7 @@ module replay_queue
   logic [ENTRIES-1:0] entry_waiting;
   logic [ENTRIES-1:0] entry_claimed;
   descriptor_t        entry_desc [ENTRIES];
+  age_t               entry_age [ENTRIES];
 
   assign push      = s3_valid && !s3_replay && s3_park;
   assign returned  = s3_valid && !s3_replay && !s3_park;
@@ -160,15 +167,33 @@ module replay_queue
     cand_count_plus1 <= entry_desc[pick_index].count + 32'd1;
   end
 
+  // The candidate's age counts on beside its entry's
+  logic cand_age_clk;
+
+  clock_gate u_cand_age_gate (
+    .clk         (clk),
+    .enable      (cand_load || tick_step),
+    .test_enable (scan_en),
+    .gated_clk   (cand_age_clk)
+  );
+
+  always_ff @(posedge cand_age_clk) begin
+    if (cand_load)
+      cand_age <= age_after(entry_age[pick_index], tick_step);
+    else
+      cand_age <= age_after(cand_age, tick_step);
+  end
+
   // ---------------------------------------------------------------------------
-  // Search for new PDUs, the PDU in flight left out
+  // Search for new PDUs and expiries, the PDU in flight left out
   // ---------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] search_match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_search
     assign search_match[i] = entry_valid[i] && (entry_desc[i].bearer == search_bearer)
-                          && !(flight_valid && (flight_index == 5'(i)));
+                          && !(flight_valid && (flight_index == 5'(i)))
+                          && (!search_expiry || accepted_before(entry_age[i], search_overdue));
   end
 
   assign search_hit = |search_match;
@@ -184,6 +209,16 @@ module replay_queue
 
   assign flag_event = push || resolve || set_valid || clear_valid || end_clear_valid
                    || cand_load || cand_drop;
+
+  // Every entry's age steps with the tick, so one gate serves them too
+  logic age_clk;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (push || tick_step),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
 
   clock_gate u_flag_gate (
     .clk         (clk),
@@ -218,6 +253,13 @@ module replay_queue
     end
 
     assign entry_desc[i] = stored;
+
+    always_ff @(posedge age_clk) begin
+      if (push_here)
+        entry_age[i] <= age_after(s3_age, tick_step);
+      else
+        entry_age[i] <= age_after(entry_age[i], tick_step);
+    end
 
     always_ff @(posedge flag_clk) begin
       if (!rst_n) begin

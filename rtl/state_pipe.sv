@@ -20,8 +20,10 @@ module state_pipe
   input  logic                              in_valid,
   input  descriptor_t                       in_desc,
   input  count_t                            in_count_plus1,
+  input  age_t                              in_age,
   output logic                              in_take,
   output bearer_t                           in_search_bearer,
+  output age_t                              in_search_overdue,
   input  logic                              in_search_hit,
 
   // timer scan
@@ -42,6 +44,7 @@ module state_pipe
   input  tick_t                             exp_deadline,
   output logic                              exp_ready,
   input  tick_t                             tick_next,
+  input  logic                              tick_step,
   input  logic [8*15-1:0]                   duration_table,
 
   // delivery queue
@@ -120,6 +123,7 @@ module state_pipe
 
   // count: PDU COUNT, final RX_DELIV of a run, configuration data or deadline
   // adv:   RX_DELIV that the operation writes when it advances RX_DELIV
+  // age:   ticks since a PDU's acceptance, or ticks an expiry is overdue
   typedef struct packed {
     op_kind_e    kind;
     logic        replay;
@@ -136,6 +140,7 @@ module state_pipe
     logic [7:0]  head_count_lo;
     logic [2:0]  seg;
     logic [6:0]  stored;
+    age_t        age;
   } op_t;
 
   // Fields that S3 still needs
@@ -205,6 +210,7 @@ module state_pipe
   distance_t   s2_dist_adv;
   logic        s2_forward;
   logic        s2_queued;
+  logic        s2_ahead_earlier;
   logic        s2_ingress_held;
   count_t      s2_rx_reord;
 
@@ -218,6 +224,7 @@ module state_pipe
   logic        s3_skip_node;
   logic        s3_advanced;
   logic        s3_park;
+  age_t        s3_age;
   logic        s3_state_write;
   logic        s3_timer_write;
   logic        s3_deliver;
@@ -479,6 +486,7 @@ module state_pipe
   logic        replay_cand_valid;
   descriptor_t replay_cand_desc;
   count_t      replay_cand_plus1;
+  age_t        replay_cand_age;
   logic        replay_slot_ok;
   logic        replay_search_hit;
 
@@ -555,6 +563,7 @@ module state_pipe
     source_op[2].kind          = OP_EXPIRY;
     source_op[2].bearer        = exp_bearer;
     source_op[2].count         = {16'b0, exp_deadline};
+    source_op[2].age           = overdue_cap(tick_next - exp_deadline);
     source_need[2].run         = 1'b1;
     source_need[2].timer       = 1'b1;
 
@@ -579,6 +588,7 @@ module state_pipe
     source_op[4].handle        = replay_cand_desc.handle;
     source_op[4].length        = replay_cand_desc.length;
     source_op[4].flags         = replay_cand_desc.flags;
+    source_op[4].age           = age_after(replay_cand_age, tick_step);
     source_need[4]             = pdu_need;
 
     // new PDU
@@ -590,6 +600,7 @@ module state_pipe
     source_op[5].handle        = in_desc.handle;
     source_op[5].length        = in_desc.length;
     source_op[5].flags         = in_desc.flags;
+    source_op[5].age           = age_after(in_age, tick_step);
     source_need[5]             = pdu_need;
     source_need[5].replay      = 1'b1;
   end
@@ -707,7 +718,8 @@ module state_pipe
   assign s1_read.tw   = timer_read_word;
 
   // The ingress buffer is searched for the bearer of an expiry in S1
-  assign in_search_bearer = s1_op.bearer;
+  assign in_search_bearer  = s1_op.bearer;
+  assign in_search_overdue = s1_op.age;
 
   assign s1_match2 = s2_valid && (s2_op.bearer == s1_op.bearer);
   assign s1_match3 = s3_valid && (s3_match_bearer == s1_op.bearer);
@@ -744,14 +756,18 @@ module state_pipe
 
   always_ff @(posedge s2_clk) begin
     s2_op       <= s1_op;
+    s2_op.age   <= age_after(s1_op.age, tick_step);
     s2_resv     <= s1_resv;
     s2_view     <= s1_capture;
     s2_dist_old <= distance(s1_op.count, s1_capture.w0.rx_deliv);
     s2_dist_adv <= distance(s1_op.count, s2_op.adv);
     s2_forward  <= s1_match2;
     s2_rx_reord <= s1_capture.w0.rx_deliv + {14'b0, s1_capture.w1.reord_off};
-    s2_queued   <= !s1_op.replay && (replay_search_hit || (s1_match3 && s3_park));
-    s2_ingress_held <= in_search_hit;
+    s2_queued   <= !s1_op.replay && (replay_search_hit
+                                     || (s1_match3 && s3_park
+                                         && (!expiry_in_s1 || accepted_before(s3_age, s1_op.age))));
+    s2_ahead_earlier <= !expiry_in_s1 || accepted_before(s2_op.age, s1_op.age);
+    s2_ingress_held  <= in_search_hit;
   end
 
   // ---------------------------------------------------------------------------
@@ -791,7 +807,7 @@ module state_pipe
   assign busy         = s2_forward ? ((busy_bits[s2_op.bearer] || s3_busy_set) && !s3_busy_clear)
                                    : busy_bits[s2_op.bearer];
   assign gap         = (s2_forward && s3_advanced) ? s2_dist_adv : s2_dist_old;
-  assign queued       = s2_queued || (s2_forward && s3_park && !s2_op.replay);
+  assign queued       = s2_queued || (s2_forward && s3_park && !s2_op.replay && s2_ahead_earlier);
   assign list_empty   = (cur.w0.stored == '0);
   assign at_limit     = (cur.w0.stored > {1'b0, cur.tw.limit_m1});
 
@@ -952,10 +968,11 @@ module state_pipe
       OP_EXPIRY: begin
         // A stale expiry clears the armed bit only if its deadline still
         // matches. An expiry leaves the word to a later sweep where its
-        // bearer is busy, or where a PDU of its bearer accepted before it has
-        // not taken effect ahead of it: one in the replay queue or parking
-        // ahead (queued), or one that the ingress buffer held while the
-        // expiry was in S1, so that the expiry never overtakes such a PDU.
+        // bearer is busy, or where a PDU of its bearer accepted before the
+        // tick at which the deadline is reached has not taken effect ahead
+        // of it: one in the replay queue or parking ahead (queued), or one
+        // that the ingress buffer held while the expiry was in S1. Later PDUs
+        // of the bearer do not hold it.
         if (!busy && !queued && !s2_ingress_held && cur.tw.armed
             && (cur.tw.deadline == s2_op.count[15:0])) begin
           timer_write    = 1'b1;
@@ -1086,6 +1103,7 @@ module state_pipe
     s3_skip_node      <= skip_node;
     s3_advanced       <= advanced;
     s3_park           <= park;
+    s3_age            <= age_after(s2_op.age, tick_step);
     s3_state_write    <= state_write;
     s3_timer_write    <= timer_write;
     s3_deliver        <= deliver;
@@ -1244,6 +1262,7 @@ module state_pipe
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .tick_step        (tick_step),
     .slot_ok          (replay_slot_ok),
     .slot_reserve     (grant[5]),
     .s3_valid         (s3_valid && (s3_op.kind == OP_PDU)),
@@ -1251,6 +1270,7 @@ module state_pipe
     .s3_park          (s3_park),
     .s3_waiting       (s3_waiting),
     .s3_desc          (dlv_data),
+    .s3_age           (s3_age),
     .set_valid        (busy_set),
     .set_bearer       (s3_event_bearer),
     .clear_valid      (busy_clear),
@@ -1258,10 +1278,13 @@ module state_pipe
     .end_clear_valid  (end_clear),
     .end_clear_bearer (end_clear_bearer),
     .search_bearer    (s1_op.bearer),
+    .search_expiry    (expiry_in_s1),
+    .search_overdue   (s1_op.age),
     .search_hit       (replay_search_hit),
     .cand_valid       (replay_cand_valid),
     .cand_desc        (replay_cand_desc),
     .cand_count_plus1 (replay_cand_plus1),
+    .cand_age         (replay_cand_age),
     .cand_take        (grant[4])
   );
 

@@ -12,6 +12,7 @@ module timer_scan
   input  logic [15:0] tick_prescale,
   output tick_t       tick,
   output tick_t       tick_next,
+  output logic        tick_step,
   output logic        init_done,
 
   // S0 read, word returned in S1
@@ -58,7 +59,6 @@ module timer_scan
 
   logic [15:0] prescale_count;
   logic [15:0] prescale_limit;
-  logic        tick_step;
 
   // The limit is registered, so a new prescale value acts one cycle late
   always_ff @(posedge clk) begin

@@ -283,8 +283,9 @@ release-done     RX_DELIV = ``done.rx_deliv``, head, ``head_count_lo``, stored a
                  bearer} unless the run was a flush
 walk-done        head, ``head_count_lo``, last skip node, segment length and stored from the end
                  message, busy clear, handle released and ``evt_duplicate`` for a duplicate
-expiry D         bearer busy, a PDU of the bearer in the replay queue or parking ahead, or one in
-                 the ingress buffer while the expiry was in S1: nothing. Armed and ``deadline``
+expiry D         bearer busy, or a PDU of the bearer accepted before the tick at which D is
+                 reached in the replay queue or parking ahead, or in the ingress buffer while
+                 the expiry was in S1: nothing. Armed and ``deadline``
                  = D: armed cleared, and if the timer runs, ``evt_expiry``, timer stopped and,
                  with a list, run EXPIRY with threshold = expected = RX_REORD. Otherwise
                  nothing.
@@ -323,13 +324,27 @@ PDU of its bearer is in the replay queue or parks in S3 or S4. The replay
 queue is searched in S1 with the replayed PDU in flight left out, and the
 park decisions in S3 and S4 cover the PDUs that are not yet in the queue.
 
-An expiry waits for the PDUs of its bearer in the same way. It is not taken,
-and leaves the timer word for the next sweep, while a PDU of its bearer is in
-the replay queue or parks ahead of it, or while the ingress buffer held one
-when the expiry was in S1. The ingress buffer holds every accepted PDU that
-S0 has not taken, and a PDU that S0 takes in the cycle after the expiry is
-still there during the expiry's S1, so no PDU accepted before the expiry
-passed S0 takes effect after it.
+An expiry waits only for the PDUs of its bearer that were accepted before
+the tick at which its deadline is reached. It is not taken, and leaves the
+timer word for the next sweep, while such a PDU is in the replay queue or
+parks ahead of it, or while the ingress buffer held one when the expiry was
+in S1. The ingress buffer holds every accepted PDU that S0 has not taken,
+and a PDU that S0 takes in the cycle after the expiry is still there during
+the expiry's S1, so no earlier PDU takes effect after the expiry.
+
+Each waiting PDU carries the ticks since its acceptance in two bits that
+stop at 3 (``age``). The count is kept in the input, head and spare
+registers of the ingress buffer, in the operation through S1 to S3, in every
+replay queue entry and in the replay candidate, and steps with the tick in
+each of them. A PDU accepted in the cycle of a tick step starts at 1. S0
+gives an expiry, in the same field, tick minus ``deadline`` for the tick of
+its S1, stopped at 2. In S1 the expiry searches the ingress buffer and the
+replay queue, and compares the PDU parking in S3 and the one in S2, which may
+park in S3 a cycle later. A PDU holds the expiry only where its count is
+larger than the expiry's. That is exact while the expiry reaches S1 within
+two ticks of its deadline's tick. Later, a PDU that has waited three ticks
+or more also holds it. The search for a new PDU's parking is unchanged and
+finds every older parked PDU of its bearer.
 
 The queue has 32 entries in arrival order. Each entry carries a waiting bit
 that follows the busy bit of its bearer. It is set when S3 sets the busy bit,
@@ -411,9 +426,13 @@ Port                    Dir  Function
 ``out_valid``           out  descriptor at the head
 ``out_desc``            out  descriptor as it arrived
 ``out_count_plus1``     out  COUNT+1
+``out_age``             out  ticks since the head descriptor was accepted, up to 3
 ``out_take``            in   S0 took the head
+``tick_step``           in   the tick steps at the end of this cycle
 ``search_bearer``       in   bearer of the operation in S1
+``search_overdue``      in   ticks since the deadline of the expiry in S1, up to 2
 ``search_hit``          out  a held descriptor (input register, head or spare) is of that bearer
+                             and counts more ticks than ``search_overdue``
 ``evt_accepted``        out  one cycle after each ``in_*`` transfer
 ======================  ===  =====================================================
 
@@ -438,6 +457,7 @@ Port                      Dir  Function
 ``init_done``             out  every timer word written
 ``tick``                  out  current tick
 ``tick_next``             out  tick of the next cycle
+``tick_step``             out  the tick steps at the end of this cycle
 ========================  ===  ================================================
 
 8.3 Port queues
@@ -470,11 +490,12 @@ same-bearer operations 1, 2 and 3 cycles apart  no stall, results as if serial
 replay rate                                     one replayed PDU every 4 cycles at most
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
-expiry                                          taken within 8,192 cycles of its tick unless
-                                                the bearer is busy, a PDU of its bearer waits
-                                                in the block, or the expiry waits for a
-                                                run queue slot, and then within N cycles
-                                                (chapter t-Reordering, section 4)
+expiry                                          taken within 8,192 cycles of its tick, or of
+                                                the S0 of the last PDU of its bearer accepted
+                                                before that tick, unless the bearer is busy
+                                                or the expiry waits for a run queue slot, and
+                                                then within N cycles (chapter t-Reordering,
+                                                section 4)
 expiry at S0                                    issued with ``run_credit`` above 1, or at 1
                                                 while ``expiry_owed`` is set; at most two
                                                 after each run of a PDU or a flush
