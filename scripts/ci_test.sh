@@ -67,9 +67,12 @@ bg_wait() {
 bg_step signoff_function signoff run signoff/pdcp_rx_reorder.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
-# Unit testbench and four-state reset check
+# Unit testbench, four-state reset check and every top-level run in the
+# four-state simulator, the directed runs outside the sign-off command's
+# twelve among them
 step xbar_bench make tb-xbar
 step xcheck make tb-xcheck
+step four_state_runs make tb-four-state
 
 # Synthesis and equivalence
 step synthesis make synth

@@ -235,6 +235,7 @@ module pdcp_tb;
 
   // outputs that a directed test names for one bearer
   bit          trail_on [NUM_BEARERS];
+  bit          trail_releases [NUM_BEARERS];
   string       trail_rule [NUM_BEARERS];
   bit [31:0]   trail_dlv [NUM_BEARERS][$];
   bit [31:0]   trail_upd [NUM_BEARERS][$];
@@ -266,12 +267,14 @@ module pdcp_tb;
   // ---------------------------------------------------------------------------
 
   // A directed test lists the first deliveries and updates that one bearer
-  // must give, and no release is allowed while the trail is open. The first
+  // must give, and no release is allowed while the trail is open, unless the
+  // test lets the bearer's releases pass to the scoreboard alone. The first
   // output off the trail is reported with the rule of the test, ahead of the
   // scoreboard's own line, and closes the trail.
   function automatic void trail_start(int bearer, string rule);
-    trail_on[bearer]   = 1;
-    trail_rule[bearer] = rule;
+    trail_on[bearer]       = 1;
+    trail_releases[bearer] = 0;
+    trail_rule[bearer]     = rule;
     trail_dlv[bearer].delete();
     trail_upd[bearer].delete();
   endfunction
@@ -317,7 +320,7 @@ module pdcp_tb;
     if (!model.owner.exists(handle))
       return;
     bearer = model.owner[handle];
-    if (trail_on[bearer])
+    if (trail_on[bearer] && !trail_releases[bearer])
       trail_off("rel_data", bearer, $sformatf("released handle %h of COUNT %0d", handle,
                                                trail_count.exists(handle) ? trail_count[handle] : 0));
   endfunction
@@ -2331,6 +2334,237 @@ module pdcp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Expiry against later PDUs of its bearer
+  // ---------------------------------------------------------------------------
+
+  localparam int        LATER_BEARER         = 77;
+  localparam int        LATER_DURATION       = 2;
+  localparam int        LATER_DURATION_AFTER = 64;
+  localparam int        LATER_START_PHASE    = 64;
+  localparam int        LATER_SPACING        = 2;
+  // The timer starts within 1,024 cycles of the acceptance of COUNT 1, so
+  // COUNT 1 is taken early in a tick and its start tick is the tick of its
+  // acceptance.
+  localparam int        LATER_PHASE_LAST     = MIN_PRESCALE - 1024;
+  localparam int        LATER_TICK_SLACK     = 2;
+  localparam longint    LATER_EXPIRY_BOUND   = 8192;
+  localparam longint    LATER_STREAM_PAST    = 20600;
+  localparam bit [31:0] LATER_STORED_RUNNING = 32'h0000_02C0;
+
+  longint tick_origin;
+
+  // Own count of the prescaler. TICK is 0 from the end of the core reset,
+  // two edges after rst_n rises, and advances once every TICK_PRESCALE cycles.
+  function automatic longint own_tick(longint at);
+    return (at - tick_origin) / longint'(shadow_prescale);
+  endfunction
+
+  function automatic longint own_tick_start(longint tick);
+    return tick_origin + tick * longint'(shadow_prescale);
+  endfunction
+
+  // The value read is sampled somewhere between the request and the response.
+  task automatic expect_own_tick();
+    logic [31:0] data;
+    longint      asked = cycle;
+    longint      low;
+    longint      high;
+    read_reg(REG_TICK, data);
+    low  = own_tick(asked - LATER_TICK_SLACK);
+    high = own_tick(cycle + LATER_TICK_SLACK);
+    if (longint'(data[15:0]) < low || longint'(data[15:0]) > high)
+      bench.fail("ring_out_data", $sformatf("TICK %0d read between cycles %0d and %0d, the prescaler count from the end of the core reset gives %0d..%0d",
+                                            data[15:0], asked, cycle, low, high));
+  endtask
+
+  function automatic longint accepted_from(longint accepted [$], longint first, longint last);
+    longint count = 0;
+    foreach (accepted[i])
+      if (accepted[i] >= first && accepted[i] < last)
+        count++;
+    return count;
+  endfunction
+
+  // Bearer 77 stores COUNT 1 to 64 under a timer of two ticks, with COUNT 0
+  // lost, so its list is at the limit and the timer runs with RX_REORD 2. It
+  // then sends one PDU every second cycle, each released as overflow, and in
+  // half of the cycles between, in-order PDUs of other bearers arrive. This
+  // goes on until 20,600 cycles after the tick at which the deadline is
+  // reached. The PDUs of bearer 77 accepted from that tick on are ordered
+  // freely with the expiry, so they must not hold it back, and it must be
+  // taken within 8,192 cycles after that tick. +later_spacing and
+  // +later_stream_past change the spacing of its PDUs and the end of the
+  // stream.
+  task automatic expiry_later_pdus();
+    longint      stream_past = longint'(plusarg_int("later_stream_past", LATER_STREAM_PAST));
+    int          spacing     = plusarg_int("later_spacing", LATER_SPACING);
+    bit [31:0]   first;
+    bit [31:0]   next_count;
+    bit [31:0]   handles [$];
+    longint      accepted [$];
+    longint      accepted_first;
+    longint      phase;
+    longint      deadline_at;
+    longint      bound;
+    longint      stream_end;
+    longint      poll_end;
+    longint      zero_sent;
+    longint      count_seen;
+    longint      trail_done;
+    longint      expiry_at;
+    longint      late_pdus;
+    logic [31:0] data;
+    bit          streaming;
+    bit          late;
+
+    power_on();
+    tick_origin = init_start + 2;
+    calibrate_tick();
+    expect_reg(REG_TICK_PRESCALE, 32'(MIN_PRESCALE), "TICK_PRESCALE after reset");
+    write_duration(7, 15'(LATER_DURATION));
+    expect_own_tick();
+    bench.note("expiry of a bearer at its limit that keeps sending PDUs released as overflow");
+
+    trail_start(LATER_BEARER, "rule 8: the expiry delivers COUNT 1 below RX_REORD = 2, then 2 to 64 without a gap, and publishes RX_DELIV 65");
+    trail_releases[LATER_BEARER] = 1;
+    for (int count = 1; count <= REORDER_LIMIT; count++)
+      trail_dlv[LATER_BEARER].push_back(count);
+    trail_upd[LATER_BEARER] = '{REORDER_LIMIT + 1};
+
+    // List at the limit
+    while ((cycle - tick_origin) % longint'(shadow_prescale) != LATER_START_PHASE)
+      clocks(1);
+    // Read TICK again just before the store. From the reset window alone the
+    // model would hold the expiry possible from COUNT 1 on and fork a view at
+    // every store.
+    calibrate_tick();
+    for (int count = 1; count <= REORDER_LIMIT; count++)
+      bench.push_pdu(LATER_BEARER, count);
+    first = bench.offer_q[0].handle;
+    wait_accepted(first, 200, accepted_first);
+    phase = (accepted_first - tick_origin) % longint'(shadow_prescale);
+    if (accepted_first < 0 || phase < LATER_TICK_SLACK || phase > LATER_PHASE_LAST) begin
+      bench.fail("in_ready", $sformatf("COUNT 1 of bearer %0d accepted at cycle %0d, %0d cycles into its tick, the case needs %0d..%0d",
+                                       LATER_BEARER, accepted_first, phase, LATER_TICK_SLACK, LATER_PHASE_LAST));
+      return;
+    end
+    deadline_at = own_tick_start(own_tick(accepted_first) + LATER_DURATION);
+    bound       = deadline_at + LATER_EXPIRY_BOUND;
+    stream_end  = deadline_at + stream_past;
+    poll_end    = stream_end + 2 * SWEEP_CYCLES + EXPIRY_SLACK;
+    wait_offers();
+    bearer_check(LATER_BEARER);
+    read_reg(REG_BEARER_STATUS, data, 4000);
+    if (data != LATER_STORED_RUNNING)
+      bench.fail("ring_out_data", $sformatf("BEARER_STATUS of bearer %0d is %h after COUNT 1 to 64, %h expected: 64 stored with the timer running and armed (rules 6 and 7)",
+                                            LATER_BEARER, data, LATER_STORED_RUNNING));
+
+    // The stores after the expiry start timers of 64 ticks, which outlast the
+    // stream, and a flush ends the last one. Timers of two ticks would expire
+    // amid the stream, where the model forks a view at every PDU while an
+    // expiry may be due and its views would overrun.
+    write_duration(7, 15'(LATER_DURATION_AFTER));
+    expect_own_tick();
+    bench.note($sformatf("COUNT 1 accepted at cycle %0d in tick %0d, deadline tick %0d from cycle %0d, expiry due by cycle %0d",
+                         accepted_first, own_tick(accepted_first), own_tick(deadline_at), deadline_at, bound));
+    if (cycle >= deadline_at - 1024) begin
+      bench.fail("bench", $sformatf("the stream of bearer %0d would start at cycle %0d, too close to the deadline tick at cycle %0d",
+                                    LATER_BEARER, cycle, deadline_at));
+      return;
+    end
+
+    // Stream, acceptance cycles, counter and outputs
+    bench.gen_restart();
+    next_count = REORDER_LIMIT + 1;
+    streaming  = 1;
+    late       = 0;
+    zero_sent  = 0;
+    count_seen = 0;
+    trail_done = 0;
+    fork
+      begin
+        int slot = 0;
+        while (cycle < stream_end) begin
+          if (bench.offer_q.size() < 2) begin
+            if (slot == 0) begin
+              bench.push_pdu(LATER_BEARER, next_count);
+              handles.push_back(bench.offer_q[$].handle);
+              next_count++;
+            end else if (bench.random_below(2) == 0)
+              bench.push_filler();
+            slot = (slot + 1) % spacing;
+          end
+          clocks(1);
+        end
+        wait_offers();
+        streaming = 0;
+      end
+      while (streaming || handles.size() != 0) begin
+        while (handles.size() != 0 && model.owner.exists(handles[0])) begin
+          accepted.push_back(accepted_at.exists(handles[0]) ? accepted_at[handles[0]] : cycle);
+          void'(handles.pop_front());
+        end
+        clocks(1);
+      end
+      while (count_seen == 0 && cycle < poll_end) begin
+        read_reg(REG_CNT_EXPIRIES, data);
+        if (data != 0) begin
+          count_seen = cycle;
+          if (count_seen < deadline_at)
+            bench.fail("ring_out_data", $sformatf("CNT_EXPIRIES is %0d by cycle %0d, before the tick at which the deadline of bearer %0d is reached at cycle %0d (t-Reordering, section 2)",
+                                                  data, count_seen, LATER_BEARER, deadline_at));
+        end else begin
+          zero_sent = ring_sent_cycle;
+          if (zero_sent > bound && !late) begin
+            late = 1;
+            bench.fail("ring_out_data", $sformatf("CNT_EXPIRIES still 0 when read at cycle %0d, %0d cycles after the tick at which the deadline of bearer %0d is reached, %0d allowed; %0d of its PDUs accepted since that tick are ordered freely with the expiry and must not hold it back (Reordering rules; Interface, Behaviour)",
+                                                  zero_sent, zero_sent - deadline_at, LATER_BEARER, LATER_EXPIRY_BOUND,
+                                                  accepted_from(accepted, deadline_at, zero_sent)));
+          end
+        end
+      end
+      begin
+        while (trail_open(LATER_BEARER) && cycle <= bound + EXPIRY_SLACK)
+          clocks(1);
+        if (trail_open(LATER_BEARER))
+          bench.fail("dlv_valid", $sformatf("bearer %0d still owes its expiry run %0d cycles after the tick at which the deadline is reached, %0d allowed for the expiry and %0d for its run",
+                                            LATER_BEARER, cycle - deadline_at, LATER_EXPIRY_BOUND, EXPIRY_SLACK));
+        while (trail_open(LATER_BEARER) && cycle < poll_end)
+          clocks(1);
+        trail_done = cycle;
+      end
+    join
+
+    // Expiry against the deadline tick
+    expiry_at = first_delivery_of[LATER_BEARER];
+    late_pdus = accepted_from(accepted, deadline_at, expiry_at);
+    bench.note($sformatf("bearer %0d sent COUNT 65 to %0d, %0d accepted from the deadline tick until its delivery of COUNT 1 at cycle %0d",
+                         LATER_BEARER, next_count - 1, late_pdus, expiry_at));
+    bench.note($sformatf("CNT_EXPIRIES 0 in the last read sent by cycle %0d, above 0 by cycle %0d; expiry run done by cycle %0d",
+                         zero_sent, count_seen, trail_done));
+    $display("FIGURE later_expiry_cycles %0d", expiry_at - deadline_at);
+    $display("FIGURE later_pdus_before_expiry %0d", late_pdus);
+    if (count_seen == 0)
+      bench.fail("ring_out_data", $sformatf("CNT_EXPIRIES still 0 at cycle %0d, the expiry of bearer %0d was never taken",
+                                            cycle, LATER_BEARER));
+    if (expiry_at == 0)
+      bench.fail("dlv_valid", $sformatf("bearer %0d delivered nothing by cycle %0d", LATER_BEARER, cycle));
+    else if (expiry_at < deadline_at)
+      bench.fail("dlv_valid", $sformatf("bearer %0d delivered COUNT 1 at cycle %0d, before the tick at which its deadline is reached at cycle %0d (t-Reordering, section 2)",
+                                        LATER_BEARER, expiry_at, deadline_at));
+    if (trail_open(LATER_BEARER))
+      trail_off("dlv_valid", LATER_BEARER, $sformatf("still owes %s at cycle %0d", trail_left(LATER_BEARER), cycle));
+    trail_on[LATER_BEARER] = 0;
+
+    // Drain
+    settle("expiry against later PDUs");
+    bearer_flush(LATER_BEARER);
+    settle("flush after the expiry against later PDUs");
+    bearer_check(LATER_BEARER);
+    check_counters("after the expiry against later PDUs");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Discards, the limit and the node pool
   // ---------------------------------------------------------------------------
 
@@ -3634,6 +3868,7 @@ module pdcp_tb;
       "expiry_order_ingress": expiry_order_ingress();
       "expiry_order_replay":  expiry_order_replay();
       "window_edge_expiry":   window_edge_expiry();
+      "expiry_later_pdus":    expiry_later_pdus();
       "ring_reset_edge":      test_ring_reset_edge();
       "xcheck":               test_xcheck();
       default:                bench.fail("bench", {"unknown test ", test_name});

@@ -13,10 +13,11 @@ TB_PERIOD := +period_ns=0.9
 # Runs
 # ---------------------------------------------------------------------------
 
-# The sign-off command takes the twelve runs of design.json. The last four
-# runs here are phases of expiry and ring_reset, run alone.
+# The sign-off command takes the twelve runs of design.json. The next four
+# runs here are phases of expiry and ring_reset, run alone, and the last one
+# runs only here.
 TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts \
-           expiry_order_ingress expiry_order_replay window_edge_expiry ring_reset_edge
+           expiry_order_ingress expiry_order_replay window_edge_expiry ring_reset_edge expiry_later_pdus
 
 TB_ARGS_workload             := +test=workload +seed=1
 TB_ARGS_order                := +test=order +seed=2
@@ -34,6 +35,7 @@ TB_ARGS_expiry_order_ingress := +test=expiry_order_ingress +seed=13
 TB_ARGS_expiry_order_replay  := +test=expiry_order_replay +seed=14
 TB_ARGS_window_edge_expiry   := +test=window_edge_expiry +seed=15
 TB_ARGS_ring_reset_edge      := +test=ring_reset_edge +seed=16
+TB_ARGS_expiry_later_pdus    := +test=expiry_later_pdus +seed=17
 
 # ---------------------------------------------------------------------------
 # Files
