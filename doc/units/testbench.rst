@@ -141,8 +141,8 @@ and calls ``$error``. The sign-off command takes twelve runs at most, so a
 later test is added at the end of the run of its subject, after a core reset,
 and can also be run alone with the plusargs that its section gives. The make
 targets of section 9 also run the phases of sections 4.14 to 4.17 alone, with
-seeds 13 to 16, and each check of those phases names its rule in its
-``ERROR`` line. The sign-off command runs the bench once for each plusargs
+seeds 13 to 16, and the run of section 4.18, with seed 17, which only they
+run. Each check of those runs names its rule in its ``ERROR`` line. The sign-off command runs the bench once for each plusargs
 entry of the following table, from the repository root, with
 ``+period_ns=0.9`` appended, and the lengths are those measured on the
 design.
@@ -730,6 +730,42 @@ The reset is released 1.3 ns after the fifth rising edge, 23.8 ns after it
 was asserted, and a read of ``ID`` must then be answered with 0x5044_0100.
 ``+test=ring_reset_edge`` runs the phase alone after the power-on resets.
 
+4.18 Expiry against later PDUs of its bearer
+--------------------------------------------
+
+The run ``expiry_later_pdus`` stands alone. After the power-on resets, with
+``TICK_PRESCALE`` at 4,096 and ``DURATION_7`` at 2 ticks, bearer 77 stores
+COUNT 1 to 64 early in a tick, with COUNT 0 lost, so its list is at the
+limit of 64 and its timer runs with RX_REORD 2. The bearer then sends one
+PDU every second cycle, COUNT 65 onward, each released as overflow, and in
+the cycles between an in-order PDU of one of bearers 400 to 511 arrives with
+a seeded chance of one half. The stream goes on until 20,600 cycles after
+the tick at which the deadline is reached.
+
+The PDUs of bearer 77 accepted from that tick on are in either order with
+the expiry (chapter Reordering rules), so they must not hold it back. The
+bench keeps its own count of the prescaler from the end of the core reset
+and checks it against two reads of ``TICK``. The following table gives the
+checks.
+
+============================== ================================================
+Check                          Rule
+============================== ================================================
+``CNT_EXPIRIES``               read back to back, 0 before the deadline's tick
+                               and above 0 by 8,192 cycles after it
+outputs of bearer 77           deliveries of COUNT 1 to 64 in order and one
+                               update to RX_DELIV 65, within 8,192 + 1,024
+                               cycles of the deadline's tick, none before it
+every other output             the scoreboard, and at the end the bearer's
+                               registers and the counters against the model
+============================== ================================================
+
+The run prints the cycles from the deadline's tick to the delivery of
+COUNT 1 (``later_expiry_cycles``) and the PDUs of bearer 77 accepted in that
+time (``later_pdus_before_expiry``). ``+later_spacing`` and
+``+later_stream_past`` change the spacing of its PDUs and the end of the
+stream.
+
 5 Figures
 =========
 
@@ -1029,17 +1065,30 @@ expiry_order_ingress pass      pass         0.69      section 4.14 alone
 expiry_order_replay  pass      pass         0.78      section 4.15 alone
 window_edge_expiry   pass      pass         0.73      section 4.16 alone
 ring_reset_edge      pass      pass         0.02      section 4.17 alone
+expiry_later_pdus    pass      pass         0.96      section 4.18, expiry 178 cycles after the deadline's
+                                                      tick, 89 later PDUs accepted first
 xbar_tb              pass      pass         0.06
 xcheck               pass      pass
 ==================== ========= ============ ========= ===================================================
 
 The times are those of one measurement of the design of release 1.5, 23.2 s
 of processor time for the twelve runs of the sign-off command together,
-against its limit of 40 s. ``make tb-four-state`` ran all sixteen runs in
-the four-state simulator in 33 s of wall time, their compilation included.
-On the RTL of release 1.4 the four runs of sections 4.14 to 4.17 fail, and
-so do ``expiry`` and ``ring_reset`` with the same first lines. The other ten
-runs pass there.
+against its limit of 40 s, and 0.96 s for the run of section 4.18 on the
+RTL of release 1.6. ``make tb-four-state`` ran all seventeen runs in the
+four-state simulator in 34 s of wall time, their compilation included. On
+the RTL of release 1.4 the four runs of sections 4.14 to 4.17 fail, and so
+do ``expiry`` and ``ring_reset`` with the same first lines. The other ten
+runs pass there. On the RTL of release 1.5 (commit c60561b) the run of
+section 4.18 fails on both of its bounds, in both simulators, with the
+expiry 20,649 cycles after the deadline's tick and 10,299 later PDUs of
+bearer 77 accepted first, 49 cycles after the bearer stops::
+
+    ERROR ... ring_out_data: CNT_EXPIRIES still 0 when read at cycle 20628, 8299 cycles after the tick at which the deadline of bearer 77 is reached, 8192 allowed
+    ERROR ... dlv_valid: bearer 77 still owes its expiry run 9217 cycles after the tick at which the deadline is reached, 8192 allowed for the expiry and 1024 for its run
+    FIGURE later_expiry_cycles 20649
+
+The check was seen to fail on two bad inputs as well, with the bound set to
+1,024 cycles and with RX_DELIV 66 expected.
 
 The first version of the SR-2 check asked 800 accepted PDUs per 1,000 cycles
 over the in-order part of the bunched gap filling, and measured 626. That part
@@ -1451,6 +1500,19 @@ on the same draw, caught its own model of 94 in ``expiry`` as well (section
 * The bench stops after five errors, so on a design that fails an early
   phase of ``expiry`` the later phases do not run. Each phase of sections
   4.14 to 4.17 also runs alone for that reason.
+* The scoreboard alone passes an expiry that later PDUs of its bearer keep
+  out, since it keeps the expiry's outcome open while PDUs arrive. The run
+  of section 4.18 therefore checks the bound itself, to within one read of
+  ``CNT_EXPIRIES``, about 200 cycles, so an expiry taken less than one read
+  after the bound passes.
+* The run of section 4.18 checks the first expiry of bearer 77 only. Once
+  its timer has started, ``DURATION_7`` goes to 64 ticks and a flush ends the
+  last timer, because the model would otherwise fork an outcome at every PDU
+  of the stream.
+* In that run bearer 77 is never busy, so its later PDUs wait only in the
+  ingress buffer. No run keeps later PDUs of an expiry's bearer in the
+  replay queue or parking, which the pipeline model covers at its size
+  alone.
 * The sustained gap filling uses one shape only, an early group of four in
   ascending COUNT ahead of a gap of 16, with one run a block. Other gap and
   group sizes under SR-2 are covered only by the workload.
