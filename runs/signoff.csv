@@ -18,21 +18,21 @@ pdcp_rx_reorder,bench_shuffled_accepted_per_kcycle,851
 pdcp_rx_reorder,bench_shuffled_delivered_per_kcycle,815
 pdcp_rx_reorder,bench_shuffled_max_remark_reads,0
 pdcp_rx_reorder,bench_shuffled_max_search_reads,4
-pdcp_rx_reorder,bench_turn_expiry_last_cycles,555
+pdcp_rx_reorder,bench_turn_expiry_last_cycles,556
 pdcp_rx_reorder,bench_turn_ingress_stall_max_cycles,20
-pdcp_rx_reorder,cell_area_um2,15436.6
+pdcp_rx_reorder,cell_area_um2,15437.1
 pdcp_rx_reorder,core_area_um2,64829.4
 pdcp_rx_reorder,die_area_um2,67079.2
-pdcp_rx_reorder,excepted_endpoints,8500
+pdcp_rx_reorder,excepted_endpoints,8512
 pdcp_rx_reorder,exceptions,18
-pdcp_rx_reorder,hold_slack_ns,0.005704
+pdcp_rx_reorder,hold_slack_ns,0.006066
 pdcp_rx_reorder,max_delays_ns,15.9
 pdcp_rx_reorder,period_ns,0.9
-pdcp_rx_reorder,power_mw,154.487
-pdcp_rx_reorder,setup_slack_ns,0.034536
-pdcp_rx_reorder,synth_cells,82981
-pdcp_rx_reorder,timed_endpoints,124629
-pdcp_rx_reorder,wire_length_um,1.25286e+06
+pdcp_rx_reorder,power_mw,154.285
+pdcp_rx_reorder,setup_slack_ns,0.02236
+pdcp_rx_reorder,synth_cells,83103
+pdcp_rx_reorder,timed_endpoints,124758
+pdcp_rx_reorder,wire_length_um,1.23623e+06
 pdcp_rx_reorder_eco,bench_accepted_per_kcycle,916
 pdcp_rx_reorder_eco,bench_cycles,25393
 pdcp_rx_reorder_eco,bench_delivered_per_kcycle,888

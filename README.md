@@ -14,26 +14,28 @@ block is implemented flat in ASAP7 at 1.11 GHz with 42 SRAM macros and about
 
 ![Routed layout, registers coloured by unit](runs/final.png)
 
-The picture is layout run 31, the layout of release 1.5. The banks form a U
+The picture is layout run 32, of the mended expiry rule. The banks form a U
 around the walkers, with the bearer-state and timer macros in the
 south-west beside the ingress pins. The global routing congestion of its
 clock tree stage is in [runs/congestion.png](runs/congestion.png).
 
 ## Status
 
+Release 1.6 is open. Its RTL lets an expiry wait only for the PDUs of its
+bearer accepted before its deadline's tick, so later PDUs no longer keep it
+out. The run `expiry_later_pdus` fails on release
+1.5's RTL and passes now. Layout run 32 of it is proved equal to the RTL and
+its record run S24 gave **SIGNOFF PASS** (setup +22.4 ps, hold +6.07 ps,
+154.29 mW, 15,437 um2). Still open: the DRC seeds, clock arrivals and views
+on run 32, a surviving mutant of the new logic, and the release run.
+
 Release 1.5 is commit c60561b, signed off by the release run S23 (**SIGNOFF
-PASS** with the release bars) from a clean checkout with an empty build
-folder, after its record run S22. It mends three function faults of release
-1.4's RTL: an expiry no longer overtakes an earlier PDU of its bearer, an
-expiry that moves RX_DELIV by exactly 2^17 leaves the timer stopped, and
-`ring_out_valid` comes from the ring node's flop. Each has a testbench run
-that fails on release 1.4's RTL and passes now. The RTL was laid out once,
-as layout run 31, and proved equal to the final netlist. Every own check
-passed after both runs. No ECO script or patch is left over: release 1.2's
-ECO patches were retired with release 1.3 and run at commit fa20a5a.
-Release 1.4 (b7b339e) stays buildable. The pending list,
-[signoff/pending](signoff/pending), holds three own rows: the latest clock
-arrival and spread at SS, and the DRC windows with cells.
+PASS** with the release bars) from a clean checkout, after its record run
+S22. It mends three function faults of release 1.4's RTL, laid out as layout
+run 31. Release 1.2's ECO patches were retired with release 1.3 and run at
+commit fa20a5a. Release 1.4 (b7b339e) stays buildable. The pending list,
+[signoff/pending](signoff/pending), holds the row of release 1.6 and three own
+rows: clock arrival and spread at SS, and DRC windows with cells.
 
 The following table gives the targets of releases 1.0 to 1.5 against
 release 1.4 and the run that measured each figure.
@@ -57,9 +59,6 @@ release 1.4 and the run that measured each figure.
 | bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S22, S23 | met |
 | `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S22, S23 | met; derived bound L = 1,457 cycles misses 1,024 |
 | DRC: windows with cells read by a passing draw | 354 of 414 | all | 395 of 414 (27 seeds, all passed) | S22 and seeds, `make drc-windows` | missed, pending |
-
-A small early gate group widened the spread (layout run record, section
-14).
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
