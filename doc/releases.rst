@@ -826,7 +826,11 @@ own targets and stand in the pending list.
    13 acts at every reset, but init always outlasts the settle count that it
    leaves. Mutant 106 leaves stale data only in a crossbar register that is
    read with its valid. Neither shows at a port (testbench chapter, section
-   13), and the argument rests on simulation, not on a proof.
+   13), and the argument rests on simulation, not on a proof. The draw of
+   S24 on the mended expiry rule numbers them 7, 14, 17 and 106, and adds
+   survivor 10, a wrong tick step of replay queue entry 6's age. No run
+   parks an earlier PDU of an expiry's bearer in that entry across a tick,
+   and it has no better test yet (sign-off run record, section 37).
 
 4. The protocol model of the state pipeline holds the waits of the turn at its
    size of three handles: an expiry is passed by at most one PDU run, and a
