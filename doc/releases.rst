@@ -937,7 +937,11 @@ own targets and stand in the pending list.
     either order, but the expiry is then later than the rule requires
     (specification, chapter t-Reordering, section 2).
 
-19. The pipeline model's pass runs take 282 s and 287 s of their 300 s
+19. The pipeline model still has release 1.5's expiry rule, in which any
+    waiting PDU of the bearer holds the expiry. A version with the tick
+    counts of the mended RTL was written but its pass runs were not seen to
+    end within their limit, so it is not in the tree. The pipeline model's
+    pass runs take 282 s and 287 s of their 300 s
     limit with the expiry order check, so a slower machine or any new state
     can end them undecided. The model never needs the S3 part of the
     ``queued`` term, which it therefore does not check, and the message
