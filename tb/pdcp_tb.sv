@@ -2186,7 +2186,7 @@ module pdcp_tb;
   // COUNT 0 follows in the next cycle, so that it waits behind the long walk
   // and then behind the full delivery queue while the deadline passes. It
   // must be delivered before the expiry delivers 2 and 3.
-  task automatic expiry_order_replay();
+  task automatic expiry_order_replay(int parks = 0);
     bit [31:0] handle;
     longint    opens;
     longint    accepted;
@@ -2196,6 +2196,10 @@ module pdcp_tb;
     power_on();
     calibrate_tick();
     write_duration(7, 15'(ORDER_DURATION));
+    for (int i = 0; i < parks; i++)
+      park_one(PARK_FIRST + i);
+    if (parks != 0)
+      bench.note($sformatf("%0d PDUs parked and replayed after the resets", parks));
     bench.note("expiry with a PDU of its bearer accepted long before the deadline and waiting behind a walk");
 
     trail_start(REPLAY_BEARER, "Reordering rules: the PDUs of a bearer take effect in the order of acceptance");
@@ -2250,6 +2254,40 @@ module pdcp_tb;
     settle("expiry behind a PDU that waits behind a walk");
     bearer_check(REPLAY_BEARER);
     check_counters("after the expiry behind a PDU that waits behind a walk");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expiry behind a PDU that waits in each replay queue entry
+  // ---------------------------------------------------------------------------
+
+  localparam int PARK_FIRST     = 200;
+  localparam int REPLAY_ENTRIES = 32;
+
+  // One PDU parks and leaves again. Bearer b stores COUNT 1, and COUNT 0 and
+  // COUNT 2 follow in consecutive cycles. COUNT 0 is delivered and starts the
+  // delivery run of the stored COUNT 1, which holds the bearer busy, so
+  // COUNT 2 parks behind it and is replayed once the run has ended. The timer
+  // that COUNT 1 starts stops when RX_DELIV passes it.
+  task automatic park_one(int bearer);
+    bench.push_pdu(bearer, 1);
+    wait_offers();
+    bearer_settle(bearer);
+    bench.push_pdu(bearer, 0);
+    bench.push_pdu(bearer, 2);
+    wait_offers();
+    bearer_quiet(bearer);
+  endtask
+
+  // The replay queue fills its entries in turn from the core reset on, and
+  // every park takes the next. The case of expiry_order_replay (testbench
+  // chapter, section 4.15) is repeated after the power-on resets with 0 to 31
+  // PDUs parked and replayed ahead of it, so that the
+  // waiting COUNT 0 of bearer 10 lies in each of the 32 entries in turn.
+  task automatic expiry_order_replay_entries();
+    for (int parks = 0; parks < REPLAY_ENTRIES && bench.errors == 0; parks++) begin
+      bench.note($sformatf("expiry behind a PDU that waits for a walk, %0d parks ahead", parks));
+      expiry_order_replay(parks);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3867,6 +3905,7 @@ module pdcp_tb;
       "expiry_turn":          expiry_turn();
       "expiry_order_ingress": expiry_order_ingress();
       "expiry_order_replay":  expiry_order_replay();
+      "expiry_order_replay_entries": expiry_order_replay_entries();
       "window_edge_expiry":   window_edge_expiry();
       "expiry_later_pdus":    expiry_later_pdus();
       "ring_reset_edge":      test_ring_reset_edge();

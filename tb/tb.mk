@@ -14,10 +14,11 @@ TB_PERIOD := +period_ns=0.9
 # ---------------------------------------------------------------------------
 
 # The sign-off command takes the twelve runs of design.json. The next four
-# runs here are phases of expiry and ring_reset, run alone, and the last one
-# runs only here.
+# runs here are phases of expiry and ring_reset, run alone, and the last two
+# run only here.
 TB_RUNS := workload order pipeline expiry discard config core_reset ring_reset reset_offsets random_start test_mode contexts \
-           expiry_order_ingress expiry_order_replay window_edge_expiry ring_reset_edge expiry_later_pdus
+           expiry_order_ingress expiry_order_replay window_edge_expiry ring_reset_edge expiry_later_pdus \
+           expiry_order_replay_entries
 
 TB_ARGS_workload             := +test=workload +seed=1
 TB_ARGS_order                := +test=order +seed=2
@@ -36,6 +37,8 @@ TB_ARGS_expiry_order_replay  := +test=expiry_order_replay +seed=14
 TB_ARGS_window_edge_expiry   := +test=window_edge_expiry +seed=15
 TB_ARGS_ring_reset_edge      := +test=ring_reset_edge +seed=16
 TB_ARGS_expiry_later_pdus    := +test=expiry_later_pdus +seed=17
+# 32 power-on resets and cases, about 1.5 million cycles, past the default watchdog
+TB_ARGS_expiry_order_replay_entries := +test=expiry_order_replay_entries +seed=18 +watchdog_us=2000
 
 # ---------------------------------------------------------------------------
 # Files

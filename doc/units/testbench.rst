@@ -141,8 +141,8 @@ and calls ``$error``. The sign-off command takes twelve runs at most, so a
 later test is added at the end of the run of its subject, after a core reset,
 and can also be run alone with the plusargs that its section gives. The make
 targets of section 9 also run the phases of sections 4.14 to 4.17 alone, with
-seeds 13 to 16, and the run of section 4.18, with seed 17, which only they
-run. Each check of those runs names its rule in its ``ERROR`` line. The sign-off command runs the bench once for each plusargs
+seeds 13 to 16, and the runs of sections 4.18 and 4.19, with seeds 17 and
+18, which only they run. Each check of those runs names its rule in its ``ERROR`` line. The sign-off command runs the bench once for each plusargs
 entry of the following table, from the repository root, with
 ``+period_ns=0.9`` appended, and the lengths are those measured on the
 design.
@@ -765,6 +765,28 @@ COUNT 1 (``later_expiry_cycles``) and the PDUs of bearer 77 accepted in that
 time (``later_pdus_before_expiry``). ``+later_spacing`` and
 ``+later_stream_past`` change the spacing of its PDUs and the end of the
 stream.
+
+4.19 Expiry behind a PDU in each replay queue entry
+--------------------------------------------------
+
+The run ``expiry_order_replay_entries`` stands alone. It repeats the case of
+section 4.15 32 times, each time after the power-on resets, and before the
+case it parks and replays one PDU for each earlier repetition: bearer 200 +
+i stores COUNT 1, and COUNT 0 and COUNT 2 follow in consecutive cycles.
+COUNT 0 starts the delivery run of COUNT 1, which holds the bearer busy, so
+COUNT 2 parks behind it. The replay queue takes a new entry for each park
+from the core reset on, so the waiting COUNT 0 of bearer 10 lies in a
+different entry in each repetition. The checks are those of section 4.15 in
+each repetition, and those of the parked bearers are the scoreboard's. The
+run stops after the first repetition with an error.
+
+A probe of the replay queue's tail pointer, in a scratch build of the
+four-state simulator outside the make targets, showed each parking step
+taking one entry and COUNT 0 of bearer 10 lying in entry 30 with no parks
+ahead and in entry (30 + parks) mod 32 in the others, so in each of the 32
+entries once. The probe is not part of the run: a design in which a
+parking step took other than one entry would leave some entries out
+unseen.
 
 5 Figures
 =========
@@ -1403,6 +1425,33 @@ order of the scan tells the copies apart. The sign-off mutants check, run alone
 on the same draw, caught its own model of 94 in ``expiry`` as well (section
 11).
 
+11.3 Tick steps of the replay queue entries
+-------------------------------------------
+
+The mutant draw of sign-off run S24, on the RTL of release 1.6, has a
+survivor 10 that inverts the low bit of the tick step of replay queue entry
+6's age. In the run of section 4.15 the waiting COUNT 0 of bearer 10 lies in
+entry 30, and no other run parks an earlier PDU of an expiry's bearer across
+a tick, so no run read entry 6's age where it mattered. The run of section
+4.19 places that PDU in each of the 32 entries in turn.
+
+Copies of the RTL outside the repository reproduce the fault in one entry
+each, in two forms: the low bit of the entry's next age inverted at every
+update of the ages (a park into any entry or a tick step), or at a tick step
+only. The four-state simulator ran the run of section 4.19 on each of the 64
+copies, and it failed on every one, in the repetition that places COUNT 0 in
+the faulty entry, with the first line below for entry 6. The run of section
+4.15 alone passes on the copy of entry 6 in the first form.
+
+.. code-block:: text
+
+   ERROR at 293732000 ps, clk cycle 326369, dlv_data: bearer 10 delivered COUNT 2 where COUNT 0 was due; COUNT 0 was accepted 6899 cycles before the tick could reach the deadline, so it takes effect before the expiry (Reordering rules, order of acceptance)
+
+The run is not one of the sign-off command's twelve, so that command's
+mutant check does not run it, and its draws still count such a mutant as a
+survivor. The copies model the fault in the RTL. The netlist mutant of S24
+was not rebuilt against the run.
+
 12 Known weaknesses
 ====================
 
@@ -1509,6 +1558,9 @@ on the same draw, caught its own model of 94 in ``expiry`` as well (section
   its timer has started, ``DURATION_7`` goes to 64 ticks and a flush ends the
   last timer, because the model would otherwise fork an outcome at every PDU
   of the stream.
+* The run of section 4.19 is outside the sign-off command's twelve runs,
+  which would take about a million more cycles with it, so the sign-off
+  mutant check does not run it (section 11.3).
 * In that run bearer 77 is never busy, so its later PDUs wait only in the
   ingress buffer. No run keeps later PDUs of an expiry's bearer in the
   replay queue or parking, which the pipeline model covers at its size
