@@ -828,9 +828,12 @@ own targets and stand in the pending list.
    read with its valid. Neither shows at a port (testbench chapter, section
    13), and the argument rests on simulation, not on a proof. The draw of
    S24 on the mended expiry rule numbers them 7, 14, 17 and 106, and adds
-   survivor 10, a wrong tick step of replay queue entry 6's age. No run
-   parks an earlier PDU of an expiry's bearer in that entry across a tick,
-   and it has no better test yet (sign-off run record, section 37).
+   survivor 10, a wrong tick step of replay queue entry 6's age. The run
+   ``expiry_order_replay_entries`` places an earlier PDU of an expiry's
+   bearer in each of the 32 entries in turn and fails on RTL copies of that
+   fault in every entry, but it is not one of the sign-off command's twelve
+   runs, so that command's draw still counts mutant 10 as a survivor
+   (sign-off run record, section 37, and testbench chapter, section 11.3).
 
 4. The protocol model of the state pipeline holds the waits of the turn at its
    size of three handles: an expiry is passed by at most one PDU run, and a
@@ -937,16 +940,17 @@ own targets and stand in the pending list.
     either order, but the expiry is then later than the rule requires
     (specification, chapter t-Reordering, section 2).
 
-19. The pipeline model still has release 1.5's expiry rule, in which any
-    waiting PDU of the bearer holds the expiry. A version with the tick
-    counts of the mended RTL was written but its pass runs were not seen to
-    end within their limit, so it is not in the tree. The pipeline model's
-    pass runs take 282 s and 287 s of their 300 s
-    limit with the expiry order check, so a slower machine or any new state
-    can end them undecided. The model never needs the S3 part of the
-    ``queued`` term, which it therefore does not check, and the message
-    model still takes an expiry in any order with the waiting PDUs of its
-    bearer (models chapter, section 9).
+19. The pipeline model follows the rule of release 1.6, but time stops in it
+    at a reached deadline, so it examines every expiry at an overdue count
+    of zero. The saturation of a PDU's count at three, the cap of the
+    overdue count at two and the counts that the block carries from
+    register to register are not checked by it. Its two pass runs take
+    334 s and 359 s of their 600 s limit at a load average of about
+    sixteen, and the liveness check that takes most of that time runs on
+    one thread. The model never needs the S3 part of the ``queued`` term,
+    which it therefore does not check, and the message model still takes an
+    expiry in any order with the waiting PDUs of its bearer (models chapter,
+    sections 6 and 9).
 
 20. The route stage of layout run 31 left 27 router violations at the pins
     of two bearer-state register files, which the repair stage's detailed

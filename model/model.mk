@@ -5,7 +5,9 @@
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   := build/model
 MODEL_THREADS := 4
-MODEL_LIMIT   := 300
+# The two pipeline runs take about 300 s, of which most is the liveness check on
+# one thread, and vary by a tenth from run to run; 600 s leaves them room.
+MODEL_LIMIT   := 600
 
 # -----------------------------------------------------------------------------
 # Check recipes
@@ -56,6 +58,7 @@ MODEL_NO_REPLAY_EDITS  := -e 's/^  PARK_BEHIND_REPLAY : true;/  PARK_BEHIND_REPL
 MODEL_MSG_CLEAR_EDITS  := -e 's/^  EXPIRY_MATCH_CLEAR : true;/  EXPIRY_MATCH_CLEAR : false;/'
 MODEL_ANY_ENTRY_EDITS  := -e 's/^  EXPIRY_RUN_FLOOR   : true;/  EXPIRY_RUN_FLOOR   : false;/'
 MODEL_PASSES_EDITS     := -e 's/^  EXPIRY_WAITS_FOR_PDUS : true;/  EXPIRY_WAITS_FOR_PDUS : false;/'
+MODEL_HELD_EDITS       := -e 's/^  EXPIRY_WAITS_FOR_EARLY : true;/  EXPIRY_WAITS_FOR_EARLY : false;/'
 MODEL_LOSS_EDITS       := -e 's/^  EXPIRY_LOSS_CHECK  : false;/  EXPIRY_LOSS_CHECK  : true;/'
 MODEL_FOUR_EDITS       := -e 's/^  NUM_HANDLES    : 3;/  NUM_HANDLES    : 4;/'
 MODEL_FLOOR_EDITS      := $(MODEL_FOUR_EDITS) $(MODEL_LOSS_EDITS) \
@@ -90,6 +93,7 @@ model-variants:
 	$(call model_fail,state_pipe_any_clear,state_pipe,stuttering,$(MODEL_PIPE_CLEAR_EDITS),idle bearer matches the reference)
 	$(call model_fail,state_pipe_any_entry,state_pipe,stuttering,$(MODEL_ANY_ENTRY_EDITS),expiry took the last run entry from a ready PDU)
 	$(call model_fail,state_pipe_expiry_passes,state_pipe,stuttering,$(MODEL_PASSES_EDITS),expiry passed a PDU of its bearer accepted before its deadline)
+	$(call model_fail,state_pipe_expiry_held,state_pipe,stuttering,$(MODEL_HELD_EDITS),expiry left for a PDU of its bearer accepted from its deadline's tick)
 	$(call model_fail,state_pipe_floor_only,state_pipe,stuttering,$(MODEL_FLOOR_EDITS),due expiry wait within its bound)
 	$(call model_fail,state_pipe_expiry_two,state_pipe,stuttering,$(MODEL_LOSS_FOUR_EDITS),due expiry wait within its bound)
 	$(call model_fail,state_pipe_wait_two,state_pipe,stuttering,$(MODEL_WAIT_ONE_EDITS),new PDU wait within its bound,$(MODEL_THREADS))

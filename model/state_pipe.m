@@ -41,6 +41,9 @@ const
   -- false restores the release 1.4 rule that an expiry passes waiting PDUs of its bearer
   EXPIRY_WAITS_FOR_PDUS : true;
 
+  -- false restores the release 1.5 rule that every waiting PDU of its bearer holds an expiry
+  EXPIRY_WAITS_FOR_EARLY : true;
+
   -- bounds of the waits at S0
   PDU_WAIT_BOUND     : 2;
   EXPIRY_WAIT_BOUND  : 1;
@@ -151,7 +154,12 @@ type
     done         : Done;
     passed       : boolean;
     ingress_held : boolean;
+    held_early   : boolean;
   end;
+
+  -- waiting PDUs of a bearer that hold a new PDU, that hold an expiry, and
+  -- the reference's early ones among the latter
+  Search  : enum { FOR_PDU, FOR_EXPIRY, FOR_EARLY };
 
   Busy    : enum { BUSY_KEEP, BUSY_SET, BUSY_CLEAR };
   Commit  : enum { NO_COMMIT, COMMIT_PDU, COMMIT_EXPIRY };
@@ -209,10 +217,12 @@ var
   pdu_bearer   : array [Handle] of Bearer;
   pdu_count    : array [Handle] of PduCount;
   fate         : array [Handle] of Fate;
-  aged         : array [Handle] of boolean;
-  early        : array [Handle] of boolean;
   ingress      : Handle;
   ingress_full : boolean;
+
+  -- ages of the waiting PDUs above zero, and the reference's marks
+  aged         : array [Handle] of boolean;
+  early        : array [Handle] of boolean;
 
   -- pipeline registers (S1 data is the macro read, S2 data the captured word)
   s1           : Stage;
@@ -350,7 +360,7 @@ begin
     g.opened := reached(deadline);
     for h : Handle do
       if fate[h] = ACCEPTED & pdu_bearer[h] = b then
-        early[h] := aged[h] | !g.opened;
+        early[h] := !g.opened | aged[h];
       end;
     end;
   end;
@@ -701,18 +711,35 @@ begin
   error "no free node";
 end;
 
+-- A new PDU counts every waiting PDU of its bearer, whatever its age. An
+-- expiry counts only those whose age is above its overdue count. Time stops
+-- at a reached deadline, so that count is zero here and the block's age
+-- reduces to a tick having stepped since acceptance.
+function counted(s : Search; h : Handle) : boolean;
+begin
+  switch s
+  case FOR_PDU:
+    return true;
+  case FOR_EXPIRY:
+    return aged[h] | !EXPIRY_WAITS_FOR_EARLY;
+  else
+    return (aged[h] | !EXPIRY_WAITS_FOR_EARLY) & early[h];
+  end;
+end;
+
 -- A PDU of the bearer parks in S3 now or waits in the replay queue. The
 -- replayed PDU in S3 is left out of the search, since it is ahead and its own
 -- park decision is seen. A replayed PDU behind the operation in S2 is not
 -- left out.
-function queued(b : Bearer) : boolean;
+function queued(b : Bearer; s : Search) : boolean;
 begin
-  if s3.valid & s3.op.bearer = b & s3.out.park then
+  if s3.valid & s3.op.bearer = b & s3.out.park & counted(s, s3.op.handle) then
     return true;
   end;
   return exists i : 0..REPLAY_DEPTH-1 do
     i < replay_level & pdu_bearer[replay[i].handle] = b
     & !(s3.valid & s3.op.kind = OP_REPLAY & s3.op.handle = replay[i].handle)
+    & counted(s, replay[i].handle)
   end;
 end;
 
@@ -721,7 +748,7 @@ end;
 -- issues the oldest first.
 function older_parked(b : Bearer; replayed : boolean) : boolean;
 begin
-  return !replayed & PARK_BEHIND_OLDER & queued(b);
+  return !replayed & PARK_BEHIND_OLDER & queued(b, FOR_PDU);
 end;
 
 procedure stage2_pdu(var x : Stage; busy_now : boolean);
@@ -786,14 +813,25 @@ begin
   end;
 end;
 
--- An expiry is left for a later sweep while a PDU of its bearer waits in the
--- replay queue, parks in S3, or was held by the ingress buffer while the
--- expiry was in S1. The word stays armed, so the scan raises it again.
+-- An expiry is left for a later sweep while a PDU of its bearer accepted
+-- before the tick that reached its deadline waits in the replay queue, parks
+-- in S3, or was held by the ingress buffer while the expiry was in S1. The
+-- word stays armed, so the scan raises it again.
 procedure stage2_expiry(var x : Stage; busy_now : boolean);
 var waits : boolean;
+    due   : boolean;
 begin
   alias d : x.data; out : x.out; b : x.op.bearer do
-    waits := EXPIRY_WAITS_FOR_PDUS & (queued(b) | x.op.ingress_held);
+    assert tick = x.op.deadline "expiry examined after the tick of its deadline";
+    waits := EXPIRY_WAITS_FOR_PDUS & (queued(b, FOR_EXPIRY) | x.op.ingress_held);
+
+    -- hold of a due expiry
+    due := !busy_now & d.tw.armed & d.st.running & d.tw.deadline = x.op.deadline;
+    if due & waits then
+      assert queued(b, FOR_EARLY) | x.op.held_early
+        "expiry left for a PDU of its bearer accepted from its deadline's tick";
+    end;
+
     if busy_now | waits | !d.tw.armed then
       -- left for the next sweep
     elsif d.st.running & d.tw.deadline = x.op.deadline then
@@ -1311,6 +1349,45 @@ begin
   tick := 0;
 end;
 
+-- A PDU's age is read only by an expiry of its bearer, raised from a reached
+-- word, and by a start whose deadline is reached when S3 writes it. Where
+-- neither can come before the next tick, which sets the flag again, the flag
+-- is dropped so that states merge. Rumur stops on a read of a dropped flag,
+-- so a wrong drop cannot pass unseen.
+function reached_word(tw : TimerWord) : boolean;
+begin
+  return tw.armed & reached(tw.deadline);
+end;
+
+function age_unread(b : Bearer) : boolean;
+begin
+  if reached((tick + duration(b)) % NUM_TICKS) | ghost[b].opened then
+    return false;
+  end;
+  if (expiry.valid & expiry.bearer = b)
+     | (expiry_op(s1) & s1.op.bearer = b)
+     | (expiry_op(s2) & s2.op.bearer = b)
+     | (expiry_op(s3) & s3.op.bearer = b) then
+    return false;
+  end;
+  if reached_word(timer[b])
+     | (s3.valid & s3.op.bearer = b & s3.out.timer & reached_word(s3.data.tw)) then
+    return false;
+  end;
+  return forall k : 0..TIMER_DEPTH-1 do
+    k >= timer_level[b] | !reached_word(timer_q[b][k])
+  end;
+end;
+
+procedure forget_ages();
+begin
+  for h : Handle do
+    if fate[h] = ACCEPTED & age_unread(pdu_bearer[h]) then
+      undefine aged[h];
+    end;
+  end;
+end;
+
 -- A granted expiry is no longer waiting, so the PDUs that passed it are
 -- not counted against the next one.
 procedure forget_passes();
@@ -1346,6 +1423,7 @@ var next1 : Stage;
     done_ready : boolean;
     expiry_floored : boolean;
     ingress_held : boolean;
+    held_early : boolean;
 begin
   undefine next1;
   undefine next2;
@@ -1357,7 +1435,9 @@ begin
   next4.valid := false;
 
   -- ingress search for the expiry in S1, before S0 takes the PDU
-  ingress_held := expiry_op(s1) & ingress_full & pdu_bearer[ingress] = s1.op.bearer;
+  ingress_held := expiry_op(s1) & ingress_full & pdu_bearer[ingress] = s1.op.bearer
+                & (aged[ingress] | !EXPIRY_WAITS_FOR_EARLY);
+  held_early := ingress_held & early[ingress];
 
   -- contest for the last run entry
   credit := run_credit();
@@ -1474,6 +1554,7 @@ begin
     next2.data := s1.data;
     if s1.op.kind = OP_EXPIRY then
       next2.op.ingress_held := ingress_held;
+      next2.op.held_early := held_early;
     end;
     if FORWARD_S4 then
       capture(s4, s1.op.bearer, next2.data);
@@ -1559,6 +1640,7 @@ begin
   s3 := next3;
   s4 := next4;
   rest_time();
+  forget_ages();
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1659,6 +1741,7 @@ ruleset b : Bearer; c : PduCount do
     ingress := next_handle;
     ingress_full := true;
     next_handle := next_handle + 1;
+    forget_ages();
   end;
 end;
 
@@ -1708,16 +1791,22 @@ rule "tick"
 ==>
 begin
   tick := (tick + 1) % NUM_TICKS;
+
+  -- ages of the waiting PDUs
   for h : Handle do
     if fate[h] = ACCEPTED then
       aged[h] := true;
     end;
   end;
+
+  -- reference deadlines
   for b : Bearer do
     if !isundefined(ghost[b].deadline) & reached(ghost[b].deadline) then
       ghost[b].opened := true;
     end;
   end;
+
+  forget_ages();
 end;
 
 -- A drained block idles here. Any other state in which every rule leaves the

@@ -25,7 +25,7 @@ its present state is an error.
 
 The models are checked with Rumur. ``make model``, from ``model/model.mk``,
 generates each verifier, compiles it with ``cc -O2
--mcx16`` and runs it on four threads with a limit of 300 s. A run passes only
+-mcx16`` and runs it on four threads with a limit of 600 s. A run passes only
 when the verifier exits 0 within the limit and reports no error. ``make
 model-variants`` runs the broken variants and the known counterexamples of
 section 6.2, each of which must fail with its expected error. Neither target
@@ -48,7 +48,8 @@ data                   a handle leaves only if the reference delivers or release
                        once. A drained state has every accepted handle gone and every node free
 arrival order          assertion: a PDU commits only when no older PDU of its bearer waits
 expiry order           assertion (pipeline model): an expiry is taken only when no waiting PDU of
-                       its bearer was accepted before the tick that reached the deadline
+                       its bearer was accepted before the tick that reached the deadline, and a
+                       due expiry of a bearer that is not busy is left only for such a PDU
                        (section 4.4)
 delivery order         assertion: each delivery is the lowest COUNT pending for its bearer, and the
                        reference delivers in ascending COUNT
@@ -128,7 +129,8 @@ S2     takes the S3 state when the bearer matches, busy bit with the set or clea
        parking, classification, t-Reordering rules, node taken at the edge into S3. An
        expiry is left for a later sweep while its bearer is busy, while S3 parks a PDU of
        its bearer or the replay queue holds one other than the replayed PDU in S3, or when
-       the ingress buffer held one while the expiry was in S1
+       the ingress buffer held one while the expiry was in S1, counting only PDUs that
+       have aged (section 4.4)
 S3     reference commit, regfile write, timer word queued, busy set or clear, replay entry,
        queue writes, walk job, run job
 S4     written state, kept only when the operation entering S1 has the same bearer
@@ -216,13 +218,30 @@ by the first tick after its acceptance. Its flag ``early`` is set on
 acceptance while ``opened`` is clear. Each armed write of the timer word in
 S3 marks every waiting PDU of the bearer again, as early unless the new
 deadline is already reached and the PDU has not aged. An expiry that
-commits while a waiting PDU of its bearer is early is an error. The flags of
-a PDU are dropped when it commits, so that states merge once it has left.
+commits while a waiting PDU of its bearer is early is an error. So is a due
+expiry of a bearer that is not busy which S2 leaves for a later sweep while
+none of the PDUs that hold it is early. The flags of a PDU are dropped when
+it commits, so that states merge once it has left.
+
+From release 1.6 the block counts, for each waiting PDU, the ticks since its
+acceptance, up to three, and gives each expiry the ticks by which it is
+overdue, up to two. A PDU holds the expiry only while its count is the
+larger, in each place that the release 1.5 rule searched. A new PDU still
+parks behind every parked PDU of its bearer, whatever its count. In the model
+time stops at a reached deadline, so every expiry is examined at an overdue
+count of zero, which S2 asserts, and a PDU holds it exactly when ``aged`` is
+set. ``aged`` therefore stands for the block's count, and the reference reads
+it only at a start that reaches its deadline at once. It is dropped where
+neither an expiry of the bearer nor such a start can read it before the next
+tick sets it, which takes the model below the states of release 1.5
+(section 6.1).
 
 An expiry in S1 samples the ingress buffer before S0 arbitration, so a PDU
 that S0 takes in that cycle still counts, as in the block's search. The
 switch ``EXPIRY_WAITS_FOR_PDUS`` set false restores the release 1.4 rule, in
-which an expiry passes the waiting PDUs of its bearer.
+which an expiry passes the waiting PDUs of its bearer. The switch
+``EXPIRY_WAITS_FOR_EARLY`` set false restores the release 1.5 rule, in which
+every waiting PDU of its bearer holds the expiry.
 
 5. Sizes and abstractions
 =========================
@@ -274,16 +293,18 @@ error.
 
 The following table gives the runs of ``make model`` on this machine (15
 cores, four threads used). The figures are those of the verifier's last line,
-which make prints. They were taken while other jobs kept a load average of
-three to six on the machine.
+which make prints. The message model's runs were taken while other jobs
+kept a load average of three to six on the machine. The runs of the table
+were taken by one ``make model`` with the rule of release 1.6, beside three
+DRC runs of four threads each, at a load average of about sixteen.
 
 ======================  ==========  ===========  ==========  ======  ========
 Run                     States      Rules fired  State bits  Time    Result
 ======================  ==========  ===========  ==========  ======  ========
-pdcp_protocol           3,226,212   9,883,479    292         59 s    no error
-pdcp_protocol_flush     691,076     2,034,209    275         12 s    no error
-state_pipe              8,802,280   22,576,064   713         282 s   no error
-state_pipe_expiry_loss  9,033,398   23,090,290   713         287 s   no error
+pdcp_protocol           3,226,212   9,883,479    292         70 s    no error
+pdcp_protocol_flush     691,076     2,034,209    275         11 s    no error
+state_pipe              8,490,794   21,851,832   721         359 s   no error
+state_pipe_expiry_loss  8,713,642   22,349,868   721         334 s   no error
 ======================  ==========  ===========  ==========  ======  ========
 
 Most of the pipeline model's time goes to the liveness check, which Rumur
@@ -291,9 +312,19 @@ runs on one thread after the search. The two pipeline runs are therefore the
 runs nearest the limit. The expiry wait run has three handles for that
 reason (section 5). The expiry order flags of section 4.4 add about a third
 to the pipeline model's states. With the wait of rule 11 and without the
-flags, a run outside the make target reaches 6,449,860 states. Both pipeline
-runs now take more than nine tenths of the limit, so any further state in
-the pipeline model needs a reduction elsewhere.
+flags, a run outside the make target reaches 6,449,860 states.
+
+The rule of release 1.6 alone raises the states to 8,907,562 and 9,134,730,
+because more expiries are taken. Dropping ``aged`` where it cannot be read
+(section 4.4) brings them below the 8,802,280 and 9,033,398 states of
+release 1.5. The timings vary by a tenth from run to run on this machine,
+whatever the load average. Release 1.5's ``state_pipe`` took 275 s to 318 s
+and its ``state_pipe_expiry_loss`` 328 s to 363 s, and with the rule of
+release 1.6 the two took 298 s to 359 s. The limit was 300 s until both
+pipeline runs had been stopped by it about as often as they passed, and is
+now 600 s, so that a run that is stopped at it is one that has grown, not
+one that met a busy machine. Any further state in the pipeline model still
+needs a reduction elsewhere, since the liveness check runs on one thread.
 
 The exact bounds at three handles were found with runs outside the make
 target, in which one bound was lowered, on an earlier form of the turn that
@@ -346,16 +377,18 @@ Variant                   Change                              States      Error 
 ========================  ==================================  ==========  ===========================================
 state_pipe_no_s4          no S4 bypass into S1                14,888      handle delivered that the reference does
                                                                           not deliver
-state_pipe_no_park        a new PDU parks only when busy      126,003     PDUs of one bearer committed out of
+state_pipe_no_park        a new PDU parks only when busy      125,713     PDUs of one bearer committed out of
                                                                           arrival order
-state_pipe_any_clear      every expiry clears the armed bit   1,518,620   idle bearer matches the reference
+state_pipe_any_clear      every expiry clears the armed bit   1,571,808   idle bearer matches the reference
 state_pipe_any_entry      release 1.1, any free run entry     54,510      expiry took the last run entry from a
                                                                           ready PDU
-state_pipe_expiry_passes  release 1.4, an expiry passes the   182,363     expiry passed a PDU of its bearer
+state_pipe_expiry_passes  release 1.4, an expiry passes the   180,791     expiry passed a PDU of its bearer
                           waiting PDUs of its bearer                      accepted before its deadline
-state_pipe_floor_only     floor alone                         2,233,792   due expiry wait within its bound
-state_pipe_expiry_two     none, release 1.2                   2,253,025   due expiry wait within its bound
-state_pipe_wait_two       none, release 1.2, PDU wait bound   21,538,722  new PDU wait within its bound
+state_pipe_expiry_held    release 1.5, every waiting PDU of   86,024      expiry left for a PDU of its bearer
+                          its bearer holds an expiry                      accepted from its deadline's tick
+state_pipe_floor_only     floor alone                         2,239,854   due expiry wait within its bound
+state_pipe_expiry_two     none, release 1.2                   2,255,319   due expiry wait within its bound
+state_pipe_wait_two       none, release 1.2, PDU wait bound   3,286,515   new PDU wait within its bound
                           of one
 pdcp_protocol_no_park     a new PDU parks only when busy      2,951       PDUs of one bearer committed out of
                                                                           arrival order
@@ -368,14 +401,16 @@ alone fails the expiry wait bound with its earlier counterexample (finding
 out with the floor alone, which never issues it, so no variant shows that
 half failing. ``state_pipe_expiry_two`` and ``state_pipe_wait_two`` are counterexamples
 of release 1.2 itself, kept in view as known results (findings 10 and 11).
-Release 1.4 fails the expiry order assertion (finding 12).
+Release 1.4 fails the expiry order assertion (finding 12), and release 1.5
+fails the assertion on a held expiry (finding 13).
 
-Runs outside the make target, each leaving out terms of rule 11, show which
-terms the model needs. Without the ingress term the assertion fails after
-233,348 states, and without the replay queue and S3 terms after 181,691
-states, both on one thread. Without the S3 term alone the search on four
-threads reaches the same 8,802,280 states as ``state_pipe`` and finds no
-error, so the model does not show that term to be needed.
+Runs outside the make target on the model of release 1.5, each leaving out
+terms of rule 11, show which terms the model needs. Without the ingress term
+the assertion fails after 233,348 states, and without the replay queue and
+S3 terms after 181,691 states, both on one thread. Without the S3 term alone
+the search on four threads reaches the same 8,802,280 states as
+``state_pipe`` and finds no error, so the model does not show that term to
+be needed.
 
 A variant of each model in which time never advances, run outside the make
 target on one thread, shows that the drain checks can fail. Before the turn
@@ -388,11 +423,11 @@ turn.
 ===========
 
 Findings 1 to 5 are written up as stimuli with their expected outcomes in
-``tests/cases``. Findings 7 to 12 are given here in enough detail for a
+``tests/cases``. Findings 7 to 13 are given here in enough detail for a
 testbench case. In the block findings 7 to 11 need six more run queue entries
 held first, for example by in-order runs of other bearers queued behind a
 held delivery stream, because the model's run queue has two entries and the
-block's eight. In findings 7 to 12 bearer 0 has a duration of zero ticks, so
+block's eight. In findings 7 to 13 bearer 0 has a duration of zero ticks, so
 its deadline is reached as soon as the timer starts, and bearer 1 has a
 duration of one tick. The outputs are ready throughout.
 
@@ -479,6 +514,19 @@ duration of one tick. The outputs are ready throughout.
     the replay queue and leaves the word armed. COUNT 0 is then delivered and
     its in-order run delivers COUNT 1. A testbench case should check that
     COUNT 0 is delivered before COUNT 1.
+13. Expiry hold (``state_pipe_expiry_held``, release 1.5). Bearer 0 stores
+    COUNT 1, and its timer starts with a deadline that is reached at once.
+    The scan raises the expiry while the append walk holds the busy bit. In
+    the same tick COUNT 0 of bearer 0 is accepted and waits in the ingress
+    buffer while the expiry is in S1, so the ingress search holds the
+    expiry, and S0 takes COUNT 0 in that cycle. The walk ends before the
+    expiry reaches S2, so S2 leaves the expiry for a later sweep only for
+    COUNT 0, which was accepted at the deadline's tick. With rule 11 COUNT 0
+    has counted no tick, and S2 takes the expiry. Its run delivers COUNT 1
+    and COUNT 0 is then released as lying below RX_DELIV, an order that the
+    specification allows for a PDU accepted at the deadline's tick. A
+    testbench case should check that the expiry is taken in the sweep that
+    finds only such a PDU.
 
 8. Rules for the specification
 ==============================
@@ -523,12 +571,15 @@ them.
 10. A timer stop without a restart writes the word with the armed bit clear.
     A start writes the new deadline with the armed bit set.
 11. An expiry with deadline D does nothing, and leaves the word armed for a
-    later sweep, when its bearer is busy, when S3 parks a PDU of its bearer,
-    when the replay queue holds an entry of its bearer other than the replayed
-    PDU in flight, or when the ingress buffer held a PDU of its bearer while
-    the expiry was in S1. It therefore never takes effect ahead of a PDU of its
-    bearer accepted before it reached S1, which covers every PDU accepted
-    before the deadline was reached. Otherwise it is taken when the word is
+    later sweep, when its bearer is busy, or when a PDU of its bearer accepted
+    before the tick at which D is reached waits: S3 parks it, the replay queue
+    holds it other than as the replayed PDU in flight, or the ingress buffer
+    held it while the expiry was in S1. Such a PDU is told by its count of
+    ticks since acceptance, saturating at three, being larger than the
+    expiry's overdue count, the tick less D capped at two. A PDU accepted
+    from that tick on holds the expiry only once the expiry is three ticks
+    overdue and the PDU has waited three ticks, where the saturated counts no
+    longer tell the two apart. Otherwise it is taken when the word is
     armed with deadline D and the timer runs, it clears the armed bit when the
     word is armed with deadline D and the timer is stopped, and it leaves the
     word unchanged in every other case.
@@ -580,6 +631,15 @@ The models leave out the following.
   tick, even before the start, counts as accepted at the deadline and may be
   passed. The check covers a PDU of bearer 0 only once a tick has passed
   since its acceptance.
+* The block's counts of release 1.6 beyond zero. Every expiry is examined
+  at an overdue count of zero, so the saturation of a PDU's count at three,
+  the cap of the overdue count at two, an expiry examined ticks after its
+  deadline, and the counts that the block carries from register to register
+  (input, head, spare, S1 to S3, replay entry and replay candidate) are not
+  checked. The model keeps one flag for each handle. Once an expiry is three
+  ticks overdue, a PDU of its bearer that has waited three ticks holds it
+  even if it was accepted after the deadline's tick, which the model does
+  not reach.
 * Starvation. The liveness check asks only that a drained state can be
   reached, and the handle count bounds every stream of PDUs, so an unbounded
   wait cannot be shown. Waits at S0 are bounded by the counters of section
@@ -589,7 +649,9 @@ The models leave out the following.
   rule that S0 leaves the last free queue entry to a waiting release-engine
   write is not checked. An expiry that S2 leaves for a later sweep under rule
   11 has already cleared the expiry wait counter at S0, so its wait behind
-  the PDUs of its bearer is not bounded by either counter.
+  the PDUs of its bearer is not bounded by either counter. The assertion of
+  section 4.4 checks each such wait for an early PDU, but the model cannot
+  show that a bearer that keeps sending no longer keeps its expiry out.
 * In the pipeline model, the configuration source, so the turn of a
   configuration flush at the last free run queue entry is not checked. Time
   does not move while a reached deadline waits in the expiry register or in
