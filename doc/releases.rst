@@ -935,8 +935,9 @@ own targets and stand in the pending list.
     expiry its ticks overdue only up to 2. An expiry that reaches S1 three
     ticks or more after its deadline's tick therefore also waits for a PDU
     of its bearer that has waited in the block for three ticks or more,
-    whenever that PDU was accepted. Such a PDU has waited at least 12,288
-    cycles, behind a long hold or a busy bearer, and the order rule allows
+    whenever that PDU was accepted. Such a PDU has seen three ticks, so it
+    has waited more than two tick periods (8,192 cycles at the smallest
+    prescale), behind a long hold or a busy bearer, and the order rule allows
     either order, but the expiry is then later than the rule requires
     (specification, chapter t-Reordering, section 2).
 

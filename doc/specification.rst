@@ -652,8 +652,10 @@ reaches S1 within two ticks of that tick. Later PDUs of the bearer are
 passed, so a bearer that keeps sending cannot keep its expiry out. An
 expiry that reaches S1 three ticks or more after the deadline's tick also
 waits for a PDU that has waited three ticks or more, whenever it was
-accepted. Such a PDU has waited at least 12,288 cycles, so this happens only
-behind a long hold or a long list operation, and the order rule allows it.
+accepted. Such a PDU has seen three ticks since its acceptance, so it has
+waited more than two tick periods, 8,192 cycles at the smallest
+``TICK_PRESCALE``. This happens only behind a long hold or a long list
+operation, and the order rule allows it.
 
 The expiry run delivers every stored PDU with COUNT < RX_REORD in ascending
 order, then those that follow without a gap from RX_REORD. RX_DELIV becomes the
