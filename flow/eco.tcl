@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # The routed layout is timed on its extracted parasitics in every scene. Where
-# setup or hold falls under the stage's margin, or a slew, capacitance or
-# fanout limit is broken, the repair runs on the routed database: fill out,
+# setup or hold falls under the stage's margin, a slew, capacitance or
+# fanout limit is broken, or a clock leaf gives a clock pin too slow a slew,
+# the repair runs on the routed database: fill out,
 # incremental global route, repair, legalisation of the new and resized cells
 # alone, the wires of every touched net taken up, incremental global route,
 # detailed route, fill back. A layout that needs nothing passes unchanged.
@@ -85,9 +86,58 @@ set file [open $out_dir/before.electrical.rpt]
 set electrical [regexp {VIOLATED} [read $file]]
 close $file
 
+# The clock tree stage sizes each leaf buffer by its fanout and balances the
+# tree on estimated wires. A leaf whose extracted wires give a register or
+# macro clock pin a slew above clock_leaf_slew_bound, in any scene, steps up
+# clock_leaf_sizes until its pins are within the bound or it is the largest.
+# The bound lies under the release target of 50 ps at SS, and is the
+# stage's own, so that no earlier stage sees it.
+set clock_leaf_slew_bound 47.0
+set leaf_cells {}
+foreach {fanout cell} $clock_leaf_sizes {
+  lappend leaf_cells $cell
+}
+
+# Worst clock pin slew of each leaf buffer over the bound, by instance name
+proc slow_leaves {bound leaf_cells} {
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew <= $bound} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[get_property $inst ref_name] ni $leaf_cells} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+      dict set leaves $name $slew
+    }
+  }
+  return $leaves
+}
+
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set worst [tcl::mathfunc::max $worst [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  }
+  return $worst
+}
+
+set slow [slow_leaves $clock_leaf_slew_bound $leaf_cells]
+puts [format "eco: before, clock pin slew %.1f ps at worst, %d leaf buffers over %.1f ps" \
+  [worst_clock_slew] [dict size $slow] $clock_leaf_slew_bound]
+
 set setup_worst [tcl::mathfunc::min {*}[dict values [dict filter $before key *,max]]]
 set hold_worst  [tcl::mathfunc::min {*}[dict values [dict filter $before key *,min]]]
-set needed [expr {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $electrical}]
+set needed [expr {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $electrical
+                  || [dict size $slow] > 0}]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, electrical violations %s; margins %.1f and %.1f ps" \
   $setup_worst $hold_worst [expr {$electrical ? "yes" : "no"}] $eco_setup_margin $eco_hold_margin]
 
@@ -107,6 +157,25 @@ if {$needed} {
   remove_fillers
   set kept [cell_state $block]
   global_route -start_incremental
+
+  # Leaf steps first, so that the timing repair sees the new arrivals. The
+  # leaf nets keep their extracted wires until they are routed again.
+  for {set round 0} {$round < 3 && [dict size $slow] > 0} {incr round} {
+    dict for {name slew} $slow {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set index [lsearch -exact $leaf_cells $cell]
+      if {$index == [llength $leaf_cells] - 1} {
+        puts [format "eco: clock leaf %s is the largest size, %s, at %.1f ps" $name $cell $slew]
+        continue
+      }
+      set larger [lindex $leaf_cells [expr {$index + 1}]]
+      replace_cell $inst [get_lib_cells */$larger]
+      puts [format "eco: clock leaf %s from %s to %s, pin slew %.1f ps" $name $cell $larger $slew]
+    }
+    set slow [slow_leaves $clock_leaf_slew_bound $leaf_cells]
+  }
+  puts [format "eco: clock pin slew %.1f ps at worst after the leaf steps" [worst_clock_slew]]
 
   if {$electrical} {
     repair_design
@@ -184,10 +253,12 @@ write_def $out_dir/eco.def
 # ------------------------------------------------------------------------------
 
 # The hand-off numbers of the routed layout still hold, because the repair
-# leaves the clock tree alone.
+# leaves the clock tree alone but for the leaf steps, which the views' own
+# hand-off files of the final layout take in.
 if {$needed} {
   time_extracted $out_dir/eco.spef
 }
+puts [format "eco: after, clock pin slew %.1f ps at worst" [worst_clock_slew]]
 report_design_area
 set after [report_scene_slack $out_dir eco $scenes]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco.electrical.rpt
