@@ -1066,39 +1066,44 @@ The following table gives the outcome of every run on the design, in Verilator
 (built as the sign-off build) and in the four-state simulator, with the
 processor time of the Verilator run.
 
-==================== ========= ============ ========= ===================================================
-Run                  Verilator Four-state   Time (s)  Note
-==================== ========= ============ ========= ===================================================
-workload             pass      pass         0.77
-order                pass      pass         2.47      SR-2 sustained gap filling at 950 per 1,000 cycles,
-                                                      shuffled workload at 851 and 815
-pipeline             pass      pass         2.40
-expiry               pass      pass         8.02      held expiries all taken 2,111 cycles after the rise,
-                                                      sections 4.14 to 4.16 at its end
-discard              pass      pass         2.19      recycled pool at 917 accepted, 880 delivered
-config               pass      pass         1.52
-core_reset           pass      pass         2.50      ``MAX_REMARK_READS`` 17 after the one re-mark
-ring_reset           pass      pass         0.99      section 4.17 at its end
-reset_offsets        pass      pass         1.53
-random_start         pass      pass         0.32
-test_mode            pass      pass         0.06
-contexts             pass      pass         0.48      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
-expiry_order_ingress pass      pass         0.69      section 4.14 alone
-expiry_order_replay  pass      pass         0.78      section 4.15 alone
-window_edge_expiry   pass      pass         0.73      section 4.16 alone
-ring_reset_edge      pass      pass         0.02      section 4.17 alone
-expiry_later_pdus    pass      pass         0.96      section 4.18, expiry 178 cycles after the deadline's
-                                                      tick, 89 later PDUs accepted first
-xbar_tb              pass      pass         0.06
-xcheck               pass      pass
-==================== ========= ============ ========= ===================================================
+============================ ========= ============ ========= ===================================================
+Run                          Verilator Four-state   Time (s)  Note
+============================ ========= ============ ========= ===================================================
+workload                     pass      pass         0.77
+order                        pass      pass         2.47      SR-2 sustained gap filling at 950 per 1,000 cycles,
+                                                              shuffled workload at 851 and 815
+pipeline                     pass      pass         2.40
+expiry                       pass      pass         8.02      held expiries all taken 2,111 cycles after the rise,
+                                                              sections 4.14 to 4.16 at its end
+discard                      pass      pass         2.19      recycled pool at 917 accepted, 880 delivered
+config                       pass      pass         1.52
+core_reset                   pass      pass         2.50      ``MAX_REMARK_READS`` 17 after the one re-mark
+ring_reset                   pass      pass         0.99      section 4.17 at its end
+reset_offsets                pass      pass         1.53
+random_start                 pass      pass         0.32
+test_mode                    pass      pass         0.06
+contexts                     pass      pass         0.48      ``MAX_SEARCH_READS`` 12, ``MAX_REMARK_READS`` 17
+expiry_order_ingress         pass      pass         0.69      section 4.14 alone
+expiry_order_replay          pass      pass         0.78      section 4.15 alone
+window_edge_expiry           pass      pass         0.73      section 4.16 alone
+ring_reset_edge              pass      pass         0.02      section 4.17 alone
+expiry_later_pdus            pass      pass         0.96      section 4.18, expiry 178 cycles after the deadline's
+                                                              tick, 89 later PDUs accepted first
+expiry_order_replay_entries  pass      pass         40.9      section 4.19, 32 repetitions, about 1.5 million
+                                                              cycles
+xbar_tb                      pass      pass         0.06
+xcheck                       pass      pass
+============================ ========= ============ ========= ===================================================
 
 The times are those of one measurement of the design of release 1.5, 23.2 s
 of processor time for the twelve runs of the sign-off command together,
 against its limit of 40 s, and 0.96 s for the run of section 4.18 on the
 RTL of release 1.6. ``make tb-four-state`` ran all seventeen runs in the
-four-state simulator in 34 s of wall time, their compilation included. On
-the RTL of release 1.4 the four runs of sections 4.14 to 4.17 fail, and so
+four-state simulator in 34 s of wall time, their compilation included. The
+run of section 4.19 took 40.9 s of processor time in Verilator, measured
+while the machine ran about twenty other threads, in which ``expiry`` took
+12.7 s. With it, ``make tb-four-state`` ran all eighteen runs in 69 s under
+the same load. On the RTL of release 1.4 the four runs of sections 4.14 to 4.17 fail, and so
 do ``expiry`` and ``ring_reset`` with the same first lines. The other ten
 runs pass there. On the RTL of release 1.5 (commit c60561b) the run of
 section 4.18 fails on both of its bounds, in both simulators, with the
