@@ -287,7 +287,8 @@ drc-seeds: final
 	@test ! -s $(DRC_RUN)s.failed
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(BUILD)/signoff/$(RELEASE) \
+	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(HANDOFF)/final.gds \
+	    $(if $(DRC_EARLIER_GDS),--earlier $(DRC_EARLIER_GDS)) $(BUILD)/signoff/$(RELEASE) \
 	    $(addprefix $(DRC_RUN),$(DRC_SEEDS))
 
 # ------------------------------------------------------------------------------

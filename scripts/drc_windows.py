@@ -3,13 +3,19 @@
 # drc_windows.py : die windows read by sign-off DRC runs
 # ==============================================================================
 
-# Usage: drc_windows.py DEF RUN_FOLDER [RUN_FOLDER ...]
+# Usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS] RUN_FOLDER [RUN_FOLDER ...]
 # Each RUN_FOLDER is the --out folder of one sign-off run that held the drc
 # check. The check clips one GDS for each window it reads, so the windows are
 # found from the clipped files, placed on the die's grid of windows of about
-# 10 um.
+# 10 um. A run counts only if its report names GDS, the final layout, as the
+# file it checked, or EARLIER_GDS. A run on EARLIER_GDS counts only for the
+# windows in which the two layouts are equal: every layer of the two files is
+# compared, and a window is changed where a difference lies within HALO_UM of
+# it, more than the clipped files reach beyond their window.
 
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -18,13 +24,32 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
+HALO_UM = 2.0
+
+arguments = sys.argv[1:]
+if len(arguments) < 3:
+    sys.exit("usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS] RUN_FOLDER [RUN_FOLDER ...]")
+def_path, gds_path = arguments[0], arguments[1]
+earlier_path = None
+folders = arguments[2:]
+if folders[0] == "--earlier":
+    if len(folders) < 3:
+        sys.exit("drc_windows: --earlier needs a GDS and at least one run folder")
+    earlier_path, folders = folders[1], folders[2:]
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 # Die from the DEF
-def_text = open(sys.argv[1]).read(200000)
+def_text = open(def_path).read(200000)
 match = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
 die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", def_text)
 if not match or not die:
-    sys.exit("drc_windows: no UNITS or DIEAREA in " + sys.argv[1])
+    sys.exit("drc_windows: no UNITS or DIEAREA in " + def_path)
 dbu = float(match.group(1))
 die_width = (int(die.group(3)) - int(die.group(1))) / dbu
 die_height = (int(die.group(4)) - int(die.group(2))) / dbu
@@ -57,10 +82,68 @@ def window_of(path):
         sys.exit("drc_windows: no via layer within one window in " + path)
     return max(votes, key=votes.get)
 
+# Windows in which the earlier layout differs from the final one
+def changed_windows(earlier, final):
+    layouts = []
+    for path in (earlier, final):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    layers = set()
+    for layout in layouts:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.add((info.layer, info.datatype))
+    changed = set()
+    halo = int(round(HALO_UM / layouts[1].dbu))
+    for number, datatype in sorted(layers):
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(number, datatype)
+            if index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index)))
+        difference = regions[0] ^ regions[1]
+        for polygon in difference.each():
+            box = polygon.bbox().enlarged(halo, halo)
+            first_column = max(0, int(box.left * layouts[1].dbu / pitch_x))
+            last_column = min(columns - 1, int(box.right * layouts[1].dbu / pitch_x))
+            first_row = max(0, int(box.bottom * layouts[1].dbu / pitch_y))
+            last_row = min(rows - 1, int(box.top * layouts[1].dbu / pitch_y))
+            for row in range(first_row, last_row + 1):
+                for column in range(first_column, last_column + 1):
+                    changed.add(row * columns + column)
+    return changed
+
+def checked_gds(folder):
+    report = os.path.join(folder, "report.json")
+    if not os.path.exists(report):
+        sys.exit("drc_windows: no report.json in " + folder)
+    inputs = json.load(open(report)).get("inputs", {})
+    hashes = [value for key, value in inputs.items() if key.endswith("final.gds")]
+    if len(hashes) != 1:
+        sys.exit("drc_windows: %s names %d GDS files among its inputs" % (folder, len(hashes)))
+    return hashes[0]
+
+final_hash = sha256(gds_path)
+earlier_hash = sha256(earlier_path) if earlier_path else None
+checked = {}
+for folder in folders:
+    checked[folder] = checked_gds(folder)
+    if checked[folder] != final_hash and checked[folder] != earlier_hash:
+        sys.exit("drc_windows: %s checked a GDS that is neither the final nor the earlier one" % folder)
+changed = None
+if earlier_path and earlier_hash in checked.values():
+    changed = changed_windows(earlier_path, gds_path)
+    print("windows changed since %s: %d" % (os.path.basename(earlier_path), len(changed)))
+    print("changed: " + " ".join(str(window) for window in sorted(changed)))
+
 # Runs
 read = set()
 print("%-40s %8s %8s %10s" % ("run", "windows", "new", "read"))
-for folder in sys.argv[2:]:
+for folder in folders:
+    kept = None if checked[folder] == final_hash else changed
     files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     reports = glob.glob(os.path.join(folder, "drc", "window*.lyrdb"))
     if not files or len(reports) != len(files):
@@ -68,14 +151,18 @@ for folder in sys.argv[2:]:
     windows = {window_of(path) for path in files}
     if len(windows) != len(files):
         sys.exit("drc_windows: %s maps %d files to %d windows" % (folder, len(files), len(windows)))
+    name = os.path.basename(folder.rstrip("/"))
+    if kept is not None:
+        windows -= kept
+        name += " (earlier)"
     new = windows - read
     read |= windows
-    print("%-40s %8d %8d %10d" % (os.path.basename(folder.rstrip("/")), len(windows), len(new), len(read)))
+    print("%-40s %8d %8d %10d" % (name, len(windows), len(new), len(read)))
 
 total = columns * rows
 print("windows read: %d of %d (%.1f%%), grid %d x %d" % (len(read), total, 100.0 * len(read) / total, columns, rows))
 # Windows that hold standard cells other than taps, fill and decap
-components = open(sys.argv[1]).read()
+components = open(def_path).read()
 components = components[components.index("\nCOMPONENTS"):components.index("\nEND COMPONENTS")]
 with_cells = set()
 for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", components):
@@ -84,7 +171,7 @@ for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)"
         continue
     with_cells.add(min(rows - 1, int(y / pitch_y)) * columns + min(columns - 1, int(x / pitch_x)))
 if not with_cells:
-    sys.exit("drc_windows: no standard cell in " + sys.argv[1])
+    sys.exit("drc_windows: no standard cell in " + def_path)
 print("windows with standard cells: %d, read %d; unread windows with none: %d"
       % (len(with_cells), len(with_cells & read), total - len(read) - len(with_cells - read)))
 
