@@ -265,11 +265,15 @@ scan-links-fails: check-floorplan-fails
 
 # A sign-off run reads a fifth of the die's windows. Each seed draws others,
 # and the table counts the windows read by the last whole run and the seeds.
-# These are the seeds run on release 1.5's layout, layout run 31: 1 to 9, 30
-# and 56, then seeds whose draws were listed on that layout, each, once a run
-# ended, one whose draw held the most windows with standard cells not yet read
-# (sign-off run record, section 34).
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 30 56 10 13 12 11 14 17 19 22 26 27 42 45 60 59 50 57
+# These are the seeds run on release 1.6's layouts: on layout run 32, whose
+# repair stage layout run 33 ran again, and then on layout run 33, each
+# chosen, once a run ended, as one whose draw, listed on an earlier layout,
+# held the most windows with standard cells not yet read (sign-off run record,
+# section 38). make drc-seeds runs them all on the present layout. The runs
+# already made on layout run 32 are counted with DRC_EARLIER_GDS and
+# DRC_EARLIER_DEF set to its final GDS and DEF, in the windows that run 33
+# leaves equal.
+DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13
 DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 
@@ -288,7 +292,7 @@ drc-seeds: final
 
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(HANDOFF)/final.gds \
-	    $(if $(DRC_EARLIER_GDS),--earlier $(DRC_EARLIER_GDS)) $(BUILD)/signoff/$(RELEASE) \
+	    $(if $(DRC_EARLIER_GDS),--earlier $(DRC_EARLIER_GDS) $(DRC_EARLIER_DEF)) $(BUILD)/signoff/$(RELEASE) \
 	    $(addprefix $(DRC_RUN),$(DRC_SEEDS))
 
 # ------------------------------------------------------------------------------

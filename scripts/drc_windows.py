@@ -3,15 +3,19 @@
 # drc_windows.py : die windows read by sign-off DRC runs
 # ==============================================================================
 
-# Usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS] RUN_FOLDER [RUN_FOLDER ...]
+# Usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF] RUN_FOLDER [RUN_FOLDER ...]
 # Each RUN_FOLDER is the --out folder of one sign-off run that held the drc
 # check. The check clips one GDS for each window it reads, so the windows are
 # found from the clipped files, placed on the die's grid of windows of about
-# 10 um. A run counts only if its report names GDS, the final layout, as the
-# file it checked, or EARLIER_GDS. A run on EARLIER_GDS counts only for the
-# windows in which the two layouts are equal: every layer of the two files is
-# compared, and a window is changed where a difference lies within HALO_UM of
-# it, more than the clipped files reach beyond their window.
+# 10 um. Each run names its layout twice: its copy of the DEF taken when it
+# starts, and the GDS that its report names, hashed when it ends. A run
+# counts fully only if both are the final layout's, DEF and GDS. If either is
+# the earlier layout's, EARLIER_DEF and EARLIER_GDS, the layout may have been
+# replaced during the run, so the run counts only for the windows in which
+# the two layouts are equal: every layer of the two GDS files is compared,
+# and a window is changed where a difference lies within HALO_UM of it, more
+# than the clipped files reach beyond their window. Any other layout stops
+# the script.
 
 import glob
 import hashlib
@@ -28,14 +32,15 @@ HALO_UM = 2.0
 
 arguments = sys.argv[1:]
 if len(arguments) < 3:
-    sys.exit("usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS] RUN_FOLDER [RUN_FOLDER ...]")
+    sys.exit("usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF] RUN_FOLDER [RUN_FOLDER ...]")
 def_path, gds_path = arguments[0], arguments[1]
 earlier_path = None
+earlier_def = None
 folders = arguments[2:]
 if folders[0] == "--earlier":
-    if len(folders) < 3:
-        sys.exit("drc_windows: --earlier needs a GDS and at least one run folder")
-    earlier_path, folders = folders[1], folders[2:]
+    if len(folders) < 4:
+        sys.exit("drc_windows: --earlier needs a GDS, a DEF and at least one run folder")
+    earlier_path, earlier_def, folders = folders[1], folders[2], folders[3:]
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -116,7 +121,7 @@ def changed_windows(earlier, final):
                     changed.add(row * columns + column)
     return changed
 
-def checked_gds(folder):
+def checked_layout(folder):
     report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
         sys.exit("drc_windows: no report.json in " + folder)
@@ -124,17 +129,21 @@ def checked_gds(folder):
     hashes = [value for key, value in inputs.items() if key.endswith("final.gds")]
     if len(hashes) != 1:
         sys.exit("drc_windows: %s names %d GDS files among its inputs" % (folder, len(hashes)))
-    return hashes[0]
+    copy = os.path.join(folder, "layout", "final.def")
+    if not os.path.exists(copy):
+        sys.exit("drc_windows: no copy of the DEF in " + folder)
+    return hashes[0], sha256(copy)
 
-final_hash = sha256(gds_path)
-earlier_hash = sha256(earlier_path) if earlier_path else None
-checked = {}
+final_hashes = (sha256(gds_path), sha256(def_path))
+earlier_hashes = (sha256(earlier_path), sha256(earlier_def)) if earlier_path else (None, None)
+on_final = {}
 for folder in folders:
-    checked[folder] = checked_gds(folder)
-    if checked[folder] != final_hash and checked[folder] != earlier_hash:
-        sys.exit("drc_windows: %s checked a GDS that is neither the final nor the earlier one" % folder)
+    gds_hash, def_hash = checked_layout(folder)
+    if gds_hash not in (final_hashes[0], earlier_hashes[0]) or def_hash not in (final_hashes[1], earlier_hashes[1]):
+        sys.exit("drc_windows: %s checked a layout that is neither the final nor the earlier one" % folder)
+    on_final[folder] = gds_hash == final_hashes[0] and def_hash == final_hashes[1]
 changed = None
-if earlier_path and earlier_hash in checked.values():
+if not all(on_final.values()):
     changed = changed_windows(earlier_path, gds_path)
     print("windows changed since %s: %d" % (os.path.basename(earlier_path), len(changed)))
     print("changed: " + " ".join(str(window) for window in sorted(changed)))
@@ -143,7 +152,7 @@ if earlier_path and earlier_hash in checked.values():
 read = set()
 print("%-40s %8s %8s %10s" % ("run", "windows", "new", "read"))
 for folder in folders:
-    kept = None if checked[folder] == final_hash else changed
+    kept = None if on_final[folder] else changed
     files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     reports = glob.glob(os.path.join(folder, "drc", "window*.lyrdb"))
     if not files or len(reports) != len(files):
