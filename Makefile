@@ -270,9 +270,10 @@ scan-links-fails: check-floorplan-fails
 # chosen, once a run ended, as one whose draw, listed on an earlier layout,
 # held the most windows with standard cells not yet read (sign-off run record,
 # section 38). make drc-seeds runs them all on the present layout. The runs
-# already made on layout run 32 are counted with DRC_EARLIER_GDS and
-# DRC_EARLIER_DEF set to its final GDS and DEF, in the windows that run 33
-# leaves equal.
+# already made on layout run 32 are counted with DRC_EARLIER set to
+# "--earlier GDS DEF" of its final stage, in the windows that run 33 leaves
+# equal, and so is a whole run on a rebuild of run 33, whose GDS differs in
+# bytes.
 DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13
 DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
@@ -292,7 +293,7 @@ drc-seeds: final
 
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(HANDOFF)/final.def $(HANDOFF)/final.gds \
-	    $(if $(DRC_EARLIER_GDS),--earlier $(DRC_EARLIER_GDS) $(DRC_EARLIER_DEF)) $(BUILD)/signoff/$(RELEASE) \
+	    $(DRC_EARLIER) $(BUILD)/signoff/$(RELEASE) \
 	    $(addprefix $(DRC_RUN),$(DRC_SEEDS))
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # drc_windows.py : die windows read by sign-off DRC runs
 # ==============================================================================
 
-# Usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF] RUN_FOLDER [RUN_FOLDER ...]
+# Usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF ...] RUN_FOLDER [RUN_FOLDER ...]
 # Each RUN_FOLDER is the --out folder of one sign-off run that held the drc
 # check. The check clips one GDS for each window it reads, so the windows are
 # found from the clipped files, placed on the die's grid of windows of about
@@ -14,8 +14,10 @@
 # replaced during the run, so the run counts only for the windows in which
 # the two layouts are equal: every layer of the two GDS files is compared,
 # and a window is changed where a difference lies within HALO_UM of it, more
-# than the clipped files reach beyond their window. Any other layout stops
-# the script.
+# than the clipped files reach beyond their window. --earlier may be given
+# more than once, for instance for a rebuild of the same layout whose GDS
+# differs in bytes; a run is then counted only where every earlier layout that
+# it names equals the final one. Any other layout stops the script.
 
 import glob
 import hashlib
@@ -32,15 +34,15 @@ HALO_UM = 2.0
 
 arguments = sys.argv[1:]
 if len(arguments) < 3:
-    sys.exit("usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF] RUN_FOLDER [RUN_FOLDER ...]")
+    sys.exit("usage: drc_windows.py DEF GDS [--earlier EARLIER_GDS EARLIER_DEF ...] RUN_FOLDER [RUN_FOLDER ...]")
 def_path, gds_path = arguments[0], arguments[1]
-earlier_path = None
-earlier_def = None
+earlier = []
 folders = arguments[2:]
-if folders[0] == "--earlier":
+while folders and folders[0] == "--earlier":
     if len(folders) < 4:
         sys.exit("drc_windows: --earlier needs a GDS, a DEF and at least one run folder")
-    earlier_path, earlier_def, folders = folders[1], folders[2], folders[3:]
+    earlier.append((folders[1], folders[2]))
+    folders = folders[3:]
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -135,24 +137,32 @@ def checked_layout(folder):
     return hashes[0], sha256(copy)
 
 final_hashes = (sha256(gds_path), sha256(def_path))
-earlier_hashes = (sha256(earlier_path), sha256(earlier_def)) if earlier_path else (None, None)
-on_final = {}
+earlier_hashes = [(sha256(gds), sha256(def_file)) for gds, def_file in earlier]
+named = {}
 for folder in folders:
     gds_hash, def_hash = checked_layout(folder)
-    if gds_hash not in (final_hashes[0], earlier_hashes[0]) or def_hash not in (final_hashes[1], earlier_hashes[1]):
-        sys.exit("drc_windows: %s checked a layout that is neither the final nor the earlier one" % folder)
-    on_final[folder] = gds_hash == final_hashes[0] and def_hash == final_hashes[1]
-changed = None
-if not all(on_final.values()):
-    changed = changed_windows(earlier_path, gds_path)
-    print("windows changed since %s: %d" % (os.path.basename(earlier_path), len(changed)))
-    print("changed: " + " ".join(str(window) for window in sorted(changed)))
+    if gds_hash != final_hashes[0] and gds_hash not in [pair[0] for pair in earlier_hashes]:
+        sys.exit("drc_windows: %s checked a GDS that is neither the final nor an earlier one" % folder)
+    if def_hash != final_hashes[1] and def_hash not in [pair[1] for pair in earlier_hashes]:
+        sys.exit("drc_windows: %s took a DEF that is neither the final nor an earlier one" % folder)
+    if gds_hash == final_hashes[0] and def_hash == final_hashes[1]:
+        named[folder] = []
+    else:
+        named[folder] = [index for index, pair in enumerate(earlier_hashes)
+                         if pair[0] == gds_hash or (pair[1] == def_hash and def_hash != final_hashes[1])]
+        if not named[folder]:
+            sys.exit("drc_windows: %s names no earlier layout" % folder)
+changes = {}
+for index in sorted({index for indices in named.values() for index in indices}):
+    changes[index] = changed_windows(earlier[index][0], gds_path)
+    print("windows changed since %s: %d" % (earlier[index][0], len(changes[index])))
+    print("changed: " + " ".join(str(window) for window in sorted(changes[index])))
 
 # Runs
 read = set()
 print("%-40s %8s %8s %10s" % ("run", "windows", "new", "read"))
 for folder in folders:
-    kept = None if on_final[folder] else changed
+    kept = set().union(*[changes[index] for index in named[folder]]) if named[folder] else None
     files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     reports = glob.glob(os.path.join(folder, "drc", "window*.lyrdb"))
     if not files or len(reports) != len(files):
