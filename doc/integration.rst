@@ -14,12 +14,12 @@ The block is delivered as one hardened macro, ``pdcp_rx_reorder``, with four
 instances on the SoC. The outline is fixed at RTL freeze from the synthesized
 area (section Floorplan of the Specification). Until sign-off passes, every
 miss stands in the sign-off pending list with its figure, and the views are
-those of the best routed database. The views of release 1.5 are built from
-layout run 31, on which its release run S23 was made and which S23 rebuilt
+those of the best routed database. The views of release 1.6 are built from
+layout run 33, on which its release run S26 was made and which S26 rebuilt
 byte for byte (release history, section Releases).
-Release 1.4's views came from layout run 30, release 1.3's from layout run
-29, release 1.1 and 1.2's from layout runs 19 and 21, and release 1.0's from
-layout run 14.
+Release 1.5's views came from layout run 31, release 1.4's from layout run
+30, release 1.3's from layout run 29, release 1.1 and 1.2's from layout runs
+19 and 21, and release 1.0's from layout run 14.
 
 1. Views
 ========
@@ -34,19 +34,19 @@ table gives the files.
 =============================== ======== ======================================
 File                            Corner   Built by
 =============================== ======== ======================================
-``pdcp_rx_reorder.gds``         all      final stage of layout run 31, copied
-``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 31
-``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 31
+``pdcp_rx_reorder.gds``         all      final stage of layout run 33, copied
+``pdcp_rx_reorder.lef``         all      ``flow/abstract.tcl`` on layout run 33
+``pdcp_rx_reorder.v``           all      ``flow/abstract.tcl`` on layout run 33
 ``pdcp_rx_reorder_SS.lib``,     SS       ``flow/views.tcl``, SS session on
-``_SS.spef``, ``func_SS.sdc``,           layout run 31
+``_SS.spef``, ``func_SS.sdc``,           layout run 33
 ``shift_SS.sdc``,
 ``capture_SS.sdc``
 ``pdcp_rx_reorder_TT.lib``,     TT       ``flow/views.tcl``, TT session on
-``_TT.spef``, ``func_TT.sdc``,           layout run 31
+``_TT.spef``, ``func_TT.sdc``,           layout run 33
 ``shift_TT.sdc``,
 ``capture_TT.sdc``
 ``pdcp_rx_reorder_FF.lib``,     FF       ``flow/views.tcl``, FF session on
-``_FF.spef``, ``func_FF.sdc``,           layout run 31
+``_FF.spef``, ``func_FF.sdc``,           layout run 33
 ``shift_FF.sdc``,
 ``capture_FF.sdc``
 =============================== ======== ======================================
@@ -118,35 +118,38 @@ derates and clock-to-output without them, as the model carries them, and
 neither with clock uncertainty. An arc fails the views where its two figures
 differ by more than 2 ps or 1% of the model's figure, whichever is larger,
 unless ``scripts/model_arcs.listed`` names it with its cause. The following
-table gives the 1,230 port arcs of each model on layout run 31.
+table gives the 1,230 port arcs of each model on layout run 33.
 
 ====== ================ ========================================= ========================
 Corner Largest, listed  Three worst arcs (model, netlist)         Largest, not listed
 ====== ================ ========================================= ========================
-SS     4.99 ps          ``dlv_ready`` setup rise (58.04, 63.03),  1.87 ps, ``upd_ready``
-                        ``dlv_ready`` setup fall (36.85, 41.84),  setup fall
-                        ``upd_ready`` setup rise (-0.05, 4.72)
-TT     3.53 ps          ``dlv_ready`` setup rise (16.73, 20.26),  0.69 ps, ``upd_data[40]``
-                        ``dlv_ready`` setup fall (4.66, 8.19),    late fall
-                        ``upd_ready`` setup rise (-23.15, -21.32)
-FF     3.02 ps          ``dlv_ready`` setup rise (-2.17, 0.85),   0.51 ps, ``dlv_valid``
-                        ``dlv_ready`` setup fall (-10.04, -7.02), late fall
-                        ``rel_ready`` setup rise (-55.32, -53.27)
+SS     6.35 ps          ``upd_ready`` setup rise (62.96, 69.31),  0.74 ps, ``upd_ready``
+                        ``upd_ready`` setup fall (72.75, 73.49),  setup fall
+                        ``ring_out_data[5]`` late fall (516.36,
+                        515.76)
+TT     3.95 ps          ``upd_ready`` setup rise (26.03, 29.98),  0.69 ps, ``upd_data[22]``
+                        ``upd_data[22]`` late fall (395.28,       late fall
+                        394.59), ``upd_data[28]`` late fall
+                        (394.07, 393.38)
+FF     3.00 ps          ``upd_ready`` setup rise (8.59, 11.59),   0.82 ps, ``upd_ready``
+                        ``upd_ready`` setup fall (10.66, 11.48),  setup fall
+                        ``dlv_data[7]`` late rise (301.80,
+                        301.27)
 ====== ================ ========================================= ========================
 
-Figures are in ps. The four listed arcs are the setup of ``upd_ready``,
-``dlv_ready`` and ``rel_ready`` rising and of ``dlv_ready`` falling. Where
-they differ, their latest path passes the arc of a full adder (FAx1) from its
-CON output to SN, which the router's timer keeps and the model leaves out, as
-OpenSTA does on reading the library. With that arc cut, the netlist gives the
-model's figure to 0.01 ps. Both ``dlv_ready`` arcs exceed the limit at every corner, the
-``upd_ready`` arc at SS only and the ``rel_ready`` arc at FF only, and those
-two are within the limit at the other corners. A chip timed in OpenSTA or
-from the models therefore sees up to 5.0 ps less setup at those inputs than
-the router's timing of the netlist. The clock pins' own arcs (pulse width,
-least period and clock tree path) are listed as not compared. The reset
-recovery bounds of 900 and 5,000 ps are not in the model, and the chip must
-apply them itself.
+Figures are in ps. ``scripts/model_arcs.listed`` names four arcs: the setup
+of ``upd_ready``, ``dlv_ready`` and ``rel_ready`` rising and of ``dlv_ready``
+falling. Where they differ, their latest path passes the arc of a full adder
+(FAx1) from its CON output to SN, which the router's timer keeps and the
+model leaves out, as OpenSTA does on reading the library. With that arc cut,
+the netlist gives the model's figure to 0.01 ps. On layout run 33 only the
+``upd_ready`` setup rise exceeds the limit, at every corner, and the other
+three listed arcs are within it. A chip timed in OpenSTA or from the models
+therefore sees up to 6.4 ps less setup at that input than the router's
+timing of the netlist. The clock pins' own arcs (pulse width, least period
+and clock tree path) are listed as not compared. The reset recovery bounds
+of 900 and 5,000 ps are not in the model, and the chip must apply them
+itself.
 
 The model leaves out the path exceptions given with ``-to``, which are the
 bounds on the crossings between ``clk`` and ``ring_clk``. A port path that
@@ -174,18 +177,21 @@ from its mode's constraints by ``flow/handoff_sdc.tcl`` in the session of its
 corner, says that it is generated, and gives in a comment the register and
 the arrival that its delays count from.
 
-The arrivals differ by up to 175 ps between SS and FF, about half the
+The arrivals differ by up to 216 ps between SS and FF, more than half the
 smallest port budget, so each corner has its own pair of files. The following
-table gives the arrivals at the reference register on layout run 31, early
-and late, and those of release 1.3's views of layout run 29, which came from
-the router's own extraction.
+table gives the arrivals at the reference register on layout run 33, early
+and late, those of layout run 31 (release 1.5), and those of release 1.3's
+views of layout run 29, which came from the router's own extraction.
 
 =========== ====================== ====================== ======================
 Clock       SS                     TT                     FF
 =========== ====================== ====================== ======================
-clk         313.0 to 366.6 ps      243.6 to 284.1 ps      204.0 to 237.2 ps
-ring_clk    304.3 to 350.2 ps      219.5 to 251.9 ps      172.8 to 197.9 ps
-scan_clk    401.4 to 469.0 ps      307.9 to 358.4 ps      254.3 to 293.8 ps
+clk         315.1 to 370.5 ps      246.4 to 286.9 ps      207.1 to 239.7 ps
+ring_clk    252.3 to 291.1 ps      184.2 to 212.2 ps      144.7 to 167.3 ps
+scan_clk    477.1 to 554.5 ps      361.9 to 417.4 ps      294.8 to 338.5 ps
+clk, 1.5    313.0 to 366.6 ps      243.6 to 284.1 ps      204.0 to 237.2 ps
+ring, 1.5   304.3 to 350.2 ps      219.5 to 251.9 ps      172.8 to 197.9 ps
+scan, 1.5   401.4 to 469.0 ps      307.9 to 358.4 ps      254.3 to 293.8 ps
 clk, 1.3    311.0 to 367.1 ps      239.6 to 280.6 ps      198.2 to 232.0 ps
 ring, 1.3   313.7 to 360.4 ps      225.0 to 257.7 ps      176.0 to 201.3 ps
 scan, 1.3   376.3 to 439.2 ps      286.9 to 333.2 ps      234.4 to 272.4 ps
@@ -196,8 +202,8 @@ early arrival for ``-min``. An output delay is its budget less the early
 arrival for ``-max`` and less the late arrival for ``-min``. That is the
 timing that the reference register gave, except for the reconvergence credit
 on the common clock path, which a number cannot carry. The input paths
-therefore time as signed off, and the output paths come out 9.8 to 29.5 ps
-tighter. Each file ends with ``set_propagated_clock [all_clocks]``, because
+therefore time as signed off, and the output paths come out 2.7 to 38.3 ps
+tighter on layout run 33. Each file ends with ``set_propagated_clock [all_clocks]``, because
 its numbers count from the routed tree. Capture has the port budgets and the
 clock of shift, so its files differ from the shift files only in the case
 analysis on ``scan_en``. The writer reads each file back in a mode of its own
@@ -212,7 +218,7 @@ routed netlist with each corner's SPEF and hand-off file alone, in a session
 that sources nothing, beside the block's own constraints
 (``scripts/check_handoff_timing.tcl``), and fails on a negative slack, a
 missing corner or mode, or a report line that it cannot read. The following
-table gives the worst slack of layout run 31, with the hand-off file and with
+table gives the worst slack of layout run 33, with the hand-off file and with
 the block's own constraints. Register paths run from a register or macro
 clock pin to anything but an output, and read the same with both files.
 
@@ -220,15 +226,15 @@ clock pin to anything but an output, and read the same with both files.
 Corner Mode    Port setup        Port hold         Register  Register
                hand-off / own    hand-off / own    setup     hold
 ====== ======= ================= ================= ========= =========
-SS     func    37.8 / 37.8       32.1 / 32.1       33.9      19.4
-SS     shift   5,574.6 / 5,603.6 18.3 / 18.3       9,133.9   19.4
-SS     capture 5,574.6 / 5,603.6 18.3 / 18.3       9,133.9   19.4
-TT     func    144.5 / 144.5     19.6 / 19.6       210.5     11.4
-TT     shift   5,683.4 / 5,704.8 9.6 / 9.6         9,310.5   11.4
-TT     capture 5,683.4 / 5,704.8 9.6 / 9.6         9,310.5   11.4
-FF     func    190.8 / 190.8     11.5 / 12.7       286.6     6.1
-FF     shift   5,745.1 / 5,761.1 6.0 / 6.0         9,386.6   6.1
-FF     capture 5,745.1 / 5,761.1 6.0 / 6.0         9,386.6   6.1
+SS     func    24.4 / 24.4       43.9 / 49.3       29.7      22.5
+SS     shift   5,524.6 / 5,562.8 23.3 / 26.7       9,129.7   22.5
+SS     capture 5,524.6 / 5,562.8 23.3 / 26.7       9,129.7   22.5
+TT     func    130.5 / 130.5     27.1 / 32.1       229.1     11.9
+TT     shift   5,657.7 / 5,685.3 13.2 / 16.4       9,329.1   11.9
+TT     capture 5,657.7 / 5,685.3 13.2 / 16.4       9,329.1   11.9
+FF     func    179.4 / 179.4     16.6 / 18.4       308.0     6.1
+FF     shift   5,735.4 / 5,754.4 6.8 / 6.9         9,408.0   6.1
+FF     capture 5,735.4 / 5,754.4 6.8 / 6.9         9,408.0   6.1
 ====== ======= ================= ================= ========= =========
 
 Slacks are in ps, timed by the router's timer. The own column is the worst
@@ -291,11 +297,11 @@ if the check names each of them: a fast view copied from the slow one, an
 abstract with one pin moved to another edge, one put on M6 and one renamed
 (``tests/cases/lef_faults.py``), functional constraints at SS that still
 source the sign-off procedures, and no capture constraints at TT. On layout
-run 19 it failed 31 checks, and 31 on layout run 31. It then passes only if
+run 19 it failed 31 checks, and 31 on layout run 33. It then passes only if
 the arc comparison rejects the SS model under the FF model's name (5 of 1,230
-arcs within the limit or listed on layout run 31) and the hand-off timing
+arcs within the limit or listed on layout run 33) and the hand-off timing
 rejects a functional file at SS with the ``rel_valid`` output budget raised
-by 100 ps (setup -40.11 ps at ``rel_valid``). Run with a copy of the
+by 100 ps (setup -33.66 ps at ``rel_valid``). Run with a copy of the
 constraints check that reads no capture file, the check failed three items,
 one for each corner's capture file.
 
@@ -310,8 +316,8 @@ The four streams sit on the south edge in the packet engine's order, west to
 east. Within each stream the pins run valid, data from bit 0 upwards, then
 ready, each stream in a span of the edge in proportion to its pin count. The
 following table gives the order and the span of each stream's pin centres
-from the die's west edge in release 1.5's layout, layout run 31, at 0.96 um a
-pin.
+from the die's west edge in release 1.6's layout, layout run 33, at 0.96 um a
+pin. The spans are those of release 1.5's layout.
 
 ===== ================= ===== ===================== ====================================
 Order Stream            Pins  Span (um)             Sequence, west to east
@@ -327,7 +333,7 @@ Order Stream            Pins  Span (um)             Sequence, west to east
 ===== ================= ===== ===================== ====================================
 
 South pins are on M5. The chip must take every pin from the LEF of release
-1.5, ``pdcp_rx_reorder.lef`` of section Views, which holds these spans. The
+1.6, ``pdcp_rx_reorder.lef`` of section Views, which holds these spans. The
 port budgets of section Timing at
 the ports of the Interface document assume the packet engine's own registers
 at the other end of these wires.
@@ -371,16 +377,16 @@ registers, so the chip's tree must align the packet engine's port registers
 with that arrival, and the Liberty views carry the same latency in their
 arcs. The following table gives the mean arrival of each clock at the
 registers on its port paths, measured from the clock pin, in each mode and
-corner of release 1.5's layout, layout run 31, as its release run S23
+corner of release 1.6's layout, layout run 33, as its release run S26
 measured it.
 
 ============ ======== =========== =========== ===========
 Clock        Mode     SS (ps)     TT (ps)     FF (ps)
 ============ ======== =========== =========== ===========
-``clk``      func     340.1       263.9       220.7
-``ring_clk`` func     326.5       235.5       185.1
-``scan_clk`` shift    435.6       333.3       274.2
-``scan_clk`` capture  435.6       333.3       274.2
+``clk``      func     343.0       266.7       223.4
+``ring_clk`` func     271.4       197.7       155.9
+``scan_clk`` shift    516.1       389.8       316.7
+``scan_clk`` capture  516.1       389.8       316.7
 ============ ======== =========== =========== ===========
 
 In shift and capture ``scan_clk`` passes the clock muxes of both domains, so
@@ -526,23 +532,23 @@ The block has eight scan chains, from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge, stitched by location after placement. The
 kit's scan flop has only an inverted output, so a chain inverts where its
 number of flops is odd. The following table gives the chains of release
-1.5's layout, layout run 31, as the scan shift of its release run S23 read
+1.6's layout, layout run 33, as the scan shift of its release run S26 read
 them: chain c holds count / 8 flops, plus one where c < count mod 8.
 
 ====== ====== ==============
 Chain  Flops  Polarity
 ====== ====== ==============
-0      2,396  non-inverting
-1      2,396  non-inverting
-2      2,396  non-inverting
-3      2,396  non-inverting
-4      2,396  non-inverting
-5      2,396  non-inverting
-6      2,396  non-inverting
-7      2,396  non-inverting
+0      2,406  non-inverting
+1      2,406  non-inverting
+2      2,406  non-inverting
+3      2,406  non-inverting
+4      2,406  non-inverting
+5      2,406  non-inverting
+6      2,406  non-inverting
+7      2,405  inverting
 ====== ====== ==============
 
-The 19,168 scan flops are every flop of the block except the four stages of
+The 19,247 scan flops are every flop of the block except the four stages of
 the two reset synchronizers. Each chain holds the core domain's flops first
 and the ring domain's last.
 
@@ -587,8 +593,8 @@ on M8 or M9 where they would cut those straps.
 The block's static drop is held within 3% of the supply on each rail, measured
 from its own M8 and M9 pins, with 2.5 mW for each ``fakeram_256x64``, 3.0 mW
 for each ``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_256x32`` (106.4
-mW of macros for each instance). Release 1.5's release run S23 read a drop
-of 0.93% on VDD and 1.06% on VSS. The chip's grid above those pins adds its own drop, so the chip's budget for the
+mW of macros for each instance). Release 1.6's release run S26 read a drop
+of 0.93% on VDD and 0.87% on VSS. The chip's grid above those pins adds its own drop, so the chip's budget for the
 rails must leave the block its 3%.
 
 ======
@@ -617,19 +623,19 @@ each is given with its figure in the README and in the chapter named.
 * The views handed over with release 1.0 hold no capture constraints.
   Release 1.1 times capture in the layout's repairs and at sign-off, and its
   views carry ``capture_SS.sdc``, ``capture_TT.sdc`` and ``capture_FF.sdc``.
-* The hand-off constraints give the output paths 9.8 to 29.5 ps less slack
-  than the block's own constraints (section Constraints), which is on the
-  safe side at the chip. The repair stage times these files, so they meet
-  hold with 6.0 ps at FF, but a chip that adds its own margin to the outputs
+* The hand-off constraints give the output paths 2.7 to 38.3 ps less slack
+  than the block's own constraints on layout run 33 (section Constraints),
+  which is on the safe side at the chip. The repair stage times these files,
+  so they meet hold with 6.1 ps at FF, but a chip that adds its own margin to the outputs
   finds less room there than the block's own constraints give.
-* Hold inside the block has 5.70 ps of slack at FF on layout run 31
-  (sign-off runs S22 and S23), kept by the repair stage's margin of 6 ps for
+* Hold inside the block has 6.07 ps of slack at FF on layout run 33
+  (sign-off run S26), kept by the repair stage's margin of 6 ps for
   a chip that times the block flat with its own clock tree, slews and
   parasitics. No such flat chip run was made. The margin rests on the note
   that flat timing read hold inside a block 4 to 6 ps worse than the block
   alone, so a flat chip timing may still find misses of up to 1 ps.
-* At ``dlv_ready``, ``upd_ready`` and ``rel_ready`` the setup of the Liberty
-  models is up to 5.0 ps (SS) below the router's timing of the netlist,
+* At ``upd_ready`` the setup of the Liberty model is up to 6.4 ps (SS)
+  below the router's timing of the netlist,
   because the model and OpenSTA leave out a full adder's arc from one output
   to the other (section Timing views).
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each

@@ -238,12 +238,12 @@ After the floorplan every functional flop is swapped for the kit's scan flop
 of the same drive (``SDFHx1`` to ``SDFHx3``, LVT), with SE on ``scan_en``.
 The two flops of each reset synchronizer keep their asynchronous cells and
 stay off the chains, because no scan flop has an asynchronous reset. The
-netlist of release 1.5 has 19,168 scan flops and four kept flops.
+netlist of release 1.6 has 19,247 scan flops and four kept flops.
 
 The chains are stitched after a first global placement. The flops are ordered
 along a serpentine of horizontal bands about six flop pitches high, and the
-sequence is cut into eight runs that differ by one flop at most (2,396 flops
-each on release 1.5's layout), so each chain covers a compact strip of the die. Within a chain the
+sequence is cut into eight runs that differ by one flop at most (2,405 or
+2,406 flops on release 1.6's layout), so each chain covers a compact strip of the die. Within a chain the
 core domain's flops come first and the ring domain's last, so that a chain
 steps between the two clock trees once at most. Chain c runs from ``scan_in[c]``
 to ``scan_out[c]``, and the tie cell of each ``scan_out`` bit is removed. A
@@ -272,14 +272,14 @@ path. The restitch reads the chains from the records, and moves only the
 scan inputs and the port buffers' inputs, each straight onto the QN net of
 its new predecessor, so no functional pin moves. Repeaters of the old links
 that are left without loads are removed, and so are those that fed only
-them. The following table gives the scan cells of release 1.5's layout,
-layout run 31, counted by ``make scan-links`` on the final layout.
+them. The following table gives the scan cells of release 1.6's layout,
+layout run 33, counted by ``make scan-links`` on the final layout.
 
 .. include:: scan_links.rst
 
-18,506 of the 19,168 scan inputs hang straight on a QN net. 127 repair
+18,746 of the 19,247 scan inputs hang straight on a QN net. 139 repair
 buffers sit on links alone, for length and slew where a chain steps between
-leaf groups across its strip, and 158 hold buffers. The cells that a link
+leaf groups across its strip, and 129 hold buffers. The cells that a link
 shares with logic are the QN nets' own fanout buffers and inverter pairs,
 which the scan input joined in the repair.
 
