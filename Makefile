@@ -274,7 +274,7 @@ scan-links-fails: check-floorplan-fails
 # "--earlier GDS DEF" of its final stage, in the windows that run 33 leaves
 # equal, and so is a whole run on a rebuild of run 33, whose GDS differs in
 # bytes.
-DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13
+DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13 44 42
 DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 

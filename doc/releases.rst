@@ -61,11 +61,83 @@ the figures that the release run compares its own with.
      - Three faults of the RTL mended (expiry order, window-edge expiry,
        ``ring_out_valid`` at a ring reset), tests for each, and a new layout
        from synthesis on.
+   * - 1.6
+     - 15d87d3
+     - S24 (record, commit 5665eb8, layout run 32), S26 (release)
+     - 33
+     - An expiry waits only for the PDUs of its bearer accepted before its
+       deadline's tick, laid out from synthesis on, with one clock leaf
+       stepped up in the repair stage.
 
-The targets of release 1.5 against its figures are given in the README,
+The targets of release 1.6 against its figures are given in the README,
 section Status.
 
-2. Release 1.5
+2. Release 1.6
+==============
+
+Release 1.6 mends one function fault of release 1.5's RTL at its cause, in
+one change of the RTL that was laid out from synthesis on as layout run 32,
+whose repair stage was run again as layout run 33 (layout run record,
+sections 15 and 16). It adds no feature. The following table gives the
+fault, its fix and its tests (testbench chapter, sections 4.18 and 4.19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Fault
+     - Fault on release 1.5
+     - Fix
+     - Test
+   * - F5
+     - An expiry was left untaken while any PDU of its bearer waited in the
+       ingress buffer, the replay queue or parked ahead of it, including
+       PDUs accepted after the tick at which its deadline is reached. A
+       bearer that kept one PDU in the ingress buffer, one every second
+       cycle, kept its own expiry out for as long as it sent: 20,649 cycles
+       after the deadline's tick in the run of the fault, against the bound
+       of 8,192 and 3GPP TS 38.323, 5.2.2.2.
+     - Every waiting PDU counts the ticks since its acceptance in two bits
+       that stop at 3 (ingress input, head and spare registers, the
+       operation in S1 to S3, each replay queue entry and the replay
+       candidate), and S0 gives the expiry its ticks overdue, stopped at 2.
+       A PDU holds the expiry only where its count is the larger. The turn,
+       the run queue floor and the alternation of the two expiry registers
+       are unchanged.
+     - ``expiry_later_pdus`` (fails on release 1.5, passes),
+       ``expiry_order_replay_entries`` (the earlier PDU in each replay queue
+       entry), and the pipeline model's assertion on a held expiry with its
+       variant of the release 1.5 rule (models chapter, section 4.4)
+
+The expiry bounds are again those of release 1.4, counted from the last PDU
+of the bearer accepted before the deadline's tick where that is later
+(specification, chapter t-Reordering, sections 2 to 4). The saturation of
+the counts leaves known weakness 18.
+
+Layout run 32 left the largest register clock slew at 53.5 ps at SS, over
+the release target of 50 ps, on one leaf net. The repair stage now steps up
+a leaf buffer whose clock pins see more than 47 ps on the extracted wires,
+which took that leaf from ``BUFx8`` to ``BUFx12f`` and the slew to 46.4 ps
+in the stage (layout run 33). A release run S25 on layout run 32 was stopped
+before its verdict when the slew was found.
+
+The record run S24 (commit 5665eb8) on layout run 32 ended SIGNOFF PASS
+with 28 checks passed (sign-off run record, section 37). The release run
+S26, from a clean checkout of commit 15d87d3 with an empty build folder and
+the release bars, built layout run 33 again byte for byte (final DEF sha256
+ca4ccf92ddbb) and ended SIGNOFF PASS, with 29 checks passed, five with
+nothing to judge and the record check's 36 figures within their bounds of
+S24's (section 39). Hold at FF is +6.07 ps, setup at SS +24.2 ps, the
+workload power 154.29 mW, the cell area 15,437 um2, the drop 0.93% on VDD
+and 0.87% on VSS, SLVT 5.7% and clock gating 94.8%, and every bench figure
+is release 1.5's. Every own check passed after it: 19,247 scan flops in
+chains of 2,405 and 2,406, and 1,843 hold buffers. Release 1.6 is commit
+15d87d3. The pending list keeps its three own rows: the clock arrival and
+spread with layout run 33's figures (398.5 and 59.2 ps at SS, both better
+than release 1.5's), and the DRC windows with cells, of which S26's draw and 12 seeds read 366 of 407 on layout runs 32 and 33, counted on run 33 where run 32 equals it, below release 1.5's 395 of 414 (section
+38).
+
+3. Release 1.5
 ==============
 
 Release 1.5 mends three function faults of release 1.4's RTL that show at
@@ -149,7 +221,7 @@ windows with cells, of which 27 seeds read 395 of 414 on layout run 31
 minutes, beside a DRC seed (section 36).
 
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 changes what chip integration receives and the hold margin that
@@ -224,7 +296,7 @@ b7b339e passed all 25 steps in 27 minutes (section 32). The
 pending list keeps its three own rows, with the clock figures now read on
 the signed-off extraction.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 builds the core clock tree to the plan of the specification
@@ -275,10 +347,10 @@ as sign-off does, and keeps a hold margin of 3 ps in its repair stage
 (layout run record, section 11).
 
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-4.1 Function
+6.1 Function
 ------------
 
 Release 1.2 changes one rule of the state pipeline, so that new PDUs no longer
@@ -288,7 +360,7 @@ flag ``expiry_owed`` is set. Each run of a PDU or a flush sets the flag, and
 an expiry reaching S1 clears it (specification, chapter t-Reordering,
 sections 4 and 5).
 
-4.2 ECO
+6.2 ECO
 -------
 
 The change was made as an ECO on the routed database of release 1.1 (layout
@@ -333,7 +405,7 @@ at commit fa20a5a. The following table gives them as they stood there.
        project's own checks. Release 1.1's configuration
        ``signoff/pdcp_rx_reorder.toml`` was kept as it was
 
-4.3 Sign-off
+6.3 Sign-off
 ------------
 
 The sign-off configuration of the ECO, ``signoff/pdcp_rx_reorder_eco.toml``,
@@ -368,7 +440,7 @@ minutes over the aim of 30, because the function checks of the grown bench
 run that long beside the layout. The run rebuilt the final DEFs of layout runs
 19 and 21 byte for byte (sign-off run record, section 17).
 
-4.4 Targets
+6.4 Targets
 -----------
 
 The following table gives the targets of release 1.2 against release 1.1. The
@@ -446,10 +518,10 @@ The gated share is 94.8% (18,170 of 19,169 flops), one ungated flop more than
 the 18,170 of 19,168 of release 1.1, because the turn flop is on the
 free-running clock.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-5.1 Function and sign-off
+7.1 Function and sign-off
 -------------------------
 
 Release 1.1 is commit 15aad82. It gates the clock of every node macro and
@@ -477,7 +549,7 @@ release 1.1 are given in the layout run record, section 8. At the clock tree
 stage of layout run 19, global routing put 18.2% of the gcells over 90% of
 their capacity, and none over 100%.
 
-5.2 Targets
+7.2 Targets
 -----------
 
 The following table gives the targets of release 1.1 against release 1.0.
@@ -532,7 +604,7 @@ meets the target.
      - every bench figure equal, 4 cycles at all 8 banks
      - met
 
-5.3 Cells of the layout
+7.3 Cells of the layout
 -----------------------
 
 The final layout of layout run 19 holds 100,089 standard cells without taps,
@@ -570,16 +642,16 @@ cell-classes``.
      - 966
      - placement
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-6.1 Function and sign-off
+8.1 Function and sign-off
 -------------------------
 
 Release 1.0 is commit 92d8b9d. Its release run S8 on layout run 14 ended
 SIGNOFF PASS with the release bars, and it stays buildable from its commit.
 
-6.2 Targets
+8.2 Targets
 -----------
 
 Every target of release 1.0 still holds on release 1.1, as the following
@@ -732,7 +804,7 @@ table gives. The figures are those of release 1.1 (S9 on layout run 19).
      - make views, run 19
      - met
 
-6.3 Figures of the three releases
+8.3 Figures of the three releases
 ---------------------------------
 
 The following table gives the main figures of the three releases, each from
@@ -796,27 +868,29 @@ the record of its release (S8, S9 and S11).
      - not run (8,661)
      - 7 and 8 cycles, L = 1,457
 
-8. Known weaknesses
+9. Known weaknesses
 ===================
 
-The following weaknesses are open at release 1.5, each with its figure. None
+The following weaknesses are open at release 1.6, each with its figure. None
 is a sign-off miss. The first two and the fifth are misses of release 1.3's
 own targets and stand in the pending list.
 
 1. The latest arrival of ``clk`` at a core register or macro clock pin is
-   399.9 ps at SS on layout run 31, read on the extraction that sign-off
-   reads, against the target of 350 ps (399.8 ps on layout run 30). The
+   398.5 ps at SS on layout run 33, read on the extraction that sign-off
+   reads, against the target of 350 ps (399.9 ps on layout run 31). The
    planned trunk reaches the taps at about 240 ps over 298 um of wire, the
    Manhattan distance from the ``clk`` pin to the farthest tap, and four
    levels follow it. Layout run 26 reached 384.7 ps, but its 1,394 gates put
    the block 0.14 mW over its power limit (layout run record, section 12).
 
-2. The arrival spread over those sinks is 64.9 ps at SS on layout run 31,
-   against the target of 44 ps and 56.8 ps on layout run 30. The balance
+2. The arrival spread over those sinks is 59.2 ps at SS on layout run 33,
+   against the target of 44 ps and 64.9 ps on layout run 31. The balance
    step slows a light branch only down to the smallest cell within the slew
-   bound, and light and heavy branches share clusters. On run 31 the
-   earliest sinks are four registers behind one walker gate at 335.0 ps.
-   Layout run 26 reached 54.2 ps.
+   bound, and light and heavy branches share clusters. Layout run 26
+   reached 54.2 ps. The clock tree stage sizes each leaf by its fanout on
+   estimated wires, and on layout run 32 one leaf left 53.5 ps of slew at
+   SS; the repair stage now steps up such a leaf over 47 ps, and the
+   largest register slew of run 33 is 46.3 ps against the target of 50 ps.
 
 3. Mutants 7, 13 and 16 (all modules) and 106 (control) survive S9, S11 and
    S14. Mutant 16 ORs ``scan_clk`` into the core clock, which shows only if
@@ -846,11 +920,13 @@ own targets and stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 31 the record run's draw and the 27 seeds of
-   ``DRC_SEEDS`` read 497 of the 682 windows and 395 of the 414 that hold
-   standard cells, and every run passed. The 19 left hold 1 to 44 cells
-   each, and 7 of them lie in no draw of seeds 1 to 66, since the draw
-   favours windows with more cells (sign-off run record, section 34).
+   states. On layout run 33 the release run S26's draw and the 12 seeds of
+   ``DRC_SEEDS``, eight of them run on layout run 32 and counted only in the
+   windows that run 33 leaves equal, read 424 of the 682 windows and 366 of
+   the 407 that hold standard cells, and every run passed. That is below
+   release 1.5's 395 of 414 on layout run 31, because run 33 is a new layout
+   and the seeds take about 50 minutes each; the draw favours windows with
+   more cells (sign-off run record, sections 34 and 38).
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.
@@ -898,10 +974,10 @@ own targets and stand in the pending list.
     in a group under four bits or counting on nearly every cycle (floorplan
     chapter, section 9).
 
-13. The hand-off SDC give the output paths 9.8 to 29.5 ps less slack than
-    the block's own constraints on layout run 31, because a number cannot
+13. The hand-off SDC give the output paths 2.7 to 38.3 ps less slack than
+    the block's own constraints on layout run 33, because a number cannot
     carry the timer's reconvergence credit. The repair stage times these
-    files, so they meet hold at every corner and mode (+6.0 ps at FF), but a chip that adds
+    files, so they meet hold at every corner and mode (+6.1 ps at FF), but a chip that adds
     margin of its own at the outputs has that much less room than with the
     block's own constraints (integration notes, section Constraints).
 
@@ -912,10 +988,11 @@ own targets and stand in the pending list.
 
 15. The Liberty models leave out a full adder's arc from its CON output
     to SN, as OpenSTA does, while the router's timer keeps it. On layout run
-    31 the setup of ``dlv_ready`` and of ``upd_ready`` and ``rel_ready``
-    rising therefore reads up to 5.0 ps (SS) below the router's timing of the
-    netlist, and these four arcs stand listed with their cause in the arc
-    comparison (integration notes, section Timing views). Which arcs pass
+    33 the setup of ``upd_ready`` rising therefore reads up to 6.4 ps (SS)
+    below the router's timing of the netlist. It and three arcs of
+    ``dlv_ready`` and ``rel_ready`` that exceeded the limit on layout run 31
+    stand listed with their cause in the arc comparison (integration notes,
+    section Timing views). Which arcs pass
     such an adder changes with each synthesis, so the list is kept by hand. The models carry no reset
     recovery bound.
 
@@ -953,8 +1030,16 @@ own targets and stand in the pending list.
     expiry in any order with the waiting PDUs of its bearer (models chapter,
     sections 6 and 9).
 
-20. The route stage of layout run 31 left 27 router violations at the pins
-    of two bearer-state register files, which the repair stage's detailed
-    route cleared. A layout whose repair stage touches no net there would
-    keep them, and the flow does not stop on them before that stage
-    (layout run record, section 14).
+20. The route stage left 27 router violations on layout run 31 and 3 on
+    M4 on layout run 32, which the repair stage's detailed route cleared. A
+    layout whose repair stage touches no net there would keep them, and the
+    flow does not stop on them before that stage (layout run record,
+    sections 14 and 15).
+
+21. The repair stage's leaf step reads the slew on the extracted wires
+    before the leaf is routed again and stops after three rounds. It stepped
+    one leaf on layout run 33; a leaf at the largest size that still
+    exceeds the bound is printed and left. The step was made for release
+    1.6 on the routed database of run 32, so the clock tree stage itself
+    still sizes its leaves by fanout alone (layout run record, section
+    16).
