@@ -654,8 +654,9 @@ each is given with its figure in the README and in the chapter named.
   Replayed gap fillers raise it to 22,513 cycles (section Ingress stalls).
 * An expiry waiting behind runs is taken within N = 234,711 cycles of the
   later of its deadline and the rise of a held stream, where its bearer is
-  not busy then and no PDU of it accepted before the deadline's tick waits in
-  the block (section t-Reordering of the Specification). Its deadline
+  not busy then and no PDU of it that goes first by the Interface's
+  Behaviour item waits in the block (section t-Reordering of the
+  Specification). Its deadline
   compare stays sound only while the hold plus N stays below 2\ :sup:`15`
   ticks, 120.8 ms at the least, so a stream must not be held for 120.5 ms or
   more at ``TICK_PRESCALE`` = 4,096.

@@ -633,9 +633,8 @@ bearer, address or resource, or states that their order is free.
      - The expiry is taken while two entries of the run queue are free, or
        the last one while the turn flag ``expiry_owed`` is set, and
        otherwise after ``dlv_ready`` rises, within the bound of section
-       `Behaviour`_. It waits as well for every PDU of its bearer that was
-       accepted before the tick at which its deadline is reached and still
-       waits in the block.
+       `Behaviour`_. It waits as well for every PDU of its bearer that goes
+       first by section `Behaviour`_ and still waits in the block.
    * - An expiry and a new PDU, both waiting for an entry of the run queue
      - With no entry free, neither is taken. With one free, the expiry takes
        it while ``expiry_owed`` is set, that is after a run of a PDU or a
@@ -654,8 +653,8 @@ bearer, address or resource, or states that their order is free.
        an outcome of the rules.
    * - An expiry and a stream of PDUs of its bearer accepted from the
        deadline's tick on
-     - Order free. The PDUs neither stop nor delay the expiry, which is taken
-       within the bound of section `Behaviour`_ while they go on. Each PDU
+     - Order free. The expiry is taken within the bound of section
+       `Behaviour`_ while they go on. Each PDU
        that takes effect before the expiry is handled on the state before it,
        and each one after on the state that the expiry leaves.
    * - A per-bearer register access and PDUs of that bearer

@@ -110,7 +110,7 @@ fault, its fix and its tests (testbench chapter, sections 4.18 and 4.19).
        variant of the release 1.5 rule (models chapter, section 4.4)
 
 The expiry bounds are again those of release 1.4, counted from the last PDU
-of the bearer accepted before the deadline's tick where that is later
+of the bearer that holds the expiry where that is later
 (specification, chapter t-Reordering, sections 2 to 4). The saturation of
 the counts leaves known weakness 18.
 

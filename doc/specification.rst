@@ -626,9 +626,9 @@ S0, searching the write queue, and S2 decides as follows.
    * - Bearer busy
      - Not taken, word unchanged. It stays armed and the next sweep raises it
        again.
-   * - A PDU of the bearer accepted before the tick at which the deadline is
-       reached, in the replay queue or parking ahead, or in the ingress
-       buffer while the expiry is in S1
+   * - A PDU of the bearer that holds the expiry (below), in the replay
+       queue or parking ahead, or in the ingress buffer while the expiry is
+       in S1
      - Not taken, word unchanged, as for a busy bearer. The PDU takes effect
        first.
    * - Word armed, deadline equal to the expiry's, timer running
@@ -675,10 +675,10 @@ next and the scan last. A sweep of a macro therefore ends within 256 x 16 =
 read at least once for each tick value. An expiry that finds a run queue
 entry when it reaches S0 is taken within 8,192 clk cycles after the later
 of the tick at which the deadline is reached and the S0 of the last PDU of
-its bearer accepted before that tick, unless the bearer is busy then, in
-which case the next sweep raises it again. Within those 8,192 cycles the
-expiry reaches S1 at most two ticks after its deadline's tick, so no later
-PDU holds it. An expiry that waits for an entry is taken within the
+its bearer that holds it (section 2), unless the bearer is busy then, in
+which case the next sweep raises it again. Where that tick is the later, the
+expiry reaches S1 at most two ticks after it, so no later PDU holds it. An
+expiry that waits for an entry is taken within the
 bound N of section 4. Section Timer scan of chapter State pipeline, timer
 scan and port queues gives the write queues and the expiry registers.
 

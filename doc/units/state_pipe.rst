@@ -283,9 +283,9 @@ release-done     RX_DELIV = ``done.rx_deliv``, head, ``head_count_lo``, stored a
                  bearer} unless the run was a flush
 walk-done        head, ``head_count_lo``, last skip node, segment length and stored from the end
                  message, busy clear, handle released and ``evt_duplicate`` for a duplicate
-expiry D         bearer busy, or a PDU of the bearer accepted before the tick at which D is
-                 reached in the replay queue or parking ahead, or in the ingress buffer while
-                 the expiry was in S1: nothing. Armed and ``deadline``
+expiry D         bearer busy, or a PDU of the bearer that holds the expiry (section 5) in
+                 the replay queue or parking ahead, or in the ingress buffer while the
+                 expiry was in S1: nothing. Armed and ``deadline``
                  = D: armed cleared, and if the timer runs, ``evt_expiry``, timer stopped and,
                  with a list, run EXPIRY with threshold = expected = RX_REORD. Otherwise
                  nothing.
@@ -324,9 +324,11 @@ PDU of its bearer is in the replay queue or parks in S3 or S4. The replay
 queue is searched in S1 with the replayed PDU in flight left out, and the
 park decisions in S3 and S4 cover the PDUs that are not yet in the queue.
 
-An expiry waits only for the PDUs of its bearer that were accepted before
-the tick at which its deadline is reached. It is not taken, and leaves the
-timer word for the next sweep, while such a PDU is in the replay queue or
+An expiry waits for the PDUs of its bearer that hold it: those accepted
+before the tick at which its deadline is reached and, where the expiry
+reaches S1 three ticks or more after that tick, those that have waited three
+ticks or more. It is not taken, and leaves the timer word for the next
+sweep, while such a PDU is in the replay queue or
 parks ahead of it, or while the ingress buffer held one when the expiry was
 in S1. The ingress buffer holds every accepted PDU that S0 has not taken,
 and a PDU that S0 takes in the cycle after the expiry is still there during
@@ -491,10 +493,10 @@ replay rate                                     one replayed PDU every 4 cycles 
 replay order                                    arrival order within a bearer
 scan interval                                   every timer word read within 4,096 cycles
 expiry                                          taken within 8,192 cycles of its tick, or of
-                                                the S0 of the last PDU of its bearer accepted
-                                                before that tick, unless the bearer is busy
-                                                or the expiry waits for a run queue slot, and
-                                                then within N cycles (chapter t-Reordering,
+                                                the S0 of the last PDU of its bearer that
+                                                holds it, unless the bearer is busy or the
+                                                expiry waits for a run queue slot, and then
+                                                within N cycles (chapter t-Reordering,
                                                 section 4)
 expiry at S0                                    issued with ``run_credit`` above 1, or at 1
                                                 while ``expiry_owed`` is set; at most two

@@ -23,10 +23,10 @@ clock tree stage is in [runs/congestion.png](runs/congestion.png).
 
 Release 1.6 is commit 15d87d3, signed off by the release run S26 (**SIGNOFF
 PASS** with the release bars) from a clean checkout with an empty build
-folder. Its RTL lets an expiry wait only for the PDUs of its bearer accepted
-before its deadline's tick; the run `expiry_later_pdus` fails on release
-1.5's RTL and passes now. It was laid
-out as layout run 32, whose repair stage now also steps up a clock leaf
+folder. Its RTL lets an expiry wait for the PDUs of its bearer accepted
+before its deadline's tick, and for a later one only where the expiry is
+three ticks late and the PDU waited three ticks. It was laid out as
+run 32, whose repair stage now also steps up a clock leaf
 whose pins see more than 47 ps (layout run 33). Release 1.5 is commit
 c60561b, release 1.4 b7b339e; release 1.2's ECO patches run at commit
 fa20a5a. The pending list, [signoff/pending](signoff/pending), holds three
