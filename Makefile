@@ -267,14 +267,14 @@ scan-links-fails: check-floorplan-fails
 # and the table counts the windows read by the last whole run and the seeds.
 # These are the seeds run on release 1.6's layouts: on layout run 32, whose
 # repair stage layout run 33 ran again, and then on layout run 33, each
-# chosen, once a run ended, as one whose draw, listed on an earlier layout,
-# held the most windows with standard cells not yet read (sign-off run record,
-# section 38). make drc-seeds runs them all on the present layout. The runs
+# chosen, once a run ended, as one whose draw, listed on an earlier layout
+# and from seed 102 on listed on run 33 itself, held the most windows with
+# standard cells not yet read (sign-off run record, sections 38 and 40). make drc-seeds runs them all on the present layout. The runs
 # already made on layout run 32 are counted with DRC_EARLIER set to
 # "--earlier GDS DEF" of its final stage, in the windows that run 33 leaves
 # equal, and so is a whole run on a rebuild of run 33, whose GDS differs in
 # bytes.
-DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13 44 42
+DRC_SEEDS ?= 45 59 52 43 19 17 12 54 6 13 44 42 36 102 108 131 137 156 139 182 169 105 111 115 140 142 192
 DRC_JOBS  ?= 6
 DRC_RUN   := $(BUILD)/signoff/$(RELEASE)_drc_seed
 

@@ -640,9 +640,9 @@ each is given with its figure in the README and in the chapter named.
   to the other (section Timing views).
 * The sign-off DRC deck reads a sample of the die's 10 um windows in each
   run. On release 1.6's layout, layout run 33, the release run's draw and
-  12 further seeds read 424 of the 682 windows, 366 of the 407 that hold
-  standard cells, and every run passed (sign-off run record, section 38).
-  Release 1.5's layout had 395 of 414 read.
+  27 further seeds read 510 of the 682 windows, 403 of the 407 that hold
+  standard cells, and every run passed (sign-off run record, sections 38
+  and 40). Release 1.5's layout had 395 of 414 read.
 * Synthesis infers no clock gate for a register whose always block resets on
   ``rst_n``, so such registers sit behind RTL clock gates instead. 124 flops
   with an enable and a reset stay on the free-running clock, in groups under

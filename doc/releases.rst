@@ -134,8 +134,10 @@ is release 1.5's. Every own check passed after it: 19,247 scan flops in
 chains of 2,405 and 2,406, and 1,843 hold buffers. Release 1.6 is commit
 15d87d3. The pending list keeps its three own rows: the clock arrival and
 spread with layout run 33's figures (398.5 and 59.2 ps at SS, both better
-than release 1.5's), and the DRC windows with cells, of which S26's draw and 12 seeds read 366 of 407 on layout runs 32 and 33, counted on run 33 where run 32 equals it, below release 1.5's 395 of 414 (section
-38).
+than release 1.5's), and the DRC windows with cells, of which S26's draw
+and 27 seeds read 403 of 407 on layout runs 32 and 33, counted on run 33
+where run 32 equals it, against release 1.5's 395 of 414 (sign-off run
+record, sections 38 and 40).
 
 3. Release 1.5
 ==============
@@ -922,11 +924,11 @@ own targets and stand in the pending list.
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
    states. On layout run 33 the release run S26's draw and the 12 seeds of
    ``DRC_SEEDS``, eight of them run on layout run 32 and counted only in the
-   windows that run 33 leaves equal, read 424 of the 682 windows and 366 of
-   the 407 that hold standard cells, and every run passed. That is below
-   release 1.5's 395 of 414 on layout run 31, because run 33 is a new layout
-   and the seeds take about 50 minutes each; the draw favours windows with
-   more cells (sign-off run record, sections 34 and 38).
+   windows that run 33 leaves equal, read 510 of the 682 windows and 403 of
+   the 407 that hold standard cells, and every run passed. The four unread
+   windows hold 17 cells, and none of the draws of seeds 100 to 201, listed
+   on run 33, holds any of them; the draw favours windows with more cells
+   (sign-off run record, sections 34, 38 and 40).
 
 6. The macros have typical timing views only, which serve every corner with
    a 10% derate.

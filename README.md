@@ -53,11 +53,11 @@ figure:
 | die, utilization, drop, SLVT, chains, gating | 67,079 um2, 58.41%, 1.06%, 11.2%, 8, 94.8% | die fixed, drop at most 3%, SLVT at most 28%, 8 chains | 67,079 um2, 58.48%, 0.93%, 5.7%, 8, 94.8% | S26 | met |
 | bench figures and bank access | 916/888, 851/815, 917/880; 4 cycles | workload at least 800, 4 cycles | equal | S26 | met |
 | `in_ready` low, measured | 7, 8 and 20 cycles | equal | 7, 8 and 20 cycles | S26 | met; derived bound L = 1,457 cycles misses 1,024 |
-| DRC: windows with cells read by a passing draw | 395 of 414 | all | 366 of 407 (12 seeds, all passed) | S26 and seeds, `make drc-windows` | missed, pending |
+| DRC: windows with cells read by a passing draw | 395 of 414 | all | 403 of 407 (27 seeds, all passed) | S26 and seeds, `make drc-windows` | missed, pending |
 
 Setup, the hold buffers and the register slew at SS are worse than release
-1.5's and within their targets. Open: the DRC row, below release 1.5's until
-more seeds run on layout run 33, and mutant 10 of the sign-off draw, which
+1.5's and within their targets. Open: the DRC row, four windows short, and
+mutant 10 of the sign-off draw, which
 the run `expiry_order_replay_entries` catches outside the sign-off
 command's runs. No local CI run of the release commit was made.
 
