@@ -137,7 +137,9 @@ spread with layout run 33's figures (398.5 and 59.2 ps at SS, both better
 than release 1.5's), and the DRC windows with cells, of which S26's draw
 and 27 seeds read 403 of 407 on layout runs 32 and 33, counted on run 33
 where run 32 equals it, against release 1.5's 395 of 414 (sign-off run
-record, sections 38 and 40).
+record, sections 38 and 40). A CI run from a fresh clone of 15d87d3 passed
+all 26 steps in 2,592 s, and its final DEF equals layout run 33's
+(sign-off run record, section 41).
 
 3. Release 1.5
 ==============

@@ -56,10 +56,11 @@ figure:
 | DRC: windows with cells read by a passing draw | 395 of 414 | all | 403 of 407 (27 seeds, all passed) | S26 and seeds, `make drc-windows` | missed, pending |
 
 Setup, the hold buffers and the register slew at SS are worse than release
-1.5's and within their targets. Open: the DRC row, four windows short, and
+1.5's and within their targets. Open: the DRC row, 4 windows short, and
 mutant 10 of the sign-off draw, which
 the run `expiry_order_replay_entries` catches outside the sign-off
-command's runs. No local CI run of the release commit was made.
+command's. A fresh clone of the release commit passed CI, 26 of 26
+steps (sign-off run record, section 41).
 
 The releases with their figures, and the known weaknesses, are given in the
 [release history](doc/releases.rst).
