@@ -924,7 +924,7 @@ own targets and stand in the pending list.
    runs.
 
 5. The sign-off DRC deck reads 137 of the die's 682 windows a run, as its note
-   states. On layout run 33 the release run S26's draw and the 12 seeds of
+   states. On layout run 33 the release run S26's draw and the 27 seeds of
    ``DRC_SEEDS``, eight of them run on layout run 32 and counted only in the
    windows that run 33 leaves equal, read 510 of the 682 windows and 403 of
    the 407 that hold standard cells, and every run passed. The four unread
